@@ -1,0 +1,390 @@
+Hornero-LPHY interface specification
+====================================
+
+Hornero-LPHY (level ``lphy``, top module ``lphy_top``) is the logical PHY of
+one x32 Advanced-package UCIe module. It moves 256-byte flits between the
+die-to-die adapter on the Raw Die-to-Die Interface (RDI, north edge) and the
+electrical PHY (34 physical lanes each way, south edge), runs the sideband,
+trains the link and holds the PHY's registers. This document gives everything
+that is seen at the ports and in the registers. You can verify the block from
+it without reading the RTL.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Domain
+   * - ``clk_core``
+     - 1.0 ns
+     - die clock spine
+     - RDI, transmit path, lane buffer read side, compare, training,
+       registers, sideband router and configuration interface
+   * - ``clk_rx``
+     - 1.0 ns
+     - forwarded by the electrical PHY from the partner
+     - receive capture and lane buffer write side
+   * - ``clk_sb``
+     - 5.0 ns
+     - sideband clock
+     - sideband serializer and deserializer, far side of both queues
+
+The clocks are asynchronous. ``clk_rx`` has the same mean frequency as
+``clk_core`` and a slowly moving phase, and it runs only while the partner
+forwards it (``tx_clk_en`` of the partner).
+
+Each domain has an active-low reset (``rst_core_n``, ``rst_rx_n``,
+``rst_sb_n``). A reset asserts asynchronously and is released inside the
+block on the second rising edge of the domain's clock after the pin rises.
+Hold each reset low for at least two edges of its clock. Every other register
+is reset synchronously from its domain's synchronized reset. With
+``test_mode`` at 1 the synchronized resets follow the pins directly.
+
+Data transfer on the RDI
+------------------------
+
+A beat is 64 bytes. Byte *i* of a beat is ``lp_data[8i+7:8i]`` (and
+``pl_data[8i+7:8i]``). A flit is four consecutive beats of one 256-byte flit,
+beat 0 first. The adapter must send flits whole: once it has sent beat 0 of a
+flit it sends the other three before it stops or acknowledges a stall.
+
+Transmit handshake
+~~~~~~~~~~~~~~~~~~
+
+A beat is accepted at a rising edge of ``clk_core`` where ``lp_irdy``,
+``lp_valid`` and ``pl_trdy`` are all 1. ``pl_trdy`` is 1 only in the RDI
+state Active while no stall has been acknowledged. In x32 it stays 1 in every
+such cycle. In x16 it is 0 in the cycle after each accepted beat, so at most
+one beat is accepted every two cycles.
+
+``pl_trdy`` is forced to 0 while the core domain is in reset, from the cycle in
+which ``rst_core_n`` falls. A beat that the adapter presents in that cycle is
+not accepted.
+
+Receive delivery
+~~~~~~~~~~~~~~~~
+
+``pl_valid`` is 1 for each beat delivered, and ``pl_data`` holds the beat in
+that cycle. The RDI cannot stall the receive path. In x32 the four beats of a
+flit come in four consecutive cycles. In x16 they come every second cycle.
+``pl_valid`` is 0 between flits and whenever the RDI state is not Active.
+
+Stall handshake
+~~~~~~~~~~~~~~~
+
+Before the PHY leaves Active (L1 or L2 entry, retrain) it raises
+``pl_stallreq``. The adapter finishes any flit that it has started, stops
+sending, and raises ``lp_stallack``. ``pl_trdy`` is 0 from the cycle after
+``lp_stallack`` is seen. ``pl_stallreq`` falls when the state change is done,
+and the adapter then lowers ``lp_stallack``.
+
+Link training, the RDI state machine (``lp_state_req``, ``pl_state_sts``) and
+the status outputs are given in the training section below.
+
+Transmit data path
+------------------
+
+Byte-to-lane mapping
+~~~~~~~~~~~~~~~~~~~~
+
+In x32, flit byte *b* is carried by logical lane *b* mod 32. Each beat gives
+logical lane *l* (0 to 31) the 16-bit word {byte *l*\ +32, byte *l*}.
+
+In x16, flit byte *b* is carried by logical lane *b* mod 16. Each beat is sent
+in two cycles on logical lanes 0 to 15. Lane *l* gets {byte *l*\ +16, byte
+*l*} in the first cycle and {byte *l*\ +48, byte *l*\ +32} in the second.
+Logical lanes 16 to 31 are idle in x16.
+
+Bit *i* of a lane word is sent in unit interval *i*, so the lower byte goes
+first and bit 0 of each byte leads.
+
+Scrambling and patterns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each logical lane has a 23-bit LFSR with the polynomial
+G(X) = X^23 + X^21 + X^16 + X^8 + X^5 + X^2 + 1. In each unit interval the
+scrambling bit is ``state[22]``, and the state then shifts left by one with the
+new bit 0 equal to
+``state[22] ^ state[20] ^ state[15] ^ state[7] ^ state[4] ^ state[1]``.
+A lane word is XORed bit by bit with the 16 scrambling bits of its 16 unit
+intervals, and the LFSR advances 16 bits for every word that the lane sends.
+The LFSR does not advance in a cycle in which the lane sends no word.
+
+The LFSR of lane *l* is loaded with the seed of *l* mod 8 (UCIe Specification
+r1.0, Chapter 4) when the lane is reseeded. Seeds are reloaded on every entry to
+Active and at the start of every pattern phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - *l* mod 8
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Seed
+     - 1DBFBC
+     - 0607BB
+     - 1EC760
+     - 18C0DB
+     - 010F12
+     - 19CFC9
+     - 0277CE
+     - 1BB807
+
+The training pattern is the scrambled zero word: in a pattern phase every
+logical lane sends its scrambling bits, one word per cycle, and every LFSR
+advances each cycle.
+
+Lane reversal and degrade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Logical lanes are placed on 32 lane positions. Reversal is applied at the
+transmitter only. If the package reverses the module, transmit position *q*
+arrives at the partner's receive position 31-*q*. Position *q* takes logical
+lane *q*, 31-*q*, or the cross-half lane (15-*q* for *q* below 16, *q*-16
+from 16):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partner receives on
+     - Not reversed
+     - Reversed
+   * - all 32 positions (x32)
+     - *q* takes lane *q*
+     - *q* takes lane 31-*q*
+   * - positions 0 to 15 (x16, low half)
+     - *q* below 16 takes lane *q*
+     - *q* from 16 takes lane 31-*q*
+   * - positions 16 to 31 (x16, high half)
+     - *q* from 16 takes lane *q*-16
+     - *q* below 16 takes lane 15-*q*
+
+The x16 half is always named by the receiving die's positions. Positions that
+carry no lane are idle.
+
+Repair
+~~~~~~
+
+Positions are placed on 34 physical lanes. Physical lanes 16 and 17 are the
+redundant pair. Without failures physical lane *p* carries position *p* below
+16 and position *p*-2 from 18, and lanes 16 and 17 are idle.
+
+Up to two failed physical lanes, *fa* and *fb* (given with valid bits, *fa*
+below *fb* when both are valid), are repaired by shifting the lanes between a
+failure and the centre one place toward it. A failure at 16 or below is a lower
+failure, one at 17 or above an upper failure. For a physical lane *p* that has
+not failed:
+
+- lower candidate: *p* minus the number of lower failures below *p*, used if it
+  is 15 or less;
+- upper candidate: *p*-2 plus the number of upper failures above *p*, used if it
+  is 16 or more;
+- otherwise the lane is idle.
+
+Exactly one candidate can apply to a lane. Below the centre a lane therefore
+carries position *p*, *p*-1 or *p*-2, above it *p*-2, *p*-1 or *p*, and the
+redundant lanes choose among three positions or idle.
+
+Lane modes
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Lane words
+     - Mapping
+   * - idle
+     - zero
+     - none
+   * - data
+     - scrambled RDI beats
+     - reversal, width and repair as trained
+   * - pattern
+     - scrambled zero word, every cycle
+     - reversal as trained, x32, repair ignored; physical lane 16 repeats lane
+       15 and lane 17 repeats lane 18
+   * - lane ID
+     - {8'hA5, *p*} on physical lane *p*, every cycle
+     - none, unscrambled
+
+Framing and forwarded clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tx_valid`` is 16'h0F0F in every cycle in which the physical lanes carry a
+word (a data beat word, a pattern or a lane ID), and 0 otherwise. ``tx_rvalid``
+is a copy of ``tx_valid``. ``tx_track`` is 16'h5555 while ``tx_clk_en`` is 1,
+and 0 otherwise.
+
+``tx_clk_en`` runs the forwarded clock. It is 1 in every cycle in which
+``tx_valid`` is non-zero, and in pattern and lane ID modes throughout. In data
+mode it stays 1 for the number of cycles in the CLK_IDLE register after the last
+cycle with a valid word and is then 0, unless free-running mode is set in
+CONTROL, which holds it at 1. The training state machine holds it at 1 from
+the start of mainband initialization to the entry to Active, so the partner's
+receive side has a clock. It is 0 in reset, SBINIT, L1 and L2.
+
+``tx_lane_en[p]`` is 1 for every physical lane that carries a position in use:
+all 34 in pattern and lane ID modes, the lanes in the trained mapping in data
+mode, none in idle mode.
+
+Transmit pipeline
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register
+     - Logic before it
+   * - T1
+     - RDI beat, 512 bits
+     - none
+   * - T2
+     - logical lane, 32 x 16
+     - x32 or x16 interleave, scrambling or pattern
+   * - T3
+     - lane position, 32 x 16
+     - reversal and half select
+   * - T4
+     - physical lane output, 34 x 16, with valid and track
+     - repair shift
+
+``tx_data``, ``tx_valid``, ``tx_rvalid``, ``tx_track`` and ``tx_lane_en`` are
+driven by registers. Transmit latency is counted from the ``clk_core`` edge
+that accepts a beat to the edge at which the electrical PHY samples the beat's
+first lane word: 4 cycles in x32. In x16 the second word follows one cycle
+later, 5 cycles after acceptance.
+
+Receive data path
+-----------------
+
+Capture and lane buffer
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``rx_data``, ``rx_valid`` and ``rx_rvalid`` are registered on ``clk_rx`` (stage
+W). The valid word is ``rx_rvalid`` if use of the redundant valid is set in
+CONTROL, else ``rx_valid``. A word equal to 16'h0F0F marks a beat. Any other
+non-zero valid word is a valid-pattern error: the word is not written, and bit
+1 of ERROR is set.
+
+Each beat is written at the next ``clk_rx`` edge into one entry of the lane
+buffer, nine 64 x 64 register files written together. Buffer *k* (0 to 7)
+holds physical lanes 4\ *k* to 4\ *k*\ +3 (lane 4\ *k*\ +*j* in bits
+16\ *j*\ +15 to 16\ *j*). Buffer 8 holds lane 32 in bits 15 to 0, lane 33 in
+bits 31 to 16, and the beat's tag: its number within the flit in bits 34 to
+32, and bit 35 set on the flit's last beat. A flit is 4 entries in x32 and 8 in
+x16, counted from the first beat after the buffer was flushed. The buffer holds
+16 flits in x32 (64 entries).
+
+A beat that arrives while the buffer is full is dropped and sets bit 0 of
+ERROR (overflow). Overflow is the only buffer error. The read side starts a
+flit only when the flit's last beat is stored, as the write pointer passed
+through its synchronizer shows, and then reads the flit's entries on
+consecutive cycles. A short burst followed by idle is therefore delivered
+whole. A tag that does not match its position in the flit sets bit 1 of ERROR.
+
+The write pointer (7 bits, Gray coded) is registered on ``clk_rx`` after the
+write and passes two ``clk_core`` flops. The read of a flit's first entry is
+issued at the next ``clk_core`` edge (stage R0) if no flit is being read.
+
+Remap and reassembly
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register
+     - Logic before it
+   * - R0
+     - read address, common to the nine buffers
+     - flit start
+   * - R1
+     - read data, 34 x 16 and tag
+     - buffer read (about 250 ps)
+   * - R2
+     - logical lane, 32 x 16
+     - repair undo and half select
+   * - R3
+     - RDI output
+     - descrambling, x16 beat merge
+
+The receiver applies no reversal. Its repair undo is the inverse of the
+transmit repair mapping for the receive failures, and in x16 logical lane *l*
+comes from position *l* (low half) or *l*\ +16 (high half). Each logical lane
+has a descrambling LFSR equal to the transmitter's, reseeded on every entry to
+Active, which advances one word for every lane word delivered. Words read
+outside Active (patterns and lane IDs) do not advance it.
+
+Receive latency is counted from the ``clk_core`` edge at which the buffers
+sample the read address of a beat to the edge at which the adapter samples that
+beat on ``pl_data``: 4 cycles in x32, and 5 in x16, where R3 waits for the
+second word of a beat.
+
+Pattern compare and lane ID check
+---------------------------------
+
+The compare reads the 34 physical lanes at R1, before the repair undo, so that a
+failure is found by its physical number. During a compare the partner sends the
+pattern with the default mapping (repair ignored, redundant lanes repeating
+their neighbours), so the reference for physical lane *p* is the LFSR of
+position *p* (below 16), 15 (lane 16), 16 (lane 17) or *p*-2 (from 18), seeded
+by that position mod 8.
+
+There are ``COMPARE_LANES`` compare units (17 to 34). With 34 one phase
+covers every lane. With fewer, lanes 0 to ``COMPARE_LANES``-1 are compared in
+phase 0 and the rest in phase 1, each phase on a fresh pattern. A phase starts
+when training starts it, clears the error counters of its lanes and reseeds
+their references. It then compares the number of beats in COMPARE (a multiple
+of 8). Each beat whose word differs from the reference in any bit adds 1 to the
+lane's error counter, which saturates at 255. A lane fails when its counter
+exceeds the error limit in COMPARE. The counters stay readable in ERR_COUNT
+until the next compare.
+
+The lane ID check compares 16 beats: physical lane *p* matches when every word
+is {8'hA5, *p*} and is swapped when every word is {8'hA5, 33-*p*}. More
+swapped lanes than matching ones means that the module is reversed.
+
+Resets of one domain
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Inside the domain
+     - Seen by the rest
+   * - ``rst_core_n``
+     - RDI ports idle, ``pl_trdy`` and ``pl_cfg_crd`` 0 at once, training to
+       RESET, registers to their reset values
+     - lane buffer and both sideband queues flush; the partner sees the
+       sideband restart and retrains from RESET
+   * - ``rst_rx_n``
+     - capture and write side cleared
+     - lane buffer flushes; in Active the link retrains; during training the
+       first mainband receive step waits for the flush
+   * - ``rst_sb_n``
+     - serializer and deserializer cleared, sideband idle
+     - both sideband queues flush; training goes to RESET and the link
+       retrains from SBINIT
+
+After any one-domain reset the asynchronous FIFOs that cross it flush both
+pointers in a handshake before they accept again. A port whose logic is in
+reset accepts nothing.
+
+.. include:: training.rst
+
+.. include:: sideband.rst
+
+.. include:: registers.rst
