@@ -1,0 +1,366 @@
+Sideband and configuration interface
+------------------------------------
+
+The sideband carries messages between the two dies on one wire each way,
+serialized on ``clk_sb``. A message is a 64-bit header and, when the header
+says so, 32 or 64 bits of data. Messages come from three sources on
+``clk_core``: training, the registers (completions for the partner) and the
+adapter on the RDI configuration interface (``lp_cfg``). The router puts them
+into the transmit queue, and the serializer sends them when the partner has
+room for them. Received messages go through the receive queue, and the router
+hands each one to training, to the registers or to the adapter on ``pl_cfg``.
+
+Header
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [7:0]
+     - code
+   * - [15:8]
+     - sub-code
+   * - [31:16]
+     - info
+   * - [37:32]
+     - credits returned to the receiver of this message (0 to 32)
+   * - [38]
+     - data present
+   * - [39]
+     - data is 64 bits (with bit 38 set), else 32 bits
+   * - [47:40]
+     - tag
+   * - [56]
+     - remote
+   * - [55:48], [63:57]
+     - reserved, 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Use
+   * - 8'h01
+     - SBINIT_REQ
+     - sideband initialization, built and consumed by the sideband unit
+   * - 8'h02
+     - SBINIT_RSP
+     - sideband initialization, built and consumed by the sideband unit
+   * - 8'h03
+     - CREDIT
+     - credit return without data, built and consumed by the sideband unit
+   * - 8'h10
+     - TRAIN_REQ
+     - training request
+   * - 8'h11
+     - TRAIN_RSP
+     - training response
+   * - 8'h40
+     - CFG_RD
+     - register read (info = byte address)
+   * - 8'h41
+     - CFG_WR
+     - register write (info = byte address, data[31:0] = value)
+   * - 8'h42
+     - CFG_CPL
+     - register completion
+   * - 8'h50
+     - ADAPTER
+     - adapter message, passed through unchanged
+
+The PHY writes the credits field of every message that it sends and clears it
+in every message that it delivers, so the field you give on ``lp_cfg`` or
+``train_out`` is ignored and the field you receive is 0. 32-bit data is sent
+with bits 63 to 32 at 0 whatever the source gave.
+
+Framing
+~~~~~~~
+
+Each 64 bits of a message is a packet. The header packet goes first and the
+data packet, if any, follows. A packet is sent on ``sb_tx_data`` bit 0 first,
+one bit per ``clk_sb`` cycle, with ``sb_tx_valid`` at 1 for its 64 cycles.
+Every packet is followed by 32 cycles with ``sb_tx_valid`` and ``sb_tx_data``
+at 0, so a message takes 96 cycles without data and 192 with data. The next
+message can start in the cycle after the gap. Both outputs are driven by
+flops. After a reset of ``clk_sb`` the serializer waits 32 cycles before its
+first packet, so a packet cut short by the reset is still followed by a gap.
+
+The receiver registers ``sb_rx_data`` and ``sb_rx_valid`` once and frames each
+packet as a run of exactly 64 cycles with ``sb_rx_valid`` at 1. The length of
+the gap is not checked. The following are framing errors:
+
+- a run of ``sb_rx_valid`` of any length other than 64,
+- a header with bit 38 set whose data packet does not start within 64 cycles
+  after the end of the header.
+
+The message being received is dropped, and ``link_error`` pulses for one
+``clk_core`` cycle, which also sets bit 2 of the ERROR register. Errors that
+follow each other within a few cycles give one pulse. The receiver then waits
+for a header again.
+
+Queues
+~~~~~~
+
+The transmit queue is written on ``clk_core`` and read on ``clk_sb``, and the
+receive queue the other way round. Each holds 32 messages in three 32x46
+register files. An entry has 138 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - [63:0]
+     - header
+   * - [127:64]
+     - data, bits 63 to 0
+   * - [129:128]
+     - receive queue only: destination (0 training, 1 registers, 2 adapter, 3
+       discard), decoded from the code on ``clk_sb``
+   * - [137:130]
+     - 0
+
+The write and read pointers cross in Gray code through two-flop synchronizers.
+The registers that launch them are ``write_gray_q`` and ``release_gray_q`` in
+each queue. The read side reads an entry into its head register ahead of use
+and advances ``release_gray_q`` only when the entry is popped, so the space
+that the write side sees is freed by the pop. After a reset of either side, or
+when the sideband asks for a flush, the two sides run a request and
+acknowledge handshake (``request_q``, ``acknowledge_q`` in ``u_write_flush``
+and ``u_read_flush``). Both sides hold their pointers at 0 and accept nothing
+until it completes: the write side reads as full and the read side as empty.
+
+Sideband initialization and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The handshake and the credit rules are those of *Sideband initialization and
+credits* under *Link training and link states*, implemented in
+``lphy_sb_init`` with the states FLUSH, QUIET, WAIT, LOADED and DONE. The
+points below are what the implementation adds.
+
+- DONE is split in two. Right after the handshake completes ``sbinit_start``
+  is still seen at 1, so DONE is left on ``sbinit_start`` only after it has
+  been seen at 0. ``sbinit_start`` must therefore stay 0 for at least three
+  ``clk_sb`` cycles (15 ns) before it is raised again.
+- A reset of the core side stops both queues, and a stopped queue takes the
+  state machine to FLUSH from any state. FLUSH is also the reset state.
+- On ``clk_core``, ``sbinit_done`` is the synchronized DONE and is held at 0
+  until the receive queue has finished its flush handshake after a core
+  reset. Without this the old session would show for a few cycles after the
+  reset.
+- A pending SBINIT_REQ is sent before a pending SBINIT_RSP. Both go before
+  queued messages.
+
+The serializer picks the next message when the previous one ends, in this
+order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Priority
+     - Message
+     - Condition
+   * - 1
+     - SBINIT_REQ
+     - pending in the handshake
+   * - 2
+     - SBINIT_RSP
+     - pending in the handshake
+   * - 3
+     - head of the transmit queue
+     - DONE and a send credit is held. Spends one credit.
+   * - 4
+     - CREDIT
+     - credits are owed (DONE only)
+
+A queued message or a CREDIT message carries in its credits field every pop
+of the receive queue that has not yet been returned, so a credit return never
+waits for queue space and never needs a credit. Received credits are added to
+the send credits in DONE only. Received messages other than SBINIT and CREDIT
+are written to the receive queue in DONE and dropped in every other state. A
+message that finds the receive queue full is dropped and reported as a
+framing error would be. A partner that keeps to the credits never causes it.
+
+Router
+~~~~~~
+
+The router runs on ``clk_core``. It fills the transmit queue from three
+sources and takes at most one per cycle, in this order:
+
+#. training (``train_out``, while ``sbinit_done`` is 1),
+#. register completions for the partner,
+#. adapter messages from ``lp_cfg`` that go to the partner.
+
+``train_out_rdy`` is 1 while the transmit queue has room and ``sbinit_done``
+is 1. It does not depend on ``train_out_vld``. ``train_out`` and
+``train_in`` are {data, header}, with the header in bits 63 to 0.
+
+Each received message at the head of the receive queue is delivered by its
+code:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Destination
+   * - TRAIN_REQ, TRAIN_RSP
+     - training: ``train_in_vld`` for one cycle, always accepted, only while
+       ``sbinit_done`` is 1 (the message waits otherwise)
+   * - CFG_RD, CFG_WR
+     - registers, whatever the remote bit. The completion goes back to the
+       partner through the transmit queue.
+   * - CFG_CPL, ADAPTER
+     - adapter on ``pl_cfg``
+   * - any other
+     - discarded
+
+Messages from the adapter on ``lp_cfg`` are sent by code and remote bit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Remote
+     - Destination
+   * - CFG_RD, CFG_WR
+     - 0
+     - local registers, completion on ``pl_cfg``
+   * - CFG_RD, CFG_WR
+     - 1
+     - partner, through the transmit queue
+   * - ADAPTER
+     - either
+     - partner, through the transmit queue
+   * - any other
+     - either
+     - discarded (the slot and its credit are returned)
+
+Messages leave each queue in order. A message at the head waits until its
+destination can take it, and the messages behind it wait too. An adapter that
+holds back credits on ``lp_cfg_crd`` therefore also delays training messages
+that arrive after a message for ``pl_cfg``.
+
+Register access
+~~~~~~~~~~~~~~~
+
+The router serves one register access per cycle. Each source, partner and
+local, has one access in progress at a time, from the grant until its
+completion has been handed on. When both sources have an access ready in the
+same cycle, the partner's goes first and the local one is granted in a later
+cycle. The access is presented on ``reg_vld``, ``reg_write``, ``reg_addr``
+(info field) and ``reg_wdata`` (data bits 31 to 0, or 0 when a CFG_WR carries
+no data) in the cycle after the grant, and the result is taken from
+``reg_rdata`` and ``reg_error`` in the cycle after that. The register timing
+is given in the registers section.
+
+A completion has this header. Every other bit is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - code
+     - CFG_CPL
+   * - sub-code
+     - copied from the request
+   * - info bit 0
+     - 1 for an unsupported address
+   * - data present
+     - 1 for a read, with the read data in bits 31 to 0 (32-bit data)
+   * - tag
+     - copied from the request
+   * - remote
+     - copied from the request (0 for a local access)
+
+For a local read the first word of the completion is on ``pl_cfg`` six
+``clk_core`` cycles after the last word of the request, when no other message
+holds ``pl_cfg`` and the PHY holds a credit.
+
+Configuration interface
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A message crosses the RDI configuration interface as 32-bit words, one per
+cycle with ``lp_cfg_vld`` (``pl_cfg_vld``) at 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Content
+     - Present
+   * - 0
+     - header[31:0]
+     - always
+   * - 1
+     - header[63:32]
+     - always
+   * - 2
+     - data[31:0]
+     - header bit 38 set
+   * - 3
+     - data[63:32]
+     - header bits 38 and 39 set
+
+On ``lp_cfg`` you may leave cycles with ``lp_cfg_vld`` at 0 between the words
+of a message. The next message starts with the next word after the last word
+of a message. The PHY sends the words of a message on ``pl_cfg`` in
+consecutive cycles and leaves at least one cycle between messages.
+
+Both directions use message credits, and each cycle with the credit signal at
+1 is one credit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Rule
+   * - ``lp_cfg``
+     - The PHY has four message slots. ``pl_cfg_crd`` is 1 in the four cycles
+       that follow the third rising edge of ``clk_core`` after ``rst_core_n``
+       rises, and then for one cycle for each message that leaves a slot, two
+       cycles after the slot is freed. You may start a message only while you
+       hold a credit. Words that arrive while all four slots hold complete
+       messages are ignored.
+   * - ``pl_cfg``
+     - The PHY starts a message only while it holds a credit from
+       ``lp_cfg_crd``. It holds none after a core reset and can count up to 15.
+       Messages from the partner go before local completions.
+
+While the core domain is in reset the PHY takes no words from ``lp_cfg``.
+``pl_cfg_crd`` is gated by the synchronized reset, so it falls in the cycle in
+which ``rst_core_n`` asserts. A message that is being sent on ``pl_cfg`` when
+``rst_core_n`` asserts ends early. Discard it, and give the PHY new credits
+after the reset.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A partner access and a local access are ready in the same cycle
+     - The partner access goes first. The local one follows in a later cycle.
+   * - A write and a read of the same address in adjacent cycles
+     - The access in the later cycle sees the earlier one: a read after a
+       write returns the new value, a read before it returns the old value.
+   * - An error event and a write that clears the same ERROR bit in one cycle
+     - The bit stays set.
+   * - Training, a completion for the partner and an adapter message are
+       ready for the transmit queue in one cycle
+     - Training first, then the completion, then the adapter message. The
+       others wait.
+   * - A message from the partner and a local completion are ready for
+       ``pl_cfg`` in one cycle
+     - The partner message goes first.
+   * - SBINIT messages, a queued message and a credit return are ready in
+       one cycle
+     - As in the serializer table above.
+   * - A reset of ``clk_sb`` or ``clk_core`` alone
+     - Both queues are flushed and the messages in them are lost. The
+       sideband restarts with SBINIT and the partner sees a restart.
