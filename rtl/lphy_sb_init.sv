@@ -50,18 +50,20 @@ module lphy_sb_init (
   logic answer;
   logic to_flush;
   logic in_done;
+  logic listening;
 
   assign seen = request_seen | response_seen;
   assign stopped = ~tx_running | ~rx_running;
   assign in_done = (state_q == DONE_HELD) | (state_q == DONE);
   assign done = in_done & ~stopped;
-  assign empty = (state_q == WAIT) | (state_q == LOADED);
+  assign listening = (state_q == WAIT) | (state_q == LOADED);
+  assign empty = (state_q == QUIET) | listening;
   assign loaded = (state_q == LOADED) | in_done;
-  assign retrying = (state_q == QUIET) | empty;
+  assign retrying = empty;
   assign restart = in_done & request_seen & ~seen_loaded;
   assign credit_load = (state_q == WAIT) & seen & seen_empty;
   assign credit_clear = ~loaded;
-  assign answer = request_seen & (empty | (in_done & seen_loaded));
+  assign answer = request_seen & (listening | (in_done & seen_loaded));
   assign to_flush = (state_q != FLUSH) & (stopped | restart | ((state_q == DONE) & start));
 
   // Step the handshake

@@ -302,7 +302,9 @@ module lphy_top
     .error_counts(error_counts)
   );
 
-  lphy_train u_train (
+  lphy_train #(
+    .COMPARE_LANES(COMPARE_LANES)
+  ) u_train (
     .clk(clk_core),
     .rst_n(core_rst_n),
     .lp_state_req(lp_state_req),

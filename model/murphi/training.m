@@ -1,0 +1,850 @@
+-- Hornero-LPHY training and sideband message protocol
+
+const
+  QUEUE_DEPTH: 2;
+  CREDITS: 2;
+  WIRE_DEPTH: 1;
+  RESET_BUDGET: 1;
+  RETRAIN_BUDGET: 1;
+  PM_BUDGET: 1;
+  TIMEOUT_BUDGET: 1;
+
+type
+  die_t: 0..1;
+  credit_t: 0..CREDITS;
+  queue_count_t: 0..QUEUE_DEPTH;
+  wire_count_t: 0..WIRE_DEPTH;
+  step_t: 0..2;
+
+  kind_t: enum { SB_REQ, SB_RSP, SB_CREDIT, TRAIN_REQ, TRAIN_RSP };
+
+  sub_t: enum { S_LANEID_START, S_LANEID_RESULT, S_LINKINIT,
+                S_PM_L1, S_PM_L2, S_RETRAIN, S_ERROR };
+
+  -- stale and fresh are checker-only marks, no field of the real header
+  message_t: record
+    kind: kind_t;
+    empty: boolean;
+    loaded: boolean;
+    sub: sub_t;
+    credits: credit_t;
+    stale: boolean;
+    fresh: boolean;
+  end;
+
+  entry_t: record
+    kind: kind_t;
+    sub: sub_t;
+  end;
+
+  wire_t: record
+    count: wire_count_t;
+    slot: array [0..WIRE_DEPTH-1] of message_t;
+  end;
+
+  sb_state_t: enum { FLUSH, QUIET, WAIT, LOADED, DONE };
+
+  lt_t: enum { LT_RESET, LT_SBINIT, LT_LANEID, LT_LINKINIT,
+               LT_ACTIVE, LT_L1, LT_L2, LT_RETRAIN, LT_TRAINERROR };
+
+  phase_t: enum { RUN, STALL, PM_WAIT };
+  target_t: enum { TO_L1, TO_L2, TO_RETRAIN };
+  pm_t: enum { PM_NONE, PM_L1, PM_L2 };
+  request_t: enum { LP_NOP, LP_ACTIVE, LP_L1, LP_L2 };
+
+  die_state_t: record
+    -- sideband unit
+    sb: sb_state_t;
+    in_reset: boolean;
+    send_credits: credit_t;
+    give_credits: credit_t;
+    sbinit_req: boolean;
+    sbinit_rsp: boolean;
+    txq: array [0..QUEUE_DEPTH-1] of entry_t;
+    tx_count: queue_count_t;
+    rxq: array [0..QUEUE_DEPTH-1] of entry_t;
+    rx_count: queue_count_t;
+    unaware: boolean;
+
+    -- training state machine
+    lt: lt_t;
+    req_done: step_t;
+    req_wait: boolean;
+    rsp_done: step_t;
+    rsp_hold: boolean;
+    out_req: sub_t;
+    out_rsp: sub_t;
+    out_error: boolean;
+    phase: phase_t;
+    target: target_t;
+    partner_pm: pm_t;
+    pm_answered: boolean;
+    from_active: boolean;
+    partner_retrain: boolean;
+
+    -- adapter
+    lp: request_t;
+  end;
+
+var
+  die: array [die_t] of die_state_t;
+  wire: array [die_t] of wire_t;
+  resets_left: 0..RESET_BUDGET;
+  retrains_left: 0..RETRAIN_BUDGET;
+  pm_left: 0..PM_BUDGET;
+  timeouts_left: 0..TIMEOUT_BUDGET;
+
+-- Step tables
+
+function request_count(lt: lt_t): step_t;
+begin
+  switch lt
+  case LT_LANEID: return 2;
+  case LT_LINKINIT: return 1;
+  case LT_RETRAIN: return 1;
+  else return 0;
+  endswitch;
+end;
+
+function request_of(lt: lt_t; index: step_t): sub_t;
+begin
+  switch lt
+  case LT_LANEID:
+    if index = 0 then
+      return S_LANEID_START;
+    else
+      return S_LANEID_RESULT;
+    endif;
+  case LT_LINKINIT: return S_LINKINIT;
+  else return S_RETRAIN;
+  endswitch;
+end;
+
+-- The responder answers these after a local wait (rx_ready, laneid_done, adapter)
+function answer_waits(lt: lt_t): boolean;
+begin
+  return lt = LT_LANEID | lt = LT_LINKINIT;
+end;
+
+function pm_request(target: target_t): sub_t;
+begin
+  if target = TO_L2 then
+    return S_PM_L2;
+  else
+    return S_PM_L1;
+  endif;
+end;
+
+function other(x: die_t): die_t;
+begin
+  return 1 - x;
+end;
+
+-- Wire operations
+
+procedure wire_push(x: die_t; m: message_t);
+begin
+  assert wire[x].count < WIRE_DEPTH "wire overflow";
+  wire[x].slot[wire[x].count] := m;
+  wire[x].count := wire[x].count + 1;
+end;
+
+procedure wire_pop(x: die_t);
+begin
+  for i: 0..WIRE_DEPTH-1 do
+    if i + 1 < wire[x].count then
+      wire[x].slot[i] := wire[x].slot[i + 1];
+    endif;
+  endfor;
+  wire[x].count := wire[x].count - 1;
+  undefine wire[x].slot[wire[x].count];
+end;
+
+function stale_in_flight(x: die_t): boolean;
+begin
+  for i: 0..WIRE_DEPTH-1 do
+    if i < wire[x].count then
+      if wire[x].slot[i].stale then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- Sideband restart (FLUSH entry)
+
+procedure sb_restart(x: die_t);
+begin
+  alias d: die[x] do
+    d.sb := FLUSH;
+    d.send_credits := 0;
+    d.give_credits := 0;
+    d.sbinit_req := false;
+    d.sbinit_rsp := false;
+    undefine d.txq;
+    undefine d.rxq;
+    d.tx_count := 0;
+    d.rx_count := 0;
+    d.unaware := false;
+  end;
+
+  -- Everything on its way to x was built before the restart
+  for i: 0..WIRE_DEPTH-1 do
+    if i < wire[other(x)].count then
+      wire[other(x)].slot[i].stale := true;
+    endif;
+  endfor;
+  die[other(x)].unaware := true;
+
+  -- Requests of x already on the wire belong to the old session
+  for i: 0..WIRE_DEPTH-1 do
+    if i < wire[x].count then
+      wire[x].slot[i].fresh := false;
+    endif;
+  endfor;
+end;
+
+-- Training state entry
+
+procedure clear_step(x: die_t);
+begin
+  alias d: die[x] do
+    d.req_done := 0;
+    d.req_wait := false;
+    d.rsp_done := 0;
+    d.rsp_hold := false;
+    undefine d.phase;
+    undefine d.target;
+    undefine d.partner_pm;
+    undefine d.pm_answered;
+    undefine d.from_active;
+    undefine d.partner_retrain;
+  end;
+end;
+
+procedure enter(x: die_t; lt: lt_t);
+begin
+  alias d: die[x] do
+    clear_step(x);
+    d.lt := lt;
+    if lt = LT_ACTIVE then
+      d.phase := RUN;
+      d.partner_pm := PM_NONE;
+      d.pm_answered := false;
+    endif;
+  end;
+end;
+
+procedure enter_reset(x: die_t);
+begin
+  alias d: die[x] do
+    enter(x, LT_RESET);
+    undefine d.out_req;
+    undefine d.out_rsp;
+    d.out_error := false;
+    if d.sb = DONE then
+      sb_restart(x);
+    endif;
+  end;
+end;
+
+procedure enter_retrain(x: die_t; from_active: boolean; partner_seen: boolean);
+begin
+  alias d: die[x] do
+    enter(x, LT_RETRAIN);
+    d.from_active := from_active;
+    d.partner_retrain := partner_seen;
+    if partner_seen then
+      d.rsp_done := 1;
+    endif;
+  end;
+end;
+
+procedure enter_error(x: die_t; send: boolean);
+begin
+  alias d: die[x] do
+    enter(x, LT_TRAINERROR);
+    d.out_error := send;
+    -- The adapter sees LinkError and must request Active again to leave it
+    d.lp := LP_NOP;
+  end;
+end;
+
+-- A step ends in the same cycle as the event that completes it, because the
+-- partner's next request can follow its last response back to back
+procedure try_complete(x: die_t);
+begin
+  alias d: die[x] do
+    switch d.lt
+    case LT_LANEID, LT_LINKINIT, LT_RETRAIN:
+      if d.req_done = request_count(d.lt) & !d.req_wait
+         & d.rsp_done = request_count(d.lt) & !d.rsp_hold & isundefined(d.out_rsp) then
+        switch d.lt
+        case LT_LANEID: enter(x, LT_LINKINIT);
+        case LT_LINKINIT: enter(x, LT_ACTIVE);
+        else enter(x, LT_LANEID);
+        endswitch;
+      endif;
+    case LT_ACTIVE:
+      if d.phase = PM_WAIT & d.pm_answered & d.partner_pm != PM_NONE & isundefined(d.out_rsp) then
+        cover (d.target = TO_L2) != (d.partner_pm = PM_L2) "L1 request meets L2 request"; -- needs PM_BUDGET
+        if d.target = TO_L2 & d.partner_pm = PM_L2 then
+          enter(x, LT_L2);
+        else
+          enter(x, LT_L1);
+        endif;
+      endif;
+    else
+    endswitch;
+  end;
+end;
+
+-- Training receives a message from the router
+
+procedure deliver(x: die_t; m: entry_t);
+begin
+  alias d: die[x] do
+    if d.lt = LT_TRAINERROR then
+      return;
+    endif;
+
+    assert d.lt != LT_RESET & d.lt != LT_SBINIT "message delivered before SBINIT completed";
+
+    if m.kind = TRAIN_REQ & m.sub = S_ERROR then
+      enter_error(x, false);
+      return;
+    endif;
+
+    switch d.lt
+    case LT_LANEID, LT_LINKINIT, LT_RETRAIN:
+      if m.kind = TRAIN_REQ then
+        if d.lt = LT_RETRAIN & (m.sub = S_PM_L1 | m.sub = S_PM_L2) then
+          assert d.from_active & !d.partner_retrain "PM request in RETRAIN";
+          cover true "stale PM request dropped in RETRAIN"; -- needs PM_BUDGET
+        else
+          assert d.rsp_done < request_count(d.lt) & !d.rsp_hold & isundefined(d.out_rsp)
+            "request while another is open";
+          assert m.sub = request_of(d.lt, d.rsp_done) "request out of step";
+          d.rsp_done := d.rsp_done + 1;
+          if d.lt = LT_RETRAIN then
+            d.partner_retrain := true;
+          endif;
+          if answer_waits(d.lt) then
+            d.rsp_hold := true;
+          else
+            d.out_rsp := m.sub;
+          endif;
+        endif;
+      else
+        assert d.req_wait & isundefined(d.out_req) "response without request";
+        assert m.sub = request_of(d.lt, d.req_done) "response to another request";
+        d.req_done := d.req_done + 1;
+        d.req_wait := false;
+      endif;
+
+    case LT_ACTIVE:
+      if m.kind = TRAIN_REQ & m.sub = S_RETRAIN then
+        assert isundefined(d.out_rsp) "RETRAIN while a response is open";
+        d.out_rsp := S_RETRAIN;
+        if d.phase = PM_WAIT then
+          cover true "RETRAIN request meets own PM request"; -- needs PM_BUDGET
+          enter_retrain(x, true, true);
+        else
+          d.phase := STALL;
+          d.target := TO_RETRAIN;
+          d.partner_retrain := true;
+        endif;
+      elsif m.kind = TRAIN_REQ & (m.sub = S_PM_L1 | m.sub = S_PM_L2) then
+        assert d.partner_pm = PM_NONE "second PM request";
+        if m.sub = S_PM_L1 then
+          d.partner_pm := PM_L1;
+        else
+          d.partner_pm := PM_L2;
+        endif;
+        if d.phase = PM_WAIT then
+          assert isundefined(d.out_rsp) "PM request while a response is open";
+          d.out_rsp := m.sub;
+        endif;
+      elsif m.kind = TRAIN_RSP & (m.sub = S_PM_L1 | m.sub = S_PM_L2) then
+        assert d.phase = PM_WAIT & d.req_wait & isundefined(d.out_req) "PM response without request";
+        assert m.sub = pm_request(d.target) "PM response to another request";
+        d.pm_answered := true;
+        d.req_wait := false;
+      else
+        error "unexpected message in ACTIVE";
+      endif;
+
+    case LT_L1:
+      assert m.kind = TRAIN_REQ & m.sub = S_RETRAIN "unexpected message in L1";
+      assert isundefined(d.out_rsp) "RETRAIN while a response is open";
+      d.out_rsp := S_RETRAIN;
+      enter_retrain(x, false, true);
+
+    else
+      error "unexpected message in L2";
+    endswitch;
+  end;
+  try_complete(x);
+end;
+
+-- Deserializer
+
+procedure sb_receive(x: die_t; m: message_t);
+begin
+  alias d: die[x] do
+    if m.kind = SB_REQ & m.fresh then
+      d.unaware := false;
+    endif;
+
+    switch d.sb
+    case FLUSH, QUIET:
+      -- dropped or ignored
+
+    case WAIT, LOADED:
+      if m.kind = SB_REQ | m.kind = SB_RSP then
+        assert !m.stale "stale SBINIT message used";
+        if d.sb = WAIT & m.empty then
+          d.sb := LOADED;
+          d.send_credits := CREDITS;
+          d.sbinit_req := true;
+        endif;
+        if d.sb = LOADED & m.loaded then
+          d.sb := DONE;
+        endif;
+        if m.kind = SB_REQ then
+          d.sbinit_rsp := true;
+        endif;
+      endif;
+
+    case DONE:
+      switch m.kind
+      case SB_REQ:
+        assert !m.stale "stale SBINIT message used";
+        if m.loaded then
+          cover true "late SBINIT retry in DONE";
+          d.sbinit_rsp := true;
+        else
+          cover true "restart detected in DONE";
+          sb_restart(x);
+        endif;
+      case SB_RSP:
+      case SB_CREDIT:
+        assert !m.stale "stale credit accepted";
+        assert d.send_credits + m.credits <= CREDITS "credit overflow";
+        d.send_credits := d.send_credits + m.credits;
+      else
+        assert !m.stale "stale message accepted";
+        assert d.send_credits + m.credits <= CREDITS "credit overflow";
+        d.send_credits := d.send_credits + m.credits;
+        assert d.rx_count < QUEUE_DEPTH "receive queue overflow";
+        d.rxq[d.rx_count].kind := m.kind;
+        d.rxq[d.rx_count].sub := m.sub;
+        d.rx_count := d.rx_count + 1;
+      endswitch;
+    endswitch;
+  end;
+end;
+
+-- Serializer message builders
+
+procedure send_sbinit(x: die_t; kind: kind_t);
+var m: message_t;
+begin
+  undefine m;
+  m.kind := kind;
+  m.empty := die[x].sb = QUIET | die[x].sb = WAIT | die[x].sb = LOADED;
+  m.loaded := die[x].sb = LOADED | die[x].sb = DONE;
+  m.credits := 0;
+  m.stale := die[x].unaware;
+  m.fresh := kind = SB_REQ;
+  wire_push(x, m);
+end;
+
+function nothing_pending(x: die_t): boolean;
+begin
+  return !die[x].sbinit_req & !die[x].sbinit_rsp;
+end;
+
+startstate "power-up"
+  for x: die_t do
+    undefine wire[x].slot;
+    wire[x].count := 0;
+  endfor;
+  for x: die_t do
+    undefine die[x];
+    die[x].in_reset := false;
+    die[x].out_error := false;
+    die[x].lp := LP_NOP;
+    sb_restart(x);
+    enter(x, LT_RESET);
+  endfor;
+  for x: die_t do
+    die[x].unaware := false;
+  endfor;
+  resets_left := RESET_BUDGET;
+  retrains_left := RETRAIN_BUDGET;
+  pm_left := PM_BUDGET;
+  timeouts_left := TIMEOUT_BUDGET;
+end;
+
+ruleset x: die_t do
+
+  -- Sideband handshake
+
+  rule "flush complete"
+    die[x].sb = FLUSH & !die[x].in_reset & (die[x].lt = LT_RESET | die[x].lt = LT_SBINIT)
+  ==>
+  begin
+    die[x].sb := QUIET;
+    die[x].sbinit_req := true;
+  end;
+
+  rule "quiet time ends"
+    die[x].sb = QUIET & !die[x].sbinit_req & !die[other(x)].unaware & !stale_in_flight(other(x))
+  ==>
+  begin
+    die[x].sb := WAIT;
+  end;
+
+  rule "retry timer"
+    (die[x].sb = QUIET | die[x].sb = WAIT | die[x].sb = LOADED) & !die[x].sbinit_req & !die[x].in_reset
+  ==>
+  begin
+    die[x].sbinit_req := true;
+  end;
+
+  rule "send SBINIT_REQ"
+    die[x].sbinit_req & !die[x].in_reset & wire[x].count < WIRE_DEPTH
+  ==>
+  begin
+    send_sbinit(x, SB_REQ);
+    die[x].sbinit_req := false;
+  end;
+
+  rule "send SBINIT_RSP"
+    die[x].sbinit_rsp & !die[x].in_reset & wire[x].count < WIRE_DEPTH
+  ==>
+  begin
+    send_sbinit(x, SB_RSP);
+    die[x].sbinit_rsp := false;
+  end;
+
+  rule "send queued message"
+    nothing_pending(x) & die[x].sb = DONE & die[x].tx_count > 0 & die[x].send_credits > 0
+    & wire[x].count < WIRE_DEPTH
+  ==>
+  var m: message_t;
+  begin
+    undefine m;
+    m.kind := die[x].txq[0].kind;
+    m.sub := die[x].txq[0].sub;
+    m.credits := die[x].give_credits;
+    m.stale := die[x].unaware;
+    m.fresh := false;
+    wire_push(x, m);
+    die[x].give_credits := 0;
+    die[x].send_credits := die[x].send_credits - 1;
+    die[x].txq[0] := die[x].txq[1];
+    undefine die[x].txq[1];
+    die[x].tx_count := die[x].tx_count - 1;
+  end;
+
+  rule "send CREDIT"
+    nothing_pending(x) & die[x].sb = DONE & die[x].give_credits > 0
+    & (die[x].tx_count = 0 | die[x].send_credits = 0) & wire[x].count < WIRE_DEPTH
+  ==>
+  var m: message_t;
+  begin
+    undefine m;
+    cover true "credit-only message sent";
+    m.kind := SB_CREDIT;
+    m.credits := die[x].give_credits;
+    m.stale := die[x].unaware;
+    m.fresh := false;
+    wire_push(x, m);
+    die[x].give_credits := 0;
+  end;
+
+  rule "receive"
+    wire[other(x)].count > 0 & !die[x].in_reset
+  ==>
+  var m: message_t;
+  begin
+    m := wire[other(x)].slot[0];
+    wire_pop(other(x));
+    sb_receive(x, m);
+  end;
+
+  rule "lose message in reset"
+    wire[other(x)].count > 0 & die[x].in_reset
+  ==>
+  begin
+    wire_pop(other(x));
+  end;
+
+  -- Router on clk_core
+
+  rule "deliver to training"
+    die[x].rx_count > 0 & die[x].sb = DONE & die[x].lt != LT_RESET & die[x].lt != LT_SBINIT
+  ==>
+  var m: entry_t;
+  begin
+    m := die[x].rxq[0];
+    die[x].rxq[0] := die[x].rxq[1];
+    undefine die[x].rxq[1];
+    die[x].rx_count := die[x].rx_count - 1;
+    assert die[x].give_credits < CREDITS "credit return overflow";
+    die[x].give_credits := die[x].give_credits + 1;
+    deliver(x, m);
+  end;
+
+  rule "accept from training"
+    die[x].sb = DONE & die[x].tx_count < QUEUE_DEPTH
+    & (!isundefined(die[x].out_rsp) | !isundefined(die[x].out_req) | die[x].out_error)
+  ==>
+  begin
+    alias d: die[x] do
+      if !isundefined(d.out_rsp) then
+        d.txq[d.tx_count].kind := TRAIN_RSP;
+        d.txq[d.tx_count].sub := d.out_rsp;
+        undefine d.out_rsp;
+      elsif !isundefined(d.out_req) then
+        d.txq[d.tx_count].kind := TRAIN_REQ;
+        d.txq[d.tx_count].sub := d.out_req;
+        undefine d.out_req;
+      else
+        d.txq[d.tx_count].kind := TRAIN_REQ;
+        d.txq[d.tx_count].sub := S_ERROR;
+        d.out_error := false;
+      endif;
+      d.tx_count := d.tx_count + 1;
+    end;
+    try_complete(x);
+  end;
+
+  -- Training state machine
+
+  rule "RESET ends"
+    die[x].lt = LT_RESET
+  ==>
+  begin
+    enter(x, LT_SBINIT);
+  end;
+
+  rule "SBINIT ends"
+    die[x].lt = LT_SBINIT & die[x].sb = DONE
+  ==>
+  begin
+    enter(x, LT_LANEID);
+  end;
+
+  rule "sbinit_done falls"
+    die[x].lt != LT_RESET & die[x].lt != LT_SBINIT & die[x].lt != LT_TRAINERROR
+    & die[x].sb != DONE
+  ==>
+  begin
+    enter_reset(x);
+  end;
+
+  rule "send request"
+    (die[x].lt = LT_LANEID | die[x].lt = LT_LINKINIT | die[x].lt = LT_RETRAIN)
+    & die[x].req_done < request_count(die[x].lt) & !die[x].req_wait & isundefined(die[x].out_req)
+    & (die[x].lt != LT_LINKINIT | die[x].lp = LP_ACTIVE)
+  ==>
+  begin
+    die[x].out_req := request_of(die[x].lt, die[x].req_done);
+    die[x].req_wait := true;
+  end;
+
+  rule "responder wait ends"
+    die[x].rsp_hold & (die[x].lt != LT_LINKINIT | die[x].lp = LP_ACTIVE)
+  ==>
+  begin
+    die[x].out_rsp := request_of(die[x].lt, die[x].rsp_done - 1);
+    die[x].rsp_hold := false;
+  end;
+
+  rule "adapter requests L1 or L2"
+    die[x].lt = LT_ACTIVE & die[x].phase = RUN & (die[x].lp = LP_L1 | die[x].lp = LP_L2)
+  ==>
+  begin
+    die[x].phase := STALL;
+    if die[x].lp = LP_L2 then
+      die[x].target := TO_L2;
+    else
+      die[x].target := TO_L1;
+    endif;
+  end;
+
+  rule "local retrain cause"
+    retrains_left > 0 & die[x].lt = LT_ACTIVE
+    & (die[x].phase = RUN | (die[x].phase = STALL & die[x].target != TO_RETRAIN))
+  ==>
+  begin
+    retrains_left := retrains_left - 1;
+    die[x].phase := STALL;
+    die[x].target := TO_RETRAIN;
+    if isundefined(die[x].partner_retrain) then
+      die[x].partner_retrain := false;
+    endif;
+  end;
+
+  rule "stall and drain complete"
+    die[x].lt = LT_ACTIVE & die[x].phase = STALL
+  ==>
+  begin
+    alias d: die[x] do
+      if d.target = TO_RETRAIN then
+        enter_retrain(x, true, d.partner_retrain);
+      else
+        d.phase := PM_WAIT;
+        assert isundefined(d.out_req) "request open at PM";
+        d.out_req := pm_request(d.target);
+        d.req_wait := true;
+        if d.partner_pm != PM_NONE then
+          assert isundefined(d.out_rsp) "response open at PM";
+          if d.partner_pm = PM_L1 then
+            d.out_rsp := S_PM_L1;
+          else
+            d.out_rsp := S_PM_L2;
+          endif;
+        endif;
+      endif;
+    end;
+  end;
+
+  rule "adapter leaves L1"
+    die[x].lt = LT_L1 & die[x].lp = LP_ACTIVE
+  ==>
+  begin
+    enter_retrain(x, false, false);
+  end;
+
+  rule "adapter leaves L2"
+    die[x].lt = LT_L2 & die[x].lp = LP_ACTIVE
+  ==>
+  begin
+    enter_reset(x);
+  end;
+
+  rule "adapter leaves TRAINERROR"
+    die[x].lt = LT_TRAINERROR & die[x].lp = LP_ACTIVE
+  ==>
+  begin
+    enter_reset(x);
+  end;
+
+  rule "timeout"
+    timeouts_left > 0
+    & (die[x].lt = LT_LANEID | die[x].lt = LT_RETRAIN
+       | (die[x].lt = LT_ACTIVE & die[x].phase = PM_WAIT))
+  ==>
+  begin
+    timeouts_left := timeouts_left - 1;
+    enter_error(x, true);
+  end;
+
+  -- Adapter
+
+  -- The request is read only in these states, so an earlier change adds nothing
+  rule "adapter requests Active"
+    die[x].lp != LP_ACTIVE
+    & (die[x].lt = LT_LINKINIT | die[x].lt = LT_L1 | die[x].lt = LT_L2 | die[x].lt = LT_TRAINERROR)
+  ==>
+  begin
+    die[x].lp := LP_ACTIVE;
+  end;
+
+end;
+
+-- Adapters agree on a power state over their own messages, then both request it
+ruleset first: 0..1; second: 0..1 do
+  rule "adapters request PM"
+    pm_left > 0
+    & die[0].lt = LT_ACTIVE & die[0].phase = RUN & die[0].lp = LP_ACTIVE
+    & die[1].lt = LT_ACTIVE & die[1].phase = RUN & die[1].lp = LP_ACTIVE
+  ==>
+  begin
+    pm_left := pm_left - 1;
+    die[0].lp := (first = 0) ? LP_L1 : LP_L2;
+    die[1].lp := (second = 0) ? LP_L1 : LP_L2;
+  end;
+end;
+
+-- One reset of one domain on die 0, with or without a message cut short on its wire
+ruleset cut: boolean do
+  rule "clk_sb reset asserted"
+    resets_left > 0 & !die[0].in_reset
+  ==>
+  begin
+    resets_left := resets_left - 1;
+    die[0].in_reset := true;
+    if cut & wire[0].count > 0 then
+      cover true "message cut short by reset";
+      wire[0].count := wire[0].count - 1;
+      undefine wire[0].slot[wire[0].count];
+    endif;
+    sb_restart(0);
+  end;
+end;
+
+rule "clk_sb reset released"
+  die[0].in_reset
+==>
+begin
+  die[0].in_reset := false;
+end;
+
+rule "clk_core reset"
+  resets_left > 0 & !die[0].in_reset
+==>
+begin
+  resets_left := resets_left - 1;
+  enter_reset(0);
+  sb_restart(0);
+end;
+
+rule "link idle"
+  die[0].lt = LT_ACTIVE & die[0].phase = RUN & die[1].lt = LT_ACTIVE & die[1].phase = RUN
+  & wire[0].count = 0 & wire[1].count = 0
+==>
+begin
+end;
+
+-- Credits are conserved between two dies in DONE
+function credits_balance(x: die_t): boolean;
+var total: 0..20;
+begin
+  total := die[x].send_credits + die[other(x)].rx_count + die[other(x)].give_credits;
+  for i: 0..WIRE_DEPTH-1 do
+    if i < wire[x].count then
+      if wire[x].slot[i].kind = TRAIN_REQ | wire[x].slot[i].kind = TRAIN_RSP then
+        total := total + 1;
+      endif;
+    endif;
+    if i < wire[other(x)].count then
+      if wire[other(x)].slot[i].kind != SB_REQ & wire[other(x)].slot[i].kind != SB_RSP then
+        total := total + wire[other(x)].slot[i].credits;
+      endif;
+    endif;
+  endfor;
+  return total = CREDITS;
+end;
+
+invariant "credits conserved"
+  (die[0].sb = DONE & die[1].sb = DONE & !die[0].unaware & !die[1].unaware
+   & !stale_in_flight(0) & !stale_in_flight(1))
+  -> (credits_balance(0) & credits_balance(1));
+
+invariant "both dies agree on L1 or L2"
+  (die[0].lt = LT_L2 -> die[1].lt != LT_L1) & (die[1].lt = LT_L2 -> die[0].lt != LT_L1);
+
+cover "receive queue full" die[0].rx_count = QUEUE_DEPTH | die[1].rx_count = QUEUE_DEPTH;
+cover "sender out of credits with a message queued" (die[0].send_credits = 0 & die[0].tx_count > 0) | (die[1].send_credits = 0 & die[1].tx_count > 0);
+cover "both dies in L2" die[0].lt = LT_L2 & die[1].lt = LT_L2; -- needs PM_BUDGET
+cover "both dies in TRAINERROR" die[0].lt = LT_TRAINERROR & die[1].lt = LT_TRAINERROR; -- needs TIMEOUT_BUDGET
+cover "one die in SBINIT while the other is in ACTIVE" (die[0].lt = LT_SBINIT & die[1].lt = LT_ACTIVE) | (die[1].lt = LT_SBINIT & die[0].lt = LT_ACTIVE);
+
+liveness "link can always come up"
+  die[0].lt = LT_ACTIVE & die[0].phase = RUN & die[1].lt = LT_ACTIVE & die[1].phase = RUN;

@@ -1,0 +1,757 @@
+// Training unit testbench
+
+`timescale 1ns / 1ps
+
+module tb_train;
+  import lphy_pkg::*;
+
+  localparam int LATENCY = 100;
+  localparam int SBINIT_DELAY = 400;
+  localparam logic [23:0] TEST_TIMEOUT = 24'd200000;
+
+  logic clk = 1'b0;
+  always #0.5 clk = ~clk;
+
+  // Per-die ports
+  logic rst_n [2];
+  logic [3:0] lp_state_req [2];
+  logic [3:0] pl_state_sts [2];
+  logic lp_linkerror [2];
+  logic pl_inband_pres [2];
+  logic pl_error [2];
+  logic pl_cerror [2];
+  logic pl_nferror [2];
+  logic pl_trainerror [2];
+  logic pl_phyinrecenter [2];
+  logic pl_stallreq [2];
+  logic lp_stallack [2];
+  logic [2:0] pl_speedmode [2];
+  logic [2:0] pl_lnk_cfg [2];
+  logic pl_clk_req [2];
+  logic lp_clk_ack [2];
+  logic lp_wake_req [2];
+  logic pl_wake_ack [2];
+  logic sbinit_start [2];
+  logic sbinit_done [2];
+  logic msg_out_vld [2];
+  logic msg_out_rdy [2];
+  logic [127:0] msg_out [2];
+  logic msg_in_vld [2];
+  logic [127:0] msg_in [2];
+  logic [23:0] timeout [2];
+  logic force_x16 [2];
+  logic retrain [2];
+  logic [3:0] state [2];
+  logic [1:0] tx_mode [2];
+  logic tx_accept [2];
+  logic tx_reseed [2];
+  logic tx_clk_run [2];
+  logic tx_empty [2];
+  logic [1:0] tx_width [2];
+  logic tx_reversed [2];
+  logic [5:0] tx_fail_a [2];
+  logic tx_fail_a_vld [2];
+  logic [5:0] tx_fail_b [2];
+  logic tx_fail_b_vld [2];
+  logic [1:0] rx_width [2];
+  logic [5:0] rx_fail_a [2];
+  logic rx_fail_a_vld [2];
+  logic [5:0] rx_fail_b [2];
+  logic rx_fail_b_vld [2];
+  logic rx_deliver [2];
+  logic rx_reseed [2];
+  logic rx_ready [2];
+  logic rx_reset_seen [2];
+  logic rx_overflow [2];
+  logic rx_valid_error [2];
+  logic sb_link_error [2];
+  logic compare_start [2];
+  logic compare_phase [2];
+  logic compare_done [2];
+  logic [33:0] compare_fail [2];
+  logic laneid_start [2];
+  logic laneid_done [2];
+  logic [33:0] laneid_match [2];
+  logic [33:0] laneid_swap [2];
+
+  // Die 0 compares in one phase, die 1 in two
+  for (genvar d = 0; d < 2; d++) begin : g_die
+    lphy_train #(
+      .COMPARE_LANES(d == 0 ? 34 : 17)
+    ) u_train (
+      .clk(clk),
+      .rst_n(rst_n[d]),
+      .lp_state_req(lp_state_req[d]),
+      .pl_state_sts(pl_state_sts[d]),
+      .lp_linkerror(lp_linkerror[d]),
+      .pl_inband_pres(pl_inband_pres[d]),
+      .pl_error(pl_error[d]),
+      .pl_cerror(pl_cerror[d]),
+      .pl_nferror(pl_nferror[d]),
+      .pl_trainerror(pl_trainerror[d]),
+      .pl_phyinrecenter(pl_phyinrecenter[d]),
+      .pl_stallreq(pl_stallreq[d]),
+      .lp_stallack(lp_stallack[d]),
+      .pl_speedmode(pl_speedmode[d]),
+      .pl_lnk_cfg(pl_lnk_cfg[d]),
+      .pl_clk_req(pl_clk_req[d]),
+      .lp_clk_ack(lp_clk_ack[d]),
+      .lp_wake_req(lp_wake_req[d]),
+      .pl_wake_ack(pl_wake_ack[d]),
+      .sbinit_start(sbinit_start[d]),
+      .sbinit_done(sbinit_done[d]),
+      .msg_out_vld(msg_out_vld[d]),
+      .msg_out_rdy(msg_out_rdy[d]),
+      .msg_out(msg_out[d]),
+      .msg_in_vld(msg_in_vld[d]),
+      .msg_in(msg_in[d]),
+      .timeout(timeout[d]),
+      .force_x16(force_x16[d]),
+      .retrain(retrain[d]),
+      .state(state[d]),
+      .tx_mode(tx_mode[d]),
+      .tx_accept(tx_accept[d]),
+      .tx_reseed(tx_reseed[d]),
+      .tx_clk_run(tx_clk_run[d]),
+      .tx_empty(tx_empty[d]),
+      .tx_width(tx_width[d]),
+      .tx_reversed(tx_reversed[d]),
+      .tx_fail_a(tx_fail_a[d]),
+      .tx_fail_a_vld(tx_fail_a_vld[d]),
+      .tx_fail_b(tx_fail_b[d]),
+      .tx_fail_b_vld(tx_fail_b_vld[d]),
+      .rx_width(rx_width[d]),
+      .rx_fail_a(rx_fail_a[d]),
+      .rx_fail_a_vld(rx_fail_a_vld[d]),
+      .rx_fail_b(rx_fail_b[d]),
+      .rx_fail_b_vld(rx_fail_b_vld[d]),
+      .rx_deliver(rx_deliver[d]),
+      .rx_reseed(rx_reseed[d]),
+      .rx_ready(rx_ready[d]),
+      .rx_reset_seen(rx_reset_seen[d]),
+      .rx_overflow(rx_overflow[d]),
+      .rx_valid_error(rx_valid_error[d]),
+      .sb_link_error(sb_link_error[d]),
+      .compare_start(compare_start[d]),
+      .compare_phase(compare_phase[d]),
+      .compare_done(compare_done[d]),
+      .compare_fail(compare_fail[d]),
+      .laneid_start(laneid_start[d]),
+      .laneid_done(laneid_done[d]),
+      .laneid_match(laneid_match[d]),
+      .laneid_swap(laneid_swap[d])
+    );
+  end
+
+  // Test configuration of each receive direction (die d receives from the other)
+  logic reversed_wiring [2];
+  logic [33:0] laneid_failures [2];
+  logic [33:0] compare_failures [2];
+  int errors = 0;
+  longint cycle = 0;
+  string test;
+  logic trace = 1'b0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  task automatic fail(input string text);
+    $display("FAIL %0d: %s", cycle, text);
+    errors++;
+  endtask
+
+  // Sideband: SBINIT handshake, message flight and delivery
+  typedef struct {
+    logic [127:0] message;
+    longint due;
+  } flight_t;
+
+  flight_t flight [2][$];
+  logic session_up = 1'b0;
+  longint restart_at = 0;
+  longint session_ready_at = 0;
+  logic start_q [2];
+  int burst = 0;
+  int back_to_back = 0;
+  int stale_pm = 0;
+  int retrain_in_stall = 0;
+  logic last_was_rsp [2];
+
+  task automatic sideband_restart();
+    session_up = 1'b0;
+    sbinit_done[0] = 1'b0;
+    sbinit_done[1] = 1'b0;
+    flight[0].delete();
+    flight[1].delete();
+  endtask
+
+  always @(posedge clk) begin
+    for (int d = 0; d < 2; d++) begin
+      start_q[d] <= sbinit_start[d];
+
+      // A rising sbinit_start restarts a completed session after the clk_sb crossing,
+      // and the partner follows
+      if (sbinit_start[d] && !start_q[d] && session_up) begin
+        restart_at = cycle + 20;
+      end
+    end
+    if (restart_at != 0 && cycle >= restart_at) begin
+      restart_at = 0;
+      sideband_restart();
+    end
+
+    // Both dies in SBINIT complete the handshake after a while
+    if (!session_up && sbinit_start[0] && sbinit_start[1]) begin
+      if (session_ready_at == 0) begin
+        session_ready_at = cycle + SBINIT_DELAY;
+      end else if (cycle >= session_ready_at) begin
+        session_up = 1'b1;
+        session_ready_at = 0;
+        sbinit_done[0] <= 1'b1;
+        sbinit_done[1] <= 1'b1;
+      end
+    end
+
+    for (int d = 0; d < 2; d++) begin
+      msg_in_vld[d] <= 1'b0;
+
+      // Accept a message from training
+      if (msg_out_vld[d] && msg_out_rdy[d]) begin
+        flight_t entry;
+        longint due;
+        due = cycle + LATENCY;
+        if (burst != 0) begin
+          due = ((due + burst - 1) / burst) * burst;
+        end
+        entry.message = msg_out[d];
+        entry.due = due;
+        flight[d].push_back(entry);
+      end
+
+      // Deliver one message a cycle once it is due
+      if (flight[1 - d].size() != 0 && sbinit_done[d] && flight[1 - d][0].due <= cycle) begin
+        if (trace) begin
+          $display("%0d: die %0d gets %s %h info %h", cycle, d,
+                   flight[1 - d][0].message[0] ? "RSP" : "REQ", flight[1 - d][0].message[15:8],
+                   flight[1 - d][0].message[31:16]);
+        end
+        msg_in_vld[d] <= 1'b1;
+        msg_in[d] <= flight[1 - d][0].message;
+        if (last_was_rsp[d] && flight[1 - d][0].message[7:0] == SB_TRAIN_REQ) begin
+          back_to_back++;
+        end
+        last_was_rsp[d] <= flight[1 - d][0].message[7:0] == SB_TRAIN_RSP;
+
+        // Count the collisions that the retrain test must reach
+        if (flight[1 - d][0].message[15:0] == {8'h09, SB_TRAIN_REQ} && state[d] == LT_RETRAIN) begin
+          stale_pm++;
+        end
+        if (flight[1 - d][0].message[15:0] == {8'h0B, SB_TRAIN_REQ} && state[d] == LT_ACTIVE && pl_stallreq[d]) begin
+          retrain_in_stall++;
+        end
+        void'(flight[1 - d].pop_front());
+      end else begin
+        last_was_rsp[d] <= 1'b0;
+      end
+    end
+  end
+
+  // The router takes messages only while sbinit_done is 1, with an occasional stall
+  always @(posedge clk) begin
+    for (int d = 0; d < 2; d++) begin
+      msg_out_rdy[d] <= sbinit_done[d] && (($urandom % 4) != 0);
+    end
+  end
+
+  // Lane checks of each receiver
+  int laneid_count [2];
+  logic laneid_armed [2];
+  int compare_count [2];
+  logic compare_armed [2];
+  logic compare_reseeded [2];
+  logic compare_phase_q [2];
+  int tx_idle_count [2];
+
+  function automatic logic [33:0] phase_lanes(input int d, input logic phase);
+    logic [33:0] lanes;
+    int split;
+    split = d == 0 ? 34 : 17;
+    for (int p = 0; p < 34; p++) begin
+      lanes[p] = phase ? p >= split : p < split;
+    end
+    return lanes;
+  endfunction
+
+  always @(posedge clk) begin
+    for (int d = 0; d < 2; d++) begin
+      int p;
+      p = 1 - d;
+      laneid_done[d] <= 1'b0;
+      compare_done[d] <= 1'b0;
+
+      // Lane ID needs 16 cycles of lane IDs from the partner after the start
+      if (laneid_start[d]) begin
+        if (!rx_ready[d]) begin
+          fail($sformatf("die %0d started the lane ID check without rx_ready", d));
+        end
+        laneid_armed[d] <= 1'b1;
+        laneid_count[d] <= 0;
+      end else if (laneid_armed[d] && tx_mode[p] == TXMODE_LANEID) begin
+        laneid_count[d] <= laneid_count[d] + 1;
+        if (laneid_count[d] == 15) begin
+          laneid_armed[d] <= 1'b0;
+          laneid_done[d] <= 1'b1;
+          laneid_match[d] <= reversed_wiring[d] ? 34'd0 : ~laneid_failures[d];
+          laneid_swap[d] <= reversed_wiring[d] ? ~laneid_failures[d] : 34'd0;
+        end
+      end
+
+      // Compare needs a reseed and then 32 pattern cycles from the partner
+      if (compare_start[d]) begin
+        compare_armed[d] <= 1'b1;
+        compare_count[d] <= 0;
+        compare_reseeded[d] <= 1'b0;
+        compare_phase_q[d] <= compare_phase[d];
+        if (tx_mode[p] != TXMODE_IDLE) begin
+          fail($sformatf("die %0d started a compare while the partner was not idle", d));
+        end
+      end else if (compare_armed[d]) begin
+        if (tx_reseed[p]) begin
+          compare_reseeded[d] <= 1'b1;
+        end
+        if (tx_mode[p] == TXMODE_PATTERN) begin
+          if (!compare_reseeded[d]) begin
+            fail($sformatf("die %0d sent a pattern without a reseed", p));
+          end
+          if (tx_reversed[p] != reversed_wiring[d]) begin
+            fail($sformatf("die %0d sent a pattern with the wrong reversal", p));
+          end
+          compare_count[d] <= compare_count[d] + 1;
+          if (compare_count[d] == 31) begin
+            compare_armed[d] <= 1'b0;
+            compare_done[d] <= 1'b1;
+            compare_fail[d] <= compare_failures[d] & phase_lanes(d, compare_phase_q[d]);
+          end
+        end
+      end
+
+      // Transmit pipeline empties a few cycles after accept falls
+      tx_idle_count[d] <= tx_accept[d] ? 0 : (tx_idle_count[d] < 8 ? tx_idle_count[d] + 1 : 8);
+    end
+  end
+
+  for (genvar d = 0; d < 2; d++) begin : g_empty
+    assign tx_empty[d] = tx_idle_count[d] >= 5;
+  end
+
+  // Adapter handshakes
+  always @(posedge clk) begin
+    for (int d = 0; d < 2; d++) begin
+      lp_stallack[d] <= pl_stallreq[d];
+      lp_clk_ack[d] <= pl_clk_req[d];
+    end
+  end
+
+  // Forwarded clock must run in the training states and nowhere else
+  logic stallack_q [2];
+  int error_pulses [2] = '{0, 0};
+
+  always @(posedge clk) begin
+    for (int d = 0; d < 2; d++) begin
+      stallack_q[d] <= lp_stallack[d] && pl_stallreq[d];
+      if (rst_n[d]) begin
+        if (tx_clk_run[d] != (state[d] inside {LT_MBINIT_PARAM, LT_MBINIT_LANEID, LT_MBINIT_REPAIR,
+                                               LT_MBTRAIN, LT_LINKINIT, LT_RETRAIN})) begin
+          fail($sformatf("die %0d tx_clk_run %0d in state %0d", d, tx_clk_run[d], state[d]));
+        end
+        if (tx_accept[d] && (pl_state_sts[d] != RDI_ACTIVE || stallack_q[d])) begin
+          fail($sformatf("die %0d accepts outside Active or after the stall acknowledge", d));
+        end
+        if (pl_error[d]) begin
+          error_pulses[d]++;
+        end
+        if (pl_nferror[d] || pl_cerror[d]) begin
+          fail($sformatf("die %0d reported a sideband or correctable error", d));
+        end
+      end
+    end
+  end
+
+  // Reference lane map, from the training section of the interface specification
+  task automatic expected_map(input logic [33:0] failed, input logic force_half, output logic ok,
+                              output logic [1:0] width, output int fa, output int fb);
+    int first;
+    int last;
+    int count;
+    ok = 1'b0;
+    width = WIDTH_X32;
+    fa = -1;
+    fb = -1;
+    for (int region = force_half ? 1 : 0; region < 3 && !ok; region++) begin
+      first = region == 2 ? 16 : 0;
+      last = region == 1 ? 17 : 33;
+      count = 0;
+      fa = -1;
+      fb = -1;
+      for (int lane = first; lane <= last; lane++) begin
+        if (failed[lane]) begin
+          if (count == 0) fa = lane;
+          if (count == 1) fb = lane;
+          count++;
+        end
+      end
+      if (count <= 2) begin
+        ok = 1'b1;
+        width = 2'(region);
+      end
+    end
+  endtask
+
+  // Check the lane map that die d chose for its transmit direction
+  task automatic check_map(input int d);
+    int p;
+    logic ok;
+    logic [1:0] width;
+    int fa;
+    int fb;
+    int tx_a;
+    int tx_b;
+    p = 1 - d;
+    expected_map(laneid_failures[p] | compare_failures[p], force_x16[d], ok, width, fa, fb);
+    if (tx_width[d] != width || rx_width[p] != width) begin
+      fail($sformatf("die %0d width %0d, partner rx width %0d, expected %0d", d, tx_width[d], rx_width[p], width));
+    end
+    if (tx_reversed[d] != reversed_wiring[p]) begin
+      fail($sformatf("die %0d tx_reversed %0d", d, tx_reversed[d]));
+    end
+    if ((rx_fail_a_vld[p] ? int'(rx_fail_a[p]) : -1) != fa || (rx_fail_b_vld[p] ? int'(rx_fail_b[p]) : -1) != fb) begin
+      fail($sformatf("die %0d receive map %0d %0d, expected %0d %0d", p, rx_fail_a[p], rx_fail_b[p], fa, fb));
+    end
+    tx_a = fa < 0 ? -1 : (reversed_wiring[p] ? 33 - (fb < 0 ? fa : fb) : fa);
+    tx_b = fb < 0 ? -1 : (reversed_wiring[p] ? 33 - fa : fb);
+    if ((tx_fail_a_vld[d] ? int'(tx_fail_a[d]) : -1) != tx_a || (tx_fail_b_vld[d] ? int'(tx_fail_b[d]) : -1) != tx_b) begin
+      fail($sformatf("die %0d transmit map %0d %0d, expected %0d %0d", d, tx_fail_a[d], tx_fail_b[d], tx_a, tx_b));
+    end
+  endtask
+
+  // Wait helpers
+  task automatic wait_state(input int d, input logic [3:0] lt, input int limit, input string what);
+    int n;
+    n = 0;
+    while (state[d] != lt && n < limit) begin
+      @(posedge clk);
+      n++;
+    end
+    if (state[d] != lt) begin
+      fail($sformatf("die %0d did not reach %s (state %0d)", d, what, state[d]));
+    end
+  endtask
+
+  task automatic wait_both(input logic [3:0] lt, input int limit, input string what);
+    wait_state(0, lt, limit, what);
+    wait_state(1, lt, limit, what);
+  endtask
+
+  task automatic pulse(ref logic signal [2], input int d);
+    @(posedge clk);
+    signal[d] <= 1'b1;
+    @(posedge clk);
+    signal[d] <= 1'b0;
+  endtask
+
+  task automatic reset_all();
+    for (int d = 0; d < 2; d++) begin
+      rst_n[d] = 1'b0;
+      lp_state_req[d] = RDI_NOP;
+      lp_linkerror[d] = 1'b0;
+      lp_wake_req[d] = 1'b0;
+      timeout[d] = TEST_TIMEOUT;
+      force_x16[d] = 1'b0;
+      retrain[d] = 1'b0;
+      rx_ready[d] = 1'b1;
+      rx_reset_seen[d] = 1'b0;
+      rx_overflow[d] = 1'b0;
+      rx_valid_error[d] = 1'b0;
+      sb_link_error[d] = 1'b0;
+      reversed_wiring[d] = 1'b0;
+      laneid_failures[d] = '0;
+      compare_failures[d] = '0;
+      laneid_armed[d] = 1'b0;
+      compare_armed[d] = 1'b0;
+      laneid_match[d] = '0;
+      laneid_swap[d] = '0;
+      compare_fail[d] = '0;
+      msg_in[d] = '0;
+      last_was_rsp[d] = 1'b0;
+      tx_idle_count[d] = 8;
+    end
+    sideband_restart();
+    repeat (4) @(posedge clk);
+    rst_n[0] = 1'b1;
+    rst_n[1] = 1'b1;
+  endtask
+
+  // Bring the link up with both adapters requesting Active
+  task automatic bring_up(input string what);
+    lp_state_req[0] = RDI_ACTIVE;
+    lp_state_req[1] = RDI_ACTIVE;
+    wait_both(LT_ACTIVE, 60000, what);
+    repeat (4) @(posedge clk);
+    for (int d = 0; d < 2; d++) begin
+      if (pl_state_sts[d] != RDI_ACTIVE || tx_mode[d] != TXMODE_DATA || !tx_accept[d]
+          || !rx_deliver[d] || !pl_inband_pres[d] || pl_stallreq[d]) begin
+        fail($sformatf("die %0d not fully Active after %s", d, what));
+      end
+    end
+  endtask
+
+  task automatic check_lnk_cfg();
+    for (int d = 0; d < 2; d++) begin
+      logic [2:0] expect_cfg;
+      expect_cfg = (tx_width[d] == WIDTH_X32 && rx_width[d] == WIDTH_X32) ? 3'b011 : 3'b010;
+      if (pl_lnk_cfg[d] != expect_cfg) begin
+        fail($sformatf("die %0d pl_lnk_cfg %b", d, pl_lnk_cfg[d]));
+      end
+    end
+  endtask
+
+  // Enter a power state with the given adapter requests
+  task automatic enter_power(input logic [3:0] request0, input logic [3:0] request1);
+    lp_state_req[0] = request0;
+    lp_state_req[1] = request1;
+  endtask
+
+  // Tests
+
+  task automatic test_bring_up();
+    bring_up("bring-up");
+    check_map(0);
+    check_map(1);
+    check_lnk_cfg();
+  endtask
+
+  task automatic test_reversal_repair();
+    reversed_wiring[1] = 1'b1;
+    laneid_failures[1] = (34'd1 << 3);
+    compare_failures[1] = (34'd1 << 20);
+    compare_failures[0] = (34'd1 << 16);
+    bring_up("reversal and repair");
+    check_map(0);
+    check_map(1);
+    check_lnk_cfg();
+  endtask
+
+  task automatic test_degrade();
+    laneid_failures[1] = (34'd1 << 20);
+    compare_failures[1] = (34'd1 << 25) | (34'd1 << 30);
+    laneid_failures[0] = (34'd1 << 1) | (34'd1 << 2);
+    compare_failures[0] = (34'd1 << 5) | (34'd1 << 30);
+    reversed_wiring[0] = 1'b1;
+    bring_up("degrade");
+    check_map(0);
+    check_map(1);
+    check_lnk_cfg();
+  endtask
+
+  task automatic test_force_x16();
+    force_x16[0] = 1'b1;
+    compare_failures[1] = (34'd1 << 17);
+    bring_up("forced x16");
+    check_map(0);
+    check_map(1);
+    check_lnk_cfg();
+  endtask
+
+  task automatic test_no_half();
+    laneid_failures[1] = (34'd1 << 2) | (34'd1 << 5) | (34'd1 << 9);
+    compare_failures[1] = (34'd1 << 20) | (34'd1 << 25) | (34'd1 << 30);
+    lp_state_req[0] = RDI_ACTIVE;
+    lp_state_req[1] = RDI_ACTIVE;
+    wait_both(LT_TRAINERROR, 60000, "TRAINERROR");
+    for (int d = 0; d < 2; d++) begin
+      if (pl_state_sts[d] != RDI_LINKERROR || !pl_trainerror[d] || pl_inband_pres[d]) begin
+        fail($sformatf("die %0d status in TRAINERROR", d));
+      end
+    end
+
+    // Leave through RESET once the lanes are good again
+    laneid_failures[1] = '0;
+    compare_failures[1] = '0;
+    lp_state_req[0] = RDI_NOP;
+    lp_state_req[1] = RDI_NOP;
+    repeat (2000) @(posedge clk);
+    if (state[0] != LT_TRAINERROR || state[1] != LT_TRAINERROR) begin
+      fail("TRAINERROR left without a request");
+    end
+    bring_up("recovery from TRAINERROR");
+  endtask
+
+  task automatic test_rx_ready_late();
+    rx_ready[1] = 1'b0;
+    lp_state_req[0] = RDI_ACTIVE;
+    lp_state_req[1] = RDI_ACTIVE;
+    wait_state(0, LT_MBINIT_LANEID, 20000, "MBINIT_LANEID");
+    repeat (20000) @(posedge clk);
+    if (state[0] != LT_MBINIT_LANEID || tx_mode[0] != TXMODE_IDLE) begin
+      fail("die 0 went past LANEID_START before the partner's rx_ready");
+    end
+    rx_ready[1] = 1'b1;
+    bring_up("late rx_ready");
+  endtask
+
+  task automatic test_timeout();
+    rx_ready[1] = 1'b0;
+    timeout[0] = 24'd5000;
+    timeout[1] = 24'd5000;
+    lp_state_req[0] = RDI_ACTIVE;
+    lp_state_req[1] = RDI_ACTIVE;
+    wait_both(LT_TRAINERROR, 30000, "TRAINERROR after the timeout");
+  endtask
+
+  task automatic test_l1();
+    bring_up("bring-up");
+    enter_power(RDI_L1, RDI_L1);
+    wait_both(LT_L1, 20000, "L1");
+    repeat (4) @(posedge clk);
+    for (int d = 0; d < 2; d++) begin
+      if (pl_state_sts[d] != RDI_L1 || tx_mode[d] != TXMODE_IDLE || pl_stallreq[d] || tx_accept[d]) begin
+        fail($sformatf("die %0d status in L1", d));
+      end
+    end
+
+    // Die 0 wakes the link, die 1 follows on the partner's request
+    repeat (1000) @(posedge clk);
+    lp_state_req[0] = RDI_ACTIVE;
+    wait_both(LT_RETRAIN, 20000, "RETRAIN from L1");
+    lp_state_req[1] = RDI_ACTIVE;
+    wait_both(LT_ACTIVE, 60000, "Active after L1");
+  endtask
+
+  task automatic test_l1_meets_l2();
+    bring_up("bring-up");
+    enter_power(RDI_L1, RDI_L2);
+    wait_both(LT_L1, 20000, "L1 from L1 against L2");
+    lp_state_req[0] = RDI_ACTIVE;
+    lp_state_req[1] = RDI_ACTIVE;
+    wait_both(LT_ACTIVE, 60000, "Active after L1");
+  endtask
+
+  task automatic test_l2();
+    bring_up("bring-up");
+    enter_power(RDI_L2, RDI_L2);
+    wait_both(LT_L2, 20000, "L2");
+    repeat (1000) @(posedge clk);
+    lp_state_req[1] = RDI_ACTIVE;
+    wait_state(0, LT_RESET, 20000, "RESET after the partner left L2");
+    lp_state_req[0] = RDI_ACTIVE;
+    wait_both(LT_ACTIVE, 60000, "Active after L2");
+  endtask
+
+  task automatic test_rx_reset_retrain();
+    bring_up("bring-up");
+    pulse(rx_reset_seen, 1);
+    wait_both(LT_RETRAIN, 20000, "RETRAIN");
+    if (pl_state_sts[0] != RDI_RETRAIN) begin
+      fail("die 0 status in RETRAIN");
+    end
+    wait_both(LT_ACTIVE, 60000, "Active after retrain");
+  endtask
+
+  task automatic test_retrain_meets_pm();
+    bring_up("bring-up");
+    lp_state_req[0] = RDI_L1;
+    pulse(rx_overflow, 1);
+    wait_both(LT_RETRAIN, 20000, "RETRAIN against L1");
+    if (stale_pm == 0 || retrain_in_stall == 0) begin
+      fail($sformatf("collision not reached (stale PM %0d, RETRAIN in stall %0d)", stale_pm, retrain_in_stall));
+    end
+    if (error_pulses[1] != 1 || error_pulses[0] != 0) begin
+      fail($sformatf("pl_error pulses %0d and %0d, expected 0 and 1", error_pulses[0], error_pulses[1]));
+    end
+    lp_state_req[0] = RDI_ACTIVE;
+    wait_both(LT_ACTIVE, 60000, "Active after retrain");
+  endtask
+
+  task automatic test_sideband_restart();
+    bring_up("bring-up");
+    repeat (500) @(posedge clk);
+    sideband_restart();
+    wait_both(LT_SBINIT, 1000, "SBINIT after a sideband restart");
+    if (pl_inband_pres[0] || pl_inband_pres[1]) begin
+      fail("pl_inband_pres stayed 1 through RESET");
+    end
+    wait_both(LT_ACTIVE, 60000, "Active after a sideband restart");
+  endtask
+
+  task automatic test_unexpected();
+    bring_up("bring-up");
+    @(posedge clk);
+    msg_in[0] <= {64'd0, 48'd0, 8'h08, SB_TRAIN_RSP};
+    msg_in_vld[0] <= 1'b1;
+    @(posedge clk);
+    msg_in_vld[0] <= 1'b0;
+    wait_both(LT_TRAINERROR, 20000, "TRAINERROR after an unexpected message");
+    repeat (1000) @(posedge clk);
+    if (state[0] != LT_TRAINERROR || state[1] != LT_TRAINERROR) begin
+      fail("TRAINERROR left while the adapter still requested Active");
+    end
+    lp_state_req[0] = RDI_NOP;
+    lp_state_req[1] = RDI_NOP;
+    repeat (10) @(posedge clk);
+    bring_up("recovery from TRAINERROR");
+  endtask
+
+  task automatic test_back_to_back();
+    burst = 512;
+    bring_up("bring-up with bursts");
+    enter_power(RDI_L1, RDI_L1);
+    wait_both(LT_L1, 20000, "L1");
+    lp_state_req[0] = RDI_ACTIVE;
+    lp_state_req[1] = RDI_ACTIVE;
+    wait_both(LT_ACTIVE, 60000, "Active after L1");
+    if (back_to_back == 0) begin
+      fail("no request followed a response back to back");
+    end
+    $display("back-to-back deliveries: %0d", back_to_back);
+    burst = 0;
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "bring_up";
+    end
+    trace = $test$plusargs("trace");
+    $display("test %s", test);
+    reset_all();
+    case (test)
+      "bring_up": test_bring_up();
+      "reversal_repair": test_reversal_repair();
+      "degrade": test_degrade();
+      "force_x16": test_force_x16();
+      "no_half": test_no_half();
+      "rx_ready_late": test_rx_ready_late();
+      "timeout": test_timeout();
+      "l1": test_l1();
+      "l1_meets_l2": test_l1_meets_l2();
+      "l2": test_l2();
+      "rx_reset_retrain": test_rx_reset_retrain();
+      "retrain_meets_pm": test_retrain_meets_pm();
+      "sideband_restart": test_sideband_restart();
+      "unexpected": test_unexpected();
+      "step_back_to_back": test_back_to_back();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    repeat (10) @(posedge clk);
+    if (test != "retrain_meets_pm" && (error_pulses[0] != 0 || error_pulses[1] != 0)) begin
+      fail("pl_error without an injected error");
+    end
+    if (errors == 0) begin
+      $display("PASS %s (%0d cycles)", test, cycle);
+    end else begin
+      $display("FAIL %s with %0d errors", test, errors);
+    end
+    $finish;
+  end
+
+endmodule
