@@ -1,0 +1,67 @@
+# Physical flow for lphy, synthesis through placement
+
+FLOW_BUILD := build/lphy
+FLOW_LOGS := $(FLOW_BUILD)/logs
+OPENROAD ?= openroad
+YOSYS ?= yosys
+
+# RTL, package first; STUB_DIR supplies stand-ins for units not yet in rtl/
+RTL_FILES := rtl/lphy_pkg.sv $(filter-out rtl/lphy_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+ifneq ($(STUB_DIR),)
+RTL_FILES += $(filter-out $(addprefix $(STUB_DIR)/,$(notdir $(RTL_FILES))),$(sort $(wildcard $(STUB_DIR)/*.sv)))
+endif
+export RTL_FILES
+
+FLOW_SETTINGS := flow/settings.tcl flow/scripts/load.tcl
+FLOW_TIMING := flow/sdc/lphy_func.sdc flow/scripts/read_sdc.tcl flow/scripts/check_constraints.tcl
+
+.PHONY: synth floorplan global_place place flow-check-bad FORCE
+
+synth: $(FLOW_BUILD)/1_synth.odb
+floorplan: $(FLOW_BUILD)/7_scan_swap.odb
+global_place: $(FLOW_BUILD)/8_global_place.odb
+place: $(FLOW_BUILD)/10_place.odb
+
+# Stage inputs
+$(FLOW_BUILD)/1_synth_netlist.stamp: $(RTL_FILES) flow/settings.tcl flow/scripts/synth.tcl
+$(FLOW_BUILD)/1_synth.stamp: $(FLOW_BUILD)/1_synth.v $(FLOW_SETTINGS) $(FLOW_TIMING) flow/scripts/synth_odb.tcl
+$(FLOW_BUILD)/2_floorplan.stamp: $(FLOW_BUILD)/1_synth.odb $(FLOW_SETTINGS) flow/scripts/floorplan.tcl
+$(FLOW_BUILD)/3_pins.stamp: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_SETTINGS) flow/scripts/pins.tcl
+$(FLOW_BUILD)/4_macros.stamp: $(FLOW_BUILD)/3_pins.odb $(FLOW_SETTINGS) flow/scripts/macros.tcl
+$(FLOW_BUILD)/5_taps.stamp: $(FLOW_BUILD)/4_macros.odb $(FLOW_SETTINGS) flow/scripts/taps.tcl
+$(FLOW_BUILD)/6_pdn.stamp: $(FLOW_BUILD)/5_taps.odb $(FLOW_SETTINGS) flow/scripts/pdn.tcl
+$(FLOW_BUILD)/7_scan_swap.stamp: $(FLOW_BUILD)/6_pdn.odb $(FLOW_SETTINGS) flow/scripts/scan_swap.tcl
+$(FLOW_BUILD)/8_global_place.stamp: $(FLOW_BUILD)/7_scan_swap.odb $(FLOW_SETTINGS) $(FLOW_TIMING) flow/scripts/global_place.tcl
+$(FLOW_BUILD)/9_scan_stitch.stamp: $(FLOW_BUILD)/8_global_place.odb $(FLOW_SETTINGS) $(FLOW_TIMING) flow/scripts/scan_stitch.tcl
+$(FLOW_BUILD)/10_place.stamp: $(FLOW_BUILD)/9_scan_stitch.odb $(FLOW_SETTINGS) $(FLOW_TIMING) flow/scripts/place.tcl
+
+# Hash the inputs; the stamp is rewritten, and the stage redone, only when the hash changes
+$(FLOW_BUILD)/%.stamp: FORCE
+	@mkdir -p $(FLOW_LOGS)
+	@sha1sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $* changed"; fi
+
+# Synthesize
+$(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth_netlist.stamp
+	@echo "Running 1_synth"
+	@$(YOSYS) -c flow/scripts/synth.tcl > $(FLOW_LOGS)/1_synth.log 2>&1 || (tail -20 $(FLOW_LOGS)/1_synth.log; exit 1)
+	@grep "^Synthesized" $(FLOW_LOGS)/1_synth.log
+
+# Link the netlist and check its constraints
+$(FLOW_BUILD)/1_synth.odb: $(FLOW_BUILD)/1_synth.stamp
+	@echo "Running 1_synth_odb"
+	@$(OPENROAD) -no_init -no_splash -exit flow/scripts/synth_odb.tcl > $(FLOW_LOGS)/1_synth_odb.log 2>&1 || (tail -20 $(FLOW_LOGS)/1_synth_odb.log; exit 1)
+	@grep -h "^Constraints" $(FLOW_LOGS)/1_synth_odb.log
+
+# Run one OpenROAD stage script, named after the stage without its number
+$(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/%.stamp
+	@echo "Running $*"
+	@$(OPENROAD) -no_init -no_splash -exit flow/scripts/$(subst $(firstword $(subst _, ,$*))_,,$*).tcl > $(FLOW_LOGS)/$*.log 2>&1 || (tail -20 $(FLOW_LOGS)/$*.log; exit 1)
+	@grep -h "^[A-Z][a-z].*[0-9]" $(FLOW_LOGS)/$*.log | grep -v "^\[\|:  " | tail -20 || true
+
+# Show that the flow's checks fail on bad constraints and a bad floorplan
+flow-check-bad: $(FLOW_BUILD)/10_place.odb
+	OPENROAD=$(OPENROAD) tests/flow/bad_cases.sh
+
+# Keep every checkpoint
+.SECONDARY:

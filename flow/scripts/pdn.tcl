@@ -1,0 +1,48 @@
+# Power grid
+
+source flow/scripts/load.tcl
+read_db $build_dir/5_taps.odb
+
+# Connect every supply pin
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails on M1 and M2, straps on M5 and M6
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# Sparse M7 straps join M6 to the top mesh and leave M7 to signals
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
+
+# Top mesh on M8 and M9
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Space the V6 cuts 78 nm apart because pdngen's default array breaks V6 spacing.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+# Space the V8 cuts 114 nm apart because the default array breaks the GDS wire rules.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Join the macros' M4 rails to the M5 straps that cross them
+define_pdn_grid -name macros -voltage_domains CORE -macro \
+  -cells {fakeregfile_64x64 fakeregfile_32x46} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+
+# Check the grid's own connectivity; the cells are checked once placed
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
+
+write_db $build_dir/6_pdn.odb

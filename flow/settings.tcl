@@ -1,0 +1,67 @@
+# Flow settings for lphy
+
+# Design
+set top_module lphy_top
+set build_dir build/lphy
+
+# Kit files
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+set macro_lefs [list \
+  $platform_dir/lef/fakeregfile_64x64.lef \
+  $platform_dir/lef/fakeregfile_32x46.lef]
+
+# Read the cell libraries before the macros, whose Liberty is in ns and pF, so that
+# the SDC is taken in ps and fF.
+set slow_libs [list \
+  $lib_dir/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+  $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+  $lib_dir/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+  $lib_dir/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+  $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib]
+set macro_libs [list \
+  $lib_dir/fakeregfile_64x64.lib \
+  $lib_dir/fakeregfile_32x46.lib]
+
+# Cells barred from mapping and repair
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L}
+
+# Synthesis
+set abc_delay_ps 1000
+set abc_driver_cell BUFx2_ASAP7_75t_L
+set abc_load_ff 3.9
+set tie_high_cell {TIEHIx1_ASAP7_75t_L H}
+set tie_low_cell {TIELOx1_ASAP7_75t_L L}
+set pass_buffer_cell {BUFx2_ASAP7_75t_L A Y}
+
+# Floorplan
+set core_utilization 0.52
+set core_aspect 0.5
+set core_margin 1.08
+set site asap7sc7p5t
+set scan_flop SDFHx1_ASAP7_75t_L
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set row_min_width 3.24
+set macro_halo 1.0
+set macro_grid 0.432
+set west_block_width 35.0
+set south_strip_height 8.1
+set pin_layer_north_south M5
+set pin_layer_west_east M4
+
+# Power grid
+set signal_layers {M2 M7}
+set supply_layers {M8 M9}
+
+# Placement
+set place_density 0.62
+set tie_separation 5
+
+# Scan chains for each domain, set from the flop counts at first synthesis
+set scan_chains {clk_core 13 clk_rx 2 clk_sb 1}
+
+# Threads, fixed so that runs repeat exactly
+set threads 4
