@@ -218,6 +218,12 @@ Lane modes
      - {8'hA5, *p*} on physical lane *p*, every cycle
      - none, unscrambled
 
+Pattern and lane ID words are sent in groups of eight. When training leaves
+either mode, the transmitter goes on in it until the number of words sent in
+the mode is a multiple of eight, because the receiver counts flits from the
+first word after its buffer flush. A reseed cycle sends no word and is not
+counted.
+
 Framing and forwarded clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -53,15 +53,25 @@ module lphy_tx_control
   logic idle_running;
   logic clock_hold;
   logic clock_next;
+  logic [1:0] mode_now;
+  logic [1:0] mode_last;
+  logic [2:0] group_count;
+  logic finishing;
+
+  // Finish a group of eight pattern or lane ID words before leaving the mode,
+  // because the receiver counts flits from the first word after its flush.
+  assign finishing = (group_count != 3'd0) & ((mode_last == TXMODE_PATTERN) | (mode_last == TXMODE_LANEID)) & (mode != mode_last);
+  assign mode_now = finishing ? mode_last : mode;
 
   assign narrow = width != WIDTH_X32;
 
-  // Gate ready with the reset itself so that no beat is taken in the cycle reset asserts
-  assign pl_trdy = ready & rst_n;
+  // Gate ready with the reset itself so that no beat is taken in the cycle reset asserts.
+  // Gate it with accept too, so that it falls in the cycle after a stall is acknowledged.
+  assign pl_trdy = ready & accept & rst_n;
   assign take = lp_irdy & lp_valid & pl_trdy;
 
   // Suppress the pattern word of a reseed cycle because it would use the old state
-  assign pattern_go = (mode == TXMODE_PATTERN) & ~reseed;
+  assign pattern_go = (mode_now == TXMODE_PATTERN) & ~reseed;
 
   // Decide the forwarded clock
   assign idle_running = idle_count != 8'd0;
@@ -99,9 +109,22 @@ module lphy_tx_control
       word_t3 <= word_t2 | (repair_mode == TXMODE_LANEID);
       data_t2 <= beat_fresh | word_second;
       data_t3 <= data_t2;
-      place_mode <= mode;
+      place_mode <= mode_now;
       repair_mode <= place_mode;
       empty <= ~(take | beat_fresh | word_second | data_t2 | data_t3);
+    end
+  end
+
+  // Count words in groups of eight
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mode_last <= TXMODE_IDLE;
+      group_count <= 3'd0;
+    end else begin
+      mode_last <= mode_now;
+      if (pattern_go || mode_now == TXMODE_LANEID) begin
+        group_count <= group_count + 3'd1;
+      end
     end
   end
 

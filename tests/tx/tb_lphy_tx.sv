@@ -190,20 +190,36 @@ module tb_lphy_tx;
     expect_valid[at] = 1'b1;
   endfunction
 
+  // Pattern and lane ID words leave in groups of eight, so a mode change waits for the group
+  int group_words = 0;
+  int last_sent = IDLE;
+
   // Record what the next edge samples and predict its words
   function automatic void sample_edge(int edge_number);
     logic [15:0] words [32];
     logic [15:0] second [32];
     bit take;
+    int sent;
+    sent = int'(mode);
+    if ((last_sent == PATTERN || last_sent == LANEID) && sent != last_sent && group_words % 8 != 0) begin
+      sent = last_sent;
+    end
+    if (!rst_n) begin
+      sent = IDLE;
+      group_words = 0;
+    end else if ((sent == PATTERN && !reseed) || sent == LANEID) begin
+      group_words++;
+    end
+    last_sent = sent;
     take = lp_irdy && lp_valid && pl_trdy;
     take_at[edge_number] = take;
     narrow_at[edge_number] = width != 2'(X32);
     reset_at[edge_number] = !rst_n;
-    mode_at[edge_number] = int'(mode);
+    mode_at[edge_number] = sent;
     free_run_at[edge_number] = free_run;
     clk_run_at[edge_number] = clk_run;
     clk_idle_at[edge_number] = int'(clk_idle);
-    enables_at[edge_number] = (mode == 2'(DATA)) ? data_enables() : (mode == 2'(IDLE)) ? 34'h0 : {34{1'b1}};
+    enables_at[edge_number] = (sent == DATA) ? data_enables() : (sent == IDLE) ? 34'h0 : {34{1'b1}};
 
     if (!rst_n) begin
       for (int at = edge_number; at < CYCLES; at++) begin
@@ -236,14 +252,14 @@ module tb_lphy_tx;
       expect_words(edge_number + 4, second, 1'b0);
     end
 
-    if (mode == 2'(PATTERN) && !reseed) begin
+    if (sent == PATTERN && !reseed) begin
       for (int lane = 0; lane < 32; lane++) begin
         words[lane] = next_key(lane);
       end
       expect_words(edge_number + 3, words, 1'b1);
     end
 
-    if (mode == 2'(LANEID)) begin
+    if (sent == LANEID) begin
       for (int lane = 0; lane < 34; lane++) begin
         expect_data[edge_number + 3][16*lane +: 16] = {8'hA5, 8'(lane)};
       end
@@ -416,7 +432,7 @@ module tb_lphy_tx;
   bit ready_expected = 1'b0;
   always @(negedge clk) begin
     #0.2;
-    if (pl_trdy !== (ready_expected && rst_n)) begin
+    if (pl_trdy !== (ready_expected && accept && rst_n)) begin
       fail($sformatf("pl_trdy is %b", pl_trdy));
     end
   end
@@ -510,6 +526,22 @@ module tb_lphy_tx;
     wait_cycles(20);
     mode = 2'(IDLE);
     wait_cycles(8);
+
+    // A short pattern still ends on a group of eight words
+    $display("pattern group");
+    configure(X32, 1'b0, -1, -1);
+    wait_cycles(3);
+    stamp = words_checked;
+    mode = 2'(PATTERN);
+    reseed = 1'b1;
+    tick();
+    reseed = 1'b0;
+    wait_cycles(5);
+    mode = 2'(IDLE);
+    wait_cycles(14);
+    if (words_checked - stamp != 8) begin
+      fail($sformatf("%0d pattern words for a group of 8", words_checked - stamp));
+    end
 
     // Reset after x16 traffic, with every gate closed, then x32 from the reset seeds
     $display("reset while idle");
