@@ -3,7 +3,7 @@
 module lphy_top
   import lphy_pkg::*;
 #(
-  parameter int COMPARE_LANES = 34
+  parameter int COMPARE_LANES = 17
 ) (
   // Clocks and resets
   input  logic clk_core,

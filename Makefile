@@ -1,0 +1,61 @@
+# Hornero-LPHY build
+
+SIGNOFF ?= signoff
+CONFIG := signoff/lphy.toml
+PYTHON ?= python3
+
+.PHONY: all ci bench sim xprop model model-check vectors vectors-check units signoff signoff-early flow-check clean
+
+all: ci
+
+include flow/flow.mk
+
+# Reference model and vectors
+model-check:
+	$(PYTHON) tests/model/test_datapath.py
+
+vectors:
+	$(PYTHON) model/gen_vectors.py --out tb/vectors
+
+vectors-check:
+	$(PYTHON) model/gen_vectors.py --check
+
+# Murphi model of the sideband protocol, outside CI
+model:
+	model/murphi/run.sh
+
+# Unit tests of the RTL
+units:
+	tests/tx/run.sh
+	tests/rx/run.sh
+	tests/sideband/run.sh
+
+# Bench runs outside signoff, for debugging: make sim RUNS="+test=workload"
+sim:
+	tests/bench/run.sh $(RUNS)
+
+# Four-state reset check (DR-3)
+xprop:
+	tests/xprop/run.sh
+
+# Sign-off of the sources: lock, design and bench
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+
+# Constraints and taps on the placed database
+signoff-early: place
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/10_place.odb
+
+# Floorplan and scan targets on the placed database
+flow-check: place
+	$(OPENROAD) -no_init -no_splash -exit tests/flow/check_floorplan.tcl
+
+# Everything CI runs
+ci: model-check vectors-check xprop bench place signoff-early flow-check flow-check-bad
+
+# Full sign-off from a clean checkout
+signoff:
+	$(SIGNOFF) run $(CONFIG)
+
+clean:
+	rm -rf build/lphy build/tb build/signoff
