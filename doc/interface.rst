@@ -300,7 +300,8 @@ through its synchronizer shows, and then reads the flit's entries on
 consecutive cycles. A short burst followed by idle is therefore delivered
 whole. A tag that does not match its position in the flit sets bit 1 of ERROR.
 
-The write pointer (7 bits, Gray coded) is registered on ``clk_rx`` after the
+The write pointer counts groups of four entries (5 bits, Gray coded), since every
+flit starts on a group boundary. It is registered on ``clk_rx`` after the
 write and passes two ``clk_core`` flops. The read of a flit's first entry is
 issued at the next ``clk_core`` edge (stage R0) if no flit is being read.
 

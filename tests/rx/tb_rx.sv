@@ -1,0 +1,824 @@
+// Receive data path unit test
+
+`timescale 1ps / 1ps
+
+module tb_rx;
+
+  parameter int COMPARE_LANES = 34;
+
+  localparam logic [1:0] X32 = 2'd0;
+  localparam logic [1:0] X16_LOW = 2'd1;
+  localparam logic [1:0] X16_HIGH = 2'd2;
+  localparam int COMPARE_BEATS = 320;
+  localparam int ERROR_LIMIT = 4;
+
+  // Clocks, clk_rx drifting slowly against clk_core
+  logic clk_core = 1'b0;
+  logic clk_rx = 1'b0;
+  bit rx_running = 1'b0;
+  int rx_half = 501;
+
+  always #500 clk_core = ~clk_core;
+
+  initial begin
+    #173;
+    forever begin
+      wait (rx_running);
+      #(rx_half) clk_rx = 1'b1;
+      #(rx_half) clk_rx = 1'b0;
+    end
+  end
+
+  // Resets through the same synchronizers as the top level
+  logic rst_core_pin = 1'b1;
+  logic rst_rx_pin = 1'b1;
+  logic core_rst_n;
+  logic rx_rst_n;
+
+  lphy_reset_sync u_core_reset (
+    .clk(clk_core),
+    .rst_in_n(rst_core_pin),
+    .test_mode(1'b0),
+    .rst_out_n(core_rst_n)
+  );
+
+  lphy_reset_sync u_rx_reset (
+    .clk(clk_rx),
+    .rst_in_n(rst_rx_pin),
+    .test_mode(1'b0),
+    .rst_out_n(rx_rst_n)
+  );
+
+  // Unit under test
+  logic [543:0] rx_data = '0;
+  logic [15:0] rx_valid = '0;
+  logic [15:0] rx_rvalid = '0;
+  logic pl_valid;
+  logic [511:0] pl_data;
+  logic [1:0] width = X32;
+  logic [5:0] fail_a = '0;
+  logic fail_a_vld = 1'b0;
+  logic [5:0] fail_b = '0;
+  logic fail_b_vld = 1'b0;
+  logic use_rvalid = 1'b0;
+  logic deliver = 1'b0;
+  logic reseed = 1'b0;
+  logic ready;
+  logic reset_seen;
+  logic overflow;
+  logic valid_error;
+  logic compare_start = 1'b0;
+  logic compare_phase = 1'b0;
+  logic [9:0] compare_beats = 10'(COMPARE_BEATS);
+  logic [7:0] error_limit = 8'(ERROR_LIMIT);
+  logic compare_done;
+  logic [33:0] compare_fail;
+  logic [34*8-1:0] error_counts;
+  logic laneid_start = 1'b0;
+  logic laneid_done;
+  logic [33:0] laneid_match;
+  logic [33:0] laneid_swap;
+
+  lphy_rx #(
+    .COMPARE_LANES(COMPARE_LANES)
+  ) dut (
+    .clk_rx(clk_rx),
+    .rx_rst_n(rx_rst_n),
+    .clk_core(clk_core),
+    .core_rst_n(core_rst_n),
+    .scan_en(1'b0),
+    .rx_data(rx_data),
+    .rx_valid(rx_valid),
+    .rx_rvalid(rx_rvalid),
+    .pl_valid(pl_valid),
+    .pl_data(pl_data),
+    .width(width),
+    .fail_a(fail_a),
+    .fail_a_vld(fail_a_vld),
+    .fail_b(fail_b),
+    .fail_b_vld(fail_b_vld),
+    .use_rvalid(use_rvalid),
+    .deliver(deliver),
+    .reseed(reseed),
+    .ready(ready),
+    .reset_seen(reset_seen),
+    .overflow(overflow),
+    .valid_error(valid_error),
+    .compare_start(compare_start),
+    .compare_phase(compare_phase),
+    .compare_beats(compare_beats),
+    .error_limit(error_limit),
+    .compare_done(compare_done),
+    .compare_fail(compare_fail),
+    .error_counts(error_counts),
+    .laneid_start(laneid_start),
+    .laneid_done(laneid_done),
+    .laneid_match(laneid_match),
+    .laneid_swap(laneid_swap)
+  );
+
+  // Results
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input bit condition, input string what);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("[rx] FAIL %s (at %0t)", what, $time);
+    end
+  endtask
+
+  // Seeds and scrambler as given in the interface specification
+  function automatic logic [22:0] spec_seed(input int lane);
+    case (lane % 8)
+      0: return 23'h1DBFBC;
+      1: return 23'h0607BB;
+      2: return 23'h1EC760;
+      3: return 23'h18C0DB;
+      4: return 23'h010F12;
+      5: return 23'h19CFC9;
+      6: return 23'h0277CE;
+      default: return 23'h1BB807;
+    endcase
+  endfunction
+
+  logic [22:0] tx_state [32];
+  logic [22:0] pattern_state [32];
+
+  function automatic logic [15:0] scramble_step(ref logic [22:0] state);
+    logic [15:0] word;
+    for (int i = 0; i < 16; i++) begin
+      word[i] = state[22];
+      state = {state[21:0], state[22] ^ state[20] ^ state[15] ^ state[7] ^ state[4] ^ state[1]};
+    end
+    return word;
+  endfunction
+
+  // Position carried by a physical lane after repair, -1 when idle
+  function automatic int carried(input int p);
+    int lower_below;
+    int upper_above;
+    lower_below = 0;
+    upper_above = 0;
+    if ((fail_a_vld && fail_a == p) || (fail_b_vld && fail_b == p)) begin
+      return -1;
+    end
+    if (fail_a_vld && fail_a <= 16 && fail_a < p) lower_below++;
+    if (fail_b_vld && fail_b <= 16 && fail_b < p) lower_below++;
+    if (fail_a_vld && fail_a >= 17 && fail_a > p) upper_above++;
+    if (fail_b_vld && fail_b >= 17 && fail_b > p) upper_above++;
+    if (p - lower_below <= 15) begin
+      return p - lower_below;
+    end
+    if (p - 2 + upper_above >= 16) begin
+      return p - 2 + upper_above;
+    end
+    return -1;
+  endfunction
+
+  // Logical lane at a receive position, -1 when idle
+  function automatic int logical_at(input int position);
+    if (position < 0) begin
+      return -1;
+    end
+    case (width)
+      X16_LOW: return (position < 16) ? position : -1;
+      X16_HIGH: return (position >= 16) ? position - 16 : -1;
+      default: return position;
+    endcase
+  endfunction
+
+  // Pattern position of a physical lane, lanes 16 and 17 repeating 15 and 18
+  function automatic int pattern_position(input int p);
+    if (p < 16) return p;
+    if (p == 16) return 15;
+    if (p == 17) return 16;
+    return p - 2;
+  endfunction
+
+  function automatic logic [543:0] random_lanes();
+    logic [543:0] lanes;
+    for (int i = 0; i < 17; i++) begin
+      lanes[32*i +: 32] = $urandom;
+    end
+    return lanes;
+  endfunction
+
+  function automatic logic [511:0] random_beat();
+    logic [511:0] beat;
+    for (int i = 0; i < 16; i++) begin
+      beat[32*i +: 32] = $urandom;
+    end
+    return beat;
+  endfunction
+
+  // Partner transmitter
+  task automatic drive_valid(input logic [15:0] valid);
+    if (use_rvalid) begin
+      rx_rvalid <= valid;
+      rx_valid <= ~valid;
+    end else begin
+      rx_valid <= valid;
+      rx_rvalid <= 16'h1234;
+    end
+  endtask
+
+  task automatic switch_valid(input bit redundant);
+    @(negedge clk_rx);
+    rx_valid <= '0;
+    rx_rvalid <= '0;
+    @(negedge clk_core);
+    use_rvalid <= redundant;
+    core_cycles(8);
+  endtask
+
+  task automatic rx_idle(input int cycles);
+    repeat (cycles) begin
+      @(negedge clk_rx);
+      rx_data <= random_lanes();
+      drive_valid(16'h0000);
+    end
+  endtask
+
+  task automatic send_lanes(input logic [543:0] lanes, input logic [15:0] valid);
+    @(negedge clk_rx);
+    rx_data <= lanes;
+    drive_valid(valid);
+  endtask
+
+  task automatic send_word(input logic [511:0] words);
+    logic [543:0] lanes;
+    int lane;
+    lanes = random_lanes();
+    for (int p = 0; p < 34; p++) begin
+      lane = logical_at(carried(p));
+      if (lane >= 0) begin
+        lanes[16*p +: 16] = words[16*lane +: 16];
+      end
+    end
+    send_lanes(lanes, 16'h0F0F);
+  endtask
+
+  logic [511:0] expected [$];
+  bit scoreboard_on = 1'b1;
+
+  task automatic send_beat(input logic [511:0] beat);
+    logic [511:0] words;
+    if (scoreboard_on) begin
+      expected.push_back(beat);
+    end
+    words = '0;
+    if (width == X32) begin
+      for (int l = 0; l < 32; l++) begin
+        words[16*l +: 16] = {beat[8*(l + 32) +: 8], beat[8*l +: 8]} ^ scramble_step(tx_state[l]);
+      end
+      send_word(words);
+    end else begin
+      for (int l = 0; l < 16; l++) begin
+        words[16*l +: 16] = {beat[8*(l + 16) +: 8], beat[8*l +: 8]} ^ scramble_step(tx_state[l]);
+      end
+      send_word(words);
+      for (int l = 0; l < 16; l++) begin
+        words[16*l +: 16] = {beat[8*(l + 48) +: 8], beat[8*(l + 32) +: 8]} ^ scramble_step(tx_state[l]);
+      end
+      send_word(words);
+    end
+  endtask
+
+  task automatic send_split_flit(input int pause);
+    send_beat(random_beat());
+    send_beat(random_beat());
+    rx_idle(pause);
+    send_beat(random_beat());
+    send_beat(random_beat());
+  endtask
+
+  task automatic send_flits(input int count);
+    repeat (4 * count) begin
+      send_beat(random_beat());
+    end
+  endtask
+
+  // Core-side stimulus on the falling edge
+  task automatic core_cycles(input int count);
+    repeat (count) begin
+      @(negedge clk_core);
+    end
+  endtask
+
+  task automatic enter_active();
+    @(negedge clk_core);
+    reseed <= 1'b1;
+    deliver <= 1'b1;
+    for (int l = 0; l < 32; l++) begin
+      tx_state[l] = spec_seed(l);
+    end
+    @(negedge clk_core);
+    reseed <= 1'b0;
+  endtask
+
+  task automatic leave_active();
+    @(negedge clk_core);
+    deliver <= 1'b0;
+  endtask
+
+  task automatic configure(input logic [1:0] new_width, input int a, input int b);
+    @(negedge clk_core);
+    width <= new_width;
+    fail_a_vld <= (a >= 0);
+    fail_a <= (a >= 0) ? 6'(a) : 6'd0;
+    fail_b_vld <= (b >= 0);
+    fail_b <= (b >= 0) ? 6'(b) : 6'd0;
+    core_cycles(8);
+  endtask
+
+  // Monitor the RDI: data, flit cadence and latency from the buffer read
+  int cycle = 0;
+  int read_cycles [$];
+  int delivered = 0;
+  int bad_data = 0;
+  int bad_cadence = 0;
+  int bad_latency = 0;
+  int latency_seen = 0;
+  int last_valid_cycle = 0;
+  int flit_beat = 0;
+  int overflow_pulses = 0;
+  int valid_error_pulses = 0;
+  int reset_seen_pulses = 0;
+  int ready_drops = 0;
+  int outside_active = 0;
+  bit deliver_last = 1'b0;
+  bit order_watch = 1'b0;
+  logic [15:0] order_last;
+  int order_errors = 0;
+  int order_reads = 0;
+  int ready_low_cycles = 0;
+  bit ready_last = 1'b0;
+  logic [511:0] want;
+
+  // Outputs count only once the core domain has been reset
+  always @(posedge clk_core) begin
+    cycle++;
+    if (core_rst_n && dut.u_read.read_enable && dut.u_read.flit_deliver) begin
+      read_cycles.push_back(cycle);
+    end
+    if (pl_valid && core_rst_n) begin
+      delivered++;
+      if (read_cycles.size() >= ((width == X32) ? 1 : 2)) begin
+        latency_seen = cycle - read_cycles.pop_front();
+        if (width != X32) begin
+          void'(read_cycles.pop_front());
+        end
+        if (latency_seen != ((width == X32) ? 4 : 5)) begin
+          bad_latency++;
+          $display("[rx] latency %0d at cycle %0d", latency_seen, cycle);
+        end
+      end else begin
+        bad_latency++;
+      end
+      if (scoreboard_on) begin
+        if (expected.size() == 0) begin
+          bad_data++;
+          $display("[rx] unexpected beat at cycle %0d", cycle);
+        end else begin
+          want = expected.pop_front();
+          if (pl_data !== want) begin
+            bad_data++;
+            if (bad_data < 4) begin
+              $display("[rx] beat mismatch at cycle %0d\n  got  %h\n  want %h", cycle, pl_data, want);
+            end
+          end
+        end
+      end
+      if ((flit_beat != 0) && (cycle - last_valid_cycle != ((width == X32) ? 1 : 2))) begin
+        bad_cadence++;
+      end
+      flit_beat = (flit_beat + 1) % 4;
+      last_valid_cycle = cycle;
+    end
+    if (core_rst_n && pl_valid && !deliver_last) begin
+      outside_active++;
+    end
+    deliver_last = deliver;
+    if (core_rst_n && order_watch && dut.r1_valid) begin
+      if (dut.physical[15:0] <= order_last) begin
+        order_errors++;
+      end
+      order_last = dut.physical[15:0];
+      order_reads++;
+    end
+    if (ready_last && !(core_rst_n && ready)) begin
+      ready_drops++;
+    end
+    if (core_rst_n && !ready) begin
+      ready_low_cycles++;
+    end
+    ready_last = ready && core_rst_n;
+    if (core_rst_n) begin
+      overflow_pulses += int'(overflow);
+      valid_error_pulses += int'(valid_error);
+      reset_seen_pulses += int'(reset_seen);
+    end
+  end
+
+  task automatic clear_monitor();
+    expected.delete();
+    read_cycles.delete();
+    flit_beat = 0;
+  endtask
+
+  // Send flits and check that every beat arrives
+  task automatic data_case(input string name, input int flits, input int pause = 0);
+    int mark_data;
+    int mark_cadence;
+    int mark_latency;
+    int mark_delivered;
+    mark_data = bad_data;
+    mark_cadence = bad_cadence;
+    mark_latency = bad_latency;
+    mark_delivered = delivered;
+    if (pause > 0) begin
+      send_split_flit(pause);
+    end
+    send_flits(flits);
+    rx_idle(40);
+    check(expected.size() == 0, {name, ": every beat delivered"});
+    check(delivered - mark_delivered == 4 * (flits + int'(pause > 0)), {name, ": beat count"});
+    check(bad_data == mark_data, {name, ": data"});
+    check(bad_cadence == mark_cadence, {name, ": flit cadence"});
+    check(bad_latency == mark_latency, {name, ": latency"});
+    $display("[rx] %s: %0d beats, latency %0d", name, delivered - mark_delivered, latency_seen);
+  endtask
+
+  // Pattern phase with errors injected at fixed places
+  function automatic bit inject(input int p, input int word);
+    if (word >= COMPARE_BEATS) return (p == 5);
+    if (p == 3) return word < 5;
+    if (p == 20) return 1'b1;
+    if (p == 33) return word == 100;
+    if (p == 16) return (word >= 7) && (word <= 9);
+    if (p == 0) return word == COMPARE_BEATS - 1;
+    return 1'b0;
+  endfunction
+
+  function automatic int expected_count(input int p, input bit with_errors);
+    if (!with_errors) return 0;
+    case (p)
+      0: return 1;
+      3: return 5;
+      16: return 3;
+      20: return 255;
+      33: return 1;
+      default: return 0;
+    endcase
+  endfunction
+
+  task automatic send_pattern(input bit with_errors);
+    logic [15:0] position_word [32];
+    logic [543:0] lanes;
+    for (int q = 0; q < 32; q++) begin
+      pattern_state[q] = spec_seed(q);
+    end
+    for (int w = 0; w < COMPARE_BEATS + 8; w++) begin
+      for (int q = 0; q < 32; q++) begin
+        position_word[q] = scramble_step(pattern_state[q]);
+      end
+      for (int p = 0; p < 34; p++) begin
+        lanes[16*p +: 16] = position_word[pattern_position(p)];
+        if (with_errors && inject(p, w)) begin
+          lanes[16*p +: 16] = lanes[16*p +: 16] ^ (16'h0001 << (w % 16));
+        end
+      end
+      send_lanes(lanes, 16'h0F0F);
+    end
+    rx_idle(20);
+  endtask
+
+  task automatic compare_phase_run(input bit phase, input bit with_errors);
+    @(negedge clk_core);
+    compare_phase <= phase;
+    compare_start <= 1'b1;
+    @(negedge clk_core);
+    compare_start <= 1'b0;
+    check(!compare_done, "compare_done low after start");
+    send_pattern(with_errors);
+    for (int i = 0; i < 200 && !compare_done; i++) begin
+      @(negedge clk_core);
+    end
+    check(compare_done, "compare_done after the phase");
+  endtask
+
+  task automatic compare_check(input string name, input bit phase1_done, input bit with_errors, input bit old_errors);
+    int want_count;
+    bit compared;
+    int bad_counts;
+    int bad_fails;
+    bad_counts = 0;
+    bad_fails = 0;
+    for (int p = 0; p < 34; p++) begin
+      compared = (p < COMPARE_LANES) || phase1_done;
+      if (compared) begin
+        want_count = expected_count(p, with_errors);
+      end else begin
+        want_count = expected_count(p, old_errors);
+      end
+      if (error_counts[8*p +: 8] != 8'(want_count)) begin
+        bad_counts++;
+        $display("[rx] lane %0d count %0d, want %0d", p, error_counts[8*p +: 8], want_count);
+      end
+      if (compare_fail[p] != (compared && want_count > ERROR_LIMIT)) begin
+        bad_fails++;
+        $display("[rx] lane %0d fail %0d", p, compare_fail[p]);
+      end
+    end
+    check(bad_counts == 0, {name, ": error counts"});
+    check(bad_fails == 0, {name, ": failed lanes"});
+  endtask
+
+  // Lane ID words, straight or swapped, with one corrupted word on a lane
+  task automatic laneid_run(input bit swapped, input int corrupt_lane);
+    logic [543:0] lanes;
+    @(negedge clk_core);
+    laneid_start <= 1'b1;
+    @(negedge clk_core);
+    laneid_start <= 1'b0;
+    for (int w = 0; w < 16; w++) begin
+      for (int p = 0; p < 34; p++) begin
+        lanes[16*p +: 16] = {8'hA5, swapped ? 8'(33 - p) : 8'(p)};
+      end
+      if (corrupt_lane >= 0 && w == 9) begin
+        lanes[16*corrupt_lane +: 16] = 16'hA5FF;
+      end
+      send_lanes(lanes, 16'h0F0F);
+    end
+    rx_idle(30);
+  endtask
+
+  task automatic wait_ready(input int limit, input string name, input int drops, input int low_from);
+    int waited;
+    waited = 0;
+    while (!ready && waited < limit) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    check(ready, {name, ": ready returns"});
+    check(ready_drops == drops, {name, ": ready fell once"});
+    $display("[rx] %s: ready low for %0d cycles", name, ready_low_cycles - low_from);
+  endtask
+
+  // Resets in mid-traffic
+  event rx_reset_request;
+  event core_reset_request;
+
+  initial begin
+    forever begin
+      @(rx_reset_request);
+      repeat (7) @(negedge clk_rx);
+      rst_rx_pin = 1'b0;
+      repeat (3) @(negedge clk_rx);
+      rst_rx_pin = 1'b1;
+    end
+  end
+
+  event deliver_drop_request;
+
+  initial begin
+    forever begin
+      @(deliver_drop_request);
+      @(posedge pl_valid);
+      core_cycles(1);
+      deliver = 1'b0;
+    end
+  end
+
+  initial begin
+    forever begin
+      @(core_reset_request);
+      core_cycles(5);
+      rst_core_pin = 1'b0;
+      deliver = 1'b0;
+      core_cycles(3);
+      rst_core_pin = 1'b1;
+    end
+  end
+
+  // Watchdog
+  initial begin
+    #50ms;
+    $display("[rx] FAIL watchdog");
+    $fatal(1, "timeout");
+  end
+
+  initial begin
+    bit outputs_quiet;
+    int mark;
+    int overflow_in_case;
+    int low_mark;
+    logic [33:0] want_match;
+
+    $display("[rx] COMPARE_LANES %0d", COMPARE_LANES);
+
+    // Power-up with clk_rx stopped
+    #1;
+    rst_core_pin = 1'b0;
+    rst_rx_pin = 1'b0;
+    core_cycles(4);
+    rst_core_pin = 1'b1;
+    rst_rx_pin = 1'b1;
+    outputs_quiet = 1'b1;
+    repeat (300) begin
+      @(negedge clk_core);
+      if (ready || pl_valid || overflow || valid_error || reset_seen || compare_done || laneid_done) begin
+        outputs_quiet = 1'b0;
+      end
+    end
+    check(outputs_quiet, "clk_rx stopped: core outputs quiet and not ready");
+    check(!$isunknown({ready, pl_valid, overflow, valid_error, reset_seen, compare_done, compare_fail, laneid_done}),
+          "clk_rx stopped: control outputs known");
+    low_mark = ready_low_cycles;
+    rx_running = 1'b1;
+    wait_ready(60, "clk_rx started", 0, low_mark);
+    check(reset_seen_pulses == 0, "no reset_seen at power-up");
+
+    // x32 traffic, back to back and a short burst
+    enter_active();
+    data_case("x32 no failures", 7);
+    data_case("x32 short burst", 1);
+    data_case("x32 pause inside a flit", 0, 20);
+
+    // Repair undo with two failed lanes
+    configure(X32, 5, 20);
+    data_case("x32 failed 5 and 20", 3);
+    configure(X32, 3, 9);
+    data_case("x32 failed 3 and 9", 3);
+    configure(X32, 19, 30);
+    data_case("x32 failed 19 and 30", 3);
+    configure(X32, 16, 33);
+    data_case("x32 failed 16 and 33", 3);
+    configure(X32, 0, 15);
+    data_case("x32 failed 0 and 15", 3);
+
+    // x16 halves after an odd number of x32 flits
+    leave_active();
+    configure(X16_LOW, 4, 25);
+    enter_active();
+    data_case("x16 low failed 4 and 25", 3);
+    data_case("x16 pause inside a flit", 1, 20);
+    leave_active();
+    configure(X16_HIGH, 2, 28);
+    enter_active();
+    data_case("x16 high failed 2 and 28", 3);
+    leave_active();
+    configure(X16_HIGH, 17, -1);
+    enter_active();
+    data_case("x16 high failed 17", 1);
+    leave_active();
+    configure(X32, -1, -1);
+    enter_active();
+
+    // Redundant valid, switched with both valid inputs idle
+    switch_valid(1'b1);
+    data_case("x32 redundant valid", 2);
+    switch_valid(1'b0);
+
+    // Bad valid word between flits
+    mark = valid_error_pulses;
+    send_lanes(random_lanes(), 16'h00F0);
+    data_case("x32 after a bad valid word", 1);
+    check(valid_error_pulses - mark == 1, "valid_error pulse on a bad valid word");
+
+    // Stop clk_rx while idle
+    rx_running = 1'b0;
+    core_cycles(100);
+    check(ready, "ready held while clk_rx is stopped");
+    rx_running = 1'b1;
+    data_case("x32 after clk_rx stop", 2);
+
+    // Receive reset in mid-traffic, then traffic at once
+    mark = reset_seen_pulses;
+    low_mark = ready_low_cycles;
+    -> rx_reset_request;
+    send_flits(4);
+    scoreboard_on = 1'b0;
+    rx_idle(10);
+    clear_monitor();
+    check(reset_seen_pulses - mark == 1, "reset_seen pulse on a receive reset");
+    wait_ready(60, "receive reset", 1, low_mark);
+    scoreboard_on = 1'b1;
+    enter_active();
+    data_case("x32 after receive reset", 3);
+
+    // Core reset in mid-traffic
+    mark = reset_seen_pulses;
+    low_mark = ready_low_cycles;
+    -> core_reset_request;
+    send_flits(3);
+    scoreboard_on = 1'b0;
+    rx_idle(10);
+    clear_monitor();
+    check(reset_seen_pulses == mark, "no reset_seen on a core reset");
+    wait_ready(60, "core reset", 2, low_mark);
+    scoreboard_on = 1'b1;
+    enter_active();
+    data_case("x32 after core reset", 3);
+
+    // Receive reset while clk_rx is stopped inside the flush handshake
+    leave_active();
+    mark = reset_seen_pulses;
+    low_mark = ready_low_cycles;
+    rst_core_pin = 1'b0;
+    core_cycles(3);
+    rst_core_pin = 1'b1;
+    wait (dut.u_write.flush_ack);
+    rx_running = 1'b0;
+    rst_rx_pin = 1'b0;
+    core_cycles(20);
+    rst_rx_pin = 1'b1;
+    core_cycles(80);
+    check(!ready, "clk_rx stopped in the handshake: not ready");
+    rx_running = 1'b1;
+    clear_monitor();
+    wait_ready(60, "clk_rx stopped in the handshake", 3, low_mark);
+    enter_active();
+    data_case("x32 after a stopped handshake", 2);
+
+    // Overflow with clk_rx running at twice the rate
+    mark = overflow_pulses;
+    scoreboard_on = 1'b0;
+    rx_half = 250;
+    order_last = '0;
+    order_reads = 0;
+    order_watch = 1'b1;
+    for (int i = 1; i <= 160; i++) begin
+      send_lanes({34{16'(i)}}, 16'h0F0F);
+    end
+    rx_half = 501;
+    rx_idle(40);
+    order_watch = 1'b0;
+    check(order_errors == 0, "overflow: buffer reads stay in order");
+    check(order_reads < 160, "overflow: beats dropped, not written");
+    check(overflow_pulses - mark > 0, "overflow pulse when the buffer is full");
+    $display("[rx] overflow: %0d pulses, %0d of 160 beats read", overflow_pulses - mark, order_reads);
+    overflow_in_case = overflow_pulses;
+    mark = reset_seen_pulses;
+    low_mark = ready_low_cycles;
+    rst_rx_pin = 1'b0;
+    repeat (3) @(negedge clk_rx);
+    rst_rx_pin = 1'b1;
+    rx_idle(10);
+    clear_monitor();
+    check(reset_seen_pulses - mark == 1, "reset_seen after overflow recovery");
+    wait_ready(60, "overflow recovery", 4, low_mark);
+    scoreboard_on = 1'b1;
+    enter_active();
+    data_case("x32 after overflow", 2);
+    // Leave Active in the middle of a flit
+    scoreboard_on = 1'b0;
+    mark = delivered;
+    -> deliver_drop_request;
+    send_flits(2);
+    rx_idle(20);
+    clear_monitor();
+    scoreboard_on = 1'b1;
+    check(delivered - mark > 0 && delivered - mark < 8, "deliver low stops delivery within a flit");
+    check(outside_active == 0, "no beat delivered outside Active");
+
+    // Pattern compare
+    mark = delivered;
+    compare_phase_run(1'b0, 1'b1);
+    if (COMPARE_LANES < 34) begin
+      compare_check("compare phase 0", 1'b0, 1'b1, 1'b0);
+      compare_phase_run(1'b1, 1'b1);
+    end
+    compare_check("compare with errors", 1'b1, 1'b1, 1'b0);
+    compare_phase_run(1'b0, 1'b0);
+    compare_check("clean compare, phase 0", 1'b0, 1'b0, 1'b1);
+    if (COMPARE_LANES < 34) begin
+      compare_phase_run(1'b1, 1'b0);
+      compare_check("clean compare, phase 1", 1'b1, 1'b0, 1'b1);
+    end
+    check(delivered == mark, "no delivery outside Active");
+
+    // Lane ID check
+    laneid_run(1'b0, -1);
+    check(laneid_done, "laneid_done");
+    check(laneid_match == '1 && laneid_swap == '0, "lane ID straight");
+    laneid_run(1'b1, 7);
+    want_match = '1;
+    want_match[7] = 1'b0;
+    check(laneid_done, "laneid_done swapped");
+    check(laneid_match == '0 && laneid_swap == want_match, "lane ID swapped, lane 7 corrupted");
+
+    check(overflow_pulses == overflow_in_case, "overflow only in the overflow case");
+    check(valid_error_pulses == 1, "valid_error only on the bad valid word");
+
+    $display("[rx] %0d passed, %0d failed", passed, failed);
+    if (failed != 0) begin
+      $fatal(1, "receive unit test failed");
+    end
+    $finish;
+  end
+
+endmodule
