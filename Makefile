@@ -3,8 +3,9 @@
 SIGNOFF ?= signoff
 CONFIG := signoff/lphy.toml
 PYTHON ?= python3
+JOBS ?= 8
 
-.PHONY: all ci bench sim xprop model model-check vectors vectors-check units signoff signoff-early flow-check clean
+.PHONY: picture all ci bench sim xprop model model-check vectors vectors-check units signoff signoff-early flow-check clean
 
 all: ci
 
@@ -40,11 +41,11 @@ xprop:
 
 # Sign-off of the sources: lock, design and bench
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(JOBS)
 
 # Constraints and taps on the placed database
 signoff-early: place
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/10_place.odb
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/10_place.odb -j $(JOBS)
 
 # Floorplan and scan targets on the placed database
 flow-check: place
@@ -59,3 +60,7 @@ signoff:
 
 clean:
 	rm -rf build/lphy build/tb build/signoff
+
+# Layout picture for the README, reduced from the one the placement stage writes
+picture: $(FLOW_BUILD)/10_place.odb
+	convert $(FLOW_BUILD)/place.png -resize 640x -colors 64 runs/lphy_place.png

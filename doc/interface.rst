@@ -57,7 +57,8 @@ Transmit handshake
 
 A beat is accepted at a rising edge of ``clk_core`` where ``lp_irdy``,
 ``lp_valid`` and ``pl_trdy`` are all 1. ``pl_trdy`` is 1 only in the RDI
-state Active while no stall has been acknowledged. In x32 it stays 1 in every
+state Active, once the partner has answered this die's LINKINIT, and while no
+stall has been acknowledged. In x32 it stays 1 in every
 such cycle. In x16 it is 0 in the cycle after each accepted beat, so at most
 one beat is accepted every two cycles.
 

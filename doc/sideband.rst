@@ -99,7 +99,9 @@ the gap is not checked. The following are framing errors:
 The message being received is dropped, and ``link_error`` pulses for one
 ``clk_core`` cycle, which also sets bit 2 of the ERROR register. Errors that
 follow each other within a few cycles give one pulse. The receiver then waits
-for a header again.
+for a header again. After a reset of ``clk_sb`` the receiver frames packets
+only from the first cycle with ``sb_rx_valid`` at 0, so the rest of a packet
+cut by the reset is ignored and is not a framing error.
 
 Queues
 ~~~~~~

@@ -255,11 +255,19 @@ message is then handled in the new state.
      - Sends RETRAIN.
      - Answers RETRAIN at once.
 
-When both halves of LINKINIT are done, the die enters ACTIVE and pulses
-``tx_reseed`` and ``rx_reseed`` together in its first cycle there. In the
-next cycle ``tx_mode`` becomes data and ``tx_accept`` and ``rx_deliver`` rise,
-so that both scramblers start from their seeds on the first data word. Messages
-that arrive in the first cycle are handled as in ACTIVE.
+The two directions start separately, so that no beat is sent before the
+receiving die delivers. A die enters ACTIVE when it answers the partner's
+LINKINIT: in the cycle of the answer it pulses ``rx_reseed``, and in the next
+cycle ``pl_state_sts`` becomes Active and ``rx_deliver`` rises. Its transmit
+side starts when the response to its own LINKINIT arrives, in LINKINIT or in
+ACTIVE: it pulses ``tx_reseed`` in that cycle, and in the next cycle
+``tx_mode`` becomes data and ``tx_accept`` rises. Until then ``pl_trdy`` is 0
+although the state is Active. The partner answers a LINKINIT only as it starts
+delivering, so a die that receives the response can send data at once, and
+both scramblers start from their seeds on the first data word. A die sends no
+PM request and starts no retrain of its own before its transmit side has
+started. Messages that arrive in the first cycle of ACTIVE are handled as in
+ACTIVE.
 
 The requester sends the pattern or lane IDs from the response that starts a
 check until the response that ends it. The responder arms its check before it

@@ -134,6 +134,7 @@ module lphy_rx
     .clk_core(clk_core),
     .rst_n(core_rst_n),
     .rx_rst_n(rx_rst_n),
+    .restart(laneid_start),
     .flush_ack(flush_ack),
     .write_group(write_group),
     .overflow_toggle(overflow_toggle),

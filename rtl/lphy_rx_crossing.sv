@@ -4,6 +4,7 @@ module lphy_rx_crossing (
   input  logic clk_core,
   input  logic rst_n,
   input  logic rx_rst_n,
+  input  logic restart,
   input  logic flush_ack,
   input  logic [4:0] write_group,
   input  logic overflow_toggle,
@@ -63,7 +64,8 @@ module lphy_rx_crossing (
     .q(event_seen)
   );
 
-  // Flush handshake. After a receive reset the acknowledge synchronizer can
+  // Flush handshake, also at the start of each lane ID check so that beats cut
+  // off by a reset of either die leave no partial flit. After a receive reset the acknowledge synchronizer can
   // still show the old value for a cycle, so the acknowledge counts only after
   // three cycles with the receive domain out of reset.
   always_ff @(posedge clk_core) begin
@@ -74,7 +76,7 @@ module lphy_rx_crossing (
       reset_seen <= 1'b0;
     end else begin
       reset_seen <= ready && !rx_alive;
-      if (!rx_alive) begin
+      if (!rx_alive || restart) begin
         flush_request <= 1'b1;
         ack_wait <= '0;
         ready <= 1'b0;

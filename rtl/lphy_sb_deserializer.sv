@@ -48,6 +48,25 @@ module lphy_sb_deserializer
     end
   end
 
+  // Frame only from the first idle cycle after reset
+  // A reset can end in the middle of a partner packet. The rest of that packet
+  // is not a framing error, because this side never saw its start.
+  logic sampled_q;
+  logic listen_q;
+  logic run;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sampled_q <= 1'b0;
+      listen_q <= 1'b0;
+    end else begin
+      sampled_q <= 1'b1;
+      listen_q <= listen_q | (sampled_q & ~valid_q);
+    end
+  end
+
+  assign run = valid_q & listen_q;
+
   // Frame packets by the length of each valid run
   // A run longer than 64 saturates the count at 65 and is rejected when it ends.
   logic [6:0] run_q;
@@ -55,14 +74,14 @@ module lphy_sb_deserializer
   logic packet_end;
   logic packet_good;
 
-  assign packet_end = ~valid_q & (run_q != 7'd0);
+  assign packet_end = ~run & (run_q != 7'd0);
   assign packet_good = packet_end & (run_q == 7'd64);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       run_q <= '0;
       shift_q <= '0;
-    end else if (valid_q) begin
+    end else if (run) begin
       run_q <= (run_q == 7'd65) ? run_q : run_q + 7'd1;
       shift_q <= {data_q, shift_q[63:1]};
     end else begin
@@ -78,7 +97,7 @@ module lphy_sb_deserializer
   logic complete_q;
   logic data_missing;
 
-  assign data_missing = expect_data_q & ~valid_q & (run_q == 7'd0) & (wait_q == 7'd64);
+  assign data_missing = expect_data_q & ~run & (run_q == 7'd0) & (wait_q == 7'd64);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -96,7 +115,7 @@ module lphy_sb_deserializer
       end else if (packet_end || data_missing) begin
         expect_data_q <= 1'b0;
       end
-      if (!expect_data_q || valid_q) begin
+      if (!expect_data_q || run) begin
         wait_q <= '0;
       end else if (run_q == 7'd0) begin
         wait_q <= wait_q + 7'd1;

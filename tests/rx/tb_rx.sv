@@ -544,6 +544,13 @@ module tb_rx;
     laneid_start <= 1'b1;
     @(negedge clk_core);
     laneid_start <= 1'b0;
+
+    // Expect the buffer to flush before the partner sends its lane IDs
+    repeat (2) @(negedge clk_core);
+    check(!ready, "flush at the lane ID start");
+    while (!ready) begin
+      @(negedge clk_core);
+    end
     for (int w = 0; w < 16; w++) begin
       for (int p = 0; p < 34; p++) begin
         lanes[16*p +: 16] = {8'hA5, swapped ? 8'(33 - p) : 8'(p)};

@@ -387,6 +387,8 @@ module tb_sideband;
       end
       begin
         wait_sb(700);
+        @(posedge a_tx_valid);
+        wait_sb(10);
         rst_sb_b = 1'b0;
         wait_sb(3);
         rst_sb_b = 1'b1;
@@ -394,6 +396,11 @@ module tb_sideband;
     join
     wait_sb(500);
     wait_up("sideband reset");
+
+    // The rest of the packet cut by the reset is no framing error
+    if (b.link_errors != 2) begin
+      fail($sformatf("B reported %0d link errors after its sideband reset, expected 2", b.link_errors));
+    end
     wait_sb(3000);
     b.cfg_seen.delete();
     if (a.u_sideband.u_credits.send_q != 32 || b.u_sideband.u_credits.send_q != 32) begin

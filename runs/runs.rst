@@ -1,0 +1,65 @@
+Runs
+====
+
+Each row is one run of the flow. A run that decided something has a record
+of its own beside this table. Clocks are ideal at placement, so the slack is
+the placed estimate with scan flops, clock gates, the SS corner, 5% OCV, 6%
+aging and the setup uncertainty in. Hold, overflow and DRC are not known
+before clock tree synthesis and routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage
+     - ``COMPARE_LANES``
+     - Synthesized cells (flops)
+     - Placed instances
+     - WNS ``clk_core`` / ``clk_rx`` / ``clk_sb`` (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2, utilization)
+   * - place-cl34
+     - 423a8e1 with the receive path being written
+     - placement
+     - 34
+     - 43,915 (9,222)
+     - 54,720
+     - +127.1 / +101.7 / +2715
+     - 0
+     - not run
+     - not run
+     - not run
+     - core 195.3 x 97.7, 55%
+   * - place-cl17
+     - the same RTL, ``COMPARE_LANES`` 17
+     - placement
+     - 17
+     - 41,847 (8,814)
+     - 51,854
+     - +116.2 / +103.1 / +2727
+     - 0
+     - not run
+     - not run
+     - not run
+     - 10,126 in core 191.6 x 95.6, 55%
+   * - place-f9f37f7
+     - f9f37f7
+     - placement
+     - 17
+     - 41,925 (8,817)
+     - 51,897
+     - +104.3 / +112.2 / +2709
+     - 0
+     - not run
+     - not run
+     - not run
+     - 10,126 in core 191.8 x 95.6, 55%
+
+Records: ``compare_lanes.rst`` (the size setting), ``first_placement.rst``
+(floorplan and placed timing). ``lphy_place.png`` is the placed layout of run
+place-f9f37f7, written by ``flow/scripts/place.tcl`` and reduced to 640
+pixels by ``make picture``.

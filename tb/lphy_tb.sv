@@ -1,0 +1,1785 @@
+// Hornero-LPHY testbench
+
+module lphy_tb;
+
+  import lphy_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Run settings
+  string test_name = "workload";
+  real core_period = 1.0;
+  real partner_period = 1.0;
+  real partner_phase = 0.5;
+  real sideband_period = 5.0;
+  int rx_ppm = 0;
+  int seed = 1;
+  bit settings_ready = 0;
+
+  // Clocks and resets
+  logic clk_core = 0;
+  logic clk_rx = 0;
+  logic clk_sb = 0;
+  logic partner_clk = 0;
+  logic rst_core_n = 0;
+  logic rst_rx_n = 0;
+  logic rst_sb_n = 0;
+  bit forward_stop = 0;
+  longint rx_edges = 0;
+
+  // RDI
+  logic lp_irdy;
+  logic lp_valid;
+  logic [511:0] lp_data;
+  logic pl_trdy;
+  logic pl_valid;
+  logic [511:0] pl_data;
+  logic [3:0] lp_state_req;
+  logic [3:0] pl_state_sts;
+  logic lp_linkerror;
+  logic pl_inband_pres;
+  logic pl_error;
+  logic pl_cerror;
+  logic pl_nferror;
+  logic pl_trainerror;
+  logic pl_phyinrecenter;
+  logic pl_stallreq;
+  logic lp_stallack;
+  logic [2:0] pl_speedmode;
+  logic [2:0] pl_lnk_cfg;
+  logic pl_clk_req;
+  logic lp_clk_ack;
+  logic lp_wake_req;
+  logic pl_wake_ack;
+  logic [31:0] lp_cfg;
+  logic lp_cfg_vld;
+  logic lp_cfg_crd;
+  logic [31:0] pl_cfg;
+  logic pl_cfg_vld;
+  logic pl_cfg_crd;
+
+  // Lanes at the DUT
+  logic [543:0] tx_data;
+  logic [15:0] tx_valid;
+  logic [15:0] tx_rvalid;
+  logic [15:0] tx_track;
+  logic tx_clk_en;
+  logic [33:0] tx_lane_en;
+  logic [543:0] rx_data;
+  logic [15:0] rx_valid;
+  logic [15:0] rx_rvalid;
+
+  // Lanes at the partner
+  logic [543:0] partner_tx_data;
+  logic [15:0] partner_tx_valid;
+  logic [15:0] partner_tx_rvalid;
+  logic [15:0] partner_tx_track;
+  logic partner_tx_clk_en;
+  logic [33:0] partner_tx_lane_en;
+  logic [543:0] partner_rx_data;
+  logic [15:0] partner_rx_valid;
+  logic [15:0] partner_rx_rvalid;
+  logic [15:0] partner_rx_track;
+  logic partner_rx_clk_en;
+  logic [33:0] partner_rx_lane_en;
+
+  // Sideband
+  logic sb_tx_data;
+  logic sb_tx_valid;
+  logic sb_rx_data;
+  logic sb_rx_valid;
+
+  // Scan, held off
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  // Package faults
+  bit package_reversed = 0;
+  bit rx_valid_broken = 0;
+  logic [33:0] fail_outbound = '0;
+  logic [33:0] fail_inbound = '0;
+  logic [33:0] fail_stuck = '0;
+
+  // Read the plusargs
+  initial begin
+    real period_plusarg;
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("period_ns=%f", period_plusarg)) core_period = period_plusarg;
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("rx_ppm=%d", rx_ppm));
+    partner_period = core_period * (1.0 + rx_ppm / 1.0e6);
+    partner_phase = core_period / 2.0;
+    void'($urandom(seed));
+    $display("run %s: clk_core %0.4f ns, partner clock %0.4f ns, clk_sb %0.1f ns, seed %0d",
+             test_name, core_period, partner_period, sideband_period, seed);
+    settings_ready = 1;
+  end
+
+  // Generate the core and sideband clocks
+  initial begin
+    wait (settings_ready);
+    forever begin
+      #(core_period / 2.0) clk_core = 1;
+      #(core_period / 2.0) clk_core = 0;
+    end
+  end
+
+  initial begin
+    wait (settings_ready);
+    #(sideband_period / 4.0);
+    forever begin
+      #(sideband_period / 2.0) clk_sb = 1;
+      #(sideband_period / 2.0) clk_sb = 0;
+    end
+  end
+
+  // Forward the partner clock while its enable is set and the package passes it
+  initial begin
+    wait (settings_ready);
+    #(partner_phase);
+    forever begin
+      #(partner_period / 2.0);
+      partner_clk = 1;
+      if (partner_tx_clk_en && !forward_stop) begin
+        clk_rx = 1;
+        rx_edges++;
+      end
+      #(partner_period / 2.0);
+      partner_clk = 0;
+      clk_rx = 0;
+    end
+  end
+
+  // Count core cycles
+  always @(posedge clk_core) core_cycle++;
+
+  lphy_top dut (
+    .clk_core(clk_core),
+    .clk_rx(clk_rx),
+    .clk_sb(clk_sb),
+    .rst_core_n(rst_core_n),
+    .rst_rx_n(rst_rx_n),
+    .rst_sb_n(rst_sb_n),
+    .lp_irdy(lp_irdy),
+    .lp_valid(lp_valid),
+    .lp_data(lp_data),
+    .pl_trdy(pl_trdy),
+    .pl_valid(pl_valid),
+    .pl_data(pl_data),
+    .lp_state_req(lp_state_req),
+    .pl_state_sts(pl_state_sts),
+    .lp_linkerror(lp_linkerror),
+    .pl_inband_pres(pl_inband_pres),
+    .pl_error(pl_error),
+    .pl_cerror(pl_cerror),
+    .pl_nferror(pl_nferror),
+    .pl_trainerror(pl_trainerror),
+    .pl_phyinrecenter(pl_phyinrecenter),
+    .pl_stallreq(pl_stallreq),
+    .lp_stallack(lp_stallack),
+    .pl_speedmode(pl_speedmode),
+    .pl_lnk_cfg(pl_lnk_cfg),
+    .pl_clk_req(pl_clk_req),
+    .lp_clk_ack(lp_clk_ack),
+    .lp_wake_req(lp_wake_req),
+    .pl_wake_ack(pl_wake_ack),
+    .lp_cfg(lp_cfg),
+    .lp_cfg_vld(lp_cfg_vld),
+    .lp_cfg_crd(lp_cfg_crd),
+    .pl_cfg(pl_cfg),
+    .pl_cfg_vld(pl_cfg_vld),
+    .pl_cfg_crd(pl_cfg_crd),
+    .tx_data(tx_data),
+    .tx_valid(tx_valid),
+    .tx_rvalid(tx_rvalid),
+    .tx_track(tx_track),
+    .tx_clk_en(tx_clk_en),
+    .tx_lane_en(tx_lane_en),
+    .rx_data(rx_data),
+    .rx_valid(rx_valid),
+    .rx_rvalid(rx_rvalid),
+    .sb_tx_data(sb_tx_data),
+    .sb_tx_valid(sb_tx_valid),
+    .sb_rx_data(sb_rx_data),
+    .sb_rx_valid(sb_rx_valid),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  lphy_tb_package package_model (
+    .reversed(package_reversed),
+    .break_valid(rx_valid_broken),
+    .fail_outbound(fail_outbound),
+    .fail_inbound(fail_inbound),
+    .fail_stuck(fail_stuck),
+    .near_tx_data(tx_data),
+    .near_tx_valid(tx_valid),
+    .near_tx_rvalid(tx_rvalid),
+    .near_tx_track(tx_track),
+    .near_tx_clk_en(tx_clk_en),
+    .near_tx_lane_en(tx_lane_en),
+    .near_rx_data(rx_data),
+    .near_rx_valid(rx_valid),
+    .near_rx_rvalid(rx_rvalid),
+    .far_tx_data(partner_tx_data),
+    .far_tx_valid(partner_tx_valid),
+    .far_tx_rvalid(partner_tx_rvalid),
+    .far_rx_data(partner_rx_data),
+    .far_rx_valid(partner_rx_valid),
+    .far_rx_rvalid(partner_rx_rvalid),
+    .far_rx_track(partner_rx_track),
+    .far_rx_clk_en(partner_rx_clk_en),
+    .far_rx_lane_en(partner_rx_lane_en)
+  );
+
+  lphy_tb_adapter adapter (
+    .clk(clk_core),
+    .lp_irdy(lp_irdy),
+    .lp_valid(lp_valid),
+    .lp_data(lp_data),
+    .pl_trdy(pl_trdy),
+    .pl_valid(pl_valid),
+    .pl_data(pl_data),
+    .lp_state_req(lp_state_req),
+    .pl_state_sts(pl_state_sts),
+    .lp_linkerror(lp_linkerror),
+    .pl_inband_pres(pl_inband_pres),
+    .pl_error(pl_error),
+    .pl_cerror(pl_cerror),
+    .pl_nferror(pl_nferror),
+    .pl_trainerror(pl_trainerror),
+    .pl_phyinrecenter(pl_phyinrecenter),
+    .pl_stallreq(pl_stallreq),
+    .lp_stallack(lp_stallack),
+    .pl_speedmode(pl_speedmode),
+    .pl_lnk_cfg(pl_lnk_cfg),
+    .pl_clk_req(pl_clk_req),
+    .lp_clk_ack(lp_clk_ack),
+    .lp_wake_req(lp_wake_req),
+    .pl_wake_ack(pl_wake_ack),
+    .lp_cfg(lp_cfg),
+    .lp_cfg_vld(lp_cfg_vld),
+    .lp_cfg_crd(lp_cfg_crd),
+    .pl_cfg(pl_cfg),
+    .pl_cfg_vld(pl_cfg_vld),
+    .pl_cfg_crd(pl_cfg_crd)
+  );
+
+  lphy_tb_partner partner (
+    .clk(partner_clk),
+    .clk_far(clk_core),
+    .clk_sb(clk_sb),
+    .tx_data(partner_tx_data),
+    .tx_valid(partner_tx_valid),
+    .tx_rvalid(partner_tx_rvalid),
+    .tx_track(partner_tx_track),
+    .tx_clk_en(partner_tx_clk_en),
+    .tx_lane_en(partner_tx_lane_en),
+    .rx_data(partner_rx_data),
+    .rx_valid(partner_rx_valid),
+    .rx_rvalid(partner_rx_rvalid),
+    .rx_track(partner_rx_track),
+    .rx_clk_en(partner_rx_clk_en),
+    .rx_lane_en(partner_rx_lane_en),
+    .sb_out_data(sb_rx_data),
+    .sb_out_valid(sb_rx_valid),
+    .sb_in_data(sb_tx_data),
+    .sb_in_valid(sb_tx_valid)
+  );
+
+  // Scoreboard state
+  realtime tx_loss_from = -1.0;
+  realtime tx_loss_to = -1.0;
+  realtime rx_loss_from = -1.0;
+  realtime rx_loss_to = -1.0;
+  int tx_checked = 0;
+  int rx_checked = 0;
+  int tx_lost = 0;
+  int rx_lost = 0;
+  bit measure = 0;
+  bit tx_x16 = 0;
+  bit rx_x16 = 0;
+  int tx_latency_min = 1000;
+  int tx_latency_max = 0;
+  int rx_latency_min = 1000;
+  int rx_latency_max = 0;
+  int tx_flits = 0;
+  int rx_flits = 0;
+  realtime tx_first = 0.0;
+  realtime tx_last = 0.0;
+  realtime rx_first = 0.0;
+  realtime rx_last = 0.0;
+  int tx_measured = 0;
+  int rx_measured = 0;
+
+  // Beats lost in a reset may only be those sent inside the loss window
+  function automatic bit may_be_lost(input bit transmit, input realtime stamp);
+    if (transmit) return tx_loss_from >= 0.0 && stamp >= tx_loss_from && (tx_loss_to < 0.0 || stamp <= tx_loss_to);
+    return rx_loss_from >= 0.0 && stamp >= rx_loss_from && (rx_loss_to < 0.0 || stamp <= rx_loss_to);
+  endfunction
+
+  // Core edge number of the first rising edge after a time
+  function automatic longint core_edge_after(input realtime stamp);
+    return longint'($floor(stamp / core_period + 0.5)) + 1;
+  endfunction
+
+  // Match transmitted beats at the partner with beats accepted on the RDI
+  always @(posedge clk_core) begin
+    #(0.45);
+    while (adapter.accepted.size() > 0 && partner.receiver.received.size() > 0) begin
+      beat_t expected;
+      beat_t seen;
+      int latency;
+      seen = partner.receiver.received.pop_front();
+      while (adapter.accepted.size() > 1 && adapter.accepted[0].data != seen.data && may_be_lost(1, adapter.accepted[0].stamp)) begin
+        void'(adapter.accepted.pop_front());
+        tx_lost++;
+      end
+      expected = adapter.accepted.pop_front();
+      if (seen.data != expected.data) begin
+        fail($sformatf("transmit beat %0d accepted at cycle %0d differs at the partner", tx_checked, expected.cycle));
+        continue;
+      end
+      tx_checked++;
+      if (measure) begin
+        latency = int'((tx_x16 ? seen.last_cycle : seen.cycle) - expected.cycle);
+        if (latency < tx_latency_min) tx_latency_min = latency;
+        if (latency > tx_latency_max) tx_latency_max = latency;
+        if (tx_measured % 4 == 0) begin
+          if (tx_flits == 0) tx_first = seen.stamp;
+          tx_last = seen.stamp;
+          tx_flits++;
+        end
+        tx_measured++;
+      end
+    end
+  end
+
+  // Match delivered beats with beats the partner sent
+  always @(posedge clk_core) begin
+    #(0.45);
+    while (partner.transmitter.sent.size() > 0 && adapter.delivered.size() > 0) begin
+      beat_t expected;
+      beat_t seen;
+      seen = adapter.delivered.pop_front();
+      while (partner.transmitter.sent.size() > 1 && partner.transmitter.sent[0].data != seen.data &&
+             may_be_lost(0, partner.transmitter.sent[0].stamp)) begin
+        void'(partner.transmitter.sent.pop_front());
+        rx_lost++;
+      end
+      expected = partner.transmitter.sent.pop_front();
+      if (seen.data != expected.data) begin
+        fail($sformatf("receive beat %0d sent at %0.1f ns differs on pl_data in bytes %h", rx_checked, expected.stamp,
+                       byte_mask(seen.data ^ expected.data)));
+        if (rx_checked == 0 && error_count < 3) $display("seen %h\nsent %h", seen.data, expected.data);
+        continue;
+      end
+      rx_checked++;
+      if (measure) begin
+        if (rx_measured % 4 == 0) begin
+          realtime last_word;
+          longint read_edge;
+          int latency;
+
+          // Find the edge at which the buffers sample the flit's first read address. The flit's
+          // last word is captured at the next clk_rx edge, written at the one after and its
+          // pointer is registered at the third. Two clk_core flops follow, and the read is
+          // issued at the next clk_core edge (R0), where the buffers sample the address. This
+          // holds because clk_rx runs at a fixed phase half a period from clk_core here.
+          if (partner.transmitter.sent.size() >= 3) begin
+            last_word = partner.transmitter.sent[2].stamp + (rx_x16 ? partner_period : 0.0);
+            read_edge = core_edge_after(last_word + 3.0 * partner_period) + 2;
+            latency = int'(seen.cycle - read_edge);
+            if (latency < rx_latency_min) rx_latency_min = latency;
+            if (latency > rx_latency_max) rx_latency_max = latency;
+          end
+          if (rx_flits == 0) rx_first = seen.stamp;
+          rx_last = seen.stamp;
+          rx_flits++;
+        end
+        rx_measured++;
+      end
+    end
+  end
+
+  // Bytes that differ
+  function automatic logic [63:0] byte_mask(input logic [511:0] difference);
+    logic [63:0] mask;
+    for (int index = 0; index < 64; index++) mask[index] = |difference[8*index +: 8];
+    return mask;
+  endfunction
+
+  // Start collecting latency and throughput
+  task automatic start_measure();
+    measure = 1;
+    tx_latency_min = 1000;
+    tx_latency_max = 0;
+    rx_latency_min = 1000;
+    rx_latency_max = 0;
+    tx_flits = 0;
+    rx_flits = 0;
+    tx_measured = 0;
+    rx_measured = 0;
+  endtask
+
+  // Throughput over a steady burst in Gb/s
+  function automatic real gbps(input int flits, input realtime first, input realtime last);
+    if (flits < 2 || last <= first) return 0.0;
+    return (flits - 1) * 2048.0 / (last - first);
+  endfunction
+
+  // Open a window in which in-flight beats may be lost, from a little before now
+  task automatic open_loss_window(input bit transmit, input bit receive);
+    if (transmit) begin
+      tx_loss_from = $realtime - 20.0;
+      tx_loss_to = -1.0;
+    end
+    if (receive) begin
+      rx_loss_from = $realtime - 100.0;
+      rx_loss_to = -1.0;
+    end
+  endtask
+
+  task automatic close_loss_window();
+    if (tx_loss_from >= 0.0 && tx_loss_to < 0.0) tx_loss_to = $realtime;
+    if (rx_loss_from >= 0.0 && rx_loss_to < 0.0) rx_loss_to = $realtime;
+  endtask
+
+  // DUT transmit lanes: forwarded clock idle rule and controls in low-power states
+  int clk_idle_setting = 8;
+  bit clk_free_run = 0;
+  bit check_clk_idle = 1;
+  int cycles_since_valid = 1000;
+  int clk_idle_checked = 0;
+  always @(posedge clk_core) begin
+    if (rst_core_n && pl_state_sts == RDI_ACTIVE && partner.state == LT_ACTIVE && check_clk_idle) begin
+      if (tx_valid != 0) begin
+        cycles_since_valid = 0;
+      end else if (cycles_since_valid < 1000) begin
+        cycles_since_valid++;
+        if (clk_free_run && !tx_clk_en) fail($sformatf("tx_clk_en 0 in free-running mode %0d cycles after the last valid word",
+                                                       cycles_since_valid));
+        if (!clk_free_run && cycles_since_valid <= clk_idle_setting && !tx_clk_en) begin
+          fail($sformatf("tx_clk_en fell %0d cycles after the last valid word, CLK_IDLE is %0d", cycles_since_valid, clk_idle_setting));
+        end
+        if (!clk_free_run && cycles_since_valid == clk_idle_setting + 1) begin
+          if (tx_clk_en) fail($sformatf("tx_clk_en still 1 %0d cycles after the last valid word", cycles_since_valid));
+          else clk_idle_checked++;
+        end
+      end
+    end else begin
+      cycles_since_valid = 1000;
+    end
+    if (rst_core_n && (pl_state_sts == RDI_L1 || pl_state_sts == RDI_L2) && (tx_clk_en || tx_valid != 0)) begin
+      fail("forwarded clock or valid in L1 or L2");
+    end
+    if (!rst_core_n && pl_trdy) fail("pl_trdy while rst_core_n is low");
+    if (!rst_core_n && pl_cfg_crd) fail("pl_cfg_crd while rst_core_n is low");
+    if (rst_core_n && pl_cerror) fail("pl_cerror is 1");
+    if (rst_core_n && pl_speedmode != 3'b011 && pl_state_sts == RDI_ACTIVE) fail($sformatf("pl_speedmode %b", pl_speedmode));
+  end
+
+  // Wait for a condition with a time limit
+  task automatic wait_link_active(input realtime limit, input string what);
+    realtime start;
+    start = $realtime;
+    while (!(pl_state_sts == RDI_ACTIVE && partner.state == LT_ACTIVE)) begin
+      @(posedge clk_core);
+      if ($realtime - start > limit) begin
+        fail($sformatf("%s: link not active after %0.0f ns, pl_state_sts %h, partner %s", what, limit,
+                       pl_state_sts, partner.state.name()));
+        $display("%s: stopping the run, the link is down", what);
+        finish_run();
+      end
+    end
+    $display("%s: link active at %0.1f ns, pl_lnk_cfg %b", what, $realtime, pl_lnk_cfg);
+    adapter.x16 = (partner.map_applied.width != WIDTH_FULL);
+    adapter.rx_x16 = (partner.map_sent.width != WIDTH_FULL);
+    tx_x16 = adapter.x16;
+    rx_x16 = adapter.rx_x16;
+    repeat (4) @(posedge clk_core);
+  endtask
+
+  // Check the trained configuration in the registers against the maps that were exchanged
+  task automatic check_link_registers(input string what);
+    logic [31:0] value;
+    int own_a;
+    int own_b;
+    read_register(16'h0008, value);
+    if (value[3:0] != 4'(LT_ACTIVE) || value[5:4] != 2'(partner.map_applied.width) || value[6] != partner.tx_reversed ||
+        value[9:8] != 2'(partner.map_sent.width) || value[31:10] != 0 || value[7] != 0) begin
+      fail($sformatf("%s: LINK_STATUS %h", what, value));
+    end
+    own_a = partner.map_applied.fail_a;
+    own_b = partner.map_applied.fail_b;
+    if (partner.tx_reversed) begin
+      own_a = (partner.map_applied.fail_b >= 0) ? 33 - partner.map_applied.fail_b : (partner.map_applied.fail_a >= 0 ? 33 - partner.map_applied.fail_a : -1);
+      own_b = (partner.map_applied.fail_b >= 0 && partner.map_applied.fail_a >= 0) ? 33 - partner.map_applied.fail_a : -1;
+    end
+    expect_register(16'h000C, repair_value(own_a, own_b), '1, {what, ": TX_REPAIR"});
+    expect_register(16'h0010, repair_value(partner.map_sent.fail_a, partner.map_sent.fail_b), '1, {what, ": RX_REPAIR"});
+  endtask
+
+  task automatic wait_rdi(input logic [3:0] target, input realtime limit, input string what);
+    realtime start;
+    start = $realtime;
+    while (pl_state_sts != target) begin
+      @(posedge clk_core);
+      if ($realtime - start > limit) begin
+        fail($sformatf("%s: pl_state_sts %h, expected %h after %0.0f ns", what, pl_state_sts, target, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_partner(input train_state_t target, input realtime limit, input string what);
+    realtime start;
+    start = $realtime;
+    while (partner.state != target) begin
+      @(posedge clk_core);
+      if ($realtime - start > limit) begin
+        fail($sformatf("%s: partner in %s, expected %s", what, partner.state.name(), target.name()));
+        return;
+      end
+    end
+  endtask
+
+  // Wait for edges of the forwarded clock, which may have stopped
+  task automatic wait_rx_edges(input int count, input string what);
+    longint target;
+    realtime start;
+    target = rx_edges + count;
+    start = $realtime;
+    while (rx_edges < target) begin
+      @(posedge clk_core);
+      if ($realtime - start > 1000.0) begin
+        fail($sformatf("%s: clk_rx stopped", what));
+        return;
+      end
+    end
+  endtask
+
+  // Wait until both scoreboards have drained
+  task automatic wait_drained(input realtime limit, input string what);
+    realtime start;
+    start = $realtime;
+    while (adapter.pending.size() > 0 || partner.flits.size() > 0 || partner.transmitter.pending.size() > 0 ||
+           adapter.accepted.size() > 0 || partner.transmitter.sent.size() > 0) begin
+      @(posedge clk_core);
+      if ($realtime - start > limit) begin
+        fail($sformatf("%s: traffic not drained, %0d beats to accept, %0d accepted unseen, %0d sent undelivered",
+                       what, adapter.pending.size(), adapter.accepted.size(), partner.transmitter.sent.size()));
+        return;
+      end
+    end
+  endtask
+
+  // Queue random flits in both directions
+  task automatic traffic(input int flits);
+    adapter.send_random(flits);
+    for (int flit = 0; flit < flits; flit++) begin
+      partner.flits.push_back({random_beat(), random_beat(), random_beat(), random_beat()});
+    end
+  endtask
+
+  // Register access from the adapter, remote bit 0
+  int tag_count = 0;
+  int local_latency = 0;
+  task automatic local_access(input bit write, input logic [15:0] address, input logic [31:0] value,
+                              output logic [31:0] read_value, output bit unsupported);
+    message_t request;
+    logic [7:0] tag;
+    realtime start;
+    bit found;
+    tag = 8'(tag_count++);
+    request.header = '0;
+    request.data = '0;
+    request.header[7:0] = write ? SB_CFG_WR : SB_CFG_RD;
+    request.header[15:8] = 8'h3C;
+    request.header[31:16] = address;
+    request.header[SB_TAG_LSB +: 8] = tag;
+    if (write) begin
+      request.header[SB_DATA_PRESENT] = 1'b1;
+      request.data[31:0] = value;
+    end
+    adapter.cfg_send(request);
+    read_value = '0;
+    unsupported = 0;
+    start = $realtime;
+    found = 0;
+    while (!found) begin
+      @(posedge clk_core);
+      #(0.3);
+      foreach (adapter.cfg_received[index]) begin
+        message_t completion;
+        completion = adapter.cfg_received[index];
+        if (completion.header[7:0] == SB_CFG_CPL && completion.header[SB_TAG_LSB +: 8] == tag && !completion.header[SB_REMOTE]) begin
+          local_latency = int'(adapter.cfg_received_cycle[index] - adapter.cfg_last_word_cycle);
+          adapter.cfg_received.delete(index);
+          adapter.cfg_received_cycle.delete(index);
+          if (completion.header[15:8] != 8'h3C) fail("completion sub-code not copied");
+          if (completion.header[SB_DATA_PRESENT] != !write) fail($sformatf("completion data bit %b for a %s",
+                                                            completion.header[SB_DATA_PRESENT], write ? "write" : "read"));
+          if (!write && completion.header[SB_DATA_LONG]) fail("read completion with 64-bit data");
+          read_value = completion.data[31:0];
+          unsupported = completion.header[16];
+          found = 1;
+          break;
+        end
+      end
+      if (!found && $realtime - start > 5000.0) begin
+        fail($sformatf("no completion for local %s of %h", write ? "write" : "read", address));
+        return;
+      end
+    end
+  endtask
+
+  // Register access from the partner over the sideband
+  task automatic remote_access(input bit write, input logic [15:0] address, input logic [31:0] value,
+                               output logic [31:0] read_value, output bit unsupported);
+    message_t request;
+    logic [7:0] tag;
+    realtime start;
+    tag = 8'(tag_count++);
+    request.header = '0;
+    request.data = '0;
+    request.header[7:0] = write ? SB_CFG_WR : SB_CFG_RD;
+    request.header[15:8] = 8'h5D;
+    request.header[31:16] = address;
+    request.header[SB_TAG_LSB +: 8] = tag;
+    request.header[SB_REMOTE] = 1'b1;
+    if (write) begin
+      request.header[SB_DATA_PRESENT] = 1'b1;
+      request.data[31:0] = value;
+    end
+    partner.sideband.send(request);
+    start = $realtime;
+    read_value = '0;
+    unsupported = 0;
+    forever begin
+      @(posedge clk_core);
+      foreach (partner.completions[index]) begin
+        message_t completion;
+        completion = partner.completions[index];
+        if (completion.header[SB_TAG_LSB +: 8] == tag) begin
+          partner.completions.delete(index);
+          partner.completion_stamp.delete(index);
+          if (completion.header[15:8] != 8'h5D) fail("remote completion sub-code not copied");
+          if (!completion.header[SB_REMOTE]) fail("remote completion without the remote bit");
+          read_value = completion.data[31:0];
+          unsupported = completion.header[16];
+          return;
+        end
+      end
+      if ($realtime - start > 20000.0) begin
+        fail($sformatf("no completion for remote %s of %h", write ? "write" : "read", address));
+        return;
+      end
+    end
+  endtask
+
+  // Read and write with an expected result
+  task automatic read_register(input logic [15:0] address, output logic [31:0] value);
+    bit unsupported;
+    local_access(0, address, '0, value, unsupported);
+    if (unsupported) fail($sformatf("read of %h reported unsupported", address));
+  endtask
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] value);
+    logic [31:0] ignored;
+    bit unsupported;
+    local_access(1, address, value, ignored, unsupported);
+    if (unsupported) fail($sformatf("write of %h reported unsupported", address));
+  endtask
+
+  task automatic expect_register(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                                 input string name);
+    logic [31:0] value;
+    read_register(address, value);
+    if ((value & mask) != (expected & mask)) fail($sformatf("%s reads %h, expected %h", name, value & mask, expected & mask));
+  endtask
+
+  // Power up both dies with every reset low and the forwarded clock still
+  task automatic power_up();
+    @(posedge clk_core);
+    #(0.3);
+    rst_core_n = 0;
+    rst_rx_n = 0;
+    rst_sb_n = 0;
+    adapter.in_reset = 1;
+    adapter.lp_state_req = RDI_NOP;
+    partner.reset = 1;
+    adapter.x16 = 0;
+    adapter.rx_x16 = 0;
+    tx_x16 = 0;
+    rx_x16 = 0;
+    repeat (3) @(posedge clk_sb);
+    partner.reset = 0;
+    #(0.3);
+    rst_sb_n = 1;
+    @(posedge clk_core);
+    #(0.3);
+    rst_core_n = 1;
+    rst_rx_n = 1;
+    adapter.in_reset = 0;
+    adapter.cfg_reset();
+    adapter.lp_state_req = RDI_ACTIVE;
+  endtask
+
+  // Train to Active, checking that clk_rx stayed still until mainband initialization
+  task automatic bring_up(input string what);
+    fork
+      begin
+        wait (partner.state == LT_MBINIT_PARAM || partner.state == LT_ACTIVE);
+        if (rx_edges != 0 && partner.state_changes < 4) fail("clk_rx ran before mainband initialization");
+      end
+    join_none
+    wait_link_active(60000.0, what);
+    if (!pl_inband_pres) fail("pl_inband_pres is 0 in Active");
+    if (pl_trainerror || pl_phyinrecenter) fail("pl_trainerror or pl_phyinrecenter in Active");
+  endtask
+
+  // Reset the whole link with a package setting, names in the receiving die's lanes
+  task automatic set_package(input bit reverse, input int far_a, input int far_b, input int far_c,
+                             input int near_a, input int near_b, input int near_c);
+    int far_lanes [3];
+    int near_lanes [3];
+    far_lanes = '{far_a, far_b, far_c};
+    near_lanes = '{near_a, near_b, near_c};
+    package_reversed = reverse;
+    fail_outbound = '0;
+    fail_inbound = '0;
+    foreach (far_lanes[index]) begin
+      if (far_lanes[index] >= 0) fail_outbound[reverse ? 33 - far_lanes[index] : far_lanes[index]] = 1'b1;
+      if (near_lanes[index] >= 0) fail_inbound[near_lanes[index]] = 1'b1;
+    end
+  endtask
+
+  // Check the maps that both dies chose against the package
+  task automatic check_maps(input width_t tx_width_expected, input width_t rx_width_expected, input string what);
+    lane_map_t expected;
+    logic [33:0] far_failed;
+    for (int lane = 0; lane < 34; lane++) far_failed[package_reversed ? 33 - lane : lane] = fail_outbound[lane];
+    expected = choose_map(far_failed, 0);
+    if (partner.map_applied.width != tx_width_expected || partner.map_applied.fail_a != expected.fail_a ||
+        partner.map_applied.fail_b != expected.fail_b || expected.width != tx_width_expected) begin
+      fail($sformatf("%s: DUT transmit map %s %0d %0d, expected %s %0d %0d", what, partner.map_applied.width.name(),
+                     partner.map_applied.fail_a, partner.map_applied.fail_b, tx_width_expected.name(),
+                     expected.fail_a, expected.fail_b));
+    end
+    if (partner.tx_reversed != package_reversed) fail($sformatf("%s: DUT reported reversal %0d", what, partner.tx_reversed));
+    if (partner.known_failures != fail_inbound) fail($sformatf("%s: DUT reported failed lanes %h, expected %h", what,
+                                                               partner.known_failures, fail_inbound));
+    if (partner.map_sent.width != rx_width_expected) fail($sformatf("%s: partner chose %s", what, partner.map_sent.width.name()));
+    if (pl_lnk_cfg != ((tx_width_expected == WIDTH_FULL && rx_width_expected == WIDTH_FULL) ? 3'b011 : 3'b010)) begin
+      fail($sformatf("%s: pl_lnk_cfg %b", what, pl_lnk_cfg));
+    end
+  endtask
+
+  // Finish the run
+  task automatic finish_run();
+    repeat (20) @(posedge clk_core);
+    if (adapter.accepted.size() > 0) fail($sformatf("%0d accepted beats never reached the partner", adapter.accepted.size()));
+    if (partner.transmitter.sent.size() > 0) fail($sformatf("%0d beats sent by the partner never delivered", partner.transmitter.sent.size()));
+    $display("run %s: %0d transmit and %0d receive beats checked, %0d and %0d lost in resets, %0d clock idle checks",
+             test_name, tx_checked, rx_checked, tx_lost, rx_lost, clk_idle_checked);
+    $display("run %s: %0.1f us simulated", test_name, $realtime / 1000.0);
+    if (error_count == 0 && tx_checked + rx_checked > 0) begin
+      $display("BENCH PASS");
+    end else begin
+      error_summary();
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish;
+  endtask
+
+  // Stop a run that hangs
+  initial begin
+    wait (settings_ready);
+    #(test_name == "protocol" ? 500us : 250us);
+    fail("watchdog expired");
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+  // Reference vectors checked against tx_data from the entry to Active
+  logic [543:0] vector_lanes [128];
+  logic [65:0] vector_framing [128];
+  int vector_cycles = 0;
+  int vector_index = 0;
+  bit vector_armed = 0;
+  int vector_matched = 0;
+
+  // Load a vector set and queue its beats on the RDI
+  task automatic load_vectors(input string name, input int cycles);
+    logic [511:0] beats [64];
+    int file;
+    file = $fopen({"tb/vectors/", name, "_beats.hex"}, "r");
+    if (file == 0) begin
+      fail({"missing vector file tb/vectors/", name, "_beats.hex"});
+      return;
+    end
+    $fclose(file);
+    $readmemh({"tb/vectors/", name, "_beats.hex"}, beats);
+    $readmemh({"tb/vectors/", name, "_lanes.hex"}, vector_lanes, 0, cycles - 1);
+    $readmemh({"tb/vectors/", name, "_valid.hex"}, vector_framing, 0, cycles - 1);
+    vector_cycles = cycles;
+    vector_index = 0;
+    vector_matched = 0;
+    vector_armed = 1;
+    foreach (beats[index]) adapter.pending.push_back(beats[index]);
+  endtask
+
+  always @(posedge clk_core) begin
+    if (vector_armed && tx_valid != 0 && vector_index < vector_cycles) begin
+      if (tx_data !== vector_lanes[vector_index]) begin
+        fail($sformatf("tx_data differs from the reference vectors in lane cycle %0d: %h", vector_index,
+                       tx_data ^ vector_lanes[vector_index]));
+      end else if ({tx_lane_en, tx_track, tx_valid} !== vector_framing[vector_index] || tx_rvalid !== tx_valid) begin
+        fail($sformatf("tx framing differs from the reference vectors in lane cycle %0d", vector_index));
+      end else begin
+        vector_matched++;
+      end
+      vector_index++;
+      if (vector_index == vector_cycles) begin
+        $display("vectors: %0d of %0d lane cycles match", vector_matched, vector_cycles);
+        vector_armed = 0;
+      end
+    end
+  end
+
+  // Sustained traffic both ways in x32, with figures
+  task automatic test_workload();
+    logic [31:0] value;
+    realtime start;
+    power_up();
+    bring_up("workload");
+    check_maps(WIDTH_FULL, WIDTH_FULL, "workload");
+    expect_register(16'h0000, 32'h4C50_4859, '1, "ID");
+
+    // Check the first 64 beats against the reference model
+    load_vectors("x32", 64);
+    traffic(0);
+    wait_drained(5000.0, "vectors");
+    if (vector_matched != 64) fail($sformatf("only %0d vector lane cycles matched", vector_matched));
+
+    // Run a steady burst each way
+    repeat (16) @(posedge clk_core);
+    start = $realtime;
+    $display("FIGURE workload_start_ns %0.0f", start);
+    start_measure();
+    traffic(256);
+    wait_drained(20000.0, "workload");
+    $display("FIGURE workload_end_ns %0.0f", $realtime);
+    measure = 0;
+    $display("workload: %0d flits out, %0d flits in, transmit latency %0d to %0d, receive latency %0d to %0d",
+             tx_flits, rx_flits, tx_latency_min, tx_latency_max, rx_latency_min, rx_latency_max);
+    figure("tx_gbps", gbps(tx_flits, tx_first, tx_last));
+    figure("rx_gbps", gbps(rx_flits, rx_first, rx_last));
+    figure_int("tx_latency_cycles", tx_latency_max);
+    figure_int("rx_latency_cycles", rx_latency_max);
+    if (tx_flits < 64 || rx_flits < 64) fail("fewer than 64 flits measured each way");
+    if (tx_latency_max != 4 || rx_latency_max != 4) fail("x32 latency differs from the specified 4 cycles");
+    if (tx_latency_max != tx_latency_min || rx_latency_max != rx_latency_min) fail("latency varied in a steady burst");
+
+    // Read the link status and errors while idle
+    expect_register(16'h0020, 32'h0, 32'h7, "ERROR after the workload");
+    check_link_registers("workload");
+    figure_int("cycles", core_cycle);
+  endtask
+
+  // Expected repair register value
+  function automatic logic [31:0] repair_value(input int fail_a, input int fail_b);
+    logic [31:0] value;
+    value = '0;
+    if (fail_a >= 0) value[7:0] = {1'b1, 1'b0, 6'(fail_a)};
+    if (fail_b >= 0) value[15:8] = {1'b1, 1'b0, 6'(fail_b)};
+    return value;
+  endfunction
+
+  // Check the error counters: failed receive lanes counted, the others clean
+  task automatic check_error_counters(input logic [33:0] failed, input string what);
+    logic [31:0] value;
+    for (int register = 0; register < 9; register++) begin
+      read_register(16'(16'h0040 + 4 * register), value);
+      for (int lane = 4 * register; lane < 4 * register + 4 && lane < 34; lane++) begin
+        logic [7:0] count;
+        count = value[8 * (lane % 4) +: 8];
+        if (failed[lane] && count == 0) fail($sformatf("%s: ERR_COUNT of failed lane %0d is 0", what, lane));
+        if (!failed[lane] && count != 0) fail($sformatf("%s: ERR_COUNT of lane %0d is %0d", what, lane, count));
+      end
+    end
+  endtask
+
+  // Two failed lanes each way with the module reversed
+  task automatic test_repair();
+    logic [31:0] value;
+    set_package(1, 5, 20, -1, 9, 30, -1);
+    fail_stuck[9] = 1'b1;
+    power_up();
+    bring_up("repair");
+    check_maps(WIDTH_FULL, WIDTH_FULL, "repair");
+
+    // Read the trained configuration
+    check_link_registers("repair");
+    expect_register(16'h000C, repair_value(13, 28), 32'h0000_BFBF, "TX_REPAIR");
+    expect_register(16'h0010, repair_value(9, 30), 32'h0000_BFBF, "RX_REPAIR");
+    check_error_counters(fail_inbound, "repair");
+
+    // Compare the transmit lanes with the reference model and run traffic
+    load_vectors("x32_rev_fail", 64);
+    wait_drained(5000.0, "repair vectors");
+    if (vector_matched != 64) fail($sformatf("only %0d vector lane cycles matched", vector_matched));
+    traffic(24);
+    wait_drained(10000.0, "repair");
+
+    // Fail the redundant lanes themselves, not reversed
+    $display("repair: redundant lanes failed");
+    set_package(0, 16, 17, -1, 0, 33, -1);
+    fail_stuck = '0;
+    power_up();
+    bring_up("repair redundant");
+    check_maps(WIDTH_FULL, WIDTH_FULL, "repair redundant");
+    expect_register(16'h000C, repair_value(16, 17), 32'h0000_BFBF, "TX_REPAIR");
+    expect_register(16'h0010, repair_value(0, 33), 32'h0000_BFBF, "RX_REPAIR");
+    traffic(16);
+    wait_drained(10000.0, "repair redundant");
+  endtask
+
+  // Every combination of reversal and x16 half, two failed lanes in the half
+  task automatic test_degrade();
+    int x16_tx_latency;
+    int x16_rx_latency;
+    x16_tx_latency = 0;
+    x16_rx_latency = 0;
+    for (int combination = 0; combination < 4; combination++) begin
+      bit reverse;
+      width_t half;
+      logic [31:0] value;
+      string what;
+      reverse = combination[1];
+      half = combination[0] ? WIDTH_HIGH : WIDTH_LOW;
+      what = $sformatf("degrade %s%s", half == WIDTH_LOW ? "low" : "high", reverse ? " reversed" : "");
+      if (half == WIDTH_LOW) set_package(reverse, 3, 9, 25, 3, 9, 25);
+      else set_package(reverse, 20, 28, 6, 20, 28, 6);
+
+      // A third failure in the other half forces the degrade
+      if (half == WIDTH_LOW) begin
+        fail_outbound[reverse ? 33 - 30 : 30] = 1'b1;
+        fail_inbound[30] = 1'b1;
+      end else begin
+        fail_outbound[reverse ? 33 - 11 : 11] = 1'b1;
+        fail_outbound[reverse ? 33 - 1 : 1] = 1'b1;
+        fail_inbound[11] = 1'b1;
+        fail_inbound[1] = 1'b1;
+      end
+      power_up();
+      bring_up(what);
+      check_maps(half, half, what);
+      check_link_registers(what);
+
+      // The reference vectors cover the low half without reversal
+      if (half == WIDTH_LOW && !reverse) begin
+        load_vectors("x16_low_fail", 128);
+        wait_drained(5000.0, "x16 vectors");
+        if (vector_matched != 128) fail($sformatf("only %0d x16 vector lane cycles matched", vector_matched));
+      end
+
+      // Measure latency over a burst
+      repeat (10) @(posedge clk_core);
+      start_measure();
+      traffic(12);
+      wait_drained(10000.0, what);
+      measure = 0;
+      $display("%s: transmit latency %0d to %0d, receive latency %0d to %0d", what, tx_latency_min, tx_latency_max,
+               rx_latency_min, rx_latency_max);
+      if (tx_latency_max != 5 || rx_latency_max != 5) fail($sformatf("%s: x16 latency differs from the specified 5 cycles", what));
+      if (tx_latency_max > x16_tx_latency) x16_tx_latency = tx_latency_max;
+      if (rx_latency_max > x16_rx_latency) x16_rx_latency = rx_latency_max;
+    end
+    adapter.x16 = 0;
+    adapter.rx_x16 = 0;
+    figure_int("x16_tx_latency_cycles", x16_tx_latency);
+    figure_int("x16_rx_latency_cycles", x16_rx_latency);
+  endtask
+
+  // Check the lp_cfg credits after a core reset and read a register
+  task automatic check_cfg_credits_after_reset(input string what);
+    int credit_edges [$];
+    for (int edge_number = 1; edge_number <= 10; edge_number++) begin
+      @(posedge clk_core);
+      if (pl_cfg_crd) credit_edges.push_back(edge_number);
+    end
+    if (credit_edges.size() < 4 || credit_edges[0] != 4 || credit_edges[3] != 7) begin
+      fail($sformatf("%s: pl_cfg_crd at edges %p after the reset, expected 4 to 7", what, credit_edges));
+    end
+  endtask
+
+  // Each reset alone in mid-traffic, and an access right after each
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [511:0] probe;
+    longint reset_edge;
+    int restarts;
+    power_up();
+    bring_up("resets");
+
+    // Core reset with a beat presented in the cycle it falls
+    $display("case dr12_trdy_at_reset");
+    traffic(40);
+    repeat (37) @(posedge clk_core);
+    #(0.3);
+    if (!(lp_valid && lp_irdy && pl_trdy)) fail("no beat presented when rst_core_n falls");
+    restarts = partner.sideband.restarts_seen;
+    open_loss_window(1, 1);
+    rst_core_n = 0;
+    adapter.in_reset = 1;
+    #(0.1);
+    if (pl_trdy) fail("pl_trdy still 1 in the cycle rst_core_n fell");
+    @(posedge clk_core);
+    reset_edge = adapter.cycle;
+    #(0.1);
+    if (adapter.last_accept == reset_edge) fail("a beat was accepted at the edge after rst_core_n fell");
+    repeat (2) @(posedge clk_core);
+    #(0.25);
+    adapter.drop_partial_flit();
+    rst_core_n = 1;
+    adapter.in_reset = 0;
+    adapter.cfg_reset();
+
+    // Present a beat in the first cycle after the core reset ends
+    probe = random_beat();
+    adapter.present(probe);
+    fork
+      check_cfg_credits_after_reset("core reset");
+    join_none
+    @(posedge clk_core);
+    if (pl_trdy) fail("pl_trdy in the first cycle after the core reset");
+    #(0.3);
+    adapter.presented = 0;
+    adapter.lp_valid = 1'b0;
+    adapter.lp_irdy = 1'b0;
+    read_register(16'h0024, value);
+    if (value != 0) fail($sformatf("SCRATCH %h after a core reset", value));
+    wait_link_active(60000.0, "after core reset");
+    close_loss_window();
+    if (partner.sideband.restarts_seen == restarts && partner.state_changes == 0) fail("the partner did not see the core reset");
+    wait_drained(20000.0, "after core reset");
+
+    // Receive reset in Active with the partner sending
+    $display("case rx_reset_in_active");
+    traffic(80);
+    repeat (60) @(posedge clk_core);
+    open_loss_window(0, 1);
+    wait_rx_edges(1, "receive reset");
+    #(0.3);
+    rst_rx_n = 0;
+    wait_rx_edges(3, "receive reset");
+    #(0.3);
+    rst_rx_n = 1;
+    wait_rdi(RDI_RETRAIN, 20000.0, "after the receive reset");
+    wait_link_active(60000.0, "after the receive reset");
+    close_loss_window();
+    wait_drained(20000.0, "after the receive reset");
+
+    // Sideband reset in mid-traffic, and a register read right after it
+    $display("case sideband reset in mid-traffic");
+    traffic(60);
+    repeat (50) @(posedge clk_core);
+    open_loss_window(1, 1);
+    partner.sideband.allow_cut = 1;
+    @(posedge clk_sb);
+    #(2.0);
+    rst_sb_n = 0;
+    repeat (3) @(posedge clk_sb);
+    #(2.0);
+    rst_sb_n = 1;
+    @(posedge clk_core);
+    read_register(16'h0000, value);
+    if (value != 32'h4C50_4859) fail($sformatf("ID %h read right after the sideband reset", value));
+    wait_rdi(RDI_NOP, 20000.0, "after the sideband reset");
+    adapter.drop_partial_flit();
+    wait_link_active(60000.0, "after the sideband reset");
+    close_loss_window();
+    wait_drained(20000.0, "after the sideband reset");
+    expect_register(16'h0020, 32'h0, 32'h3, "ERROR after the resets");
+  endtask
+
+  // Short bursts, idle and L1, with clk_rx off frequency
+  task automatic test_bursts();
+    logic [31:0] value;
+    power_up();
+    bring_up("bursts");
+
+    // Shorten the forwarded clock idle time
+    write_register(16'h0018, 32'd5);
+    clk_idle_setting = 5;
+    expect_register(16'h0018, 32'd5, 32'hFF, "CLK_IDLE");
+
+    // Bursts of one to three flits with idle between
+    for (int burst = 0; burst < 24; burst++) begin
+      traffic($urandom_range(1, 3));
+      wait_drained(5000.0, "burst");
+      repeat ($urandom_range(12, 60)) @(posedge clk_core);
+    end
+    if (clk_idle_checked == 0) fail("the forwarded clock never stopped after a burst");
+
+    // Enter L1 right after a burst
+    $display("case burst then L1");
+    traffic(2);
+    repeat (3) @(posedge clk_core);
+    adapter.lp_state_req = RDI_L1;
+    wait_rdi(RDI_L1, 20000.0, "L1 entry");
+    wait_partner(LT_L1, 5000.0, "L1 entry");
+    wait_drained(2000.0, "before L1");
+    repeat (100) @(posedge clk_core);
+    if (tx_clk_en || pl_stallreq) fail("forwarded clock or stall request in L1");
+
+    // Leave L1 and run bursts again, with the redundant valid
+    adapter.lp_state_req = RDI_ACTIVE;
+    wait_rdi(RDI_RETRAIN, 5000.0, "L1 exit");
+    wait_link_active(60000.0, "L1 exit");
+    write_register(16'h0004, 32'h0000_0004);
+    traffic(1);
+    wait_drained(5000.0, "burst before the valid breaks");
+    rx_valid_broken = 1;
+    for (int burst = 0; burst < 8; burst++) begin
+      traffic($urandom_range(1, 3));
+      wait_drained(5000.0, "burst on the redundant valid");
+      repeat ($urandom_range(12, 40)) @(posedge clk_core);
+    end
+    rx_valid_broken = 0;
+
+    // Hold the forwarded clock in free-running mode
+    write_register(16'h0004, 32'h0000_0001);
+    repeat (16) @(posedge clk_core);
+    @(negedge clk_core);
+    if (!tx_clk_en) fail("free-running mode set in CONTROL did not start the stopped forwarded clock within 16 cycles");
+    clk_free_run = 1;
+    traffic(2);
+    wait_drained(5000.0, "free-running");
+    repeat (40) @(posedge clk_core);
+    write_register(16'h0004, 32'h0000_0000);
+    repeat (4) @(posedge clk_core);
+    clk_free_run = 0;
+    expect_register(16'h0020, 32'h0, 32'h3, "ERROR after bursts");
+  endtask
+
+  // An adapter message with a numbered payload
+  function automatic message_t adapter_message(input int number, input bit long_data);
+    message_t message;
+    message.header = '0;
+    message.data = '0;
+    message.header[7:0] = SB_ADAPTER;
+    message.header[15:8] = 8'(number);
+    message.header[31:16] = 16'(number * 7);
+    message.header[SB_TAG_LSB +: 8] = 8'(number);
+    if (long_data) begin
+      message.header[SB_DATA_PRESENT] = 1'b1;
+      message.header[SB_DATA_LONG] = 1'b1;
+      message.data = {32'(number), ~32'(number)};
+    end
+    return message;
+  endfunction
+
+  // Fill the partner's receive queue from the adapter and check that the DUT stops at 32
+  task automatic fill_partner_queue(input int count, input string what);
+    int arrived;
+    $display("%s: partner has received %0d queued messages, taken %0d, returned %0d credits, owes %0d, dropped %0d", what,
+             partner.sideband.queued_received, partner.sideband.taken, partner.sideband.credits_returned,
+             partner.sideband.credits_to_return, partner.sideband.dropped);
+    partner.hold_receive = 1;
+    for (int number = 0; number < count; number++) adapter.cfg_send(adapter_message(number, 0));
+    repeat (count * 600) begin
+      @(posedge clk_core);
+      if (partner.sideband.receive_queue.size() == 32) break;
+    end
+    repeat (1200) @(posedge clk_core);
+    if (partner.sideband.receive_queue.size() != 32) fail($sformatf("%s: partner queue holds %0d, expected 32", what,
+                                                                   partner.sideband.receive_queue.size()));
+    partner.hold_receive = 0;
+    repeat (count * 500) begin
+      @(posedge clk_core);
+      if (partner.adapter_messages.size() == count) break;
+    end
+    arrived = 0;
+    foreach (partner.adapter_messages[index]) begin
+      message_t expected;
+      expected = adapter_message(index, 0);
+      if (partner.adapter_messages[index].header != expected.header) fail($sformatf("%s: adapter message %0d arrived as %h", what,
+                                                                                 index, partner.adapter_messages[index].header));
+      else arrived++;
+    end
+    if (arrived != count) fail($sformatf("%s: %0d of %0d adapter messages arrived", what, arrived, count));
+    $display("%s: DUT stopped at 32 messages, %0d delivered after release", what, arrived);
+    partner.adapter_messages.delete();
+  endtask
+
+  // Fill the DUT's receive queue from the partner and check that the partner's credits run out
+  task automatic fill_dut_queue(input string what);
+    int arrived;
+    int credits_before;
+    int count;
+    adapter.hold_cfg_credits = 1;
+    adapter.cfg_received.delete();
+    adapter.cfg_received_cycle.delete();
+    repeat (4) @(posedge clk_core);
+
+    // Send more than the PHY's pl_cfg credits and the receive queue can take
+    count = adapter.phy_credits + 32 + 6;
+    credits_before = partner.sideband.credit_messages;
+    for (int number = 0; number < count; number++) partner.sideband.send(adapter_message(number, number % 4 == 0));
+    repeat (count * 600) begin
+      @(posedge clk_core);
+      if (partner.sideband.send_credits == 0) break;
+    end
+    repeat (2000) @(posedge clk_core);
+    if (partner.sideband.send_credits != 0 || partner.sideband.transmit_queue.size() == 0) begin
+      fail($sformatf("%s: partner holds %0d credits with %0d queued", what, partner.sideband.send_credits,
+                     partner.sideband.transmit_queue.size()));
+    end
+    adapter.hold_cfg_credits = 0;
+    repeat (count * 300) begin
+      @(posedge clk_core);
+      if (adapter.cfg_received.size() == count) break;
+    end
+    arrived = 0;
+    foreach (adapter.cfg_received[index]) begin
+      message_t expected;
+      expected = adapter_message(index, index % 4 == 0);
+      if (adapter.cfg_received[index].header != expected.header || adapter.cfg_received[index].data != expected.data) begin
+        fail($sformatf("%s: message %0d delivered as %h", what, index, adapter.cfg_received[index].header));
+      end else begin
+        arrived++;
+      end
+    end
+    if (arrived != count) fail($sformatf("%s: %0d of %0d messages delivered on pl_cfg", what, arrived, count));
+    repeat (3000) @(posedge clk_core);
+    if (partner.sideband.send_credits != 32) fail($sformatf("%s: partner has %0d credits back, expected 32", what,
+                                                            partner.sideband.send_credits));
+    if (partner.sideband.credit_messages == credits_before) fail($sformatf("%s: no CREDIT message returned credits", what));
+    $display("%s: partner stopped at 0 credits, %0d delivered, %0d CREDIT messages", what, arrived,
+             partner.sideband.credit_messages - credits_before);
+    adapter.cfg_received.delete();
+    adapter.cfg_received_cycle.delete();
+  endtask
+
+  // A local read timed against a partner write to the same register
+  task automatic collide(input realtime offset, input logic [31:0] old_value, input logic [31:0] new_value,
+                         output logic [31:0] seen, output int latency);
+    message_t request;
+    bit unsupported;
+    realtime sent;
+    write_register(16'h0024, old_value);
+    repeat (20) @(posedge clk_core);
+    request.header = '0;
+    request.data = '0;
+    request.header[7:0] = SB_CFG_WR;
+    request.header[31:16] = 16'h0024;
+    request.header[SB_DATA_PRESENT] = 1'b1;
+    request.header[SB_REMOTE] = 1'b1;
+    request.header[SB_TAG_LSB +: 8] = 8'hEE;
+    request.data[31:0] = new_value;
+    partner.sideband.send(request);
+    sent = $realtime;
+    wait (partner.sideband.last_start >= sent && partner.sideband.last_header[7:0] == SB_CFG_WR);
+    #(offset - ($realtime - partner.sideband.last_start));
+    local_access(0, 16'h0024, '0, seen, unsupported);
+    latency = local_latency;
+
+    // Wait for the completion of the partner write so that trials never overlap
+    repeat (5000) begin
+      @(posedge clk_core);
+      if (partner.completions.size() > 0) break;
+    end
+    if (partner.completions.size() == 0) fail("no completion for the partner write");
+    partner.completions.delete();
+    partner.completion_stamp.delete();
+  endtask
+
+  // Register map, access rules, collisions and full queues
+  task automatic test_registers();
+    logic [31:0] value;
+    bit unsupported;
+    int flip;
+    int collisions;
+    logic [31:0] seen [$];
+    int latencies [$];
+    power_up();
+    bring_up("registers");
+
+    // Reset values
+    expect_register(16'h0000, 32'h4C50_4859, '1, "ID");
+    expect_register(16'h0004, 32'h0, '1, "CONTROL");
+    check_link_registers("registers");
+    expect_register(16'h0014, 32'd8000000, '1, "TIMEOUT");
+    expect_register(16'h0018, 32'd8, '1, "CLK_IDLE");
+    expect_register(16'h001C, 32'h0000_0040, '1, "COMPARE");
+    expect_register(16'h0020, 32'h0, '1, "ERROR");
+    expect_register(16'h0024, 32'h0, '1, "SCRATCH");
+    if (local_latency != 6) fail($sformatf("local read completion %0d cycles after the request, expected 6", local_latency));
+    figure_int("cfg_read_latency_cycles", local_latency);
+
+    // Writable fields, read-only and unnamed bits
+    write_register(16'h0024, 32'hDEAD_BEEF);
+    expect_register(16'h0024, 32'hDEAD_BEEF, '1, "SCRATCH");
+    write_register(16'h0014, 32'hFF12_3456);
+    expect_register(16'h0014, 32'h0012_3456, '1, "TIMEOUT");
+    write_register(16'h0014, 32'd8000000);
+    write_register(16'h001C, 32'hFF05_FC80);
+    expect_register(16'h001C, 32'h0005_0080, '1, "COMPARE");
+    write_register(16'h001C, 32'h0000_0040);
+    write_register(16'h0018, 32'hFFFF_FF10);
+    expect_register(16'h0018, 32'h0000_0010, '1, "CLK_IDLE");
+    write_register(16'h0018, 32'd8);
+    write_register(16'h0004, 32'hFFFF_FEF6);
+    expect_register(16'h0004, 32'h0000_0006, '1, "CONTROL");
+    write_register(16'h0004, 32'h0);
+    write_register(16'h0000, 32'h1234_5678);
+    expect_register(16'h0000, 32'h4C50_4859, '1, "ID after a write");
+    write_register(16'h0008, 32'hFFFF_FFFF);
+    write_register(16'h000C, 32'hFFFF_FFFF);
+    write_register(16'h0010, 32'hFFFF_FFFF);
+    check_link_registers("read-only registers after writes");
+
+    // Unsupported addresses, with idle cycles between request words
+    adapter.cfg_gaps = 1;
+    for (int index = 0; index < 5; index++) begin
+      logic [15:0] addresses [5];
+      logic [15:0] address;
+      addresses = '{16'h1024, 16'h0026, 16'h0028, 16'h0064, 16'hFFFC};
+      address = addresses[index];
+      local_access(0, address, '0, value, unsupported);
+      if (!unsupported || value != 0) fail($sformatf("read of %h: unsupported %0d, value %h", address, unsupported, value));
+      local_access(1, address, 32'h1111_1111, value, unsupported);
+      if (!unsupported) fail($sformatf("write of %h not reported unsupported", address));
+    end
+    adapter.cfg_gaps = 0;
+    expect_register(16'h0024, 32'hDEAD_BEEF, '1, "SCRATCH after unsupported writes");
+
+    // A write without data writes 0
+    begin
+      message_t request;
+      request.header = '0;
+      request.data = '1;
+      request.header[7:0] = SB_CFG_WR;
+      request.header[31:16] = 16'h0024;
+      request.header[SB_TAG_LSB +: 8] = 8'h77;
+      adapter.cfg_send(request);
+      repeat (40) @(posedge clk_core);
+      adapter.cfg_received.delete();
+      adapter.cfg_received_cycle.delete();
+      expect_register(16'h0024, 32'h0, '1, "SCRATCH after a write without data");
+    end
+
+    // A message of an unknown code is discarded and its credit returned
+    begin
+      message_t request;
+      request.header = '0;
+      request.data = '0;
+      request.header[7:0] = 8'h77;
+      for (int count = 0; count < 6; count++) adapter.cfg_send(request);
+      expect_register(16'h0000, 32'h4C50_4859, '1, "ID after unknown messages");
+    end
+
+    // Accesses from the partner, and from the adapter to the partner
+    remote_access(0, 16'h0000, '0, value, unsupported);
+    if (value != 32'h4C50_4859 || unsupported) fail($sformatf("remote ID read %h", value));
+    remote_access(1, 16'h0024, 32'h0BAD_F00D, value, unsupported);
+    expect_register(16'h0024, 32'h0BAD_F00D, '1, "SCRATCH after a remote write");
+    remote_access(0, 16'h1000, '0, value, unsupported);
+    if (!unsupported) fail("remote read of an unsupported address not reported");
+    begin
+      message_t request;
+      realtime start;
+      request.header = '0;
+      request.data = '0;
+      request.header[7:0] = SB_CFG_RD;
+      request.header[31:16] = 16'h0024;
+      request.header[SB_REMOTE] = 1'b1;
+      request.header[SB_TAG_LSB +: 8] = 8'h99;
+      adapter.cfg_send(request);
+      start = $realtime;
+      wait (adapter.cfg_received.size() > 0 || $realtime > start + 10000.0);
+      if (adapter.cfg_received.size() == 0) fail("no completion from the partner on pl_cfg");
+      else if (adapter.cfg_received[0].data[31:0] != partner.scratch || !adapter.cfg_received[0].header[SB_REMOTE]) begin
+        fail($sformatf("completion from the partner %h %h", adapter.cfg_received[0].header, adapter.cfg_received[0].data));
+      end
+      adapter.cfg_received.delete();
+      adapter.cfg_received_cycle.delete();
+    end
+
+    // Find when a partner write lands, then sweep a local read across it
+    $display("case local and remote access on one address");
+    flip = 0;
+    for (int offset = 760; offset < 1100; offset += 16) begin
+      int latency;
+      collide(offset, 32'h1111_1111, 32'h2222_2222, value, latency);
+      if (value == 32'h2222_2222) begin
+        flip = offset;
+        break;
+      end
+    end
+    if (flip == 0 || flip == 760) fail($sformatf("the partner write did not land inside the coarse search, %0d", flip));
+    collisions = 0;
+    for (int offset = flip - 16; offset <= flip + 2; offset++) begin
+      int latency;
+      collide(offset, 32'h1111_1111, 32'h2222_2222, value, latency);
+      seen.push_back(value);
+      latencies.push_back(latency);
+      if (latency == 7) begin
+        collisions++;
+        if (value != 32'h2222_2222) fail("the local read that waited for the partner access saw the old value");
+      end else if (latency != 6) begin
+        fail($sformatf("local read took %0d cycles", latency));
+      end
+      if (seen.size() > 1 && seen[seen.size() - 2] == 32'h2222_2222 && value == 32'h1111_1111) fail("read results not in order");
+    end
+    $display("collision sweep: values %p", seen);
+    $display("collision sweep: latencies %p", latencies);
+    if (collisions != 1) fail($sformatf("%0d local reads met the partner write in one cycle, expected 1", collisions));
+
+    // Retrain through CONTROL
+    write_register(16'h0004, 32'h0000_0100);
+    expect_register(16'h0004, 32'h0, '1, "CONTROL after the retrain pulse");
+    wait_rdi(RDI_RETRAIN, 5000.0, "retrain bit");
+    wait_link_active(60000.0, "retrain bit");
+
+    // Full queues both ways
+    $display("case queues full");
+    fill_partner_queue(34, "DUT to partner");
+    $display("case credit_only_return");
+    fill_dut_queue("partner to DUT");
+    traffic(8);
+    wait_drained(10000.0, "registers");
+  endtask
+
+  // Framing faults and sideband restarts
+  task automatic test_sideband();
+    logic [31:0] value;
+    int nferror;
+    power_up();
+    bring_up("sideband");
+    traffic(4);
+
+    // Full credits after the handshake
+    fill_partner_queue(33, "after training");
+
+    // A packet of 63 cycles is a framing error
+    $display("case short packet");
+    nferror = 0;
+    fork
+      repeat (3000) begin
+        @(posedge clk_core);
+        if (pl_nferror) nferror++;
+      end
+    join_none
+    partner.sideband.short_packet_once = 1;
+    partner.sideband.send(adapter_message(1, 0));
+    partner.sideband.send(adapter_message(2, 0));
+    repeat (2500) @(posedge clk_core);
+    read_register(16'h0020, value);
+    if (!value[2]) fail($sformatf("ERROR %h after a short packet", value));
+    if (nferror != 1) fail($sformatf("pl_nferror pulsed %0d times for one framing error", nferror));
+    if (adapter.cfg_received.size() != 1 || adapter.cfg_received[0].header[15:8] != 8'd2) begin
+      fail($sformatf("%0d messages delivered around the short packet", adapter.cfg_received.size()));
+    end
+    adapter.cfg_received.delete();
+    adapter.cfg_received_cycle.delete();
+    write_register(16'h0020, 32'h4);
+    expect_register(16'h0020, 32'h0, 32'h7, "ERROR after clearing");
+
+    // A late SBINIT_REQ with LOADED at 1 is answered and restarts nothing
+    $display("case late_sbinit_retry");
+    begin
+      int responses;
+      int restarts;
+      responses = partner.sideband.sbinit_responses;
+      restarts = partner.state_changes;
+      partner.sideband.inject_header.push_back(64'h0000_0000_0002_0001);
+      repeat (1500) @(posedge clk_core);
+      if (partner.sideband.sbinit_responses != responses + 1) fail("no SBINIT_RSP to a late SBINIT_REQ");
+      if (pl_state_sts != RDI_ACTIVE || partner.state_changes != restarts) fail("a late SBINIT_REQ restarted the link");
+    end
+
+    // Full credits after the framing error and the late retry
+    fill_partner_queue(33, "after the late retry");
+
+    // Sideband reset in Active with messages in both queues
+    $display("case restart_in_active");
+    partner.hold_receive = 1;
+    adapter.hold_cfg_credits = 1;
+    adapter.cfg_credit_limit = 0;
+    for (int number = 0; number < 6; number++) adapter.cfg_send(adapter_message(number, 1));
+    for (int number = 0; number < 20; number++) partner.sideband.send(adapter_message(number, 0));
+    repeat (2000) @(posedge clk_core);
+    open_loss_window(1, 1);
+    partner.sideband.allow_cut = 1;
+    @(posedge clk_sb);
+    #(1.0);
+    rst_sb_n = 0;
+    repeat (3) @(posedge clk_sb);
+    #(1.0);
+    rst_sb_n = 1;
+
+    // Stale SBINIT_REQ with EMPTY and LOADED, as built before the restart
+    $display("case restart_stale_sbinit");
+    partner.sideband.inject_header.push_back(64'h0000_0000_0003_0001);
+    partner.hold_receive = 0;
+    partner.sideband.transmit_queue.delete();
+    adapter.cfg_pending.delete();
+    adapter.hold_cfg_credits = 0;
+    adapter.cfg_credit_limit = 15;
+    wait_link_active(60000.0, "after the sideband restart");
+    close_loss_window();
+    partner.adapter_messages.delete();
+    adapter.cfg_received.delete();
+    adapter.cfg_received_cycle.delete();
+    if (partner.sideband.cuts_seen > 1) fail("more than one cut packet");
+    fill_partner_queue(33, "after the restart");
+    fill_dut_queue("after the restart");
+    expect_register(16'h0020, 32'h0, 32'h3, "ERROR after the restart");
+    wait_drained(10000.0, "sideband");
+  endtask
+
+  // Power state collisions
+  task automatic test_power();
+    int l1_seen;
+    power_up();
+    bring_up("power");
+    traffic(4);
+    wait_drained(5000.0, "power");
+
+    // Both dies ask for L1 together
+    $display("case pm_both_at_once");
+    @(posedge clk_core);
+    adapter.lp_state_req = RDI_L1;
+    partner.pm_wanted = 1;
+    wait_rdi(RDI_L1, 20000.0, "pm_both_at_once");
+    wait_partner(LT_L1, 5000.0, "pm_both_at_once");
+    adapter.lp_state_req = RDI_NOP;
+    repeat (50) @(posedge clk_core);
+    if (pl_clk_req) fail("pl_clk_req in L1 without a partner request");
+
+    // Both leave L1 together
+    $display("case retrain_both_at_once, leaving L1");
+    adapter.lp_state_req = RDI_ACTIVE;
+    partner.retrain_wanted = 1;
+    wait_rdi(RDI_RETRAIN, 5000.0, "leaving L1 together");
+    wait_link_active(60000.0, "leaving L1 together");
+    traffic(2);
+    wait_drained(5000.0, "after L1");
+
+    // L2 meets L1
+    $display("case pm_l1_meets_l2");
+    adapter.lp_state_req = RDI_L2;
+    partner.pm_wanted = 1;
+    wait_rdi(RDI_L1, 20000.0, "L2 meets L1");
+    wait_partner(LT_L1, 5000.0, "L2 meets L1");
+    adapter.lp_state_req = RDI_NOP;
+
+    // The partner leaves L1, and the DUT waits for lp_clk_ack
+    $display("case partner leaves L1");
+    adapter.clk_ack_delay = 20;
+    partner.retrain_wanted = 1;
+    wait_rdi(RDI_RETRAIN, 10000.0, "partner leaves L1");
+    if (adapter.clk_req_in_low_power < 20) fail($sformatf("pl_clk_req held %0d cycles in L1 for a partner request",
+                                                          adapter.clk_req_in_low_power));
+    adapter.clk_ack_delay = 0;
+    adapter.lp_state_req = RDI_ACTIVE;
+    wait_link_active(60000.0, "partner leaves L1");
+
+    // L1 meets L2 the other way round
+    adapter.lp_state_req = RDI_L1;
+    partner.pm_wanted = 2;
+    wait_rdi(RDI_L1, 20000.0, "L1 meets L2");
+    wait_partner(LT_L1, 5000.0, "L1 meets L2");
+    adapter.lp_state_req = RDI_ACTIVE;
+    wait_link_active(60000.0, "L1 meets L2");
+
+    // Both ask for L2, and Active leaves it through reset
+    $display("case L2");
+    adapter.lp_state_req = RDI_L2;
+    partner.pm_wanted = 2;
+    wait_rdi(RDI_L2, 20000.0, "L2");
+    wait_partner(LT_L2, 5000.0, "L2");
+    repeat (100) @(posedge clk_core);
+    adapter.lp_state_req = RDI_ACTIVE;
+    wait_rdi(RDI_NOP, 5000.0, "L2 exit");
+    wait_link_active(60000.0, "L2 exit");
+
+    // The partner retrains while the DUT waits for its PM response
+    $display("case retrain_meets_pm, DUT asks for L1");
+    partner.retrain_on_pm = 1;
+    partner.follow_pm = 0;
+    adapter.lp_state_req = RDI_L1;
+    l1_seen = 0;
+    fork
+      repeat (20000) begin
+        @(posedge clk_core);
+        if (pl_state_sts == RDI_L1) l1_seen++;
+      end
+    join_none
+    wait_rdi(RDI_RETRAIN, 20000.0, "retrain meets PM");
+    adapter.lp_state_req = RDI_ACTIVE;
+    wait_link_active(60000.0, "retrain meets PM");
+    if (l1_seen != 0) fail("the DUT entered L1 although the partner retrained");
+    partner.follow_pm = 1;
+
+    // The DUT retrains while the partner waits for its PM response
+    $display("case retrain_meets_pm, partner asks for L1");
+    partner.trace = 1;
+    partner.pm_wanted = 1;
+    wait (partner.pm_sent);
+    adapter.lp_state_req = RDI_RETRAIN;
+    wait_rdi(RDI_RETRAIN, 20000.0, "PM meets retrain");
+    adapter.lp_state_req = RDI_ACTIVE;
+    wait_link_active(60000.0, "PM meets retrain");
+
+    // Both retrain together in Active
+    $display("case retrain_both_at_once");
+    traffic(4);
+    repeat (6) @(posedge clk_core);
+    adapter.lp_state_req = RDI_RETRAIN;
+    partner.retrain_wanted = 1;
+    wait_rdi(RDI_RETRAIN, 20000.0, "retrain together");
+    adapter.lp_state_req = RDI_ACTIVE;
+    wait_link_active(60000.0, "retrain together");
+    traffic(4);
+    wait_drained(10000.0, "power");
+    if (partner.unexpected_seen != 0) fail("the partner saw unexpected messages");
+  endtask
+
+  // Recover from TRAINERROR through Active
+  task automatic recover(input string what);
+    partner.leave_trainerror = 1;
+    partner.never_answer = 8'h00;
+    partner.timeout = 0;
+    adapter.lp_linkerror = 1'b0;
+    adapter.lp_state_req = RDI_ACTIVE;
+    wait_link_active(60000.0, what);
+  endtask
+
+  // Check TRAINERROR and whether the DUT sent ERROR
+  task automatic check_trainerror(input int errors_before, input int errors_expected, input string what);
+    wait_rdi(RDI_LINKERROR, 50000.0, what);
+    repeat (1500) @(posedge clk_core);
+    if (pl_state_sts != RDI_LINKERROR || !pl_trainerror || pl_inband_pres) begin
+      fail($sformatf("%s: pl_state_sts %h, pl_trainerror %b, pl_inband_pres %b", what, pl_state_sts, pl_trainerror, pl_inband_pres));
+    end
+    if (partner.sideband.error_messages - errors_before != errors_expected) begin
+      fail($sformatf("%s: DUT sent %0d ERROR messages, expected %0d", what, partner.sideband.error_messages - errors_before,
+                     errors_expected));
+    end
+  endtask
+
+  // Timeouts, errors and late steps
+  task automatic test_errors();
+    int errors_before;
+
+    // The partner's response and next request arrive back to back
+    $display("case step_back_to_back");
+    partner.answer_delay = 1500;
+    power_up();
+    bring_up("step_back_to_back");
+    partner.answer_delay = 0;
+    if (partner.unexpected_seen != 0 || partner.errors_received != 0) fail("step_back_to_back: training failed");
+    traffic(4);
+    wait_drained(5000.0, "step_back_to_back");
+
+    // The partner restarts its sideband in Active
+    $display("case sbinit_done_in_reset");
+    partner.reset = 1;
+    repeat (4) @(posedge clk_sb);
+    partner.reset = 0;
+    wait_rdi(RDI_NOP, 20000.0, "partner restart");
+    wait_link_active(60000.0, "partner restart");
+
+    // Both dies time out in the lane ID step
+    $display("case error_both_dies");
+    write_register(16'h0014, 32'd4000);
+    expect_register(16'h0014, 32'd4000, '1, "TIMEOUT");
+    partner.timeout = 4000;
+    partner.never_answer = TR_LANEID_RESULT;
+    partner.leave_trainerror = 0;
+    errors_before = partner.sideband.error_messages;
+    adapter.lp_state_req = RDI_RETRAIN;
+    wait_rdi(RDI_RETRAIN, 20000.0, "error_both_dies");
+    adapter.lp_state_req = RDI_NOP;
+    check_trainerror(errors_before, 1, "error_both_dies");
+    wait_partner(LT_TRAINERROR, 1000.0, "error_both_dies");
+    write_register(16'h0014, 32'd8000000);
+    recover("after error_both_dies");
+
+    // ERROR from the partner in Active
+    $display("case ERROR received");
+    adapter.lp_state_req = RDI_NOP;
+    partner.leave_trainerror = 0;
+    errors_before = partner.sideband.error_messages;
+    partner.train_error(1, "bench request");
+    check_trainerror(errors_before, 0, "ERROR received");
+    recover("after ERROR received");
+
+    // A request that Active does not expect
+    $display("case unexpected message");
+    adapter.lp_state_req = RDI_NOP;
+    partner.leave_trainerror = 0;
+    errors_before = partner.sideband.error_messages;
+    partner.sideband.send(train_message(SB_TRAIN_REQ, TR_TRAIN_APPLY, '0, '0, 0));
+    check_trainerror(errors_before, 1, "unexpected message");
+    recover("after the unexpected message");
+
+    // The adapter reports a link error
+    $display("case lp_linkerror");
+    partner.leave_trainerror = 0;
+    errors_before = partner.sideband.error_messages;
+    adapter.lp_linkerror = 1'b1;
+    check_trainerror(errors_before, 1, "lp_linkerror");
+    if (pl_state_sts != RDI_LINKERROR) fail("lp_linkerror with Active requested left TRAINERROR");
+    recover("after lp_linkerror");
+
+    // Three failed lanes in each half leave no lane map
+    $display("case no lane map");
+    set_package(0, 1, 6, 11, -1, -1, -1);
+    fail_outbound[20] = 1'b1;
+    fail_outbound[25] = 1'b1;
+    fail_outbound[30] = 1'b1;
+    partner.leave_trainerror = 0;
+    errors_before = partner.sideband.error_messages;
+    power_up();
+    adapter.lp_state_req = RDI_NOP;
+    check_trainerror(errors_before, 1, "no lane map");
+    set_package(0, -1, -1, -1, -1, -1, -1);
+    recover("after no lane map");
+    traffic(4);
+    wait_drained(5000.0, "errors");
+  endtask
+
+  // Run the test named by the plusargs
+  initial begin
+    wait (settings_ready);
+    case (test_name)
+      "workload": test_workload();
+      "repair": test_repair();
+      "degrade": test_degrade();
+      "resets": test_resets();
+      "bursts": test_bursts();
+      "registers": test_registers();
+      "sideband": test_sideband();
+      "power": test_power();
+      "errors": test_errors();
+      "protocol": begin
+        test_power();
+        test_errors();
+      end
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule

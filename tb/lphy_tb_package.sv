@@ -1,0 +1,62 @@
+// Package model between the two dies
+
+module lphy_tb_package (
+  input  bit reversed,
+  input  bit break_valid,
+  input  logic [33:0] fail_outbound,
+  input  logic [33:0] fail_inbound,
+  input  logic [33:0] fail_stuck,
+
+  // Near die, numbered by its own physical lanes
+  input  logic [543:0] near_tx_data,
+  input  logic [15:0] near_tx_valid,
+  input  logic [15:0] near_tx_rvalid,
+  input  logic [15:0] near_tx_track,
+  input  logic near_tx_clk_en,
+  input  logic [33:0] near_tx_lane_en,
+  output logic [543:0] near_rx_data,
+  output logic [15:0] near_rx_valid,
+  output logic [15:0] near_rx_rvalid,
+
+  // Far die
+  input  logic [543:0] far_tx_data,
+  input  logic [15:0] far_tx_valid,
+  input  logic [15:0] far_tx_rvalid,
+  output logic [543:0] far_rx_data,
+  output logic [15:0] far_rx_valid,
+  output logic [15:0] far_rx_rvalid,
+  output logic [15:0] far_rx_track,
+  output logic far_rx_clk_en,
+  output logic [33:0] far_rx_lane_en
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Damage the word of a failed lane
+  function automatic logic [15:0] damage(input logic [15:0] word, input bit failed, input bit stuck);
+    if (!failed) return word;
+    if (stuck) return 16'h0000;
+    return word ^ 16'h8421;
+  endfunction
+
+  // Route the lanes, mirrored when the module is reversed
+  always @* begin
+    for (int lane = 0; lane < 34; lane++) begin
+      int far_lane;
+      far_lane = reversed ? 33 - lane : lane;
+      far_rx_data[16*far_lane +: 16] = damage(near_tx_data[16*lane +: 16], fail_outbound[lane], fail_stuck[lane]);
+      far_rx_lane_en[far_lane] = near_tx_lane_en[lane];
+      near_rx_data[16*lane +: 16] = damage(far_tx_data[16*far_lane +: 16], fail_inbound[lane], fail_stuck[lane]);
+    end
+  end
+
+  // Pass the centre group straight through
+  assign far_rx_valid = near_tx_valid;
+  assign far_rx_rvalid = near_tx_rvalid;
+  assign far_rx_track = near_tx_track;
+  assign far_rx_clk_en = near_tx_clk_en;
+  assign near_rx_valid = break_valid ? 16'h0000 : far_tx_valid;
+  assign near_rx_rvalid = far_tx_rvalid;
+
+endmodule

@@ -1,0 +1,368 @@
+// Behavioural sideband unit of the link partner
+
+module lphy_tb_sideband
+  import lphy_tb_pkg::*;
+(
+  input  logic clk_sb,
+  input  logic reset,
+  input  logic sbinit_start,
+  output logic sbinit_done,
+  output logic sb_out_data,
+  output logic sb_out_valid,
+  input  logic sb_in_data,
+  input  logic sb_in_valid
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam realtime DRIVE_DELAY = 1.0;
+  localparam int QUEUE_DEPTH = 32;
+  localparam int QUIET_CYCLES = 1024;
+  localparam int RETRY_CYCLES = 1024;
+
+  typedef enum int {
+    SB_FLUSH,
+    SB_QUIET,
+    SB_WAIT,
+    SB_LOADED,
+    SB_DONE
+  } sb_state_t;
+
+  // Queues on the core side
+  message_t transmit_queue[$];
+  message_t receive_queue[$];
+
+  // Handshake and credits
+  sb_state_t state = SB_FLUSH;
+  int send_credits = 0;
+  int credits_to_return = 0;
+  bit request_pending = 0;
+  bit response_pending = 0;
+  int quiet_count = 0;
+  int retry_count = 0;
+  longint sbinit_received = 0;
+  bit start_seen = 0;
+  int startup_count = 0;
+
+  // Statistics and checks
+  int messages_sent = 0;
+  int messages_received = 0;
+  int restarts_seen = 0;
+  int peak_receive = 0;
+  bit hold_transmit = 0;
+  bit check_framing = 1;
+  bit verbose = 0;
+
+  // Fault injection and observation
+  bit short_packet_once = 0;
+  logic [63:0] inject_header[$];
+  bit allow_cut = 0;
+  int cuts_seen = 0;
+  int credit_messages = 0;
+  int error_messages = 0;
+  int sbinit_responses = 0;
+  realtime last_start = 0.0;
+  logic [63:0] last_header = '0;
+  int queued_received = 0;
+  int dropped = 0;
+  int taken = 0;
+  int credits_returned = 0;
+
+  // Serializer bit stream, data and valid per cycle
+  bit out_bits[$];
+  bit out_valid[$];
+
+  // Deserializer framing
+  logic [63:0] in_packet;
+  int in_count = 0;
+  int gap_count = 32;
+  bit expect_data = 0;
+  bit synchronized = 0;
+  int framing_errors = 0;
+  int packets_received = 0;
+  logic [63:0] in_header;
+
+  assign sbinit_done = (state == SB_DONE);
+
+  // Queue a message for the partner's receive queue
+  task automatic send(input message_t message);
+    transmit_queue.push_back(message);
+  endtask
+
+  // Take a received message, returning its credit
+  function automatic bit take(output message_t message);
+    if (receive_queue.size() == 0) return 0;
+    message = receive_queue.pop_front();
+    credits_to_return++;
+    taken++;
+    return 1;
+  endfunction
+
+  // Append one packet and its gap to the bit stream
+  function automatic void push_packet(input logic [63:0] packet);
+    for (int index = 0; index < 64; index++) begin
+      out_bits.push_back(packet[index]);
+      out_valid.push_back(1'b1);
+    end
+    for (int index = 0; index < 32; index++) begin
+      out_bits.push_back(1'b0);
+      out_valid.push_back(1'b0);
+    end
+  endfunction
+
+  function automatic void push_message(input message_t message);
+    if (verbose) $display("%m: send %h at %0.1f ns", message.header, $realtime);
+    last_start = $realtime;
+    last_header = message.header;
+    push_packet(message.header);
+    if (short_packet_once) begin
+      credits_to_return += message.header[SB_CREDIT_MSB:SB_CREDIT_LSB];
+      credits_returned -= message.header[SB_CREDIT_MSB:SB_CREDIT_LSB];
+      for (int index = 0; index < 33; index++) begin
+        void'(out_bits.pop_back());
+        void'(out_valid.pop_back());
+      end
+      for (int index = 0; index < 32; index++) begin
+        out_bits.push_back(1'b0);
+        out_valid.push_back(1'b0);
+      end
+      short_packet_once = 0;
+      return;
+    end
+    if (!message.header[SB_DATA_LONG]) message.data[63:32] = '0;
+    if (message.header[SB_DATA_PRESENT]) push_packet(message.data);
+    messages_sent++;
+  endfunction
+
+  // Build an SBINIT message from the present state
+  function automatic message_t sbinit_message(input logic [7:0] code);
+    message_t message;
+    message.header = '0;
+    message.data = '0;
+    message.header[7:0] = code;
+    message.header[16] = (state == SB_WAIT || state == SB_LOADED);
+    message.header[17] = (state == SB_LOADED || state == SB_DONE);
+    return message;
+  endfunction
+
+  // Empty both queues and forget credits
+  function automatic void flush();
+    transmit_queue.delete();
+    receive_queue.delete();
+    send_credits = 0;
+    credits_to_return = 0;
+    request_pending = 0;
+    response_pending = 0;
+  endfunction
+
+  // Act on a received SBINIT message
+  function automatic void sbinit_received_message(input logic [63:0] header);
+    bit is_request;
+    bit empty;
+    bit loaded;
+    is_request = (header[7:0] == SB_SBINIT_REQ);
+    empty = header[16];
+    loaded = header[17];
+    sbinit_received++;
+    if (!is_request) sbinit_responses++;
+    if (verbose) $display("%m: %s empty %0d loaded %0d in %s at %0.1f ns", is_request ? "SBINIT_REQ" : "SBINIT_RSP",
+                          empty, loaded, state.name(), $realtime);
+    case (state)
+      SB_WAIT, SB_LOADED: begin
+        if (is_request) response_pending = 1;
+        if (state == SB_WAIT && empty) begin
+          send_credits = QUEUE_DEPTH;
+          state = SB_LOADED;
+          request_pending = 1;
+        end
+        if (state == SB_LOADED && loaded) state = SB_DONE;
+      end
+      SB_DONE: begin
+        if (is_request && !loaded) begin
+          restarts_seen++;
+          state = SB_FLUSH;
+          flush();
+          queued_received = 0;
+          taken = 0;
+          credits_returned = 0;
+        end else if (is_request) begin
+          response_pending = 1;
+        end
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  // Act on a received queued message
+  function automatic void message_received(input message_t message);
+    messages_received++;
+    if (message.header[7:0] == SB_CREDIT) credit_messages++;
+    if (message.header[7:0] == SB_TRAIN_REQ && message.header[15:8] == TR_ERROR) error_messages++;
+    if (state != SB_DONE) begin
+      if (message.header[7:0] != SB_CREDIT) dropped++;
+      return;
+    end
+    send_credits += message.header[SB_CREDIT_MSB:SB_CREDIT_LSB];
+    if (send_credits > QUEUE_DEPTH) fail($sformatf("partner holds %0d send credits", send_credits));
+    if (message.header[7:0] == SB_CREDIT) return;
+    message.header[SB_CREDIT_MSB:SB_CREDIT_LSB] = '0;
+    if (receive_queue.size() >= QUEUE_DEPTH) begin
+      fail("message arrived at a full partner receive queue");
+      return;
+    end
+    receive_queue.push_back(message);
+    queued_received++;
+    if (receive_queue.size() > peak_receive) peak_receive = receive_queue.size();
+  endfunction
+
+  // Run the handshake and serializer each cycle
+  always @(posedge clk_sb) begin
+    #(DRIVE_DELAY);
+    if (reset) begin
+      state = SB_FLUSH;
+      flush();
+      queued_received = 0;
+      taken = 0;
+      credits_returned = 0;
+      out_bits.delete();
+      out_valid.delete();
+      sb_out_data = 1'b0;
+      sb_out_valid = 1'b0;
+      startup_count = 0;
+    end else begin
+      if (startup_count < 32) startup_count++;
+      if (state == SB_DONE && sbinit_start && !start_seen) begin
+        state = SB_FLUSH;
+        flush();
+      end
+      start_seen = sbinit_start;
+      if (state == SB_FLUSH && sbinit_start) begin
+        flush();
+        request_pending = 1;
+        quiet_count = 0;
+        retry_count = 0;
+        state = SB_QUIET;
+      end
+      if (state == SB_QUIET) begin
+        quiet_count++;
+        if (quiet_count >= QUIET_CYCLES) state = SB_WAIT;
+      end
+      if (state == SB_QUIET || state == SB_WAIT || state == SB_LOADED) begin
+        retry_count++;
+        if (retry_count >= RETRY_CYCLES) begin
+          retry_count = 0;
+          request_pending = 1;
+        end
+      end
+
+      // Start the next message when the line is free
+      if (out_bits.size() == 0 && startup_count >= 32) begin
+        if (inject_header.size() > 0) begin
+          message_t message;
+          message.header = inject_header.pop_front();
+          message.data = '0;
+          push_message(message);
+        end else if (request_pending) begin
+          push_message(sbinit_message(SB_SBINIT_REQ));
+          request_pending = 0;
+        end else if (response_pending) begin
+          push_message(sbinit_message(SB_SBINIT_RSP));
+          response_pending = 0;
+        end else if (state == SB_DONE && !hold_transmit && transmit_queue.size() > 0 && send_credits > 0) begin
+          message_t message;
+          message = transmit_queue.pop_front();
+          message.header[SB_CREDIT_MSB:SB_CREDIT_LSB] = credits_to_return;
+          credits_returned += credits_to_return;
+          credits_to_return = 0;
+          send_credits--;
+          push_message(message);
+        end else if (state == SB_DONE && credits_to_return > 0) begin
+          message_t message;
+          message.header = '0;
+          message.data = '0;
+          message.header[7:0] = SB_CREDIT;
+          message.header[SB_CREDIT_MSB:SB_CREDIT_LSB] = credits_to_return;
+          credits_returned += credits_to_return;
+          credits_to_return = 0;
+          push_message(message);
+        end
+      end
+
+      if (out_bits.size() > 0) begin
+        sb_out_data = out_bits.pop_front();
+        sb_out_valid = out_valid.pop_front();
+      end else begin
+        sb_out_data = 1'b0;
+        sb_out_valid = 1'b0;
+      end
+    end
+  end
+
+  // Frame received packets bit by bit and check the gap after each
+  always @(posedge clk_sb) begin
+    if (reset) begin
+      in_count = 0;
+      gap_count = 32;
+      expect_data = 0;
+      synchronized = 0;
+    end else if (!synchronized) begin
+      if (!sb_in_valid) synchronized = 1;
+    end else if (sb_in_valid) begin
+      if (in_count == 0 && gap_count < 32) framing_error($sformatf("packet after a gap of %0d cycles", gap_count));
+      if (in_count == 0 && expect_data && gap_count != 32) framing_error("data packet not right after the header gap");
+      if (in_count < 64) in_packet[in_count] = sb_in_data;
+      in_count++;
+      gap_count = 0;
+    end else begin
+      if (in_count != 0) begin
+        if (in_count != 64 && allow_cut) begin
+          cuts_seen++;
+          allow_cut = 0;
+          expect_data = 0;
+        end else if (in_count != 64) begin
+          framing_error($sformatf("packet of %0d cycles", in_count));
+        end else begin
+          packet_received(in_packet);
+        end
+        in_count = 0;
+      end
+      if (gap_count < 32 && sb_in_data !== 1'b0) framing_error($sformatf("gap cycle %0d carries data %b", gap_count, sb_in_data));
+      if (gap_count < 1000) gap_count++;
+      if (expect_data && gap_count > 32) begin
+        framing_error("data packet missing after the header");
+        expect_data = 0;
+      end
+    end
+  end
+
+  // Report a framing fault of the DUT
+  function automatic void framing_error(input string message);
+    framing_errors++;
+    if (check_framing) fail({"sideband framing: ", message});
+  endfunction
+
+  // Assemble messages from packets
+  function automatic void packet_received(input logic [63:0] packet);
+    message_t message;
+    packets_received++;
+    if (expect_data) begin
+      message.header = in_header;
+      message.data = packet;
+      expect_data = 0;
+      if (!in_header[SB_DATA_LONG] && packet[63:32] != 0) framing_error("32-bit data with upper bits set");
+      message_received(message);
+    end else if (packet[SB_DATA_PRESENT]) begin
+      in_header = packet;
+      expect_data = 1;
+    end else if (packet[7:0] == SB_SBINIT_REQ || packet[7:0] == SB_SBINIT_RSP) begin
+      sbinit_received_message(packet);
+    end else begin
+      message.header = packet;
+      message.data = '0;
+      message_received(message);
+    end
+  endfunction
+
+endmodule
