@@ -29,8 +29,9 @@ architecture is reviewed in the same way and added here.
        domain leaves reset on its first edges, and the first mainband receive
        step waits for the buffer flush under the 8 ms timeout. A ``clk_rx``
        reset alone in ACTIVE starts RETRAIN.
-     - Testbench run ``test=resets`` (power-up with the forwarded clock
-       stopped), Murphi model of the sideband messages
+     - Every testbench run (the partner forwards its clock only from
+       mainband training), testbench run ``test=resets``, Murphi model of the
+       sideband messages
    * - DR-2
      - The lane buffer read start fails at the end of each burst. The read
        side started after a fixed beat count and took an empty buffer as
@@ -42,7 +43,7 @@ architecture is reviewed in the same way and added here.
        flit only when that beat shows through the synchronized write pointer,
        and then reads the flit on consecutive cycles. Overflow is the only
        buffer error.
-     - Testbench run ``test=burst_l1``
+     - Testbench run ``test=bursts`` (both frequency offsets)
    * - DR-3
      - Clock gates keep the synchronous reset from their flops. At power-on
        the gates of T4 and the LFSRs are closed because no beat moves.
@@ -65,8 +66,8 @@ architecture is reviewed in the same way and added here.
        the queues and credits. On SBINIT both dies empty both queues, and a
        sender reloads its 32 credits only when the partner confirms an empty
        receive queue.
-     - Murphi model (one-domain reset on one die), testbench run
-       ``test=sideband``
+     - Murphi model (one-domain reset on one die), testbench runs
+       ``test=sideband`` and ``test=registers`` (full queues both ways)
    * - DR-5
      - The transmit remap cannot reach the partner's upper half when
        reversed. Reversed wiring puts position *q* on the partner's position
@@ -77,7 +78,7 @@ architecture is reviewed in the same way and added here.
      - serious
      - T3 gives position *q* the sources *q*, 31-*q*, and 15-*q* below 16 or
        *q*-16 from 16, a 3:1 mux.
-     - Testbench run ``test=remap`` (the four combinations of reversal and
+     - Testbench run ``test=degrade`` (the four combinations of reversal and
        half, each with two failed lanes)
    * - DR-6
      - Sideband framing left out the gap between header and data. Header and
@@ -87,7 +88,8 @@ architecture is reviewed in the same way and added here.
      - serious
      - Header, gap, data and gap take 192 ``clk_sb`` cycles per message, and
        the receiver frames each 64-bit packet.
-     - Testbench run ``test=sideband`` (framing checked bit by bit)
+     - Every testbench run (the partner checks framing bit by bit), testbench
+       run ``test=sideband`` (a short packet)
    * - DR-7
      - Late macro clocks break the 50 ps macro hold. With the macro clocks
        60 ps late, a macro input must hold 60 + 50 + 8 = 118 ps after the
@@ -138,7 +140,7 @@ architecture is reviewed in the same way and added here.
      - The spare stage exists in x32 only. A stage added for timing must not
        lengthen the x16 path, and the testbench measures latency in both
        widths.
-     - Testbench run ``test=x16`` (latency in x16)
+     - Testbench run ``test=degrade`` (latency in x16)
    * - DR-12
      - ``pl_trdy`` accepts a beat in the cycle in which reset asserts. It is
        registered, so the adapter still sees it high while T1 is cleared, and
@@ -147,6 +149,6 @@ architecture is reviewed in the same way and added here.
      - Ready and credit outputs are gated by the synchronized reset itself.
      - Testbench run ``test=resets``
 
-None of the covering tests and runs has taken place yet, because the
-testbench, the Murphi model and the checks are still being written and the
-runs for DR-7, DR-8 and DR-9 need the clock tree and the power grid.
+The runs for DR-7, DR-8 and DR-9 have not taken place, because they need the
+clock tree, routing and the power analysis. The README gives which testbench
+runs pass at present.

@@ -73,6 +73,9 @@ Receive delivery
 that cycle. The RDI cannot stall the receive path. In x32 the four beats of a
 flit come in four consecutive cycles. In x16 they come every second cycle.
 ``pl_valid`` is 0 between flits and whenever the RDI state is not Active.
+When the state leaves Active while a flit is being delivered, ``pl_valid``
+falls in the cycle in which ``pl_state_sts`` changes, so the flit ends early,
+and the adapter must discard it.
 
 Stall handshake
 ~~~~~~~~~~~~~~~
@@ -116,8 +119,10 @@ intervals, and the LFSR advances 16 bits for every word that the lane sends.
 The LFSR does not advance in a cycle in which the lane sends no word.
 
 The LFSR of lane *l* is loaded with the seed of *l* mod 8 (UCIe Specification
-r1.0, Chapter 4) when the lane is reseeded. Seeds are reloaded on every entry to
-Active and at the start of every pattern phase.
+r1.0, Chapter 4) when the lane is reseeded. The receive LFSRs are reloaded on every
+entry to Active and the transmit LFSRs when the transmit side starts (training
+section, "Step order"). Both are reloaded at the start of every pattern
+phase.
 
 .. list-table::
    :header-rows: 1
@@ -390,6 +395,12 @@ Resets of one domain
 After any one-domain reset the asynchronous FIFOs that cross it flush both
 pointers in a handshake before they accept again. A port whose logic is in
 reset accepts nothing.
+
+A reset of ``clk_core`` loses the beats accepted in the last 4 cycles (5 in
+x16) before it asserts. Beats that the partner sends until it sees the
+sideband restart, or until it stalls after a reset of ``clk_rx``, are lost as
+well. A reset of ``clk_rx`` alone in Active ends the flit being delivered at
+once, while the state is still Active, and the adapter must discard it.
 
 .. include:: training.rst
 

@@ -324,15 +324,20 @@ Mainband controls
      - 0
      - 0
      - 0
-   * - MBINIT_PARAM to LINKINIT, RETRAIN
+   * - MBINIT_PARAM to MBTRAIN, RETRAIN
      - idle, lane ID or pattern as above
      - 1
      - 0
      - 0
-   * - ACTIVE
-     - data
+   * - LINKINIT
+     - idle, data once the transmit side has started
+     - 1
      - 0
-     - 1 until a stall is acknowledged
+     - 0
+   * - ACTIVE
+     - data once the transmit side has started
+     - 0
+     - 1 once the transmit side has started, until a stall is acknowledged
      - 1
 
 In ACTIVE the transmit unit gates the forwarded clock itself. ``tx_width``,
@@ -446,6 +451,11 @@ at once, and a RETRAIN request from the partner in L1 raises ``pl_clk_req``,
 is answered once ``lp_clk_ack`` is 1, and enters RETRAIN. L2 is left only
 through RESET, when the adapter requests Active or when the partner restarts
 the sideband.
+
+A die stops delivering when it enters RETRAIN, while the partner can still be
+sending the flits of its own stall, so beats in flight toward a die that has
+left Active are lost. A PM request kept from ACTIVE is dropped when a retrain
+starts and is never answered.
 
 Collisions and unexpected messages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -649,7 +659,9 @@ or runs past its time limit of 240 s.
 The model has two dies. Each has the sideband handshake state machine of
 the previous section, a transmit and a receive queue of 2 entries with 2
 credits, credit returns in headers and in CREDIT messages, the router, and the
-training state machine with its requester and responder halves. A wire holds
+training state machine with its requester and responder halves. A die enters
+ACTIVE as it answers the partner's LINKINIT and starts its transmit side on the
+response to its own, as in "Step order". A wire holds
 one message in each direction, so up to five messages of one die can be on
 their way at once. The adapter requests Active, L1 and L2 (both dies ask
 for L1 or L2 in any combination), and a local cause can start one retrain.
@@ -665,8 +677,12 @@ The model checks that:
   credit count whenever both dies are in DONE,
 - a die in DONE never accepts a message built before the partner's restart,
 - both dies agree on L1 or L2,
-- from every reachable state the link can come up to ACTIVE on both dies
-  (this finds deadlock and livelock alike), and no state is stuck.
+- a die starts its transmit side only when the partner has left LINKINIT, so
+  the partner delivers, and no PM or RETRAIN request reaches a die in ACTIVE
+  before its transmit side has started,
+- from every reachable state the link can come up to ACTIVE on both dies with
+  both transmit sides started (this finds deadlock and livelock alike), and no
+  state is stuck.
 
 Cover properties make sure that each collision case is reached. A cover that is
 never hit fails the run.
@@ -682,13 +698,13 @@ never hit fails the run.
    * - power
      - 1
      - 0
-     - 897,087
-     - 33 s
+     - 921,727
+     - 35 s
    * - error
      - 0
      - 1
-     - 1,505,927
-     - 57 s
+     - 1,505,663
+     - 53 s
 
 Both configurations take the retrain and the reset. In one run they took
 293 s, too close to the limit, so a timeout and a power request never meet in
@@ -716,7 +732,8 @@ without QUIET showed why QUIET is needed. Each is a testbench case, listed
 below with the other cases that the model reached. The unit tests in
 ``tests/train`` already cover ``step_back_to_back`` (they fail when the step
 moves one cycle late), ``retrain_meets_pm``, ``pm_l1_meets_l2`` (as
-``l1_meets_l2``) and the TRAINERROR exit.
+``l1_meets_l2``), the start of the transmit side in LINKINIT and in ACTIVE (as
+``linkinit_split``) and the TRAINERROR exit.
 
 .. list-table::
    :header-rows: 1
@@ -762,7 +779,9 @@ moves one cycle late), ``retrain_meets_pm``, ``pm_l1_meets_l2`` (as
 
 A planted fault checks the runner itself: with a die in DONE that answers an
 SBINIT_REQ with LOADED at 0 instead of restarting, the liveness property
-fails in both configurations and ``run.sh`` exits with 1.
+fails in both configurations and ``run.sh`` exits with 1. The earlier LINKINIT
+rule, in which a die entered ACTIVE and started to send once both halves of
+the step were done, fails the transmit start property in both configurations.
 
 Design review findings
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -18,6 +18,7 @@ module lphy_rx_merge
 );
 
   logic word_deliver;
+  logic beat_valid;
   logic load_first;
   logic load_second;
   logic [15:0] plain [32];
@@ -102,10 +103,13 @@ module lphy_rx_merge
   // Mark the beat once its last word is in
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      pl_valid <= 1'b0;
+      beat_valid <= 1'b0;
     end else begin
-      pl_valid <= load_second;
+      beat_valid <= load_second;
     end
   end
+
+  // Gate with deliver so that pl_valid falls in the cycle the state leaves Active
+  assign pl_valid = beat_valid & deliver;
 
 endmodule

@@ -291,6 +291,11 @@ module lphy_train
   logic [6:0] reset_count_n;
   logic inband_q;
   logic inband_n;
+  logic tx_live_q;
+  logic tx_live_n;
+  logic tx_start;
+  logic retrain_held_q;
+  logic retrain_held_n;
   logic send_error;
   logic map_start;
 
@@ -388,6 +393,8 @@ module lphy_train
   logic active_retrain_req;
   logic active_pm_req;
   logic active_pm_rsp;
+  logic active_linkinit_rsp;
+  logic linkinit_answer;
   logic l1_retrain_req;
   logic error_msg;
   logic msg_unexpected;
@@ -432,11 +439,12 @@ module lphy_train
   assign active_retrain_req = in_vld && in_req && active && in_sub == SUB_RETRAIN && !rsp_busy;
   assign active_pm_req = in_vld && in_req && active && in_pm && partner_pm_q == PM_NONE && !rsp_busy;
   assign active_pm_rsp = in_vld && in_rsp && active && phase_q == PHASE_PM && req_wait_q && in_sub == pm_sub;
+  assign active_linkinit_rsp = in_vld && in_rsp && active && !tx_live_q && req_wait_q && in_sub == SUB_LINKINIT;
   assign l1_retrain_req = in_vld && in_req && state_q == LT_L1 && in_sub == SUB_RETRAIN && !wake_q;
   assign error_msg = in_vld && in_req && listening && in_sub == SUB_ERROR;
   assign msg_unexpected = in_vld && listening && !error_msg && !step_req_ok && !step_rsp_ok
                           && !stale_pm && !active_retrain_req && !active_pm_req
-                          && !active_pm_rsp && !l1_retrain_req;
+                          && !active_pm_rsp && !active_linkinit_rsp && !l1_retrain_req;
 
   // A step ends in the cycle of the event that completes it, because the partner's
   // next request can follow its last response back to back
@@ -444,10 +452,15 @@ module lphy_train
                          || (step_rsp_ok && req_index_q + 3'd1 == req_count);
   assign rsp_half_done = rsp_index_q == rsp_count && !rsp_busy;
   assign step_complete = stepping && req_half_done && rsp_half_done;
+
+  // The receive side starts in the cycle the answer to the partner's LINKINIT is
+  // presented, so the partner can send as soon as it has the answer
+  assign linkinit_answer = state_q == LT_LINKINIT && rsp_pend_q && (!out_vld_q || msg_out_rdy);
   assign pm_complete = active && phase_q == PHASE_PM && (pm_answered_q || active_pm_rsp)
                        && partner_pm_q != PM_NONE && !rsp_busy;
 
-  assign retrain_cause = retrain || adapter_request == RDI_RETRAIN || rx_reset_rise || rx_overflow_rise;
+  assign retrain_cause = retrain || adapter_request == RDI_RETRAIN || rx_reset_rise || rx_overflow_rise
+                         || retrain_held_q;
   assign pm_cause = adapter_request == RDI_L1 || adapter_request == RDI_L2;
 
   // Requester may send its next request
@@ -499,6 +512,9 @@ module lphy_train
     phase_n = phase_q;
     target_n = target_q;
     enter_n = 1'b0;
+    tx_live_n = tx_live_q;
+    tx_start = 1'b0;
+    retrain_held_n = retrain_held_q;
     stall_acked_n = stall_acked_q;
     settle_n = settle_q;
     partner_pm_n = partner_pm_q;
@@ -544,6 +560,10 @@ module lphy_train
         SUB_LANEID_START: lane_id_n = 1'b1;
         SUB_LANEID_RESULT: lane_id_n = 1'b0;
         SUB_COMPARE_START: pattern_next_n = 1'b1;
+        SUB_LINKINIT: begin
+          tx_live_n = 1'b1;
+          tx_start = 1'b1;
+        end
         SUB_COMPARE_RESULT: begin
           pattern_n = 1'b0;
           map_start = req_index_q + 3'd2 == req_count;
@@ -627,21 +647,25 @@ module lphy_train
         end
         LT_MBINIT_REPAIR: state_n = LT_MBTRAIN;
         LT_MBTRAIN: state_n = LT_LINKINIT;
-        LT_LINKINIT: begin
-          state_n = LT_ACTIVE;
-          enter_n = 1'b1;
-          phase_n = PHASE_RUN;
-          stall_acked_n = 1'b0;
-          partner_pm_n = PM_NONE;
-          pm_answered_n = 1'b0;
-          partner_retrain_n = 1'b0;
-          pl_lnk_cfg_n = (tx_width != WIDTH_X32 || rx_width != WIDTH_X32) ? 3'b010 : 3'b011;
-        end
-        default: begin
+        LT_RETRAIN: begin
           state_n = LT_MBINIT_LANEID;
           partner_retrain_n = 1'b0;
         end
+        default: begin
+        end
       endcase
+    end
+
+    // Enter ACTIVE with the answer to the partner's LINKINIT
+    if (linkinit_answer) begin
+      state_n = LT_ACTIVE;
+      enter_n = 1'b1;
+      phase_n = PHASE_RUN;
+      stall_acked_n = 1'b0;
+      partner_pm_n = PM_NONE;
+      pm_answered_n = 1'b0;
+      partner_retrain_n = 1'b0;
+      pl_lnk_cfg_n = (tx_width != WIDTH_X32 || rx_width != WIDTH_X32) ? 3'b010 : 3'b011;
     end
 
     // Active
@@ -662,13 +686,23 @@ module lphy_train
         pm_answered_n = 1'b1;
         req_wait_n = 1'b0;
       end
+      if (active_linkinit_rsp) begin
+        req_wait_n = 1'b0;
+        tx_live_n = 1'b1;
+        tx_start = 1'b1;
+      end
+
+      // Hold a one-cycle retrain cause until the transmit side has started
+      if (!tx_live_q && (retrain || rx_reset_rise || rx_overflow_rise)) begin
+        retrain_held_n = 1'b1;
+      end
 
       case (phase_q)
         PHASE_RUN: begin
-          if (active_retrain_req || retrain_cause) begin
+          if (active_retrain_req || (tx_live_q && retrain_cause)) begin
             phase_n = PHASE_STALL;
             target_n = TARGET_RETRAIN;
-          end else if (pm_cause) begin
+          end else if (tx_live_q && pm_cause) begin
             phase_n = PHASE_STALL;
             target_n = adapter_request == RDI_L2 ? TARGET_L2 : TARGET_L1;
           end
@@ -781,8 +815,6 @@ module lphy_train
     // Clear the step on every state change
     if (state_n != state_q) begin
       req_index_n = '0;
-      req_wait_n = 1'b0;
-      req_pend_n = 1'b0;
       rsp_index_n = {2'b00, state_n == LT_RETRAIN && partner_retrain_n};
       rsp_hold_n = 1'b0;
       decided_n = 1'b0;
@@ -792,7 +824,13 @@ module lphy_train
       wake_n = 1'b0;
       release_n = 1'b0;
       reset_count_n = '0;
+      retrain_held_n = 1'b0;
+
+      // Keep the LINKINIT request open into ACTIVE
       if (state_n != LT_ACTIVE) begin
+        req_wait_n = 1'b0;
+        req_pend_n = 1'b0;
+        tx_live_n = 1'b0;
         phase_n = PHASE_RUN;
         stall_acked_n = 1'b0;
       end
@@ -917,6 +955,8 @@ module lphy_train
       reset_count_q <= '0;
       timer_restart <= 1'b0;
       inband_q <= 1'b0;
+      tx_live_q <= 1'b0;
+      retrain_held_q <= 1'b0;
       out_vld_q <= 1'b0;
       out_rsp_q <= 1'b0;
       out_sub_q <= '0;
@@ -955,6 +995,8 @@ module lphy_train
       reset_count_q <= reset_count_n;
       timer_restart <= state_n != state_q || (phase_n == PHASE_PM && phase_q != PHASE_PM);
       inband_q <= inband_n;
+      tx_live_q <= tx_live_n;
+      retrain_held_q <= retrain_held_n;
       out_vld_q <= out_vld_n;
       out_rsp_q <= out_rsp_n;
       out_sub_q <= out_sub_n;
@@ -973,7 +1015,7 @@ module lphy_train
 
   always_comb begin
     case (state_n)
-      LT_ACTIVE: status_n = RDI_ACTIVE;
+      LT_ACTIVE: status_n = enter_n ? pl_state_sts : RDI_ACTIVE;
       LT_L1: status_n = RDI_L1;
       LT_L2: status_n = RDI_L2;
       LT_RETRAIN: status_n = RDI_RETRAIN;
@@ -1034,7 +1076,7 @@ module lphy_train
       sbinit_start <= (state_n == LT_RESET && reset_count_n >= RESET_LOW) || state_n == LT_SBINIT;
 
       // Transmit lanes
-      if (active_n) begin
+      if (tx_live_q && tx_live_n) begin
         tx_mode <= TXMODE_DATA;
       end else if (lane_id_n) begin
         tx_mode <= TXMODE_LANEID;
@@ -1043,8 +1085,8 @@ module lphy_train
       end else begin
         tx_mode <= TXMODE_IDLE;
       end
-      tx_accept <= active_n && !stall_acked_n;
-      tx_reseed <= pattern_next_n || enter_n;
+      tx_accept <= active_n && tx_live_q && !stall_acked_n;
+      tx_reseed <= pattern_next_n || tx_start;
       tx_clk_run <= state_n == LT_MBINIT_PARAM || state_n == LT_MBINIT_LANEID
                     || state_n == LT_MBINIT_REPAIR || state_n == LT_MBTRAIN
                     || state_n == LT_LINKINIT || state_n == LT_RETRAIN;

@@ -58,8 +58,32 @@ before clock tree synthesis and routing.
      - not run
      - not run
      - 10,126 in core 191.8 x 95.6, 55%
+   * - ci-3d877fa
+     - 3d877fa, the CI flow from a clean clone
+     - placement
+     - 17
+     - 41,730 (8,819)
+     - 51,884
+     - +88.9 / +95.2 / +2714
+     - 0
+     - not run
+     - not run
+     - not run
+     - core 191.5 x 95.6, 52.0% at floorplan
+   * - place-linkinit
+     - 3d877fa with the LINKINIT split start in training
+     - placement
+     - 17
+     - 41,863 (8,821)
+     - 51,763
+     - +107.4 / +40.6 / +2726
+     - 0
+     - not run
+     - not run
+     - not run
+     - 10,122 in core 191.8 x 95.6, 55%
 
 Records: ``compare_lanes.rst`` (the size setting), ``first_placement.rst``
 (floorplan and placed timing). ``lphy_place.png`` is the placed layout of run
-place-f9f37f7, written by ``flow/scripts/place.tcl`` and reduced to 640
+place-linkinit, written by ``flow/scripts/place.tcl`` and reduced to 640
 pixels by ``make picture``.

@@ -317,6 +317,11 @@ module lphy_tb;
   int tx_measured = 0;
   int rx_measured = 0;
 
+  // A reset may lose the beats in the transmit pipeline (4 cycles, 5 in x16) and in the receive path from
+  // capture through the pointer crossing, flit assembly and R0 to R3, which is taken with margin
+  localparam real TX_IN_FLIGHT_CYCLES = 5.0;
+  localparam real RX_IN_FLIGHT_CYCLES = 24.0;
+
   // Beats lost in a reset may only be those sent inside the loss window
   function automatic bit may_be_lost(input bit transmit, input realtime stamp);
     if (transmit) return tx_loss_from >= 0.0 && stamp >= tx_loss_from && (tx_loss_to < 0.0 || stamp <= tx_loss_to);
@@ -433,21 +438,39 @@ module lphy_tb;
     return (flits - 1) * 2048.0 / (last - first);
   endfunction
 
-  // Open a window in which in-flight beats may be lost, from a little before now
+  // Open a window for the beats in flight when a reset asserts now
   task automatic open_loss_window(input bit transmit, input bit receive);
     if (transmit) begin
-      tx_loss_from = $realtime - 20.0;
+      tx_loss_from = $realtime - TX_IN_FLIGHT_CYCLES * core_period;
       tx_loss_to = -1.0;
     end
     if (receive) begin
-      rx_loss_from = $realtime - 100.0;
+      rx_loss_from = $realtime - RX_IN_FLIGHT_CYCLES * core_period;
       rx_loss_to = -1.0;
     end
   endtask
 
+  // End the transmit window when the DUT stops accepting, which it may do only in Active
+  always @(posedge clk_core) begin
+    if (tx_loss_from >= 0.0 && tx_loss_to < 0.0 && (!rst_core_n || pl_state_sts != RDI_ACTIVE)) tx_loss_to = $realtime;
+  end
+
+  // End the receive window where the partner restarts its transmit side, then drop what was lost
   task automatic close_loss_window();
-    if (tx_loss_from >= 0.0 && tx_loss_to < 0.0) tx_loss_to = $realtime;
-    if (rx_loss_from >= 0.0 && rx_loss_to < 0.0) rx_loss_to = $realtime;
+    if (tx_loss_from >= 0.0 && tx_loss_to < 0.0) fail("the transmit loss window never closed, the DUT stayed in Active");
+    if (rx_loss_from >= 0.0 && rx_loss_to < 0.0) begin
+      rx_loss_to = partner.transmit_start_stamp;
+      if (rx_loss_to < rx_loss_from) rx_loss_to = $realtime;
+    end
+    while (adapter.accepted.size() > 0 && may_be_lost(1, adapter.accepted[0].stamp)) begin
+      void'(adapter.accepted.pop_front());
+      tx_lost++;
+    end
+    while (partner.transmitter.sent.size() > 0 && may_be_lost(0, partner.transmitter.sent[0].stamp)) begin
+      void'(partner.transmitter.sent.pop_front());
+      rx_lost++;
+    end
+    $display("loss window closed at %0.1f ns: %0d transmit and %0d receive beats lost so far", $realtime, tx_lost, rx_lost);
   endtask
 
   // DUT transmit lanes: forwarded clock idle rule and controls in low-power states
@@ -484,15 +507,35 @@ module lphy_tb;
     if (rst_core_n && pl_speedmode != 3'b011 && pl_state_sts == RDI_ACTIVE) fail($sformatf("pl_speedmode %b", pl_speedmode));
   end
 
-  // Wait for a condition with a time limit
+  // Check the start of each direction. The DUT raises pl_trdy only after the partner answered its LINKINIT,
+  // and it is in Active when the partner gets the response to the partner's own LINKINIT
+  bit dut_transmit_started = 0;
+  bit partner_transmit_seen = 0;
+  int transmit_starts = 0;
+  always @(posedge clk_core) begin
+    if (!rst_core_n || pl_state_sts != RDI_ACTIVE) begin
+      dut_transmit_started = 0;
+    end else if (pl_trdy && !dut_transmit_started) begin
+      dut_transmit_started = 1;
+      transmit_starts++;
+      if (partner.state != LT_ACTIVE) fail($sformatf("pl_trdy rose with the partner in %s, before it answered LINKINIT",
+                                                     partner.state.name()));
+    end
+    if (rst_core_n && partner.transmit_started && !partner_transmit_seen && pl_state_sts != RDI_ACTIVE) begin
+      fail($sformatf("the partner got the LINKINIT response with pl_state_sts %h", pl_state_sts));
+    end
+    partner_transmit_seen = partner.transmit_started;
+  end
+
+  // Wait until both dies are in Active and both transmit sides have started
   task automatic wait_link_active(input realtime limit, input string what);
     realtime start;
     start = $realtime;
-    while (!(pl_state_sts == RDI_ACTIVE && partner.state == LT_ACTIVE)) begin
+    while (!(pl_state_sts == RDI_ACTIVE && partner.state == LT_ACTIVE && dut_transmit_started && partner.transmit_started)) begin
       @(posedge clk_core);
       if ($realtime - start > limit) begin
-        fail($sformatf("%s: link not active after %0.0f ns, pl_state_sts %h, partner %s", what, limit,
-                       pl_state_sts, partner.state.name()));
+        fail($sformatf("%s: link not active after %0.0f ns, pl_state_sts %h, pl_trdy seen %0d, partner %s, partner transmit %0d",
+                       what, limit, pl_state_sts, dut_transmit_started, partner.state.name(), partner.transmit_started));
         $display("%s: stopping the run, the link is down", what);
         finish_run();
       end
@@ -788,6 +831,8 @@ module lphy_tb;
     if (partner.transmitter.sent.size() > 0) fail($sformatf("%0d beats sent by the partner never delivered", partner.transmitter.sent.size()));
     $display("run %s: %0d transmit and %0d receive beats checked, %0d and %0d lost in resets, %0d clock idle checks",
              test_name, tx_checked, rx_checked, tx_lost, rx_lost, clk_idle_checked);
+    $display("run %s: %0d transmit starts, %0d flits cut where the state left Active", test_name, transmit_starts,
+             adapter.flits_cut);
     $display("run %s: %0.1f us simulated", test_name, $realtime / 1000.0);
     if (error_count == 0 && tx_checked + rx_checked > 0) begin
       $display("BENCH PASS");
@@ -1164,9 +1209,13 @@ module lphy_tb;
     traffic(2);
     wait_drained(5000.0, "free-running");
     repeat (40) @(posedge clk_core);
-    write_register(16'h0004, 32'h0000_0000);
-    repeat (4) @(posedge clk_core);
+
+    // Clear the flag before the write, because the DUT may stop the clock as soon as the write lands
     clk_free_run = 0;
+    write_register(16'h0004, 32'h0000_0000);
+    repeat (16) @(posedge clk_core);
+    @(negedge clk_core);
+    if (tx_clk_en) fail("the forwarded clock still runs 16 cycles after free-running mode was cleared");
     expect_register(16'h0020, 32'h0, 32'h3, "ERROR after bursts");
   endtask
 
@@ -1641,15 +1690,18 @@ module lphy_tb;
     adapter.lp_state_req = RDI_ACTIVE;
     wait_link_active(60000.0, "PM meets retrain");
 
-    // Both retrain together in Active
+    // Both retrain together in Active with traffic. Each die stops delivering when it leaves Active while
+    // the other may still drain its stall, so beats in flight may be lost as in a reset.
     $display("case retrain_both_at_once");
     traffic(4);
     repeat (6) @(posedge clk_core);
+    open_loss_window(1, 1);
     adapter.lp_state_req = RDI_RETRAIN;
     partner.retrain_wanted = 1;
     wait_rdi(RDI_RETRAIN, 20000.0, "retrain together");
     adapter.lp_state_req = RDI_ACTIVE;
     wait_link_active(60000.0, "retrain together");
+    close_loss_window();
     traffic(4);
     wait_drained(10000.0, "power");
     if (partner.unexpected_seen != 0) fail("the partner saw unexpected messages");
@@ -1661,6 +1713,11 @@ module lphy_tb;
     partner.never_answer = 8'h00;
     partner.timeout = 0;
     adapter.lp_linkerror = 1'b0;
+
+    // Drop the request first, because only a change to Active ends TRAINERROR
+    adapter.lp_state_req = RDI_NOP;
+    repeat (4) @(posedge clk_core);
+    if (pl_state_sts != RDI_LINKERROR) fail($sformatf("%s: TRAINERROR left without a request for Active", what));
     adapter.lp_state_req = RDI_ACTIVE;
     wait_link_active(60000.0, what);
   endtask

@@ -67,6 +67,7 @@ module lphy_tb_adapter
   int beat_in_flit = 0;
   bit stall_seen = 0;
   int delivered_in_flit = 0;
+  int flits_cut = 0;
   longint last_delivery = 0;
   longint stallack_cycle = -1;
   longint last_accept = -10;
@@ -210,7 +211,9 @@ module lphy_tb_adapter
       last_delivery = cycle;
       delivered_in_flit = (delivered_in_flit + 1) % 4;
     end else if (delivered_in_flit != 0 && cycle > last_delivery + (rx_x16 ? 2 : 1)) begin
-      fail($sformatf("flit broken after beat %0d", delivered_in_flit));
+      // Accept a short flit only where the state left Active, because pl_valid must then be 0
+      if (pl_state_sts == STATE_ACTIVE) fail($sformatf("flit broken after beat %0d", delivered_in_flit));
+      else flits_cut++;
       delivered_in_flit = 0;
     end
 

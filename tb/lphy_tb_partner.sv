@@ -82,6 +82,10 @@ module lphy_tb_partner
   bit peer_retrain_answered = 0;
   bit stalling = 0;
 
+  // Transmit side started by the response to the own LINKINIT
+  bit transmit_started = 0;
+  realtime transmit_start_stamp = 0.0;
+
   // Settings of this die
   int compare_lanes = 34;
   int compare_length = 32;
@@ -172,10 +176,15 @@ module lphy_tb_partner
       $display("partner: %s -> %s at %0.1f ns", state.name(), next.name(), $realtime);
       state_changes++;
     end
+
+    // Keep the own LINKINIT open across the entry to ACTIVE, because its response starts the transmit side
+    if (!(state == LT_LINKINIT && next == LT_ACTIVE)) begin
+      request_waiting = 0;
+      request_done = 0;
+    end
+    if (next != LT_ACTIVE) transmit_started = 0;
     state = next;
     state_cycle = 0;
-    request_waiting = 0;
-    request_done = 0;
     peer_step = 0;
     peer_done = 0;
     phase = 0;
@@ -204,9 +213,14 @@ module lphy_tb_partner
         rx_mode = LANES_IDLE;
         free_run = 1;
         if (next == LT_MBINIT_LANEID) known_failures = '0;
+
+        // Drop every power request, because a retrain wins
+        if (next == LT_RETRAIN) begin
+          pm_wanted = 0;
+          pm_peer = 0;
+        end
       end
       LT_ACTIVE: begin
-        tx_mode = LANES_DATA;
         rx_mode = LANES_DATA;
         free_run = 0;
         pm_sent = 0;
@@ -385,7 +399,14 @@ module lphy_tb_partner
         known_failures = message.data[33:0];
         request_done = 1;
       end
-      TR_REPAIR_APPLY, TR_TRAIN_APPLY, TR_LINKINIT: request_done = 1;
+      TR_REPAIR_APPLY, TR_TRAIN_APPLY: request_done = 1;
+      TR_LINKINIT: begin
+        request_done = 1;
+        transmit_started = 1;
+        transmit_start_stamp = $realtime;
+        transmitter.reseed();
+        tx_mode = LANES_DATA;
+      end
       TR_COMPARE_START: begin
         if (info[0] != phase[0]) fail("COMPARE_START response for the wrong phase");
         reseed_pending = 1;
@@ -518,14 +539,14 @@ module lphy_tb_partner
 
   // Feed whole flits to the transmitter unless stalling
   task automatic feed_transmitter();
-    if (state != LT_ACTIVE || stalling) return;
+    if (state != LT_ACTIVE || !transmit_started || stalling) return;
     while (flits.size() > 0 && transmitter.pending.size() < 8) transmitter.send_flit(flits.pop_front());
   endtask
 
   // Leave Active once the transmitter is empty
   task automatic active_step();
     if (retrain_wanted && pm_sent) retrain_wanted = 0;
-    if ((pm_wanted != 0 || retrain_wanted || peer_retrain_answered) && !stalling) stalling = 1;
+    if ((transmit_started && (pm_wanted != 0 || retrain_wanted) || peer_retrain_answered) && !stalling) stalling = 1;
     if (!stalling || transmitter.pending.size() > 0 || transmitter.second_half) return;
     if (retrain_wanted || peer_retrain_answered) begin
       retrain_wanted = 0;
@@ -598,7 +619,12 @@ module lphy_tb_partner
         LT_MBINIT_PARAM, LT_MBINIT_LANEID, LT_MBINIT_REPAIR, LT_MBTRAIN, LT_LINKINIT, LT_RETRAIN: begin
           responder_step();
           requester_step();
-          if (request_done && peer_done) begin
+
+          // Enter ACTIVE on answering the DUT's LINKINIT, with or without the own response
+          if (state == LT_LINKINIT && peer_done) begin
+            receiver.reseed();
+            enter(LT_ACTIVE);
+          end else if (request_done && peer_done) begin
             case (state)
               LT_MBINIT_PARAM: enter(LT_MBINIT_LANEID);
               LT_MBINIT_LANEID: enter(LT_MBINIT_REPAIR);
@@ -606,9 +632,6 @@ module lphy_tb_partner
               LT_MBTRAIN: enter(LT_LINKINIT);
               LT_RETRAIN: enter(LT_MBINIT_LANEID);
               default: begin
-                transmitter.reseed();
-                receiver.reseed();
-                enter(LT_ACTIVE);
               end
             endcase
           end

@@ -81,6 +81,7 @@ type
     pm_answered: boolean;
     from_active: boolean;
     partner_retrain: boolean;
+    tx_live: boolean;
 
     -- adapter
     lp: request_t;
@@ -214,6 +215,7 @@ begin
     d.req_wait := false;
     d.rsp_done := 0;
     d.rsp_hold := false;
+    d.tx_live := false;
     undefine d.phase;
     undefine d.target;
     undefine d.partner_pm;
@@ -233,6 +235,30 @@ begin
       d.partner_pm := PM_NONE;
       d.pm_answered := false;
     endif;
+  end;
+end;
+
+-- ACTIVE keeps the open LINKINIT request and a transmit side that has started
+procedure enter_active(x: die_t);
+var waiting: boolean;
+var live: boolean;
+begin
+  waiting := die[x].req_wait;
+  live := die[x].tx_live;
+  enter(x, LT_ACTIVE);
+  die[x].req_wait := waiting;
+  die[x].tx_live := live;
+end;
+
+-- The partner answered the LINKINIT as it started to deliver
+procedure start_transmit(x: die_t);
+begin
+  alias d: die[x] do
+    assert die[other(x)].lt != LT_LANEID & die[other(x)].lt != LT_LINKINIT
+      "transmit side starts before the partner delivers";
+    cover d.lt = LT_LINKINIT "transmit side starts in LINKINIT";
+    cover d.lt = LT_ACTIVE "transmit side starts in ACTIVE";
+    d.tx_live := true;
   end;
 end;
 
@@ -277,14 +303,14 @@ procedure try_complete(x: die_t);
 begin
   alias d: die[x] do
     switch d.lt
-    case LT_LANEID, LT_LINKINIT, LT_RETRAIN:
+    case LT_LANEID, LT_RETRAIN:
       if d.req_done = request_count(d.lt) & !d.req_wait
          & d.rsp_done = request_count(d.lt) & !d.rsp_hold & isundefined(d.out_rsp) then
-        switch d.lt
-        case LT_LANEID: enter(x, LT_LINKINIT);
-        case LT_LINKINIT: enter(x, LT_ACTIVE);
-        else enter(x, LT_LANEID);
-        endswitch;
+        if d.lt = LT_LANEID then
+          enter(x, LT_LINKINIT);
+        else
+          enter(x, LT_LANEID);
+        endif;
       endif;
     case LT_ACTIVE:
       if d.phase = PM_WAIT & d.pm_answered & d.partner_pm != PM_NONE & isundefined(d.out_rsp) then
@@ -341,10 +367,18 @@ begin
         assert m.sub = request_of(d.lt, d.req_done) "response to another request";
         d.req_done := d.req_done + 1;
         d.req_wait := false;
+        if d.lt = LT_LINKINIT then
+          start_transmit(x);
+        endif;
       endif;
 
     case LT_ACTIVE:
-      if m.kind = TRAIN_REQ & m.sub = S_RETRAIN then
+      if m.kind = TRAIN_RSP & m.sub = S_LINKINIT then
+        assert d.req_wait & !d.tx_live & isundefined(d.out_req) "LINKINIT response without request";
+        d.req_wait := false;
+        start_transmit(x);
+      elsif m.kind = TRAIN_REQ & m.sub = S_RETRAIN then
+        assert d.tx_live "RETRAIN before the transmit side started";
         assert isundefined(d.out_rsp) "RETRAIN while a response is open";
         d.out_rsp := S_RETRAIN;
         if d.phase = PM_WAIT then
@@ -356,6 +390,7 @@ begin
           d.partner_retrain := true;
         endif;
       elsif m.kind = TRAIN_REQ & (m.sub = S_PM_L1 | m.sub = S_PM_L2) then
+        assert d.tx_live "PM request before the transmit side started";
         assert d.partner_pm = PM_NONE "second PM request";
         if m.sub = S_PM_L1 then
           d.partner_pm := PM_L1;
@@ -657,16 +692,28 @@ ruleset x: die_t do
     die[x].req_wait := true;
   end;
 
+  -- The answer to LINKINIT enters ACTIVE. The adapter request that allows it also
+  -- allows the own LINKINIT, which is then sent behind the answer at the latest.
   rule "responder wait ends"
     die[x].rsp_hold & (die[x].lt != LT_LINKINIT | die[x].lp = LP_ACTIVE)
   ==>
   begin
-    die[x].out_rsp := request_of(die[x].lt, die[x].rsp_done - 1);
-    die[x].rsp_hold := false;
+    alias d: die[x] do
+      d.out_rsp := request_of(d.lt, d.rsp_done - 1);
+      d.rsp_hold := false;
+      if d.lt = LT_LINKINIT then
+        if d.req_done = 0 & !d.req_wait then
+          d.out_req := S_LINKINIT;
+          d.req_wait := true;
+        endif;
+        enter_active(x);
+      endif;
+    end;
   end;
 
+  -- Training holds the adapter's request and a local cause until its transmit side has started
   rule "adapter requests L1 or L2"
-    die[x].lt = LT_ACTIVE & die[x].phase = RUN & (die[x].lp = LP_L1 | die[x].lp = LP_L2)
+    die[x].lt = LT_ACTIVE & die[x].phase = RUN & die[x].tx_live & (die[x].lp = LP_L1 | die[x].lp = LP_L2)
   ==>
   begin
     die[x].phase := STALL;
@@ -678,7 +725,7 @@ ruleset x: die_t do
   end;
 
   rule "local retrain cause"
-    retrains_left > 0 & die[x].lt = LT_ACTIVE
+    retrains_left > 0 & die[x].lt = LT_ACTIVE & die[x].tx_live
     & (die[x].phase = RUN | (die[x].phase = STALL & die[x].target != TO_RETRAIN))
   ==>
   begin
@@ -766,6 +813,7 @@ ruleset first: 0..1; second: 0..1 do
     & die[1].lt = LT_ACTIVE & die[1].phase = RUN & die[1].lp = LP_ACTIVE
   ==>
   begin
+    cover !die[0].tx_live | !die[1].tx_live "PM requested before the transmit side started"; -- needs PM_BUDGET
     pm_left := pm_left - 1;
     die[0].lp := (first = 0) ? LP_L1 : LP_L2;
     die[1].lp := (second = 0) ? LP_L1 : LP_L2;
@@ -807,6 +855,7 @@ end;
 
 rule "link idle"
   die[0].lt = LT_ACTIVE & die[0].phase = RUN & die[1].lt = LT_ACTIVE & die[1].phase = RUN
+  & die[0].tx_live & die[1].tx_live
   & wire[0].count = 0 & wire[1].count = 0
 ==>
 begin
@@ -847,4 +896,5 @@ cover "both dies in TRAINERROR" die[0].lt = LT_TRAINERROR & die[1].lt = LT_TRAIN
 cover "one die in SBINIT while the other is in ACTIVE" (die[0].lt = LT_SBINIT & die[1].lt = LT_ACTIVE) | (die[1].lt = LT_SBINIT & die[0].lt = LT_ACTIVE);
 
 liveness "link can always come up"
-  die[0].lt = LT_ACTIVE & die[0].phase = RUN & die[1].lt = LT_ACTIVE & die[1].phase = RUN;
+  die[0].lt = LT_ACTIVE & die[0].phase = RUN & die[1].lt = LT_ACTIVE & die[1].phase = RUN
+  & die[0].tx_live & die[1].tx_live;

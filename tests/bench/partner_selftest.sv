@@ -117,11 +117,25 @@ module partner_selftest;
     .sb_in_valid(a_sb_valid)
   );
 
+  // Check that no data word leaves a die before the other die delivers
+  always @(posedge clk_a) begin
+    if (near.transmitter.sent_mode == LANES_DATA && a_tx_valid != 0 && far.rx_mode != LANES_DATA) begin
+      fail($sformatf("near die sent data with the far die in %s", far.state.name()));
+    end
+  end
+
+  always @(posedge clk_b) begin
+    if (far.transmitter.sent_mode == LANES_DATA && b_tx_valid != 0 && near.rx_mode != LANES_DATA) begin
+      fail($sformatf("far die sent data with the near die in %s", near.state.name()));
+    end
+  end
+
   // Wait for both dies in a state, with a time limit
   task automatic wait_both(input train_state_t target, input int limit_ns);
     realtime start;
     start = $realtime;
-    while (!(near.state == target && far.state == target)) begin
+    while (!(near.state == target && far.state == target &&
+             (target != LT_ACTIVE || near.transmit_started && far.transmit_started))) begin
       @(posedge clk_a);
       if ($realtime - start > limit_ns) begin
         fail($sformatf("dies not in %s after %0d ns: near %s, far %s", target.name(), limit_ns,

@@ -595,7 +595,7 @@ module tb_rx;
     forever begin
       @(deliver_drop_request);
       @(posedge pl_valid);
-      core_cycles(1);
+      core_cycles(2);
       deliver = 1'b0;
     end
   end

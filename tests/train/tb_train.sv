@@ -378,6 +378,117 @@ module tb_train;
     end
   end
 
+  // Split start of the two directions at LINKINIT. The response to a die's own
+  // LINKINIT reaches training on msg_in and starts its transmit side two cycles later.
+  localparam int START_DELAY = 2;
+
+  longint start_due [2] = '{-1, -1};
+  logic started [2] = '{1'b0, 1'b0};
+  logic delivered [2] = '{1'b0, 1'b0};
+  logic rx_reseed_q [2] = '{1'b0, 1'b0};
+  logic rx_deliver_q [2] = '{1'b0, 1'b0};
+  logic tx_accept_q [2] = '{1'b0, 1'b0};
+  logic answer_shown_q [2] = '{1'b0, 1'b0};
+  logic [3:0] status_q [2] = '{RDI_RESET, RDI_RESET};
+  logic [3:0] state_q [2] = '{LT_RESET, LT_RESET};
+  int start_in_linkinit = 0;
+  int start_in_active = 0;
+  int held_while_waiting = 0;
+
+  function automatic logic is_linkinit_rsp(input logic [127:0] message);
+    return message[7:0] == SB_TRAIN_RSP && message[15:8] == 8'h08;
+  endfunction
+
+  always @(posedge clk) begin
+    for (int d = 0; d < 2; d++) begin
+      int p;
+      logic answer_shown;
+      p = 1 - d;
+      answer_shown = msg_out_vld[d] && is_linkinit_rsp(msg_out[d]);
+      if (!rst_n[d]) begin
+        start_due[d] = -1;
+        started[d] = 1'b0;
+      end else begin
+
+        // Mark the partner delivering from rx_deliver until its next LINKINIT, because
+        // it may already have retrained when the response arrives
+        if (state[p] == LT_LINKINIT) begin
+          delivered[p] = 1'b0;
+        end
+        if (rx_deliver[p]) begin
+          delivered[p] = 1'b1;
+        end
+
+        // Check the receive start against the presented answer
+        if (rx_reseed[d] && !(answer_shown && !answer_shown_q[d])) begin
+          fail($sformatf("die %0d pulsed rx_reseed without presenting its LINKINIT answer", d));
+        end
+        if (rx_reseed[d] && (rx_deliver[d] || pl_state_sts[d] == RDI_ACTIVE)) begin
+          fail($sformatf("die %0d was Active or delivering in its rx_reseed cycle", d));
+        end
+        if (rx_reseed_q[d] != (rx_deliver[d] && !rx_deliver_q[d])) begin
+          fail($sformatf("die %0d rx_deliver did not rise exactly one cycle after rx_reseed", d));
+        end
+        if (rx_reseed_q[d] != (pl_state_sts[d] == RDI_ACTIVE && status_q[d] != RDI_ACTIVE)) begin
+          fail($sformatf("die %0d pl_state_sts did not become Active exactly one cycle after rx_reseed", d));
+        end
+
+        // Check the transmit start on the LINKINIT response
+        if (msg_in_vld[d] && is_linkinit_rsp(msg_in[d]) && !started[d]) begin
+          start_due[d] = cycle + START_DELAY;
+        end
+        if (cycle == start_due[d]) begin
+          if (!tx_reseed[d]) begin
+            fail($sformatf("die %0d did not pulse tx_reseed on its LINKINIT response", d));
+          end
+          if (!delivered[p]) begin
+            fail($sformatf("die %0d starts to send before die %0d delivers", d, p));
+          end
+          if (state_q[d] == LT_LINKINIT) begin
+            start_in_linkinit++;
+          end else begin
+            start_in_active++;
+          end
+        end else if (tx_reseed[d] && (state[d] == LT_LINKINIT || state[d] == LT_ACTIVE)) begin
+          fail($sformatf("die %0d pulsed tx_reseed without a LINKINIT response", d));
+        end
+        if (!(state[d] inside {LT_LINKINIT, LT_ACTIVE})) begin
+          started[d] = 1'b0;
+        end
+
+        // Check data mode and accept after the start
+        if ((tx_mode[d] == TXMODE_DATA) != started[d]) begin
+          fail($sformatf("die %0d tx_mode %0d, transmit side started %0d", d, tx_mode[d], started[d]));
+        end
+        if (!pl_stallreq[d] && tx_accept[d] != (started[d] && rx_deliver[d])) begin
+          fail($sformatf("die %0d tx_accept %0d, started %0d, delivering %0d", d, tx_accept[d], started[d], rx_deliver[d]));
+        end
+        if (tx_accept[d] && !tx_accept_q[d] && !delivered[p]) begin
+          fail($sformatf("die %0d accepts before die %0d delivers", d, p));
+        end
+        if (pl_stallreq[d] && !started[d]) begin
+          fail($sformatf("die %0d leaves ACTIVE before its transmit side started", d));
+        end
+        if (state[d] == LT_ACTIVE && !started[d] && (lp_state_req[d] != RDI_ACTIVE || retrain[d])) begin
+          held_while_waiting++;
+        end
+        if (cycle == start_due[d]) begin
+          started[d] = 1'b1;
+          start_due[d] = -1;
+        end
+      end
+      if (trace && state[d] != state_q[d]) begin
+        $display("%0d: die %0d state %0d", cycle, d, state[d]);
+      end
+      rx_reseed_q[d] <= rx_reseed[d];
+      rx_deliver_q[d] <= rx_deliver[d];
+      tx_accept_q[d] <= tx_accept[d];
+      answer_shown_q[d] <= answer_shown && !msg_out_rdy[d];
+      status_q[d] <= pl_state_sts[d];
+      state_q[d] <= state[d];
+    end
+  end
+
   // Reference lane map, from the training section of the interface specification
   task automatic expected_map(input logic [33:0] failed, input logic force_half, output logic ok,
                               output logic [1:0] width, output int fa, output int fb);
@@ -453,11 +564,12 @@ module tb_train;
     wait_state(1, lt, limit, what);
   endtask
 
+  // Drive on the falling edge, because a nonblocking write through ref is lost in Verilator
   task automatic pulse(ref logic signal [2], input int d);
-    @(posedge clk);
-    signal[d] <= 1'b1;
-    @(posedge clk);
-    signal[d] <= 1'b0;
+    @(negedge clk);
+    signal[d] = 1'b1;
+    @(negedge clk);
+    signal[d] = 1'b0;
   endtask
 
   task automatic reset_all();
@@ -492,11 +604,25 @@ module tb_train;
     rst_n[1] = 1'b1;
   endtask
 
+  // Wait until both transmit sides accept
+  task automatic wait_accept(input int limit, input string what);
+    int n;
+    n = 0;
+    while (!(tx_accept[0] && tx_accept[1]) && n < limit) begin
+      @(posedge clk);
+      n++;
+    end
+    if (!(tx_accept[0] && tx_accept[1])) begin
+      fail($sformatf("transmit sides not started after %s", what));
+    end
+  endtask
+
   // Bring the link up with both adapters requesting Active
   task automatic bring_up(input string what);
     lp_state_req[0] = RDI_ACTIVE;
     lp_state_req[1] = RDI_ACTIVE;
     wait_both(LT_ACTIVE, 60000, what);
+    wait_accept(1000, what);
     repeat (4) @(posedge clk);
     for (int d = 0; d < 2; d++) begin
       if (pl_state_sts[d] != RDI_ACTIVE || tx_mode[d] != TXMODE_DATA || !tx_accept[d]
@@ -717,6 +843,48 @@ module tb_train;
     burst = 0;
   endtask
 
+  // Die 1 requests Active late, so each die reaches both start orders, and each
+  // adapter asks to leave ACTIVE before its transmit side has started
+  task automatic test_linkinit_split();
+    lp_state_req[0] = RDI_ACTIVE;
+    wait_both(LT_LINKINIT, 60000, "LINKINIT");
+    repeat (2000) @(posedge clk);
+    if (state[0] != LT_LINKINIT || tx_mode[0] != TXMODE_IDLE) begin
+      fail("die 0 left LINKINIT before the partner answered");
+    end
+
+    // Retrain pulse on die 1 while it waits for the response
+    lp_state_req[1] = RDI_ACTIVE;
+    wait_state(1, LT_ACTIVE, 1000, "ACTIVE on die 1");
+    repeat (5) @(posedge clk);
+    if (tx_accept[1] || tx_mode[1] == TXMODE_DATA) begin
+      fail("die 1 sends before the response to its LINKINIT");
+    end
+    pulse(retrain, 1);
+    wait_both(LT_RETRAIN, 2000, "RETRAIN after the held retrain pulse");
+    wait_both(LT_ACTIVE, 60000, "Active after retrain");
+    wait_accept(1000, "retrain");
+
+    // Retrain with die 0 late, then request L1 on die 0 while it waits for the response
+    lp_state_req[0] = RDI_NOP;
+    pulse(retrain, 1);
+    wait_both(LT_RETRAIN, 2000, "second RETRAIN");
+    wait_state(1, LT_LINKINIT, 60000, "LINKINIT on die 1");
+    repeat (2000) @(posedge clk);
+    lp_state_req[0] = RDI_ACTIVE;
+    wait_state(0, LT_ACTIVE, 2000, "ACTIVE on die 0");
+    lp_state_req[0] = RDI_L1;
+    wait_state(1, LT_ACTIVE, 2000, "ACTIVE on die 1");
+    lp_state_req[1] = RDI_L1;
+    wait_both(LT_L1, 20000, "L1");
+
+    if (start_in_linkinit < 2 || start_in_active < 2 || held_while_waiting == 0) begin
+      fail($sformatf("split start not reached (in LINKINIT %0d, in ACTIVE %0d, held %0d)",
+                     start_in_linkinit, start_in_active, held_while_waiting));
+    end
+    $display("transmit starts in LINKINIT %0d, in ACTIVE %0d", start_in_linkinit, start_in_active);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test)) begin
       test = "bring_up";
@@ -740,6 +908,7 @@ module tb_train;
       "sideband_restart": test_sideband_restart();
       "unexpected": test_unexpected();
       "step_back_to_back": test_back_to_back();
+      "linkinit_split": test_linkinit_split();
       default: fail($sformatf("unknown test %s", test));
     endcase
     repeat (10) @(posedge clk);
