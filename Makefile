@@ -5,7 +5,7 @@ CONFIG := signoff/lphy.toml
 PYTHON ?= python3
 JOBS ?= 8
 
-.PHONY: picture all ci bench sim xprop model model-check vectors vectors-check units signoff signoff-early flow-check clean
+.PHONY: bumps picture all ci bench sim xprop model model-check vectors vectors-check units signoff signoff-early flow-check clean
 
 all: ci
 
@@ -47,9 +47,15 @@ bench:
 signoff-early: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/10_place.odb -j $(JOBS)
 
-# Floorplan and scan targets on the placed database
+# Floorplan and scan targets on the placed database, and the bump map against the grid
 flow-check: place
 	$(OPENROAD) -no_init -no_splash -exit tests/flow/check_floorplan.tcl
+	BUMPS_ODB=$(FLOW_BUILD)/6_pdn.odb BUMPS_OUT=$(FLOW_BUILD)/lphy.bumps.toml $(OPENROAD) -no_init -no_splash -exit flow/scripts/bumps.tcl
+	diff signoff/lphy.bumps.toml $(FLOW_BUILD)/lphy.bumps.toml
+
+# Regenerate the bump map from the power grid
+bumps: $(FLOW_BUILD)/6_pdn.odb
+	BUMPS_ODB=$(FLOW_BUILD)/6_pdn.odb BUMPS_OUT=signoff/lphy.bumps.toml $(OPENROAD) -no_init -no_splash -exit flow/scripts/bumps.tcl
 
 # Everything CI runs
 ci: model-check vectors-check xprop bench place signoff-early flow-check flow-check-bad

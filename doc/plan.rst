@@ -632,3 +632,13 @@ a tile is about 22 um from it, and the grid must keep the drop from the M9
 source to that point within 17.5 mV. If the width changes at first synthesis,
 the tile becomes the new width divided by the whole number that brings it
 nearest 30 um.
+
+The placed outline is 193.914 x 97.740 um, so the tile is 193.914 / 6 =
+32.319 um wide and 97.740 / 3 = 32.580 um high. In each tile the VSS bump
+stands at a quarter of the tile width and the VDD bump at three quarters, at
+mid-height. The M9 straps are laid out to match: one VSS and one VDD strap,
+1.6 um wide, under each column of bumps, so the M9 pitch of each net is the
+tile width. Each bump is taken as a 15 um pad and is fed at three points on
+its strap, at its centre and 5 um above and below. ``flow/scripts/bumps.tcl``
+writes these points from the power grid into ``signoff/lphy.bumps.toml``, and
+the flow check fails if the committed map and the grid disagree.

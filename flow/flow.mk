@@ -1,6 +1,7 @@
 # Physical flow for lphy, synthesis through placement
 
-FLOW_BUILD := build/lphy
+FLOW_BUILD ?= build/lphy
+export FLOW_BUILD
 FLOW_LOGS := $(FLOW_BUILD)/logs
 OPENROAD ?= openroad
 YOSYS ?= yosys
@@ -14,13 +15,18 @@ export RTL_FILES
 
 FLOW_SETTINGS := flow/settings.tcl flow/scripts/load.tcl
 FLOW_TIMING := flow/sdc/lphy_func.sdc flow/scripts/read_sdc.tcl flow/scripts/check_constraints.tcl
+FLOW_CORNERS := $(FLOW_SETTINGS) $(wildcard flow/scripts/corners.tcl)
 
-.PHONY: synth floorplan global_place place flow-check-bad FORCE
+.PHONY: synth floorplan global_place place cts global_route route final flow-check-bad FORCE
 
 synth: $(FLOW_BUILD)/1_synth.odb
 floorplan: $(FLOW_BUILD)/7_scan_swap.odb
 global_place: $(FLOW_BUILD)/8_global_place.odb
 place: $(FLOW_BUILD)/10_place.odb
+cts: $(FLOW_BUILD)/11_cts.odb
+global_route: $(FLOW_BUILD)/12_global_route.odb
+route: $(FLOW_BUILD)/13_detail_route.odb
+final: $(FLOW_BUILD)/final.gds
 
 # Stage inputs
 $(FLOW_BUILD)/1_synth_netlist.stamp: $(RTL_FILES) flow/settings.tcl flow/scripts/synth.tcl
@@ -34,6 +40,11 @@ $(FLOW_BUILD)/7_scan_swap.stamp: $(FLOW_BUILD)/6_pdn.odb $(FLOW_SETTINGS) flow/s
 $(FLOW_BUILD)/8_global_place.stamp: $(FLOW_BUILD)/7_scan_swap.odb $(FLOW_SETTINGS) $(FLOW_TIMING) flow/scripts/global_place.tcl
 $(FLOW_BUILD)/9_scan_stitch.stamp: $(FLOW_BUILD)/8_global_place.odb $(FLOW_SETTINGS) $(FLOW_TIMING) flow/scripts/scan_stitch.tcl
 $(FLOW_BUILD)/10_place.stamp: $(FLOW_BUILD)/9_scan_stitch.odb $(FLOW_SETTINGS) $(FLOW_TIMING) flow/scripts/place.tcl
+$(FLOW_BUILD)/11_cts.stamp: $(FLOW_BUILD)/10_place.odb $(FLOW_CORNERS) $(FLOW_TIMING) $(wildcard flow/scripts/cts*.tcl)
+$(FLOW_BUILD)/12_global_route.stamp: $(FLOW_BUILD)/11_cts.odb $(FLOW_CORNERS) $(FLOW_TIMING) $(wildcard flow/scripts/global_route*.tcl)
+$(FLOW_BUILD)/13_detail_route.stamp: $(FLOW_BUILD)/12_global_route.odb $(FLOW_CORNERS) $(FLOW_TIMING) $(wildcard flow/scripts/detail_route*.tcl)
+$(FLOW_BUILD)/14_eco.stamp: $(FLOW_BUILD)/13_detail_route.odb $(FLOW_CORNERS) $(FLOW_TIMING) $(wildcard flow/scripts/eco*.tcl)
+$(FLOW_BUILD)/15_finish.stamp: $(FLOW_BUILD)/14_eco.odb $(FLOW_CORNERS) $(FLOW_TIMING) $(wildcard flow/scripts/finish*.tcl)
 
 # Hash the inputs; the stamp is rewritten, and the stage redone, only when the hash changes
 $(FLOW_BUILD)/%.stamp: FORCE
@@ -58,6 +69,11 @@ $(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/%.stamp
 	@echo "Running $*"
 	@$(OPENROAD) -no_init -no_splash -exit flow/scripts/$(subst $(firstword $(subst _, ,$*))_,,$*).tcl > $(FLOW_LOGS)/$*.log 2>&1 || (tail -20 $(FLOW_LOGS)/$*.log; exit 1)
 	@grep -h "^[A-Z][a-z].*[0-9]" $(FLOW_LOGS)/$*.log | grep -v "^\[\|:  " | tail -20 || true
+
+# Stream the finished layout with the platform's layer map
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/15_finish.odb $(wildcard flow/scripts/gds*)
+	@echo "Running gds"
+	@$(PYTHON_EXE) flow/scripts/gds.py > $(FLOW_LOGS)/gds.log 2>&1 || (tail -20 $(FLOW_LOGS)/gds.log; exit 1)
 
 # Show that the flow's checks fail on bad constraints and a bad floorplan
 flow-check-bad: $(FLOW_BUILD)/10_place.odb

@@ -3,6 +3,9 @@
 # Design
 set top_module lphy_top
 set build_dir build/lphy
+if {[info exists ::env(FLOW_BUILD)]} {
+  set build_dir $::env(FLOW_BUILD)
+}
 
 # Kit files
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -56,6 +59,13 @@ set pin_layer_west_east M4
 set signal_layers {M2 M7}
 set supply_layers {M8 M9}
 
+# Bumps: one VSS and one VDD in each tile, VSS at a quarter of the tile width and VDD at
+# three quarters, on M9 straps; pads of 15 um fed at three points along the strap
+set bump_columns 6
+set bump_rows 3
+set bump_pad 15.0
+set m9_width 1.6
+
 # Placement
 set place_density 0.62
 set tie_separation 5
@@ -65,3 +75,16 @@ set scan_chains {clk_core 13 clk_rx 2 clk_sb 1}
 
 # Threads, fixed so that runs repeat exactly
 set threads 4
+set route_threads 8
+
+# Routing
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+set setup_margin 5
+set hold_margin 5
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set rcx_rules $platform_dir/rcx_patterns.rules
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds [list $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds]
+set gds_allow_empty {fake.*}
+set utilization_limit 0.65
+set slvt_share_limit 0.28

@@ -1,4 +1,4 @@
-include = "signoff/lphy.limits.toml"
+include = ["signoff/lphy.limits.toml", "signoff/lphy.bumps.toml"]
 design = "design.json"
 patience = 4
 

@@ -19,9 +19,21 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # Sparse M7 straps join M6 to the top mesh and leave M7 to signals
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
 
-# Top mesh on M8 and M9
+# Top mesh on M8
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+
+# Put one VSS and one VDD strap on M9 under each column of bumps (the grid starts with VSS). The bump tile is the
+# die width divided by a whole number, so every copy of the block along the die edge
+# finds its bumps over its own straps.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
+set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set bump_pitch [expr {$die_width / $bump_columns}]
+set m9_offset [expr {round(($bump_pitch / 4 - $core_x) * $dbu) / double($dbu)}]
+set m9_spacing [expr {round(($bump_pitch / 2 - $m9_width) * $dbu) / double($dbu)}]
+set m9_pitch [expr {round($bump_pitch * $dbu) / double($dbu)}]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

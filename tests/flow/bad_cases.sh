@@ -48,4 +48,17 @@ for fault in "ninth lane buffer" "faces east, but 0 of its" "pin lp_data\[0\] is
     exit 1
   fi
 done
+# Expect the bump map to fail when seven tiles no longer sit over the six M9 strap pairs
+echo "Running the bump map with a tile that misses the straps"
+sed 's/^set bump_columns .*/set bump_columns 7/' flow/settings.tcl > build/lphy/bad_bump_settings.tcl
+sed 's|flow/settings.tcl|build/lphy/bad_bump_settings.tcl|' flow/scripts/bumps.tcl > build/lphy/bad_bumps.tcl
+if BUMPS_ODB=build/lphy/6_pdn.odb BUMPS_OUT=build/lphy/bad_bumps.toml $OPENROAD -no_init -no_splash -exit build/lphy/bad_bumps.tcl > $LOGS/bad_bumps.log 2>&1; then
+  echo "The bump map accepted bumps away from their straps"
+  exit 1
+fi
+grep "strap on M9 under the bump" $LOGS/bad_bumps.log || {
+  tail -5 $LOGS/bad_bumps.log
+  exit 1
+}
+
 echo "Every bad case failed its check"
