@@ -5,7 +5,7 @@ CONFIG := signoff/lphy.toml
 PYTHON ?= python3
 JOBS ?= 8
 
-.PHONY: bumps picture all ci bench sim xprop model model-check vectors vectors-check units signoff signoff-early flow-check clean
+.PHONY: scan-sim gate-xprop bumps picture all ci bench sim xprop model model-check vectors vectors-check units signoff signoff-early flow-check clean
 
 all: ci
 
@@ -53,12 +53,22 @@ flow-check: place
 	BUMPS_ODB=$(FLOW_BUILD)/6_pdn.odb BUMPS_OUT=$(FLOW_BUILD)/lphy.bumps.toml $(OPENROAD) -no_init -no_splash -exit flow/scripts/bumps.tcl
 	diff signoff/lphy.bumps.toml $(FLOW_BUILD)/lphy.bumps.toml
 
+# Scan shift through every chain of the placed netlist, and its bad cases
+scan-sim: place
+	SCAN_ODB=$(FLOW_BUILD)/10_place.odb tests/scan/run.sh
+	tests/scan/bad_case.sh
+
+# Four-state reset check of the placed netlist (DR-3), and its bad cases
+gate-xprop: place
+	GATE_ODB=$(FLOW_BUILD)/10_place.odb tests/gatesim/run.sh
+	tests/gatesim/bad_case.sh
+
 # Regenerate the bump map from the power grid
 bumps: $(FLOW_BUILD)/6_pdn.odb
 	BUMPS_ODB=$(FLOW_BUILD)/6_pdn.odb BUMPS_OUT=signoff/lphy.bumps.toml $(OPENROAD) -no_init -no_splash -exit flow/scripts/bumps.tcl
 
 # Everything CI runs
-ci: model-check vectors-check xprop bench place signoff-early flow-check flow-check-bad
+ci: model-check vectors-check xprop bench place signoff-early flow-check flow-check-bad scan-sim gate-xprop
 
 # Full sign-off from a clean checkout
 signoff:
