@@ -7,43 +7,10 @@ out=${SCAN_BUILD:-build/scan}
 mkdir -p $out
 start=$(date +%s)
 
-# Choose the netlist, or write it from the latest database
+label="scan"
 netlist=${SCAN_NETLIST:-}
-if [ -z "$netlist" ]; then
-  odb=${SCAN_ODB:-}
-  if [ -z "$odb" ]; then
-    odb=build/lphy/10_place.odb
-    if [ -f build/lphy/15_finish.odb ]; then
-      odb=build/lphy/15_finish.odb
-    fi
-  fi
-  if [ ! -f "$odb" ]; then
-    echo "scan: FAIL no database $odb"
-    exit 1
-  fi
-  echo "scan: using database $odb"
-  netlist=$out/lphy_top.v
-  if ! SCAN_ODB=$odb SCAN_NETLIST=$netlist openroad -no_init -no_splash -exit tests/scan/write_netlist.tcl > $out/netlist.log 2>&1; then
-    tail -20 $out/netlist.log
-    echo "scan: FAIL writing the netlist"
-    exit 1
-  fi
-  grep "^Wrote\|^Leaving" $out/netlist.log
-else
-  echo "scan: using netlist $netlist"
-fi
-if [ ! -s "$netlist" ]; then
-  echo "scan: FAIL no netlist $netlist"
-  exit 1
-fi
-
-# Build the kit cell models from Liberty
-echo "scan: writing cell models"
-if ! SCAN_CELLS=$out/cells.v yosys -q -c tests/scan/cell_models.tcl > $out/cells.log 2>&1; then
-  tail -20 $out/cells.log
-  echo "scan: FAIL writing cell models"
-  exit 1
-fi
+odb=${SCAN_ODB:-}
+source tests/scan/prepare.sh
 models="$out/cells.v tests/xprop/icg_model.v tb/models/fakeregfile_32x46.v tb/models/fakeregfile_64x64.v"
 
 # Gather the bit ports into buses and trace the chains
