@@ -82,6 +82,18 @@ before clock tree synthesis and routing.
      - not run
      - not run
      - 10,122 in core 191.8 x 95.6, 55%
+   * - place-fbab3c7
+     - fbab3c7 (RTL of 3ea9374), from a clean clone, M9 straps under the bump map
+     - placement
+     - 17
+     - 41,822 (8,821)
+     - 51,876
+     - +102.0 / +54.2 / +2725
+     - 0
+     - not run
+     - not run
+     - not run
+     - 10,134 in core 191.8 x 95.6, 55%
 
 Records: ``compare_lanes.rst`` (the size setting), ``first_placement.rst``
 (floorplan and placed timing). ``lphy_place.png`` is the placed layout of run
