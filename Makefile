@@ -30,6 +30,8 @@ units:
 	tests/tx/run.sh
 	tests/rx/run.sh
 	tests/sideband/run.sh
+	tests/train/run.sh
+	tests/resets/run.sh
 
 # Bench runs outside signoff, for debugging: make sim RUNS="+test=workload"
 sim:

@@ -4,7 +4,9 @@ Hornero-LPHY design review
 Before design work the plan was given, with the requirements, to reviewers who
 had no part in writing it. They worked concrete cases through it, recomputed
 its budgets and reported each fault that they could show, with its failing
-case. The fixes are in the Hornero-LPHY plan. A later change to the
+case. The fixes are in the Hornero-LPHY plan. DR-13 to DR-18 come from a
+second review of the plan, each checked first by a directed test or a model run
+on the design as it stood. A later change to the
 architecture is reviewed in the same way and added here.
 
 .. list-table::
@@ -147,7 +149,134 @@ architecture is reviewed in the same way and added here.
        a beat counted as accepted is lost.
      - minor
      - Ready and credit outputs are gated by the synchronized reset itself.
+       Since DR-17 this holds for ``pl_trdy``, and ``pl_cfg_rdy`` covers the
+       configuration credits.
      - Testbench run ``test=resets``
+   * - DR-13
+     - One sideband queue for all classes can deadlock both dies and stop
+       training. Both adapters keep reading the partner's registers, and the
+       adapter of die A holds back ``lp_cfg_crd`` for 100 us, so an adapter
+       message blocks the head of A's receive queue. All four queues fill,
+       credits run out both ways, and each die has granted a partner read
+       whose completion waits for transmit space. When A's adapter resumes,
+       the entry that frees on each side goes to a training request or a
+       read, and both receive heads are reads that need transmit space. No
+       credit returns again, and training times out after 8 ms. The Murphi
+       model, with one entry per queue and two reads open per adapter, reaches
+       such a state in 40 steps, with a LINKINIT request in each transmit
+       queue, and no rule can fire. The unit test reaches it with 32 entries:
+       all four queues full, both partner accesses busy, no credits, and the
+       partner's training request never delivered.
+     - serious
+     - Each queue is divided into three rings, for training (8 entries),
+       completions (8) and requests (16), each with its own pointers, credits
+       and, on the receive side, head register. Every header returns the
+       credits of all three rings. A register request then needs only room
+       in the completion ring, which drains as the partner's adapter takes
+       completions, and the adapter must return ``pl_cfg`` credits without
+       waiting for anything that the PHY does. The router's fixed priority
+       stays.
+     - Murphi model, configurations ``registers`` (no error) and
+       ``one_ring`` (must deadlock), sideband unit test
+       ``tb_sideband_reads`` (this case against a partner model with 100
+       reads each way, training delivered within 1 us during the hold)
+   * - DR-14
+     - The lane buffer restarts while the partner is still sending, so flit
+       boundaries are lost. ``rst_rx_n`` pulses alone in ACTIVE while the
+       partner sends x32 flits without a gap. The flush handshake completes
+       in about 11 cycles and writing restarts in the middle of a flit,
+       while the partner learns of the retrain only from the sideband. The
+       580 beats that the unit test delivers after the reset are all out of
+       place, and the adapter sees them as valid in Active. A reset in a
+       pattern phase, or a reset of ``clk_core`` while the partner sends,
+       leaves the flit count out of step, and every later flit joins parts of
+       two flits.
+     - serious
+     - A reset of either domain closes the buffer, which then drops every
+       word without an error. Training opens it with a flush at the answers
+       to LANEID_START, COMPARE_START and the partner's LINKINIT, where the
+       partner's lanes are idle until the answer arrives. A reset in the
+       middle of a lane check opens it again at once, so that the check gets
+       its words. The forwarded clock now runs in ACTIVE until the transmit
+       side starts, so that a die that enters Active after its partner can
+       complete the flush.
+     - Receive unit test, cases ``receive reset while the partner sends``,
+       ``x32 after a receive reset in a pattern phase`` and ``x32 after a
+       core reset while the partner sent``, with ``COMPARE_LANES`` at 34 and
+       17. The training unit tests check the forwarded clock in every cycle.
+   * - DR-15
+     - In x16 the scrambler could advance only once per RDI beat, because
+       the plan said that the LFSR advances 16 bits for every beat sent. Lane
+       0 would then scramble {16,0} and {48,32} with the same 16 bits, and a
+       partner that advances with every lane word would descramble bytes 32
+       to 63 and all later data wrongly. The receive text also used "beat"
+       for one buffer entry.
+     - serious
+     - None needed in the design, which already advances each LFSR 16 bits
+       for every lane word, twice per beat in x16, in the transmitter, the
+       receiver and the model. The interface specification now says so and
+       uses "lane word" for a lane transfer throughout.
+     - Transmit unit test ``stream`` (x16 low, x16 high reversed, x32) and
+       receive unit test ``against the serial stream`` compare the wire with
+       an LFSR shifted one unit interval at a time. With the LFSR advanced
+       once per beat, the transmit check finds 5,982 differing bits and the
+       receive test fails 6 checks. The model is checked the same way in
+       ``tests/tx/model_check.py``.
+   * - DR-16
+     - An asynchronous reset assertion reaches the running adapter through
+       ``pl_trdy``. The synchronizer output cleared at once and gated
+       ``pl_trdy``, the clock gate enables and the D logic of every
+       synchronously reset flop. ``rst_core_n`` falling 10 ps before an edge
+       changed ``pl_trdy`` inside the adapter's setup window, and could
+       shorten a gated clock pulse. The reset port is constrained as
+       asynchronous, so no setup check covered it. ``rst_rx_n`` and
+       ``rst_sb_n`` did the same in their domains.
+     - serious
+     - The synchronizer output passes two more flops without a reset, and
+       the domain uses only their output, so the synchronized reset asserts
+       at the second edge after the pin falls and releases at the fourth
+       after it rises. A status flop in the synchronizer, cleared by the pin
+       and released one edge after the domain, tells the other domains of a
+       receive reset while ``clk_rx`` is stopped.
+     - Unit test ``tests/resets/run.sh`` (each reset falling 10 ps before an
+       edge, every output and synchronized reset checked against the clock
+       edges, and the old synchronizer as a planted fault)
+   * - DR-17
+     - Configuration credits and message framing are undefined after a core
+       reset. The adapter holds credits and has sent two of the four words of
+       a message when ``rst_core_n`` pulses alone. The third word is lost in
+       reset and the PHY takes the fourth for a header, so every later
+       message is misframed. The PHY then gives four new credits, and the
+       adapter counts seven for four slots. Credits that the adapter gave on
+       ``lp_cfg_crd`` during the reset are lost as well.
+     - serious
+     - A new flop output ``pl_cfg_rdy`` is 0 from the third edge after the
+       pin falls to the fifth after it rises. While it is 0 the PHY ignores
+       ``lp_cfg``, ``lp_cfg_vld`` and ``lp_cfg_crd`` and drives
+       ``pl_cfg_vld`` and ``pl_cfg_crd`` at 0, and the adapter drops its
+       partial messages and every credit. Each rise starts with empty slots
+       and no credits either way, and the PHY then gives its four.
+       ``pl_cfg_crd`` no longer needs the reset gating of DR-12.
+     - Unit test ``tests/resets/run.sh`` (cuts on ``lp_cfg`` and
+       ``pl_cfg``, garbage words and credits up to the fall of
+       ``pl_cfg_rdy``, one credit after the reset, and an adapter that
+       ignores ``pl_cfg_rdy`` as a planted fault)
+   * - DR-18
+     - Pattern compare and repair shift disagree when a repaired link is
+       trained again. The compare used the default mapping, so a partner
+       that sends its patterns through its repair shift, with lane 5 failed,
+       puts the pattern of position 5 on lane 6. Lanes 5 to 16 were reported
+       failed (12 lanes), and 20 lanes with lanes 3 and 25 failed.
+     - serious
+     - Patterns pass through the repair shift in force on all 32 positions,
+       in any width, and lanes without a position are idle. The compare
+       seeds each lane for the position that the receive map gives it and
+       masks lanes without one. Both dies use the map of MBINIT_REPAIR of the
+       same training. A full training from RESET starts with no repair, and
+       RETRAIN replaces the old map in MBINIT_REPAIR.
+     - Receive unit test ``compare through repair`` (four maps, one with an
+       x16 width, two with a bad lane), transmit unit test ``pattern through
+       repair``, model check ``patterns through repair`` (202 failure sets)
 
 The runs for DR-7, DR-8 and DR-9 have not taken place, because they need the
 clock tree, routing and the power analysis. The README gives which testbench

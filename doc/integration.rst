@@ -92,8 +92,10 @@ must run all three clocks at 10 ns with ``scan_en`` and ``test_mode`` at 1.
 
 ``rst_core_n``, ``rst_rx_n`` and ``rst_sb_n`` are active low and may be
 asserted asynchronously and alone. Hold each one low for at least two edges
-of its clock. Each is released inside the block by a synchronizer in its own
-domain. With ``test_mode`` at 1 the resets act directly, so that the tester
+of its clock. A synchronizer in its own domain passes each one to the logic
+at the second edge after it falls and the fourth after it rises, so that the
+outputs change only at clock edges. Take the configuration interface down and
+up with ``pl_cfg_rdy``, as the interface specification says. With ``test_mode`` at 1 the resets act directly, so that the tester
 controls them.
 
 Placing the four copies

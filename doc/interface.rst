@@ -38,11 +38,41 @@ The clocks are asynchronous. ``clk_rx`` has the same mean frequency as
 forwards it (``tx_clk_en`` of the partner).
 
 Each domain has an active-low reset (``rst_core_n``, ``rst_rx_n``,
-``rst_sb_n``). A reset asserts asynchronously and is released inside the
-block on the second rising edge of the domain's clock after the pin rises.
-Hold each reset low for at least two edges of its clock. Every other register
-is reset synchronously from its domain's synchronized reset. With
-``test_mode`` at 1 the synchronized resets follow the pins directly.
+``rst_sb_n``) and a reset synchronizer for it. The pin clears the first two
+flops of the synchronizer at once, and they release on the second rising edge
+of the domain's clock after the pin rises. Two more flops take their output,
+so the synchronized reset asserts and releases only at clock edges. It is the
+only reset that the domain's registers, clock gates and port gating see, and
+every other register is reset synchronously from it. No output therefore
+changes between edges of its clock when a reset pin moves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Rising edge of the domain's clock
+   * - synchronized reset asserts, ``pl_trdy`` falls
+     - second after the pin falls
+   * - registers take their reset values, ``pl_cfg_rdy`` falls
+     - third after the pin falls
+   * - synchronized reset releases
+     - fourth after the pin rises
+   * - registers leave reset, ``pl_cfg_rdy`` rises
+     - fifth after the pin rises
+
+A pin that changes within a setup time of an edge can take one edge more. At
+power-up the edges are counted from the first edge of the clock with the pin
+low, and the outputs are undefined until the third. Hold each reset low for at
+least two edges of its clock. A shorter pulse, or one while the clock is
+stopped, is held by the first two flops and still gives the domain two edges
+of reset once its clock runs.
+
+The other domains see a reset through a status flop in the synchronizer. It
+is cleared by the pin at once and is released one edge after the synchronized
+reset, so a domain whose clock is stopped is seen in reset as soon as its pin
+falls, and no domain is seen out of reset before its registers are. With
+``test_mode`` at 1 the synchronized resets and the status follow the pins
+directly.
 
 Data transfer on the RDI
 ------------------------
@@ -62,9 +92,11 @@ stall has been acknowledged. In x32 it stays 1 in every
 such cycle. In x16 it is 0 in the cycle after each accepted beat, so at most
 one beat is accepted every two cycles.
 
-``pl_trdy`` is forced to 0 while the core domain is in reset, from the cycle in
-which ``rst_core_n`` falls. A beat that the adapter presents in that cycle is
-not accepted.
+``pl_trdy`` is gated by the synchronized core reset. It falls at the second
+rising edge of ``clk_core`` after ``rst_core_n`` falls and stays 0 until
+training accepts beats again. A beat accepted at that edge or before it is
+accepted like any other, and the reset can then lose it (see *Resets of one
+domain*).
 
 Receive delivery
 ~~~~~~~~~~~~~~~~
@@ -95,8 +127,9 @@ Transmit data path
 Byte-to-lane mapping
 ~~~~~~~~~~~~~~~~~~~~
 
-In x32, flit byte *b* is carried by logical lane *b* mod 32. Each beat gives
-logical lane *l* (0 to 31) the 16-bit word {byte *l*\ +32, byte *l*}.
+A lane word is the 16 bits that one lane carries in one cycle. In x32, flit
+byte *b* is carried by logical lane *b* mod 32. Each beat gives logical lane
+*l* (0 to 31) the lane word {byte *l*\ +32, byte *l*}.
 
 In x16, flit byte *b* is carried by logical lane *b* mod 16. Each beat is sent
 in two cycles on logical lanes 0 to 15. Lane *l* gets {byte *l*\ +16, byte
@@ -115,8 +148,10 @@ scrambling bit is ``state[22]``, and the state then shifts left by one with the
 new bit 0 equal to
 ``state[22] ^ state[20] ^ state[15] ^ state[7] ^ state[4] ^ state[1]``.
 A lane word is XORed bit by bit with the 16 scrambling bits of its 16 unit
-intervals, and the LFSR advances 16 bits for every word that the lane sends.
-The LFSR does not advance in a cycle in which the lane sends no word.
+intervals, so the LFSR advances 16 bits for every lane word sent or received.
+In x16 that is twice per RDI beat, and the second word of a beat takes the 16
+bits that follow those of the first. The LFSR does not advance in a cycle in
+which the lane carries no word.
 
 The LFSR of lane *l* is loaded with the seed of *l* mod 8 (UCIe Specification
 r1.0, Chapter 4) when the lane is reseeded. The receive LFSRs are reloaded on every
@@ -218,11 +253,18 @@ Lane modes
      - reversal, width and repair as trained
    * - pattern
      - scrambled zero word, every cycle
-     - reversal as trained, x32, repair ignored; physical lane 16 repeats lane
-       15 and lane 17 repeats lane 18
+     - reversal and repair as trained, all 32 positions in any width
    * - lane ID
      - {8'hA5, *p*} on physical lane *p*, every cycle
      - none, unscrambled
+
+A pattern passes through the repair shift in force, as data does, so that a
+partner that sends its patterns through its own repair interoperates. The
+x32 placement of logical lanes on positions is used in every width, so the
+unused half of an x16 link is compared as well. A physical lane that carries
+no position (a failed lane, or a redundant lane not in use) is idle. The map
+in force during the compare phases of MBTRAIN is always the one set in
+MBINIT_REPAIR of the same training (training section, "Lane map").
 
 Pattern and lane ID words are sent in groups of eight. When training leaves
 either mode, the transmitter goes on in it until the number of words sent in
@@ -243,12 +285,14 @@ and 0 otherwise.
 mode it stays 1 for the number of cycles in the CLK_IDLE register after the last
 cycle with a valid word and is then 0, unless free-running mode is set in
 CONTROL, which holds it at 1. The training state machine holds it at 1 from
-the start of mainband initialization to the entry to Active, so the partner's
-receive side has a clock. It is 0 in reset, SBINIT, L1 and L2.
+the start of mainband initialization until the transmit side starts in Active,
+so the partner's receive side has a clock for the lane checks and for the
+buffer flush on its own entry to Active. It is 0 in reset, SBINIT, L1 and L2.
 
 ``tx_lane_en[p]`` is 1 for every physical lane that carries a position in use:
-all 34 in pattern and lane ID modes, the lanes in the trained mapping in data
-mode, none in idle mode.
+all 34 in lane ID mode, the lanes in the trained mapping in data mode, the
+lanes that carry a position after repair in pattern mode (32, whatever the
+width), none in idle mode.
 
 Transmit pipeline
 ~~~~~~~~~~~~~~~~~
@@ -286,22 +330,23 @@ Capture and lane buffer
 
 ``rx_data``, ``rx_valid`` and ``rx_rvalid`` are registered on ``clk_rx`` (stage
 W). The valid word is ``rx_rvalid`` if use of the redundant valid is set in
-CONTROL, else ``rx_valid``. A word equal to 16'h0F0F marks a beat. Any other
-non-zero valid word is a valid-pattern error: the word is not written, and bit
-1 of ERROR is set.
+CONTROL, else ``rx_valid``. A valid word equal to 16'h0F0F marks a cycle in
+which the lanes carry lane words. Any other non-zero valid word is a
+valid-pattern error: the lane words are not written, and bit 1 of ERROR is set.
 
-Each beat is written at the next ``clk_rx`` edge into one entry of the lane
-buffer, nine 64 x 64 register files written together. Buffer *k* (0 to 7)
+The lane words of each marked cycle are written at the next ``clk_rx`` edge
+into one entry of the lane buffer, nine 64 x 64 register files written
+together. Buffer *k* (0 to 7)
 holds physical lanes 4\ *k* to 4\ *k*\ +3 (lane 4\ *k*\ +*j* in bits
 16\ *j*\ +15 to 16\ *j*). Buffer 8 holds lane 32 in bits 15 to 0, lane 33 in
-bits 31 to 16, and the beat's tag: its number within the flit in bits 34 to
-32, and bit 35 set on the flit's last beat. A flit is 4 entries in x32 and 8 in
-x16, counted from the first beat after the buffer was flushed. The buffer holds
-16 flits in x32 (64 entries).
+bits 31 to 16, and the entry's tag: its number within the flit in bits 34 to
+32, and bit 35 set on the flit's last entry. A flit is 4 entries in x32 and 8
+in x16 (two per RDI beat), counted from the first word after the buffer was
+opened. The buffer holds 16 flits in x32 (64 entries).
 
-A beat that arrives while the buffer is full is dropped and sets bit 0 of
+Lane words that arrive while the buffer is full are dropped and set bit 0 of
 ERROR (overflow). Overflow is the only buffer error. The read side starts a
-flit only when the flit's last beat is stored, as the write pointer passed
+flit only when the flit's last entry is stored, as the write pointer passed
 through its synchronizer shows, and then reads the flit's entries on
 consecutive cycles. A short burst followed by idle is therefore delivered
 whole. A tag that does not match its position in the flit sets bit 1 of ERROR.
@@ -310,6 +355,45 @@ The write pointer counts groups of four entries (5 bits, Gray coded), since ever
 flit starts on a group boundary. It is registered on ``clk_rx`` after the
 write and passes two ``clk_core`` flops. The read of a flit's first entry is
 issued at the next ``clk_core`` edge (stage R0) if no flit is being read.
+
+Opening the lane buffer
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing on the lanes marks the start of a flit, so the buffer must start to
+count words while the partner's lanes are idle. Training opens the buffer with
+a flush at three points. At each of them the partner has stopped its mainband
+and sends no word before this die's answer reaches it over the sideband.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Pulse from training
+   * - answer to LANEID_START
+     - ``laneid_start``
+   * - answer to COMPARE_START
+     - ``compare_start``
+   * - answer to the partner's LINKINIT (entry to Active)
+     - ``rx_reseed``
+
+A flush empties the buffer, clears the flit count and starts both pointers at
+0. It needs ``clk_rx``, which the partner forwards at each of these points
+(training section, "Mainband controls"), and completes within 20 ``clk_core``
+cycles. The answer needs at least 96 ``clk_sb`` cycles (480 ns) to reach the
+partner.
+
+A reset of ``clk_rx`` or ``clk_core`` closes the buffer. A closed buffer drops
+every lane word without an error and delivers nothing, and it stays closed
+until training opens it at the next point. The partner goes on sending until
+it learns of the reset over the sideband, and none of those words is written,
+so the flit count starts in step at the next point. The exception is a reset
+during a lane ID check or a compare phase: the buffer then opens as soon as
+its flush completes, so that the check gets its words. Words lost in the reset
+put the compare references out of step, so a compare phase then fails its
+lanes, and the next point puts the flit count back in step.
+
+``rx_ready`` is 1 while the receive domain is out of reset and its last flush
+has completed, whether the buffer is then open or closed.
 
 Remap and reassembly
 ~~~~~~~~~~~~~~~~~~~~
@@ -337,8 +421,8 @@ The receiver applies no reversal. Its repair undo is the inverse of the
 transmit repair mapping for the receive failures, and in x16 logical lane *l*
 comes from position *l* (low half) or *l*\ +16 (high half). Each logical lane
 has a descrambling LFSR equal to the transmitter's, reseeded on every entry to
-Active, which advances one word for every lane word delivered. Words read
-outside Active (patterns and lane IDs) do not advance it.
+Active, which advances 16 bits for every lane word delivered (twice per beat in
+x16). Words read outside Active (patterns and lane IDs) do not advance it.
 
 Receive latency is counted from the ``clk_core`` edge at which the buffers
 sample the read address of a beat to the edge at which the adapter samples that
@@ -349,23 +433,26 @@ Pattern compare and lane ID check
 ---------------------------------
 
 The compare reads the 34 physical lanes at R1, before the repair undo, so that a
-failure is found by its physical number. During a compare the partner sends the
-pattern with the default mapping (repair ignored, redundant lanes repeating
-their neighbours), so the reference for physical lane *p* is the LFSR of
-position *p* (below 16), 15 (lane 16), 16 (lane 17) or *p*-2 (from 18), seeded
-by that position mod 8.
+failure is found by its physical number. The partner sends the pattern
+through its repair shift in force, on all 32 positions (see *Lane modes*), so
+physical lane *p* carries the position that the receive map (``rx_fail_a``,
+``rx_fail_b``) gives it, whatever the width. The reference of lane *p* is the
+LFSR seeded for that position mod 8. With lane 5 failed, for example, lanes 6
+to 16 carry positions 5 to 15, and the reference of lane 6 has the seed of
+position 5. A lane that carries no position (a failed lane, or a redundant
+lane not in use) is masked: its error counter stays at 0 and it never fails.
 
 There are ``COMPARE_LANES`` compare units (17 to 34). With 34 one phase
 covers every lane. With fewer, lanes 0 to ``COMPARE_LANES``-1 are compared in
 phase 0 and the rest in phase 1, each phase on a fresh pattern. A phase starts
 when training starts it, clears the error counters of its lanes and reseeds
-their references. It then compares the number of beats in COMPARE (a multiple
-of 8). Each beat whose word differs from the reference in any bit adds 1 to the
-lane's error counter, which saturates at 255. A lane fails when its counter
+their references. It then compares the number of lane words in COMPARE (a
+multiple of 8). Each word that differs from the reference in any bit adds 1 to
+the lane's error counter, which saturates at 255. A lane fails when its counter
 exceeds the error limit in COMPARE. The counters stay readable in ERR_COUNT
 until the next compare.
 
-The lane ID check compares 16 beats: physical lane *p* matches when every word
+The lane ID check compares 16 lane words: physical lane *p* matches when every word
 is {8'hA5, *p*} and is swapped when every word is {8'hA5, 33-*p*}. More
 swapped lanes than matching ones means that the module is reversed.
 
@@ -379,14 +466,16 @@ Resets of one domain
      - Inside the domain
      - Seen by the rest
    * - ``rst_core_n``
-     - RDI ports idle, ``pl_trdy`` and ``pl_cfg_crd`` 0 at once, training to
-       RESET, registers to their reset values
-     - lane buffer and both sideband queues flush; the partner sees the
-       sideband restart and retrains from RESET
+     - RDI ports idle (``pl_trdy`` and ``pl_cfg_rdy`` as in *Clocks and
+       resets*), training to RESET, registers to their reset values
+     - lane buffer closes until the next lane ID check, and both sideband
+       queues flush; the partner sees the sideband restart and retrains from
+       RESET
    * - ``rst_rx_n``
      - capture and write side cleared
-     - lane buffer flushes; in Active the link retrains; during training the
-       first mainband receive step waits for the flush
+     - lane buffer flushes and stays closed until training opens it; in
+       Active the link retrains; during training the first mainband receive
+       step waits for the flush
    * - ``rst_sb_n``
      - serializer and deserializer cleared, sideband idle
      - both sideband queues flush; training goes to RESET and the link
@@ -397,10 +486,12 @@ pointers in a handshake before they accept again. A port whose logic is in
 reset accepts nothing.
 
 A reset of ``clk_core`` loses the beats accepted in the last 4 cycles (5 in
-x16) before it asserts. Beats that the partner sends until it sees the
-sideband restart, or until it stalls after a reset of ``clk_rx``, are lost as
-well. A reset of ``clk_rx`` alone in Active ends the flit being delivered at
-once, while the state is still Active, and the adapter must discard it.
+x16) up to the edge at which ``pl_trdy`` falls. Beats that the partner sends
+until it sees the sideband restart, or until it stalls after a reset of
+``clk_rx``, are lost as well. A reset of ``clk_rx`` alone in Active ends the flit being delivered at
+once, while the state is still Active, and the adapter must discard it. No
+later beat is delivered until the link is Active again after the retrain,
+because the lane buffer stays closed (see *Opening the lane buffer*).
 
 .. include:: training.rst
 

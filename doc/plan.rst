@@ -65,17 +65,22 @@ lane buffer absorbs that movement, and an overflow is reported as a link
 error.
 
 Each domain has an active-low reset (``rst_core_n``, ``rst_rx_n``,
-``rst_sb_n``) that asserts asynchronously and is released by a reset
-synchronizer in that domain. All other flops have a synchronous reset from
-their domain's synchronizer, because no ASAP7 scan flop has an asynchronous
-reset. A clock gate is forced open while its domain is in reset, so that the
+``rst_sb_n``). Its synchronizer in that domain clears two flops at once and
+passes their output through two more plain flops, so that the domain sees its
+reset assert and release only at clock edges (DR-16). All other flops have a
+synchronous reset from that output, because no ASAP7 scan flop has an
+asynchronous reset. A clock gate is forced open while its domain is in reset, so that the
 synchronous reset reaches the flops behind it. The other two domains see a
 one-domain reset through synchronizers, and each asynchronous FIFO that
 crosses the domain flushes both pointers in a handshake before it restarts.
 
-A port accepts nothing while the logic behind it is in reset. The ready and
-credit outputs ``pl_trdy`` and ``pl_cfg_crd`` are gated by the synchronized
-reset itself, so they fall in the cycle in which ``rst_core_n`` asserts.
+A port accepts nothing while the logic behind it is in reset. ``pl_trdy`` is
+gated by the synchronized reset itself, so it falls at the same edge as the
+reset reaches the transmit path. The configuration interface has its own
+registered ready output, ``pl_cfg_rdy``, which is low during a core reset.
+While it is low the adapter sends nothing and drops partial packets and
+credits, and both sides start again with empty buffers and full credits when
+it rises (DR-17).
 
 ``clk_rx`` runs only while the partner forwards it, and the link does not wait
 for it before mainband training. From RESET the link trains the sideband and
@@ -154,8 +159,9 @@ Physical lanes 16 and 17 are the redundant pair at the module centre. Up to
 two failed lanes are repaired by shifting the lanes between a failure and the
 centre one place toward it. Below the centre a physical lane *p* takes
 position *p*, *p*-1 or *p*-2, above it *p*-2, *p*-1 or *p*, and the redundant
-lanes choose among four sources. During pattern phases lane 16 repeats lane
-15 and lane 17 repeats lane 18, so that all 34 lanes can be compared.
+lanes choose among four sources. Pattern phases pass through the repair in
+force, so the lanes that it leaves without a position are idle and masked in
+the compare, and the redundant lanes are checked by the lane ID step.
 ``tx_clk_en`` falls after the valid lane has been idle for the number of
 cycles in a register, unless free-running mode is set.
 
@@ -220,14 +226,17 @@ A sideband message is a 64-bit header and 32 or 64 bits of data, padded to 64.
 Each 64 bits is a packet, and each packet is followed by a gap of 32 zero
 bits, one bit per ``clk_sb`` cycle, so a message takes 192 cycles (0.96 us).
 The transmit queue (written on ``clk_core``, read on ``clk_sb``) and the
-receive queue each hold 32 messages of 138 bits in three 32x46 macros. Credits
-are link state. A sender holds 32 credits for the partner's receive queue, and
-the receiver returns one as its core side pops a message, in the next header
-or in a credit-only message built without a queue entry. SBINIT messages are
-built by the serializer and consumed by the deserializer without queue entries
-or credits. On SBINIT both dies empty both queues, and a sender reloads its 32
-credits only when the partner's SBINIT message confirms an empty receive
-queue.
+receive queue each hold 32 messages of 138 bits in three 32x46 macros. Their
+addresses are divided into three rings, for training messages (8 entries),
+register completions (8) and requests (16), each with its own pointers and
+credits, so that a blocked class never stops another (DR-13). Credits are link
+state. A sender holds the credits of each ring of the partner's receive queue,
+and the receiver returns them as its core side pops messages, all three counts
+in the next header or in a credit-only message built without a queue entry.
+SBINIT messages are built by the serializer and consumed by the deserializer
+without queue entries or credits. On SBINIT both dies empty both queues, and a
+sender reloads its credits (8, 8 and 16) only when the partner's SBINIT
+message confirms an empty receive queue.
 
 The router on ``clk_core`` fills the transmit queue from training,
 register completions and adapter messages from ``lp_cfg``, in that priority,

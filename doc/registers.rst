@@ -97,7 +97,7 @@ apply after ``rst_core_n``.
      - COMPARE
      - RW
      - [9:0]
-     - beats per compare phase, 64. Write a multiple of 8.
+     - lane words per compare phase, 64. Write a multiple of 8.
    * -
      -
      - RW
@@ -112,7 +112,7 @@ apply after ``rst_core_n``.
      -
      - RW1C
      - [1]
-     - receive valid pattern or beat tag error, 0
+     - receive valid pattern or entry tag error, 0
    * -
      -
      - RW1C

@@ -9,6 +9,8 @@ adapter on the RDI configuration interface (``lp_cfg``). The router puts them
 into the transmit queue, and the serializer sends them when the partner has
 room for them. Received messages go through the receive queue, and the router
 hands each one to training, to the registers or to the adapter on ``pl_cfg``.
+Each queue is divided into three rings, for training messages, completions and
+requests, so that a class of messages that cannot move never holds up another.
 
 Header
 ~~~~~~
@@ -25,16 +27,20 @@ Header
    * - [31:16]
      - info
    * - [37:32]
-     - credits returned to the receiver of this message (0 to 32)
+     - request credits returned to the receiver of this message (0 to 16)
    * - [38]
      - data present
    * - [39]
      - data is 64 bits (with bit 38 set), else 32 bits
    * - [47:40]
      - tag
+   * - [51:48]
+     - training credits returned (0 to 8)
+   * - [55:52]
+     - completion credits returned (0 to 8)
    * - [56]
      - remote
-   * - [55:48], [63:57]
+   * - [63:57]
      - reserved, 0
 
 .. list-table::
@@ -71,10 +77,11 @@ Header
      - ADAPTER
      - adapter message, passed through unchanged
 
-The PHY writes the credits field of every message that it sends and clears it
-in every message that it delivers, so the field you give on ``lp_cfg`` or
-``train_out`` is ignored and the field you receive is 0. 32-bit data is sent
-with bits 63 to 32 at 0 whatever the source gave.
+The PHY writes the three credit fields (bits 37 to 32 and 55 to 48) of every
+message that it sends and clears them in every message that it delivers, so
+the fields you give on ``lp_cfg`` or ``train_out`` are ignored and the fields
+you receive are 0. 32-bit data is sent with bits 63 to 32 at 0 whatever the
+source gave.
 
 Framing
 ~~~~~~~
@@ -108,7 +115,37 @@ Queues
 
 The transmit queue is written on ``clk_core`` and read on ``clk_sb``, and the
 receive queue the other way round. Each holds 32 messages in three 32x46
-register files. An entry has 138 bits:
+register files, and its addresses are divided into three rings. The ring of a
+message is given by its code, in the same way on both dies, and each ring has
+its own credits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ring
+     - Codes
+     - Source on the sending die
+     - Entries and credits
+     - Addresses
+   * - training
+     - TRAIN_REQ, TRAIN_RSP
+     - training (``train_out``)
+     - 8
+     - 0 to 7
+   * - completion
+     - CFG_CPL
+     - register completions for the partner
+     - 8
+     - 8 to 15
+   * - request
+     - CFG_RD, CFG_WR, ADAPTER and every other code
+     - adapter messages from ``lp_cfg``
+     - 16
+     - 16 to 31
+
+Training must send only TRAIN_REQ and TRAIN_RSP, because the receiver files a
+message by its code and returns its credit in that ring. An entry has 138
+bits:
 
 .. list-table::
    :header-rows: 1
@@ -125,15 +162,25 @@ register files. An entry has 138 bits:
    * - [137:130]
      - 0
 
-The write and read pointers cross in Gray code through two-flop synchronizers.
-The registers that launch them are ``write_gray_q`` and ``release_gray_q`` in
-each queue. The read side reads an entry into its head register ahead of use
-and advances ``release_gray_q`` only when the entry is popped, so the space
-that the write side sees is freed by the pop. After a reset of either side, or
-when the sideband asks for a flush, the two sides run a request and
-acknowledge handshake (``request_q``, ``acknowledge_q`` in ``u_write_flush``
-and ``u_read_flush``). Both sides hold their pointers at 0 and accept nothing
-until it completes: the write side reads as full and the read side as empty.
+Each ring has its own write and read pointers, which cross in Gray code
+through two-flop synchronizers. The registers that launch them are
+``write_gray_q`` and ``release_gray_q`` in ``g_ring[0]`` to ``g_ring[2]`` of
+each queue. The write side writes one message per cycle into the ring that the
+router selects, and reports each ring full on its own. The read side reads an
+entry from the RAM into an empty head register, one read per cycle with the
+training ring first, and advances ``release_gray_q`` only when the head is
+popped, so the space that the write side sees is freed by the pop. The receive
+queue has a head register for each ring, so a head that waits holds up only
+its own ring. The transmit queue has one head register, because the
+serializer sends one message at a time. It is filled only from a ring for
+which a send credit is held, so the message in it can always be sent and
+holds the other rings back for at most one message.
+
+After a reset of either side, or when the sideband asks for a flush, the two
+sides run a request and acknowledge handshake (``request_q``,
+``acknowledge_q`` in ``u_write_flush`` and ``u_read_flush``). Both sides hold
+their pointers at 0 and accept nothing until it completes: every ring of the
+write side reads as full and the read side as empty.
 
 Sideband initialization and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -172,35 +219,41 @@ order:
      - SBINIT_RSP
      - pending in the handshake
    * - 3
-     - head of the transmit queue
-     - DONE and a send credit is held. Spends one credit.
+     - head of a transmit ring: training, then completion, then request
+     - DONE and a send credit of that ring is held. Spends one credit of
+       that ring.
    * - 4
      - CREDIT
      - credits are owed (DONE only)
 
-A queued message or a CREDIT message carries in its credits field every pop
-of the receive queue that has not yet been returned, so a credit return never
-waits for queue space and never needs a credit. Received credits are added to
-the send credits in DONE only. Received messages other than SBINIT and CREDIT
-are written to the receive queue in DONE and dropped in every other state. A
-message that finds the receive queue full is dropped and reported as a
-framing error would be. A partner that keeps to the credits never causes it.
+A die holds send credits for each ring of the partner's receive queue: 8
+training, 8 completion and 16 request credits, loaded together where the
+handshake loads credits. A queued message or a CREDIT message carries in its
+three credit fields every pop of each receive ring that has not yet been
+returned, so a credit return never waits for queue space and never needs a
+credit. Received credits are added to the send credits of their ring in DONE
+only. Received messages other than SBINIT and CREDIT are written to the ring
+of their code in DONE and dropped in every other state. A message that finds
+its ring full is dropped and reported as a framing error would be. A partner
+that keeps to the credits never causes it.
 
 Router
 ~~~~~~
 
 The router runs on ``clk_core``. It fills the transmit queue from three
-sources and takes at most one per cycle, in this order:
+sources, each into its own ring, and takes at most one message per cycle from
+the sources whose ring has room, in this order:
 
 #. training (``train_out``, while ``sbinit_done`` is 1),
 #. register completions for the partner,
 #. adapter messages from ``lp_cfg`` that go to the partner.
 
-``train_out_rdy`` is 1 while the transmit queue has room and ``sbinit_done``
-is 1. It does not depend on ``train_out_vld``. ``train_out`` and
-``train_in`` are {data, header}, with the header in bits 63 to 0.
+``train_out_rdy`` is 1 while the training ring of the transmit queue has room
+and ``sbinit_done`` is 1. It does not depend on ``train_out_vld``.
+``train_out`` and ``train_in`` are {data, header}, with the header in bits 63
+to 0.
 
-Each received message at the head of the receive queue is delivered by its
+Each received message at the head of a receive ring is delivered by its
 code:
 
 .. list-table::
@@ -215,7 +268,10 @@ code:
      - registers, whatever the remote bit. The completion goes back to the
        partner through the transmit queue.
    * - CFG_CPL, ADAPTER
-     - adapter on ``pl_cfg``
+     - adapter on ``pl_cfg``. The router chooses between the completion ring
+       and the request ring one cycle ahead, and keeps the choice while a
+       message is presented. A completion that has waited a cycle goes before
+       an adapter message that is not yet presented.
    * - any other
      - discarded
 
@@ -240,10 +296,19 @@ Messages from the adapter on ``lp_cfg`` are sent by code and remote bit:
      - either
      - discarded (the slot and its credit are returned)
 
-Messages leave each queue in order. A message at the head waits until its
-destination can take it, and the messages behind it wait too. An adapter that
-holds back credits on ``lp_cfg_crd`` therefore also delays training messages
-that arrive after a message for ``pl_cfg``.
+Messages leave each ring in order. A message at the head of a ring waits until
+its destination can take it, and only the messages behind it in the same ring
+wait too. Training takes every message. Completions and adapter messages wait
+only for a credit on ``lp_cfg_crd``. A register request waits only for room in
+the completion ring of the transmit queue, which the partner frees as its
+adapter takes completions. No ring can therefore wait for itself through the
+other die, and both dies can send register requests at any rate without
+stopping training.
+
+This holds only if you give a credit on ``lp_cfg_crd`` for every message that
+you take from ``pl_cfg`` within a bounded time, whatever happens on ``lp_cfg``
+and whether or not your own requests have completed. A pause, for example of
+100 us, only delays completions and adapter messages by its length.
 
 Register access
 ~~~~~~~~~~~~~~~
@@ -285,8 +350,32 @@ holds ``pl_cfg`` and the PHY holds a credit.
 Configuration interface
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A message crosses the RDI configuration interface as 32-bit words, one per
-cycle with ``lp_cfg_vld`` (``pl_cfg_vld``) at 1:
+The configuration interface has these ports, all on ``clk_core``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Use
+   * - ``lp_cfg[31:0]``, ``lp_cfg_vld``
+     - input
+     - message words from the adapter
+   * - ``lp_cfg_crd``
+     - input
+     - one credit for a message on ``pl_cfg``
+   * - ``pl_cfg[31:0]``, ``pl_cfg_vld``
+     - output
+     - message words to the adapter
+   * - ``pl_cfg_crd``
+     - output
+     - one credit for a message on ``lp_cfg``
+   * - ``pl_cfg_rdy``
+     - output
+     - the PHY side of the interface is running, driven by a flop
+
+A message crosses the interface as 32-bit words, one per cycle with
+``lp_cfg_vld`` (``pl_cfg_vld``) at 1:
 
 .. list-table::
    :header-rows: 1
@@ -321,22 +410,48 @@ Both directions use message credits, and each cycle with the credit signal at
    * - Direction
      - Rule
    * - ``lp_cfg``
-     - The PHY has four message slots. ``pl_cfg_crd`` is 1 in the four cycles
-       that follow the third rising edge of ``clk_core`` after ``rst_core_n``
-       rises, and then for one cycle for each message that leaves a slot, two
-       cycles after the slot is freed. You may start a message only while you
-       hold a credit. Words that arrive while all four slots hold complete
-       messages are ignored.
+     - The PHY has four message slots. ``pl_cfg_crd`` is 1 in the first four
+       cycles with ``pl_cfg_rdy`` at 1, and then for one cycle for each
+       message that leaves a slot, two cycles after the slot is freed. You
+       may start a message only while you hold a credit. Words that arrive
+       while all four slots hold complete messages are ignored.
    * - ``pl_cfg``
      - The PHY starts a message only while it holds a credit from
-       ``lp_cfg_crd``. It holds none after a core reset and can count up to 15.
-       Messages from the partner go before local completions.
+       ``lp_cfg_crd``. It holds none when ``pl_cfg_rdy`` rises and can count
+       up to 15. Messages from the partner go before local completions.
 
-While the core domain is in reset the PHY takes no words from ``lp_cfg``.
-``pl_cfg_crd`` is gated by the synchronized reset, so it falls in the cycle in
-which ``rst_core_n`` asserts. A message that is being sent on ``pl_cfg`` when
-``rst_core_n`` asserts ends early. Discard it, and give the PHY new credits
-after the reset.
+Configuration interface across a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``pl_cfg_rdy`` falls at the third rising edge of ``clk_core`` after
+``rst_core_n`` falls, the edge at which the PHY's registers take their reset
+values, and rises at the fifth edge after ``rst_core_n`` rises (see
+*Clocks and resets*). Every rise starts both directions afresh: the four
+slots are empty, no message is in progress either way, and neither side holds
+a credit of the other.
+
+While ``pl_cfg_rdy`` is 0, ``pl_cfg_vld`` and ``pl_cfg_crd`` are 0, and the
+PHY ignores ``lp_cfg_vld``, ``lp_cfg`` and ``lp_cfg_crd``. When you see it at
+0 you must:
+
+- drop the message that you are sending on ``lp_cfg`` if some of its words
+  are still to be sent, and do not send them,
+- drop every credit that you hold from ``pl_cfg_crd``,
+- drop the message that you are receiving on ``pl_cfg`` if it is not
+  complete,
+- count the credits that you have given on ``lp_cfg_crd`` as spent,
+- hold ``lp_cfg_vld`` and ``lp_cfg_crd`` at 0 until you see ``pl_cfg_rdy`` at
+  1 again.
+
+Once ``pl_cfg_rdy`` is 1 again, the PHY gives its four credits as in the
+table above. Give the PHY one credit on ``lp_cfg_crd`` for each free slot of
+your own receive buffer, then one for each slot that you free. The first word
+that you send is the first word of a message.
+
+A word or a credit that you send in the cycle before ``pl_cfg_rdy`` falls is
+lost with the rest of the PHY's state, like the messages held in the slots
+and the queues. A request can therefore go without its completion, and
+you must send it again after ``pl_cfg_rdy`` rises if you still need it.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -355,14 +470,86 @@ Requests that meet
      - The bit stays set.
    * - Training, a completion for the partner and an adapter message are
        ready for the transmit queue in one cycle
-     - Training first, then the completion, then the adapter message. The
-       others wait.
+     - Training first, then the completion, then the adapter message, each
+       into its own ring. The others wait a cycle. A source whose ring is
+       full does not hold up the others.
    * - A message from the partner and a local completion are ready for
        ``pl_cfg`` in one cycle
      - The partner message goes first.
+   * - A completion and an adapter message from the partner become ready
+       for ``pl_cfg`` in one cycle
+     - The adapter message goes first, because the choice was made in the
+       cycle before, when no completion waited. A completion that waits
+       while an adapter message is presented goes next.
    * - SBINIT messages, a queued message and a credit return are ready in
        one cycle
      - As in the serializer table above.
    * - A reset of ``clk_sb`` or ``clk_core`` alone
      - Both queues are flushed and the messages in them are lost. The
        sideband restarts with SBINIT and the partner sees a restart.
+
+Model checking of the rings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rings are checked with the Murphi model of the message protocol (*Model
+checking* under *Link training and link states*). Besides training, each die
+of the model has the three rings of both queues with their own credits, the
+return of all three credit counts in every message, the partner register
+access of the router with its one completion register, and an adapter that
+keeps two reads of the partner's registers open and sends a new one as soon as
+one completes. A completion can wait at the head of its ring for any number of
+steps, which covers an adapter that holds back ``lp_cfg_crd`` for a while. The
+model also checks that the credits of each ring add up and that, from every
+reachable state, every open read can complete.
+
+You run the model with ``make model``. It checks four configurations and exits
+with 1 if one of them fails or runs past 240 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Content
+     - States
+     - Time (2 threads)
+   * - power
+     - one power request, no register reads
+     - 921,727
+     - 45 s
+   * - error
+     - one timeout, no register reads
+     - 1,505,663
+     - 81 s
+   * - registers
+     - two reads open on each die, every ring 1 entry with 1 credit
+     - 2,280,298
+     - 161 s
+   * - one_ring
+     - as registers, with all classes in one ring as before DR-13. It must
+       end in a deadlock.
+     - about 130,000
+     - 4 s
+
+The times were taken on a machine that other jobs kept at a load of about 14,
+and the whole run took 6 minutes. The registers configuration leaves out the
+following to stay within the time limit:
+
+- MBINIT_LANEID. Training goes from SBINIT straight to LINKINIT, whose
+  exchange has the same shape. With MBINIT_LANEID the configuration has
+  11,204,801 states, took 831 s and found no error.
+- Resets, retrains, power requests and timeouts, which the first two
+  configurations check without register reads.
+- Register writes, adapter messages and local register accesses. A write
+  waits and completes like a read. An adapter message waits in the request
+  ring only for a credit on ``lp_cfg_crd``, as a completion does, and a local
+  access uses no queue.
+- The ``lp_cfg`` slots. A read enters the request ring directly.
+- The priority of the router's sources and of the serializer's rings. The
+  model lets them go in any order, so every order is checked.
+
+In the one_ring configuration the model stops after 40 steps in a state in which
+no rule can fire. Each die has granted the partner's first read, whose
+completion waits for transmit space. Each adapter has put a second read into
+the entry that this freed, and it has reached the partner's receive queue
+behind the access in progress. Training has then put its LINKINIT request
+into the last free transmit entry, and no die holds a credit.

@@ -271,11 +271,14 @@ ACTIVE.
 
 The requester sends the pattern or lane IDs from the response that starts a
 check until the response that ends it. The responder arms its check before it
-answers, so the partner's words reach an armed check. Between checks the lanes
-are idle, and a check counts only words that carry the valid word, so idle
-cycles are not compared. Training takes ``laneid_done`` and ``compare_done``
-on their rising edge, so each can be a one-cycle pulse or a level that falls
-when the next check starts.
+answers, so the partner's words reach an armed check. The pulse that arms a
+check (``laneid_start`` or ``compare_start``) also flushes and opens the lane
+buffer, and so does ``rx_reseed`` on entry to ACTIVE, because the partner's
+lanes are idle at each of these answers (interface specification, "Opening
+the lane buffer"). Between checks the lanes are idle, and a check counts only
+words that carry the valid word, so idle cycles are not compared. Training
+takes ``laneid_done`` and ``compare_done`` on their rising edge, so each can be
+a one-cycle pulse or a level that falls when the next check starts.
 
 Lane map
 ~~~~~~~~
@@ -308,6 +311,18 @@ transmit map: when reversed, the partner's physical lane *p* is its own lane
 33-*p*, so the order of *fa* and *fb* swaps, while the width code stays the same
 because the half is always named by the receiving die.
 
+Patterns pass through the repair shift in force, and the compare of each die
+follows its receive map. The two dies agree on that map because it is the one
+set in MBINIT_REPAIR of the same training: the requester sets its transmit map
+before it sends REPAIR_APPLY, and the responder sets its receive map when it
+answers it, before any COMPARE_START. A full training from RESET starts from
+x32 with no failures, so a repair from before the reset is not kept. RETRAIN
+keeps the old map in force through MBINIT_LANEID, where the lane IDs are sent
+unmapped, and MBINIT_REPAIR then replaces it with a map chosen from the lane ID
+failures of the retrain alone. A lane that was repaired only because of
+compare errors is therefore compared again, and is repaired again in MBTRAIN
+if it still fails.
+
 Mainband controls
 ~~~~~~~~~~~~~~~~~
 
@@ -336,11 +351,14 @@ Mainband controls
      - 0
    * - ACTIVE
      - data once the transmit side has started
-     - 0
+     - 1 until the transmit side has started, then 0
      - 1 once the transmit side has started, until a stall is acknowledged
      - 1
 
-In ACTIVE the transmit unit gates the forwarded clock itself. ``tx_width``,
+The forwarded clock runs in ACTIVE until the transmit side starts, because the
+partner may enter Active after this die and then flushes its lane buffer on
+this clock (interface specification, "Opening the lane buffer"). From the
+start the transmit unit gates the forwarded clock itself. ``tx_width``,
 ``tx_reversed``, ``tx_fail_*`` and the ``rx_*`` map fields return to x32, not
 reversed and no failures in RESET, and otherwise hold their last setting.
 
@@ -356,9 +374,9 @@ All RDI outputs of training are registered.
      - ``pl_state_sts``
    * - RESET, SBINIT
      - Reset
-   * - MBINIT_PARAM to LINKINIT on first training
+   * - MBINIT_PARAM to LINKINIT, reached from SBINIT
      - Reset
-   * - MBINIT_PARAM to LINKINIT after RETRAIN
+   * - MBINIT_LANEID to LINKINIT, reached from RETRAIN
      - Retrain
    * - ACTIVE (including the stall and the L1 or L2 handshake)
      - Active
@@ -500,9 +518,12 @@ Timeouts and TRAINERROR
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A timer counts ``clk_core`` cycles from every state change in MBINIT_PARAM,
-MBINIT_LANEID, MBINIT_REPAIR, MBTRAIN and RETRAIN, and from the PM request in
-ACTIVE. When it reaches the TIMEOUT register (default 8,000,000, which is
-8 ms) the die goes to TRAINERROR. The timer does not run in RESET and SBINIT
+MBINIT_LANEID, MBINIT_REPAIR, MBTRAIN and RETRAIN, from the entry to ACTIVE
+until the response to the die's own LINKINIT arrives, and from the PM request
+in ACTIVE. The partner sent its own LINKINIT only with its adapter requesting
+Active, so it normally answers at once, and the timer ends the wait when the
+response never comes. When the count reaches the TIMEOUT register (default
+8,000,000, which is 8 ms) the die goes to TRAINERROR. The timer does not run in RESET and SBINIT
 (the partner may power up much later), in LINKINIT and during the stall (they
 wait for the adapter), nor in L1 and L2.
 
@@ -539,19 +560,23 @@ the first edges, and the first step that uses the receive path
        RESET.
      - As for ``rst_core_n``.
    * - ``rst_rx_n`` in ACTIVE
-     - ``rx_reset_seen`` starts a retrain.
-     - Retrains on the RETRAIN request.
+     - ``rx_reset_seen`` starts a retrain. The lane buffer stays closed, and
+       delivers nothing, until the answer to LANEID_START of the retrain.
+     - Retrains on the RETRAIN request, and sends data until its stall ends.
    * - ``rst_rx_n`` in any other state
-     - No change. A retrain or training that follows waits for ``rx_ready`` at
-       LANEID_START. A reset in the middle of a lane check fails lanes in that
-       check.
+     - No change in state. The lane buffer stays closed until the next answer
+       to LANEID_START, COMPARE_START or LINKINIT, except in the middle of a
+       lane check, where it opens again at once. A retrain or training that
+       follows waits for ``rx_ready`` at LANEID_START. A reset in the middle of
+       a compare phase fails lanes in that phase.
      - No change.
 
 Sideband initialization and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Credits are link state. A die holds 32 send credits for the partner's receive
-queue, spends one for every queued message it sends, and gets them back as the
+Credits are link state. A die holds send credits for each ring of the
+partner's receive queue (8 training, 8 completion, 16 request), spends one
+of the message's ring for every queued message it sends, and gets them back as the
 partner's core side pops messages. The receiver returns credits in the credits
 field of its next queued message, or in a CREDIT message (8'h03, no data) that
 the serializer builds without a queue entry when it has credits to return and
@@ -594,7 +619,7 @@ The sideband unit runs one handshake state machine:
      - the end of the 1024 cycles: go to WAIT
    * - WAIT
      - Drops every message except SBINIT. Answers every SBINIT_REQ.
-     - an SBINIT message with EMPTY at 1: load 32 credits, send SBINIT_REQ,
+     - an SBINIT message with EMPTY at 1: load the credits of every ring, send SBINIT_REQ,
        go to LOADED
    * - LOADED
      - As WAIT.
@@ -653,7 +678,7 @@ Model checking
 The message protocol of this section is checked with a Murphi model,
 ``model/murphi/training.m``. You run it with ``model/murphi/run.sh``, which
 needs the Debian package ``rumur`` and gcc, generates and compiles the
-verifier, checks two configurations and exits with 1 if either finds an error
+verifier, checks four configurations and exits with 1 if any finds an error
 or runs past its time limit of 240 s.
 
 The model has two dies. Each has the sideband handshake state machine of
@@ -706,7 +731,9 @@ never hit fails the run.
      - 1,505,663
      - 53 s
 
-Both configurations take the retrain and the reset. In one run they took
+The configurations ``registers`` and ``one_ring``, with register reads
+from both adapters, are given in the sideband section. The two above take
+the retrain and the reset. In one run they took
 293 s, too close to the limit, so a timeout and a power request never meet in
 one run. The model
 also leaves out the following, each with its reason:
@@ -714,9 +741,10 @@ also leaves out the following, each with its reason:
 - MBINIT_PARAM, MBINIT_REPAIR and MBTRAIN. They are sequences of exchanges of
   the same shape as MBINIT_LANEID, which the model keeps with its two
   exchanges and both responder waits.
-- The contents of messages (lane maps, results, parameters) and all
-  configuration and adapter traffic, which compete only for queue entries and
-  credits.
+- The contents of messages (lane maps, results, parameters), register writes
+  and adapter messages. Register reads from both adapters and their
+  completions are modelled in the configurations of the sideband section,
+  where they compete for the rings.
 - Time. QUIET is modelled by its bound: a die leaves QUIET only after every
   message that the partner built before it received the die's first
   SBINIT_REQ has arrived. The timing argument for 1024 cycles is given in the
@@ -809,3 +837,13 @@ Design review findings
    * - ``clk_rx`` reset alone in ACTIVE
      - ``rx_reset_seen`` starts a retrain.
      - unit test ``rx_reset_retrain``, testbench ``rx_reset_in_active``
+   * - DR-14, lane buffer restarts while the partner still sends
+     - The answers to LANEID_START, COMPARE_START and LINKINIT open the lane
+       buffer, at points where the partner's lanes are idle. A reset closes
+       it until the next of them.
+     - receive unit test (resets in Active, in a pattern phase and of
+       ``clk_core`` with the partner sending)
+   * - DR-18, compare and repair disagree after a retrain
+     - Patterns pass through the repair shift set in MBINIT_REPAIR of the same
+       training, and the compare follows the receive map.
+     - transmit and receive unit tests (patterns through repair)

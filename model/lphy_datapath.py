@@ -163,16 +163,6 @@ def repair_map(failures):
     return placement
 
 
-def default_position(lane):
-    if lane < 16:
-        return lane
-    if lane == 16:
-        return 15
-    if lane == 17:
-        return 16
-    return lane - 2
-
-
 def place(positions, placement):
     words = []
     for position in placement:
@@ -230,14 +220,16 @@ def transmit(beats, link):
     return cycles
 
 
-def pattern_cycles(count, reversed):
+# Patterns go through the repair shift on all 32 positions in any width.
+def pattern_cycles(count, reversed, failures=()):
     scrambler = Scrambler()
     sources = position_sources(X32, reversed)
+    placement = repair_map(failures)
     cycles = []
     for _ in range(count):
         words = scrambler.apply([0] * LOGICAL_LANES)
         positions = [words[source] for source in sources]
-        cycles.append([positions[default_position(lane)] for lane in range(PHYSICAL_LANES)])
+        cycles.append(place(positions, placement))
     return cycles
 
 
@@ -327,11 +319,15 @@ def compare_phases(compare_lanes):
     return [list(range(compare_lanes)), list(range(compare_lanes, PHYSICAL_LANES))]
 
 
-def compare_counts(cycles, lanes):
-    states = {lane: lane_seed(default_position(lane)) for lane in lanes}
+# Each lane is compared with the position that the receive map gives it.
+# Lanes without a position are masked and keep a count of 0.
+def compare_counts(cycles, lanes, failures=()):
+    placement = repair_map(failures)
+    compared = [lane for lane in lanes if placement[lane] is not None]
+    states = {lane: lane_seed(placement[lane]) for lane in compared}
     counts = {lane: 0 for lane in lanes}
     for words in cycles:
-        for lane in lanes:
+        for lane in compared:
             reference, states[lane] = lfsr_step(states[lane])
             if words[lane] != reference:
                 counts[lane] = min(counts[lane] + 1, ERROR_COUNT_MAX)

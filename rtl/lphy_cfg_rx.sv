@@ -11,6 +11,7 @@ module lphy_cfg_rx
   input  logic [31:0] lp_cfg,
   input  logic lp_cfg_vld,
   output logic pl_cfg_crd,
+  output logic pl_cfg_rdy,
 
   // Oldest complete message
   output logic head_valid,
@@ -29,8 +30,17 @@ module lphy_cfg_rx
   logic accept;
   logic last;
 
-  // Take a word while a slot is free
-  assign accept = lp_cfg_vld & (count_q != 3'(SLOTS));
+  // Raise ready one cycle after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pl_cfg_rdy <= 1'b0;
+    end else begin
+      pl_cfg_rdy <= 1'b1;
+    end
+  end
+
+  // Take a word while ready and a slot is free
+  assign accept = lp_cfg_vld & pl_cfg_rdy & (count_q != 3'(SLOTS));
 
   always_comb begin
     case (word_q)
@@ -116,20 +126,18 @@ module lphy_cfg_rx
   assign head_data = slot_data[read_slot_q];
 
   // Return a credit for each slot freed, four after reset
+  // The credits start with pl_cfg_rdy and fall with it, so they need no reset
+  // gating. The adapter drops every credit that it holds when pl_cfg_rdy falls.
   logic [2:0] owed_q;
-  logic credit_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owed_q <= 3'(SLOTS);
-      credit_q <= 1'b0;
+      pl_cfg_crd <= 1'b0;
     end else begin
       owed_q <= owed_q - {2'd0, owed_q != 3'd0} + {2'd0, head_pop};
-      credit_q <= owed_q != 3'd0;
+      pl_cfg_crd <= owed_q != 3'd0;
     end
   end
-
-  // Drop the credit in the cycle reset asserts
-  assign pl_cfg_crd = credit_q & rst_n;
 
 endmodule

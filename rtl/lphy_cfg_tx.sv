@@ -5,6 +5,7 @@ module lphy_cfg_tx
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic ready,
 
   // Credits from the adapter
   input  logic lp_cfg_crd,
@@ -38,11 +39,12 @@ module lphy_cfg_tx
   // Start a message with a credit, partner messages first
   assign start = ~busy_q & (credits_q != 4'd0) & (partner_valid | local_valid);
 
+  // Count credits only while pl_cfg_rdy is 1
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits_q <= '0;
     end else begin
-      credits_q <= credits_q + {3'd0, lp_cfg_crd} - {3'd0, start};
+      credits_q <= credits_q + {3'd0, lp_cfg_crd & ready} - {3'd0, start};
     end
   end
 

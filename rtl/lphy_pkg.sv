@@ -71,8 +71,15 @@ package lphy_pkg;
   localparam logic [7:0] SB_CFG_CPL = 8'h42;
   localparam logic [7:0] SB_ADAPTER = 8'h50;
 
-  // Sideband credits and queues
-  localparam int SB_CREDITS = 32;
+  // Sideband queue rings, each with its own credits
+  localparam int SB_RING_TRAIN = 0;
+  localparam int SB_RING_COMPLETION = 1;
+  localparam int SB_RING_REQUEST = 2;
+  localparam int SB_TRAIN_CREDITS = 8;
+  localparam int SB_COMPLETION_CREDITS = 8;
+  localparam int SB_REQUEST_CREDITS = 16;
+  localparam int SB_TRAIN_CREDIT_LSB = 48;
+  localparam int SB_COMPLETION_CREDIT_LSB = 52;
   localparam int SB_ENTRY_BITS = 138;
   localparam int CFG_CREDITS = 4;
 

@@ -8,6 +8,7 @@ module lphy_rx
   // Clocks and resets
   input  logic clk_rx,
   input  logic rx_rst_n,
+  input  logic rx_rst_async_n,
   input  logic clk_core,
   input  logic core_rst_n,
   input  logic scan_en,
@@ -68,6 +69,10 @@ module lphy_rx
 
   // Read side on clk_core
   logic x16;
+  logic restart;
+  logic checking;
+  logic compare_busy;
+  logic laneid_busy;
   logic flush_request;
   logic [4:0] write_group_core;
   logic read_enable;
@@ -130,11 +135,16 @@ module lphy_rx
     .tag(tag)
   );
 
+  // Restart the buffer at each answer after which the partner starts on idle lanes
+  assign restart = laneid_start || compare_start || reseed;
+  assign checking = laneid_busy || compare_busy;
+
   lphy_rx_crossing u_crossing (
     .clk_core(clk_core),
     .rst_n(core_rst_n),
-    .rx_rst_n(rx_rst_n),
-    .restart(laneid_start),
+    .rx_rst_n(rx_rst_async_n),
+    .restart(restart),
+    .checking(checking),
     .flush_ack(flush_ack),
     .write_group(write_group),
     .overflow_toggle(overflow_toggle),
@@ -207,8 +217,13 @@ module lphy_rx
     .start_phase(compare_phase),
     .beats(compare_beats),
     .error_limit(error_limit),
+    .fail_a(fail_a),
+    .fail_a_vld(fail_a_vld),
+    .fail_b(fail_b),
+    .fail_b_vld(fail_b_vld),
     .word_valid(r1_valid),
     .physical(physical),
+    .busy(compare_busy),
     .done(compare_done),
     .fail(compare_fail),
     .error_counts(error_counts)
@@ -220,6 +235,7 @@ module lphy_rx
     .start(laneid_start),
     .word_valid(r1_valid),
     .physical(physical),
+    .busy(laneid_busy),
     .done(laneid_done),
     .match(laneid_match),
     .swap(laneid_swap)

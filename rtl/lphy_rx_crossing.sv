@@ -5,6 +5,7 @@ module lphy_rx_crossing (
   input  logic rst_n,
   input  logic rx_rst_n,
   input  logic restart,
+  input  logic checking,
   input  logic flush_ack,
   input  logic [4:0] write_group,
   input  logic overflow_toggle,
@@ -19,6 +20,7 @@ module lphy_rx_crossing (
 );
 
   logic rx_alive;
+  logic closed;
   logic ack_seen;
   logic [1:0] ack_wait;
   logic [1:0] event_seen;
@@ -64,10 +66,24 @@ module lphy_rx_crossing (
     .q(event_seen)
   );
 
-  // Flush handshake, also at the start of each lane ID check so that beats cut
-  // off by a reset of either die leave no partial flit. After a receive reset the acknowledge synchronizer can
-  // still show the old value for a cycle, so the acknowledge counts only after
-  // three cycles with the receive domain out of reset.
+  // Close the buffer on a reset of either domain and open it on a restart from
+  // training. Nothing on the lanes marks a flit, so the partner's words must not
+  // be written until training restarts the buffer at a point where the partner is
+  // idle. A check that is running opens it at once, because it needs its words.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      closed <= 1'b1;
+    end else if (!rx_alive) begin
+      closed <= 1'b1;
+    end else if (restart) begin
+      closed <= 1'b0;
+    end
+  end
+
+  // Flush handshake. A closed buffer holds the flush, with ready at 1 once the
+  // receive side has acknowledged it. After a receive reset the acknowledge
+  // synchronizer can still show the old value for a cycle, so the acknowledge
+  // counts only after three cycles with the receive domain out of reset.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       flush_request <= 1'b1;
@@ -83,6 +99,8 @@ module lphy_rx_crossing (
       end else if (flush_request) begin
         if (ack_wait != 2'd3) begin
           ack_wait <= ack_wait + 2'd1;
+        end else if (ack_seen && closed && !checking) begin
+          ready <= 1'b1;
         end else if (ack_seen) begin
           flush_request <= 1'b0;
         end

@@ -8,6 +8,7 @@ module lphy_rx_laneid
   input  logic start,
   input  logic word_valid,
   input  logic [543:0] physical,
+  output logic busy,
   output logic done,
   output logic [33:0] match,
   output logic [33:0] swap
@@ -17,7 +18,8 @@ module lphy_rx_laneid
   logic check;
 
   // Check the next 16 words read after the start
-  assign check = word_valid && (remaining != '0) && !start;
+  assign busy = remaining != '0;
+  assign check = word_valid && busy && !start;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin

@@ -17,14 +17,14 @@ module lphy_sb_deserializer
   output logic seen_empty,
   output logic seen_loaded,
 
-  // Credits returned by the partner
+  // Credits returned by the partner, by ring
   output logic returned_valid,
-  output logic [5:0] returned,
+  output logic [2:0][4:0] returned,
 
-  // Receive queue
-  output logic queue_push,
+  // Receive queue rings
+  output logic [2:0] queue_push,
   output logic [SB_ENTRY_BITS-1:0] queue_entry,
-  input  logic queue_full,
+  input  logic [2:0] queue_full,
 
   output logic error
 );
@@ -128,6 +128,8 @@ module lphy_sb_deserializer
   logic initialization;
   logic credit_only;
   logic [1:0] route;
+  logic [2:0] ring;
+  logic full;
   logic [63:0] data;
   logic overflow;
 
@@ -145,19 +147,32 @@ module lphy_sb_deserializer
     endcase
   end
 
+  // File the message in the ring of its code
+  always_comb begin
+    case (code)
+      SB_TRAIN_REQ, SB_TRAIN_RSP: ring = 3'b001 << SB_RING_TRAIN;
+      SB_CFG_CPL: ring = 3'b001 << SB_RING_COMPLETION;
+      default: ring = 3'b001 << SB_RING_REQUEST;
+    endcase
+  end
+
+  assign full = |(ring & queue_full);
+
   assign request_seen = complete_q & (code == SB_SBINIT_REQ);
   assign response_seen = complete_q & (code == SB_SBINIT_RSP);
   assign seen_empty = header_q[SB_INFO_LSB];
   assign seen_loaded = header_q[SB_INFO_LSB+1];
 
-  assign returned_valid = complete_q & ~initialization & (credit_only | ~queue_full);
-  assign returned = header_q[SB_CREDIT_LSB+:6];
+  assign returned_valid = complete_q & ~initialization & (credit_only | ~full);
+  assign returned[SB_RING_TRAIN] = {1'b0, header_q[SB_TRAIN_CREDIT_LSB+:4]};
+  assign returned[SB_RING_COMPLETION] = {1'b0, header_q[SB_COMPLETION_CREDIT_LSB+:4]};
+  assign returned[SB_RING_REQUEST] = header_q[SB_CREDIT_LSB+:5];
 
   // Queue the rest once the link is initialized
-  // The credit field is cleared because it means nothing past this point.
-  assign queue_push = complete_q & done & ~initialization & ~credit_only & ~queue_full;
-  assign queue_entry = {8'd0, route, data, header_q[63:38], 6'd0, header_q[31:0]};
-  assign overflow = complete_q & done & ~initialization & ~credit_only & queue_full;
+  // The credit fields are cleared because they mean nothing past this point.
+  assign queue_push = {3{complete_q & done & ~initialization & ~credit_only & ~full}} & ring;
+  assign queue_entry = {8'd0, route, data, header_q[63:56], 8'd0, header_q[47:38], 6'd0, header_q[31:0]};
+  assign overflow = complete_q & done & ~initialization & ~credit_only & full;
 
   // Report framing faults and overflow
   always_ff @(posedge clk) begin

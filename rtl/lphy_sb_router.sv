@@ -7,14 +7,14 @@ module lphy_sb_router
   input  logic rst_n,
   input  logic sbinit_done,
 
-  // Receive queue head
-  input  logic rx_valid,
-  input  logic [SB_ENTRY_BITS-1:0] rx_entry,
-  output logic rx_pop,
+  // Receive ring heads
+  input  logic [2:0] rx_valid,
+  input  logic [2:0][SB_ENTRY_BITS-1:0] rx_entry,
+  output logic [2:0] rx_pop,
 
-  // Transmit queue
-  input  logic tx_full,
-  output logic tx_push,
+  // Transmit rings
+  input  logic [2:0] tx_full,
+  output logic [2:0] tx_push,
   output logic [SB_ENTRY_BITS-1:0] tx_entry,
 
   // Training
@@ -32,6 +32,8 @@ module lphy_sb_router
 
   // Messages to pl_cfg
   output logic partner_valid,
+  output logic [63:0] partner_header,
+  output logic [63:0] partner_data,
   input  logic partner_done,
   output logic local_valid,
   output logic [63:0] local_header,
@@ -47,26 +49,47 @@ module lphy_sb_router
   input  logic reg_error
 );
 
-  localparam logic [1:0] ROUTE_TRAIN = 2'd0;
   localparam logic [1:0] ROUTE_REGISTERS = 2'd1;
   localparam logic [1:0] ROUTE_ADAPTER = 2'd2;
   localparam logic [1:0] ROUTE_DROP = 2'd3;
 
-  // Classify the receive head
-  logic [1:0] route;
+  // Deliver the training ring
+  // Training exchanges messages only while the sideband is initialized.
   logic to_train;
+
+  assign to_train = rx_valid[SB_RING_TRAIN] & sbinit_done;
+  assign train_in_vld = to_train;
+  assign train_in = rx_entry[SB_RING_TRAIN][127:0];
+
+  // Classify the request ring head
+  logic [SB_ENTRY_BITS-1:0] request;
+  logic [1:0] route;
   logic to_registers;
+  logic request_adapter;
   logic to_drop;
 
-  assign route = rx_entry[129:128];
-  // Training exchanges messages only while the sideband is initialized
-  assign to_train = rx_valid & (route == ROUTE_TRAIN) & sbinit_done;
-  assign to_registers = rx_valid & (route == ROUTE_REGISTERS);
-  assign partner_valid = rx_valid & (route == ROUTE_ADAPTER);
-  assign to_drop = rx_valid & (route == ROUTE_DROP);
+  assign request = rx_entry[SB_RING_REQUEST];
+  assign route = request[129:128];
+  assign to_registers = rx_valid[SB_RING_REQUEST] & (route == ROUTE_REGISTERS);
+  assign request_adapter = rx_valid[SB_RING_REQUEST] & (route == ROUTE_ADAPTER);
+  assign to_drop = rx_valid[SB_RING_REQUEST] & (route == ROUTE_DROP);
 
-  assign train_in_vld = to_train;
-  assign train_in = rx_entry[127:0];
+  // Offer completions, then adapter messages, to pl_cfg
+  // The choice is made a cycle ahead and held while a message is offered,
+  // because the words are read from the head as they go out.
+  logic pick_request_q;
+
+  assign partner_valid = pick_request_q ? request_adapter : rx_valid[SB_RING_COMPLETION];
+  assign partner_header = pick_request_q ? request[63:0] : rx_entry[SB_RING_COMPLETION][63:0];
+  assign partner_data = pick_request_q ? request[127:64] : rx_entry[SB_RING_COMPLETION][127:64];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_request_q <= 1'b0;
+    end else if (!partner_valid || partner_done) begin
+      pick_request_q <= ~rx_valid[SB_RING_COMPLETION];
+    end
+  end
 
   // Classify the adapter head
   logic [7:0] cfg_code;
@@ -94,8 +117,8 @@ module lphy_sb_router
 
   assign remote_grant = to_registers & ~remote_busy_q;
   assign local_grant = cfg_local & ~local_busy_q & ~remote_grant;
-  assign request_header = remote_grant ? rx_entry[63:0] : cfg_header;
-  assign request_data = remote_grant ? rx_entry[95:64] : cfg_data[31:0];
+  assign request_header = remote_grant ? request[63:0] : cfg_header;
+  assign request_data = remote_grant ? request[95:64] : cfg_data[31:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -166,10 +189,10 @@ module lphy_sb_router
     end else begin
       remote_valid_q <= remote_stage_q[1] | (remote_valid_q & ~remote_push);
       if (remote_grant) begin
-        remote_sub_q <= rx_entry[SB_SUB_LSB+:8];
-        remote_tag_q <= rx_entry[SB_TAG_LSB+:8];
-        remote_remote_q <= rx_entry[SB_REMOTE_BIT];
-        remote_read_q <= rx_entry[SB_CODE_LSB+:8] == SB_CFG_RD;
+        remote_sub_q <= request[SB_SUB_LSB+:8];
+        remote_tag_q <= request[SB_TAG_LSB+:8];
+        remote_remote_q <= request[SB_REMOTE_BIT];
+        remote_read_q <= request[SB_CODE_LSB+:8] == SB_CFG_RD;
       end
       if (remote_stage_q[1]) begin
         remote_error_q <= reg_error;
@@ -207,20 +230,24 @@ module lphy_sb_router
   assign local_valid = local_valid_q;
   assign local_data = local_data_q;
 
-  // Fill the transmit queue: training, completions, adapter
+  // Fill the transmit rings: training, completions, adapter
+  // A source whose ring is full gives way to the next one.
   logic train_push;
   logic cfg_push;
 
-  assign train_out_rdy = ~tx_full & sbinit_done;
+  assign train_out_rdy = ~tx_full[SB_RING_TRAIN] & sbinit_done;
   assign train_push = train_out_vld & train_out_rdy;
-  assign remote_push = remote_valid_q & ~tx_full & ~train_push;
-  assign cfg_push = cfg_partner & ~tx_full & ~train_push & ~remote_valid_q;
-  assign tx_push = train_push | remote_push | cfg_push;
+  assign remote_push = remote_valid_q & ~tx_full[SB_RING_COMPLETION] & ~train_push;
+  assign cfg_push = cfg_partner & ~tx_full[SB_RING_REQUEST] & ~train_push & ~remote_push;
+
+  assign tx_push[SB_RING_TRAIN] = train_push;
+  assign tx_push[SB_RING_COMPLETION] = remote_push;
+  assign tx_push[SB_RING_REQUEST] = cfg_push;
 
   always_comb begin
     if (train_push) begin
       tx_entry = {10'd0, train_out};
-    end else if (remote_valid_q) begin
+    end else if (remote_push) begin
       tx_entry = {10'd0, 32'd0, remote_data_q, remote_header};
     end else begin
       tx_entry = {10'd0, cfg_data, cfg_header};
@@ -228,7 +255,9 @@ module lphy_sb_router
   end
 
   // Release the heads
-  assign rx_pop = to_train | to_drop | remote_grant | partner_done;
+  assign rx_pop[SB_RING_TRAIN] = to_train;
+  assign rx_pop[SB_RING_COMPLETION] = partner_done & ~pick_request_q;
+  assign rx_pop[SB_RING_REQUEST] = remote_grant | to_drop | (partner_done & pick_request_q);
   assign cfg_pop = cfg_push | local_grant | cfg_discard;
 
 endmodule

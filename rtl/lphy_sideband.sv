@@ -23,6 +23,7 @@ module lphy_sideband
   output logic [31:0] pl_cfg,
   output logic pl_cfg_vld,
   output logic pl_cfg_crd,
+  output logic pl_cfg_rdy,
 
   // Training
   input  logic sbinit_start,
@@ -45,16 +46,19 @@ module lphy_sideband
 );
 
   // Queue messages for the partner
-  logic tx_push;
+  logic [2:0] tx_push;
   logic [SB_ENTRY_BITS-1:0] tx_entry;
-  logic tx_full;
-  logic tx_valid;
-  logic [SB_ENTRY_BITS-1:0] tx_head;
-  logic tx_pop;
+  logic [2:0] tx_full;
+  logic [2:0] tx_valid;
+  logic [2:0][SB_ENTRY_BITS-1:0] tx_head;
+  logic [2:0] tx_pop;
   logic tx_running;
   logic queue_flush;
+  logic [2:0] credit_available;
 
-  lphy_sb_fifo u_tx_queue (
+  lphy_sb_fifo #(
+    .ONE_HEAD(1'b1)
+  ) u_tx_queue (
     .scan_en(scan_en),
     .wclk(clk_core),
     .wrst_n(core_rst_n),
@@ -67,6 +71,7 @@ module lphy_sideband
     .rclk(clk_sb),
     .rrst_n(sb_rst_n),
     .rflush(queue_flush),
+    .rready(credit_available),
     .rpop(tx_pop),
     .rvalid(tx_valid),
     .rentry(tx_head),
@@ -74,14 +79,14 @@ module lphy_sideband
   );
 
   // Queue messages from the partner
-  logic rx_push;
+  logic [2:0] rx_push;
   logic [SB_ENTRY_BITS-1:0] rx_entry;
-  logic rx_full;
+  logic [2:0] rx_full;
   logic rx_running;
-  logic [5:0] rx_released;
-  logic rx_valid;
-  logic [SB_ENTRY_BITS-1:0] rx_head;
-  logic rx_pop;
+  logic [2:0][4:0] rx_released;
+  logic [2:0] rx_valid;
+  logic [2:0][SB_ENTRY_BITS-1:0] rx_head;
+  logic [2:0] rx_pop;
   logic rx_core_running;
 
   lphy_sb_fifo u_rx_queue (
@@ -97,6 +102,7 @@ module lphy_sideband
     .rclk(clk_core),
     .rrst_n(core_rst_n),
     .rflush(1'b0),
+    .rready(3'b111),
     .rpop(rx_pop),
     .rvalid(rx_valid),
     .rentry(rx_head),
@@ -152,11 +158,10 @@ module lphy_sideband
 
   // Count credits
   logic returned_valid;
-  logic [5:0] returned;
-  logic credit_consume;
-  logic credit_available;
+  logic [2:0][4:0] returned;
+  logic [2:0] credit_consume;
   logic credit_take;
-  logic [5:0] credit_owed;
+  logic [2:0][4:0] credit_owed;
 
   lphy_sb_credits u_credits (
     .clk(clk_sb),
@@ -292,6 +297,7 @@ module lphy_sideband
     .lp_cfg(lp_cfg),
     .lp_cfg_vld(lp_cfg_vld),
     .pl_cfg_crd(pl_cfg_crd),
+    .pl_cfg_rdy(pl_cfg_rdy),
     .head_valid(cfg_valid),
     .head_header(cfg_header),
     .head_data(cfg_data),
@@ -300,6 +306,8 @@ module lphy_sideband
 
   // Send words to the adapter
   logic partner_valid;
+  logic [63:0] partner_header;
+  logic [63:0] partner_data;
   logic partner_done;
   logic local_valid;
   logic [63:0] local_header;
@@ -309,10 +317,11 @@ module lphy_sideband
   lphy_cfg_tx u_cfg_tx (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .ready(pl_cfg_rdy),
     .lp_cfg_crd(lp_cfg_crd),
     .partner_valid(partner_valid),
-    .partner_header(rx_head[63:0]),
-    .partner_data(rx_head[127:64]),
+    .partner_header(partner_header),
+    .partner_data(partner_data),
     .partner_done(partner_done),
     .local_valid(local_valid),
     .local_header(local_header),
@@ -343,6 +352,8 @@ module lphy_sideband
     .cfg_data(cfg_data),
     .cfg_pop(cfg_pop),
     .partner_valid(partner_valid),
+    .partner_header(partner_header),
+    .partner_data(partner_data),
     .partner_done(partner_done),
     .local_valid(local_valid),
     .local_header(local_header),

@@ -47,6 +47,7 @@ module lphy_top
   output logic [31:0] pl_cfg,
   output logic pl_cfg_vld,
   output logic pl_cfg_crd,
+  output logic pl_cfg_rdy,
 
   // Mainband transmit, electrical PHY side
   output logic [543:0] tx_data,
@@ -77,27 +78,31 @@ module lphy_top
   // Reset synchronizers
   logic core_rst_n;
   logic rx_rst_n;
+  logic rx_rst_async_n;
   logic sb_rst_n;
 
   lphy_reset_sync u_core_reset (
     .clk(clk_core),
     .rst_in_n(rst_core_n),
     .test_mode(test_mode),
-    .rst_out_n(core_rst_n)
+    .rst_out_n(core_rst_n),
+    .rst_async_n()
   );
 
   lphy_reset_sync u_rx_reset (
     .clk(clk_rx),
     .rst_in_n(rst_rx_n),
     .test_mode(test_mode),
-    .rst_out_n(rx_rst_n)
+    .rst_out_n(rx_rst_n),
+    .rst_async_n(rx_rst_async_n)
   );
 
   lphy_reset_sync u_sb_reset (
     .clk(clk_sb),
     .rst_in_n(rst_sb_n),
     .test_mode(test_mode),
-    .rst_out_n(sb_rst_n)
+    .rst_out_n(sb_rst_n),
+    .rst_async_n()
   );
 
   // Register settings
@@ -202,6 +207,7 @@ module lphy_top
   ) u_rx (
     .clk_rx(clk_rx),
     .rx_rst_n(rx_rst_n),
+    .rx_rst_async_n(rx_rst_async_n),
     .clk_core(clk_core),
     .core_rst_n(core_rst_n),
     .scan_en(scan_en),
@@ -251,6 +257,7 @@ module lphy_top
     .pl_cfg(pl_cfg),
     .pl_cfg_vld(pl_cfg_vld),
     .pl_cfg_crd(pl_cfg_crd),
+    .pl_cfg_rdy(pl_cfg_rdy),
     .sbinit_start(sbinit_start),
     .sbinit_done(sbinit_done),
     .train_out_vld(train_msg_out_vld),

@@ -291,6 +291,8 @@ module lphy_train
   logic [6:0] reset_count_n;
   logic inband_q;
   logic inband_n;
+  logic retraining_q;
+  logic retraining_n;
   logic tx_live_q;
   logic tx_live_n;
   logic tx_start;
@@ -486,7 +488,8 @@ module lphy_train
 
   assign timer_run = state_q == LT_MBINIT_PARAM || state_q == LT_MBINIT_LANEID
                      || state_q == LT_MBINIT_REPAIR || state_q == LT_MBTRAIN
-                     || state_q == LT_RETRAIN || (active && phase_q == PHASE_PM);
+                     || state_q == LT_RETRAIN || (active && phase_q == PHASE_PM)
+                     || (active && phase_q == PHASE_RUN && !tx_live_q);
 
   // Next state
   always_comb begin
@@ -955,6 +958,7 @@ module lphy_train
       reset_count_q <= '0;
       timer_restart <= 1'b0;
       inband_q <= 1'b0;
+      retraining_q <= 1'b0;
       tx_live_q <= 1'b0;
       retrain_held_q <= 1'b0;
       out_vld_q <= 1'b0;
@@ -995,6 +999,7 @@ module lphy_train
       reset_count_q <= reset_count_n;
       timer_restart <= state_n != state_q || (phase_n == PHASE_PM && phase_q != PHASE_PM);
       inband_q <= inband_n;
+      retraining_q <= retraining_n;
       tx_live_q <= tx_live_n;
       retrain_held_q <= retrain_held_n;
       out_vld_q <= out_vld_n;
@@ -1006,6 +1011,10 @@ module lphy_train
   end
 
   assign inband_n = (inband_q || state_n == LT_LINKINIT) && state_n != LT_RESET && state_n != LT_TRAINERROR;
+
+  // Mark the mainband states reached from RETRAIN, which report Retrain
+  assign retraining_n = (retraining_q || state_n == LT_RETRAIN) && state_n != LT_RESET
+                        && state_n != LT_ACTIVE && state_n != LT_TRAINERROR;
 
   // Registered outputs
   logic [3:0] status_n;
@@ -1021,7 +1030,7 @@ module lphy_train
       LT_RETRAIN: status_n = RDI_RETRAIN;
       LT_TRAINERROR: status_n = RDI_LINKERROR;
       LT_RESET, LT_SBINIT: status_n = RDI_RESET;
-      default: status_n = inband_n ? RDI_RETRAIN : RDI_RESET;
+      default: status_n = retraining_n ? RDI_RETRAIN : RDI_RESET;
     endcase
   end
 
@@ -1087,9 +1096,12 @@ module lphy_train
       end
       tx_accept <= active_n && tx_live_q && !stall_acked_n;
       tx_reseed <= pattern_next_n || tx_start;
+      // Keep the forwarded clock into ACTIVE until the transmit side starts,
+      // because the partner flushes its lane buffer on it when it enters Active
       tx_clk_run <= state_n == LT_MBINIT_PARAM || state_n == LT_MBINIT_LANEID
                     || state_n == LT_MBINIT_REPAIR || state_n == LT_MBTRAIN
-                    || state_n == LT_LINKINIT || state_n == LT_RETRAIN;
+                    || state_n == LT_LINKINIT || state_n == LT_RETRAIN
+                    || (state_n == LT_ACTIVE && !tx_live_n);
       tx_width <= tx_width_n;
       tx_reversed <= tx_reversed_n;
       tx_fail_a <= tx_fail_a_n;

@@ -75,7 +75,8 @@ module lphy_tx_map
   assign b_lower = fail_b_vld & (fail_b <= 6'(CENTRE));
   assign b_upper = fail_b_vld & (fail_b > 6'(CENTRE));
 
-  // Shift each physical lane around the failures
+  // Shift each physical lane around the failures. A pattern takes the shift on
+  // all 32 positions, because the partner compares every lane that carries one.
   for (genvar lane = 0; lane < PHYSICAL_LANES; lane++) begin : g_lane
     logic failed;
     logic [1:0] lower_count;
@@ -85,7 +86,6 @@ module lphy_tx_map
     logic lower_fit;
     logic upper_fit;
     logic [2:0] shift;
-    logic [2:0] pattern_shift;
 
     assign failed = (fail_a_vld & (fail_a == 6'(lane))) | (fail_b_vld & (fail_b == 6'(lane)));
     assign lower_count = 2'(a_lower & (fail_a < 6'(lane))) + 2'(b_lower & (fail_b < 6'(lane)));
@@ -101,15 +101,13 @@ module lphy_tx_map
       if (POSITION >= 0 && POSITION < LOGICAL_LANES) begin : g_reach
         logic half_used;
         assign half_used = (POSITION < CENTRE) ? low_used : high_used;
-        assign shift[step] = ~failed & half_used & ((lower_fit & (lower_count == 2'(2 - step))) | (~lower_fit & upper_fit & (upper_count == 2'(step))));
-        assign pattern_shift[step] = (lane < CENTRE) ? (step == 2) : (lane < CENTRE + 2) ? (step == 1) : (step == 0);
+        assign shift[step] = ~failed & (pattern_repair | (data_repair & half_used)) & ((lower_fit & (lower_count == 2'(2 - step))) | (~lower_fit & upper_fit & (upper_count == 2'(step))));
       end else begin : g_none
         assign shift[step] = 1'b0;
-        assign pattern_shift[step] = 1'b0;
       end
     end
 
-    assign repair_next[4*lane +: 3] = ({3{data_repair}} & shift) | ({3{pattern_repair}} & pattern_shift);
+    assign repair_next[4*lane +: 3] = shift;
     assign repair_next[4*lane + 3] = laneid_repair;
   end
 

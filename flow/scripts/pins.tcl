@@ -99,7 +99,7 @@ for {set logical 0} {$logical < 32} {incr logical} {
 set control [list lp_irdy lp_valid pl_trdy pl_valid {*}[bits lp_state_req 0 3] {*}[bits pl_state_sts 0 3] \
   lp_linkerror pl_inband_pres pl_error pl_cerror pl_nferror pl_trainerror pl_phyinrecenter pl_stallreq lp_stallack \
   {*}[bits pl_speedmode 0 2] {*}[bits pl_lnk_cfg 0 2] pl_clk_req lp_clk_ack lp_wake_req pl_wake_ack \
-  {*}[bits lp_cfg 0 31] lp_cfg_vld lp_cfg_crd {*}[bits pl_cfg 0 31] pl_cfg_vld pl_cfg_crd]
+  {*}[bits lp_cfg 0 31] lp_cfg_vld lp_cfg_crd {*}[bits pl_cfg 0 31] pl_cfg_vld pl_cfg_crd pl_cfg_rdy]
 spread $control north [expr {$core_x0 + 1.0}] [expr {$lane_x0 - 1.0}]
 spread {clk_core rst_core_n rst_rx_n rst_sb_n} north [expr {$lane_x1 + 0.5}] $core_x1
 

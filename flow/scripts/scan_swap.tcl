@@ -19,6 +19,11 @@ foreach inst [$block getInsts] {
   if {![string match DFFHQNx* $master_name]} {
     continue
   }
+
+  # Keep the reset synchronizers' plain stages out of the chains
+  if {[string match *_reset.stage* [$inst getName]]} {
+    continue
+  }
   set nets {}
   foreach pin {CLK D QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]

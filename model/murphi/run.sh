@@ -9,38 +9,66 @@ limit=${MODEL_TIME_LIMIT:-240}
 mkdir -p "$out"
 failed=0
 
-# Check one configuration: name, power budget, timeout budget
-check() {
+# Write one configuration: name, then constant settings such as PM_BUDGET=1
+configure() {
   name=$1
-  echo "model: configuration $name (PM_BUDGET $2, TIMEOUT_BUDGET $3)"
-  sed -e "s/^  PM_BUDGET: [0-9]*;/  PM_BUDGET: $2;/" \
-      -e "s/^  TIMEOUT_BUDGET: [0-9]*;/  TIMEOUT_BUDGET: $3;/" \
-      "$model" > "$out/$name.m"
-
-  # Drop the covers of a budget that this configuration leaves at 0
-  [ "$2" -eq 0 ] && sed -i '/-- needs PM_BUDGET/d' "$out/$name.m"
-  [ "$3" -eq 0 ] && sed -i '/-- needs TIMEOUT_BUDGET/d' "$out/$name.m"
-
+  shift
+  cp "$model" "$out/$name.m"
+  for setting in "$@"; do
+    constant=${setting%=*}
+    value=${setting#*=}
+    sed -i "s/^  $constant: [0-9]*;/  $constant: $value;/" "$out/$name.m"
+    # Drop the covers of a budget that this configuration leaves at 0
+    if [ "$value" -eq 0 ]; then
+      sed -i "/-- needs $constant\$/d" "$out/$name.m"
+    fi
+  done
   rumur --threads 2 --deadlock-detection stuck --output "$out/$name.c" "$out/$name.m"
   gcc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread
+}
 
+# Run one configuration, status in $status
+verify() {
   status=0
-  timeout "$limit" "$out/$name" > "$out/$name.log" 2>&1 || status=$?
-  grep -E 'cover .* hit|error\(s\) found|No error found|states, .* rules fired' "$out/$name.log" | sort -u
+  timeout "$limit" "$out/$1" > "$out/$1.log" 2>&1 || status=$?
+  grep -E 'cover .* hit|error\(s\) found|No error found|states, .* rules fired' "$out/$1.log" | sort -u
+}
+
+# Check one configuration that must pass
+check() {
+  echo "model: configuration $*"
+  configure "$@"
+  verify "$1"
   if [ "$status" -eq 124 ]; then
-    echo "model: $name FAIL, no result within ${limit} s"
+    echo "model: $1 FAIL, no result within ${limit} s"
     failed=1
-  elif [ "$status" -ne 0 ] || ! grep -q "No error found" "$out/$name.log"; then
-    grep -E -A 3 'error trace for|violated' "$out/$name.log" | grep -v -E '^(--|Startstate)' | head -n 4 || true
-    echo "model: $name FAIL, see $out/$name.log"
+  elif [ "$status" -ne 0 ] || ! grep -q "No error found" "$out/$1.log"; then
+    grep -E -A 3 'error trace for|violated|deadlock' "$out/$1.log" | grep -v -E '^(--|Startstate)' | head -n 4 || true
+    echo "model: $1 FAIL, see $out/$1.log"
     failed=1
   else
-    echo "model: $name PASS"
+    echo "model: $1 PASS"
   fi
 }
 
-check power 1 0
-check error 0 1
+# Check that a configuration of the earlier design deadlocks, so that the
+# deadlock check is seen to work
+check_deadlock() {
+  echo "model: configuration $* (must deadlock)"
+  configure "$@"
+  verify "$1"
+  if grep -q "deadlock" "$out/$1.log"; then
+    echo "model: $1 deadlocks as expected"
+  else
+    echo "model: $1 FAIL, no deadlock found"
+    failed=1
+  fi
+}
+
+check power PM_BUDGET=1 TIMEOUT_BUDGET=0 READ_LIMIT=0
+check error PM_BUDGET=0 TIMEOUT_BUDGET=1 READ_LIMIT=0
+check registers PM_BUDGET=0 TIMEOUT_BUDGET=0 RESET_BUDGET=0 RETRAIN_BUDGET=0 QUEUE_DEPTH=1 LANEID=0
+check_deadlock one_ring PM_BUDGET=0 TIMEOUT_BUDGET=0 RESET_BUDGET=0 RETRAIN_BUDGET=0 QUEUE_DEPTH=1 LANEID=0 ONE_RING=1
 
 if [ "$failed" -ne 0 ]; then
   echo "model: FAIL"

@@ -3,20 +3,30 @@
 const
   QUEUE_DEPTH: 2;
   CREDITS: 2;
+  COMPLETION_DEPTH: 1;
+  REQUEST_DEPTH: 1;
+  ONE_RING: 0;
   WIRE_DEPTH: 1;
   RESET_BUDGET: 1;
   RETRAIN_BUDGET: 1;
   PM_BUDGET: 1;
   TIMEOUT_BUDGET: 1;
+  READ_LIMIT: 2;
+  LANEID: 1;
+
+  RING_TRAIN: 0;
+  RING_COMPLETION: 1;
+  RING_REQUEST: 2;
 
 type
   die_t: 0..1;
+  ring_t: 0..2;
   credit_t: 0..CREDITS;
   queue_count_t: 0..QUEUE_DEPTH;
   wire_count_t: 0..WIRE_DEPTH;
   step_t: 0..2;
 
-  kind_t: enum { SB_REQ, SB_RSP, SB_CREDIT, TRAIN_REQ, TRAIN_RSP };
+  kind_t: enum { SB_REQ, SB_RSP, SB_CREDIT, TRAIN_REQ, TRAIN_RSP, CFG_RD, CFG_CPL };
 
   sub_t: enum { S_LANEID_START, S_LANEID_RESULT, S_LINKINIT,
                 S_PM_L1, S_PM_L2, S_RETRAIN, S_ERROR };
@@ -27,7 +37,7 @@ type
     empty: boolean;
     loaded: boolean;
     sub: sub_t;
-    credits: credit_t;
+    credits: array [ring_t] of credit_t;
     stale: boolean;
     fresh: boolean;
   end;
@@ -56,15 +66,18 @@ type
     -- sideband unit
     sb: sb_state_t;
     in_reset: boolean;
-    send_credits: credit_t;
-    give_credits: credit_t;
+    send_credits: array [ring_t] of credit_t;
+    give_credits: array [ring_t] of credit_t;
     sbinit_req: boolean;
     sbinit_rsp: boolean;
     txq: array [0..QUEUE_DEPTH-1] of entry_t;
-    tx_count: queue_count_t;
+    tx_count: array [ring_t] of queue_count_t;
     rxq: array [0..QUEUE_DEPTH-1] of entry_t;
-    rx_count: queue_count_t;
+    rx_count: array [ring_t] of queue_count_t;
     unaware: boolean;
+
+    -- router: a granted partner read whose completion waits for queue space
+    remote_busy: boolean;
 
     -- training state machine
     lt: lt_t;
@@ -94,6 +107,156 @@ var
   retrains_left: 0..RETRAIN_BUDGET;
   pm_left: 0..PM_BUDGET;
   timeouts_left: 0..TIMEOUT_BUDGET;
+  reads_open: array [die_t] of 0..READ_LIMIT;
+
+-- Queue rings
+
+-- ONE_RING at 1 puts every class in ring 0, as the design did before DR-13
+function ring_of(kind: kind_t): ring_t;
+begin
+  if ONE_RING = 1 then
+    return RING_TRAIN;
+  endif;
+  switch kind
+  case CFG_CPL: return RING_COMPLETION;
+  case CFG_RD: return RING_REQUEST;
+  else return RING_TRAIN;
+  endswitch;
+end;
+
+function ring_depth(r: ring_t): queue_count_t;
+begin
+  if r = RING_TRAIN then
+    return QUEUE_DEPTH;
+  elsif ONE_RING = 1 then
+    return 0;
+  elsif r = RING_COMPLETION then
+    return COMPLETION_DEPTH;
+  else
+    return REQUEST_DEPTH;
+  endif;
+end;
+
+function queued_kind(kind: kind_t): boolean;
+begin
+  return kind != SB_REQ & kind != SB_RSP & kind != SB_CREDIT;
+end;
+
+-- The completion and request rings hold one kind each, so only the training
+-- ring, which is the whole queue with ONE_RING at 1, keeps its entries
+function ring_kind(r: ring_t): kind_t;
+begin
+  if r = RING_COMPLETION then
+    return CFG_CPL;
+  else
+    return CFG_RD;
+  endif;
+end;
+
+function tx_head_kind(x: die_t; r: ring_t): kind_t;
+begin
+  if r = RING_TRAIN then
+    return die[x].txq[0].kind;
+  endif;
+  return ring_kind(r);
+end;
+
+function rx_head_kind(x: die_t; r: ring_t): kind_t;
+begin
+  if r = RING_TRAIN then
+    return die[x].rxq[0].kind;
+  endif;
+  return ring_kind(r);
+end;
+
+procedure tx_append(x: die_t; kind: kind_t; sub: sub_t);
+var r: ring_t;
+begin
+  r := ring_of(kind);
+  alias d: die[x] do
+    assert d.tx_count[r] < ring_depth(r) "transmit queue overflow";
+    if r = RING_TRAIN then
+      d.txq[d.tx_count[r]].kind := kind;
+      if isundefined(sub) then
+        undefine d.txq[d.tx_count[r]].sub;
+      else
+        d.txq[d.tx_count[r]].sub := sub;
+      endif;
+    endif;
+    d.tx_count[r] := d.tx_count[r] + 1;
+  end;
+end;
+
+procedure tx_remove(x: die_t; r: ring_t);
+begin
+  alias d: die[x] do
+    if r = RING_TRAIN then
+      for i: 0..QUEUE_DEPTH-1 do
+        if i + 1 < QUEUE_DEPTH then
+          d.txq[i] := d.txq[i + 1];
+        endif;
+      endfor;
+      undefine d.txq[QUEUE_DEPTH-1];
+    endif;
+    d.tx_count[r] := d.tx_count[r] - 1;
+  end;
+end;
+
+procedure rx_append(x: die_t; kind: kind_t; sub: sub_t);
+var r: ring_t;
+begin
+  r := ring_of(kind);
+  alias d: die[x] do
+    assert d.rx_count[r] < ring_depth(r) "receive queue overflow";
+    if r = RING_TRAIN then
+      d.rxq[d.rx_count[r]].kind := kind;
+      if isundefined(sub) then
+        undefine d.rxq[d.rx_count[r]].sub;
+      else
+        d.rxq[d.rx_count[r]].sub := sub;
+      endif;
+    endif;
+    d.rx_count[r] := d.rx_count[r] + 1;
+  end;
+end;
+
+-- Each pop owes the sender a credit of the same ring
+procedure rx_remove(x: die_t; r: ring_t);
+begin
+  alias d: die[x] do
+    if r = RING_TRAIN then
+      for i: 0..QUEUE_DEPTH-1 do
+        if i + 1 < QUEUE_DEPTH then
+          d.rxq[i] := d.rxq[i + 1];
+        endif;
+      endfor;
+      undefine d.rxq[QUEUE_DEPTH-1];
+    endif;
+    d.rx_count[r] := d.rx_count[r] - 1;
+    assert d.give_credits[r] < ring_depth(r) "credit return overflow";
+    d.give_credits[r] := d.give_credits[r] + 1;
+  end;
+end;
+
+function credits_owed(x: die_t): boolean;
+begin
+  for r: ring_t do
+    if die[x].give_credits[r] > 0 then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+function can_send_queued(x: die_t): boolean;
+begin
+  for r: ring_t do
+    if die[x].tx_count[r] > 0 & die[x].send_credits[r] > 0 then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
 
 -- Step tables
 
@@ -179,14 +342,16 @@ procedure sb_restart(x: die_t);
 begin
   alias d: die[x] do
     d.sb := FLUSH;
-    d.send_credits := 0;
-    d.give_credits := 0;
+    for r: ring_t do
+      d.send_credits[r] := 0;
+      d.give_credits[r] := 0;
+      d.tx_count[r] := 0;
+      d.rx_count[r] := 0;
+    endfor;
     d.sbinit_req := false;
     d.sbinit_rsp := false;
     undefine d.txq;
     undefine d.rxq;
-    d.tx_count := 0;
-    d.rx_count := 0;
     d.unaware := false;
   end;
 
@@ -441,7 +606,9 @@ begin
         assert !m.stale "stale SBINIT message used";
         if d.sb = WAIT & m.empty then
           d.sb := LOADED;
-          d.send_credits := CREDITS;
+          for r: ring_t do
+            d.send_credits[r] := ring_depth(r);
+          endfor;
           d.sbinit_req := true;
         endif;
         if d.sb = LOADED & m.loaded then
@@ -460,22 +627,19 @@ begin
           cover true "late SBINIT retry in DONE";
           d.sbinit_rsp := true;
         else
-          cover true "restart detected in DONE";
+          cover true "restart detected in DONE"; -- needs RESET_BUDGET
           sb_restart(x);
         endif;
       case SB_RSP:
-      case SB_CREDIT:
-        assert !m.stale "stale credit accepted";
-        assert d.send_credits + m.credits <= CREDITS "credit overflow";
-        d.send_credits := d.send_credits + m.credits;
       else
-        assert !m.stale "stale message accepted";
-        assert d.send_credits + m.credits <= CREDITS "credit overflow";
-        d.send_credits := d.send_credits + m.credits;
-        assert d.rx_count < QUEUE_DEPTH "receive queue overflow";
-        d.rxq[d.rx_count].kind := m.kind;
-        d.rxq[d.rx_count].sub := m.sub;
-        d.rx_count := d.rx_count + 1;
+        assert !m.stale "stale message or credit accepted";
+        for r: ring_t do
+          assert d.send_credits[r] + m.credits[r] <= ring_depth(r) "credit overflow";
+          d.send_credits[r] := d.send_credits[r] + m.credits[r];
+        endfor;
+        if m.kind != SB_CREDIT then
+          rx_append(x, m.kind, m.sub);
+        endif;
       endswitch;
     endswitch;
   end;
@@ -490,7 +654,9 @@ begin
   m.kind := kind;
   m.empty := die[x].sb = QUIET | die[x].sb = WAIT | die[x].sb = LOADED;
   m.loaded := die[x].sb = LOADED | die[x].sb = DONE;
-  m.credits := 0;
+  for r: ring_t do
+    m.credits[r] := 0;
+  endfor;
   m.stale := die[x].unaware;
   m.fresh := kind = SB_REQ;
   wire_push(x, m);
@@ -511,6 +677,7 @@ startstate "power-up"
     die[x].in_reset := false;
     die[x].out_error := false;
     die[x].lp := LP_NOP;
+    die[x].remote_busy := false;
     sb_restart(x);
     enter(x, LT_RESET);
   endfor;
@@ -521,6 +688,9 @@ startstate "power-up"
   retrains_left := RETRAIN_BUDGET;
   pm_left := PM_BUDGET;
   timeouts_left := TIMEOUT_BUDGET;
+  for x: die_t do
+    reads_open[x] := 0;
+  endfor;
 end;
 
 ruleset x: die_t do
@@ -565,29 +735,37 @@ ruleset x: die_t do
     die[x].sbinit_rsp := false;
   end;
 
-  rule "send queued message"
-    nothing_pending(x) & die[x].sb = DONE & die[x].tx_count > 0 & die[x].send_credits > 0
-    & wire[x].count < WIRE_DEPTH
-  ==>
-  var m: message_t;
-  begin
-    undefine m;
-    m.kind := die[x].txq[0].kind;
-    m.sub := die[x].txq[0].sub;
-    m.credits := die[x].give_credits;
-    m.stale := die[x].unaware;
-    m.fresh := false;
-    wire_push(x, m);
-    die[x].give_credits := 0;
-    die[x].send_credits := die[x].send_credits - 1;
-    die[x].txq[0] := die[x].txq[1];
-    undefine die[x].txq[1];
-    die[x].tx_count := die[x].tx_count - 1;
+  -- The serializer takes any ring that holds a credit, so its priority order
+  -- is left open here
+  ruleset r: ring_t do
+    rule "send queued message"
+      nothing_pending(x) & die[x].sb = DONE & die[x].tx_count[r] > 0 & die[x].send_credits[r] > 0
+      & wire[x].count < WIRE_DEPTH
+    ==>
+    var m: message_t;
+    begin
+      undefine m;
+      m.kind := tx_head_kind(x, r);
+      if r = RING_TRAIN then
+        if !isundefined(die[x].txq[0].sub) then
+          m.sub := die[x].txq[0].sub;
+        endif;
+      endif;
+      m.credits := die[x].give_credits;
+      m.stale := die[x].unaware;
+      m.fresh := false;
+      wire_push(x, m);
+      for q: ring_t do
+        die[x].give_credits[q] := 0;
+      endfor;
+      die[x].send_credits[r] := die[x].send_credits[r] - 1;
+      tx_remove(x, r);
+    end;
   end;
 
   rule "send CREDIT"
-    nothing_pending(x) & die[x].sb = DONE & die[x].give_credits > 0
-    & (die[x].tx_count = 0 | die[x].send_credits = 0) & wire[x].count < WIRE_DEPTH
+    nothing_pending(x) & die[x].sb = DONE & credits_owed(x)
+    & !can_send_queued(x) & wire[x].count < WIRE_DEPTH
   ==>
   var m: message_t;
   begin
@@ -598,7 +776,9 @@ ruleset x: die_t do
     m.stale := die[x].unaware;
     m.fresh := false;
     wire_push(x, m);
-    die[x].give_credits := 0;
+    for q: ring_t do
+      die[x].give_credits[q] := 0;
+    endfor;
   end;
 
   rule "receive"
@@ -620,42 +800,81 @@ ruleset x: die_t do
 
   -- Router on clk_core
 
-  rule "deliver to training"
-    die[x].rx_count > 0 & die[x].sb = DONE & die[x].lt != LT_RESET & die[x].lt != LT_SBINIT
-  ==>
-  var m: entry_t;
-  begin
-    m := die[x].rxq[0];
-    die[x].rxq[0] := die[x].rxq[1];
-    undefine die[x].rxq[1];
-    die[x].rx_count := die[x].rx_count - 1;
-    assert die[x].give_credits < CREDITS "credit return overflow";
-    die[x].give_credits := die[x].give_credits + 1;
-    deliver(x, m);
+  -- Each ring head goes to its own destination and waits only for it
+  ruleset r: ring_t do
+    rule "deliver to training"
+      die[x].rx_count[r] > 0 & (rx_head_kind(x, r) = TRAIN_REQ | rx_head_kind(x, r) = TRAIN_RSP)
+      & die[x].sb = DONE & die[x].lt != LT_RESET & die[x].lt != LT_SBINIT
+    ==>
+    var m: entry_t;
+    begin
+      m := die[x].rxq[0];
+      rx_remove(x, r);
+      deliver(x, m);
+    end;
+
+    -- A completion may wait at the head for any number of steps, which covers
+    -- an adapter that holds back its credits on lp_cfg_crd for a while
+    rule "deliver completion to the adapter"
+      die[x].rx_count[r] > 0 & rx_head_kind(x, r) = CFG_CPL
+    ==>
+    begin
+      rx_remove(x, r);
+      reads_open[x] := reads_open[x] - 1;
+    end;
+
+    rule "grant partner read"
+      die[x].rx_count[r] > 0 & rx_head_kind(x, r) = CFG_RD & !die[x].remote_busy
+    ==>
+    begin
+      rx_remove(x, r);
+      die[x].remote_busy := true;
+    end;
   end;
 
   rule "accept from training"
-    die[x].sb = DONE & die[x].tx_count < QUEUE_DEPTH
+    die[x].sb = DONE & die[x].tx_count[ring_of(TRAIN_REQ)] < ring_depth(ring_of(TRAIN_REQ))
     & (!isundefined(die[x].out_rsp) | !isundefined(die[x].out_req) | die[x].out_error)
   ==>
   begin
     alias d: die[x] do
       if !isundefined(d.out_rsp) then
-        d.txq[d.tx_count].kind := TRAIN_RSP;
-        d.txq[d.tx_count].sub := d.out_rsp;
+        tx_append(x, TRAIN_RSP, d.out_rsp);
         undefine d.out_rsp;
       elsif !isundefined(d.out_req) then
-        d.txq[d.tx_count].kind := TRAIN_REQ;
-        d.txq[d.tx_count].sub := d.out_req;
+        tx_append(x, TRAIN_REQ, d.out_req);
         undefine d.out_req;
       else
-        d.txq[d.tx_count].kind := TRAIN_REQ;
-        d.txq[d.tx_count].sub := S_ERROR;
+        tx_append(x, TRAIN_REQ, S_ERROR);
         d.out_error := false;
       endif;
-      d.tx_count := d.tx_count + 1;
     end;
     try_complete(x);
+  end;
+
+  -- The router queues completions and adapter messages whatever the state of
+  -- the handshake. Their order against training is left open.
+  rule "queue completion"
+    die[x].remote_busy & die[x].tx_count[ring_of(CFG_CPL)] < ring_depth(ring_of(CFG_CPL))
+  ==>
+  var none: sub_t;
+  begin
+    undefine none;
+    tx_append(x, CFG_CPL, none);
+    die[x].remote_busy := false;
+  end;
+
+  -- Adapter register traffic
+
+  -- Each adapter keeps up to READ_LIMIT reads open and sends them for ever
+  rule "adapter sends a partner read"
+    reads_open[x] < READ_LIMIT & die[x].tx_count[ring_of(CFG_RD)] < ring_depth(ring_of(CFG_RD))
+  ==>
+  var none: sub_t;
+  begin
+    reads_open[x] := reads_open[x] + 1;
+    undefine none;
+    tx_append(x, CFG_RD, none);
   end;
 
   -- Training state machine
@@ -667,11 +886,16 @@ ruleset x: die_t do
     enter(x, LT_SBINIT);
   end;
 
+  -- LANEID at 0 leaves MBINIT_LANEID out after SBINIT
   rule "SBINIT ends"
     die[x].lt = LT_SBINIT & die[x].sb = DONE
   ==>
   begin
-    enter(x, LT_LANEID);
+    if LANEID = 1 then
+      enter(x, LT_LANEID);
+    else
+      enter(x, LT_LINKINIT);
+    endif;
   end;
 
   rule "sbinit_done falls"
@@ -829,7 +1053,7 @@ ruleset cut: boolean do
     resets_left := resets_left - 1;
     die[0].in_reset := true;
     if cut & wire[0].count > 0 then
-      cover true "message cut short by reset";
+      cover true "message cut short by reset"; -- needs RESET_BUDGET
       wire[0].count := wire[0].count - 1;
       undefine wire[0].slot[wire[0].count];
     endif;
@@ -861,40 +1085,61 @@ rule "link idle"
 begin
 end;
 
--- Credits are conserved between two dies in DONE
-function credits_balance(x: die_t): boolean;
+-- Credits of each ring are conserved between two dies in DONE
+function credits_balance(x: die_t; r: ring_t): boolean;
 var total: 0..20;
 begin
-  total := die[x].send_credits + die[other(x)].rx_count + die[other(x)].give_credits;
+  total := die[x].send_credits[r] + die[other(x)].rx_count[r] + die[other(x)].give_credits[r];
   for i: 0..WIRE_DEPTH-1 do
     if i < wire[x].count then
-      if wire[x].slot[i].kind = TRAIN_REQ | wire[x].slot[i].kind = TRAIN_RSP then
-        total := total + 1;
+      if queued_kind(wire[x].slot[i].kind) then
+        if ring_of(wire[x].slot[i].kind) = r then
+          total := total + 1;
+        endif;
       endif;
     endif;
     if i < wire[other(x)].count then
       if wire[other(x)].slot[i].kind != SB_REQ & wire[other(x)].slot[i].kind != SB_RSP then
-        total := total + wire[other(x)].slot[i].credits;
+        total := total + wire[other(x)].slot[i].credits[r];
       endif;
     endif;
   endfor;
-  return total = CREDITS;
+  return total = ring_depth(r);
 end;
 
 invariant "credits conserved"
   (die[0].sb = DONE & die[1].sb = DONE & !die[0].unaware & !die[1].unaware
    & !stale_in_flight(0) & !stale_in_flight(1))
-  -> (credits_balance(0) & credits_balance(1));
+  -> forall x: die_t do forall r: ring_t do credits_balance(x, r) end end;
 
 invariant "both dies agree on L1 or L2"
   (die[0].lt = LT_L2 -> die[1].lt != LT_L1) & (die[1].lt = LT_L2 -> die[0].lt != LT_L1);
 
-cover "receive queue full" die[0].rx_count = QUEUE_DEPTH | die[1].rx_count = QUEUE_DEPTH;
-cover "sender out of credits with a message queued" (die[0].send_credits = 0 & die[0].tx_count > 0) | (die[1].send_credits = 0 & die[1].tx_count > 0);
+cover "receive queue full" die[0].rx_count[RING_TRAIN] = QUEUE_DEPTH | die[1].rx_count[RING_TRAIN] = QUEUE_DEPTH;
+cover "sender out of credits with a message queued" exists x: die_t do die[x].send_credits[RING_TRAIN] = 0 & die[x].tx_count[RING_TRAIN] > 0 end;
 cover "both dies in L2" die[0].lt = LT_L2 & die[1].lt = LT_L2; -- needs PM_BUDGET
 cover "both dies in TRAINERROR" die[0].lt = LT_TRAINERROR & die[1].lt = LT_TRAINERROR; -- needs TIMEOUT_BUDGET
-cover "one die in SBINIT while the other is in ACTIVE" (die[0].lt = LT_SBINIT & die[1].lt = LT_ACTIVE) | (die[1].lt = LT_SBINIT & die[0].lt = LT_ACTIVE);
+cover "one die in SBINIT while the other is in ACTIVE" (die[0].lt = LT_SBINIT & die[1].lt = LT_ACTIVE) | (die[1].lt = LT_SBINIT & die[0].lt = LT_ACTIVE); -- needs RESET_BUDGET
 
 liveness "link can always come up"
   die[0].lt = LT_ACTIVE & die[0].phase = RUN & die[1].lt = LT_ACTIVE & die[1].phase = RUN
   & die[0].tx_live & die[1].tx_live;
+
+-- Register traffic
+
+function ring_full(x: die_t; r: ring_t; transmit: boolean): boolean;
+begin
+  if transmit then
+    return die[x].tx_count[r] = ring_depth(r);
+  else
+    return die[x].rx_count[r] = ring_depth(r);
+  endif;
+end;
+
+cover "partner reads fill both queues of both dies" forall x: die_t do ring_full(x, ring_of(CFG_RD), true) & ring_full(x, ring_of(CFG_RD), false) end; -- needs READ_LIMIT
+cover "partner read waits for completion space" exists x: die_t do die[x].remote_busy & ring_full(x, ring_of(CFG_CPL), true) end; -- needs READ_LIMIT
+cover "completion waits while training receives" exists x: die_t do die[x].rx_count[ring_of(CFG_CPL)] > 0 & die[x].rx_count[RING_TRAIN] > 0 end; -- needs READ_LIMIT
+cover "training request waits beside queued reads" exists x: die_t do !isundefined(die[x].out_req) & die[x].tx_count[ring_of(CFG_RD)] > 0 & die[x].sb = DONE end; -- needs READ_LIMIT
+
+liveness "register reads can always complete"
+  reads_open[0] = 0 & reads_open[1] = 0;

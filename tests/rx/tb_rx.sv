@@ -34,6 +34,7 @@ module tb_rx;
   logic rst_rx_pin = 1'b1;
   logic core_rst_n;
   logic rx_rst_n;
+  logic rx_rst_async_n;
 
   lphy_reset_sync u_core_reset (
     .clk(clk_core),
@@ -46,7 +47,8 @@ module tb_rx;
     .clk(clk_rx),
     .rst_in_n(rst_rx_pin),
     .test_mode(1'b0),
-    .rst_out_n(rx_rst_n)
+    .rst_out_n(rx_rst_n),
+    .rst_async_n(rx_rst_async_n)
   );
 
   // Unit under test
@@ -84,6 +86,7 @@ module tb_rx;
   ) dut (
     .clk_rx(clk_rx),
     .rx_rst_n(rx_rst_n),
+    .rx_rst_async_n(rx_rst_async_n),
     .clk_core(clk_core),
     .core_rst_n(core_rst_n),
     .scan_en(1'b0),
@@ -190,14 +193,6 @@ module tb_rx;
     endcase
   endfunction
 
-  // Pattern position of a physical lane, lanes 16 and 17 repeating 15 and 18
-  function automatic int pattern_position(input int p);
-    if (p < 16) return p;
-    if (p == 16) return 15;
-    if (p == 17) return 16;
-    return p - 2;
-  endfunction
-
   function automatic logic [543:0] random_lanes();
     logic [543:0] lanes;
     for (int i = 0; i < 17; i++) begin
@@ -248,14 +243,23 @@ module tb_rx;
     drive_valid(valid);
   endtask
 
-  task automatic send_word(input logic [511:0] words);
+  // Position and logical lane of each physical lane, set with the configuration
+  int physical_position [34];
+  int physical_lane [34];
+
+  function automatic void refresh_map();
+    for (int p = 0; p < 34; p++) begin
+      physical_position[p] = carried(p);
+      physical_lane[p] = logical_at(physical_position[p]);
+    end
+  endfunction
+
+  task automatic send_word(input logic [15:0] words [32]);
     logic [543:0] lanes;
-    int lane;
     lanes = random_lanes();
     for (int p = 0; p < 34; p++) begin
-      lane = logical_at(carried(p));
-      if (lane >= 0) begin
-        lanes[16*p +: 16] = words[16*lane +: 16];
+      if (physical_lane[p] >= 0) begin
+        lanes[16*p +: 16] = words[physical_lane[p]];
       end
     end
     send_lanes(lanes, 16'h0F0F);
@@ -264,24 +268,56 @@ module tb_rx;
   logic [511:0] expected [$];
   bit scoreboard_on = 1'b1;
 
+  // Serial scrambling stream of each logical lane, one bit per unit interval
+  localparam int STREAM_WORDS = 128;
+  bit stream [32][16*STREAM_WORDS];
+  int stream_word [32];
+  bit use_stream = 1'b0;
+
+  function automatic void build_streams();
+    logic [22:0] state;
+    for (int l = 0; l < 32; l++) begin
+      state = spec_seed(l);
+      for (int interval = 0; interval < 16*STREAM_WORDS; interval++) begin
+        stream[l][interval] = state[22];
+        state = {state[21:0], state[22] ^ state[20] ^ state[15] ^ state[7] ^ state[4] ^ state[1]};
+      end
+    end
+  endfunction
+
+  // Key of the next word on a lane, from the serial stream or the word scrambler
+  function automatic logic [15:0] next_key(input int l);
+    logic [15:0] key;
+    if (!use_stream) begin
+      return scramble_step(tx_state[l]);
+    end
+    for (int i = 0; i < 16; i++) begin
+      key[i] = stream[l][16*stream_word[l] + i];
+    end
+    stream_word[l]++;
+    return key;
+  endfunction
+
+  // Every beat sent, for cases that look up delivered beats by position
+  logic [511:0] sent_log [$];
+
+  // Send a beat as one word cycle in x32 and two in x16. The loop over the cycles
+  // keeps Verilator from copying the lane loops into every caller.
   task automatic send_beat(input logic [511:0] beat);
-    logic [511:0] words;
+    logic [15:0] words [32];
+    int cycles;
+    int low;
+    int high;
     if (scoreboard_on) begin
       expected.push_back(beat);
     end
-    words = '0;
-    if (width == X32) begin
+    sent_log.push_back(beat);
+    cycles = (width == X32) ? 1 : 2;
+    for (int c = 0; c < cycles; c++) begin
       for (int l = 0; l < 32; l++) begin
-        words[16*l +: 16] = {beat[8*(l + 32) +: 8], beat[8*l +: 8]} ^ scramble_step(tx_state[l]);
-      end
-      send_word(words);
-    end else begin
-      for (int l = 0; l < 16; l++) begin
-        words[16*l +: 16] = {beat[8*(l + 16) +: 8], beat[8*l +: 8]} ^ scramble_step(tx_state[l]);
-      end
-      send_word(words);
-      for (int l = 0; l < 16; l++) begin
-        words[16*l +: 16] = {beat[8*(l + 48) +: 8], beat[8*(l + 32) +: 8]} ^ scramble_step(tx_state[l]);
+        low = (width == X32) ? l : l + 32 * c;
+        high = (width == X32) ? l + 32 : l + 16 + 32 * c;
+        words[l] = (width == X32 || l < 16) ? {beat[8*high +: 8], beat[8*low +: 8]} ^ next_key(l) : 16'h0000;
       end
       send_word(words);
     end
@@ -308,15 +344,36 @@ module tb_rx;
     end
   endtask
 
+  // Wait until the buffer takes words again
+  int open_wait;
+  int longest_flush = 0;
+
+  task automatic wait_open(input int limit);
+    open_wait = 0;
+    while (!(ready && !dut.flush_request) && open_wait < limit) begin
+      @(negedge clk_core);
+      open_wait++;
+    end
+  endtask
+
+  // The partner starts to send only after the answer has crossed the sideband,
+  // so wait for any buffer flush that the entry starts
   task automatic enter_active();
     @(negedge clk_core);
     reseed <= 1'b1;
     deliver <= 1'b1;
     for (int l = 0; l < 32; l++) begin
       tx_state[l] = spec_seed(l);
+      stream_word[l] = 0;
     end
     @(negedge clk_core);
     reseed <= 1'b0;
+    core_cycles(2);
+    wait_open(60);
+    check(open_wait + 3 <= 20, $sformatf("buffer open %0d cycles after the entry to Active", open_wait + 3));
+    if (open_wait + 3 > longest_flush) begin
+      longest_flush = open_wait + 3;
+    end
   endtask
 
   task automatic leave_active();
@@ -332,6 +389,7 @@ module tb_rx;
     fail_b_vld <= (b >= 0);
     fail_b <= (b >= 0) ? 6'(b) : 6'd0;
     core_cycles(8);
+    refresh_map();
   endtask
 
   // Monitor the RDI: data, flit cadence and latency from the buffer read
@@ -357,6 +415,26 @@ module tb_rx;
   int ready_low_cycles = 0;
   bit ready_last = 1'b0;
   logic [511:0] want;
+
+  // Delivered beats looked up in the sent log, in order and at their place in the flit
+  bit hunt_on = 1'b0;
+  bit hunt_found;
+  bit hunt_cut = 1'b0;
+  int hunt_next = 0;
+  int hunt_base = 0;
+  int hunt_beat = 0;
+  int hunt_bad = 0;
+  int hunt_after_cut = 0;
+
+  task automatic hunt_start();
+    hunt_next = sent_log.size();
+    hunt_base = sent_log.size();
+    hunt_beat = 0;
+    hunt_bad = 0;
+    hunt_after_cut = 0;
+    hunt_cut = 1'b0;
+    hunt_on = 1'b1;
+  endtask
 
   // Outputs count only once the core domain has been reset
   always @(posedge clk_core) begin
@@ -400,6 +478,22 @@ module tb_rx;
     end
     if (core_rst_n && pl_valid && !deliver_last) begin
       outside_active++;
+    end
+    if (core_rst_n && pl_valid && hunt_on) begin
+      hunt_found = 1'b0;
+      for (int i = hunt_next; i < sent_log.size() && !hunt_found; i++) begin
+        if (sent_log[i] == pl_data && (i - hunt_base) % 4 == hunt_beat) begin
+          hunt_found = 1'b1;
+          hunt_next = i + 1;
+        end
+      end
+      hunt_beat = (hunt_beat + 1) % 4;
+      if (!hunt_found) begin
+        hunt_bad++;
+      end
+      if (hunt_cut) begin
+        hunt_after_cut++;
+      end
     end
     deliver_last = deliver;
     if (core_rst_n && order_watch && dut.r1_valid) begin
@@ -452,7 +546,8 @@ module tb_rx;
     $display("[rx] %s: %0d beats, latency %0d", name, delivered - mark_delivered, latency_seen);
   endtask
 
-  // Pattern phase with errors injected at fixed places
+  // Pattern phase with errors injected at fixed places. Lane 16 carries no
+  // position without a failure, so its errors must not be counted.
   function automatic bit inject(input int p, input int word);
     if (word >= COMPARE_BEATS) return (p == 5);
     if (p == 3) return word < 5;
@@ -468,25 +563,27 @@ module tb_rx;
     case (p)
       0: return 1;
       3: return 5;
-      16: return 3;
       20: return 255;
       33: return 1;
       default: return 0;
     endcase
   endfunction
 
-  task automatic send_pattern(input bit with_errors);
+  task automatic send_pattern(input bit with_errors, input int words = COMPARE_BEATS + 8);
     logic [15:0] position_word [32];
     logic [543:0] lanes;
     for (int q = 0; q < 32; q++) begin
       pattern_state[q] = spec_seed(q);
     end
-    for (int w = 0; w < COMPARE_BEATS + 8; w++) begin
+    for (int w = 0; w < words; w++) begin
       for (int q = 0; q < 32; q++) begin
         position_word[q] = scramble_step(pattern_state[q]);
       end
+      lanes = random_lanes();
       for (int p = 0; p < 34; p++) begin
-        lanes[16*p +: 16] = position_word[pattern_position(p)];
+        if (physical_position[p] >= 0) begin
+          lanes[16*p +: 16] = position_word[physical_position[p]];
+        end
         if (with_errors && inject(p, w)) begin
           lanes[16*p +: 16] = lanes[16*p +: 16] ^ (16'h0001 << (w % 16));
         end
@@ -496,6 +593,70 @@ module tb_rx;
     rx_idle(20);
   endtask
 
+  // Pattern through the repair shift of the receive map on all 32 positions, with
+  // every word of one lane corrupted. Lanes without a position carry noise.
+  task automatic send_repaired_pattern(input int bad_lane);
+    logic [15:0] position_word [32];
+    logic [543:0] lanes;
+    for (int q = 0; q < 32; q++) begin
+      pattern_state[q] = spec_seed(q);
+    end
+    for (int w = 0; w < COMPARE_BEATS + 8; w++) begin
+      for (int q = 0; q < 32; q++) begin
+        position_word[q] = scramble_step(pattern_state[q]);
+      end
+      lanes = random_lanes();
+      for (int p = 0; p < 34; p++) begin
+        if (physical_position[p] >= 0) begin
+          lanes[16*p +: 16] = position_word[physical_position[p]];
+        end
+        if (p == bad_lane) begin
+          lanes[16*p +: 16] = lanes[16*p +: 16] ^ 16'h0100;
+        end
+      end
+      send_lanes(lanes, 16'h0F0F);
+    end
+    rx_idle(20);
+  endtask
+
+  task automatic compare_repaired(input string name, input logic [1:0] new_width, input int a, input int b, input int bad_lane);
+    int bad_counts;
+    int bad_fails;
+    bit want_fail;
+    configure(new_width, a, b);
+    for (int phase = 0; phase < ((COMPARE_LANES < 34) ? 2 : 1); phase++) begin
+      @(negedge clk_core);
+      compare_phase <= phase[0];
+      compare_start <= 1'b1;
+      @(negedge clk_core);
+      compare_start <= 1'b0;
+      core_cycles(2);
+      wait_open(60);
+      send_repaired_pattern(bad_lane);
+      for (int i = 0; i < 200 && !compare_done; i++) begin
+        @(negedge clk_core);
+      end
+      check(compare_done, {name, ": compare_done"});
+    end
+    bad_counts = 0;
+    bad_fails = 0;
+    for (int p = 0; p < 34; p++) begin
+      want_fail = (p == bad_lane) && (physical_position[p] >= 0);
+      if (compare_fail[p] != want_fail) begin
+        bad_fails++;
+        if (bad_fails <= 4) begin
+          $display("[rx] %s: lane %0d fail %0d, count %0d", name, p, compare_fail[p], error_counts[8*p +: 8]);
+        end
+      end
+      if (!want_fail && error_counts[8*p +: 8] != 8'd0) begin
+        bad_counts++;
+      end
+    end
+    check(bad_fails == 0, {name, ": failed lanes"});
+    check(bad_counts == 0, {name, ": error counts of good and masked lanes"});
+    $display("[rx] %s: %0d lanes reported wrongly", name, bad_fails);
+  endtask
+
   task automatic compare_phase_run(input bit phase, input bit with_errors);
     @(negedge clk_core);
     compare_phase <= phase;
@@ -503,6 +664,8 @@ module tb_rx;
     @(negedge clk_core);
     compare_start <= 1'b0;
     check(!compare_done, "compare_done low after start");
+    core_cycles(2);
+    wait_open(60);
     send_pattern(with_errors);
     for (int i = 0; i < 200 && !compare_done; i++) begin
       @(negedge clk_core);
@@ -563,7 +726,7 @@ module tb_rx;
     rx_idle(30);
   endtask
 
-  task automatic wait_ready(input int limit, input string name, input int drops, input int low_from);
+  task automatic wait_ready(input int limit, input string name, input int drops_from, input int low_from, input int drops = 1);
     int waited;
     waited = 0;
     while (!ready && waited < limit) begin
@@ -571,7 +734,7 @@ module tb_rx;
       waited++;
     end
     check(ready, {name, ": ready returns"});
-    check(ready_drops == drops, {name, ": ready fell once"});
+    check(ready_drops - drops_from == drops, {name, ": ready fell as often as the resets"});
     $display("[rx] %s: ready low for %0d cycles", name, ready_low_cycles - low_from);
   endtask
 
@@ -586,6 +749,29 @@ module tb_rx;
       rst_rx_pin = 1'b0;
       repeat (3) @(negedge clk_rx);
       rst_rx_pin = 1'b1;
+    end
+  end
+
+  // Mark delivery as cut a few cycles after the receive reset asserts
+  event cut_watch_request;
+
+  initial begin
+    forever begin
+      @(cut_watch_request);
+      @(negedge rx_rst_n);
+      core_cycles(6);
+      hunt_cut = 1'b1;
+    end
+  end
+
+  // Receive reset some 50 words into a pattern phase
+  event late_rx_reset_request;
+
+  initial begin
+    forever begin
+      @(late_rx_reset_request);
+      repeat (50) @(negedge clk_rx);
+      -> rx_reset_request;
     end
   end
 
@@ -623,9 +809,11 @@ module tb_rx;
     int mark;
     int overflow_in_case;
     int low_mark;
+    int drops_mark;
     logic [33:0] want_match;
 
     $display("[rx] COMPARE_LANES %0d", COMPARE_LANES);
+    refresh_map();
 
     // Power-up with clk_rx stopped
     #1;
@@ -645,8 +833,9 @@ module tb_rx;
     check(!$isunknown({ready, pl_valid, overflow, valid_error, reset_seen, compare_done, compare_fail, laneid_done}),
           "clk_rx stopped: control outputs known");
     low_mark = ready_low_cycles;
+    drops_mark = ready_drops;
     rx_running = 1'b1;
-    wait_ready(60, "clk_rx started", 0, low_mark);
+    wait_ready(60, "clk_rx started", drops_mark, low_mark, 0);
     check(reset_seen_pulses == 0, "no reset_seen at power-up");
 
     // x32 traffic, back to back and a short burst
@@ -706,13 +895,14 @@ module tb_rx;
     // Receive reset in mid-traffic, then traffic at once
     mark = reset_seen_pulses;
     low_mark = ready_low_cycles;
+    drops_mark = ready_drops;
     -> rx_reset_request;
     send_flits(4);
     scoreboard_on = 1'b0;
     rx_idle(10);
     clear_monitor();
     check(reset_seen_pulses - mark == 1, "reset_seen pulse on a receive reset");
-    wait_ready(60, "receive reset", 1, low_mark);
+    wait_ready(60, "receive reset", drops_mark, low_mark);
     scoreboard_on = 1'b1;
     enter_active();
     data_case("x32 after receive reset", 3);
@@ -720,13 +910,14 @@ module tb_rx;
     // Core reset in mid-traffic
     mark = reset_seen_pulses;
     low_mark = ready_low_cycles;
+    drops_mark = ready_drops;
     -> core_reset_request;
     send_flits(3);
     scoreboard_on = 1'b0;
     rx_idle(10);
     clear_monitor();
     check(reset_seen_pulses == mark, "no reset_seen on a core reset");
-    wait_ready(60, "core reset", 2, low_mark);
+    wait_ready(60, "core reset", drops_mark, low_mark);
     scoreboard_on = 1'b1;
     enter_active();
     data_case("x32 after core reset", 3);
@@ -735,6 +926,7 @@ module tb_rx;
     leave_active();
     mark = reset_seen_pulses;
     low_mark = ready_low_cycles;
+    drops_mark = ready_drops;
     rst_core_pin = 1'b0;
     core_cycles(3);
     rst_core_pin = 1'b1;
@@ -747,7 +939,7 @@ module tb_rx;
     check(!ready, "clk_rx stopped in the handshake: not ready");
     rx_running = 1'b1;
     clear_monitor();
-    wait_ready(60, "clk_rx stopped in the handshake", 3, low_mark);
+    wait_ready(60, "clk_rx stopped in the handshake", drops_mark, low_mark);
     enter_active();
     data_case("x32 after a stopped handshake", 2);
 
@@ -771,13 +963,14 @@ module tb_rx;
     overflow_in_case = overflow_pulses;
     mark = reset_seen_pulses;
     low_mark = ready_low_cycles;
+    drops_mark = ready_drops;
     rst_rx_pin = 1'b0;
     repeat (3) @(negedge clk_rx);
     rst_rx_pin = 1'b1;
     rx_idle(10);
     clear_monitor();
     check(reset_seen_pulses - mark == 1, "reset_seen after overflow recovery");
-    wait_ready(60, "overflow recovery", 4, low_mark);
+    wait_ready(60, "overflow recovery", drops_mark, low_mark);
     scoreboard_on = 1'b1;
     enter_active();
     data_case("x32 after overflow", 2);
@@ -818,9 +1011,90 @@ module tb_rx;
     check(laneid_done, "laneid_done swapped");
     check(laneid_match == '0 && laneid_swap == want_match, "lane ID swapped, lane 7 corrupted");
 
+    // Compare through the repair shift of the receive map
+    leave_active();
+    compare_repaired("compare through repair, lane 5 failed", X32, 5, -1, -1);
+    compare_repaired("compare through repair, lanes 3 and 25 failed, lane 7 bad", X32, 3, 25, 7);
+    compare_repaired("compare through repair, lanes 16 and 17 failed", X32, 16, 17, -1);
+    compare_repaired("compare through repair, x16 high, lanes 20 and 30 failed, lane 21 bad", X16_HIGH, 20, 30, 21);
+
+    // Scrambler advance per lane word, against the serial streams
+    build_streams();
+    use_stream = 1'b1;
+    leave_active();
+    configure(X16_LOW, -1, -1);
+    enter_active();
+    data_case("x16 low against the serial stream", 6);
+    leave_active();
+    configure(X16_HIGH, 3, 30);
+    enter_active();
+    data_case("x16 high against the serial stream", 6);
+    leave_active();
+    configure(X32, -1, -1);
+    enter_active();
+    data_case("x32 against the serial stream", 6);
+    use_stream = 1'b0;
+    leave_active();
+    enter_active();
+
+    // Receive reset in Active while the partner goes on sending until it stalls
+    data_case("x32 before a receive reset", 2);
+    scoreboard_on = 1'b0;
+    hunt_start();
+    -> rx_reset_request;
+    -> cut_watch_request;
+    send_flits(150);
+    rx_idle(40);
+    hunt_on = 1'b0;
+    check(hunt_bad == 0, "receive reset while the partner sends: every delivered beat in place");
+    check(hunt_after_cut == 0, "receive reset while the partner sends: nothing delivered after the reset");
+    $display("[rx] receive reset while the partner sends: %0d beats out of place, %0d after the reset", hunt_bad, hunt_after_cut);
+    leave_active();
+    laneid_run(1'b0, -1);
+    check(laneid_done && laneid_match == '1, "lane ID after a receive reset in Active");
+    clear_monitor();
+    scoreboard_on = 1'b1;
+    enter_active();
+    data_case("x32 after the retrain", 3);
+
+    // Receive reset in a pattern phase, then data with the flit count in step
+    leave_active();
+    @(negedge clk_core);
+    compare_phase <= 1'b0;
+    compare_start <= 1'b1;
+    @(negedge clk_core);
+    compare_start <= 1'b0;
+    core_cycles(2);
+    wait_open(60);
+    -> late_rx_reset_request;
+    send_pattern(1'b0, 400);
+    for (int i = 0; i < 200 && !compare_done; i++) begin
+      @(negedge clk_core);
+    end
+    check(compare_done, "receive reset in a pattern phase: compare_done");
+    clear_monitor();
+    enter_active();
+    data_case("x32 after a receive reset in a pattern phase", 3);
+
+    // Core reset while the partner goes on sending, after a lane ID check so that
+    // a fault of the previous case does not carry over
+    leave_active();
+    laneid_run(1'b0, -1);
+    enter_active();
+    data_case("x32 before a core reset", 2);
+    scoreboard_on = 1'b0;
+    -> core_reset_request;
+    send_flits(150);
+    rx_idle(20);
+    clear_monitor();
+    scoreboard_on = 1'b1;
+    enter_active();
+    data_case("x32 after a core reset while the partner sent", 3);
+
     check(overflow_pulses == overflow_in_case, "overflow only in the overflow case");
     check(valid_error_pulses == 1, "valid_error only on the bad valid word");
 
+    $display("[rx] longest flush on entry to Active: %0d cycles", longest_flush);
     $display("[rx] %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "receive unit test failed");

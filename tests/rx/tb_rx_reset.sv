@@ -11,6 +11,7 @@ module tb_rx_reset;
   logic rst_rx_pin = 1'b1;
   logic core_rst_n;
   logic rx_rst_n;
+  logic rx_rst_async_n;
   logic ready;
   logic reset_seen;
   logic overflow;
@@ -40,12 +41,14 @@ module tb_rx_reset;
     .clk(clk_rx),
     .rst_in_n(rst_rx_pin),
     .test_mode(1'b0),
-    .rst_out_n(rx_rst_n)
+    .rst_out_n(rx_rst_n),
+    .rst_async_n(rx_rst_async_n)
   );
 
   lphy_rx dut (
     .clk_rx(clk_rx),
     .rx_rst_n(rx_rst_n),
+    .rx_rst_async_n(rx_rst_async_n),
     .clk_core(clk_core),
     .core_rst_n(core_rst_n),
     .scan_en(1'b0),

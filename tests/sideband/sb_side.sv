@@ -44,6 +44,7 @@ module sb_side #(
   logic [31:0] pl_cfg;
   logic pl_cfg_vld;
   logic pl_cfg_crd;
+  logic pl_cfg_rdy;
   logic sbinit_start;
   logic sbinit_done;
   logic train_out_vld = 1'b0;
@@ -75,6 +76,7 @@ module sb_side #(
     .pl_cfg(pl_cfg),
     .pl_cfg_vld(pl_cfg_vld),
     .pl_cfg_crd(pl_cfg_crd),
+    .pl_cfg_rdy(pl_cfg_rdy),
     .sbinit_start(sbinit_start),
     .sbinit_done(sbinit_done),
     .train_out_vld(train_out_vld),
@@ -189,7 +191,7 @@ module sb_side #(
   int owed = 4;
 
   always @(negedge clk_core) begin
-    if (!core_rst_n) begin
+    if (!pl_cfg_rdy) begin
       word_count = 0;
       owed = 4;
     end else begin
@@ -219,7 +221,7 @@ module sb_side #(
   bit gaps = 1'b0;
 
   always @(negedge clk_core) begin
-    if (!core_rst_n) begin
+    if (!pl_cfg_rdy) begin
       credits_given = 0;
       credits_used = 0;
     end else if (pl_cfg_crd) begin

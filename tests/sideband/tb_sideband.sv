@@ -196,6 +196,28 @@ module tb_sideband;
     end
   endtask
 
+  // Read the send credits of a die by ring
+  function automatic int credits(input int die, input int ring);
+    if (die == 0) begin
+      case (ring)
+        SB_RING_TRAIN: return int'(a.u_sideband.u_credits.g_ring[SB_RING_TRAIN].send_q);
+        SB_RING_COMPLETION: return int'(a.u_sideband.u_credits.g_ring[SB_RING_COMPLETION].send_q);
+        default: return int'(a.u_sideband.u_credits.g_ring[SB_RING_REQUEST].send_q);
+      endcase
+    end
+    case (ring)
+      SB_RING_TRAIN: return int'(b.u_sideband.u_credits.g_ring[SB_RING_TRAIN].send_q);
+      SB_RING_COMPLETION: return int'(b.u_sideband.u_credits.g_ring[SB_RING_COMPLETION].send_q);
+      default: return int'(b.u_sideband.u_credits.g_ring[SB_RING_REQUEST].send_q);
+    endcase
+  endfunction
+
+  function automatic bit loaded(input int die);
+    return credits(die, SB_RING_TRAIN) == SB_TRAIN_CREDITS
+      && credits(die, SB_RING_COMPLETION) == SB_COMPLETION_CREDITS
+      && credits(die, SB_RING_REQUEST) == SB_REQUEST_CREDITS;
+  endfunction
+
   // Compare delivered messages with what was sent
   task automatic expect_messages(input string what, ref logic [127:0] seen [$], ref logic [127:0] sent [$]);
     wait_count(what, seen, sent.size());
@@ -241,8 +263,8 @@ module tb_sideband;
     if (a.crd_pulses != 4 || b.crd_pulses != 4) begin
       fail($sformatf("pl_cfg_crd pulses after reset: %0d and %0d", a.crd_pulses, b.crd_pulses));
     end
-    if (a.u_sideband.u_credits.send_q != 32 || b.u_sideband.u_credits.send_q != 32) begin
-      fail("send credits are not 32 after initialization");
+    if (!loaded(0) || !loaded(1)) begin
+      fail("send credits are not loaded after initialization");
     end
 
     // Send training messages both ways
@@ -303,7 +325,7 @@ module tb_sideband;
     // Credits: B withholds pl_cfg credits so that its receive queue fills
     $display("Credits with the receive queue full");
     b.hold = 1'b1;
-    minimum_credits = 32;
+    minimum_credits = SB_REQUEST_CREDITS;
     fork
       begin
         for (int i = 0; i < 40; i++) begin
@@ -316,21 +338,21 @@ module tb_sideband;
       begin
         repeat (50000) begin
           wait_sb(1);
-          if (a.u_sideband.u_credits.send_q < minimum_credits) begin
-            minimum_credits = a.u_sideband.u_credits.send_q;
+          if (credits(0, SB_RING_REQUEST) < minimum_credits) begin
+            minimum_credits = credits(0, SB_RING_REQUEST);
           end
         end
       end
     join_any
-    while (a.u_sideband.u_credits.send_q != 0 && minimum_credits != 0) begin
+    while (credits(0, SB_RING_REQUEST) != 0 && minimum_credits != 0) begin
       wait_sb(1);
     end
     wait_sb(3000);
-    $display("  A credits %0d, B delivered %0d, A transmit queue %0s", a.u_sideband.u_credits.send_q, b.cfg_seen.size(), a.u_sideband.u_tx_queue.rvalid ? "not empty" : "empty");
-    if (a.u_sideband.u_credits.send_q != 0) begin
+    $display("  A request credits %0d, B delivered %0d, A request ring %0s", credits(0, SB_RING_REQUEST), b.cfg_seen.size(), a.u_sideband.u_tx_queue.pending[SB_RING_REQUEST] ? "not empty" : "empty");
+    if (credits(0, SB_RING_REQUEST) != 0) begin
       fail("sender credits did not run out");
     end
-    if (!a.u_sideband.u_tx_queue.rvalid) begin
+    if (!a.u_sideband.u_tx_queue.pending[SB_RING_REQUEST]) begin
       fail("transmit queue did not hold back the excess");
     end
     if (b.cfg_seen.size() != 4) begin
@@ -339,8 +361,8 @@ module tb_sideband;
     b.hold = 1'b0;
     expect_messages("adapter A to B", b.cfg_seen, sent);
     wait_sb(2000);
-    if (a.u_sideband.u_credits.send_q != 32) begin
-      fail($sformatf("A credits %0d after the queue drained", a.u_sideband.u_credits.send_q));
+    if (credits(0, SB_RING_REQUEST) != SB_REQUEST_CREDITS) begin
+      fail($sformatf("A request credits %0d after the queue drained", credits(0, SB_RING_REQUEST)));
     end
     if (a.link_errors != 0 || b.link_errors != 0) begin
       fail("link error during normal traffic");
@@ -403,8 +425,8 @@ module tb_sideband;
     end
     wait_sb(3000);
     b.cfg_seen.delete();
-    if (a.u_sideband.u_credits.send_q != 32 || b.u_sideband.u_credits.send_q != 32) begin
-      fail($sformatf("credits after restart %0d and %0d", a.u_sideband.u_credits.send_q, b.u_sideband.u_credits.send_q));
+    if (!loaded(0) || !loaded(1)) begin
+      fail($sformatf("request credits after restart %0d and %0d", credits(0, SB_RING_REQUEST), credits(1, SB_RING_REQUEST)));
     end
     for (int i = 0; i < 3; i++) begin
       h = header(SB_ADAPTER, 8'h22, 16'(i), 1'b1, 1'b0, 8'(i), 1'b0);

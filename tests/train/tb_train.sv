@@ -353,16 +353,22 @@ module tb_train;
     end
   end
 
-  // Forwarded clock must run in the training states and nowhere else
+  // Forwarded clock must run in the training states and in ACTIVE until the
+  // transmit side starts, which falls in the cycle of tx_reseed
   logic stallack_q [2];
   int error_pulses [2] = '{0, 0};
+  logic live_q [2] = '{1'b0, 1'b0};
 
   always @(posedge clk) begin
     for (int d = 0; d < 2; d++) begin
+      logic live;
       stallack_q[d] <= lp_stallack[d] && pl_stallreq[d];
+      live = (live_q[d] || tx_reseed[d]) && state[d] inside {LT_LINKINIT, LT_ACTIVE};
+      live_q[d] <= live && rst_n[d];
       if (rst_n[d]) begin
         if (tx_clk_run[d] != (state[d] inside {LT_MBINIT_PARAM, LT_MBINIT_LANEID, LT_MBINIT_REPAIR,
-                                               LT_MBTRAIN, LT_LINKINIT, LT_RETRAIN})) begin
+                                               LT_MBTRAIN, LT_LINKINIT, LT_RETRAIN}
+                              || (state[d] == LT_ACTIVE && !live))) begin
           fail($sformatf("die %0d tx_clk_run %0d in state %0d", d, tx_clk_run[d], state[d]));
         end
         if (tx_accept[d] && (pl_state_sts[d] != RDI_ACTIVE || stallack_q[d])) begin
@@ -375,6 +381,45 @@ module tb_train;
           fail($sformatf("die %0d reported a sideband or correctable error", d));
         end
       end
+    end
+  end
+
+  // RDI status by training state, Retrain in the mainband states only after RETRAIN
+  logic retraining [2] = '{1'b0, 1'b0};
+  logic [3:0] status_state_q [2] = '{LT_RESET, LT_RESET};
+  int status_errors = 0;
+
+  function automatic logic [3:0] expected_status(input logic [3:0] lt, input logic again);
+    case (lt)
+      LT_RESET, LT_SBINIT: return RDI_RESET;
+      LT_ACTIVE: return RDI_ACTIVE;
+      LT_L1: return RDI_L1;
+      LT_L2: return RDI_L2;
+      LT_RETRAIN: return RDI_RETRAIN;
+      LT_TRAINERROR: return RDI_LINKERROR;
+      default: return again ? RDI_RETRAIN : RDI_RESET;
+    endcase
+  endfunction
+
+  always @(posedge clk) begin
+    for (int d = 0; d < 2; d++) begin
+      logic [3:0] want;
+      if (!rst_n[d] || state[d] inside {LT_RESET, LT_TRAINERROR, LT_ACTIVE}) begin
+        retraining[d] = 1'b0;
+      end
+      if (state[d] == LT_RETRAIN) begin
+        retraining[d] = 1'b1;
+      end
+      want = expected_status(state[d], retraining[d]);
+
+      // The first cycle of ACTIVE still shows the status of LINKINIT
+      if (rst_n[d] && pl_state_sts[d] != want && !(state[d] == LT_ACTIVE && status_state_q[d] == LT_LINKINIT)) begin
+        status_errors++;
+        if (status_errors <= 5) begin
+          fail($sformatf("die %0d pl_state_sts %h in state %0d, expected %h", d, pl_state_sts[d], state[d], want));
+        end
+      end
+      status_state_q[d] <= state[d];
     end
   end
 
@@ -885,6 +930,51 @@ module tb_train;
     $display("transmit starts in LINKINIT %0d, in ACTIVE %0d", start_in_linkinit, start_in_active);
   endtask
 
+
+  // The status of the mainband states reads Reset on the first training and
+  // Retrain after RETRAIN, which the monitor above checks in every cycle
+  task automatic test_status_first_training();
+    int seen_linkinit;
+    lp_state_req[0] = RDI_ACTIVE;
+    wait_both(LT_LINKINIT, 60000, "LINKINIT");
+    if (pl_state_sts[0] != RDI_RESET || pl_state_sts[1] != RDI_RESET) begin
+      fail($sformatf("LINKINIT of the first training reads %h and %h, expected Reset", pl_state_sts[0], pl_state_sts[1]));
+    end
+    lp_state_req[1] = RDI_ACTIVE;
+    wait_both(LT_ACTIVE, 60000, "Active");
+    wait_accept(1000, "bring-up");
+    pulse(retrain, 0);
+    wait_both(LT_RETRAIN, 20000, "RETRAIN");
+    lp_state_req[1] = RDI_NOP;
+    wait_state(1, LT_LINKINIT, 60000, "LINKINIT after RETRAIN");
+    if (pl_state_sts[1] != RDI_RETRAIN) begin
+      fail($sformatf("LINKINIT after RETRAIN reads %h, expected Retrain", pl_state_sts[1]));
+    end
+    lp_state_req[1] = RDI_ACTIVE;
+    wait_both(LT_ACTIVE, 60000, "Active after retrain");
+    if (status_errors != 0) begin
+      fail($sformatf("%0d cycles with the wrong status", status_errors));
+    end
+  endtask
+
+  // Die 1 sends its LINKINIT and then withdraws its request for Active, so die 0
+  // enters ACTIVE and never gets the response to its own LINKINIT
+  task automatic test_linkinit_timeout();
+    timeout[0] = 24'd5000;
+    timeout[1] = 24'd5000;
+    lp_state_req[1] = RDI_ACTIVE;
+    wait_both(LT_LINKINIT, 60000, "LINKINIT");
+    repeat (3 * LATENCY) @(posedge clk);
+    lp_state_req[1] = RDI_NOP;
+    lp_state_req[0] = RDI_ACTIVE;
+    wait_state(0, LT_ACTIVE, 2000, "ACTIVE on die 0");
+    if (tx_accept[0] || tx_mode[0] == TXMODE_DATA) begin
+      fail("die 0 started to send without the response to its LINKINIT");
+    end
+    wait_state(0, LT_TRAINERROR, 7000, "TRAINERROR on die 0 after the timeout");
+    wait_state(1, LT_TRAINERROR, 2000, "TRAINERROR on die 1 after the ERROR message");
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test)) begin
       test = "bring_up";
@@ -909,6 +999,8 @@ module tb_train;
       "unexpected": test_unexpected();
       "step_back_to_back": test_back_to_back();
       "linkinit_split": test_linkinit_split();
+      "status_first_training": test_status_first_training();
+      "linkinit_timeout": test_linkinit_timeout();
       default: fail($sformatf("unknown test %s", test));
     endcase
     repeat (10) @(posedge clk);

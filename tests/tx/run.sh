@@ -18,3 +18,7 @@ verilator --binary --timing -j 2 --x-initial unique -Wno-fatal -Wno-lint -Wno-st
 # Run it
 echo "running tb_lphy_tx"
 "$out/Vtb_lphy_tx" +verilator+rand+reset+2
+
+# Check the data path model against the same rules
+echo "running the model check"
+python3 tests/tx/model_check.py

@@ -140,21 +140,20 @@ module tb_lphy_tx;
     end
   endfunction
 
-  function automatic int default_position(int lane);
-    if (lane < 16) begin
-      return lane;
-    end
-    if (lane < 18) begin
-      return lane - 1;
-    end
-    return lane - 2;
-  endfunction
-
   // Lanes that carry a position in use
   function automatic logic [33:0] data_enables();
     logic [33:0] enables;
     for (int lane = 0; lane < 34; lane++) begin
       enables[lane] = placement[lane] >= 0 && source[placement[lane]] >= 0;
+    end
+    return enables;
+  endfunction
+
+  // Lanes that carry a position after repair, whatever the width
+  function automatic logic [33:0] pattern_enables();
+    logic [33:0] enables;
+    for (int lane = 0; lane < 34; lane++) begin
+      enables[lane] = placement[lane] >= 0;
     end
     return enables;
   endfunction
@@ -173,14 +172,15 @@ module tb_lphy_tx;
     end
   endtask
 
-  // Put one cycle of logical lane words on the expected physical lanes
+  // Put one cycle of logical lane words on the expected physical lanes. A pattern
+  // goes through the repair shift on all 32 positions, and lanes without a position are idle.
   function automatic void expect_words(int at, logic [15:0] words [32], bit pattern);
     logic [543:0] lanes;
     int position;
     lanes = '0;
     for (int lane = 0; lane < 34; lane++) begin
-      position = pattern ? default_position(lane) : placement[lane];
-      if (pattern) begin
+      position = placement[lane];
+      if (pattern && position >= 0) begin
         lanes[16*lane +: 16] = words[lane_at(position, X32, reversed)];
       end else if (position >= 0 && source[position] >= 0) begin
         lanes[16*lane +: 16] = words[source[position]];
@@ -219,7 +219,7 @@ module tb_lphy_tx;
     free_run_at[edge_number] = free_run;
     clk_run_at[edge_number] = clk_run;
     clk_idle_at[edge_number] = int'(clk_idle);
-    enables_at[edge_number] = (sent == DATA) ? data_enables() : (sent == IDLE) ? 34'h0 : {34{1'b1}};
+    enables_at[edge_number] = (sent == DATA) ? data_enables() : (sent == PATTERN) ? pattern_enables() : (sent == IDLE) ? 34'h0 : {34{1'b1}};
 
     if (!rst_n) begin
       for (int at = edge_number; at < CYCLES; at++) begin
@@ -428,6 +428,95 @@ module tb_lphy_tx;
     end
   endtask
 
+  // Serial scrambling stream of each logical lane, one bit per unit interval
+  localparam int STREAM_WORDS = 64;
+  bit stream [32][16*STREAM_WORDS];
+  int stream_words [34];
+  bit stream_watch = 1'b0;
+  int stream_errors = 0;
+
+  function automatic void build_streams();
+    logic [22:0] state;
+    for (int lane = 0; lane < 32; lane++) begin
+      state = seed_of(lane);
+      for (int interval = 0; interval < 16*STREAM_WORDS; interval++) begin
+        stream[lane][interval] = state[22];
+        state = {state[21:0], state[22] ^ state[20] ^ state[15] ^ state[7] ^ state[4] ^ state[1]};
+      end
+    end
+  endfunction
+
+  // Word k of a lane on the wire must carry unit intervals 16k to 16k+15 of its stream
+  always @(negedge clk) begin
+    int position;
+    int lane;
+    int word;
+    if (stream_watch && tx_valid == 16'h0F0F) begin
+      for (int physical = 0; physical < 34; physical++) begin
+        position = placement[physical];
+        lane = (position >= 0) ? source[position] : -1;
+        if (lane >= 0) begin
+          word = stream_words[physical];
+          for (int bit_index = 0; bit_index < 16 && word < STREAM_WORDS; bit_index++) begin
+            if (tx_data[16*physical + bit_index] !== stream[lane][16*word + bit_index]) begin
+              stream_errors++;
+              if (stream_errors <= 4) begin
+                fail($sformatf("stream: physical lane %0d word %0d bit %0d differs from UI %0d of lane %0d", physical, word, bit_index, 16*word + bit_index, lane));
+              end
+            end
+          end
+          stream_words[physical]++;
+        end
+      end
+    end
+  end
+
+  // Send zero beats in one width and check the wire against the serial streams
+  task automatic run_stream(string name, int link_width, bit link_reversed, int count);
+    int sent;
+    $display("stream: %s", name);
+    mode = 2'(IDLE);
+    accept = 1'b0;
+    wait_cycles(6);
+    configure(link_width, link_reversed, -1, -1);
+    wait_cycles(3);
+    for (int physical = 0; physical < 34; physical++) begin
+      stream_words[physical] = 0;
+    end
+    stream_errors = 0;
+    stream_watch = 1'b1;
+    mode = 2'(DATA);
+    reseed = 1'b1;
+    accept = 1'b1;
+    tick();
+    reseed = 1'b0;
+    sent = 0;
+    while (sent < count) begin
+      lp_valid = 1'b1;
+      lp_irdy = 1'b1;
+      lp_data = '0;
+      #0.1;
+      if (pl_trdy) begin
+        sent++;
+      end
+      tick();
+    end
+    lp_valid = 1'b0;
+    lp_irdy = 1'b0;
+    accept = 1'b0;
+    while (!empty) begin
+      tick();
+    end
+    wait_cycles(2);
+    stream_watch = 1'b0;
+    for (int physical = 0; physical < 34; physical++) begin
+      if (placement[physical] >= 0 && source[placement[physical]] >= 0 && stream_words[physical] != count * (link_width == X32 ? 1 : 2)) begin
+        fail($sformatf("stream: physical lane %0d sent %0d words for %0d beats", physical, stream_words[physical], count));
+      end
+    end
+    $display("stream: %s, %0d words on lane 0, %0d bits differ", name, stream_words[0], stream_errors);
+  endtask
+
   // Check pl_trdy against the rule of the previous edge
   bit ready_expected = 1'b0;
   always @(negedge clk) begin
@@ -479,6 +568,12 @@ module tb_lphy_tx;
     run_data("x16 high reversed", X16_HIGH, 1'b1, 14, 33, 24);
     run_data("x16 low, lanes 4 and 9 failed", X16_LOW, 1'b0, 4, 9, 16);
 
+    // Scrambler advance per lane word, against the serial streams
+    build_streams();
+    run_stream("x16 low", X16_LOW, 1'b0, 24);
+    run_stream("x16 high reversed", X16_HIGH, 1'b1, 24);
+    run_stream("x32", X32, 1'b0, 24);
+
     $display("forwarded clock idle timing");
     for (int idle = 0; idle < 4; idle++) begin
       clk_idle = 8'(idle * 3);
@@ -504,6 +599,27 @@ module tb_lphy_tx;
       fail("tx_clk_en set in idle mode");
     end
 
+    // Patterns go through the repair shift
+    $display("pattern through repair, lane 5 failed");
+    configure(X32, 1'b0, 5, -1);
+    wait_cycles(3);
+    mode = 2'(PATTERN);
+    reseed = 1'b1;
+    tick();
+    reseed = 1'b0;
+    wait_cycles(24);
+    mode = 2'(IDLE);
+    wait_cycles(8);
+    configure(X16_LOW, 1'b0, 4, 9);
+    wait_cycles(3);
+    mode = 2'(PATTERN);
+    reseed = 1'b1;
+    tick();
+    reseed = 1'b0;
+    wait_cycles(16);
+    mode = 2'(IDLE);
+    wait_cycles(8);
+
     $display("pattern");
     configure(X32, 1'b1, 5, 30);
     wait_cycles(3);
@@ -516,7 +632,9 @@ module tb_lphy_tx;
     tick();
     reseed = 1'b0;
     wait_cycles(20);
-    configure(X16_HIGH, 1'b1, -1, -1);
+
+    // Width does not change a pattern, so it can change in mid-pattern
+    configure(X16_HIGH, 1'b1, 5, 30);
     wait_cycles(20);
     mode = 2'(IDLE);
     wait_cycles(8);

@@ -33,6 +33,7 @@ module xprop_tb;
   wire [31:0] pl_cfg;
   wire pl_cfg_vld;
   wire pl_cfg_crd;
+  wire pl_cfg_rdy;
   wire [543:0] tx_data;
   wire [15:0] tx_valid;
   wire [15:0] tx_rvalid;
@@ -91,6 +92,7 @@ module xprop_tb;
     .pl_cfg(pl_cfg),
     .pl_cfg_vld(pl_cfg_vld),
     .pl_cfg_crd(pl_cfg_crd),
+    .pl_cfg_rdy(pl_cfg_rdy),
     .tx_data(tx_data),
     .tx_valid(tx_valid),
     .tx_rvalid(tx_rvalid),
@@ -146,6 +148,7 @@ module xprop_tb;
       check_output("pl_wake_ack", pl_wake_ack, 1);
       check_output("pl_cfg_vld", pl_cfg_vld, 1);
       check_output("pl_cfg_crd", pl_cfg_crd, 1);
+      check_output("pl_cfg_rdy", pl_cfg_rdy, 1);
       check_output("tx_valid", tx_valid, 16);
       check_output("tx_rvalid", tx_rvalid, 16);
       check_output("tx_track", tx_track, 16);

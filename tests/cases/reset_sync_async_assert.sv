@@ -1,0 +1,24 @@
+// Planted fault for the reset edge test: the reset asserts straight into the domain
+
+module lphy_reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  output logic rst_out_n,
+  output logic rst_async_n
+);
+
+  logic [1:0] stage;
+
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stage <= 2'b00;
+    end else begin
+      stage <= {stage[0], 1'b1};
+    end
+  end
+
+  assign rst_out_n = test_mode ? rst_in_n : stage[1];
+  assign rst_async_n = rst_out_n;
+
+endmodule
