@@ -831,8 +831,9 @@ module lphy_tb;
     if (partner.transmitter.sent.size() > 0) fail($sformatf("%0d beats sent by the partner never delivered", partner.transmitter.sent.size()));
     $display("run %s: %0d transmit and %0d receive beats checked, %0d and %0d lost in resets, %0d clock idle checks",
              test_name, tx_checked, rx_checked, tx_lost, rx_lost, clk_idle_checked);
-    $display("run %s: %0d transmit starts, %0d flits cut where the state left Active", test_name, transmit_starts,
-             adapter.flits_cut);
+    $display("run %s: %0d transmit starts, %0d flits cut where the state left Active, %0d by a receive reset, %0d beats discarded",
+             test_name, transmit_starts, adapter.flits_cut, adapter.flits_cut_by_rx_reset, adapter.beats_discarded);
+    if (adapter.flit_beats.size() > 0) fail($sformatf("%0d beats of an unfinished flit delivered at the end", adapter.flit_beats.size()));
     $display("run %s: %0.1f us simulated", test_name, $realtime / 1000.0);
     if (error_count == 0 && tx_checked + rx_checked > 0) begin
       $display("BENCH PASS");
@@ -1124,6 +1125,7 @@ module lphy_tb;
     wait_rx_edges(1, "receive reset");
     #(0.3);
     rst_rx_n = 0;
+    if (!adapter.receive_reset()) fail("no flit in delivery when rst_rx_n fell");
     wait_rx_edges(3, "receive reset");
     #(0.3);
     rst_rx_n = 1;

@@ -46,6 +46,7 @@ module lphy_tb_adapter
 
   localparam realtime DRIVE_DELAY = 0.2;
   localparam logic [3:0] STATE_ACTIVE = 4'h1;
+  localparam int RX_RESET_CUT_EDGES = 4;
 
   // Beats to send, accepted and delivered
   logic [511:0] pending[$];
@@ -67,7 +68,12 @@ module lphy_tb_adapter
   int beat_in_flit = 0;
   bit stall_seen = 0;
   int delivered_in_flit = 0;
+  beat_t flit_beats[$];
   int flits_cut = 0;
+  int flits_cut_by_rx_reset = 0;
+  int beats_discarded = 0;
+  bit rx_reset_quiet = 0;
+  int rx_reset_edges = 0;
   longint last_delivery = 0;
   longint stallack_cycle = -1;
   longint last_accept = -10;
@@ -113,8 +119,24 @@ module lphy_tb_adapter
   task automatic drop_partial_flit();
     repeat ((4 - beat_in_flit) % 4) if (pending.size() > 0) void'(pending.pop_front());
     beat_in_flit = 0;
-    delivered_in_flit = 0;
+    discard_flit();
   endtask
+
+  // Discard the beats of a flit that ended early
+  function automatic void discard_flit();
+    beats_discarded += flit_beats.size();
+    flit_beats.delete();
+    delivered_in_flit = 0;
+  endfunction
+
+  // Note a reset of clk_rx alone. In Active the DUT may deliver beats at the first four edges after it, while
+  // the core side learns of the reset, and none after that while the state stays Active, so a flit can end short.
+  function automatic bit receive_reset();
+    if (in_reset || pl_state_sts != STATE_ACTIVE) return 0;
+    rx_reset_quiet = 1;
+    rx_reset_edges = 0;
+    return delivered_in_flit != 0 || pl_valid;
+  endfunction
 
   // Present one beat now, outside the flit rules
   task automatic present(input logic [511:0] data);
@@ -195,26 +217,38 @@ module lphy_tb_adapter
     end
 
     // Record a delivered beat and check the flit spacing
+    if (in_reset || pl_state_sts != STATE_ACTIVE) rx_reset_quiet = 0;
+    if (rx_reset_quiet) rx_reset_edges++;
     if (in_reset) begin
-      delivered_in_flit = 0;
+      discard_flit();
     end else if (pl_valid) begin
       beat_t record;
       if (pl_state_sts != STATE_ACTIVE) fail($sformatf("pl_valid outside Active, state %h", pl_state_sts));
+      if (rx_reset_quiet && rx_reset_edges > RX_RESET_CUT_EDGES) begin
+        fail($sformatf("beat delivered in Active at the edge %0d after rst_rx_n fell", rx_reset_edges));
+      end
       if (delivered_in_flit != 0 && cycle != last_delivery + (rx_x16 ? 2 : 1)) begin
         fail($sformatf("flit beat %0d came %0d cycles after the previous", delivered_in_flit, cycle - last_delivery));
       end
       record.data = pl_data;
       record.cycle = cycle;
       record.stamp = $realtime;
-      delivered.push_back(record);
+      flit_beats.push_back(record);
       beats_delivered++;
       last_delivery = cycle;
       delivered_in_flit = (delivered_in_flit + 1) % 4;
+
+      // Pass the beats on once the flit is whole
+      if (delivered_in_flit == 0) begin
+        foreach (flit_beats[index]) delivered.push_back(flit_beats[index]);
+        flit_beats.delete();
+      end
     end else if (delivered_in_flit != 0 && cycle > last_delivery + (rx_x16 ? 2 : 1)) begin
-      // Accept a short flit only where the state left Active, because pl_valid must then be 0
-      if (pl_state_sts == STATE_ACTIVE) fail($sformatf("flit broken after beat %0d", delivered_in_flit));
-      else flits_cut++;
-      delivered_in_flit = 0;
+      // Accept a short flit only where the state left Active or a receive reset ended it
+      if (pl_state_sts != STATE_ACTIVE) flits_cut++;
+      else if (rx_reset_quiet) flits_cut_by_rx_reset++;
+      else fail($sformatf("flit broken after beat %0d", delivered_in_flit));
+      discard_flit();
     end
 
     // Count credits for lp_cfg and words taken
