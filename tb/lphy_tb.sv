@@ -99,6 +99,7 @@ module lphy_tb;
   // Package faults
   bit package_reversed = 0;
   bit rx_valid_broken = 0;
+  logic [15:0] rx_valid_fault = '0;
   logic [33:0] fail_outbound = '0;
   logic [33:0] fail_inbound = '0;
   logic [33:0] fail_stuck = '0;
@@ -214,6 +215,7 @@ module lphy_tb;
   lphy_tb_package package_model (
     .reversed(package_reversed),
     .break_valid(rx_valid_broken),
+    .valid_fault(rx_valid_fault),
     .fail_outbound(fail_outbound),
     .fail_inbound(fail_inbound),
     .fail_stuck(fail_stuck),
@@ -507,6 +509,27 @@ module lphy_tb;
     if (rst_core_n && pl_speedmode != 3'b011 && pl_state_sts == RDI_ACTIVE) fail($sformatf("pl_speedmode %b", pl_speedmode));
   end
 
+  // Pattern and lane ID words go out in groups of eight. A run of words that starts outside Active is
+  // training, because data is sent only in Active, and a core reset ends a run without a check.
+  int training_words = 0;
+  int training_runs = 0;
+  bit data_run = 0;
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      training_words = 0;
+      data_run = 0;
+    end else if (tx_valid != 0) begin
+      if (training_words != 0) training_words++;
+      else if (!data_run && pl_state_sts != RDI_ACTIVE) training_words = 1;
+      else data_run = 1;
+    end else begin
+      if (training_words % 8 != 0) fail($sformatf("a run of %0d pattern or lane ID words", training_words));
+      if (training_words != 0) training_runs++;
+      training_words = 0;
+      data_run = 0;
+    end
+  end
+
   // Check the start of each direction. The DUT raises pl_trdy only after the partner answered its LINKINIT,
   // and it is in Active when the partner gets the response to the partner's own LINKINIT
   bit dut_transmit_started = 0;
@@ -564,8 +587,9 @@ module lphy_tb;
       own_a = (partner.map_applied.fail_b >= 0) ? 33 - partner.map_applied.fail_b : (partner.map_applied.fail_a >= 0 ? 33 - partner.map_applied.fail_a : -1);
       own_b = (partner.map_applied.fail_b >= 0 && partner.map_applied.fail_a >= 0) ? 33 - partner.map_applied.fail_a : -1;
     end
-    expect_register(16'h000C, repair_value(own_a, own_b), '1, {what, ": TX_REPAIR"});
-    expect_register(16'h0010, repair_value(partner.map_sent.fail_a, partner.map_sent.fail_b), '1, {what, ": RX_REPAIR"});
+    expect_register(16'h000C, repair_value(own_a, own_b), repair_mask(own_a, own_b), {what, ": TX_REPAIR"});
+    expect_register(16'h0010, repair_value(partner.map_sent.fail_a, partner.map_sent.fail_b),
+                    repair_mask(partner.map_sent.fail_a, partner.map_sent.fail_b), {what, ": RX_REPAIR"});
   endtask
 
   task automatic wait_rdi(input logic [3:0] target, input realtime limit, input string what);
@@ -772,6 +796,30 @@ module lphy_tb;
     adapter.in_reset = 0;
     adapter.cfg_reset();
     adapter.lp_state_req = RDI_ACTIVE;
+
+    // Check the first lp_cfg credits
+    fork
+      check_cfg_credits_after_reset("power-up");
+    join_none
+  endtask
+
+  // Hold the partner's adapter off Active until the DUT's LINKINIT waits at the partner, which then
+  // sends its response ahead of its own request, so the DUT starts transmitting while still in LINKINIT
+  bit partner_late_active = 0;
+  task automatic hold_partner_linkinit(input string what);
+    realtime start;
+    partner.want_active = 0;
+    start = $realtime;
+    while (!(partner.state == LT_LINKINIT && partner.peer_waiting && partner.peer_request.header[15:8] == TR_LINKINIT)) begin
+      @(posedge clk_core);
+      if ($realtime - start > 60000.0) begin
+        fail($sformatf("%s: the DUT's LINKINIT never reached the partner", what));
+        break;
+      end
+    end
+    repeat (50) @(posedge clk_core);
+    if (pl_state_sts == RDI_ACTIVE) fail($sformatf("%s: the DUT entered Active before the partner's LINKINIT", what));
+    partner.want_active = 1;
   endtask
 
   // Train to Active, checking that clk_rx stayed still until mainband initialization
@@ -782,6 +830,7 @@ module lphy_tb;
         if (rx_edges != 0 && partner.state_changes < 4) fail("clk_rx ran before mainband initialization");
       end
     join_none
+    if (partner_late_active) hold_partner_linkinit(what);
     wait_link_active(60000.0, what);
     if (!pl_inband_pres) fail("pl_inband_pres is 0 in Active");
     if (pl_trainerror || pl_phyinrecenter) fail("pl_trainerror or pl_phyinrecenter in Active");
@@ -834,6 +883,8 @@ module lphy_tb;
     $display("run %s: %0d transmit starts, %0d flits cut where the state left Active, %0d by a receive reset, %0d beats discarded",
              test_name, transmit_starts, adapter.flits_cut, adapter.flits_cut_by_rx_reset, adapter.beats_discarded);
     if (adapter.flit_beats.size() > 0) fail($sformatf("%0d beats of an unfinished flit delivered at the end", adapter.flit_beats.size()));
+    $display("run %s: %0d runs of pattern or lane ID words, %0d wake acknowledges checked", test_name, training_runs,
+             adapter.wake_checks);
     $display("run %s: %0.1f us simulated", test_name, $realtime / 1000.0);
     if (error_count == 0 && tx_checked + rx_checked > 0) begin
       $display("BENCH PASS");
@@ -939,13 +990,21 @@ module lphy_tb;
     figure_int("cycles", core_cycle);
   endtask
 
-  // Expected repair register value
+  // Expected repair register value, and the bits to compare, since a lane number without its valid bit has no meaning
   function automatic logic [31:0] repair_value(input int fail_a, input int fail_b);
     logic [31:0] value;
     value = '0;
     if (fail_a >= 0) value[7:0] = {1'b1, 1'b0, 6'(fail_a)};
     if (fail_b >= 0) value[15:8] = {1'b1, 1'b0, 6'(fail_b)};
     return value;
+  endfunction
+
+  function automatic logic [31:0] repair_mask(input int fail_a, input int fail_b);
+    logic [31:0] mask;
+    mask = '1;
+    if (fail_a < 0) mask[5:0] = '0;
+    if (fail_b < 0) mask[13:8] = '0;
+    return mask;
   endfunction
 
   // Check the error counters: failed receive lanes counted, the others clean
@@ -973,8 +1032,8 @@ module lphy_tb;
 
     // Read the trained configuration
     check_link_registers("repair");
-    expect_register(16'h000C, repair_value(13, 28), 32'h0000_BFBF, "TX_REPAIR");
-    expect_register(16'h0010, repair_value(9, 30), 32'h0000_BFBF, "RX_REPAIR");
+    expect_register(16'h000C, repair_value(13, 28), repair_mask(13, 28), "TX_REPAIR");
+    expect_register(16'h0010, repair_value(9, 30), repair_mask(9, 30), "RX_REPAIR");
     check_error_counters(fail_inbound, "repair");
 
     // Compare the transmit lanes with the reference model and run traffic
@@ -991,10 +1050,22 @@ module lphy_tb;
     power_up();
     bring_up("repair redundant");
     check_maps(WIDTH_FULL, WIDTH_FULL, "repair redundant");
-    expect_register(16'h000C, repair_value(16, 17), 32'h0000_BFBF, "TX_REPAIR");
-    expect_register(16'h0010, repair_value(0, 33), 32'h0000_BFBF, "RX_REPAIR");
+    expect_register(16'h000C, repair_value(16, 17), repair_mask(16, 17), "TX_REPAIR");
+    expect_register(16'h0010, repair_value(0, 33), repair_mask(0, 33), "RX_REPAIR");
+    check_error_counters(fail_inbound, "repair redundant");
     traffic(16);
     wait_drained(10000.0, "repair redundant");
+
+    // One failed lane each way in the upper half, reversed, so each map has a single failure
+    $display("repair: single upper failures, reversed");
+    set_package(1, 32, -1, -1, 25, -1, -1);
+    power_up();
+    bring_up("repair single");
+    check_maps(WIDTH_FULL, WIDTH_FULL, "repair single");
+    expect_register(16'h000C, repair_value(1, -1), repair_mask(1, -1), "TX_REPAIR");
+    expect_register(16'h0010, repair_value(25, -1), repair_mask(25, -1), "RX_REPAIR");
+    traffic(16);
+    wait_drained(10000.0, "repair single");
   endtask
 
   // Every combination of reversal and x16 half, two failed lanes in the half
@@ -1011,8 +1082,9 @@ module lphy_tb;
       reverse = combination[1];
       half = combination[0] ? WIDTH_HIGH : WIDTH_LOW;
       what = $sformatf("degrade %s%s", half == WIDTH_LOW ? "low" : "high", reverse ? " reversed" : "");
+      // The transmit failure at lane 17 lies where the halves overlap, so the high half is searched from lane 16
       if (half == WIDTH_LOW) set_package(reverse, 3, 9, 25, 3, 9, 25);
-      else set_package(reverse, 20, 28, 6, 20, 28, 6);
+      else set_package(reverse, 17, 28, 6, 20, 28, 6);
 
       // A third failure in the other half forces the degrade
       if (half == WIDTH_LOW) begin
@@ -1025,7 +1097,9 @@ module lphy_tb;
         fail_inbound[1] = 1'b1;
       end
       power_up();
+      partner_late_active = (combination == 3);
       bring_up(what);
+      partner_late_active = 0;
       check_maps(half, half, what);
       check_link_registers(what);
 
@@ -1134,8 +1208,10 @@ module lphy_tb;
     close_loss_window();
     wait_drained(20000.0, "after the receive reset");
 
-    // Sideband reset in mid-traffic, and a register read right after it
-    $display("case sideband reset in mid-traffic");
+    // Sideband reset in mid-traffic, and a register read right after it, in test mode, where every
+    // synchronized reset follows its pin
+    $display("case sideband reset in mid-traffic, test_mode at 1");
+    test_mode = 1;
     traffic(60);
     repeat (50) @(posedge clk_core);
     open_loss_window(1, 1);
@@ -1154,6 +1230,7 @@ module lphy_tb;
     wait_link_active(60000.0, "after the sideband reset");
     close_loss_window();
     wait_drained(20000.0, "after the sideband reset");
+    test_mode = 0;
     expect_register(16'h0020, 32'h0, 32'h3, "ERROR after the resets");
   endtask
 
@@ -1361,7 +1438,29 @@ module lphy_tb;
     int collisions;
     logic [31:0] seen [$];
     int latencies [$];
+    int pulses;
     power_up();
+
+    // The adapter asks for Active late, so the DUT enters Active before its transmit side starts, and a
+    // retrain pulse in that time must wait for the start
+    $display("case retrain before the transmit side starts");
+    adapter.lp_state_req = RDI_NOP;
+    wait (pl_inband_pres && partner.state == LT_LINKINIT && partner.request_waiting && partner.request_sub == TR_LINKINIT);
+    repeat (1500) @(posedge clk_core);
+    adapter.lp_state_req = RDI_ACTIVE;
+    wait_rdi(RDI_ACTIVE, 5000.0, "late Active");
+    write_register(16'h0004, 32'h0000_0100);
+    if (dut_transmit_started) fail("the transmit side started before the retrain pulse");
+    while (pl_state_sts != RDI_RETRAIN) begin
+      @(posedge clk_core);
+      #(0.1);
+      if (pl_stallreq && partner.state != LT_ACTIVE) fail("pl_stallreq before the partner answered the DUT's LINKINIT");
+      if (pl_state_sts != RDI_ACTIVE && pl_state_sts != RDI_RETRAIN) begin
+        fail($sformatf("pl_state_sts %h after a retrain pulse in Active", pl_state_sts));
+        break;
+      end
+    end
+    if (transmit_starts == 0) fail("the DUT retrained without starting its transmit side");
     bring_up("registers");
 
     // Reset values
@@ -1375,6 +1474,35 @@ module lphy_tb;
     expect_register(16'h0024, 32'h0, '1, "SCRATCH");
     if (local_latency != 6) fail($sformatf("local read completion %0d cycles after the request, expected 6", local_latency));
     figure_int("cfg_read_latency_cycles", local_latency);
+
+    // A valid word other than the beat marker sets ERROR bit 1 and pulses pl_error once
+    $display("case valid pattern error");
+    pulses = 0;
+    fork
+      repeat (400) begin
+        @(posedge clk_core);
+        if (pl_error) pulses++;
+      end
+    join_none
+
+    // Keep the forwarded clock running so that the bad word is captured
+    partner.free_run = 1;
+    repeat (20) @(posedge partner_clk);
+    #(0.3);
+    rx_valid_fault = 16'h0001;
+    @(posedge partner_clk);
+    #(0.3);
+    rx_valid_fault = '0;
+    repeat (20) @(posedge partner_clk);
+    partner.free_run = 0;
+
+    // Check and clear the error, then run traffic
+    expect_register(16'h0020, 32'h2, 32'h7, "ERROR after a bad valid word");
+    if (pulses != 1) fail($sformatf("pl_error pulsed %0d times for one bad valid word", pulses));
+    write_register(16'h0020, 32'h2);
+    expect_register(16'h0020, 32'h0, 32'h7, "ERROR after clearing bit 1");
+    traffic(4);
+    wait_drained(5000.0, "after the bad valid word");
 
     // Writable fields, read-only and unnamed bits
     write_register(16'h0024, 32'hDEAD_BEEF);
@@ -1495,11 +1623,17 @@ module lphy_tb;
     $display("collision sweep: latencies %p", latencies);
     if (collisions != 1) fail($sformatf("%0d local reads met the partner write in one cycle, expected 1", collisions));
 
-    // Retrain through CONTROL
-    write_register(16'h0004, 32'h0000_0100);
-    expect_register(16'h0004, 32'h0, '1, "CONTROL after the retrain pulse");
+    // Retrain through CONTROL with x16 forced on the transmit direction
+    $display("case force x16");
+    write_register(16'h0004, 32'h0000_0102);
+    expect_register(16'h0004, 32'h2, '1, "CONTROL after the retrain pulse");
     wait_rdi(RDI_RETRAIN, 5000.0, "retrain bit");
     wait_link_active(60000.0, "retrain bit");
+    if (partner.map_applied.width != WIDTH_LOW || partner.map_sent.width != WIDTH_FULL) begin
+      fail($sformatf("force x16: DUT chose %s and the partner %s", partner.map_applied.width.name(), partner.map_sent.width.name()));
+    end
+    if (pl_lnk_cfg != 3'b010) fail($sformatf("force x16: pl_lnk_cfg %b", pl_lnk_cfg));
+    check_link_registers("force x16");
 
     // Full queues both ways
     $display("case queues full");
@@ -1510,19 +1644,11 @@ module lphy_tb;
     wait_drained(10000.0, "registers");
   endtask
 
-  // Framing faults and sideband restarts
-  task automatic test_sideband();
+  // Send a message with a framing fault (0 short header, 1 long header, 2 data packet missing) and a good one after it
+  task automatic framing_fault(input int kind, input string what);
     logic [31:0] value;
     int nferror;
-    power_up();
-    bring_up("sideband");
-    traffic(4);
-
-    // Full credits after the handshake
-    fill_partner_queue(33, "after training");
-
-    // A packet of 63 cycles is a framing error
-    $display("case short packet");
+    $display("case %s", what);
     nferror = 0;
     fork
       repeat (3000) begin
@@ -1530,20 +1656,39 @@ module lphy_tb;
         if (pl_nferror) nferror++;
       end
     join_none
-    partner.sideband.short_packet_once = 1;
-    partner.sideband.send(adapter_message(1, 0));
+    case (kind)
+      0: partner.sideband.short_packet_once = 1;
+      1: partner.sideband.long_packet_once = 1;
+      default: partner.sideband.data_missing_once = 1;
+    endcase
+    partner.sideband.send(adapter_message(1, kind == 2));
     partner.sideband.send(adapter_message(2, 0));
     repeat (2500) @(posedge clk_core);
     read_register(16'h0020, value);
-    if (!value[2]) fail($sformatf("ERROR %h after a short packet", value));
+    if (!value[2]) fail($sformatf("ERROR %h after a %s", value, what));
     if (nferror != 1) fail($sformatf("pl_nferror pulsed %0d times for one framing error", nferror));
     if (adapter.cfg_received.size() != 1 || adapter.cfg_received[0].header[15:8] != 8'd2) begin
-      fail($sformatf("%0d messages delivered around the short packet", adapter.cfg_received.size()));
+      fail($sformatf("%0d messages delivered around the %s", adapter.cfg_received.size(), what));
     end
     adapter.cfg_received.delete();
     adapter.cfg_received_cycle.delete();
     write_register(16'h0020, 32'h4);
     expect_register(16'h0020, 32'h0, 32'h7, "ERROR after clearing");
+  endtask
+
+  // Framing faults and sideband restarts
+  task automatic test_sideband();
+    power_up();
+    bring_up("sideband");
+    traffic(4);
+
+    // Full credits after the handshake
+    fill_partner_queue(33, "after training");
+
+    // Packets of 63 and 70 cycles and a header without its data are framing errors
+    framing_fault(0, "short packet");
+    framing_fault(1, "long packet");
+    framing_fault(2, "missing data packet");
 
     // A late SBINIT_REQ with LOADED at 1 is answered and restarts nothing
     $display("case late_sbinit_retry");
@@ -1598,6 +1743,32 @@ module lphy_tb;
     wait_drained(10000.0, "sideband");
   endtask
 
+  // The partner requests a power state, and the adapter asks for L1 once the request has arrived
+  task automatic partner_pm_first(input int partner_state, input string what);
+    realtime start;
+    partner.pm_wanted = partner_state;
+    start = $realtime;
+    while (!partner.pm_sent && $realtime - start < 5000.0) @(posedge clk_core);
+    if (!partner.pm_sent) fail($sformatf("%s: the partner sent no PM request", what));
+    repeat (1500) @(posedge clk_core);
+    if (pl_state_sts != RDI_ACTIVE || pl_stallreq) fail($sformatf("%s: the DUT acted on the partner's PM request alone", what));
+    adapter.lp_state_req = RDI_L1;
+    wait_rdi(RDI_L1, 20000.0, what);
+    wait_partner(LT_L1, 5000.0, what);
+  endtask
+
+  task automatic wait_stallreq(input realtime limit, input string what);
+    realtime start;
+    start = $realtime;
+    while (!pl_stallreq) begin
+      @(posedge clk_core);
+      if ($realtime - start > limit) begin
+        fail($sformatf("%s: no pl_stallreq", what));
+        return;
+      end
+    end
+  endtask
+
   // Power state collisions
   task automatic test_power();
     int l1_seen;
@@ -1645,13 +1816,28 @@ module lphy_tb;
     adapter.lp_state_req = RDI_ACTIVE;
     wait_link_active(60000.0, "partner leaves L1");
 
-    // L1 meets L2 the other way round
-    adapter.lp_state_req = RDI_L1;
-    partner.pm_wanted = 2;
-    wait_rdi(RDI_L1, 20000.0, "L1 meets L2");
-    wait_partner(LT_L1, 5000.0, "L1 meets L2");
+    // The partner asks for L2 first and its request is kept until the adapter asks for L1
+    $display("case partner asks for L2 first");
+    partner_pm_first(2, "partner L2 first");
     adapter.lp_state_req = RDI_ACTIVE;
-    wait_link_active(60000.0, "L1 meets L2");
+    wait_link_active(60000.0, "partner L2 first");
+
+    // The partner asks for L1 first, then restarts its sideband in L1, and the DUT waits for lp_clk_ack
+    $display("case partner asks for L1 first");
+    partner_pm_first(1, "partner L1 first");
+    adapter.lp_state_req = RDI_NOP;
+    $display("case partner restarts in L1");
+    adapter.clk_ack_delay = 20;
+    adapter.clk_req_in_low_power = 0;
+    partner.reset = 1;
+    repeat (4) @(posedge clk_sb);
+    partner.reset = 0;
+    wait_rdi(RDI_NOP, 20000.0, "partner restarts in L1");
+    if (adapter.clk_req_in_low_power < 20) fail($sformatf("pl_clk_req held %0d cycles in L1 for a partner restart",
+                                                          adapter.clk_req_in_low_power));
+    adapter.clk_ack_delay = 0;
+    adapter.lp_state_req = RDI_ACTIVE;
+    wait_link_active(60000.0, "partner restarts in L1");
 
     // Both ask for L2, and Active leaves it through reset
     $display("case L2");
@@ -1691,6 +1877,29 @@ module lphy_tb;
     wait_rdi(RDI_RETRAIN, 20000.0, "PM meets retrain");
     adapter.lp_state_req = RDI_ACTIVE;
     wait_link_active(60000.0, "PM meets retrain");
+
+    // A retrain request from the partner during the stall for L1 wins, and no PM request is sent
+    $display("case retrain during the stall");
+    begin
+      int pm_before;
+      realtime start;
+      pm_before = partner.pm_requests_received;
+      adapter.hold_stallack = 1;
+      adapter.lp_state_req = RDI_L1;
+      wait_stallreq(5000.0, "retrain during the stall");
+      repeat (20) @(posedge clk_core);
+      partner.retrain_wanted = 1;
+      wait_partner(LT_RETRAIN, 5000.0, "retrain during the stall");
+      start = $realtime;
+      while (!partner.request_done && $realtime - start < 10000.0) @(posedge clk_core);
+      if (!partner.request_done) fail("retrain during the stall: the DUT did not answer RETRAIN while stalling");
+      if (pl_state_sts != RDI_ACTIVE) fail($sformatf("retrain during the stall: pl_state_sts %h before lp_stallack", pl_state_sts));
+      adapter.hold_stallack = 0;
+      wait_rdi(RDI_RETRAIN, 5000.0, "retrain during the stall");
+      adapter.lp_state_req = RDI_ACTIVE;
+      wait_link_active(60000.0, "retrain during the stall");
+      if (partner.pm_requests_received != pm_before) fail("the DUT sent a PM request although a retrain won");
+    end
 
     // Both retrain together in Active with traffic. Each die stops delivering when it leaves Active while
     // the other may still drain its stall, so beats in flight may be lost as in a reset.
@@ -1751,12 +1960,48 @@ module lphy_tb;
     traffic(4);
     wait_drained(5000.0, "step_back_to_back");
 
-    // The partner restarts its sideband in Active
+    // A partner clock 25% fast overflows the lane buffer, which starts a retrain
+    $display("case lane buffer overflow");
+    begin
+      int pulses;
+      pulses = 0;
+      fork
+        repeat (3000) begin
+          @(posedge clk_core);
+          if (pl_error) pulses++;
+        end
+      join_none
+      open_loss_window(1, 1);
+      partner_period = core_period * 0.8;
+      for (int flit = 0; flit < 120; flit++) partner.flits.push_back({random_beat(), random_beat(), random_beat(), random_beat()});
+      wait_rdi(RDI_RETRAIN, 5000.0, "overflow");
+      partner_period = core_period * (1.0 + rx_ppm / 1.0e6);
+      if (pulses == 0) fail("no pl_error pulse for the overflow");
+      wait_link_active(60000.0, "after the overflow");
+      close_loss_window();
+      wait_drained(20000.0, "after the overflow");
+      expect_register(16'h0020, 32'h1, 32'h7, "ERROR after the overflow");
+      write_register(16'h0020, 32'h1);
+      expect_register(16'h0020, 32'h0, 32'h7, "ERROR after clearing bit 0");
+    end
+
+    // The partner restarts its sideband in Active, and again during the training that follows
     $display("case sbinit_done_in_reset");
     partner.reset = 1;
     repeat (4) @(posedge clk_sb);
     partner.reset = 0;
     wait_rdi(RDI_NOP, 20000.0, "partner restart");
+    wait_partner(LT_MBINIT_REPAIR, 30000.0, "partner restart");
+    $display("case sideband restart during training");
+    partner.reset = 1;
+    repeat (4) @(posedge clk_sb);
+    partner.reset = 0;
+    begin
+      realtime start;
+      start = $realtime;
+      while (pl_phyinrecenter && $realtime - start < 5000.0) @(posedge clk_core);
+      if (pl_phyinrecenter) fail("the DUT stayed in training after the partner restarted");
+    end
     wait_link_active(60000.0, "partner restart");
 
     // Both dies time out in the lane ID step
@@ -1813,8 +2058,9 @@ module lphy_tb;
     power_up();
     adapter.lp_state_req = RDI_NOP;
     check_trainerror(errors_before, 1, "no lane map");
-    set_package(0, -1, -1, -1, -1, -1, -1);
+    set_package(0, 0, 2, -1, -1, -1, -1);
     recover("after no lane map");
+    check_maps(WIDTH_FULL, WIDTH_FULL, "after no lane map");
     traffic(4);
     wait_drained(5000.0, "errors");
   endtask

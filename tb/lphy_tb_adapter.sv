@@ -63,6 +63,12 @@ module lphy_tb_adapter
   bit x16 = 0;
   bit rx_x16 = 0;
   bit in_reset = 0;
+  bit hold_stallack = 0;
+
+  // Wake request pattern and its acknowledge one cycle later
+  logic wake_sampled = 1'b0;
+  int cycles_out_of_reset = 0;
+  int wake_checks = 0;
 
   // Handshake state
   int beat_in_flit = 0;
@@ -187,6 +193,15 @@ module lphy_tb_adapter
     cycle++;
     accept = lp_irdy && lp_valid && pl_trdy;
 
+    // Check that pl_wake_ack follows lp_wake_req by one cycle
+    if (in_reset) cycles_out_of_reset = 0;
+    else cycles_out_of_reset++;
+    if (cycles_out_of_reset > 4) begin
+      if (pl_wake_ack !== wake_sampled) fail($sformatf("pl_wake_ack %b, lp_wake_req was %b", pl_wake_ack, wake_sampled));
+      else wake_checks++;
+    end
+    wake_sampled = lp_wake_req;
+
     // Check the ready rules
     if (!in_reset) begin
       if (pl_trdy && pl_state_sts != STATE_ACTIVE) fail($sformatf("pl_trdy outside Active, state %h", pl_state_sts));
@@ -297,7 +312,7 @@ module lphy_tb_adapter
 
     #(DRIVE_DELAY);
 
-    if (stall_seen && !lp_stallack) begin
+    if (stall_seen && !lp_stallack && !hold_stallack) begin
       lp_stallack = 1'b1;
       stallack_cycle = cycle + 1;
     end else if (!pl_stallreq && lp_stallack) begin
@@ -308,6 +323,7 @@ module lphy_tb_adapter
     else clk_req_cycles = 0;
     if (pl_clk_req && (pl_state_sts == 4'h4 || pl_state_sts == 4'h8)) clk_req_in_low_power++;
     lp_clk_ack = pl_clk_req && clk_req_cycles > clk_ack_delay;
+    lp_wake_req = (cycle % 13) < 4;
 
     // Give the PHY credits for pl_cfg
     lp_cfg_crd = 1'b0;

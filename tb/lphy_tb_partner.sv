@@ -80,6 +80,7 @@ module lphy_tb_partner
   bit pm_response = 0;
   bit retrain_wanted = 0;
   bit peer_retrain_answered = 0;
+  int pm_requests_received = 0;
   bit stalling = 0;
 
   // Transmit side started by the response to the own LINKINIT
@@ -349,6 +350,7 @@ module lphy_tb_partner
     end
 
     // Power management and retrain requests
+    if (sub == TR_PM_L1 || sub == TR_PM_L2) pm_requests_received++;
     if (sub == TR_RETRAIN && (state == LT_ACTIVE || state == LT_L1)) begin
       send_response(TR_RETRAIN, '0, '0, 0);
       peer_retrain_answered = 1;

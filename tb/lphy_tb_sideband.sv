@@ -56,6 +56,8 @@ module lphy_tb_sideband
 
   // Fault injection and observation
   bit short_packet_once = 0;
+  bit long_packet_once = 0;
+  bit data_missing_once = 0;
   logic [63:0] inject_header[$];
   bit allow_cut = 0;
   int cuts_seen = 0;
@@ -116,18 +118,26 @@ module lphy_tb_sideband
     last_start = $realtime;
     last_header = message.header;
     push_packet(message.header);
-    if (short_packet_once) begin
+
+    // Cut the header to 63 cycles, stretch it to 70 or leave out its data packet, and keep the credits that it carried
+    if (short_packet_once || long_packet_once || data_missing_once) begin
       credits_to_return += message.header[SB_CREDIT_MSB:SB_CREDIT_LSB];
       credits_returned -= message.header[SB_CREDIT_MSB:SB_CREDIT_LSB];
-      for (int index = 0; index < 33; index++) begin
+      repeat (short_packet_once ? 33 : 32) begin
         void'(out_bits.pop_back());
         void'(out_valid.pop_back());
       end
-      for (int index = 0; index < 32; index++) begin
+      repeat (long_packet_once ? 6 : 0) begin
+        out_bits.push_back(1'b0);
+        out_valid.push_back(1'b1);
+      end
+      repeat (data_missing_once ? 100 : 32) begin
         out_bits.push_back(1'b0);
         out_valid.push_back(1'b0);
       end
       short_packet_once = 0;
+      long_packet_once = 0;
+      data_missing_once = 0;
       return;
     end
     if (!message.header[SB_DATA_LONG]) message.data[63:32] = '0;

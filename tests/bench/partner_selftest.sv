@@ -72,6 +72,7 @@ module partner_selftest;
   lphy_tb_package package_model (
     .reversed(reversed),
     .break_valid(1'b0),
+    .valid_fault(16'b0),
     .fail_outbound(fail_outbound),
     .fail_inbound(fail_inbound),
     .fail_stuck(34'b0),
