@@ -130,6 +130,9 @@ apply after ``rst_core_n``.
      - error counter of physical lane 4\ *i*\ +\ *j* from the last compare.
        ERR_COUNT8 holds lanes 32 and 33 in bytes 0 and 1.
 
+In TX_REPAIR and RX_REPAIR a lane field whose valid bit is 0 has no meaning
+and can hold any value.
+
 Access rules
 ~~~~~~~~~~~~
 
