@@ -642,8 +642,8 @@ source to that point within 17.5 mV. If the width changes at first synthesis,
 the tile becomes the new width divided by the whole number that brings it
 nearest 30 um.
 
-The placed outline is 193.914 x 97.740 um, so the tile is 193.914 / 6 =
-32.319 um wide and 97.740 / 3 = 32.580 um high. In each tile the VSS bump
+At the outline of run place-2100ba1 (196.182 x 99.360 um) the tile is
+196.182 / 6 = 32.697 um wide and 99.360 / 3 = 33.120 um high. In each tile the VSS bump
 stands at a quarter of the tile width and the VDD bump at three quarters, at
 mid-height. The M9 straps are laid out to match: one VSS and one VDD strap,
 1.6 um wide, under each column of bumps, so the M9 pitch of each net is the

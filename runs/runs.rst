@@ -94,6 +94,18 @@ before clock tree synthesis and routing.
      - not run
      - not run
      - 10,134 in core 191.8 x 95.6, 55%
+   * - place-2100ba1
+     - 2100ba1 (the fixes of DR-13 to DR-18)
+     - placement
+     - 17
+     - 43,547 (9,258)
+     - 54,284
+     - +83.9 / +129.4 / +2717
+     - 0
+     - not run
+     - not run
+     - not run
+     - 10,470 in core 194.0 x 97.2, 56% (52.0% at floorplan)
 
 Records: ``compare_lanes.rst`` (the size setting), ``first_placement.rst``
 (floorplan and placed timing). ``lphy_place.png`` is the placed layout of run
