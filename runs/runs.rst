@@ -106,8 +106,38 @@ before clock tree synthesis and routing.
      - not run
      - not run
      - 10,470 in core 194.0 x 97.2, 56% (52.0% at floorplan)
+   * - cts-dev6
+     - 3ea9374, placement of place-fbab3c7 without its bump-map grid, designed tree
+     - clock tree
+     - 17
+     - 41,822 (8,821)
+     - 59,455
+     - +46.3 / +21.7 / +2683 at SS, tree built
+     - 0
+     - met at FF (worst +2.9 ps)
+     - not run
+     - not run
+     - 10,960, 60%
+   * - route-dev
+     - the same placement, stock tree
+     - global route
+     - 17
+     - 41,822 (8,821)
+     - 65,349
+     - +14.0 / +10.5 / +2672 at SS
+     - 0
+     - met at FF (worst +4.8 ps)
+     - none
+     - 25,287 after the first detailed pass
+     - 11,470, 63%
+
+Run bench-9970543 is ``signoff run --only bench``, ``--only coverage`` and
+``--only mutants`` with the bench of 9970543 on the RTL of 3ea9374: all ten
+runs pass in 31.2 s together, coverage is 99.80% of lines and 99.05% of
+branches, and 26 of 30 mutants (18 of 20 in control logic) are caught.
 
 Records: ``compare_lanes.rst`` (the size setting), ``first_placement.rst``
-(floorplan and placed timing). ``lphy_place.png`` is the placed layout of run
-place-linkinit, written by ``flow/scripts/place.tcl`` and reduced to 640
-pixels by ``make picture``.
+(floorplan and placed timing), ``first_clock_tree.rst`` (runs cts-dev6 and
+route-dev). ``lphy_place.png`` is the placed layout of run place-2100ba1,
+written by ``flow/scripts/place.tcl`` and reduced to 640 pixels by ``make
+picture``.

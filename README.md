@@ -12,33 +12,40 @@ placed instances and 15 register-file macros.
 
 ## Status
 
-Placement figures come from run place-linkinit and the `signoff --early` row
-from run ci-3d877fa (both in `runs/runs.rst`); bench figures come from
-`signoff run signoff/lphy.toml --only lock,design,bench` on the commit that
-carries this README. Placed timing uses ideal clocks at the SS corner with the
-derates for OCV and aging, the setup uncertainty, scan flops and clock gates.
-The macros' timing rests on their typical-only views, so every slack that
-involves a macro is an estimate.
+The RTL at the head of this branch carries the fixes of the second plan
+review (DR-13 to DR-18, commit 2100ba1). Placement figures come from run
+place-2100ba1, the bench, coverage and mutant figures from run bench-9970543
+(the bench on the RTL of 3ea9374, before those fixes), and the clock tree and
+global route figures from development runs cts-dev6 and route-dev on the
+placement of 3ea9374 (all in `runs/runs.rst`). Placed timing uses ideal clocks
+at the SS corner with the derates for OCV and aging, the setup uncertainty,
+scan flops and clock gates. The macros' timing rests on their typical-only
+views, so every slack that involves a macro is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Transmit throughput (`bench_tx_gbps`) | at least 512 Gb/s | 512 | bench `test=workload` |
-| Receive throughput (`bench_rx_gbps`) | at least 512 Gb/s | 512 | bench `test=workload` |
-| Transmit latency, x32 / x16 | at most 5 cycles | 4 / 5 | bench `test=workload`, `test=degrade` |
-| Receive latency, x32 / x16 | at most 5 cycles | 4 / 5 | bench `test=workload`, `test=degrade` |
-| Bench runs passing | all 10 | 9 (`test=resets` open, see `signoff/pending`) | `signoff --only lock,design,bench` |
-| Placed WNS `clk_core` | -50 ps or better | +107.4 ps (estimate) | place-linkinit |
-| Placed WNS `clk_rx` | -50 ps or better | +40.6 ps (estimate) | place-linkinit |
-| Placed WNS `clk_sb` | not negative | +2726 ps | place-linkinit |
-| Synthesized cells | about 35,000 (estimate) | 41,863 with 8,821 flops | place-linkinit |
-| Placed instances | about 50,000 (estimate) | 51,763 at `COMPARE_LANES` 17 | place-linkinit |
-| `COMPARE_LANES` | 17 to 34 | 17 (54,720 instances at 34) | `runs/compare_lanes.rst` |
-| Starting utilization | 52% | 52.0%, core 191.8 x 95.6 um | place-linkinit |
-| Scan chains | 16, 13 / 2 / 1 by domain | 16, longest 592 flops | place-linkinit |
-| SLVT share | at most 28% | 0% (LVT only so far) | place-linkinit |
+| Transmit throughput (`bench_tx_gbps`) | at least 512 Gb/s | 512 | bench-9970543, `test=workload` |
+| Receive throughput (`bench_rx_gbps`) | at least 512 Gb/s | 512 | bench-9970543, `test=workload` |
+| Transmit latency, x32 / x16 | at most 5 cycles | 4 / 5 | bench-9970543, `test=workload`, `test=degrade` |
+| Receive latency, x32 / x16 | at most 5 cycles | 4 / 5 | bench-9970543, `test=workload`, `test=degrade` |
+| Bench runs passing | all 10 | 10 on the RTL of 3ea9374; 0 on 2100ba1, whose changed rules the bench does not follow yet (`signoff/pending`) | bench-9970543; `signoff --only lock,design,bench` on 8df8de3 |
+| Coverage, lines / branches | at least 90% / 90% | 99.80% / 99.05% (RTL of 3ea9374) | bench-9970543 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 18 (RTL of 3ea9374) | bench-9970543 |
+| Placed WNS `clk_core` | -50 ps or better | +83.9 ps (estimate) | place-2100ba1 |
+| Placed WNS `clk_rx` | -50 ps or better | +129.4 ps (estimate) | place-2100ba1 |
+| Placed WNS `clk_sb` | not negative | +2717 ps | place-2100ba1 |
+| Synthesized cells | about 35,000 (estimate) | 43,547 with 9,258 flops | place-2100ba1 |
+| Placed instances | about 50,000 (estimate) | 54,284 at `COMPARE_LANES` 17 | place-2100ba1 |
+| `COMPARE_LANES` | 17 to 34 | 17 (54,720 instances at 34 on earlier RTL) | `runs/compare_lanes.rst` |
+| Starting utilization | 52% | 52.0%, core 194.0 x 97.2 um | place-2100ba1 |
+| Scan chains | 16, 13 / 2 / 1 by domain | 16, longest 620 flops; every chain shifts in the netlist simulation | place-2100ba1, `make scan-sim` |
+| `clk_core` insertion / skew | 350 ps / 80 ps | 352.2 ps / 117.5 ps (both missed, estimate) | cts-dev6 |
+| Macro clocks early (DR-7) | 20 to 30 ps | 18 of 30 pins within 20 to 40 ps; range 28 ps late to 89 ps early | cts-dev6 |
+| Timing after the tree, setup / hold | not negative | +46.3 / +2.9 ps `clk_core`, +21.7 / +5.0 ps `clk_rx` (estimate) | cts-dev6 |
+| Global route overflow | none | none; setup +14.0 / +10.5 ps, hold met (estimate) | route-dev |
+| Trunk on M6 and M7 | at least 90% | not measured (no routed design yet) | |
+| SLVT share | at most 28% | 0% (LVT only) | place-2100ba1 |
 | Constraints and taps (`signoff --early`) | pass | sdc, constrained, exceptions, placement pass in both modes | ci-3d877fa |
-| `clk_core` insertion / skew | 350 ps / 80 ps | not run (no clock tree yet) | |
-| Trunk on M6 and M7 | at least 90% | not run | |
 | Static IR drop | 2.5% a rail | not run | |
 | Sign-off timing, SS / TT / FF | no negative slack | not run | |
 | DRC, LVS | clean | not run | |
@@ -49,46 +56,56 @@ Closed:
 
 - The specification (`doc/interface.rst` with its training, sideband and
   register sections), the plan with its derivations (`doc/plan.rst`), the
-  review table (`doc/design_review.rst`) and integration notes.
+  review table (`doc/design_review.rst`, DR-1 to DR-18) and integration notes.
 - The Murphi model of the sideband message protocol between two dies, with
-  training, L1, L2, retrain, both queues, credits and a one-domain reset
-  (`make model`, about two minutes). Its findings are in the training section
-  and are bench cases.
+  training, L1, L2, retrain, the three queue rings, credits, register reads
+  from both adapters and a one-domain reset (`make model`, about six minutes
+  on a loaded machine). The single-ring queue of the earlier design deadlocks
+  in it (DR-13).
 - The reference model of the data path and its committed vectors, checked in
   CI.
-- Full-size RTL of every unit, with unit tests under `tests/`, and the
-  four-state reset check (DR-3), which CI runs.
-- Constraints for `func` and `shift`, and the flow from synthesis through
-  placement with scan stitching, which CI runs. The placed design meets the
-  placed timing target on both 1 GHz clocks, and `signoff --early` passes
-  its constraint and tap checks in both modes.
+- Full-size RTL of every unit, with unit tests under `tests/` (transmit,
+  receive, sideband, training and the reset-edge test), and the four-state
+  reset check (DR-3) on the RTL and on the placed netlist, which CI runs.
+- The second plan review (DR-13 to DR-18): each case was shown by a unit test
+  or the model on the design as it stood, and the five that failed are fixed
+  (DR-15 was already handled).
+- Constraints for `func` and `shift`, the flow from synthesis through
+  placement with scan stitching, the bump map (DR-9) and the scan shift
+  simulation of all 16 chains on the placed netlist, which CI runs.
 
 Open:
 
-- Bench runs that fail are listed with their cause in `signoff/pending`.
-  Mutants are not yet drawn because the bench does not pass every run, and
-  coverage is not yet measured.
-- The design is about 4% above the 50,000-instance estimate at the lowest
+- The top-level bench does not yet follow the rules that DR-13 to DR-18
+  changed (sideband rings, `pl_cfg_rdy`, reset edges, lane buffer opening,
+  patterns through repair), so every run fails on the current RTL and
+  coverage and mutants are not judged there (`signoff/pending`). On the RTL
+  before the fixes it passes all runs and both bars.
+- The clock tree stage misses its own `clk_core` targets (insertion 352 ps,
+  skew 117.5 ps) and puts 12 of the 30 macro clock pins outside the DR-7
+  window; its hold repair adds 5,541 buffers.
+- Detailed routing has not finished: the first attempt left 25,287
+  violations after its first pass. The ECO, finish and GDS stages, the
+  trunk-layer check, IR drop with the bump map, full sign-off in both modes
+  and every hand-off view are not run, and RTL freeze is not declared.
+- The design is 8.6% above the 50,000-instance estimate at the lowest
   `COMPARE_LANES` (17); no function was cut to reach the estimate.
-- Clock tree synthesis, routing, GDS, sign-off timing at SS, TT and FF, IR
-  drop with the bump map (DR-9), the early macro clocks (DR-7), clock skew
-  (DR-8), the trunk-layer check and every hand-off view are not run yet.
 - The plan puts the scan pins on the west edge, which abuts the next copy of
   the block on the die; reaching them needs a decision at chip level.
 - Only LVT cells are used so far; the SLVT share is 0%.
-- The training state machine has no time-out while a die in Active waits for
-  the response to its own LINKINIT.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | Everything CI runs (the test command of `.ci/run`): model self-test and vector check, the four-state reset check, `signoff run signoff/lphy.toml --only lock,design,bench`, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check with its bad inputs |
+| `make ci` | Everything CI runs (the test command of `.ci/run`): model self-test and vector check, the four-state reset check, `signoff run signoff/lphy.toml --only lock,design,bench`, the flow through placement, `signoff run --early` on the placed database, the floorplan, scan and bump-map checks with their bad inputs, and the scan shift and four-state simulations of the placed netlist |
 | `make sim RUNS="+test=workload"` | Builds the top-level bench with Verilator and runs the named entries |
-| `make units` | Unit tests of the transmit path, receive path and sideband |
+| `make units` | Unit tests of the transmit path, receive path, sideband, training and reset edges |
 | `make model` | The Murphi model of the sideband message protocol (outside CI; needs the Debian package `rumur`) |
-| `make synth`, `make floorplan`, `make place` | Flow stages; each stage reruns only when the content of its inputs changes |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | Flow stages; each stage reruns only when the content of its inputs changes |
 | `make picture` | The layout picture above, from the placement stage |
+| `make scan-sim`, `make gate-xprop` | Scan shift through all 16 chains and the four-state reset check, on the placed netlist |
+| `make bumps` | Writes the bump feed points for IR drop from the power grid into `signoff/lphy.bumps.toml` |
 | `make signoff` | The full sign-off run |
 
 The project needs these tools on the path: `signoff` (the sign-off command of
@@ -104,7 +121,7 @@ starts empty.
 |---|---|
 | `doc/plan.rst` | The plan: function, clocks, floorplan, clocking, power, scan, constraints and the derivation of sizes and margins |
 | `doc/interface.rst` | The interface specification: ports, RDI, data path, training, sideband, registers, resets |
-| `doc/design_review.rst` | The review findings DR-1 to DR-12 with their fixes and covering runs |
+| `doc/design_review.rst` | The review findings DR-1 to DR-18 with their fixes and covering runs |
 | `doc/verification.rst` | The reference model and its vectors |
 | `doc/integration.rst` | Integration notes for the chip |
 | `runs/` | The table of flow runs and the record of each run that decided something |
