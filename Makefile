@@ -41,9 +41,9 @@ sim:
 xprop:
 	tests/xprop/run.sh
 
-# Sign-off of the sources: lock, design and bench
+# Sign-off of the sources: lock, design, bench, coverage and mutants
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(JOBS)
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS)
 
 # Constraints and taps on the placed database
 signoff-early: place
