@@ -5,7 +5,7 @@ CONFIG := signoff/lphy.toml
 PYTHON ?= python3
 JOBS ?= 8
 
-.PHONY: scan-sim gate-xprop bumps picture all ci bench sim xprop model model-check vectors vectors-check units signoff signoff-early flow-check clean
+.PHONY: layout-checks scan-sim gate-xprop bumps picture all ci bench sim xprop model model-check vectors vectors-check units signoff signoff-early flow-check clean
 
 all: ci
 
@@ -72,9 +72,20 @@ bumps: $(FLOW_BUILD)/6_pdn.odb
 # Everything CI runs
 ci: model-check vectors-check xprop bench place signoff-early flow-check flow-check-bad scan-sim gate-xprop
 
-# Full sign-off from a clean checkout
-signoff:
-	$(SIGNOFF) run $(CONFIG)
+# Own checks on the finished layout: clock tree, trunk layers, layout targets,
+# scan shift and the four-state reset check, each with its bad cases
+layout-checks: final
+	CHECK_CLOCK_ODB=$(FLOW_BUILD)/15_finish.odb $(OPENROAD) -no_init -no_splash -exit tests/clock/check_clock.tcl
+	CHECK_TRUNK_ODB=$(FLOW_BUILD)/15_finish.odb $(OPENROAD) -no_init -no_splash -exit tests/clock/check_trunk.tcl
+	tests/clock/bad_cases.sh
+	LAYOUT_ODB=$(FLOW_BUILD)/15_finish.odb $(OPENROAD) -no_init -no_splash -exit tests/layout/check_layout.tcl
+	tests/layout/bad_cases.sh
+	SCAN_ODB=$(FLOW_BUILD)/15_finish.odb tests/scan/run.sh
+	GATE_ODB=$(FLOW_BUILD)/15_finish.odb tests/gatesim/run.sh
+
+# Full sign-off from a clean checkout: the layout, the own checks and every signoff check
+signoff: final layout-checks
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
 
 clean:
 	rm -rf build/lphy build/tb build/signoff

@@ -78,7 +78,7 @@ set threads 4
 set route_threads 8
 
 # Routing
-set layer_adjustments {M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+set layer_adjustments {M2 0.65 M3 0.45 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set setup_margin 5
 set hold_margin 5
 set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

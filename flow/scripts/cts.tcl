@@ -1,0 +1,251 @@
+# Clock tree synthesis
+
+source flow/scripts/corners.tcl
+read_db $build_dir/10_place.odb
+source flow/scripts/read_sdc.tcl
+source flow/scripts/cts_trunk.tcl
+source flow/scripts/cts_balance.tcl
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set stage_start [clock seconds]
+
+# Estimate clock wires on the trunk layer, because the kit's clock default of 51 ohm/um
+# is that of M2, and the leaf wires are short
+set_wire_rc -clock -layer M6
+
+# Make the rule of the trunk nets, double width and spacing on the trunk layers
+set doubled {}
+foreach layer $clock_trunk_layers {
+  lappend doubled $layer [expr {2.0 * [[[[ord::get_db] getTech] findLayer $layer] getWidth] / [$block getDbUnitsPerMicron]}]
+}
+create_ndr -name clock_trunk -spacing $doubled -width $doubled
+
+# Take the macro clock pins off the tree, to be hung back early once it is built
+set macro_clocks [detach_macro_clocks]
+puts "Detached [llength $macro_clocks] macro clock pins"
+
+# Build the clk_core trunk from its pin and an H-tree of 8 taps over the registers,
+# buffered at the halves and at the taps
+set core_taps [build_trunk clk_core {{x 1} {y 0} {x 1}}]
+puts "Built the clk_core trunk with [llength $core_taps] taps"
+
+# Build the clk_rx trunk from its pin along the south band, with 4 taps
+set rx_taps [build_trunk clk_rx {{x 1} {x 1}}]
+puts "Built the clk_rx trunk with [llength $rx_taps] taps"
+
+# Put the clk_core registers without a clock gate behind cluster buffers
+set clock_cluster_size 128
+set clock_cluster_buffer BUFx4_ASAP7_75t_L
+set cluster_nets {}
+foreach net $core_taps {
+  lappend cluster_nets {*}[cluster_direct_loads $net $clock_cluster_size $clock_cluster_buffer]
+}
+puts "Put the ungated clk_core registers behind [llength $cluster_nets] cluster buffers"
+
+# Give the trunk nets their rule
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $net
+}
+puts "Assigned the trunk rule to [llength $trunk_nets] nets"
+
+# Build the leaf trees below the taps, below every clock gate and for clk_sb
+set clock_leaf_root_buffer BUFx12f_ASAP7_75t_L
+set clock_leaf_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set gated_nets [gated_clock_nets [concat $core_taps clk_sb]]
+set leaf_nets [concat $cluster_nets $gated_nets $rx_taps clk_sb]
+clock_tree_synthesis -clk_nets [join $leaf_nets] \
+  -root_buf $clock_leaf_root_buffer -buf_list $clock_leaf_buffers \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+puts "Built leaf trees on [llength $leaf_nets] nets, [llength $gated_nets] of them gated"
+
+# Move each clk_core gate and cluster buffer, with its tree's root buffer, beside its tap
+set moved 0
+foreach net $core_taps {
+  incr moved [pull_gates $net]
+}
+puts "Moved $moved gates and cluster buffers beside their taps"
+
+# Legalize the tree and connect the supplies of its buffers
+global_connect
+detailed_placement
+
+# Upsize the clock buffers that leave more than 50 ps of slew at the slow corner, to
+# keep 10 ps under the limit of the constraints
+set_propagated_clock [all_clocks]
+puts "Upsized [upsize_clock_buffers 50.0 3] clock buffers for slew"
+
+# Delay the clk_core gates and clusters that are early, so that the taps' registers
+# meet on average
+set delay_buffers [balance_gates $core_taps 16.0 50.0 4]
+puts "Added $delay_buffers delay buffers to balance the clk_core gates"
+
+# Hang the macro clock pins back on their trees, early
+puts "Hung [hang_macro_clocks $macro_clocks 4 60.0] macro clock pins early"
+global_connect
+detailed_placement
+puts "Built the clock trees in [expr {[clock seconds] - $stage_start}] s"
+
+# Read the constraints again, so that the port budgets count from the tree's mean
+# arrival at each corner
+set ::clock_tree_built 1
+source flow/scripts/read_sdc.tcl
+set_wire_rc -clock -layer M6
+estimate_parasitics -placement
+
+# Repair slew, capacitance and fanout, then setup at the slow corner and hold at both,
+# keeping a few ps of hold in hand
+set hold_margin 5.0
+repair_design
+repair_timing -setup -repair_tns 100
+set cells_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
+
+# Legalize and connect the new cells' supplies
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report the worst paths
+set report $build_dir/11_cts_timing.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} > $report
+report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew capacitance fanout} >> $report
+
+# Sum the setup slack of every endpoint by capturing clock at the slow corner, and
+# find the worst hold at the fast corner
+proc endpoint_slacks {clock delay scene file} {
+  report_checks -path_delay $delay -scenes $scene -path_group $clock -group_path_count 1000000 -endpoint_path_count 1 -format end > $file
+  set handle [open $file]
+  set worst ""
+  set total 0.0
+  set failing 0
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> slack]} {
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+        incr failing
+      }
+    }
+  }
+  close $handle
+  return [list $worst $total $failing]
+}
+foreach clock {clk_core clk_rx clk_sb} {
+  lassign [endpoint_slacks $clock max slow $build_dir/11_cts_$clock.rpt] worst total failing
+  puts [format "Setup at slow on %s: WNS %s ps, TNS %.1f ps, %d failing endpoints" $clock $worst $total $failing]
+  lassign [endpoint_slacks $clock min fast $build_dir/11_cts_${clock}_hold.rpt] worst total failing
+  puts [format "Hold at fast on %s: worst %s ps, %d failing endpoints" $clock $worst $failing]
+}
+
+# Report each clock's insertion delay and skew over its registers at the slow corner.
+# Skew is the latest late arrival less the earliest early one, less the pessimism of
+# the path from the pin that every register shares.
+proc early_arrival {pin corner} {
+  set early ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise min]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[lindex [$path tag] 1] eq $corner} {
+      set arrival [expr {[$path arrival] * 1e12}]
+      if {$early eq "" || $arrival < $early} {
+        set early $arrival
+      }
+    }
+  }
+  $paths finish
+  return $early
+}
+proc shared_credit {clock} {
+  set net [[[ord::get_db_block] findBTerm $clock] getNet]
+  set credit 0.0
+  while {1} {
+    set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    set output [[[lindex $loads 0] getInst] findITerm Y]
+    if {[llength $loads] != 1 || $output eq "NULL"} {
+      return $credit
+    }
+    set pin [iterm_pin $output]
+    set credit [expr {[get_property $pin arrival_max_rise] - [early_arrival $pin slow]}]
+    set net [$output getNet]
+  }
+}
+set clock_report $build_dir/11_cts_clocks.rpt
+set handle [open $clock_report w]
+foreach clock {clk_core clk_rx clk_sb} {
+  set late {}
+  set early {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      continue
+    }
+    lappend late [get_property $pin arrival_max_rise]
+    lappend early [early_arrival $pin slow]
+  }
+  set latest [tcl::mathfunc::max {*}$late]
+  set slew [tcl::mathfunc::max {*}[lmap pin [all_registers -clock $clock -clock_pins] {get_property $pin slew_max_rise}]]
+  set line [format "Clock %s: %d registers, insertion %.1f to %.1f ps, skew %.1f ps, clock pin slew up to %.1f ps at slow" \
+    $clock [llength $late] [tcl::mathfunc::min {*}$late] $latest [expr {$latest - [tcl::mathfunc::min {*}$early] - [shared_credit $clock]}] $slew]
+  puts $line
+  puts $handle $line
+}
+
+# Report each macro clock pin's offset from the registers that launch its inputs
+set offsets [macro_offsets $macro_clocks]
+set inside 0
+dict for {pin offset} $offsets {
+  puts $handle [format "Macro clock %s: %.1f ps early" [string map {\\ {}} $pin] $offset]
+  if {$offset >= [lindex $macro_clock_early 0] && $offset <= [lindex $macro_clock_early 1]} {
+    incr inside
+  }
+}
+close $handle
+puts [format "Macro clocks: %d of %d pins %.0f to %.0f ps early, all from %.1f to %.1f ps" $inside [dict size $offsets] {*}$macro_clock_early \
+  [tcl::mathfunc::min {*}[dict values $offsets]] [tcl::mathfunc::max {*}[dict values $offsets]]]
+
+# Count the clock tree's buffers and the hold buffers
+set clock_buffers 0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+    incr clock_buffers
+  }
+}
+puts "Clock buffers: $clock_buffers, $delay_buffers of them balancing gates"
+puts "Hold buffers: $hold_buffers"
+report_design_area
+puts "Instances after the clock tree: [llength [$block getInsts]]"
+
+write_db $build_dir/11_cts.odb
+
+# Draw the trunk nets on M6 and M7 and the tap nets on M2 and M3 as straight wires
+# from their drivers, and save a picture of them. The database is written already,
+# so the wires stay out of it.
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+foreach name [concat $trunk_nets $core_taps $rx_taps] {
+  set net [$block findNet $name]
+  set layers [expr {$name in $trunk_nets ? {M6 M7} : {M2 M3}}]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  lassign [iterm_location [$net getFirstOutput]] x0 y0
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    lassign [iterm_location $load] x1 y1
+    $encoder newPath [$tech findLayer [lindex $layers 0]] ROUTED
+    $encoder addPoint [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}]
+    $encoder addPoint [expr {round($x1 * $dbu)}] [expr {round($y0 * $dbu)}]
+    $encoder newPath [$tech findLayer [lindex $layers 1]] ROUTED
+    $encoder addPoint [expr {round($x1 * $dbu)}] [expr {round($y0 * $dbu)}]
+    $encoder addPoint [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  }
+  $encoder end
+}
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Nets/Signal false} $build_dir/cts.png

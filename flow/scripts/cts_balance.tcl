@@ -1,0 +1,398 @@
+# Gate balancing and early macro clocks
+
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_buffer_sizes {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set macro_clock_early {20.0 30.0}
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+
+# Late arrival at the slow corner, in ps
+proc late_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Find the register clock pins below an instance's clock output, through buffers and gates
+proc registers_below {inst} {
+  set found {}
+  set pending [list $inst]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach output [$current getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set master [[$load getInst] getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+          lappend pending [$load getInst]
+        } else {
+          lappend found [iterm_pin $load]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Find the root buffer of the tree that a gate drives, or "" if it drives no single buffer
+proc tree_root {gate} {
+  foreach output [$gate getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set loads [lmap load [[$output getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      return [[lindex $loads 0] getInst]
+    }
+  }
+  return ""
+}
+
+# Worst slew at the loads of an instance's output, in ps
+proc load_slew {inst} {
+  set slew 0.0
+  set output [$inst findITerm Y]
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      set slew [expr {max($slew, [get_property [iterm_pin $load] slew_max_rise])}]
+    }
+  }
+  return $slew
+}
+
+# Bring the gates on the given nets toward a common mean arrival of their registers,
+# aiming at the upper quartile of the gate means at the start. A gate that is early by
+# half a buffer's delay or more gets a chain of buffers at its clock input. A smaller
+# miss is trimmed by sizing the root buffer of the gate's tree one step down, where its
+# slew leaves room. Late gates are left alone, because a larger root loads its gate
+# more and gains little. Each round learns a buffer's delay from the last.
+proc balance_gates {nets tolerance slew_limit rounds} {
+  global clock_delay_buffer clock_buffer_sizes
+  set block [ord::get_db_block]
+  set gates {}
+  foreach name $nets {
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend gates [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  set step 20.0
+  set added 0
+  set previous {}
+  set counts {}
+  for {set round 0} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set means {}
+    foreach gate $gates {
+      lassign $gate name pin
+      dict set means $gate [mean [lmap register [registers_below [$block findInst $name]] {late_arrival $register}]]
+    }
+
+    # Learn the step from the gates delayed in the last round
+    set steps {}
+    dict for {gate count} $counts {
+      lappend steps [expr {([dict get $means $gate] - [dict get $previous $gate]) / $count}]
+    }
+    if {[llength $steps] >= 5} {
+      set step [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
+    }
+
+    set sorted [lsort -real [dict values $means]]
+    if {$round == 0} {
+      set target [lindex $sorted [expr {int(0.75 * ([llength $sorted] - 1))}]]
+    }
+    puts [format "Gate balance round %d: gates %.1f to %.1f ps, aim %.1f ps, %.1f ps a buffer" $round [lindex $sorted 0] [lindex $sorted end] $target $step]
+    if {$round == $rounds || [lindex $sorted end] - [lindex $sorted 0] <= $tolerance} {
+      break
+    }
+
+    # Decide every change before making any, so that timing is read only once a round
+    set previous $means
+    set counts {}
+    set resizes {}
+    dict for {gate value} $means {
+      lassign $gate name pin
+      set miss [expr {$target - $value}]
+      set count [expr {int(floor($miss / $step + 0.5))}]
+      if {$count > 0} {
+        dict set counts $gate $count
+        continue
+      }
+      set root [tree_root [$block findInst $name]]
+      if {$root eq "" || $miss < $tolerance / 4.0} {
+        continue
+      }
+      set size [lsearch $clock_buffer_sizes [[$root getMaster] getName]]
+      if {$size < 1 || [load_slew $root] > 0.7 * $slew_limit} {
+        continue
+      }
+      lappend resizes $root [lindex $clock_buffer_sizes [expr {$size - 1}]]
+    }
+
+    # Delay the early gates and downsize the roots
+    dict for {gate count} $counts {
+      lassign $gate name pin
+      set iterm [[$block findInst $name] findITerm $pin]
+      set location [iterm_location $iterm]
+      for {set index 0} {$index < $count} {incr index} {
+        insert_clock_buffer [[$iterm getNet] getName] [list $iterm] clock_delay_[incr added] {*}$location $clock_delay_buffer
+      }
+    }
+    foreach {root master} $resizes {
+      $root swapMaster [[ord::get_db] findMaster $master]
+    }
+    set resized [expr {[llength $resizes] / 2}]
+    puts "  [dict size $counts] gates delayed, $resized root buffers resized"
+  }
+  return $added
+}
+
+# Find the nets of a clock's tree that no gate follows, from its pin through buffers
+proc ungated_nets {root} {
+  set block [ord::get_db_block]
+  set found {}
+  set pending [list [$block findNet $root]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend found $net
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
+        set output [[$load getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Find the registers that launch the inputs that a macro clock pin samples
+proc launching_registers {macro pin} {
+  set inputs {}
+  foreach edge [get_timing_edges -from [get_pins $macro/$pin]] {
+    if {[$edge role] eq "setup"} {
+      lappend inputs [$edge to_pin]
+    }
+  }
+  set registers {}
+  foreach cell [get_fanin -to $inputs -startpoints_only -flat -only_cells] {
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      continue
+    }
+    foreach register_pin [get_pins -of_objects $cell -filter "is_clock"] {
+      lappend registers $register_pin
+    }
+  }
+  return $registers
+}
+
+# Give each detached macro clock pin a buffer of its own beside the pin, because a
+# macro clock pin loads 25 fF, too much to share a tree net. Hang the buffer on the
+# ungated net of its clock near the macro, behind a chain of delay buffers, so that
+# the macro is clocked in the middle of the early window. Each pass then adds or
+# takes out delay buffers where a macro is outside the window.
+proc hang_macro_clocks {detached passes reach} {
+  global macro_clock_early macro_clock_buffer clock_buffer_sizes
+  set block [ord::get_db_block]
+  lassign $macro_clock_early low high
+  set aim [expr {($low + $high) / 2.0}]
+
+  # Find the ungated nets within reach of each pin that a buffer of BUFx8 or more
+  # drives, with their latest load's arrival and their distance
+  set found {}
+  foreach entry $detached {
+    lassign $entry macro pin clock
+    set macro_pin [[$block findInst $macro] findITerm $pin]
+    lassign [iterm_location $macro_pin] macro_x macro_y
+    set registers [launching_registers $macro $pin]
+    if {![llength $registers]} {
+      error "$macro/$pin samples no register output"
+    }
+    set nets {}
+    foreach net [ungated_nets $clock] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [lsearch $clock_buffer_sizes [[[$driver getInst] getMaster] getName]] < 1} {
+        continue
+      }
+      set distance Inf
+      set arrival [late_arrival [iterm_pin $driver]]
+      foreach net_pin [$net getITerms] {
+        lassign [iterm_location $net_pin] x y
+        set distance [expr {min($distance, abs($x - $macro_x) + abs($y - $macro_y))}]
+        if {[$net_pin isInputSignal]} {
+          set arrival [expr {max($arrival, [late_arrival [iterm_pin $net_pin]])}]
+        }
+      }
+      if {$distance <= $reach} {
+        lappend nets [list $net $arrival $distance]
+      }
+    }
+    if {![llength $nets]} {
+      error "$macro/$pin has no ungated clock net within $reach um"
+    }
+    lappend found [list $macro_pin $registers $nets $macro_x $macro_y]
+  }
+
+  # Drive each macro pin from a buffer of its own on its nearest net, and measure the
+  # buffer's delay there. Here and below, the parasitics are estimated between moving
+  # pins and inserting buffers, because insert_buffer after a move stops with EST-0104.
+  foreach entry $found {
+    lassign $entry macro_pin registers nets
+    $macro_pin connect [lindex [lsort -real -index 2 $nets] 0 0]
+  }
+  estimate_parasitics -placement
+  set pins {}
+  foreach entry $found {
+    lassign $entry macro_pin registers nets macro_x macro_y
+    set net [insert_clock_buffer [[$macro_pin getNet] getName] [list $macro_pin] macro_clock $macro_x $macro_y $macro_clock_buffer]
+    set buffer [[[$block findNet $net] getFirstOutput] getInst]
+    dict set pins [$buffer findITerm A] [dict create macro $macro_pin registers $registers nets $nets chain {}]
+  }
+  estimate_parasitics -placement
+  dict for {iterm state} $pins {
+    dict set pins $iterm delay [expr {[late_arrival [iterm_pin [dict get $state macro]]] - [late_arrival [iterm_pin $iterm]]}]
+  }
+
+  # Choose for each buffer the net, and the number of delay buffers behind it, that best
+  # meet the aim, a delay buffer taken as 20 ps. Every choice is made before any change,
+  # so that timing is read only between changes.
+  set step 20.0
+  set choices {}
+  dict for {iterm state} $pins {
+    set launch [mean [lmap register [dict get $state registers] {late_arrival $register}]]
+    set choice ""
+    foreach candidate [dict get $state nets] {
+      lassign $candidate net arrival distance
+      set count [expr {max(0, int(round(($launch - $arrival - [dict get $state delay] - $aim) / $step)))}]
+      set miss [expr {abs($launch - $arrival - [dict get $state delay] - $count * $step - $aim) + 0.5 * $distance + 2.0 * $count}]
+      if {$choice eq "" || $miss < [lindex $choice 0]} {
+        set choice [list $miss $net $count]
+      }
+    }
+    lappend choices $iterm [lrange $choice 1 2]
+  }
+  foreach {iterm choice} $choices {
+    lassign $choice net count
+    if {[$iterm getNet] ne $net} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  estimate_parasitics -placement
+  foreach {iterm choice} $choices {
+    lassign $choice net count
+    for {set index 0} {$index < $count} {incr index} {
+      add_macro_delay pins $iterm
+    }
+  }
+
+  # Add or take out delay buffers while a macro's offset is outside the window
+  set open [dict keys $pins]
+  for {set pass 0} {$pass < $passes && [llength $open]} {incr pass} {
+    estimate_parasitics -placement
+    set changes {}
+    foreach iterm $open {
+      set state [dict get $pins $iterm]
+      set offset [expr {[mean [lmap register [dict get $state registers] {late_arrival $register}]] - [late_arrival [iterm_pin [dict get $state macro]]]}]
+      set change [expr {int(round(($offset - $aim) / $step))}]
+      if {($offset < $low || $offset > $high) && $change != 0} {
+        lappend changes $iterm $change
+      }
+    }
+    set open {}
+    foreach {iterm change} $changes {
+      if {$change > 0} {
+        for {set index 0} {$index < $change} {incr index} {
+          add_macro_delay pins $iterm
+        }
+        lappend open $iterm
+      } else {
+        set chain [dict get $pins $iterm chain]
+        set removed [lrange $chain 0 [expr {-$change - 1}]]
+        if {[llength $removed]} {
+          remove_buffers {*}$removed
+          dict set pins $iterm chain [lrange $chain [llength $removed] end]
+          lappend open $iterm
+        }
+      }
+    }
+  }
+  estimate_parasitics -placement
+
+  # Report where each macro clock hangs
+  dict for {iterm state} $pins {
+    set macro [dict get $state macro]
+    set offset [expr {[mean [lmap register [dict get $state registers] {late_arrival $register}]] - [late_arrival [iterm_pin $macro]]}]
+    puts [format "  %s/%s behind %d delay buffers, %.1f ps early" [string map {\\ {}} [[$macro getInst] getName]] [[$macro getMTerm] getName] [llength [dict get $state chain]] $offset]
+  }
+  return [dict size $pins]
+}
+
+# Put one more delay buffer ahead of a macro clock buffer, and add it to the buffer's
+# chain in the caller's pins
+proc add_macro_delay {pins_name iterm} {
+  global clock_delay_buffer
+  upvar $pins_name pins
+  set net [insert_clock_buffer [[$iterm getNet] getName] [list $iterm] macro_delay {*}[iterm_location $iterm] $clock_delay_buffer]
+  set buffer [[[[ord::get_db_block] findNet $net] getFirstOutput] getInst]
+  dict set pins $iterm chain [concat [dict get $pins $iterm chain] [list [$buffer getName]]]
+}
+
+# Report the offset of every macro clock pin
+proc macro_offsets {detached} {
+  set offsets {}
+  foreach entry $detached {
+    lassign $entry macro pin
+    set registers [launching_registers $macro $pin]
+    set launch [mean [lmap register $registers {late_arrival $register}]]
+    dict set offsets $macro/$pin [expr {$launch - [late_arrival [get_pins $macro/$pin]]}]
+  }
+  return $offsets
+}
+
+# Upsize each clock buffer whose loads see more than the slew limit at the slow
+# corner, one size a round; return the number of buffers changed
+proc upsize_clock_buffers {limit rounds} {
+  global clock_buffer_sizes
+  set block [ord::get_db_block]
+  set changed 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set upsized 0
+    foreach inst [$block getInsts] {
+      set size [lsearch $clock_buffer_sizes [[$inst getMaster] getName]]
+      set output [$inst findITerm Y]
+      if {$size < 0 || $size == [llength $clock_buffer_sizes] - 1 || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+        continue
+      }
+      set slew 0.0
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          set slew [expr {max($slew, [get_property [iterm_pin $load] slew_max_rise])}]
+        }
+      }
+      if {$slew > $limit} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffer_sizes [expr {$size + 1}]]]
+        incr upsized
+      }
+    }
+    incr changed $upsized
+    if {!$upsized} {
+      break
+    }
+  }
+  return $changed
+}

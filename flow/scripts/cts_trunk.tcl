@@ -1,0 +1,280 @@
+# Clock trunks, taps and macro clocks
+
+set clock_trunk_layers {M6 M7}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_centre_buffer BUFx16f_ASAP7_75t_L
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_trunk_span 160.0
+set trunk_nets {}
+
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc iterm_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc iterm_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Insert a clock buffer at a point, driving the given loads of a net; return the new net
+proc insert_clock_buffer {net iterms name x y {master ""}} {
+  global clock_trunk_buffer
+  if {$master eq ""} {
+    set master $clock_trunk_buffer
+  }
+  set pins {}
+  foreach iterm $iterms {
+    lappend pins [iterm_pin $iterm]
+  }
+  set options [list -buffer_cell $master -load_pins $pins -location [list $x $y] -buffer_name $name -net_name $name]
+  if {[llength $pins] > 1} {
+    lappend options -net $net
+  }
+  set buffer [insert_buffer {*}$options]
+  set output [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet]
+  $output setSigType CLOCK
+  return [$output getName]
+}
+
+# Take every macro clock pin off its net; return {instance pin net} for each
+proc detach_macro_clocks {} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} {
+        continue
+      }
+      if {[get_property [iterm_pin $iterm] is_clock]} {
+        lappend detached [list [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+        $iterm disconnect
+      }
+    }
+  }
+  return $detached
+}
+
+# Split the loads of a net in half along each level's axis, with a buffer at the
+# centre of each half where the level is buffered, else a bare wire; return the
+# nets that the last level drives, the taps
+proc split_branch {net iterms box levels name} {
+  global trunk_nets
+  if {![llength $levels]} {
+    return [list $net]
+  }
+  if {$net ni $trunk_nets} {
+    lappend trunk_nets $net
+  }
+  lassign $box x0 y0 x1 y1
+  lassign [lindex $levels 0] axis buffered
+  if {$axis eq "x"} {
+    set middle [expr {($x0 + $x1) / 2.0}]
+    set halves [list west [list $x0 $y0 $middle $y1] east [list $middle $y0 $x1 $y1]]
+  } else {
+    set middle [expr {($y0 + $y1) / 2.0}]
+    set halves [list south [list $x0 $y0 $x1 $middle] north [list $x0 $middle $x1 $y1]]
+  }
+  set parts [dict create west {} east {} south {} north {}]
+  foreach iterm $iterms {
+    lassign [iterm_location $iterm] x y
+    set value [expr {$axis eq "x" ? $x : $y}]
+    if {$value < $middle} {
+      dict lappend parts [lindex $halves 0] $iterm
+    } else {
+      dict lappend parts [lindex $halves 2] $iterm
+    }
+  }
+  set taps {}
+  foreach {side half} $halves {
+    set loads [dict get $parts $side]
+    if {![llength $loads]} {
+      continue
+    }
+    lassign $half hx0 hy0 hx1 hy1
+    set child $net
+    if {$buffered} {
+      set child [insert_clock_buffer $net $loads ${name}_$side [expr {($hx0 + $hx1) / 2.0}] [expr {($hy0 + $hy1) / 2.0}]]
+    }
+    foreach tap [split_branch $child $loads $half [lrange $levels 1 end] ${name}_$side] {
+      if {$tap ni $taps} {
+        lappend taps $tap
+      }
+    }
+  }
+  return $taps
+}
+
+# Build a clock's trunk: a root buffer at its pin, buffers along an L to the centre
+# of its registers (first along the pin's edge), and a tree of halves from there.
+# Return the tap nets.
+proc build_trunk {clock levels} {
+  global clock_trunk_span trunk_nets clock_root_buffer clock_centre_buffer
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $clock]
+  set net [$bterm getNet]
+  set iterms {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend iterms $iterm
+    }
+  }
+
+  # Find the pin and the box of the registers
+  set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set pin_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  set core [$block getCoreArea]
+  set root_x [expr {min(max($pin_x, [microns [$core xMin]] + 1.0), [microns [$core xMax]] - 1.0)}]
+  set root_y [expr {min(max($pin_y, [microns [$core yMin]] + 0.5), [microns [$core yMax]] - 0.5)}]
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [iterm_location $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+  set centre_x [expr {([lindex $box 0] + [lindex $box 2]) / 2.0}]
+  set centre_y [expr {([lindex $box 1] + [lindex $box 3]) / 2.0}]
+
+  # Place the root buffer at the pin
+  set current [insert_clock_buffer $clock $iterms ${clock}_root $root_x $root_y $clock_root_buffer]
+
+  # Place repeaters along the L, first leg along the edge of the pin
+  set first [expr {abs($centre_x - $root_x)}]
+  set second [expr {abs($centre_y - $root_y)}]
+  set length [expr {$first + $second}]
+  set count [expr {int(ceil($length / $clock_trunk_span))}]
+  for {set index 1} {$index < $count} {incr index} {
+    set distance [expr {$length * $index / $count}]
+    if {$distance <= $first} {
+      set x [expr {$root_x + ($centre_x > $root_x ? 1 : -1) * $distance}]
+      set y $root_y
+    } else {
+      set x $centre_x
+      set y [expr {$root_y + ($centre_y > $root_y ? 1 : -1) * ($distance - $first)}]
+    }
+    lappend trunk_nets $current
+    set current [insert_clock_buffer $current $iterms ${clock}_trunk_$index $x $y]
+  }
+
+  # Place the centre buffer and split from there
+  lappend trunk_nets $current
+  set current [insert_clock_buffer $current $iterms ${clock}_centre $centre_x $centre_y $clock_centre_buffer]
+  return [split_branch $current $iterms $box $levels ${clock}_tap]
+}
+
+# Find the nets behind the clock gates that the given nets reach, gates behind gates too
+proc gated_clock_nets {nets} {
+  set block [ord::get_db_block]
+  set found {}
+  set pending $nets
+  while {[llength $pending]} {
+    set net [$block findNet [lindex $pending 0]]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      set gated [[[$iterm getInst] findITerm GCLK] getNet]
+      if {$gated ne "NULL" && [$gated getName] ni $found} {
+        lappend found [$gated getName]
+        lappend pending [$gated getName]
+      }
+    }
+  }
+  return $found
+}
+
+# Split loads in half across the longer side of their box until each part has at
+# most size loads; return the parts
+proc cluster_loads {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [iterm_location $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set keyed {}
+  foreach iterm $iterms x $xs y $ys {
+    lappend keyed [list [expr {$width >= $height ? $x : $y}] $iterm]
+  }
+  set sorted {}
+  foreach entry [lsort -real -index 0 $keyed] {
+    lappend sorted [lindex $entry 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [cluster_loads [lrange $sorted 0 [expr {$half - 1}]] $size] [cluster_loads [lrange $sorted $half end] $size]]
+}
+
+# Put the given loads of a net behind buffers, one for each group of at most size
+# loads, at the middle of its group; return the new nets
+proc buffer_groups {net iterms size master suffix} {
+  set nets {}
+  set index 0
+  foreach loads [cluster_loads $iterms $size] {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+      lassign [iterm_location $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $loads]
+    lappend nets [insert_clock_buffer $net $loads ${net}_${suffix}_$index [expr {$sum_x / $count}] [expr {$sum_y / $count}] $master]
+    incr index
+  }
+  return $nets
+}
+
+# Put the registers that a tap clocks directly behind cluster buffers, so that they
+# see one stage as the gated registers do through their clock gate; return the
+# cluster nets
+proc cluster_direct_loads {net size master} {
+  set direct {}
+  foreach iterm [[[ord::get_db_block] findNet $net] getITerms] {
+    if {[$iterm isInputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend direct $iterm
+    }
+  }
+  return [buffer_groups $net $direct $size $master cluster]
+}
+
+# Move the gates and cluster buffers on a tap net, with the root buffer of the tree
+# that each drives, beside the tap. The tap net is then short and the strong root
+# buffer drives the wire to the gate's registers.
+proc pull_gates {net} {
+  set block [ord::get_db_block]
+  lassign [[[[$block findNet $net] getFirstOutput] getInst] getLocation] x y
+  set moved 0
+  foreach iterm [[$block findNet $net] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set gate [$iterm getInst]
+    $gate setLocation $x $y
+    incr moved
+    foreach output [$gate getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set loads [lmap load [[$output getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+      if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        [[lindex $loads 0] getInst] setLocation $x $y
+      }
+    }
+  }
+  return $moved
+}

@@ -1,0 +1,121 @@
+# Timing ECO on the routed database
+
+source flow/scripts/corners.tcl
+read_db $build_dir/13_detail_route.odb
+set ::clock_tree_built 1
+source flow/scripts/read_sdc.tcl
+source flow/scripts/global_route_report.tcl
+source flow/scripts/detail_route_count.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $signal_layers -]
+set block [ord::get_db_block]
+
+# Extract parasitics with the kit's rules, one set for both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/14_eco_routed.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/14_eco_routed.spef
+}
+report_clock_slack "Before the ECO"
+
+# Keep the routed database when every check passes
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+puts [format "Worst setup %.1f ps, worst hold %.1f ps, %d slew, capacitance or fanout violations" $setup_slack $hold_slack $electrical]
+if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
+  puts "Nothing fails, so the ECO changes nothing"
+  write_db $build_dir/14_eco.odb
+  exit
+}
+
+# Record each cell's master and place, and each net's pins
+remove_fillers
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  dict set pins_before [$net getName] [lsort $pins]
+}
+
+# Repair on the extracted parasitics
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalize only new and resized cells, with every unchanged cell locked
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Take the wires off every net whose pins changed or moved
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    lappend changed_cells $name
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set pins {}
+  set moved 0
+  foreach iterm [$net getITerms] {
+    set cell [[$iterm getInst] getName]
+    lappend pins $cell/[[$iterm getMTerm] getName]
+    if {$cell in $changed_cells} {
+      set moved 1
+    }
+  }
+  if {$moved || ![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [lsort $pins]} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "ECO changed [llength $changed_cells] cells and reroutes $rerouted nets"
+global_route -end_incremental -congestion_report_file $build_dir/14_congestion.rpt
+
+# Fill the rows again and route the changed nets
+filler_placement $fill_cells
+global_connect
+set_thread_count $route_threads
+detailed_route -output_drc $build_dir/14_route_drc.rpt -verbose 1
+set_thread_count $threads
+set violations [count_violations $build_dir/14_route_drc.rpt]
+puts "Routing violations after the ECO: $violations"
+if {$violations > 0} {
+  write_db $build_dir/14_eco_failed.odb
+  error "the ECO route left $violations violations, see $build_dir/14_route_drc.rpt"
+}
+puts "Instances after the ECO: [llength [$block getInsts]]"
+write_db $build_dir/14_eco.odb
+
+# Report timing on parasitics extracted again
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/14_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/14_eco.spef
+}
+report_clock_slack "ECO"
+write_clock_paths $build_dir/14_eco_timing.rpt

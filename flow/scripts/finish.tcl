@@ -1,0 +1,38 @@
+# Fill, final views and final timing
+
+source flow/scripts/corners.tcl
+read_db $build_dir/14_eco.odb
+set block [ord::get_db_block]
+
+# Fill the rows that are still open and connect every supply pin
+set cells_before [llength [$block getInsts]]
+filler_placement $fill_cells
+puts "Fill cells added at finish: [expr {[llength [$block getInsts]] - $cells_before}]"
+global_connect
+check_placement -verbose
+report_design_area
+puts "Final instances: [llength [$block getInsts]]"
+
+# Write the database, the DEF for streaming and the netlist without fill, decap and taps
+write_db $build_dir/15_finish.odb
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells [find_physical_only_masters] $build_dir/final.v
+
+# Extract parasitics; the kit has one set of rules, which serves both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/final_slow.spef
+file copy -force $build_dir/final_slow.spef $build_dir/final_fast.spef
+
+# Report each mode in its own session
+foreach mode {func shift} {
+  set ::env(TIMING_MODE) $mode
+  puts [exec openroad -no_init -no_splash -exit flow/scripts/finish_timing.tcl 2>@1 | grep {^Final}]
+}
+
+# Save a picture of the whole block without the supply grid
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -width 1280 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $build_dir/final.png

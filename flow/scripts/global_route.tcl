@@ -1,0 +1,69 @@
+# Global routing
+
+source flow/scripts/corners.tcl
+read_db $build_dir/11_cts.odb
+set ::clock_tree_built 1
+source flow/scripts/read_sdc.tcl
+source flow/scripts/global_route_report.tcl
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Buffer scan_en and test_mode, which reach every scan flop. The repair skips the nets
+# that case analysis holds constant, so it is lifted for this step. It runs on placement
+# estimates, because rerouting the 9,000-pin net after each new buffer takes too long.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+detailed_placement
+source flow/scripts/read_sdc.tcl
+
+# Route signals on M2 to M7, and take capacity off the crowded low layers. The clock
+# trunk layers come with the tree from its stage.
+set_routing_layers -signal [join $signal_layers -]
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route; the router stops with an error if any overflow is left
+set_thread_count $route_threads
+global_route -congestion_report_file $build_dir/12_congestion.rpt -verbose
+set_thread_count $threads
+
+# Repair slew, capacitance and fanout on the routed wire lengths
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/12_congestion_design.rpt
+
+# Repair setup, then hold, at both corners
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/12_congestion_timing.rpt
+
+# Repair antennas by the technology rules. The kit's LEF has none, so no check follows,
+# which would take ten minutes to find nothing.
+repair_antennas
+
+# Report timing, placement and wire length
+estimate_parasitics -global_routing
+check_placement -verbose
+report_clock_slack "Global route"
+write_clock_paths $build_dir/12_global_route_timing.rpt
+report_wire_length -global_route -summary
+report_design_area
+puts "Instances after global routing: [llength [$block getInsts]]"
+
+write_db $build_dir/12_global_route.odb
+
+# Save the congestion map over the placed cells
+set ::env(QT_QPA_PLATFORM) offscreen
+gui::set_heatmap Routing ShowLegend 1
+save_image -width 1280 \
+  -display_option {{Heat Maps/Routing Congestion} true} \
+  -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $build_dir/congestion.png

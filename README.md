@@ -106,7 +106,7 @@ Open:
 | `make picture` | The layout picture above, from the placement stage |
 | `make scan-sim`, `make gate-xprop` | Scan shift through all 16 chains and the four-state reset check, on the placed netlist |
 | `make bumps` | Writes the bump feed points for IR drop from the power grid into `signoff/lphy.bumps.toml` |
-| `make signoff` | The full sign-off run |
+| `make signoff` | Rebuilds the layout to GDS, runs the own clock, trunk, layout, scan and four-state checks on it, then every `signoff` check (not yet run to the end, see the status table) |
 
 The project needs these tools on the path: `signoff` (the sign-off command of
 the machine, which judges every check of the project), Yosys, OpenROAD,
