@@ -325,7 +325,9 @@ macros, before any buffers are inserted.
    * - West block
      - full height, about 35 um wide
      - training, registers, router, RDI configuration logic, six sideband
-       macros in a 2 x 3 array, sideband serializer in the south-west corner
+       macros in a 2 x 3 array (transmit queue below with its pins west,
+       receive queue above, mirrored, with its pins east toward the ring
+       heads), sideband serializer in the south-west corner
        beside the ``sb_`` pins
    * - North band
      - lane region, under the RDI pins

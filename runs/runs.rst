@@ -106,6 +106,18 @@ before clock tree synthesis and routing.
      - not run
      - not run
      - 10,470 in core 194.0 x 97.2, 56% (52.0% at floorplan)
+   * - place-rxmirror
+     - 2100ba1 RTL, receive-queue macros mirrored to face east
+     - placement
+     - 17
+     - 43,547 (9,258)
+     - 54,101
+     - +80.1 / +145.7 / +2723
+     - 0
+     - not run
+     - not run
+     - not run
+     - 10,461 in core 194.0 x 97.2, 55% (52.0% at floorplan)
    * - cts-dev6
      - 3ea9374, placement of place-fbab3c7 without its bump-map grid, designed tree
      - clock tree
@@ -131,6 +143,12 @@ before clock tree synthesis and routing.
      - 25,287 after the first detailed pass
      - 11,470, 63%
 
+In run place-2100ba1 the floorplan check failed on the three receive-queue
+macros, whose new ring heads (DR-13) were placed on both sides of them. Run
+place-rxmirror mirrors that row so that its pins face east; the third macro
+still has 14 of its 80 capture registers on its west side (82.5% against the
+90% target), which ``tests/flow/misses`` lists as a miss.
+
 Run bench-9970543 is ``signoff run --only bench``, ``--only coverage`` and
 ``--only mutants`` with the bench of 9970543 on the RTL of 3ea9374: all ten
 runs pass in 31.2 s together, coverage is 99.80% of lines and 99.05% of
@@ -138,6 +156,6 @@ branches, and 26 of 30 mutants (18 of 20 in control logic) are caught.
 
 Records: ``compare_lanes.rst`` (the size setting), ``first_placement.rst``
 (floorplan and placed timing), ``first_clock_tree.rst`` (runs cts-dev6 and
-route-dev). ``lphy_place.png`` is the placed layout of run place-2100ba1,
+route-dev). ``lphy_place.png`` is the placed layout of run place-rxmirror,
 written by ``flow/scripts/place.tcl`` and reduced to 640 pixels by ``make
 picture``.

@@ -116,17 +116,22 @@ if {[llength $transmit] != 3 || [llength $receive] != 3} {
 }
 
 # Place the sideband queues as a 2 x 3 array in the west block, transmit queue
-# below, each column with a channel on its pin side
+# below, each macro with a channel on its pin side. The receive queue is mirrored,
+# so that its pins face east toward the ring heads and the router.
 lassign [size_of [lindex $transmit 0]] width height
 set channel [expr {($west_block_width - 3 * $width) / 3.0}]
 set row 0
-foreach names [list $transmit $receive] {
+foreach names [list $transmit $receive] orientation {R0 MY} {
   set y [on_grid [expr {$core_y0 + $south_strip_height + $macro_halo + $row * ($height + 2 * $macro_halo + 2.0)}]]
   set column 0
   foreach name $names {
-    set x [on_grid [expr {$core_x0 + ($column + 1) * $channel + $column * $width}]]
-    puts [format "Sideband queue %s at (%.3f, %.3f) R0" $name $x $y]
-    place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
+    if {$orientation eq "R0"} {
+      set x [on_grid [expr {$core_x0 + ($column + 1) * $channel + $column * $width}]]
+    } else {
+      set x [on_grid [expr {$core_x0 + $macro_halo + $column * ($channel + $width)}]]
+    }
+    puts [format "Sideband queue %s at (%.3f, %.3f) %s" $name $x $y $orientation]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
     incr column
   }
   incr row

@@ -48,6 +48,17 @@ for fault in "ninth lane buffer" "faces east, but 0 of its" "pin lp_data\[0\] is
     exit 1
   fi
 done
+# Expect the floorplan check to fail on a listed miss that no longer occurs
+echo "Running the floorplan check with a stale listed miss"
+if CHECK_MISSES=tests/cases/stale_floorplan_miss $OPENROAD -no_init -no_splash -exit tests/flow/check_floorplan.tcl > $LOGS/check_stale_miss.log 2>&1; then
+  echo "The floorplan check passed with a stale listed miss"
+  exit 1
+fi
+grep "^FAIL listed miss no longer occurs" $LOGS/check_stale_miss.log || {
+  tail -5 $LOGS/check_stale_miss.log
+  exit 1
+}
+
 # Expect the bump map to fail when seven tiles no longer sit over the six M9 strap pairs
 echo "Running the bump map with a tile that misses the straps"
 sed 's/^set bump_columns .*/set bump_columns 7/' flow/settings.tcl > build/lphy/bad_bump_settings.tcl

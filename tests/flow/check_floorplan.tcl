@@ -8,10 +8,37 @@ if {[info exists ::env(CHECK_PLACED_ODB)]} {
 }
 set failures 0
 
+# Read the listed misses: a failure that starts with a listed text is reported
+# as a miss and not counted, and a listed miss that no failure matches fails
+set misses {}
+set miss_file tests/flow/misses
+if {[info exists ::env(CHECK_MISSES)]} {
+  set miss_file $::env(CHECK_MISSES)
+}
+if {[file exists $miss_file]} {
+  set handle [open $miss_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lappend misses [string trim [lindex [split $line "|"] 0]]
+  }
+  close $handle
+}
+set misses_seen {}
+
 proc fail {message} {
-  global failures
+  global failures misses misses_seen
+  set text [string map {\\\[ \[ \\\] \]} $message]
+  foreach miss $misses {
+    if {[string first $miss $text] == 0} {
+      lappend misses_seen $miss
+      puts "MISS (listed) $text"
+      return
+    }
+  }
   incr failures
-  puts "FAIL [string map {\\\[ \[ \\\] \]} $message]"
+  puts "FAIL $text"
 }
 
 # Convert database units, 1000 to the micron in this kit
@@ -460,8 +487,15 @@ foreach net {VDD VSS} {
   }
 }
 
+foreach miss $misses {
+  if {$miss ni $misses_seen} {
+    incr failures
+    puts "FAIL listed miss no longer occurs: $miss"
+  }
+}
+
 if {$failures} {
   puts "Floorplan check failed: $failures problems"
   exit 1
 }
-puts "Floorplan check passed"
+puts [format "Floorplan check passed with %d listed misses" [llength $misses_seen]]

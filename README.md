@@ -14,7 +14,7 @@ placed instances and 15 register-file macros.
 
 The RTL at the head of this branch carries the fixes of the second plan
 review (DR-13 to DR-18, commit 2100ba1). Placement figures come from run
-place-2100ba1, the bench, coverage and mutant figures from run bench-9970543
+place-rxmirror, the bench, coverage and mutant figures from run bench-9970543
 (the bench on the RTL of 3ea9374, before those fixes), and the clock tree and
 global route figures from development runs cts-dev6 and route-dev on the
 placement of 3ea9374 (all in `runs/runs.rst`). Placed timing uses ideal clocks
@@ -31,20 +31,21 @@ views, so every slack that involves a macro is an estimate.
 | Bench runs passing | all 10 | 10 on the RTL of 3ea9374; 0 on 2100ba1, whose changed rules the bench does not follow yet (`signoff/pending`) | bench-9970543; `signoff --only lock,design,bench` on 8df8de3 |
 | Coverage, lines / branches | at least 90% / 90% | 99.80% / 99.05% (RTL of 3ea9374) | bench-9970543 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 18 (RTL of 3ea9374) | bench-9970543 |
-| Placed WNS `clk_core` | -50 ps or better | +83.9 ps (estimate) | place-2100ba1 |
-| Placed WNS `clk_rx` | -50 ps or better | +129.4 ps (estimate) | place-2100ba1 |
-| Placed WNS `clk_sb` | not negative | +2717 ps | place-2100ba1 |
-| Synthesized cells | about 35,000 (estimate) | 43,547 with 9,258 flops | place-2100ba1 |
-| Placed instances | about 50,000 (estimate) | 54,284 at `COMPARE_LANES` 17 | place-2100ba1 |
+| Placed WNS `clk_core` | -50 ps or better | +80.1 ps (estimate) | place-rxmirror |
+| Placed WNS `clk_rx` | -50 ps or better | +145.7 ps (estimate) | place-rxmirror |
+| Placed WNS `clk_sb` | not negative | +2723 ps | place-rxmirror |
+| Synthesized cells | about 35,000 (estimate) | 43,547 with 9,258 flops | place-rxmirror |
+| Placed instances | about 50,000 (estimate) | 54,101 at `COMPARE_LANES` 17 | place-rxmirror |
 | `COMPARE_LANES` | 17 to 34 | 17 (54,720 instances at 34 on earlier RTL) | `runs/compare_lanes.rst` |
-| Starting utilization | 52% | 52.0%, core 194.0 x 97.2 um | place-2100ba1 |
+| Starting utilization | 52% | 52.0%, core 194.0 x 97.2 um | place-rxmirror |
+| Macro pins facing their read capture registers | at least 90% each | 14 of 15 macros; the third receive-queue macro 82.5% (listed miss, `tests/flow/misses`) | place-rxmirror |
 | Scan chains | 16, 13 / 2 / 1 by domain | 16, longest 620 flops; every chain shifts in the netlist simulation | place-2100ba1, `make scan-sim` |
 | `clk_core` insertion / skew | 350 ps / 80 ps | 352.2 ps / 117.5 ps (both missed, estimate) | cts-dev6 |
 | Macro clocks early (DR-7) | 20 to 30 ps | 18 of 30 pins within 20 to 40 ps; range 28 ps late to 89 ps early | cts-dev6 |
 | Timing after the tree, setup / hold | not negative | +46.3 / +2.9 ps `clk_core`, +21.7 / +5.0 ps `clk_rx` (estimate) | cts-dev6 |
 | Global route overflow | none | none; setup +14.0 / +10.5 ps, hold met (estimate) | route-dev |
 | Trunk on M6 and M7 | at least 90% | not measured (no routed design yet) | |
-| SLVT share | at most 28% | 0% (LVT only) | place-2100ba1 |
+| SLVT share | at most 28% | 0% (LVT only) | place-rxmirror |
 | Constraints and taps (`signoff --early`) | pass | sdc, constrained, exceptions, placement pass in both modes | ci-3d877fa |
 | Static IR drop | 2.5% a rail | not run | |
 | Sign-off timing, SS / TT / FF | no negative slack | not run | |
@@ -88,7 +89,9 @@ Open:
   violations after its first pass. The ECO, finish and GDS stages, the
   trunk-layer check, IR drop with the bump map, full sign-off in both modes
   and every hand-off view are not run, and RTL freeze is not declared.
-- The design is 8.6% above the 50,000-instance estimate at the lowest
+- The third receive-queue macro has 82.5% of its read capture registers on
+  its pin side against the 90% floorplan target (listed miss).
+- The design is 8.2% above the 50,000-instance estimate at the lowest
   `COMPARE_LANES` (17); no function was cut to reach the estimate.
 - The plan puts the scan pins on the west edge, which abuts the next copy of
   the block on the die; reaching them needs a decision at chip level.
