@@ -34,6 +34,35 @@ the skew of 117.5 ps is over the 80 ps limit (DR-8). Of the 30 macro clock
 pins, 18 are 20 to 40 ps early, as DR-7 asks; the rest range from 28 ps late
 to 89 ps early. The 5,541 hold buffers are about a tenth of the instances.
 
+Designed clock tree (run cts-3ea9374)
+-------------------------------------
+
+The committed ``cts.tcl`` then moves each clock gate and its tree's root
+beside its tap, puts the ungated registers behind 14 cluster buffers, and
+hangs each macro clock pin on its own BUFx8 behind up to four delay buffers.
+On the same placement it reported::
+
+   Setup at slow on clk_core: WNS 52.90 ps, TNS 0.0 ps, 0 failing endpoints
+   Hold at fast on clk_core: worst 2.87 ps, 0 failing endpoints
+   Setup at slow on clk_rx: WNS 24.86 ps, TNS 0.0 ps, 0 failing endpoints
+   Hold at fast on clk_rx: worst 2.85 ps, 0 failing endpoints
+   Clock clk_core: 7693 registers, insertion 301.3 to 339.1 ps, skew 80.2 ps, clock pin slew up to 39.7 ps at slow
+   Clock clk_rx: 602 registers, insertion 202.5 to 231.0 ps, skew 54.3 ps, clock pin slew up to 22.3 ps at slow
+   Clock clk_sb: 526 registers, insertion 190.1 to 203.0 ps, skew 52.2 ps, clock pin slew up to 35.8 ps at slow
+   Clock buffers: 1280, 45 of them balancing gates
+   Hold buffers: 4764
+   Instances after the clock tree: 58753
+
+Insertion now meets its limit with 11 ps to spare, and the skew (the latest
+late arrival less the earliest early arrival, without the 17.7 ps shared from
+the root to the centre buffer) misses 80 ps by 0.2 ps, so
+``tests/clock/check_clock.tcl`` fails this database. Without derates the
+spread is about 34 ps. All 30 macro clock pins are 12.4 to 31.6 ps early, 19
+of them inside the 20 to 30 ps window of DR-7. About 1,050 of the hold
+buffers sit on input-port registers, where the minimum input delay of 0
+against the mean clock arrival meets about 30 ps of derate on the unshared
+clock path. These figures use placement parasitics; nothing is routed.
+
 Global route (run route-dev)
 ----------------------------
 

@@ -130,6 +130,18 @@ before clock tree synthesis and routing.
      - not run
      - not run
      - 10,960, 60%
+   * - cts-3ea9374
+     - the same placement, committed designed tree
+     - clock tree
+     - 17
+     - 41,822 (8,821)
+     - 58,753
+     - +52.9 / +24.9 / +2683 at SS, tree built
+     - 0
+     - met at FF (worst +2.85 ps)
+     - not run
+     - not run
+     - 60%
    * - route-dev
      - the same placement, stock tree
      - global route
@@ -155,7 +167,7 @@ runs pass in 31.2 s together, coverage is 99.80% of lines and 99.05% of
 branches, and 26 of 30 mutants (18 of 20 in control logic) are caught.
 
 Records: ``compare_lanes.rst`` (the size setting), ``first_placement.rst``
-(floorplan and placed timing), ``first_clock_tree.rst`` (runs cts-dev6 and
-route-dev). ``lphy_place.png`` is the placed layout of run place-rxmirror,
+(floorplan and placed timing), ``first_clock_tree.rst`` (runs cts-dev6,
+cts-3ea9374 and route-dev). ``lphy_place.png`` is the placed layout of run place-rxmirror,
 written by ``flow/scripts/place.tcl`` and reduced to 640 pixels by ``make
 picture``.

@@ -9,9 +9,14 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set stage_start [clock seconds]
 
-# Estimate clock wires on the trunk layer, because the kit's clock default of 51 ohm/um
-# is that of M2, and the leaf wires are short
+# Estimate clock wires on the trunk layer rather than at the kit's 51 ohm/um, because
+# the nets above the leaves are routed on M6 and M7 and the leaf wires are short
 set_wire_rc -clock -layer M6
+
+# Keep the clock nets above the leaf level on the trunk layers. The range is stored in
+# the database, and the global router applies it to every clock net that drives no
+# register.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
 
 # Make the rule of the trunk nets, double width and spacing on the trunk layers
 set doubled {}

@@ -37,6 +37,10 @@ proc insert_clock_buffer {net iterms name x y {master ""}} {
   set buffer [insert_buffer {*}$options]
   set output [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet]
   $output setSigType CLOCK
+
+  # Drop the rule that the new net takes over from a trunk net; the trunk gets its
+  # rule once it is built
+  $output setNonDefaultRule NULL
   return [$output getName]
 }
 

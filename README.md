@@ -16,7 +16,7 @@ The RTL at the head of this branch carries the fixes of the second plan
 review (DR-13 to DR-18, commit 2100ba1). Placement figures come from run
 place-rxmirror, the bench, coverage and mutant figures from run bench-9970543
 (the bench on the RTL of 3ea9374, before those fixes), and the clock tree and
-global route figures from development runs cts-dev6 and route-dev on the
+global route figures from development runs cts-3ea9374 and route-dev on the
 placement of 3ea9374 (all in `runs/runs.rst`). Placed timing uses ideal clocks
 at the SS corner with the derates for OCV and aging, the setup uncertainty,
 scan flops and clock gates. The macros' timing rests on their typical-only
@@ -40,9 +40,9 @@ views, so every slack that involves a macro is an estimate.
 | Starting utilization | 52% | 52.0%, core 194.0 x 97.2 um | place-rxmirror |
 | Macro pins facing their read capture registers | at least 90% each | 14 of 15 macros; the third receive-queue macro 82.5% (listed miss, `tests/flow/misses`) | place-rxmirror |
 | Scan chains | 16, 13 / 2 / 1 by domain | 16, longest 620 flops; every chain shifts in the netlist simulation | place-2100ba1, `make scan-sim` |
-| `clk_core` insertion / skew | 350 ps / 80 ps | 352.2 ps / 117.5 ps (both missed, estimate) | cts-dev6 |
-| Macro clocks early (DR-7) | 20 to 30 ps | 18 of 30 pins within 20 to 40 ps; range 28 ps late to 89 ps early | cts-dev6 |
-| Timing after the tree, setup / hold | not negative | +46.3 / +2.9 ps `clk_core`, +21.7 / +5.0 ps `clk_rx` (estimate) | cts-dev6 |
+| `clk_core` insertion / skew | 350 ps / 80 ps | 339.1 ps / 80.2 ps (skew missed by 0.2 ps, estimate) | cts-3ea9374 |
+| Macro clocks early (DR-7) | 20 to 30 ps | all 30 pins 12.4 to 31.6 ps early, 19 inside 20 to 30 ps | cts-3ea9374 |
+| Timing after the tree, setup / hold | not negative | +52.9 / +2.87 ps `clk_core`, +24.9 / +2.85 ps `clk_rx` (estimate) | cts-3ea9374 |
 | Global route overflow | none | none; setup +14.0 / +10.5 ps, hold met (estimate) | route-dev |
 | Trunk on M6 and M7 | at least 90% | not measured (no routed design yet) | |
 | SLVT share | at most 28% | 0% (LVT only) | place-rxmirror |
@@ -82,9 +82,10 @@ Open:
   patterns through repair), so every run fails on the current RTL and
   coverage and mutants are not judged there (`signoff/pending`). On the RTL
   before the fixes it passes all runs and both bars.
-- The clock tree stage misses its own `clk_core` targets (insertion 352 ps,
-  skew 117.5 ps) and puts 12 of the 30 macro clock pins outside the DR-7
-  window; its hold repair adds 5,541 buffers.
+- The clock tree stage misses the `clk_core` skew limit by 0.2 ps (80.2 ps
+  at SS with the derates, placement parasitics), puts 11 of the 30 macro
+  clock pins between 12 and 20 ps early, short of the DR-7 window, and its
+  hold repair adds 4,764 buffers. It has not run on the current placement.
 - Detailed routing has not finished: the first attempt left 25,287
   violations after its first pass. The ECO, finish and GDS stages, the
   trunk-layer check, IR drop with the bump map, full sign-off in both modes
