@@ -58,6 +58,7 @@ module lphy_tb;
   logic [31:0] pl_cfg;
   logic pl_cfg_vld;
   logic pl_cfg_crd;
+  logic pl_cfg_rdy;
 
   // Lanes at the DUT
   logic [543:0] tx_data;
@@ -103,6 +104,8 @@ module lphy_tb;
   logic [33:0] fail_outbound = '0;
   logic [33:0] fail_inbound = '0;
   logic [33:0] fail_stuck = '0;
+  logic [33:0] pattern_outbound = '0;
+  logic [33:0] pattern_inbound = '0;
 
   // Read the plusargs
   initial begin
@@ -193,6 +196,7 @@ module lphy_tb;
     .pl_cfg(pl_cfg),
     .pl_cfg_vld(pl_cfg_vld),
     .pl_cfg_crd(pl_cfg_crd),
+    .pl_cfg_rdy(pl_cfg_rdy),
     .tx_data(tx_data),
     .tx_valid(tx_valid),
     .tx_rvalid(tx_rvalid),
@@ -219,6 +223,8 @@ module lphy_tb;
     .fail_outbound(fail_outbound),
     .fail_inbound(fail_inbound),
     .fail_stuck(fail_stuck),
+    .pattern_outbound(pattern_outbound),
+    .pattern_inbound(pattern_inbound),
     .near_tx_data(tx_data),
     .near_tx_valid(tx_valid),
     .near_tx_rvalid(tx_rvalid),
@@ -269,7 +275,8 @@ module lphy_tb;
     .lp_cfg_crd(lp_cfg_crd),
     .pl_cfg(pl_cfg),
     .pl_cfg_vld(pl_cfg_vld),
-    .pl_cfg_crd(pl_cfg_crd)
+    .pl_cfg_crd(pl_cfg_crd),
+    .pl_cfg_rdy(pl_cfg_rdy)
   );
 
   lphy_tb_partner partner (
@@ -376,13 +383,13 @@ module lphy_tb;
       seen = adapter.delivered.pop_front();
       while (partner.transmitter.sent.size() > 1 && partner.transmitter.sent[0].data != seen.data &&
              may_be_lost(0, partner.transmitter.sent[0].stamp)) begin
-        void'(partner.transmitter.sent.pop_front());
+        rx_dropped.push_back(partner.transmitter.sent.pop_front());
         rx_lost++;
       end
       expected = partner.transmitter.sent.pop_front();
       if (seen.data != expected.data) begin
-        fail($sformatf("receive beat %0d sent at %0.1f ns differs on pl_data in bytes %h", rx_checked, expected.stamp,
-                       byte_mask(seen.data ^ expected.data)));
+        fail($sformatf("receive beat %0d sent at %0.1f ns differs on pl_data in bytes %h%s", rx_checked, expected.stamp,
+                       byte_mask(seen.data ^ expected.data), earlier_beat(seen.data)));
         if (rx_checked == 0 && error_count < 3) $display("seen %h\nsent %h", seen.data, expected.data);
         continue;
       end
@@ -414,6 +421,15 @@ module lphy_tb;
     end
   end
 
+  // Name the beat that the partner sent earlier and the window took as lost, when a delivered beat is one of them
+  beat_t rx_dropped[$];
+  function automatic string earlier_beat(input logic [511:0] data);
+    foreach (rx_dropped[index]) begin
+      if (rx_dropped[index].data == data) return $sformatf(", it is the beat sent at %0.1f ns and counted as lost", rx_dropped[index].stamp);
+    end
+    return "";
+  endfunction
+
   // Bytes that differ
   function automatic logic [63:0] byte_mask(input logic [511:0] difference);
     logic [63:0] mask;
@@ -440,6 +456,88 @@ module lphy_tb;
     return (flits - 1) * 2048.0 / (last - first);
   endfunction
 
+  // Count the clk_core edges since rst_core_n fell or rose. A pin that moves within 50 ps of an edge may take one
+  // edge more.
+  int core_fall_edges = 1000;
+  int core_rise_edges = 1000;
+  int core_reset_slack = 0;
+  realtime core_pin_time = 0.0;
+  bit core_pin_sampled = 1'b0;
+  bit cfg_rdy_at_fall = 1'b0;
+  int core_reset_checks = 0;
+  always @(rst_core_n) core_pin_time = $realtime;
+  always @(posedge clk_core) begin
+    if (rst_core_n != core_pin_sampled) begin
+      core_reset_slack = ($realtime - core_pin_time < 0.05) ? 1 : 0;
+      if (!rst_core_n) begin
+        core_fall_edges = 0;
+        cfg_rdy_at_fall = pl_cfg_rdy;
+      end else begin
+        core_rise_edges = 0;
+      end
+    end
+    core_pin_sampled = rst_core_n;
+    if (!rst_core_n && core_fall_edges < 1000) core_fall_edges++;
+    if (rst_core_n && core_rise_edges < 1000) core_rise_edges++;
+
+    // End the transmit loss window when the DUT stops accepting: at the third edge of a core reset, where only the
+    // beats accepted in the 4 cycles (5 in x16) up to the fall of pl_trdy may be lost, or when it leaves Active
+    if (tx_loss_from >= 0.0 && tx_loss_to < 0.0) begin
+      if (!rst_core_n && core_fall_edges >= 3) begin
+        tx_loss_to = $realtime;
+        if (tx_loss_from < $realtime - ((tx_x16 ? 5 : 4) + 0.5) * core_period) tx_loss_from = $realtime - ((tx_x16 ? 5 : 4) + 0.5) * core_period;
+      end else if (pl_state_sts != RDI_ACTIVE) begin
+        tx_loss_to = $realtime;
+      end
+    end
+
+    // pl_trdy falls at the second edge after the pin falls, pl_cfg_rdy at the third and rises at the fifth after it rises
+    if (core_cycle > 4 && !test_mode) begin
+      if (!rst_core_n && core_fall_edges >= 3 + core_reset_slack && pl_trdy) begin
+        fail($sformatf("pl_trdy 1 at the edge %0d after rst_core_n fell", core_fall_edges));
+      end
+      if (!rst_core_n && core_fall_edges <= 3 && pl_cfg_rdy != cfg_rdy_at_fall) begin
+        fail($sformatf("pl_cfg_rdy changed to %b at the edge %0d after rst_core_n fell", pl_cfg_rdy, core_fall_edges));
+      end
+      if (!rst_core_n && core_fall_edges >= 4 + core_reset_slack && pl_cfg_rdy) begin
+        fail($sformatf("pl_cfg_rdy 1 at the edge %0d after rst_core_n fell", core_fall_edges));
+      end
+      if (rst_core_n && core_rise_edges <= 5 && pl_cfg_rdy) begin
+        fail($sformatf("pl_cfg_rdy 1 at the edge %0d after rst_core_n rose", core_rise_edges));
+      end
+      if (rst_core_n && core_rise_edges == 6 + core_reset_slack && !pl_cfg_rdy) begin
+        fail($sformatf("pl_cfg_rdy 0 at the edge %0d after rst_core_n rose", core_rise_edges));
+      end
+      if (rst_core_n && core_rise_edges <= 5 && pl_trdy) fail($sformatf("pl_trdy 1 at the edge %0d after rst_core_n rose", core_rise_edges));
+      if (!rst_core_n && core_fall_edges == 4 || rst_core_n && core_rise_edges == 6) core_reset_checks++;
+    end
+  end
+
+  // Outputs change only at an edge of their clock, even when a reset pin moves between edges. A change at the
+  // time of an edge may come before or after the edge's own processes, so the last recorded edge is either now
+  // or a whole period back.
+  realtime last_core_edge = 0.0;
+  realtime last_sideband_edge = 0.0;
+  always @(posedge clk_core) last_core_edge = $realtime;
+  always @(posedge clk_sb) last_sideband_edge = $realtime;
+
+  function automatic bit at_edge(input logic clock, input realtime last_edge, input real period);
+    return clock === 1'b1 && ($realtime == last_edge || $realtime - last_edge > 0.75 * period);
+  endfunction
+
+  always @(pl_trdy, pl_valid, pl_state_sts, pl_cfg_rdy, pl_cfg_crd, pl_cfg_vld, pl_stallreq, pl_inband_pres, tx_valid,
+           tx_clk_en, tx_lane_en) begin
+    if (core_cycle > 2 && !test_mode && !at_edge(clk_core, last_core_edge, core_period)) begin
+      fail($sformatf("a clk_core output changed at %0.3f ns, between edges", $realtime));
+    end
+  end
+
+  always @(sb_tx_valid, sb_tx_data) begin
+    if (core_cycle > 2 && !test_mode && !at_edge(clk_sb, last_sideband_edge, sideband_period)) begin
+      fail($sformatf("a clk_sb output changed at %0.3f ns, between edges", $realtime));
+    end
+  end
+
   // Open a window for the beats in flight when a reset asserts now
   task automatic open_loss_window(input bit transmit, input bit receive);
     if (transmit) begin
@@ -452,16 +550,12 @@ module lphy_tb;
     end
   endtask
 
-  // End the transmit window when the DUT stops accepting, which it may do only in Active
-  always @(posedge clk_core) begin
-    if (tx_loss_from >= 0.0 && tx_loss_to < 0.0 && (!rst_core_n || pl_state_sts != RDI_ACTIVE)) tx_loss_to = $realtime;
-  end
-
-  // End the receive window where the partner restarts its transmit side, then drop what was lost
+  // End the receive window just before the partner restarts its transmit side, since its first beat may leave at
+  // that edge, then drop what was lost
   task automatic close_loss_window();
     if (tx_loss_from >= 0.0 && tx_loss_to < 0.0) fail("the transmit loss window never closed, the DUT stayed in Active");
     if (rx_loss_from >= 0.0 && rx_loss_to < 0.0) begin
-      rx_loss_to = partner.transmit_start_stamp;
+      rx_loss_to = partner.transmit_start_stamp - 0.5 * partner_period;
       if (rx_loss_to < rx_loss_from) rx_loss_to = $realtime;
     end
     while (adapter.accepted.size() > 0 && may_be_lost(1, adapter.accepted[0].stamp)) begin
@@ -469,7 +563,7 @@ module lphy_tb;
       tx_lost++;
     end
     while (partner.transmitter.sent.size() > 0 && may_be_lost(0, partner.transmitter.sent[0].stamp)) begin
-      void'(partner.transmitter.sent.pop_front());
+      rx_dropped.push_back(partner.transmitter.sent.pop_front());
       rx_lost++;
     end
     $display("loss window closed at %0.1f ns: %0d transmit and %0d receive beats lost so far", $realtime, tx_lost, rx_lost);
@@ -503,8 +597,6 @@ module lphy_tb;
     if (rst_core_n && (pl_state_sts == RDI_L1 || pl_state_sts == RDI_L2) && (tx_clk_en || tx_valid != 0)) begin
       fail("forwarded clock or valid in L1 or L2");
     end
-    if (!rst_core_n && pl_trdy) fail("pl_trdy while rst_core_n is low");
-    if (!rst_core_n && pl_cfg_crd) fail("pl_cfg_crd while rst_core_n is low");
     if (rst_core_n && pl_cerror) fail("pl_cerror is 1");
     if (rst_core_n && pl_speedmode != 3'b011 && pl_state_sts == RDI_ACTIVE) fail($sformatf("pl_speedmode %b", pl_speedmode));
   end
@@ -533,6 +625,7 @@ module lphy_tb;
   // Check the start of each direction. The DUT raises pl_trdy only after the partner answered its LINKINIT,
   // and it is in Active when the partner gets the response to the partner's own LINKINIT
   bit dut_transmit_started = 0;
+  bit clock_stopped_before_start = 0;
   bit partner_transmit_seen = 0;
   int transmit_starts = 0;
   always @(posedge clk_core) begin
@@ -548,7 +641,29 @@ module lphy_tb;
       fail($sformatf("the partner got the LINKINIT response with pl_state_sts %h", pl_state_sts));
     end
     partner_transmit_seen = partner.transmit_started;
+
+    // The forwarded clock runs in Active until the transmit side starts, for the partner's buffer flush. The transmit
+    // side starts a cycle before pl_trdy rises, so a stopped clock is judged at the next edge.
+    if (clock_stopped_before_start && rst_core_n && pl_state_sts == RDI_ACTIVE && !pl_trdy) begin
+      fail("tx_clk_en 0 in Active before the transmit side started");
+    end
+    clock_stopped_before_start = rst_core_n && pl_state_sts == RDI_ACTIVE && !dut_transmit_started && !tx_clk_en;
   end
+
+  // A first training reads Reset until Active, in LINKINIT too
+  int power_ups = 0;
+  task automatic check_first_training_status();
+    int generation;
+    generation = power_ups;
+    forever begin
+      @(posedge clk_core);
+      if (power_ups != generation || pl_state_sts == RDI_ACTIVE || pl_state_sts == RDI_LINKERROR) return;
+      if (core_rise_edges > 4 && pl_state_sts != RDI_NOP) begin
+        fail($sformatf("pl_state_sts %h in a first training", pl_state_sts));
+        return;
+      end
+    end
+  endtask
 
   // Wait until both dies are in Active and both transmit sides have started
   task automatic wait_link_active(input realtime limit, input string what);
@@ -794,12 +909,13 @@ module lphy_tb;
     rst_core_n = 1;
     rst_rx_n = 1;
     adapter.in_reset = 0;
-    adapter.cfg_reset();
     adapter.lp_state_req = RDI_ACTIVE;
+    power_ups++;
 
-    // Check the first lp_cfg credits
+    // Check the first lp_cfg credits and the status of the first training
     fork
       check_cfg_credits_after_reset("power-up");
+      check_first_training_status();
     join_none
   endtask
 
@@ -885,6 +1001,12 @@ module lphy_tb;
     if (adapter.flit_beats.size() > 0) fail($sformatf("%0d beats of an unfinished flit delivered at the end", adapter.flit_beats.size()));
     $display("run %s: %0d runs of pattern or lane ID words, %0d wake acknowledges checked", test_name, training_runs,
              adapter.wake_checks);
+    $display("run %s: %0d moves of rst_core_n checked at their edges, %0d configuration restarts, %0d messages cut on lp_cfg and %0d on pl_cfg",
+             test_name, core_reset_checks, adapter.cfg_restarts, adapter.cfg_cut_sent, adapter.cfg_cut_received);
+    if (adapter.flits_cut_by_rx_reset > 0) begin
+      $display("run %s: the last beat of a flit cut by a receive reset came at the edge %0d after rst_rx_n fell", test_name,
+               adapter.rx_reset_cut_edge);
+    end
     $display("run %s: %0.1f us simulated", test_name, $realtime / 1000.0);
     if (error_count == 0 && tx_checked + rx_checked > 0) begin
       $display("BENCH PASS");
@@ -898,7 +1020,7 @@ module lphy_tb;
   // Stop a run that hangs
   initial begin
     wait (settings_ready);
-    #(test_name == "protocol" ? 500us : 250us);
+    #(test_name == "protocol" ? 500us : 300us);
     fail("watchdog expired");
     $display("BENCH FAIL: watchdog");
     $finish;
@@ -1007,7 +1129,8 @@ module lphy_tb;
     return mask;
   endfunction
 
-  // Check the error counters: failed receive lanes counted, the others clean
+  // Check the error counters: lanes that failed only in the compare counted, the others clean, since a lane that the
+  // receive map leaves without a position is masked
   task automatic check_error_counters(input logic [33:0] failed, input string what);
     logic [31:0] value;
     for (int register = 0; register < 9; register++) begin
@@ -1034,7 +1157,7 @@ module lphy_tb;
     check_link_registers("repair");
     expect_register(16'h000C, repair_value(13, 28), repair_mask(13, 28), "TX_REPAIR");
     expect_register(16'h0010, repair_value(9, 30), repair_mask(9, 30), "RX_REPAIR");
-    check_error_counters(fail_inbound, "repair");
+    check_error_counters('0, "repair");
 
     // Compare the transmit lanes with the reference model and run traffic
     load_vectors("x32_rev_fail", 64);
@@ -1052,7 +1175,7 @@ module lphy_tb;
     check_maps(WIDTH_FULL, WIDTH_FULL, "repair redundant");
     expect_register(16'h000C, repair_value(16, 17), repair_mask(16, 17), "TX_REPAIR");
     expect_register(16'h0010, repair_value(0, 33), repair_mask(0, 33), "RX_REPAIR");
-    check_error_counters(fail_inbound, "repair redundant");
+    check_error_counters('0, "repair redundant");
     traffic(16);
     wait_drained(10000.0, "repair redundant");
 
@@ -1066,6 +1189,49 @@ module lphy_tb;
     expect_register(16'h0010, repair_value(25, -1), repair_mask(25, -1), "RX_REPAIR");
     traffic(16);
     wait_drained(10000.0, "repair single");
+
+    // Retrain over the repaired link with a lane each way that fails only in patterns. Each compare follows the
+    // new receive map, so only those lanes fail and are added to the maps.
+    $display("case dr18: retrain after a repair, lanes failing in patterns only");
+    pattern_inbound[20] = 1'b1;
+    pattern_outbound[33 - 10] = 1'b1;
+    retrain_after_repair("dr18 first retrain");
+    check_repair_maps(10, 32, 20, 25, "dr18 first retrain");
+    check_error_counters(pattern_inbound, "dr18 first retrain");
+    traffic(16);
+    wait_drained(10000.0, "dr18 first retrain");
+
+    // Retrain with the pattern faults gone: the maps of this training replace the old ones
+    pattern_inbound = '0;
+    pattern_outbound = '0;
+    retrain_after_repair("dr18 second retrain");
+    check_repair_maps(32, -1, 25, -1, "dr18 second retrain");
+    check_error_counters('0, "dr18 second retrain");
+    traffic(16);
+    wait_drained(10000.0, "dr18 second retrain");
+  endtask
+
+  // Retrain from Active through the adapter
+  task automatic retrain_after_repair(input string what);
+    adapter.lp_state_req = RDI_RETRAIN;
+    wait_rdi(RDI_RETRAIN, 5000.0, what);
+    adapter.lp_state_req = RDI_ACTIVE;
+    wait_link_active(60000.0, what);
+    if (partner.unexpected_seen != 0) fail($sformatf("%s: the partner saw unexpected messages", what));
+  endtask
+
+  // Check both maps of an x32 link, the partner's failures in its own lanes and the DUT's in its own
+  task automatic check_repair_maps(input int partner_a, input int partner_b, input int dut_a, input int dut_b, input string what);
+    if (partner.map_applied.width != WIDTH_FULL || partner.map_applied.fail_a != partner_a || partner.map_applied.fail_b != partner_b) begin
+      fail($sformatf("%s: DUT transmit map %s %0d %0d, expected x32 %0d %0d", what, partner.map_applied.width.name(),
+                     partner.map_applied.fail_a, partner.map_applied.fail_b, partner_a, partner_b));
+    end
+    if (partner.map_sent.width != WIDTH_FULL || partner.map_sent.fail_a != dut_a || partner.map_sent.fail_b != dut_b) begin
+      fail($sformatf("%s: DUT receive map %s %0d %0d, expected x32 %0d %0d", what, partner.map_sent.width.name(),
+                     partner.map_sent.fail_a, partner.map_sent.fail_b, dut_a, dut_b));
+    end
+    if (pl_lnk_cfg != 3'b011) fail($sformatf("%s: pl_lnk_cfg %b", what, pl_lnk_cfg));
+    check_link_registers(what);
   endtask
 
   // Every combination of reversal and x16 half, two failed lanes in the half
@@ -1128,49 +1294,103 @@ module lphy_tb;
     figure_int("x16_rx_latency_cycles", x16_rx_latency);
   endtask
 
-  // Check the lp_cfg credits after a core reset and read a register
+  // Check that pl_cfg_rdy rises at the fifth edge after rst_core_n rises, and the four lp_cfg credits with it
   task automatic check_cfg_credits_after_reset(input string what);
     int credit_edges [$];
-    for (int edge_number = 1; edge_number <= 10; edge_number++) begin
+    int ready_edge;
+    ready_edge = 0;
+    for (int edge_number = 1; edge_number <= 12; edge_number++) begin
       @(posedge clk_core);
+      if (pl_cfg_rdy && ready_edge == 0) ready_edge = edge_number;
       if (pl_cfg_crd) credit_edges.push_back(edge_number);
     end
-    if (credit_edges.size() < 4 || credit_edges[0] != 4 || credit_edges[3] != 7) begin
-      fail($sformatf("%s: pl_cfg_crd at edges %p after the reset, expected 4 to 7", what, credit_edges));
+    if (ready_edge != 6 || credit_edges.size() < 4 || credit_edges[0] != 6 || credit_edges[3] != 9) begin
+      fail($sformatf("%s: pl_cfg_rdy seen at edge %0d and pl_cfg_crd at edges %p after the reset, expected 6 and 6 to 9",
+                     what, ready_edge, credit_edges));
     end
   endtask
+
+  // A configuration request as the adapter sends it on lp_cfg
+  function automatic message_t config_request(input bit write, input bit remote, input logic [15:0] address,
+                                              input logic [31:0] value, input logic [7:0] tag);
+    message_t request;
+    request.header = '0;
+    request.data = '0;
+    request.header[7:0] = write ? SB_CFG_WR : SB_CFG_RD;
+    request.header[15:8] = 8'h3C;
+    request.header[31:16] = address;
+    request.header[SB_TAG_LSB +: 8] = tag;
+    request.header[SB_REMOTE] = remote;
+    if (write) begin
+      request.header[SB_DATA_PRESENT] = 1'b1;
+      request.data[31:0] = value;
+    end
+    return request;
+  endfunction
 
   // Each reset alone in mid-traffic, and an access right after each
   task automatic test_resets();
     logic [31:0] value;
+    logic [31:0] partner_scratch;
     logic [511:0] probe;
-    longint reset_edge;
+    message_t request;
+    longint request_edge;
     int restarts;
+    int remote_before;
+    int cut_sent;
+    int cut_received;
     power_up();
     bring_up("resets");
 
-    // Core reset with a beat presented in the cycle it falls
-    $display("case dr12_trdy_at_reset");
+    // Core reset 10 ps before an edge with beats flowing, a local read whose completion is cut by the fall of
+    // pl_cfg_rdy, and a remote write held after its header on lp_cfg
+    $display("case dr12_trdy_at_reset, core reset 10 ps before an edge in the middle of configuration messages both ways");
     traffic(40);
-    repeat (37) @(posedge clk_core);
-    #(0.3);
+    repeat (20) @(posedge clk_core);
+    partner_scratch = partner.scratch;
+    remote_before = partner.remote_requests;
+    cut_sent = adapter.cfg_cut_sent;
+    cut_received = adapter.cfg_cut_received;
+    adapter.cfg_pause_word = 2;
+    adapter.cfg_send(config_request(0, 0, 16'h0000, '0, 8'hD1));
+    request = config_request(1, 1, 16'h0024, 32'h1717_1717, 8'hD2);
+    request.header[SB_DATA_LONG] = 1'b1;
+    adapter.cfg_send(request);
+
+    // Find the edge that samples the last word of the read
+    request_edge = 0;
+    while (request_edge == 0) begin
+      @(posedge clk_core);
+      #(0.3);
+      if (adapter.cfg_pending.size() == 1 && adapter.cfg_words_left == 0 && lp_cfg_vld) request_edge = adapter.cycle + 1;
+    end
+
+    // Let rst_core_n fall 10 ps before the fourth edge after it. The completion starts at the sixth, where
+    // pl_cfg_rdy falls, so its second word is cut.
+    repeat (4) @(posedge clk_core);
+    #(core_period - 0.010);
     if (!(lp_valid && lp_irdy && pl_trdy)) fail("no beat presented when rst_core_n falls");
     restarts = partner.sideband.restarts_seen;
     open_loss_window(1, 1);
     rst_core_n = 0;
     adapter.in_reset = 1;
-    #(0.1);
-    if (pl_trdy) fail("pl_trdy still 1 in the cycle rst_core_n fell");
-    @(posedge clk_core);
-    reset_edge = adapter.cycle;
-    #(0.1);
-    if (adapter.last_accept == reset_edge) fail("a beat was accepted at the edge after rst_core_n fell");
-    repeat (2) @(posedge clk_core);
-    #(0.25);
+
+    // Check that beats are accepted up to the second edge
+    for (int edge_number = 1; edge_number <= 4; edge_number++) begin
+      @(posedge clk_core);
+      #(0.1);
+      if (edge_number <= 2 && adapter.last_accept != adapter.cycle) fail($sformatf("no beat accepted at the edge %0d after rst_core_n fell",
+                                                                                 edge_number));
+      if (edge_number == 4 && adapter.last_accept == adapter.cycle) fail("a beat accepted at the fourth edge after rst_core_n fell");
+    end
+    #(0.15);
+    if (adapter.cfg_cut_sent != cut_sent + 1) fail("the core reset cut no lp_cfg message");
+    if (adapter.cfg_cut_received != cut_received + 1) fail("the core reset cut no pl_cfg message");
     adapter.drop_partial_flit();
+    adapter.cfg_pause_word = -1;
+    adapter.cfg_credit_budget = 1;
     rst_core_n = 1;
     adapter.in_reset = 0;
-    adapter.cfg_reset();
 
     // Present a beat in the first cycle after the core reset ends
     probe = random_beat();
@@ -1184,26 +1404,48 @@ module lphy_tb;
     adapter.presented = 0;
     adapter.lp_valid = 1'b0;
     adapter.lp_irdy = 1'b0;
+
+    // Give one pl_cfg credit after the reset and send three local reads. One completion comes, because the
+    // credits given before the reset are void.
+    adapter.cfg_received.delete();
+    adapter.cfg_received_cycle.delete();
+    for (int index = 0; index < 3; index++) adapter.cfg_send(config_request(0, 0, 16'h0000, '0, 8'(8'hE0 + index)));
+    repeat (200) @(posedge clk_core);
+    if (adapter.cfg_received.size() != 1) fail($sformatf("%0d completions on pl_cfg for one credit after the core reset",
+                                                         adapter.cfg_received.size()));
+    adapter.cfg_credit_budget = -1;
+    repeat (100) @(posedge clk_core);
+    if (adapter.cfg_received.size() != 3) fail($sformatf("%0d of 3 completions after the credits returned", adapter.cfg_received.size()));
+    foreach (adapter.cfg_received[index]) begin
+      if (adapter.cfg_received[index].header[SB_TAG_LSB +: 8] != 8'(8'hE0 + index) || adapter.cfg_received[index].data[31:0] != 32'h4C50_4859) begin
+        fail($sformatf("completion %0d after the core reset: %h %h", index, adapter.cfg_received[index].header,
+                       adapter.cfg_received[index].data));
+      end
+    end
+    adapter.cfg_received.delete();
+    adapter.cfg_received_cycle.delete();
     read_register(16'h0024, value);
     if (value != 0) fail($sformatf("SCRATCH %h after a core reset", value));
     wait_link_active(60000.0, "after core reset");
     close_loss_window();
     if (partner.sideband.restarts_seen == restarts && partner.state_changes == 0) fail("the partner did not see the core reset");
+    if (partner.scratch != partner_scratch || partner.remote_requests != remote_before) fail("the cut remote write reached the partner");
     wait_drained(20000.0, "after core reset");
 
-    // Receive reset in Active with the partner sending
-    $display("case rx_reset_in_active");
-    traffic(80);
+    // Receive reset in Active, 10 ps before a clk_rx edge, while the partner sends without a gap until it stalls
+    $display("case rx_reset_in_active, partner sending without a gap");
+    traffic(400);
     repeat (60) @(posedge clk_core);
     open_loss_window(0, 1);
-    wait_rx_edges(1, "receive reset");
-    #(0.3);
+    @(posedge clk_rx);
+    #(partner_period - 0.010);
     rst_rx_n = 0;
     if (!adapter.receive_reset()) fail("no flit in delivery when rst_rx_n fell");
     wait_rx_edges(3, "receive reset");
     #(0.3);
     rst_rx_n = 1;
     wait_rdi(RDI_RETRAIN, 20000.0, "after the receive reset");
+    if (partner.state != LT_ACTIVE || partner.flits.size() == 0) fail("the partner stopped sending before the DUT retrained");
     wait_link_active(60000.0, "after the receive reset");
     close_loss_window();
     wait_drained(20000.0, "after the receive reset");
@@ -1315,22 +1557,24 @@ module lphy_tb;
     return message;
   endfunction
 
-  // Fill the partner's receive queue from the adapter and check that the DUT stops at 32
+  // Fill the partner's request ring from the adapter and check that the DUT stops at its 16 credits
   task automatic fill_partner_queue(input int count, input string what);
     int arrived;
-    $display("%s: partner has received %0d queued messages, taken %0d, returned %0d credits, owes %0d, dropped %0d", what,
+    $display("%s: partner has received %0d queued messages, taken %0d, returned %0d credits, owes %p, dropped %0d", what,
              partner.sideband.queued_received, partner.sideband.taken, partner.sideband.credits_returned,
              partner.sideband.credits_to_return, partner.sideband.dropped);
-    partner.hold_receive = 1;
+    partner.hold_ring[RING_REQUEST] = 1;
     for (int number = 0; number < count; number++) adapter.cfg_send(adapter_message(number, 0));
     repeat (count * 600) begin
       @(posedge clk_core);
-      if (partner.sideband.receive_queue.size() == 32) break;
+      if (partner.sideband.received_in(RING_REQUEST) == RING_ENTRIES[RING_REQUEST]) break;
     end
     repeat (1200) @(posedge clk_core);
-    if (partner.sideband.receive_queue.size() != 32) fail($sformatf("%s: partner queue holds %0d, expected 32", what,
-                                                                   partner.sideband.receive_queue.size()));
-    partner.hold_receive = 0;
+    if (partner.sideband.received_in(RING_REQUEST) != RING_ENTRIES[RING_REQUEST]) begin
+      fail($sformatf("%s: partner request ring holds %0d, expected %0d", what, partner.sideband.received_in(RING_REQUEST),
+                     RING_ENTRIES[RING_REQUEST]));
+    end
+    partner.hold_ring[RING_REQUEST] = 0;
     repeat (count * 500) begin
       @(posedge clk_core);
       if (partner.adapter_messages.size() == count) break;
@@ -1344,11 +1588,11 @@ module lphy_tb;
       else arrived++;
     end
     if (arrived != count) fail($sformatf("%s: %0d of %0d adapter messages arrived", what, arrived, count));
-    $display("%s: DUT stopped at 32 messages, %0d delivered after release", what, arrived);
+    $display("%s: DUT stopped at %0d messages, %0d delivered after release", what, RING_ENTRIES[RING_REQUEST], arrived);
     partner.adapter_messages.delete();
   endtask
 
-  // Fill the DUT's receive queue from the partner and check that the partner's credits run out
+  // Fill the DUT's request ring from the partner and check that the partner's request credits run out
   task automatic fill_dut_queue(input string what);
     int arrived;
     int credits_before;
@@ -1358,18 +1602,18 @@ module lphy_tb;
     adapter.cfg_received_cycle.delete();
     repeat (4) @(posedge clk_core);
 
-    // Send more than the PHY's pl_cfg credits and the receive queue can take
-    count = adapter.phy_credits + 32 + 6;
+    // Send more than the PHY's pl_cfg credits and the request ring can take
+    count = adapter.phy_credits + RING_ENTRIES[RING_REQUEST] + 6;
     credits_before = partner.sideband.credit_messages;
     for (int number = 0; number < count; number++) partner.sideband.send(adapter_message(number, number % 4 == 0));
     repeat (count * 600) begin
       @(posedge clk_core);
-      if (partner.sideband.send_credits == 0) break;
+      if (partner.sideband.send_credits[RING_REQUEST] == 0) break;
     end
     repeat (2000) @(posedge clk_core);
-    if (partner.sideband.send_credits != 0 || partner.sideband.transmit_queue.size() == 0) begin
-      fail($sformatf("%s: partner holds %0d credits with %0d queued", what, partner.sideband.send_credits,
-                     partner.sideband.transmit_queue.size()));
+    if (partner.sideband.send_credits[RING_REQUEST] != 0 || partner.sideband.waiting_in(RING_REQUEST) == 0) begin
+      fail($sformatf("%s: partner holds %0d request credits with %0d queued", what, partner.sideband.send_credits[RING_REQUEST],
+                     partner.sideband.waiting_in(RING_REQUEST)));
     end
     adapter.hold_cfg_credits = 0;
     repeat (count * 300) begin
@@ -1388,8 +1632,8 @@ module lphy_tb;
     end
     if (arrived != count) fail($sformatf("%s: %0d of %0d messages delivered on pl_cfg", what, arrived, count));
     repeat (3000) @(posedge clk_core);
-    if (partner.sideband.send_credits != 32) fail($sformatf("%s: partner has %0d credits back, expected 32", what,
-                                                            partner.sideband.send_credits));
+    if (partner.sideband.send_credits != RING_ENTRIES) fail($sformatf("%s: partner has %p credits back, expected %p", what,
+                                                                      partner.sideband.send_credits, RING_ENTRIES));
     if (partner.sideband.credit_messages == credits_before) fail($sformatf("%s: no CREDIT message returned credits", what));
     $display("%s: partner stopped at 0 credits, %0d delivered, %0d CREDIT messages", what, arrived,
              partner.sideband.credit_messages - credits_before);
@@ -1637,11 +1881,91 @@ module lphy_tb;
 
     // Full queues both ways
     $display("case queues full");
-    fill_partner_queue(34, "DUT to partner");
+    fill_partner_queue(20, "DUT to partner");
     $display("case credit_only_return");
     fill_dut_queue("partner to DUT");
+
+    // Both sides read registers while the adapter withholds its pl_cfg credits, and a retrain runs meanwhile
+    $display("case dr13: reads both ways and a retrain while the adapter withholds lp_cfg_crd");
+    reads_during_credit_pause(16, 40000.0, "dr13");
     traffic(8);
     wait_drained(10000.0, "registers");
+  endtask
+
+  // The adapter reads the partner's SCRATCH and the partner reads the DUT's ID, each many times, while the adapter
+  // gives no credit for a long pause. The partner's reads and the retrain must complete within the pause, and the
+  // adapter's completions after it.
+  task automatic reads_during_credit_pause(input int reads, input realtime pause, input string what);
+    realtime start;
+    int delivered_in_pause;
+    bit seen [int];
+    adapter.cfg_received.delete();
+    adapter.cfg_received_cycle.delete();
+    partner.completions.delete();
+    partner.completion_stamp.delete();
+
+    // Let the PHY spend all but two of its pl_cfg credits on local reads, so that the pause stops completions after two
+    adapter.hold_cfg_credits = 1;
+    repeat (4) @(posedge clk_core);
+    for (int number = adapter.phy_credits; number > 2; number--) adapter.cfg_send(config_request(0, 0, 16'h0000, '0, 8'h70));
+    start = $realtime;
+    while (adapter.phy_credits > 2 && $realtime - start < 2000.0) @(posedge clk_core);
+    repeat (20) @(posedge clk_core);
+    if (adapter.phy_credits != 2) fail($sformatf("%s: the PHY holds %0d pl_cfg credits after the local reads", what, adapter.phy_credits));
+    adapter.cfg_received.delete();
+    adapter.cfg_received_cycle.delete();
+    start = $realtime;
+    for (int number = 0; number < reads; number++) begin
+      message_t request;
+      adapter.cfg_send(config_request(0, 1, 16'h0024, '0, 8'(8'h80 + number)));
+      request = config_request(0, 1, 16'h0000, '0, 8'(8'hC0 + number));
+      request.header[15:8] = 8'h5D;
+      partner.sideband.send(request);
+    end
+
+    // Retrain once the rings are busy
+    repeat (4000) @(posedge clk_core);
+    adapter.lp_state_req = RDI_RETRAIN;
+    wait_rdi(RDI_RETRAIN, 5000.0, what);
+    adapter.lp_state_req = RDI_ACTIVE;
+    wait_link_active(pause - ($realtime - start), what);
+    $display("%s: link active again %0.1f us into the pause", what, ($realtime - start) / 1000.0);
+
+    // Wait out the pause, checking that the partner's reads complete within it
+    while ($realtime - start < pause && partner.completions.size() < reads) @(posedge clk_core);
+    $display("%s: %0d of %0d partner reads completed %0.1f us into the pause", what, partner.completions.size(), reads,
+             ($realtime - start) / 1000.0);
+    if (partner.completions.size() != reads) fail($sformatf("%s: %0d of %0d partner reads completed in the pause", what,
+                                                            partner.completions.size(), reads));
+    foreach (partner.completions[index]) begin
+      if (partner.completions[index].data[31:0] != 32'h4C50_4859 || partner.completions[index].header[15:8] != 8'h5D) begin
+        fail($sformatf("%s: partner read completion %h %h", what, partner.completions[index].header, partner.completions[index].data));
+      end
+    end
+    while ($realtime - start < pause) @(posedge clk_core);
+    delivered_in_pause = adapter.cfg_received.size();
+    if (delivered_in_pause > 2) fail($sformatf("%s: %0d completions on pl_cfg with two credits", what, delivered_in_pause));
+    adapter.hold_cfg_credits = 0;
+
+    // Collect the adapter's completions, in any order
+    while ($realtime - start < pause + 40000.0 && adapter.cfg_received.size() < reads) @(posedge clk_core);
+    foreach (adapter.cfg_received[index]) begin
+      message_t completion;
+      int number;
+      completion = adapter.cfg_received[index];
+      number = int'(completion.header[SB_TAG_LSB +: 8]) - 8'h80;
+      if (completion.header[7:0] != SB_CFG_CPL || number < 0 || number >= reads || seen.exists(number) ||
+          completion.data[31:0] != partner.scratch) begin
+        fail($sformatf("%s: completion %h %h on pl_cfg", what, completion.header, completion.data));
+      end
+      seen[number] = 1;
+    end
+    if (seen.size() != reads) fail($sformatf("%s: %0d of %0d completions delivered after the pause", what, seen.size(), reads));
+    $display("%s: %0d completions before the end of the pause, %0d after", what, delivered_in_pause, seen.size() - delivered_in_pause);
+    adapter.cfg_received.delete();
+    adapter.cfg_received_cycle.delete();
+    partner.completions.delete();
+    partner.completion_stamp.delete();
   endtask
 
   // Send a message with a framing fault (0 short header, 1 long header, 2 data packet missing) and a good one after it
@@ -1683,7 +2007,7 @@ module lphy_tb;
     traffic(4);
 
     // Full credits after the handshake
-    fill_partner_queue(33, "after training");
+    fill_partner_queue(20, "after training");
 
     // Packets of 63 and 70 cycles and a header without its data are framing errors
     framing_fault(0, "short packet");
@@ -1704,7 +2028,7 @@ module lphy_tb;
     end
 
     // Full credits after the framing error and the late retry
-    fill_partner_queue(33, "after the late retry");
+    fill_partner_queue(20, "after the late retry");
 
     // Sideband reset in Active with messages in both queues
     $display("case restart_in_active");
@@ -1727,17 +2051,18 @@ module lphy_tb;
     $display("case restart_stale_sbinit");
     partner.sideband.inject_header.push_back(64'h0000_0000_0003_0001);
     partner.hold_receive = 0;
-    partner.sideband.transmit_queue.delete();
+    partner.sideband.clear_transmit();
     adapter.cfg_pending.delete();
     adapter.hold_cfg_credits = 0;
     adapter.cfg_credit_limit = 15;
+    wait_rdi(RDI_NOP, 20000.0, "after the sideband restart");
     wait_link_active(60000.0, "after the sideband restart");
     close_loss_window();
     partner.adapter_messages.delete();
     adapter.cfg_received.delete();
     adapter.cfg_received_cycle.delete();
     if (partner.sideband.cuts_seen > 1) fail("more than one cut packet");
-    fill_partner_queue(33, "after the restart");
+    fill_partner_queue(20, "after the restart");
     fill_dut_queue("after the restart");
     expect_register(16'h0020, 32'h0, 32'h3, "ERROR after the restart");
     wait_drained(10000.0, "sideband");
@@ -2019,6 +2344,27 @@ module lphy_tb;
     wait_partner(LT_TRAINERROR, 1000.0, "error_both_dies");
     write_register(16'h0014, 32'd8000000);
     recover("after error_both_dies");
+
+    // The partner never answers the DUT's LINKINIT, so the DUT waits in Active without transmitting until the
+    // timeout, which is shortened once it is there
+    $display("case linkinit_timeout");
+    begin
+      int starts;
+      starts = transmit_starts;
+      partner.never_answer = TR_LINKINIT;
+      partner.leave_trainerror = 0;
+      errors_before = partner.sideband.error_messages;
+      adapter.lp_state_req = RDI_RETRAIN;
+      wait_rdi(RDI_RETRAIN, 20000.0, "linkinit_timeout");
+      adapter.lp_state_req = RDI_ACTIVE;
+      wait_rdi(RDI_ACTIVE, 60000.0, "linkinit_timeout");
+      write_register(16'h0014, 32'd4000);
+      check_trainerror(errors_before, 1, "linkinit_timeout");
+      if (transmit_starts != starts) fail("linkinit_timeout: pl_trdy rose without the LINKINIT response");
+      wait_partner(LT_TRAINERROR, 1000.0, "linkinit_timeout");
+      write_register(16'h0014, 32'd8000000);
+      recover("after linkinit_timeout");
+    end
 
     // ERROR from the partner in Active
     $display("case ERROR received");

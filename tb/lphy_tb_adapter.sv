@@ -38,7 +38,8 @@ module lphy_tb_adapter
   output logic lp_cfg_crd,
   input  logic [31:0] pl_cfg,
   input  logic pl_cfg_vld,
-  input  logic pl_cfg_crd
+  input  logic pl_cfg_crd,
+  input  logic pl_cfg_rdy
 );
 
   timeunit 1ns;
@@ -47,6 +48,7 @@ module lphy_tb_adapter
   localparam realtime DRIVE_DELAY = 0.2;
   localparam logic [3:0] STATE_ACTIVE = 4'h1;
   localparam int RX_RESET_CUT_EDGES = 4;
+  localparam int CFG_CREDIT_BOUND = 150000;
 
   // Beats to send, accepted and delivered
   logic [511:0] pending[$];
@@ -77,6 +79,7 @@ module lphy_tb_adapter
   beat_t flit_beats[$];
   int flits_cut = 0;
   int flits_cut_by_rx_reset = 0;
+  int rx_reset_cut_edge = 0;
   int beats_discarded = 0;
   bit rx_reset_quiet = 0;
   int rx_reset_edges = 0;
@@ -108,6 +111,15 @@ module lphy_tb_adapter
   longint cfg_first_word_cycle = 0;
   int cfg_messages_sent = 0;
   int cfg_messages_received = 0;
+
+  // Configuration interface restarts with pl_cfg_rdy
+  int cfg_ready_cycles = 0;
+  int cfg_restarts = 0;
+  int cfg_cut_sent = 0;
+  int cfg_cut_received = 0;
+  int cfg_pause_word = -1;
+  int cfg_credit_wait = 0;
+  int cfg_credit_budget = -1;
 
   // Queue a flit of four beats
   task automatic send_flit(input logic [2047:0] flit);
@@ -177,15 +189,15 @@ module lphy_tb_adapter
     return header[SB_DATA_LONG] ? 4 : 3;
   endfunction
 
-  // Forget the interface state at a core reset
-  task automatic cfg_reset();
-    cfg_credits = 0;
-    phy_credits = 0;
+  // Drop partial messages and every credit when pl_cfg_rdy falls
+  function automatic void cfg_drop();
+    if (cfg_words_left > 0) cfg_cut_sent++;
+    if (cfg_incoming_index != 0) cfg_cut_received++;
     cfg_words_left = 0;
     cfg_incoming_index = 0;
-    lp_cfg_vld = 1'b0;
-    lp_cfg_crd = 1'b0;
-  endtask
+    cfg_credits = 0;
+    phy_credits = 0;
+  endfunction
 
   // Sample at the edge, then drive
   always @(posedge clk) begin
@@ -196,7 +208,7 @@ module lphy_tb_adapter
     // Check that pl_wake_ack follows lp_wake_req by one cycle
     if (in_reset) cycles_out_of_reset = 0;
     else cycles_out_of_reset++;
-    if (cycles_out_of_reset > 4) begin
+    if (cycles_out_of_reset > 5) begin
       if (pl_wake_ack !== wake_sampled) fail($sformatf("pl_wake_ack %b, lp_wake_req was %b", pl_wake_ack, wake_sampled));
       else wake_checks++;
     end
@@ -261,13 +273,27 @@ module lphy_tb_adapter
     end else if (delivered_in_flit != 0 && cycle > last_delivery + (rx_x16 ? 2 : 1)) begin
       // Accept a short flit only where the state left Active or a receive reset ended it
       if (pl_state_sts != STATE_ACTIVE) flits_cut++;
-      else if (rx_reset_quiet) flits_cut_by_rx_reset++;
+      else if (rx_reset_quiet) begin
+        flits_cut_by_rx_reset++;
+        rx_reset_cut_edge = rx_reset_edges - int'(cycle - last_delivery);
+      end
       else fail($sformatf("flit broken after beat %0d", delivered_in_flit));
       discard_flit();
     end
 
+    // Follow pl_cfg_rdy, whose value is undefined before the third edge at power-up
+    if (cycle > 3 && !pl_cfg_rdy) begin
+      if (pl_cfg_vld || pl_cfg_crd) fail($sformatf("pl_cfg_vld %b and pl_cfg_crd %b while pl_cfg_rdy is 0", pl_cfg_vld, pl_cfg_crd));
+      if (cfg_ready_cycles > 0) cfg_drop();
+      cfg_ready_cycles = 0;
+    end else if (cycle > 3) begin
+      if (cfg_ready_cycles == 0) cfg_restarts++;
+      cfg_ready_cycles++;
+      if (cfg_ready_cycles <= 4 && !pl_cfg_crd) fail($sformatf("pl_cfg_crd 0 in cycle %0d with pl_cfg_rdy at 1", cfg_ready_cycles));
+    end
+
     // Count credits for lp_cfg and words taken
-    if (pl_cfg_crd && !in_reset) begin
+    if (pl_cfg_crd && cfg_ready_cycles > 0) begin
       cfg_credits++;
       cfg_credits_seen++;
       if (cfg_credits > 4) fail($sformatf("adapter holds %0d lp_cfg credits, more than the four slots", cfg_credits));
@@ -275,7 +301,7 @@ module lphy_tb_adapter
     if (lp_cfg_vld) cfg_last_word_cycle = cycle;
 
     // Assemble messages from pl_cfg
-    if (pl_cfg_vld && !in_reset) begin
+    if (pl_cfg_vld && cfg_ready_cycles > 0) begin
       if (cfg_incoming_index == 0) begin
         if (cfg_last_vld == cycle - 1) fail("pl_cfg message without a cycle after the previous one");
         if (phy_credits == 0) fail("pl_cfg message started without a credit");
@@ -294,14 +320,17 @@ module lphy_tb_adapter
       end
       cfg_incoming_index++;
       if (cfg_incoming_index == cfg_incoming_words) begin
-        if (cfg_incoming.header[SB_CREDIT_MSB:SB_CREDIT_LSB] != 0) fail("pl_cfg message with a credits field");
+        if (cfg_incoming.header[SB_CREDIT_MSB:SB_CREDIT_LSB] != 0 || cfg_incoming.header[SB_TRAIN_CREDIT_LSB +: 8] != 0 ||
+            cfg_incoming.header[63:57] != 0) begin
+          fail($sformatf("pl_cfg message with credit fields or reserved bits set, header %h", cfg_incoming.header));
+        end
         cfg_received.push_back(cfg_incoming);
         cfg_received_cycle.push_back(cfg_first_word_cycle);
         cfg_messages_received++;
         cfg_incoming_index = 0;
         cfg_last_vld = cycle;
       end
-    end else if (cfg_incoming_index != 0 && !in_reset) begin
+    end else if (cfg_incoming_index != 0 && cfg_ready_cycles > 0) begin
       fail($sformatf("pl_cfg message broken after word %0d", cfg_incoming_index));
       cfg_incoming_index = 0;
     end
@@ -325,16 +354,22 @@ module lphy_tb_adapter
     lp_clk_ack = pl_clk_req && clk_req_cycles > clk_ack_delay;
     lp_wake_req = (cycle % 13) < 4;
 
-    // Give the PHY credits for pl_cfg
+    // Give the PHY a credit for each free slot of the receive buffer, pausing for a bounded time at most
     lp_cfg_crd = 1'b0;
-    if (!hold_cfg_credits && !in_reset && phy_credits < cfg_credit_limit) begin
-      lp_cfg_crd = 1'b1;
-      phy_credits++;
+    if (cfg_ready_cycles > 0 && phy_credits < 15) begin
+      if (!hold_cfg_credits && phy_credits < cfg_credit_limit && cfg_credit_budget != 0) begin
+        lp_cfg_crd = 1'b1;
+        phy_credits++;
+        cfg_credit_wait = 0;
+        if (cfg_credit_budget > 0) cfg_credit_budget--;
+      end else if (++cfg_credit_wait == CFG_CREDIT_BOUND) begin
+        fail($sformatf("the adapter withheld lp_cfg_crd for %0d cycles", CFG_CREDIT_BOUND));
+      end
     end
 
-    // Send the words of the next message on lp_cfg
+    // Send the words of the next message on lp_cfg, holding a message at word cfg_pause_word while a reset cut is staged
     lp_cfg_vld = 1'b0;
-    if (!in_reset) begin
+    if (cfg_ready_cycles > 0) begin
       if (cfg_words_left == 0 && cfg_pending.size() > 0 && cfg_credits > 0) begin
         message_t message;
         message = cfg_pending.pop_front();
@@ -348,7 +383,7 @@ module lphy_tb_adapter
         cfg_word_index = 0;
         cfg_messages_sent++;
       end
-      if (cfg_words_left > 0 && !(cfg_gaps && cfg_word_index > 0 && $urandom_range(2) == 0)) begin
+      if (cfg_words_left > 0 && cfg_word_index != cfg_pause_word && !(cfg_gaps && cfg_word_index > 0 && $urandom_range(2) == 0)) begin
         lp_cfg = cfg_words[cfg_word_index];
         lp_cfg_vld = 1'b1;
         cfg_word_index++;

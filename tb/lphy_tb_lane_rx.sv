@@ -27,6 +27,7 @@ module lphy_tb_lane_rx
   // Pattern compare and lane ID results by physical lane
   int compare_beats = 0;
   int compare_errors [34];
+  bit compared [34];
   int id_words = 0;
   bit id_match [34];
   bit id_swap [34];
@@ -52,10 +53,11 @@ module lphy_tb_lane_rx
     second_half = 0;
   endtask
 
-  // Start a pattern compare
+  // Start a pattern compare, each lane seeded for the position that the receive map gives it
   task automatic start_compare();
     for (int lane = 0; lane < 34; lane++) begin
-      reference[lane] = scrambler_seed(pattern_position(lane));
+      compared[lane] = repair_position(lane, fail_a, fail_b) >= 0;
+      reference[lane] = compared[lane] ? scrambler_seed(repair_position(lane, fail_a, fail_b)) : '0;
       compare_errors[lane] = 0;
     end
     compare_beats = 0;
@@ -78,14 +80,14 @@ module lphy_tb_lane_rx
     return -1;
   endfunction
 
-  // Expected driver enables in data mode
-  function automatic logic [33:0] data_lanes();
+  // Expected driver enables in data and pattern mode
+  function automatic logic [33:0] mapped_lanes(input bit pattern);
     logic [33:0] lanes;
     lanes = '0;
     for (int lane = 0; lane < 34; lane++) begin
       int position;
       position = repair_position(lane, fail_a, fail_b);
-      if (position >= 0 && position_sink(position, width) >= 0) lanes[lane] = 1'b1;
+      if (position >= 0 && position_sink(position, pattern ? WIDTH_FULL : width) >= 0) lanes[lane] = 1'b1;
     end
     return lanes;
   endfunction
@@ -119,8 +121,8 @@ module lphy_tb_lane_rx
       if (valid == 16'h0F0F && clk_en) begin
         case (mode)
           LANES_DATA: begin
-            if (check_lane_en && lane_en != data_lanes()) begin
-              fail($sformatf("lane enables %h, expected %h", lane_en, data_lanes()));
+            if (check_lane_en && lane_en != mapped_lanes(0)) begin
+              fail($sformatf("lane enables %h, expected %h", lane_en, mapped_lanes(0)));
             end
             for (int lane = 0; lane < 32; lane++) begin
               int position;
@@ -167,9 +169,12 @@ module lphy_tb_lane_rx
             end
           end
           LANES_PATTERN: begin
-            if (check_lane_en && lane_en != '1) fail($sformatf("lane enables %h in a pattern", lane_en));
+            if (check_lane_en && lane_en != mapped_lanes(1)) begin
+              fail($sformatf("lane enables %h in a pattern, expected %h", lane_en, mapped_lanes(1)));
+            end
             compare_beats++;
             for (int lane = 0; lane < 34; lane++) begin
+              if (!compared[lane]) continue;
               if (lane_data[16*lane +: 16] != scrambler_word(reference[lane])) begin
                 if (compare_errors[lane] < 255) compare_errors[lane]++;
               end

@@ -58,14 +58,14 @@ module lphy_tb_lane_tx
     end
   endtask
 
-  // Place logical lane words on the physical lanes
+  // Place logical lane words on the physical lanes through the repair, patterns with the x32 placement
   function automatic logic [543:0] place_words(input logic [15:0] logical [32], input bit pattern);
     logic [543:0] lanes;
     lanes = '0;
     for (int lane = 0; lane < 34; lane++) begin
       int position;
       int source;
-      position = pattern ? pattern_position(lane) : repair_position(lane, fail_a, fail_b);
+      position = repair_position(lane, fail_a, fail_b);
       if (position < 0) continue;
       source = position_source(position, pattern ? WIDTH_FULL : width, reversed);
       if (source < 0) continue;
@@ -74,14 +74,14 @@ module lphy_tb_lane_tx
     return lanes;
   endfunction
 
-  // Physical lanes in use in data mode
-  function automatic logic [33:0] data_lanes();
+  // Physical lanes in use in data and pattern mode
+  function automatic logic [33:0] mapped_lanes(input bit pattern);
     logic [33:0] lanes;
     lanes = '0;
     for (int lane = 0; lane < 34; lane++) begin
       int position;
       position = repair_position(lane, fail_a, fail_b);
-      if (position >= 0 && position_source(position, width, reversed) >= 0) lanes[lane] = 1'b1;
+      if (position >= 0 && position_source(position, pattern ? WIDTH_FULL : width, reversed) >= 0) lanes[lane] = 1'b1;
     end
     return lanes;
   endfunction
@@ -129,7 +129,7 @@ module lphy_tb_lane_tx
 
       case (sent_mode)
         LANES_DATA: begin
-          lane_en = data_lanes();
+          lane_en = mapped_lanes(0);
           if (width == WIDTH_FULL && pending.size() > 0) begin
             beat_t record;
             record = pending.pop_front();
@@ -169,7 +169,7 @@ module lphy_tb_lane_tx
             scrambler[lane] = scrambler_advance(scrambler[lane]);
           end
           lane_data = place_words(logical, 1);
-          lane_en = '1;
+          lane_en = mapped_lanes(1);
           word_valid = 1;
         end
         LANES_LANEID: begin

@@ -7,6 +7,8 @@ module lphy_tb_package (
   input  logic [33:0] fail_outbound,
   input  logic [33:0] fail_inbound,
   input  logic [33:0] fail_stuck,
+  input  logic [33:0] pattern_outbound,
+  input  logic [33:0] pattern_inbound,
 
   // Near die, numbered by its own physical lanes
   input  logic [543:0] near_tx_data,
@@ -34,8 +36,9 @@ module lphy_tb_package (
   timeunit 1ns;
   timeprecision 1ps;
 
-  // Damage the word of a failed lane
-  function automatic logic [15:0] damage(input logic [15:0] word, input bit failed, input bit stuck);
+  // Damage the word of a failed lane, and every word but a lane ID on a lane that fails only in patterns
+  function automatic logic [15:0] damage(input logic [15:0] word, input bit failed, input bit stuck, input bit pattern_fail);
+    if (pattern_fail && word[15:8] != 8'hA5) return word ^ 16'h0100;
     if (!failed) return word;
     if (stuck) return 16'h0000;
     return word ^ 16'h8421;
@@ -46,9 +49,9 @@ module lphy_tb_package (
     for (int lane = 0; lane < 34; lane++) begin
       int far_lane;
       far_lane = reversed ? 33 - lane : lane;
-      far_rx_data[16*far_lane +: 16] = damage(near_tx_data[16*lane +: 16], fail_outbound[lane], fail_stuck[lane]);
+      far_rx_data[16*far_lane +: 16] = damage(near_tx_data[16*lane +: 16], fail_outbound[lane], fail_stuck[lane], pattern_outbound[lane]);
       far_rx_lane_en[far_lane] = near_tx_lane_en[lane];
-      near_rx_data[16*lane +: 16] = damage(far_tx_data[16*far_lane +: 16], fail_inbound[lane], fail_stuck[lane]);
+      near_rx_data[16*lane +: 16] = damage(far_tx_data[16*far_lane +: 16], fail_inbound[lane], fail_stuck[lane], pattern_inbound[lane]);
     end
   end
 

@@ -114,6 +114,7 @@ module lphy_tb_partner
   longint completion_stamp[$];
   logic [31:0] scratch = 32'h5A5A_0000;
   bit hold_receive = 0;
+  bit hold_ring [3] = '{0, 0, 0};
   int remote_requests = 0;
 
   lphy_tb_lane_tx transmitter (
@@ -223,7 +224,9 @@ module lphy_tb_partner
       end
       LT_ACTIVE: begin
         rx_mode = LANES_DATA;
-        free_run = 0;
+
+        // Forward the clock until the own transmit side starts, because the DUT may enter Active later and flush on it
+        free_run = !transmit_started;
         pm_sent = 0;
         pm_answered = 0;
         pm_response = 0;
@@ -408,6 +411,7 @@ module lphy_tb_partner
         transmit_start_stamp = $realtime;
         transmitter.reseed();
         tx_mode = LANES_DATA;
+        if (state == LT_ACTIVE) free_run = 0;
       end
       TR_COMPARE_START: begin
         if (info[0] != phase[0]) fail("COMPARE_START response for the wrong phase");
@@ -609,7 +613,10 @@ module lphy_tb_partner
         end
       endcase
 
-      if (state >= LT_MBINIT_PARAM && !hold_receive && sideband.take(message)) receive(message);
+      // Take the head of each receive ring
+      for (int ring = 0; ring < 3; ring++) begin
+        if (state >= LT_MBINIT_PARAM && !hold_receive && !hold_ring[ring] && sideband.take(ring, message)) receive(message);
+      end
 
       // Time out like the DUT when set
       if (timeout > 0 && state_cycle > timeout && (state >= LT_MBINIT_PARAM && state <= LT_MBTRAIN || state == LT_RETRAIN)) begin

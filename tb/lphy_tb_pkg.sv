@@ -37,6 +37,8 @@ package lphy_tb_pkg;
   // Sideband header fields and codes
   localparam int SB_CREDIT_LSB = 32;
   localparam int SB_CREDIT_MSB = 37;
+  localparam int SB_TRAIN_CREDIT_LSB = 48;
+  localparam int SB_COMPLETION_CREDIT_LSB = 52;
   localparam int SB_DATA_PRESENT = 38;
   localparam int SB_DATA_LONG = 39;
   localparam int SB_TAG_LSB = 40;
@@ -50,6 +52,36 @@ package lphy_tb_pkg;
   localparam logic [7:0] SB_CFG_WR = 8'h41;
   localparam logic [7:0] SB_CFG_CPL = 8'h42;
   localparam logic [7:0] SB_ADAPTER = 8'h50;
+
+  // Queue rings, filed by message code
+  localparam int RING_TRAIN = 0;
+  localparam int RING_COMPLETION = 1;
+  localparam int RING_REQUEST = 2;
+  localparam int RING_ENTRIES [3] = '{8, 8, 16};
+
+  function automatic int ring_of(input logic [7:0] code);
+    if (code == SB_TRAIN_REQ || code == SB_TRAIN_RSP) return RING_TRAIN;
+    if (code == SB_CFG_CPL) return RING_COMPLETION;
+    return RING_REQUEST;
+  endfunction
+
+  // Credits returned in a header, by ring
+  function automatic int header_credits(input logic [63:0] header, input int ring);
+    case (ring)
+      RING_TRAIN: return int'(header[SB_TRAIN_CREDIT_LSB +: 4]);
+      RING_COMPLETION: return int'(header[SB_COMPLETION_CREDIT_LSB +: 4]);
+      default: return int'(header[SB_CREDIT_MSB:SB_CREDIT_LSB]);
+    endcase
+  endfunction
+
+  function automatic logic [63:0] with_credits(input logic [63:0] header, input int credits [3]);
+    logic [63:0] result;
+    result = header;
+    result[SB_CREDIT_MSB:SB_CREDIT_LSB] = 6'(credits[RING_REQUEST]);
+    result[SB_TRAIN_CREDIT_LSB +: 4] = 4'(credits[RING_TRAIN]);
+    result[SB_COMPLETION_CREDIT_LSB +: 4] = 4'(credits[RING_COMPLETION]);
+    return result;
+  endfunction
 
   // Training request sub-codes
   localparam logic [7:0] TR_PARAM = 8'h01;
@@ -278,14 +310,6 @@ package lphy_tb_pkg;
     candidate = lane - 2 + upper_above;
     if (candidate >= 16) return candidate;
     return -1;
-  endfunction
-
-  // Position that a physical lane carries in pattern mode
-  function automatic int pattern_position(input int lane);
-    if (lane < 16) return lane;
-    if (lane == 16) return 15;
-    if (lane == 17) return 16;
-    return lane - 2;
   endfunction
 
   // Lane ID word of a physical lane

@@ -17,7 +17,6 @@ module lphy_tb_sideband
   timeprecision 1ps;
 
   localparam realtime DRIVE_DELAY = 1.0;
-  localparam int QUEUE_DEPTH = 32;
   localparam int QUIET_CYCLES = 1024;
   localparam int RETRY_CYCLES = 1024;
 
@@ -29,14 +28,18 @@ module lphy_tb_sideband
     SB_DONE
   } sb_state_t;
 
-  // Queues on the core side
-  message_t transmit_queue[$];
-  message_t receive_queue[$];
+  // Both queues on the core side, each message filed with its ring
+  typedef struct {
+    int ring;
+    message_t message;
+  } filed_t;
+  filed_t transmit_queue[$];
+  filed_t receive_queue[$];
 
-  // Handshake and credits
+  // Handshake and credits of each ring
   sb_state_t state = SB_FLUSH;
-  int send_credits = 0;
-  int credits_to_return = 0;
+  int send_credits [3] = '{0, 0, 0};
+  int credits_to_return [3] = '{0, 0, 0};
   bit request_pending = 0;
   bit response_pending = 0;
   int quiet_count = 0;
@@ -49,7 +52,8 @@ module lphy_tb_sideband
   int messages_sent = 0;
   int messages_received = 0;
   int restarts_seen = 0;
-  int peak_receive = 0;
+  int peak_receive [3] = '{0, 0, 0};
+  int full_ring_messages = 0;
   bit hold_transmit = 0;
   bit check_framing = 1;
   bit verbose = 0;
@@ -87,18 +91,65 @@ module lphy_tb_sideband
 
   assign sbinit_done = (state == SB_DONE);
 
-  // Queue a message for the partner's receive queue
+  // Queue a message in the transmit ring of its code
   task automatic send(input message_t message);
-    transmit_queue.push_back(message);
+    filed_t entry;
+    entry.ring = ring_of(message.header[7:0]);
+    entry.message = message;
+    transmit_queue.push_back(entry);
   endtask
 
-  // Take a received message, returning its credit
-  function automatic bit take(output message_t message);
-    if (receive_queue.size() == 0) return 0;
-    message = receive_queue.pop_front();
-    credits_to_return++;
+  // Drop every message waiting to be sent
+  function automatic void clear_transmit();
+    transmit_queue.delete();
+  endfunction
+
+  // Messages in one ring of a queue, and the place of the ring's head
+  function automatic int ring_size(const ref filed_t queue[$], input int ring);
+    int count;
+    count = 0;
+    foreach (queue[index]) if (queue[index].ring == ring) count++;
+    return count;
+  endfunction
+
+  function automatic int ring_head(const ref filed_t queue[$], input int ring);
+    foreach (queue[index]) if (queue[index].ring == ring) return index;
+    return -1;
+  endfunction
+
+  function automatic int waiting_in(input int ring);
+    return ring_size(transmit_queue, ring);
+  endfunction
+
+  function automatic int received_in(input int ring);
+    return ring_size(receive_queue, ring);
+  endfunction
+
+  // Take the head of a receive ring, returning its credit
+  function automatic bit take(input int ring, output message_t message);
+    int head;
+    head = ring_head(receive_queue, ring);
+    if (head < 0) return 0;
+    message = receive_queue[head].message;
+    receive_queue.delete(head);
+    credits_to_return[ring]++;
     taken++;
     return 1;
+  endfunction
+
+  function automatic bit credits_owed();
+    return credits_to_return[RING_TRAIN] + credits_to_return[RING_COMPLETION] + credits_to_return[RING_REQUEST] > 0;
+  endfunction
+
+  // Put every owed credit into a header
+  function automatic logic [63:0] return_credits(input logic [63:0] header);
+    logic [63:0] result;
+    result = with_credits(header, credits_to_return);
+    for (int ring = 0; ring < 3; ring++) begin
+      credits_returned += credits_to_return[ring];
+      credits_to_return[ring] = 0;
+    end
+    return result;
   endfunction
 
   // Append one packet and its gap to the bit stream
@@ -121,8 +172,10 @@ module lphy_tb_sideband
 
     // Cut the header to 63 cycles, stretch it to 70 or leave out its data packet, and keep the credits that it carried
     if (short_packet_once || long_packet_once || data_missing_once) begin
-      credits_to_return += message.header[SB_CREDIT_MSB:SB_CREDIT_LSB];
-      credits_returned -= message.header[SB_CREDIT_MSB:SB_CREDIT_LSB];
+      for (int ring = 0; ring < 3; ring++) begin
+        credits_to_return[ring] += header_credits(message.header, ring);
+        credits_returned -= header_credits(message.header, ring);
+      end
       repeat (short_packet_once ? 33 : 32) begin
         void'(out_bits.pop_back());
         void'(out_valid.pop_back());
@@ -160,8 +213,10 @@ module lphy_tb_sideband
   function automatic void flush();
     transmit_queue.delete();
     receive_queue.delete();
-    send_credits = 0;
-    credits_to_return = 0;
+    for (int ring = 0; ring < 3; ring++) begin
+      send_credits[ring] = 0;
+      credits_to_return[ring] = 0;
+    end
     request_pending = 0;
     response_pending = 0;
   endfunction
@@ -182,7 +237,7 @@ module lphy_tb_sideband
       SB_WAIT, SB_LOADED: begin
         if (is_request) response_pending = 1;
         if (state == SB_WAIT && empty) begin
-          send_credits = QUEUE_DEPTH;
+          send_credits = RING_ENTRIES;
           state = SB_LOADED;
           request_pending = 1;
         end
@@ -207,6 +262,8 @@ module lphy_tb_sideband
 
   // Act on a received queued message
   function automatic void message_received(input message_t message);
+    int target;
+    filed_t entry;
     messages_received++;
     if (message.header[7:0] == SB_CREDIT) credit_messages++;
     if (message.header[7:0] == SB_TRAIN_REQ && message.header[15:8] == TR_ERROR) error_messages++;
@@ -214,17 +271,32 @@ module lphy_tb_sideband
       if (message.header[7:0] != SB_CREDIT) dropped++;
       return;
     end
-    send_credits += message.header[SB_CREDIT_MSB:SB_CREDIT_LSB];
-    if (send_credits > QUEUE_DEPTH) fail($sformatf("partner holds %0d send credits", send_credits));
+    for (int ring = 0; ring < 3; ring++) begin
+      send_credits[ring] += header_credits(message.header, ring);
+      if (send_credits[ring] > RING_ENTRIES[ring]) fail($sformatf("partner holds %0d send credits of ring %0d", send_credits[ring], ring));
+    end
+    if (message.header[63:57] != 0) fail($sformatf("reserved header bits set in %h", message.header));
     if (message.header[7:0] == SB_CREDIT) return;
-    message.header[SB_CREDIT_MSB:SB_CREDIT_LSB] = '0;
-    if (receive_queue.size() >= QUEUE_DEPTH) begin
-      fail("message arrived at a full partner receive queue");
+    target = ring_of(message.header[7:0]);
+    message.header = with_credits(message.header, '{0, 0, 0});
+    if (received_in(target) >= RING_ENTRIES[target]) begin
+      full_ring_messages++;
+      fail($sformatf("message %h reached the full ring %0d of the partner", message.header, target));
       return;
     end
-    receive_queue.push_back(message);
+    entry.ring = target;
+    entry.message = message;
+    receive_queue.push_back(entry);
     queued_received++;
-    if (receive_queue.size() > peak_receive) peak_receive = receive_queue.size();
+    if (received_in(target) > peak_receive[target]) peak_receive[target] = received_in(target);
+  endfunction
+
+  // First ring with a message and a send credit, training first
+  function automatic int sendable_ring();
+    for (int ring = 0; ring < 3; ring++) begin
+      if (send_credits[ring] > 0 && ring_head(transmit_queue, ring) >= 0) return ring;
+    end
+    return -1;
   endfunction
 
   // Run the handshake and serializer each cycle
@@ -280,22 +352,23 @@ module lphy_tb_sideband
         end else if (response_pending) begin
           push_message(sbinit_message(SB_SBINIT_RSP));
           response_pending = 0;
-        end else if (state == SB_DONE && !hold_transmit && transmit_queue.size() > 0 && send_credits > 0) begin
+        end else if (state == SB_DONE && !hold_transmit && sendable_ring() >= 0) begin
           message_t message;
-          message = transmit_queue.pop_front();
-          message.header[SB_CREDIT_MSB:SB_CREDIT_LSB] = credits_to_return;
-          credits_returned += credits_to_return;
-          credits_to_return = 0;
-          send_credits--;
+          int ring;
+          int head;
+          ring = sendable_ring();
+          head = ring_head(transmit_queue, ring);
+          message = transmit_queue[head].message;
+          transmit_queue.delete(head);
+          message.header = return_credits(message.header);
+          send_credits[ring]--;
           push_message(message);
-        end else if (state == SB_DONE && credits_to_return > 0) begin
+        end else if (state == SB_DONE && credits_owed()) begin
           message_t message;
           message.header = '0;
           message.data = '0;
           message.header[7:0] = SB_CREDIT;
-          message.header[SB_CREDIT_MSB:SB_CREDIT_LSB] = credits_to_return;
-          credits_returned += credits_to_return;
-          credits_to_return = 0;
+          message.header = return_credits(message.header);
           push_message(message);
         end
       end

@@ -62,6 +62,8 @@ module lanes_selftest;
     .fail_outbound(fail_outbound),
     .fail_inbound(34'b0),
     .fail_stuck(fail_stuck),
+    .pattern_outbound(34'b0),
+    .pattern_inbound(34'b0),
     .near_tx_data(near_tx_data),
     .near_tx_valid(near_tx_valid),
     .near_tx_rvalid(near_tx_rvalid),
@@ -140,7 +142,8 @@ module lanes_selftest;
       if (lane_failed && (receiver.id_match[lane] || receiver.id_swap[lane])) fail($sformatf("failed lane %0d passed its ID", lane));
     end
 
-    // Compare the pattern once the lane ID group of eight has ended
+    // Compare the pattern through the repair once the lane ID group of eight has ended. The failed lanes carry
+    // no position and are masked.
     mode = LANES_IDLE;
     repeat (10) @(posedge clk);
     receiver.start_compare();
@@ -149,10 +152,10 @@ module lanes_selftest;
     mode = LANES_IDLE;
     repeat (2) @(posedge clk);
     for (int lane = 0; lane < 34; lane++) begin
-      bit lane_failed;
-      lane_failed = (far_fail_a == lane || far_fail_b == lane);
-      if (lane_failed && receiver.compare_errors[lane] < 32) fail($sformatf("failed lane %0d shows %0d errors", lane, receiver.compare_errors[lane]));
-      if (!lane_failed && receiver.compare_errors[lane] != 0) fail($sformatf("lane %0d shows %0d errors", lane, receiver.compare_errors[lane]));
+      if (receiver.compared[lane] != (repair_position(lane, far_fail_a, far_fail_b) >= 0)) begin
+        fail($sformatf("lane %0d compared %0d", lane, receiver.compared[lane]));
+      end
+      if (receiver.compare_errors[lane] != 0) fail($sformatf("lane %0d shows %0d errors", lane, receiver.compare_errors[lane]));
     end
 
     // Send flits
@@ -233,6 +236,35 @@ module lanes_selftest;
     check_vectors("x32_rev_fail", WIDTH_FULL, 1, 13, 28);
     check_vectors("x16_low_fail", WIDTH_LOW, 0, 3, 9);
     check_vectors("x16_high_rev", WIDTH_HIGH, 1, 3, -1);
+
+    // Plant a pattern sent through a repair that the receive map lacks, and see the shifted lanes fail
+    begin
+      int errors_before;
+      int failed_lanes;
+      errors_before = error_count;
+      error_limit = 0;
+      reset = 1;
+      repeat (2) @(posedge clk);
+      reset = 0;
+      reversed = 0;
+      width = WIDTH_FULL;
+      fail_outbound = '0;
+      near_fail_a = 5;
+      near_fail_b = -1;
+      far_fail_a = -1;
+      far_fail_b = -1;
+      receiver.start_compare();
+      mode = LANES_PATTERN;
+      repeat (64) @(posedge clk);
+      mode = LANES_IDLE;
+      repeat (10) @(posedge clk);
+      failed_lanes = 0;
+      for (int lane = 0; lane < 34; lane++) failed_lanes += (receiver.compare_errors[lane] != 0);
+      error_count = errors_before;
+      error_limit = 100000;
+      if (failed_lanes != 11) fail($sformatf("planted repair without a receive map failed %0d lanes, expected 11", failed_lanes));
+      else $display("planted repair without a receive map seen as expected, %0d lanes failed", failed_lanes);
+    end
 
     // Plant a wrong repair and see it caught
     begin

@@ -76,6 +76,8 @@ module partner_selftest;
     .fail_outbound(fail_outbound),
     .fail_inbound(fail_inbound),
     .fail_stuck(34'b0),
+    .pattern_outbound(34'b0),
+    .pattern_inbound(34'b0),
     .near_tx_data(a_tx_data),
     .near_tx_valid(a_tx_valid),
     .near_tx_rvalid(a_tx_rvalid),
@@ -227,6 +229,13 @@ module partner_selftest;
     train(1, two, two, WIDTH_FULL);
     traffic(6);
 
+    // Retrain over the repaired link, where both dies send patterns through their repair
+    near.retrain_wanted = 1;
+    wait (near.state != LT_ACTIVE);
+    wait_both(LT_ACTIVE, 60000);
+    if (near.tx_fail_a < 0 || near.tx_fail_b < 0 || far.tx_fail_a < 0 || far.tx_fail_b < 0) fail("repair lost in the retrain");
+    traffic(4);
+
     // Degrade the near transmit direction to each half of the far die
     train(1, low_bad, none, WIDTH_LOW);
     traffic(6);
@@ -240,6 +249,24 @@ module partner_selftest;
     repeat (400) @(posedge clk_sb);
     if (far.sideband.framing_errors == 0) fail("planted short packet was not seen");
     else $display("planted short packet seen as expected");
+
+    // Plant a sender that ignores its request credits and see the full ring flagged
+    begin
+      int errors_before;
+      errors_before = error_count;
+      error_limit = 0;
+      far.hold_ring[RING_REQUEST] = 1;
+      near.sideband.send_credits[RING_REQUEST] = 40;
+      for (int number = 0; number < RING_ENTRIES[RING_REQUEST] + 2; number++) begin
+        near.sideband.send(train_message(SB_ADAPTER, 8'(number), '0, '0, 0));
+      end
+      repeat ((RING_ENTRIES[RING_REQUEST] + 4) * 100) @(posedge clk_sb);
+      error_count = errors_before;
+      error_limit = 100000;
+      if (far.sideband.full_ring_messages != 2) fail($sformatf("%0d messages reached the full ring, expected 2",
+                                                               far.sideband.full_ring_messages));
+      else $display("planted credit overflow seen as expected");
+    end
 
     if (error_count == 0) $display("SELFTEST PASS");
     else $display("SELFTEST FAIL with %0d errors", error_count);
