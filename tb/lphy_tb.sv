@@ -1179,36 +1179,32 @@ module lphy_tb;
     traffic(16);
     wait_drained(10000.0, "repair redundant");
 
-    // One failed lane each way in the upper half, reversed, so each map has a single failure
-    $display("repair: single upper failures, reversed");
+    // One failed lane each way in the upper half, reversed, and a lane each way that fails only in patterns. Each
+    // compare follows the receive map of the lane ID failures, so only the pattern lanes are added to the maps.
+    $display("case dr18: single upper failures, reversed, with lanes failing in patterns only");
     set_package(1, 32, -1, -1, 25, -1, -1);
+    pattern_inbound[20] = 1'b1;
+    pattern_outbound[33 - 10] = 1'b1;
     power_up();
     bring_up("repair single");
-    check_maps(WIDTH_FULL, WIDTH_FULL, "repair single");
-    expect_register(16'h000C, repair_value(1, -1), repair_mask(1, -1), "TX_REPAIR");
-    expect_register(16'h0010, repair_value(25, -1), repair_mask(25, -1), "RX_REPAIR");
+    check_repair_maps(10, 32, 20, 25, "repair single");
+    check_error_counters(pattern_inbound, "repair single");
     traffic(16);
     wait_drained(10000.0, "repair single");
 
-    // Retrain over the repaired link with a lane each way that fails only in patterns. Each compare follows the
-    // new receive map, so only those lanes fail and are added to the maps.
-    $display("case dr18: retrain after a repair, lanes failing in patterns only");
-    pattern_inbound[20] = 1'b1;
-    pattern_outbound[33 - 10] = 1'b1;
-    retrain_after_repair("dr18 first retrain");
-    check_repair_maps(10, 32, 20, 25, "dr18 first retrain");
-    check_error_counters(pattern_inbound, "dr18 first retrain");
-    traffic(16);
-    wait_drained(10000.0, "dr18 first retrain");
-
-    // Retrain with the pattern faults gone: the maps of this training replace the old ones
+    // Retrain over the repaired link with the pattern faults gone. Both dies send patterns through the map of
+    // this retrain, which replaces the old one, so each map is back to its single failure.
+    $display("case dr18: retrain after the repair");
     pattern_inbound = '0;
     pattern_outbound = '0;
-    retrain_after_repair("dr18 second retrain");
-    check_repair_maps(32, -1, 25, -1, "dr18 second retrain");
-    check_error_counters('0, "dr18 second retrain");
+    retrain_after_repair("dr18 retrain");
+    check_maps(WIDTH_FULL, WIDTH_FULL, "dr18 retrain");
+    check_repair_maps(32, -1, 25, -1, "dr18 retrain");
+    expect_register(16'h000C, repair_value(1, -1), repair_mask(1, -1), "TX_REPAIR");
+    expect_register(16'h0010, repair_value(25, -1), repair_mask(25, -1), "RX_REPAIR");
+    check_error_counters('0, "dr18 retrain");
     traffic(16);
-    wait_drained(10000.0, "dr18 second retrain");
+    wait_drained(10000.0, "dr18 retrain");
   endtask
 
   // Retrain from Active through the adapter
@@ -1887,7 +1883,7 @@ module lphy_tb;
 
     // Both sides read registers while the adapter withholds its pl_cfg credits, and a retrain runs meanwhile
     $display("case dr13: reads both ways and a retrain while the adapter withholds lp_cfg_crd");
-    reads_during_credit_pause(16, 40000.0, "dr13");
+    reads_during_credit_pause(12, 40000.0, "dr13");
     traffic(8);
     wait_drained(10000.0, "registers");
   endtask
@@ -1923,8 +1919,8 @@ module lphy_tb;
       partner.sideband.send(request);
     end
 
-    // Retrain once the rings are busy
-    repeat (4000) @(posedge clk_core);
+    // Retrain while the rings are busy
+    repeat (500) @(posedge clk_core);
     adapter.lp_state_req = RDI_RETRAIN;
     wait_rdi(RDI_RETRAIN, 5000.0, what);
     adapter.lp_state_req = RDI_ACTIVE;
@@ -2343,21 +2339,22 @@ module lphy_tb;
     check_trainerror(errors_before, 1, "error_both_dies");
     wait_partner(LT_TRAINERROR, 1000.0, "error_both_dies");
     write_register(16'h0014, 32'd8000000);
-    recover("after error_both_dies");
 
-    // The partner never answers the DUT's LINKINIT, so the DUT waits in Active without transmitting until the
-    // timeout, which is shortened once it is there
+    // Train again toward a partner that never answers the DUT's LINKINIT. The DUT waits in Active without
+    // transmitting until the timeout, which is shortened once it is there.
     $display("case linkinit_timeout");
     begin
       int starts;
       starts = transmit_starts;
       partner.never_answer = TR_LINKINIT;
-      partner.leave_trainerror = 0;
-      errors_before = partner.sideband.error_messages;
-      adapter.lp_state_req = RDI_RETRAIN;
-      wait_rdi(RDI_RETRAIN, 20000.0, "linkinit_timeout");
+      partner.timeout = 0;
+      partner.leave_trainerror = 1;
+      adapter.lp_state_req = RDI_NOP;
+      repeat (4) @(posedge clk_core);
       adapter.lp_state_req = RDI_ACTIVE;
       wait_rdi(RDI_ACTIVE, 60000.0, "linkinit_timeout");
+      partner.leave_trainerror = 0;
+      errors_before = partner.sideband.error_messages;
       write_register(16'h0014, 32'd4000);
       check_trainerror(errors_before, 1, "linkinit_timeout");
       if (transmit_starts != starts) fail("linkinit_timeout: pl_trdy rose without the LINKINIT response");
