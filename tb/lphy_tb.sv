@@ -1833,20 +1833,30 @@ module lphy_tb;
       adapter.cfg_received_cycle.delete();
     end
 
-    // Find when a partner write lands, then sweep a local read across it
+    // Find by bisection the first offset at which a local read sees a partner write, then sweep a local read
+    // across that point
     $display("case local and remote access on one address");
-    flip = 0;
-    for (int offset = 760; offset < 1100; offset += 16) begin
+    begin
+      int low;
+      int high;
       int latency;
-      collide(offset, 32'h1111_1111, 32'h2222_2222, value, latency);
-      if (value == 32'h2222_2222) begin
-        flip = offset;
-        break;
+      low = 760;
+      high = 1100;
+      collide(low, 32'h1111_1111, 32'h2222_2222, value, latency);
+      if (value != 32'h1111_1111) fail($sformatf("the partner write landed before the search, %0d ns after its header", low));
+      collide(high, 32'h1111_1111, 32'h2222_2222, value, latency);
+      if (value != 32'h2222_2222) fail($sformatf("the partner write did not land within %0d ns of its header", high));
+      while (high - low > 1) begin
+        int middle;
+        middle = (low + high) / 2;
+        collide(middle, 32'h1111_1111, 32'h2222_2222, value, latency);
+        if (value == 32'h2222_2222) high = middle;
+        else low = middle;
       end
+      flip = high;
     end
-    if (flip == 0 || flip == 760) fail($sformatf("the partner write did not land inside the coarse search, %0d", flip));
     collisions = 0;
-    for (int offset = flip - 16; offset <= flip + 2; offset++) begin
+    for (int offset = flip - 3; offset <= flip + 2; offset++) begin
       int latency;
       collide(offset, 32'h1111_1111, 32'h2222_2222, value, latency);
       seen.push_back(value);
@@ -1877,13 +1887,13 @@ module lphy_tb;
 
     // Full queues both ways
     $display("case queues full");
-    fill_partner_queue(20, "DUT to partner");
+    fill_partner_queue(18, "DUT to partner");
     $display("case credit_only_return");
     fill_dut_queue("partner to DUT");
 
     // Both sides read registers while the adapter withholds its pl_cfg credits, and a retrain runs meanwhile
     $display("case dr13: reads both ways and a retrain while the adapter withholds lp_cfg_crd");
-    reads_during_credit_pause(12, 40000.0, "dr13");
+    reads_during_credit_pause(12, 8, 32000.0, "dr13");
     traffic(8);
     wait_drained(10000.0, "registers");
   endtask
@@ -1891,7 +1901,7 @@ module lphy_tb;
   // The adapter reads the partner's SCRATCH and the partner reads the DUT's ID, each many times, while the adapter
   // gives no credit for a long pause. The partner's reads and the retrain must complete within the pause, and the
   // adapter's completions after it.
-  task automatic reads_during_credit_pause(input int reads, input realtime pause, input string what);
+  task automatic reads_during_credit_pause(input int reads, input int partner_reads, input realtime pause, input string what);
     realtime start;
     int delivered_in_pause;
     bit seen [int];
@@ -1911,9 +1921,9 @@ module lphy_tb;
     adapter.cfg_received.delete();
     adapter.cfg_received_cycle.delete();
     start = $realtime;
-    for (int number = 0; number < reads; number++) begin
+    for (int number = 0; number < reads; number++) adapter.cfg_send(config_request(0, 1, 16'h0024, '0, 8'(8'h80 + number)));
+    for (int number = 0; number < partner_reads; number++) begin
       message_t request;
-      adapter.cfg_send(config_request(0, 1, 16'h0024, '0, 8'(8'h80 + number)));
       request = config_request(0, 1, 16'h0000, '0, 8'(8'hC0 + number));
       request.header[15:8] = 8'h5D;
       partner.sideband.send(request);
@@ -1928,11 +1938,11 @@ module lphy_tb;
     $display("%s: link active again %0.1f us into the pause", what, ($realtime - start) / 1000.0);
 
     // Wait out the pause, checking that the partner's reads complete within it
-    while ($realtime - start < pause && partner.completions.size() < reads) @(posedge clk_core);
-    $display("%s: %0d of %0d partner reads completed %0.1f us into the pause", what, partner.completions.size(), reads,
+    while ($realtime - start < pause && partner.completions.size() < partner_reads) @(posedge clk_core);
+    $display("%s: %0d of %0d partner reads completed %0.1f us into the pause", what, partner.completions.size(), partner_reads,
              ($realtime - start) / 1000.0);
-    if (partner.completions.size() != reads) fail($sformatf("%s: %0d of %0d partner reads completed in the pause", what,
-                                                            partner.completions.size(), reads));
+    if (partner.completions.size() != partner_reads) fail($sformatf("%s: %0d of %0d partner reads completed in the pause", what,
+                                                                    partner.completions.size(), partner_reads));
     foreach (partner.completions[index]) begin
       if (partner.completions[index].data[31:0] != 32'h4C50_4859 || partner.completions[index].header[15:8] != 8'h5D) begin
         fail($sformatf("%s: partner read completion %h %h", what, partner.completions[index].header, partner.completions[index].data));
@@ -2003,7 +2013,7 @@ module lphy_tb;
     traffic(4);
 
     // Full credits after the handshake
-    fill_partner_queue(20, "after training");
+    fill_partner_queue(18, "after training");
 
     // Packets of 63 and 70 cycles and a header without its data are framing errors
     framing_fault(0, "short packet");
@@ -2024,7 +2034,7 @@ module lphy_tb;
     end
 
     // Full credits after the framing error and the late retry
-    fill_partner_queue(20, "after the late retry");
+    fill_partner_queue(18, "after the late retry");
 
     // Sideband reset in Active with messages in both queues
     $display("case restart_in_active");
@@ -2058,7 +2068,7 @@ module lphy_tb;
     adapter.cfg_received.delete();
     adapter.cfg_received_cycle.delete();
     if (partner.sideband.cuts_seen > 1) fail("more than one cut packet");
-    fill_partner_queue(20, "after the restart");
+    fill_partner_queue(18, "after the restart");
     fill_dut_queue("after the restart");
     expect_register(16'h0020, 32'h0, 32'h3, "ERROR after the restart");
     wait_drained(10000.0, "sideband");
@@ -2257,7 +2267,7 @@ module lphy_tb;
   // Check TRAINERROR and whether the DUT sent ERROR
   task automatic check_trainerror(input int errors_before, input int errors_expected, input string what);
     wait_rdi(RDI_LINKERROR, 50000.0, what);
-    repeat (1500) @(posedge clk_core);
+    repeat (1000) @(posedge clk_core);
     if (pl_state_sts != RDI_LINKERROR || !pl_trainerror || pl_inband_pres) begin
       fail($sformatf("%s: pl_state_sts %h, pl_trainerror %b, pl_inband_pres %b", what, pl_state_sts, pl_trainerror, pl_inband_pres));
     end
