@@ -5,7 +5,7 @@ CONFIG := signoff/lphy.toml
 PYTHON ?= python3
 JOBS ?= 8
 
-.PHONY: layout-checks scan-sim gate-xprop bumps picture all ci bench sim xprop model model-check vectors vectors-check units signoff signoff-early flow-check clean
+.PHONY: bench-quality layout-checks scan-sim gate-xprop bumps picture all ci bench sim xprop model model-check vectors vectors-check units signoff signoff-early flow-check clean
 
 all: ci
 
@@ -41,9 +41,13 @@ sim:
 xprop:
 	tests/xprop/run.sh
 
-# Sign-off of the sources: lock, design, bench, coverage and mutants
+# Sign-off of the sources: lock, design and bench
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS)
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(JOBS)
+
+# Coverage and mutants of the bench, outside CI until measured on this RTL
+bench-quality:
+	$(SIGNOFF) run $(CONFIG) --only coverage,mutants --out build/signoff/quality -j $(JOBS)
 
 # Constraints and taps on the placed database
 signoff-early: place

@@ -179,7 +179,9 @@ architecture is reviewed in the same way and added here.
      - Murphi model, configurations ``registers`` (no error) and
        ``one_ring`` (must deadlock), sideband unit test
        ``tb_sideband_reads`` (this case against a partner model with 100
-       reads each way, training delivered within 1 us during the hold)
+       reads each way, training delivered within 1 us during the hold),
+       testbench run ``test=registers`` (reads both ways during a 32 us
+       credit pause, retrain completed during it)
    * - DR-14
      - The lane buffer restarts while the partner is still sending, so flit
        boundaries are lost. ``rst_rx_n`` pulses alone in ACTIVE while the
@@ -204,6 +206,8 @@ architecture is reviewed in the same way and added here.
        ``x32 after a receive reset in a pattern phase`` and ``x32 after a
        core reset while the partner sent``, with ``COMPARE_LANES`` at 34 and
        17. The training unit tests check the forwarded clock in every cycle.
+       Testbench run ``test=resets`` (``rst_rx_n`` alone in Active while the
+       partner sends without a gap).
    * - DR-15
      - In x16 the scrambler could advance only once per RDI beat, because
        the plan said that the LFSR advances 16 bits for every beat sent. Lane
@@ -240,7 +244,8 @@ architecture is reviewed in the same way and added here.
        receive reset while ``clk_rx`` is stopped.
      - Unit test ``tests/resets/run.sh`` (each reset falling 10 ps before an
        edge, every output and synchronized reset checked against the clock
-       edges, and the old synchronizer as a planted fault)
+       edges, and the old synchronizer as a planted fault), testbench run
+       ``test=resets`` and the edge monitor of every run
    * - DR-17
      - Configuration credits and message framing are undefined after a core
        reset. The adapter holds credits and has sent two of the four words of
@@ -260,7 +265,8 @@ architecture is reviewed in the same way and added here.
      - Unit test ``tests/resets/run.sh`` (cuts on ``lp_cfg`` and
        ``pl_cfg``, garbage words and credits up to the fall of
        ``pl_cfg_rdy``, one credit after the reset, and an adapter that
-       ignores ``pl_cfg_rdy`` as a planted fault)
+       ignores ``pl_cfg_rdy`` as a planted fault), testbench run
+       ``test=resets`` (a core reset in a packet each way)
    * - DR-18
      - Pattern compare and repair shift disagree when a repaired link is
        trained again. The compare used the default mapping, so a partner
@@ -276,7 +282,9 @@ architecture is reviewed in the same way and added here.
        RETRAIN replaces the old map in MBINIT_REPAIR.
      - Receive unit test ``compare through repair`` (four maps, one with an
        x16 width, two with a bad lane), transmit unit test ``pattern through
-       repair``, model check ``patterns through repair`` (202 failure sets)
+       repair``, model check ``patterns through repair`` (202 failure sets),
+       testbench run ``test=repair`` (a retrain after a repair, partner
+       patterns through its repair)
 
 The runs for DR-7, DR-8 and DR-9 have not taken place, because they need the
 clock tree, routing and the power analysis. The README gives which testbench

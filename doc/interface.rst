@@ -287,7 +287,10 @@ cycle with a valid word and is then 0, unless free-running mode is set in
 CONTROL, which holds it at 1. The training state machine holds it at 1 from
 the start of mainband initialization until the transmit side starts in Active,
 so the partner's receive side has a clock for the lane checks and for the
-buffer flush on its own entry to Active. It is 0 in reset, SBINIT, L1 and L2.
+buffer flush on its own entry to Active. Once the transmit side has started no
+valid word has yet been sent in data mode, so ``tx_clk_en`` can be 0 from that
+cycle until the first beat unless free-running mode is set. It is 0 in reset,
+SBINIT, L1 and L2.
 
 ``tx_lane_en[p]`` is 1 for every physical lane that carries a position in use:
 all 34 in lane ID mode, the lanes in the trained mapping in data mode, the
@@ -488,8 +491,10 @@ reset accepts nothing.
 A reset of ``clk_core`` loses the beats accepted in the last 4 cycles (5 in
 x16) up to the edge at which ``pl_trdy`` falls. Beats that the partner sends
 until it sees the sideband restart, or until it stalls after a reset of
-``clk_rx``, are lost as well. A reset of ``clk_rx`` alone in Active ends the flit being delivered at
-once, while the state is still Active, and the adapter must discard it. No
+``clk_rx``, are lost as well. A reset of ``clk_rx`` alone in Active ends the
+flit being delivered by the fourth rising edge of ``clk_core`` after
+``rst_rx_n`` falls, while the state is still Active, and the adapter must
+discard it. No
 later beat is delivered until the link is Active again after the retrain,
 because the lane buffer stays closed (see *Opening the lane buffer*).
 

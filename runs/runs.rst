@@ -161,6 +161,11 @@ place-rxmirror mirrors that row so that its pins face east; the third macro
 still has 14 of its 80 capture registers on its west side (82.5% against the
 90% target), which ``tests/flow/misses`` lists as a miss.
 
+Run bench-c480896 is ``signoff run --only lock,design,bench`` with the bench of
+c480896 on the RTL of 2100ba1: all ten runs pass, with the same throughput and
+latency figures as before, and take 41 to 55 s together depending on the
+machine's load.
+
 Run bench-9970543 is ``signoff run --only bench``, ``--only coverage`` and
 ``--only mutants`` with the bench of 9970543 on the RTL of 3ea9374: all ten
 runs pass in 31.2 s together, coverage is 99.80% of lines and 99.05% of
