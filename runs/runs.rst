@@ -164,7 +164,10 @@ still has 14 of its 80 capture registers on its west side (82.5% against the
 Run bench-c480896 is ``signoff run --only lock,design,bench`` with the bench of
 c480896 on the RTL of 2100ba1: all ten runs pass, with the same throughput and
 latency figures as before, and take 41 to 55 s together depending on the
-machine's load.
+machine's load. ``--only coverage,mutants`` on the same sources gave 99.81% of
+lines and 99.11% of branches, and 25 of 30 mutants caught (bar 26), 18 of 20
+in control logic. The survivors are 1, 4, 6, 7 and 13, and 93 and 102 in
+control logic.
 
 Run bench-9970543 is ``signoff run --only bench``, ``--only coverage`` and
 ``--only mutants`` with the bench of 9970543 on the RTL of 3ea9374: all ten

@@ -14,9 +14,8 @@ placed instances and 15 register-file macros.
 
 The RTL at the head of this branch carries the fixes of the second plan
 review (DR-13 to DR-18, commit 2100ba1). Placement figures come from run
-place-rxmirror, the bench figures from run bench-c480896 (the bench that
-follows those fixes, on the current RTL), coverage and mutant figures from
-run bench-9970543 (the bench on the RTL of 3ea9374, before those fixes), and the clock tree and
+place-rxmirror, the bench, coverage and mutant figures from run bench-c480896
+(the bench that follows those fixes, on the current RTL), and the clock tree and
 global route figures from development runs cts-3ea9374 and route-dev on the
 placement of 3ea9374 (all in `runs/runs.rst`). Placed timing uses ideal clocks
 at the SS corner with the derates for OCV and aging, the setup uncertainty,
@@ -30,8 +29,8 @@ views, so every slack that involves a macro is an estimate.
 | Transmit latency, x32 / x16 | at most 5 cycles | 4 / 5 | bench-c480896, `test=workload`, `test=degrade` |
 | Receive latency, x32 / x16 | at most 5 cycles | 4 / 5 | bench-c480896, `test=workload`, `test=degrade` |
 | Bench runs passing | all 10, under 40 s together | 10 of 10; 41 to 55 s together (over the aim) | bench-c480896 |
-| Coverage, lines / branches | at least 90% / 90% | 99.80% / 99.05% on the RTL of 3ea9374; not yet measured on the current RTL | bench-9970543 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 18 on the RTL of 3ea9374; not yet measured on the current RTL | bench-9970543 |
+| Coverage, lines / branches | at least 90% / 90% | 99.81% / 99.11% | bench-c480896 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 25 (one short, `signoff/pending`) / 18 | bench-c480896 |
 | Placed WNS `clk_core` | -50 ps or better | +80.1 ps (estimate) | place-rxmirror |
 | Placed WNS `clk_rx` | -50 ps or better | +145.7 ps (estimate) | place-rxmirror |
 | Placed WNS `clk_sb` | not negative | +2723 ps | place-rxmirror |
@@ -79,10 +78,11 @@ Closed:
 
 Open:
 
-- Coverage and mutants have not been measured with the current bench on the
-  current RTL, so CI runs lock, design and bench only (`make bench-quality`
-  runs the other two). The ten bench runs take 41 to 55 s together, over the
-  40 s aim.
+- Mutants: 25 of 30 are caught on the current RTL, one short of the bar
+  (control logic 18 of 20 passes); the survivors are listed in
+  `signoff/pending`. CI runs lock, design and bench only; `make
+  bench-quality` runs coverage and mutants (about 50 minutes on six cores).
+  The ten bench runs take 41 to 55 s together, over the 40 s aim.
 - The clock tree stage misses the `clk_core` skew limit by 0.2 ps (80.2 ps
   at SS with the derates, placement parasitics), puts 11 of the 30 macro
   clock pins between 12 and 20 ps early, short of the DR-7 window, and its
