@@ -15,7 +15,7 @@ export RTL_FILES
 
 FLOW_SETTINGS := flow/settings.tcl flow/scripts/load.tcl
 FLOW_TIMING := flow/sdc/lphy_func.sdc flow/scripts/read_sdc.tcl flow/scripts/check_constraints.tcl
-FLOW_CORNERS := $(FLOW_SETTINGS) $(wildcard flow/scripts/corners.tcl)
+FLOW_CORNERS := $(FLOW_SETTINGS) flow/route_settings.tcl $(wildcard flow/scripts/corners.tcl)
 
 .PHONY: synth floorplan global_place place cts global_route route final flow-check-bad FORCE
 
@@ -71,7 +71,7 @@ $(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/%.stamp
 	@grep -h "^[A-Z][a-z].*[0-9]" $(FLOW_LOGS)/$*.log | grep -v "^\[\|:  " | tail -20 || true
 
 # Stream the finished layout with the platform's layer map
-$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/15_finish.odb $(wildcard flow/scripts/gds*)
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/15_finish.odb flow/route_settings.tcl $(wildcard flow/scripts/gds*)
 	@echo "Running gds"
 	@$(PYTHON_EXE) flow/scripts/gds.py > $(FLOW_LOGS)/gds.log 2>&1 || (tail -20 $(FLOW_LOGS)/gds.log; exit 1)
 

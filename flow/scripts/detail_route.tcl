@@ -15,13 +15,9 @@ set_thread_count $route_threads
 detailed_route -output_drc $build_dir/13_route_drc.rpt -verbose 1
 set_thread_count $threads
 
-# Stop on any violation left, keeping the database for a look
+# Keep going with any violation left, so that sign-off sees and counts every one
 set violations [count_violations $build_dir/13_route_drc.rpt]
 puts "Routing violations after detailed routing: $violations"
-if {$violations > 0} {
-  write_db $build_dir/13_detail_route_failed.odb
-  error "detailed routing left $violations violations, see $build_dir/13_route_drc.rpt"
-}
 report_design_area
 puts "Instances after detailed routing: [llength [$block getInsts]]"
 

@@ -4,9 +4,10 @@ source flow/scripts/corners.tcl
 read_db $build_dir/14_eco.odb
 set block [ord::get_db_block]
 
-# Fill the rows that are still open and connect every supply pin
+# Fill the rows that are still open with fillers alone, because decap cells placed
+# after routing can break the spacing to wires, and connect every supply pin
 set cells_before [llength [$block getInsts]]
-filler_placement $fill_cells
+filler_placement [lsearch -all -inline $fill_cells FILLER*]
 puts "Fill cells added at finish: [expr {[llength [$block getInsts]] - $cells_before}]"
 global_connect
 check_placement -verbose
@@ -17,7 +18,15 @@ puts "Final instances: [llength [$block getInsts]]"
 write_db $build_dir/15_finish.odb
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
-write_verilog -remove_cells [find_physical_only_masters] $build_dir/final.v
+set physical_masters {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} {
+      lappend physical_masters [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_masters $build_dir/final.v
 
 # Extract parasitics; the kit has one set of rules, which serves both corners
 define_process_corner -ext_model_index 0 X
