@@ -5,7 +5,7 @@ CONFIG := signoff/lphy.toml
 PYTHON ?= python3
 JOBS ?= 8
 
-.PHONY: bench-quality layout-checks scan-sim gate-xprop bumps picture all ci bench sim xprop model model-check vectors vectors-check units signoff signoff-early flow-check clean
+.PHONY: bench-quality layout-checks check-clock check-trunk check-layout check-scan check-gate scan-sim gate-xprop bumps picture all ci bench sim xprop model model-check vectors vectors-check units signoff signoff-early flow-check clean
 
 all: ci
 
@@ -78,18 +78,34 @@ ci: model-check vectors-check xprop bench place signoff-early flow-check flow-ch
 
 # Own checks on the finished layout: clock tree, trunk layers, layout targets,
 # scan shift and the four-state reset check, each with its bad cases
-layout-checks: final
-	CHECK_CLOCK_ODB=$(FLOW_BUILD)/15_finish.odb $(OPENROAD) -no_init -no_splash -exit tests/clock/check_clock.tcl
-	CHECK_TRUNK_ODB=$(FLOW_BUILD)/15_finish.odb $(OPENROAD) -no_init -no_splash -exit tests/clock/check_trunk.tcl
-	tests/clock/bad_cases.sh
-	LAYOUT_ODB=$(FLOW_BUILD)/15_finish.odb $(OPENROAD) -no_init -no_splash -exit tests/layout/check_layout.tcl
-	tests/layout/bad_cases.sh
-	SCAN_ODB=$(FLOW_BUILD)/15_finish.odb tests/scan/run.sh
-	GATE_ODB=$(FLOW_BUILD)/15_finish.odb tests/gatesim/run.sh
+FINAL_ODB := $(FLOW_BUILD)/15_finish.odb
+layout-checks: check-clock check-trunk check-layout check-scan check-gate
 
-# Full sign-off from a clean checkout: the layout, the own checks and every signoff check
-signoff: final layout-checks
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+check-clock: final
+	CHECK_CLOCK_ODB=$(FINAL_ODB) CHECK_CLOCK_SPEF=$(FLOW_BUILD)/final_slow.spef $(OPENROAD) -no_init -no_splash -exit tests/clock/check_clock.tcl
+
+check-trunk: final
+	CHECK_TRUNK_ODB=$(FINAL_ODB) $(OPENROAD) -no_init -no_splash -exit tests/clock/check_trunk.tcl
+	tests/clock/bad_cases.sh
+
+check-layout: final
+	LAYOUT_ODB=$(FINAL_ODB) $(OPENROAD) -no_init -no_splash -exit tests/layout/check_layout.tcl
+	tests/layout/bad_cases.sh
+
+check-scan: final
+	SCAN_ODB=$(FINAL_ODB) tests/scan/run.sh
+
+check-gate: final
+	GATE_ODB=$(FINAL_ODB) tests/gatesim/run.sh
+
+# Full sign-off from a clean checkout: the layout, the own checks and every signoff check.
+# The own checks run to the end with -k and a failure among them fails the target only
+# after the signoff run, so that one pass reports every miss.
+signoff: final
+	@status=0; \
+	$(MAKE) -k layout-checks || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/lphy build/tb build/signoff

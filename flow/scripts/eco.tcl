@@ -64,14 +64,16 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Take the wires off every net whose pins changed or moved
-set changed_cells {}
+# Find the cells that are new, resized or moved
+set changed_cells [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    lappend changed_cells $name
+    dict set changed_cells $name 1
   }
 }
+
+# Take the wires off every net whose pins changed or that reaches a changed cell
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
@@ -82,7 +84,7 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     set cell [[$iterm getInst] getName]
     lappend pins $cell/[[$iterm getMTerm] getName]
-    if {$cell in $changed_cells} {
+    if {[dict exists $changed_cells $cell]} {
       set moved 1
     }
   }
@@ -91,14 +93,54 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-puts "ECO changed [llength $changed_cells] cells and reroutes $rerouted nets"
+puts "ECO changed [dict size $changed_cells] cells and reroutes $rerouted nets"
 global_route -end_incremental -congestion_report_file $build_dir/14_congestion.rpt
+
+# Take the wires off the nets of a cell and of the cells within a micron of it, in its
+# row and the rows above and below
+proc free_cell {name} {
+  set block [ord::get_db_block]
+  set reach [$block getDbUnitsPerMicron]
+  set box [[$block findInst $name] getBBox]
+  set freed 0
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach ||
+        [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+      }
+    }
+  }
+  return $freed
+}
 
 # Fill the rows again and route the changed nets
 filler_placement $fill_cells
 global_connect
+
+# Route the changed nets. The router can stop with DRT-1231 on a pin of an unchanged
+# net whose access points the kept wires around it now block; free the wires around
+# that cell and route again.
 set_thread_count $route_threads
-detailed_route -output_drc $build_dir/14_route_drc.rpt -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build_dir/14_route_drc.rpt -verbose 1} message]} {
+    break
+  }
+  set handle [open $build_dir/logs/14_eco.log]
+  set stopped [regexp -all -inline -line {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} [read $handle]]
+  close $handle
+  if {$attempt == 4 || [llength $stopped] == 0} {
+    error $message
+  }
+  set cell [lindex $stopped end]
+  puts "Routing attempt $attempt stopped at $cell, freeing [free_cell $cell] nets around it"
+}
 set_thread_count $threads
 set violations [count_violations $build_dir/14_route_drc.rpt]
 puts "Routing violations after the ECO: $violations"
