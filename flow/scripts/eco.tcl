@@ -74,7 +74,7 @@ foreach inst [$block getInsts] {
 }
 
 # Take the wires off every net whose pins changed or that reaches a changed cell
-set rerouted 0
+set rerouted_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
@@ -90,10 +90,10 @@ foreach net [$block getNets] {
   }
   if {$moved || ![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [lsort $pins]} {
     odb::dbWire_destroy [$net getWire]
-    incr rerouted
+    lappend rerouted_nets $net
   }
 }
-puts "ECO changed [dict size $changed_cells] cells and reroutes $rerouted nets"
+puts "ECO changed [dict size $changed_cells] cells and reroutes [llength $rerouted_nets] nets"
 global_route -end_incremental -congestion_report_file $build_dir/14_congestion.rpt
 
 # Take the wires off the nets of a cell and of the cells within a micron of it, in its
@@ -125,8 +125,10 @@ filler_placement $fill_cells
 global_connect
 
 # Route the changed nets. The router can stop with DRT-1231 on a pin of an unchanged
-# net whose access points the kept wires around it now block; free the wires around
-# that cell and route again.
+# net whose access points the kept wires around it now block. It then leaves the
+# partial wires of its first pass, which the next attempt would keep as fixed, so the
+# changed nets lose their wires again, the wires around that cell go too, and the
+# nets are routed again.
 set_thread_count $route_threads
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $build_dir/14_route_drc.rpt -verbose 1} message]} {
@@ -139,6 +141,11 @@ for {set attempt 1} {1} {incr attempt} {
     error $message
   }
   set cell [lindex $stopped end]
+  foreach net $rerouted_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   puts "Routing attempt $attempt stopped at $cell, freeing [free_cell $cell] nets around it"
 }
 set_thread_count $threads

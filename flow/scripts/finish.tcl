@@ -37,7 +37,12 @@ file copy -force $build_dir/final_slow.spef $build_dir/final_fast.spef
 # Report each mode in its own session
 foreach mode {func shift} {
   set ::env(TIMING_MODE) $mode
-  puts [exec openroad -no_init -no_splash -exit flow/scripts/finish_timing.tcl 2>@1 | grep {^Final}]
+  set output [exec openroad -no_init -no_splash -exit flow/scripts/finish_timing.tcl 2>@1]
+  foreach line [split $output "\n"] {
+    if {[string match Final* $line]} {
+      puts $line
+    }
+  }
 }
 
 # Save a picture of the whole block without the supply grid
