@@ -2280,6 +2280,7 @@ module lphy_tb;
   // Timeouts, errors and late steps
   task automatic test_errors();
     int errors_before;
+    int restart_messages;
 
     // The partner's response and next request arrive back to back
     $display("case step_back_to_back");
@@ -2316,11 +2317,22 @@ module lphy_tb;
       expect_register(16'h0020, 32'h0, 32'h7, "ERROR after clearing bit 0");
     end
 
-    // The partner restarts its sideband in Active, and again during the training that follows
-    $display("case sbinit_done_in_reset");
+    // The partner restarts its sideband in Active while adapter messages wait in the DUT's transmit queue,
+    // and again during the training that follows. The restart flushes the queue, so none of the messages
+    // that were left reaches the partner afterwards.
+    $display("case sbinit_done_in_reset, adapter messages queued");
+    partner.adapter_messages.delete();
+    for (int number = 0; number < 8; number++) adapter.cfg_send(adapter_message(number, 1));
+    begin
+      realtime start;
+      start = $realtime;
+      while (partner.adapter_messages.size() == 0 && $realtime - start < 5000.0) @(posedge clk_core);
+      if (partner.adapter_messages.size() == 0) fail("no adapter message reached the partner before its restart");
+    end
     partner.reset = 1;
     repeat (4) @(posedge clk_sb);
     partner.reset = 0;
+    restart_messages = partner.adapter_messages.size();
     wait_rdi(RDI_NOP, 20000.0, "partner restart");
     wait_partner(LT_MBINIT_REPAIR, 30000.0, "partner restart");
     $display("case sideband restart during training");
@@ -2334,6 +2346,13 @@ module lphy_tb;
       if (pl_phyinrecenter) fail("the DUT stayed in training after the partner restarted");
     end
     wait_link_active(60000.0, "partner restart");
+    if (partner.adapter_messages.size() != restart_messages) begin
+      fail($sformatf("%0d adapter messages from before the partner restart reached it afterwards",
+                     partner.adapter_messages.size() - restart_messages));
+    end
+    $display("partner restart: %0d of 8 queued adapter messages arrived before the restart and %0d after", restart_messages,
+             partner.adapter_messages.size() - restart_messages);
+    partner.adapter_messages.delete();
 
     // Both dies time out in the lane ID step
     $display("case error_both_dies");
