@@ -1588,6 +1588,20 @@ module lphy_tb;
     partner.adapter_messages.delete();
   endtask
 
+  // Spend the PHY's pl_cfg credits on local reads, with the adapter giving none, until it holds a number of them
+  task automatic spend_cfg_credits(input int keep, input logic [7:0] tag, input string what);
+    realtime start;
+    adapter.hold_cfg_credits = 1;
+    repeat (4) @(posedge clk_core);
+    for (int number = adapter.phy_credits; number > keep; number--) adapter.cfg_send(config_request(0, 0, 16'h0000, '0, tag));
+    start = $realtime;
+    while (adapter.phy_credits > keep && $realtime - start < 2000.0) @(posedge clk_core);
+    repeat (20) @(posedge clk_core);
+    if (adapter.phy_credits != keep) fail($sformatf("%s: the PHY holds %0d pl_cfg credits after the local reads", what, adapter.phy_credits));
+    adapter.cfg_received.delete();
+    adapter.cfg_received_cycle.delete();
+  endtask
+
   // Fill the DUT's request ring from the partner and check that the partner's request credits run out
   task automatic fill_dut_queue(input string what);
     int arrived;
@@ -1910,16 +1924,8 @@ module lphy_tb;
     partner.completions.delete();
     partner.completion_stamp.delete();
 
-    // Let the PHY spend all but two of its pl_cfg credits on local reads, so that the pause stops completions after two
-    adapter.hold_cfg_credits = 1;
-    repeat (4) @(posedge clk_core);
-    for (int number = adapter.phy_credits; number > 2; number--) adapter.cfg_send(config_request(0, 0, 16'h0000, '0, 8'h70));
-    start = $realtime;
-    while (adapter.phy_credits > 2 && $realtime - start < 2000.0) @(posedge clk_core);
-    repeat (20) @(posedge clk_core);
-    if (adapter.phy_credits != 2) fail($sformatf("%s: the PHY holds %0d pl_cfg credits after the local reads", what, adapter.phy_credits));
-    adapter.cfg_received.delete();
-    adapter.cfg_received_cycle.delete();
+    // Let the PHY keep two pl_cfg credits, so that the pause stops completions after two
+    spend_cfg_credits(2, 8'h70, what);
     start = $realtime;
     for (int number = 0; number < reads; number++) adapter.cfg_send(config_request(0, 1, 16'h0024, '0, 8'(8'h80 + number)));
     for (int number = 0; number < partner_reads; number++) begin
@@ -2006,6 +2012,92 @@ module lphy_tb;
     expect_register(16'h0020, 32'h0, 32'h7, "ERROR after clearing");
   endtask
 
+  // Wait until the partner has sent a message of a code and tag whole, and the DUT has had time to queue it
+  task automatic wait_partner_sent(input logic [7:0] code, input logic [7:0] tag, input string what);
+    realtime start;
+    start = $realtime;
+    while (!(partner.sideband.last_header[7:0] == code && partner.sideband.last_header[SB_TAG_LSB +: 8] == tag &&
+             partner.sideband.out_bits.size() == 0)) begin
+      @(posedge clk_core);
+      if ($realtime - start > 10000.0) begin
+        fail($sformatf("%s: the partner never sent message %h with tag %h", what, code, tag));
+        return;
+      end
+    end
+    repeat (100) @(posedge clk_core);
+  endtask
+
+  // A completion and an adapter message from the partner wait at their ring heads while the PHY holds no
+  // pl_cfg credit, so both become ready in the cycle that the next credit arrives. The router chose when the
+  // first of them arrived, so that one goes first, and with the adapter message first no completion waited then.
+  task automatic cfg_order(input bit adapter_first, input string what);
+    message_t expected [2];
+    message_t completion;
+    logic [7:0] tag;
+    realtime start;
+    $display("case %s", what);
+    tag = adapter_first ? 8'hB1 : 8'hB2;
+
+    // Leave the PHY no pl_cfg credit
+    spend_cfg_credits(0, 8'h71, what);
+
+    // Let a read of the partner's SCRATCH wait at the partner
+    partner.hold_ring[RING_REQUEST] = 1;
+    adapter.cfg_send(config_request(0, 1, 16'h0024, '0, tag));
+    start = $realtime;
+    while (partner.sideband.received_in(RING_REQUEST) == 0 && $realtime - start < 5000.0) @(posedge clk_core);
+    if (partner.sideband.received_in(RING_REQUEST) == 0) fail($sformatf("%s: the remote read never reached the partner", what));
+
+    // Queue the two messages at the DUT in the order asked
+    completion.header = '0;
+    completion.data = '0;
+    completion.header[7:0] = SB_CFG_CPL;
+    completion.header[15:8] = 8'h3C;
+    completion.header[SB_TAG_LSB +: 8] = tag;
+    completion.header[SB_REMOTE] = 1'b1;
+    completion.header[SB_DATA_PRESENT] = 1'b1;
+    completion.data[31:0] = partner.scratch;
+    if (adapter_first) begin
+      partner.sideband.send(adapter_message(8'h31, 0));
+      wait_partner_sent(SB_ADAPTER, 8'h31, what);
+      partner.hold_ring[RING_REQUEST] = 0;
+      wait_partner_sent(SB_CFG_CPL, tag, what);
+      expected[0] = adapter_message(8'h31, 0);
+      expected[1] = completion;
+    end else begin
+      partner.hold_ring[RING_REQUEST] = 0;
+      wait_partner_sent(SB_CFG_CPL, tag, what);
+      partner.sideband.send(adapter_message(8'h32, 0));
+      wait_partner_sent(SB_ADAPTER, 8'h32, what);
+      expected[0] = completion;
+      expected[1] = adapter_message(8'h32, 0);
+    end
+    if (adapter.cfg_received.size() != 0) fail($sformatf("%s: %0d messages on pl_cfg without a credit", what, adapter.cfg_received.size()));
+
+    // Give credits again and check the order on pl_cfg
+    adapter.hold_cfg_credits = 0;
+    start = $realtime;
+    while (adapter.cfg_received.size() < 2 && $realtime - start < 2000.0) @(posedge clk_core);
+    if (adapter.cfg_received.size() != 2) begin
+      fail($sformatf("%s: %0d of 2 messages on pl_cfg after the credits returned", what, adapter.cfg_received.size()));
+    end else begin
+      for (int index = 0; index < 2; index++) begin
+        if (adapter.cfg_received[index].header != expected[index].header || adapter.cfg_received[index].data != expected[index].data) begin
+          fail($sformatf("%s: pl_cfg message %0d is %h %h, expected %h %h", what, index, adapter.cfg_received[index].header,
+                         adapter.cfg_received[index].data, expected[index].header, expected[index].data));
+        end
+      end
+    end
+    if (adapter.cfg_received.size() > 0) begin
+      string first;
+      first = "completion";
+      if (adapter.cfg_received[0].header[7:0] == SB_ADAPTER) first = "adapter message";
+      $display("%s: pl_cfg delivered the %s first", what, first);
+    end
+    adapter.cfg_received.delete();
+    adapter.cfg_received_cycle.delete();
+  endtask
+
   // Framing faults and sideband restarts
   task automatic test_sideband();
     power_up();
@@ -2014,6 +2106,10 @@ module lphy_tb;
 
     // Full credits after the handshake
     fill_partner_queue(18, "after training");
+
+    // Order on pl_cfg of a completion and an adapter message that become ready in one cycle
+    cfg_order(1, "completion and adapter message ready together, adapter message first");
+    cfg_order(0, "completion and adapter message ready together, completion first");
 
     // Packets of 63 and 70 cycles and a header without its data are framing errors
     framing_fault(0, "short packet");
