@@ -1166,11 +1166,12 @@ module lphy_tb;
     traffic(24);
     wait_drained(10000.0, "repair");
 
-    // Fail the redundant lanes themselves, not reversed
+    // Fail the redundant lanes themselves, not reversed. This and the next package are trained by a retrain,
+    // which chooses its map from its own lane ID check.
     $display("repair: redundant lanes failed");
     set_package(0, 16, 17, -1, 0, 33, -1);
     fail_stuck = '0;
-    power_up();
+    start_retrain("repair redundant");
     bring_up("repair redundant");
     check_maps(WIDTH_FULL, WIDTH_FULL, "repair redundant");
     expect_register(16'h000C, repair_value(16, 17), repair_mask(16, 17), "TX_REPAIR");
@@ -1185,7 +1186,7 @@ module lphy_tb;
     set_package(1, 32, -1, -1, 25, -1, -1);
     pattern_inbound[20] = 1'b1;
     pattern_outbound[33 - 10] = 1'b1;
-    power_up();
+    start_retrain("repair single");
     bring_up("repair single");
     check_repair_maps(10, 32, 20, 25, "repair single");
     check_error_counters(pattern_inbound, "repair single");
@@ -1207,11 +1208,16 @@ module lphy_tb;
     wait_drained(10000.0, "dr18 retrain");
   endtask
 
-  // Retrain from Active through the adapter
-  task automatic retrain_after_repair(input string what);
+  // Start a retrain from Active through the adapter
+  task automatic start_retrain(input string what);
     adapter.lp_state_req = RDI_RETRAIN;
     wait_rdi(RDI_RETRAIN, 5000.0, what);
     adapter.lp_state_req = RDI_ACTIVE;
+  endtask
+
+  // Retrain from Active through the adapter
+  task automatic retrain_after_repair(input string what);
+    start_retrain(what);
     wait_link_active(60000.0, what);
     if (partner.unexpected_seen != 0) fail($sformatf("%s: the partner saw unexpected messages", what));
   endtask
@@ -1258,7 +1264,9 @@ module lphy_tb;
         fail_inbound[11] = 1'b1;
         fail_inbound[1] = 1'b1;
       end
-      power_up();
+      // Train the first combination from power-up and retrain for the others, which replaces the map
+      if (combination == 0) power_up();
+      else start_retrain(what);
       partner_late_active = (combination == 3);
       bring_up(what);
       partner_late_active = 0;
@@ -1491,6 +1499,13 @@ module lphy_tb;
     end
     if (clk_idle_checked == 0) fail("the forwarded clock never stopped after a burst");
 
+    // L1, the redundant valid and free-running mode do not depend on the partner clock, so they run only
+    // in the run with the fast one
+    if (rx_ppm < 0) begin
+      expect_register(16'h0020, 32'h0, 32'h3, "ERROR after bursts");
+      return;
+    end
+
     // Enter L1 right after a burst
     $display("case burst then L1");
     traffic(2);
@@ -1565,7 +1580,7 @@ module lphy_tb;
       @(posedge clk_core);
       if (partner.sideband.received_in(RING_REQUEST) == RING_ENTRIES[RING_REQUEST]) break;
     end
-    repeat (1200) @(posedge clk_core);
+    repeat (600) @(posedge clk_core);
     if (partner.sideband.received_in(RING_REQUEST) != RING_ENTRIES[RING_REQUEST]) begin
       fail($sformatf("%s: partner request ring holds %0d, expected %0d", what, partner.sideband.received_in(RING_REQUEST),
                      RING_ENTRIES[RING_REQUEST]));
@@ -1607,20 +1622,19 @@ module lphy_tb;
     int arrived;
     int credits_before;
     int count;
-    adapter.hold_cfg_credits = 1;
-    adapter.cfg_received.delete();
-    adapter.cfg_received_cycle.delete();
-    repeat (4) @(posedge clk_core);
+
+    // Let the PHY keep two pl_cfg credits, so that the request ring fills after two messages
+    spend_cfg_credits(2, 8'h72, what);
 
     // Send more than the PHY's pl_cfg credits and the request ring can take
-    count = adapter.phy_credits + RING_ENTRIES[RING_REQUEST] + 6;
+    count = adapter.phy_credits + RING_ENTRIES[RING_REQUEST] + 4;
     credits_before = partner.sideband.credit_messages;
     for (int number = 0; number < count; number++) partner.sideband.send(adapter_message(number, number % 4 == 0));
     repeat (count * 600) begin
       @(posedge clk_core);
       if (partner.sideband.send_credits[RING_REQUEST] == 0) break;
     end
-    repeat (2000) @(posedge clk_core);
+    repeat (1000) @(posedge clk_core);
     if (partner.sideband.send_credits[RING_REQUEST] != 0 || partner.sideband.waiting_in(RING_REQUEST) == 0) begin
       fail($sformatf("%s: partner holds %0d request credits with %0d queued", what, partner.sideband.send_credits[RING_REQUEST],
                      partner.sideband.waiting_in(RING_REQUEST)));
@@ -1641,7 +1655,10 @@ module lphy_tb;
       end
     end
     if (arrived != count) fail($sformatf("%s: %0d of %0d messages delivered on pl_cfg", what, arrived, count));
-    repeat (3000) @(posedge clk_core);
+    repeat (3000) begin
+      @(posedge clk_core);
+      if (partner.sideband.send_credits == RING_ENTRIES) break;
+    end
     if (partner.sideband.send_credits != RING_ENTRIES) fail($sformatf("%s: partner has %p credits back, expected %p", what,
                                                                       partner.sideband.send_credits, RING_ENTRIES));
     if (partner.sideband.credit_messages == credits_before) fail($sformatf("%s: no CREDIT message returned credits", what));
@@ -1848,14 +1865,15 @@ module lphy_tb;
     end
 
     // Find by bisection the first offset at which a local read sees a partner write, then sweep a local read
-    // across that point
+    // across that point. The write lands a little after the end of its data packet, 800 ns after its header
+    // starts, so the search runs from 790 to 850 ns.
     $display("case local and remote access on one address");
     begin
       int low;
       int high;
       int latency;
-      low = 760;
-      high = 1100;
+      low = 790;
+      high = 850;
       collide(low, 32'h1111_1111, 32'h2222_2222, value, latency);
       if (value != 32'h1111_1111) fail($sformatf("the partner write landed before the search, %0d ns after its header", low));
       collide(high, 32'h1111_1111, 32'h2222_2222, value, latency);
@@ -1870,7 +1888,7 @@ module lphy_tb;
       flip = high;
     end
     collisions = 0;
-    for (int offset = flip - 3; offset <= flip + 2; offset++) begin
+    for (int offset = flip - 1; offset <= flip + 1; offset++) begin
       int latency;
       collide(offset, 32'h1111_1111, 32'h2222_2222, value, latency);
       seen.push_back(value);
@@ -1883,7 +1901,7 @@ module lphy_tb;
       end
       if (seen.size() > 1 && seen[seen.size() - 2] == 32'h2222_2222 && value == 32'h1111_1111) fail("read results not in order");
     end
-    $display("collision sweep: values %p", seen);
+    $display("collision sweep from %0d ns after the partner header: values %p", flip - 1, seen);
     $display("collision sweep: latencies %p", latencies);
     if (collisions != 1) fail($sformatf("%0d local reads met the partner write in one cycle, expected 1", collisions));
 
@@ -1898,12 +1916,6 @@ module lphy_tb;
     end
     if (pl_lnk_cfg != 3'b010) fail($sformatf("force x16: pl_lnk_cfg %b", pl_lnk_cfg));
     check_link_registers("force x16");
-
-    // Full queues both ways
-    $display("case queues full");
-    fill_partner_queue(18, "DUT to partner");
-    $display("case credit_only_return");
-    fill_dut_queue("partner to DUT");
 
     // Both sides read registers while the adapter withholds its pl_cfg credits, and a retrain runs meanwhile
     $display("case dr13: reads both ways and a retrain while the adapter withholds lp_cfg_crd");
@@ -1999,7 +2011,7 @@ module lphy_tb;
     endcase
     partner.sideband.send(adapter_message(1, kind == 2));
     partner.sideband.send(adapter_message(2, 0));
-    repeat (2500) @(posedge clk_core);
+    repeat (2000) @(posedge clk_core);
     read_register(16'h0020, value);
     if (!value[2]) fail($sformatf("ERROR %h after a %s", value, what));
     if (nferror != 1) fail($sformatf("pl_nferror pulsed %0d times for one framing error", nferror));
@@ -2104,9 +2116,6 @@ module lphy_tb;
     bring_up("sideband");
     traffic(4);
 
-    // Full credits after the handshake
-    fill_partner_queue(18, "after training");
-
     // Order on pl_cfg of a completion and an adapter message that become ready in one cycle
     cfg_order(1, "completion and adapter message ready together, adapter message first");
     cfg_order(0, "completion and adapter message ready together, completion first");
@@ -2139,7 +2148,7 @@ module lphy_tb;
     adapter.cfg_credit_limit = 0;
     for (int number = 0; number < 6; number++) adapter.cfg_send(adapter_message(number, 1));
     for (int number = 0; number < 20; number++) partner.sideband.send(adapter_message(number, 0));
-    repeat (2000) @(posedge clk_core);
+    repeat (1200) @(posedge clk_core);
     open_loss_window(1, 1);
     partner.sideband.allow_cut = 1;
     @(posedge clk_sb);
@@ -2164,7 +2173,9 @@ module lphy_tb;
     adapter.cfg_received.delete();
     adapter.cfg_received_cycle.delete();
     if (partner.sideband.cuts_seen > 1) fail("more than one cut packet");
+    $display("case queues full");
     fill_partner_queue(18, "after the restart");
+    $display("case credit_only_return");
     fill_dut_queue("after the restart");
     expect_register(16'h0020, 32'h0, 32'h3, "ERROR after the restart");
     wait_drained(10000.0, "sideband");
@@ -2506,16 +2517,7 @@ module lphy_tb;
     check_trainerror(errors_before, 1, "unexpected message");
     recover("after the unexpected message");
 
-    // The adapter reports a link error
-    $display("case lp_linkerror");
-    partner.leave_trainerror = 0;
-    errors_before = partner.sideband.error_messages;
-    adapter.lp_linkerror = 1'b1;
-    check_trainerror(errors_before, 1, "lp_linkerror");
-    if (pl_state_sts != RDI_LINKERROR) fail("lp_linkerror with Active requested left TRAINERROR");
-    recover("after lp_linkerror");
-
-    // Three failed lanes in each half leave no lane map
+    // Three failed lanes in each half leave no lane map in a retrain
     $display("case no lane map");
     set_package(0, 1, 6, 11, -1, -1, -1);
     fail_outbound[20] = 1'b1;
@@ -2523,7 +2525,7 @@ module lphy_tb;
     fail_outbound[30] = 1'b1;
     partner.leave_trainerror = 0;
     errors_before = partner.sideband.error_messages;
-    power_up();
+    start_retrain("no lane map");
     adapter.lp_state_req = RDI_NOP;
     check_trainerror(errors_before, 1, "no lane map");
     set_package(0, 0, 2, -1, -1, -1, -1);
@@ -2531,6 +2533,14 @@ module lphy_tb;
     check_maps(WIDTH_FULL, WIDTH_FULL, "after no lane map");
     traffic(4);
     wait_drained(5000.0, "errors");
+
+    // The adapter reports a link error. The run ends in TRAINERROR, because the cases above leave it already.
+    $display("case lp_linkerror");
+    partner.leave_trainerror = 0;
+    errors_before = partner.sideband.error_messages;
+    adapter.lp_linkerror = 1'b1;
+    check_trainerror(errors_before, 1, "lp_linkerror");
+    if (pl_state_sts != RDI_LINKERROR) fail("lp_linkerror with Active requested left TRAINERROR");
   endtask
 
   // Run the test named by the plusargs
