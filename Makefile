@@ -41,11 +41,11 @@ sim:
 xprop:
 	tests/xprop/run.sh
 
-# Sign-off of the sources: lock, design and bench
+# Sign-off of the sources: lock, design, bench, coverage and mutants
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(JOBS)
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS)
 
-# Coverage and mutants of the bench, outside CI until measured on this RTL
+# Coverage and mutants of the bench alone
 bench-quality:
 	$(SIGNOFF) run $(CONFIG) --only coverage,mutants --out build/signoff/quality -j $(JOBS)
 
