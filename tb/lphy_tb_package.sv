@@ -44,14 +44,34 @@ module lphy_tb_package (
     return word ^ 16'h8421;
   endfunction
 
-  // Route the lanes, mirrored when the module is reversed
+  // Route the lanes, mirrored when the module is reversed. Each direction has its own block, and a package
+  // without faults passes the words straight, because the lane loop costs a third of the simulation time.
+  bit straight;
+
+  assign straight = !reversed && fail_outbound == '0 && fail_inbound == '0 && pattern_outbound == '0 && pattern_inbound == '0;
+
   always @* begin
-    for (int lane = 0; lane < 34; lane++) begin
-      int far_lane;
-      far_lane = reversed ? 33 - lane : lane;
-      far_rx_data[16*far_lane +: 16] = damage(near_tx_data[16*lane +: 16], fail_outbound[lane], fail_stuck[lane], pattern_outbound[lane]);
-      far_rx_lane_en[far_lane] = near_tx_lane_en[lane];
-      near_rx_data[16*lane +: 16] = damage(far_tx_data[16*far_lane +: 16], fail_inbound[lane], fail_stuck[lane], pattern_inbound[lane]);
+    if (straight) begin
+      far_rx_data = near_tx_data;
+      far_rx_lane_en = near_tx_lane_en;
+    end else begin
+      for (int lane = 0; lane < 34; lane++) begin
+        int far_lane;
+        far_lane = reversed ? 33 - lane : lane;
+        far_rx_data[16*far_lane +: 16] = damage(near_tx_data[16*lane +: 16], fail_outbound[lane], fail_stuck[lane], pattern_outbound[lane]);
+        far_rx_lane_en[far_lane] = near_tx_lane_en[lane];
+      end
+    end
+  end
+
+  always @* begin
+    if (straight) begin
+      near_rx_data = far_tx_data;
+    end else begin
+      for (int lane = 0; lane < 34; lane++) begin
+        near_rx_data[16*lane +: 16] = damage(far_tx_data[16*(reversed ? 33 - lane : lane) +: 16], fail_inbound[lane], fail_stuck[lane],
+                                             pattern_inbound[lane]);
+      end
     end
   end
 
