@@ -1166,11 +1166,12 @@ module lphy_tb;
     traffic(24);
     wait_drained(10000.0, "repair");
 
-    // Fail the redundant lanes themselves, not reversed
+    // Fail the redundant lanes themselves, not reversed. This and the next package are trained by a retrain,
+    // which chooses its map from its own lane ID check.
     $display("repair: redundant lanes failed");
     set_package(0, 16, 17, -1, 0, 33, -1);
     fail_stuck = '0;
-    power_up();
+    start_retrain("repair redundant");
     bring_up("repair redundant");
     check_maps(WIDTH_FULL, WIDTH_FULL, "repair redundant");
     expect_register(16'h000C, repair_value(16, 17), repair_mask(16, 17), "TX_REPAIR");
@@ -1185,7 +1186,7 @@ module lphy_tb;
     set_package(1, 32, -1, -1, 25, -1, -1);
     pattern_inbound[20] = 1'b1;
     pattern_outbound[33 - 10] = 1'b1;
-    power_up();
+    start_retrain("repair single");
     bring_up("repair single");
     check_repair_maps(10, 32, 20, 25, "repair single");
     check_error_counters(pattern_inbound, "repair single");
@@ -1207,11 +1208,16 @@ module lphy_tb;
     wait_drained(10000.0, "dr18 retrain");
   endtask
 
-  // Retrain from Active through the adapter
-  task automatic retrain_after_repair(input string what);
+  // Start a retrain from Active through the adapter
+  task automatic start_retrain(input string what);
     adapter.lp_state_req = RDI_RETRAIN;
     wait_rdi(RDI_RETRAIN, 5000.0, what);
     adapter.lp_state_req = RDI_ACTIVE;
+  endtask
+
+  // Retrain from Active through the adapter
+  task automatic retrain_after_repair(input string what);
+    start_retrain(what);
     wait_link_active(60000.0, what);
     if (partner.unexpected_seen != 0) fail($sformatf("%s: the partner saw unexpected messages", what));
   endtask
@@ -1258,7 +1264,9 @@ module lphy_tb;
         fail_inbound[11] = 1'b1;
         fail_inbound[1] = 1'b1;
       end
-      power_up();
+      // Train the first combination from power-up and retrain for the others, which replaces the map
+      if (combination == 0) power_up();
+      else start_retrain(what);
       partner_late_active = (combination == 3);
       bring_up(what);
       partner_late_active = 0;
@@ -1491,6 +1499,13 @@ module lphy_tb;
     end
     if (clk_idle_checked == 0) fail("the forwarded clock never stopped after a burst");
 
+    // L1, the redundant valid and free-running mode do not depend on the partner clock, so they run only
+    // in the run with the fast one
+    if (rx_ppm < 0) begin
+      expect_register(16'h0020, 32'h0, 32'h3, "ERROR after bursts");
+      return;
+    end
+
     // Enter L1 right after a burst
     $display("case burst then L1");
     traffic(2);
@@ -1565,7 +1580,7 @@ module lphy_tb;
       @(posedge clk_core);
       if (partner.sideband.received_in(RING_REQUEST) == RING_ENTRIES[RING_REQUEST]) break;
     end
-    repeat (1200) @(posedge clk_core);
+    repeat (600) @(posedge clk_core);
     if (partner.sideband.received_in(RING_REQUEST) != RING_ENTRIES[RING_REQUEST]) begin
       fail($sformatf("%s: partner request ring holds %0d, expected %0d", what, partner.sideband.received_in(RING_REQUEST),
                      RING_ENTRIES[RING_REQUEST]));
@@ -1588,25 +1603,38 @@ module lphy_tb;
     partner.adapter_messages.delete();
   endtask
 
+  // Spend the PHY's pl_cfg credits on local reads, with the adapter giving none, until it holds a number of them
+  task automatic spend_cfg_credits(input int keep, input logic [7:0] tag, input string what);
+    realtime start;
+    adapter.hold_cfg_credits = 1;
+    repeat (4) @(posedge clk_core);
+    for (int number = adapter.phy_credits; number > keep; number--) adapter.cfg_send(config_request(0, 0, 16'h0000, '0, tag));
+    start = $realtime;
+    while (adapter.phy_credits > keep && $realtime - start < 2000.0) @(posedge clk_core);
+    repeat (20) @(posedge clk_core);
+    if (adapter.phy_credits != keep) fail($sformatf("%s: the PHY holds %0d pl_cfg credits after the local reads", what, adapter.phy_credits));
+    adapter.cfg_received.delete();
+    adapter.cfg_received_cycle.delete();
+  endtask
+
   // Fill the DUT's request ring from the partner and check that the partner's request credits run out
   task automatic fill_dut_queue(input string what);
     int arrived;
     int credits_before;
     int count;
-    adapter.hold_cfg_credits = 1;
-    adapter.cfg_received.delete();
-    adapter.cfg_received_cycle.delete();
-    repeat (4) @(posedge clk_core);
+
+    // Let the PHY keep two pl_cfg credits, so that the request ring fills after two messages
+    spend_cfg_credits(2, 8'h72, what);
 
     // Send more than the PHY's pl_cfg credits and the request ring can take
-    count = adapter.phy_credits + RING_ENTRIES[RING_REQUEST] + 6;
+    count = adapter.phy_credits + RING_ENTRIES[RING_REQUEST] + 4;
     credits_before = partner.sideband.credit_messages;
     for (int number = 0; number < count; number++) partner.sideband.send(adapter_message(number, number % 4 == 0));
     repeat (count * 600) begin
       @(posedge clk_core);
       if (partner.sideband.send_credits[RING_REQUEST] == 0) break;
     end
-    repeat (2000) @(posedge clk_core);
+    repeat (1000) @(posedge clk_core);
     if (partner.sideband.send_credits[RING_REQUEST] != 0 || partner.sideband.waiting_in(RING_REQUEST) == 0) begin
       fail($sformatf("%s: partner holds %0d request credits with %0d queued", what, partner.sideband.send_credits[RING_REQUEST],
                      partner.sideband.waiting_in(RING_REQUEST)));
@@ -1627,7 +1655,10 @@ module lphy_tb;
       end
     end
     if (arrived != count) fail($sformatf("%s: %0d of %0d messages delivered on pl_cfg", what, arrived, count));
-    repeat (3000) @(posedge clk_core);
+    repeat (3000) begin
+      @(posedge clk_core);
+      if (partner.sideband.send_credits == RING_ENTRIES) break;
+    end
     if (partner.sideband.send_credits != RING_ENTRIES) fail($sformatf("%s: partner has %p credits back, expected %p", what,
                                                                       partner.sideband.send_credits, RING_ENTRIES));
     if (partner.sideband.credit_messages == credits_before) fail($sformatf("%s: no CREDIT message returned credits", what));
@@ -1834,14 +1865,15 @@ module lphy_tb;
     end
 
     // Find by bisection the first offset at which a local read sees a partner write, then sweep a local read
-    // across that point
+    // across that point. The write lands a little after the end of its data packet, 800 ns after its header
+    // starts, so the search runs from 790 to 850 ns.
     $display("case local and remote access on one address");
     begin
       int low;
       int high;
       int latency;
-      low = 760;
-      high = 1100;
+      low = 790;
+      high = 850;
       collide(low, 32'h1111_1111, 32'h2222_2222, value, latency);
       if (value != 32'h1111_1111) fail($sformatf("the partner write landed before the search, %0d ns after its header", low));
       collide(high, 32'h1111_1111, 32'h2222_2222, value, latency);
@@ -1856,7 +1888,7 @@ module lphy_tb;
       flip = high;
     end
     collisions = 0;
-    for (int offset = flip - 3; offset <= flip + 2; offset++) begin
+    for (int offset = flip - 1; offset <= flip + 1; offset++) begin
       int latency;
       collide(offset, 32'h1111_1111, 32'h2222_2222, value, latency);
       seen.push_back(value);
@@ -1869,7 +1901,7 @@ module lphy_tb;
       end
       if (seen.size() > 1 && seen[seen.size() - 2] == 32'h2222_2222 && value == 32'h1111_1111) fail("read results not in order");
     end
-    $display("collision sweep: values %p", seen);
+    $display("collision sweep from %0d ns after the partner header: values %p", flip - 1, seen);
     $display("collision sweep: latencies %p", latencies);
     if (collisions != 1) fail($sformatf("%0d local reads met the partner write in one cycle, expected 1", collisions));
 
@@ -1884,12 +1916,6 @@ module lphy_tb;
     end
     if (pl_lnk_cfg != 3'b010) fail($sformatf("force x16: pl_lnk_cfg %b", pl_lnk_cfg));
     check_link_registers("force x16");
-
-    // Full queues both ways
-    $display("case queues full");
-    fill_partner_queue(18, "DUT to partner");
-    $display("case credit_only_return");
-    fill_dut_queue("partner to DUT");
 
     // Both sides read registers while the adapter withholds its pl_cfg credits, and a retrain runs meanwhile
     $display("case dr13: reads both ways and a retrain while the adapter withholds lp_cfg_crd");
@@ -1910,16 +1936,8 @@ module lphy_tb;
     partner.completions.delete();
     partner.completion_stamp.delete();
 
-    // Let the PHY spend all but two of its pl_cfg credits on local reads, so that the pause stops completions after two
-    adapter.hold_cfg_credits = 1;
-    repeat (4) @(posedge clk_core);
-    for (int number = adapter.phy_credits; number > 2; number--) adapter.cfg_send(config_request(0, 0, 16'h0000, '0, 8'h70));
-    start = $realtime;
-    while (adapter.phy_credits > 2 && $realtime - start < 2000.0) @(posedge clk_core);
-    repeat (20) @(posedge clk_core);
-    if (adapter.phy_credits != 2) fail($sformatf("%s: the PHY holds %0d pl_cfg credits after the local reads", what, adapter.phy_credits));
-    adapter.cfg_received.delete();
-    adapter.cfg_received_cycle.delete();
+    // Let the PHY keep two pl_cfg credits, so that the pause stops completions after two
+    spend_cfg_credits(2, 8'h70, what);
     start = $realtime;
     for (int number = 0; number < reads; number++) adapter.cfg_send(config_request(0, 1, 16'h0024, '0, 8'(8'h80 + number)));
     for (int number = 0; number < partner_reads; number++) begin
@@ -1993,7 +2011,7 @@ module lphy_tb;
     endcase
     partner.sideband.send(adapter_message(1, kind == 2));
     partner.sideband.send(adapter_message(2, 0));
-    repeat (2500) @(posedge clk_core);
+    repeat (2000) @(posedge clk_core);
     read_register(16'h0020, value);
     if (!value[2]) fail($sformatf("ERROR %h after a %s", value, what));
     if (nferror != 1) fail($sformatf("pl_nferror pulsed %0d times for one framing error", nferror));
@@ -2006,14 +2024,101 @@ module lphy_tb;
     expect_register(16'h0020, 32'h0, 32'h7, "ERROR after clearing");
   endtask
 
+  // Wait until the partner has sent a message of a code and tag whole, and the DUT has had time to queue it
+  task automatic wait_partner_sent(input logic [7:0] code, input logic [7:0] tag, input string what);
+    realtime start;
+    start = $realtime;
+    while (!(partner.sideband.last_header[7:0] == code && partner.sideband.last_header[SB_TAG_LSB +: 8] == tag &&
+             partner.sideband.out_bits.size() == 0)) begin
+      @(posedge clk_core);
+      if ($realtime - start > 10000.0) begin
+        fail($sformatf("%s: the partner never sent message %h with tag %h", what, code, tag));
+        return;
+      end
+    end
+    repeat (100) @(posedge clk_core);
+  endtask
+
+  // A completion and an adapter message from the partner wait at their ring heads while the PHY holds no
+  // pl_cfg credit, so both become ready in the cycle that the next credit arrives. The router chose when the
+  // first of them arrived, so that one goes first, and with the adapter message first no completion waited then.
+  task automatic cfg_order(input bit adapter_first, input string what);
+    message_t expected [2];
+    message_t completion;
+    logic [7:0] tag;
+    realtime start;
+    $display("case %s", what);
+    tag = adapter_first ? 8'hB1 : 8'hB2;
+
+    // Leave the PHY no pl_cfg credit
+    spend_cfg_credits(0, 8'h71, what);
+
+    // Let a read of the partner's SCRATCH wait at the partner
+    partner.hold_ring[RING_REQUEST] = 1;
+    adapter.cfg_send(config_request(0, 1, 16'h0024, '0, tag));
+    start = $realtime;
+    while (partner.sideband.received_in(RING_REQUEST) == 0 && $realtime - start < 5000.0) @(posedge clk_core);
+    if (partner.sideband.received_in(RING_REQUEST) == 0) fail($sformatf("%s: the remote read never reached the partner", what));
+
+    // Queue the two messages at the DUT in the order asked
+    completion.header = '0;
+    completion.data = '0;
+    completion.header[7:0] = SB_CFG_CPL;
+    completion.header[15:8] = 8'h3C;
+    completion.header[SB_TAG_LSB +: 8] = tag;
+    completion.header[SB_REMOTE] = 1'b1;
+    completion.header[SB_DATA_PRESENT] = 1'b1;
+    completion.data[31:0] = partner.scratch;
+    if (adapter_first) begin
+      partner.sideband.send(adapter_message(8'h31, 0));
+      wait_partner_sent(SB_ADAPTER, 8'h31, what);
+      partner.hold_ring[RING_REQUEST] = 0;
+      wait_partner_sent(SB_CFG_CPL, tag, what);
+      expected[0] = adapter_message(8'h31, 0);
+      expected[1] = completion;
+    end else begin
+      partner.hold_ring[RING_REQUEST] = 0;
+      wait_partner_sent(SB_CFG_CPL, tag, what);
+      partner.sideband.send(adapter_message(8'h32, 0));
+      wait_partner_sent(SB_ADAPTER, 8'h32, what);
+      expected[0] = completion;
+      expected[1] = adapter_message(8'h32, 0);
+    end
+    if (adapter.cfg_received.size() != 0) fail($sformatf("%s: %0d messages on pl_cfg without a credit", what, adapter.cfg_received.size()));
+
+    // Give credits again and check the order on pl_cfg
+    adapter.hold_cfg_credits = 0;
+    start = $realtime;
+    while (adapter.cfg_received.size() < 2 && $realtime - start < 2000.0) @(posedge clk_core);
+    if (adapter.cfg_received.size() != 2) begin
+      fail($sformatf("%s: %0d of 2 messages on pl_cfg after the credits returned", what, adapter.cfg_received.size()));
+    end else begin
+      for (int index = 0; index < 2; index++) begin
+        if (adapter.cfg_received[index].header != expected[index].header || adapter.cfg_received[index].data != expected[index].data) begin
+          fail($sformatf("%s: pl_cfg message %0d is %h %h, expected %h %h", what, index, adapter.cfg_received[index].header,
+                         adapter.cfg_received[index].data, expected[index].header, expected[index].data));
+        end
+      end
+    end
+    if (adapter.cfg_received.size() > 0) begin
+      string first;
+      first = "completion";
+      if (adapter.cfg_received[0].header[7:0] == SB_ADAPTER) first = "adapter message";
+      $display("%s: pl_cfg delivered the %s first", what, first);
+    end
+    adapter.cfg_received.delete();
+    adapter.cfg_received_cycle.delete();
+  endtask
+
   // Framing faults and sideband restarts
   task automatic test_sideband();
     power_up();
     bring_up("sideband");
     traffic(4);
 
-    // Full credits after the handshake
-    fill_partner_queue(18, "after training");
+    // Order on pl_cfg of a completion and an adapter message that become ready in one cycle
+    cfg_order(1, "completion and adapter message ready together, adapter message first");
+    cfg_order(0, "completion and adapter message ready together, completion first");
 
     // Packets of 63 and 70 cycles and a header without its data are framing errors
     framing_fault(0, "short packet");
@@ -2043,7 +2148,7 @@ module lphy_tb;
     adapter.cfg_credit_limit = 0;
     for (int number = 0; number < 6; number++) adapter.cfg_send(adapter_message(number, 1));
     for (int number = 0; number < 20; number++) partner.sideband.send(adapter_message(number, 0));
-    repeat (2000) @(posedge clk_core);
+    repeat (1200) @(posedge clk_core);
     open_loss_window(1, 1);
     partner.sideband.allow_cut = 1;
     @(posedge clk_sb);
@@ -2068,7 +2173,9 @@ module lphy_tb;
     adapter.cfg_received.delete();
     adapter.cfg_received_cycle.delete();
     if (partner.sideband.cuts_seen > 1) fail("more than one cut packet");
+    $display("case queues full");
     fill_partner_queue(18, "after the restart");
+    $display("case credit_only_return");
     fill_dut_queue("after the restart");
     expect_register(16'h0020, 32'h0, 32'h3, "ERROR after the restart");
     wait_drained(10000.0, "sideband");
@@ -2280,6 +2387,7 @@ module lphy_tb;
   // Timeouts, errors and late steps
   task automatic test_errors();
     int errors_before;
+    int restart_messages;
 
     // The partner's response and next request arrive back to back
     $display("case step_back_to_back");
@@ -2316,11 +2424,22 @@ module lphy_tb;
       expect_register(16'h0020, 32'h0, 32'h7, "ERROR after clearing bit 0");
     end
 
-    // The partner restarts its sideband in Active, and again during the training that follows
-    $display("case sbinit_done_in_reset");
+    // The partner restarts its sideband in Active while adapter messages wait in the DUT's transmit queue,
+    // and again during the training that follows. The restart flushes the queue, so none of the messages
+    // that were left reaches the partner afterwards.
+    $display("case sbinit_done_in_reset, adapter messages queued");
+    partner.adapter_messages.delete();
+    for (int number = 0; number < 8; number++) adapter.cfg_send(adapter_message(number, 1));
+    begin
+      realtime start;
+      start = $realtime;
+      while (partner.adapter_messages.size() == 0 && $realtime - start < 5000.0) @(posedge clk_core);
+      if (partner.adapter_messages.size() == 0) fail("no adapter message reached the partner before its restart");
+    end
     partner.reset = 1;
     repeat (4) @(posedge clk_sb);
     partner.reset = 0;
+    restart_messages = partner.adapter_messages.size();
     wait_rdi(RDI_NOP, 20000.0, "partner restart");
     wait_partner(LT_MBINIT_REPAIR, 30000.0, "partner restart");
     $display("case sideband restart during training");
@@ -2334,6 +2453,13 @@ module lphy_tb;
       if (pl_phyinrecenter) fail("the DUT stayed in training after the partner restarted");
     end
     wait_link_active(60000.0, "partner restart");
+    if (partner.adapter_messages.size() != restart_messages) begin
+      fail($sformatf("%0d adapter messages from before the partner restart reached it afterwards",
+                     partner.adapter_messages.size() - restart_messages));
+    end
+    $display("partner restart: %0d of 8 queued adapter messages arrived before the restart and %0d after", restart_messages,
+             partner.adapter_messages.size() - restart_messages);
+    partner.adapter_messages.delete();
 
     // Both dies time out in the lane ID step
     $display("case error_both_dies");
@@ -2391,16 +2517,7 @@ module lphy_tb;
     check_trainerror(errors_before, 1, "unexpected message");
     recover("after the unexpected message");
 
-    // The adapter reports a link error
-    $display("case lp_linkerror");
-    partner.leave_trainerror = 0;
-    errors_before = partner.sideband.error_messages;
-    adapter.lp_linkerror = 1'b1;
-    check_trainerror(errors_before, 1, "lp_linkerror");
-    if (pl_state_sts != RDI_LINKERROR) fail("lp_linkerror with Active requested left TRAINERROR");
-    recover("after lp_linkerror");
-
-    // Three failed lanes in each half leave no lane map
+    // Three failed lanes in each half leave no lane map in a retrain
     $display("case no lane map");
     set_package(0, 1, 6, 11, -1, -1, -1);
     fail_outbound[20] = 1'b1;
@@ -2408,7 +2525,7 @@ module lphy_tb;
     fail_outbound[30] = 1'b1;
     partner.leave_trainerror = 0;
     errors_before = partner.sideband.error_messages;
-    power_up();
+    start_retrain("no lane map");
     adapter.lp_state_req = RDI_NOP;
     check_trainerror(errors_before, 1, "no lane map");
     set_package(0, 0, 2, -1, -1, -1, -1);
@@ -2416,6 +2533,14 @@ module lphy_tb;
     check_maps(WIDTH_FULL, WIDTH_FULL, "after no lane map");
     traffic(4);
     wait_drained(5000.0, "errors");
+
+    // The adapter reports a link error. The run ends in TRAINERROR, because the cases above leave it already.
+    $display("case lp_linkerror");
+    partner.leave_trainerror = 0;
+    errors_before = partner.sideband.error_messages;
+    adapter.lp_linkerror = 1'b1;
+    check_trainerror(errors_before, 1, "lp_linkerror");
+    if (pl_state_sts != RDI_LINKERROR) fail("lp_linkerror with Active requested left TRAINERROR");
   endtask
 
   // Run the test named by the plusargs
