@@ -5,7 +5,7 @@ CONFIG := signoff/lphy.toml
 PYTHON ?= python3
 JOBS ?= 8
 
-.PHONY: bench-quality layout-checks check-clock check-trunk check-layout check-scan check-gate scan-sim gate-xprop bumps picture all ci bench sim xprop model model-check vectors vectors-check units signoff signoff-early flow-check clean
+.PHONY: bench-quality layout-checks check-clock check-trunk check-layout check-scan check-gate scan-sim gate-xprop bumps picture picture-route all ci bench sim xprop model model-check vectors vectors-check units signoff signoff-early flow-check clean
 
 all: ci
 
@@ -110,6 +110,9 @@ signoff: final
 clean:
 	rm -rf build/lphy build/tb build/signoff
 
-# Layout picture for the README, reduced from the one the placement stage writes
+# Layout pictures for the README, reduced from the ones the placement and finish stages write
 picture: $(FLOW_BUILD)/10_place.odb
 	convert $(FLOW_BUILD)/place.png -resize 640x -colors 64 runs/lphy_place.png
+
+picture-route: $(FLOW_BUILD)/final.gds
+	convert $(FLOW_BUILD)/final.png -resize 640x -colors 64 runs/lphy_route.png

@@ -14,6 +14,18 @@ check_placement -verbose
 report_design_area
 puts "Final instances: [llength [$block getInsts]]"
 
+# Rename the clock buffers that share their name with their output net, as
+# insert_buffer gives both the same number; a Verilog netlist cannot declare both
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] ne "NULL"} {
+    $inst rename ${name}_cell
+    incr renamed
+  }
+}
+puts "Renamed $renamed cells that shared a net's name"
+
 # Write the database, the DEF for streaming and the netlist without fill, decap and taps
 write_db $build_dir/15_finish.odb
 write_db $build_dir/final.odb
