@@ -154,6 +154,18 @@ before clock tree synthesis and routing.
      - none
      - 25,287 after the first detailed pass
      - 11,470, 63%
+   * - route-319dba3
+     - 2100ba1, ``make final`` at 319dba3 from an empty build folder
+     - finished layout and GDS
+     - 17
+     - 43,547 (9,258)
+     - 59,750 (126,599 with fill, decap and taps)
+     - +10.1 / +103.7 / +2681 at SS, extracted
+     - 0
+     - -8.8 ps at FF on ``clk_core`` (2 endpoints)
+     - none at global route
+     - 0 after detailed route, 862 after the ECO
+     - 11,600, 62%
 
 In run place-2100ba1 the floorplan check failed on the three receive-queue
 macros, whose new ring heads (DR-13) were placed on both sides of them. Run
@@ -169,6 +181,17 @@ lines and 99.11% of branches, and 25 of 30 mutants caught (bar 26), 18 of 20
 in control logic. The survivors are 1, 4, 6, 7 and 13, and 93 and 102 in
 control logic.
 
+Run bench-2b26e07 is ``make bench`` and ``make bench-quality`` at -j 5 with
+the bench of 2b26e07, whose package model copies lane words straight through
+when no lane is reversed or faulty: all ten runs pass in 27.1 s together on a
+machine at a load of about 10 (43 s for the same runs before that change),
+coverage is 99.81% of lines and 99.11% of branches, and 26 of 30 mutants (18
+of 20 in control logic) are caught. ``make bench`` took 43 minutes.
+
+Run ci-3ccd047 is ``.ci/run`` on a clean clone of 3ccd047 with an empty ``HOME``: coverage 99.81% of lines and
+99.11% of branches, and 26 of 30 mutants caught (18 of 20 in control logic).
+The survivors are 1, 4, 7 and 13, and 93 and 102 in control logic.
+
 Run bench-9970543 is ``signoff run --only bench``, ``--only coverage`` and
 ``--only mutants`` with the bench of 9970543 on the RTL of 3ea9374: all ten
 runs pass in 31.2 s together, coverage is 99.80% of lines and 99.05% of
@@ -176,6 +199,7 @@ branches, and 26 of 30 mutants (18 of 20 in control logic) are caught.
 
 Records: ``compare_lanes.rst`` (the size setting), ``first_placement.rst``
 (floorplan and placed timing), ``first_clock_tree.rst`` (runs cts-dev6,
-cts-3ea9374 and route-dev). ``lphy_place.png`` is the placed layout of run place-rxmirror,
+cts-3ea9374 and route-dev), ``first_route.rst`` (run route-319dba3, its own
+checks and its sign-off run). ``lphy_place.png`` is the placed layout of run place-rxmirror,
 written by ``flow/scripts/place.tcl`` and reduced to 640 pixels by ``make
 picture``.
