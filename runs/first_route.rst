@@ -190,10 +190,20 @@ lines::
          fail rule/M6.W.3: 6 of 'M6 vertical width may not be an even integer multiple of its minimum width'
          note: the deck ran on 40 of the die's 200 windows; --seed draws others
    FAIL  parasitics   0 of 3 items passed
+   FAIL  clocks       21 of 22 items passed
+         fail port_skew/func/SS/clk_core: 0.060736 ns (at most 0.05), train_msg_in[85]_reg/CLK at 0.3541, mean 0.2934; 2 of 2159 port registers over
+   PASS  sdc, constrained, exceptions, goals, coverage, mutants, bench
+   ERROR record       error run: runs/signoff.csv has no row for lphy: run once with --record, and commit it
    ERROR equiv, rtl, structure, crossings, gatesim, power, ir
          error run: yosys exited with 1: final.v:195410: ERROR: Cannot add cell `\macro_clock16634' because a signal with the same name was already created
 
-Setup is met in both modes at SS, TT and FF. The hold misses are on scan-in
+The run took 53 minutes on eight jobs and ended ``SIGNOFF FAIL`` with 15
+checks passed. Its figures include a signoff clock latency of 293.4 ps and
+skew of 79.2 ps on ``clk_core`` at SS (its own measure, over the registers'
+mean arrivals), a wire length of 486,733 um (M2 61,746, M3 125,134, M4
+128,644, M5 83,650, M6 71,617, M7 15,942 um), 648,829 vias and a
+utilization of 61.5%. Setup is met in both modes at SS, TT and FF (+11.5 ps
+at SS). The hold misses are on scan-in
 paths between neighbouring chain flops under different clock gates, which the
 ECO meant to mend. The signoff router check finds one marker where the ECO's
 router reported 862, since it leaves out the router's markers at its tiles'

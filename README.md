@@ -49,6 +49,7 @@ an estimate.
 | SLVT share | at most 28% | 0% (LVT only) | route-319dba3, `make check-layout` |
 | Sign-off setup, SS / TT / FF | not negative | met in both modes at every corner; +10.1 ps at SS | signoff-3ccd047 |
 | Sign-off hold, SS / TT / FF | not negative | -8.8 ps at FF and -2.2 ps at TT, on 2 and 1 endpoints (miss) | signoff-3ccd047 |
+| Port register clock skew | at most 50 ps from the mean arrival | 60.7 ps on `clk_core`, 2 of 2,159 port registers (miss) | signoff-3ccd047 |
 | Slew | at most 120 ps | 9 pins up to 125.2 ps (miss) | signoff-3ccd047 |
 | Equivalence, final to synthesized netlist | proved | passes | finish-a952285 |
 | LVS | clean | passes (no LVS deck for ASAP7: wires traced to the cells' pins) | signoff-3ccd047 |
@@ -108,7 +109,8 @@ figure):
   unlisted) and no `[[allow]]` for the 29 constant outputs.
 - `tests/layout/check_layout.tcl` stops on an iterator that this OpenROAD's
   Tcl interface lacks, so wire use by layer is not measured.
-- No run has recorded `runs/signoff.csv` (`signoff run --record`).
+- No run has recorded `runs/signoff.csv` (`signoff run --record`), and the
+  port registers of the late receive-queue head gate miss the 50 ps port skew.
 - A scratch simulation of `lphy_reset_sync` showed its status released at the
   first clock edge after a reset pulse that came and went while the clock was
   stopped, before the synchronized reset asserts, against the rule of the
