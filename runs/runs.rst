@@ -188,7 +188,8 @@ machine at a load of about 10 (43 s for the same runs before that change),
 coverage is 99.81% of lines and 99.11% of branches, and 26 of 30 mutants (18
 of 20 in control logic) are caught. ``make bench`` took 43 minutes.
 
-Run ci-3ccd047 is ``.ci/run`` on a clean clone of 3ccd047 with an empty ``HOME``: coverage 99.81% of lines and
+Run ci-3ccd047 is ``.ci/run`` on a clean clone of 3ccd047 with an empty ``HOME``,
+which passed in 62.9 minutes: coverage 99.81% of lines and
 99.11% of branches, and 26 of 30 mutants caught (18 of 20 in control logic).
 The survivors are 1, 4, 7 and 13, and 93 and 102 in control logic.
 
