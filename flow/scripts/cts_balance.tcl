@@ -70,12 +70,15 @@ proc load_slew {inst} {
   return $slew
 }
 
-# Bring the gates on the given nets toward a common mean arrival of their registers,
-# aiming at the upper quartile of the gate means at the start. A gate that is early by
-# half a buffer's delay or more gets a chain of buffers at its clock input. A smaller
-# miss is trimmed by sizing the root buffer of the gate's tree one step down, where its
-# slew leaves room. Late gates are left alone, because a larger root loads its gate
-# more and gains little. Each round learns a buffer's delay from the last.
+# Bring the gates on the given nets toward a common mean arrival of their registers.
+# The aim sits a little over half a buffer's delay below the latest gate at the start,
+# because a late gate cannot be made earlier and a tree is only as tight as its latest
+# gate. A gate that is early by half a buffer's delay or more gets a chain of buffers
+# at its clock input, and a delayed gate that ends up late by as much loses one. A
+# smaller miss is trimmed by sizing the root buffer of the gate's tree one step down,
+# where its slew leaves room. Each round legalizes the new buffers before it reads the
+# timing, because buffers stacked at a gate move by up to 10 um, and learns a buffer's
+# delay from the last round.
 proc balance_gates {nets tolerance slew_limit rounds} {
   global clock_delay_buffer clock_buffer_sizes
   set block [ord::get_db_block]
@@ -91,7 +94,9 @@ proc balance_gates {nets tolerance slew_limit rounds} {
   set added 0
   set previous {}
   set counts {}
+  set chains {}
   for {set round 0} {$round <= $rounds} {incr round} {
+    detailed_placement
     estimate_parasitics -placement
     set means {}
     foreach gate $gates {
@@ -99,7 +104,7 @@ proc balance_gates {nets tolerance slew_limit rounds} {
       dict set means $gate [mean [lmap register [registers_below [$block findInst $name]] {late_arrival $register}]]
     }
 
-    # Learn the step from the gates delayed in the last round
+    # Learn the step from the gates delayed or relieved in the last round
     set steps {}
     dict for {gate count} $counts {
       lappend steps [expr {([dict get $means $gate] - [dict get $previous $gate]) / $count}]
@@ -110,7 +115,7 @@ proc balance_gates {nets tolerance slew_limit rounds} {
 
     set sorted [lsort -real [dict values $means]]
     if {$round == 0} {
-      set target [lindex $sorted [expr {int(0.75 * ([llength $sorted] - 1))}]]
+      set target [expr {max([lindex $sorted [expr {int(0.75 * ([llength $sorted] - 1))}]], [lindex $sorted end] - $step / 2.0 - $tolerance / 4.0)}]
     }
     puts [format "Gate balance round %d: gates %.1f to %.1f ps, aim %.1f ps, %.1f ps a buffer" $round [lindex $sorted 0] [lindex $sorted end] $target $step]
     if {$round == $rounds || [lindex $sorted end] - [lindex $sorted 0] <= $tolerance} {
@@ -125,6 +130,10 @@ proc balance_gates {nets tolerance slew_limit rounds} {
       lassign $gate name pin
       set miss [expr {$target - $value}]
       set count [expr {int(floor($miss / $step + 0.5))}]
+      if {$count < 0 && [dict exists $chains $gate] && [llength [dict get $chains $gate]]} {
+        dict set counts $gate -1
+        continue
+      }
       if {$count > 0} {
         dict set counts $gate $count
         continue
@@ -140,22 +149,37 @@ proc balance_gates {nets tolerance slew_limit rounds} {
       lappend resizes $root [lindex $clock_buffer_sizes [expr {$size - 1}]]
     }
 
-    # Delay the early gates and downsize the roots
+    # Delay the early gates, relieve the late ones and downsize the roots
+    set relieved 0
     dict for {gate count} $counts {
       lassign $gate name pin
+      if {$count < 0} {
+        set chain [dict get $chains $gate]
+        remove_buffers [lindex $chain end]
+        dict set chains $gate [lrange $chain 0 end-1]
+        incr relieved
+        continue
+      }
       set iterm [[$block findInst $name] findITerm $pin]
       set location [iterm_location $iterm]
       for {set index 0} {$index < $count} {incr index} {
-        insert_clock_buffer [[$iterm getNet] getName] [list $iterm] clock_delay_[incr added] {*}$location $clock_delay_buffer
+        set net [insert_clock_buffer [[$iterm getNet] getName] [list $iterm] clock_delay_[incr added] {*}$location $clock_delay_buffer]
+        dict lappend chains $gate [[[[$block findNet $net] getFirstOutput] getInst] getName]
       }
     }
     foreach {root master} $resizes {
       $root swapMaster [[ord::get_db] findMaster $master]
     }
+    estimate_parasitics -placement
     set resized [expr {[llength $resizes] / 2}]
-    puts "  [dict size $counts] gates delayed, $resized root buffers resized"
+    puts "  [expr {[dict size $counts] - $relieved}] gates delayed, $relieved relieved, $resized root buffers resized"
   }
-  return $added
+  set ::clock_delay_step $step
+  set kept 0
+  dict for {gate chain} $chains {
+    incr kept [llength $chain]
+  }
+  return $kept
 }
 
 # Find the nets of a clock's tree that no gate follows, from its pin through buffers
@@ -204,14 +228,17 @@ proc launching_registers {macro pin} {
 # ungated net of its clock near the macro, behind a chain of delay buffers, so that
 # the macro is clocked in the middle of the early window. Each pass then adds or
 # takes out delay buffers where a macro is outside the window.
-proc hang_macro_clocks {detached passes reach} {
+proc hang_macro_clocks {detached passes reach slew_limit} {
   global macro_clock_early macro_clock_buffer clock_buffer_sizes
   set block [ord::get_db_block]
   lassign $macro_clock_early low high
   set aim [expr {($low + $high) / 2.0}]
 
   # Find the ungated nets within reach of each pin that a buffer of BUFx8 or more
-  # drives, with their latest load's arrival and their distance
+  # drives, with their latest load's arrival and their distance. Keep to the nets below
+  # the trunks where there is one. A macro on a trunk net delays every gate after they
+  # were balanced, and on the shared path from the pin it ends the share early.
+  global trunk_nets
   set found {}
   foreach entry $detached {
     lassign $entry macro pin clock
@@ -222,6 +249,7 @@ proc hang_macro_clocks {detached passes reach} {
       error "$macro/$pin samples no register output"
     }
     set nets {}
+    set trunk {}
     foreach net [ungated_nets $clock] {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || [lsearch $clock_buffer_sizes [[[$driver getInst] getMaster] getName]] < 1} {
@@ -236,9 +264,14 @@ proc hang_macro_clocks {detached passes reach} {
           set arrival [expr {max($arrival, [late_arrival [iterm_pin $net_pin]])}]
         }
       }
-      if {$distance <= $reach} {
+      if {$distance <= $reach && [$net getName] in $trunk_nets} {
+        lappend trunk [list $net $arrival $distance]
+      } elseif {$distance <= $reach} {
         lappend nets [list $net $arrival $distance]
       }
+    }
+    if {![llength $nets]} {
+      set nets $trunk
     }
     if {![llength $nets]} {
       error "$macro/$pin has no ungated clock net within $reach um"
@@ -261,15 +294,16 @@ proc hang_macro_clocks {detached passes reach} {
     set buffer [[[$block findNet $net] getFirstOutput] getInst]
     dict set pins [$buffer findITerm A] [dict create macro $macro_pin registers $registers nets $nets chain {}]
   }
+  detailed_placement
   estimate_parasitics -placement
   dict for {iterm state} $pins {
     dict set pins $iterm delay [expr {[late_arrival [iterm_pin [dict get $state macro]]] - [late_arrival [iterm_pin $iterm]]}]
   }
 
   # Choose for each buffer the net, and the number of delay buffers behind it, that best
-  # meet the aim, a delay buffer taken as 20 ps. Every choice is made before any change,
-  # so that timing is read only between changes.
-  set step 20.0
+  # meet the aim, a delay buffer taken as the gate balance last measured it. Every choice
+  # is made before any change, so that timing is read only between changes.
+  set step $::clock_delay_step
   set choices {}
   dict for {iterm state} $pins {
     set launch [mean [lmap register [dict get $state registers] {late_arrival $register}]]
@@ -299,37 +333,55 @@ proc hang_macro_clocks {detached passes reach} {
     }
   }
 
-  # Add or take out delay buffers while a macro's offset is outside the window
+  # Add or take out delay buffers while a macro's offset is outside the window. A miss
+  # of less than half a delay buffer is trimmed by sizing the macro's own buffer one
+  # step, down for a macro that is too early and up for one that is too late, until
+  # the trim would turn back. A buffer is sized down only below half the slew limit,
+  # since half the drive about doubles the slew. Each pass legalizes the new buffers
+  # before it reads the timing.
   set open [dict keys $pins]
   for {set pass 0} {$pass < $passes && [llength $open]} {incr pass} {
+    detailed_placement
     estimate_parasitics -placement
     set changes {}
     foreach iterm $open {
       set state [dict get $pins $iterm]
       set offset [expr {[mean [lmap register [dict get $state registers] {late_arrival $register}]] - [late_arrival [iterm_pin [dict get $state macro]]]}]
-      set change [expr {int(round(($offset - $aim) / $step))}]
-      if {($offset < $low || $offset > $high) && $change != 0} {
-        lappend changes $iterm $change
+      if {$offset < $low || $offset > $high} {
+        lappend changes $iterm [expr {int(round(($offset - $aim) / $step))}] [expr {$offset > $high ? -1 : 1}]
       }
     }
     set open {}
-    foreach {iterm change} $changes {
+    foreach {iterm change direction} $changes {
+      set chain [dict get $pins $iterm chain]
       if {$change > 0} {
         for {set index 0} {$index < $change} {incr index} {
           add_macro_delay pins $iterm
         }
         lappend open $iterm
-      } else {
-        set chain [dict get $pins $iterm chain]
+      } elseif {$change < 0 && [llength $chain]} {
         set removed [lrange $chain 0 [expr {-$change - 1}]]
-        if {[llength $removed]} {
-          remove_buffers {*}$removed
-          dict set pins $iterm chain [lrange $chain [llength $removed] end]
+        foreach name $removed {
+          bypass_buffer $name
+        }
+        dict set pins $iterm chain [lrange $chain [llength $removed] end]
+        lappend open $iterm
+      } else {
+        set buffer [$iterm getInst]
+        set size [expr {[lsearch $clock_buffer_sizes [[$buffer getMaster] getName]] + $direction}]
+        set trim [expr {[dict exists $pins $iterm trim] ? [dict get $pins $iterm trim] : $direction}]
+        set room [expr {$direction > 0 || [load_slew $buffer] < 0.5 * $slew_limit}]
+        if {$trim == $direction && $room && $size >= 0 && $size < [llength $clock_buffer_sizes]} {
+          $buffer swapMaster [[ord::get_db] findMaster [lindex $clock_buffer_sizes $size]]
+          dict set pins $iterm trim $direction
           lappend open $iterm
         }
       }
     }
+
+    estimate_parasitics -placement
   }
+  detailed_placement
   estimate_parasitics -placement
 
   # Report where each macro clock hangs
@@ -339,6 +391,22 @@ proc hang_macro_clocks {detached passes reach} {
     puts [format "  %s/%s behind %d delay buffers, %.1f ps early" [string map {\\ {}} [[$macro getInst] getName]] [[$macro getMTerm] getName] [llength [dict get $state chain]] $offset]
   }
   return [dict size $pins]
+}
+
+# Take a delay buffer out of a chain, its loads moved to its input net. This stands in
+# for remove_buffers, after which the next legalization stops with EST-0104.
+proc bypass_buffer {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach load [$output getITerms] {
+    if {[$load isInputSignal]} {
+      $load disconnect
+      $load connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
 }
 
 # Put one more delay buffer ahead of a macro clock buffer, and add it to the buffer's
