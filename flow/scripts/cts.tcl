@@ -84,6 +84,12 @@ puts "Upsized [upsize_clock_buffers 50.0 3] clock buffers for slew"
 set delay_buffers [balance_gates $core_taps 16.0 50.0 4]
 puts "Kept $delay_buffers delay buffers to balance the clk_core gates"
 
+# Lock the balanced tree until the stage ends. The macro clocks and the hold buffers
+# crowd the cells beside the taps, and moving a gate or its delay buffers by 10 um
+# shifts its registers by up to 20 ps after the tree was balanced.
+set locked [lock_clock_cells]
+puts "Locked [llength $locked] clock tree cells"
+
 # Hang the macro clock pins back on their trees, early
 puts "Hung [hang_macro_clocks $macro_clocks 4 60.0 50.0] macro clock pins early"
 global_connect
@@ -106,26 +112,8 @@ set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 
-# Legalize and connect the new cells' supplies, with the clock tree locked. The hold
-# buffers crowd the cells beside the taps, and moving a gate or its delay buffers by
-# 10 um shifts its registers by up to 20 ps after the tree was balanced.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
-  set clocked [string match ICG* [[$inst getMaster] getName]]
-  foreach output [$inst getITerms] {
-    if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
-      set clocked 1
-    }
-  }
-  if {$clocked} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-puts "Locked [llength $locked] clock tree cells for legalization"
+# Legalize and connect the new cells' supplies, with the macro clock cells locked too
+set locked [concat $locked [lock_clock_cells]]
 global_connect
 detailed_placement
 optimize_mirroring

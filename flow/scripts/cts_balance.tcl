@@ -74,8 +74,10 @@ proc load_slew {inst} {
 # The aim sits a little over half a buffer's delay below the latest gate at the start,
 # because a late gate cannot be made earlier and a tree is only as tight as its latest
 # gate. A gate that is early by half a buffer's delay or more gets a chain of buffers
-# at its clock input, and a delayed gate that ends up late by as much loses one. A
-# smaller miss is trimmed by sizing the root buffer of the gate's tree one step down,
+# at its clock input, unless its latest register would pass the latest register at the
+# start, and a delayed gate that ends up late by as much, or past that register, loses
+# one. This keeps a gate whose registers are spread from setting the insertion delay.
+# A smaller miss is trimmed by sizing the root buffer of the gate's tree one step down,
 # where its slew leaves room. Each round legalizes the new buffers before it reads the
 # timing, because buffers stacked at a gate move by up to 10 um, and learns a buffer's
 # delay from the last round.
@@ -99,9 +101,12 @@ proc balance_gates {nets tolerance slew_limit rounds} {
     detailed_placement
     estimate_parasitics -placement
     set means {}
+    set latest {}
     foreach gate $gates {
       lassign $gate name pin
-      dict set means $gate [mean [lmap register [registers_below [$block findInst $name]] {late_arrival $register}]]
+      set arrivals [lmap register [registers_below [$block findInst $name]] {late_arrival $register}]
+      dict set means $gate [mean $arrivals]
+      dict set latest $gate [tcl::mathfunc::max {*}$arrivals]
     }
 
     # Learn the step from the gates delayed or relieved in the last round
@@ -115,9 +120,10 @@ proc balance_gates {nets tolerance slew_limit rounds} {
 
     set sorted [lsort -real [dict values $means]]
     if {$round == 0} {
+      set top [tcl::mathfunc::max {*}[dict values $latest]]
       set target [expr {max([lindex $sorted [expr {int(0.75 * ([llength $sorted] - 1))}]], [lindex $sorted end] - $step / 2.0 - $tolerance / 4.0)}]
     }
-    puts [format "Gate balance round %d: gates %.1f to %.1f ps, aim %.1f ps, %.1f ps a buffer" $round [lindex $sorted 0] [lindex $sorted end] $target $step]
+    puts [format "Gate balance round %d: gates %.1f to %.1f ps, aim %.1f ps, latest register %.1f ps, %.1f ps a buffer" $round [lindex $sorted 0] [lindex $sorted end] $target [tcl::mathfunc::max {*}[dict values $latest]] $step]
     if {$round == $rounds || [lindex $sorted end] - [lindex $sorted 0] <= $tolerance} {
       break
     }
@@ -129,8 +135,9 @@ proc balance_gates {nets tolerance slew_limit rounds} {
     dict for {gate value} $means {
       lassign $gate name pin
       set miss [expr {$target - $value}]
-      set count [expr {int(floor($miss / $step + 0.5))}]
-      if {$count < 0 && [dict exists $chains $gate] && [llength [dict get $chains $gate]]} {
+      set above [expr {[dict get $latest $gate] - $top}]
+      set count [expr {min(int(floor($miss / $step + 0.5)), int(floor(0.25 - $above / $step)))}]
+      if {($count < 0 || $above > $step / 4.0) && [dict exists $chains $gate] && [llength [dict get $chains $gate]]} {
         dict set counts $gate -1
         continue
       }
@@ -429,6 +436,27 @@ proc macro_offsets {detached} {
     dict set offsets $macro/$pin [expr {$launch - [late_arrival [get_pins $macro/$pin]]}]
   }
   return $offsets
+}
+
+# Lock every placed clock gate and every placed cell that drives a clock net; return them
+proc lock_clock_cells {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set clocked [string match ICG* [[$inst getMaster] getName]]
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+        set clocked 1
+      }
+    }
+    if {$clocked} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
 }
 
 # Upsize each clock buffer whose loads see more than the slew limit at the slow
