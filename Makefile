@@ -4,6 +4,8 @@ SIGNOFF ?= signoff
 CONFIG := signoff/lphy.toml
 PYTHON ?= python3
 JOBS ?= 8
+# SIGNOFF_ARGS=--record makes `make signoff` write the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 .PHONY: bench-quality layout-checks check-clock check-trunk check-layout check-scan check-gate scan-sim gate-xprop bumps picture picture-route all ci bench sim xprop model model-check vectors vectors-check units signoff signoff-early flow-check clean
 
@@ -104,7 +106,7 @@ check-gate: final
 signoff: final
 	@status=0; \
 	$(MAKE) -k layout-checks || status=1; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 clean:

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/lphy/1_synth.v"
+synth = "build/lphy/1_synth_bus.v"
 odb = "build/lphy/final.odb"
 gds = "build/lphy/final.gds"
 

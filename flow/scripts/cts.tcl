@@ -18,12 +18,17 @@ set_wire_rc -clock -layer M6
 # register.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
 
-# Make the rule of the trunk nets, double width and spacing on the trunk layers
+# Make the rule of the trunk nets, triple width and double spacing on the trunk layers.
+# The deck forbids M6 and M7 wires whose width is an even multiple of the minimum
+# (M6.W.3, M7.W.3), so double width is not drawable there.
 set doubled {}
+set tripled {}
 foreach layer $clock_trunk_layers {
-  lappend doubled $layer [expr {2.0 * [[[[ord::get_db] getTech] findLayer $layer] getWidth] / [$block getDbUnitsPerMicron]}]
+  set minimum [expr {double([[[[ord::get_db] getTech] findLayer $layer] getWidth]) / [$block getDbUnitsPerMicron]}]
+  lappend doubled $layer [expr {2.0 * $minimum}]
+  lappend tripled $layer [expr {3.0 * $minimum}]
 }
-create_ndr -name clock_trunk -spacing $doubled -width $doubled
+create_ndr -name clock_trunk -spacing $doubled -width $tripled
 
 # Take the macro clock pins off the tree, to be hung back early once it is built
 set macro_clocks [detach_macro_clocks]

@@ -47,6 +47,11 @@ opt_clean -purge
 # Tie constants and buffer pass-through nets
 hilomap -singleton -hicell {*}$tie_high_cell -locell {*}$tie_low_cell
 insbuf -buf {*}$pass_buffer_cell
+check -assert -mapped
+
+# Keep the netlist with the RTL's bus ports for sign-off and the gate-level bench, and
+# give the layout flow one with a port for each bit, as its scripts name bits
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth_bus.v
 splitnets -ports
 opt_clean -purge
 check -assert -mapped
