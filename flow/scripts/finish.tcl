@@ -26,25 +26,45 @@ foreach inst [$block getInsts] {
 }
 puts "Renamed $renamed cells that shared a net's name"
 
-# Write the database, the DEF for streaming and the netlist without fill, decap and taps
+# Give the port terminals and their nets the bus bit names of the RTL's ports, as
+# lp_data[0] for the escaped lp_data\[0\] of the flow's bit-port netlist, so that a
+# netlist written from the database declares buses
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[regexp {^(.*)\\\[([0-9]+)\\\]$} $name -> base bit]} {
+    set bus_name "$base\[$bit\]"
+    $bterm rename $bus_name
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getName] eq $name && [$block findNet $bus_name] eq "NULL"} {
+      $net rename $bus_name
+    }
+    incr renamed
+  }
+}
+puts "Renamed $renamed port bits to bus bits"
+
+# Write the database and the DEF for streaming
 write_db $build_dir/15_finish.odb
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
-set physical_masters {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} {
-      lappend physical_masters [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical_masters $build_dir/final.v
 
 # Extract parasitics; the kit has one set of rules, which serves both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/final_slow.spef
 file copy -force $build_dir/final_slow.spef $build_dir/final_fast.spef
+
+# Write the netlist, the abstract and each corner's timing model in a session of its own
+foreach corner {slow fast} {
+  set ::env(VIEW_CORNER) $corner
+  set output [exec openroad -no_init -no_splash -exit flow/scripts/finish_views.tcl 2>@1]
+  foreach line [split $output "\n"] {
+    if {[string match Wrote* $line]} {
+      puts $line
+    }
+  }
+}
 
 # Report each mode in its own session
 foreach mode {func shift} {
