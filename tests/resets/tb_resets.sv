@@ -53,9 +53,13 @@ module tb_resets;
   always #2.5 clk_sb = !clk_sb;
 
   // Run the receive clock at a phase of its own
+  // Clearing rx_clock_run stops clk_rx low, as when the partner stops
+  // forwarding it, and setting it again resumes the same phase.
+  reg rx_clock_run = 1;
+
   initial begin
     #0.37;
-    forever #0.5 clk_rx = !clk_rx;
+    forever #0.5 clk_rx = rx_clock_run ? !clk_rx : 1'b0;
   end
 
   lphy_top dut (
@@ -559,6 +563,84 @@ module tb_resets;
     end
   endtask
 
+  // Receive reset pulse while clk_rx is stopped
+  // The Hornero-LPHY interface specification, section Clocks and resets, says
+  // that no domain is seen out of reset before its registers are. After a pulse
+  // on rst_rx_n while clk_rx is stopped, the status that the other domains read
+  // must therefore stay in reset at every edge until the synchronized reset has
+  // asserted and released again, and it releases one edge after that.
+  task test_stopped_clock;
+    realtime stop_edge;
+    integer edge_count;
+    reg asserted;
+    reg released;
+    reg status_due;
+    begin
+      // Let the receive domain leave reset
+      wait (dut.rx_rst_n === 1'b1 && dut.rx_rst_async_n === 1'b1);
+      repeat (5) @(posedge clk_rx);
+      #0.1;
+      $display("[resets] before the pulse: synchronized reset %b, status %b", dut.rx_rst_n, dut.rx_rst_async_n);
+      if (dut.rx_rst_n !== 1'b1 || dut.rx_rst_async_n !== 1'b1) begin
+        fail("receive domain not out of reset before the pulse");
+      end
+
+      // Stop clk_rx
+      $display("[resets] stopping clk_rx");
+      rx_clock_run = 0;
+      #3.0;
+      stop_edge = rx_edge;
+
+      // Pulse rst_rx_n with the clock stopped
+      $display("[resets] rst_rx_n low for 4 ns with clk_rx stopped");
+      rst_rx_n = 0;
+      #0.1;
+      $display("[resets] pin low: synchronized reset %b, status %b", dut.rx_rst_n, dut.rx_rst_async_n);
+      if (dut.rx_rst_async_n !== 1'b0) fail("status not in reset while rst_rx_n is low");
+      #3.9 rst_rx_n = 1;
+      #3.0;
+      $display("[resets] pin high again: synchronized reset %b, status %b", dut.rx_rst_n, dut.rx_rst_async_n);
+      if (dut.rx_rst_async_n !== 1'b0) fail("status released while clk_rx is stopped");
+      if (rx_edge != stop_edge) fail("clk_rx did not stop");
+
+      // Restart clk_rx and check the status at every edge
+      $display("[resets] restarting clk_rx");
+      rx_clock_run = 1;
+      asserted = 0;
+      released = 0;
+      status_due = 0;
+      for (edge_count = 1; edge_count <= 10; edge_count = edge_count + 1) begin
+        @(posedge clk_rx);
+        #0.1;
+        $display("[resets] clk_rx edge %0d: synchronized reset %b, status %b", edge_count, dut.rx_rst_n,
+                 dut.rx_rst_async_n);
+        if (dut.rx_rst_async_n !== 1'b0 && !released) begin
+          if (!asserted && dut.rx_rst_n === 1'b1) begin
+            $display("[resets] status released at edge %0d, before the synchronized reset asserted", edge_count);
+          end else if (dut.rx_rst_n !== 1'b1) begin
+            $display("[resets] status released at edge %0d, while the synchronized reset holds the domain",
+                     edge_count);
+          end else begin
+            $display("[resets] status released at edge %0d, with the synchronized reset", edge_count);
+          end
+          fail("status released before the synchronized reset asserted and released");
+        end
+        if (status_due && dut.rx_rst_async_n !== 1'b1) begin
+          fail("status not released one edge after the synchronized reset");
+        end
+        status_due = 0;
+        if (dut.rx_rst_n === 1'b0) asserted = 1;
+        if (asserted && !released && dut.rx_rst_n === 1'b1) begin
+          released = 1;
+          status_due = 1;
+        end
+      end
+      if (status_due) fail("the synchronized reset released too late to check the status");
+      if (!asserted) fail("the synchronized reset did not assert after the pulse");
+      if (!released) fail("the synchronized reset did not release after the pulse");
+    end
+  endtask
+
   // Stop a run that hangs
   initial begin
     #20000;
@@ -571,6 +653,8 @@ module tb_resets;
     power_up;
     if ($test$plusargs("cfg")) begin
       test_cfg;
+    end else if ($test$plusargs("stopped_clock")) begin
+      test_stopped_clock;
     end else begin
       test_edges;
     end

@@ -111,12 +111,14 @@ figure):
   Tcl interface lacks, so wire use by layer is not measured.
 - No run has recorded `runs/signoff.csv` (`signoff run --record`), and the
   port registers of the late receive-queue head gate miss the 50 ps port skew.
-- A scratch simulation of `lphy_reset_sync` showed its status released at the
-  first clock edge after a reset pulse that came and went while the clock was
-  stopped, before the synchronized reset asserts, against the rule of the
-  Clocks and resets section that no domain is seen out of reset before its
-  registers are. No test in the repository covers it yet; it is the first
-  candidate for a change after RTL freeze.
+- After a pulse on `rst_rx_n` while `clk_rx` is stopped, the status of
+  `lphy_reset_sync` reads released at the first and second `clk_rx` edges,
+  though the synchronized reset asserts only at the second and releases at
+  the fourth. This breaks the rule of the Clocks and resets section that no
+  domain is seen out of reset before its registers are. The test
+  `design.stopped_clock` of `tests/resets/run.sh` shows it and stands in
+  `tests/resets/misses`. It is the first candidate for a change after RTL
+  freeze.
 - Mutant survivors 93 and 102 in control logic have no test (the control bar
   passes without them); survivors 1, 4, 7 and 13 are explained in the bench
   section of `doc/verification.rst`.
