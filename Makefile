@@ -95,10 +95,12 @@ check-layout: final
 	tests/layout/bad_cases.sh
 
 check-scan: final
-	SCAN_ODB=$(FINAL_ODB) tests/scan/run.sh
+	SCAN_ODB=$(FINAL_ODB) SCAN_BUILD=build/scan-final tests/scan/run.sh
+	SCAN_BUILD=build/scan-final tests/scan/bad_case.sh
 
 check-gate: final
-	GATE_ODB=$(FINAL_ODB) tests/gatesim/run.sh
+	GATE_ODB=$(FINAL_ODB) GATE_BUILD=build/gate-final tests/gatesim/run.sh
+	GATE_BUILD=build/gate-final tests/gatesim/bad_case.sh
 
 # Full sign-off from a clean checkout: the layout, the own checks and every signoff check.
 # The own checks run to the end with -k and a failure among them fails the target only

@@ -36,14 +36,14 @@ def main():
         text = handle.read()
 
     # Swap scan_out[3] and scan_out[4] where they are connected, so that each chain ends on
-    # the other's pin
+    # the other's pin. A bit port is connected by its escaped name and a bus port by a bit select.
     if args.fault == "swap":
-        swapped = text.replace("(\\scan_out[3] )", "(swap)")
-        swapped = swapped.replace("(\\scan_out[4] )", "(\\scan_out[3] )")
-        swapped = swapped.replace("(swap)", "(\\scan_out[4] )")
-        if swapped.count("(\\scan_out[4] )") != 1 or swapped.count("(\\scan_out[3] )") != 1:
+        pattern = re.compile(r"\((\s*\\?scan_out\[)([34])(\]\s*)\)")
+        found = sorted(match.group(2) for match in pattern.finditer(text))
+        if found != ["3", "4"]:
             sys.exit("scan_faults: scan_out[3] and scan_out[4] are not each connected once")
-        text = swapped
+        other = {"3": "4", "4": "3"}
+        text = pattern.sub(lambda match: "(%s%s%s)" % (match.group(1), other[match.group(2)], match.group(3)), text)
         print("scan_faults: swapped scan_out[3] and scan_out[4]")
 
     # Clock the first flop of chain 6 from clk_rx

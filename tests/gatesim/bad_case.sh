@@ -1,9 +1,9 @@
 #!/bin/bash
 # Bad netlists for the four-state reset check
-# Usage: tests/gatesim/bad_case.sh, after tests/gatesim/run.sh has written its netlist
+# Usage: tests/gatesim/bad_case.sh, after tests/gatesim/run.sh has written its netlist, with the same GATE_BUILD
 set -u
 cd "$(dirname "$0")/../.."
-good=build/scan/gatesim
+good=${GATE_BUILD:-build/scan/gatesim}
 if [ ! -s $good/lphy_top.v ] || [ ! -s $good/cells.v ]; then
   echo "gate xprop bad case: FAIL no good netlist in $good, run tests/gatesim/run.sh first"
   exit 1
@@ -14,7 +14,7 @@ models="$good/cells.v tests/xprop/icg_model.v tb/models/fakeregfile_32x46.v tb/m
 expect_failure() {
   local fault=$1
   local message=$2
-  local out=build/scan/gatesim_$fault
+  local out=${good}_$fault
   mkdir -p $out
   python3 tests/cases/gatexprop_faults.py $fault $good/lphy_top.v $out/lphy_top.v --models $models || return 1
   echo "gate xprop bad case: running the check on the $fault fault"

@@ -1,9 +1,9 @@
 #!/bin/bash
 # Bad netlists for the scan shift simulation
-# Usage: tests/scan/bad_case.sh, after tests/scan/run.sh has written build/scan/lphy_top.v
+# Usage: tests/scan/bad_case.sh, after tests/scan/run.sh has written its netlist, with the same SCAN_BUILD
 set -u
 cd "$(dirname "$0")/../.."
-good=build/scan
+good=${SCAN_BUILD:-build/scan}
 if [ ! -s $good/lphy_top.v ] || [ ! -s $good/chains.txt ]; then
   echo "scan bad case: FAIL no good netlist in $good, run tests/scan/run.sh first"
   exit 1

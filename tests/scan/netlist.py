@@ -18,6 +18,17 @@ def net_name(text):
     return text
 
 
+def port_bits(text):
+    """Name each bit of a port declaration, a bus port bit by bit as name[index]."""
+    bits = RANGE.search(text)
+    name = net_name(RANGE.sub(" ", text))
+    if not bits:
+        return [name]
+    first, last = int(bits.group(1)), int(bits.group(2))
+    step = 1 if last >= first else -1
+    return ["%s[%d]" % (name, index) for index in range(first, last + step, step)]
+
+
 def read_models(paths):
     """Return {module: {pin: (direction, width)}} from Verilog models."""
     models = {}
@@ -54,6 +65,7 @@ class Netlist:
             text = handle.read()
         body = text[text.index(";") + 1:text.rindex("endmodule")]
         self.ports = {}
+        self.bus_bits = set()
         self.instances = {}
         self.loads = {}
         self.driver = {}
@@ -64,14 +76,25 @@ class Netlist:
                 continue
             match = DIRECTION.match(statement)
             if match:
-                self.ports[net_name(match.group(2))] = match.group(1)
+                bits = port_bits(match.group(2))
+                for bit in bits:
+                    self.ports[bit] = match.group(1)
+                if RANGE.search(match.group(2)):
+                    self.bus_bits.update(bits)
                 continue
             if statement.startswith("wire "):
+                self.check_wire(statement[5:])
                 continue
             match = INSTANCE.match(statement)
             if not match:
                 raise ValueError("cannot read: " + statement[:80])
             self.add_instance(match.group(1), net_name(match.group(2)), match.group(3), models)
+
+    # Refuse an escaped net that reads like a bit of a bus port, as the two would merge
+    def check_wire(self, text):
+        name = net_name(text)
+        if text.strip().startswith("\\") and name in self.bus_bits:
+            raise ValueError("net \\%s shares its name with a port bit" % name)
 
     def add_instance(self, cell, name, text, models):
         pins = {}

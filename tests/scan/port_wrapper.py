@@ -6,6 +6,7 @@ import re
 import sys
 
 BIT = re.compile(r"^(\w+)\[(\d+)\]$")
+DECLARATION = re.compile(r"^\s*(input|output)\s+(?:\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?\\?(\S+)\s*;")
 
 
 def main():
@@ -16,34 +17,40 @@ def main():
     parser.add_argument("--name", default="lphy_top_gates")
     args = parser.parse_args()
 
-    # Read the port declarations only
+    # Read the port declarations only, as bits or as buses
     ports = []
     with open(args.netlist) as handle:
         for line in handle:
-            match = re.match(r"^\s*(input|output)\s+\\?(\S+)\s*;", line)
+            match = DECLARATION.match(line)
             if match:
-                ports.append((match.group(1), match.group(2)))
+                ports.append(match.groups())
     if not ports:
         sys.exit("port_wrapper: no ports in " + args.netlist)
 
-    # Group bits into buses
+    # Group bits into buses, and keep each bus that the netlist declares whole
     buses = {}
     order = []
-    for direction, name in ports:
-        match = BIT.match(name)
+    for direction, first, last, name in ports:
+        match = BIT.match(name) if first is None else None
         base = match.group(1) if match else name
+        if base in buses and (buses[base][1] or not match):
+            sys.exit("port_wrapper: %s is declared more than once" % base)
         if base not in buses:
-            buses[base] = (direction, set())
+            whole = "[%s:%s]" % (first, last) if first is not None else None
+            buses[base] = (direction, whole, set())
             order.append(base)
         if match:
-            buses[base][1].add(int(match.group(2)))
+            buses[base][2].add(int(match.group(2)))
 
-    # Declare the buses and connect each bit by its escaped name
+    # Declare the buses and connect each bit by its escaped name, or a whole bus by its name
     declarations = []
     connections = []
     for base in order:
-        direction, bits = buses[base]
-        if bits:
+        direction, whole, bits = buses[base]
+        if whole:
+            declarations.append("  %s wire %s %s" % (direction, whole, base))
+            connections.append("    .%s(%s)" % (base, base))
+        elif bits:
             if bits != set(range(max(bits) + 1)):
                 sys.exit("port_wrapper: %s has missing bits" % base)
             declarations.append("  %s wire [%d:0] %s" % (direction, max(bits), base))

@@ -20,7 +20,7 @@ if [ -z "$netlist" ]; then
     echo "$label: FAIL writing the netlist"
     exit 1
   fi
-  grep "^Wrote\|^Leaving" $out/netlist.log
+  grep "^Wrote\|^Leaving\|^Renamed" $out/netlist.log
 else
   echo "$label: using netlist $netlist"
 fi
