@@ -3,7 +3,8 @@
 
 OPENROAD=${OPENROAD:-openroad}
 FLOW_BUILD=${FLOW_BUILD:-build/lphy}
-export FLOW_BUILD
+GOOD_ODB=${GOOD_ODB:-$FLOW_BUILD/final.odb}
+export FLOW_BUILD GOOD_ODB
 LOGS=$FLOW_BUILD/logs
 mkdir -p $LOGS
 
@@ -15,7 +16,7 @@ if LAYOUT_ODB=$FLOW_BUILD/missing.odb $OPENROAD -no_init -no_splash -exit tests/
 fi
 
 # Make a bad layout from the final one
-echo "Making a bad layout from $FLOW_BUILD/final.odb"
+echo "Making a bad layout from $GOOD_ODB"
 $OPENROAD -no_init -no_splash -exit tests/cases/bad_layout.tcl > $LOGS/bad_layout.log 2>&1 || {
   tail -5 $LOGS/bad_layout.log
   exit 1

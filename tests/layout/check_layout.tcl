@@ -118,11 +118,13 @@ if {$gaps > 5} {
 # Measure the signal and clock wire on each layer, and fail on wire outside M2 to M7
 puts "Checking wire length by layer"
 set allowed {}
+set routing_layers {}
 set inside 0
 foreach layer [[[ord::get_db] getTech] getLayers] {
   if {[$layer getType] ne "ROUTING"} {
     continue
   }
+  lappend routing_layers [$layer getName]
   if {[$layer getName] eq [lindex $signal_layers 0]} {
     set inside 1
   }
@@ -133,9 +135,14 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
     set inside 0
   }
 }
+
+# Add the centre line of each wire segment to its layer, walking the paths point by point.
+# This OpenROAD's Tcl has no dbWireShapeItr, so the path iterator supplies the points.
 set length [dict create]
 set unrouted 0
-set shape [odb::dbShape]
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -147,15 +154,21 @@ foreach net [$block getNets] {
     }
     continue
   }
-  set shapes [odb::dbWireShapeItr]
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      continue
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    set point [$path cget -point]
+    set x [$point getX]
+    set y [$point getY]
+    while {[$paths getNextShape $path_shape]} {
+      set point [$path_shape cget -point]
+      set next_x [$point getX]
+      set next_y [$point getY]
+      if {![[$path_shape cget -shape] isVia]} {
+        dict incr length [[$path_shape cget -layer] getName] [expr {abs($next_x - $x) + abs($next_y - $y)}]
+      }
+      set x $next_x
+      set y $next_y
     }
-    set box [$shape getBox]
-    set layer [[$shape getTechLayer] getName]
-    dict incr length $layer [expr {max([$box dx], [$box dy])}]
   }
 }
 set total 0
@@ -165,7 +178,10 @@ dict for {layer value} $length {
 if {$total == 0} {
   fail "no routed signal wire"
 } else {
-  foreach layer [lsort [dict keys $length]] {
+  foreach layer $routing_layers {
+    if {![dict exists $length $layer]} {
+      continue
+    }
     set value [dict get $length $layer]
     puts [format "  %-3s %9.0f um %5.1f%%" $layer [expr {double($value) / $dbu}] [expr {100.0 * $value / $total}]]
     if {$layer ni $allowed} {

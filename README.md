@@ -107,8 +107,6 @@ figure):
   and IR drop, and the RTL check.
 - The configuration has no `[[crossing]]` entries yet (90 crossings
   unlisted) and no `[[allow]]` for the 29 constant outputs.
-- `tests/layout/check_layout.tcl` stops on an iterator that this OpenROAD's
-  Tcl interface lacks, so wire use by layer is not measured.
 - No run has recorded `runs/signoff.csv` (`signoff run --record`), and the
   port registers of the late receive-queue head gate miss the 50 ps port skew.
 - A scratch simulation of `lphy_reset_sync` showed its status released at the
