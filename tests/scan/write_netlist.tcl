@@ -20,17 +20,5 @@ foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] ge
 }
 puts "Leaving out physical-only cells: $physical"
 
-# Rename each cell that shares its name with a net, in memory only, as the finish stage does.
-# Layouts from before that step give a netlist that neither simulator reads.
-set renamed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$block findNet $name] ne "NULL"} {
-    $inst rename ${name}_cell
-    incr renamed
-  }
-}
-puts "Renamed $renamed cells that shared a net's name"
-
 write_verilog -remove_cells $physical $netlist
 puts "Wrote $netlist from $odb with [llength [$block getInsts]] instances"
