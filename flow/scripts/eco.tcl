@@ -126,6 +126,15 @@ for {set round 1} {1} {incr round} {
     }
   }
   puts "ECO round $round changed [dict size $changed_cells] cells and reroutes [llength $rerouted_nets] nets"
+
+  # Stop when the repair changed nothing, since routing again cannot help
+  if {[dict size $changed_cells] == 0 && [llength $rerouted_nets] == 0} {
+    global_route -end_incremental
+    filler_placement $fill_cells
+    global_connect
+    puts "Violations remain that the repair does not change"
+    break
+  }
   global_route -end_incremental -congestion_report_file $build_dir/14_congestion.rpt
 
   # Fill the rows again
