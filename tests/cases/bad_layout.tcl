@@ -10,6 +10,35 @@ read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# Remove three fill cells with no BUFx2 within 2 um in their row, so that the
+# upsized buffers below cannot cover the gaps they leave
+set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+set buffers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "BUFx2_ASAP7_75t_L"} {
+    lappend buffers [$inst getBBox]
+  }
+}
+set removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER" || $removed == 3} {
+    continue
+  }
+  set box [$inst getBBox]
+  set near 0
+  foreach buffer $buffers {
+    if {[$buffer yMin] == [$box yMin] && [$buffer xMax] > [$box xMin] - $reach && [$buffer xMin] < [$box xMax] + $reach} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "Removed $removed fill cells"
+
 # Upsize every BUFx2 to a BUFx24, which raises utilization by several points
 set large [$db findMaster BUFx24_ASAP7_75t_L]
 set upsized 0
@@ -39,16 +68,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Swapped $swapped cells to SLVT"
-
-# Remove three fill cells
-set removed 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER" && $removed < 3} {
-    odb::dbInst_destroy $inst
-    incr removed
-  }
-}
-puts "Removed $removed fill cells"
 
 # Reroute one signal net as a single M8 segment
 foreach net [$block getNets] {
