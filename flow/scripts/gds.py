@@ -17,15 +17,47 @@ lef_files += settings.splitlist(settings.getvar("macro_lefs"))
 cell_gds = settings.splitlist(settings.getvar("cell_gds"))
 allow_empty = re.compile(settings.getvar("gds_allow_empty"))
 
+# Drop the router's stubs of a few nanometres with no extension at a wire's end. Each
+# lies inside the extension of the segment before it, but the reader joins the two
+# into one path that ends at the stub without extension, and the GDS then loses the
+# end of that segment.
+with open(f"{build_dir}/final.def") as def_file:
+    text = def_file.read()
+nets_start = text.index("\nNETS ")
+nets_end = text.index("\nEND NETS", nets_start)
+stub = re.compile(r"\( (\S+) (\S+) \)(\s+)\( (\S+) (\S+) 0 \)(?=\s*(NEW\b|;|\+))")
+dropped = 0
+
+
+def drop_stub(match):
+    global dropped
+    x, y, space, stub_x, stub_y = match.group(1, 2, 3, 4, 5)
+    if stub_y == "*" and x != "*" and stub_x != "*":
+        length = abs(int(stub_x) - int(x))
+    elif stub_x == "*" and y != "*" and stub_y != "*":
+        length = abs(int(stub_y) - int(y))
+    else:
+        return match.group(0)
+    if length > 9:
+        return match.group(0)
+    dropped += 1
+    return f"( {x} {y} )"
+
+
+nets = stub.sub(drop_stub, text[nets_start:nets_end])
+with open(f"{build_dir}/final_stream.def", "w") as def_file:
+    def_file.write(text[:nets_start] + nets + text[nets_end:])
+print(f"Dropped {dropped} wire-end stubs of 9 nm or less")
+
 # Read the DEF with the kit's layer map. The LEF paths are given in full, because the
 # technology file names them relative to the DEF and vias would be lost.
-print(f"Reading {build_dir}/final.def")
+print(f"Reading {build_dir}/final_stream.def")
 technology = db.Technology()
 technology.load(settings.getvar("klayout_tech"))
 options = technology.load_layout_options
 options.lefdef_config.lef_files = [os.path.abspath(path) for path in lef_files]
 layout = db.Layout()
-layout.read(f"{build_dir}/final.def", options)
+layout.read(f"{build_dir}/final_stream.def", options)
 top = layout.cell(top_module)
 
 # Empty the cells that the LEF drew, and merge the kit's cell layouts in their place
