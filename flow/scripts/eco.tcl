@@ -1,183 +1,41 @@
 # Timing ECO on the routed database
 
+# Run up to three rounds of repair and route, each in a session of its own, since a
+# second detailed route in one session wrote wires that short the cells moved since
+# the first. Each round reads the database and parasitics of the one before.
 source flow/scripts/corners.tcl
-read_db $build_dir/13_detail_route.odb
+set last 13_detail_route
+for {set round 1} {$round <= 3} {incr round} {
+  set ::env(ECO_ROUND) $round
+  puts "Running ECO round $round"
+  exec openroad -no_init -no_splash -exit flow/scripts/eco_round.tcl > $build_dir/logs/14_eco_round$round.log 2>@1
+  set handle [open $build_dir/logs/14_eco_round$round.log]
+  set log [read $handle]
+  close $handle
+  foreach line [split $log "\n"] {
+    if {[regexp {^(Worst setup|ECO round|Routing attempt|Routing violations)} $line]} {
+      puts $line
+    }
+  }
+  if {![regexp -line "^ECO round $round: (nothing fails|the repair changes nothing|routed)\$" $log -> outcome]} {
+    error "ECO round $round ended without its outcome, see logs/14_eco_round$round.log"
+  }
+  if {$outcome ne "routed"} {
+    break
+  }
+  set last 14_eco_round$round
+}
+
+# Keep the last routed database and report its timing
+file copy -force $build_dir/$last.odb $build_dir/14_eco.odb
+file copy -force $build_dir/$last.spef $build_dir/14_eco.spef
+read_db $build_dir/14_eco.odb
 set ::clock_tree_built 1
 source flow/scripts/read_sdc.tcl
 source flow/scripts/global_route_report.tcl
-source flow/scripts/detail_route_count.tcl
-set_dont_use $dont_use_cells
-set_routing_layers -signal [join $signal_layers -]
-set block [ord::get_db_block]
-
-# Take the wires off the nets of a cell and of the cells within a micron of it, in its
-# row and the rows above and below
-proc free_cell {name} {
-  set block [ord::get_db_block]
-  set reach [$block getDbUnitsPerMicron]
-  set box [[$block findInst $name] getBBox]
-  set freed 0
-  foreach inst [$block getInsts] {
-    set other [$inst getBBox]
-    if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach ||
-        [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr freed
-      }
-    }
-  }
-  return $freed
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/14_eco.spef
 }
-
-# Repair, legalize and route in rounds until every check passes, at most three. The
-# first round reads the parasitics that the routing stage extracted, since extraction
-# here would drop the router's patches from the wires that the ECO route keeps. A later
-# round reads those extracted after the previous one, because rerouted nets and the
-# cells freed around a blocked pin move hold paths by a few picoseconds.
-set spef $build_dir/13_detail_route.spef
-for {set round 1} {1} {incr round} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-  report_clock_slack "Before ECO round $round"
-
-  # Stop when every check passes
-  set setup_slack [worst_slack -max]
-  set hold_slack [worst_slack -min]
-  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  puts [format "Round %d: worst setup %.1f ps, worst hold %.1f ps, %d slew or capacitance violations" $round $setup_slack $hold_slack $electrical]
-  if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
-    puts "Nothing fails after [expr {$round - 1}] ECO rounds"
-    break
-  }
-  if {$round > 3} {
-    puts "Violations remain after 3 ECO rounds"
-    break
-  }
-
-  # Record each cell's master and place, and each net's pins
-  remove_fillers
-  set cells_before [dict create]
-  foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  set pins_before [dict create]
-  foreach net [$block getNets] {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    dict set pins_before [$net getName] [lsort $pins]
-  }
-
-  # Repair on the extracted parasitics
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin
-
-  # Legalize only new and resized cells, with every unchanged cell locked
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  # Find the cells that are new, resized or moved
-  set changed_cells [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-      dict set changed_cells $name 1
-    }
-  }
-
-  # Take the wires off every net whose pins changed or that reaches a changed cell
-  set rerouted_nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set pins {}
-    set moved 0
-    foreach iterm [$net getITerms] {
-      set cell [[$iterm getInst] getName]
-      lappend pins $cell/[[$iterm getMTerm] getName]
-      if {[dict exists $changed_cells $cell]} {
-        set moved 1
-      }
-    }
-    if {$moved || ![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [lsort $pins]} {
-      odb::dbWire_destroy [$net getWire]
-      lappend rerouted_nets $net
-    }
-  }
-  puts "ECO round $round changed [dict size $changed_cells] cells and reroutes [llength $rerouted_nets] nets"
-
-  # Stop when the repair changed nothing, since routing again cannot help
-  if {[dict size $changed_cells] == 0 && [llength $rerouted_nets] == 0} {
-    global_route -end_incremental
-    filler_placement $fill_cells
-    global_connect
-    puts "Violations remain that the repair does not change"
-    break
-  }
-  global_route -end_incremental -congestion_report_file $build_dir/14_congestion.rpt
-
-  # Fill the rows again
-  filler_placement $fill_cells
-  global_connect
-
-  # Route the changed nets. The router can stop with DRT-1231 on a pin of an unchanged
-  # net whose access points the kept wires around it now block. It then leaves the
-  # partial wires of its first pass, which the next attempt would keep as fixed, so the
-  # changed nets lose their wires again, the wires around that cell go too, and the
-  # nets are routed again.
-  set log_start [file size $build_dir/logs/14_eco.log]
-  set_thread_count $route_threads
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $build_dir/14_route_drc.rpt -verbose 1} message]} {
-      break
-    }
-    set handle [open $build_dir/logs/14_eco.log]
-    seek $handle $log_start
-    set stopped [regexp -all -inline -line {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} [read $handle]]
-    close $handle
-    if {$attempt == 4 || [llength $stopped] == 0} {
-      error $message
-    }
-    set cell [lindex $stopped end]
-    foreach net $rerouted_nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "Routing attempt $attempt stopped at $cell, freeing [free_cell $cell] nets around it"
-  }
-  set_thread_count $threads
-  puts "Routing violations after ECO round $round: [count_violations $build_dir/14_route_drc.rpt]"
-
-  # Extract the routed wires for the next round's timing
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rcx_rules
-  set spef $build_dir/14_eco_round$round.spef
-  write_spef $spef
-}
-puts "Instances after the ECO: [llength [$block getInsts]]"
-write_db $build_dir/14_eco.odb
-file copy -force $spef $build_dir/14_eco.spef
+puts "Instances after the ECO: [llength [[ord::get_db_block] getInsts]]"
 report_clock_slack "ECO"
 write_clock_paths $build_dir/14_eco_timing.rpt

@@ -1,0 +1,165 @@
+# One round of the timing ECO
+
+source flow/scripts/corners.tcl
+set round $::env(ECO_ROUND)
+set input [expr {$round == 1 ? "13_detail_route" : "14_eco_round[expr {$round - 1}]"}]
+read_db $build_dir/$input.odb
+set ::clock_tree_built 1
+source flow/scripts/read_sdc.tcl
+source flow/scripts/global_route_report.tcl
+source flow/scripts/detail_route_count.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $signal_layers -]
+set block [ord::get_db_block]
+
+# Read the parasitics that the last route extracted. Extraction here would drop the
+# router's patches from the wires that the ECO route keeps.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/$input.spef
+}
+report_clock_slack "Before ECO round $round"
+
+# Keep the routed database when every check passes
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "Worst setup %.1f ps, worst hold %.1f ps, %d slew or capacitance violations" $setup_slack $hold_slack $electrical]
+if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
+  puts "ECO round $round: nothing fails"
+  exit
+}
+
+# Record each cell's master and place, and each net's pins
+remove_fillers
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  dict set pins_before [$net getName] [lsort $pins]
+}
+
+# Repair on the extracted parasitics
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalize only new and resized cells, with every unchanged cell locked
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Find the cells that are new, resized or moved
+set changed_cells [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    dict set changed_cells $name 1
+  }
+}
+
+# Take the wires off every net whose pins changed or that reaches a changed cell
+set rerouted_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set pins {}
+  set moved 0
+  foreach iterm [$net getITerms] {
+    set cell [[$iterm getInst] getName]
+    lappend pins $cell/[[$iterm getMTerm] getName]
+    if {[dict exists $changed_cells $cell]} {
+      set moved 1
+    }
+  }
+  if {$moved || ![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [lsort $pins]} {
+    odb::dbWire_destroy [$net getWire]
+    lappend rerouted_nets $net
+  }
+}
+puts "ECO round $round changed [dict size $changed_cells] cells and reroutes [llength $rerouted_nets] nets"
+if {[dict size $changed_cells] == 0 && [llength $rerouted_nets] == 0} {
+  puts "ECO round $round: the repair changes nothing"
+  exit
+}
+global_route -end_incremental -congestion_report_file $build_dir/14_congestion.rpt
+
+# Take the wires off the nets of a cell and of the cells within a micron of it, in its
+# row and the rows above and below
+proc free_cell {name} {
+  set block [ord::get_db_block]
+  set reach [$block getDbUnitsPerMicron]
+  set box [[$block findInst $name] getBBox]
+  set freed 0
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach ||
+        [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+      }
+    }
+  }
+  return $freed
+}
+
+# Fill the rows again and route the changed nets
+filler_placement $fill_cells
+global_connect
+
+# Route the changed nets. The router can stop with DRT-1231 on a pin of an unchanged
+# net whose access points the kept wires around it now block. It then leaves the
+# partial wires of its first pass, which the next attempt would keep as fixed, so the
+# changed nets lose their wires again, the wires around that cell go too, and the
+# nets are routed again.
+set_thread_count $route_threads
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build_dir/14_route_drc.rpt -verbose 1} message]} {
+    break
+  }
+  set handle [open $build_dir/logs/14_eco_round$round.log]
+  set stopped [regexp -all -inline -line {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} [read $handle]]
+  close $handle
+  if {$attempt == 4 || [llength $stopped] == 0} {
+    error $message
+  }
+  set cell [lindex $stopped end]
+  foreach net $rerouted_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "Routing attempt $attempt stopped at $cell, freeing [free_cell $cell] nets around it"
+}
+set_thread_count $threads
+set violations [count_violations $build_dir/14_route_drc.rpt]
+puts "Routing violations after ECO round $round: $violations"
+write_db $build_dir/14_eco_round$round.odb
+
+# Extract the routed wires for the next round and the final report
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/14_eco_round$round.spef
+puts "ECO round $round: routed"
