@@ -166,6 +166,18 @@ before clock tree synthesis and routing.
      - none at global route
      - 0 after detailed route, 862 after the ECO
      - 11,600, 62%
+   * - signoff-efc12bc
+     - 2100ba1, ``make signoff`` on the files of efc12bc from an empty build folder
+     - finished layout, GDS and full sign-off
+     - 17
+     - 43,547 (9,258)
+     - 59,762 (126,655 with fill, decap and taps)
+     - +36.7 / +110.9 / +2656 at SS, extracted
+     - 0
+     - met at every corner after two ECO rounds
+     - none at global route
+     - 0 after detailed route and after each ECO round by the router; 23,431 in signoff's check after the ECO
+     - 11,603, 62%
 
 In run place-2100ba1 the floorplan check failed on the three receive-queue
 macros, whose new ring heads (DR-13) were placed on both sides of them. Run
@@ -193,6 +205,32 @@ which passed in 62.9 minutes: coverage 99.81% of lines and
 99.11% of branches, and 26 of 30 mutants caught (18 of 20 in control logic).
 The survivors are 1, 4, 7 and 13, and 93 and 102 in control logic.
 
+Run eco-74e1934 is the ECO stage of commit efc12bc (three rounds at most)
+run alone on the routed database of run route-319dba3. Round 1 changed 441
+cells; the route stopped once on DRT-1231 and passed on the retry with 862
+markers. Round 2 read hold -8.8 ps at FF and 9 slew misses on the extracted
+wires and changed 13 cells; round 3 then read hold +3.6 ps, setup +10.2 ps
+and 1 slew miss. The run was stopped in round 3 to free its cores.
+
+Run ci-efc12bc is ``.ci/run`` on a clean clone of efc12bc with an empty
+``HOME``, which passed in 58.9 minutes at a load of about 10. Coverage and
+mutants pass with the same survivors (1, 4, 7 and 13, and 93 and 102 in
+control logic).
+
+Run eco-rounds is the ECO stage of commit f69785c, each round in a
+session of its own, run alone on the routed database of run signoff-efc12bc.
+Its rounds gave the figures of that run (round 1 changed 557 cells, round 2
+15, round 3 found 2 slew misses that the repair leaves and stopped), ending
+at hold +5.0 ps, setup +36.7 ps and 126,655 instances. ``drt::check_drc`` on
+a 20 x 20 um box in the south-west corner found 1 marker after round 1 and 1
+after round 2, against 25,321 in the run's one-session ECO database.
+
+Run lvs-gdsfix streamed the DEF of run signoff-efc12bc again with the stream
+script of be4eeac, which dropped 12 wire-end stubs of 9 nm or less, and ran
+``signoff run --only lvs`` on that GDS and the run's database: 7 of 7 items
+pass. Run badlayout-fbbce31 is the layout check's bad case of fbbce31 on the
+layout of run signoff-efc12bc: it reports all four faults.
+
 Run bench-9970543 is ``signoff run --only bench``, ``--only coverage`` and
 ``--only mutants`` with the bench of 9970543 on the RTL of 3ea9374: all ten
 runs pass in 31.2 s together, coverage is 99.80% of lines and 99.05% of
@@ -201,6 +239,6 @@ branches, and 26 of 30 mutants (18 of 20 in control logic) are caught.
 Records: ``compare_lanes.rst`` (the size setting), ``first_placement.rst``
 (floorplan and placed timing), ``first_clock_tree.rst`` (runs cts-dev6,
 cts-3ea9374 and route-dev), ``first_route.rst`` (run route-319dba3, its own
-checks and its sign-off run). ``lphy_place.png`` is the placed layout of run place-rxmirror,
+checks and its sign-off run), ``second_route.rst`` (run signoff-efc12bc). ``lphy_place.png`` is the placed layout of run place-rxmirror,
 written by ``flow/scripts/place.tcl`` and reduced to 640 pixels by ``make
 picture``.

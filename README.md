@@ -12,59 +12,64 @@ placed instances and 15 register-file macros.
 
 ## Status
 
-The design is routed to GDS and has had its first full sign-off run; it is
-not signed off. RTL freeze is declared (see below). Layout figures come from
-run route-319dba3 (`make final` at commit 319dba3 from an empty build
-folder) and its sign-off run signoff-3ccd047 (`make signoff` on that layout
-with the bench of commit 3ccd047), and the netlist checks from run
-finish-a952285, the finish stage of commit a952285 on the same ECO database.
-Bench figures come from run ci-3ccd047 (CI on commit 3ccd047). All runs are
-in `runs/runs.rst` and `runs/first_route.rst`. Timing is at SS, TT and FF
-with the derates for OCV and aging and the uncertainties. The macros' timing
-rests on their typical-only views, so every slack that involves a macro is
-an estimate.
+The design is routed to GDS and has had two full sign-off runs; it is not
+signed off. RTL freeze is declared (see below). Layout and sign-off figures
+come from run signoff-efc12bc, one `make signoff SIGNOFF_ARGS=--record` from
+an empty build folder on the files of commit efc12bc (`runs/second_route.rst`).
+Its ECO left the routing with shorts and spacing markers that the run before
+the ECO did not have; the cause is found and the flow changed after the run
+(see the open list), so its routing, DRC and LVS figures are not those of the
+current flow. Bench figures come from run ci-efc12bc (CI on commit efc12bc).
+All runs are in `runs/runs.rst`. Timing is at SS, TT and FF with the derates
+for OCV and aging and the uncertainties. The macros' timing and power rest on
+their typical-only views, so every slack, power and drop figure that involves
+a macro is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Transmit throughput (`bench_tx_gbps`) | at least 512 Gb/s | 512 | signoff-3ccd047, `test=workload` |
-| Receive throughput (`bench_rx_gbps`) | at least 512 Gb/s | 512 | signoff-3ccd047, `test=workload` |
-| Transmit latency, x32 / x16 | at most 5 cycles | 4 / 5 | signoff-3ccd047, `test=workload`, `test=degrade` |
-| Receive latency, x32 / x16 | at most 5 cycles | 4 / 5 | signoff-3ccd047, `test=workload`, `test=degrade` |
+| Transmit throughput (`bench_tx_gbps`) | at least 512 Gb/s | 512 | signoff-efc12bc, `test=workload` |
+| Receive throughput (`bench_rx_gbps`) | at least 512 Gb/s | 512 | signoff-efc12bc, `test=workload` |
+| Transmit latency, x32 / x16 | at most 5 cycles | 4 / 5 | signoff-efc12bc, `test=workload`, `test=degrade` |
+| Receive latency, x32 / x16 | at most 5 cycles | 4 / 5 | signoff-efc12bc, `test=workload`, `test=degrade` |
 | Bench runs passing | all 10, under 40 s together | 10 of 10; 27.1 s together at a load of about 10 | bench-2b26e07 |
-| Coverage, lines / branches | at least 90% / 90% | 99.81% / 99.11% | ci-3ccd047 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 18; survivors 1, 4, 7, 13 and 93, 102 in control logic | ci-3ccd047 |
-| Placed WNS `clk_core` / `clk_rx` | -50 ps or better | +80.1 / +145.7 ps (estimate) | route-319dba3, placement |
-| Synthesized cells | about 35,000 (estimate) | 43,547 with 9,258 flops | route-319dba3 |
-| Placed instances | about 50,000 (estimate) | 54,101 placed, 59,750 logic instances at the end, at `COMPARE_LANES` 17 | route-319dba3 |
+| Coverage, lines / branches | at least 90% / 90% | 99.81% / 99.11% | signoff-efc12bc |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 18; survivors 1, 4, 7, 13 and 93, 102 in control logic | signoff-efc12bc |
+| Placed WNS `clk_core` / `clk_rx` | -50 ps or better | +80.1 / +145.7 ps (estimate) | signoff-efc12bc, placement |
+| Synthesized cells | about 35,000 (estimate) | 43,547 with 9,258 flops | signoff-efc12bc |
+| Placed instances | about 50,000 (estimate) | 54,101 placed, 59,762 logic instances at the end, at `COMPARE_LANES` 17 | signoff-efc12bc |
 | `COMPARE_LANES` | 17 to 34 | 17 (54,720 instances at 34 on earlier RTL) | `runs/compare_lanes.rst` |
-| Starting utilization | 52% | 52.0%, core 194.0 x 97.2 um; 60.9% finished | route-319dba3 |
-| Macro pins facing their read capture registers | at least 90% each | 14 of 15 macros; the third receive-queue macro 82.5% (listed miss, `tests/flow/misses`) | route-319dba3 |
-| Scan chains | 16, 13 / 2 / 1 by domain | 16, longest 620 flops; every chain shifts in the final netlist | finish-a952285, `make check-scan` |
-| Four-state reset check (DR-3) | no unknown control output | passes on the final netlist | finish-a952285, `make check-gate` |
-| `clk_core` insertion / skew | 350 ps / 80 ps | 390.2 / 128.2 ps with routed parasitics (miss) | route-319dba3, `make check-clock` |
-| Macro clocks early (DR-7) | 20 to 30 ps | 13 of 30 pins inside; 4 outside 10 to 40 ps (miss) | route-319dba3, `make check-clock` |
-| Trunk on M6 and M7 | at least 90% | 82.6% of 818.9 um (miss) | route-319dba3, `make check-trunk` |
-| Global route overflow | none | none | route-319dba3 |
-| Detailed route violations | none | 0 after detailed route; 862 after the ECO (miss) | route-319dba3 |
-| SLVT share | at most 28% | 0% (LVT only) | route-319dba3, `make check-layout` |
-| Sign-off setup, SS / TT / FF | not negative | met in both modes at every corner; +10.1 ps at SS | signoff-3ccd047 |
-| Sign-off hold, SS / TT / FF | not negative | -8.8 ps at FF and -2.2 ps at TT, on 2 and 1 endpoints (miss) | signoff-3ccd047 |
-| Port register clock skew | at most 50 ps from the mean arrival | 60.7 ps on `clk_core`, 2 of 2,159 port registers (miss) | signoff-3ccd047 |
-| Slew | at most 120 ps | 9 pins up to 125.2 ps (miss) | signoff-3ccd047 |
-| Equivalence, final to synthesized netlist | proved | passes | finish-a952285 |
-| LVS | clean | passes (no LVS deck for ASAP7: wires traced to the cells' pins) | signoff-3ccd047 |
-| DRC | clean | 6 markers of M6.W.3 (vertical M6 at an even multiple of its minimum width, which the double-width trunk rule gives; not yet traced to nets); the routing check finds 1 M7 spacing marker (miss) | signoff-3ccd047 |
-| Static IR drop | 2.5% a rail | not measured: the final netlist's ports are bit-blasted (miss) | finish-a952285 |
-| Constraints and taps (`signoff --early`) | pass | sdc, constrained, exceptions, placement pass in both modes | ci-3ccd047 |
+| Starting utilization | 52% | 52.0%, core 194.0 x 97.2 um; 60.9% finished | signoff-efc12bc |
+| Macro pins facing their read capture registers | at least 90% each | 14 of 15 macros; the third receive-queue macro 82.5% (listed miss, `tests/flow/misses`) | signoff-efc12bc |
+| Scan chains | 16, 13 / 2 / 1 by domain | 16, longest 620 flops; every chain shifts in the final netlist | signoff-efc12bc, `make check-scan` |
+| Four-state reset check (DR-3) | no unknown control output | passes on the final netlist | signoff-efc12bc, `make check-gate` |
+| `clk_core` insertion / skew | 350 ps / 80 ps | 363.1 / 102.2 ps with routed parasitics (miss) | signoff-efc12bc, `make check-clock` |
+| Macro clocks early (DR-7) | 20 to 30 ps | 14 of 30 pins inside; 2 outside 10 to 40 ps (miss) | signoff-efc12bc, `make check-clock` |
+| Trunk on M6 and M7 | at least 90% | 76.6% of 722.2 um (miss) | signoff-efc12bc, `make check-trunk` |
+| Global route overflow | none | none | signoff-efc12bc |
+| Detailed route violations | none | 0 after detailed route; 0 by the router after each ECO round, but 23,431 markers in signoff's routing check after the ECO (miss) | signoff-efc12bc |
+| SLVT share | at most 28% | 0% (LVT only) | signoff-efc12bc, `make check-layout` |
+| Sign-off setup, SS / TT / FF | not negative | met in both modes at every corner | signoff-efc12bc |
+| Sign-off hold, SS / TT / FF | not negative | met in both modes at every corner | signoff-efc12bc |
+| Port register clock skew | at most 50 ps from the mean arrival | met | signoff-efc12bc |
+| Slew | at most 120 ps | 2 pins at 120.7 and 120.1 ps (miss) | signoff-efc12bc |
+| Equivalence, final to synthesized netlist | proved | passes | signoff-efc12bc |
+| Gate-level bench | every run passes on both netlists | every run stops at 0.5 ns on `pl_trdy` before the first clock edge (miss) | signoff-efc12bc |
+| LVS | clean | 8 wire ends missing from the GDS (miss); the GDS streamed again by the current stream script passes | signoff-efc12bc, lvs-gdsfix |
+| DRC | clean | V1.M2.EN.2, M2.S.6, M3.S.6 and V1.S.3 markers from the ECO's routes on a 40-of-200-window sample (miss) | signoff-efc12bc |
+| Power | within the limits | passes, 156.4 mW, 111.8 mW of it in the macros (estimate) | signoff-efc12bc |
+| Static IR drop | 2.5% a rail | 10.6% on VDD, 9.8% on VSS at the east edge macro (miss) | signoff-efc12bc |
+| Constraints and taps (`signoff --early`) | pass | sdc, constrained, exceptions, placement pass in both modes | ci-efc12bc |
 
 ## RTL freeze
 
-The RTL is frozen at commit 2100ba1, the RTL of every run above. The routed
-runs call for no RTL change: setup is met at every corner and the misses lie
-in the clock tree, the ECO and the flow's netlist. The outline that 52%
-starting utilization gave is a die of 196.182 x 99.360 um (19,492.6 um2)
-with a core of 194.022 x 97.200 um. A later RTL change needs a reason from a
-report, a review or a failing test.
+The RTL is frozen at commit 2100ba1, the RTL of every run above. The outline
+that 52% starting utilization gave is a die of 196.182 x 99.360 um
+(19,492.6 um2) with a core of 194.022 x 97.200 um. A later RTL change needs a
+reason from a report, a review or a failing test. Two findings are candidates:
+the reset status after a pulse with `clk_rx` stopped (failing test
+`design.stopped_clock`). The gate-level bench's stop on `pl_trdy` at the first
+clock edge lies in the bench, which checks before it applies reset. Setup is
+met at every corner, so timing calls for no change.
 
 ## What is closed and what is open
 
@@ -88,27 +93,47 @@ Closed:
 - Constraints for `func` and `shift`, and the flow from synthesis to GDS:
   scan stitching, the designed clock trees, global and detailed routing, a
   scripted ECO, fill and the GDS stream. Detailed routing converges to no
-  violation in 40 minutes on eight threads.
+  violation in 40 to 52 minutes on eight threads.
+- The views for chip integration: a netlist with the RTL's bus ports, the
+  abstract, and SS and FF timing models, each corner in a session of its own.
+- Sign-off's crossing and structure checks: every crossing and reset has a
+  `[[crossing]]` entry and every constant output an `[[allow]]` entry, each
+  with its reason.
+- In run signoff-efc12bc, setup, hold, port skew, equivalence, power,
+  crossings, structure, clocks and the scan and four-state simulations of
+  the final netlist pass, and `runs/signoff.csv` holds its figures.
 
 Open (each stands in `signoff/pending` or `tests/flow/misses` with its
 figure):
 
-- The ECO's route stalls at 862 violations (mostly M2 shorts) after its
-  hold and slew repair, and its first attempt stops on DRT-1231 at an
-  unchanged pin; the cause is not found. Hold misses by 8.8 ps at FF on two
-  scan paths and 9 pins exceed the 120 ps slew limit by up to 5.2 ps.
+- The ECO of run signoff-efc12bc ran its three rounds of repair and route in
+  one session. Its second and third detailed routes wrote wires that short
+  to cells moved since the first: signoff's routing check finds 23,431
+  markers and the DRC sample 15,041, where the routed
+  database before the ECO had none in a sampled box and the one-round ECO of
+  run route-319dba3 had 5. The ECO now runs each round in a session of its
+  own. On the run's routed database (run eco-rounds) it gave the same rounds
+  and slack (hold +5.0 ps, setup +36.7 ps, 126,655 instances), and the same
+  box held 1 marker after round 2. No full sign-off has run on it yet.
+- Two pins exceed the 120 ps slew limit by 0.7 and 0.1 ps, which the ECO's
+  repair leaves as they are.
+- The GDS of the run lost 8 wire ends where KLayout's DEF reader joined
+  the router's 3 to 9 nm end stubs into the wire before them. The stream
+  script now drops those stubs, and a GDS streamed again from the run's DEF
+  passes signoff's LVS (run lvs-gdsfix).
 - The `clk_core` tree misses its insertion and skew limits with routed
-  parasitics (390.2 and 128.2 ps), 17 macro clock pins lie outside the DR-7
-  window, and the trunk is 82.6% on M6 and M7. A development run of the clock
-  stage that legalizes the balancing buffers before each round came to
-  357.8 ps and 88.9 ps at the clock stage, and is not merged.
-- The synthesized netlist has bit-blasted ports, so signoff cannot match the
-  final netlist to the RTL's ports, which stops the gate-level bench, power
-  and IR drop, and the RTL check.
-- The configuration has no `[[crossing]]` entries yet (90 crossings
-  unlisted) and no `[[allow]]` for the 29 constant outputs.
-- No run has recorded `runs/signoff.csv` (`signoff run --record`), and the
-  port registers of the late receive-queue head gate miss the 50 ps port skew.
+  parasitics (363.1 and 102.2 ps, against 390.2 and 128.2 before the clock
+  stage balanced on legalized timing), 16 macro clock pins lie outside the
+  DR-7 window, and the trunk is 76.6% on M6 and M7. The clock stage balances
+  on an M6 estimate of the leaf wires, which run on M2 to M4.
+- The gate-level bench stops every run at 0.5 ns: `pl_trdy` reads high outside
+  Active at the first clock edge. The bench's adapter model starts with its
+  reset flag clear and checks that edge before the bench applies reset, while
+  the netlist's registers, the reset synchronizer's among them, still hold
+  their random start values.
+- Static IR drop is 10.6% on VDD and 9.8% on VSS against 2.5%, worst at the
+  edge lane-buffer macro on the east edge, with sources at the 54 bumps of
+  `signoff/lphy.bumps.toml`.
 - After a pulse on `rst_rx_n` while `clk_rx` is stopped, the status of
   `lphy_reset_sync` reads released at the first and second `clk_rx` edges,
   though the synchronized reset asserts only at the second and releases at
@@ -142,7 +167,7 @@ figure):
 | `make scan-sim`, `make gate-xprop` | Scan shift through all 16 chains and the four-state reset check, on the placed netlist |
 | `make bumps` | Writes the bump feed points for IR drop from the power grid into `signoff/lphy.bumps.toml` |
 | `make layout-checks` | The own checks on the finished layout: `check-clock` (insertion, skew, macro clocks), `check-trunk` (trunk layers), `check-layout` (SLVT share, utilization, layer use), `check-scan` and `check-gate` (scan shift and four-state simulations of the final netlist) |
-| `make signoff` | Rebuilds the layout to GDS, runs every own layout check (with `-k`, so all of them run), then every `signoff` check; fails if any of them fails |
+| `make signoff` | Rebuilds the layout to GDS, runs every own layout check (with `-k`, so all of them run), then every `signoff` check; fails if any of them fails. `make signoff SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv` |
 
 The project needs these tools on the path: `signoff` (the sign-off command of
 the machine, which judges every check of the project), Yosys, OpenROAD,
@@ -150,6 +175,20 @@ Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`, for the
 GDS), ImageMagick's `convert` (for the pictures), Python 3 and, for `make model`, rumur. The ASAP7 platform
 is read from `$FLOW_HOME/platforms/asap7`. `build/` holds every output and
 starts empty.
+
+## Views for chip integration
+
+`make final` writes these into `build/lphy/`. The timing models rest on the
+macros' typical-only views, so their macro arcs are estimates.
+
+| View | File |
+|---|---|
+| Layout | `final.gds`, with the two register-file macros as black boxes |
+| Netlist with the RTL's bus ports | `final.v` (fill, decap and taps left out) |
+| Constraints | `flow/sdc/lphy_func.sdc` and `flow/sdc/lphy_shift.sdc` |
+| Abstract | `final.lef` |
+| Timing model, SS and FF | `lphy_slow.lib` and `lphy_fast.lib`, each written in a session with only its corner loaded, from the func constraints without the input driving cell |
+| Parasitics | `final_slow.spef` |
 
 ## Documents
 
