@@ -50,6 +50,37 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 
+# Split the wires that stay over the slew limit
+# repair_design judges a net on its global-route estimate, which can read under the limit
+# where the extracted wire of 40 um or more reads just over it. A buffer halfway along the
+# wire, driving only the load that fails, quarters that wire's delay to it.
+set slew_buffer_cell BUFx4_ASAP7_75t_L
+utl::teeStringBegin
+report_check_types -max_slew -violators -verbose
+set slew_report [utl::teeStringEnd]
+set split 0
+foreach {line name} [regexp -all -inline -line {^Pin (\S+) [\^v] } $slew_report] {
+  set load [get_pins $name]
+  if {[get_property $load direction] ne "input"} {
+    continue
+  }
+  set net [get_nets -of_objects $load]
+  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  if {$driver eq ""} {
+    continue
+  }
+  set load_xy [[sta::sta_to_db_pin $load] getAvgXY]
+  set driver_xy [[sta::sta_to_db_pin $driver] getAvgXY]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {([lindex $load_xy 1] + [lindex $driver_xy 1]) / 2.0 / $dbu}]
+  set y [expr {([lindex $load_xy 2] + [lindex $driver_xy 2]) / 2.0 / $dbu}]
+  incr split
+  insert_buffer -buffer_cell $slew_buffer_cell -load_pins [list $name] -location [list $x $y] \
+    -buffer_name eco${round}_slew$split -net_name eco${round}_slew_net$split
+  puts [format "Split the wire to %s at (%.1f, %.1f) um" $name $x $y]
+}
+puts "ECO round $round split $split wires over the slew limit"
+
 # Legalize only new and resized cells, with every unchanged cell locked
 set locked {}
 foreach inst [$block getInsts] {
