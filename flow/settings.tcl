@@ -64,7 +64,7 @@ set supply_layers {M8 M9}
 set bump_columns 6
 set bump_rows 3
 set bump_pad 15.0
-set m9_width 1.6
+set m9_width 4.0
 
 # Placement
 set place_density 0.62

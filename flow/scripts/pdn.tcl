@@ -19,8 +19,9 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # Sparse M7 straps join M6 to the top mesh and leave M7 to signals
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
 
-# Top mesh on M8
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+# Top mesh on M8, at its widest and densest, since no signal uses M8 and the macros draw
+# about 9.5 mW each within 28 um
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.7 -pitch 5.4 -offset 1.0
 
 # Put one VSS and one VDD strap on M9 under each column of bumps (the grid starts with VSS). The bump tile is the
 # die width divided by a whole number, so every copy of the block along the die edge
@@ -44,11 +45,19 @@ add_pdn_connect -grid core -layers {M7 M8}
 # Space the V8 cuts 114 nm apart because the default array breaks the GDS wire rules.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Join the macros' M4 rails to the M5 straps that cross them
+# Strap the macros up to M8
+# Each macro takes its current from its M4 rails. Dense M5 and M6 straps over it and M7
+# straps joined to the M8 mesh carry that current up in place rather than out along the
+# core's M6 straps to the sparse M7 ones.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells {fakeregfile_64x64 fakeregfile_32x46} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.544 -pitch 4.32 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
 
