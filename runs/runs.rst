@@ -231,6 +231,21 @@ script of be4eeac, which dropped 12 wire-end stubs of 9 nm or less, and ran
 pass. Run badlayout-fbbce31 is the layout check's bad case of fbbce31 on the
 layout of run signoff-efc12bc: it reports all four faults.
 
+Run ir-grid is the static drop of signoff's IR step, run by hand with
+OpenROAD on the finished layout of run signoff-efc12bc, with the power grid
+taken off and built again from a variant of ``flow/scripts/pdn.tcl``, and
+with the run's instance powers and bump sources. Taken as it was, the grid
+read 10.60% on VDD and 9.78% on VSS, as in the run. With the resistance of
+some layers set near zero in turn, VDD read 8.70% (M1 to M3 and their
+vias), 6.22% (M7 and V6, V7), 5.84% (M8, M9 and their vias) and 2.52% (M5,
+M6 and V4, V5): the macros' current crowds the few M5 and M6 straps over
+them and runs out along M6 to the M7 straps 21.6 um apart. The M8 mesh at
+2.0 um every 5.4 um alone gave 5.74% / 5.60%; with dense M5, M6 and M7
+straps over each macro joined to it, 2.25% / 2.21%; with the M9 straps
+under the bumps 4.0 um wide as well (the grid of commit 0362f28),
+1.95% / 1.96%. These figures are estimates, since the macro powers rest on
+their typical-only views.
+
 Run bench-9970543 is ``signoff run --only bench``, ``--only coverage`` and
 ``--only mutants`` with the bench of 9970543 on the RTL of 3ea9374: all ten
 runs pass in 31.2 s together, coverage is 99.80% of lines and 99.05% of
