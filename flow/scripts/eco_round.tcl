@@ -60,8 +60,8 @@ report_check_types -max_slew -violators -verbose
 set slew_report [utl::teeStringEnd]
 set split 0
 foreach {line name} [regexp -all -inline -line {^Pin (\S+) [\^v] } $slew_report] {
-  set load [get_pins $name]
-  if {[get_property $load direction] ne "input"} {
+  set load [get_pins -quiet $name]
+  if {[llength $load] != 1 || [get_property $load direction] ne "input"} {
     continue
   }
   set net [get_nets -of_objects $load]
