@@ -17,37 +17,52 @@ lef_files += settings.splitlist(settings.getvar("macro_lefs"))
 cell_gds = settings.splitlist(settings.getvar("cell_gds"))
 allow_empty = re.compile(settings.getvar("gds_allow_empty"))
 
-# Drop the router's stubs of a few nanometres with no extension at a wire's end. Each
-# lies inside the extension of the segment before it, but the reader joins the two
-# into one path that ends at the stub without extension, and the GDS then loses the
-# end of that segment.
+# Draw the router's wire-end stubs as rectangles
+# The router ends some wires with a path of its own, a few nanometres long with no
+# extension. The DEF reader joins such a stub into the wire before it, and the GDS then
+# lost the end of that wire or the stub (gds/wires in sign-off). A rectangle of the same
+# extent, a half width behind the start and up to the end, is not joined.
+half_widths = {}
+with open(settings.getvar("tech_lef")) as lef:
+    layer = None
+    for line in lef:
+        words = line.split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] == ["WIDTH"] and layer and layer not in half_widths:
+            half_widths[layer] = round(float(words[1]) * 1000 / 2)
 with open(f"{build_dir}/final.def") as def_file:
     text = def_file.read()
 nets_start = text.index("\nNETS ")
 nets_end = text.index("\nEND NETS", nets_start)
-stub = re.compile(r"\( (\S+) (\S+) \)(\s+)\( (\S+) (\S+) 0 \)(?=\s*(NEW\b|;|\+))")
-dropped = 0
+stub = re.compile(r"(ROUTED|NEW) (\S+) \( (-?\d+) (-?\d+) \)(\s+)\( (\S+) (\S+) 0 \)(?=\s*(NEW\b|;|\+))")
+drawn = 0
 
 
-def drop_stub(match):
-    global dropped
-    x, y, space, stub_x, stub_y = match.group(1, 2, 3, 4, 5)
-    if stub_y == "*" and x != "*" and stub_x != "*":
-        length = abs(int(stub_x) - int(x))
-    elif stub_x == "*" and y != "*" and stub_y != "*":
-        length = abs(int(stub_y) - int(y))
+def draw_stub(match):
+    global drawn
+    keyword, layer, x, y, space, end_x, end_y = match.group(1, 2, 3, 4, 5, 6, 7)
+    half = half_widths.get(layer)
+    if half is None:
+        return match.group(0)
+    if end_y == "*" and end_x != "*":
+        length = int(end_x) - int(x)
+        box = (-half, -half, length, half) if length >= 0 else (length, -half, half, half)
+    elif end_x == "*" and end_y != "*":
+        length = int(end_y) - int(y)
+        box = (-half, -half, half, length) if length >= 0 else (-half, length, half, half)
     else:
         return match.group(0)
-    if length > 9:
+    if abs(length) > 9:
         return match.group(0)
-    dropped += 1
-    return f"( {x} {y} )"
+    drawn += 1
+    return f"{keyword} {layer} ( {x} {y} ) RECT ( {box[0]} {box[1]} {box[2]} {box[3]} )"
 
 
-nets = stub.sub(drop_stub, text[nets_start:nets_end])
+nets = stub.sub(draw_stub, text[nets_start:nets_end])
 with open(f"{build_dir}/final_stream.def", "w") as def_file:
     def_file.write(text[:nets_start] + nets + text[nets_end:])
-print(f"Dropped {dropped} wire-end stubs of 9 nm or less")
+print(f"Drew {drawn} wire-end stubs of 9 nm or less as rectangles")
 
 # Read the DEF with the kit's layer map. The LEF paths are given in full, because the
 # technology file names them relative to the DEF and vias would be lost.
