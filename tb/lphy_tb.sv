@@ -1457,6 +1457,11 @@ module lphy_tb;
     // Sideband reset in mid-traffic, and a register read right after it, in test mode, where every
     // synchronized reset follows its pin
     $display("case sideband reset in mid-traffic, test_mode at 1");
+
+    // Raise test_mode 0.3 ns after the clk_core edge, as the resets are driven. In a netlist without
+    // delays the test_mode multiplexer of the receive reset status pulses within the step of the change,
+    // and a clk_core flop that samples in that step takes the pulse for a receive reset.
+    #(0.3);
     test_mode = 1;
     traffic(60);
     repeat (50) @(posedge clk_core);
@@ -1476,6 +1481,9 @@ module lphy_tb;
     wait_link_active(60000.0, "after the sideband reset");
     close_loss_window();
     wait_drained(20000.0, "after the sideband reset");
+
+    // Lower test_mode away from the edge too
+    #(0.3);
     test_mode = 0;
     expect_register(16'h0020, 32'h0, 32'h3, "ERROR after the resets");
   endtask

@@ -64,8 +64,11 @@ module lphy_tb_adapter
   int clk_req_in_low_power = 0;
   bit x16 = 0;
   bit rx_x16 = 0;
-  bit in_reset = 0;
   bit hold_stallack = 0;
+
+  // Start in reset, so that the ready, delivery and wake checks wait until the bench's first reset ends. A
+  // netlist's registers hold random values until a reset has acted.
+  bit in_reset = 1;
 
   // Wake request pattern and its acknowledge one cycle later
   logic wake_sampled = 1'b0;
