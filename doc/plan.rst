@@ -384,8 +384,10 @@ Power
 -----
 
 Followpins on M1 and M2, straps on M5 and M6 (also over the macros' M4 power
-pins) and a mesh on M8 and M9 carry ``VDD`` and ``VSS``. Signals stay on M1 to
-M7. The grid is fed at the chiplet's micro-bumps, with one VDD and one VSS bump
+pins) and a mesh on M8 and M9 carry ``VDD`` and ``VSS``. Each macro has its
+own straps up to M8: M5 every 1.08 um, M6 every 2.7 um and M7 every 4.32 um
+over it, since each lane buffer draws about 9.5 mW within 28 um. The M8 mesh
+is 2.0 um wide at a 5.4 um pitch. Signals stay on M1 to M7. The grid is fed at the chiplet's micro-bumps, with one VDD and one VSS bump
 in each tile of about 30 x 30 um, as source points on the M9 straps. Because
 the block is repeated four times along the die edge, the tile width must be the
 block width divided by a whole number, so that all copies see the bumps at the
@@ -648,7 +650,7 @@ At the outline of run place-2100ba1 (196.182 x 99.360 um) the tile is
 196.182 / 6 = 32.697 um wide and 99.360 / 3 = 33.120 um high. In each tile the VSS bump
 stands at a quarter of the tile width and the VDD bump at three quarters, at
 mid-height. The M9 straps are laid out to match: one VSS and one VDD strap,
-1.6 um wide, under each column of bumps, so the M9 pitch of each net is the
+4.0 um wide, under each column of bumps, so the M9 pitch of each net is the
 tile width. Each bump is taken as a 15 um pad and is fed at three points on
 its strap, at its centre and 5 um above and below. ``flow/scripts/bumps.tcl``
 writes these points from the power grid into ``signoff/lphy.bumps.toml``, and

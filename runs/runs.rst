@@ -178,6 +178,18 @@ before clock tree synthesis and routing.
      - none at global route
      - 0 after detailed route and after each ECO round by the router; 23,431 in signoff's check after the ECO
      - 11,603, 62%
+   * - signoff-aec1c63
+     - 2100ba1, ``make signoff`` on the files of aec1c63 from an empty build folder
+     - finished layout, GDS and full sign-off
+     - 17
+     - 43,547 (9,258)
+     - 59,801 (126,685 with fill, decap and taps)
+     - +22.1 / +114.6 / +2650 at SS, extracted
+     - 0
+     - met at every corner after two ECO rounds
+     - none at global route
+     - 0 after detailed route and after each ECO round by the router; 13 in signoff's check
+     - 11,609, 62%
 
 In run place-2100ba1 the floorplan check failed on the three receive-queue
 macros, whose new ring heads (DR-13) were placed on both sides of them. Run
@@ -246,6 +258,22 @@ under the bumps 4.0 um wide as well (the grid of commit 0362f28),
 1.95% / 1.96%. These figures are estimates, since the macro powers rest on
 their typical-only views.
 
+Run lvs-rect streamed the DEF of run signoff-aec1c63 again with the stream
+script of 2e57c8f, which drew its 12 wire-end stubs as rectangles, and ran
+``signoff run --only lvs`` on that GDS and the run's database: every item
+passes but the stale pending row. The run's own GDS, streamed with the stubs
+dropped, had lost 2 wire ends where the wire before the stub ended with no
+extension.
+
+Run ci-aec1c63 is ``.ci/run`` on a clean clone of aec1c63 with an empty
+``HOME``, which passed in 62.8 minutes at a load of about 12, and run
+ci-7cd3cf7 the same on 7cd3cf7, with the bench of 7d41384, which passed in
+61.7 minutes. Run
+gatesim-7cd3cf7 is ``signoff run --only gatesim -j 4`` with the bench of
+7cd3cf7 on the layout of run signoff-aec1c63: all 20 items (10 tests from
+four start states on the synthesized and the final netlist) pass in 48
+minutes.
+
 Run bench-9970543 is ``signoff run --only bench``, ``--only coverage`` and
 ``--only mutants`` with the bench of 9970543 on the RTL of 3ea9374: all ten
 runs pass in 31.2 s together, coverage is 99.80% of lines and 99.05% of
@@ -254,6 +282,7 @@ branches, and 26 of 30 mutants (18 of 20 in control logic) are caught.
 Records: ``compare_lanes.rst`` (the size setting), ``first_placement.rst``
 (floorplan and placed timing), ``first_clock_tree.rst`` (runs cts-dev6,
 cts-3ea9374 and route-dev), ``first_route.rst`` (run route-319dba3, its own
-checks and its sign-off run), ``second_route.rst`` (run signoff-efc12bc). ``lphy_place.png`` is the placed layout of run place-rxmirror,
+checks and its sign-off run), ``second_route.rst`` (run signoff-efc12bc), ``third_route.rst`` (run
+signoff-aec1c63). ``lphy_place.png`` is the placed layout of run place-rxmirror,
 written by ``flow/scripts/place.tcl`` and reduced to 640 pixels by ``make
 picture``.

@@ -12,64 +12,64 @@ placed instances and 15 register-file macros.
 
 ## Status
 
-The design is routed to GDS and has had two full sign-off runs; it is not
+The design is routed to GDS and has had three full sign-off runs; it is not
 signed off. RTL freeze is declared (see below). Layout and sign-off figures
-come from run signoff-efc12bc, one `make signoff SIGNOFF_ARGS=--record` from
-an empty build folder on the files of commit efc12bc (`runs/second_route.rst`).
-Its ECO left the routing with shorts and spacing markers that the run before
-the ECO did not have; the cause is found and the flow changed after the run
-(see the open list), so its routing, DRC and LVS figures are not those of the
-current flow. Bench figures come from run ci-efc12bc (CI on commit efc12bc).
-All runs are in `runs/runs.rst`. Timing is at SS, TT and FF with the derates
-for OCV and aging and the uncertainties. The macros' timing and power rest on
+come from run signoff-aec1c63, one `make signoff SIGNOFF_ARGS=--record` from
+an empty build folder on the files of commit aec1c63 (`runs/third_route.rst`).
+Two later commits mend what that run found outside the layout: the GDS
+stream (2e57c8f, checked by run lvs-rect on the run's DEF) and the
+gate-level bench (7d41384, checked by run gatesim-7cd3cf7 on the run's
+layout). Bench figures come from the run and from CI (run ci-7cd3cf7). All
+runs are in `runs/runs.rst`. Timing is at SS, TT and FF with the derates for
+OCV and aging and the uncertainties. The macros' timing and power rest on
 their typical-only views, so every slack, power and drop figure that involves
 a macro is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Transmit throughput (`bench_tx_gbps`) | at least 512 Gb/s | 512 | signoff-efc12bc, `test=workload` |
-| Receive throughput (`bench_rx_gbps`) | at least 512 Gb/s | 512 | signoff-efc12bc, `test=workload` |
-| Transmit latency, x32 / x16 | at most 5 cycles | 4 / 5 | signoff-efc12bc, `test=workload`, `test=degrade` |
-| Receive latency, x32 / x16 | at most 5 cycles | 4 / 5 | signoff-efc12bc, `test=workload`, `test=degrade` |
+| Transmit throughput (`bench_tx_gbps`) | at least 512 Gb/s | 512 | signoff-aec1c63, `test=workload` |
+| Receive throughput (`bench_rx_gbps`) | at least 512 Gb/s | 512 | signoff-aec1c63, `test=workload` |
+| Transmit latency, x32 / x16 | at most 5 cycles | 4 / 5 | signoff-aec1c63, `test=workload`, `test=degrade` |
+| Receive latency, x32 / x16 | at most 5 cycles | 4 / 5 | signoff-aec1c63, `test=workload`, `test=degrade` |
 | Bench runs passing | all 10, under 40 s together | 10 of 10; 27.1 s together at a load of about 10 | bench-2b26e07 |
-| Coverage, lines / branches | at least 90% / 90% | 99.81% / 99.11% | signoff-efc12bc |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 18; survivors 1, 4, 7, 13 and 93, 102 in control logic | signoff-efc12bc |
-| Placed WNS `clk_core` / `clk_rx` | -50 ps or better | +80.1 / +145.7 ps (estimate) | signoff-efc12bc, placement |
-| Synthesized cells | about 35,000 (estimate) | 43,547 with 9,258 flops | signoff-efc12bc |
-| Placed instances | about 50,000 (estimate) | 54,101 placed, 59,762 logic instances at the end, at `COMPARE_LANES` 17 | signoff-efc12bc |
+| Coverage, lines / branches | at least 90% / 90% | 99.81% / 99.11% | signoff-aec1c63 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 18; survivors 1, 4, 7, 13 and 93, 102 in control logic | signoff-aec1c63 |
+| Placed WNS `clk_core` / `clk_rx` | -50 ps or better | +80.1 / +145.7 ps (estimate) | signoff-aec1c63, placement |
+| Synthesized cells | about 35,000 (estimate) | 43,547 with 9,258 flops | signoff-aec1c63 |
+| Placed instances | about 50,000 (estimate) | 54,101 placed, 59,801 logic instances at the end, at `COMPARE_LANES` 17 | signoff-aec1c63 |
 | `COMPARE_LANES` | 17 to 34 | 17 (54,720 instances at 34 on earlier RTL) | `runs/compare_lanes.rst` |
-| Starting utilization | 52% | 52.0%, core 194.0 x 97.2 um; 60.9% finished | signoff-efc12bc |
-| Macro pins facing their read capture registers | at least 90% each | 14 of 15 macros; the third receive-queue macro 82.5% (listed miss, `tests/flow/misses`) | signoff-efc12bc |
-| Scan chains | 16, 13 / 2 / 1 by domain | 16, longest 620 flops; every chain shifts in the final netlist | signoff-efc12bc, `make check-scan` |
-| Four-state reset check (DR-3) | no unknown control output | passes on the final netlist | signoff-efc12bc, `make check-gate` |
-| `clk_core` insertion / skew | 350 ps / 80 ps | 363.1 / 102.2 ps with routed parasitics (miss) | signoff-efc12bc, `make check-clock` |
-| Macro clocks early (DR-7) | 20 to 30 ps | 14 of 30 pins inside; 2 outside 10 to 40 ps (miss) | signoff-efc12bc, `make check-clock` |
-| Trunk on M6 and M7 | at least 90% | 76.6% of 722.2 um (miss) | signoff-efc12bc, `make check-trunk` |
-| Global route overflow | none | none | signoff-efc12bc |
-| Detailed route violations | none | 0 after detailed route; 0 by the router after each ECO round, but 23,431 markers in signoff's routing check after the ECO (miss) | signoff-efc12bc |
-| SLVT share | at most 28% | 0% (LVT only) | signoff-efc12bc, `make check-layout` |
-| Sign-off setup, SS / TT / FF | not negative | met in both modes at every corner | signoff-efc12bc |
-| Sign-off hold, SS / TT / FF | not negative | met in both modes at every corner | signoff-efc12bc |
-| Port register clock skew | at most 50 ps from the mean arrival | met | signoff-efc12bc |
-| Slew | at most 120 ps | 2 pins at 120.7 and 120.1 ps (miss) | signoff-efc12bc |
-| Equivalence, final to synthesized netlist | proved | passes | signoff-efc12bc |
-| Gate-level bench | every run passes on both netlists | every run stops at 0.5 ns on `pl_trdy` before the first clock edge (miss) | signoff-efc12bc |
-| LVS | clean | 8 wire ends missing from the GDS (miss); the GDS streamed again by the current stream script passes | signoff-efc12bc, lvs-gdsfix |
-| DRC | clean | V1.M2.EN.2, M2.S.6, M3.S.6 and V1.S.3 markers from the ECO's routes on a 40-of-200-window sample (miss) | signoff-efc12bc |
-| Power | within the limits | passes, 156.4 mW, 111.8 mW of it in the macros (estimate) | signoff-efc12bc |
-| Static IR drop | 2.5% a rail | 10.6% on VDD, 9.8% on VSS at the east edge macro (miss) | signoff-efc12bc |
-| Constraints and taps (`signoff --early`) | pass | sdc, constrained, exceptions, placement pass in both modes | ci-efc12bc |
+| Starting utilization | 52% | 52.0%, core 194.0 x 97.2 um; 60.9% finished | signoff-aec1c63 |
+| Macro pins facing their read capture registers | at least 90% each | 14 of 15 macros; the third receive-queue macro 82.5% (listed miss, `tests/flow/misses`) | signoff-aec1c63 |
+| Scan chains | 16, 13 / 2 / 1 by domain | 16, longest 620 flops; every chain shifts in the final netlist | signoff-aec1c63, `make check-scan` |
+| Four-state reset check (DR-3) | no unknown control output | passes on the final netlist | signoff-aec1c63, `make check-gate` |
+| `clk_core` insertion / skew | 350 ps / 80 ps | 360.9 / 98.1 ps with routed parasitics (miss) | signoff-aec1c63, `make check-clock` |
+| Macro clocks early (DR-7) | 20 to 30 ps | 12 of 30 pins inside, all 30 within 10 to 40 ps (miss) | signoff-aec1c63, `make check-clock` |
+| Trunk on M6 and M7 | at least 90% | 76.3% of 729.4 um (miss) | signoff-aec1c63, `make check-trunk` |
+| Global route overflow | none | none | signoff-aec1c63 |
+| Detailed route violations | none | 0 after detailed route and after each ECO round by the router; 13 spacing markers in signoff's routing check (miss) | signoff-aec1c63 |
+| SLVT share | at most 28% | 0% (LVT only) | signoff-aec1c63, `make check-layout` |
+| Sign-off setup, SS / TT / FF | not negative | met in both modes at every corner, +22.1 ps at worst | signoff-aec1c63 |
+| Sign-off hold, SS / TT / FF | not negative | met in both modes at every corner, +3.3 ps at worst | signoff-aec1c63 |
+| Port register clock skew | at most 50 ps from the mean arrival | 34.0 ps at worst | signoff-aec1c63 |
+| Slew | at most 120 ps | met | signoff-aec1c63 |
+| Equivalence, final to synthesized netlist | proved | passes | signoff-aec1c63 |
+| Gate-level bench | every run passes on both netlists | every run stopped at 0.5 ns with the bench of the run; all 80 pass with the bench of 7d41384 | signoff-aec1c63, gatesim-7cd3cf7 |
+| LVS | clean | 2 wire ends missing from the run's GDS; the GDS streamed again by the current stream script passes | signoff-aec1c63, lvs-rect |
+| DRC | clean | no marker outside the classes that stock blocks break, on a 40-of-200-window sample; the 2 wire ends as for LVS | signoff-aec1c63 |
+| Power | within the limits | passes, 156.6 mW, 111.8 mW of it in the macros (estimate) | signoff-aec1c63 |
+| Static IR drop | 2.5% a rail | 1.72% on VDD, 1.82% on VSS (estimate) | signoff-aec1c63 |
+| Constraints and taps (`signoff --early`) | pass | sdc, constrained, exceptions, placement pass in both modes | ci-7cd3cf7 |
 
 ## RTL freeze
 
 The RTL is frozen at commit 2100ba1, the RTL of every run above. The outline
 that 52% starting utilization gave is a die of 196.182 x 99.360 um
 (19,492.6 um2) with a core of 194.022 x 97.200 um. A later RTL change needs a
-reason from a report, a review or a failing test. Two findings are candidates:
-the reset status after a pulse with `clk_rx` stopped (failing test
-`design.stopped_clock`). The gate-level bench's stop on `pl_trdy` at the first
-clock edge lies in the bench, which checks before it applies reset. Setup is
-met at every corner, so timing calls for no change.
+reason from a report, a review or a failing test. One finding calls for a
+change: the reset status after a pulse with `clk_rx` stopped (failing test
+`design.stopped_clock`). Branch rsfix holds that change, which the test then
+passes; it has not been through the flow. Setup is met at every corner, so
+timing calls for no change.
 
 ## What is closed and what is open
 
@@ -89,59 +89,55 @@ Closed:
   receive, sideband, training and the reset-edge test), frozen at 2100ba1.
 - The top-level bench: ten runs that pass in 27 s together, with directed
   cases for DR-1 to DR-18, the pl_cfg order of an adapter message and a
-  completion ready together, coverage and mutants, all in CI.
+  completion ready together, coverage and mutants, all in CI. It passes on
+  the synthesized and the final netlist with random start values.
 - Constraints for `func` and `shift`, and the flow from synthesis to GDS:
   scan stitching, the designed clock trees, global and detailed routing, a
-  scripted ECO, fill and the GDS stream. Detailed routing converges to no
-  violation in 40 to 52 minutes on eight threads.
+  scripted ECO in rounds of their own sessions, fill and the GDS stream.
+  Detailed routing converges to no violation in 52 to 61 minutes on eight
+  threads.
+- The power grid: straps up to M8 over each macro and a dense M8 mesh. The
+  static drop is 1.72% and 1.82% with the sources at the bumps (estimate).
 - The views for chip integration: a netlist with the RTL's bus ports, the
   abstract, and SS and FF timing models, each corner in a session of its own.
 - Sign-off's crossing and structure checks: every crossing and reset has a
   `[[crossing]]` entry and every constant output an `[[allow]]` entry, each
   with its reason.
-- In run signoff-efc12bc, setup, hold, port skew, equivalence, power,
-  crossings, structure, clocks and the scan and four-state simulations of
-  the final netlist pass, and `runs/signoff.csv` holds its figures.
+- In run signoff-aec1c63, setup, hold, slew, port skew, equivalence, power,
+  IR drop, crossings, structure, clocks and the scan and four-state
+  simulations of the final netlist pass, the DRC sample has no marker that
+  stock blocks do not share, and `runs/signoff.csv` holds its figures.
 
 Open (each stands in `signoff/pending` or `tests/flow/misses` with its
 figure):
 
-- The ECO of run signoff-efc12bc ran its three rounds of repair and route in
-  one session. Its second and third detailed routes wrote wires that short
-  to cells moved since the first: signoff's routing check finds 23,431
-  markers and the DRC sample 15,041, where the routed
-  database before the ECO had none in a sampled box and the one-round ECO of
-  run route-319dba3 had 5. The ECO now runs each round in a session of its
-  own. On the run's routed database (run eco-rounds) it gave the same rounds
-  and slack (hold +5.0 ps, setup +36.7 ps, 126,655 instances), and the same
-  box held 1 marker after round 2. No full sign-off has run on it yet.
-- Two pins exceed the 120 ps slew limit by 0.7 and 0.1 ps, which the ECO's
-  repair leaves as they are.
-- The GDS of the run lost 8 wire ends where KLayout's DEF reader joined
-  the router's 3 to 9 nm end stubs into the wire before them. The stream
-  script now drops those stubs, and a GDS streamed again from the run's DEF
-  passes signoff's LVS (run lvs-gdsfix).
+- Signoff's routing check finds 13 spacing markers that the router did not
+  report: 12 on M6 between the `clk_core` trunk net, which has a non-default
+  rule, and nets of buffers that the first ECO round put halfway along wires
+  beside it, and 1 on M7 beside the `clk_rx` root net.
+- The ECO's first round split 64 wires over the slew limit where 2 needed it,
+  since nets that `repair_design` had changed still carried stale extracted
+  parasitics. Branch eco2 splits only unchanged nets; it has not run in a
+  full flow.
 - The `clk_core` tree misses its insertion and skew limits with routed
-  parasitics (363.1 and 102.2 ps, against 390.2 and 128.2 before the clock
-  stage balanced on legalized timing), 16 macro clock pins lie outside the
-  DR-7 window, and the trunk is 76.6% on M6 and M7. The clock stage balances
-  on an M6 estimate of the leaf wires, which run on M2 to M4.
-- The gate-level bench stops every run at 0.5 ns: `pl_trdy` reads high outside
-  Active at the first clock edge. The bench's adapter model starts with its
-  reset flag clear and checks that edge before the bench applies reset, while
-  the netlist's registers, the reset synchronizer's among them, still hold
-  their random start values.
-- Static IR drop is 10.6% on VDD and 9.8% on VSS against 2.5%, worst at the
-  edge lane-buffer macro on the east edge, with sources at the 54 bumps of
-  `signoff/lphy.bumps.toml`.
+  parasitics (360.9 and 98.1 ps), 18 macro clock pins lie outside the DR-7
+  window, and the trunk is 76.3% on M6 and M7, where global routing dropped
+  the rule of one tap net. Branch clk5 keeps the trunk buffers clear of the
+  macros, moves each clock gate to the tap nearest its registers and sizes
+  the gate roots by trial. At global route it reads 315.3 ps and 77.0 ps,
+  and the trunk's guides lie wholly on M6 and M7, with one macro clock pin
+  40.5 ps early. It has not run through detailed routing.
 - After a pulse on `rst_rx_n` while `clk_rx` is stopped, the status of
   `lphy_reset_sync` reads released at the first and second `clk_rx` edges,
   though the synchronized reset asserts only at the second and releases at
   the fourth. This breaks the rule of the Clocks and resets section that no
   domain is seen out of reset before its registers are. The test
   `design.stopped_clock` of `tests/resets/run.sh` shows it and stands in
-  `tests/resets/misses`. It is the first candidate for a change after RTL
-  freeze.
+  `tests/resets/misses`. The change on branch rsfix mends it.
+- A change of `test_mode` at a `clk_core` edge can pulse the receive reset
+  through the reset multiplexer for an instant, as the synthesized netlist
+  showed in zero-delay simulation. `test_mode` is a static mode pin; the
+  bench changes it away from the edge.
 - Mutant survivors 93 and 102 in control logic have no test (the control bar
   passes without them); survivors 1, 4, 7 and 13 are explained in the bench
   section of `doc/verification.rst`.
