@@ -31,12 +31,14 @@ module lphy_reset_sync (
     stage_sync <= {stage_sync[0], stage[1]};
   end
 
-  // Clear the status at once and release it after the domain
+  // Clear the status at once and release it after the domain. The second
+  // synchronizer stage has no reset, so after a pulse with the clock stopped
+  // it still holds the old release: the status waits for the reset stage too.
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
       stage_status <= 1'b0;
     end else begin
-      stage_status <= stage_sync[1];
+      stage_status <= stage_sync[1] && stage[1];
     end
   end
 
