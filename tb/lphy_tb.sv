@@ -2551,25 +2551,47 @@ module lphy_tb;
     if (pl_state_sts != RDI_LINKERROR) fail("lp_linkerror with Active requested left TRAINERROR");
   endtask
 
-  // Run the test named by the plusargs
+  // Run the test named by the plusargs. Each test has an initial block of its own, because Verilator inlines
+  // every task into the block that calls it, and a single block that called every test took over ten minutes
+  // to compile. The protocol test runs power and then errors.
+  bit test_done = 0;
+  bit power_done = 0;
+
+  initial begin wait (settings_ready); if (test_name == "workload") begin test_workload(); test_done = 1; end end
+  initial begin wait (settings_ready); if (test_name == "repair") begin test_repair(); test_done = 1; end end
+  initial begin wait (settings_ready); if (test_name == "degrade") begin test_degrade(); test_done = 1; end end
+  initial begin wait (settings_ready); if (test_name == "resets") begin test_resets(); test_done = 1; end end
+  initial begin wait (settings_ready); if (test_name == "bursts") begin test_bursts(); test_done = 1; end end
+  initial begin wait (settings_ready); if (test_name == "registers") begin test_registers(); test_done = 1; end end
+  initial begin wait (settings_ready); if (test_name == "sideband") begin test_sideband(); test_done = 1; end end
+
   initial begin
     wait (settings_ready);
-    case (test_name)
-      "workload": test_workload();
-      "repair": test_repair();
-      "degrade": test_degrade();
-      "resets": test_resets();
-      "bursts": test_bursts();
-      "registers": test_registers();
-      "sideband": test_sideband();
-      "power": test_power();
-      "errors": test_errors();
-      "protocol": begin
-        test_power();
-        test_errors();
-      end
-      default: fail({"unknown test ", test_name});
-    endcase
+    if (test_name inside {"power", "protocol"}) begin
+      test_power();
+      power_done = 1;
+      if (test_name == "power") test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (settings_ready);
+    if (test_name inside {"errors", "protocol"}) begin
+      if (test_name == "protocol") wait (power_done);
+      test_errors();
+      test_done = 1;
+    end
+  end
+
+  // End the run once its test is done
+  initial begin
+    wait (settings_ready);
+    if (test_name inside {"workload", "repair", "degrade", "resets", "bursts", "registers", "sideband", "power", "errors",
+                          "protocol"}) begin
+      wait (test_done);
+    end else begin
+      fail({"unknown test ", test_name});
+    end
     finish_run();
   end
 
