@@ -89,7 +89,7 @@ puts "Upsized [upsize_clock_buffers 50.0 3] clock buffers for slew"
 set delay_buffers [balance_gates $core_taps 16.0 50.0 4]
 puts "Kept $delay_buffers delay buffers to balance the clk_core gates"
 
-# Lock the balanced tree until the stage ends. The macro clocks and the hold buffers
+# Lock the balanced tree. The macro clocks and the hold buffers
 # crowd the cells beside the taps, and moving a gate or its delay buffers by 10 um
 # shifts its registers by up to 20 ps after the tree was balanced.
 set locked [lock_clock_cells]
@@ -117,14 +117,13 @@ set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 
-# Legalize and connect the new cells' supplies, with the macro clock cells locked too
+# Legalize and connect the new cells' supplies, with the macro clock cells locked too.
+# The clock cells stay locked through routing and the ECO, since the later legalizations
+# would otherwise move them beside the new repair buffers and undo the balance.
 set locked [concat $locked [lock_clock_cells]]
 global_connect
 detailed_placement
 optimize_mirroring
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -5,6 +5,10 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_centre_buffer BUFx16f_ASAP7_75t_L
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_trunk_span 160.0
+
+# Keep the trunk buffers 5 um clear of the macros, whose own M5 to M7 straps leave the
+# trunk rule no room there, so that the global router keeps the rule on their nets
+set clock_trunk_clearance 5.0
 set trunk_nets {}
 
 proc microns {value} {
@@ -16,15 +20,105 @@ proc iterm_location {iterm} {
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# Place a clock gate at the mean of the registers it clocks, through buffers and gates
+# below it, and any other load at its pin. A gate is then split to the tap nearest its
+# registers rather than to the one nearest the gate.
+proc load_location {iterm} {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    return [iterm_location $iterm]
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  set pending [list $inst]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach output [$current getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set master [[$load getInst] getMaster]
+        if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+          lappend pending [$load getInst]
+        } elseif {![$master isBlock]} {
+          lassign [iterm_location $load] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          incr count
+        }
+      }
+    }
+  }
+  if {$count == 0} {
+    return [iterm_location $iterm]
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
 proc iterm_pin {iterm} {
   return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
+# Move a point out of every macro's box grown by a margin, to the nearest side that
+# is clear of them all and inside the core; return the point
+proc clear_of_macros {x y margin} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set limits [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[microns [$box xMin]] - $margin}] [expr {[microns [$box yMin]] - $margin}] \
+        [expr {[microns [$box xMax]] + $margin}] [expr {[microns [$box yMax]] + $margin}]]
+    }
+  }
+  set best [list $x $y]
+  set best_distance ""
+  set pending [list [list $x $y]]
+  for {set step 0} {$step < 3 && [llength $pending]} {incr step} {
+    set next {}
+    foreach point $pending {
+      lassign $point px py
+      set inside {}
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$px > $x0 && $px < $x1 && $py > $y0 && $py < $y1} {
+          set inside $box
+          break
+        }
+      }
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$inside eq ""} {
+        lassign $limits cx0 cy0 cx1 cy1
+        if {$px >= $cx0 && $px <= $cx1 && $py >= $cy0 && $py <= $cy1 && ($best_distance eq "" || $distance < $best_distance)} {
+          set best $point
+          set best_distance $distance
+        }
+        continue
+      }
+      lassign $inside x0 y0 x1 y1
+      lappend next [list $x0 $py] [list $x1 $py] [list $px $y0] [list $px $y1]
+    }
+    set pending $next
+  }
+  return $best
+}
+
 # Insert a clock buffer at a point, driving the given loads of a net; return the new net
-proc insert_clock_buffer {net iterms name x y {master ""}} {
+proc insert_clock_buffer {net iterms name x y {master ""} {clearance 0.0}} {
   global clock_trunk_buffer
   if {$master eq ""} {
     set master $clock_trunk_buffer
+  }
+  if {$clearance > 0.0} {
+    lassign [clear_of_macros $x $y $clearance] x y
   }
   set pins {}
   foreach iterm $iterms {
@@ -68,7 +162,7 @@ proc detach_macro_clocks {} {
 # centre of each half where the level is buffered, else a bare wire; return the
 # nets that the last level drives, the taps
 proc split_branch {net iterms box levels name} {
-  global trunk_nets
+  global trunk_nets clock_trunk_clearance
   if {![llength $levels]} {
     return [list $net]
   }
@@ -86,7 +180,7 @@ proc split_branch {net iterms box levels name} {
   }
   set parts [dict create west {} east {} south {} north {}]
   foreach iterm $iterms {
-    lassign [iterm_location $iterm] x y
+    lassign [load_location $iterm] x y
     set value [expr {$axis eq "x" ? $x : $y}]
     if {$value < $middle} {
       dict lappend parts [lindex $halves 0] $iterm
@@ -103,7 +197,7 @@ proc split_branch {net iterms box levels name} {
     lassign $half hx0 hy0 hx1 hy1
     set child $net
     if {$buffered} {
-      set child [insert_clock_buffer $net $loads ${name}_$side [expr {($hx0 + $hx1) / 2.0}] [expr {($hy0 + $hy1) / 2.0}]]
+      set child [insert_clock_buffer $net $loads ${name}_$side [expr {($hx0 + $hx1) / 2.0}] [expr {($hy0 + $hy1) / 2.0}] "" $clock_trunk_clearance]
     }
     foreach tap [split_branch $child $loads $half [lrange $levels 1 end] ${name}_$side] {
       if {$tap ni $taps} {
@@ -118,7 +212,7 @@ proc split_branch {net iterms box levels name} {
 # of its registers (first along the pin's edge), and a tree of halves from there.
 # Return the tap nets.
 proc build_trunk {clock levels} {
-  global clock_trunk_span trunk_nets clock_root_buffer clock_centre_buffer
+  global clock_trunk_span trunk_nets clock_root_buffer clock_centre_buffer clock_trunk_clearance
   set block [ord::get_db_block]
   set bterm [$block findBTerm $clock]
   set net [$bterm getNet]
@@ -139,7 +233,7 @@ proc build_trunk {clock levels} {
   set xs {}
   set ys {}
   foreach iterm $iterms {
-    lassign [iterm_location $iterm] x y
+    lassign [load_location $iterm] x y
     lappend xs $x
     lappend ys $y
   }
@@ -148,7 +242,7 @@ proc build_trunk {clock levels} {
   set centre_y [expr {([lindex $box 1] + [lindex $box 3]) / 2.0}]
 
   # Place the root buffer at the pin
-  set current [insert_clock_buffer $clock $iterms ${clock}_root $root_x $root_y $clock_root_buffer]
+  set current [insert_clock_buffer $clock $iterms ${clock}_root $root_x $root_y $clock_root_buffer $clock_trunk_clearance]
 
   # Place repeaters along the L, first leg along the edge of the pin
   set first [expr {abs($centre_x - $root_x)}]
@@ -165,12 +259,12 @@ proc build_trunk {clock levels} {
       set y [expr {$root_y + ($centre_y > $root_y ? 1 : -1) * ($distance - $first)}]
     }
     lappend trunk_nets $current
-    set current [insert_clock_buffer $current $iterms ${clock}_trunk_$index $x $y]
+    set current [insert_clock_buffer $current $iterms ${clock}_trunk_$index $x $y "" $clock_trunk_clearance]
   }
 
   # Place the centre buffer and split from there
   lappend trunk_nets $current
-  set current [insert_clock_buffer $current $iterms ${clock}_centre $centre_x $centre_y $clock_centre_buffer]
+  set current [insert_clock_buffer $current $iterms ${clock}_centre $centre_x $centre_y $clock_centre_buffer $clock_trunk_clearance]
   return [split_branch $current $iterms $box $levels ${clock}_tap]
 }
 

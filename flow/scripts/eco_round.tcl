@@ -50,10 +50,28 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 
+# Tell whether a net keeps the pins and cells it was routed with. A net that the repair
+# changed still carries its old extracted parasitics, so its slew reads wrong until the
+# next round routes and extracts it again.
+proc routed_as_before {net} {
+  global cells_before pins_before
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+      return 0
+    }
+    lappend pins $name/[[$iterm getMTerm] getName]
+  }
+  return [expr {[dict exists $pins_before [$net getName]] && [dict get $pins_before [$net getName]] eq [lsort $pins]}]
+}
+
 # Split the wires that stay over the slew limit
 # repair_design judges a net on its global-route estimate, which can read under the limit
 # where the extracted wire of 40 um or more reads just over it. A buffer halfway along the
-# wire, driving only the load that fails, quarters that wire's delay to it.
+# wire, driving only the load that fails, quarters that wire's delay to it. Only nets that
+# the repair left as routed are split.
 set slew_buffer_cell BUFx4_ASAP7_75t_L
 utl::teeStringBegin
 report_check_types -max_slew -violators -verbose
@@ -66,7 +84,7 @@ foreach {line name} [regexp -all -inline -line {^Pin (\S+) [\^v] } $slew_report]
   }
   set net [get_nets -of_objects $load]
   set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
-  if {$driver eq ""} {
+  if {$driver eq "" || ![routed_as_before [sta::sta_to_db_net $net]]} {
     continue
   }
   set load_xy [[sta::sta_to_db_pin $load] getAvgXY]
