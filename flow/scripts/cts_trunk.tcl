@@ -20,47 +20,6 @@ proc iterm_location {iterm} {
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# Place a clock gate at the mean of the registers it clocks, through buffers and gates
-# below it, and any other load at its pin. A gate is then split to the tap nearest its
-# registers rather than to the one nearest the gate.
-proc load_location {iterm} {
-  set inst [$iterm getInst]
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    return [iterm_location $iterm]
-  }
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
-  set pending [list $inst]
-  while {[llength $pending]} {
-    set current [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach output [$current getITerms] {
-      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-        continue
-      }
-      foreach load [[$output getNet] getITerms] {
-        if {![$load isInputSignal]} {
-          continue
-        }
-        set master [[$load getInst] getMaster]
-        if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
-          lappend pending [$load getInst]
-        } elseif {![$master isBlock]} {
-          lassign [iterm_location $load] x y
-          set sum_x [expr {$sum_x + $x}]
-          set sum_y [expr {$sum_y + $y}]
-          incr count
-        }
-      }
-    }
-  }
-  if {$count == 0} {
-    return [iterm_location $iterm]
-  }
-  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-}
-
 proc iterm_pin {iterm} {
   return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
@@ -180,7 +139,7 @@ proc split_branch {net iterms box levels name} {
   }
   set parts [dict create west {} east {} south {} north {}]
   foreach iterm $iterms {
-    lassign [load_location $iterm] x y
+    lassign [iterm_location $iterm] x y
     set value [expr {$axis eq "x" ? $x : $y}]
     if {$value < $middle} {
       dict lappend parts [lindex $halves 0] $iterm
@@ -233,7 +192,7 @@ proc build_trunk {clock levels} {
   set xs {}
   set ys {}
   foreach iterm $iterms {
-    lassign [load_location $iterm] x y
+    lassign [iterm_location $iterm] x y
     lappend xs $x
     lappend ys $y
   }
