@@ -20,15 +20,20 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_lay
 
 # Make the rule of the trunk nets, triple width and double spacing on the trunk layers.
 # The deck forbids M6 and M7 wires whose width is an even multiple of the minimum
-# (M6.W.3, M7.W.3), so double width is not drawable there.
-set doubled {}
-set tripled {}
-foreach layer $clock_trunk_layers {
-  set minimum [expr {double([[[[ord::get_db] getTech] findLayer $layer] getWidth]) / [$block getDbUnitsPerMicron]}]
-  lappend doubled $layer [expr {2.0 * $minimum}]
-  lappend tripled $layer [expr {3.0 * $minimum}]
+# (M6.W.3, M7.W.3), so double width is not drawable there. A triple-width wire needs
+# the spacing table's wide spacing (72 nm), more than double the minimum (64 nm), and
+# the router takes the rule's spacing in place of the table's, so the rule takes the
+# larger of the two.
+set spacings {}
+set widths {}
+foreach name $clock_trunk_layers {
+  set layer [[[ord::get_db] getTech] findLayer $name]
+  set width [expr {3 * [$layer getWidth]}]
+  set spacing [expr {max(2 * [$layer getSpacing], [$layer getSpacing $width 0])}]
+  lappend spacings $name [expr {double($spacing) / [$block getDbUnitsPerMicron]}]
+  lappend widths $name [expr {double($width) / [$block getDbUnitsPerMicron]}]
 }
-create_ndr -name clock_trunk -spacing $doubled -width $tripled
+create_ndr -name clock_trunk -spacing $spacings -width $widths
 
 # Take the macro clock pins off the tree, to be hung back early once it is built
 set macro_clocks [detach_macro_clocks]
