@@ -6,6 +6,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 model=${1:-$here/training.m}
 out=${MODEL_OUT:-$here/../../build/train/murphi}
 limit=${MODEL_TIME_LIMIT:-240}
+threads=${MODEL_THREADS:-2}
 mkdir -p "$out"
 failed=0
 
@@ -23,7 +24,10 @@ configure() {
       sed -i "/-- needs $constant\$/d" "$out/$name.m"
     fi
   done
-  rumur --threads 2 --deadlock-detection stuck --output "$out/$name.c" "$out/$name.m"
+  # Keep the state set unpacked and sized for the largest configuration up front,
+  # because packing and regrowing it slow the check and every configuration fits
+  rumur --threads "$threads" --deadlock-detection stuck --pack-state off --set-capacity 268435456 \
+    --output "$out/$name.c" "$out/$name.m"
   gcc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread
 }
 

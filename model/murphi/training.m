@@ -19,7 +19,9 @@ const
   RING_REQUEST: 2;
 
 type
-  die_t: 0..1;
+  -- The dies are a scalarset, so that a state and its mirror with the dies swapped
+  -- are checked once
+  die_t: scalarset(2);
   ring_t: 0..2;
   credit_t: 0..CREDITS;
   queue_count_t: 0..QUEUE_DEPTH;
@@ -54,7 +56,8 @@ type
 
   sb_state_t: enum { FLUSH, QUIET, WAIT, LOADED, DONE };
 
-  lt_t: enum { LT_RESET, LT_SBINIT, LT_LANEID, LT_LINKINIT,
+  -- RESET allows exactly what SBINIT allows, so it is folded into SBINIT
+  lt_t: enum { LT_SBINIT, LT_LANEID, LT_LINKINIT,
                LT_ACTIVE, LT_L1, LT_L2, LT_RETRAIN, LT_TRAINERROR };
 
   phase_t: enum { RUN, STALL, PM_WAIT };
@@ -301,7 +304,12 @@ end;
 
 function other(x: die_t): die_t;
 begin
-  return 1 - x;
+  for y: die_t do
+    if y != x then
+      return y;
+    endif;
+  endfor;
+  error "no other die";
 end;
 
 -- Wire operations
@@ -430,7 +438,7 @@ end;
 procedure enter_reset(x: die_t);
 begin
   alias d: die[x] do
-    enter(x, LT_RESET);
+    enter(x, LT_SBINIT);
     undefine d.out_req;
     undefine d.out_rsp;
     d.out_error := false;
@@ -500,7 +508,7 @@ begin
       return;
     endif;
 
-    assert d.lt != LT_RESET & d.lt != LT_SBINIT "message delivered before SBINIT completed";
+    assert d.lt != LT_SBINIT "message delivered before SBINIT completed";
 
     if m.kind = TRAIN_REQ & m.sub = S_ERROR then
       enter_error(x, false);
@@ -679,7 +687,7 @@ startstate "power-up"
     die[x].lp := LP_NOP;
     die[x].remote_busy := false;
     sb_restart(x);
-    enter(x, LT_RESET);
+    enter(x, LT_SBINIT);
   endfor;
   for x: die_t do
     die[x].unaware := false;
@@ -698,7 +706,7 @@ ruleset x: die_t do
   -- Sideband handshake
 
   rule "flush complete"
-    die[x].sb = FLUSH & !die[x].in_reset & (die[x].lt = LT_RESET | die[x].lt = LT_SBINIT)
+    die[x].sb = FLUSH & !die[x].in_reset & die[x].lt = LT_SBINIT
   ==>
   begin
     die[x].sb := QUIET;
@@ -804,7 +812,7 @@ ruleset x: die_t do
   ruleset r: ring_t do
     rule "deliver to training"
       die[x].rx_count[r] > 0 & (rx_head_kind(x, r) = TRAIN_REQ | rx_head_kind(x, r) = TRAIN_RSP)
-      & die[x].sb = DONE & die[x].lt != LT_RESET & die[x].lt != LT_SBINIT
+      & die[x].sb = DONE & die[x].lt != LT_SBINIT
     ==>
     var m: entry_t;
     begin
@@ -879,13 +887,6 @@ ruleset x: die_t do
 
   -- Training state machine
 
-  rule "RESET ends"
-    die[x].lt = LT_RESET
-  ==>
-  begin
-    enter(x, LT_SBINIT);
-  end;
-
   -- LANEID at 0 leaves MBINIT_LANEID out after SBINIT
   rule "SBINIT ends"
     die[x].lt = LT_SBINIT & die[x].sb = DONE
@@ -899,7 +900,7 @@ ruleset x: die_t do
   end;
 
   rule "sbinit_done falls"
-    die[x].lt != LT_RESET & die[x].lt != LT_SBINIT & die[x].lt != LT_TRAINERROR
+    die[x].lt != LT_SBINIT & die[x].lt != LT_TRAINERROR
     & die[x].sb != DONE
   ==>
   begin
@@ -1029,58 +1030,65 @@ ruleset x: die_t do
 
 end;
 
--- Adapters agree on a power state over their own messages, then both request it
-ruleset first: 0..1; second: 0..1 do
-  rule "adapters request PM"
-    pm_left > 0
-    & die[0].lt = LT_ACTIVE & die[0].phase = RUN & die[0].lp = LP_ACTIVE
-    & die[1].lt = LT_ACTIVE & die[1].phase = RUN & die[1].lp = LP_ACTIVE
-  ==>
-  begin
-    cover !die[0].tx_live | !die[1].tx_live "PM requested before the transmit side started"; -- needs PM_BUDGET
-    pm_left := pm_left - 1;
-    die[0].lp := (first = 0) ? LP_L1 : LP_L2;
-    die[1].lp := (second = 0) ? LP_L1 : LP_L2;
+-- Both dies in ACTIVE with their transmit sides started
+function link_up(): boolean;
+begin
+  return forall x: die_t do
+    die[x].lt = LT_ACTIVE & die[x].phase = RUN & die[x].tx_live
   end;
 end;
 
--- One reset of one domain on die 0, with or without a message cut short on its wire
-ruleset cut: boolean do
-  rule "clk_sb reset asserted"
-    resets_left > 0 & !die[0].in_reset
+-- Adapters agree on a power state over their own messages, then both request it
+ruleset x: die_t; own_l2: boolean; partner_l2: boolean do
+  rule "adapters request PM"
+    pm_left > 0
+    & forall y: die_t do die[y].lt = LT_ACTIVE & die[y].phase = RUN & die[y].lp = LP_ACTIVE end
+  ==>
+  begin
+    cover exists y: die_t do !die[y].tx_live end "PM requested before the transmit side started"; -- needs PM_BUDGET
+    pm_left := pm_left - 1;
+    die[x].lp := own_l2 ? LP_L2 : LP_L1;
+    die[other(x)].lp := partner_l2 ? LP_L2 : LP_L1;
+  end;
+end;
+
+-- One reset of one domain on one die, with or without a message cut short on its wire
+ruleset x: die_t do
+  ruleset cut: boolean do
+    rule "clk_sb reset asserted"
+      resets_left > 0 & !die[x].in_reset
+    ==>
+    begin
+      resets_left := resets_left - 1;
+      die[x].in_reset := true;
+      if cut & wire[x].count > 0 then
+        cover true "message cut short by reset"; -- needs RESET_BUDGET
+        wire[x].count := wire[x].count - 1;
+        undefine wire[x].slot[wire[x].count];
+      endif;
+      sb_restart(x);
+    end;
+  end;
+
+  rule "clk_sb reset released"
+    die[x].in_reset
+  ==>
+  begin
+    die[x].in_reset := false;
+  end;
+
+  rule "clk_core reset"
+    resets_left > 0 & !die[x].in_reset
   ==>
   begin
     resets_left := resets_left - 1;
-    die[0].in_reset := true;
-    if cut & wire[0].count > 0 then
-      cover true "message cut short by reset"; -- needs RESET_BUDGET
-      wire[0].count := wire[0].count - 1;
-      undefine wire[0].slot[wire[0].count];
-    endif;
-    sb_restart(0);
+    enter_reset(x);
+    sb_restart(x);
   end;
 end;
 
-rule "clk_sb reset released"
-  die[0].in_reset
-==>
-begin
-  die[0].in_reset := false;
-end;
-
-rule "clk_core reset"
-  resets_left > 0 & !die[0].in_reset
-==>
-begin
-  resets_left := resets_left - 1;
-  enter_reset(0);
-  sb_restart(0);
-end;
-
 rule "link idle"
-  die[0].lt = LT_ACTIVE & die[0].phase = RUN & die[1].lt = LT_ACTIVE & die[1].phase = RUN
-  & die[0].tx_live & die[1].tx_live
-  & wire[0].count = 0 & wire[1].count = 0
+  link_up() & forall x: die_t do wire[x].count = 0 end
 ==>
 begin
 end;
@@ -1108,22 +1116,20 @@ begin
 end;
 
 invariant "credits conserved"
-  (die[0].sb = DONE & die[1].sb = DONE & !die[0].unaware & !die[1].unaware
-   & !stale_in_flight(0) & !stale_in_flight(1))
+  (forall x: die_t do die[x].sb = DONE & !die[x].unaware & !stale_in_flight(x) end)
   -> forall x: die_t do forall r: ring_t do credits_balance(x, r) end end;
 
 invariant "both dies agree on L1 or L2"
-  (die[0].lt = LT_L2 -> die[1].lt != LT_L1) & (die[1].lt = LT_L2 -> die[0].lt != LT_L1);
+  forall x: die_t do die[x].lt = LT_L2 -> die[other(x)].lt != LT_L1 end;
 
-cover "receive queue full" die[0].rx_count[RING_TRAIN] = QUEUE_DEPTH | die[1].rx_count[RING_TRAIN] = QUEUE_DEPTH;
+cover "receive queue full" exists x: die_t do die[x].rx_count[RING_TRAIN] = QUEUE_DEPTH end;
 cover "sender out of credits with a message queued" exists x: die_t do die[x].send_credits[RING_TRAIN] = 0 & die[x].tx_count[RING_TRAIN] > 0 end;
-cover "both dies in L2" die[0].lt = LT_L2 & die[1].lt = LT_L2; -- needs PM_BUDGET
-cover "both dies in TRAINERROR" die[0].lt = LT_TRAINERROR & die[1].lt = LT_TRAINERROR; -- needs TIMEOUT_BUDGET
-cover "one die in SBINIT while the other is in ACTIVE" (die[0].lt = LT_SBINIT & die[1].lt = LT_ACTIVE) | (die[1].lt = LT_SBINIT & die[0].lt = LT_ACTIVE); -- needs RESET_BUDGET
+cover "both dies in L2" forall x: die_t do die[x].lt = LT_L2 end; -- needs PM_BUDGET
+cover "both dies in TRAINERROR" forall x: die_t do die[x].lt = LT_TRAINERROR end; -- needs TIMEOUT_BUDGET
+cover "one die in SBINIT while the other is in ACTIVE" exists x: die_t do die[x].lt = LT_SBINIT & die[other(x)].lt = LT_ACTIVE end; -- needs RESET_BUDGET
 
 liveness "link can always come up"
-  die[0].lt = LT_ACTIVE & die[0].phase = RUN & die[1].lt = LT_ACTIVE & die[1].phase = RUN
-  & die[0].tx_live & die[1].tx_live;
+  link_up();
 
 -- Register traffic
 
@@ -1142,4 +1148,4 @@ cover "completion waits while training receives" exists x: die_t do die[x].rx_co
 cover "training request waits beside queued reads" exists x: die_t do !isundefined(die[x].out_req) & die[x].tx_count[ring_of(CFG_RD)] > 0 & die[x].sb = DONE end; -- needs READ_LIMIT
 
 liveness "register reads can always complete"
-  reads_open[0] = 0 & reads_open[1] = 0;
+  forall x: die_t do reads_open[x] = 0 end;
