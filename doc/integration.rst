@@ -2,68 +2,85 @@ Hornero-LPHY integration notes
 ==============================
 
 Hornero-LPHY (level ``lphy``, top module ``lphy_top``) is a hard block of
-about 184 x 92 um at the first estimate. The chiplet carries four copies of it
-along the die-to-die edge, each with its die-to-die adapter abutting on the
-north edge and its electrical PHY on the south edge. The ports are specified
-in the Hornero-LPHY interface specification, and the design behind them in the
-Hornero-LPHY plan.
+196.182 x 99.360 um. The chiplet carries four copies of it along the
+die-to-die edge. Each copy has its die-to-die adapter abutting on the north
+edge and its electrical PHY on the south edge, and takes ``clk_core`` from the
+die's clock spine at its north-east corner. The ports are specified in the
+Hornero-LPHY interface specification, and the design behind them in the
+Hornero-LPHY plan. Layout figures below come from run signoff-aec1c63, the
+latest full sign-off run (Third routed layout and full sign-off). Figures that
+involve a register-file macro rest on its typical-only views and are
+estimates.
 
-Hand-off views
---------------
+Outline and pins
+----------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Contents
-   * - GDS
-     - layout on M1 to M9. The 15 register-file macros are references
-       without layout, because the kit has no GDS for them.
-   * - Netlist
-     - flat Verilog of ``lphy_top`` after routing, with the clock trees and
-       the stitched scan chains
-   * - SDC
-     - one file per mode, ``func`` and ``shift``, with the derates, clocks and
-       port budgets of this block
-   * - SPEF
-     - parasitics of the routed block
-   * - LEF abstract
-     - outline, signal pins with their layers, ``VDD`` and ``VSS`` pins on
-       the M9 straps, obstructions over the routed layers
-   * - Liberty
-     - timing model at SS (0.63 V, 100 C) with the 6% aging derate applied,
-       arcs against ``clk_core``, ``clk_rx`` and ``clk_sb``
-
-The macro arcs in the Liberty model rest on the typical-only macro views and
-are estimates.
-
-Edges and pin order
--------------------
+The die area is 196.182 x 99.360 um, and the core is inset by 1.08 um on
+every side (194.022 x 97.200 um). Every signal pin is a 0.024 x 0.240 um
+rectangle on the die edge, on the 0.048 um track grid of its layer.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Pins, west to east
+     - Layer
+     - Pins
+     - Content, west to east (south to north on the west edge)
    * - North
-     - RDI control and configuration pins, then the RDI data pins by lane
-       column, then ``clk_core`` and the three resets at the east corner
+     - M5
+     - 1,128
+     - RDI control and configuration (x 2.268 to 34.908 um), the RDI data
+       by lane column (x 36.204 to 192.060 um), then ``clk_core``,
+       ``rst_core_n``, ``rst_rx_n`` and ``rst_sb_n``
    * - South
-     - sideband group (``sb_`` and ``clk_sb``), physical lanes 0 to 15,
-       redundant lane 16, centre group, redundant lane 17, lanes 18 to 33
+     - M5
+     - 1,209
+     - sideband group, physical lanes 0 to 16, centre group, lanes 17 to 33
    * - West
-     - ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - M4
+     - 34
+     - scan chains 15 to 0, ``scan_en``, ``test_mode``
    * - East
      - none
+     - 0
+     -
 
-On the south edge each physical lane *p* has its ``tx_data`` word beside its
-``rx_data`` word and its ``tx_lane_en`` bit, in the order of the electrical
-PHY's bumps. The centre group holds ``clk_rx``, ``tx_clk_en``, ``tx_valid``,
-``tx_rvalid``, ``tx_track``, ``rx_valid`` and ``rx_rvalid``. On the north edge
-each logical lane *l* has bytes *l* and *l*\ +32 of ``lp_data`` and
-``pl_data`` directly above its default physical lane (*l* below 16, *l*\ +2
-from 16), so that the adapter connects straight down. The exact pin positions
-and layers are in the LEF abstract.
+``VDD`` and ``VSS`` are pins on the M9 straps (see *Power*).
+
+South edge
+~~~~~~~~~~
+
+The south pins follow the bumps of the electrical PHY. Within a lane the bits
+run in ascending order, so ``tx_data[16p]`` is the westmost pin of lane *p*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins, west to east
+     - x of the pin centres (um)
+   * - Sideband
+     - ``clk_sb``, ``sb_tx_data``, ``sb_tx_valid``, ``sb_rx_data``,
+       ``sb_rx_valid``
+     - 5.388, 9.996, 14.604, 19.164, 23.772
+   * - Lane *p*, 0 to 16
+     - ``tx_data[16p+15:16p]``, ``rx_data[16p+15:16p]``, ``tx_lane_en[p]``
+     - lane 0 from 36.156 to 40.284, then about every 4.27 um to lane 16
+       at 104.556 to 108.732
+   * - Centre
+     - ``clk_rx``, ``tx_clk_en``, ``tx_valid``, ``tx_rvalid``, ``tx_track``,
+       ``rx_valid``, ``rx_rvalid`` (each 16 bits, ascending)
+     - 108.828 to 119.340, ``clk_rx`` at 108.828
+   * - Lane *p*, 17 to 33
+     - as lanes 0 to 16
+     - lane 17 from 119.484 to 123.612, then about every 4.27 um to lane 33
+       at 187.884 to 192.060
+
+Physical lanes 16 and 17 are the redundant pair beside the centre group. On
+the north edge each logical lane *l* has its bytes *l* and *l*\ +32 of
+``lp_data`` and then of ``pl_data`` directly above its default physical lane
+(*l* below 16, *l*\ +2 from 16), so the adapter connects straight down. The
+exact position of every pin is in the LEF abstract.
 
 Clocks and resets
 -----------------
@@ -73,54 +90,202 @@ Clocks and resets
 
    * - Port
      - Period
-     - Source and entry
+     - Source
+     - Pin
    * - ``clk_core``
      - 1.0 ns
-     - die clock spine, north edge at the east corner
+     - die clock spine
+     - north edge, x 192.924 um, 3.26 um from the north-east corner
    * - ``clk_rx``
      - 1.0 ns
-     - forwarded by the electrical PHY, south edge at the centre
+     - forwarded by the electrical PHY
+     - south edge, x 108.828 um, at the centre group
    * - ``clk_sb``
      - 5.0 ns
-     - sideband clock, south edge at the west end
+     - sideband clock of the chip
+     - south edge, x 5.388 um, at the west end
 
 The three clocks are asynchronous to each other. ``clk_rx`` runs only while
 the partner die forwards it, and the block works with it stopped until
-mainband training. The root buffer of ``clk_core`` sits at its pin, and the
-insertion delay from the pin to the flops is at most 350 ps. In ``shift`` you
-must run all three clocks at 10 ns with ``scan_en`` and ``test_mode`` at 1.
+mainband training.
 
-``rst_core_n``, ``rst_rx_n`` and ``rst_sb_n`` are active low and may be
-asserted asynchronously and alone. Hold each one low for at least two edges
-of its clock. A synchronizer in its own domain passes each one to the logic
-at the second edge after it falls and the fourth after it rises, so that the
-outputs change only at clock edges. Take the configuration interface down and
-up with ``pl_cfg_rdy``, as the interface specification says. With ``test_mode`` at 1 the resets act directly, so that the tester
-controls them.
+Each copy builds its own ``clk_core`` tree from a root buffer at its pin, so
+the spine must reach four pins, one at x = 192.924 um from the origin of each
+copy. Balance the spine against the block's insertion delay to its port
+registers, because the port budgets below count from their mean arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean ``clk_core`` arrival at the 2,159 port registers (ps)
+     - Largest spread from that mean (ps)
+   * - SS
+     - 295.5
+     - 34.0
+   * - TT
+     - 226.3
+     - 20.8
+   * - FF
+     - 187.3
+     - 19.2
+
+These are sign-off figures of run signoff-aec1c63, with the derates in. Over
+all 8,057 ``clk_core`` registers the clock check of the same run (``make
+check-clock``) found late arrivals from 304.7 to 360.9 ps at SS, so the
+insertion delay misses the 350 ps of the plan. For ``clk_rx`` the mean
+arrival at its 573 port registers is 186.9 ps at SS and 118.5 ps at FF, and
+for ``clk_sb`` 196.5 and 115.8 ps. The Liberty models include these latencies
+in their arcs.
+
+Reset sequence
+~~~~~~~~~~~~~~
+
+``rst_core_n``, ``rst_rx_n`` and ``rst_sb_n`` are active low. Each can be
+asserted asynchronously and alone, and no order between the domains is
+needed. Bring a copy up as follows:
+
+#. Drive ``test_mode`` and ``scan_en`` to 0 and all three resets low before
+   any clock starts.
+#. Start ``clk_core`` and ``clk_sb``. ``clk_rx`` may stay stopped.
+#. Hold ``rst_core_n`` and ``rst_sb_n`` low for at least two edges of their
+   own clocks, then release them. ``rst_rx_n`` can be released at the same
+   time. A receive reset given while ``clk_rx`` is stopped is held in its
+   synchronizer and still gives the receive domain two edges of reset when
+   the partner starts forwarding the clock in training.
+#. ``pl_cfg_rdy`` rises at the fifth ``clk_core`` edge after ``rst_core_n``
+   rises. Training then starts on its own, and the link comes up to Active
+   once the adapter requests Active on ``lp_state_req``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain sees it assert
+     - Domain leaves reset
+     - Effect of that reset alone
+   * - ``rst_core_n``
+     - second ``clk_core`` edge after the pin falls (``pl_trdy`` falls),
+       registers and ``pl_cfg_rdy`` at the third
+     - fifth ``clk_core`` edge after the pin rises
+     - training to RESET, both sideband queues flushed, the partner retrains
+       from RESET
+   * - ``rst_rx_n``
+     - second ``clk_rx`` edge after the pin falls
+     - fifth ``clk_rx`` edge after the pin rises
+     - lane buffer flushed and closed, a retrain in Active
+   * - ``rst_sb_n``
+     - second ``clk_sb`` edge after the pin falls
+     - fifth ``clk_sb`` edge after the pin rises
+     - sideband restart, training to RESET, the link retrains from SBINIT
+
+The other domains see a reset at once through a status flop, whether or not
+its clock runs. The full rules are in the interface specification, *Clocks
+and resets* and *Resets of one domain*, and the adapter's part in
+*Configuration interface across a core reset*.
+
+Mode pins
+~~~~~~~~~
+
+``test_mode`` and ``scan_en`` are static mode pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - as above
+   * - ``shift``
+     - 1
+     - 1
+     - all three at 10 ns
+
+Change ``test_mode``, and so switch between the modes, only while all three
+clocks are stopped. With ``test_mode`` at 1 each synchronized reset is taken
+straight from its pin through a multiplexer, so that the tester controls the
+resets. A change of ``test_mode`` at a ``clk_core`` edge can let that
+multiplexer pulse the receive reset for an instant, as the synthesized
+netlist did in zero-delay simulation, and the receive domain then goes
+through a reset. Only the two modes above are constrained, so no capture
+cycle at speed is timed.
 
 Placing the four copies
 -----------------------
 
-Place the four copies in the same orientation, abutting along the die edge at
-a pitch equal to the block width. The chiplet's micro-bumps form tiles of
-about 30 x 30 um with one VDD and one VSS bump each. The block width is a whole
-number of tiles (184 / 6 = 30.7 um at the estimate), so once the bump grid is
-aligned to the origin of the first copy, each copy sees the bumps at the same
-place relative to its own origin. The block's IR analysis uses those bump
-positions as its sources.
+Place the four copies in orientation N (R0), in a row along the die edge.
+Do not mirror a copy. The M9 straps are not symmetric, so a mirrored copy
+puts its ``VSS`` straps under the ``VDD`` bumps. The copy pitch is the block
+width plus the channel that the west pins need (see *Reaching the west
+pins*), and it must be a whole number of bump tiles (see *Power*).
 
-Note that the west edge of three of the copies abuts the east edge of its
-neighbour. Their scan and test pins can then be reached only through a routing
-channel between the copies, which would change the repeat pitch and therefore
-the bump tile. How these pins are reached is not settled yet.
+Keep-outs
+~~~~~~~~~
+
+- The abstract obstructs M1 to M9 over the whole outline except a strip
+  1.08 um wide along the east edge (x 195.102 to 196.182 um). Route nothing
+  of the chip over the block, and connect only at the pins.
+- The east strip is the core margin. It holds no shape of the block on any
+  layer in the layout of run signoff-aec1c63.
+- The supply bumps over the block land on its M9 straps. Place no other bump
+  over the block.
+- The adapter and the electrical PHY meet the block at its north and south
+  pins. Their pins must stand at the same x positions.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. Followpins on M1 and M2,
+straps on M5, M6 and M7, denser straps over each macro, and a top mesh carry
+them. The top mesh is an M8 mesh 2.0 um wide at a 5.4 um pitch, joined to
+4.0 um M9 straps that stand under the bumps. Signal routing uses M2 to M7
+only, so M8 and M9 carry no signal.
+
+The bump tile repeats with the block. Over one copy the chiplet's micro-bumps
+form 6 x 3 tiles of 32.697 x 33.120 um, the die width divided by 6 and the
+height divided by 3, with one ``VSS`` and one ``VDD`` bump in each tile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - M9 straps, x of the centres (um)
+     - Bumps
+   * - ``VSS``
+     - 8.174 + 32.697 *k*, *k* = 0 to 5
+     - at a quarter of each tile width
+   * - ``VDD``
+     - 24.522 + 32.697 *k*, *k* = 0 to 5
+     - at three quarters of each tile width
+
+Each strap runs from y = 1.071 to 98.289 um, and the bumps stand at
+y = 16.560, 49.680 and 82.800 um, so each copy has 18 ``VDD`` and 18 ``VSS``
+bumps. ``flow/scripts/bumps.tcl`` writes the feed points of these bumps from
+the power grid into ``signoff/lphy.bumps.toml``, three points 5 um apart on
+the strap under each 15 um pad, and CI fails if the committed map and the
+grid disagree. Align the chip's bump grid to the origin of the first copy,
+and keep the copy pitch a whole number of tiles so that every copy finds its
+bumps over its own straps (DR-9 in the Hornero-LPHY design review).
+
+With the sources at these bumps, the static IR drop inside the block is
+1.72% on ``VDD`` and 1.82% on ``VSS`` (12.0 and 12.8 mV at the typical
+0.7 V) against the block's share of 2.5% on each rail, in run signoff-aec1c63
+(estimate). The power of that run is 156.6 mW per copy on the workload at TT,
+111.8 mW of it in the macros (estimate). Drop in the bumps, the package and
+the chip's own grid is not in these figures, so you must budget it at chip
+level.
 
 Port budgets
 ------------
 
 The budget is the delay allowed outside the block, counted from the mean
-clock arrival at the port registers. Each input is driven by
-``BUFx2_ASAP7_75t_L`` and each output loads 5 fF. The minimum delay outside
-is 0 for all groups, and the budgets are the same in ``func`` and ``shift``.
+clock arrival at the port registers given above. Each input is driven by
+``BUFx2_ASAP7_75t_L`` and each output loads 5 fF. The minimum delay outside is
+0 for all groups, and the budgets are the same in ``func`` and ``shift``.
 
 .. list-table::
    :header-rows: 1
@@ -161,35 +326,192 @@ is 0 for all groups, and the budgets are the same in ``func`` and ``shift``.
      - the clock of the chain
      - 30% of the period each way (3.0 ns in ``shift``)
 
-Power
------
-
-The block has one supply pair, ``VDD`` and ``VSS``. Followpins on M1 and M2,
-straps on M5 and M6 and a mesh on M8 and M9 carry them, and signals stay on M1
-to M7. You feed the grid at the micro-bumps, one VDD and one VSS bump per tile,
-landing on the M9 straps. The static IR drop inside the block is at most 2.5%
-on each rail, counted from the bumps. Drop in the bumps and the package is
-outside that figure and adds to it, so you must budget it at chip level.
-
 Scan
 ----
 
-There are 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Each chain
-stays in one clock domain, about 13 on ``clk_core``, 2 on ``clk_rx`` and 1 on
-``clk_sb``. The scan flops have only an inverting output, so the data at
-``scan_out`` is inverted once for each flop in the chain. Reset synchronizers
-are not in the chains.
+There are 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, each in one
+clock domain. The scan flops have only an inverting output, so a chain with an
+odd number of flops inverts its data. Reset synchronizers are not in the
+chains. The chains of the final netlist, each checked by a shift simulation
+in run signoff-aec1c63 (``make check-scan``), are:
 
-Not yet delivered
------------------
+.. list-table::
+   :header-rows: 1
 
-The flow builds all the hand-off views from the routed database once it
-reaches GDS, and none of them has been produced yet. The following are also
-open:
+   * - Chain
+     - Clock
+     - Flops
+     - ``scan_out``
+     - ``scan_in`` y (um)
+     - ``scan_out`` y (um)
+   * - 0
+     - ``clk_core``
+     - 620
+     - true
+     - 87.564
+     - 90.348
+   * - 1
+     - ``clk_core``
+     - 619
+     - inverted
+     - 81.948
+     - 84.732
+   * - 2
+     - ``clk_core``
+     - 620
+     - true
+     - 76.332
+     - 79.116
+   * - 3
+     - ``clk_core``
+     - 619
+     - inverted
+     - 70.716
+     - 73.500
+   * - 4
+     - ``clk_core``
+     - 620
+     - true
+     - 65.100
+     - 67.932
+   * - 5
+     - ``clk_core``
+     - 619
+     - inverted
+     - 59.484
+     - 62.316
+   * - 6
+     - ``clk_core``
+     - 620
+     - true
+     - 53.868
+     - 56.700
+   * - 7
+     - ``clk_core``
+     - 619
+     - inverted
+     - 48.300
+     - 51.084
+   * - 8
+     - ``clk_core``
+     - 620
+     - true
+     - 42.684
+     - 45.468
+   * - 9
+     - ``clk_core``
+     - 619
+     - inverted
+     - 37.068
+     - 39.852
+   * - 10
+     - ``clk_core``
+     - 620
+     - true
+     - 31.452
+     - 34.236
+   * - 11
+     - ``clk_core``
+     - 619
+     - inverted
+     - 25.836
+     - 28.668
+   * - 12
+     - ``clk_core``
+     - 619
+     - inverted
+     - 20.220
+     - 23.052
+   * - 13
+     - ``clk_rx``
+     - 300
+     - true
+     - 14.604
+     - 17.436
+   * - 14
+     - ``clk_rx``
+     - 300
+     - true
+     - 8.988
+     - 11.820
+   * - 15
+     - ``clk_sb``
+     - 592
+     - true
+     - 3.420
+     - 6.204
 
-- the outline and the bump tile, which are set again from the first
-  synthesis
-- the assignment of chain numbers to clock domains, the chain lengths and
-  the output polarity of each chain, which come with the stitched netlist
-- the exact pin positions and layers, which come with the LEF abstract
-- the routing of the west-edge scan and test pins between abutted copies.
+``scan_en`` is at y = 93.132 um and ``test_mode`` at 95.964 um. All 34 pins
+are on M4 at x = 0.
+
+Reaching the west pins
+~~~~~~~~~~~~~~~~~~~~~~
+
+The west edge of three of the copies faces the east edge of its neighbour,
+which has no pins. Abutted, a copy's scan and test pins touch only the
+neighbour's 1.08 um east strip, which the adapter and the electrical PHY
+close to the north and south. You therefore have to leave a routing channel
+between neighbouring copies, open to the north or south past the adapter and
+electrical PHY rows. Size it from these figures:
+
+- 34 pins on M4 at x = 0, from y = 3.420 to 95.964 um at about 2.8 um
+  spacing, driven and loaded as in *Port budgets*,
+- a budget of 30% of the period each way, 3.0 ns in ``shift``,
+- 34 vertical tracks, 1.63 um on M5 at its 0.048 um pitch,
+- a width of a whole number of bump tiles, so that the copy pitch stays a
+  whole number of tiles. One tile makes the pitch 196.182 + 32.697 =
+  228.879 um, and the four copies then take 882.8 um of the die edge instead
+  of 784.7 um.
+
+A channel narrower than a tile works only if the chip's bump array breaks at
+each channel, so that every copy keeps its own 6 x 3 bumps at the positions
+in *Power*. The westmost copy is reached from its free west edge.
+
+Views
+-----
+
+``make final`` writes these into ``build/lphy/`` from the layout, and ``make
+views`` collects them in ``build/views/``. The constraints are the files in
+``flow/sdc/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Corner and derates
+   * - GDS
+     - ``final.gds``
+     - Layout on M1 to M9. The 15 register-file macros are references
+       without layout, because the kit has no GDS for them.
+   * - LEF abstract
+     - ``final.lef``
+     - Outline, signal pins with their layers, ``VDD`` and ``VSS`` on the M9
+       straps, obstructions on M1 to M9 over all but the east strip.
+   * - Netlist
+     - ``final.v``
+     - Flat Verilog of ``lphy_top`` with the RTL's bus ports, the clock trees
+       and the stitched scan chains, without fill, decap and tap cells.
+   * - SPEF slow and fast
+     - ``final_slow.spef``, ``final_fast.spef``
+     - One extraction of the routed block. The kit has a single set of RC
+       rules, so the two files are the same, and the wire capacitance is
+       90.17 pF at both corners.
+   * - SDC per mode
+     - ``lphy_func.sdc``, ``lphy_shift.sdc``
+     - For SS (0.63 V, 100 C), TT and FF. Cells are derated 1.11 late (5% OCV
+       and 6% aging) and 0.95 early, nets 1.05 and 0.95, and the macros 1.16
+       and 0.90. Setup uncertainty is 30 ps on ``clk_core`` and ``clk_rx``
+       and 150 ps on ``clk_sb``, and hold uncertainty 8 ps. The port budgets
+       are set against this layout's mean clock arrival.
+   * - Liberty SS
+     - ``lphy_slow.lib``
+     - SS, 0.63 V, 100 C, written on the extracted wires with the ``func``
+       constraints and their derates, without the input driving cell, since
+       the chip adds its own. The macro arcs are estimates.
+   * - Liberty FF
+     - ``lphy_fast.lib``
+     - FF, 0.77 V, 0 C, written in the same way in a session of its own.
+
+Timing of the block itself is met in both modes at every corner in run
+signoff-aec1c63, setup +22.1 ps at SS and hold +3.3 ps at FF at the worst.
