@@ -6,8 +6,8 @@ had no part in writing it. They worked concrete cases through it, recomputed
 its budgets and reported each fault that they could show, with its failing
 case. The fixes are in the Hornero-LPHY plan. DR-13 to DR-18 come from a
 second review of the plan, each checked first by a directed test or a model run
-on the design as it stood. A later change to the
-architecture is reviewed in the same way and added here.
+on the design as it stood. A later change to the architecture is reviewed in
+the same way and added here.
 
 .. list-table::
    :header-rows: 1
@@ -103,8 +103,11 @@ architecture is reviewed in the same way and added here.
      - The macro clocks are 20 to 30 ps early, tapped at the input of their
        leaf buffer. This leaves about 14 ps of hold margin at FF (estimate,
        from the typical-only macro view) and helps the read path.
-     - Sign-off timing after clock tree synthesis (hold at FF on the macro
-       pins)
+     - Run signoff-aec1c63: hold at FF is met on every macro input, worst
+       +4.0 ps (estimate, typical-only macro view). Its clock check
+       (``make check-clock``, routed parasitics) finds 12 of the 30 macro
+       clock pins 20 to 30 ps early and all 30 within 10 to 40 ps (15.1 to
+       39.3 ps), so the window is a listed miss.
    * - DR-8
      - The skew aim plus the derate spread exceeds 80 ps. The east and west
        halves share only the root and the pin-to-centre trunk (about 68 ps).
@@ -114,7 +117,10 @@ architecture is reviewed in the same way and added here.
      - moderate
      - The tree is built for 40 ps nominal skew or less, and skew is
        measured in the derated SS run.
-     - Clock skew script of the project after clock tree synthesis
+     - Run signoff-aec1c63, ``make check-clock`` at SS with the derates and
+       routed parasitics: ``clk_core`` skew 98.1 ps against 80 ps, a listed
+       miss. The clock stage of the same run read 88.9 ps on placement
+       parasitics.
    * - DR-9
      - The bump tiles do not repeat with the block. A 30 um tile does not
        divide a 192 um block width, so the four copies see the bumps shifted
@@ -123,7 +129,10 @@ architecture is reviewed in the same way and added here.
      - moderate
      - The tile width is the block width divided by a whole number, and IR is
        analysed on that bump map.
-     - Sign-off ir with bump sources at a tile that divides the block width
+     - Run signoff-aec1c63, sign-off IR with the bump sources on tiles of
+       196.182 / 6 = 32.697 um: 1.72% on ``VDD`` and 1.82% on ``VSS``
+       against 2.5% (estimate, macro powers from their typical-only
+       views).
    * - DR-10
      - The starting utilization counted buffers, and the ninth macro slot is
        too narrow. The 52% counted 700 um2 of buffers that synthesis does not
@@ -163,8 +172,8 @@ architecture is reviewed in the same way and added here.
        read, and both receive heads are reads that need transmit space. No
        credit returns again, and training times out after 8 ms. The Murphi
        model, with one entry per queue and two reads open per adapter, reaches
-       such a state in 40 steps, with a LINKINIT request in each transmit
-       queue, and no rule can fire. The unit test reaches it with 32 entries:
+       such a state, with a LINKINIT request in each transmit queue, and no
+       rule can fire. The unit test reaches it with 32 entries:
        all four queues full, both partner accesses busy, no credits, and the
        partner's training request never delivered.
      - serious
@@ -286,6 +295,6 @@ architecture is reviewed in the same way and added here.
        testbench run ``test=repair`` (a retrain after a repair, partner
        patterns through its repair)
 
-The runs for DR-7, DR-8 and DR-9 have not taken place, because they need the
-clock tree, routing and the power analysis. The README gives which testbench
-runs pass at present.
+The misses of DR-7 and DR-8 stand in the pending list of sign-off with their
+figures. Branch clk5 holds the next ``clk_core`` tree, which has not been
+through detailed routing.
