@@ -511,32 +511,36 @@ with 1 if one of them fails or runs past 240 s:
    * - Configuration
      - Content
      - States
-     - Time (2 threads)
+     - Time (1 thread)
    * - power
      - one power request, no register reads
-     - 921,727
-     - 45 s
+     - 441,217
+     - 37 s
    * - error
      - one timeout, no register reads
-     - 1,505,663
-     - 81 s
+     - 652,730
+     - 53 s
    * - registers
      - two reads open on each die, every ring 1 entry with 1 credit
-     - 2,280,298
-     - 161 s
+     - 1,067,413
+     - 141 s
    * - one_ring
      - as registers, with all classes in one ring as before DR-13. It must
        end in a deadlock.
-     - about 130,000
-     - 4 s
+     - 44,115
+     - 3 s
 
-The times were taken on a machine that other jobs kept at a load of about 14,
-and the whole run took 6 minutes. The registers configuration leaves out the
-following to stay within the time limit:
+These are the figures of run model-9439065, on one thread of a machine that
+other jobs kept at a load of about 14. The whole run, with the four
+compilations, took 5 minutes 36 seconds. Each configuration checks a state
+and its mirror with the dies swapped once, and the model has no RESET state
+of its own (*Model checking* under *Link training and link states*). The
+registers configuration leaves out the following to stay within the time
+limit:
 
 - MBINIT_LANEID. Training goes from SBINIT straight to LINKINIT, whose
-  exchange has the same shape. With MBINIT_LANEID the configuration has
-  11,204,801 states, took 831 s and found no error.
+  exchange has the same shape. With MBINIT_LANEID the configuration runs far
+  past the time limit.
 - Resets, retrains, power requests and timeouts, which the first two
   configurations check without register reads.
 - Register writes, adapter messages and local register accesses. A write
@@ -547,7 +551,7 @@ following to stay within the time limit:
 - The priority of the router's sources and of the serializer's rings. The
   model lets them go in any order, so every order is checked.
 
-In the one_ring configuration the model stops after 40 steps in a state in which
+In the one_ring configuration the model stops after 38 steps in a state in which
 no rule can fire. Each die has granted the partner's first read, whose
 completion waits for transmit space. Each adapter has put a second read into
 the entry that this freed, and it has reached the partner's receive queue

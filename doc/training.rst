@@ -676,10 +676,11 @@ Model checking
 ~~~~~~~~~~~~~~
 
 The message protocol of this section is checked with a Murphi model,
-``model/murphi/training.m``. You run it with ``model/murphi/run.sh``, which
-needs the Debian package ``rumur`` and gcc, generates and compiles the
-verifier, checks four configurations and exits with 1 if any finds an error
-or runs past its time limit of 240 s.
+``model/murphi/training.m``. You run it with ``make model``, which needs the
+Debian package ``rumur`` and gcc. ``model/murphi/run.sh`` generates and
+compiles the verifier, checks four configurations and exits with 1 if any
+finds an error or runs past its time limit of 240 s. ``MODEL_THREADS`` sets
+the verifier's threads, 2 by default.
 
 The model has two dies. Each has the sideband handshake state machine of
 the previous section, a transmit and a receive queue of 2 entries with 2
@@ -690,8 +691,14 @@ response to its own, as in "Step order". A wire holds
 one message in each direction, so up to five messages of one die can be on
 their way at once. The adapter requests Active, L1 and L2 (both dies ask
 for L1 or L2 in any combination), and a local cause can start one retrain.
-Die 0 gets one reset, of ``clk_sb`` (with or without its last message cut
+One die gets one reset, of ``clk_sb`` (with or without its last message cut
 short) or of ``clk_core``. A message that a state does not expect is an error.
+
+The two dies are a scalarset, so the verifier checks each state once together
+with its mirror, the same state with the dies swapped. RESET is folded into
+SBINIT: a die that enters RESET is in SBINIT at once. In the model RESET
+allowed exactly what SBINIT allows and always ended, so as a state of its own
+it only doubled the interleavings. Neither change leaves out a behaviour.
 
 The model checks that:
 
@@ -719,24 +726,24 @@ never hit fails the run.
      - Power requests
      - Timeouts
      - States
-     - Time (2 threads)
+     - Time (1 thread)
    * - power
      - 1
      - 0
-     - 921,727
-     - 35 s
+     - 441,217
+     - 37 s
    * - error
      - 0
      - 1
-     - 1,505,663
+     - 652,730
      - 53 s
 
-The configurations ``registers`` and ``one_ring``, with register reads
-from both adapters, are given in the sideband section. The two above take
-the retrain and the reset. In one run they took
-293 s, too close to the limit, so a timeout and a power request never meet in
-one run. The model
-also leaves out the following, each with its reason:
+The figures are those of run model-9439065. The configurations ``registers``
+and ``one_ring``, with register reads from both adapters, are given in the
+sideband section. The two above take the retrain and the reset. A timeout
+and a power request never meet in one run: with both, run model-both reached
+3,105,976 states in 274 s on one thread, past the time limit. The model also
+leaves out the following, each with its reason:
 
 - MBINIT_PARAM, MBINIT_REPAIR and MBTRAIN. They are sequences of exchanges of
   the same shape as MBINIT_LANEID, which the model keeps with its two
@@ -751,7 +758,7 @@ also leaves out the following, each with its reason:
   previous section.
 - ``lp_linkerror``, ``pl_clk_req`` and ``lp_clk_ack``, a reset of ``clk_rx``
   (it reaches training only as a local retrain cause, which the model has),
-  more than one reset, and a reset of die 1 (the dies are symmetric).
+  and more than one reset.
 - The clock-domain crossing of ``sbinit_start`` and ``sbinit_done``, which
   the model treats as immediate. The RESET timing above covers the crossing.
 
@@ -805,9 +812,17 @@ moves one cycle late), ``retrain_meets_pm``, ``pm_l1_meets_l2`` (as
    * - ``error_both_dies``
      - Both dies time out and send ERROR to each other.
 
-A planted fault checks the runner itself: with a die in DONE that answers an
-SBINIT_REQ with LOADED at 0 instead of restarting, the liveness property
-fails in both configurations and ``run.sh`` exits with 1. The earlier LINKINIT
+A planted fault checks the runner itself. The sed script
+``tests/cases/murphi_done_ignores_restart.sed`` makes a die in DONE answer an
+SBINIT_REQ with LOADED at 0 instead of restarting:
+
+.. code-block:: sh
+
+   sed -f tests/cases/murphi_done_ignores_restart.sed model/murphi/training.m > build/fault.m
+   model/murphi/run.sh build/fault.m
+
+The liveness property then fails in both configurations and ``run.sh`` exits
+with 1 (run model-fault). The earlier LINKINIT
 rule, in which a die entered ACTIVE and started to send once both halves of
 the step were done, fails the transmit start property in both configurations.
 
