@@ -10,8 +10,8 @@ registers. The chiplet carries four copies of the block side by side along its
 die-to-die edge, all of them identical.
 
 The block is one flat level, ``lphy``, with the top module ``lphy_top``. It
-has about 50,000 placed instances and 15 register-file macros. This plan is
-its specification. What you see at the ports and in the registers is given in
+has 15 register-file macros and is planned at about 50,000 placed instances.
+This plan is its specification. What you see at the ports and in the registers is given in
 the Hornero-LPHY interface specification, and the limits that sign-off applies
 are in ``signoff/lphy.limits.toml``.
 
@@ -252,8 +252,8 @@ compare, repair or degrade), LINKINIT (RDI bring-up), ACTIVE, L1 and L2 (entry
 and exit by ``lp_state_req`` and a sideband handshake), RETRAIN and
 TRAINERROR. Each step is a sideband request and response with the partner,
 under an 8 ms timeout held in a register. The message protocol, with both
-queues and the credits, is model-checked in Murphi (``make model``) before its
-RTL is written. The state sequence and the RDI states are given in the
+queues and the credits, is model-checked in Murphi (``make model``). The
+state sequence and the RDI states are given in the
 Hornero-LPHY interface specification.
 
 Registers
@@ -314,7 +314,9 @@ Floorplan
 The outline is a rectangle of about 2:1 with its long edges north and south,
 184 x 92 um at the first estimate. It is sized at first synthesis for 52%
 starting utilization of the synthesized cells (scan flops counted) and the
-macros, before any buffers are inserted.
+macros, before any buffers are inserted. On the RTL at freeze this gives a die
+of 196.182 x 99.360 um with a core of 194.022 x 97.200 um (run
+place-2100ba1).
 
 .. list-table::
    :header-rows: 1
@@ -386,9 +388,11 @@ Power
 Followpins on M1 and M2, straps on M5 and M6 (also over the macros' M4 power
 pins) and a mesh on M8 and M9 carry ``VDD`` and ``VSS``. Each macro has its
 own straps up to M8: M5 every 1.08 um, M6 every 2.7 um and M7 every 4.32 um
-over it, since each lane buffer draws about 9.5 mW within 28 um. The M8 mesh
-is 2.0 um wide at a 5.4 um pitch. Signals stay on M1 to M7. The grid is fed at the chiplet's micro-bumps, with one VDD and one VSS bump
-in each tile of about 30 x 30 um, as source points on the M9 straps. Because
+over it, so that the macros' current rises in place instead of crowding the
+few core straps over them (run ir-grid). The M8 mesh is 2.0 um wide at a
+5.4 um pitch. Signals stay on M1 to M7. The grid is fed at the chiplet's
+micro-bumps, with one VDD and one VSS bump in each tile of about 30 x 30 um,
+as source points on the M9 straps. Because
 the block is repeated four times along the die edge, the tile width must be the
 block width divided by a whole number, so that all copies see the bumps at the
 same place (DR-9). Static IR drop is at most 2.5% on each rail, and IR is
@@ -399,9 +403,9 @@ Scan
 
 There are 16 mux-D chains of ``SDFHx1`` flops, which have only a QN output,
 so the chains invert. Each chain stays inside one clock domain, so no lockup
-latches are needed. The chains are balanced within each domain, about 13 on
-``clk_core``, 2 on ``clk_rx`` and 1 on ``clk_sb``, with the split set from the
-flop counts at first synthesis. The flow swaps flops to scan flops after the
+latches are needed. The chains are balanced within each domain, 13 on
+``clk_core``, 2 on ``clk_rx`` and 1 on ``clk_sb``, a split set from the flop
+counts at first synthesis that the stitching stage checks. The flow swaps flops to scan flops after the
 floorplan and stitches the chains by placement after global placement. Reset
 synchronizers stay out of the chains. The stages of a synchronizer stay in
 order and never end a chain. In ``test_mode`` the synchronized resets follow
@@ -483,7 +487,9 @@ because synthesis does not produce them. They take placement to about 56%.
 These figures are an estimate. The first synthesis replaces them with the
 counted cell area, and the outline is then set again for 52%. At the same time
 ``COMPARE_LANES`` is set within 17 to 34 to come nearest to 50,000 placed
-instances (about 35,000 synthesized cells at 34).
+instances (about 35,000 synthesized cells at 34). The value is 17 (Setting
+COMPARE_LANES), and on the RTL at freeze run place-2100ba1 synthesized 43,547
+cells with 9,258 flops.
 
 Lane pitch and macro row
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -492,7 +498,9 @@ The lane region is 184 - 35 = 149 um wide. A lane column carries 33 south pins
 (16 of ``tx_data``, 16 of ``rx_data``, one of ``tx_lane_en``), and the centre
 group carries 82 (``clk_rx``, ``tx_clk_en`` and five 16-bit valid and track
 words), which is the width of 2.5 lane columns. The region therefore holds
-36.5 columns, and the lane pitch is 149 / 36.5 = 4.1 um.
+36.5 columns, and the lane pitch is 149 / 36.5 = 4.1 um. In the layout of run
+signoff-aec1c63 the lane pins span 155.9 um from x = 36.2 to 192.1 um, and the
+pitch is 4.27 um.
 
 Macros 0 to 7 each stand over four lane columns, 16.3 um, which leaves 7.9 um
 beside the 8.36 um macro for its channel of read capture registers. Macro 4

@@ -3,23 +3,27 @@ Setting COMPARE_LANES
 
 The number of pattern compare units is the design's size setting. The plan
 expected about 50,000 placed instances at 34 units, and the accepted range is
-17 to 34. The first synthesis and placement were run at both ends of the range
-on the same RTL, with the flow of commit 423a8e1.
+17 to 34. Runs place-cl34 and place-cl17 took the first synthesis and
+placement at both ends of the range on the same RTL, with the flow of commit
+423a8e1.
 
 .. list-table::
    :header-rows: 1
 
-   * - ``COMPARE_LANES``
+   * - Run
+     - ``COMPARE_LANES``
      - Synthesized cells
      - Flops
      - Cell area (um2)
      - Placed instances
-   * - 34
+   * - place-cl34
+     - 34
      - 43,915
      - 9,222
      - 9,092
      - 54,720
-   * - 17
+   * - place-cl17
+     - 17
      - 41,847
      - 8,814
      - 8,722

@@ -79,6 +79,6 @@ The routing stages were first run behind a stock tree from
 
 Detailed routing on eight threads left 25,287 violations after its first
 pass, mostly end-of-line keep-out, spacing and shorts on M2 and M3, and was
-stopped during its second pass, after 95 minutes in all. A second attempt with the
-filler cells placed before routing was still in its first passes when this
-record was written.
+stopped during its second pass, after 95 minutes in all. With the fill
+cells placed before routing, detailed routing later converged (First routed
+layout).

@@ -1,9 +1,10 @@
 First routed layout
 ===================
 
-Run route-7391d6a is ``make final`` at commit 7391d6a, on a machine whose
-``build/`` started empty, so every stage from synthesis on ran from committed
-files. Synthesis and placement gave the same figures as run place-rxmirror
+Run route-319dba3 is ``make final`` on a machine whose ``build/`` started
+empty, so every stage from synthesis on ran from committed files. It started
+at commit 7391d6a, and its ECO retry and finish stage ran with the scripts of
+commit 319dba3. Synthesis and placement gave the same figures as run place-rxmirror
 (43,547 cells, 54,101 placed instances, placed WNS +80.1 ps on ``clk_core``
 and +145.7 ps on ``clk_rx``). Stages ran on 4 threads, global and detailed
 routing on 8.

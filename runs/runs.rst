@@ -58,30 +58,6 @@ before clock tree synthesis and routing.
      - not run
      - not run
      - 10,126 in core 191.8 x 95.6, 55%
-   * - ci-3d877fa
-     - 3d877fa, the CI flow from a clean clone
-     - placement
-     - 17
-     - 41,730 (8,819)
-     - 51,884
-     - +88.9 / +95.2 / +2714
-     - 0
-     - not run
-     - not run
-     - not run
-     - core 191.5 x 95.6, 52.0% at floorplan
-   * - place-linkinit
-     - 3d877fa with the LINKINIT split start in training
-     - placement
-     - 17
-     - 41,863 (8,821)
-     - 51,763
-     - +107.4 / +40.6 / +2726
-     - 0
-     - not run
-     - not run
-     - not run
-     - 10,122 in core 191.8 x 95.6, 55%
    * - place-fbab3c7
      - fbab3c7 (RTL of 3ea9374), from a clean clone, M9 straps under the bump map
      - placement
@@ -197,13 +173,8 @@ place-rxmirror mirrors that row so that its pins face east; the third macro
 still has 14 of its 80 capture registers on its west side (82.5% against the
 90% target), which ``tests/flow/misses`` lists as a miss.
 
-Run bench-c480896 is ``signoff run --only lock,design,bench`` with the bench of
-c480896 on the RTL of 2100ba1: all ten runs pass, with the same throughput and
-latency figures as before, and take 41 to 55 s together depending on the
-machine's load. ``--only coverage,mutants`` on the same sources gave 99.81% of
-lines and 99.11% of branches, and 25 of 30 mutants caught (bar 26), 18 of 20
-in control logic. The survivors are 1, 4, 6, 7 and 13, and 93 and 102 in
-control logic.
+Runs outside the flow
+---------------------
 
 Run bench-2b26e07 is ``make bench`` and ``make bench-quality`` at -j 5 with
 the bench of 2b26e07, whose package model copies lane words straight through
@@ -212,22 +183,12 @@ machine at a load of about 10 (43 s for the same runs before that change),
 coverage is 99.81% of lines and 99.11% of branches, and 26 of 30 mutants (18
 of 20 in control logic) are caught. ``make bench`` took 43 minutes.
 
-Run ci-3ccd047 is ``.ci/run`` on a clean clone of 3ccd047 with an empty ``HOME``,
-which passed in 62.9 minutes: coverage 99.81% of lines and
-99.11% of branches, and 26 of 30 mutants caught (18 of 20 in control logic).
-The survivors are 1, 4, 7 and 13, and 93 and 102 in control logic.
-
 Run eco-74e1934 is the ECO stage of commit efc12bc (three rounds at most)
 run alone on the routed database of run route-319dba3. Round 1 changed 441
 cells; the route stopped once on DRT-1231 and passed on the retry with 862
 markers. Round 2 read hold -8.8 ps at FF and 9 slew misses on the extracted
 wires and changed 13 cells; round 3 then read hold +3.6 ps, setup +10.2 ps
 and 1 slew miss. The run was stopped in round 3 to free its cores.
-
-Run ci-efc12bc is ``.ci/run`` on a clean clone of efc12bc with an empty
-``HOME``, which passed in 58.9 minutes at a load of about 10. Coverage and
-mutants pass with the same survivors (1, 4, 7 and 13, and 93 and 102 in
-control logic).
 
 Run eco-rounds is the ECO stage of commit f69785c, each round in a
 session of its own, run alone on the routed database of run signoff-efc12bc.
@@ -265,24 +226,45 @@ passes but the stale pending row. The run's own GDS, streamed with the stubs
 dropped, had lost 2 wire ends where the wire before the stub ended with no
 extension.
 
-Run ci-aec1c63 is ``.ci/run`` on a clean clone of aec1c63 with an empty
-``HOME``, which passed in 62.8 minutes at a load of about 12, and run
-ci-7cd3cf7 the same on 7cd3cf7, with the bench of 7d41384, which passed in
-61.7 minutes. Run
+Run ci-7cd3cf7 is ``.ci/run`` on a clean clone of 7cd3cf7, with the bench of
+7d41384 and an empty ``HOME``, which passed in 61.7 minutes. Run
 gatesim-7cd3cf7 is ``signoff run --only gatesim -j 4`` with the bench of
 7cd3cf7 on the layout of run signoff-aec1c63: all 20 items (10 tests from
 four start states on the synthesized and the final netlist) pass in 48
 minutes.
 
-Run bench-9970543 is ``signoff run --only bench``, ``--only coverage`` and
-``--only mutants`` with the bench of 9970543 on the RTL of 3ea9374: all ten
-runs pass in 31.2 s together, coverage is 99.80% of lines and 99.05% of
-branches, and 26 of 30 mutants (18 of 20 in control logic) are caught.
+Run model-9439065 is ``make model`` with ``MODEL_THREADS=1`` at commit
+9439065, on a machine at a load of about 14. Its figures are in the
+interface specification, *Model checking* and *Model checking of the rings*.
+On the model before that commit the same run took 9 minutes 6 seconds, with
+921,727, 1,505,663, 2,280,298 and 130,725 states in the four
+configurations. Run model-both is the power configuration of the same model
+with ``TIMEOUT_BUDGET`` at 1 as well, on one thread: 3,105,976 states in
+274 s, no error. Run model-fault is ``model/murphi/run.sh`` on one thread on
+the model with the planted fault of ``tests/cases/murphi_done_ignores_restart.sed``:
+the power and error configurations fail the liveness property, and the run
+exits with 1.
 
-Records: ``compare_lanes.rst`` (the size setting), ``first_placement.rst``
-(floorplan and placed timing), ``first_clock_tree.rst`` (runs cts-dev6,
-cts-3ea9374 and route-dev), ``first_route.rst`` (run route-319dba3, its own
-checks and its sign-off run), ``second_route.rst`` (run signoff-efc12bc), ``third_route.rst`` (run
-signoff-aec1c63). ``lphy_place.png`` is the placed layout of run place-rxmirror,
-written by ``flow/scripts/place.tcl`` and reduced to 640 pixels by ``make
-picture``.
+Records
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Runs
+   * - Setting COMPARE_LANES
+     - place-cl34 and place-cl17, the size setting
+   * - First placement
+     - place-f9f37f7, floorplan and placed timing
+   * - First clock tree and global route
+     - cts-dev6, cts-3ea9374 and route-dev
+   * - First routed layout
+     - route-319dba3, its own checks and its sign-off run signoff-3ccd047
+   * - Second routed layout and full sign-off
+     - signoff-efc12bc
+   * - Third routed layout and full sign-off
+     - signoff-aec1c63
+
+``lphy_place.png`` is the placed layout of run place-rxmirror, written by
+``flow/scripts/place.tcl`` and reduced to 640 pixels by ``make picture``.

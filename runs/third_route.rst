@@ -26,7 +26,7 @@ Commit 0362f28 gives each macro its own straps up to M8: M5 straps every
 1.08 um, M6 every 2.7 um and M7 pairs every 4.32 um over each macro, with
 the M7 straps joined to M8. The M8 mesh is 2.0 um wide at a 5.4 um pitch,
 since no signal uses M8, and the M9 straps under the bumps are 4.0 um wide.
-Run ir-grid (``runs.rst``) found the cause on the layout of run
+Run ir-grid (Runs) found the cause on the layout of run
 signoff-efc12bc: the macros' current crowded the few M5 and M6 straps over
 them and ran out along M6 to M7 straps 21.6 um apart.
 
@@ -106,10 +106,9 @@ Own checks on the finished layout
 The ``clk_core`` tree still misses both limits with routed parasitics.
 Branch clk5 holds the next tree: trunk buffers kept clear of the macros, so
 that global routing keeps the trunk rule, clock gates moved to the tap
-nearest their registers and their roots sized by trial. At global route it
-reads an insertion of 315.3 ps, a skew of 77.0 ps and a trunk 100% on M6 and
-M7 (the guides), with one macro clock pin 40.5 ps early, outside 10 to
-40 ps. It has not run through detailed routing yet.
+nearest their registers and their roots sized by trial. It has been tried
+only up to global routing, in a development run without a record, and has
+not run through detailed routing yet.
 
 Sign-off run
 ------------

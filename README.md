@@ -175,7 +175,9 @@ starts empty.
 ## Views for chip integration
 
 `make final` writes these into `build/lphy/`. The timing models rest on the
-macros' typical-only views, so their macro arcs are estimates.
+macros' typical-only views, so their macro arcs are estimates. The
+integration notes give the corner and derates of each view, and how to place,
+feed and connect the four copies.
 
 | View | File |
 |---|---|
@@ -184,7 +186,7 @@ macros' typical-only views, so their macro arcs are estimates.
 | Constraints | `flow/sdc/lphy_func.sdc` and `flow/sdc/lphy_shift.sdc` |
 | Abstract | `final.lef` |
 | Timing model, SS and FF | `lphy_slow.lib` and `lphy_fast.lib`, each written in a session with only its corner loaded, from the func constraints without the input driving cell |
-| Parasitics | `final_slow.spef` |
+| Parasitics, SS and FF | `final_slow.spef` and `final_fast.spef`, one extraction, since the kit has one set of RC rules |
 
 ## Documents
 
@@ -193,6 +195,6 @@ macros' typical-only views, so their macro arcs are estimates.
 | `doc/plan.rst` | The plan: function, clocks, floorplan, clocking, power, scan, constraints and the derivation of sizes and margins |
 | `doc/interface.rst` | The interface specification: ports, RDI, data path, training, sideband, registers, resets |
 | `doc/design_review.rst` | The review findings DR-1 to DR-18 with their fixes and covering runs |
-| `doc/verification.rst` | The reference model and its vectors |
-| `doc/integration.rst` | Integration notes for the chip |
+| `doc/verification.rst` | The reference model and its vectors, the top-level bench and the protocol model |
+| `doc/integration.rst` | Integration notes for the chip: outline, pins, clocks, resets, power and bumps, the west pins, views |
 | `runs/` | The table of flow runs and the record of each run that decided something |
