@@ -697,8 +697,10 @@ short) or of ``clk_core``. A message that a state does not expect is an error.
 The two dies are a scalarset, so the verifier checks each state once together
 with its mirror, the same state with the dies swapped. RESET is folded into
 SBINIT: a die that enters RESET is in SBINIT at once. In the model RESET
-allowed exactly what SBINIT allows and always ended, so as a state of its own
-it only doubled the interleavings. Neither change leaves out a behaviour.
+allowed exactly what SBINIT allows and could always end, so as a state of its
+own it only doubled the interleavings. Neither change leaves out a behaviour
+of the design. The model can no longer show ``sbinit_done_in_reset`` below,
+though, because it has no RESET that could wait for ``sbinit_done``.
 
 The model checks that:
 
