@@ -296,5 +296,5 @@ the same way and added here.
        patterns through its repair)
 
 The misses of DR-7 and DR-8 stand in the pending list of sign-off with their
-figures. Branch clk5 holds the next ``clk_core`` tree, which has not been
-through detailed routing.
+figures. The next ``clk_core`` tree, with the trunk buffers kept clear of
+the macros, has not yet been through detailed routing in a recorded run.
