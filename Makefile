@@ -1,13 +1,14 @@
 # Hornero-LPHY build
 
 SIGNOFF ?= signoff
+STA ?= sta
 CONFIG := signoff/lphy.toml
 PYTHON ?= python3
 JOBS ?= 8
 # SIGNOFF_ARGS=--record makes `make signoff` write the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: bench-quality layout-checks check-clock check-trunk check-layout check-scan check-gate scan-sim gate-xprop bumps picture picture-route all ci bench sim xprop model model-check vectors vectors-check units signoff signoff-early flow-check clean
+.PHONY: bench-quality views-check layout-checks check-clock check-trunk check-layout check-scan check-gate scan-sim gate-xprop bumps picture picture-route all ci bench sim xprop model model-check vectors vectors-check units signoff signoff-early flow-check clean
 
 all: ci
 
@@ -102,17 +103,22 @@ check-gate: final
 	GATE_ODB=$(FINAL_ODB) GATE_BUILD=build/gate-final tests/gatesim/run.sh
 	GATE_BUILD=build/gate-final tests/gatesim/bad_case.sh
 
+# Read back every view for chip integration, and its bad cases
+views-check: views
+	STA=$(STA) tests/views/check_views.sh
+	STA=$(STA) tests/views/bad_cases.sh
+
 # Full sign-off from a clean checkout: the layout, the own checks and every signoff check.
 # The own checks run to the end with -k and a failure among them fails the target only
 # after the signoff run, so that one pass reports every miss.
-signoff: final
+signoff: final views
 	@status=0; \
 	$(MAKE) -k layout-checks || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 clean:
-	rm -rf build/lphy build/tb build/signoff
+	rm -rf build/lphy build/tb build/signoff build/views build/views-check build/views-bad build/views-arcs
 
 # Layout pictures for the README, reduced from the ones the placement and finish stages write
 picture: $(FLOW_BUILD)/10_place.odb

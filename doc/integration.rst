@@ -11,6 +11,8 @@ Hornero-LPHY plan.
 Hand-off views
 --------------
 
+``make views`` puts every view into ``build/views/``.
+
 .. list-table::
    :header-rows: 1
 
@@ -21,21 +23,30 @@ Hand-off views
        without layout, because the kit has no GDS for them.
    * - Netlist
      - flat Verilog of ``lphy_top`` after routing, with the clock trees and
-       the stitched scan chains
+       the stitched scan chains and the bus ports of the RTL
    * - SDC
-     - one file per mode, ``func`` and ``shift``, with the derates, clocks and
-       port budgets of this block
+     - one file per mode, ``func`` and ``shift``, as signed off, with the
+       derates, clocks, exceptions and port budgets of this block. Every pin
+       list and the register that each port budget counts from are written
+       out by name. Times are in ps and capacitances in fF, the units of the
+       kit's cell libraries, so you must read those first.
    * - SPEF
-     - parasitics of the routed block
+     - parasitics of the routed block at SS and at FF. The kit has one set
+       of extraction rules, so the two files are the same.
    * - LEF abstract
      - outline, signal pins with their layers, ``VDD`` and ``VSS`` pins on
        the M9 straps, obstructions over the routed layers
    * - Liberty
-     - timing model at SS (0.63 V, 100 C) with the 6% aging derate applied,
-       arcs against ``clk_core``, ``clk_rx`` and ``clk_sb``
+     - timing models at SS (0.63 V, 100 C) and at FF, arcs against
+       ``clk_core``, ``clk_rx`` and ``clk_sb``, written from the ``func``
+       constraints without port drivers and loads
 
-The macro arcs in the Liberty model rest on the typical-only macro views and
-are estimates.
+Both timing models carry the cell and net derates of the constraints (5%
+OCV and 6% aging), so you must not derate the block's instances again at the
+top. The driver of a clock port is not counted into the arcs, and the top adds
+its own. The models also list ``VDD`` and ``VSS`` as inputs without
+capacitance and without arcs. The macro arcs in the models rest on the
+typical-only macro views and are estimates.
 
 Edges and pin order
 -------------------
@@ -183,13 +194,10 @@ are not in the chains.
 Not yet delivered
 -----------------
 
-The flow builds all the hand-off views from the routed database once it
-reaches GDS, and none of them has been produced yet. The following are also
-open:
+The following are open:
 
 - the outline and the bump tile, which are set again from the first
   synthesis
 - the assignment of chain numbers to clock domains, the chain lengths and
   the output polarity of each chain, which come with the stitched netlist
-- the exact pin positions and layers, which come with the LEF abstract
 - the routing of the west-edge scan and test pins between abutted copies.

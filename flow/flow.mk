@@ -17,7 +17,7 @@ FLOW_SETTINGS := flow/settings.tcl flow/scripts/load.tcl
 FLOW_TIMING := flow/sdc/lphy_func.sdc flow/scripts/read_sdc.tcl flow/scripts/check_constraints.tcl
 FLOW_CORNERS := $(FLOW_SETTINGS) flow/route_settings.tcl $(wildcard flow/scripts/corners.tcl)
 
-.PHONY: synth floorplan global_place place cts global_route route final flow-check-bad FORCE
+.PHONY: synth floorplan global_place place cts global_route route final views flow-check-bad FORCE
 
 synth: $(FLOW_BUILD)/1_synth.odb
 floorplan: $(FLOW_BUILD)/7_scan_swap.odb
@@ -74,6 +74,42 @@ $(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/%.stamp
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/15_finish.odb flow/route_settings.tcl $(wildcard flow/scripts/gds*)
 	@echo "Running gds"
 	@$(PYTHON_EXE) flow/scripts/gds.py > $(FLOW_LOGS)/gds.log 2>&1 || (tail -20 $(FLOW_LOGS)/gds.log; exit 1)
+
+# Views for chip integration, each corner's timing model in sessions of its own
+VIEWS_DIR ?= build/views
+export VIEWS_DIR
+VIEW_FILES := lphy.gds lphy.v lphy.lef lphy_slow.spef lphy_fast.spef lphy_func.sdc lphy_shift.sdc lphy_slow.lib lphy_fast.lib
+views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
+
+# Keep the views from being taken as intermediate files under .SECONDARY. While they
+# are missing, make would otherwise remake the whole flow from synthesis.
+.NOTINTERMEDIATE: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
+
+$(VIEWS_DIR)/lphy.gds: $(FLOW_BUILD)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/lphy.v: $(FLOW_BUILD)/15_finish.odb
+	@mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_BUILD)/final.v $@
+
+$(VIEWS_DIR)/lphy.lef: $(FLOW_BUILD)/15_finish.odb
+	@mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_BUILD)/final.lef $@
+
+$(VIEWS_DIR)/lphy_%.spef: $(FLOW_BUILD)/15_finish.odb
+	@mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_BUILD)/final_$*.spef $@
+
+$(VIEWS_DIR)/lphy_%.sdc: $(FLOW_BUILD)/15_finish.odb flow/sdc/lphy_%.sdc flow/scripts/read_sdc.tcl flow/scripts/views_constraints.tcl
+	@echo "Writing the $* constraints"
+	@VIEW_MODE=$* $(OPENROAD) -no_init -no_splash -exit flow/scripts/views_constraints.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 || (tail -20 $(FLOW_LOGS)/views_$*.log; exit 1)
+
+$(VIEWS_DIR)/lphy_%.lib: $(FLOW_BUILD)/15_finish.odb flow/sdc/lphy_func.sdc flow/scripts/read_sdc.tcl flow/scripts/views_delays.tcl flow/scripts/views_derate.py flow/scripts/views_model.tcl
+	@echo "Writing the $* timing model"
+	@VIEW_CORNER=$* $(OPENROAD) -no_init -no_splash -exit flow/scripts/views_delays.tcl > $(FLOW_LOGS)/views_$*_delays.log 2>&1 || (tail -20 $(FLOW_LOGS)/views_$*_delays.log; exit 1)
+	@$(PYTHON) flow/scripts/views_derate.py $*
+	@VIEW_CORNER=$* $(OPENROAD) -no_init -no_splash -exit flow/scripts/views_model.tcl > $(FLOW_LOGS)/views_$*_model.log 2>&1 || (tail -20 $(FLOW_LOGS)/views_$*_model.log; exit 1)
 
 # Show that the flow's checks fail on bad constraints and a bad floorplan
 flow-check-bad: $(FLOW_BUILD)/10_place.odb

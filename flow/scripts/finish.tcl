@@ -55,14 +55,11 @@ extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/final_slow.spef
 file copy -force $build_dir/final_slow.spef $build_dir/final_fast.spef
 
-# Write the netlist, the abstract and each corner's timing model in a session of its own
-foreach corner {slow fast} {
-  set ::env(VIEW_CORNER) $corner
-  set output [exec openroad -no_init -no_splash -exit flow/scripts/finish_views.tcl 2>@1]
-  foreach line [split $output "\n"] {
-    if {[string match Wrote* $line]} {
-      puts $line
-    }
+# Write the netlist and the abstract in a session of their own
+set output [exec openroad -no_init -no_splash -exit flow/scripts/finish_views.tcl 2>@1]
+foreach line [split $output "\n"] {
+  if {[string match Wrote* $line]} {
+    puts $line
   }
 }
 

@@ -98,8 +98,10 @@ Closed:
   threads.
 - The power grid: straps up to M8 over each macro and a dense M8 mesh. The
   static drop is 1.72% and 1.82% with the sources at the bumps (estimate).
-- The views for chip integration: a netlist with the RTL's bus ports, the
-  abstract, and SS and FF timing models, each corner in a session of its own.
+- The views for chip integration in one folder (`make views`): GDS, a
+  netlist with the RTL's bus ports, parasitics and timing models at SS and
+  FF, the constraints of both modes and the abstract. The timing models
+  carry the derates (run record Hand-off views from the build).
 - Sign-off's crossing and structure checks: every crossing and reset has a
   `[[crossing]]` entry and every constant output an `[[allow]]` entry, each
   with its reason.
@@ -162,29 +164,33 @@ figure):
 | `make picture`, `make picture-route` | The placed and finished layout pictures, from the placement and finish stages |
 | `make scan-sim`, `make gate-xprop` | Scan shift through all 16 chains and the four-state reset check, on the placed netlist |
 | `make bumps` | Writes the bump feed points for IR drop from the power grid into `signoff/lphy.bumps.toml` |
+| `make views`, `make views-check` | The views for chip integration in `build/views/`, and their read-back check with its bad cases |
 | `make layout-checks` | The own checks on the finished layout: `check-clock` (insertion, skew, macro clocks), `check-trunk` (trunk layers), `check-layout` (SLVT share, utilization, layer use), `check-scan` and `check-gate` (scan shift and four-state simulations of the final netlist) |
-| `make signoff` | Rebuilds the layout to GDS, runs every own layout check (with `-k`, so all of them run), then every `signoff` check; fails if any of them fails. `make signoff SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv` |
+| `make signoff` | Rebuilds the layout to GDS and the views, runs every own layout check (with `-k`, so all of them run), then every `signoff` check; fails if any of them fails. `make signoff SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv` |
 
 The project needs these tools on the path: `signoff` (the sign-off command of
 the machine, which judges every check of the project), Yosys, OpenROAD,
-Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`, for the
+OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`, for the
 GDS), ImageMagick's `convert` (for the pictures), Python 3 and, for `make model`, rumur. The ASAP7 platform
 is read from `$FLOW_HOME/platforms/asap7`. `build/` holds every output and
 starts empty.
 
 ## Views for chip integration
 
-`make final` writes these into `build/lphy/`. The timing models rest on the
+`make views` copies or writes the views for chip integration into
+`build/views/` once the layout is streamed, and `make signoff` builds them
+too. `make views-check` reads each view back and runs its bad cases. The
+timing models carry the derates of the func constraints and rest on the
 macros' typical-only views, so their macro arcs are estimates.
 
 | View | File |
 |---|---|
-| Layout | `final.gds`, with the two register-file macros as black boxes |
-| Netlist with the RTL's bus ports | `final.v` (fill, decap and taps left out) |
-| Constraints | `flow/sdc/lphy_func.sdc` and `flow/sdc/lphy_shift.sdc` |
-| Abstract | `final.lef` |
-| Timing model, SS and FF | `lphy_slow.lib` and `lphy_fast.lib`, each written in a session with only its corner loaded, from the func constraints without the input driving cell |
-| Parasitics | `final_slow.spef` |
+| Layout, with the two register-file macros as black boxes | `lphy.gds` |
+| Netlist with the RTL's bus ports, without fill, decap and taps | `lphy.v` |
+| Abstract | `lphy.lef` |
+| Parasitics at SS and FF, from the kit's one set of extraction rules | `lphy_slow.spef`, `lphy_fast.spef` |
+| Constraints of each mode as signed off, with every name resolved | `lphy_func.sdc`, `lphy_shift.sdc` |
+| Timing model at SS and FF, each corner in sessions of its own | `lphy_slow.lib`, `lphy_fast.lib` |
 
 ## Documents
 
