@@ -279,10 +279,17 @@ Run bench-9970543 is ``signoff run --only bench``, ``--only coverage`` and
 runs pass in 31.2 s together, coverage is 99.80% of lines and 99.05% of
 branches, and 26 of 30 mutants (18 of 20 in control logic) are caught.
 
+Run views-aec1c63 is ``make views`` and ``make views-check`` on the build of
+run signoff-aec1c63, with the arcs of ``tests/views/arcs.sh``. The finish
+stage's timing models had no derates, and the models of ``make views`` carry
+them. The setup of ``lp_data[0]`` reads -97.2 ps in the SS model and in
+OpenSTA without the port drivers, and -121.9 ps in a model without the
+derates.
+
 Records: ``compare_lanes.rst`` (the size setting), ``first_placement.rst``
 (floorplan and placed timing), ``first_clock_tree.rst`` (runs cts-dev6,
 cts-3ea9374 and route-dev), ``first_route.rst`` (run route-319dba3, its own
 checks and its sign-off run), ``second_route.rst`` (run signoff-efc12bc), ``third_route.rst`` (run
-signoff-aec1c63). ``lphy_place.png`` is the placed layout of run place-rxmirror,
+signoff-aec1c63), Hand-off views from the build (run views-aec1c63). ``lphy_place.png`` is the placed layout of run place-rxmirror,
 written by ``flow/scripts/place.tcl`` and reduced to 640 pixels by ``make
 picture``.
