@@ -470,9 +470,8 @@ in *Power*. The westmost copy is reached from its free west edge.
 Views
 -----
 
-``make final`` writes these into ``build/lphy/`` from the layout, and ``make
-views`` collects them in ``build/views/``. The constraints are the files in
-``flow/sdc/``.
+``make views`` copies or writes every view into ``build/views/`` once the
+layout is streamed, and ``make views-check`` reads each one back.
 
 .. list-table::
    :header-rows: 1
@@ -481,37 +480,46 @@ views`` collects them in ``build/views/``. The constraints are the files in
      - File
      - Corner and derates
    * - GDS
-     - ``final.gds``
+     - ``lphy.gds``
      - Layout on M1 to M9. The 15 register-file macros are references
        without layout, because the kit has no GDS for them.
    * - LEF abstract
-     - ``final.lef``
+     - ``lphy.lef``
      - Outline, signal pins with their layers, ``VDD`` and ``VSS`` on the M9
        straps, obstructions on M1 to M9 over all but the east strip.
    * - Netlist
-     - ``final.v``
+     - ``lphy.v``
      - Flat Verilog of ``lphy_top`` with the RTL's bus ports, the clock trees
        and the stitched scan chains, without fill, decap and tap cells.
    * - SPEF slow and fast
-     - ``final_slow.spef``, ``final_fast.spef``
+     - ``lphy_slow.spef``, ``lphy_fast.spef``
      - One extraction of the routed block. The kit has a single set of RC
-       rules, so the two files are the same, and the wire capacitance is
-       90.17 pF at both corners.
+       rules, so the two files are the same.
    * - SDC per mode
      - ``lphy_func.sdc``, ``lphy_shift.sdc``
-     - For SS (0.63 V, 100 C), TT and FF. Cells are derated 1.11 late (5% OCV
-       and 6% aging) and 0.95 early, nets 1.05 and 0.95, and the macros 1.16
-       and 0.90. Setup uncertainty is 30 ps on ``clk_core`` and ``clk_rx``
-       and 150 ps on ``clk_sb``, and hold uncertainty 8 ps. The port budgets
-       are set against this layout's mean clock arrival.
+     - For SS (0.63 V, 100 C), TT and FF, written out as signed off with
+       every pin list and every register that a port budget counts from
+       named. Cells are derated 1.11 late (5% OCV and 6% aging) and 0.95
+       early, nets 1.05 and 0.95, and the macros 1.16 and 0.90. Setup
+       uncertainty is 30 ps on ``clk_core`` and ``clk_rx`` and 150 ps on
+       ``clk_sb``, and hold uncertainty 8 ps. Times are in ps and
+       capacitances in fF, the units of the kit's cell libraries, so you must
+       read those first.
    * - Liberty SS
      - ``lphy_slow.lib``
-     - SS, 0.63 V, 100 C, written on the extracted wires with the ``func``
-       constraints and their derates, without the input driving cell, since
-       the chip adds its own. The macro arcs are estimates.
+     - SS, 0.63 V, 100 C, from the derated delays of the extracted layout
+       with the ``func`` constraints, without port drivers and loads. The
+       model carries the 5% OCV and 6% aging derates, so you must not derate
+       the block again at the top. The macro arcs are estimates.
    * - Liberty FF
      - ``lphy_fast.lib``
-     - FF, 0.77 V, 0 C, written in the same way in a session of its own.
+     - FF, 0.77 V, 0 C, written in the same way in sessions of its own.
+
+The driver of a clock port is not counted into the model arcs, and the top
+adds its own. The models list ``VDD`` and ``VSS`` as inputs without
+capacitance or arcs, and their output tables are late-only, so a top reads
+the late clock-to-output for hold too. Run views-aec1c63 (Hand-off views from
+the build) compares the SS model's arcs with the signed-off timing.
 
 Timing of the block itself is met in both modes at every corner in run
 signoff-aec1c63, setup +22.1 ps at SS and hold +3.3 ps at FF at the worst.

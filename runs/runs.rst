@@ -245,6 +245,13 @@ the model with the planted fault of ``tests/cases/murphi_done_ignores_restart.se
 the power and error configurations fail the liveness property, and the run
 exits with 1.
 
+Run views-aec1c63 is ``make views`` and ``make views-check`` on the build of
+run signoff-aec1c63, with the arcs of ``tests/views/arcs.sh``. The finish
+stage's timing models had no derates, and the models of ``make views`` carry
+them. The setup of ``lp_data[0]`` reads -97.2 ps in the SS model and in
+OpenSTA without the port drivers, and -121.9 ps in a model without the
+derates.
+
 Records
 -------
 
@@ -265,6 +272,8 @@ Records
      - signoff-efc12bc
    * - Third routed layout and full sign-off
      - signoff-aec1c63
+   * - Hand-off views from the build
+     - views-aec1c63
 
 ``lphy_place.png`` is the placed layout of run place-rxmirror, written by
 ``flow/scripts/place.tcl`` and reduced to 640 pixels by ``make picture``.
