@@ -7,7 +7,7 @@ JOBS ?= 8
 # SIGNOFF_ARGS=--record makes `make signoff` write the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: bench-quality layout-checks check-clock check-trunk check-layout check-scan check-gate scan-sim gate-xprop bumps picture picture-route all ci bench sim xprop model model-check vectors vectors-check units signoff signoff-early flow-check clean
+.PHONY: bench-quality layout-checks check-clock check-trunk check-layout check-scan check-gate scan-sim gate-xprop bumps picture picture-route all ci bench sim xprop model model-check vectors vectors-check units signoff signoff-early flow-check macro-window clean
 
 all: ci
 
@@ -101,6 +101,13 @@ check-scan: final
 check-gate: final
 	GATE_ODB=$(FINAL_ODB) GATE_BUILD=build/gate-final tests/gatesim/run.sh
 	GATE_BUILD=build/gate-final tests/gatesim/bad_case.sh
+
+# Macro clock offsets and slacks at SS, TT and FF on a routed build, the window that
+# they allow, and the script's bad cases: make macro-window MACRO_WINDOW_BUILD=<build>/lphy
+MACRO_WINDOW_BUILD ?= $(FLOW_BUILD)
+macro-window:
+	MACRO_WINDOW_BUILD=$(MACRO_WINDOW_BUILD) OPENROAD=$(OPENROAD) PYTHON=$(PYTHON) tests/clock/macro_window.sh
+	MACRO_WINDOW_BUILD=$(MACRO_WINDOW_BUILD) OPENROAD=$(OPENROAD) PYTHON=$(PYTHON) tests/clock/macro_window_bad.sh
 
 # Full sign-off from a clean checkout: the layout, the own checks and every signoff check.
 # The own checks run to the end with -k and a failure among them fails the target only
