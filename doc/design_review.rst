@@ -100,14 +100,21 @@ the same way and added here.
        to repair), launch-to-macro skew reaches 110 ps, and the clock of
        macro 0 reaches 370 ps of insertion.
      - serious
-     - The macro clocks are 20 to 30 ps early, tapped at the input of their
-       leaf buffer. This leaves about 14 ps of hold margin at FF (estimate,
-       from the typical-only macro view) and helps the read path.
+     - The macro clocks are early, each from a buffer of its own behind
+       delay buffers. The routed paths of run signoff-aec1c63 allow 26.2 to
+       194.4 ps early at SS (estimate, from the typical-only macro view). The
+       lower bound is hold at FF into the write inputs, which the run meets
+       with hold buffers on 180 of the 1,050 timed inputs, and the upper
+       bound is hold at SS out of a transmit queue macro. Hold at FF into the
+       write inputs without hold buffers would need about 66 ps early.
      - Run signoff-aec1c63: hold at FF is met on every macro input, worst
        +4.0 ps (estimate, typical-only macro view). Its clock check
        (``make check-clock``, routed parasitics) finds 12 of the 30 macro
        clock pins 20 to 30 ps early and all 30 within 10 to 40 ps (15.1 to
-       39.3 ps), so the window is a listed miss.
+       39.3 ps). ``make macro-window`` on the same layout gives the offsets,
+       the slacks into and out of each macro at SS, TT and FF and their
+       change per ps of offset. Against the routed window 24 of the 30 pins
+       lie inside, and the six below it meet hold with their own paths.
    * - DR-8
      - The skew aim plus the derate spread exceeds 80 ps. The east and west
        halves share only the root and the pin-to-centre trunk (about 68 ps).

@@ -367,12 +367,14 @@ on M6 and M7, which a script checks after clock tree synthesis. The insertion
 budget is 350 ps and the skew limit 80 ps. Skew is measured at SS with the
 derates, and the tree is built for 40 ps or less without derates (DR-8).
 
-The macro clock pins are hung 20 to 30 ps earlier than the registers that
-launch their inputs, by tapping them at the input of their leaf buffer. This
-turns the macros' 50 ps hold into a margin at FF and gives the read path
-time (DR-7). Hold buffers are added where the margin is not enough. The
-designed early clock of the macros is reported apart from the skew of the
-flops.
+The macro clock pins are hung 26.2 to 194.4 ps earlier at SS than the
+registers that launch their inputs, the window that the routed paths allow
+(DR-7, derived under Macro hold with early clocks). Each pin has a buffer of
+its own beside the macro, hung on an ungated clock net behind as many delay
+buffers as its offset needs. The early clock takes part of the macros' 50 ps
+hold off the write data at FF and gives the read path time. Hold buffers are
+added where the margin is not enough. The designed early clock of the macros
+is reported apart from the skew of the flops.
 
 Clock gates (``lphy_clock_gate``, test enable from ``scan_en``) are placed per
 stage and 4-lane group of the data path and for the LFSRs. Control outputs
@@ -594,6 +596,118 @@ An ``SDFHx1`` launching over a short wire gives about 52 ps at FF.
 The margins are estimates because the 50 ps hold comes from the typical-only
 view.
 
+Window from the routed paths
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make macro-window`` times the paths of each macro clock pin on the routed
+build that you name with ``MACRO_WINDOW_BUILD=<build>/lphy``. It runs one
+corner per OpenROAD session, with the corner's cell views, the func
+constraints and their derates, OCV and the extracted wires. For each of the 30
+pins it reports the offset as the clock check measures it at that corner, the
+worst setup and hold slack into the macro's inputs and out of its outputs, and
+the hold buffers on the worst hold path into it. It then adds the mean delay
+of one clock delay buffer (``BUFx2``) to the pin's own buffer and times the
+pin again, which gives the change of each slack per ps of offset. The flow
+sets the offsets with the same buffers, so the slopes hold for any change that
+it makes below the clock pins that the macro shares with its launching
+registers.
+
+Within one corner, hold into a macro and setup out of it change by 1.00 ps
+per ps of offset, because they use the late clock at the macro pin, as the
+offset does. Setup into a macro and hold out of it change by 0.86 ps, because
+they use the early clock (0.95 / 1.11). One delay buffer moves the offset by
+27.1 ps at SS, 19.5 ps at TT and 14.9 ps at FF, so 1 ps of SS offset is
+0.72 ps at TT and 0.55 ps at FF. The table gives the figures of run
+signoff-aec1c63 against the SS offset that the clock check reports. Each
+bound is the SS offset at which the worst of the 30 pins reaches zero slack,
+and a negative lower bound means that the macros could be clocked that late.
+The slacks into the macros agree with the sign-off timing of the run at each
+corner. All figures are estimates, because the macro timing rests on the
+typical-only view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run signoff-aec1c63 (estimate)
+     - SS
+     - TT
+     - FF
+   * - Offset of the 30 pins at the corner (ps)
+     - 15.1 to 39.3
+     - 7.2 to 35.1
+     - 2.6 to 33.9
+   * - Worst setup into the inputs (ps)
+     - +170.9
+     - +389.9
+     - +513.3
+   * - Worst hold into the inputs (ps)
+     - +52.0
+     - +23.5
+     - +4.0
+   * - Worst setup out of the outputs (ps)
+     - +587.6
+     - +626.6
+     - +647.7
+   * - Worst hold out of the outputs (ps)
+     - +138.2
+     - +150.9
+     - +156.4
+   * - Hold into and setup out of the macros, per ps of SS offset
+     - +1.00
+     - +0.72
+     - +0.55
+   * - Setup into and hold out of the macros, per ps of SS offset
+     - -0.86
+     - -0.61
+     - -0.47
+   * - Lower bound from hold into the inputs (ps)
+     - -18.8
+     - 3.4
+     - 26.2
+   * - The same without the hold buffers on the inputs (ps)
+     - 14.4
+     - 38.5
+     - 66.3
+   * - Upper bound from setup into the inputs (ps)
+     - 236.5
+     - 671.1
+     - 1,127.5
+   * - Upper bound from hold out of the outputs (ps)
+     - 194.4
+     - 278.5
+     - 365.2
+
+The lower bound is set by hold at FF into the write inputs, which the capture
+registers and the sideband deserializer launch over short wires. On the write
+clock of lane buffer 5 (39.3 ps early at SS, 33.9 ps at FF), the hold check
+compares the register's early clock with the macro's late clock and gives
+back only 13.0 ps for the tree that they share, so the macro is clocked just
+8.0 ps ahead of the register in that check. The input must hold for
+-8.0 + 50 + 8 = 50.0 ps after the launching edge. The register gives 31.9 ps
+of clock to Q and 13.3 ps of wire, 45.2 ps against the planned 52 ps, and a
+hold buffer adds 12.0 ps, which leaves +7.2 ps. Hold repair put buffers on
+the worst hold paths of 180 of the 1,050 timed inputs, 144 of them write
+inputs. Without them, the write inputs of receive queue macro 0 would need an
+SS offset of 66.3 ps. That figure is approximate, because the wires around a
+removed buffer would change too.
+
+The upper bound is set by hold at SS out of transmit queue macro 2, whose read
+data into the queue head registers have +138.2 ps. Setup into the inputs
+allows 236.5 ps on the write inputs of transmit queue macro 1. The read
+address from R0 has +484.2 ps into lane buffer 1 at SS, which allows 604 ps.
+Setup out of the outputs, the read path below, only gains from an earlier
+clock.
+
+The routed paths therefore need the macro clocks 26.2 to 194.4 ps early at SS
+(estimate). In run signoff-aec1c63, 24 of the 30 pins lie inside. The other
+six (the read clocks of lane buffer 0, receive queue macro 2 and transmit
+queue macros 0 and 1, and the write clocks of transmit queue macros 0 and 2,
+15.1 to 24.1 ps early) meet hold because their launching paths are longer.
+Their own lower bounds are 3.7 ps or less. Note that the write clocks of the
+lane buffers and the receive queue hang behind no delay buffer, so a larger
+offset for them needs an earlier tap, where the shared tree and its credit
+change and the slopes above no longer apply.
+
 Read path
 ~~~~~~~~~
 
@@ -603,7 +717,7 @@ and the read data travel about 10 ps of wire. The data reach R1 about
 243 ps after the R1 clock edge, and must arrive by 1000 - 30 (uncertainty) -
 40 (setup) = 930 ps, which leaves about 690 ps. On the address side, R0 must
 reach the nine macros across the 149 um row within 1000 - 30 - 1.16 x 50 = 912
-ps, less the 20 to 30 ps by which the macro clocks are early. Both figures are
+ps, less the offset by which the macro clocks are early. Both figures are
 estimates that rest on the typical-only macro view.
 
 Transmit T3 and T4 span
