@@ -101,9 +101,10 @@ the same way and added here.
        macro 0 reaches 370 ps of insertion.
      - serious
      - The macro clocks are early, each from a buffer of its own behind
-       delay buffers. The routed paths of run signoff-aec1c63 allow 26.2 to
-       194.4 ps early at SS (estimate, from the typical-only macro view). The
-       lower bound is hold at FF into the write inputs, which the run meets
+       delay buffers, aimed at 20 to 30 ps early. The routed paths of run
+       signoff-aec1c63 allow up to 194.4 ps early at SS (estimate, from the
+       typical-only macro view). The lower end of each pin is hold at FF
+       into its write inputs, 26.2 ps for the worst pin, which the run meets
        with hold buffers on 180 of the 1,050 timed inputs, and the upper
        bound is hold at SS out of a transmit queue macro. Hold at FF into the
        write inputs without hold buffers would need about 66 ps early.

@@ -367,14 +367,17 @@ on M6 and M7, which a script checks after clock tree synthesis. The insertion
 budget is 350 ps and the skew limit 80 ps. Skew is measured at SS with the
 derates, and the tree is built for 40 ps or less without derates (DR-8).
 
-The macro clock pins are hung 26.2 to 194.4 ps earlier at SS than the
-registers that launch their inputs, the window that the routed paths allow
-(DR-7, derived under Macro hold with early clocks). Each pin has a buffer of
-its own beside the macro, hung on an ungated clock net behind as many delay
-buffers as its offset needs. The early clock takes part of the macros' 50 ps
-hold off the write data at FF and gives the read path time. Hold buffers are
-added where the margin is not enough. The designed early clock of the macros
-is reported apart from the skew of the flops.
+The macro clock pins are hung early against the registers that launch their
+inputs. Each pin has a buffer of its own beside the macro, hung on an ungated
+clock net behind as many delay buffers as its offset needs, and the flow aims
+at 20 to 30 ps early. The early clock takes part of the macros' 50 ps hold
+off the write data at FF and gives the read path time (DR-7). Hold buffers
+are added where the margin is not enough. The routed paths allow each pin up
+to 194.4 ps early at SS, and hold at FF into its write inputs sets its own
+lower end (derived under Macro hold with early clocks). The clock check
+therefore fails a pin that is less than 10 ps or more than 194.4 ps early,
+and reports the pins outside 20 to 30 ps. The designed early clock of the
+macros is reported apart from the skew of the flops.
 
 Clock gates (``lphy_clock_gate``, test enable from ``scan_en``) are placed per
 stage and 4-lane group of the data path and for the LFSRs. Control outputs
@@ -698,9 +701,10 @@ address from R0 has +484.2 ps into lane buffer 1 at SS, which allows 604 ps.
 Setup out of the outputs, the read path below, only gains from an earlier
 clock.
 
-The routed paths therefore need the macro clocks 26.2 to 194.4 ps early at SS
-(estimate). In run signoff-aec1c63, 24 of the 30 pins lie inside. The other
-six (the read clocks of lane buffer 0, receive queue macro 2 and transmit
+The routed paths therefore allow each macro clock up to 194.4 ps early at SS
+(estimate). The lower end is each pin's own: 26.2 ps for the write clock of
+lane buffer 5, which sits at 39.3 ps. In run signoff-aec1c63, 24 of the 30
+pins lie at 26.2 ps or more. The other six (the read clocks of lane buffer 0, receive queue macro 2 and transmit
 queue macros 0 and 1, and the write clocks of transmit queue macros 0 and 2,
 15.1 to 24.1 ps early) meet hold because their launching paths are longer.
 Their own lower bounds are 3.7 ps or less. Note that the write clocks of the
