@@ -14,7 +14,10 @@ global_connect
 
 # Pull each macro's read capture registers into the channel that its pins face,
 # beside the read data pins, for detailed placement to legalize. The placer
-# otherwise spreads them to either side of the macro.
+# otherwise spreads them to either side of the macro. Every register behind a
+# gate is pulled, because the receive queue's ring heads share one gate between
+# two or three heads for each data bit, and a head left behind is placed by its
+# readers, away from the macro.
 set block [ord::get_db_block]
 set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
 set pulled 0
@@ -34,30 +37,34 @@ foreach macro [$block getInsts] {
       if {![$load isInputSignal]} {
         continue
       }
-      set cells [list [$load getInst]]
-      if {[[[$load getInst] getMaster] getName] ne $scan_flop} {
-        set cells {}
-        foreach output [[$load getInst] getITerms] {
+      set gate [$load getInst]
+      set flops [list $gate]
+      if {[[$gate getMaster] getName] ne $scan_flop} {
+        set flops {}
+        foreach output [$gate getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             foreach next [[$output getNet] getITerms] {
               if {[[[$next getInst] getMaster] getName] eq $scan_flop && [[$next getMTerm] getName] eq "D"} {
-                set cells [list [$next getInst] [$load getInst]]
+                lappend flops [$next getInst]
               }
             }
           }
         }
       }
-      if {![llength $cells]} {
+      if {![llength $flops]} {
         continue
       }
-      set column [expr {$index % 3}]
-      foreach cell $cells {
-        set width [[[lindex $cells 0] getMaster] getWidth]
+
+      # Set the registers side by side, the gate on the first
+      foreach flop $flops {
+        set column [expr {$index % 3}]
+        set width [[$flop getMaster] getWidth]
         set x [expr {$west ? [$box xMin] - $halo - ($column + 1) * $width : [$box xMax] + $halo + $column * $width}]
-        $cell setLocation $x $pin_y
+        $flop setLocation $x $pin_y
+        incr index
+        incr pulled
       }
-      incr index
-      incr pulled
+      $gate setLocation {*}[[lindex $flops 0] getLocation]
     }
   }
 }
