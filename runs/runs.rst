@@ -190,12 +190,26 @@ before clock tree synthesis and routing.
      - none at global route
      - 0 after detailed route and after each ECO round by the router; 13 in signoff's check
      - 11,609, 62%
+   * - place-rxq
+     - 09259fc, flow of 294eaf3 (every ring head behind a shared gate pulled beside its macro)
+     - placement
+     - 17
+     - 43,564 (9,258)
+     - 54,298
+     - +84.8 / +89.4 / +2689
+     - 0
+     - not run
+     - not run
+     - not run
+     - 10,473 in core 194.0 x 97.2, 56% (52.2% at floorplan)
 
 In run place-2100ba1 the floorplan check failed on the three receive-queue
 macros, whose new ring heads (DR-13) were placed on both sides of them. Run
 place-rxmirror mirrors that row so that its pins face east; the third macro
 still has 14 of its 80 capture registers on its west side (82.5% against the
-90% target), which ``tests/flow/misses`` lists as a miss.
+90% target), which ``tests/flow/misses`` listed as a miss. Run place-rxq
+pulls every ring head behind a shared gate beside its macro, after which all 80
+lie on the pin side and the miss is dropped.
 
 Run bench-c480896 is ``signoff run --only lock,design,bench`` with the bench of
 c480896 on the RTL of 2100ba1: all ten runs pass, with the same throughput and
@@ -283,6 +297,7 @@ Records: ``compare_lanes.rst`` (the size setting), ``first_placement.rst``
 (floorplan and placed timing), ``first_clock_tree.rst`` (runs cts-dev6,
 cts-3ea9374 and route-dev), ``first_route.rst`` (run route-319dba3, its own
 checks and its sign-off run), ``second_route.rst`` (run signoff-efc12bc), ``third_route.rst`` (run
-signoff-aec1c63). ``lphy_place.png`` is the placed layout of run place-rxmirror,
+signoff-aec1c63), ``rxq_place.rst`` (runs place-c42b07a and place-rxq).
+``lphy_place.png`` is the placed layout of run place-rxmirror,
 written by ``flow/scripts/place.tcl`` and reduced to 640 pixels by ``make
 picture``.
