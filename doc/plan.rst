@@ -10,8 +10,8 @@ registers. The chiplet carries four copies of the block side by side along its
 die-to-die edge, all of them identical.
 
 The block is one flat level, ``lphy``, with the top module ``lphy_top``. It
-has about 50,000 placed instances and 15 register-file macros. This plan is
-its specification. What you see at the ports and in the registers is given in
+has 15 register-file macros and is planned at about 50,000 placed instances.
+This plan is its specification. What you see at the ports and in the registers is given in
 the Hornero-LPHY interface specification, and the limits that sign-off applies
 are in ``signoff/lphy.limits.toml``.
 
@@ -252,8 +252,8 @@ compare, repair or degrade), LINKINIT (RDI bring-up), ACTIVE, L1 and L2 (entry
 and exit by ``lp_state_req`` and a sideband handshake), RETRAIN and
 TRAINERROR. Each step is a sideband request and response with the partner,
 under an 8 ms timeout held in a register. The message protocol, with both
-queues and the credits, is model-checked in Murphi (``make model``) before its
-RTL is written. The state sequence and the RDI states are given in the
+queues and the credits, is model-checked in Murphi (``make model``). The
+state sequence and the RDI states are given in the
 Hornero-LPHY interface specification.
 
 Registers
@@ -314,7 +314,9 @@ Floorplan
 The outline is a rectangle of about 2:1 with its long edges north and south,
 184 x 92 um at the first estimate. It is sized at first synthesis for 52%
 starting utilization of the synthesized cells (scan flops counted) and the
-macros, before any buffers are inserted.
+macros, before any buffers are inserted. On the RTL at freeze this gives a die
+of 196.182 x 99.360 um with a core of 194.022 x 97.200 um (run
+place-2100ba1).
 
 .. list-table::
    :header-rows: 1
@@ -365,12 +367,17 @@ on M6 and M7, which a script checks after clock tree synthesis. The insertion
 budget is 350 ps and the skew limit 80 ps. Skew is measured at SS with the
 derates, and the tree is built for 40 ps or less without derates (DR-8).
 
-The macro clock pins are hung 20 to 30 ps earlier than the registers that
-launch their inputs, by tapping them at the input of their leaf buffer. This
-turns the macros' 50 ps hold into a margin at FF and gives the read path
-time (DR-7). Hold buffers are added where the margin is not enough. The
-designed early clock of the macros is reported apart from the skew of the
-flops.
+The macro clock pins are hung early against the registers that launch their
+inputs. Each pin has a buffer of its own beside the macro, hung on an ungated
+clock net behind as many delay buffers as its offset needs, and the flow aims
+at 20 to 30 ps early. The early clock takes part of the macros' 50 ps hold
+off the write data at FF and gives the read path time (DR-7). Hold buffers
+are added where the margin is not enough. The routed paths allow each pin up
+to 194.4 ps early at SS, and hold at FF into its write inputs sets its own
+lower end (derived under Macro hold with early clocks). The clock check
+therefore fails a pin that is less than 10 ps or more than 194.4 ps early,
+and reports the pins outside 20 to 30 ps. The designed early clock of the
+macros is reported apart from the skew of the flops.
 
 Clock gates (``lphy_clock_gate``, test enable from ``scan_en``) are placed per
 stage and 4-lane group of the data path and for the LFSRs. Control outputs
@@ -386,9 +393,11 @@ Power
 Followpins on M1 and M2, straps on M5 and M6 (also over the macros' M4 power
 pins) and a mesh on M8 and M9 carry ``VDD`` and ``VSS``. Each macro has its
 own straps up to M8: M5 every 1.08 um, M6 every 2.7 um and M7 every 4.32 um
-over it, since each lane buffer draws about 9.5 mW within 28 um. The M8 mesh
-is 2.0 um wide at a 5.4 um pitch. Signals stay on M1 to M7. The grid is fed at the chiplet's micro-bumps, with one VDD and one VSS bump
-in each tile of about 30 x 30 um, as source points on the M9 straps. Because
+over it, so that the macros' current rises in place instead of crowding the
+few core straps over them (run ir-grid). The M8 mesh is 2.0 um wide at a
+5.4 um pitch. Signals stay on M1 to M7. The grid is fed at the chiplet's
+micro-bumps, with one VDD and one VSS bump in each tile of about 30 x 30 um,
+as source points on the M9 straps. Because
 the block is repeated four times along the die edge, the tile width must be the
 block width divided by a whole number, so that all copies see the bumps at the
 same place (DR-9). Static IR drop is at most 2.5% on each rail, and IR is
@@ -399,9 +408,9 @@ Scan
 
 There are 16 mux-D chains of ``SDFHx1`` flops, which have only a QN output,
 so the chains invert. Each chain stays inside one clock domain, so no lockup
-latches are needed. The chains are balanced within each domain, about 13 on
-``clk_core``, 2 on ``clk_rx`` and 1 on ``clk_sb``, with the split set from the
-flop counts at first synthesis. The flow swaps flops to scan flops after the
+latches are needed. The chains are balanced within each domain, 13 on
+``clk_core``, 2 on ``clk_rx`` and 1 on ``clk_sb``, a split set from the flop
+counts at first synthesis that the stitching stage checks. The flow swaps flops to scan flops after the
 floorplan and stitches the chains by placement after global placement. Reset
 synchronizers stay out of the chains. The stages of a synchronizer stay in
 order and never end a chain. In ``test_mode`` the synchronized resets follow
@@ -483,7 +492,9 @@ because synthesis does not produce them. They take placement to about 56%.
 These figures are an estimate. The first synthesis replaces them with the
 counted cell area, and the outline is then set again for 52%. At the same time
 ``COMPARE_LANES`` is set within 17 to 34 to come nearest to 50,000 placed
-instances (about 35,000 synthesized cells at 34).
+instances (about 35,000 synthesized cells at 34). The value is 17 (Setting
+COMPARE_LANES), and on the RTL at freeze run place-2100ba1 synthesized 43,547
+cells with 9,258 flops.
 
 Lane pitch and macro row
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -492,7 +503,9 @@ The lane region is 184 - 35 = 149 um wide. A lane column carries 33 south pins
 (16 of ``tx_data``, 16 of ``rx_data``, one of ``tx_lane_en``), and the centre
 group carries 82 (``clk_rx``, ``tx_clk_en`` and five 16-bit valid and track
 words), which is the width of 2.5 lane columns. The region therefore holds
-36.5 columns, and the lane pitch is 149 / 36.5 = 4.1 um.
+36.5 columns, and the lane pitch is 149 / 36.5 = 4.1 um. In the layout of run
+signoff-aec1c63 the lane pins span 155.9 um from x = 36.2 to 192.1 um, and the
+pitch is 4.27 um.
 
 Macros 0 to 7 each stand over four lane columns, 16.3 um, which leaves 7.9 um
 beside the 8.36 um macro for its channel of read capture registers. Macro 4
@@ -586,6 +599,119 @@ An ``SDFHx1`` launching over a short wire gives about 52 ps at FF.
 The margins are estimates because the 50 ps hold comes from the typical-only
 view.
 
+Window from the routed paths
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make macro-window`` times the paths of each macro clock pin on the routed
+build that you name with ``MACRO_WINDOW_BUILD=<build>/lphy``. It runs one
+corner per OpenROAD session, with the corner's cell views, the func
+constraints and their derates, OCV and the extracted wires. For each of the 30
+pins it reports the offset as the clock check measures it at that corner, the
+worst setup and hold slack into the macro's inputs and out of its outputs, and
+the hold buffers on the worst hold path into it. It then adds the mean delay
+of one clock delay buffer (``BUFx2``) to the pin's own buffer and times the
+pin again, which gives the change of each slack per ps of offset. The flow
+sets the offsets with the same buffers, so the slopes hold for any change that
+it makes below the clock pins that the macro shares with its launching
+registers.
+
+Within one corner, hold into a macro and setup out of it change by 1.00 ps
+per ps of offset, because they use the late clock at the macro pin, as the
+offset does. Setup into a macro and hold out of it change by 0.86 ps, because
+they use the early clock (0.95 / 1.11). One delay buffer moves the offset by
+27.1 ps at SS, 19.5 ps at TT and 14.9 ps at FF, so 1 ps of SS offset is
+0.72 ps at TT and 0.55 ps at FF. The table gives the figures of run
+signoff-aec1c63 against the SS offset that the clock check reports. Each
+bound is the SS offset at which the worst of the 30 pins reaches zero slack,
+and a negative lower bound means that the macros could be clocked that late.
+The slacks into the macros agree with the sign-off timing of the run at each
+corner. All figures are estimates, because the macro timing rests on the
+typical-only view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run signoff-aec1c63 (estimate)
+     - SS
+     - TT
+     - FF
+   * - Offset of the 30 pins at the corner (ps)
+     - 15.1 to 39.3
+     - 7.2 to 35.1
+     - 2.6 to 33.9
+   * - Worst setup into the inputs (ps)
+     - +170.9
+     - +389.9
+     - +513.3
+   * - Worst hold into the inputs (ps)
+     - +52.0
+     - +23.5
+     - +4.0
+   * - Worst setup out of the outputs (ps)
+     - +587.6
+     - +626.6
+     - +647.7
+   * - Worst hold out of the outputs (ps)
+     - +138.2
+     - +150.9
+     - +156.4
+   * - Hold into and setup out of the macros, per ps of SS offset
+     - +1.00
+     - +0.72
+     - +0.55
+   * - Setup into and hold out of the macros, per ps of SS offset
+     - -0.86
+     - -0.61
+     - -0.47
+   * - Lower bound from hold into the inputs (ps)
+     - -18.8
+     - 3.4
+     - 26.2
+   * - The same without the hold buffers on the inputs (ps)
+     - 14.4
+     - 38.5
+     - 66.3
+   * - Upper bound from setup into the inputs (ps)
+     - 236.5
+     - 671.1
+     - 1,127.5
+   * - Upper bound from hold out of the outputs (ps)
+     - 194.4
+     - 278.5
+     - 365.2
+
+The lower bound is set by hold at FF into the write inputs, which the capture
+registers and the sideband deserializer launch over short wires. On the write
+clock of lane buffer 5 (39.3 ps early at SS, 33.9 ps at FF), the hold check
+compares the register's early clock with the macro's late clock and gives
+back only 13.0 ps for the tree that they share, so the macro is clocked just
+8.0 ps ahead of the register in that check. The input must hold for
+-8.0 + 50 + 8 = 50.0 ps after the launching edge. The register gives 31.9 ps
+of clock to Q and 13.3 ps of wire, 45.2 ps against the planned 52 ps, and a
+hold buffer adds 12.0 ps, which leaves +7.2 ps. Hold repair put buffers on
+the worst hold paths of 180 of the 1,050 timed inputs, 144 of them write
+inputs. Without them, the write inputs of receive queue macro 0 would need an
+SS offset of 66.3 ps. That figure is approximate, because the wires around a
+removed buffer would change too.
+
+The upper bound is set by hold at SS out of transmit queue macro 2, whose read
+data into the queue head registers have +138.2 ps. Setup into the inputs
+allows 236.5 ps on the write inputs of transmit queue macro 1. The read
+address from R0 has +484.2 ps into lane buffer 1 at SS, which allows 604 ps.
+Setup out of the outputs, the read path below, only gains from an earlier
+clock.
+
+The routed paths therefore allow each macro clock up to 194.4 ps early at SS
+(estimate). The lower end is each pin's own: 26.2 ps for the write clock of
+lane buffer 5, which sits at 39.3 ps. In run signoff-aec1c63, 24 of the 30
+pins lie at 26.2 ps or more. The other six (the read clocks of lane buffer 0, receive queue macro 2 and transmit
+queue macros 0 and 1, and the write clocks of transmit queue macros 0 and 2,
+15.1 to 24.1 ps early) meet hold because their launching paths are longer.
+Their own lower bounds are 3.7 ps or less. Note that the write clocks of the
+lane buffers and the receive queue hang behind no delay buffer, so a larger
+offset for them needs an earlier tap, where the shared tree and its credit
+change and the slopes above no longer apply.
+
 Read path
 ~~~~~~~~~
 
@@ -595,7 +721,7 @@ and the read data travel about 10 ps of wire. The data reach R1 about
 243 ps after the R1 clock edge, and must arrive by 1000 - 30 (uncertainty) -
 40 (setup) = 930 ps, which leaves about 690 ps. On the address side, R0 must
 reach the nine macros across the 149 um row within 1000 - 30 - 1.16 x 50 = 912
-ps, less the 20 to 30 ps by which the macro clocks are early. Both figures are
+ps, less the offset by which the macro clocks are early. Both figures are
 estimates that rest on the typical-only macro view.
 
 Transmit T3 and T4 span

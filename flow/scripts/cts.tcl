@@ -20,15 +20,20 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_lay
 
 # Make the rule of the trunk nets, triple width and double spacing on the trunk layers.
 # The deck forbids M6 and M7 wires whose width is an even multiple of the minimum
-# (M6.W.3, M7.W.3), so double width is not drawable there.
-set doubled {}
-set tripled {}
-foreach layer $clock_trunk_layers {
-  set minimum [expr {double([[[[ord::get_db] getTech] findLayer $layer] getWidth]) / [$block getDbUnitsPerMicron]}]
-  lappend doubled $layer [expr {2.0 * $minimum}]
-  lappend tripled $layer [expr {3.0 * $minimum}]
+# (M6.W.3, M7.W.3), so double width is not drawable there. A triple-width wire needs
+# the spacing table's wide spacing (72 nm), more than double the minimum (64 nm), and
+# the router takes the rule's spacing in place of the table's, so the rule takes the
+# larger of the two.
+set spacings {}
+set widths {}
+foreach name $clock_trunk_layers {
+  set layer [[[ord::get_db] getTech] findLayer $name]
+  set width [expr {3 * [$layer getWidth]}]
+  set spacing [expr {max(2 * [$layer getSpacing], [$layer getSpacing $width 0])}]
+  lappend spacings $name [expr {double($spacing) / [$block getDbUnitsPerMicron]}]
+  lappend widths $name [expr {double($width) / [$block getDbUnitsPerMicron]}]
 }
-create_ndr -name clock_trunk -spacing $doubled -width $tripled
+create_ndr -name clock_trunk -spacing $spacings -width $widths
 
 # Take the macro clock pins off the tree, to be hung back early once it is built
 set macro_clocks [detach_macro_clocks]
@@ -89,7 +94,7 @@ puts "Upsized [upsize_clock_buffers 50.0 3] clock buffers for slew"
 set delay_buffers [balance_gates $core_taps 16.0 50.0 4]
 puts "Kept $delay_buffers delay buffers to balance the clk_core gates"
 
-# Lock the balanced tree until the stage ends. The macro clocks and the hold buffers
+# Lock the balanced tree. The macro clocks and the hold buffers
 # crowd the cells beside the taps, and moving a gate or its delay buffers by 10 um
 # shifts its registers by up to 20 ps after the tree was balanced.
 set locked [lock_clock_cells]
@@ -117,14 +122,13 @@ set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 
-# Legalize and connect the new cells' supplies, with the macro clock cells locked too
+# Legalize and connect the new cells' supplies, with the macro clock cells locked too.
+# The clock cells stay locked through routing and the ECO, since the later legalizations
+# would otherwise move them beside the new repair buffers and undo the balance.
 set locked [concat $locked [lock_clock_cells]]
 global_connect
 detailed_placement
 optimize_mirroring
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 check_placement -verbose
 estimate_parasitics -placement
 

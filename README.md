@@ -39,7 +39,7 @@ a macro is an estimate.
 | Placed instances | about 50,000 (estimate) | 54,101 placed, 59,801 logic instances at the end, at `COMPARE_LANES` 17 | signoff-aec1c63 |
 | `COMPARE_LANES` | 17 to 34 | 17 (54,720 instances at 34 on earlier RTL) | `runs/compare_lanes.rst` |
 | Starting utilization | 52% | 52.0%, core 194.0 x 97.2 um; 60.9% finished | signoff-aec1c63 |
-| Macro pins facing their read capture registers | at least 90% each | 14 of 15 macros; the third receive-queue macro 82.5% (listed miss, `tests/flow/misses`) | signoff-aec1c63 |
+| Macro pins facing their read capture registers | at least 90% each | 15 of 15 macros, lowest 95.3% (lane buffers 4 and 7) | place-rxq |
 | Scan chains | 16, 13 / 2 / 1 by domain | 16, longest 620 flops; every chain shifts in the final netlist | signoff-aec1c63, `make check-scan` |
 | Four-state reset check (DR-3) | no unknown control output | passes on the final netlist | signoff-aec1c63, `make check-gate` |
 | `clk_core` insertion / skew | 350 ps / 80 ps | 360.9 / 98.1 ps with routed parasitics (miss) | signoff-aec1c63, `make check-clock` |
@@ -98,8 +98,10 @@ Closed:
   threads.
 - The power grid: straps up to M8 over each macro and a dense M8 mesh. The
   static drop is 1.72% and 1.82% with the sources at the bumps (estimate).
-- The views for chip integration: a netlist with the RTL's bus ports, the
-  abstract, and SS and FF timing models, each corner in a session of its own.
+- The views for chip integration in one folder (`make views`): GDS, a
+  netlist with the RTL's bus ports, parasitics and timing models at SS and
+  FF, the constraints of both modes and the abstract. The timing models
+  carry the derates (run record Hand-off views from the build).
 - Sign-off's crossing and structure checks: every crossing and reset has a
   `[[crossing]]` entry and every constant output an `[[allow]]` entry, each
   with its reason.
@@ -141,8 +143,6 @@ figure):
 - Mutant survivors 93 and 102 in control logic have no test (the control bar
   passes without them); survivors 1, 4, 7 and 13 are explained in the bench
   section of `doc/verification.rst`.
-- The third receive-queue macro has 82.5% of its read capture registers on
-  its pin side against the 90% floorplan target (listed miss).
 - The design is 8.2% above the 50,000-instance estimate at the lowest
   `COMPARE_LANES` (17); no function was cut to reach the estimate.
 - The plan puts the scan pins on the west edge, which abuts the next copy of
@@ -162,29 +162,33 @@ figure):
 | `make picture`, `make picture-route` | The placed and finished layout pictures, from the placement and finish stages |
 | `make scan-sim`, `make gate-xprop` | Scan shift through all 16 chains and the four-state reset check, on the placed netlist |
 | `make bumps` | Writes the bump feed points for IR drop from the power grid into `signoff/lphy.bumps.toml` |
+| `make views`, `make views-check` | The views for chip integration in `build/views/`, and their read-back check with its bad cases |
 | `make layout-checks` | The own checks on the finished layout: `check-clock` (insertion, skew, macro clocks), `check-trunk` (trunk layers), `check-layout` (SLVT share, utilization, layer use), `check-scan` and `check-gate` (scan shift and four-state simulations of the final netlist) |
-| `make signoff` | Rebuilds the layout to GDS, runs every own layout check (with `-k`, so all of them run), then every `signoff` check; fails if any of them fails. `make signoff SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv` |
+| `make signoff` | Rebuilds the layout to GDS and the views, runs every own layout check (with `-k`, so all of them run), then every `signoff` check; fails if any of them fails. `make signoff SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv` |
 
 The project needs these tools on the path: `signoff` (the sign-off command of
 the machine, which judges every check of the project), Yosys, OpenROAD,
-Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`, for the
+OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`, for the
 GDS), ImageMagick's `convert` (for the pictures), Python 3 and, for `make model`, rumur. The ASAP7 platform
 is read from `$FLOW_HOME/platforms/asap7`. `build/` holds every output and
 starts empty.
 
 ## Views for chip integration
 
-`make final` writes these into `build/lphy/`. The timing models rest on the
+`make views` copies or writes the views for chip integration into
+`build/views/` once the layout is streamed, and `make signoff` builds them
+too. `make views-check` reads each view back and runs its bad cases. The
+timing models carry the derates of the func constraints and rest on the
 macros' typical-only views, so their macro arcs are estimates.
 
 | View | File |
 |---|---|
-| Layout | `final.gds`, with the two register-file macros as black boxes |
-| Netlist with the RTL's bus ports | `final.v` (fill, decap and taps left out) |
-| Constraints | `flow/sdc/lphy_func.sdc` and `flow/sdc/lphy_shift.sdc` |
-| Abstract | `final.lef` |
-| Timing model, SS and FF | `lphy_slow.lib` and `lphy_fast.lib`, each written in a session with only its corner loaded, from the func constraints without the input driving cell |
-| Parasitics | `final_slow.spef` |
+| Layout, with the two register-file macros as black boxes | `lphy.gds` |
+| Netlist with the RTL's bus ports, without fill, decap and taps | `lphy.v` |
+| Abstract | `lphy.lef` |
+| Parasitics at SS and FF, from the kit's one set of extraction rules | `lphy_slow.spef`, `lphy_fast.spef` |
+| Constraints of each mode as signed off, with every name resolved | `lphy_func.sdc`, `lphy_shift.sdc` |
+| Timing model at SS and FF, each corner in sessions of its own | `lphy_slow.lib`, `lphy_fast.lib` |
 
 ## Documents
 
@@ -193,6 +197,6 @@ macros' typical-only views, so their macro arcs are estimates.
 | `doc/plan.rst` | The plan: function, clocks, floorplan, clocking, power, scan, constraints and the derivation of sizes and margins |
 | `doc/interface.rst` | The interface specification: ports, RDI, data path, training, sideband, registers, resets |
 | `doc/design_review.rst` | The review findings DR-1 to DR-18 with their fixes and covering runs |
-| `doc/verification.rst` | The reference model and its vectors |
-| `doc/integration.rst` | Integration notes for the chip |
+| `doc/verification.rst` | The reference model and its vectors, the top-level bench and the protocol model |
+| `doc/integration.rst` | Integration notes for the chip: outline, pins, clocks, resets, power and bumps, the west pins, views |
 | `runs/` | The table of flow runs and the record of each run that decided something |
