@@ -54,7 +54,7 @@ bench-quality:
 
 # Constraints and taps on the placed database
 signoff-early: place
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/10_place.odb -j $(JOBS)
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/10_place.odb --out build/signoff/early -j $(JOBS)
 
 # Floorplan and scan targets on the placed database, and the bump map against the grid
 flow-check: place
@@ -76,8 +76,32 @@ gate-xprop: place
 bumps: $(FLOW_BUILD)/6_pdn.odb
 	BUMPS_ODB=$(FLOW_BUILD)/6_pdn.odb BUMPS_OUT=signoff/lphy.bumps.toml $(OPENROAD) -no_init -no_splash -exit flow/scripts/bumps.tcl
 
-# Everything CI runs
-ci: model-check vectors-check xprop bench place signoff-early flow-check flow-check-bad scan-sim gate-xprop
+# Everything CI runs. With make -j 2 the flow and its checks run beside the bench's sign-off,
+# longest steps first. The steps after placement take the placed database as it is, so that
+# their makes never rewrite the stage stamps at the same time.
+CI_STEPS := place bench scan-sim signoff-early gate-xprop flow-check-bad flow-check model-check vectors-check xprop
+CI_PLACED := signoff-early flow-check flow-check-bad scan-sim gate-xprop
+CI_TIMES := build/ci
+.PHONY: $(addprefix ci-,$(CI_STEPS))
+
+ci: $(addprefix ci-,$(CI_STEPS))
+	@echo "Step times"
+	@cat $(addprefix $(CI_TIMES)/,$(addsuffix .time,$(CI_STEPS)))
+
+$(addprefix ci-,$(CI_PLACED)): ci-place
+
+# Run one step, label its lines and log its time
+$(addprefix ci-,$(CI_STEPS)): SHELL := /bin/bash
+$(addprefix ci-,$(CI_STEPS)): .SHELLFLAGS := -o pipefail -c
+$(addprefix ci-,$(CI_STEPS)): ci-%:
+	@mkdir -p $(CI_TIMES)
+	@echo "$*: started at $$(date +%T)"
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory $(if $(filter $*,$(CI_PLACED)),-o $(FLOW_BUILD)/10_place.odb) $* 2>&1 | sed -u 's/^/$*: /'; \
+	status=$$?; \
+	verdict=passed; [ $$status -eq 0 ] || verdict=FAILED; \
+	printf '%-15s %5d s  %s  load %s\n' $* $$(( $$(date +%s) - start )) $$verdict "$$(cut -d ' ' -f 1-3 /proc/loadavg)" | tee $(CI_TIMES)/$*.time; \
+	exit $$status
 
 # Own checks on the finished layout: clock tree, trunk layers, layout targets,
 # scan shift and the four-state reset check, each with its bad cases
