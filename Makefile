@@ -62,15 +62,19 @@ flow-check: place
 	BUMPS_ODB=$(FLOW_BUILD)/6_pdn.odb BUMPS_OUT=$(FLOW_BUILD)/lphy.bumps.toml $(OPENROAD) -no_init -no_splash -exit flow/scripts/bumps.tcl
 	diff signoff/lphy.bumps.toml $(FLOW_BUILD)/lphy.bumps.toml
 
-# Scan shift through every chain of the placed netlist, and its bad cases
-scan-sim: place
-	SCAN_ODB=$(FLOW_BUILD)/10_place.odb tests/scan/run.sh
-	tests/scan/bad_case.sh
+# Run two commands side by side and fail if either fails
+side_by_side = $(1) & first=$$!; $(2); second=$$?; wait $$first && [ $$second -eq 0 ]
 
-# Four-state reset check of the placed netlist (DR-3), and its bad cases
+# Scan shift through every chain of the placed netlist, beside its bad cases. The two
+# simulation builds take two threads each, four together as before.
+scan-sim: place
+	SCAN_ODB=$(FLOW_BUILD)/10_place.odb tests/scan/run.sh prepare
+	export SCAN_JOBS=2; $(call side_by_side,SCAN_NETLIST=build/scan/lphy_top.v SCAN_BUILD=build/scan/shift tests/scan/run.sh,tests/scan/bad_case.sh)
+
+# Four-state reset check of the placed netlist (DR-3), beside its bad cases
 gate-xprop: place
-	GATE_ODB=$(FLOW_BUILD)/10_place.odb tests/gatesim/run.sh
-	tests/gatesim/bad_case.sh
+	GATE_ODB=$(FLOW_BUILD)/10_place.odb tests/gatesim/run.sh prepare
+	$(call side_by_side,GATE_NETLIST=build/scan/gatesim/lphy_top.v GATE_BUILD=build/scan/gatesim/check tests/gatesim/run.sh,tests/gatesim/bad_case.sh)
 
 # Regenerate the bump map from the power grid
 bumps: $(FLOW_BUILD)/6_pdn.odb

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Four-state reset check of the netlist
-# Usage: tests/gatesim/run.sh, with GATE_ODB=database or GATE_NETLIST=netlist to choose the input
+# Usage: tests/gatesim/run.sh [prepare], with GATE_ODB=database or GATE_NETLIST=netlist to choose the input
 set -u
 cd "$(dirname "$0")/../.."
 out=${GATE_BUILD:-build/scan/gatesim}
@@ -12,6 +12,12 @@ netlist=${GATE_NETLIST:-}
 odb=${GATE_ODB:-}
 source tests/scan/prepare.sh
 python3 tests/scan/port_wrapper.py $netlist $out/lphy_top_gates.sv || exit 1
+
+# Stop after the netlist and cell models when only those are wanted
+if [ "${1:-}" = "prepare" ]; then
+  echo "gate xprop: netlist and cell models written to $out"
+  exit 0
+fi
 
 # Compile the RTL check's testbench around the netlist with Icarus
 echo "gate xprop: compiling"

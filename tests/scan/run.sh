@@ -1,6 +1,6 @@
 #!/bin/bash
 # Scan shift simulation of the netlist
-# Usage: tests/scan/run.sh, with SCAN_ODB=database or SCAN_NETLIST=netlist to choose the input
+# Usage: tests/scan/run.sh [prepare], with SCAN_ODB=database or SCAN_NETLIST=netlist to choose the input
 set -u
 cd "$(dirname "$0")/../.."
 out=${SCAN_BUILD:-build/scan}
@@ -20,10 +20,16 @@ if ! python3 tests/scan/trace_chains.py $netlist --models $models --table $out/c
   exit 1
 fi
 
+# Stop after the netlist and its chain table when only those are wanted
+if [ "${1:-}" = "prepare" ]; then
+  echo "scan: netlist and chain table written to $out"
+  exit 0
+fi
+
 # Build the simulation with Verilator, compiling without optimization to save time
 echo "scan: building the simulation"
 rm -rf $out/obj
-if ! verilator --binary --timing -j 4 --top-module scan_tb -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing -j ${SCAN_JOBS:-4} --top-module scan_tb -Wno-fatal -Wno-lint -Wno-style \
     --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
     -Mdir $out/obj -o scan_sim $models $netlist $out/lphy_top_gates.sv tests/scan/scan_tb.sv > $out/build.log 2>&1; then
   grep "%Error" $out/build.log | head -20
