@@ -247,6 +247,12 @@ gatesim-7cd3cf7 is ``signoff run --only gatesim -j 4`` with the bench of
 four start states on the synthesized and the final netlist) pass in 48
 minutes.
 
+Run ci-cb14f88 is ``.ci/run`` with ``CI_LANES=1`` on a clean clone of
+cb14f88 and an empty ``HOME``, one step at a time, which passed in 35.0
+minutes. Run ci-4f99bc5 is ``.ci/run`` on a clean clone of 4f99bc5, two steps
+at a time on at most eight threads, which passed in 17.9 minutes at a load of
+15 to 18. The steps' times are in ``runs/ci_time.rst``.
+
 Run model-9439065 is ``make model`` with ``MODEL_THREADS=1`` at commit
 9439065, on a machine at a load of about 14. Its figures are in the
 interface specification, *Model checking* and *Model checking of the rings*.
@@ -290,6 +296,8 @@ Records
      - views-aec1c63
    * - Receive-queue ring heads at placement
      - place-c42b07a and place-rxq
+   * - CI time
+     - ci-cb14f88 and ci-4f99bc5
 
 ``lphy_place.png`` is the placed layout of run place-rxmirror, written by
 ``flow/scripts/place.tcl`` and reduced to 640 pixels by ``make picture``.

@@ -1,0 +1,174 @@
+CI time
+=======
+
+CI runs ``.ci/run``, which empties the build folder and calls ``make ci``. The
+target has ten steps: the flow through placement, the bench sign-off
+(``signoff run --only lock,design,bench,coverage,mutants``), the early
+sign-off on the placed database, the floorplan and bump-map checks and their
+bad inputs, the scan shift and four-state simulations of the placed netlist
+with their bad cases, the model self-test, the vector check and the
+four-state check of the RTL. The flow is the release flow, with the same
+scripts and settings. Each step prints its time, verdict and the machine's
+load average into ``build/ci/``.
+
+Run ci-cb14f88 is ``HOME=$(mktemp -d) CI_LANES=1 .ci/run`` on a clean clone of
+cb14f88, one step at a time. Run ci-4f99bc5 is ``HOME=$(mktemp -d) .ci/run``
+on a clean clone of 4f99bc5, two steps at a time. Both passed. The machine
+(15 cores) was shared with a full flow run and other sign-off jobs
+throughout, so much of the load in the tables is not from CI.
+
+Where the time went
+-------------------
+
+.. list-table:: Run ci-cb14f88, one step at a time
+   :header-rows: 1
+
+   * - Step
+     - Time (s)
+     - Load at its end (1, 5, 15 min)
+   * - ``place``
+     - 615
+     - 6.4, 5.3, 3.1
+   * - ``bench``
+     - 1004
+     - 4.8, 7.1, 6.3
+   * - ``scan-sim``
+     - 188
+     - 12.0, 8.7, 7.0
+   * - ``signoff-early``
+     - 124
+     - 12.5, 10.3, 7.8
+   * - ``gate-xprop``
+     - 74
+     - 10.7, 10.2, 8.0
+   * - ``flow-check-bad``
+     - 69
+     - 11.4, 10.6, 8.3
+   * - ``flow-check``
+     - 23
+     - 11.5, 10.7, 8.4
+   * - ``model-check``, ``vectors-check``, ``xprop``
+     - 1
+     - 11.5, 10.7, 8.4
+   * - Total
+     - 2098 (35.0 min)
+     -
+
+The bench sign-off and the flow are 77% of the run. In the flow, global
+placement took 363 s, detailed placement 110 s and synthesis 73 s. Signoff
+runs its design, bench, coverage and mutant checks side by side on its four
+cores, and the mutant check ends last (1002 s). It builds a bench of its own
+(about 90 s), runs the ten bench runs twice without a mutant, and then tries
+a proof and the runs for each of the 50 mutants (about 10 minutes). No mutant
+run hung until the watchdog, and most were caught by the shortest run.
+
+The scan step spent 172 s of its 188 s in two Verilator builds of the same
+54,298-instance netlist, one for the scan shift and one for its enable fault,
+each with 56 s on one thread in Verilator's conversion. The four-state step
+compiled and ran the netlist three times in Icarus, once for the check and
+once for each fault.
+
+Run ci-7cd3cf7 took 61.7 minutes. Most of the difference to run ci-cb14f88
+comes from 416d9f9, which starts each bench test from an initial block of its
+own. The bench build of signoff then took 213 s on four cores instead of about
+14 minutes. No run was made at 416d9f9 alone to separate it from the load.
+
+Changes
+-------
+
+``.ci/run`` calls ``make -k -j 2 ci JOBS=4``, which starts the flow and the
+bench sign-off together. Each lane has four threads: the OpenROAD stages set
+four in ``flow/settings.tcl``, signoff gets ``-j 4`` and the scan step's two
+builds get two each. The machine therefore sees at most eight threads from
+CI. ``CI_LANES=1`` runs one step at a time.
+
+The steps that read the placed database run their makes with
+``10_place.odb`` taken as up to date (``make -o``). Only the placement step
+then hashes and rewrites the stage stamps, so no two makes write them at once.
+With ``-k`` a failed step stops only the steps that need it, every other step
+still runs, and the run fails at the end with each step's verdict printed.
+
+The early sign-off now writes to ``build/signoff/early``. With the default
+folder it would empty the bench sign-off's reports when both run at once.
+
+The scan step first writes the netlist and its chain table
+(``tests/scan/run.sh prepare``). The shift simulation and the bad cases then
+run side by side, so that the two Verilator builds overlap. The four-state
+step does the same with its check and its two faults, on one thread each.
+
+After the changes
+-----------------
+
+.. list-table:: Run ci-4f99bc5, two steps at a time
+   :header-rows: 1
+
+   * - Step
+     - Time (s)
+     - Load at its end (1, 5, 15 min)
+   * - ``place``
+     - 678
+     - 16.6, 16.4, 14.3
+   * - ``bench``
+     - 1023
+     - 14.9, 16.5, 15.1
+   * - ``scan-sim``
+     - 155
+     - 17.8, 16.9, 14.8
+   * - ``signoff-early``
+     - 126
+     - 17.6, 17.2, 15.2
+   * - ``gate-xprop``
+     - 49
+     - 15.1, 16.6, 15.1
+   * - ``flow-check-bad``
+     - 66
+     - 14.5, 16.1, 15.0
+   * - ``flow-check``
+     - 25
+     - 14.9, 16.4, 15.0
+   * - ``model-check``, ``vectors-check``, ``xprop``
+     - 2
+     - 16.6, 16.4, 14.3
+   * - Total
+     - 1076 (17.9 min)
+     -
+
+.. list-table:: Total time of ``.ci/run``
+   :header-rows: 1
+
+   * - Run
+     - Steps at a time
+     - Total
+     - Load during the run (1 min)
+   * - ci-7cd3cf7
+     - 1
+     - 61.7 min
+     - not recorded
+   * - ci-cb14f88
+     - 1
+     - 35.0 min
+     - 2.9 to 13.4
+   * - ci-4f99bc5
+     - 2
+     - 17.9 min
+     - 14.6 to 18.0
+
+The lane that ran placement and then the steps on the placed database ended
+at 1076 s, and the bench lane, which took ``flow-check`` after the bench, at
+1048 s. The bench sign-off is now the floor of the run. The mutant check ended with the same verdicts in both runs (26 of 30 and
+18 of 20 caught, the same six survivors), and the bench figures were
+unchanged.
+
+What was not measured
+---------------------
+
+Both runs shared the machine with other work, at a load of 15 to 18 on 15
+cores during run ci-4f99bc5. No run was made on an idle machine, so the
+figures mix the cost of the two lanes with the load from outside. At two
+threads each, the scan builds took 140 s each instead of 86 s, so the scan step
+gained only 33 s over the step of run ci-cb14f88.
+
+The lock check was not applicable in the clones, because the locked files are
+not beside a clone under ``/var/cache``. The bench and the mutant loop were
+not changed. Their cost is inside signoff, and a shorter bench would have to
+keep every mutant that the current runs catch.
