@@ -12,10 +12,12 @@ scripts and settings. Each step prints its time, verdict and the machine's
 load average into ``build/ci/``.
 
 Run ci-cb14f88 is ``HOME=$(mktemp -d) CI_LANES=1 .ci/run`` on a clean clone of
-cb14f88, one step at a time. Run ci-4f99bc5 is ``HOME=$(mktemp -d) .ci/run``
-on a clean clone of 4f99bc5, two steps at a time. Both passed. The machine
-(15 cores) was shared with a full flow run and other sign-off jobs
-throughout, so much of the load in the tables is not from CI.
+cb14f88, one step at a time. Runs ci-4f99bc5 and ci-4f99bc5-2 are
+``HOME=$(mktemp -d) .ci/run`` on two clean clones of 4f99bc5, two steps at a
+time, one after the other. Every run passed. The machine (15 cores) was shared
+with a full flow run and other sign-off jobs throughout, so much of the load in
+the tables is not from CI. The load is the one-minute average of
+``/proc/loadavg``, read when each step ended and once a minute during the runs.
 
 Where the time went
 -------------------
@@ -25,31 +27,31 @@ Where the time went
 
    * - Step
      - Time (s)
-     - Load at its end (1, 5, 15 min)
+     - Load at its end
    * - ``place``
      - 615
-     - 6.4, 5.3, 3.1
+     - 6.4
    * - ``bench``
      - 1004
-     - 4.8, 7.1, 6.3
+     - 4.8
    * - ``scan-sim``
      - 188
-     - 12.0, 8.7, 7.0
+     - 12.0
    * - ``signoff-early``
      - 124
-     - 12.5, 10.3, 7.8
+     - 12.5
    * - ``gate-xprop``
      - 74
-     - 10.7, 10.2, 8.0
+     - 10.7
    * - ``flow-check-bad``
      - 69
-     - 11.4, 10.6, 8.3
+     - 11.4
    * - ``flow-check``
      - 23
-     - 11.5, 10.7, 8.4
+     - 11.5
    * - ``model-check``, ``vectors-check``, ``xprop``
      - 1
-     - 11.5, 10.7, 8.4
+     - 11.5
    * - Total
      - 2098 (35.0 min)
      -
@@ -60,7 +62,8 @@ runs its design, bench, coverage and mutant checks side by side on its four
 cores, and the mutant check ends last (1002 s). It builds a bench of its own
 (about 90 s), runs the ten bench runs twice without a mutant, and then tries
 a proof and the runs for each of the 50 mutants (about 10 minutes). No mutant
-run hung until the watchdog, and most were caught by the shortest run.
+run hung until the watchdog, and 32 of the 43 caught were caught by one of
+the two shortest runs (``test=bursts,rx_ppm=-5000`` and ``test=workload``).
 
 The scan step spent 172 s of its 188 s in two Verilator builds of the same
 54,298-instance netlist, one for the scan shift and one for its enable fault,
@@ -99,38 +102,58 @@ step does the same with its check and its two faults, on one thread each.
 After the changes
 -----------------
 
-.. list-table:: Run ci-4f99bc5, two steps at a time
+.. list-table:: Runs ci-4f99bc5 and ci-4f99bc5-2, two steps at a time
    :header-rows: 1
 
    * - Step
-     - Time (s)
-     - Load at its end (1, 5, 15 min)
+     - ci-4f99bc5 (s)
+     - Load at its end
+     - ci-4f99bc5-2 (s)
+     - Load at its end
    * - ``place``
      - 678
-     - 16.6, 16.4, 14.3
+     - 16.6
+     - 774
+     - 10.5
    * - ``bench``
      - 1023
-     - 14.9, 16.5, 15.1
+     - 14.9
+     - 1328
+     - 13.1
    * - ``scan-sim``
      - 155
-     - 17.8, 16.9, 14.8
+     - 17.8
+     - 242
+     - 16.7
    * - ``signoff-early``
      - 126
-     - 17.6, 17.2, 15.2
+     - 17.6
+     - 217
+     - 16.2
    * - ``gate-xprop``
      - 49
-     - 15.1, 16.6, 15.1
+     - 15.1
+     - 80
+     - 13.5
    * - ``flow-check-bad``
      - 66
-     - 14.5, 16.1, 15.0
+     - 14.5
+     - 103
+     - 12.1
    * - ``flow-check``
      - 25
-     - 14.9, 16.4, 15.0
+     - 14.9
+     - 41
+     - 12.7
    * - ``model-check``, ``vectors-check``, ``xprop``
      - 2
-     - 16.6, 16.4, 14.3
+     - 16.6
+     - 3
+     - 10.5
    * - Total
      - 1076 (17.9 min)
+     -
+     - 1419 (23.7 min)
      -
 
 .. list-table:: Total time of ``.ci/run``
@@ -152,23 +175,42 @@ After the changes
      - 2
      - 17.9 min
      - 14.6 to 18.0
+   * - ci-4f99bc5-2
+     - 2
+     - 23.7 min
+     - 10.4 to 17.9
 
-The lane that ran placement and then the steps on the placed database ended
-at 1076 s, and the bench lane, which took ``flow-check`` after the bench, at
-1048 s. The bench sign-off is now the floor of the run. The mutant check ended with the same verdicts in both runs (26 of 30 and
-18 of 20 caught, the same six survivors), and the bench figures were
-unchanged.
+In run ci-4f99bc5 the lane that ran placement and then the steps on the
+placed database ended at 1076 s, and the bench lane, which took
+``flow-check`` after the bench, at 1048 s. The two lanes stay this close in
+run ci-4f99bc5-2 (1419 s and 1369 s), so the bench sign-off is now the floor
+of the run. Two lanes took 1076 s and 1419 s against 2098 s for one, at
+higher loads. The 20-minute
+aim was met in run ci-4f99bc5 and missed by 3.7 minutes in run ci-4f99bc5-2 on
+the same commit. Every step of the second run was 14% to 72% slower. Its scan
+builds spent 104 s in Verilator's one-thread conversion against 65 s in the
+first, so the cores were oversubscribed by other work. The mutant check ended
+with the same verdicts in all three runs (26 of 30 and 18 of 20 caught, the
+same six survivors), and the bench figures were unchanged.
 
 What was not measured
 ---------------------
 
-Both runs shared the machine with other work, at a load of 15 to 18 on 15
-cores during run ci-4f99bc5. No run was made on an idle machine, so the
-figures mix the cost of the two lanes with the load from outside. At two
-threads each, the scan builds took 140 s each instead of 86 s, so the scan step
+Every run shared the machine with other work, at a load of 10 to 18 on 15
+cores during the runs with two lanes. No run was made on an idle machine, so
+the figures mix the cost of the two lanes with the load from outside, and the
+time of CI on its own machine is not known. In run ci-4f99bc5 the scan builds
+took 140 s each at two threads instead of 86 s at four, so the scan step
 gained only 33 s over the step of run ci-cb14f88.
 
 The lock check was not applicable in the clones, because the locked files are
-not beside a clone under ``/var/cache``. The bench and the mutant loop were
-not changed. Their cost is inside signoff, and a shorter bench would have to
-keep every mutant that the current runs catch.
+not beside a clone under ``/var/cache``.
+
+The bench runs and the mutant loop were not made cheaper. Signoff already
+builds one bench for all mutants and picks the mutant by a plusarg, and no
+mutant run hung, so what a run repeats is the bench's own work: each run
+trains the link from reset for at least 18.4 us of simulated time, about a
+fifth of the 856 us that the ten runs simulate together. A shorter bench would have to keep every mutant that the current
+runs catch and the coverage, and needs a bench sign-off of its own to show
+that. Below the bench lane, CI can only get faster with more than eight
+threads or a faster machine.

@@ -249,9 +249,10 @@ minutes.
 
 Run ci-cb14f88 is ``.ci/run`` with ``CI_LANES=1`` on a clean clone of
 cb14f88 and an empty ``HOME``, one step at a time, which passed in 35.0
-minutes. Run ci-4f99bc5 is ``.ci/run`` on a clean clone of 4f99bc5, two steps
-at a time on at most eight threads, which passed in 17.9 minutes at a load of
-15 to 18. The steps' times are in ``runs/ci_time.rst``.
+minutes. Runs ci-4f99bc5 and ci-4f99bc5-2 are ``.ci/run`` on two clean clones of
+4f99bc5, two steps at a time on at most eight threads, which passed in 17.9
+minutes at a load of 15 to 18 and in 23.7 minutes at a load of 10 to 18. The
+steps' times are in ``runs/ci_time.rst``.
 
 Run model-9439065 is ``make model`` with ``MODEL_THREADS=1`` at commit
 9439065, on a machine at a load of about 14. Its figures are in the
@@ -297,7 +298,7 @@ Records
    * - Receive-queue ring heads at placement
      - place-c42b07a and place-rxq
    * - CI time
-     - ci-cb14f88 and ci-4f99bc5
+     - ci-cb14f88, ci-4f99bc5 and ci-4f99bc5-2
 
 ``lphy_place.png`` is the placed layout of run place-rxmirror, written by
 ``flow/scripts/place.tcl`` and reduced to 640 pixels by ``make picture``.
