@@ -61,9 +61,10 @@ placement took 363 s, detailed placement 110 s and synthesis 73 s. Signoff
 runs its design, bench, coverage and mutant checks side by side on its four
 cores, and the mutant check ends last (1002 s). It builds a bench of its own
 (about 90 s), runs the ten bench runs twice without a mutant, and then tries
-a proof and the runs for each of the 50 mutants (about 10 minutes). No mutant
-run hung until the watchdog, and 32 of the 43 caught were caught by one of
-the two shortest runs (``test=bursts,rx_ppm=-5000`` and ``test=workload``).
+a proof and the runs for each of the 51 mutants drawn, one of which was
+proved equivalent and replaced (about 10 minutes). No mutant run hung until
+the watchdog, and 32 of the 44 caught were caught by one of the two shortest
+runs (``test=bursts,rx_ppm=-5000`` and ``test=workload``).
 
 The scan step spent 172 s of its 188 s in two Verilator builds of the same
 54,298-instance netlist, one for the scan shift and one for its enable fault,
