@@ -54,7 +54,7 @@ bench-quality:
 
 # Constraints and taps on the placed database
 signoff-early: place
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/10_place.odb -j $(JOBS)
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/10_place.odb --out build/signoff/early -j $(JOBS)
 
 # Floorplan and scan targets on the placed database, and the bump map against the grid
 flow-check: place
@@ -62,22 +62,50 @@ flow-check: place
 	BUMPS_ODB=$(FLOW_BUILD)/6_pdn.odb BUMPS_OUT=$(FLOW_BUILD)/lphy.bumps.toml $(OPENROAD) -no_init -no_splash -exit flow/scripts/bumps.tcl
 	diff signoff/lphy.bumps.toml $(FLOW_BUILD)/lphy.bumps.toml
 
-# Scan shift through every chain of the placed netlist, and its bad cases
-scan-sim: place
-	SCAN_ODB=$(FLOW_BUILD)/10_place.odb tests/scan/run.sh
-	tests/scan/bad_case.sh
+# Run two commands side by side and fail if either fails
+side_by_side = $(1) & first=$$!; $(2); second=$$?; wait $$first && [ $$second -eq 0 ]
 
-# Four-state reset check of the placed netlist (DR-3), and its bad cases
+# Scan shift through every chain of the placed netlist, beside its bad cases. The two
+# simulation builds take two threads each, four together as before.
+scan-sim: place
+	SCAN_ODB=$(FLOW_BUILD)/10_place.odb tests/scan/run.sh prepare
+	export SCAN_JOBS=2; $(call side_by_side,SCAN_NETLIST=build/scan/lphy_top.v SCAN_BUILD=build/scan/shift tests/scan/run.sh,tests/scan/bad_case.sh)
+
+# Four-state reset check of the placed netlist (DR-3), beside its bad cases
 gate-xprop: place
-	GATE_ODB=$(FLOW_BUILD)/10_place.odb tests/gatesim/run.sh
-	tests/gatesim/bad_case.sh
+	GATE_ODB=$(FLOW_BUILD)/10_place.odb tests/gatesim/run.sh prepare
+	$(call side_by_side,GATE_NETLIST=build/scan/gatesim/lphy_top.v GATE_BUILD=build/scan/gatesim/check tests/gatesim/run.sh,tests/gatesim/bad_case.sh)
 
 # Regenerate the bump map from the power grid
 bumps: $(FLOW_BUILD)/6_pdn.odb
 	BUMPS_ODB=$(FLOW_BUILD)/6_pdn.odb BUMPS_OUT=signoff/lphy.bumps.toml $(OPENROAD) -no_init -no_splash -exit flow/scripts/bumps.tcl
 
-# Everything CI runs
-ci: model-check vectors-check xprop bench place signoff-early flow-check flow-check-bad scan-sim gate-xprop
+# Everything CI runs. With make -j 2 the flow and its checks run beside the bench's sign-off,
+# longest steps first. The steps after placement take the placed database as it is, so that
+# their makes never rewrite the stage stamps at the same time.
+CI_STEPS := place bench scan-sim signoff-early gate-xprop flow-check-bad flow-check model-check vectors-check xprop
+CI_PLACED := signoff-early flow-check flow-check-bad scan-sim gate-xprop
+CI_TIMES := build/ci
+.PHONY: $(addprefix ci-,$(CI_STEPS))
+
+ci: $(addprefix ci-,$(CI_STEPS))
+	@echo "Step times"
+	@cat $(addprefix $(CI_TIMES)/,$(addsuffix .time,$(CI_STEPS)))
+
+$(addprefix ci-,$(CI_PLACED)): ci-place
+
+# Run one step, label its lines and log its time
+$(addprefix ci-,$(CI_STEPS)): SHELL := /bin/bash
+$(addprefix ci-,$(CI_STEPS)): .SHELLFLAGS := -o pipefail -c
+$(addprefix ci-,$(CI_STEPS)): ci-%:
+	@mkdir -p $(CI_TIMES)
+	@echo "$*: started at $$(date +%T)"
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory $(if $(filter $*,$(CI_PLACED)),-o $(FLOW_BUILD)/10_place.odb) $* 2>&1 | sed -u 's/^/$*: /'; \
+	status=$$?; \
+	verdict=passed; [ $$status -eq 0 ] || verdict=FAILED; \
+	printf '%-15s %5d s  %s  load %s\n' $* $$(( $$(date +%s) - start )) $$verdict "$$(cut -d ' ' -f 1-3 /proc/loadavg)" | tee $(CI_TIMES)/$*.time; \
+	exit $$status
 
 # Own checks on the finished layout: clock tree, trunk layers, layout targets,
 # scan shift and the four-state reset check, each with its bad cases
