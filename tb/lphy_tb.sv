@@ -2118,8 +2118,81 @@ module lphy_tb;
     adapter.cfg_received_cycle.delete();
   endtask
 
+  // Wait for the next SBINIT message of the DUT and check its code and its EMPTY and LOADED bits
+  task automatic expect_sbinit(input logic [7:0] code, input bit empty, input bit loaded, input realtime limit,
+                               input string what);
+    int count;
+    realtime start;
+    logic [63:0] header;
+    count = partner.sideband.sbinit_log.size();
+    start = $realtime;
+    while (partner.sideband.sbinit_log.size() == count) begin
+      @(posedge clk_core);
+      if ($realtime - start > limit) begin
+        fail($sformatf("%s: no SBINIT message from the DUT within %0.0f ns", what, limit));
+        return;
+      end
+    end
+    header = partner.sideband.sbinit_log[count];
+    if (header[7:0] != code || header[16] != empty || header[17] != loaded) begin
+      fail($sformatf("%s: the DUT sent %h, expected code %h with EMPTY %0d and LOADED %0d", what, header, code, empty, loaded));
+    end
+  endtask
+
+  // Hand an SBINIT message to the DUT and wait until it has been sent whole
+  task automatic inject_sbinit(input logic [7:0] code, input bit empty, input bit loaded);
+    logic [63:0] header;
+    header = '0;
+    header[7:0] = code;
+    header[16] = empty;
+    header[17] = loaded;
+    partner.sideband.inject_header.push_back(header);
+    while (partner.sideband.inject_header.size() > 0 || partner.sideband.out_bits.size() > 0) @(posedge clk_core);
+  endtask
+
+  // The partner keeps its own handshake in FLUSH and steps the DUT with SBINIT messages of its choice. An SBINIT_RSP
+  // must count as any SBINIT message does: in WAIT one with EMPTY and LOADED loads the credits and ends in DONE, and
+  // in LOADED one with LOADED ends in DONE, as for a partner that stopped retrying first.
+  task automatic sbinit_response_only(input bit from_loaded, input string what);
+    int received;
+    realtime start;
+    $display("case %s", what);
+    partner.sideband.hold_start = 1;
+    power_up();
+
+    // Let the DUT reach WAIT, which its first retry shows
+    expect_sbinit(SB_SBINIT_REQ, 1, 0, 2000.0, {what, ", first request"});
+    expect_sbinit(SB_SBINIT_REQ, 1, 0, 6000.0, {what, ", first retry"});
+
+    // Answer from LOADED or from DONE
+    if (from_loaded) begin
+      inject_sbinit(SB_SBINIT_REQ, 1, 0);
+      expect_sbinit(SB_SBINIT_REQ, 1, 1, 1000.0, {what, ", request of the load"});
+      expect_sbinit(SB_SBINIT_RSP, 1, 1, 1000.0, {what, ", answer in LOADED"});
+      inject_sbinit(SB_SBINIT_RSP, 0, 1);
+    end else begin
+      inject_sbinit(SB_SBINIT_RSP, 1, 1);
+      expect_sbinit(SB_SBINIT_REQ, 0, 1, 1000.0, {what, ", request of the load"});
+    end
+
+    // Expect PARAM, the first queued message of training, once the DUT is in DONE
+    received = partner.sideband.messages_received;
+    start = $realtime;
+    while (partner.sideband.messages_received == received && $realtime - start < 3000.0) @(posedge clk_core);
+    if (partner.sideband.messages_received == received) begin
+      fail($sformatf("%s: no queued message from the DUT within 3000 ns", what));
+    end else if (partner.sideband.last_received[7:0] != SB_TRAIN_REQ || partner.sideband.last_received[15:8] != TR_PARAM) begin
+      fail($sformatf("%s: the first queued message of the DUT is %h, expected PARAM", what, partner.sideband.last_received));
+    end
+    partner.sideband.hold_start = 0;
+  endtask
+
   // Framing faults and sideband restarts
   task automatic test_sideband();
+    // Step the DUT to DONE with SBINIT_RSP alone
+    sbinit_response_only(0, "sbinit_response_in_wait");
+    sbinit_response_only(1, "sbinit_response_in_loaded");
+
     power_up();
     bring_up("sideband");
     traffic(4);

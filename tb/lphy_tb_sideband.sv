@@ -74,6 +74,9 @@ module lphy_tb_sideband
   int dropped = 0;
   int taken = 0;
   int credits_returned = 0;
+  bit hold_start = 0;
+  logic [63:0] sbinit_log[$];
+  logic [63:0] last_received = '0;
 
   // Serializer bit stream, data and valid per cycle
   bit out_bits[$];
@@ -230,6 +233,7 @@ module lphy_tb_sideband
     empty = header[16];
     loaded = header[17];
     sbinit_received++;
+    sbinit_log.push_back(header);
     if (!is_request) sbinit_responses++;
     if (verbose) $display("%m: %s empty %0d loaded %0d in %s at %0.1f ns", is_request ? "SBINIT_REQ" : "SBINIT_RSP",
                           empty, loaded, state.name(), $realtime);
@@ -265,6 +269,7 @@ module lphy_tb_sideband
     int target;
     filed_t entry;
     messages_received++;
+    last_received = message.header;
     if (message.header[7:0] == SB_CREDIT) credit_messages++;
     if (message.header[7:0] == SB_TRAIN_REQ && message.header[15:8] == TR_ERROR) error_messages++;
     if (state != SB_DONE) begin
@@ -320,7 +325,7 @@ module lphy_tb_sideband
         flush();
       end
       start_seen = sbinit_start;
-      if (state == SB_FLUSH && sbinit_start) begin
+      if (state == SB_FLUSH && sbinit_start && !hold_start) begin
         flush();
         request_pending = 1;
         quiet_count = 0;
