@@ -8,7 +8,7 @@ JOBS ?= 8
 # SIGNOFF_ARGS=--record makes `make signoff` write the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: bench-quality views-check layout-checks check-clock check-trunk check-layout check-scan check-gate scan-sim gate-xprop bumps picture picture-route all ci bench sim xprop model model-check vectors vectors-check units signoff signoff-early flow-check macro-window clean
+.PHONY: bench-quality mutant-proofs views-check layout-checks check-clock check-trunk check-layout check-scan check-gate scan-sim gate-xprop bumps picture picture-route all ci bench sim xprop model model-check vectors vectors-check units signoff signoff-early flow-check macro-window clean
 
 all: ci
 
@@ -51,6 +51,11 @@ bench:
 # Coverage and mutants of the bench alone
 bench-quality:
 	$(SIGNOFF) run $(CONFIG) --only coverage,mutants --out build/signoff/quality -j $(JOBS)
+
+# Equivalence proofs of the surviving mutants, and the runs that must end in a counterexample
+mutant-proofs:
+	tests/mutants/equiv.sh 1 1-train 4 7
+	tests/mutants/equiv.sh --counterexample 1-open 7-open 13-open tests/cases/equiv_response_ignored.proof
 
 # Constraints and taps on the placed database
 signoff-early: place
