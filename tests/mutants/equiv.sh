@@ -20,7 +20,9 @@ if [ ${#proofs[@]} -eq 0 ]; then
 fi
 
 # Write the harness from the unit's port list: the miter of the two copies, or
-# with check=1 the unit alone with the properties of the constraints file
+# with check=1 the unit alone with the properties of the constraints file.
+# Wide outputs are compared in slices of 16 bits, each a property of its own
+# with a smaller cone, which PDR proves one at a time.
 write_harness() {
   awk -v check="$1" -v top="$2" -v clock="$3" -v reset="$4" -v params="$5" -v toggle="$6" '
     $1 == "input" || $1 == "output" { dir[++n] = $1; width[n] = $2; name[n] = $3 }
@@ -44,7 +46,18 @@ write_harness() {
         printf "  always @(posedge %s) started <= 1'\''b1;\n", clock
         print "  always @* begin"
         printf "    if (!started) assume (!%s);\n", reset
-        for (i = 1; i <= n; i++) if (dir[i] == "output") printf "    assert (gold_%s == gate_%s);\n", name[i], name[i]
+        for (i = 1; i <= n; i++) {
+          if (dir[i] != "output") continue
+          msb = width[i]; gsub(/^\[|:.*$/, "", msb); msb += 0
+          if (msb + 1 <= 32) {
+            printf "    assert (gold_%s == gate_%s);\n", name[i], name[i]
+            continue
+          }
+          for (low = 0; low <= msb; low += 16) {
+            high = (low + 15 > msb) ? msb : low + 15
+            printf "    assert (gold_%s[%d:%d] == gate_%s[%d:%d]);\n", name[i], high, low, name[i], high, low
+          }
+        }
         print "  end"
       }
       print "  `include \"constraints.svh\""
