@@ -197,6 +197,18 @@ machine at a load of about 10 (43 s for the same runs before that change),
 coverage is 99.81% of lines and 99.11% of branches, and 26 of 30 mutants (18
 of 20 in control logic) are caught. ``make bench`` took 43 minutes.
 
+Run quality-e9d4307 is ``signoff run signoff/lphy.toml --only
+coverage,mutants`` at -j 3 with the bench of e9d4307, whose sideband run
+answers the SBINIT handshake of the PHY with SBINIT_RSP alone. All ten runs
+pass on that bench (``--only lock,design,bench``, 132 s). Coverage is
+99.81% of lines and 99.11% of branches, and 26 of 30 mutants are caught, with
+19 of 20 in control logic and mutant 96 proved equivalent by ``signoff``.
+Mutant 93 is now caught by the sideband run. Mutants 1, 4, 7 and 13 and
+control mutant 102 survive. Run equiv-22449b7 proves 1, 4 and 7 equal to the
+original RTL at the ports of their units, while 13 and 102 are still open (see
+the bench section of the verification notes). Coverage took 364 s and the
+mutants 1252 s.
+
 Run eco-74e1934 is the ECO stage of commit efc12bc (three rounds at most)
 run alone on the routed database of run route-319dba3. Round 1 changed 441
 cells; the route stopped once on DRT-1231 and passed on the retry with 862
