@@ -148,7 +148,7 @@ run_proof() {
   write_harness "$check" "$top" "$clock" "$reset" "$instance_parameters" "$multiclock" < "$dir/ports.txt" > "$dir/equiv.sv"
   [ "$check" = 1 ] && gate_files=""
 
-  # Prove from a start of zeros with the reset applied.
+  # Prove from a start of zeros with the reset applied
   # Memories and the clock logic of multiclock mode are mapped to flip-flops before the zeros are set,
   # because flip-flops that the later steps add start from any value, which differs between the copies.
   {
