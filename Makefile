@@ -55,7 +55,7 @@ bench-quality:
 # Equivalence proofs of the surviving mutants, and the runs that must end in a counterexample
 mutant-proofs:
 	tests/mutants/equiv.sh 1 1-train 4 7 102 102-train
-	tests/mutants/equiv.sh --counterexample 1-open 7-open 1-train-reach 102-train-reach 13-open tests/cases/equiv_response_ignored.proof
+	tests/mutants/equiv.sh --counterexample 1-open 7-open 102-open 1-train-reach 102-train-reach 13-open tests/cases/equiv_response_ignored.proof
 
 # Constraints and taps on the placed database
 signoff-early: place

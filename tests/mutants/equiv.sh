@@ -20,18 +20,25 @@ if [ ${#proofs[@]} -eq 0 ]; then
 fi
 
 # Write the harness from the unit's port list: the miter of the two copies, or
-# with check=1 the unit alone with the properties of the constraints file.
+# with check=1 the unit alone with the properties of the constraints file, or
+# with matched=1 the module core that Yosys builds from both copies.
 # Wide outputs are compared in slices of 16 bits, each a property of its own
 # with a smaller cone, which PDR proves one at a time.
 write_harness() {
-  awk -v check="$1" -v top="$2" -v clock="$3" -v reset="$4" -v params="$5" -v toggle="$6" '
+  awk -v check="$1" -v matched="$7" -v top="$2" -v clock="$3" -v reset="$4" -v params="$5" -v toggle="$6" '
     $1 == "input" || $1 == "output" { dir[++n] = $1; width[n] = $2; name[n] = $3 }
     END {
       print "module equiv ("
       sep = ""
       for (i = 1; i <= n; i++) if (dir[i] == "input") { printf "%s  input %s %s", sep, width[i], name[i]; sep = ",\n" }
       print "\n);"
-      copies = check ? 1 : 2
+      if (matched) {
+        print "  core u_core ("
+        sep = ""
+        for (i = 1; i <= n; i++) if (dir[i] == "input") { printf "%s    .%s(%s)", sep, name[i], name[i]; sep = ",\n" }
+        print "\n  );"
+      }
+      copies = matched ? 0 : (check ? 1 : 2)
       for (side = 0; side < copies; side++) {
         copy = side ? "gate" : "gold"
         prefix = check ? "" : copy "_"
@@ -46,7 +53,7 @@ write_harness() {
         printf "  always @(posedge %s) started <= 1'\''b1;\n", clock
         print "  always @* begin"
         printf "    if (!started) assume (!%s);\n", reset
-        for (i = 1; i <= n; i++) {
+        for (i = 1; i <= n && !matched; i++) {
           if (dir[i] != "output") continue
           msb = width[i]; gsub(/^\[|:.*$/, "", msb); msb += 0
           if (msb + 1 <= 32) {
@@ -68,7 +75,7 @@ write_harness() {
 # Run one proof and print its verdict
 run_proof() {
   local definition=$1
-  local name file top sources clock reset parameters patch constraints check multiclock engine generate
+  local name file top sources clock reset parameters patch constraints check multiclock engine generate unmatched depth
   name=$(basename "$definition" .proof)
   local dir=$out/$name
   rm -rf "$dir"
@@ -85,6 +92,8 @@ run_proof() {
   multiclock=off
   engine="abc scorr; pdr"
   generate=""
+  unmatched=""
+  depth=0
   if [ ! -r "$definition" ]; then
     echo "[equiv] $name: cannot read $definition"
     return 1
@@ -145,31 +154,51 @@ run_proof() {
   [ -n "$parameters" ] && instance_parameters="#($parameters)"
   printf '%s\n' "$constraints" > "$dir/constraints.svh"
   cp tests/mutants/clock_toggle.v "$dir/"
-  write_harness "$check" "$top" "$clock" "$reset" "$instance_parameters" "$multiclock" < "$dir/ports.txt" > "$dir/equiv.sv"
+  local matched=0
+  [ "$depth" -gt 0 ] && matched=1
+  printf '%s\n' $unmatched > "$dir/unmatched.txt"
+  write_harness "$check" "$top" "$clock" "$reset" "$instance_parameters" "$multiclock" "$matched" < "$dir/ports.txt" > "$dir/equiv.sv"
   [ "$check" = 1 ] && gate_files=""
 
   # Prove from a start of zeros with the reset applied
   # Memories and the clock logic of multiclock mode are mapped to flip-flops before the zeros are set,
   # because flip-flops that the later steps add start from any value, which differs between the copies.
+  # With depth set, every internal signal that both copies name alike is compared
+  # too, except the unmatched ones that the mutant changes, and the whole set is
+  # proved by k-induction over that many steps.
   {
     echo "[options]"
     echo "mode prove"
+    [ "$matched" = 1 ] && echo "depth $depth"
     echo "multiclock $multiclock"
     echo "timeout $seconds"
     echo
     echo "[engines]"
-    echo "$engine"
+    if [ "$matched" = 1 ]; then echo "smtbmc yices"; else echo "$engine"; fi
     echo
     echo "[script]"
     echo "read_verilog -formal clock_toggle.v"
-    echo "read_slang$packages$gold_files$gate_files equiv.sv"
-    echo "prep -top equiv"
+    if [ "$matched" = 1 ]; then
+      echo "read_slang$packages$gold_files$gate_files"
+      echo "proc"
+      echo "flatten -nocleanup"
+      echo "memory_map"
+      echo "opt_clean"
+      echo "equiv_make -make_assert -blacklist unmatched.txt gold_$top gate_$top core"
+      echo "read_verilog -formal -sv equiv.sv"
+      echo "hierarchy -top equiv"
+      echo "proc"
+      echo "flatten -nocleanup"
+    else
+      echo "read_slang$packages$gold_files$gate_files equiv.sv"
+      echo "prep -top equiv"
+    fi
     echo "memory_map"
     [ "$multiclock" = on ] && echo "clk2fflogic"
     echo "setundef -zero -init"
     echo
     echo "[files]"
-    for path in $packages $gold_files $gate_files equiv.sv constraints.svh clock_toggle.v; do echo "$path"; done
+    for path in $packages $gold_files $gate_files equiv.sv constraints.svh clock_toggle.v unmatched.txt; do echo "$path"; done
   } > "$dir/equiv.sby"
   local start
   start=$(date +%s)
