@@ -204,8 +204,8 @@ pass on that bench (``--only lock,design,bench``, 132 s). Coverage is
 99.81% of lines and 99.11% of branches, and 26 of 30 mutants are caught, with
 19 of 20 in control logic and mutant 96 proved equivalent by ``signoff``.
 Mutant 93 is now caught by the sideband run. Mutants 1, 4, 7 and 13 and
-control mutant 102 survive. Run equiv-22449b7 proves 1, 4 and 7 equal to the
-original RTL at the ports of their units, while 13 and 102 are still open (see
+control mutant 102 survive. Run equiv-ed1bf38 proves 1, 4, 7 and 102 equal
+to the original RTL at the ports of their units, while 13 is still open (see
 the bench section of the verification notes). Coverage took 364 s and the
 mutants 1252 s.
 

@@ -157,7 +157,7 @@ figure):
 | `make sim RUNS="+test=workload"` | Builds the top-level bench with Verilator and runs the named entries |
 | `make units` | Unit tests of the transmit path, receive path, sideband, training and reset edges |
 | `make bench-quality` | `signoff` coverage and mutants of the bench alone |
-| `make mutant-proofs` | Equivalence proofs of the mutants that survive the bench, and the cases that must end in a counterexample (`tests/mutants/equiv.sh`). Runs for about ten minutes |
+| `make mutant-proofs` | Equivalence proofs of the mutants that survive the bench, and the cases that must end in a counterexample (`tests/mutants/equiv.sh`). Takes about 25 minutes |
 | `make model` | The Murphi model of the sideband message protocol (outside CI; needs the Debian package `rumur`) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | Flow stages; each stage reruns only when the content of its inputs changes |
 | `make picture`, `make picture-route` | The placed and finished layout pictures, from the placement and finish stages |
