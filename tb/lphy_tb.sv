@@ -2624,6 +2624,55 @@ module lphy_tb;
     if (pl_state_sts != RDI_LINKERROR) fail("lp_linkerror with Active requested left TRAINERROR");
   endtask
 
+  // Pulse the receive reset for three clk_rx edges
+  task automatic pulse_rx_reset();
+    #(0.3);
+    rst_rx_n = 0;
+    wait_rx_edges(3, "receive reset");
+    #(0.3);
+    rst_rx_n = 1;
+  endtask
+
+  // Receive resets in the first cycles of Active, while the flush that the entry started still runs. Each must
+  // start a retrain. Where none starts, the adapter retrains, so that the next case begins from Active.
+  // +first and +last choose the edges after entry at which rst_rx_n falls, and +second adds a second reset
+  // that falls that many edges after the first rises.
+  task automatic test_rx_reset_at_entry();
+    int first = 0;
+    int last = 6;
+    int second = -1;
+    realtime start;
+    void'($value$plusargs("first=%d", first));
+    void'($value$plusargs("last=%d", last));
+    void'($value$plusargs("second=%d", second));
+    power_up();
+    bring_up("rx_reset_at_entry");
+    for (int offset = first; offset <= last; offset++) begin
+      $display("case rx_reset_at_entry, rst_rx_n falls %0d edges after Active, second reset %0d edges later", offset, second);
+      start_retrain("rx_reset_at_entry");
+      wait_rdi(RDI_ACTIVE, 60000.0, "rx_reset_at_entry");
+      repeat (offset) @(posedge clk_core);
+      pulse_rx_reset();
+      if (second >= 0) begin
+        repeat (second) @(posedge clk_core);
+        pulse_rx_reset();
+      end
+
+      // Wait for the retrain, or start one from the adapter
+      start = $realtime;
+      while (pl_state_sts == RDI_ACTIVE && $realtime - start < 5000.0) @(posedge clk_core);
+      if (pl_state_sts == RDI_ACTIVE) begin
+        fail($sformatf("no retrain after a receive reset %0d edges after Active", offset));
+        start_retrain("rx_reset_at_entry recovery");
+      end else begin
+        $display("rx_reset_at_entry: pl_state_sts %h %0.1f ns after the last reset rose", pl_state_sts, $realtime - start);
+      end
+      wait_link_active(60000.0, "rx_reset_at_entry");
+      traffic(8);
+      wait_drained(20000.0, "rx_reset_at_entry");
+    end
+  endtask
+
   // Run the test named by the plusargs. Each test has an initial block of its own, because Verilator inlines
   // every task into the block that calls it, and a single block that called every test took over ten minutes
   // to compile. The protocol test runs power and then errors.
@@ -2637,6 +2686,7 @@ module lphy_tb;
   initial begin wait (settings_ready); if (test_name == "bursts") begin test_bursts(); test_done = 1; end end
   initial begin wait (settings_ready); if (test_name == "registers") begin test_registers(); test_done = 1; end end
   initial begin wait (settings_ready); if (test_name == "sideband") begin test_sideband(); test_done = 1; end end
+  initial begin wait (settings_ready); if (test_name == "rx_reset_at_entry") begin test_rx_reset_at_entry(); test_done = 1; end end
 
   initial begin
     wait (settings_ready);
@@ -2660,7 +2710,7 @@ module lphy_tb;
   initial begin
     wait (settings_ready);
     if (test_name inside {"workload", "repair", "degrade", "resets", "bursts", "registers", "sideband", "power", "errors",
-                          "protocol"}) begin
+                          "protocol", "rx_reset_at_entry"}) begin
       wait (test_done);
     end else begin
       fail({"unknown test ", test_name});

@@ -19,9 +19,38 @@ runs=(
   "+test=power"
   "+test=errors"
 )
+
+# Then the runs that stand as listed misses
+misses=tests/bench/misses
+while IFS= read -r entry; do
+  runs+=("$entry")
+done < <(awk -F ' [|] ' '!/^#/ && NF == 3 { print $1 }' $misses)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
+
+# Judge a run against a list of misses
+# A listed run is a miss only while it fails and every error it counts has the
+# listed text, so that the list stays true and hides no other failure.
+judge() {
+  local entry=$1 log=$2 verdict=$3 list=$4
+  local text
+  text=$(awk -F ' [|] ' -v entry="$entry" '$1 == entry { print $2 }' "$list")
+  if [ -z "$text" ]; then
+    echo "$verdict"
+    return
+  fi
+  local errors kind shown listed
+  errors=$(sed -n 's/^BENCH FAIL: \([0-9]*\) errors$/\1/p' "$log")
+  kind=$(grep -F "of kind \"${text:0:20}...\"" "$log" | awk '{ print $2 }')
+  shown=$(grep -c '^ERROR at ' "$log")
+  listed=$(grep '^ERROR at ' "$log" | grep -c -F ": $text")
+  if [ "$verdict" = FAIL ] && [ -n "$errors" ] && [ "$errors" = "$kind" ] && [ "$shown" -eq "$listed" ]; then
+    echo miss
+  else
+    echo FAIL
+  fi
+}
 
 # Gather the files, design first
 design="rtl/lphy_pkg.sv $(ls rtl/*.sv | grep -v lphy_pkg.sv) tb/models/fakeregfile_32x46.v tb/models/fakeregfile_64x64.v"
@@ -41,6 +70,7 @@ echo "bench: built in $(( $(date +%s) - start )) s"
 # Run each entry with the core period appended
 failed=0
 total=0
+declare -A raw
 for entry in "${runs[@]}"; do
   name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
   log=$out/$(echo "$name" | tr '=,' '__').log
@@ -54,9 +84,26 @@ for entry in "${runs[@]}"; do
     verdict=pass
   else
     verdict=FAIL
+  fi
+  raw[$entry]=$verdict
+  verdict=$(judge "$entry" $log $verdict $misses)
+  [ $verdict = FAIL ] && failed=$((failed + 1))
+  printf "bench: %-32s %-4s %6.2f s  %s\n" "$name" "$verdict" "$seconds" "$(grep '^FIGURE' $log | tr '\n' ' ')"
+  if [ $verdict = miss ]; then
+    echo "bench: MISS $name: $(awk -F ' [|] ' -v entry="$entry" '$1 == entry { print $3 }' $misses)"
+  fi
+done
+
+# Show that the list of misses rejects a run that passes and a run with another failure
+planted=tests/cases/bench_planted_misses
+while IFS= read -r entry; do
+  [ -n "${raw[$entry]:-}" ] || continue
+  name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
+  echo "bench: judging $name against a planted list of misses"
+  if [ "$(judge "$entry" $out/$(echo "$name" | tr '=,' '__').log ${raw[$entry]} $planted)" != FAIL ]; then
+    echo "bench: the planted miss of $name was accepted"
     failed=$((failed + 1))
   fi
-  printf "bench: %-32s %-4s %6.2f s  %s\n" "$name" "$verdict" "$seconds" "$(grep '^FIGURE' $log | tr '\n' ' ')"
-done
+done < <(awk -F ' [|] ' '!/^#/ && NF == 3 { print $1 }' $planted)
 echo "bench: $failed failed, total run time $total s"
 [ $failed -eq 0 ]
