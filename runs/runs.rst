@@ -209,6 +209,42 @@ to the original RTL at the ports of their units, while 13 is still open (see
 the bench section of the verification notes). Coverage took 364 s and the
 mutants 1252 s.
 
+Run bench-b60d4f7 is ``tests/bench/run.sh +test=workload
++test=rx_reset_at_entry`` with the bench of b60d4f7, and the same bench in a
+copy of the tree whose ``rtl/lphy_rx_crossing.sv`` has the ``sed`` script of
+``tests/mutants/13-open.proof`` applied. On the design the run
+rx_reset_at_entry ends as its listed miss, with 7 errors "no retrain after a
+receive reset" for the pin falling 0 to 6 edges after Active, and the
+planted list is rejected for both runs. With ``+first=7 +last=14`` all eight
+cases retrain and give 8 errors "the partner got the LINKINIT response with
+pl_state_sts b". With the mutant the default run gives the same seven
+misses. With ``+first=0 +last=0 +second=n`` the two differ only at *n* = 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``+second``
+     - Original RTL
+     - Mutant 13
+   * - 5, 6
+     - no retrain
+     - no retrain
+   * - 7
+     - no retrain
+     - retrain after 470.7 ns, 1 error on the LINKINIT response
+   * - 8, 9
+     - retrain
+     - retrain
+
+Run quality-b60d4f7 is ``signoff run signoff/lphy.toml --only
+lock,design,bench`` and ``--only coverage,mutants`` at -j 4 with the bench
+of b60d4f7, whose new run is not a sign-off run. All ten runs pass (15 of 15
+items, 171 s, 29.0 s of simulation). Coverage is 99.81% of lines and 99.11%
+of branches, and 26 of 30 mutants are caught, with 19 of 20 in control logic
+and mutant 96 proved equivalent by ``signoff``, as in run quality-e9d4307.
+Mutants 1, 4, 7, 13 and 102 survive. Coverage took 278 s and the mutants
+963 s.
+
 Run eco-74e1934 is the ECO stage of commit efc12bc (three rounds at most)
 run alone on the routed database of run route-319dba3. Round 1 changed 441
 cells; the route stopped once on DRT-1231 and passed on the retry with 862

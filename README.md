@@ -110,8 +110,8 @@ Closed:
   simulations of the final netlist pass, the DRC sample has no marker that
   stock blocks do not share, and `runs/signoff.csv` holds its figures.
 
-Open (each stands in `signoff/pending` or `tests/flow/misses` with its
-figure):
+Open (each stands in `signoff/pending`, `tests/flow/misses` or
+`tests/bench/misses` with its figure):
 
 - Signoff's routing check finds 13 spacing markers that the router did not
   report: 12 on M6 between the `clk_core` trunk net, which has a non-default
@@ -140,9 +140,17 @@ figure):
   through the reset multiplexer for an instant, as the synthesized netlist
   showed in zero-delay simulation. `test_mode` is a static mode pin; the
   bench changes it away from the edge.
-- Mutant survivors 93 and 102 in control logic have no test (the control bar
-  passes without them); survivors 1, 4, 7 and 13 are explained in the bench
-  section of `doc/verification.rst`.
+- A receive reset that the core sees during the flush at the entry to
+  Active starts no retrain, because `lphy_rx_crossing` raises `reset_seen`
+  only while `ready` is 1. The die stays in Active with the lane buffer closed
+  and drops the partner's beats. The bench run `rx_reset_at_entry` shows it
+  and stands in `tests/bench/misses`.
+- Mutant 13 survives the bench and has no proof. As far as the RTL was
+  analysed, its only effect beyond timing is a retrain after a receive reset
+  in the last one or two cycles of such a flush, which the specification
+  requires, so no test that checks the specification can catch it (bench
+  section of `doc/verification.rst`). Mutants 1, 4, 7 and 102 are proved
+  equal to the original RTL at their units' ports.
 - The design is 8.2% above the 50,000-instance estimate at the lowest
   `COMPARE_LANES` (17); no function was cut to reach the estimate.
 - The plan puts the scan pins on the west edge, which abuts the next copy of
@@ -154,7 +162,7 @@ figure):
 | Command | What it does |
 |---|---|
 | `make ci` | Everything CI runs (the test command of `.ci/run`): model self-test and vector check, the four-state reset check, `signoff run signoff/lphy.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan, scan and bump-map checks with their bad inputs, and the scan shift and four-state simulations of the placed netlist. `.ci/run` runs the steps two at a time on at most eight threads (`CI_LANES=1` for one at a time); it took 17.9 and 23.7 minutes in runs ci-4f99bc5 and ci-4f99bc5-2 on a shared machine |
-| `make sim RUNS="+test=workload"` | Builds the top-level bench with Verilator and runs the named entries |
+| `make sim RUNS="+test=workload"` | Builds the top-level bench with Verilator and runs the named entries, or with none named the sign-off runs and the listed misses of `tests/bench/misses` |
 | `make units` | Unit tests of the transmit path, receive path, sideband, training and reset edges |
 | `make bench-quality` | `signoff` coverage and mutants of the bench alone |
 | `make mutant-proofs` | Equivalence proofs of the mutants that survive the bench, and the cases that must end in a counterexample (`tests/mutants/equiv.sh`). Takes about 25 minutes |
