@@ -108,14 +108,13 @@ the same way and added here.
        with hold buffers on 180 of the 1,050 timed inputs, and the upper
        bound is hold at SS out of a transmit queue macro. Hold at FF into the
        write inputs without hold buffers would need about 66 ps early.
-     - Run signoff-aec1c63: hold at FF is met on every macro input, worst
-       +4.0 ps (estimate, typical-only macro view). Its clock check
-       (``make check-clock``, routed parasitics) finds 12 of the 30 macro
-       clock pins 20 to 30 ps early and all 30 within 10 to 40 ps (15.1 to
-       39.3 ps). ``make macro-window`` on the same layout gives the offsets,
-       the slacks into and out of each macro at SS, TT and FF and their
-       change per ps of offset. Against the routed window 24 of the 30 pins
-       lie inside, and the six below it meet hold with their own paths.
+     - Run signoff-55dd04c: hold at FF is met on every macro input, worst
+       +0.3 ps (estimate, typical-only macro view). Its clock check
+       (``make check-clock``, routed parasitics) finds all 30 macro clock
+       pins inside the routed window (11.4 to 37.5 ps early), 16 of them
+       inside 20 to 30 ps. ``make macro-window`` on the layout of run
+       signoff-aec1c63 gives the offsets, the slacks into and out of each
+       macro at SS, TT and FF and their change per ps of offset.
    * - DR-8
      - The skew aim plus the derate spread exceeds 80 ps. The east and west
        halves share only the root and the pin-to-centre trunk (about 68 ps).
@@ -125,10 +124,10 @@ the same way and added here.
      - moderate
      - The tree is built for 40 ps nominal skew or less, and skew is
        measured in the derated SS run.
-     - Run signoff-aec1c63, ``make check-clock`` at SS with the derates and
-       routed parasitics: ``clk_core`` skew 98.1 ps against 80 ps, a listed
-       miss. The clock stage of the same run read 88.9 ps on placement
-       parasitics.
+     - Run signoff-55dd04c, ``make check-clock`` at SS with the derates and
+       routed parasitics: ``clk_core`` skew 135.0 ps against 80 ps, a listed
+       miss, 92.2 ps without the two tree branches that the ECO split. The
+       clock stage of the same run read 87.7 ps on placement parasitics.
    * - DR-9
      - The bump tiles do not repeat with the block. A 30 um tile does not
        divide a 192 um block width, so the four copies see the bumps shifted
@@ -137,8 +136,8 @@ the same way and added here.
      - moderate
      - The tile width is the block width divided by a whole number, and IR is
        analysed on that bump map.
-     - Run signoff-aec1c63, sign-off IR with the bump sources on tiles of
-       196.182 / 6 = 32.697 um: 1.72% on ``VDD`` and 1.82% on ``VSS``
+     - Run signoff-55dd04c, sign-off IR with the bump sources on tiles of
+       196.128 / 6 = 32.688 um: 1.71% on ``VDD`` and 1.82% on ``VSS``
        against 2.5% (estimate, macro powers from their typical-only
        views).
    * - DR-10
@@ -303,6 +302,5 @@ the same way and added here.
        testbench run ``test=repair`` (a retrain after a repair, partner
        patterns through its repair)
 
-The misses of DR-7 and DR-8 stand in the pending list of sign-off with their
-figures. The next ``clk_core`` tree, with the trunk buffers kept clear of
-the macros, has not yet been through detailed routing in a recorded run.
+The miss of DR-8 stands in the pending list of sign-off with its figure and
+cause (run record Fourth routed layout and full sign-off).

@@ -178,6 +178,30 @@ before clock tree synthesis and routing.
      - not run
      - not run
      - 10,473 in core 194.0 x 97.2, 56% (52.2% at floorplan)
+   * - signoff-55dd04c
+     - 09259fc, ``make signoff`` on the files of 55dd04c from an empty build folder
+     - finished layout, GDS and full sign-off
+     - 17
+     - 43,564 (9,258)
+     - 59,987 (126,273 with fill, decap and taps)
+     - +7.4 / +6.7 / +2679 at SS, extracted
+     - 0
+     - met at every corner after three ECO rounds, +0.3 ps at worst
+     - none at global route
+     - 0 after detailed route and after each ECO round by the router; 9 in signoff's check
+     - 11,507, 61%
+   * - cts-gatemove
+     - 09259fc, the placement of signoff-55dd04c from global placement, with each clock gate of a pulled ring head moved to the middle of its registers
+     - clock tree
+     - 17
+     - 43,564 (9,258)
+     - 54,301
+     - +84.8 / +89.4 / +2689 placed
+     - 0
+     - not run
+     - not run
+     - not run
+     - 11,345, 60%
 
 In run place-2100ba1 the floorplan check failed on the three receive-queue
 macros, whose new ring heads (DR-13) were placed on both sides of them. Run
@@ -300,7 +324,10 @@ cb14f88 and an empty ``HOME``, one step at a time, which passed in 35.0
 minutes. Runs ci-4f99bc5 and ci-4f99bc5-2 are ``.ci/run`` on two clean clones of
 4f99bc5, two steps at a time on at most eight threads, which passed in 17.9
 minutes at a load of 15 to 18 and in 23.7 minutes at a load of 10 to 18. The
-steps' times are in ``runs/ci_time.rst``.
+steps' times are in ``runs/ci_time.rst``. Run ci-55dd04c is ``.ci/run`` on a
+clean clone of 55dd04c with an empty ``HOME``, two steps at a time, beside the
+ECO of run signoff-55dd04c: it passed in 19.5 minutes (1,168 s), with the
+bench sign-off at 1,084 s and placement at 680 s.
 
 Run model-9439065 is ``make model`` with ``MODEL_THREADS=1`` at commit
 9439065, on a machine at a load of about 14. Its figures are in the
@@ -345,6 +372,8 @@ Records
      - views-aec1c63
    * - Receive-queue ring heads at placement
      - place-c42b07a and place-rxq
+   * - Fourth routed layout and full sign-off
+     - signoff-55dd04c and cts-gatemove
    * - CI time
      - ci-cb14f88, ci-4f99bc5 and ci-4f99bc5-2
 

@@ -9,16 +9,16 @@ lphy,bench_workload_end_ns,19562
 lphy,bench_workload_start_ns,18524
 lphy,bench_x16_rx_latency_cycles,5
 lphy,bench_x16_tx_latency_cycles,5
-lphy,cell_area_um2,8770.26
-lphy,core_area_um2,18858.9
-lphy,die_area_um2,19492.6
+lphy,cell_area_um2,8787.02
+lphy,core_area_um2,18853.7
+lphy,die_area_um2,19487.3
 lphy,excepted_endpoints,19065
 lphy,exceptions,24
-lphy,hold_slack_ns,0.003258
+lphy,hold_slack_ns,0.000296
 lphy,max_delays_ns,16
 lphy,period_ns,1
-lphy,power_mw,156.585
-lphy,setup_slack_ns,0.022056
-lphy,synth_cells,43532
+lphy,power_mw,156.49
+lphy,setup_slack_ns,0.007399
+lphy,synth_cells,43549
 lphy,timed_endpoints,41547
-lphy,wire_length_um,489776
+lphy,wire_length_um,515455

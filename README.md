@@ -12,64 +12,68 @@ placed instances and 15 register-file macros.
 
 ## Status
 
-The design is routed to GDS and has had three full sign-off runs; it is not
+The design is routed to GDS and has had four full sign-off runs; it is not
 signed off. RTL freeze is declared (see below). Layout and sign-off figures
-come from run signoff-aec1c63, one `make signoff SIGNOFF_ARGS=--record` from
-an empty build folder on the files of commit aec1c63 (`runs/third_route.rst`).
-Two later commits mend what that run found outside the layout: the GDS
-stream (2e57c8f, checked by run lvs-rect on the run's DEF) and the
-gate-level bench (7d41384, checked by run gatesim-7cd3cf7 on the run's
-layout). Bench figures come from the run and from CI (run ci-7cd3cf7). All
-runs are in `runs/runs.rst`. Timing is at SS, TT and FF with the derates for
-OCV and aging and the uncertainties. The macros' timing and power rest on
-their typical-only views, so every slack, power and drop figure that involves
-a macro is an estimate.
+come from run signoff-55dd04c, one `make signoff SIGNOFF_ARGS=--record` from
+an empty build folder in which every stage ran on the files of commit 55dd04c
+(`runs/fourth_route.rst`). It ended `SIGNOFF FAIL` with 25 checks passed:
+clock pin slew at TT and data slew at SS fail, and nine routing markers stand
+open. Bench figures come from that run and from CI (run ci-55dd04c). All runs
+are in `runs/runs.rst`. Timing is at SS, TT and FF with the derates for OCV and
+aging and the uncertainties. The macros' timing and power rest on their
+typical-only views, so every slack, power and drop figure that involves a
+macro is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Transmit throughput (`bench_tx_gbps`) | at least 512 Gb/s | 512 | signoff-aec1c63, `test=workload` |
-| Receive throughput (`bench_rx_gbps`) | at least 512 Gb/s | 512 | signoff-aec1c63, `test=workload` |
-| Transmit latency, x32 / x16 | at most 5 cycles | 4 / 5 | signoff-aec1c63, `test=workload`, `test=degrade` |
-| Receive latency, x32 / x16 | at most 5 cycles | 4 / 5 | signoff-aec1c63, `test=workload`, `test=degrade` |
-| Bench runs passing | all 10, under 40 s together | 10 of 10; 27.1 s together at a load of about 10 | bench-2b26e07 |
-| Coverage, lines / branches | at least 90% / 90% | 99.81% / 99.11% | signoff-aec1c63 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 18; survivors 1, 4, 7, 13 and 93, 102 in control logic | signoff-aec1c63 |
-| Placed WNS `clk_core` / `clk_rx` | -50 ps or better | +80.1 / +145.7 ps (estimate) | signoff-aec1c63, placement |
-| Synthesized cells | about 35,000 (estimate) | 43,547 with 9,258 flops | signoff-aec1c63 |
-| Placed instances | about 50,000 (estimate) | 54,101 placed, 59,801 logic instances at the end, at `COMPARE_LANES` 17 | signoff-aec1c63 |
+| Transmit throughput (`bench_tx_gbps`) | at least 512 Gb/s | 512 | signoff-55dd04c, `test=workload` |
+| Receive throughput (`bench_rx_gbps`) | at least 512 Gb/s | 512 | signoff-55dd04c, `test=workload` |
+| Transmit latency, x32 / x16 | at most 5 cycles | 4 / 5 | signoff-55dd04c, `test=workload`, `test=degrade` |
+| Receive latency, x32 / x16 | at most 5 cycles | 4 / 5 | signoff-55dd04c, `test=workload`, `test=degrade` |
+| Bench runs passing | all 10 | 10 of 10; 29.0 s of simulation together | signoff-55dd04c, quality-b60d4f7 |
+| Coverage, lines / branches | at least 90% / 90% | 99.81% / 99.11% | signoff-55dd04c |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 19; survivors 1, 4, 7 and 102 proved equal at their units' ports, 13 open | signoff-55dd04c, equiv-ed1bf38 |
+| Placed WNS `clk_core` / `clk_rx` | -50 ps or better | +84.8 / +89.4 ps (estimate) | signoff-55dd04c, placement |
+| Synthesized cells | about 35,000 (estimate) | 43,564 with 9,258 flops | signoff-55dd04c |
+| Placed instances | about 50,000 (estimate) | 54,298 placed, 59,987 logic instances at the end, at `COMPARE_LANES` 17 | signoff-55dd04c |
 | `COMPARE_LANES` | 17 to 34 | 17 (54,720 instances at 34 on earlier RTL) | `runs/compare_lanes.rst` |
-| Starting utilization | 52% | 52.0%, core 194.0 x 97.2 um; 60.9% finished | signoff-aec1c63 |
-| Macro pins facing their read capture registers | at least 90% each | 15 of 15 macros, lowest 95.3% (lane buffers 4 and 7) | place-rxq |
-| Scan chains | 16, 13 / 2 / 1 by domain | 16, longest 620 flops; every chain shifts in the final netlist | signoff-aec1c63, `make check-scan` |
-| Four-state reset check (DR-3) | no unknown control output | passes on the final netlist | signoff-aec1c63, `make check-gate` |
-| `clk_core` insertion / skew | 350 ps / 80 ps | 360.9 / 98.1 ps with routed parasitics (miss) | signoff-aec1c63, `make check-clock` |
-| Macro clocks early (DR-7) | 20 to 30 ps | 12 of 30 pins inside, all 30 within 10 to 40 ps (miss) | signoff-aec1c63, `make check-clock` |
-| Trunk on M6 and M7 | at least 90% | 76.3% of 729.4 um (miss) | signoff-aec1c63, `make check-trunk` |
-| Global route overflow | none | none | signoff-aec1c63 |
-| Detailed route violations | none | 0 after detailed route and after each ECO round by the router; 13 spacing markers in signoff's routing check (miss) | signoff-aec1c63 |
-| SLVT share | at most 28% | 0% (LVT only) | signoff-aec1c63, `make check-layout` |
-| Sign-off setup, SS / TT / FF | not negative | met in both modes at every corner, +22.1 ps at worst | signoff-aec1c63 |
-| Sign-off hold, SS / TT / FF | not negative | met in both modes at every corner, +3.3 ps at worst | signoff-aec1c63 |
-| Port register clock skew | at most 50 ps from the mean arrival | 34.0 ps at worst | signoff-aec1c63 |
-| Slew | at most 120 ps | met | signoff-aec1c63 |
-| Equivalence, final to synthesized netlist | proved | passes | signoff-aec1c63 |
-| Gate-level bench | every run passes on both netlists | every run stopped at 0.5 ns with the bench of the run; all 80 pass with the bench of 7d41384 | signoff-aec1c63, gatesim-7cd3cf7 |
-| LVS | clean | 2 wire ends missing from the run's GDS; the GDS streamed again by the current stream script passes | signoff-aec1c63, lvs-rect |
-| DRC | clean | no marker outside the classes that stock blocks break, on a 40-of-200-window sample; the 2 wire ends as for LVS | signoff-aec1c63 |
-| Power | within the limits | passes, 156.6 mW, 111.8 mW of it in the macros (estimate) | signoff-aec1c63 |
-| Static IR drop | 2.5% a rail | 1.72% on VDD, 1.82% on VSS (estimate) | signoff-aec1c63 |
-| Constraints and taps (`signoff --early`) | pass | sdc, constrained, exceptions, placement pass in both modes | ci-7cd3cf7 |
+| Die area (`die_area_um2`) | at most 19,493 um2 | 19,487.3 um2, 196.128 x 99.360 um | signoff-55dd04c |
+| Starting utilization | 52% | 52.2%, core 193.968 x 97.200 um; 61.0% finished | signoff-55dd04c |
+| Macro pins facing their read capture registers | at least 90% each | 15 of 15 macros, lowest 95.3% (lane buffers 4 and 7) | place-rxq, signoff-55dd04c |
+| Scan chains | 16, 13 / 2 / 1 by domain | 16, longest 619 flops; every chain shifts in the final netlist | signoff-55dd04c, `make check-scan` |
+| Four-state reset check (DR-3) | no unknown control output | passes on the final netlist | signoff-55dd04c, `make check-gate` |
+| `clk_core` insertion / skew | 350 ps / 80 ps | 386.3 / 135.0 ps with routed parasitics (miss); 343.4 / 92.2 ps without the two ring-head branches that the ECO split | signoff-55dd04c, `make check-clock` |
+| Macro clocks early (DR-7) | inside the routed window, 10 to 194.4 ps | all 30 inside (11.4 to 37.5 ps), 16 inside the 20 to 30 ps aim | signoff-55dd04c, `make check-clock` |
+| Trunk on M6 and M7 | at least 90% | 98.5% of 728.2 um | signoff-55dd04c, `make check-trunk` |
+| Global route overflow | none | none | signoff-55dd04c |
+| Detailed route violations | none | 0 after detailed route and after each ECO round by the router; 9 spacing markers beside the trunk in signoff's routing check (open) | signoff-55dd04c |
+| SLVT share | at most 28% | 0% (LVT only) | signoff-55dd04c, `make check-layout` |
+| Sign-off setup, SS / TT / FF | not negative | met in both modes at every corner, +7.4 ps at worst | signoff-55dd04c |
+| Sign-off hold, SS / TT / FF | not negative | met in both modes at every corner, +0.3 ps at worst (estimate, into a macro) | signoff-55dd04c |
+| Port register clock skew | at most 50 ps from the mean arrival | 27.6 ps at worst | signoff-55dd04c |
+| Slew | at most 120 ps | 12 pins over at SS, up to 165.3 ps (miss) | signoff-55dd04c |
+| Clock pin slew | at most 60 ps | 13 of 9,258 pins over at TT, up to 67.6 ps (miss) | signoff-55dd04c |
+| Equivalence, final to synthesized netlist | proved | passes | signoff-55dd04c |
+| Gate-level bench | every run passes on both netlists | 20 of 20 items pass | signoff-55dd04c |
+| LVS | clean | passes | signoff-55dd04c |
+| DRC | clean | no marker outside the classes that stock blocks break, on a 40-of-200-window sample | signoff-55dd04c |
+| Power | within the limits | passes, 156.5 mW (estimate) | signoff-55dd04c |
+| Static IR drop | 2.5% a rail | 1.71% on VDD, 1.82% on VSS (estimate) | signoff-55dd04c |
+| Constraints and taps (`signoff --early`) | pass | sdc, constrained, exceptions, placement pass in both modes | ci-55dd04c |
+| CI time | about 20 minutes | 19.5 minutes, two steps at a time on at most eight threads, on a shared machine | ci-55dd04c |
 
 ## RTL freeze
 
-The RTL is frozen at commit 2100ba1, the RTL of every run above. The outline
-that 52% starting utilization gave is a die of 196.182 x 99.360 um
-(19,492.6 um2) with a core of 194.022 x 97.200 um. A later RTL change needs a
-reason from a report, a review or a failing test. One finding calls for a
-change: the reset status after a pulse with `clk_rx` stopped (failing test
-`design.stopped_clock`). Branch rsfix holds that change, which the test then
-passes; it has not been through the flow. Setup is met at every corner, so
-timing calls for no change.
+The RTL was frozen at commit 2100ba1. One change has come in since, for a
+failing test: commit 09259fc holds the receive reset status until the last
+reset stage releases too, which test `design.stopped_clock` of
+`tests/resets/run.sh` showed (the status read released while the stages still
+held the reset after a pulse with `clk_rx` stopped). Run signoff-55dd04c is the
+first on that RTL. The outline that 52% starting utilization gives for it is a
+die of 196.128 x 99.360 um (19,487.3 um2), inside the freeze outline of
+196.182 x 99.360 um. A later RTL change needs a reason from a report, a review
+or a failing test. The bench run `rx_reset_at_entry` now fails on the frozen
+RTL (see the open list), so it calls for the next change.
 
 ## What is closed and what is open
 
@@ -80,66 +84,54 @@ Closed:
   review table (`doc/design_review.rst`, DR-1 to DR-18) and integration notes.
 - The Murphi model of the sideband message protocol between two dies, with
   training, L1, L2, retrain, the three queue rings, credits, register reads
-  from both adapters and a one-domain reset (`make model`, about six minutes
-  on a loaded machine). The single-ring queue of the earlier design deadlocks
-  in it (DR-13).
+  from both adapters and a one-domain reset (`make model`, 4 minutes 52
+  seconds on two threads on a loaded machine). The single-ring queue of the
+  earlier design deadlocks in it (DR-13).
 - The reference model of the data path and its committed vectors, checked in
   CI.
 - Full-size RTL of every unit, with unit tests under `tests/` (transmit,
-  receive, sideband, training and the reset-edge test), frozen at 2100ba1.
-- The top-level bench: ten runs that pass in 27 s together, with directed
-  cases for DR-1 to DR-18, the pl_cfg order of an adapter message and a
-  completion ready together, coverage and mutants, all in CI. It passes on
-  the synthesized and the final netlist with random start values.
+  receive, sideband, training and the reset-edge test).
+- The top-level bench: ten runs with directed cases for DR-1 to DR-18, the
+  pl_cfg order of an adapter message and a completion ready together, an
+  SBINIT handshake answered with SBINIT_RSP alone, coverage and mutants, all
+  in CI. It passes on the synthesized and the final netlist with random start
+  values. Mutants 1, 4, 7 and 102 are proved equal to the original RTL at the
+  ports of their units (`make mutant-proofs`).
 - Constraints for `func` and `shift`, and the flow from synthesis to GDS:
-  scan stitching, the designed clock trees, global and detailed routing, a
-  scripted ECO in rounds of their own sessions, fill and the GDS stream.
-  Detailed routing converges to no violation in 52 to 61 minutes on eight
-  threads.
-- The power grid: straps up to M8 over each macro and a dense M8 mesh. The
-  static drop is 1.72% and 1.82% with the sources at the bumps (estimate).
-- The views for chip integration in one folder (`make views`): GDS, a
-  netlist with the RTL's bus ports, parasitics and timing models at SS and
-  FF, the constraints of both modes and the abstract. The timing models
-  carry the derates (run record Hand-off views from the build).
-- Sign-off's crossing and structure checks: every crossing and reset has a
-  `[[crossing]]` entry and every constant output an `[[allow]]` entry, each
-  with its reason.
-- In run signoff-aec1c63, setup, hold, slew, port skew, equivalence, power,
-  IR drop, crossings, structure, clocks and the scan and four-state
-  simulations of the final netlist pass, the DRC sample has no marker that
-  stock blocks do not share, and `runs/signoff.csv` holds its figures.
+  scan stitching, the designed clock trees with the trunk on M6 and M7
+  through both routers and the ECO, global and detailed routing, a scripted
+  ECO in rounds of their own sessions, fill and the GDS stream.
+- The power grid: straps up to M8 over each macro and a dense M8 mesh, with
+  the bump map of the current outline. The static drop is 1.71% and 1.82%
+  with the sources at the bumps (estimate).
+- The views for chip integration in one folder (`make views`), read back by
+  `make views-check`. The timing models carry the derates.
+- The macro clock window, derived from the routed paths (plan, *Window from
+  the routed paths*); every macro clock pin lies inside it.
+- In run signoff-55dd04c, setup, hold, port skew, capacitance, equivalence,
+  power, IR drop, crossings, structure, LVS, the gate-level bench and the scan
+  and four-state simulations of the final netlist pass, the DRC sample has no
+  marker that stock blocks do not share, and `runs/signoff.csv` holds its
+  figures.
+- CI runs in about 20 minutes (19.5 minutes in run ci-55dd04c, 62 before).
 
 Open (each stands in `signoff/pending`, `tests/flow/misses` or
 `tests/bench/misses` with its figure):
 
-- Signoff's routing check finds 13 spacing markers that the router did not
-  report: 12 on M6 between the `clk_core` trunk net, which has a non-default
-  rule, and nets of buffers that the first ECO round put halfway along wires
-  beside it, and 1 on M7 beside the `clk_rx` root net.
-- The ECO's first round split 64 wires over the slew limit where 2 needed it,
-  since nets that `repair_design` had changed still carried stale extracted
-  parasitics. Branch eco2 splits only unchanged nets; it has not run in a
-  full flow.
 - The `clk_core` tree misses its insertion and skew limits with routed
-  parasitics (360.9 and 98.1 ps), 18 macro clock pins lie outside the DR-7
-  window, and the trunk is 76.3% on M6 and M7, where global routing dropped
-  the rule of one tap net. Branch clk5 keeps the trunk buffers clear of the
-  macros, moves each clock gate to the tap nearest its registers and sizes
-  the gate roots by trial. At global route it reads 315.3 ps and 77.0 ps,
-  and the trunk's guides lie wholly on M6 and M7, with one macro clock pin
-  40.5 ps early. It has not run through detailed routing.
-- After a pulse on `rst_rx_n` while `clk_rx` is stopped, the status of
-  `lphy_reset_sync` reads released at the first and second `clk_rx` edges,
-  though the synchronized reset asserts only at the second and releases at
-  the fourth. This breaks the rule of the Clocks and resets section that no
-  domain is seen out of reset before its registers are. The test
-  `design.stopped_clock` of `tests/resets/run.sh` shows it and stands in
-  `tests/resets/misses`. The change on branch rsfix mends it.
-- A change of `test_mode` at a `clk_core` edge can pulse the receive reset
-  through the reset multiplexer for an instant, as the synthesized netlist
-  showed in zero-delay simulation. `test_mode` is a static mode pin; the
-  bench changes it away from the edge.
+  parasitics (386.3 and 135.0 ps). The ECO's wire split put a buffer on two
+  branches of the tree behind the gate of receive-queue ring head 1, whose
+  first net read 135 ps of slew, and 16 registers arrive 40 ps late. Without
+  those branches the insertion is 343.4 ps and the skew 92.2 ps, still over
+  the limit after three attempts at the tree (`runs/fourth_route.rst`).
+- Slew at SS on 12 pins, up to 165.3 ps, 9 of them on three ring-head nets of
+  the receive queue and their ECO buffers, and clock pin slew at TT on 13
+  pins, up to 67.6 ps. The ECO's `repair_design` sizes the nets it makes with
+  no parasitics, so each round leaves new misses. The cause of the clock pin
+  slew has not been traced.
+- Signoff's routing check finds 9 spacing markers beside the trunk nets (13
+  in run signoff-aec1c63): wires 64 nm from a trunk wire, where the rule asks
+  72 nm, on nets of ECO buffers and nets that the ECO rerouted.
 - A receive reset that the core sees during the flush at the entry to
   Active starts no retrain, because `lphy_rx_crossing` raises `reset_seen`
   only while `ready` is 1. The die stays in Active with the lane buffer closed
@@ -149,19 +141,23 @@ Open (each stands in `signoff/pending`, `tests/flow/misses` or
   analysed, its only effect beyond timing is a retrain after a receive reset
   in the last one or two cycles of such a flush, which the specification
   requires, so no test that checks the specification can catch it (bench
-  section of `doc/verification.rst`). Mutants 1, 4, 7 and 102 are proved
-  equal to the original RTL at their units' ports.
-- The design is 8.2% above the 50,000-instance estimate at the lowest
+  section of `doc/verification.rst`).
+- A change of `test_mode` at a `clk_core` edge can pulse the receive reset
+  through the reset multiplexer for an instant, as the synthesized netlist
+  showed in zero-delay simulation. `test_mode` is a static mode pin; the
+  bench changes it away from the edge.
+- The design is 8.6% above the 50,000-instance estimate at the lowest
   `COMPARE_LANES` (17); no function was cut to reach the estimate.
 - The plan puts the scan pins on the west edge, which abuts the next copy of
   the block on the die; reaching them needs a decision at chip level.
 - Only LVT cells are used; the SLVT share is 0%.
+- Release 1.0 has not been made.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | Everything CI runs (the test command of `.ci/run`): model self-test and vector check, the four-state reset check, `signoff run signoff/lphy.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan, scan and bump-map checks with their bad inputs, and the scan shift and four-state simulations of the placed netlist. `.ci/run` runs the steps two at a time on at most eight threads (`CI_LANES=1` for one at a time); it took 17.9 and 23.7 minutes in runs ci-4f99bc5 and ci-4f99bc5-2 on a shared machine |
+| `make ci` | Everything CI runs (the test command of `.ci/run`): model self-test and vector check, the four-state reset check, `signoff run signoff/lphy.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan, scan and bump-map checks with their bad inputs, and the scan shift and four-state simulations of the placed netlist. `.ci/run` runs the steps two at a time on at most eight threads (`CI_LANES=1` for one at a time); it took 17.9, 23.7 and 19.5 minutes in runs ci-4f99bc5, ci-4f99bc5-2 and ci-55dd04c on a shared machine |
 | `make sim RUNS="+test=workload"` | Builds the top-level bench with Verilator and runs the named entries, or with none named the sign-off runs and the listed misses of `tests/bench/misses` |
 | `make units` | Unit tests of the transmit path, receive path, sideband, training and reset edges |
 | `make bench-quality` | `signoff` coverage and mutants of the bench alone |
