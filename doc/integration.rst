@@ -2,22 +2,25 @@ Hornero-LPHY integration notes
 ==============================
 
 Hornero-LPHY (level ``lphy``, top module ``lphy_top``) is a hard block of
-196.182 x 99.360 um. The chiplet carries four copies of it along the
+196.128 x 99.360 um. The chiplet carries four copies of it along the
 die-to-die edge. Each copy has its die-to-die adapter abutting on the north
 edge and its electrical PHY on the south edge, and takes ``clk_core`` from the
 die's clock spine at its north-east corner. The ports are specified in the
 Hornero-LPHY interface specification, and the design behind them in the
-Hornero-LPHY plan. Layout figures below come from run signoff-aec1c63, the
-latest full sign-off run (Third routed layout and full sign-off). Figures that
-involve a register-file macro rest on its typical-only views and are
-estimates.
+Hornero-LPHY plan. Layout figures below come from run signoff-55dd04c,
+``make signoff`` on the files of commit 55dd04c, which include the RTL change
+of commit 09259fc that gave the outline above. A figure that this run did not
+produce is kept from run signoff-aec1c63 (Third routed layout and full
+sign-off) and says so. Figures that involve a register-file macro rest on its
+typical-only views and are estimates.
 
 Outline and pins
 ----------------
 
-The die area is 196.182 x 99.360 um, and the core is inset by 1.08 um on
-every side (194.022 x 97.200 um). Every signal pin is a 0.024 x 0.240 um
-rectangle on the die edge, on the 0.048 um track grid of its layer.
+In run signoff-55dd04c the die area is 196.128 x 99.360 um, and the core is
+inset by 1.08 um on every side (193.968 x 97.200 um). Every signal pin is a
+0.024 x 0.240 um rectangle on the die edge, on the 0.048 um track grid of its
+layer.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +33,7 @@ rectangle on the die edge, on the 0.048 um track grid of its layer.
      - M5
      - 1,128
      - RDI control and configuration (x 2.268 to 34.908 um), the RDI data
-       by lane column (x 36.204 to 192.060 um), then ``clk_core``,
+       by lane column (x 36.204 to 191.964 um), then ``clk_core``,
        ``rst_core_n``, ``rst_rx_n`` and ``rst_sb_n``
    * - South
      - M5
@@ -66,15 +69,15 @@ run in ascending order, so ``tx_data[16p]`` is the westmost pin of lane *p*.
    * - Lane *p*, 0 to 16
      - ``tx_data[16p+15:16p]``, ``rx_data[16p+15:16p]``, ``tx_lane_en[p]``
      - lane 0 from 36.156 to 40.284, then about every 4.27 um to lane 16
-       at 104.556 to 108.732
+       at 104.556 to 108.684
    * - Centre
      - ``clk_rx``, ``tx_clk_en``, ``tx_valid``, ``tx_rvalid``, ``tx_track``,
        ``rx_valid``, ``rx_rvalid`` (each 16 bits, ascending)
-     - 108.828 to 119.340, ``clk_rx`` at 108.828
+     - 108.828 to 119.292, ``clk_rx`` at 108.828
    * - Lane *p*, 17 to 33
      - as lanes 0 to 16
-     - lane 17 from 119.484 to 123.612, then about every 4.27 um to lane 33
-       at 187.884 to 192.060
+     - lane 17 from 119.436 to 123.564, then about every 4.27 um to lane 33
+       at 187.836 to 191.964
 
 Physical lanes 16 and 17 are the redundant pair beside the centre group. On
 the north edge each logical lane *l* has its bytes *l* and *l*\ +32 of
@@ -95,7 +98,7 @@ Clocks and resets
    * - ``clk_core``
      - 1.0 ns
      - die clock spine
-     - north edge, x 192.924 um, 3.26 um from the north-east corner
+     - north edge, x 192.876 um, 3.25 um from the north-east corner
    * - ``clk_rx``
      - 1.0 ns
      - forwarded by the electrical PHY
@@ -110,7 +113,7 @@ the partner die forwards it, and the block works with it stopped until
 mainband training.
 
 Each copy builds its own ``clk_core`` tree from a root buffer at its pin, so
-the spine must reach four pins, one at x = 192.924 um from the origin of each
+the spine must reach four pins, one at x = 192.876 um from the origin of each
 copy. Balance the spine against the block's insertion delay to its port
 registers, because the port budgets below count from their mean arrival:
 
@@ -118,25 +121,27 @@ registers, because the port budgets below count from their mean arrival:
    :header-rows: 1
 
    * - Corner
-     - Mean ``clk_core`` arrival at the 2,159 port registers (ps)
+     - Mean ``clk_core`` arrival at the 2,158 port registers (ps)
      - Largest spread from that mean (ps)
    * - SS
-     - 295.5
-     - 34.0
+     - 285.2
+     - 27.6
    * - TT
-     - 226.3
-     - 20.8
+     - 219.6
+     - 25.4
    * - FF
-     - 187.3
-     - 19.2
+     - 182.8
+     - 23.8
 
-These are sign-off figures of run signoff-aec1c63, with the derates in. Over
-all 8,057 ``clk_core`` registers the clock check of the same run (``make
-check-clock``) found late arrivals from 304.7 to 360.9 ps at SS, so the
-insertion delay misses the 350 ps of the plan. For ``clk_rx`` the mean
-arrival at its 573 port registers is 186.9 ps at SS and 118.5 ps at FF, and
-for ``clk_sb`` 196.5 and 115.8 ps. The Liberty models include these latencies
-in their arcs.
+These are figures of the sign-off clocks check of run signoff-55dd04c, with
+the derates in, and they are the same in ``shift``, where 2,157 ``clk_core``
+port registers count. Over all 8,057 ``clk_core`` registers the clock check
+of the same run (``make check-clock``) found late arrivals from 292.6 to
+386.3 ps at SS and a skew of 135.0 ps, so the tree misses both the 350 ps
+insertion delay and the 80 ps skew of the plan. For ``clk_rx`` the mean
+arrival at its 573 port registers is 187.8 ps at SS and 117.7 ps at FF, and
+at the 6 port registers of ``clk_sb`` 207.6 and 118.3 ps. The Liberty models
+include these latencies in their arcs.
 
 Reset sequence
 ~~~~~~~~~~~~~~
@@ -227,10 +232,10 @@ Keep-outs
 ~~~~~~~~~
 
 - The abstract obstructs M1 to M9 over the whole outline except a strip
-  1.08 um wide along the east edge (x 195.102 to 196.182 um). Route nothing
+  1.08 um wide along the east edge (x 195.048 to 196.128 um). Route nothing
   of the chip over the block, and connect only at the pins.
 - The east strip is the core margin. It holds no shape of the block on any
-  layer in the layout of run signoff-aec1c63.
+  layer in the layout of run signoff-55dd04c.
 - The supply bumps over the block land on its M9 straps. Place no other bump
   over the block.
 - The adapter and the electrical PHY meet the block at its north and south
@@ -246,8 +251,9 @@ them. The top mesh is an M8 mesh 2.0 um wide at a 5.4 um pitch, joined to
 only, so M8 and M9 carry no signal.
 
 The bump tile repeats with the block. Over one copy the chiplet's micro-bumps
-form 6 x 3 tiles of 32.697 x 33.120 um, the die width divided by 6 and the
-height divided by 3, with one ``VSS`` and one ``VDD`` bump in each tile:
+form 6 x 3 tiles of 32.688 x 33.120 um in run signoff-55dd04c, the die width
+divided by 6 and the height divided by 3, with one ``VSS`` and one ``VDD``
+bump in each tile:
 
 .. list-table::
    :header-rows: 1
@@ -256,10 +262,10 @@ height divided by 3, with one ``VSS`` and one ``VDD`` bump in each tile:
      - M9 straps, x of the centres (um)
      - Bumps
    * - ``VSS``
-     - 8.174 + 32.697 *k*, *k* = 0 to 5
+     - 8.172 + 32.688 *k*, *k* = 0 to 5
      - at a quarter of each tile width
    * - ``VDD``
-     - 24.522 + 32.697 *k*, *k* = 0 to 5
+     - 24.516 + 32.688 *k*, *k* = 0 to 5
      - at three quarters of each tile width
 
 Each strap runs from y = 1.071 to 98.289 um, and the bumps stand at
@@ -272,9 +278,9 @@ and keep the copy pitch a whole number of tiles so that every copy finds its
 bumps over its own straps (DR-9 in the Hornero-LPHY design review).
 
 With the sources at these bumps, the static IR drop inside the block is
-1.72% on ``VDD`` and 1.82% on ``VSS`` (12.0 and 12.8 mV at the typical
-0.7 V) against the block's share of 2.5% on each rail, in run signoff-aec1c63
-(estimate). The power of that run is 156.6 mW per copy on the workload at TT,
+1.71% on ``VDD`` and 1.82% on ``VSS`` (12.0 and 12.7 mV at the typical
+0.7 V) against the block's share of 2.5% on each rail, in run signoff-55dd04c
+(estimate). The power of that run is 156.5 mW per copy on the workload at TT,
 111.8 mW of it in the macros (estimate). Drop in the bumps, the package and
 the chip's own grid is not in these figures, so you must budget it at chip
 level.
@@ -333,7 +339,7 @@ There are 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, each in one
 clock domain. The scan flops have only an inverting output, so a chain with an
 odd number of flops inverts its data. Reset synchronizers are not in the
 chains. The chains of the final netlist, each checked by a shift simulation
-in run signoff-aec1c63 (``make check-scan``), are:
+in run signoff-55dd04c (``make check-scan``), are:
 
 .. list-table::
    :header-rows: 1
@@ -459,9 +465,9 @@ electrical PHY rows. Size it from these figures:
 - a budget of 30% of the period each way, 3.0 ns in ``shift``,
 - 34 vertical tracks, 1.63 um on M5 at its 0.048 um pitch,
 - a width of a whole number of bump tiles, so that the copy pitch stays a
-  whole number of tiles. One tile makes the pitch 196.182 + 32.697 =
-  228.879 um, and the four copies then take 882.8 um of the die edge instead
-  of 784.7 um.
+  whole number of tiles. One tile makes the pitch 196.128 + 32.688 =
+  228.816 um, and the four copies then take 882.6 um of the die edge instead
+  of 784.5 um.
 
 A channel narrower than a tile works only if the chip's bump array breaks at
 each channel, so that every copy keeps its own 6 x 3 bumps at the positions
@@ -471,7 +477,12 @@ Views
 -----
 
 ``make views`` copies or writes every view into ``build/views/`` once the
-layout is streamed, and ``make views-check`` reads each one back.
+layout is streamed, and ``make views-check`` reads each one back. The views
+of run signoff-55dd04c are the nine files below. Each of them reads back with
+``tests/views/check_views.sh``, the read-back of ``make views-check``, and
+OpenSTA finds worst slacks of +7.4 ps setup at SS in ``func`` and +0.3 ps
+hold at FF in ``shift`` on them. The bad cases of ``make views-check`` were
+not run on these views.
 
 .. list-table::
    :header-rows: 1
@@ -504,7 +515,9 @@ layout is streamed, and ``make views-check`` reads each one back.
        uncertainty is 30 ps on ``clk_core`` and ``clk_rx`` and 150 ps on
        ``clk_sb``, and hold uncertainty 8 ps. Times are in ps and
        capacitances in fF, the units of the kit's cell libraries, so you must
-       read those first.
+       read those first. In run signoff-55dd04c ``lphy_shift.sdc`` names
+       other ``clk_core`` and ``clk_sb`` registers than sign-off counted
+       from at SS, with late clock arrivals at SS within 4.2 ps of those.
    * - Liberty SS
      - ``lphy_slow.lib``
      - SS, 0.63 V, 100 C, from the derated delays of the extracted layout
@@ -519,7 +532,15 @@ The driver of a clock port is not counted into the model arcs, and the top
 adds its own. The models list ``VDD`` and ``VSS`` as inputs without
 capacitance or arcs, and their output tables are late-only, so a top reads
 the late clock-to-output for hold too. Run views-aec1c63 (Hand-off views from
-the build) compares the SS model's arcs with the signed-off timing.
+the build) compares the SS model's arcs with the signed-off timing. That
+comparison was made on the layout of run signoff-aec1c63 and has not been
+repeated on the views of run signoff-55dd04c.
 
 Timing of the block itself is met in both modes at every corner in run
-signoff-aec1c63, setup +22.1 ps at SS and hold +3.3 ps at FF at the worst.
+signoff-55dd04c, setup +7.4 ps at SS and hold +0.3 ps at FF at the worst. The
+worst hold path ends at a sideband queue macro, so that figure is an
+estimate. The sign-off of that run fails on slew. At SS, 12 pins inside the
+block are over the 120 ps limit, the worst at 165.3 ps, and at TT 13 of the
+9,258 register clock pins are over the 60 ps clock limit, the worst at
+67.6 ps. Its routing check also finds 9 spacing markers on M6 and M7 beside
+the ``clk_core`` trunk nets, which the router did not report.

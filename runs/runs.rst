@@ -321,6 +321,8 @@ them. The setup of ``lp_data[0]`` reads -97.2 ps in the SS model and in
 OpenSTA without the port drivers, and -121.9 ps in a model without the
 derates.
 
+Run signoff-55dd04c is ``make signoff`` on 55dd04c, whose layout the integration notes quote.
+
 Records
 -------
 
