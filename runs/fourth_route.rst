@@ -270,8 +270,12 @@ What failed or went unchecked
   9 of them on three ring-head nets of the receive queue and their ECO
   buffers.
 - Clock pin slew at TT on 13 of 9,258 pins (``clocks``), up to 67.6 ps on
-  ``u_tx.repair_select[80]_reg/CLK`` against 60 ps. These pins were not
-  traced to their leaf nets.
+  ``u_tx.repair_select[80]_reg/CLK`` against 60 ps. At SS on the extracted
+  wires the pins over 55 ps lie on three leaf nets. The worst leaf, behind
+  ``clkbuf_3_2__f_clk_core_tap_east_south_west16669_cluster_016693``, drives
+  13 registers up to 24 um from its buffer with 15.9 fF of wire. The clock
+  stage estimates clock wires on M6 and read 42.7 ps, while the leaf wires
+  are routed on the lower layers.
 - Nine spacing markers of sign-off's routing check beside the trunk nets,
   6 on M6 and 3 on M7, 13 in run signoff-aec1c63. Each is a wire 64 nm from
   a trunk wire over a parallel run of about 3 um. The nets beside the trunk

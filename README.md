@@ -127,8 +127,9 @@ Open (each stands in `signoff/pending`, `tests/flow/misses` or
 - Slew at SS on 12 pins, up to 165.3 ps, 9 of them on three ring-head nets of
   the receive queue and their ECO buffers, and clock pin slew at TT on 13
   pins, up to 67.6 ps. The ECO's `repair_design` sizes the nets it makes with
-  no parasitics, so each round leaves new misses. The cause of the clock pin
-  slew has not been traced.
+  no parasitics, so each round leaves new misses. The clock pins over the
+  limit lie on three wide leaf nets, the worst driving 13 registers up to 24
+  um from its buffer.
 - Signoff's routing check finds 9 spacing markers beside the trunk nets (13
   in run signoff-aec1c63): wires 64 nm from a trunk wire, where the rule asks
   72 nm, on nets of ECO buffers and nets that the ECO rerouted.
