@@ -125,6 +125,11 @@ reading with all corners loaded. Sign-off, one corner at a time, meets hold
 in shift (below). ``lphy_route.png`` is this layout, reduced by ``make
 picture-route``.
 
+``make views`` wrote the views into the run's ``build/views/``, and ``make
+views-check`` on that build read every view back, with worst setup +7.4 ps
+at SS in func and worst hold +0.3 ps at FF in shift from the timing models,
+and its two bad cases failed as they must.
+
 Own checks on the finished layout
 ---------------------------------
 
