@@ -327,7 +327,8 @@ minutes at a load of 15 to 18 and in 23.7 minutes at a load of 10 to 18. The
 steps' times are in ``runs/ci_time.rst``. Run ci-55dd04c is ``.ci/run`` on a
 clean clone of 55dd04c with an empty ``HOME``, two steps at a time, beside the
 ECO of run signoff-55dd04c: it passed in 19.5 minutes (1,168 s), with the
-bench sign-off at 1,084 s and placement at 680 s.
+bench sign-off at 1,084 s and placement at 680 s. Run ci-90ff3b4, the same on
+90ff3b4 after the sign-off run had ended, passed in 18.0 minutes (1,079 s).
 
 Run model-9439065 is ``make model`` with ``MODEL_THREADS=1`` at commit
 9439065, on a machine at a load of about 14. Its figures are in the
