@@ -105,7 +105,8 @@
       "+test=registers",
       "+test=sideband",
       "+test=power",
-      "+test=errors"
+      "+test=errors",
+      "+test=rx_reset_at_entry"
     ]
   },
   "spec": "doc/interface.rst",

@@ -20,6 +20,7 @@ module lphy_rx_crossing (
 );
 
   logic rx_alive;
+  logic rx_alive_q;
   logic closed;
   logic ack_seen;
   logic [1:0] ack_wait;
@@ -89,9 +90,13 @@ module lphy_rx_crossing (
       flush_request <= 1'b1;
       ack_wait <= '0;
       ready <= 1'b0;
+      rx_alive_q <= 1'b0;
       reset_seen <= 1'b0;
     end else begin
-      reset_seen <= ready && !rx_alive;
+      // Report every receive reset, also one during a flush, so that a reset at the
+      // entry to Active still starts a retrain
+      rx_alive_q <= rx_alive;
+      reset_seen <= rx_alive_q && !rx_alive;
       if (!rx_alive || restart) begin
         flush_request <= 1'b1;
         ack_wait <= '0;

@@ -623,12 +623,22 @@ module lphy_tb;
   end
 
   // Check the start of each direction. The DUT raises pl_trdy only after the partner answered its LINKINIT,
-  // and it is in Active when the partner gets the response to the partner's own LINKINIT
+  // and it has entered Active when the partner gets the response to the partner's own LINKINIT. The DUT may
+  // already have left Active again by then, since it may start a retrain as soon as its own transmit side
+  // has started, while its response is still on the sideband.
   bit dut_transmit_started = 0;
   bit clock_stopped_before_start = 0;
   bit partner_transmit_seen = 0;
+  bit dut_entered_active = 0;
+  bit dut_active_last = 0;
   int transmit_starts = 0;
   always @(posedge clk_core) begin
+    if (!rst_core_n || (partner_transmit_seen && !partner.transmit_started)) begin
+      dut_entered_active = 0;
+    end else if (pl_state_sts == RDI_ACTIVE && !dut_active_last) begin
+      dut_entered_active = 1;
+    end
+    dut_active_last = rst_core_n && pl_state_sts == RDI_ACTIVE;
     if (!rst_core_n || pl_state_sts != RDI_ACTIVE) begin
       dut_transmit_started = 0;
     end else if (pl_trdy && !dut_transmit_started) begin
@@ -637,7 +647,7 @@ module lphy_tb;
       if (partner.state != LT_ACTIVE) fail($sformatf("pl_trdy rose with the partner in %s, before it answered LINKINIT",
                                                      partner.state.name()));
     end
-    if (rst_core_n && partner.transmit_started && !partner_transmit_seen && pl_state_sts != RDI_ACTIVE) begin
+    if (rst_core_n && partner.transmit_started && !partner_transmit_seen && !dut_entered_active) begin
       fail($sformatf("the partner got the LINKINIT response with pl_state_sts %h", pl_state_sts));
     end
     partner_transmit_seen = partner.transmit_started;

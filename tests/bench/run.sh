@@ -18,6 +18,7 @@ runs=(
   "+test=sideband"
   "+test=power"
   "+test=errors"
+  "+test=rx_reset_at_entry"
 )
 
 # Then the runs that stand as listed misses
@@ -71,20 +72,26 @@ echo "bench: built in $(( $(date +%s) - start )) s"
 failed=0
 total=0
 declare -A raw
+# Run one entry and give its raw verdict
+run_entry() {
+  local entry=$1 log=$2 status last
+  timeout 120 $out/obj/Vlphy_tb $entry +period_ns=1 > $log 2>&1
+  status=$?
+  last=$(grep -v '^- ' $log | tail -n 1)
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $log; then
+    echo pass
+  else
+    echo FAIL
+  fi
+}
+
 for entry in "${runs[@]}"; do
   name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
   log=$out/$(echo "$name" | tr '=,' '__').log
   begin=$(date +%s.%N)
-  timeout 120 $out/obj/Vlphy_tb $entry +period_ns=1 > $log 2>&1
-  status=$?
+  verdict=$(run_entry "$entry" $log)
   seconds=$(echo "$(date +%s.%N) - $begin" | bc)
   total=$(echo "$total + $seconds" | bc)
-  last=$(grep -v '^- ' $log | tail -n 1)
-  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $log; then
-    verdict=pass
-  else
-    verdict=FAIL
-  fi
   raw[$entry]=$verdict
   verdict=$(judge "$entry" $log $verdict $misses)
   [ $verdict = FAIL ] && failed=$((failed + 1))
@@ -95,12 +102,17 @@ for entry in "${runs[@]}"; do
 done
 
 # Show that the list of misses rejects a run that passes and a run with another failure
+# A planted entry that is no run of the list is run here for the check alone.
 planted=tests/cases/bench_planted_misses
 while IFS= read -r entry; do
-  [ -n "${raw[$entry]:-}" ] || continue
   name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
+  log=$out/$(echo "$name" | tr '=,' '__').log
+  if [ -z "${raw[$entry]:-}" ]; then
+    raw[$entry]=$(run_entry "$entry" $log)
+    echo "bench: ran $name for the planted list: ${raw[$entry]}"
+  fi
   echo "bench: judging $name against a planted list of misses"
-  if [ "$(judge "$entry" $out/$(echo "$name" | tr '=,' '__').log ${raw[$entry]} $planted)" != FAIL ]; then
+  if [ "$(judge "$entry" $log ${raw[$entry]} $planted)" != FAIL ]; then
     echo "bench: the planted miss of $name was accepted"
     failed=$((failed + 1))
   fi
