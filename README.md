@@ -72,8 +72,12 @@ held the reset after a pulse with `clk_rx` stopped). Run signoff-55dd04c is the
 first on that RTL. The outline that 52% starting utilization gives for it is a
 die of 196.128 x 99.360 um (19,487.3 um2), inside the freeze outline of
 196.182 x 99.360 um. A later RTL change needs a reason from a report, a review
-or a failing test. The bench run `rx_reset_at_entry` now fails on the frozen
-RTL (see the open list), so it calls for the next change.
+or a failing test. The second change came from the bench run
+`rx_reset_at_entry`, which failed on the RTL of run signoff-55dd04c: a receive
+reset during the lane buffer flush at the entry to Active started no retrain,
+because `lphy_rx_crossing` raised `reset_seen` only while `ready` was 1. The
+crossing now pulses `reset_seen` on every fall of the synchronized receive
+reset (one register more), and the run is a sign-off run.
 
 ## What is closed and what is open
 
@@ -133,16 +137,12 @@ Open (each stands in `signoff/pending`, `tests/flow/misses` or
 - Signoff's routing check finds 9 spacing markers beside the trunk nets (13
   in run signoff-aec1c63): wires 64 nm from a trunk wire, where the rule asks
   72 nm, on nets of ECO buffers and nets that the ECO rerouted.
-- A receive reset that the core sees during the flush at the entry to
-  Active starts no retrain, because `lphy_rx_crossing` raises `reset_seen`
-  only while `ready` is 1. The die stays in Active with the lane buffer closed
-  and drops the partner's beats. The bench run `rx_reset_at_entry` shows it
-  and stands in `tests/bench/misses`.
 - Mutant 13 survives the bench and has no proof. As far as the RTL was
-  analysed, its only effect beyond timing is a retrain after a receive reset
-  in the last one or two cycles of such a flush, which the specification
-  requires, so no test that checks the specification can catch it (bench
-  section of `doc/verification.rst`).
+  analysed, the flush at a restart of the lane buffer reads the acknowledge up
+  to two cycles sooner in the mutant, so after a receive reset in a lane check
+  or compare phase a word or two more can be written or counted. The
+  specification times neither (verification notes, *Mutants that no run can
+  catch*).
 - A change of `test_mode` at a `clk_core` edge can pulse the receive reset
   through the reset multiplexer for an instant, as the synthesized netlist
   showed in zero-delay simulation. `test_mode` is a static mode pin; the
