@@ -11,9 +11,9 @@ die-to-die edge, all of them identical.
 
 The block is one flat level, ``lphy``, with the top module ``lphy_top``. It
 has 15 register-file macros and is planned at about 50,000 placed instances.
-This plan is its specification. What you see at the ports and in the registers is given in
-the Hornero-LPHY interface specification, and the limits that sign-off applies
-are in ``signoff/lphy.limits.toml``.
+This plan is its specification. What you see at the ports and in the registers
+is given in the Hornero-LPHY interface specification, and the limits that
+sign-off applies are in ``signoff/lphy.limits.toml``.
 
 Function
 --------
@@ -69,10 +69,11 @@ Each domain has an active-low reset (``rst_core_n``, ``rst_rx_n``,
 passes their output through two more plain flops, so that the domain sees its
 reset assert and release only at clock edges (DR-16). All other flops have a
 synchronous reset from that output, because no ASAP7 scan flop has an
-asynchronous reset. A clock gate is forced open while its domain is in reset, so that the
-synchronous reset reaches the flops behind it. The other two domains see a
-one-domain reset through synchronizers, and each asynchronous FIFO that
-crosses the domain flushes both pointers in a handshake before it restarts.
+asynchronous reset. A clock gate is forced open while its domain is in reset,
+so that the synchronous reset reaches the flops behind it. The other two
+domains see a one-domain reset through synchronizers, and each asynchronous
+FIFO that crosses the domain flushes both pointers in a handshake before it
+restarts.
 
 A port accepts nothing while the logic behind it is in reset. ``pl_trdy`` is
 gated by the synchronized reset itself, so it falls at the same edge as the
@@ -314,9 +315,11 @@ Floorplan
 The outline is a rectangle of about 2:1 with its long edges north and south,
 184 x 92 um at the first estimate. It is sized at first synthesis for 52%
 starting utilization of the synthesized cells (scan flops counted) and the
-macros, before any buffers are inserted. On the RTL at freeze this gives a die
-of 196.182 x 99.360 um with a core of 194.022 x 97.200 um (run
-place-2100ba1).
+macros, before any buffers are inserted. On the RTL at freeze this gave a die
+of 196.182 x 99.360 um with a core of 194.022 x 97.200 um (run place-2100ba1).
+The current RTL, with the receive reset status of commit 09259fc, gives a die
+of 196.128 x 99.360 um with a core of 193.968 x 97.200 um (run
+signoff-55dd04c).
 
 .. list-table::
    :header-rows: 1
@@ -363,21 +366,22 @@ The ``clk_core`` root buffer sits at its pin at the north-east corner. A trunk
 on M7 and M6 runs to the centre of the lane region, and an H-tree on M6 and M7
 feeds 8 tap buffers in 4 columns and 2 rows. Leaf trees are built below the
 taps. At least 90% of the trunk wire from the root to the last tap level lies
-on M6 and M7, which a script checks after clock tree synthesis. The insertion
-budget is 350 ps and the skew limit 80 ps. Skew is measured at SS with the
-derates, and the tree is built for 40 ps or less without derates (DR-8).
+on M6 and M7, which ``make check-trunk`` checks on the finished layout. The
+insertion budget is 350 ps and the skew limit 80 ps. Skew is measured at SS
+with the derates, and the tree is built for 40 ps or less without derates
+(DR-8).
 
 The macro clock pins are hung early against the registers that launch their
 inputs. Each pin has a buffer of its own beside the macro, hung on an ungated
 clock net behind as many delay buffers as its offset needs, and the flow aims
-at 20 to 30 ps early. The early clock takes part of the macros' 50 ps hold
-off the write data at FF and gives the read path time (DR-7). Hold buffers
-are added where the margin is not enough. The routed paths allow each pin up
-to 194.4 ps early at SS, and hold at FF into its write inputs sets its own
-lower end (derived under Macro hold with early clocks). The clock check
-therefore fails a pin that is less than 10 ps or more than 194.4 ps early,
-and reports the pins outside 20 to 30 ps. The designed early clock of the
-macros is reported apart from the skew of the flops.
+at 20 to 30 ps early. The early clock takes part of the macros' 50 ps hold off
+the write data at FF and gives the read path time (DR-7). Hold buffers are
+added where the margin is not enough. The routed paths of run signoff-aec1c63
+allow each pin up to 194.4 ps early at SS (estimate), and hold at FF into its
+write inputs sets its own lower end (derived under *Window from the routed
+paths*). The clock check therefore fails a pin that is less than 10 ps or more
+than 194.4 ps early, and reports the pins outside 20 to 30 ps. The designed
+early clock of the macros is reported apart from the skew of the flops.
 
 Clock gates (``lphy_clock_gate``, test enable from ``scan_en``) are placed per
 stage and 4-lane group of the data path and for the LFSRs. Control outputs
@@ -390,31 +394,31 @@ south band to the capture registers and the write clocks of the lane buffers.
 Power
 -----
 
-Followpins on M1 and M2, straps on M5 and M6 (also over the macros' M4 power
-pins) and a mesh on M8 and M9 carry ``VDD`` and ``VSS``. Each macro has its
-own straps up to M8: M5 every 1.08 um, M6 every 2.7 um and M7 every 4.32 um
-over it, so that the macros' current rises in place instead of crowding the
-few core straps over them (run ir-grid). The M8 mesh is 2.0 um wide at a
-5.4 um pitch. Signals stay on M1 to M7. The grid is fed at the chiplet's
-micro-bumps, with one VDD and one VSS bump in each tile of about 30 x 30 um,
-as source points on the M9 straps. Because
-the block is repeated four times along the die edge, the tile width must be the
-block width divided by a whole number, so that all copies see the bumps at the
-same place (DR-9). Static IR drop is at most 2.5% on each rail, and IR is
-analysed with the bump sources at those tile positions.
+Followpins on M1 and M2, straps on M5 and M6, sparse M7 straps every 21.6 um,
+an M8 mesh and M9 straps under the bumps carry ``VDD`` and ``VSS``. Each macro
+has its own straps up to M8: M5 every 1.08 um, M6 every 2.7 um and M7 every
+4.32 um over it, joined to its M4 power pins, so that the macros' current
+rises in place instead of crowding the few core straps over them (run
+ir-grid). The M8 mesh is 2.0 um wide at a 5.4 um pitch. Signals stay on M2 to
+M7. The grid is fed at the chiplet's micro-bumps, with one VDD and one VSS
+bump in each tile of about 30 x 30 um, as source points on the M9 straps.
+Because the block is repeated four times along the die edge, the tile width
+must be the block width divided by a whole number, so that all copies see the
+bumps at the same place (DR-9). Static IR drop is at most 2.5% on each rail,
+and IR is analysed with the bump sources at those tile positions.
 
 Scan
 ----
 
-There are 16 mux-D chains of ``SDFHx1`` flops, which have only a QN output,
-so the chains invert. Each chain stays inside one clock domain, so no lockup
+There are 16 mux-D chains of ``SDFHx1`` flops, which have only a QN output, so
+the chains invert. Each chain stays inside one clock domain, so no lockup
 latches are needed. The chains are balanced within each domain, 13 on
 ``clk_core``, 2 on ``clk_rx`` and 1 on ``clk_sb``, a split set from the flop
-counts at first synthesis that the stitching stage checks. The flow swaps flops to scan flops after the
-floorplan and stitches the chains by placement after global placement. Reset
-synchronizers stay out of the chains. The stages of a synchronizer stay in
-order and never end a chain. In ``test_mode`` the synchronized resets follow
-the reset pins.
+counts at first synthesis that the stitching stage checks. The flow swaps
+flops to scan flops after the floorplan and stitches the chains by placement
+after global placement. Reset synchronizers stay out of the chains. The stages
+of a synchronizer stay in order and never end a chain. In ``test_mode`` the
+synchronized resets follow the reset pins.
 
 Constraints
 -----------
@@ -492,9 +496,9 @@ because synthesis does not produce them. They take placement to about 56%.
 These figures are an estimate. The first synthesis replaces them with the
 counted cell area, and the outline is then set again for 52%. At the same time
 ``COMPARE_LANES`` is set within 17 to 34 to come nearest to 50,000 placed
-instances (about 35,000 synthesized cells at 34). The value is 17 (Setting
-COMPARE_LANES), and on the RTL at freeze run place-2100ba1 synthesized 43,547
-cells with 9,258 flops.
+instances (about 35,000 synthesized cells at 34). The value is 17 (run record
+Setting COMPARE_LANES). On the current RTL run signoff-55dd04c synthesized
+43,564 cells with 9,258 flops.
 
 Lane pitch and macro row
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -504,8 +508,8 @@ The lane region is 184 - 35 = 149 um wide. A lane column carries 33 south pins
 group carries 82 (``clk_rx``, ``tx_clk_en`` and five 16-bit valid and track
 words), which is the width of 2.5 lane columns. The region therefore holds
 36.5 columns, and the lane pitch is 149 / 36.5 = 4.1 um. In the layout of run
-signoff-aec1c63 the lane pins span 155.9 um from x = 36.2 to 192.1 um, and the
-pitch is 4.27 um.
+signoff-55dd04c the lane pins span 155.8 um from x = 36.2 to 192.0 um, and the
+pitch is about 4.27 um.
 
 Macros 0 to 7 each stand over four lane columns, 16.3 um, which leaves 7.9 um
 beside the 8.36 um macro for its channel of read capture registers. Macro 4
@@ -615,13 +619,13 @@ sets the offsets with the same buffers, so the slopes hold for any change that
 it makes below the clock pins that the macro shares with its launching
 registers.
 
-Within one corner, hold into a macro and setup out of it change by 1.00 ps
-per ps of offset, because they use the late clock at the macro pin, as the
-offset does. Setup into a macro and hold out of it change by 0.86 ps, because
-they use the early clock (0.95 / 1.11). One delay buffer moves the offset by
-27.1 ps at SS, 19.5 ps at TT and 14.9 ps at FF, so 1 ps of SS offset is
-0.72 ps at TT and 0.55 ps at FF. The table gives the figures of run
-signoff-aec1c63 against the SS offset that the clock check reports. Each
+Within one corner, hold into a macro and setup out of it change by 1.00 ps per
+ps of offset, because they use the late clock at the macro pin, as the offset
+does. Setup into a macro and hold out of it change by 0.86 ps, because they
+use the early clock (0.95 / 1.11). In run signoff-aec1c63 one delay buffer
+moved the offset by 27.1 ps at SS, 19.5 ps at TT and 14.9 ps at FF, so 1 ps of
+SS offset is 0.72 ps at TT and 0.55 ps at FF. The table gives the figures of
+run signoff-aec1c63 against the SS offset that the clock check reports. Each
 bound is the SS offset at which the worst of the 30 pins reaches zero slack,
 and a negative lower bound means that the macros could be clocked that late.
 The slacks into the macros agree with the sign-off timing of the run at each
@@ -680,18 +684,18 @@ typical-only view.
      - 278.5
      - 365.2
 
-The lower bound is set by hold at FF into the write inputs, which the capture
-registers and the sideband deserializer launch over short wires. On the write
-clock of lane buffer 5 (39.3 ps early at SS, 33.9 ps at FF), the hold check
-compares the register's early clock with the macro's late clock and gives
-back only 13.0 ps for the tree that they share, so the macro is clocked just
-8.0 ps ahead of the register in that check. The input must hold for
--8.0 + 50 + 8 = 50.0 ps after the launching edge. The register gives 31.9 ps
-of clock to Q and 13.3 ps of wire, 45.2 ps against the planned 52 ps, and a
-hold buffer adds 12.0 ps, which leaves +7.2 ps. Hold repair put buffers on
-the worst hold paths of 180 of the 1,050 timed inputs, 144 of them write
-inputs. Without them, the write inputs of receive queue macro 0 would need an
-SS offset of 66.3 ps. That figure is approximate, because the wires around a
+In that run the lower bound is set by hold at FF into the write inputs, which
+the capture registers and the sideband deserializer launch over short wires.
+On the write clock of lane buffer 5 (39.3 ps early at SS, 33.9 ps at FF), the
+hold check compares the register's early clock with the macro's late clock and
+gives back only 13.0 ps for the tree that they share, so the macro is clocked
+just 8.0 ps ahead of the register in that check. The input must hold for
+-8.0 + 50 + 8 = 50.0 ps after the launching edge. The register gives 31.9 ps of
+clock to Q and 13.3 ps of wire, 45.2 ps against the planned 52 ps, and a hold
+buffer adds 12.0 ps, which leaves +7.2 ps. Hold repair put buffers on the
+worst hold paths of 180 of the 1,050 timed inputs, 144 of them write inputs.
+Without them, the write inputs of receive queue macro 0 would need an SS
+offset of 66.3 ps. That figure is approximate, because the wires around a
 removed buffer would change too.
 
 The upper bound is set by hold at SS out of transmit queue macro 2, whose read
@@ -704,13 +708,14 @@ clock.
 The routed paths therefore allow each macro clock up to 194.4 ps early at SS
 (estimate). The lower end is each pin's own: 26.2 ps for the write clock of
 lane buffer 5, which sits at 39.3 ps. In run signoff-aec1c63, 24 of the 30
-pins lie at 26.2 ps or more. The other six (the read clocks of lane buffer 0, receive queue macro 2 and transmit
-queue macros 0 and 1, and the write clocks of transmit queue macros 0 and 2,
-15.1 to 24.1 ps early) meet hold because their launching paths are longer.
-Their own lower bounds are 3.7 ps or less. Note that the write clocks of the
-lane buffers and the receive queue hang behind no delay buffer, so a larger
-offset for them needs an earlier tap, where the shared tree and its credit
-change and the slopes above no longer apply.
+pins lie at 26.2 ps or more. The other six (the read clocks of lane buffer 0,
+receive queue macro 2 and transmit queue macros 0 and 1, and the write clocks
+of transmit queue macros 0 and 2, 15.1 to 24.1 ps early) meet hold because
+their launching paths are longer. Their own lower bounds are 3.7 ps or less.
+Note that the write clocks of the lane buffers and the receive queue hang
+behind no delay buffer, so a larger offset for them needs an earlier tap,
+where the shared tree and its credit change and the slopes above no longer
+apply.
 
 Read path
 ~~~~~~~~~
@@ -772,12 +777,13 @@ source to that point within 17.5 mV. If the width changes at first synthesis,
 the tile becomes the new width divided by the whole number that brings it
 nearest 30 um.
 
-At the outline of run place-2100ba1 (196.182 x 99.360 um) the tile is
-196.182 / 6 = 32.697 um wide and 99.360 / 3 = 33.120 um high. In each tile the VSS bump
-stands at a quarter of the tile width and the VDD bump at three quarters, at
-mid-height. The M9 straps are laid out to match: one VSS and one VDD strap,
-4.0 um wide, under each column of bumps, so the M9 pitch of each net is the
-tile width. Each bump is taken as a 15 um pad and is fed at three points on
-its strap, at its centre and 5 um above and below. ``flow/scripts/bumps.tcl``
-writes these points from the power grid into ``signoff/lphy.bumps.toml``, and
-the flow check fails if the committed map and the grid disagree.
+At the outline of run signoff-55dd04c (196.128 x 99.360 um) the tile is
+196.128 / 6 = 32.688 um wide and 99.360 / 3 = 33.120 um high. In each tile the
+VSS bump stands at a quarter of the tile width and the VDD bump at three
+quarters, at mid-height. The M9 straps are laid out to match: one VSS and one
+VDD strap, 4.0 um wide, under each column of bumps, so the M9 pitch of each
+net is the tile width. Each bump is taken as a 15 um pad and is fed at three
+points on its strap, at its centre and 5 um above and below.
+``flow/scripts/bumps.tcl`` writes these points from the power grid into
+``signoff/lphy.bumps.toml``, and the flow check fails if the committed map and
+the grid disagree.
