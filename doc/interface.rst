@@ -119,7 +119,7 @@ sending, and raises ``lp_stallack``. ``pl_trdy`` is 0 from the cycle after
 and the adapter then lowers ``lp_stallack``.
 
 Link training, the RDI state machine (``lp_state_req``, ``pl_state_sts``) and
-the status outputs are given in the training section below.
+the status outputs are given in *Link training and link states* below.
 
 Transmit data path
 ------------------
@@ -154,10 +154,10 @@ bits that follow those of the first. The LFSR does not advance in a cycle in
 which the lane carries no word.
 
 The LFSR of lane *l* is loaded with the seed of *l* mod 8 (UCIe Specification
-r1.0, Chapter 4) when the lane is reseeded. The receive LFSRs are reloaded on every
-entry to Active and the transmit LFSRs when the transmit side starts (training
-section, "Step order"). Both are reloaded at the start of every pattern
-phase.
+r1.0, Chapter 4) when the lane is reseeded. The receive LFSRs are reloaded on
+every entry to Active and the transmit LFSRs when the transmit side starts
+(*Step order* under *Link training and link states*). Both are reloaded at the
+start of every pattern phase.
 
 .. list-table::
    :header-rows: 1
@@ -259,12 +259,13 @@ Lane modes
      - none, unscrambled
 
 A pattern passes through the repair shift in force, as data does, so that a
-partner that sends its patterns through its own repair interoperates. The
-x32 placement of logical lanes on positions is used in every width, so the
-unused half of an x16 link is compared as well. A physical lane that carries
-no position (a failed lane, or a redundant lane not in use) is idle. The map
-in force during the compare phases of MBTRAIN is always the one set in
-MBINIT_REPAIR of the same training (training section, "Lane map").
+partner that sends its patterns through its own repair interoperates. The x32
+placement of logical lanes on positions is used in every width, so the unused
+half of an x16 link is compared as well. A physical lane that carries no
+position (a failed lane, or a redundant lane not in use) is idle. The map in
+force during the compare phases of MBTRAIN is always the one set in
+MBINIT_REPAIR of the same training (*Lane map* under *Link training and link
+states*).
 
 Pattern and lane ID words are sent in groups of eight. When training leaves
 either mode, the transmitter goes on in it until the number of words sent in

@@ -5,8 +5,8 @@ The PHY's registers are 32 bits wide at byte addresses on ``clk_core``. They
 are reached only through configuration messages: CFG_RD and CFG_WR from the
 adapter on ``lp_cfg`` with the remote bit at 0, or from the partner die. The
 info field of the request holds the byte address, and a write takes its value
-from data bits 31 to 0. Every access gets a completion (see the sideband
-section).
+from data bits 31 to 0. Every access gets a completion (*Register access*
+under *Sideband and configuration interface*).
 
 Register map
 ~~~~~~~~~~~~

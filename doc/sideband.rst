@@ -321,7 +321,7 @@ cycle. The access is presented on ``reg_vld``, ``reg_write``, ``reg_addr``
 (info field) and ``reg_wdata`` (data bits 31 to 0, or 0 when a CFG_WR carries
 no data) in the cycle after the grant, and the result is taken from
 ``reg_rdata`` and ``reg_error`` in the cycle after that. The register timing
-is given in the registers section.
+is given in *Access timing* under *Registers*.
 
 A completion has this header. Every other bit is 0.
 
@@ -502,8 +502,7 @@ steps, which covers an adapter that holds back ``lp_cfg_crd`` for a while. The
 model also checks that the credits of each ring add up and that, from every
 reachable state, every open read can complete.
 
-You run the model with ``make model``. It checks four configurations and exits
-with 1 if one of them fails or runs past 240 s:
+``make model`` checks four configurations:
 
 .. list-table::
    :header-rows: 1

@@ -14,7 +14,7 @@ sideband.
 Training states
 ~~~~~~~~~~~~~~~
 
-The state is read in the STATUS register with the ``LT_*`` encodings of
+The state is read in the LINK_STATUS register with the ``LT_*`` encodings of
 ``lphy_pkg``.
 
 .. list-table::
@@ -682,17 +682,17 @@ compiles the verifier, checks four configurations and exits with 1 if any
 finds an error or runs past its time limit of 240 s. ``MODEL_THREADS`` sets
 the verifier's threads, 2 by default.
 
-The model has two dies. Each has the sideband handshake state machine of
-the previous section, a transmit and a receive queue of 2 entries with 2
-credits, credit returns in headers and in CREDIT messages, the router, and the
-training state machine with its requester and responder halves. A die enters
-ACTIVE as it answers the partner's LINKINIT and starts its transmit side on the
-response to its own, as in "Step order". A wire holds
-one message in each direction, so up to five messages of one die can be on
-their way at once. The adapter requests Active, L1 and L2 (both dies ask
-for L1 or L2 in any combination), and a local cause can start one retrain.
-One die gets one reset, of ``clk_sb`` (with or without its last message cut
-short) or of ``clk_core``. A message that a state does not expect is an error.
+The model has two dies. Each has the sideband handshake state machine of the
+previous section, a transmit and a receive queue of 2 entries with 2 credits,
+credit returns in headers and in CREDIT messages, the router, and the training
+state machine with its requester and responder halves. A die enters ACTIVE as
+it answers the partner's LINKINIT and starts its transmit side on the response
+to its own, as in *Step order*. A wire holds one message in each direction, so
+up to five messages of one die can be on their way at once. The adapter
+requests Active, L1 and L2 (both dies ask for L1 or L2 in any combination),
+and a local cause can start one retrain. One die gets one reset, of ``clk_sb``
+(with or without its last message cut short) or of ``clk_core``. A message
+that a state does not expect is an error.
 
 The two dies are a scalarset, so the verifier checks each state once together
 with its mirror, the same state with the dies swapped. RESET is folded into
@@ -721,43 +721,26 @@ The model checks that:
 Cover properties make sure that each collision case is reached. A cover that is
 never hit fails the run.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Configuration
-     - Power requests
-     - Timeouts
-     - States
-     - Time (1 thread)
-   * - power
-     - 1
-     - 0
-     - 441,217
-     - 37 s
-   * - error
-     - 0
-     - 1
-     - 652,730
-     - 53 s
-
-The figures are those of run model-9439065. The configurations ``registers``
-and ``one_ring``, with register reads from both adapters, are given in the
-sideband section. The two above take the retrain and the reset. A timeout
-and a power request never meet in one run: with both, run model-both reached
-3,105,976 states in 274 s on one thread, past the time limit. The model also
-leaves out the following, each with its reason:
+The configuration ``power`` has one power request and ``error`` one timeout,
+and both take the retrain and the reset. The configurations ``registers`` and
+``one_ring`` add register reads from both adapters. The states and times of
+all four are in the table of *Model checking of the rings* under *Sideband and
+configuration interface*. A timeout and a power request never meet in one
+run: with both, run model-both reached 3,105,976 states in 274 s on one
+thread, past the time limit. The model also leaves out the following, each
+with its reason:
 
 - MBINIT_PARAM, MBINIT_REPAIR and MBTRAIN. They are sequences of exchanges of
   the same shape as MBINIT_LANEID, which the model keeps with its two
   exchanges and both responder waits.
 - The contents of messages (lane maps, results, parameters), register writes
   and adapter messages. Register reads from both adapters and their
-  completions are modelled in the configurations of the sideband section,
-  where they compete for the rings.
+  completions are modelled in the configurations ``registers`` and
+  ``one_ring``, where they compete for the rings.
 - Time. QUIET is modelled by its bound: a die leaves QUIET only after every
   message that the partner built before it received the die's first
-  SBINIT_REQ has arrived. The timing argument for 1024 cycles is given in the
-  previous section.
+  SBINIT_REQ has arrived. The timing argument for 1024 cycles is given in
+  *Sideband initialization and credits*.
 - ``lp_linkerror``, ``pl_clk_req`` and ``lp_clk_ack``, a reset of ``clk_rx``
   (it reaches training only as a local retrain cause, which the model has),
   and more than one reset.
@@ -796,10 +779,9 @@ moves one cycle late), ``retrain_meets_pm``, ``pm_l1_meets_l2`` (as
        nothing restarts.
    * - ``restart_in_active``
      - A ``clk_sb`` or ``clk_core`` reset of one die in ACTIVE with messages
-       in both queues. The partner restarts, and the link comes up again with
-       full credits.
-   * - ``reset_cuts_message``
-     - A ``clk_sb`` reset cuts the die's last message short on the wire.
+       in both queues, which may cut the die's last message short on the
+       wire. The partner restarts, and the link comes up again with full
+       credits.
    * - ``credit_only_return``
      - A die returns credits in a CREDIT message while it has nothing queued.
    * - ``pm_both_at_once``
@@ -840,11 +822,11 @@ Design review findings
    * - DR-1, link never leaves RESET without ``clk_rx``
      - Nothing before MBINIT_LANEID uses the receive path, the forwarded clock
        runs from MBINIT_PARAM, and LANEID_START waits for ``rx_ready``.
-     - testbench ``dr1_power_up_without_clk_rx``, unit test
-       ``rx_ready_late``
+     - every testbench run, whose partner forwards its clock only from
+       mainband training, and unit test ``rx_ready_late``
    * - DR-4, credits lost across a one-domain reset or SBINIT retries
-     - Credits are reloaded only through the handshake of "Sideband
-       initialization and credits".
+     - Credits are reloaded only through the handshake of *Sideband
+       initialization and credits*.
      - model (both configurations), testbench ``restart_in_active`` and
        ``late_sbinit_retry``
    * - DR-12, ``pl_trdy`` in the cycle reset asserts
