@@ -7,12 +7,12 @@ die-to-die edge. Each copy has its die-to-die adapter abutting on the north
 edge and its electrical PHY on the south edge, and takes ``clk_core`` from the
 die's clock spine at its north-east corner. The ports are specified in the
 Hornero-LPHY interface specification, and the design behind them in the
-Hornero-LPHY plan. Layout figures below come from run signoff-55dd04c,
-``make signoff`` on the files of commit 55dd04c, which include the RTL change
-of commit 09259fc that gave the outline above. A figure that this run did not
-produce is kept from run signoff-aec1c63 (Third routed layout and full
-sign-off) and says so. Figures that involve a register-file macro rest on its
-typical-only views and are estimates.
+Hornero-LPHY plan. Layout figures below come from run signoff-55dd04c, ``make
+signoff`` on the files of commit 55dd04c, which include the RTL change of
+commit 09259fc that gave the outline above. A figure that this run did not
+produce is kept from run signoff-aec1c63 (run record Third routed layout and
+full sign-off) and says so. Figures that involve a register-file macro rest on
+its typical-only views and are estimates.
 
 Outline and pins
 ----------------
@@ -477,12 +477,10 @@ Views
 -----
 
 ``make views`` copies or writes every view into ``build/views/`` once the
-layout is streamed, and ``make views-check`` reads each one back. The views
-of run signoff-55dd04c are the nine files below. Each of them reads back with
-``tests/views/check_views.sh``, the read-back of ``make views-check``, and
-OpenSTA finds worst slacks of +7.4 ps setup at SS in ``func`` and +0.3 ps
-hold at FF in ``shift`` on them. The bad cases of ``make views-check`` were
-not run on these views.
+layout is streamed, and ``make views-check`` reads each one back and runs its
+bad cases. In run signoff-55dd04c it read back the nine files below, found
+worst slacks of +7.4 ps setup at SS in ``func`` and +0.3 ps hold at FF in
+``shift`` from the timing models, and both bad cases failed as they must.
 
 .. list-table::
    :header-rows: 1
@@ -530,10 +528,10 @@ not run on these views.
 
 The driver of a clock port is not counted into the model arcs, and the top
 adds its own. The models list ``VDD`` and ``VSS`` as inputs without
-capacitance or arcs, and their output tables are late-only, so a top reads
-the late clock-to-output for hold too. Run views-aec1c63 (Hand-off views from
-the build) compares the SS model's arcs with the signed-off timing. That
-comparison was made on the layout of run signoff-aec1c63 and has not been
+capacitance or arcs, and their output tables are late-only, so a top reads the
+late clock-to-output for hold too. Run views-aec1c63 (run record Hand-off
+views from the build) compares the SS model's arcs with the signed-off timing.
+That comparison was made on the layout of run signoff-aec1c63 and has not been
 repeated on the views of run signoff-55dd04c.
 
 Timing of the block itself is met in both modes at every corner in run
