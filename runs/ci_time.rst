@@ -1,5 +1,5 @@
-CI time
-=======
+CI time, runs ci-cb14f88, ci-4f99bc5 and ci-4f99bc5-2
+=====================================================
 
 CI runs ``.ci/run``, which empties the build folder and calls ``make ci``. The
 target has ten steps: the flow through placement, the bench sign-off

@@ -1,5 +1,5 @@
-Setting COMPARE_LANES
-=====================
+Setting COMPARE_LANES, runs place-cl34 and place-cl17
+=====================================================
 
 The number of pattern compare units is the design's size setting. The plan
 expected about 50,000 placed instances at 34 units, and the accepted range is

@@ -1,5 +1,5 @@
-First clock tree and global route
-=================================
+First clock tree and global route, runs cts-dev6, cts-3ea9374 and route-dev
+===========================================================================
 
 Both runs start from the placed database of the RTL at 3ea9374 (51,876
 instances, the placement of run place-fbab3c7 without its bump-map grid). They

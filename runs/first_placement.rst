@@ -1,5 +1,5 @@
-First placement
-===============
+First placement, run place-f9f37f7
+==================================
 
 Run place-f9f37f7 took the full RTL at commit f9f37f7 with ``COMPARE_LANES``
 17 from synthesis to detailed placement in about ten minutes on four threads.

@@ -1,5 +1,5 @@
-First routed layout
-===================
+First routed layout, runs route-319dba3 and signoff-3ccd047
+===========================================================
 
 Run route-319dba3 is ``make final`` on a machine whose ``build/`` started
 empty, so every stage from synthesis on ran from committed files. It started

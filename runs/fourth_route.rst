@@ -1,5 +1,5 @@
-Fourth routed layout and full sign-off
-======================================
+Fourth routed layout and full sign-off, run signoff-55dd04c
+===========================================================
 
 Run signoff-55dd04c is ``make signoff SIGNOFF_ARGS=--record`` in a clean
 checkout whose ``build/`` started empty. It started at commit 214aa2a, and the

@@ -324,7 +324,7 @@ cb14f88 and an empty ``HOME``, one step at a time, which passed in 35.0
 minutes. Runs ci-4f99bc5 and ci-4f99bc5-2 are ``.ci/run`` on two clean clones of
 4f99bc5, two steps at a time on at most eight threads, which passed in 17.9
 minutes at a load of 15 to 18 and in 23.7 minutes at a load of 10 to 18. The
-steps' times are in ``runs/ci_time.rst``. Run ci-55dd04c is ``.ci/run`` on a
+steps' times are in the run record CI time. Run ci-55dd04c is ``.ci/run`` on a
 clean clone of 55dd04c with an empty ``HOME``, two steps at a time, beside the
 ECO of run signoff-55dd04c: it passed in 19.5 minutes (1,168 s), with the
 bench sign-off at 1,084 s and placement at 680 s. Run ci-90ff3b4, the same on

@@ -1,5 +1,11 @@
-Receive-queue capture registers
-===============================
+Receive-queue ring heads at placement, runs place-c42b07a and place-rxq
+=======================================================================
+
+Run place-c42b07a is ``make place`` at c42b07a, and run place-rxq is the same
+with the pull of 294eaf3. Both took synthesis through the scan swap unchanged
+from a full flow run of c42b07a (RTL of 09259fc, 43,564 cells with 9,258
+flops), because the change acts only from global placement on. Both ran on four
+threads.
 
 The receive sideband queue keeps its entries in three 32 x 46 macros, which
 stand mirrored in the upper row of the west block with their read data pins on
@@ -8,12 +14,6 @@ head register of its own (DR-13 in the Hornero-LPHY design review), which the
 sideband router reads on ``clk_core``. Synthesis gates each read data bit with
 the synchronous reset in one AND2 cell, and that cell feeds the heads of two or
 three rings.
-
-Run place-c42b07a is ``make place`` at c42b07a, and run place-rxq is the same
-with the pull of 294eaf3. Both took synthesis through the scan swap unchanged
-from a full flow run of c42b07a (RTL of 09259fc, 43,564 cells with 9,258
-flops), because the change acts only from global placement on. Both ran on four
-threads.
 
 Cause
 -----

@@ -1,5 +1,5 @@
-Second routed layout and full sign-off
-======================================
+Second routed layout and full sign-off, run signoff-efc12bc
+===========================================================
 
 Run signoff-efc12bc is ``make signoff SIGNOFF_ARGS=--record`` in a clean
 checkout whose ``build/`` started empty. It started at commit ba53c7c. The

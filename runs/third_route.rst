@@ -1,5 +1,5 @@
-Third routed layout and full sign-off
-=====================================
+Third routed layout and full sign-off, run signoff-aec1c63
+==========================================================
 
 Run signoff-aec1c63 is ``make signoff SIGNOFF_ARGS=--record`` in a clean
 checkout whose ``build/`` started empty. It started at commit 0362f28, and

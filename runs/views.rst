@@ -1,5 +1,5 @@
-Hand-off views from the build
-=============================
+Hand-off views from the build, run views-aec1c63
+================================================
 
 Run views-aec1c63 is ``make views`` and ``make views-check`` on the build of
 run signoff-aec1c63, followed by ``tests/views/arcs.sh``. It shows that the
