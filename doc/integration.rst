@@ -7,8 +7,8 @@ die-to-die edge. Each copy has its die-to-die adapter abutting on the north
 edge and its electrical PHY on the south edge, and takes ``clk_core`` from the
 die's clock spine at its north-east corner. The ports are specified in the
 Hornero-LPHY interface specification, and the design behind them in the
-Hornero-LPHY plan. Layout figures below come from run signoff-55dd04c, ``make
-signoff`` on the files of commit 55dd04c, which include the RTL change of
+Hornero-LPHY plan. Layout figures below come from run signoff-55dd04c,
+``make signoff`` on the files of commit 55dd04c, which include the RTL change of
 commit 09259fc that gave the outline above. A figure that this run did not
 produce is kept from run signoff-aec1c63 (run record Third routed layout and
 full sign-off) and says so. Figures that involve a register-file macro rest on
@@ -480,7 +480,8 @@ Views
 layout is streamed, and ``make views-check`` reads each one back and runs its
 bad cases. In run signoff-55dd04c it read back the nine files below, found
 worst slacks of +7.4 ps setup at SS in ``func`` and +0.3 ps hold at FF in
-``shift`` from the timing models, and both bad cases failed as they must.
+``shift`` (estimate) from the timing models, and both bad cases failed as they
+must.
 
 .. list-table::
    :header-rows: 1
