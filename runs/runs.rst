@@ -269,6 +269,20 @@ and mutant 96 proved equivalent by ``signoff``, as in run quality-e9d4307.
 Mutants 1, 4, 7, 13 and 102 survive. Coverage took 278 s and the mutants
 963 s.
 
+Run bench-5049058 is ``tests/bench/run.sh`` on the RTL with the receive reset
+fix (commit 268cee3, whose RTL and bench 5049058 keeps), and run
+bench-late-268cee3 the ``workload`` run on a copy of that tree with
+``tests/cases/bench_late_active.sed`` applied. All eleven runs pass, with
+``rx_reset_at_entry`` retraining in each of its seven cases and no error on
+the LINKINIT response, and the planted list is rejected for ``workload`` and
+for ``unknown_test``. With the bad design, ``workload`` fails with "the
+partner got the LINKINIT response with pl_state_sts 0" as well as
+``pl_trdy`` outside Active. Run equiv-5049058 is ``make mutant-proofs`` at
+5049058: the six proofs pass and the seven cases end in a counterexample
+(verification notes, *Mutants that no run can catch*). The bench sign-off of
+run ci-5049058 passes 16 of 16 items with coverage and mutants, and the same
+five mutants survive (1, 4, 7, 13 and 102, with 13 now at line 89).
+
 Run eco-74e1934 is the ECO stage of commit efc12bc (three rounds at most)
 run alone on the routed database of run route-319dba3. Round 1 changed 441
 cells; the route stopped once on DRT-1231 and passed on the retry with 862
@@ -329,6 +343,10 @@ clean clone of 55dd04c with an empty ``HOME``, two steps at a time, beside the
 ECO of run signoff-55dd04c: it passed in 19.5 minutes (1,168 s), with the
 bench sign-off at 1,084 s and placement at 680 s. Run ci-90ff3b4, the same on
 90ff3b4 after the sign-off run had ended, passed in 18.0 minutes (1,079 s).
+Run ci-5049058, the same on 5049058 with the eleventh bench run
+(``rx_reset_at_entry``), beside the first stages of run signoff-5049058,
+passed in 19.9 minutes (1,195 s). The bench sign-off, whose mutant loop now
+repeats eleven runs, took all of it, and placement 661 s.
 
 Run model-9439065 is ``make model`` with ``MODEL_THREADS=1`` at commit
 9439065, on a machine at a load of about 14. Its figures are in the
