@@ -290,6 +290,21 @@ markers. Round 2 read hold -8.8 ps at FF and 9 slew misses on the extracted
 wires and changed 13 cells; round 3 then read hold +3.6 ps, setup +10.2 ps
 and 1 slew miss. The run was stopped in round 3 to free its cores.
 
+Run eco-55dd04c-more is two more ECO rounds (4 and 5, ``ECO_ROUND=4`` and
+``5`` with ``flow/scripts/eco_round.tcl`` of 55dd04c) on the third-round
+database of run signoff-55dd04c, to see whether more rounds clear its slew
+misses. Round 4 read setup +6.7 ps, hold +4.8 ps and 12 slew misses, the 12
+pins that sign-off failed, changed 10 cells and rerouted 5 nets with no
+marker. Round 5 read 9 misses, changed 6 cells and rerouted 3 nets with no
+marker, and after it the same 9 pins stay over 120 ps at SS (128.5 to
+149.5 ps). They are the outputs of the receive-queue ring-head registers
+``rx_head[359]``, ``[276]`` and ``[283]`` and the two buffers each drives.
+Each register, an ``SDFHx1`` beside its macro at y = 26 to 29 um, drives one
+buffer about 21 um to the south and one about 21 um to the north, so its
+output net is over 40 um long. The dont-use list bars every ``SDF*`` cell,
+so the repair cannot size the register up, and it moves the buffers instead
+of putting one at the register. More rounds do not converge.
+
 Run eco-rounds is the ECO stage of commit f69785c, each round in a
 session of its own, run alone on the routed database of run signoff-efc12bc.
 Its rounds gave the figures of that run (round 1 changed 557 cells, round 2
