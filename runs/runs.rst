@@ -293,8 +293,9 @@ and 1 slew miss. The run was stopped in round 3 to free its cores.
 Run eco-55dd04c-more is two more ECO rounds (4 and 5, ``ECO_ROUND=4`` and
 ``5`` with ``flow/scripts/eco_round.tcl`` of 55dd04c) on the third-round
 database of run signoff-55dd04c, to see whether more rounds clear its slew
-misses. Round 4 read setup +6.7 ps, hold +4.8 ps and 12 slew misses, the 12
-pins that sign-off failed, changed 10 cells and rerouted 5 nets with no
+misses. Round 4 read setup +6.7 ps, hold +4.8 ps and 12 slew or capacitance
+misses (sign-off failed 12 pins, which were not compared with these),
+changed 10 cells and rerouted 5 nets with no
 marker. Round 5 read 9 misses, changed 6 cells and rerouted 3 nets with no
 marker, and after it the same 9 pins stay over 120 ps at SS (128.5 to
 149.5 ps). They are the outputs of the receive-queue ring-head registers
