@@ -306,6 +306,17 @@ output net is over 40 um long. The dont-use list bars every ``SDF*`` cell,
 so the repair cannot size the register up, and it moves the buffers instead
 of putting one at the register. More rounds do not converge.
 
+Run eco-55dd04c-sdf is a sixth round on the database of run
+eco-55dd04c-more with ``SDFHx2`` to ``SDFHx4`` taken off the dont-use list
+for that round alone (a copy of ``eco_round.tcl``). ``repair_design`` found 3
+slew misses, resized 3 instances and inserted 3 buffers. The three ring-head
+registers became ``SDFHx2``, and the round routed with no marker. Their
+misses are gone, and 6 pins stay over at SS, from 121.8 to 123.5 ps, among
+them ``rx_head[284]``'s output and ``rx_head[283]``'s scan input. Legalizing
+the wider cells moved ``rx_head[359]`` by 17 um and ``rx_head[276]`` and
+``[283]`` by 20 um, because every unchanged cell was locked, so sizing these
+registers belongs before the clock tree, where the placement has room.
+
 Run eco-rounds is the ECO stage of commit f69785c, each round in a
 session of its own, run alone on the routed database of run signoff-efc12bc.
 Its rounds gave the figures of that run (round 1 changed 557 cells, round 2
