@@ -190,6 +190,18 @@ before clock tree synthesis and routing.
      - none at global route
      - 0 after detailed route and after each ECO round by the router; 9 in signoff's check
      - 11,507, 61%
+   * - signoff-5049058
+     - 268cee3 (release 1.0, commit 5049058), ``make signoff`` in a fresh clone from an empty build folder
+     - finished layout, GDS, views and full sign-off
+     - 17
+     - 43,537 (9,259)
+     - 60,625 (126,560 with fill, decap and taps)
+     - +4.0 / +95.2 / +2676 at SS, extracted
+     - 0
+     - -6.3 ps at FF on one endpoint after three ECO rounds
+     - none at global route
+     - 0 after detailed route and after each ECO round by the router; 24 in signoff's check
+     - 11,544, 61.2%
    * - cts-gatemove
      - 09259fc, the placement of signoff-55dd04c from global placement, with each clock gate of a pulled ring head moved to the middle of its registers
      - clock tree
@@ -394,7 +406,10 @@ them. The setup of ``lp_data[0]`` reads -97.2 ps in the SS model and in
 OpenSTA without the port drivers, and -121.9 ps in a model without the
 derates.
 
-Run signoff-55dd04c is ``make signoff`` on 55dd04c, whose layout the integration notes quote.
+Run signoff-55dd04c is ``make signoff`` on 55dd04c. Run signoff-5049058 is
+the release run of 1.0, and run release-5049058 is ``signoff run
+signoff/lphy.toml --release`` on its build, which fails routing, slack,
+clocks, electrical and record.
 
 Records
 -------
@@ -424,6 +439,8 @@ Records
      - signoff-55dd04c and cts-gatemove
    * - CI time
      - ci-cb14f88, ci-4f99bc5 and ci-4f99bc5-2
+   * - Release 1.0
+     - signoff-5049058 and release-5049058
 
 ``lphy_place.png`` is the placed layout of run place-rxmirror, written by
 ``flow/scripts/place.tcl`` and reduced to 640 pixels by ``make picture``.

@@ -12,55 +12,55 @@ placed instances and 15 register-file macros.
 
 ## Status
 
-The design is routed to GDS and has had four full sign-off runs; it is not
-signed off. RTL freeze is declared (see below). Layout and sign-off figures
-come from run signoff-55dd04c, one `make signoff SIGNOFF_ARGS=--record` from
-an empty build folder in which every stage ran on the files of commit 55dd04c
-(`runs/fourth_route.rst`). It ended `SIGNOFF FAIL` with 25 checks passed:
-clock pin slew at TT and data slew at SS fail, and nine routing markers stand
-open. Bench figures come from that run and from CI (run ci-55dd04c). All runs
-are in `runs/runs.rst`. Timing is at SS, TT and FF with the derates for OCV and
-aging and the uncertainties. The macros' timing and power rest on their
-typical-only views, so every slack, power and drop figure that involves a
-macro is an estimate.
+The design is routed to GDS and has had five full sign-off runs; it is not
+signed off. Release 1.0 is commit 5049058 (see *Releases*). Layout and
+sign-off figures come from its release run signoff-5049058, one `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone of 5049058 with an empty build folder
+(`runs/release_1_0.rst`). It ended `SIGNOFF FAIL` with 24 checks passed:
+hold misses by 6.3 ps on one scan path, slew, clock pin slew and 24 routing
+markers stand open, and the own clock check fails. Bench figures come from
+that run and from CI (run ci-5049058). All runs are in `runs/runs.rst`. Timing
+is at SS, TT and FF with the derates for OCV and aging and the uncertainties.
+The macros' timing and power rest on their typical-only views, so every
+slack, power and drop figure that involves a macro is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Transmit throughput (`bench_tx_gbps`) | at least 512 Gb/s | 512 | signoff-55dd04c, `test=workload` |
-| Receive throughput (`bench_rx_gbps`) | at least 512 Gb/s | 512 | signoff-55dd04c, `test=workload` |
-| Transmit latency, x32 / x16 | at most 5 cycles | 4 / 5 | signoff-55dd04c, `test=workload`, `test=degrade` |
-| Receive latency, x32 / x16 | at most 5 cycles | 4 / 5 | signoff-55dd04c, `test=workload`, `test=degrade` |
-| Bench runs passing | all 10 | 10 of 10; 29.0 s of simulation together | signoff-55dd04c, quality-b60d4f7 |
-| Coverage, lines / branches | at least 90% / 90% | 99.81% / 99.11% | signoff-55dd04c |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 19; survivors 1, 4, 7 and 102 proved equal at their units' ports, 13 open | signoff-55dd04c, equiv-ed1bf38 |
-| Placed WNS `clk_core` / `clk_rx` | -50 ps or better | +84.8 / +89.4 ps (estimate) | signoff-55dd04c, placement |
-| Synthesized cells | about 35,000 (estimate) | 43,564 with 9,258 flops | signoff-55dd04c |
-| Placed instances | about 50,000 (estimate) | 54,298 placed, 59,987 logic instances at the end, at `COMPARE_LANES` 17 | signoff-55dd04c |
+| Transmit throughput (`bench_tx_gbps`) | at least 512 Gb/s | 512 | signoff-5049058, `test=workload` |
+| Receive throughput (`bench_rx_gbps`) | at least 512 Gb/s | 512 | signoff-5049058, `test=workload` |
+| Transmit latency, x32 / x16 | at most 5 cycles | 4 / 5 | signoff-5049058, `test=workload`, `test=degrade` |
+| Receive latency, x32 / x16 | at most 5 cycles | 4 / 5 | signoff-5049058, `test=workload`, `test=degrade` |
+| Bench runs passing | all 11 | 11 of 11; 26.4 s of simulation together | signoff-5049058, bench-5049058 |
+| Coverage, lines / branches | at least 90% / 90% | 99.81% / 99.11% | signoff-5049058 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 19; survivors 1, 4, 7 and 102 proved equal at their units' ports, 13 open | signoff-5049058, equiv-5049058 |
+| Placed WNS `clk_core` / `clk_rx` | -50 ps or better | +83.4 / +142.8 ps (estimate) | signoff-5049058, placement |
+| Synthesized cells | about 35,000 (estimate) | 43,537 with 9,259 flops | signoff-5049058 |
+| Placed instances | about 50,000 (estimate) | 54,217 placed, 60,625 logic instances at the end, at `COMPARE_LANES` 17 | signoff-5049058 |
 | `COMPARE_LANES` | 17 to 34 | 17 (54,720 instances at 34 on earlier RTL) | `runs/compare_lanes.rst` |
-| Die area (`die_area_um2`) | at most 19,493 um2 | 19,487.3 um2, 196.128 x 99.360 um | signoff-55dd04c |
-| Starting utilization | 52% | 52.2%, core 193.968 x 97.200 um; 61.0% finished | signoff-55dd04c |
-| Macro pins facing their read capture registers | at least 90% each | 15 of 15 macros, lowest 95.3% (lane buffers 4 and 7) | place-rxq, signoff-55dd04c |
-| Scan chains | 16, 13 / 2 / 1 by domain | 16, longest 619 flops; every chain shifts in the final netlist | signoff-55dd04c, `make check-scan` |
-| Four-state reset check (DR-3) | no unknown control output | passes on the final netlist | signoff-55dd04c, `make check-gate` |
-| `clk_core` insertion / skew | 350 ps / 80 ps | 386.3 / 135.0 ps with routed parasitics (miss); 343.4 / 92.2 ps without the two ring-head branches that the ECO split | signoff-55dd04c, `make check-clock` |
-| Macro clocks early (DR-7) | inside the routed window, 10 to 194.4 ps | all 30 inside (11.4 to 37.5 ps), 16 inside the 20 to 30 ps aim | signoff-55dd04c, `make check-clock` |
-| Trunk on M6 and M7 | at least 90% | 98.5% of 728.2 um | signoff-55dd04c, `make check-trunk` |
-| Global route overflow | none | none | signoff-55dd04c |
-| Detailed route violations | none | 0 after detailed route and after each ECO round by the router; 9 spacing markers beside the trunk in signoff's routing check (open) | signoff-55dd04c |
-| SLVT share | at most 28% | 0% (LVT only) | signoff-55dd04c, `make check-layout` |
-| Sign-off setup, SS / TT / FF | not negative | met in both modes at every corner, +7.4 ps at worst | signoff-55dd04c |
-| Sign-off hold, SS / TT / FF | not negative | met in both modes at every corner, +0.3 ps at worst (estimate, into a macro) | signoff-55dd04c |
-| Port register clock skew | at most 50 ps from the mean arrival | 27.6 ps at worst | signoff-55dd04c |
-| Slew | at most 120 ps | 12 pins over at SS, up to 165.3 ps (miss) | signoff-55dd04c |
-| Clock pin slew | at most 60 ps | 13 of 9,258 pins over at TT, up to 67.6 ps (miss) | signoff-55dd04c |
-| Equivalence, final to synthesized netlist | proved | passes | signoff-55dd04c |
-| Gate-level bench | every run passes on both netlists | 20 of 20 items pass | signoff-55dd04c |
-| LVS | clean | passes | signoff-55dd04c |
-| DRC | clean | no marker outside the classes that stock blocks break, on a 40-of-200-window sample | signoff-55dd04c |
-| Power | within the limits | passes, 156.5 mW (estimate) | signoff-55dd04c |
-| Static IR drop | 2.5% a rail | 1.71% on VDD, 1.82% on VSS (estimate) | signoff-55dd04c |
-| Constraints and taps (`signoff --early`) | pass | sdc, constrained, exceptions, placement pass in both modes | ci-55dd04c |
-| CI time | about 20 minutes | 19.5 minutes, two steps at a time on at most eight threads, on a shared machine | ci-55dd04c |
+| Die area (`die_area_um2`) | at most 19,493 um2 | 19,487.3 um2, 196.128 x 99.360 um | signoff-5049058 |
+| Starting utilization | 52% | 52.2%, core 193.968 x 97.200 um; 61.2% finished | signoff-5049058, `make flow-check`, `make check-layout` |
+| Macro pins facing their read capture registers | at least 90% each | 15 of 15 macros, lowest 95.3% (lane buffers 4 and 7), on the RTL before 1.0; not measured on the release placement | place-rxq |
+| Scan chains | 16, 13 / 2 / 1 by domain | 16, longest 620 flops; every chain shifts in the final netlist | signoff-5049058, `make check-scan` |
+| Four-state reset check (DR-3) | no unknown control output | passes on the final netlist | signoff-5049058, `make check-gate` |
+| `clk_core` insertion / skew | 350 ps / 80 ps | 424.4 / 156.0 ps with routed parasitics (miss); the ECO split six clock nets, four on the ring-head 1 tree | signoff-5049058, `make check-clock` |
+| Macro clocks early (DR-7) | inside the routed window, 10 to 194.4 ps | all 30 inside (19.6 to 40.7 ps), 9 inside the 20 to 30 ps aim | signoff-5049058, `make check-clock` |
+| Trunk on M6 and M7 | at least 90% | 98.4% of 753.2 um | signoff-5049058, `make check-trunk` |
+| Global route overflow | none | none | signoff-5049058 |
+| Detailed route violations | none | 0 after detailed route and after each ECO round by the router; 24 spacing markers beside the trunk in signoff's routing check (open) | signoff-5049058 |
+| SLVT share | at most 28% | 0% (LVT only) | signoff-5049058, `make check-layout` |
+| Sign-off setup, SS / TT / FF | not negative | met in both modes at every corner, +4.0 ps at worst | signoff-5049058 |
+| Sign-off hold, SS / TT / FF | not negative | -6.3 ps at FF, -3.8 ps at SS, on one scan path between two ring-head registers in both modes (miss) | signoff-5049058 |
+| Port register clock skew | at most 50 ps from the mean arrival | 44.1 ps at worst | signoff-5049058 |
+| Slew | at most 120 ps | 25 pins over at SS, up to 173.8 ps, and 9 at TT and FF on the ring-head 1 clock tree (miss) | signoff-5049058 |
+| Clock pin slew | at most 60 ps | 2 of 9,259 pins over at TT, up to 62.9 ps (miss) | signoff-5049058 |
+| Equivalence, final to synthesized netlist | proved | passes | signoff-5049058 |
+| Gate-level bench | every run passes on both netlists | 22 of 22 items pass | signoff-5049058 |
+| LVS | clean | passes | signoff-5049058 |
+| DRC | clean | no marker outside the classes that stock blocks break, on a 40-of-200-window sample | signoff-5049058 |
+| Power | within the limits | passes, 156.8 mW (estimate) | signoff-5049058 |
+| Static IR drop | 2.5% a rail | 1.71% on VDD, 1.83% on VSS (estimate) | signoff-5049058 |
+| Constraints and taps (`signoff --early`) | pass | sdc, constrained, exceptions, placement pass in both modes | ci-5049058 |
+| CI time | about 20 minutes | 19.9 minutes, two steps at a time on at most eight threads, on a shared machine | ci-5049058 |
 
 ## RTL freeze
 
@@ -95,10 +95,10 @@ Closed:
   CI.
 - Full-size RTL of every unit, with unit tests under `tests/` (transmit,
   receive, sideband, training and the reset-edge test).
-- The top-level bench: ten runs with directed cases for DR-1 to DR-18, the
+- The top-level bench: eleven runs with directed cases for DR-1 to DR-18, the
   pl_cfg order of an adapter message and a completion ready together, an
-  SBINIT handshake answered with SBINIT_RSP alone, coverage and mutants, all
-  in CI. It passes on the synthesized and the final netlist with random start
+  SBINIT handshake answered with SBINIT_RSP alone, receive resets at the
+  entry to Active, coverage and mutants, all in CI. It passes on the synthesized and the final netlist with random start
   values. Mutants 1, 4, 7 and 102 are proved equal to the original RTL at the
   ports of their units (`make mutant-proofs`).
 - Constraints for `func` and `shift`, and the flow from synthesis to GDS:
@@ -106,37 +106,38 @@ Closed:
   through both routers and the ECO, global and detailed routing, a scripted
   ECO in rounds of their own sessions, fill and the GDS stream.
 - The power grid: straps up to M8 over each macro and a dense M8 mesh, with
-  the bump map of the current outline. The static drop is 1.71% and 1.82%
-  with the sources at the bumps (estimate).
+  the bump map of the current outline. The static drop is 1.71% and 1.83%
+  with the sources at the bumps (estimate, run signoff-5049058).
 - The views for chip integration in one folder (`make views`), read back by
   `make views-check`. The timing models carry the derates.
 - The macro clock window, derived from the routed paths (plan, *Window from
   the routed paths*); every macro clock pin lies inside it.
-- In run signoff-55dd04c, setup, hold, port skew, capacitance, equivalence,
-  power, IR drop, crossings, structure, LVS, the gate-level bench and the scan
-  and four-state simulations of the final netlist pass, the DRC sample has no
+- In run signoff-5049058, setup, port skew, capacitance, equivalence, power,
+  IR drop, crossings, structure, LVS, the gate-level bench and the scan and
+  four-state simulations of the final netlist pass, the DRC sample has no
   marker that stock blocks do not share, and `runs/signoff.csv` holds its
   figures.
-- CI runs in about 20 minutes (19.5 minutes in run ci-55dd04c, 62 before).
+- CI runs in about 20 minutes (19.9 minutes in run ci-5049058, 62 before).
 
 Open (each stands in `signoff/pending`, `tests/flow/misses` or
 `tests/bench/misses` with its figure):
 
+- Hold misses by 6.3 ps at FF on one scan path between two receive-queue
+  ring-head registers (`rx_head[161]` to `rx_head[160]`). The ECO's last
+  round is routed without a timing check after it.
+- Slew at SS on 25 pins, up to 173.8 ps, on the nets of receive-queue
+  ring-head registers (`SDFHx1` cells beside their macro that drive loads
+  about 20 um north and south, and that the dont-use list keeps from being
+  sized) and their ECO buffers, and at TT and FF on 9 buffer inputs of the
+  ring-head 1 clock tree. Clock pin slew at TT on 2 pins, up to 62.9 ps.
 - The `clk_core` tree misses its insertion and skew limits with routed
-  parasitics (386.3 and 135.0 ps). The ECO's wire split put a buffer on two
-  branches of the tree behind the gate of receive-queue ring head 1, whose
-  first net read 135 ps of slew, and 16 registers arrive 40 ps late. Without
-  those branches the insertion is 343.4 ps and the skew 92.2 ps, still over
-  the limit after three attempts at the tree (`runs/fourth_route.rst`).
-- Slew at SS on 12 pins, up to 165.3 ps, 9 of them on three ring-head nets of
-  the receive queue and their ECO buffers, and clock pin slew at TT on 13
-  pins, up to 67.6 ps. The ECO's `repair_design` sizes the nets it makes with
-  no parasitics, so each round leaves new misses. The clock pins over the
-  limit lie on three wide leaf nets, the worst driving 13 registers up to 24
-  um from its buffer.
-- Signoff's routing check finds 9 spacing markers beside the trunk nets (13
-  in run signoff-aec1c63): wires 64 nm from a trunk wire, where the rule asks
-  72 nm, on nets of ECO buffers and nets that the ECO rerouted.
+  parasitics (424.4 and 156.0 ps). The ECO split six clock nets, four of
+  them on the tree behind the gate of receive-queue ring head 1, whose first
+  net drives 16 `BUFx12f` over up to 40 um. The tree itself is built to more
+  than the 40 ps nominal skew that the derates allow (`runs/fourth_route.rst`).
+- Signoff's routing check finds 24 spacing markers beside the trunk nets (9
+  in run signoff-55dd04c), most of them against nets of the ECO's wire
+  splits.
 - Mutant 13 survives the bench and has no proof. As far as the RTL was
   analysed, the flush at a restart of the lane buffer reads the acknowledge up
   to two cycles sooner in the mutant, so after a receive reset in a lane check
@@ -152,7 +153,30 @@ Open (each stands in `signoff/pending`, `tests/flow/misses` or
 - The plan puts the scan pins on the west edge, which abuts the next copy of
   the block on the die; reaching them needs a decision at chip level.
 - Only LVT cells are used; the SLVT share is 0%.
-- Release 1.0 has not been made.
+
+## Releases
+
+| Release | Commit | Runs | Verdict |
+|---|---|---|---|
+| 1.0 | 5049058, tag `v1.0` | signoff-5049058 (`make signoff SIGNOFF_ARGS=--record`, views included, in a fresh clone with an empty build folder), release-5049058 (`signoff run signoff/lphy.toml --release` on that build) | `SIGNOFF FAIL`: not signed off |
+
+Release 1.0 is the design as it stands, with these items open (the run
+record `runs/release_1_0.rst` compares each with the closure run
+signoff-55dd04c):
+
+| Item | Figure in release 1.0 | Check |
+|---|---|---|
+| Hold | -6.3 ps at FF on one scan path between ring-head registers | `slack` |
+| Slew | 25 pins at SS up to 173.8 ps; 9 at TT and FF up to 140.4 ps on the ring-head 1 clock tree | `electrical` |
+| Clock pin slew | 2 of 9,259 pins at TT, up to 62.9 ps | `clocks` |
+| Routing | 24 spacing markers beside the trunk nets | `routing` |
+| Recorded figures | 19,067 excepted endpoints against 19,065 recorded from the closure run | `record` (release bars only) |
+| `clk_core` insertion / skew | 424.4 / 156.0 ps | `make check-clock` |
+| Mutant 13 | survives, no proof | verification notes |
+
+Every other sign-off check passes. The views of 1.0 are those of `make
+views` on 5049058; their timing models rest on the macros' typical-only
+views, so their macro arcs are estimates.
 
 ## Using the repository
 
