@@ -108,11 +108,12 @@ the same way and added here.
        with hold buffers on 180 of the 1,050 timed inputs, and the upper
        bound is hold at SS out of a transmit queue macro. Hold at FF into the
        write inputs without hold buffers would need about 66 ps early.
-     - Run signoff-55dd04c: hold at FF is met on every macro input, worst
-       +0.3 ps (estimate, typical-only macro view). Its clock check
-       (``make check-clock``, routed parasitics) finds all 30 macro clock
-       pins inside the routed window (11.4 to 37.5 ps early), 16 of them
-       inside 20 to 30 ps. ``make macro-window`` on the layout of run
+     - Run signoff-5049058 (release 1.0): hold at FF is met on every macro
+       input (estimate, typical-only macro view), since the run's one hold
+       miss is a scan path between two registers. Its clock check (``make
+       check-clock``, routed parasitics) finds all 30 macro clock pins inside
+       the routed window (19.6 to 40.7 ps early), 9 of them inside 20 to 30
+       ps. ``make macro-window`` on the layout of run
        signoff-aec1c63 gives the offsets, the slacks into and out of each
        macro at SS, TT and FF and their change per ps of offset.
    * - DR-8
@@ -124,10 +125,11 @@ the same way and added here.
      - moderate
      - The tree is built for 40 ps nominal skew or less, and skew is
        measured in the derated SS run.
-     - Run signoff-55dd04c, ``make check-clock`` at SS with the derates and
-       routed parasitics: ``clk_core`` skew 135.0 ps against 80 ps, a listed
-       miss, 92.2 ps without the two tree branches that the ECO split. The
-       clock stage of the same run read 87.7 ps on placement parasitics.
+     - Run signoff-5049058, ``make check-clock`` at SS with the derates and
+       routed parasitics: ``clk_core`` skew 156.0 ps against 80 ps, a listed
+       miss, with six clock nets split by the ECO. The clock stage of the
+       same run read 81.8 ps on placement parasitics (87.7 ps in run
+       signoff-55dd04c).
    * - DR-9
      - The bump tiles do not repeat with the block. A 30 um tile does not
        divide a 192 um block width, so the four copies see the bumps shifted
@@ -136,8 +138,8 @@ the same way and added here.
      - moderate
      - The tile width is the block width divided by a whole number, and IR is
        analysed on that bump map.
-     - Run signoff-55dd04c, sign-off IR with the bump sources on tiles of
-       196.128 / 6 = 32.688 um: 1.71% on ``VDD`` and 1.82% on ``VSS``
+     - Run signoff-5049058, sign-off IR with the bump sources on tiles of
+       196.128 / 6 = 32.688 um: 1.71% on ``VDD`` and 1.83% on ``VSS``
        against 2.5% (estimate, macro powers from their typical-only
        views).
    * - DR-10

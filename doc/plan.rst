@@ -317,9 +317,9 @@ The outline is a rectangle of about 2:1 with its long edges north and south,
 starting utilization of the synthesized cells (scan flops counted) and the
 macros, before any buffers are inserted. On the RTL at freeze this gave a die
 of 196.182 x 99.360 um with a core of 194.022 x 97.200 um (run place-2100ba1).
-The current RTL, with the receive reset status of commit 09259fc, gives a die
-of 196.128 x 99.360 um with a core of 193.968 x 97.200 um (run
-signoff-55dd04c).
+The RTL since commit 09259fc gives a die of 196.128 x 99.360 um with a core
+of 193.968 x 97.200 um (runs signoff-55dd04c and signoff-5049058, release
+1.0).
 
 .. list-table::
    :header-rows: 1
@@ -497,8 +497,8 @@ These figures are an estimate. The first synthesis replaces them with the
 counted cell area, and the outline is then set again for 52%. At the same time
 ``COMPARE_LANES`` is set within 17 to 34 to come nearest to 50,000 placed
 instances (about 35,000 synthesized cells at 34). The value is 17 (run record
-Setting COMPARE_LANES). On the current RTL run signoff-55dd04c synthesized
-43,564 cells with 9,258 flops.
+Setting COMPARE_LANES). On the RTL of release 1.0 run signoff-5049058
+synthesized 43,537 cells with 9,259 flops.
 
 Lane pitch and macro row
 ~~~~~~~~~~~~~~~~~~~~~~~~
