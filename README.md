@@ -5,7 +5,7 @@ for automotive grade on ASAP7 at 1.0 GHz. It moves 256-byte flits between the
 die-to-die adapter on the north edge (RDI, 512 bits a cycle) and the
 electrical PHY on the south edge (34 physical lanes each way, 16 bits a lane a
 cycle), runs the sideband, trains the link and holds the PHY's registers. The
-block is one flat level, `lphy` (top module `lphy_top`), with about 52,000
+block is one flat level, `lphy` (top module `lphy_top`), with about 54,000
 placed instances and 15 register-file macros.
 
 ![Finished layout](runs/lphy_route.png)
@@ -64,20 +64,21 @@ slack, power and drop figure that involves a macro is an estimate.
 
 ## RTL freeze
 
-The RTL was frozen at commit 2100ba1. One change has come in since, for a
-failing test: commit 09259fc holds the receive reset status until the last
+The RTL was frozen at commit 2100ba1. Two changes have come in since, each
+for a failing test. Commit 09259fc holds the receive reset status until the last
 reset stage releases too, which test `design.stopped_clock` of
 `tests/resets/run.sh` showed (the status read released while the stages still
 held the reset after a pulse with `clk_rx` stopped). Run signoff-55dd04c is the
 first on that RTL. The outline that 52% starting utilization gives for it is a
 die of 196.128 x 99.360 um (19,487.3 um2), inside the freeze outline of
 196.182 x 99.360 um. A later RTL change needs a reason from a report, a review
-or a failing test. The second change came from the bench run
+or a failing test. The second change, commit 268cee3, came from the bench run
 `rx_reset_at_entry`, which failed on the RTL of run signoff-55dd04c: a receive
 reset during the lane buffer flush at the entry to Active started no retrain,
 because `lphy_rx_crossing` raised `reset_seen` only while `ready` was 1. The
 crossing now pulses `reset_seen` on every fall of the synchronized receive
-reset (one register more), and the run is a sign-off run.
+reset (one register more), and the run is a sign-off run. Release 1.0 (run
+signoff-5049058) is the first layout on that RTL, with the same outline.
 
 ## What is closed and what is open
 
