@@ -7,17 +7,17 @@ die-to-die edge. Each copy has its die-to-die adapter abutting on the north
 edge and its electrical PHY on the south edge, and takes ``clk_core`` from the
 die's clock spine at its north-east corner. The ports are specified in the
 Hornero-LPHY interface specification, and the design behind them in the
-Hornero-LPHY plan. Layout figures below come from run signoff-55dd04c,
-``make signoff`` on the files of commit 55dd04c, which include the RTL change of
-commit 09259fc that gave the outline above. A figure that this run did not
-produce is kept from run signoff-aec1c63 (run record Third routed layout and
-full sign-off) and says so. Figures that involve a register-file macro rest on
-its typical-only views and are estimates.
+Hornero-LPHY plan. Layout figures below come from run signoff-5049058,
+``make signoff SIGNOFF_ARGS=--record`` on release 1.0 (commit 5049058), whose
+outline is the one that the RTL change of commit 09259fc gave. A figure that
+this run did not produce is kept from run signoff-55dd04c and says so. Figures
+that involve a register-file macro rest on its typical-only views and are
+estimates. The block is not signed off in release 1.0 (see *Sign-off status*).
 
 Outline and pins
 ----------------
 
-In run signoff-55dd04c the die area is 196.128 x 99.360 um, and the core is
+In run signoff-5049058 the die area is 196.128 x 99.360 um, and the core is
 inset by 1.08 um on every side (193.968 x 97.200 um). Every signal pin is a
 0.024 x 0.240 um rectangle on the die edge, on the 0.048 um track grid of its
 layer.
@@ -121,26 +121,26 @@ registers, because the port budgets below count from their mean arrival:
    :header-rows: 1
 
    * - Corner
-     - Mean ``clk_core`` arrival at the 2,158 port registers (ps)
+     - Mean ``clk_core`` arrival at the 2,152 port registers (ps)
      - Largest spread from that mean (ps)
    * - SS
-     - 285.2
-     - 27.6
+     - 302.5
+     - 44.1
    * - TT
-     - 219.6
-     - 25.4
+     - 231.7
+     - 29.1
    * - FF
-     - 182.8
-     - 23.8
+     - 191.7
+     - 22.4
 
-These are figures of the sign-off clocks check of run signoff-55dd04c, with
-the derates in, and they are the same in ``shift``, where 2,157 ``clk_core``
-port registers count. Over all 8,057 ``clk_core`` registers the clock check
-of the same run (``make check-clock``) found late arrivals from 292.6 to
-386.3 ps at SS and a skew of 135.0 ps, so the tree misses both the 350 ps
+These are figures of the sign-off clocks check of run signoff-5049058, with
+the derates in, and they are the same in ``shift``, where 2,151 ``clk_core``
+port registers count. Over all 8,058 ``clk_core`` registers the clock check
+of the same run (``make check-clock``) found late arrivals from 311.2 to
+424.4 ps at SS and a skew of 156.0 ps, so the tree misses both the 350 ps
 insertion delay and the 80 ps skew of the plan. For ``clk_rx`` the mean
-arrival at its 573 port registers is 187.8 ps at SS and 117.7 ps at FF, and
-at the 6 port registers of ``clk_sb`` 207.6 and 118.3 ps. The Liberty models
+arrival at its 573 port registers is 188.5 ps at SS and 118.5 ps at FF, and
+at the 6 port registers of ``clk_sb`` 201.2 and 115.8 ps. The Liberty models
 include these latencies in their arcs.
 
 Reset sequence
@@ -234,8 +234,8 @@ Keep-outs
 - The abstract obstructs M1 to M9 over the whole outline except a strip
   1.08 um wide along the east edge (x 195.048 to 196.128 um). Route nothing
   of the chip over the block, and connect only at the pins.
-- The east strip is the core margin. It holds no shape of the block on any
-  layer in the layout of run signoff-55dd04c.
+- The east strip is the core margin. In the GDS of run signoff-5049058 it
+  holds no shape of the block on any layer except the cell boundary.
 - The supply bumps over the block land on its M9 straps. Place no other bump
   over the block.
 - The adapter and the electrical PHY meet the block at its north and south
@@ -251,7 +251,7 @@ them. The top mesh is an M8 mesh 2.0 um wide at a 5.4 um pitch, joined to
 only, so M8 and M9 carry no signal.
 
 The bump tile repeats with the block. Over one copy the chiplet's micro-bumps
-form 6 x 3 tiles of 32.688 x 33.120 um in run signoff-55dd04c, the die width
+form 6 x 3 tiles of 32.688 x 33.120 um in run signoff-5049058, the die width
 divided by 6 and the height divided by 3, with one ``VSS`` and one ``VDD``
 bump in each tile:
 
@@ -278,9 +278,9 @@ and keep the copy pitch a whole number of tiles so that every copy finds its
 bumps over its own straps (DR-9 in the Hornero-LPHY design review).
 
 With the sources at these bumps, the static IR drop inside the block is
-1.71% on ``VDD`` and 1.82% on ``VSS`` (12.0 and 12.7 mV at the typical
-0.7 V) against the block's share of 2.5% on each rail, in run signoff-55dd04c
-(estimate). The power of that run is 156.5 mW per copy on the workload at TT,
+1.71% on ``VDD`` and 1.83% on ``VSS`` (12.0 and 12.8 mV at the typical
+0.7 V) against the block's share of 2.5% on each rail, in run signoff-5049058
+(estimate). The power of that run is 156.8 mW per copy on the workload at TT,
 111.8 mW of it in the macros (estimate). Drop in the bumps, the package and
 the chip's own grid is not in these figures, so you must budget it at chip
 level.
@@ -339,7 +339,7 @@ There are 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, each in one
 clock domain. The scan flops have only an inverting output, so a chain with an
 odd number of flops inverts its data. Reset synchronizers are not in the
 chains. The chains of the final netlist, each checked by a shift simulation
-in run signoff-55dd04c (``make check-scan``), are:
+in run signoff-5049058 (``make check-scan``), are:
 
 .. list-table::
    :header-rows: 1
@@ -358,68 +358,68 @@ in run signoff-55dd04c (``make check-scan``), are:
      - 90.348
    * - 1
      - ``clk_core``
-     - 619
-     - inverted
+     - 620
+     - true
      - 81.948
      - 84.732
    * - 2
      - ``clk_core``
-     - 620
-     - true
+     - 619
+     - inverted
      - 76.332
      - 79.116
    * - 3
      - ``clk_core``
-     - 619
-     - inverted
+     - 620
+     - true
      - 70.716
      - 73.500
    * - 4
      - ``clk_core``
-     - 620
-     - true
+     - 619
+     - inverted
      - 65.100
      - 67.932
    * - 5
      - ``clk_core``
-     - 619
-     - inverted
+     - 620
+     - true
      - 59.484
      - 62.316
    * - 6
      - ``clk_core``
-     - 620
-     - true
+     - 619
+     - inverted
      - 53.868
      - 56.700
    * - 7
      - ``clk_core``
-     - 619
-     - inverted
+     - 620
+     - true
      - 48.300
      - 51.084
    * - 8
      - ``clk_core``
-     - 620
-     - true
+     - 619
+     - inverted
      - 42.684
      - 45.468
    * - 9
      - ``clk_core``
-     - 619
-     - inverted
+     - 620
+     - true
      - 37.068
      - 39.852
    * - 10
      - ``clk_core``
-     - 620
-     - true
+     - 619
+     - inverted
      - 31.452
      - 34.236
    * - 11
      - ``clk_core``
-     - 619
-     - inverted
+     - 620
+     - true
      - 25.836
      - 28.668
    * - 12
@@ -478,10 +478,13 @@ Views
 
 ``make views`` copies or writes every view into ``build/views/`` once the
 layout is streamed, and ``make views-check`` reads each one back and runs its
-bad cases. In run signoff-55dd04c it read back the nine files below, found
-worst slacks of +7.4 ps setup at SS in ``func`` and +0.3 ps hold at FF in
-``shift`` (estimate) from the timing models, and both bad cases failed as they
-must.
+bad cases. On the views of run signoff-5049058 the two scripts of
+``make views-check`` read back the nine files below, and both bad cases failed
+as they must. Timing the netlist with the views' SPEF and SDC gave worst
+slacks of +4.0 ps setup and -3.8 ps hold at SS in ``func`` and +3.4 ps hold at
+FF in ``shift``. The -3.8 ps is the hold miss of *Sign-off status*. Sign-off
+reads -6.3 ps on that path at FF in ``shift``, where the views check reads
++3.4 ps, and the difference has not been examined.
 
 .. list-table::
    :header-rows: 1
@@ -514,9 +517,10 @@ must.
        uncertainty is 30 ps on ``clk_core`` and ``clk_rx`` and 150 ps on
        ``clk_sb``, and hold uncertainty 8 ps. Times are in ps and
        capacitances in fF, the units of the kit's cell libraries, so you must
-       read those first. In run signoff-55dd04c ``lphy_shift.sdc`` names
+       read those first. In run signoff-55dd04c ``lphy_shift.sdc`` named
        other ``clk_core`` and ``clk_sb`` registers than sign-off counted
        from at SS, with late clock arrivals at SS within 4.2 ps of those.
+       This was not checked again on the views of run signoff-5049058.
    * - Liberty SS
      - ``lphy_slow.lib``
      - SS, 0.63 V, 100 C, from the derated delays of the extracted layout
@@ -530,16 +534,45 @@ must.
 The driver of a clock port is not counted into the model arcs, and the top
 adds its own. The models list ``VDD`` and ``VSS`` as inputs without
 capacitance or arcs, and their output tables are late-only, so a top reads the
-late clock-to-output for hold too. Run views-aec1c63 (run record Hand-off
-views from the build) compares the SS model's arcs with the signed-off timing.
-That comparison was made on the layout of run signoff-aec1c63 and has not been
-repeated on the views of run signoff-55dd04c.
+late clock-to-output for hold too.
 
-Timing of the block itself is met in both modes at every corner in run
-signoff-55dd04c, setup +7.4 ps at SS and hold +0.3 ps at FF at the worst. The
-worst hold path ends at a sideband queue macro, so that figure is an
-estimate. The sign-off of that run fails on slew. At SS, 12 pins inside the
-block are over the 120 ps limit, the worst at 165.3 ps, and at TT 13 of the
-9,258 register clock pins are over the 60 ps clock limit, the worst at
-67.6 ps. Its routing check also finds 9 spacing markers on M6 and M7 beside
-the ``clk_core`` trunk nets, which the router did not report.
+``tests/views/arcs.sh`` compares the SS model's arcs with the signed-off
+timing. On the views of run signoff-5049058 it gave, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Signed-off timing
+     - Without port drivers
+     - SS model
+     - SS model without derates
+   * - ``lp_data[0]`` setup at ``u_tx.beat[0]_reg``, rising
+     - -105.3
+     - -102.1
+     - -102.1
+     - -126.8
+   * - ``pl_data[0]`` from ``clk_core``, rising, 5 fF
+     - 463.4
+     - 450.1
+     - 449.7
+     - 407.4
+
+The model agrees with the signed-off timing without port drivers to within
+0.4 ps. The derates add 24.7 ps to the setup arc and 42.3 ps to the
+clock-to-output arc.
+
+Sign-off status
+---------------
+
+Release 1.0 is not signed off. In run signoff-5049058 setup of the block is
+met in both modes at every corner, +4.0 ps at worst at SS. Hold misses on one
+endpoint in both modes, by -6.3 ps at FF and -3.8 ps at SS. It is a scan
+path inside the block, from ``u_sideband.rx_head[161]_reg/QN`` to
+``u_sideband.rx_head[160]_reg/SI``. The same run fails on slew as well. At
+SS, 25 pins inside the block are over the 120 ps limit, the worst at
+173.8 ps, and at TT and FF 9 clock buffer inputs of the receive-queue
+ring-head 1 tree are over it, up to 132.9 and 140.4 ps. At TT 2 of the 9,259
+register clock pins are over the 60 ps clock limit, the worst at 62.9 ps.
+Its routing check also finds 24 spacing markers beside the ``clk_core`` trunk
+nets, 22 on M6 and 2 on M7, which the router did not report.
