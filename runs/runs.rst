@@ -329,6 +329,20 @@ the wider cells moved ``rx_head[359]`` by 17 um and ``rx_head[276]`` and
 ``[283]`` by 20 um, because every unchanged cell was locked, so sizing these
 registers belongs before the clock tree, where the placement has room.
 
+Run eco-5049058-fix is a fourth ECO round on the third-round database of
+run signoff-5049058 (release 1.0), with a copy of ``eco_round.tcl`` that
+takes ``SDFHx2`` to ``SDFHx4`` off the dont-use list and splits no net whose
+type is CLOCK. It read setup +16.9 ps, hold -6.3 ps and 25 slew or
+capacitance misses, resized 5 instances, inserted 3 buffers and 6 hold
+buffers, split nothing and routed 27 nets with no marker. On its extracted
+wires, read in one session with both corners, setup is +16.9 ps and hold
++4.5 ps, and 20 pins stay over 120 ps. Nine are the buffer inputs of the
+ring-head 1 clock tree (up to 140.5 ps), which this round leaves alone, and
+the rest lie on ring-head register nets and scan inputs (up to 169.5 ps on
+``rx_head[151]``'s output and ``rx_head[150]``'s scan input), some of them
+new after the legalization moved the resized cells. The round's database was
+not run through sign-off.
+
 Run eco-rounds is the ECO stage of commit f69785c, each round in a
 session of its own, run alone on the routed database of run signoff-efc12bc.
 Its rounds gave the figures of that run (round 1 changed 557 cells, round 2
@@ -385,7 +399,9 @@ bench sign-off at 1,084 s and placement at 680 s. Run ci-90ff3b4, the same on
 Run ci-5049058, the same on 5049058 with the eleventh bench run
 (``rx_reset_at_entry``), beside the first stages of run signoff-5049058,
 passed in 19.9 minutes (1,195 s). The bench sign-off, whose mutant loop now
-repeats eleven runs, took all of it, and placement 661 s.
+repeats eleven runs, took all of it, and placement 661 s. Run ci-376cd8e, the same on
+376cd8e with the release records, passed in 21.4 minutes (1,284 s) beside an
+ECO trial at a load of about 13.
 
 Run model-9439065 is ``make model`` with ``MODEL_THREADS=1`` at commit
 9439065, on a machine at a load of about 14. Its figures are in the
