@@ -391,10 +391,9 @@ every lane word without an error and delivers nothing, and it stays closed
 until training opens it at the next point. The partner goes on sending until
 it learns of the reset over the sideband, and none of those words is written,
 so the flit count starts in step at the next point. The exception is a reset
-during a lane ID check or a compare phase: the buffer then opens as soon as
-its flush completes, so that the check gets its words. Words lost in the reset
-put the compare references out of step, so a compare phase then fails its
-lanes, and the next point puts the flit count back in step.
+of ``clk_rx`` during a lane ID check or a compare phase, after which the
+buffer opens as soon as its flush completes, so that the check gets its words
+(see *Receive reset during a check*).
 
 ``rx_ready`` is 1 while the receive domain is out of reset and its last flush
 has completed, whether the buffer is then open or closed.
@@ -459,6 +458,66 @@ until the next compare.
 The lane ID check compares 16 lane words: physical lane *p* matches when every word
 is {8'hA5, *p*} and is swapped when every word is {8'hA5, 33-*p*}. More
 swapped lanes than matching ones means that the module is reversed.
+
+Receive reset during a check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of ``clk_rx`` in the middle of a lane ID check or a compare phase does
+not restart the check. The lane buffer is flushed and opens again as soon as
+the flush completes, and the check goes on with the words written after that
+until it has read all of its words. Training answers LANEID_RESULT or
+COMPARE_RESULT when the check ends, as without the reset, and does not
+retrain. The partner sends its lane IDs or its pattern until that answer, so
+the check always gets its words.
+
+The reset loses a run of the partner's words:
+
+- the words in the buffer that have not been read when the core side sees the
+  receive domain in reset,
+- the words that arrive while the receive domain is in reset,
+- the words that arrive after it leaves reset until the flush completes.
+
+How many words that is depends on where the reset falls within a flit and on
+the crossings of the reset and of the flush handshake, and it is not
+specified. The buffer drops words without an error while it is closed, so bit
+1 of ERROR is not specified for the words around the reset either. After the
+flush the buffer is empty and counts flits from the first word written after
+it, so the flit count is out of step with the partner's words. Neither check
+depends on it, and the next opening point puts it back in step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result after the reset
+   * - lane ID check
+     - As without the reset. In lane ID mode every word of a lane is the same,
+       so the lost words change nothing.
+   * - compare phase
+     - The references are not reseeded, so after the lost words the reference
+       of every lane is out of step with its pattern. Each word compared after
+       the reset then counts as an error, unless it equals its reference by
+       chance. The error counter of each lane of the phase holds its errors
+       from before the reset plus one for nearly every word compared after
+       it, up to 255, and the lane fails when that exceeds the error limit.
+       With the default limit of 0 every lane of the phase that carries a
+       position fails if a single word is compared after the reset.
+
+The words that the reset loses are left free because no result that you can
+rely on depends on them. A lane ID check gets the same result whichever words it reads. The
+counts of a compare phase depend on how many words the phase compares after
+the reset, which is set by where the reset falls and not by how many words it
+loses, and they measure the reset rather than the lanes. Do not use
+ERR_COUNT of the lanes of such a phase, or the failures in its
+COMPARE_RESULT, as a measure of the lanes. The partner's requester takes
+those failures as real and repairs or degrades around them, or goes to
+TRAINERROR when no region has at most two failed lanes (*Lane map* under
+*Link training and link states*). The counters are meaningful again after
+the next compare phase that compares their lanes without a reset, which
+clears them at its start. If you reset ``clk_rx`` during training, retrain
+once the link is Active (CONTROL bit 8 or ``lp_state_req`` = Retrain), or
+request Active after TRAINERROR, so that the lane map is chosen again from
+fresh lane ID and compare results.
 
 Resets of one domain
 --------------------

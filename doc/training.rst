@@ -568,7 +568,8 @@ the first edges, and the first step that uses the receive path
        to LANEID_START, COMPARE_START or LINKINIT, except in the middle of a
        lane check, where it opens again at once. A retrain or training that
        follows waits for ``rx_ready`` at LANEID_START. A reset in the middle of
-       a compare phase fails lanes in that phase.
+       a compare phase fails lanes in that phase (interface specification,
+       "Receive reset during a check").
      - No change.
 
 Sideband initialization and credits

@@ -272,6 +272,11 @@ misses. With ``+first=0 +last=0 +second=n`` the two differ only at *n* = 7.
      - retrain
      - retrain
 
+Run rx-m13-f25525a is the receive unit test at commit f25525a in two copies
+that print the compare results after a receive reset in a pattern phase, one
+with the crossing of mutant 13. The verification notes give its cases and
+results (*Mutants that no run can catch*).
+
 Run quality-b60d4f7 is ``signoff run signoff/lphy.toml --only
 lock,design,bench`` and ``--only coverage,mutants`` at -j 4 with the bench
 of b60d4f7, whose new run is not a sign-off run. All ten runs pass (15 of 15

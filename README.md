@@ -32,7 +32,7 @@ slack, power and drop figure that involves a macro is an estimate.
 | Receive latency, x32 / x16 | at most 5 cycles | 4 / 5 | signoff-5049058, `test=workload`, `test=degrade` |
 | Bench runs passing | all 11 | 11 of 11; 26.4 s of simulation together | signoff-5049058, bench-5049058 |
 | Coverage, lines / branches | at least 90% / 90% | 99.81% / 99.11% | signoff-5049058 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 19; survivors 1, 4, 7 and 102 proved equal at their units' ports, 13 open | signoff-5049058, equiv-5049058 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 19; survivors 1, 4, 7 and 102 proved equal at their units' ports, 13 changes only words that the specification leaves free | signoff-5049058, equiv-5049058 |
 | Placed WNS `clk_core` / `clk_rx` | -50 ps or better | +83.4 / +142.8 ps (estimate) | signoff-5049058, placement |
 | Synthesized cells | about 35,000 (estimate) | 43,537 with 9,259 flops | signoff-5049058 |
 | Placed instances | about 50,000 (estimate) | 54,217 placed, 60,625 logic instances at the end, at `COMPARE_LANES` 17 | signoff-5049058 |
@@ -101,7 +101,13 @@ Closed:
   SBINIT handshake answered with SBINIT_RSP alone, receive resets at the
   entry to Active, coverage and mutants, all in CI. It passes on the synthesized and the final netlist with random start
   values. Mutants 1, 4, 7 and 102 are proved equal to the original RTL at the
-  ports of their units (`make mutant-proofs`).
+  ports of their units (`make mutant-proofs`). Mutant 13 survives because it
+  changes only which words a receive reset in a lane check or compare phase
+  loses. The specification leaves them free, since a lane ID check gets the
+  same result whichever words it reads and the counts of such a compare phase
+  depend on where the reset falls, not on the lost words (interface
+  specification, *Receive reset during a check*; verification notes,
+  *Mutants that no run can catch*).
 - Constraints for `func` and `shift`, and the flow from synthesis to GDS:
   scan stitching, the designed clock trees with the trunk on M6 and M7
   through both routers and the ECO, global and detailed routing, a scripted
@@ -139,12 +145,6 @@ Open (each stands in `signoff/pending`, `tests/flow/misses` or
 - Signoff's routing check finds 24 spacing markers beside the trunk nets (9
   in run signoff-55dd04c), most of them against nets of the ECO's wire
   splits.
-- Mutant 13 survives the bench and has no proof. As far as the RTL was
-  analysed, the flush at a restart of the lane buffer reads the acknowledge up
-  to two cycles sooner in the mutant, so after a receive reset in a lane check
-  or compare phase a word or two more can be written or counted. The
-  specification times neither (verification notes, *Mutants that no run can
-  catch*).
 - A change of `test_mode` at a `clk_core` edge can pulse the receive reset
   through the reset multiplexer for an instant, as the synthesized netlist
   showed in zero-delay simulation. `test_mode` is a static mode pin; the
@@ -173,11 +173,14 @@ signoff-55dd04c):
 | Routing | 24 spacing markers beside the trunk nets | `routing` |
 | Recorded figures | 19,067 excepted endpoints against 19,065 recorded from the closure run | `record` (release bars only) |
 | `clk_core` insertion / skew | 424.4 / 156.0 ps | `make check-clock` |
-| Mutant 13 | survives, no proof | verification notes |
 
 Every other sign-off check passes. The views of 1.0 are those of `make
 views` on 5049058; their timing models rest on the macros' typical-only
 views, so their macro arcs are estimates.
+
+Mutant 13 was listed open in 1.0. It has since been settled as a survivor,
+with the RTL unchanged, because the specification now leaves free the words
+that it changes (see *What is closed and what is open*).
 
 ## Using the repository
 
