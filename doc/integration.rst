@@ -222,11 +222,11 @@ cycle at speed is timed.
 Placing the four copies
 -----------------------
 
-Place the four copies in orientation N (R0), in a row along the die edge.
-Do not mirror a copy. The M9 straps are not symmetric, so a mirrored copy
-puts its ``VSS`` straps under the ``VDD`` bumps. The copy pitch is the block
-width plus the channel that the west pins need (see *Reaching the west
-pins*), and it must be a whole number of bump tiles (see *Power*).
+Place the four copies in orientation N (R0), in a row along the die edge,
+with the channel for the west pins between neighbours (see *Reaching the
+west pins*, which gives the copy pitch). Do not mirror a copy. The M9 straps
+are not symmetric, so a mirrored copy puts its ``VSS`` straps under the
+``VDD`` bumps.
 
 Keep-outs
 ~~~~~~~~~
@@ -273,9 +273,11 @@ y = 16.560, 49.680 and 82.800 um, so each copy has 18 ``VDD`` and 18 ``VSS``
 bumps. ``flow/scripts/bumps.tcl`` writes the feed points of these bumps from
 the power grid into ``signoff/lphy.bumps.toml``, three points 5 um apart on
 the strap under each 15 um pad, and CI fails if the committed map and the
-grid disagree. Align the chip's bump grid to the origin of the first copy,
-and keep the copy pitch a whole number of tiles so that every copy finds its
-bumps over its own straps (DR-9 in the Hornero-LPHY design review).
+grid disagree. Align the 6 x 3 tiles to the origin of each copy, so that
+every copy finds its bumps over its own straps (DR-9 in the Hornero-LPHY
+design review). The bump row therefore breaks at each channel between copies,
+where the last ``VDD`` bump of one copy and the first ``VSS`` bump of the
+next stand 16.344 + 1.728 = 18.072 um apart instead of 16.344 um.
 
 With the sources at these bumps, the static IR drop inside the block is
 1.71% on ``VDD`` and 1.83% on ``VSS`` (12.0 and 12.8 mV at the typical
@@ -453,25 +455,82 @@ are on M4 at x = 0.
 Reaching the west pins
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The west edge of three of the copies faces the east edge of its neighbour,
-which has no pins. Abutted, a copy's scan and test pins touch only the
-neighbour's 1.08 um east strip, which the adapter and the electrical PHY
-close to the north and south. You therefore have to leave a routing channel
-between neighbouring copies, open to the north or south past the adapter and
-electrical PHY rows. Size it from these figures:
+The scan and test pins stay on the west edge, where the block's requirements
+place them and the floorplan check in CI holds them. The west edge of every
+copy but the westmost faces the east edge of its neighbour, so the copies
+must not abut. Abutted, the pins would touch only the neighbour's east strip,
+which lies inside its outline and is closed to the north and south by the
+adapter and the electrical PHY. Leave a channel of 1.728 um between
+neighbours instead, and route the 34 nets in it as follows:
 
-- 34 pins on M4 at x = 0, from y = 3.420 to 95.964 um at about 2.8 um
-  spacing, driven and loaded as in *Port budgets*,
-- a budget of 30% of the period each way, 3.0 ns in ``shift``,
-- 34 vertical tracks, 1.63 um on M5 at its 0.048 um pitch,
-- a width of a whole number of bump tiles, so that the copy pitch stays a
-  whole number of tiles. One tile makes the pitch 196.128 + 32.688 =
-  228.816 um, and the four copies then take 882.6 um of the die edge instead
-  of 784.5 um.
+#. Leave each pin westward on M4, on the pin's own track, and go up to M5
+   on the net's track in the channel.
+#. Give ``scan_in[15]``, the southmost pin, the westmost track and each pin
+   to the north the next track east, up to ``test_mode`` nearest the block.
+   No M4 jog then crosses another net's M5 run.
+#. Run every net north on M5 to the end of the channel, and on between the
+   adapter copies to the chip's own logic. The adapter copies stand at the
+   pitch of the block copies, because their pins meet the block's north
+   pins, so the channel continues between them as long as the adapter is no
+   wider than the block. The south end meets the electrical PHY at the
+   die-to-die edge, so no net leaves that way.
 
-A channel narrower than a tile works only if the chip's bump array breaks at
-each channel, so that every copy keeps its own 6 x 3 bumps at the positions
-in *Power*. The westmost copy is reached from its free west edge.
+The channel thus uses M4 and M5 only. All 34 nets pass its north end side by
+side, so it needs 34 M5 tracks, and its width is derived as follows, with x
+measured from the west edge of the copy whose pins it serves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Basis
+   * - West pins
+     - 34
+     - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en`` and ``test_mode``
+   * - Pin spacing
+     - 2.784 or 2.832 um
+     - 95.36 um of edge / 34, on the 0.048 um M4 tracks
+   * - M5 width, spacing and pitch
+     - 0.024, 0.024 and 0.048 um
+     - kit rules, tracks at 0.012 + 0.048 *n* um
+   * - Track nearest the block
+     - x = -0.036 um
+     - 0.024 um clear of the copy's edge
+   * - 34th track
+     - x = -1.620 um
+     - -0.036 - 33 x 0.048, wire edge at -1.632 um
+   * - Width needed
+     - 1.656 um
+     - 1.632 + 0.024 spacing to the neighbour's edge
+   * - Channel width
+     - 1.728 um
+     - rounded up to 4 steps of 0.432 um, 35 usable tracks
+   * - Copy pitch
+     - 197.856 um
+     - 196.128 + 1.728
+   * - Four copies
+     - 789.696 um
+     - 4 x 196.128 + 3 x 1.728, against 784.512 um abutted
+
+The step of 0.432 um is the least common multiple of the site width
+(0.054 um) and the M1 to M5 track pitches (0.036 and 0.048 um). The block
+width is 454 such steps, so at this pitch every copy lies on the site and
+track grid of the first, and its pins stay on the chip's M4 tracks. The
+westmost copy needs the same 1.728 um of free space west of its edge.
+
+Whether the chip joins the chains of the four copies or takes each chain to
+a test port of its own, each channel carries the 34 nets of one copy, so the
+width holds for both. The block was signed off with 5 fF on each output (see
+*Port budgets*), but the M5 run of ``scan_out[15]`` from its pin at
+y = 6.204 um to the north edge is 93.2 um, about 16 fF at the kit's
+0.172 fF/um for M5, so you must time the scan nets at chip level on the
+routed channel.
+
+If the chip's bump array must stay uniform instead of breaking at each
+channel (see *Power*), the channel must be a whole tile of 32.688 um. The
+copy pitch is then 228.816 um, and the four copies take 882.576 um of the die
+edge.
 
 Views
 -----

@@ -10,7 +10,8 @@ registers. The chiplet carries four copies of the block side by side along its
 die-to-die edge, all of them identical.
 
 The block is one flat level, ``lphy``, with the top module ``lphy_top``. It
-has 15 register-file macros and is planned at about 50,000 placed instances.
+has 15 register-file macros and about 54,000 placed instances at
+``COMPARE_LANES`` 17, above the estimate of about 50,000 (see *Core area*).
 This plan is its specification. What you see at the ports and in the registers
 is given in the Hornero-LPHY interface specification, and the limits that
 sign-off applies are in ``signoff/lphy.limits.toml``.
@@ -495,10 +496,13 @@ because synthesis does not produce them. They take placement to about 56%.
 
 These figures are an estimate. The first synthesis replaces them with the
 counted cell area, and the outline is then set again for 52%. At the same time
-``COMPARE_LANES`` is set within 17 to 34 to come nearest to 50,000 placed
-instances (about 35,000 synthesized cells at 34). The value is 17 (run record
-Setting COMPARE_LANES). On the RTL of release 1.0 run signoff-5049058
-synthesized 43,537 cells with 9,259 flops.
+``COMPARE_LANES`` is set within 17 to 34 to come nearest to the estimated
+50,000 placed instances (about 35,000 synthesized cells at 34). The value is
+17, the lowest of the range (run record Setting COMPARE_LANES). On the RTL of
+release 1.0 run signoff-5049058 synthesized 43,537 cells with 9,259 flops and
+placed 54,217 instances, 8.4% above the estimate, with 60,625 logic instances
+at the end. No function is added or cut to meet the estimate, and the design
+stays at that size.
 
 Lane pitch and macro row
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -149,17 +149,19 @@ Open (each stands in `signoff/pending`, `tests/flow/misses` or
   through the reset multiplexer for an instant, as the synthesized netlist
   showed in zero-delay simulation. `test_mode` is a static mode pin; the
   bench changes it away from the edge.
-- The design is 8.6% above the 50,000-instance estimate at the lowest
-  `COMPARE_LANES` (17); no function was cut to reach the estimate.
-- The plan puts the scan pins on the west edge, which abuts the next copy of
-  the block on the die; reaching them needs a decision at chip level.
+- The design is 8.4% above the 50,000-instance estimate at the lowest
+  `COMPARE_LANES` (17, run signoff-5049058); no function is added or cut to
+  meet the estimate.
+- The scan and test pins are on the west edge, which faces the next copy of
+  the block; the copies must leave a channel of 1.728 um between them for
+  these pins (integration notes, *Reaching the west pins*).
 - Only LVT cells are used; the SLVT share is 0%.
 
 ## Releases
 
 | Release | Commit | Runs | Verdict |
 |---|---|---|---|
-| 1.0 | 5049058, tag `v1.0` | signoff-5049058 (`make signoff SIGNOFF_ARGS=--record`, views included, in a fresh clone with an empty build folder), release-5049058 (`signoff run signoff/lphy.toml --release` on that build) | `SIGNOFF FAIL`: not signed off |
+| 1.0 | 5049058 | signoff-5049058 (`make signoff SIGNOFF_ARGS=--record`, views included, in a fresh clone with an empty build folder), release-5049058 (`signoff run signoff/lphy.toml --release` on that build) | `SIGNOFF FAIL`: not signed off |
 
 Release 1.0 is the design as it stands, with these items open (the run
 record `runs/release_1_0.rst` compares each with the closure run
