@@ -8,7 +8,7 @@ JOBS ?= 8
 # SIGNOFF_ARGS=--record makes `make signoff` write the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: bench-quality mutant-proofs views-check layout-checks check-clock check-trunk check-layout check-scan check-gate scan-sim gate-xprop bumps picture picture-route all ci bench sim xprop model model-check vectors vectors-check units signoff signoff-early flow-check macro-window clean
+.PHONY: rc-compare bench-quality mutant-proofs views-check layout-checks check-clock check-trunk check-layout check-scan check-gate scan-sim gate-xprop bumps picture picture-route all ci bench sim xprop model model-check vectors vectors-check units signoff signoff-early flow-check macro-window clean
 
 all: ci
 
@@ -144,6 +144,16 @@ views-check: views
 # Macro clock offsets and slacks at SS, TT and FF on a routed build, the window that
 # they allow, and the script's bad cases: make macro-window MACRO_WINDOW_BUILD=<build>/lphy
 MACRO_WINDOW_BUILD ?= $(FLOW_BUILD)
+# Estimated wire parasitics against those extracted from the detailed route
+rc-compare: route
+	@mkdir -p $(FLOW_BUILD)/rc_compare
+	RC_STAGE=estimate RC_OUT=$(FLOW_BUILD)/rc_compare $(OPENROAD) -no_init -no_splash -exit flow/calibration/rc_compare.tcl > $(FLOW_LOGS)/rc_compare_estimate.log 2>&1
+	RC_STAGE=route RC_OUT=$(FLOW_BUILD)/rc_compare $(OPENROAD) -no_init -no_splash -exit flow/calibration/rc_compare.tcl > $(FLOW_LOGS)/rc_compare_route.log 2>&1
+	$(PYTHON) flow/calibration/rc_compare.py --placement $(FLOW_BUILD)/rc_compare/placement.spef \
+	  --global-route $(FLOW_BUILD)/rc_compare/global_route.spef --extracted $(FLOW_BUILD)/13_detail_route.spef \
+	  --def $(FLOW_BUILD)/rc_compare/route.def --layer-rc $(FLOW_HOME)/platforms/asap7/setRC.tcl,flow/calibration/layer_rc.tcl \
+	  | tee $(FLOW_BUILD)/rc_compare.txt
+
 macro-window:
 	MACRO_WINDOW_BUILD=$(MACRO_WINDOW_BUILD) OPENROAD=$(OPENROAD) PYTHON=$(PYTHON) tests/clock/macro_window.sh
 	MACRO_WINDOW_BUILD=$(MACRO_WINDOW_BUILD) OPENROAD=$(OPENROAD) PYTHON=$(PYTHON) tests/clock/macro_window_bad.sh

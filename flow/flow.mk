@@ -14,8 +14,8 @@ endif
 export RTL_FILES
 
 FLOW_SETTINGS := flow/settings.tcl flow/scripts/load.tcl
-FLOW_TIMING := flow/sdc/lphy_func.sdc flow/scripts/read_sdc.tcl flow/scripts/check_constraints.tcl
-FLOW_CORNERS := $(FLOW_SETTINGS) flow/route_settings.tcl $(wildcard flow/scripts/corners.tcl)
+FLOW_TIMING := flow/sdc/lphy_func.sdc flow/scripts/read_sdc.tcl flow/calibration/layer_rc.tcl flow/scripts/check_constraints.tcl
+FLOW_CORNERS := $(FLOW_SETTINGS) flow/route_settings.tcl flow/scripts/corners.tcl flow/scripts/clock_guard.tcl
 
 .PHONY: synth floorplan global_place place cts global_route route final views flow-check-bad FORCE
 

@@ -5,7 +5,7 @@ read_db $build_dir/10_place.odb
 source flow/scripts/read_sdc.tcl
 source flow/scripts/cts_trunk.tcl
 source flow/scripts/cts_balance.tcl
-set_dont_use $dont_use_cells
+set_dont_use $repair_dont_use_cells
 set block [ord::get_db_block]
 set stage_start [clock seconds]
 
@@ -118,17 +118,55 @@ estimate_parasitics -placement
 set hold_margin 5.0
 repair_design
 repair_timing -setup -repair_tns 100
-set cells_before [llength [$block getInsts]]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] 1
+}
 repair_timing -hold -hold_margin $hold_margin
-set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
+set hold_buffers [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
+
+# Sort the hold buffers by the pins at the end of their chains: a scan input, a macro
+# input, or any other data pin
+proc hold_buffer_class {inst cells_before} {
+  set classes {}
+  set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set cell [$load getInst]
+    if {![dict exists $cells_before [$cell getName]]} {
+      lappend classes [hold_buffer_class $cell $cells_before]
+    } elseif {[[$cell getMaster] isBlock]} {
+      lappend classes macro
+    } elseif {[[$load getMTerm] getName] eq "SI"} {
+      lappend classes scan
+    } else {
+      lappend classes functional
+    }
+  }
+  foreach class {macro functional scan} {
+    if {$class in $classes} {
+      return $class
+    }
+  }
+  return functional
+}
+set hold_classes [dict create scan 0 functional 0 macro 0]
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    dict incr hold_classes [hold_buffer_class $inst $cells_before]
+  }
+}
 
 # Legalize and connect the new cells' supplies, with the macro clock cells locked too.
 # The clock cells stay locked through routing and the ECO, since the later legalizations
-# would otherwise move them beside the new repair buffers and undo the balance.
+# would otherwise move them beside the new repair buffers and undo the balance. Cells
+# are not mirrored, because optimize_mirroring flipped a different set of cells on
+# each run from the same database, and the layout must repeat.
 set locked [concat $locked [lock_clock_cells]]
 global_connect
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
@@ -240,7 +278,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Clock buffers: $clock_buffers, $delay_buffers of them balancing gates"
-puts "Hold buffers: $hold_buffers"
+puts [format "Hold buffers: %d, %d on scan shift paths, %d on functional paths, %d at macro inputs" $hold_buffers \
+  [dict get $hold_classes scan] [dict get $hold_classes functional] [dict get $hold_classes macro]]
 report_design_area
 puts "Instances after the clock tree: [llength [$block getInsts]]"
 

@@ -1,41 +1,89 @@
 # Timing ECO on the routed database
 
-# Run up to three rounds of repair and route, each in a session of its own, since a
-# second detailed route in one session wrote wires that short the cells moved since
-# the first. Each round reads the database and parasitics of the one before.
-source flow/scripts/corners.tcl
-set last 13_detail_route
-for {set round 1} {$round <= 3} {incr round} {
-  set ::env(ECO_ROUND) $round
-  puts "Running ECO round $round"
-  exec openroad -no_init -no_splash -exit flow/scripts/eco_round.tcl > $build_dir/logs/14_eco_round$round.log 2>@1
-  set handle [open $build_dir/logs/14_eco_round$round.log]
-  set log [read $handle]
+# Each round repairs and routes in a session of its own, since a second detailed route
+# in one session wrote wires that short the cells moved since the first. Every routed
+# database is checked at all three corners on its own extracted parasitics. A round is
+# kept only if it improves on the database that it started from, and the rounds stop
+# at the first that passes, fails to improve, or changes nothing.
+source flow/settings.tcl
+set max_rounds 4
+
+# Run a flow script in a session of its own and return its log
+proc run_session {script log env_name env_value} {
+  global build_dir
+  set ::env($env_name) $env_value
+  if {[catch {exec openroad -no_init -no_splash -exit $script > $build_dir/logs/$log 2>@1} message]} {
+    error "$script stopped, see logs/$log: $message"
+  }
+  set handle [open $build_dir/logs/$log]
+  set text [read $handle]
   close $handle
+  return $text
+}
+
+# Check a routed database and return its worst setup, worst hold and violation count
+proc check_database {name} {
+  set log [run_session flow/scripts/eco_check.tcl 14_check_$name.log ECO_CHECK $name]
+  foreach line [regexp -all -inline -line {^Check of .* violations$} $log] {
+    puts $line
+  }
+  if {![regexp -line "^Check result $name setup (\\S+) hold (\\S+) electrical (\\d+)\$" $log -> setup hold electrical]} {
+    error "the check of $name ended without its result, see logs/14_check_$name.log"
+  }
+  return [list $setup $hold $electrical]
+}
+
+# Tell whether one result improves on another: no figure worse, one better. Slack
+# counts only where it fails.
+proc improves {after before} {
+  lassign $before setup_before hold_before count_before
+  lassign $after setup_after hold_after count_after
+  set setup_before [expr {min($setup_before, 0.0)}]
+  set hold_before [expr {min($hold_before, 0.0)}]
+  set setup_after [expr {min($setup_after, 0.0)}]
+  set hold_after [expr {min($hold_after, 0.0)}]
+  if {$setup_after < $setup_before - 0.05 || $hold_after < $hold_before - 0.05 || $count_after > $count_before} {
+    return 0
+  }
+  return [expr {$setup_after > $setup_before + 0.05 || $hold_after > $hold_before + 0.05 || $count_after < $count_before}]
+}
+
+proc passes {result} {
+  lassign $result setup hold count
+  return [expr {$setup >= 0 && $hold >= 0 && $count == 0}]
+}
+
+# Check the detailed route, then run rounds from the best database so far
+set best 13_detail_route
+set best_result [check_database $best]
+puts [format "Detailed route: setup %.1f ps, hold %.1f ps, %d violations" {*}$best_result]
+for {set round 1} {$round <= $max_rounds && ![passes $best_result]} {incr round} {
+  puts "Running ECO round $round from $best"
+  set ::env(ECO_INPUT) $best
+  set log [run_session flow/scripts/eco_round.tcl 14_eco_round$round.log ECO_ROUND $round]
   foreach line [split $log "\n"] {
-    if {[regexp {^(Worst setup|ECO round|Routing attempt|Routing violations)} $line]} {
+    if {[regexp {^(ECO round|Routing attempt|Routing violations)} $line]} {
       puts $line
     }
   }
-  if {![regexp -line "^ECO round $round: (nothing fails|the repair changes nothing|routed)\$" $log -> outcome]} {
+  if {![regexp -line "^ECO round $round: (the repair changes nothing|routed)\$" $log -> outcome]} {
     error "ECO round $round ended without its outcome, see logs/14_eco_round$round.log"
   }
   if {$outcome ne "routed"} {
     break
   }
-  set last 14_eco_round$round
+  set result [check_database 14_eco_round$round]
+  puts [format "ECO round %d: setup %.1f ps, hold %.1f ps, %d violations" $round {*}$result]
+  if {![improves $result $best_result]} {
+    puts "ECO round $round does not improve on $best and is dropped"
+    break
+  }
+  set best 14_eco_round$round
+  set best_result $result
 }
 
-# Keep the last routed database and report its timing
-file copy -force $build_dir/$last.odb $build_dir/14_eco.odb
-file copy -force $build_dir/$last.spef $build_dir/14_eco.spef
-read_db $build_dir/14_eco.odb
-set ::clock_tree_built 1
-source flow/scripts/read_sdc.tcl
-source flow/scripts/global_route_report.tcl
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/14_eco.spef
-}
-puts "Instances after the ECO: [llength [[ord::get_db_block] getInsts]]"
-report_clock_slack "ECO"
-write_clock_paths $build_dir/14_eco_timing.rpt
+# Keep the best checked database
+file copy -force $build_dir/$best.odb $build_dir/14_eco.odb
+file copy -force $build_dir/$best.spef $build_dir/14_eco.spef
+puts [format "ECO result from %s: setup %.1f ps, hold %.1f ps, %d violations, %s" $best {*}$best_result \
+  [expr {[passes $best_result] ? "every check passes" : "checks still fail"}]]

@@ -1,33 +1,25 @@
 # One round of the timing ECO
 
+set flow_corners {slow typical fast}
 source flow/scripts/corners.tcl
+source flow/scripts/clock_guard.tcl
 set round $::env(ECO_ROUND)
-set input [expr {$round == 1 ? "13_detail_route" : "14_eco_round[expr {$round - 1}]"}]
+set input $::env(ECO_INPUT)
 read_db $build_dir/$input.odb
 set ::clock_tree_built 1
 source flow/scripts/read_sdc.tcl
 source flow/scripts/global_route_report.tcl
 source flow/scripts/detail_route_count.tcl
-set_dont_use $dont_use_cells
+set_dont_use $repair_dont_use_cells
 set_routing_layers -signal [join $signal_layers -]
 set block [ord::get_db_block]
 
 # Read the parasitics that the last route extracted. Extraction here would drop the
 # router's patches from the wires that the ECO route keeps.
-foreach corner {slow fast} {
+foreach corner $flow_corners {
   read_spef -corner $corner $build_dir/$input.spef
 }
-report_clock_slack "Before ECO round $round"
-
-# Keep the routed database when every check passes
-set setup_slack [worst_slack -max]
-set hold_slack [worst_slack -min]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts [format "Worst setup %.1f ps, worst hold %.1f ps, %d slew or capacitance violations" $setup_slack $hold_slack $electrical]
-if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
-  puts "ECO round $round: nothing fails"
-  exit
-}
+set clock_tree [clock_snapshot]
 
 # Record each cell's master and place, and each net's pins
 remove_fillers
@@ -71,7 +63,7 @@ proc routed_as_before {net} {
 # repair_design judges a net on its global-route estimate, which can read under the limit
 # where the extracted wire of 40 um or more reads just over it. A buffer halfway along the
 # wire, driving only the load that fails, quarters that wire's delay to it. Only nets that
-# the repair left as routed are split.
+# the repair left as routed are split, and never a clock net, whose tree is balanced.
 set slew_buffer_cell BUFx4_ASAP7_75t_L
 utl::teeStringBegin
 report_check_types -max_slew -violators -verbose
@@ -84,7 +76,7 @@ foreach {line name} [regexp -all -inline -line {^Pin (\S+) [\^v] } $slew_report]
   }
   set net [get_nets -of_objects $load]
   set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
-  if {$driver eq "" || ![routed_as_before [sta::sta_to_db_net $net]]} {
+  if {$driver eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK" || ![routed_as_before [sta::sta_to_db_net $net]]} {
     continue
   }
   set load_xy [[sta::sta_to_db_pin $load] getAvgXY]
@@ -113,6 +105,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+check_clock_tree $clock_tree "ECO round $round"
 
 # Find the cells that are new, resized or moved
 set changed_cells [dict create]

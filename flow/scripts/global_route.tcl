@@ -5,8 +5,10 @@ read_db $build_dir/11_cts.odb
 set ::clock_tree_built 1
 source flow/scripts/read_sdc.tcl
 source flow/scripts/global_route_report.tcl
-set_dont_use $dont_use_cells
+source flow/scripts/clock_guard.tcl
+set_dont_use $repair_dont_use_cells
 set block [ord::get_db_block]
+set clock_tree [clock_snapshot]
 
 # Buffer scan_en and test_mode, which reach every scan flop. The repair skips the nets
 # that case analysis holds constant, so it is lifted for this step. It runs on placement
@@ -29,9 +31,10 @@ set_thread_count $route_threads
 global_route -congestion_report_file $build_dir/12_congestion.rpt -verbose
 set_thread_count $threads
 
-# Repair slew, capacitance and fanout on the routed wire lengths
+# Repair slew, capacitance and fanout on the routed wire lengths, with 10% of the
+# limits in hand for the scatter of the estimate about the extracted value
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/12_congestion_design.rpt
@@ -47,6 +50,9 @@ global_route -end_incremental -congestion_report_file $build_dir/12_congestion_t
 # Repair antennas by the technology rules. The kit's LEF has none, so no check follows,
 # which would take ten minutes to find nothing.
 repair_antennas
+
+# Stop if a repair changed the clock tree
+check_clock_tree $clock_tree "Global routing"
 
 # Report timing, placement and wire length
 estimate_parasitics -global_routing

@@ -3,7 +3,7 @@
 source flow/scripts/load.tcl
 read_db $build_dir/9_scan_stitch.odb
 source flow/scripts/read_sdc.tcl
-set_dont_use $dont_use_cells
+set_dont_use $repair_dont_use_cells
 set_routing_layers -signal [join $signal_layers -]
 set block [ord::get_db_block]
 
@@ -15,13 +15,15 @@ foreach port {scan_en test_mode} {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $port -load_pins $loads -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
-# Repair slew, capacitance and fanout
-repair_design
+# Repair slew, capacitance and fanout. The estimate of a net's capacitance scatters
+# about the extracted value and reads low on long nets, so the repair keeps 10% of
+# the limits in hand.
+repair_design -slew_margin 10 -cap_margin 10
 
-# Legalize and connect the new cells' supplies
+# Legalize and connect the new cells' supplies. Cells are not mirrored, because
+# optimize_mirroring flipped a different set of cells on each run from one database.
 global_connect
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 foreach net {VDD VSS} {
   check_power_grid -net $net

@@ -72,4 +72,13 @@ grep "strap on M9 under the bump" $LOGS/bad_bumps.log || {
   exit 1
 }
 
+# Expect the clock tree guard to stop on a clock net that a repair split
+echo "Running the clock tree guard on a split clock net"
+if ! $OPENROAD -no_init -no_splash -exit tests/cases/bad_clock_guard.tcl > $LOGS/bad_clock_guard.log 2>&1; then
+  grep "^FAIL\|Error" $LOGS/bad_clock_guard.log
+  echo "The clock tree guard missed a split clock net"
+  exit 1
+fi
+grep "^Caught" $LOGS/bad_clock_guard.log
+
 echo "Every bad case failed its check"

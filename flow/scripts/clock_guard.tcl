@@ -1,0 +1,79 @@
+# Clock tree guard
+
+# The tree is built and balanced in the clock stage alone. The later stages record it
+# before their repairs and stop if any repair or legalization changed it.
+
+# Find the clock gates and every cell that drives a clock net
+proc clock_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set clocked [string match ICG* [[$inst getMaster] getName]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clocked 1
+      }
+    }
+    if {$clocked} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+# Record each clock net's pins and each clock cell's master, place and orientation
+proc clock_snapshot {} {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  set cells [dict create]
+  foreach inst [clock_cells] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return [list $nets $cells]
+}
+
+# Count the clock nets and clock cells that differ from a snapshot, new ones included,
+# print them, and stop the stage if there are any
+proc check_clock_tree {before step} {
+  lassign $before nets_before cells_before
+  lassign [clock_snapshot] nets_after cells_after
+  set nets_changed {}
+  foreach name [lsort -unique [concat [dict keys $nets_before] [dict keys $nets_after]]] {
+    if {![dict exists $nets_before $name] || ![dict exists $nets_after $name] ||
+        [dict get $nets_before $name] ne [dict get $nets_after $name]} {
+      lappend nets_changed $name
+    }
+  }
+  set cells_changed {}
+  foreach name [lsort -unique [concat [dict keys $cells_before] [dict keys $cells_after]]] {
+    if {![dict exists $cells_before $name] || ![dict exists $cells_after $name] ||
+        [dict get $cells_before $name] ne [dict get $cells_after $name]} {
+      lappend cells_changed $name
+    }
+  }
+  puts [format "%s changed %d of %d clock nets and %d of %d clock cells" $step \
+    [llength $nets_changed] [dict size $nets_before] [llength $cells_changed] [dict size $cells_before]]
+  foreach name [lrange $nets_changed 0 19] {
+    puts "  clock net changed: $name"
+  }
+  foreach name [lrange $cells_changed 0 19] {
+    puts "  clock cell changed: $name"
+  }
+  if {[dict size $nets_before] == 0 || [dict size $cells_before] == 0} {
+    error "$step: the snapshot holds no clock nets or no clock cells"
+  }
+  if {[llength $nets_changed] + [llength $cells_changed] > 0} {
+    error "$step changed the clock tree"
+  }
+}

@@ -1,0 +1,44 @@
+# Check of a routed database
+
+set flow_corners {slow typical fast}
+source flow/scripts/corners.tcl
+set name $::env(ECO_CHECK)
+read_db $build_dir/$name.odb
+set ::clock_tree_built 1
+source flow/scripts/read_sdc.tcl
+source flow/scripts/global_route_report.tcl
+
+# Read the parasitics that its route extracted
+foreach corner $flow_corners {
+  read_spef -corner $corner $build_dir/$name.spef
+}
+
+# Count the violators of one limit at one corner from the check report
+proc limit_violators {check corner} {
+  utl::teeStringBegin
+  report_check_types $check -violators -scenes $corner -no_line_splits
+  set report [utl::teeStringEnd]
+  return [regexp -all -line {\(VIOLATED\)\s*$} $report]
+}
+
+# Report setup, hold, slew and capacitance at every corner. Setup and hold take the
+# worst over all clocks; the slew count includes the 60 ps limit on clock pins.
+set setup_worst ""
+set hold_worst ""
+set electrical 0
+foreach corner $flow_corners {
+  set setup [get_property [lindex [find_timing_paths -path_delay max -scenes $corner -sort_by_slack -group_path_count 1] 0] slack]
+  set hold [get_property [lindex [find_timing_paths -path_delay min -scenes $corner -sort_by_slack -group_path_count 1] 0] slack]
+  set slew [limit_violators -max_slew $corner]
+  set capacitance [limit_violators -max_capacitance $corner]
+  puts [format "Check of %s at %s: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" $name $corner $setup $hold $slew $capacitance]
+  if {$setup_worst eq "" || $setup < $setup_worst} {
+    set setup_worst $setup
+  }
+  if {$hold_worst eq "" || $hold < $hold_worst} {
+    set hold_worst $hold
+  }
+  incr electrical [expr {$slew + $capacitance}]
+}
+puts [format "Check result %s setup %.1f hold %.1f electrical %d" $name $setup_worst $hold_worst $electrical]
+report_clock_slack "Check of $name"
