@@ -28,12 +28,13 @@ set macro_libs [list \
   $lib_dir/fakeregfile_64x64.lib \
   $lib_dir/fakeregfile_32x46.lib]
 
-# Cells barred from mapping
+# Cells barred from mapping and from repair from the clock tree on
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L}
 
-# Cells barred from repair. The scan flops that the flow swaps in may be sized, since
-# some drive 40 um of wire.
-set repair_dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_L}
+# Cells barred from repair at placement. The scan flops that the flow swaps in may be
+# sized there, since some drive 40 um of wire. Once the tree is built they keep their
+# size, because a resized flop is moved and its clock net rerouted.
+set placement_dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_L}
 
 # Synthesis
 set abc_delay_ps 1000

@@ -5,7 +5,7 @@ read_db $build_dir/10_place.odb
 source flow/scripts/read_sdc.tcl
 source flow/scripts/cts_trunk.tcl
 source flow/scripts/cts_balance.tcl
-set_dont_use $repair_dont_use_cells
+set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set stage_start [clock seconds]
 

@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 source flow/scripts/read_sdc.tcl
 source flow/scripts/global_route_report.tcl
 source flow/scripts/detail_route_count.tcl
-set_dont_use $repair_dont_use_cells
+set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -]
 set block [ord::get_db_block]
 
@@ -136,7 +136,11 @@ foreach net [$block getNets] {
     lappend rerouted_nets $net
   }
 }
-puts "ECO round $round changed [dict size $changed_cells] cells and reroutes [llength $rerouted_nets] nets"
+set rerouted_clocks [llength [lmap net $rerouted_nets {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]]
+puts "ECO round $round changed [dict size $changed_cells] cells and reroutes [llength $rerouted_nets] nets, $rerouted_clocks of them clock nets"
+if {$rerouted_clocks > 0} {
+  error "ECO round $round reroutes clock nets"
+}
 if {[dict size $changed_cells] == 0 && [llength $rerouted_nets] == 0} {
   puts "ECO round $round: the repair changes nothing"
   exit

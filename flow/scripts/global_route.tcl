@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 source flow/scripts/read_sdc.tcl
 source flow/scripts/global_route_report.tcl
 source flow/scripts/clock_guard.tcl
-set_dont_use $repair_dont_use_cells
+set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set clock_tree [clock_snapshot]
 

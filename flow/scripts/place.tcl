@@ -3,7 +3,7 @@
 source flow/scripts/load.tcl
 read_db $build_dir/9_scan_stitch.odb
 source flow/scripts/read_sdc.tcl
-set_dont_use $repair_dont_use_cells
+set_dont_use $placement_dont_use_cells
 set_routing_layers -signal [join $signal_layers -]
 set block [ord::get_db_block]
 
