@@ -271,6 +271,9 @@ foreach macro $macros {
   }
   set captures [capture_sides $macro]
   set total [expr {[dict get $captures west] + [dict get $captures east]}]
+  if {$total > 0} {
+    puts [format "  %s faces %s: %d of %d read capture registers, %.1f%%" [$macro getName] $side [dict get $captures $side] $total [expr {100.0 * [dict get $captures $side] / $total}]]
+  }
   if {$total == 0 || [dict get $captures $side] < 0.9 * $total} {
     fail "[$macro getName] faces $side, but [dict get $captures $side] of its $total read capture registers lie there"
   }
