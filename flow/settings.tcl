@@ -31,9 +31,11 @@ set macro_libs [list \
 # Cells barred from mapping and from repair from the clock tree on
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L}
 
-# Cells barred from repair at placement. The scan flops that the flow swaps in may be
-# sized there, since some drive 40 um of wire. Once the tree is built they keep their
-# size, because a resized flop is moved and its clock net rerouted.
+# Cells barred from the repair after placement. The scan flops that the flow swaps in
+# may be sized there, since some drive 40 um of wire. Once the tree is built they keep
+# their size, because a resized flop is moved and its clock net rerouted. Timing-driven
+# global placement keeps them barred, since its repair with the scan flops free had
+# not finished one pass after 16 minutes.
 set placement_dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_L}
 
 # Synthesis

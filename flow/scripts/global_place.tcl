@@ -3,7 +3,7 @@
 source flow/scripts/load.tcl
 read_db $build_dir/7_scan_swap.odb
 source flow/scripts/read_sdc.tcl
-set_dont_use $placement_dont_use_cells
+set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -]
 
 # Place for timing at the slow corner, with the derates of the constraints
