@@ -3,8 +3,8 @@
 # Each round repairs and routes in a session of its own, since a second detailed route
 # in one session wrote wires that short the cells moved since the first. Every routed
 # database is checked at all three corners on its own extracted parasitics. A round is
-# kept only if it improves on the database that it started from, and the rounds stop
-# at the first that passes, fails to improve, or changes nothing.
+# kept only if it leaves fewer violations than the database that it started from, and
+# the rounds stop at the first that passes, fails to improve, or changes nothing.
 source flow/settings.tcl
 set max_rounds 4
 
@@ -27,25 +27,22 @@ proc check_database {name} {
   foreach line [regexp -all -inline -line {^Check of .* violations$} $log] {
     puts $line
   }
-  if {![regexp -line "^Check result $name setup (\\S+) hold (\\S+) electrical (\\d+)\$" $log -> setup hold electrical]} {
+  if {![regexp -line "^Check result $name setup (\\S+) hold (\\S+) violations (\\d+)\$" $log -> setup hold violations]} {
     error "the check of $name ended without its result, see logs/14_check_$name.log"
   }
-  return [list $setup $hold $electrical]
+  return [list $setup $hold $violations]
 }
 
-# Tell whether one result improves on another: no figure worse, one better. Slack
-# counts only where it fails.
+# Tell whether one result improves on another. The count of violations, failing
+# setup and hold endpoints and slew and capacitance pins at every corner, decides;
+# at an equal count the sum of the failing worst slacks does.
 proc improves {after before} {
   lassign $before setup_before hold_before count_before
   lassign $after setup_after hold_after count_after
-  set setup_before [expr {min($setup_before, 0.0)}]
-  set hold_before [expr {min($hold_before, 0.0)}]
-  set setup_after [expr {min($setup_after, 0.0)}]
-  set hold_after [expr {min($hold_after, 0.0)}]
-  if {$setup_after < $setup_before - 0.05 || $hold_after < $hold_before - 0.05 || $count_after > $count_before} {
-    return 0
+  if {$count_after != $count_before} {
+    return [expr {$count_after < $count_before}]
   }
-  return [expr {$setup_after > $setup_before + 0.05 || $hold_after > $hold_before + 0.05 || $count_after < $count_before}]
+  return [expr {min($setup_after, 0.0) + min($hold_after, 0.0) > min($setup_before, 0.0) + min($hold_before, 0.0) + 0.05}]
 }
 
 proc passes {result} {

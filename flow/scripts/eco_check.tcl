@@ -21,24 +21,32 @@ proc limit_violators {check corner} {
   return [regexp -all -line {\(VIOLATED\)\s*$} $report]
 }
 
+# Count the failing endpoints of one check at one corner
+proc failing_endpoints {delay corner} {
+  return [llength [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+}
+
 # Report setup, hold, slew and capacitance at every corner. Setup and hold take the
 # worst over all clocks; the slew count includes the 60 ps limit on clock pins.
 set setup_worst ""
 set hold_worst ""
-set electrical 0
+set violations 0
 foreach corner $flow_corners {
   set setup [get_property [lindex [find_timing_paths -path_delay max -scenes $corner -sort_by_slack -group_path_count 1] 0] slack]
   set hold [get_property [lindex [find_timing_paths -path_delay min -scenes $corner -sort_by_slack -group_path_count 1] 0] slack]
+  set setup_failing [failing_endpoints max $corner]
+  set hold_failing [failing_endpoints min $corner]
   set slew [limit_violators -max_slew $corner]
   set capacitance [limit_violators -max_capacitance $corner]
-  puts [format "Check of %s at %s: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" $name $corner $setup $hold $slew $capacitance]
+  puts [format "Check of %s at %s: setup %.1f ps on %d endpoints, hold %.1f ps on %d endpoints, %d slew and %d capacitance violations" \
+    $name $corner $setup $setup_failing $hold $hold_failing $slew $capacitance]
   if {$setup_worst eq "" || $setup < $setup_worst} {
     set setup_worst $setup
   }
   if {$hold_worst eq "" || $hold < $hold_worst} {
     set hold_worst $hold
   }
-  incr electrical [expr {$slew + $capacitance}]
+  incr violations [expr {$setup_failing + $hold_failing + $slew + $capacitance}]
 }
-puts [format "Check result %s setup %.1f hold %.1f electrical %d" $name $setup_worst $hold_worst $electrical]
+puts [format "Check result %s setup %.1f hold %.1f violations %d" $name $setup_worst $hold_worst $violations]
 report_clock_slack "Check of $name"
