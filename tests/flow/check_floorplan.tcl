@@ -2,10 +2,14 @@
 
 source flow/scripts/load.tcl
 set placed_odb $build_dir/10_place.odb
+
 set swapped_odb $build_dir/7_scan_swap.odb
 if {[info exists ::env(CHECK_PLACED_ODB)]} {
   set placed_odb $::env(CHECK_PLACED_ODB)
 }
+
+# Take every size of the scan flop, since placement may size them
+set scan_flops [regsub {x[0-9]+_} $scan_flop {x*_}]
 set failures 0
 
 # Read the listed misses: a failure that starts with a listed text is reported
@@ -224,7 +228,7 @@ proc cells_facing {macro side} {
 # Count a macro's read capture registers, reached from its outputs through at most
 # one gate, on each side of it
 proc capture_sides {macro} {
-  global scan_flop
+  global scan_flops
   lassign [box_microns [$macro getBBox]] mx0 my0 mx1 my1
   set sides {west 0 east 0}
   foreach iterm [$macro getITerms] {
@@ -236,14 +240,14 @@ proc capture_sides {macro} {
       if {![$load isInputSignal]} {
         continue
       }
-      if {[[[$load getInst] getMaster] getName] eq $scan_flop} {
+      if {[string match $scan_flops [[[$load getInst] getMaster] getName]]} {
         lappend flops [$load getInst]
         continue
       }
       foreach output [[$load getInst] getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           foreach next [[$output getNet] getITerms] {
-            if {[[[$next getInst] getMaster] getName] eq $scan_flop && [[$next getMTerm] getName] eq "D"} {
+            if {[string match $scan_flops [[[$next getInst] getMaster] getName]] && [[$next getMTerm] getName] eq "D"} {
               lappend flops [$next getInst]
             }
           }
@@ -341,7 +345,7 @@ proc loads_through_buffers {net} {
 
 # Find the flops that a flop's QN reaches through at most four gates
 proc flops_reached {first} {
-  global scan_flop
+  global scan_flops
   set found {}
   set nets [list [[$first findITerm QN] getNet]]
   for {set depth 0} {$depth < 5 && [llength $nets]} {incr depth} {
@@ -352,7 +356,7 @@ proc flops_reached {first} {
           continue
         }
         set load [$iterm getInst]
-        if {[[$load getMaster] getName] eq $scan_flop} {
+        if {[string match $scan_flops [[$load getMaster] getName]]} {
           if {[[$iterm getMTerm] getName] eq "D"} {
             lappend found [$load getName]
           }
@@ -448,7 +452,7 @@ set enable_loads [lsort $enable_loads]
 set unchained 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master eq $scan_flop} {
+  if {[string match $scan_flops $master]} {
     if {![dict exists $chained [$inst getName]]} {
       incr unchained
     }

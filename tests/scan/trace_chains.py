@@ -55,7 +55,7 @@ class Tracer:
                 found.append(("port", net, inversions))
             for name, pin in self.netlist.loads.get(net, []):
                 cell = self.netlist.cell(name)
-                if cell == self.scan_flop and pin == "SI":
+                if self.scan_flop.fullmatch(cell) and pin == "SI":
                     found.append(("flop", name, inversions))
                 elif self.is_pass(name):
                     output = [other for other in self.netlist.instances[name][1] if other != pin][0]
@@ -106,7 +106,8 @@ def main():
     expected = []
     for clock, count in zip(chains_per_clock[0::2], chains_per_clock[1::2]):
         expected += [clock] * int(count)
-    scan_flop = tcl_value(args.settings, "scan_flop")[0]
+    # Take every size of the scan flop, since placement may size them
+    scan_flop = re.compile(re.sub(r"x\d+_", r"x\\d+_", re.escape(tcl_value(args.settings, "scan_flop")[0])))
     periods = shift_periods(args.sdc)
     print("trace: %d chains in the settings: %s" % (len(expected), " ".join(chains_per_clock)))
 
@@ -115,7 +116,7 @@ def main():
     netlist = Netlist(args.netlist, read_models(args.models))
     if netlist.missing:
         sys.exit("trace: no model for %s" % " ".join(sorted(netlist.missing)))
-    flops = [name for name, (cell, _) in netlist.instances.items() if cell == scan_flop]
+    flops = [name for name, (cell, _) in netlist.instances.items() if scan_flop.fullmatch(cell)]
     print("trace: %d instances, %d scan flops" % (len(netlist.instances), len(flops)))
     tracer = Tracer(netlist, scan_flop)
 
