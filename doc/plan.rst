@@ -411,8 +411,10 @@ and IR is analysed with the bump sources at those tile positions.
 Scan
 ----
 
-There are 16 mux-D chains of ``SDFHx1`` flops, which have only a QN output, so
-the chains invert. Each chain stays inside one clock domain, so no lockup
+There are 16 mux-D chains of ``SDFH`` flops, which have only a QN output, so
+the chains invert. The flow swaps in ``SDFHx1``, and the repair at placement
+may size a flop that drives a long wire up to ``SDFHx4``; from the clock tree
+on every flop keeps its size. Each chain stays inside one clock domain, so no lockup
 latches are needed. The chains are balanced within each domain, 13 on
 ``clk_core``, 2 on ``clk_rx`` and 1 on ``clk_sb``, a split set from the flop
 counts at first synthesis that the stitching stage checks. The flow swaps
@@ -420,6 +422,24 @@ flops to scan flops after the floorplan and stitches the chains by placement
 after global placement. Reset synchronizers stay out of the chains. The stages
 of a synchronizer stay in order and never end a chain. In ``test_mode`` the
 synchronized resets follow the reset pins.
+
+Flow
+----
+
+The flow runs each stage in an OpenROAD session of its own, at fixed thread
+counts (4, and 8 for routing), and writes a database after each. Every stage
+gives the same database on every run from the same input, so a rebuild from
+the same commit gives the layout that was signed off. Cells are not mirrored
+after legalization, because ``optimize_mirroring`` flipped a different set of
+cells on each run. The wire capacitance of M2 to M7 in the estimates before
+routing is fitted to the parasitics extracted from a detailed route.
+
+The clock tree is built and balanced in the clock stage alone. Global routing
+and each ECO round record the clock nets and clock cells and stop if a repair
+changed one. The ECO repairs in rounds, each routed and extracted in a
+session of its own and checked at SS, TT and FF. A round is kept only if it
+leaves fewer failing endpoints and slew and capacitance pins than the database
+that it started from, and the stage keeps the best checked database.
 
 Constraints
 -----------

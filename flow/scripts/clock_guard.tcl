@@ -44,14 +44,32 @@ proc clock_snapshot {} {
 }
 
 # Count the clock nets and clock cells that differ from a snapshot, new ones included,
-# print them, and stop the stage if there are any
+# print them, and stop the stage if there are any. A recorded net is found again by
+# its name, since the repairs reset the signal type of the clock port nets.
 proc check_clock_tree {before step} {
   lassign $before nets_before cells_before
   lassign [clock_snapshot] nets_after cells_after
+  set block [ord::get_db_block]
   set nets_changed {}
-  foreach name [lsort -unique [concat [dict keys $nets_before] [dict keys $nets_after]]] {
-    if {![dict exists $nets_before $name] || ![dict exists $nets_after $name] ||
-        [dict get $nets_before $name] ne [dict get $nets_after $name]} {
+  dict for {name pins} $nets_before {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      lappend nets_changed $name
+      continue
+    }
+    set pins_after {}
+    foreach iterm [$net getITerms] {
+      lappend pins_after [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins_after [$bterm getName]
+    }
+    if {[lsort $pins_after] ne $pins} {
+      lappend nets_changed $name
+    }
+  }
+  foreach name [dict keys $nets_after] {
+    if {![dict exists $nets_before $name]} {
       lappend nets_changed $name
     }
   }
