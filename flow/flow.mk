@@ -15,7 +15,7 @@ export RTL_FILES
 
 FLOW_SETTINGS := flow/settings.tcl flow/scripts/load.tcl
 FLOW_TIMING := flow/sdc/lphy_func.sdc flow/scripts/read_sdc.tcl flow/calibration/layer_rc.tcl flow/scripts/check_constraints.tcl
-FLOW_CORNERS := $(FLOW_SETTINGS) flow/route_settings.tcl flow/scripts/corners.tcl flow/scripts/clock_guard.tcl
+FLOW_CORNERS := $(FLOW_SETTINGS) flow/route_settings.tcl flow/scripts/corners.tcl
 
 .PHONY: synth floorplan global_place place cts global_route route final views flow-check-bad FORCE
 
@@ -41,9 +41,9 @@ $(FLOW_BUILD)/8_global_place.stamp: $(FLOW_BUILD)/7_scan_swap.odb $(FLOW_SETTING
 $(FLOW_BUILD)/9_scan_stitch.stamp: $(FLOW_BUILD)/8_global_place.odb $(FLOW_SETTINGS) $(FLOW_TIMING) flow/scripts/scan_stitch.tcl
 $(FLOW_BUILD)/10_place.stamp: $(FLOW_BUILD)/9_scan_stitch.odb $(FLOW_SETTINGS) $(FLOW_TIMING) flow/scripts/place.tcl
 $(FLOW_BUILD)/11_cts.stamp: $(FLOW_BUILD)/10_place.odb $(FLOW_CORNERS) $(FLOW_TIMING) $(wildcard flow/scripts/cts*.tcl)
-$(FLOW_BUILD)/12_global_route.stamp: $(FLOW_BUILD)/11_cts.odb $(FLOW_CORNERS) $(FLOW_TIMING) $(wildcard flow/scripts/global_route*.tcl)
+$(FLOW_BUILD)/12_global_route.stamp: $(FLOW_BUILD)/11_cts.odb $(FLOW_CORNERS) $(FLOW_TIMING) $(wildcard flow/scripts/global_route*.tcl) flow/scripts/clock_guard.tcl
 $(FLOW_BUILD)/13_detail_route.stamp: $(FLOW_BUILD)/12_global_route.odb $(FLOW_CORNERS) $(FLOW_TIMING) $(wildcard flow/scripts/detail_route*.tcl)
-$(FLOW_BUILD)/14_eco.stamp: $(FLOW_BUILD)/13_detail_route.odb $(FLOW_CORNERS) $(FLOW_TIMING) $(wildcard flow/scripts/eco*.tcl)
+$(FLOW_BUILD)/14_eco.stamp: $(FLOW_BUILD)/13_detail_route.odb $(FLOW_CORNERS) $(FLOW_TIMING) $(wildcard flow/scripts/eco*.tcl) flow/scripts/clock_guard.tcl
 $(FLOW_BUILD)/15_finish.stamp: $(FLOW_BUILD)/14_eco.odb $(FLOW_CORNERS) $(FLOW_TIMING) $(wildcard flow/scripts/finish*.tcl)
 
 # Hash the inputs; the stamp is rewritten, and the stage redone, only when the hash changes

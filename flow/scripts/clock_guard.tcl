@@ -20,13 +20,25 @@ proc clock_cells {} {
   return $cells
 }
 
-# Record each clock net's pins and each clock cell's master, place and orientation
+# Record the pins of each clock net, and of each net into a clock cell's clock input,
+# and each clock cell's master, place and orientation. The clock ports' nets come in by
+# the second rule, since the flow marks them as clock nets only at global routing.
 proc clock_snapshot {} {
-  set nets [dict create]
+  set clock_nets {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend clock_nets $net
     }
+  }
+  foreach inst [clock_cells] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK} && [$iterm getNet] ne "NULL"} {
+        lappend clock_nets [$iterm getNet]
+      }
+    }
+  }
+  set nets [dict create]
+  foreach net [lsort -unique $clock_nets] {
     set pins {}
     foreach iterm [$net getITerms] {
       lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
