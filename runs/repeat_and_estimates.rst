@@ -169,11 +169,12 @@ The routing markers
 
 Signoff's routing check passes on the detailed route of base-f25525a (``signoff
 run --only routing`` on ``13_detail_route.odb``, 6 of 6 items), so the
-spacing markers beside the trunk nets of releases 1.0 and the rebuild come
+spacing markers beside the trunk nets of release 1.0 and the rebuild come
 from the ECO's routes, not from the detailed router's first route. The check
 notes that nets with a non-default rule are held to the LEF's spacing, 72 nm
-beside a wire wider than 33 nm on M6 and M7, and the ECO's incremental routes
-left 64 nm. The cause inside the router is not found.
+beside a wire wider than 33 nm on M6 and M7. The ECO's incremental routes
+leave 64 nm between a rerouted net and a trunk wire, two tracks from its
+centre, which the detailed router's own check accepts.
 
 ECO rounds
 ----------
@@ -187,20 +188,65 @@ net rerouted, and the round's own check read:
 
    Check of 13_detail_route at fast: setup 263.0 ps, hold -7.9 ps, 42 slew and 0 capacitance violations
    Check of 14_eco_round1 at fast: setup 263.2 ps, hold -18.0 ps, 147 slew and 0 capacitance violations
-   ECO round 1 does not improve on 13_detail_route and is dropped
 
 From the clock tree on, the repairs therefore keep the flops' size, and a
-round that would reroute a clock net stops.
+round that would reroute a clock net stops. Run again so, round 1 took setup
+from -61.9 to -41.7 ps and the slew pins from 871 to 325 at the three corners,
+but hold at FF from -7.9 to -9.5 ps, and a first rule that no figure may
+worsen dropped it. A round is now kept when it leaves fewer failing endpoints
+and pins. The rounds then read:
 
-Clock tree, first attempt
--------------------------
+.. list-table:: ECO rounds of run eco-test, worst of SS, TT and FF
+   :header-rows: 1
+
+   * - Database
+     - Setup (ps)
+     - Hold (ps)
+     - Slew pins, SS / TT / FF
+     - Clock nets changed
+   * - detailed route
+     - -61.9
+     - -7.9
+     - 746 / 83 / 42
+     - 
+   * - round 1
+     - -41.7
+     - -9.5
+     - 170 / 84 / 71
+     - 0 of 1,584
+   * - round 2
+     - +7.7
+     - -2.0
+     - 55 / 30 / 27
+     - 0
+   * - round 3
+     - +7.7
+     - +4.9
+     - 47 / 25 / 25
+     - 0
+
+Round 4 was stopped unfinished to free the machine for the release run.
+Signoff's routing check on round 3 (run eco3-routing) finds 27 spacing
+markers, 22 on M6 and 5 on M7, each between a trunk net of ``clk_core`` or
+``clk_rx`` and a net that the ECO rerouted, against none on the detailed
+route that the rounds started from.
+
+Clock tree attempts
+-------------------
 
 The registers of ``clk_core`` reach their clock pin through 7 to 10 stages
 from the port at the clock stage of base-f25525a: 490, 5,064, 3,039 and 196
-registers, and 418, 6,120, 2,231 and 24 in the new flow. The tree of
-receive-queue ring head 1 has a ``BUFx24`` root that drives 16 ``BUFx12f``
-spread over 68.1 by 22.9 um. Run cts-leaf gave the leaf trees a cluster
-diameter of 12 um, a cluster size of 10 and ``-balance_levels``; the
-``clk_core`` figures came out unchanged (313.6 to 357.1 ps, 84.4 ps), because
-the leaf trees below the gates are built one gate at a time, so the
-settings were dropped.
+registers, and 418, 6,120, 2,231 and 24 in the new flow before the
+capacitance fit. The tree of receive-queue ring head 1 has a ``BUFx24`` root
+that drives 16 ``BUFx12f`` spread over 68.1 by 22.9 um. The latest registers
+(357.1 ps) are on the tree of ring head 0 and the earliest (313.6 ps) on a
+compare unit of lane group 0, with 5,868 of the 8,058 registers between 320
+and 340 ps.
+
+Run cts-leaf gave the leaf trees a cluster diameter of 12 um, a cluster size
+of 10 and ``-balance_levels``, for the wide leaf nets and the depth spread.
+The ``clk_core`` figures came out unchanged (313.6 to 357.1 ps, 84.4 ps),
+because the leaf trees are built one gate at a time below the taps. Run
+cts-distance gave the tree builder a buffer distance of 20 um, for the long
+root nets such as ring head 1's; it stopped in the upsizing step with
+``[ERROR EST-0104] inconsistent parasitics state``. Neither change was kept.

@@ -214,6 +214,30 @@ before clock tree synthesis and routing.
      - not run
      - not run
      - 11,345, 60%
+   * - base-f25525a
+     - 268cee3 (f25525a, the flow of release 1.0), ``make route`` in a fresh clone on a new machine
+     - detailed route
+     - 17
+     - 43,537 (9,259)
+     - 54,217 placed
+     - -61.9 / +95.3 / +2692 at SS, extracted
+     - -703.0
+     - -5.2 ps at FF
+     - none at global route
+     - 0 by the router and in signoff's routing check
+     - 10,463 placed, 55%
+   * - eco-test
+     - the ECO stage of the new flow on the detailed route of base-f25525a
+     - three ECO rounds
+     - 17
+     - 43,537 (9,259)
+     - 
+     - +7.7 at SS, extracted, worst of SS, TT and FF
+     - 0
+     - +4.9 ps at FF
+     - 
+     - 0 by the router; 27 in signoff's routing check
+     - 
 
 In run place-2100ba1 the floorplan check failed on the three receive-queue
 macros, whose new ring heads (DR-13) were placed on both sides of them. Run
@@ -432,6 +456,13 @@ the release run of 1.0, and run release-5049058 is ``signoff run
 signoff/lphy.toml --release`` on its build, which fails routing, slack,
 clocks, electrical and record.
 
+Run base-f25525a is the flow of f25525a, release 1.0's, in a fresh clone on a
+new machine through detailed routing. Its stages were run again on their own
+inputs to find where the flow stops repeating, and run eco-test applies the
+new ECO stage to its detailed route. Runs cts-leaf and cts-distance are clock
+stages with other tree settings on the placement of the new flow before the
+capacitance fit.
+
 Records
 -------
 
@@ -462,6 +493,8 @@ Records
      - ci-cb14f88, ci-4f99bc5 and ci-4f99bc5-2
    * - Release 1.0
      - signoff-5049058 and release-5049058
+   * - Repeatable flow and wire estimates
+     - base-f25525a, the repeated stages, eco-test, eco3-routing, cts-leaf and cts-distance
 
 ``lphy_place.png`` is the placed layout of run place-rxmirror, written by
 ``flow/scripts/place.tcl`` and reduced to 640 pixels by ``make picture``.
