@@ -7,20 +7,20 @@ die-to-die edge. Each copy has its die-to-die adapter abutting on the north
 edge and its electrical PHY on the south edge, and takes ``clk_core`` from the
 die's clock spine at its north-east corner. The ports are specified in the
 Hornero-LPHY interface specification, and the design behind them in the
-Hornero-LPHY plan. Layout figures below come from run signoff-5049058,
-``make signoff SIGNOFF_ARGS=--record`` on release 1.0 (commit 5049058), whose
+Hornero-LPHY plan. Layout figures below come from run signoff-e49c99d,
+``make signoff SIGNOFF_ARGS=--record`` on release 1.1 (commit e49c99d), whose
 outline is the one that the RTL change of commit 09259fc gave. A figure that
-this run did not produce is kept from run signoff-55dd04c and says so. Figures
+this run did not produce is kept from an earlier run and names it. Figures
 that involve a register-file macro rest on its typical-only views and are
-estimates. The block is not signed off in release 1.0 (see *Sign-off status*).
+estimates. The block is not signed off in release 1.1 (see *Sign-off status*).
 
 Outline and pins
 ----------------
 
-In run signoff-5049058 the die area is 196.128 x 99.360 um, and the core is
-inset by 1.08 um on every side (193.968 x 97.200 um). Every signal pin is a
-0.024 x 0.240 um rectangle on the die edge, on the 0.048 um track grid of its
-layer.
+In run signoff-e49c99d (release 1.1) the die area is 196.128 x 99.360 um, and
+the core is inset by 1.08 um on every side (193.968 x 97.200 um). Every signal
+pin is a 0.024 x 0.240 um rectangle on the die edge, on the 0.048 um track
+grid of its layer.
 
 .. list-table::
    :header-rows: 1
@@ -121,27 +121,27 @@ registers, because the port budgets below count from their mean arrival:
    :header-rows: 1
 
    * - Corner
-     - Mean ``clk_core`` arrival at the 2,152 port registers (ps)
+     - Mean ``clk_core`` arrival at the 2,150 port registers (ps)
      - Largest spread from that mean (ps)
    * - SS
-     - 302.5
-     - 44.1
+     - 311.4
+     - 23.5
    * - TT
-     - 231.7
-     - 29.1
+     - 237.0
+     - 21.7
    * - FF
-     - 191.7
-     - 22.4
+     - 195.4
+     - 20.8
 
-These are figures of the sign-off clocks check of run signoff-5049058, with
-the derates in, and they are the same in ``shift``, where 2,151 ``clk_core``
-port registers count. Over all 8,058 ``clk_core`` registers the clock check
-of the same run (``make check-clock``) found late arrivals from 311.2 to
-424.4 ps at SS and a skew of 156.0 ps, so the tree misses both the 350 ps
-insertion delay and the 80 ps skew of the plan. For ``clk_rx`` the mean
-arrival at its 573 port registers is 188.5 ps at SS and 118.5 ps at FF, and
-at the 6 port registers of ``clk_sb`` 201.2 and 115.8 ps. The Liberty models
-include these latencies in their arcs.
+These are figures of the sign-off clocks check of run signoff-e49c99d (release
+1.1), with the derates in, and they are the same in ``shift``, where 2,149
+``clk_core`` port registers count. Over all 8,058 ``clk_core`` registers the
+clock check of the same run (``make check-clock``) found late arrivals from
+318.5 to 379.8 ps at SS and a skew of 111.3 ps, so the tree still misses the
+350 ps insertion delay of the plan by 29.8 ps and its 80 ps skew by 31.3 ps.
+For ``clk_rx`` the mean arrival at its 573 port registers is 188.0 ps at SS
+and 118.3 ps at FF, and at the 6 port registers of ``clk_sb`` 204.1 and 114.5
+ps. The Liberty models include these latencies in their arcs.
 
 Reset sequence
 ~~~~~~~~~~~~~~
@@ -234,7 +234,7 @@ Keep-outs
 - The abstract obstructs M1 to M9 over the whole outline except a strip
   1.08 um wide along the east edge (x 195.048 to 196.128 um). Route nothing
   of the chip over the block, and connect only at the pins.
-- The east strip is the core margin. In the GDS of run signoff-5049058 it
+- The east strip is the core margin. In the GDS of run signoff-e49c99d it
   holds no shape of the block on any layer except the cell boundary.
 - The supply bumps over the block land on its M9 straps. Place no other bump
   over the block.
@@ -251,7 +251,7 @@ them. The top mesh is an M8 mesh 2.0 um wide at a 5.4 um pitch, joined to
 only, so M8 and M9 carry no signal.
 
 The bump tile repeats with the block. Over one copy the chiplet's micro-bumps
-form 6 x 3 tiles of 32.688 x 33.120 um in run signoff-5049058, the die width
+form 6 x 3 tiles of 32.688 x 33.120 um in run signoff-e49c99d, the die width
 divided by 6 and the height divided by 3, with one ``VSS`` and one ``VDD``
 bump in each tile:
 
@@ -280,12 +280,13 @@ where the last ``VDD`` bump of one copy and the first ``VSS`` bump of the
 next stand 16.344 + 1.728 = 18.072 um apart instead of 16.344 um.
 
 With the sources at these bumps, the static IR drop inside the block is
-1.71% on ``VDD`` and 1.83% on ``VSS`` (12.0 and 12.8 mV at the typical
-0.7 V) against the block's share of 2.5% on each rail, in run signoff-5049058
-(estimate). The power of that run is 156.8 mW per copy on the workload at TT,
-111.8 mW of it in the macros (estimate). Drop in the bumps, the package and
-the chip's own grid is not in these figures, so you must budget it at chip
-level.
+1.71% on ``VDD`` and 1.82% on ``VSS`` (12.0 and 12.7 mV at the typical
+0.7 V) against the block's share of 2.5% on each rail, in run signoff-e49c99d
+(estimate). The power of that run is 157.0 mW per copy on the workload at TT
+(estimate). The macros' share was not taken from this run. In run
+signoff-5049058 it was 111.8 mW of 156.8 mW (estimate). Drop in the bumps,
+the package and the chip's own grid is not in these figures, so you must
+budget it at chip level.
 
 Port budgets
 ------------
@@ -340,8 +341,8 @@ Scan
 There are 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, each in one
 clock domain. The scan flops have only an inverting output, so a chain with an
 odd number of flops inverts its data. Reset synchronizers are not in the
-chains. The chains of the final netlist, each checked by a shift simulation
-in run signoff-5049058 (``make check-scan``), are:
+chains. The chains of the final netlist, each passed by a shift simulation
+in run signoff-e49c99d (``make check-scan``), are:
 
 .. list-table::
    :header-rows: 1
@@ -521,7 +522,7 @@ westmost copy needs the same 1.728 um of free space west of its edge.
 
 Whether the chip joins the chains of the four copies or takes each chain to
 a test port of its own, each channel carries the 34 nets of one copy, so the
-width holds for both. The block was signed off with 5 fF on each output (see
+width holds for both. The block was timed with 5 fF on each output (see
 *Port budgets*), but the M5 run of ``scan_out[15]`` from its pin at
 y = 6.204 um to the north edge is 93.2 um, about 16 fF at the kit's
 0.172 fF/um for M5, so you must time the scan nets at chip level on the
@@ -537,13 +538,14 @@ Views
 
 ``make views`` copies or writes every view into ``build/views/`` once the
 layout is streamed, and ``make views-check`` reads each one back and runs its
-bad cases. On the views of run signoff-5049058 the two scripts of
-``make views-check`` read back the nine files below, and both bad cases failed
-as they must. Timing the netlist with the views' SPEF and SDC gave worst
-slacks of +4.0 ps setup and -3.8 ps hold at SS in ``func`` and +3.4 ps hold at
-FF in ``shift``. The -3.8 ps is the hold miss of *Sign-off status*. Sign-off
-reads -6.3 ps on that path at FF in ``shift``, where the views check reads
-+3.4 ps, and the difference has not been examined.
+bad cases. On a copy of the views of run signoff-e49c99d (release 1.1) the
+two scripts of ``make views-check`` read back the nine files below, and both
+bad cases (a truncated SS model and a missing abstract) failed as they must.
+Timing the netlist with the views' SPEF and SDC gave worst slacks of +37.9 ps
+setup and +5.4 ps hold at SS in ``func`` and +4.8 ps hold at FF in ``shift``.
+The setup and the SS hold figures equal those of sign-off. Sign-off reads a
+hold miss of -0.1 ps at FF in ``shift`` (see *Sign-off status*), where the
+views check reads +4.8 ps, and the difference has not been examined.
 
 .. list-table::
    :header-rows: 1
@@ -579,7 +581,8 @@ reads -6.3 ps on that path at FF in ``shift``, where the views check reads
        read those first. In run signoff-55dd04c ``lphy_shift.sdc`` named
        other ``clk_core`` and ``clk_sb`` registers than sign-off counted
        from at SS, with late clock arrivals at SS within 4.2 ps of those.
-       This was not checked again on the views of run signoff-5049058.
+       This was not checked again on the views of run signoff-5049058 or
+       signoff-e49c99d.
    * - Liberty SS
      - ``lphy_slow.lib``
      - SS, 0.63 V, 100 C, from the derated delays of the extracted layout
@@ -588,7 +591,7 @@ reads -6.3 ps on that path at FF in ``shift``, where the views check reads
        the block again at the top. The macro arcs are estimates.
    * - Liberty FF
      - ``lphy_fast.lib``
-     - FF, 0.77 V, 0 C, written in the same way in sessions of its own.
+     - FF, 0.77 V, 0 C, written in the same way in a timing run of its own.
 
 The driver of a clock port is not counted into the model arcs, and the top
 adds its own. The models list ``VDD`` and ``VSS`` as inputs without
@@ -596,7 +599,7 @@ capacitance or arcs, and their output tables are late-only, so a top reads the
 late clock-to-output for hold too.
 
 ``tests/views/arcs.sh`` compares the SS model's arcs with the signed-off
-timing. On the views of run signoff-5049058 it gave, in ps:
+timing. On the views of run signoff-e49c99d (release 1.1) it gave, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -607,31 +610,69 @@ timing. On the views of run signoff-5049058 it gave, in ps:
      - SS model
      - SS model without derates
    * - ``lp_data[0]`` setup at ``u_tx.beat[0]_reg``, rising
-     - -105.3
-     - -102.1
-     - -102.1
-     - -126.8
+     - -124.3
+     - -121.1
+     - -121.2
+     - -146.2
    * - ``pl_data[0]`` from ``clk_core``, rising, 5 fF
-     - 463.4
-     - 450.1
-     - 449.7
-     - 407.4
+     - 475.7
+     - 462.1
+     - 461.8
+     - 418.6
 
 The model agrees with the signed-off timing without port drivers to within
-0.4 ps. The derates add 24.7 ps to the setup arc and 42.3 ps to the
+0.3 ps. The derates add 25.0 ps to the setup arc and 43.2 ps to the
 clock-to-output arc.
 
 Sign-off status
 ---------------
 
-Release 1.0 is not signed off. In run signoff-5049058 setup of the block is
-met in both modes at every corner, +4.0 ps at worst at SS. Hold misses on one
-endpoint in both modes, by -6.3 ps at FF and -3.8 ps at SS. It is a scan
-path inside the block, from ``u_sideband.rx_head[161]_reg/QN`` to
-``u_sideband.rx_head[160]_reg/SI``. The same run fails on slew as well. At
-SS, 25 pins inside the block are over the 120 ps limit, the worst at
-173.8 ps, and at TT and FF 9 clock buffer inputs of the receive-queue
-ring-head 1 tree are over it, up to 132.9 and 140.4 ps. At TT 2 of the 9,259
-register clock pins are over the 60 ps clock limit, the worst at 62.9 ps.
-Its routing check also finds 24 spacing markers beside the ``clk_core`` trunk
-nets, 22 on M6 and 2 on M7, which the router did not report.
+Release 1.1 is not signed off. Run signoff-e49c99d ended ``SIGNOFF FAIL``,
+with 23 checks passed, the clocks check failed, and the routing, slack and
+electrical checks open, that is failing on items of the pending list. The
+misses are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result in run signoff-e49c99d
+     - Limit
+   * - Slack, hold
+     - -0.1 ps (-0.108 ps) at FF in both modes on one endpoint, from the input
+       ``lp_stallack`` to ``u_train.stall_acked_q_reg/D``
+     - 0
+   * - Electrical, slew
+     - 6 pins over at SS in both modes, the worst ``wire27053/A`` at
+       178.6 ps and ``load_slew27054/A`` at 176.5 ps
+     - 120 ps
+   * - Routing
+     - 10 spacing markers that the router did not report, 9 on M6 and 1 on
+       M7. Five lie beside the ``clk_core`` trunk nets
+       (``clk_core_centre18818``, ``clk_core_tap_west18819``), and five
+       between ``net18853`` and ``net26580``.
+     - none
+   * - Clocks
+     - every clock item passes, including clock pin slew and port skew at
+       every corner. The check fails only because ``signoff/pending`` still
+       lists it, and a row under which nothing fails must be removed.
+     - none
+   * - ``make check-clock``
+     - ``clk_core`` insertion 379.8 ps and skew 111.3 ps at SS
+     - 350 ps and 80 ps
+
+Setup is met in both modes at every corner, +37.9 ps at worst at SS on the
+path from ``lp_valid`` to the enable of the clock gate
+``u_tx.u_beat.g_group[5].u_gate.u_icg``. Hold is met at SS and TT, +5.4 ps at
+worst at SS. Slew is met at TT and FF, 119.7 ps at worst at TT, and the
+register clock pins are at most 41.3 ps at TT against the 60 ps clock limit.
+The routing markers are fewer than the 24 of run signoff-5049058, and the
+slew misses fewer than its 25 pins at SS.
+
+The block's own layout checks in the same run gave the following. The trunk
+check passed with 9 trunk nets of 753.6 um, 95.0% of it on M6 and M7. The
+layout check passed. Every scan chain passed its shift simulation, and the
+gate-level reset check found no unknown output. Each of these checks failed
+its bad cases as it must. The clock check (``make check-clock``) failed on
+insertion and skew as given above, and put 17 macro clock pins outside the
+aim of 20 to 30 ps early.
