@@ -648,9 +648,10 @@ misses are:
      - 120 ps
    * - Routing
      - 10 spacing markers that the router did not report, 9 on M6 and 1 on
-       M7. Five lie beside the ``clk_core`` trunk nets
-       (``clk_core_centre18818``, ``clk_core_tap_west18819``), and five
-       between ``net18853`` and ``net26580``.
+       M7, each a wire 64 nm beside a ``clk_core`` trunk wire
+       (``clk_core_centre18818``, ``clk_core_tap_west18819`` and
+       ``net18853``, which ``wire18874`` drives toward the centre) on a net
+       that the ECO created or rerouted.
      - none
    * - Clocks
      - every clock item passes, including clock pin slew and port skew at
