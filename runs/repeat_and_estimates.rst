@@ -250,3 +250,46 @@ because the leaf trees are built one gate at a time below the taps. Run
 cts-distance gave the tree builder a buffer distance of 20 um, for the long
 root nets such as ring head 1's; it stopped in the upsizing step with
 ``[ERROR EST-0104] inconsistent parasitics state``. Neither change was kept.
+
+The third cause is where the gates hang. The trunk splits its loads by place,
+and a clock gate counted at its own pin, so a gate placed away from its
+registers was hung on a tap far from them and then pulled beside that tap,
+leaving its tree's root net to cross the distance. On the clock stage of run
+signoff-e49c99d (``11_cts.odb``) the five latest gates lie 28
+to 48 um in a straight line from the centroid of their registers: ring heads 1
+and 2 (143 registers each, 385.3 and 381.9 ps at the latest), ring head 0 (72
+registers, gate at 70.8, 41.2 um, registers around 23.5, 35.0 um), capture
+unit 4 of the lane buffer and placement group 5 of the transmit path. Two runs
+started from the placement of run signoff-e49c99d, with a clock gate counted at the
+centroid of the registers below it, through its buffers and gates, when the
+trunk splits its loads:
+
+- Run cts-gates also put each gate, with its tree's root buffer, at that
+  centroid where it lay more than 10 um from its tap (93 gates). The first
+  balancing round read the latest register at 387.6 ps, against 371.8 ps in
+  run signoff-e49c99d, because each tap net then runs out to every gate of its
+  region, and the stage stopped when the macro clocks were hung
+  back, with ``[ERROR EST-0104] inconsistent parasitics state``.
+- Run cts-taps kept each gate beside its tap, as before, so that only the
+  choice of tap changed. Its clock stage read::
+
+     Clock clk_core: 8058 registers, insertion 320.0 to 360.4 ps, skew 81.4 ps, clock pin slew up to 40.8 ps at slow
+     Macro clocks: 16 of 30 pins 20 to 30 ps early, all from 24.5 to 39.4 ps
+     Clock buffers: 1333, 31 of them balancing gates
+     Hold buffers: 5391, 1905 on scan shift paths, 3478 on functional paths, 8 at macro inputs
+
+  against 336.6 to 385.3 ps and 98.6 ps, 1,455 clock buffers (131
+  balancing) and 5,891 hold buffers (2,352 on scan paths) in run
+  signoff-e49c99d. Setup at the clock stage read -3.4 ps on 6 endpoints, and global
+  routing ended with no overflow, setup +24.8 ps and hold +2.1 ps (+13.7
+  and +1.7 ps in run signoff-e49c99d), 64,195 instances, and none of its 1,440
+  clock nets changed. Its detailed route read setup +1.7 ps and hold -4.5 ps
+  on 51 endpoints (+17.2 and -6.3 ps on 27 in run signoff-e49c99d), with no
+  violation, and was not taken further.
+
+Run cts-taps is the best of the three attempts: 360.4 ps and 81.4 ps at the
+clock stage, against the aim of 330 and 65 ps, with the leaf trees of
+different depth and the wide ring-head trees left as they were. It changes
+the taps of the tree, so it needs the plan's insertion and skew tables
+derived again and a review against the requirements and the plan before it
+is taken into the flow; release 1.1 is built without it.

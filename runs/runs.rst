@@ -238,6 +238,66 @@ before clock tree synthesis and routing.
      - 
      - 0 by the router; 27 in signoff's routing check
      - 
+   * - signoff-e49c99d
+     - the RTL of release 1.0 (commit e49c99d), ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone from an empty build folder
+     - finished layout, GDS, views and full sign-off
+     - 17
+     - 43,537 (9,259)
+     - 61,160 (127,215 with fill, decap and taps)
+     - +37.9 / +63.7 / +2668 at SS, extracted
+     - 0
+     - -0.1 ps at FF on one input endpoint after three ECO rounds
+     - none at global route
+     - 0 after detailed route and after the kept ECO rounds by the router; 10 in signoff's check
+     - 11,628, 61.7%
+   * - eco-ndr
+     - the ECO stage of e49c99d on the detailed route of signoff-e49c99d, the rerouted nets given a 72 nm rule on M6 and M7 after global routing
+     - ECO round 1, then stopped
+     - 17
+     - 43,537 (9,259)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 356 by the router; 13 in signoff's check
+     - 
+   * - eco-ndr-gr
+     - the same with the rule given before global routing
+     - global routing of ECO round 1, stopped after 90 minutes
+     - 17
+     - 43,537 (9,259)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - cts-gates
+     - e49c99d, the clock stage from the placement of signoff-e49c99d, each clock gate on the tap nearest its registers and placed at their centroid
+     - clock tree, stopped
+     - 17
+     - 43,537 (9,259)
+     - 55,011 placed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - cts-taps
+     - e49c99d, the clock stage from the placement of signoff-e49c99d, each clock gate on the tap nearest its registers and placed beside it
+     - detailed route
+     - 17
+     - 43,537 (9,259)
+     - 55,011 placed
+     - +24.8 / +46.6 / +2686 at global route; +1.7 / +59.3 / +2679 after detailed routing, extracted
+     - 0
+     - +2.1 ps at FF at global route; -4.5 ps on 51 endpoints after detailed routing
+     - none
+     - 0 by the router
+     - 11,663, 62%
 
 In run place-2100ba1 the floorplan check failed on the three receive-queue
 macros, whose new ring heads (DR-13) were placed on both sides of them. Run
@@ -463,6 +523,13 @@ new ECO stage to its detailed route. Runs cts-leaf and cts-distance are clock
 stages with other tree settings on the placement of the new flow before the
 capacitance fit.
 
+Run signoff-e49c99d is ``make signoff SIGNOFF_ARGS=--record`` in a fresh
+clone of e49c99d, and run release-aeebfb1 is ``signoff run signoff/lphy.toml
+--release`` on its build with aeebfb1, which holds its record, checked out.
+Runs eco-ndr and eco-ndr-gr are trials of a spacing rule for the nets that
+the ECO reroutes, and runs cts-gates and cts-taps are clock stages from its
+placement (``runs/release_1_1.rst``, ``runs/repeat_and_estimates.rst``).
+
 Records
 -------
 
@@ -493,6 +560,8 @@ Records
      - ci-cb14f88, ci-4f99bc5 and ci-4f99bc5-2
    * - Release 1.0
      - signoff-5049058 and release-5049058
+   * - Release 1.1
+     - signoff-e49c99d, release-aeebfb1, eco-ndr, eco-ndr-gr, cts-gates and cts-taps
    * - Repeatable flow and wire estimates
      - base-f25525a, the repeated stages, eco-test, eco3-routing, cts-leaf and cts-distance
 
