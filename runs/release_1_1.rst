@@ -248,7 +248,17 @@ reads 61,160 logic instances, all LVT, and 61.7% utilization.
 Release bars
 ------------
 
-aeebfb1BARS
+Run release-aeebfb1 took 40 minutes on ten jobs, beside a CI rehearsal,
+and ended::
+
+   SIGNOFF FAIL lphy (not signed off): 25 passed; failed: routing, slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+With ``--release`` nothing may be open, so routing, slack and electrical,
+open in the record run, fail here with the same items (10 markers, hold
+-0.1 ps at FF on ``lp_stallack``, six slew pins at SS). ``clocks`` passes (22
+of 22 items) now that the stale row is gone, and ``record`` passes with 25
+of 25 figures within 2% of the run's own ``runs/signoff.csv``. Every other
+check gave the verdict of run signoff-e49c99d.
 
 Release 1.1 against release 1.0
 -------------------------------

@@ -12,55 +12,63 @@ placed instances and 15 register-file macros.
 
 ## Status
 
-The design is routed to GDS and has had five full sign-off runs; it is not
-signed off. Release 1.0 is commit 5049058 (see *Releases*). Layout and
-sign-off figures come from its release run signoff-5049058, one `make signoff
-SIGNOFF_ARGS=--record` in a fresh clone of 5049058 with an empty build folder
-(`runs/release_1_0.rst`). It ended `SIGNOFF FAIL` with 24 checks passed:
-hold misses by 6.3 ps on one scan path, slew, clock pin slew and 24 routing
-markers stand open, and the own clock check fails. Bench figures come from
-that run and from CI (run ci-5049058). All runs are in `runs/runs.rst`. Timing
+The design is routed to GDS and has had six full sign-off runs; it is not
+signed off. Release 1.1 is commit aeebfb1 (see *Releases*). Layout and
+sign-off figures come from run signoff-e49c99d, one `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone of e49c99d with an empty build folder,
+and from the release run release-aeebfb1 on its build (`runs/release_1_1.rst`).
+The record run ended `SIGNOFF FAIL` with 23 checks passed. Hold misses by 0.1
+ps on one input path, slew by up to 58.6 ps on six pins at SS, and signoff's
+routing check finds 10 spacing markers beside the clock trunk, all three
+open. `clocks` failed only on a pending row that the run showed to be stale,
+and the own clock check fails on the `clk_core` tree. The release run
+ended `SIGNOFF FAIL` on routing, slack and electrical, with every other
+check, `record` included, passing. The flow rebuilds the
+same layout from the same inputs, stage by stage
+(`runs/repeat_and_estimates.rst`). Bench figures come from that run and from
+CI (run ci-e49c99d). All runs are in `runs/runs.rst`. Timing
 is at SS, TT and FF with the derates for OCV and aging and the uncertainties.
 The macros' timing and power rest on their typical-only views, so every
 slack, power and drop figure that involves a macro is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Transmit throughput (`bench_tx_gbps`) | at least 512 Gb/s | 512 | signoff-5049058, `test=workload` |
-| Receive throughput (`bench_rx_gbps`) | at least 512 Gb/s | 512 | signoff-5049058, `test=workload` |
-| Transmit latency, x32 / x16 | at most 5 cycles | 4 / 5 | signoff-5049058, `test=workload`, `test=degrade` |
-| Receive latency, x32 / x16 | at most 5 cycles | 4 / 5 | signoff-5049058, `test=workload`, `test=degrade` |
-| Bench runs passing | all 11 | 11 of 11; 26.4 s of simulation together | signoff-5049058, bench-5049058 |
-| Coverage, lines / branches | at least 90% / 90% | 99.81% / 99.11% | signoff-5049058 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 19; survivors 1, 4, 7 and 102 proved equal at their units' ports, 13 changes only words that the specification leaves free | signoff-5049058, equiv-5049058 |
-| Placed WNS `clk_core` / `clk_rx` | -50 ps or better | +83.4 / +142.8 ps (estimate) | signoff-5049058, placement |
-| Synthesized cells | about 35,000 (estimate) | 43,537 with 9,259 flops | signoff-5049058 |
-| Placed instances | about 50,000 (estimate) | 54,217 placed, 60,625 logic instances at the end, at `COMPARE_LANES` 17 | signoff-5049058 |
+| Transmit throughput (`bench_tx_gbps`) | at least 512 Gb/s | 512 | signoff-e49c99d, `test=workload` |
+| Receive throughput (`bench_rx_gbps`) | at least 512 Gb/s | 512 | signoff-e49c99d, `test=workload` |
+| Transmit latency, x32 / x16 | at most 5 cycles | 4 / 5 | signoff-e49c99d, `test=workload`, `test=degrade` |
+| Receive latency, x32 / x16 | at most 5 cycles | 4 / 5 | signoff-e49c99d, `test=workload`, `test=degrade` |
+| Bench runs passing | all 11 | 11 of 11; 25.0 s of simulation together | signoff-e49c99d |
+| Coverage, lines / branches | at least 90% / 90% | 99.81% / 99.11% | signoff-e49c99d |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 19; survivors 1, 4, 7 and 102 proved equal at their units' ports, 13 changes only words that the specification leaves free | signoff-e49c99d, equiv-5049058 |
+| Placed WNS `clk_core` / `clk_rx` | -50 ps or better | +65.8 / +87.2 ps (estimate) | signoff-e49c99d, placement |
+| Synthesized cells | about 35,000 (estimate) | 43,537 with 9,259 flops | signoff-e49c99d |
+| Placed instances | about 50,000 (estimate) | 55,011 placed, 61,160 logic instances at the end, at `COMPARE_LANES` 17 | signoff-e49c99d |
 | `COMPARE_LANES` | 17 to 34 | 17 (54,720 instances at 34 on earlier RTL) | `runs/compare_lanes.rst` |
-| Die area (`die_area_um2`) | at most 19,493 um2 | 19,487.3 um2, 196.128 x 99.360 um | signoff-5049058 |
-| Starting utilization | 52% | 52.2%, core 193.968 x 97.200 um; 61.2% finished | signoff-5049058, `make flow-check`, `make check-layout` |
-| Macro pins facing their read capture registers | at least 90% each | 15 of 15 macros, lowest 95.3% (lane buffers 4 and 7), on the RTL before 1.0; not measured on the release placement | place-rxq |
-| Scan chains | 16, 13 / 2 / 1 by domain | 16, longest 620 flops; every chain shifts in the final netlist | signoff-5049058, `make check-scan` |
-| Four-state reset check (DR-3) | no unknown control output | passes on the final netlist | signoff-5049058, `make check-gate` |
-| `clk_core` insertion / skew | 350 ps / 80 ps | 424.4 / 156.0 ps with routed parasitics (miss); the ECO split six clock nets, four on the ring-head 1 tree | signoff-5049058, `make check-clock` |
-| Macro clocks early (DR-7) | inside the routed window, 10 to 194.4 ps | all 30 inside (19.6 to 40.7 ps), 9 inside the 20 to 30 ps aim | signoff-5049058, `make check-clock` |
-| Trunk on M6 and M7 | at least 90% | 98.4% of 753.2 um | signoff-5049058, `make check-trunk` |
-| Global route overflow | none | none | signoff-5049058 |
-| Detailed route violations | none | 0 after detailed route and after each ECO round by the router; 24 spacing markers beside the trunk in signoff's routing check (open) | signoff-5049058 |
-| SLVT share | at most 28% | 0% (LVT only) | signoff-5049058, `make check-layout` |
-| Sign-off setup, SS / TT / FF | not negative | met in both modes at every corner, +4.0 ps at worst | signoff-5049058 |
-| Sign-off hold, SS / TT / FF | not negative | -6.3 ps at FF, -3.8 ps at SS, on one scan path between two ring-head registers in both modes (miss) | signoff-5049058 |
-| Port register clock skew | at most 50 ps from the mean arrival | 44.1 ps at worst | signoff-5049058 |
-| Slew | at most 120 ps | 25 pins over at SS, up to 173.8 ps, and 9 at TT and FF on the ring-head 1 clock tree (miss) | signoff-5049058 |
-| Clock pin slew | at most 60 ps | 2 of 9,259 pins over at TT, up to 62.9 ps (miss) | signoff-5049058 |
-| Equivalence, final to synthesized netlist | proved | passes | signoff-5049058 |
-| Gate-level bench | every run passes on both netlists | 22 of 22 items pass | signoff-5049058 |
-| LVS | clean | passes | signoff-5049058 |
-| DRC | clean | no marker outside the classes that stock blocks break, on a 40-of-200-window sample | signoff-5049058 |
-| Power | within the limits | passes, 156.8 mW (estimate) | signoff-5049058 |
-| Static IR drop | 2.5% a rail | 1.71% on VDD, 1.83% on VSS (estimate) | signoff-5049058 |
-| Constraints and taps (`signoff --early`) | pass | sdc, constrained, exceptions, placement pass in both modes | ci-5049058 |
-| CI time | about 20 minutes | 19.9 minutes, two steps at a time on at most eight threads, on a shared machine | ci-5049058 |
+| Die area (`die_area_um2`) | at most 19,493 um2 | 19,487.3 um2, 196.128 x 99.360 um | signoff-e49c99d |
+| Starting utilization | 52% | 52.2%, core 193.968 x 97.200 um; 61.7% finished | signoff-e49c99d, `make flow-check`, `make check-layout` |
+| Macro pins facing their read capture registers | at least 90% each | 15 of 15 macros, lowest 98.4% (lane buffer 5), 14 at 100% | ci-e49c99d (`make flow-check` on a placement equal to signoff-e49c99d's) |
+| Scan chains | 16, 13 / 2 / 1 by domain | 16, longest 620 flops; every chain shifts in the final netlist | signoff-e49c99d, `make check-scan` |
+| Four-state reset check (DR-3) | no unknown control output | passes on the final netlist | signoff-e49c99d, `make check-gate` |
+| `clk_core` insertion / skew | 350 ps / 80 ps | 379.8 / 111.3 ps with routed parasitics (miss); 385.3 / 98.6 ps at the clock stage | signoff-e49c99d, `make check-clock` |
+| Macro clocks early (DR-7) | inside the routed window, 10 to 194.4 ps | all 30 inside (12.4 to 37.1 ps), 13 inside the 20 to 30 ps aim | signoff-e49c99d, `make check-clock` |
+| Trunk on M6 and M7 | at least 90% | 95.0% of 753.6 um | signoff-e49c99d, `make check-trunk` |
+| Clock nets changed after the clock stage | none | 0 of 1,562 in global routing and in each ECO round | signoff-e49c99d |
+| Global route overflow | none | none | signoff-e49c99d |
+| Detailed route violations | none | 0 after detailed route and after the kept ECO rounds by the router; 10 spacing markers beside the trunk in signoff's routing check (open) | signoff-e49c99d |
+| SLVT share | at most 28% | 0% (LVT only) | signoff-e49c99d, `make check-layout` |
+| Sign-off setup, SS / TT / FF | not negative | met in both modes at every corner, +37.9 ps at worst | signoff-e49c99d |
+| Sign-off hold, SS / TT / FF | not negative | -0.1 ps at FF on one input path (`lp_stallack`) in both modes (miss); +5.4 ps at SS and TT | signoff-e49c99d |
+| Port register clock skew | at most 50 ps from the mean arrival | 23.5 ps at worst | signoff-e49c99d |
+| Slew | at most 120 ps | 6 pins over at SS, up to 178.6 ps (miss); none at TT and FF | signoff-e49c99d |
+| Clock pin slew | at most 60 ps | 41.3 ps at worst, at TT | signoff-e49c99d |
+| Equivalence, final to synthesized netlist | proved | passes | signoff-e49c99d |
+| Gate-level bench | every run passes on both netlists | 22 of 22 items pass | signoff-e49c99d |
+| LVS | clean | passes | signoff-e49c99d |
+| DRC | clean | no marker outside the classes that stock blocks break, on a 40-of-200-window sample | signoff-e49c99d |
+| Power | within the limits | passes, 157.0 mW (estimate) | signoff-e49c99d |
+| Static IR drop | 2.5% a rail | 1.71% on VDD, 1.82% on VSS (estimate) | signoff-e49c99d |
+| Constraints and taps (`signoff --early`) | pass | sdc, constrained, exceptions, placement pass in both modes | ci-e49c99d |
+| CI time | about 20 minutes | 20.3 minutes, two steps at a time on at most eight threads, beside a full flow run | ci-e49c99d |
 
 ## RTL freeze
 
@@ -119,39 +127,63 @@ Closed:
   `make views-check`. The timing models carry the derates.
 - The macro clock window, derived from the routed paths (plan, *Window from
   the routed paths*); every macro clock pin lies inside it.
-- In run signoff-5049058, setup, port skew, capacitance, equivalence, power,
-  IR drop, crossings, structure, LVS, the gate-level bench and the scan and
-  four-state simulations of the final netlist pass, the DRC sample has no
-  marker that stock blocks do not share, and `runs/signoff.csv` holds its
-  figures.
-- CI runs in about 20 minutes (19.9 minutes in run ci-5049058, 62 before).
+- In run signoff-e49c99d, setup, port skew, clock pin slew, capacitance,
+  equivalence, power, IR drop, crossings, structure, LVS, the gate-level
+  bench and the scan and four-state simulations of the final netlist pass,
+  the DRC sample has no marker that stock blocks do not share, and
+  `runs/signoff.csv` holds its figures.
+- The flow repeats: each stage run twice or three times on one database
+  wrote the same database, and the synthesis and placement of run
+  signoff-e49c99d equal those of the same flow on another machine byte for
+  byte. Cells are no longer mirrored, the one step that did not repeat
+  (`runs/repeat_and_estimates.rst`).
+- The clock tree is built and changed only at the clock stage. A guard
+  fails global routing or an ECO round that changes a clock net or a clock
+  tree cell, and none did in run signoff-e49c99d.
+- The wire capacitance of M2 to M7 is fitted to the extraction (`make
+  rc-compare`), so that setup moved by +3.5 ps from global to detailed
+  routing in run signoff-e49c99d, against -28.8 ps in release 1.0.
+- The ECO checks every routed database at SS, TT and FF on its own
+  extraction and keeps a round only if it leaves fewer violations. The clock
+  stage counts its hold buffers by class (5,891 in run signoff-e49c99d:
+  2,352 on scan paths, 3,531 functional, 8 at macro inputs).
+- Placement may size the scan flops, and the ring-head registers' slew at TT
+  and FF is met.
+- CI runs in about 20 minutes (20.3 minutes in run ci-e49c99d beside a full
+  flow run).
 
 Open (each stands in `signoff/pending`, `tests/flow/misses` or
 `tests/bench/misses` with its figure):
 
-- Hold misses by 6.3 ps at FF on one scan path between two receive-queue
-  ring-head registers (`rx_head[161]` to `rx_head[160]`). The ECO's last
-  round is routed without a timing check after it.
-- Slew at SS on 25 pins, up to 173.8 ps, on the nets of receive-queue
-  ring-head registers (`SDFHx1` cells beside their macro that drive loads
-  about 20 um north and south, and that the dont-use list keeps from being
-  sized) and their ECO buffers, and at TT and FF on 9 buffer inputs of the
-  ring-head 1 clock tree. Clock pin slew at TT on 2 pins, up to 62.9 ps.
-- The `clk_core` tree misses its insertion and skew limits with routed
-  parasitics (424.4 and 156.0 ps). The ECO split six clock nets, four of
-  them on the tree behind the gate of receive-queue ring head 1, whose first
-  net drives 16 `BUFx12f` over up to 40 um. The tree itself is built to more
-  than the 40 ps nominal skew that the derates allow (`runs/fourth_route.rst`).
-- Signoff's routing check finds 24 spacing markers beside the trunk nets (9
-  in run signoff-55dd04c), most of them against nets of the ECO's wire
-  splits.
+- Hold misses by 0.1 ps at FF on the input `lp_stallack`, whose capturing
+  register is clocked 44 ps after the reference register of its port
+  budget. The flow's own final report reads +4.8 ps there, and the
+  difference is not traced.
+- Slew at SS on six pins, up to 178.6 ps: the net of the ring-head register
+  `rx_head[173]`, an `SDFHx1` that placement did not size because its net
+  missed only once routed, and the `clk_sb` port net from the constraints'
+  driving cell to the two root buffers of its tree.
+- Signoff's routing check finds 10 spacing markers beside the clock trunk,
+  on nets that the ECO created or rerouted (none before the ECO). A trial
+  with a spacing rule on the rerouted nets (run eco-ndr) left 13 and did not
+  cover the nets that the repair created.
+- The `clk_core` tree misses its insertion and skew limits, 379.8 and 111.3
+  ps routed. Three attempts that differ in cause are recorded; the best
+  (run cts-taps, each clock gate on the tap nearest its registers) reads
+  360.4 and 81.4 ps at the clock stage, changes the taps and waits for the
+  plan's tables and a review before it enters the flow.
+- Detailed routing leaves 339 slew pins at SS before the ECO, against an aim
+  of fewer than 50.
+- The clock stage adds 2,352 hold buffers on scan shift paths. Whether they
+  come from skew between scan neighbours on different leaf trees was not
+  measured, and stitching the chains by leaf cluster was not tried.
 - A change of `test_mode` at a `clk_core` edge can pulse the receive reset
   through the reset multiplexer for an instant, as the synthesized netlist
   showed in zero-delay simulation. `test_mode` is a static mode pin; the
   bench changes it away from the edge.
-- The design is 8.4% above the 50,000-instance estimate at the lowest
-  `COMPARE_LANES` (17, run signoff-5049058); no function is added or cut to
-  meet the estimate.
+- The design is 10% above the 50,000-instance estimate at the lowest
+  `COMPARE_LANES` (17, 55,011 placed in run signoff-e49c99d); no function is
+  added or cut to meet the estimate.
 - The scan and test pins are on the west edge, which faces the next copy of
   the block; the copies must leave a channel of 1.728 um between them for
   these pins (integration notes, *Reaching the west pins*).
@@ -162,23 +194,22 @@ Open (each stands in `signoff/pending`, `tests/flow/misses` or
 | Release | Commit | Runs | Verdict |
 |---|---|---|---|
 | 1.0 | 5049058 | signoff-5049058 (`make signoff SIGNOFF_ARGS=--record`, views included, in a fresh clone with an empty build folder), release-5049058 (`signoff run signoff/lphy.toml --release` on that build) | `SIGNOFF FAIL`: not signed off |
+| 1.1 | aeebfb1 | signoff-e49c99d (`make signoff SIGNOFF_ARGS=--record`, views included, in a fresh clone of e49c99d with an empty build folder), release-aeebfb1 (`signoff run signoff/lphy.toml --release` on that build with aeebfb1, which holds its record, checked out) | `SIGNOFF FAIL` (routing, slack, electrical; `record` passes): not signed off |
 
-Release 1.0 is the design as it stands, with these items open (the run
-record `runs/release_1_0.rst` compares each with the closure run
-signoff-55dd04c):
+Release 1.1 is the design as it stands, with the RTL of release 1.0 and
+these items open (the run record `runs/release_1_1.rst` compares each class
+with release 1.0):
 
-| Item | Figure in release 1.0 | Check |
-|---|---|---|
-| Hold | -6.3 ps at FF on one scan path between ring-head registers | `slack` |
-| Slew | 25 pins at SS up to 173.8 ps; 9 at TT and FF up to 140.4 ps on the ring-head 1 clock tree | `electrical` |
-| Clock pin slew | 2 of 9,259 pins at TT, up to 62.9 ps | `clocks` |
-| Routing | 24 spacing markers beside the trunk nets | `routing` |
-| Recorded figures | 19,067 excepted endpoints against 19,065 recorded from the closure run | `record` (release bars only) |
-| `clk_core` insertion / skew | 424.4 / 156.0 ps | `make check-clock` |
-
-Every other sign-off check passes. The views of 1.0 are those of `make
-views` on 5049058; their timing models rest on the macros' typical-only
-views, so their macro arcs are estimates.
+| Item | Figure in release 1.1 | Figure in release 1.0 | Check |
+|---|---|---|---|
+| Hold | -0.1 ps at FF on one input path (`lp_stallack`) | -6.3 ps at FF on one scan path | `slack` |
+| Slew | 6 pins at SS up to 178.6 ps, none at TT and FF | 25 pins at SS up to 173.8 ps, 9 at TT and FF | `electrical` |
+| Routing | 10 spacing markers beside the trunk nets | 24 | `routing` |
+| `clk_core` insertion / skew | 379.8 / 111.3 ps | 424.4 / 156.0 ps | `make check-clock` |
+Clock pin slew, open in 1.0, passes (41.3 ps at worst). Every other sign-off
+check passes. The views of 1.1 are those of `make views` in run
+signoff-e49c99d; their timing models rest on the macros' typical-only views,
+so their macro arcs are estimates.
 
 Mutant 13 was listed open in 1.0. It has since been settled as a survivor,
 with the RTL unchanged, because the specification now leaves free the words
@@ -188,7 +219,7 @@ that it changes (see *What is closed and what is open*).
 
 | Command | What it does |
 |---|---|
-| `make ci` | Everything CI runs (the test command of `.ci/run`): model self-test and vector check, the four-state reset check, `signoff run signoff/lphy.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan, scan and bump-map checks with their bad inputs, and the scan shift and four-state simulations of the placed netlist. `.ci/run` runs the steps two at a time on at most eight threads (`CI_LANES=1` for one at a time); it took 17.9, 23.7, 19.5, 18.0, 19.9 and 21.4 minutes in runs ci-4f99bc5, ci-4f99bc5-2, ci-55dd04c, ci-90ff3b4, ci-5049058 and ci-376cd8e on a shared machine |
+| `make ci` | Everything CI runs (the test command of `.ci/run`): model self-test and vector check, the four-state reset check, `signoff run signoff/lphy.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan, scan and bump-map checks with their bad inputs, and the scan shift and four-state simulations of the placed netlist. `.ci/run` runs the steps two at a time on at most eight threads (`CI_LANES=1` for one at a time); it took 17.9, 23.7, 19.5, 18.0, 19.9, 21.4 and 20.3 minutes in runs ci-4f99bc5, ci-4f99bc5-2, ci-55dd04c, ci-90ff3b4, ci-5049058, ci-376cd8e and ci-e49c99d on a shared machine |
 | `make sim RUNS="+test=workload"` | Builds the top-level bench with Verilator and runs the named entries, or with none named the sign-off runs and the listed misses of `tests/bench/misses` |
 | `make units` | Unit tests of the transmit path, receive path, sideband, training and reset edges |
 | `make bench-quality` | `signoff` coverage and mutants of the bench alone |
