@@ -97,6 +97,49 @@ proc insert_clock_buffer {net iterms name x y {master ""} {clearance 0.0}} {
   return [$output getName]
 }
 
+# Location that decides a load's tap: a clock gate's registers' centroid, through the
+# gates and buffers below it, else the pin itself
+proc load_location {iterm} {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    return [iterm_location $iterm]
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  set pending [list $inst]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach output [$current getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set master [[$load getInst] getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+          lappend pending [$load getInst]
+        } else {
+          lassign [iterm_location $load] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          incr count
+        }
+      }
+    }
+  }
+  if {$count == 0} {
+    return [iterm_location $iterm]
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
 # Take every macro clock pin off its net; return {instance pin net} for each
 proc detach_macro_clocks {} {
   set detached {}
@@ -139,7 +182,7 @@ proc split_branch {net iterms box levels name} {
   }
   set parts [dict create west {} east {} south {} north {}]
   foreach iterm $iterms {
-    lassign [iterm_location $iterm] x y
+    lassign [load_location $iterm] x y
     set value [expr {$axis eq "x" ? $x : $y}]
     if {$value < $middle} {
       dict lappend parts [lindex $halves 0] $iterm
@@ -192,7 +235,7 @@ proc build_trunk {clock levels} {
   set xs {}
   set ys {}
   foreach iterm $iterms {
-    lassign [iterm_location $iterm] x y
+    lassign [load_location $iterm] x y
     lappend xs $x
     lappend ys $y
   }
