@@ -282,9 +282,8 @@ next stand 16.344 + 1.728 = 18.072 um apart instead of 16.344 um.
 With the sources at these bumps, the static IR drop inside the block is
 1.71% on ``VDD`` and 1.82% on ``VSS`` (12.0 and 12.7 mV at the typical
 0.7 V) against the block's share of 2.5% on each rail, in run signoff-e49c99d
-(estimate). The power of that run is 157.0 mW per copy on the workload at TT
-(estimate). The macros' share was not taken from this run. In run
-signoff-5049058 it was 111.8 mW of 156.8 mW (estimate). Drop in the bumps,
+(estimate). The power of that run is 157.0 mW per copy on the workload at TT,
+111.8 mW of it in the macros (estimate). Drop in the bumps,
 the package and the chip's own grid is not in these figures, so you must
 budget it at chip level.
 

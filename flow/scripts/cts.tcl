@@ -109,9 +109,9 @@ puts "Built the clock trees in [expr {[clock seconds] - $stage_start}] s"
 # Read the constraints again, so that the port budgets count from the tree's mean
 # arrival at each corner
 set ::clock_tree_built 1
+set clock_wire_layer M6
+set parasitics placement
 source flow/scripts/read_sdc.tcl
-set_wire_rc -clock -layer M6
-estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout, then setup at the slow corner and hold at both,
 # keeping a few ps of hold in hand

@@ -25,14 +25,12 @@ puts "Instances after detailed routing: [llength [$block getInsts]]"
 write_db $build_dir/13_detail_route.odb
 
 # Report timing on extracted parasitics
-set ::clock_tree_built 1
-source flow/scripts/read_sdc.tcl
-source flow/scripts/global_route_report.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/13_detail_route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/13_detail_route.spef
-}
+set ::clock_tree_built 1
+set parasitics [dict create slow $build_dir/13_detail_route.spef fast $build_dir/13_detail_route.spef]
+source flow/scripts/read_sdc.tcl
+source flow/scripts/global_route_report.tcl
 report_clock_slack "Detail route"
 write_clock_paths $build_dir/13_detail_route_timing.rpt

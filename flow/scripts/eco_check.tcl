@@ -4,14 +4,15 @@ set flow_corners {slow typical fast}
 source flow/scripts/corners.tcl
 set name $::env(ECO_CHECK)
 read_db $build_dir/$name.odb
-set ::clock_tree_built 1
-source flow/scripts/read_sdc.tcl
-source flow/scripts/global_route_report.tcl
 
 # Read the parasitics that its route extracted
+set ::clock_tree_built 1
+set parasitics [dict create]
 foreach corner $flow_corners {
-  read_spef -corner $corner $build_dir/$name.spef
+  dict set parasitics $corner $build_dir/$name.spef
 }
+source flow/scripts/read_sdc.tcl
+source flow/scripts/global_route_report.tcl
 
 # Count the violators of one limit at one corner from the check report
 proc limit_violators {check corner} {

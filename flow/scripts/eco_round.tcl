@@ -6,19 +6,20 @@ source flow/scripts/clock_guard.tcl
 set round $::env(ECO_ROUND)
 set input $::env(ECO_INPUT)
 read_db $build_dir/$input.odb
+
+# Read the parasitics that the last route extracted. Extraction here would drop the
+# router's patches from the wires that the ECO route keeps.
 set ::clock_tree_built 1
+set parasitics [dict create]
+foreach corner $flow_corners {
+  dict set parasitics $corner $build_dir/$input.spef
+}
 source flow/scripts/read_sdc.tcl
 source flow/scripts/global_route_report.tcl
 source flow/scripts/detail_route_count.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -]
 set block [ord::get_db_block]
-
-# Read the parasitics that the last route extracted. Extraction here would drop the
-# router's patches from the wires that the ECO route keeps.
-foreach corner $flow_corners {
-  read_spef -corner $corner $build_dir/$input.spef
-}
 set clock_tree [clock_snapshot]
 
 # Record each cell's master and place, and each net's pins

@@ -63,13 +63,16 @@ foreach line [split $output "\n"] {
   }
 }
 
-# Report each mode in its own session
+# Report each mode and corner in a session of its own
 foreach mode {func shift} {
-  set ::env(TIMING_MODE) $mode
-  set output [exec openroad -no_init -no_splash -exit flow/scripts/finish_timing.tcl 2>@1]
-  foreach line [split $output "\n"] {
-    if {[string match Final* $line]} {
-      puts $line
+  foreach corner {slow fast} {
+    set ::env(TIMING_MODE) $mode
+    set ::env(TIMING_CORNER) $corner
+    set output [exec openroad -no_init -no_splash -exit flow/scripts/finish_timing.tcl 2>@1]
+    foreach line [split $output "\n"] {
+      if {[string match Final* $line]} {
+        puts $line
+      }
     }
   }
 }

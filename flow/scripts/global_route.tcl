@@ -3,6 +3,7 @@
 source flow/scripts/corners.tcl
 read_db $build_dir/11_cts.odb
 set ::clock_tree_built 1
+set parasitics placement
 source flow/scripts/read_sdc.tcl
 source flow/scripts/global_route_report.tcl
 source flow/scripts/clock_guard.tcl
@@ -32,8 +33,10 @@ global_route -congestion_report_file $build_dir/12_congestion.rpt -verbose
 set_thread_count $threads
 
 # Repair slew, capacitance and fanout on the routed wire lengths, with 10% of the
-# limits in hand for the scatter of the estimate about the extracted value
-estimate_parasitics -global_routing
+# limits in hand for the scatter of the estimate about the extracted value. The
+# constraints are read again on these wires for the port budgets' reference.
+set parasitics global_routing
+source flow/scripts/read_sdc.tcl
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
