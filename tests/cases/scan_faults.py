@@ -15,10 +15,10 @@ def first_flop(chains, chain):
     sys.exit("scan_faults: chain %d is not in %s" % (chain, chains))
 
 
-# Reconnect one pin of a scan flop
+# Reconnect one pin of a scan flop of any size, since placement may size them
 def set_pin(text, instance, pin, net):
     name = instance if re.match(r"^\w+$", instance) else "\\" + instance + " "
-    pattern = re.compile(r"(SDFHx1_ASAP7_75t_L\s+%s\s*\([^;]*?\.%s\()([^)]*)(\))" % (re.escape(name), pin), re.S)
+    pattern = re.compile(r"(SDFHx\d+_ASAP7_75t_L\s+%s\s*\([^;]*?\.%s\()([^)]*)(\))" % (re.escape(name), pin), re.S)
     text, count = pattern.subn(lambda match: match.group(1) + net + match.group(3), text)
     if count != 1:
         sys.exit("scan_faults: no %s pin on %s" % (pin, instance))
