@@ -414,14 +414,20 @@ Scan
 There are 16 mux-D chains of ``SDFH`` flops, which have only a QN output, so
 the chains invert. The flow swaps in ``SDFHx1``, and the repair at placement
 may size a flop that drives a long wire up to ``SDFHx4``; from the clock tree
-on every flop keeps its size. Each chain stays inside one clock domain, so no lockup
-latches are needed. The chains are balanced within each domain, 13 on
+on every flop keeps its size. Each chain stays inside one clock domain, so no
+lockup latches are needed. The chains are balanced within each domain, 13 on
 ``clk_core``, 2 on ``clk_rx`` and 1 on ``clk_sb``, a split set from the flop
 counts at first synthesis that the stitching stage checks. The flow swaps
 flops to scan flops after the floorplan and stitches the chains by placement
-after global placement. Reset synchronizers stay out of the chains. The stages
-of a synchronizer stay in order and never end a chain. In ``test_mode`` the
-synchronized resets follow the reset pins.
+after global placement. Once the clock tree is built, the clock stage
+restitches each domain's chains down the tree ahead of hold repair, so that
+the flops of one leaf net follow each other and a link between leaf trees runs
+from a late branch to an early one. Every chain keeps its domain and its
+length within one flop. This took the hold buffers on shift paths at the clock
+stage from 1,905 in run prove-6d1fab6 to 8 in run scan-leaf. Reset
+synchronizers stay out of the chains. The stages of a synchronizer stay in
+order and never end a chain. In ``test_mode`` the synchronized resets follow
+the reset pins.
 
 Flow
 ----

@@ -113,6 +113,10 @@ set clock_wire_layer M6
 set parasitics placement
 source flow/scripts/read_sdc.tcl
 
+# Restitch the scan chains by leaf cluster ahead of the repairs, so that hold repair
+# sees the new links and repair_design buffers their wires
+source flow/scripts/cts_scan.tcl
+
 # Repair slew, capacitance and fanout, then setup at the slow corner and hold at both,
 # keeping a few ps of hold in hand
 set hold_margin 5.0
