@@ -218,6 +218,13 @@ fault script matched only ``SDFHx1`` and chain 6 now starts on an ``SDFHx2``
 (``scan_faults: no CLK pin on u_rx.physical[487]_reg``). The script now
 takes every size.
 
+The shift constraints (``flow/sdc/lphy_shift.sdc``) were read on each run's
+``12_global_route.odb`` with global-route estimates, one session a run. Hold
+at FF is met on every clock in both runs, at +5.27, +5.30 and +5.48 ps on
+``clk_core``, ``clk_rx`` and ``clk_sb`` in run scan-leaf against +5.07, +5.11
+and +3.65 ps in run prove-6d1fab6, and setup at SS has more than 6.5 ns in
+hand.
+
 The clock stage's checks were run once on bad input, on run scan-leaf's
 database. Each stopped::
 
@@ -231,8 +238,8 @@ Not run
 -------
 
 Detailed routing, the ECO, the finish stage and sign-off were not run with
-the new order, so hold on the extracted wires and the shift mode's timing
-are not known for it. The windows are measured on placement estimates at the
+the new order, so hold on the extracted wires in either mode is not known
+for it. The windows are measured on placement estimates at the
 clock stage, and the count over the window takes the median window for every
 link, so it is a guide only: the hold repair itself buffered 3 flop-to-flop
 links where 23 lay over the median. The scan wire grew by 41%, since the
