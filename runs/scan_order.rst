@@ -219,11 +219,10 @@ fault script matched only ``SDFHx1`` and chain 6 now starts on an ``SDFHx2``
 takes every size.
 
 The shift constraints (``flow/sdc/lphy_shift.sdc``) were read on each run's
-``12_global_route.odb`` with global-route estimates, one session a run. Hold
-at FF is met on every clock in both runs, at +5.27, +5.30 and +5.48 ps on
-``clk_core``, ``clk_rx`` and ``clk_sb`` in run scan-leaf against +5.07, +5.11
-and +3.65 ps in run prove-6d1fab6, and setup at SS has more than 6.5 ns in
-hand.
+``12_global_route.odb`` with global-route estimates. Hold at FF is met on
+every clock in both runs, at +5.27, +5.30 and +5.48 ps on ``clk_core``,
+``clk_rx`` and ``clk_sb`` in run scan-leaf against +5.07, +5.11 and +3.65 ps
+in run prove-6d1fab6, and setup at SS has more than 6.5 ns in hand.
 
 The clock stage's checks were run once on bad input, on run scan-leaf's
 database. Each stopped::
