@@ -21,6 +21,8 @@ puts "Routing violations after detailed routing: $violations"
 report_design_area
 puts "Instances after detailed routing: [llength [$block getInsts]]"
 
+source flow/scripts/detail_route_names.tcl
+
 # Save the database before extraction, which drops the router's patches
 write_db $build_dir/13_detail_route.odb
 

@@ -14,17 +14,7 @@ check_placement -verbose
 report_design_area
 puts "Final instances: [llength [$block getInsts]]"
 
-# Rename the clock buffers that share their name with their output net, as
-# insert_buffer gives both the same number; a Verilog netlist cannot declare both
-set renamed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$block findNet $name] ne "NULL"} {
-    $inst rename ${name}_cell
-    incr renamed
-  }
-}
-puts "Renamed $renamed cells that shared a net's name"
+source flow/scripts/detail_route_names.tcl
 
 # Give the port terminals and their nets the bus bit names of the RTL's ports, as
 # lp_data[0] for the escaped lp_data\[0\] of the flow's bit-port netlist, so that a

@@ -11,13 +11,19 @@ if {[info exists clock_wire_layer]} {
 }
 
 # Load the wires named by parasitics: an estimate (placement or global_routing), or a
-# dict of corner and SPEF file
+# dict of corner and SPEF file. Stop on any warning of the SPEF reader, since a node
+# that it cannot place leaves its net without parasitics.
 proc load_parasitics {source} {
   if {$source in {placement global_routing}} {
     estimate_parasitics -$source
   } else {
     dict for {corner file} $source {
+      utl::teeStringBegin
       read_spef -corner $corner $file
+      set messages [utl::teeStringEnd]
+      if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\][^\n]*} $messages message]} {
+        error "$file: $message"
+      }
     }
   }
 }
