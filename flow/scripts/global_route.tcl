@@ -32,23 +32,70 @@ set_thread_count $route_threads
 global_route -congestion_report_file $build_dir/12_congestion.rpt -verbose
 set_thread_count $threads
 
-# Repair slew, capacitance and fanout on the routed wire lengths, with 10% of the
-# limits in hand for the scatter of the estimate about the extracted value. The
-# constraints are read again on these wires for the port budgets' reference.
+# Legalize the cells that a repair added or resized, with every other cell locked, and
+# reroute the changed nets. Neighbours are kept in place because each one that moves
+# has its nets rerouted, and in the crowded sideband block an incremental reroute can
+# run several times a net's span around the macros.
+proc legalize_repairs {masters report} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Record each cell's master
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Repair slew, capacitance and fanout on the routed wires, with 10% of the limits in
+# hand for the scatter of the estimate about the extracted value, until a pass adds no
+# buffer. One pass is not enough, because the repair places buffers over the sideband
+# macros and legalization moves them to the macros' edges, where their nets run longer.
+proc repair_routed_design {stage report} {
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set masters [cell_masters]
+    repair_design -slew_margin 10 -cap_margin 10
+    set buffers [rsz::repair_design_buffer_count]
+    legalize_repairs $masters $report
+    estimate_parasitics -global_routing
+    puts "$stage design repair pass $pass: $buffers buffers, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance pins over the limits"
+    if {$buffers == 0} {
+      break
+    }
+  }
+}
+
+# Repair the design first on these wires. The constraints are read again on them for
+# the port budgets' reference.
 set parasitics global_routing
 source flow/scripts/read_sdc.tcl
-repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/12_congestion_design.rpt
+repair_routed_design "Global route" $build_dir/12_congestion_design.rpt
 
 # Repair setup, then hold, at both corners
 estimate_parasitics -global_routing
+set masters [cell_masters]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/12_congestion_timing.rpt
+legalize_repairs $masters $build_dir/12_congestion_timing.rpt
+
+# Repair the slew that the timing repair left
+estimate_parasitics -global_routing
+repair_routed_design "Timing repair" $build_dir/12_congestion_final.rpt
 
 # Repair antennas by the technology rules. The kit's LEF has none, so no check follows,
 # which would take ten minutes to find nothing.
