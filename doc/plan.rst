@@ -365,12 +365,19 @@ Clocking
 
 The ``clk_core`` root buffer sits at its pin at the north-east corner. A trunk
 on M7 and M6 runs to the centre of the lane region, and an H-tree on M6 and M7
-feeds 8 tap buffers in 4 columns and 2 rows. Leaf trees are built below the
-taps. At least 90% of the trunk wire from the root to the last tap level lies
-on M6 and M7, which ``make check-trunk`` checks on the finished layout. The
-insertion budget is 350 ps and the skew limit 80 ps. Skew is measured at SS
-with the derates, and the tree is built for 40 ps or less without derates
-(DR-8).
+feeds 8 tap buffers in 4 columns and 2 rows. Each clock gate hangs on the tap
+nearest the centroid of its registers and is placed beside that tap with a
+``BUFx24`` root buffer. The registers that no gate clocks are grouped by tap
+into clusters of at most 128 within 40 um (width plus height), each behind a
+cluster buffer and a root buffer beside the tap. A root buffer drives leaf
+buffers (``BUFx12f``), one at the centroid of each cluster of at most 16
+registers within 20 um. Every register is thus three cells below its tap, and
+a gate that is early gets balancing buffers ahead of it. The gates are sized
+to ``ICGx3``, which has the clock input load of ``ICGx1``. At least 90% of the
+trunk wire from the root to the last tap level lies on M6 and M7, which
+``make check-trunk`` checks on the finished layout. The insertion budget is
+350 ps and the skew limit 80 ps. Skew is measured at SS with the derates, and
+the tree is built for 40 ps or less without derates (DR-8).
 
 The macro clock pins are hung early against the registers that launch their
 inputs. Each pin has a buffer of its own beside the macro, hung on an ungated
@@ -390,7 +397,8 @@ and FIFO pointers are not gated.
 
 ``clk_rx`` runs from its pin at the south centre along an M6 trunk in the
 south band to the capture registers and the write clocks of the lane buffers.
-``clk_sb`` has a small local tree in the south-west corner.
+``clk_sb`` has a root buffer beside its pin and a small local tree in the
+south-west corner.
 
 Power
 -----
@@ -552,30 +560,67 @@ to its farthest tap (37 um and 19 um across, 23 um down). That is about 200 um
 of route, and the budget takes 300 um to allow for detours and for growth of
 the outline at first synthesis.
 
+The table gives the budget against the clock stage of two runs, measured by
+the method of ``make check-clock`` on the placed database (clock wires
+estimated as M6), along the path of the latest register. Run prove-6d1fab6
+has the leaf trees of the tree builder below each gate, and run leaf-sbroot
+the level of three cells described under *Clocking* (run record Level below
+the clock taps).
+
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Delay at SS with aging (ps)
-   * - Trunk and H-tree, about 300 um on M6 and M7
+     - Budget at SS with aging (ps)
+     - prove-6d1fab6 (ps)
+     - leaf-sbroot (ps)
+   * - Trunk and H-tree, about 300 um on M6 and M7, tap buffer included
      - 180
-   * - Leaf tree
-     - 100
+     - 209.8
+     - 223.4
+   * - Balancing buffer ahead of the gate
+     - none
+     - 30.9
+     - 32.8
    * - Clock gate
      - 30
+     - 33.4
+     - 27.6
+   * - Leaf tree
+     - 100
+     - 86.3
+     - 70.6
    * - Total, against 350
      - 310
+     - 360.4
+     - 354.5
 
-This leaves 40 ps of insertion margin.
+The trunk and H-tree take 30 to 45 ps more than their budget. Each of their
+five cells takes 29 to 46 ps at SS with the derates, and the tap buffer's
+delay grows with the number of gates on its tap (38 ps with 13, 50 ps with
+27). The gate balance then puts a buffer of about 30 ps ahead of gates whose
+registers arrive early, up to the latest register before balancing, so that
+the latest register of both runs sits behind a balancing buffer. The earliest
+register of run leaf-sbroot reads 312.4 ps late (176.8 to its tap, 49.7 for the
+tap, 31.1 for the gate and 54.7 below it). The clock stage misses the 350 ps
+limit by 4.5 ps, and the 40 ps margin is not there.
 
 Skew with derates
 ~~~~~~~~~~~~~~~~~
 
-Flops in the east and west halves share only the root and the pin-to-centre
-trunk, about 68 ps, and path-based pessimism removal takes the derates off that
-part. The rest of the tree, about 210 ps, is derated 1.11 on the late side and
-0.95 on the early side, a spread of 0.16 x 210 = 34 ps. Taking 0.16 on the
-whole path overstates the wire part, which is derated only 1.05.
+Flops in the east and west halves share only the root, the trunk repeater and
+the centre buffer, and path-based pessimism removal takes the derates off
+that part. The plan took it as 68 ps, and it is 122 ps late at the clock stage
+of run leaf-sbroot, where the credit is 20.9 ps. The rest of the tree, about
+230 ps on the latest register's path, is derated 1.11 on the late side and
+0.95 on the early side, a spread of up to 0.16 x 230 = 37 ps. Taking 0.16 on
+the whole path overstates the wire part, which is derated only 1.05.
+
+The table gives the planned cases and the measured ones. Nominal skew is the
+latest less the earliest register with the derates set to 1, and the skew at
+SS is that of ``make check-clock``. The clock stage is estimated from
+placement, and the routed rows read the extracted parasitics of the detailed
+route.
 
 .. list-table::
    :header-rows: 1
@@ -596,9 +641,28 @@ whole path overstates the wire part, which is derated only 1.05.
      - 40
      - 38
      - 78
+   * - Clock stage of run prove-6d1fab6
+     - 51.1
+     - 30.3
+     - 81.4, fails 80
+   * - Clock stage of run leaf-sbroot
+     - 48.6
+     - 29.6
+     - 78.2
+   * - Detailed route of run prove-6d1fab6
+     - 66.4
+     - 29.4
+     - 95.8, fails 80
+   * - Detailed route of run leaf-sbroot
+     - 70.0
+     - 28.7
+     - 98.7, fails 80
 
 The tree is therefore built for 40 ps or less without derates, and skew is
-measured in the derated SS run.
+measured in the derated SS run. Neither run reaches 40 ps. The measured
+derate spread, about 30 ps, is below the planned 34 to 38 ps, so a tree that
+reads 48.6 ps without derates still meets 80 ps at the clock stage, by 1.8 ps.
+Routing adds 15 to 21 ps of nominal skew, so neither tree meets 80 ps routed.
 
 Macro hold with early clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -298,6 +298,18 @@ before clock tree synthesis and routing.
      - none
      - 0 by the router
      - 11,663, 62%
+   * - leaf-sbroot
+     - 6d1fab6, the clock stage from the placement of prove-6d1fab6, a root and leaf buffers below each clock gate beside its tap and the ``clk_sb`` root beside its pin (run record Level below the clock taps)
+     - detailed route
+     - 17
+     - 43,537 (9,259)
+     - 55,011 placed
+     - +9.3 / +38.8 / +2687 at global route; -10.8 / +53.0 / +2693 after detailed routing, extracted
+     - 0
+     - -5.9 ps on 8 endpoints at FF at global route; -7.6 ps on 47 endpoints after detailed routing
+     - none
+     - 0 by the router
+     - 11,541, 61%
 
 In run place-2100ba1 the floorplan check failed on the three receive-queue
 macros, whose new ring heads (DR-13) were placed on both sides of them. Run

@@ -93,7 +93,6 @@ proc balance_gates {nets tolerance slew_limit rounds} {
     }
   }
   set step 20.0
-  set added 0
   set previous {}
   set counts {}
   set chains {}
@@ -162,16 +161,14 @@ proc balance_gates {nets tolerance slew_limit rounds} {
       lassign $gate name pin
       if {$count < 0} {
         set chain [dict get $chains $gate]
-        remove_buffers [lindex $chain end]
+        bypass_buffer [lindex $chain end]
         dict set chains $gate [lrange $chain 0 end-1]
         incr relieved
         continue
       }
       set iterm [[$block findInst $name] findITerm $pin]
-      set location [iterm_location $iterm]
       for {set index 0} {$index < $count} {incr index} {
-        set net [insert_clock_buffer [[$iterm getNet] getName] [list $iterm] clock_delay_[incr added] {*}$location $clock_delay_buffer]
-        dict lappend chains $gate [[[[$block findNet $net] getFirstOutput] getInst] getName]
+        dict lappend chains $gate [[place_clock_buffer $iterm clock_delay $clock_delay_buffer] getName]
       }
     }
     foreach {root master} $resizes {
@@ -421,9 +418,29 @@ proc bypass_buffer {name} {
 proc add_macro_delay {pins_name iterm} {
   global clock_delay_buffer
   upvar $pins_name pins
-  set net [insert_clock_buffer [[$iterm getNet] getName] [list $iterm] macro_delay {*}[iterm_location $iterm] $clock_delay_buffer]
-  set buffer [[[[ord::get_db_block] findNet $net] getFirstOutput] getInst]
+  set buffer [place_clock_buffer $iterm macro_delay $clock_delay_buffer]
   dict set pins $iterm chain [concat [dict get $pins $iterm chain] [list [$buffer getName]]]
+}
+
+# Put a buffer ahead of one clock input, beside it; return the buffer. It is made in
+# the database directly, because insert_buffer stops with EST-0104 on some nets once
+# legalization has moved cells.
+proc place_clock_buffer {iterm name master} {
+  set block [ord::get_db_block]
+  set index [incr ::clock_buffer_index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_$index]
+  set output [odb::dbNet_create $block ${name}_$index]
+  $output setSigType CLOCK
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [iterm_location $iterm] x y
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  set input [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $output
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  return $buffer
 }
 
 # Report the offset of every macro clock pin

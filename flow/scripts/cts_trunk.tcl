@@ -210,6 +210,22 @@ proc split_branch {net iterms box levels name} {
   return $taps
 }
 
+# Put a clock's loads behind one root buffer at its pin, inside the core and clear of
+# the macros; return the root buffer's net and the point at the pin
+proc build_root {clock master} {
+  global clock_trunk_clearance
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $clock]
+  set iterms [lmap iterm [[$bterm getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set pin_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  set core [$block getCoreArea]
+  set root_x [expr {min(max($pin_x, [microns [$core xMin]] + 1.0), [microns [$core xMax]] - 1.0)}]
+  set root_y [expr {min(max($pin_y, [microns [$core yMin]] + 0.5), [microns [$core yMax]] - 0.5)}]
+  return [list [insert_clock_buffer $clock $iterms ${clock}_root $root_x $root_y $master $clock_trunk_clearance] $root_x $root_y]
+}
+
 # Build a clock's trunk: a root buffer at its pin, buffers along an L to the centre
 # of its registers (first along the pin's edge), and a tree of halves from there.
 # Return the tap nets.
@@ -225,13 +241,7 @@ proc build_trunk {clock levels} {
     }
   }
 
-  # Find the pin and the box of the registers
-  set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-  set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-  set pin_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-  set core [$block getCoreArea]
-  set root_x [expr {min(max($pin_x, [microns [$core xMin]] + 1.0), [microns [$core xMax]] - 1.0)}]
-  set root_y [expr {min(max($pin_y, [microns [$core yMin]] + 0.5), [microns [$core yMax]] - 0.5)}]
+  # Find the box of the registers
   set xs {}
   set ys {}
   foreach iterm $iterms {
@@ -244,7 +254,7 @@ proc build_trunk {clock levels} {
   set centre_y [expr {([lindex $box 1] + [lindex $box 3]) / 2.0}]
 
   # Place the root buffer at the pin
-  set current [insert_clock_buffer $clock $iterms ${clock}_root $root_x $root_y $clock_root_buffer $clock_trunk_clearance]
+  lassign [build_root $clock $clock_root_buffer] current root_x root_y
 
   # Place repeaters along the L, first leg along the edge of the pin
   set first [expr {abs($centre_x - $root_x)}]
@@ -292,12 +302,11 @@ proc gated_clock_nets {nets} {
   return $found
 }
 
-# Split loads in half across the longer side of their box until each part has at
-# most size loads; return the parts
-proc cluster_loads {iterms size} {
-  if {[llength $iterms] <= $size} {
-    return [list $iterms]
-  }
+# Split loads across the longer side of their box until each part has at most size
+# loads and spans at most diameter (width plus height); return the parts. A part
+# is cut in proportion to the number of parts that it needs, so that they come out
+# of about equal size.
+proc cluster_loads {iterms size {diameter Inf}} {
   set xs {}
   set ys {}
   foreach iterm $iterms {
@@ -307,6 +316,11 @@ proc cluster_loads {iterms size} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set parts [expr {int(ceil([llength $iterms] / double($size)))}]
+  if {$parts < 2 && ($width + $height <= $diameter || [llength $iterms] < 2)} {
+    return [list $iterms]
+  }
+  set parts [expr {max($parts, 2)}]
   set keyed {}
   foreach iterm $iterms x $xs y $ys {
     lappend keyed [list [expr {$width >= $height ? $x : $y}] $iterm]
@@ -315,16 +329,16 @@ proc cluster_loads {iterms size} {
   foreach entry [lsort -real -index 0 $keyed] {
     lappend sorted [lindex $entry 1]
   }
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [cluster_loads [lrange $sorted 0 [expr {$half - 1}]] $size] [cluster_loads [lrange $sorted $half end] $size]]
+  set cut [expr {int(round([llength $sorted] * ($parts / 2) / double($parts)))}]
+  return [concat [cluster_loads [lrange $sorted 0 [expr {$cut - 1}]] $size $diameter] [cluster_loads [lrange $sorted $cut end] $size $diameter]]
 }
 
 # Put the given loads of a net behind buffers, one for each group of at most size
-# loads, at the middle of its group; return the new nets
-proc buffer_groups {net iterms size master suffix} {
+# loads and diameter, at the middle of its group; return the new nets
+proc buffer_groups {net iterms size master suffix {diameter Inf}} {
   set nets {}
   set index 0
-  foreach loads [cluster_loads $iterms $size] {
+  foreach loads [cluster_loads $iterms $size $diameter] {
     set sum_x 0.0
     set sum_y 0.0
     foreach iterm $loads {
@@ -342,39 +356,12 @@ proc buffer_groups {net iterms size master suffix} {
 # Put the registers that a tap clocks directly behind cluster buffers, so that they
 # see one stage as the gated registers do through their clock gate; return the
 # cluster nets
-proc cluster_direct_loads {net size master} {
+proc cluster_direct_loads {net size master {diameter Inf}} {
   set direct {}
   foreach iterm [[[ord::get_db_block] findNet $net] getITerms] {
     if {[$iterm isInputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
       lappend direct $iterm
     }
   }
-  return [buffer_groups $net $direct $size $master cluster]
-}
-
-# Move the gates and cluster buffers on a tap net, with the root buffer of the tree
-# that each drives, beside the tap. The tap net is then short and the strong root
-# buffer drives the wire to the gate's registers.
-proc pull_gates {net} {
-  set block [ord::get_db_block]
-  lassign [[[[$block findNet $net] getFirstOutput] getInst] getLocation] x y
-  set moved 0
-  foreach iterm [[$block findNet $net] getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set gate [$iterm getInst]
-    $gate setLocation $x $y
-    incr moved
-    foreach output [$gate getITerms] {
-      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-        continue
-      }
-      set loads [lmap load [[$output getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
-      if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-        [[lindex $loads 0] getInst] setLocation $x $y
-      }
-    }
-  }
-  return $moved
+  return [buffer_groups $net $direct $size $master cluster $diameter]
 }

@@ -7,12 +7,26 @@ export FLOW_BUILD
 LOGS=$FLOW_BUILD/logs
 mkdir -p $LOGS
 
+# Write a bad database from its case script in tests/cases
+make_case() {
+  $OPENROAD -no_init -no_splash -exit tests/cases/$1.tcl > $LOGS/$1.log 2>&1 || {
+    tail -5 $LOGS/$1.log
+    exit 1
+  }
+}
+
+# Expect a clock script to fail when the database is missing
+expect_missing() {
+  CHECK_CLOCK_ODB=$FLOW_BUILD/missing.odb $OPENROAD -no_init -no_splash -exit tests/clock/$1.tcl > $LOGS/$1_missing.log 2>&1
+  if [ $? -eq 0 ] || ! grep -q "^FAIL could not run" $LOGS/$1_missing.log; then
+    echo "tests/clock/$1.tcl passed without a database"
+    exit 1
+  fi
+}
+
 # Expect the clock check to fail a late macro clock and a skewed clock gate
 echo "Running the clock check on a bad clock tree"
-$OPENROAD -no_init -no_splash -exit tests/cases/bad_clock.tcl > $LOGS/bad_clock.log 2>&1 || {
-  tail -5 $LOGS/bad_clock.log
-  exit 1
-}
+make_case bad_clock
 CHECK_CLOCK_ODB=$FLOW_BUILD/bad_clock.odb $OPENROAD -no_init -no_splash -exit tests/clock/check_clock.tcl > $LOGS/check_clock_bad.log 2>&1
 status=$?
 grep "^FAIL" $LOGS/check_clock_bad.log
@@ -27,12 +41,20 @@ for fault in "clk_core skew" "g_lane_ram\[0\].u_ram.u_macro/rclk is clocked"; do
   fi
 done
 
-# Expect the clock check to fail when the database is missing
-CHECK_CLOCK_ODB=$FLOW_BUILD/missing.odb $OPENROAD -no_init -no_splash -exit tests/clock/check_clock.tcl > $LOGS/check_clock_missing.log 2>&1
-if [ $? -eq 0 ] || ! grep -q "^FAIL could not run" $LOGS/check_clock_missing.log; then
-  echo "The clock check passed without a database"
+expect_missing check_clock
+
+# Expect the stage report to fail a clock path through a logic gate and a missing
+# database
+echo "Running the clock stage report on a path through a logic gate"
+make_case bad_clock_stages
+CHECK_CLOCK_ODB=$FLOW_BUILD/bad_clock_stages.odb $OPENROAD -no_init -no_splash -exit tests/clock/clock_stages.tcl > $LOGS/clock_stages_bad.log 2>&1
+status=$?
+grep "^FAIL" $LOGS/clock_stages_bad.log
+if [ $status -eq 0 ] || ! grep -q "^FAIL.*not a clock buffer, inverter or gate" $LOGS/clock_stages_bad.log; then
+  echo "The stage report passed a clock path through a logic gate"
   exit 1
 fi
+expect_missing clock_stages
 
 # Expect the trunk check to fail an unrouted trunk and a trunk on M4 and M5, and to
 # pass one on M6 and M7
@@ -42,10 +64,7 @@ if [ $? -eq 0 ] || ! grep -q "^FAIL could not run" $LOGS/check_trunk_unrouted.lo
   echo "The trunk check passed an unrouted trunk"
   exit 1
 fi
-$OPENROAD -no_init -no_splash -exit tests/cases/trunk_wires.tcl > $LOGS/trunk_wires.log 2>&1 || {
-  tail -5 $LOGS/trunk_wires.log
-  exit 1
-}
+make_case trunk_wires
 CHECK_TRUNK_ODB=$FLOW_BUILD/trunk_lower.odb $OPENROAD -no_init -no_splash -exit tests/clock/check_trunk.tcl > $LOGS/check_trunk_lower.log 2>&1
 status=$?
 grep "^FAIL" $LOGS/check_trunk_lower.log

@@ -1,10 +1,6 @@
 # Clock insertion, skew and macro offset check
 
-source flow/scripts/load.tcl
 set database build/lphy/15_finish.odb
-if {[info exists ::env(CHECK_CLOCK_ODB)]} {
-  set database $::env(CHECK_CLOCK_ODB)
-}
 set insertion_limit 350.0
 set skew_limit 80.0
 set macro_window {20.0 30.0}
@@ -13,88 +9,20 @@ set macro_window {20.0 30.0}
 # allow up to 194.4 ps (plan, Window from the routed paths), and each pin's own
 # lower end is its hold at FF, which sign-off times on every path.
 set macro_limits {10.0 194.4}
-set failures 0
 
-proc fail {message} {
-  global failures
-  incr failures
-  puts "FAIL $message"
-}
-
-# Read the database at the slow corner with the func constraints and their derates
-puts "Checking the clocks in $database at the slow corner"
-if {![file exists $database]} {
-  puts "FAIL could not run: $database does not exist"
-  exit 1
-}
-read_db $database
-set ::clock_tree_built 1
-source flow/scripts/read_sdc.tcl
-set block [ord::get_db_block]
-
-# Annotate the extracted parasitics if given, else estimate them from placement
-if {[info exists ::env(CHECK_CLOCK_SPEF)]} {
-  puts "Reading parasitics from $::env(CHECK_CLOCK_SPEF)"
-  read_spef $::env(CHECK_CLOCK_SPEF)
-} else {
-  puts "Estimating parasitics from placement, clock wires as M6"
-  set_wire_rc -clock -layer M6
-  estimate_parasitics -placement
-}
-
-proc is_macro {pin} {
-  return [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-# Find the last pin that every register of a clock shares: follow the clock from its
-# port through buffers while each net has one load
-proc shared_pin {clock} {
-  set net [[[ord::get_db_block] findBTerm $clock] getNet]
-  set shared ""
-  while {1} {
-    set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
-    if {[llength $loads] != 1} {
-      break
-    }
-    set output [[[lindex $loads 0] getInst] findITerm Y]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-      break
-    }
-    set shared [get_pins [[$output getInst] getName]/Y]
-    set net [$output getNet]
-  }
-  return $shared
-}
+source tests/clock/clock_setup.tcl
 
 # Measure each clock's insertion delay and skew over its registers, crediting the
 # pessimism of the path that all of them share
 foreach clock {clk_core clk_rx clk_sb} {
-  set late {}
-  set early {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[is_macro $pin]} {
-      continue
-    }
-    lappend late [get_property $pin arrival_max_rise]
-    lappend early [get_property $pin arrival_min_rise]
-  }
-  if {![llength $late]} {
+  set spread [clock_spread $clock]
+  if {![llength $spread]} {
     fail "$clock reaches no register"
     continue
   }
-  set credit 0.0
-  set shared [shared_pin $clock]
-  if {$shared ne ""} {
-    set credit [expr {[get_property $shared arrival_max_rise] - [get_property $shared arrival_min_rise]}]
-  }
-  set insertion [tcl::mathfunc::max {*}$late]
-  set skew [expr {$insertion - [tcl::mathfunc::min {*}$early] - $credit}]
+  lassign $spread count insertion first_late first_early credit skew
   puts [format "Clock %s: %d registers, insertion %.1f ps, skew %.1f ps (late %.1f to %.1f, early from %.1f, %.1f ps shared credit)" \
-    $clock [llength $late] $insertion $skew [tcl::mathfunc::min {*}$late] $insertion [tcl::mathfunc::min {*}$early] $credit]
+    $clock $count $insertion $skew $first_late $insertion $first_early $credit]
   if {$clock eq "clk_core"} {
     if {$insertion > $insertion_limit} {
       fail [format "clk_core insertion delay %.1f ps is over %.0f ps" $insertion $insertion_limit]
