@@ -365,19 +365,12 @@ Clocking
 
 The ``clk_core`` root buffer sits at its pin at the north-east corner. A trunk
 on M7 and M6 runs to the centre of the lane region, and an H-tree on M6 and M7
-feeds 8 tap buffers in 4 columns and 2 rows. Each clock gate hangs on the tap
-nearest the centroid of its registers and is placed beside that tap with a
-``BUFx24`` root buffer. The registers that no gate clocks are grouped by tap
-into clusters of at most 128 within 40 um (width plus height), each behind a
-cluster buffer and a root buffer beside the tap. A root buffer drives leaf
-buffers (``BUFx12f``), one at the centroid of each cluster of at most 16
-registers within 20 um. Every register is thus three cells below its tap, and
-a gate that is early gets balancing buffers ahead of it. The gates are sized
-to ``ICGx3``, which has the clock input load of ``ICGx1``. At least 90% of the
-trunk wire from the root to the last tap level lies on M6 and M7, which
-``make check-trunk`` checks on the finished layout. The insertion budget is
-350 ps and the skew limit 80 ps. Skew is measured at SS with the derates, and
-the tree is built for 40 ps or less without derates (DR-8).
+feeds 8 tap buffers in 4 columns and 2 rows. Leaf trees are built below the
+taps. At least 90% of the trunk wire from the root to the last tap level lies
+on M6 and M7, which ``make check-trunk`` checks on the finished layout. The
+insertion budget is 350 ps and the skew limit 80 ps. Skew is measured at SS
+with the derates, and the tree is built for 40 ps or less without derates
+(DR-8).
 
 The macro clock pins are hung early against the registers that launch their
 inputs. Each pin has a buffer of its own beside the macro, hung on an ungated
@@ -563,9 +556,11 @@ the outline at first synthesis.
 The table gives the budget against the clock stage of two runs, measured by
 the method of ``make check-clock`` on the placed database (clock wires
 estimated as M6), along the path of the latest register. Run prove-6d1fab6
-has the leaf trees of the tree builder below each gate, and run leaf-sbroot
-the level of three cells described under *Clocking* (run record Level below
-the clock taps).
+has the leaf trees of the tree builder below each gate, as the flow builds
+them. Run leaf-sbroot tried a level of three cells below each tap instead (a
+root buffer beside the tap and leaf buffers at the centroids of clusters of 16
+registers), which the flow does not keep because it read worse after routing
+(run record Level below the clock taps).
 
 .. list-table::
    :header-rows: 1
@@ -603,7 +598,8 @@ registers arrive early, up to the latest register before balancing, so that
 the latest register of both runs sits behind a balancing buffer. The earliest
 register of run leaf-sbroot reads 312.4 ps late (176.8 to its tap, 49.7 for the
 tap, 31.1 for the gate and 54.7 below it). The clock stage misses the 350 ps
-limit by 4.5 ps, and the 40 ps margin is not there.
+limit by 10.4 ps in run prove-6d1fab6 and by 4.5 ps in run leaf-sbroot, and
+the 40 ps margin is not there.
 
 Skew with derates
 ~~~~~~~~~~~~~~~~~

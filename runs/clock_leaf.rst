@@ -1,4 +1,4 @@
-Level below the clock taps, runs leaf-centroid to leaf-sbroot
+Level below the clock taps, runs leaf-centroid to sbroot-base
 =============================================================
 
 Every run here starts from the placed database of run prove-6d1fab6 (RTL and
@@ -57,8 +57,8 @@ whole trunk and H-tree with the taps, and each stage of the tree costs 29 to
 Trials
 ------
 
-Run leaf-centroid builds the level below the taps in the flow's own script
-(``flow/scripts/cts_leaf.tcl``): leaf buffers (``BUFx8``) at the centroids of
+Run leaf-centroid builds the level below the taps in a script of the flow's
+own (``cts_leaf.tcl`` in commit 9362350): leaf buffers (``BUFx8``) at the centroids of
 clusters of at most 16 registers within 20 um, and each gate moved to the
 centroid of its leaf buffers and sized from ``ICGx2`` to ``ICGx8DC`` to
 drive them, so that every register is two cells below its tap. The gates
@@ -100,8 +100,7 @@ root to the middle of its registers, 56 um from the pin, where the port net
 read 97.4 ps of slew.
 
 Run leaf-sbroot puts the ``clk_sb`` root back beside its pin after the tree
-builder. Its scripts differ from those committed with the level only in
-comments. Its clock stage read::
+builder. Its scripts differ from those of commit 9362350 only in comments. Its clock stage read::
 
    Clock clk_core: 8058 registers, insertion 312.4 to 354.5 ps, skew 78.2 ps, clock pin slew up to 35.9 ps at slow
    Clock clk_rx: 605 registers, insertion 205.0 to 234.7 ps, skew 55.6 ps, clock pin slew up to 52.6 ps at slow
@@ -127,6 +126,26 @@ its registers and the number of gates on each tap. Half the registers end up
 behind a balancing buffer, so every register is three cells below its tap
 only where its gate was not early.
 
+Flow as kept (run sbroot-base)
+------------------------------
+
+The level reads better than the tree builder's trees at the clock stage but
+worse after routing (below), so the flow goes back to the leaf trees of the
+tree builder for ``clk_core``. It keeps the ``clk_sb`` root and the delay
+buffers made in the database. Run sbroot-base is that flow on the same
+placement. Its ``clk_core`` and ``clk_rx`` figures at the clock stage equal
+those of run prove-6d1fab6::
+
+   Clock clk_core: 8058 registers, insertion 320.0 to 360.4 ps, skew 81.4 ps, clock pin slew up to 40.8 ps at slow
+   Clock clk_rx: 605 registers, insertion 205.0 to 235.0 ps, skew 56.0 ps, clock pin slew up to 52.6 ps at slow
+   Clock clk_sb: 596 registers, insertion 182.6 to 205.1 ps, skew 54.5 ps, clock pin slew up to 36.9 ps at slow
+   Clock buffers: 1334, 31 of them balancing gates
+   Hold buffers: 5384, 1898 on scan shift paths, 3478 on functional paths, 8 at macro inputs
+
+Global routing ended with no overflow, setup +17.4 ps and hold +1.2 ps
+(+24.5 and +2.3 ps in run prove-6d1fab6), 64,195 instances, and none of its
+1,441 clock nets changed.
+
 clk_sb root
 -----------
 
@@ -141,12 +160,15 @@ the SDC read:
    * - Database
      - prove-6d1fab6
      - leaf-sbroot
+     - sbroot-base
    * - Clock stage, placement estimate
      - 107.1 ps, 2 loads, 56.2 um
+     - 20.3 ps, 1 load, 1.7 um
      - 20.3 ps, 1 load, 1.7 um
    * - Detailed route, extracted
      - 106.3 ps
      - 19.2 ps, 1 load, 1.7 um
+     - not yet routed
 
 Sign-off read 122 to 124 ps on this net in release 1.1.
 
@@ -199,8 +221,9 @@ Before and after
 What failed or went unchecked
 -----------------------------
 
-- The aim at the clock stage, at most 330 ps and 65 ps, is missed: 354.5 ps
-  and 78.2 ps, and insertion is over the 350 ps limit. The cause is the
+- The aim at the clock stage, at most 330 ps and 65 ps, is missed by the
+  level, and the flow as kept reads 360.4 ps and 81.4 ps, over both limits.
+  With the level it read 354.5 ps and 78.2 ps. The cause is the
   spread between gates before balancing, about 48 ps, together with the five
   cells above the taps, which take 30 to 45 ps more than the plan's budget.
 - The eight hold misses at global route, down to -5.9 ps at FF (-17.0 ps on

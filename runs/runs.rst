@@ -310,6 +310,18 @@ before clock tree synthesis and routing.
      - none
      - 0 by the router
      - 11,541, 61%
+   * - sbroot-base
+     - 6d1fab6, the clock stage from the placement of prove-6d1fab6, the ``clk_sb`` root beside its pin, the ``clk_core`` tree as in prove-6d1fab6
+     - global route
+     - 17
+     - 43,537 (9,259)
+     - 55,011 placed
+     - +17.4 / +40.1 / +2688 at global route
+     - 0
+     - +1.2 ps at FF at global route
+     - none
+     - not run
+     - 11,666, 62%
 
 In run place-2100ba1 the floorplan check failed on the three receive-queue
 macros, whose new ring heads (DR-13) were placed on both sides of them. Run

@@ -5,7 +5,6 @@ read_db $build_dir/10_place.odb
 source flow/scripts/read_sdc.tcl
 source flow/scripts/cts_trunk.tcl
 source flow/scripts/cts_balance.tcl
-source flow/scripts/cts_leaf.tcl
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set stage_start [clock seconds]
@@ -49,23 +48,14 @@ puts "Built the clk_core trunk with [llength $core_taps] taps"
 set rx_taps [build_trunk clk_rx {{x 1} {x 1}}]
 puts "Built the clk_rx trunk with [llength $rx_taps] taps"
 
-# Put the clk_core registers without a clock gate behind cluster buffers, each
-# cluster within 40 um (width plus height). Without the bound, one cluster's root
-# net ran 138 um and its registers were the latest of the tree.
+# Put the clk_core registers without a clock gate behind cluster buffers
 set clock_cluster_size 128
-set clock_cluster_diameter 40.0
-set clock_cluster_buffer BUFx12f_ASAP7_75t_L
+set clock_cluster_buffer BUFx4_ASAP7_75t_L
 set cluster_nets {}
 foreach net $core_taps {
-  lappend cluster_nets {*}[cluster_direct_loads $net $clock_cluster_size $clock_cluster_buffer $clock_cluster_diameter]
+  lappend cluster_nets {*}[cluster_direct_loads $net $clock_cluster_size $clock_cluster_buffer]
 }
 puts "Put the ungated clk_core registers behind [llength $cluster_nets] cluster buffers"
-
-# Build the level below the clk_core taps: a root and leaf buffers below every gate
-# and cluster buffer
-set core_gated_nets [gated_clock_nets $core_taps]
-set leaves [build_leaves [concat $cluster_nets $core_gated_nets]]
-puts "Built $leaves leaf buffers below [llength $core_gated_nets] clk_core gates and [llength $cluster_nets] cluster buffers"
 
 # Give the trunk nets their rule
 foreach net $trunk_nets {
@@ -82,13 +72,13 @@ set sb_root_location [[[[$block findNet $sb_root] getFirstOutput] getInst] getLo
 lappend trunk_nets $sb_root
 puts "Built the clk_sb root beside its pin"
 
-# Build the leaf trees below the clk_rx taps and for clk_sb, gated nets too. The
+# Build the leaf trees below the taps, below every clock gate and for clk_sb. The
 # tree builder skipped the clk_sb root net as already buffered (CTS-0105) when its
 # root was a BUFx12f, the master of the builder's own roots, so it is a BUFx16f.
 set clock_leaf_root_buffer BUFx12f_ASAP7_75t_L
 set clock_leaf_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set gated_nets [gated_clock_nets $sb_root]
-set leaf_nets [concat $gated_nets $rx_taps $sb_root]
+set gated_nets [gated_clock_nets [concat $core_taps $sb_root]]
+set leaf_nets [concat $cluster_nets $gated_nets $rx_taps $sb_root]
 clock_tree_synthesis -clk_nets [join $leaf_nets] \
   -root_buf $clock_leaf_root_buffer -buf_list $clock_leaf_buffers \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
@@ -99,6 +89,13 @@ puts "Built leaf trees on [llength $leaf_nets] nets, [llength $gated_nets] of th
 set sb_root_cell [[[$block findNet $sb_root] getFirstOutput] getInst]
 $sb_root_cell setLocation {*}$sb_root_location
 estimate_parasitics -placement
+
+# Move each clk_core gate and cluster buffer, with its tree's root buffer, beside its tap
+set moved 0
+foreach net $core_taps {
+  incr moved [pull_gates $net]
+}
+puts "Moved $moved gates and cluster buffers beside their taps"
 
 # Legalize the tree and connect the supplies of its buffers
 global_connect

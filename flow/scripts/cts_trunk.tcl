@@ -302,11 +302,12 @@ proc gated_clock_nets {nets} {
   return $found
 }
 
-# Split loads across the longer side of their box until each part has at most size
-# loads and spans at most diameter (width plus height); return the parts. A part
-# is cut in proportion to the number of parts that it needs, so that they come out
-# of about equal size.
-proc cluster_loads {iterms size {diameter Inf}} {
+# Split loads in half across the longer side of their box until each part has at
+# most size loads; return the parts
+proc cluster_loads {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
   set xs {}
   set ys {}
   foreach iterm $iterms {
@@ -316,11 +317,6 @@ proc cluster_loads {iterms size {diameter Inf}} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set parts [expr {int(ceil([llength $iterms] / double($size)))}]
-  if {$parts < 2 && ($width + $height <= $diameter || [llength $iterms] < 2)} {
-    return [list $iterms]
-  }
-  set parts [expr {max($parts, 2)}]
   set keyed {}
   foreach iterm $iterms x $xs y $ys {
     lappend keyed [list [expr {$width >= $height ? $x : $y}] $iterm]
@@ -329,16 +325,16 @@ proc cluster_loads {iterms size {diameter Inf}} {
   foreach entry [lsort -real -index 0 $keyed] {
     lappend sorted [lindex $entry 1]
   }
-  set cut [expr {int(round([llength $sorted] * ($parts / 2) / double($parts)))}]
-  return [concat [cluster_loads [lrange $sorted 0 [expr {$cut - 1}]] $size $diameter] [cluster_loads [lrange $sorted $cut end] $size $diameter]]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [cluster_loads [lrange $sorted 0 [expr {$half - 1}]] $size] [cluster_loads [lrange $sorted $half end] $size]]
 }
 
 # Put the given loads of a net behind buffers, one for each group of at most size
-# loads and diameter, at the middle of its group; return the new nets
-proc buffer_groups {net iterms size master suffix {diameter Inf}} {
+# loads, at the middle of its group; return the new nets
+proc buffer_groups {net iterms size master suffix} {
   set nets {}
   set index 0
-  foreach loads [cluster_loads $iterms $size $diameter] {
+  foreach loads [cluster_loads $iterms $size] {
     set sum_x 0.0
     set sum_y 0.0
     foreach iterm $loads {
@@ -356,12 +352,39 @@ proc buffer_groups {net iterms size master suffix {diameter Inf}} {
 # Put the registers that a tap clocks directly behind cluster buffers, so that they
 # see one stage as the gated registers do through their clock gate; return the
 # cluster nets
-proc cluster_direct_loads {net size master {diameter Inf}} {
+proc cluster_direct_loads {net size master} {
   set direct {}
   foreach iterm [[[ord::get_db_block] findNet $net] getITerms] {
     if {[$iterm isInputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
       lappend direct $iterm
     }
   }
-  return [buffer_groups $net $direct $size $master cluster $diameter]
+  return [buffer_groups $net $direct $size $master cluster]
+}
+
+# Move the gates and cluster buffers on a tap net, with the root buffer of the tree
+# that each drives, beside the tap. The tap net is then short and the strong root
+# buffer drives the wire to the gate's registers.
+proc pull_gates {net} {
+  set block [ord::get_db_block]
+  lassign [[[[$block findNet $net] getFirstOutput] getInst] getLocation] x y
+  set moved 0
+  foreach iterm [[$block findNet $net] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set gate [$iterm getInst]
+    $gate setLocation $x $y
+    incr moved
+    foreach output [$gate getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set loads [lmap load [[$output getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+      if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        [[lindex $loads 0] getInst] setLocation $x $y
+      }
+    }
+  }
+  return $moved
 }
