@@ -653,12 +653,16 @@ route.
      - 70.0
      - 28.7
      - 98.7, fails 80
+   * - Detailed route of run sbroot-base, the tree of prove-6d1fab6
+     - 58.9
+     - 29.1
+     - 88.0, fails 80
 
 The tree is therefore built for 40 ps or less without derates, and skew is
 measured in the derated SS run. Neither run reaches 40 ps. The measured
 derate spread, about 30 ps, is below the planned 34 to 38 ps, so a tree that
 reads 48.6 ps without derates still meets 80 ps at the clock stage, by 1.8 ps.
-Routing adds 15 to 21 ps of nominal skew, so neither tree meets 80 ps routed.
+Routing adds 8 to 21 ps of nominal skew, so no tree here meets 80 ps routed.
 
 Macro hold with early clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -144,7 +144,13 @@ those of run prove-6d1fab6::
 
 Global routing ended with no overflow, setup +17.4 ps and hold +1.2 ps
 (+24.5 and +2.3 ps in run prove-6d1fab6), 64,195 instances, and none of its
-1,441 clock nets changed.
+1,441 clock nets changed. Detailed routing left no violation and read setup
+-3.5 ps on one endpoint (``u_core_reset.stage_sync[1]_reg`` to
+``u_tx.beat[502]_reg``) and hold -6.6 ps on 44 (+7.0 ps and -7.8 ps on 46 in
+run prove-6d1fab6). Extracted, ``clk_core`` reads 298.6 to 346.2 ps and 88.0
+ps skew, against 298.5 to 353.5 ps and 95.8 ps in run prove-6d1fab6 with the
+same tree at the clock stage. Routing alone thus moves the routed figures by
+up to 7 ps between runs, as much as the level gained at the clock stage.
 
 clk_sb root
 -----------
@@ -168,7 +174,7 @@ the SDC read:
    * - Detailed route, extracted
      - 106.3 ps
      - 19.2 ps, 1 load, 1.7 um
-     - not yet routed
+     - 19.2 ps, 1 load, 1.7 um
 
 Sign-off read 122 to 124 ps on this net in release 1.1.
 
@@ -236,7 +242,8 @@ What failed or went unchecked
   detour around the receive-queue macros was not checked. After detailed
   routing they run 142 and 173 um, a third of it on M5, with 27.2 and 42.0 ps
   of wire delay at SS against 22.6 and 25.4 ps estimated at the clock stage.
-- The gain at the clock stage does not survive routing. After detailed
+- The gain at the clock stage does not survive routing, though the routed
+  difference is within what routing alone moves (run sbroot-base). After detailed
   routing ``clk_core`` reads 357.2 ps and 98.7 ps (353.5 and 95.8 ps in run
   prove-6d1fab6), against 350 and 80 ps. The latest register hangs on the
   root net of ``u_tx.u_place.g_group[1]``, 142 um routed mostly on M4 and M5
@@ -253,6 +260,12 @@ What failed or went unchecked
   for the tap-net cost measured in run leaf-centroid.
 - Runs leaf-centroid and leaf-x5 stopped with ``EST-0104`` before the fixes
   above and were not repeated with them, except for the partial rerun.
-- Run leaf-sbroot was taken to detailed routing but not to the ECO or
-  sign-off, so the routed figures are those of the detailed route, not of
-  ``make check-clock`` on a finished database.
+- Runs leaf-sbroot and sbroot-base were taken to detailed routing but not to
+  the ECO or sign-off, so the routed figures are those of the detailed route,
+  not of ``make check-clock`` on a finished database. ``clk_core`` fails the
+  80 ps skew limit after routing in every run here, the flow as kept
+  included.
+- ``tests/clock/clock_stages.tcl`` is run by hand (``CHECK_CLOCK_ODB``,
+  ``CHECK_CLOCK_SPEF``, ``CLOCK_STAGES_CLOCK``); no make target runs it.
+  Its bad cases (a clock path through an AND gate, a missing database) run in
+  ``tests/clock/bad_cases.sh``.

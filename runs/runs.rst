@@ -305,22 +305,22 @@ before clock tree synthesis and routing.
      - 43,537 (9,259)
      - 55,011 placed
      - +9.3 / +38.8 / +2687 at global route; -10.8 / +53.0 / +2693 after detailed routing, extracted
-     - 0
+     - 0 at global route; -30.4 after detailed routing
      - -5.9 ps on 8 endpoints at FF at global route; -7.6 ps on 47 endpoints after detailed routing
      - none
      - 0 by the router
      - 11,541, 61%
    * - sbroot-base
      - 6d1fab6, the clock stage from the placement of prove-6d1fab6, the ``clk_sb`` root beside its pin, the ``clk_core`` tree as in prove-6d1fab6
-     - global route
+     - detailed route
      - 17
      - 43,537 (9,259)
      - 55,011 placed
-     - +17.4 / +40.1 / +2688 at global route
-     - 0
-     - +1.2 ps at FF at global route
+     - +17.4 / +40.1 / +2688 at global route; -3.5 / +59.6 / +2691 after detailed routing, extracted
+     - 0 at global route; -3.5 after detailed routing
+     - +1.2 ps at FF at global route; -6.6 ps on 44 endpoints after detailed routing
      - none
-     - not run
+     - 0 by the router
      - 11,666, 62%
 
 In run place-2100ba1 the floorplan check failed on the three receive-queue
