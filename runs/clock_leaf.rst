@@ -58,16 +58,16 @@ Trials
 ------
 
 Run leaf-centroid builds the level below the taps in a script of the flow's
-own (``cts_leaf.tcl`` in commit 9362350): leaf buffers (``BUFx8``) at the centroids of
-clusters of at most 16 registers within 20 um, and each gate moved to the
-centroid of its leaf buffers and sized from ``ICGx2`` to ``ICGx8DC`` to
-drive them, so that every register is two cells below its tap. The gates
-before balancing spread from 292.2 to 350.7 ps. A rerun with the two fixes
-below, stopped after balancing, showed why: the tap nets now run out to every
-gate of their region (up to 163 um), so the tap buffers take 41 to 60 ps and
-their wires 10 to 25 ps, and the gates, fed a slow edge, take 45 to 52 ps.
-Balancing widened the spread to 313.4 to 367.6 ps, and the stage stopped
-while the macro clocks were hung back, with ``[ERROR EST-0104] inconsistent
+own (``cts_leaf.tcl`` in commit 9362350): leaf buffers (``BUFx8``) at the
+centroids of clusters of at most 16 registers within 20 um, and each gate
+moved to the centroid of its leaf buffers and sized from ``ICGx2`` to
+``ICGx8DC`` to drive them, so that every register is two cells below its tap.
+The gates before balancing spread from 292.2 to 350.7 ps. A rerun with the two
+fixes below, stopped after balancing, showed why: the tap nets now run out to
+every gate of their region (up to 163 um), so the tap buffers take 41 to 60 ps
+and their wires 10 to 25 ps, and the gates, fed a slow edge, take 45 to 52 ps.
+Balancing widened the spread to 313.4 to 367.6 ps, and the stage stopped while
+the macro clocks were hung back, with ``[ERROR EST-0104] inconsistent
 parasitics state``.
 
 Run leaf-x5 left out the ``DC`` gates, whose clock input loads 5.7 fF
@@ -100,7 +100,8 @@ root to the middle of its registers, 56 um from the pin, where the port net
 read 97.4 ps of slew.
 
 Run leaf-sbroot puts the ``clk_sb`` root back beside its pin after the tree
-builder. Its scripts differ from those of commit 9362350 only in comments. Its clock stage read::
+builder. Its scripts differ from those of commit 9362350 only in comments.
+Its clock stage read::
 
    Clock clk_core: 8058 registers, insertion 312.4 to 354.5 ps, skew 78.2 ps, clock pin slew up to 35.9 ps at slow
    Clock clk_rx: 605 registers, insertion 205.0 to 234.7 ps, skew 55.6 ps, clock pin slew up to 52.6 ps at slow
@@ -120,9 +121,9 @@ Its latest register again sits behind a balancing buffer::
 
 The gates spread from 298.3 to 346.5 ps before balancing (297.6 to 349.5 ps
 in run prove-6d1fab6), and the balance delays the early gates up to the latest
-register before it, 353.7 ps. The uniform level narrows the spread inside
-each gate but not between gates, which follows the distance from each tap to
-its registers and the number of gates on each tap. Half the registers end up
+register before it, 353.7 ps. The uniform level leaves the spread between
+gates as it was, since that follows the distance from each tap to its
+registers and the number of gates on each tap. Half the registers end up
 behind a balancing buffer, so every register is three cells below its tap
 only where its gate was not early.
 
