@@ -390,7 +390,8 @@ and FIFO pointers are not gated.
 
 ``clk_rx`` runs from its pin at the south centre along an M6 trunk in the
 south band to the capture registers and the write clocks of the lane buffers.
-``clk_sb`` has a small local tree in the south-west corner.
+``clk_sb`` has a root buffer beside its pin and a small local tree in the
+south-west corner.
 
 Power
 -----
@@ -558,30 +559,70 @@ to its farthest tap (37 um and 19 um across, 23 um down). That is about 200 um
 of route, and the budget takes 300 um to allow for detours and for growth of
 the outline at first synthesis.
 
+The table gives the budget against the clock stage of two runs, measured by
+the method of ``make check-clock`` on the placed database (clock wires
+estimated as M6), along the path of the latest register. Run prove-6d1fab6
+has the leaf trees of the tree builder below each gate, as the flow builds
+them. Run leaf-sbroot tried a level of three cells below each tap instead (a
+root buffer beside the tap and leaf buffers at the centroids of clusters of 16
+registers), which the flow does not keep because it read worse after routing
+(run record Level below the clock taps).
+
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Delay at SS with aging (ps)
-   * - Trunk and H-tree, about 300 um on M6 and M7
+     - Budget at SS with aging (ps)
+     - prove-6d1fab6 (ps)
+     - leaf-sbroot (ps)
+   * - Trunk and H-tree, about 300 um on M6 and M7, tap buffer included
      - 180
-   * - Leaf tree
-     - 100
+     - 209.8
+     - 223.4
+   * - Balancing buffer ahead of the gate
+     - none
+     - 30.9
+     - 32.8
    * - Clock gate
      - 30
+     - 33.4
+     - 27.6
+   * - Leaf tree
+     - 100
+     - 86.3
+     - 70.6
    * - Total, against 350
      - 310
+     - 360.4
+     - 354.5
 
-This leaves 40 ps of insertion margin.
+The trunk and H-tree take 30 to 45 ps more than their budget. Each of their
+five cells takes 29 to 46 ps at SS with the derates, and the tap buffer's
+delay grows with the number of gates on its tap (38 ps with 13, 50 ps with
+27). The gate balance then puts a buffer of about 30 ps ahead of gates whose
+registers arrive early, up to the latest register before balancing, so that
+the latest register of both runs sits behind a balancing buffer. The earliest
+register of run leaf-sbroot reads 312.4 ps late (176.8 to its tap, 49.7 for the
+tap, 31.1 for the gate and 54.7 below it). The clock stage misses the 350 ps
+limit by 10.4 ps in run prove-6d1fab6 and by 4.5 ps in run leaf-sbroot, and
+the 40 ps margin is not there.
 
 Skew with derates
 ~~~~~~~~~~~~~~~~~
 
-Flops in the east and west halves share only the root and the pin-to-centre
-trunk, about 68 ps, and path-based pessimism removal takes the derates off that
-part. The rest of the tree, about 210 ps, is derated 1.11 on the late side and
-0.95 on the early side, a spread of 0.16 x 210 = 34 ps. Taking 0.16 on the
-whole path overstates the wire part, which is derated only 1.05.
+Flops in the east and west halves share only the root, the trunk repeater and
+the centre buffer, and path-based pessimism removal takes the derates off
+that part. The plan took it as 68 ps, and it is 122 ps late at the clock stage
+of run leaf-sbroot, where the credit is 20.9 ps. The rest of the tree, about
+230 ps on the latest register's path, is derated 1.11 on the late side and
+0.95 on the early side, a spread of up to 0.16 x 230 = 37 ps. Taking 0.16 on
+the whole path overstates the wire part, which is derated only 1.05.
+
+The table gives the planned cases and the measured ones. Nominal skew is the
+latest less the earliest register with the derates set to 1, and the skew at
+SS is that of ``make check-clock``. The clock stage is estimated from
+placement, and the routed rows read the extracted parasitics of the detailed
+route.
 
 .. list-table::
    :header-rows: 1
@@ -602,9 +643,32 @@ whole path overstates the wire part, which is derated only 1.05.
      - 40
      - 38
      - 78
+   * - Clock stage of run prove-6d1fab6
+     - 51.1
+     - 30.3
+     - 81.4, fails 80
+   * - Clock stage of run leaf-sbroot
+     - 48.6
+     - 29.6
+     - 78.2
+   * - Detailed route of run prove-6d1fab6
+     - 66.4
+     - 29.4
+     - 95.8, fails 80
+   * - Detailed route of run leaf-sbroot
+     - 70.0
+     - 28.7
+     - 98.7, fails 80
+   * - Detailed route of run sbroot-base, the tree of prove-6d1fab6
+     - 58.9
+     - 29.1
+     - 88.0, fails 80
 
 The tree is therefore built for 40 ps or less without derates, and skew is
-measured in the derated SS run.
+measured in the derated SS run. Neither run reaches 40 ps. The measured
+derate spread, about 30 ps, is below the planned 34 to 38 ps, so a tree that
+reads 48.6 ps without derates still meets 80 ps at the clock stage, by 1.8 ps.
+Routing adds 8 to 21 ps of nominal skew, so no tree here meets 80 ps routed.
 
 Macro hold with early clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

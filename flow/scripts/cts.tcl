@@ -63,15 +63,32 @@ foreach net $trunk_nets {
 }
 puts "Assigned the trunk rule to [llength $trunk_nets] nets"
 
-# Build the leaf trees below the taps, below every clock gate and for clk_sb
+# Build the clk_sb root beside its pin, so that the port's driving cell sees one
+# buffer input over a short wire. The tree builder's own two root buffers lie 39 and
+# 56 um from the pin, which left 122 ps of slew on the port net at SS. The root net
+# is listed with the trunks, so that the macro clocks hang below it.
+set sb_root [lindex [build_root clk_sb $clock_root_buffer] 0]
+set sb_root_location [[[[$block findNet $sb_root] getFirstOutput] getInst] getLocation]
+lappend trunk_nets $sb_root
+puts "Built the clk_sb root beside its pin"
+
+# Build the leaf trees below the taps, below every clock gate and for clk_sb. The
+# tree builder skipped the clk_sb root net as already buffered (CTS-0105) when its
+# root was a BUFx12f, the master of the builder's own roots, so it is a BUFx16f.
 set clock_leaf_root_buffer BUFx12f_ASAP7_75t_L
 set clock_leaf_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set gated_nets [gated_clock_nets [concat $core_taps clk_sb]]
-set leaf_nets [concat $cluster_nets $gated_nets $rx_taps clk_sb]
+set gated_nets [gated_clock_nets [concat $core_taps $sb_root]]
+set leaf_nets [concat $cluster_nets $gated_nets $rx_taps $sb_root]
 clock_tree_synthesis -clk_nets [join $leaf_nets] \
   -root_buf $clock_leaf_root_buffer -buf_list $clock_leaf_buffers \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
 puts "Built leaf trees on [llength $leaf_nets] nets, [llength $gated_nets] of them gated"
+
+# Put the clk_sb root back beside its pin, because the tree builder moves the driver
+# of each net that it buffers to the middle of the net's registers
+set sb_root_cell [[[$block findNet $sb_root] getFirstOutput] getInst]
+$sb_root_cell setLocation {*}$sb_root_location
+estimate_parasitics -placement
 
 # Move each clk_core gate and cluster buffer, with its tree's root buffer, beside its tap
 set moved 0

@@ -210,6 +210,22 @@ proc split_branch {net iterms box levels name} {
   return $taps
 }
 
+# Put a clock's loads behind one root buffer at its pin, inside the core and clear of
+# the macros; return the root buffer's net and the point at the pin
+proc build_root {clock master} {
+  global clock_trunk_clearance
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $clock]
+  set iterms [lmap iterm [[$bterm getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set pin_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  set core [$block getCoreArea]
+  set root_x [expr {min(max($pin_x, [microns [$core xMin]] + 1.0), [microns [$core xMax]] - 1.0)}]
+  set root_y [expr {min(max($pin_y, [microns [$core yMin]] + 0.5), [microns [$core yMax]] - 0.5)}]
+  return [list [insert_clock_buffer $clock $iterms ${clock}_root $root_x $root_y $master $clock_trunk_clearance] $root_x $root_y]
+}
+
 # Build a clock's trunk: a root buffer at its pin, buffers along an L to the centre
 # of its registers (first along the pin's edge), and a tree of halves from there.
 # Return the tap nets.
@@ -225,13 +241,7 @@ proc build_trunk {clock levels} {
     }
   }
 
-  # Find the pin and the box of the registers
-  set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-  set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-  set pin_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-  set core [$block getCoreArea]
-  set root_x [expr {min(max($pin_x, [microns [$core xMin]] + 1.0), [microns [$core xMax]] - 1.0)}]
-  set root_y [expr {min(max($pin_y, [microns [$core yMin]] + 0.5), [microns [$core yMax]] - 0.5)}]
+  # Find the box of the registers
   set xs {}
   set ys {}
   foreach iterm $iterms {
@@ -244,7 +254,7 @@ proc build_trunk {clock levels} {
   set centre_y [expr {([lindex $box 1] + [lindex $box 3]) / 2.0}]
 
   # Place the root buffer at the pin
-  set current [insert_clock_buffer $clock $iterms ${clock}_root $root_x $root_y $clock_root_buffer $clock_trunk_clearance]
+  lassign [build_root $clock $clock_root_buffer] current root_x root_y
 
   # Place repeaters along the L, first leg along the edge of the pin
   set first [expr {abs($centre_x - $root_x)}]
