@@ -14,8 +14,8 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Find the register clock pins below an instance's clock output, through buffers and gates
-proc registers_below {inst} {
+# Find the register clock terms below an instance's clock output, through buffers and gates
+proc register_loads {inst} {
   set found {}
   set pending [list $inst]
   while {[llength $pending]} {
@@ -36,12 +36,16 @@ proc registers_below {inst} {
         if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
           lappend pending [$load getInst]
         } else {
-          lappend found [iterm_pin $load]
+          lappend found $load
         }
       }
     }
   }
   return $found
+}
+
+proc registers_below {inst} {
+  return [lmap load [register_loads $inst] {iterm_pin $load}]
 }
 
 # Find the root buffer of the tree that a gate drives, or "" if it drives no single buffer

@@ -107,32 +107,11 @@ proc load_location {iterm} {
   set sum_x 0.0
   set sum_y 0.0
   set count 0
-  set pending [list $inst]
-  while {[llength $pending]} {
-    set current [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach output [$current getITerms] {
-      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-        continue
-      }
-      foreach load [[$output getNet] getITerms] {
-        if {![$load isInputSignal]} {
-          continue
-        }
-        set master [[$load getInst] getMaster]
-        if {[$master isBlock]} {
-          continue
-        }
-        if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
-          lappend pending [$load getInst]
-        } else {
-          lassign [iterm_location $load] x y
-          set sum_x [expr {$sum_x + $x}]
-          set sum_y [expr {$sum_y + $y}]
-          incr count
-        }
-      }
-    }
+  foreach load [register_loads $inst] {
+    lassign [iterm_location $load] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
   }
   if {$count == 0} {
     return [iterm_location $iterm]
