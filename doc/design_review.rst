@@ -303,6 +303,37 @@ the same way and added here.
        repair``, model check ``patterns through repair`` (202 failure sets),
        testbench run ``test=repair`` (a retrain after a repair, partner
        patterns through its repair)
+   * - DR-19
+     - The skew table of the plan leaves out the gap between early and late
+       clock arrivals that remains without derates, and its insertion table
+       is older than the tree. With each clock gate hung on the tap that holds
+       its registers' centroid, the late arrivals of ``clk_core`` spread 36.7
+       ps with the derates unset at the clock stage of run prove-6d1fab6,
+       inside the 40 ps aim, yet skew reads 81.4 ps at SS against the table's
+       74 to 78 ps. The trunk and taps take 208 to 225 ps against the 180 of
+       the budget, and the earliest register (320.0 ps) is past its 310 ps
+       total.
+     - moderate
+     - The plan's insertion and skew tables are derived again from the
+       measured parts, stage by stage, with nominal skew measured with every
+       derate at 1. The tree still misses 350 ps and 80 ps, which stays in the
+       pending list of sign-off.
+     - Clock stage report ``tests/clock/clock_stages.tcl`` on runs
+       prove-6d1fab6, leaf-sbroot and sbroot-base, ``make check-clock``
+   * - DR-20
+     - The macros' early clocks are hung on the tap nets after the gate
+       balance. The balance keeps its delay chains off trunk nets only, and
+       the eight tap nets are not among them, so 15 macro delay chains load
+       five taps after balancing. With the chains taken off the taps the
+       registers read 318.5 to 354.9 ps instead of 320.0 to 360.4 ps, so the
+       chains cost 5.5 ps of the 10.4 ps insertion miss.
+     - moderate
+     - None in the flow yet. Treating the tap nets as trunk nets there, or
+       hanging the macros before the balance, is the fix; a trial stopped
+       with EST-0104 at the hang step, before the flow's own buffer
+       placement replaced ``insert_buffer`` there.
+     - Open; the clock stage of a run with the fix, checking the macro
+       window and the latest register
 
 The miss of DR-8 stands in the pending list of sign-off with its figure and
 cause (run record Fourth routed layout and full sign-off).
