@@ -328,12 +328,12 @@ the same way and added here.
        registers read 318.5 to 354.9 ps instead of 320.0 to 360.4 ps, so the
        chains cost 5.5 ps of the 10.4 ps insertion miss.
      - moderate
-     - None in the flow yet. Treating the tap nets as trunk nets there, or
-       hanging the macros before the balance, is the fix; a trial stopped
-       with EST-0104 at the hang step, before the flow's own buffer
-       placement replaced ``insert_buffer`` there.
-     - Open; the clock stage of a run with the fix, checking the macro
-       window and the latest register
+     - None in the flow. Keeping the macros off the tap nets as well as the
+       trunk nets (run tap-macro) hung them on leaf nets below the gates, and
+       the clock stage read 347.0 to 381.8 ps and 86.6 ps of skew, with macro
+       pins from 22.2 ps late to 35.7 ps early, so that change was not kept.
+       Hanging the macros before the balance is not tried.
+     - Open; clock stage of run tap-macro
 
 The miss of DR-8 stands in the pending list of sign-off with its figure and
 cause (run record Fourth routed layout and full sign-off).
