@@ -13,6 +13,7 @@ foreach corner $flow_corners {
 }
 source flow/scripts/read_sdc.tcl
 source flow/scripts/global_route_report.tcl
+source flow/scripts/detail_route_count.tcl
 
 # Count the violators of one limit at one corner from the check report
 proc limit_violators {check corner} {
@@ -49,5 +50,23 @@ foreach corner $flow_corners {
   }
   incr violations [expr {$setup_failing + $hold_failing + $slew + $capacitance}]
 }
-puts [format "Check result %s setup %.1f hold %.1f violations %d" $name $setup_worst $hold_worst $violations]
 report_clock_slack "Check of $name"
+
+# Run the router's checker afresh on the whole database
+set markers [check_routing $build_dir/${name}_markers.rpt]
+set beside_trunk 0
+foreach marker $markers {
+  foreach net_name [lindex $marker 2] {
+    set net [[ord::get_db_block] findNet $net_name]
+    if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+      incr beside_trunk
+      break
+    }
+  }
+}
+puts "Check of $name: [llength $markers] router markers, $beside_trunk of them beside a wire of a non-default rule"
+foreach marker [lrange $markers 0 19] {
+  lassign $marker rule layer nets x0 y0 x1 y1
+  puts [format "  %s on %s: %s at %.3f %.3f um" $rule $layer [join $nets " and "] [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+puts [format "Check result %s setup %.1f hold %.1f violations %d markers %d" $name $setup_worst $hold_worst $violations [llength $markers]]

@@ -117,7 +117,21 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Take the wires off every net whose pins changed or that reaches a changed cell
+# Read the nets beside the router's markers in the input database, other than clock nets
+set marker_nets [dict create]
+set handle [open $build_dir/${input}_markers.rpt]
+foreach {line nets} [regexp -all -inline -line {^.* on \S+: (.*) at \S+ \S+ um$} [read $handle]] {
+  foreach name [split [string map {" and " \n} $nets] \n] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getNonDefaultRule] eq "NULL"} {
+      dict set marker_nets $name 1
+    }
+  }
+}
+close $handle
+
+# Take the wires off every net whose pins changed, that reaches a changed cell or that
+# lies beside a marker
 set rerouted_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
@@ -132,13 +146,13 @@ foreach net [$block getNets] {
       set moved 1
     }
   }
-  if {$moved || ![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [lsort $pins]} {
+  if {$moved || [dict exists $marker_nets [$net getName]] || ![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [lsort $pins]} {
     odb::dbWire_destroy [$net getWire]
     lappend rerouted_nets $net
   }
 }
 set rerouted_clocks [llength [lmap net $rerouted_nets {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]]
-puts "ECO round $round changed [dict size $changed_cells] cells and reroutes [llength $rerouted_nets] nets, $rerouted_clocks of them clock nets"
+puts "ECO round $round changed [dict size $changed_cells] cells and reroutes [llength $rerouted_nets] nets, $rerouted_clocks of them clock nets and [dict size $marker_nets] beside markers"
 if {$rerouted_clocks > 0} {
   error "ECO round $round reroutes clock nets"
 }
@@ -175,6 +189,7 @@ proc free_cell {name} {
 # Fill the rows again and route the changed nets
 filler_placement $fill_cells
 global_connect
+puts "Patched [patch_wide_wires] wide wire segments of non-default rules"
 
 # Route the changed nets. The router can stop with DRT-1231 on a pin of an unchanged
 # net whose access points the kept wires around it now block. It then leaves the
