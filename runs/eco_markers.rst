@@ -169,7 +169,7 @@ its own extracted wires. The detailed route itself reads setup +7.0 ps, hold
      - 25 / 0 / 0
      - 711
      - 0
-     - 
+     - 6 of 6 items pass
 
 Run eco-final is the committed flow: the patches, the check and the keep rule,
 with no register sizing. Its repair and legalization equal those of the
