@@ -109,7 +109,8 @@ Sign-off
        ``u_sideband.rx_entry[7]_reg`` (``SDFHx1``, about 30 um to its two
        loads); the ``clk_sb`` port net no longer fails
 
-Power was 156.5 mW at TT on the workload, 111.8 mW of it in the macros, and
+The clone stood beside the project's lock, as CI's checkout does, so
+``lock`` was checked and passed (2 of 2). Power was 156.5 mW at TT on the workload, 111.8 mW of it in the macros, and
 static IR drop 1.71% on ``VDD`` and 1.82% on ``VSS`` (estimates, from the
 typical-only macro views). Sign-off read setup +19.456 ps at SS and hold
 +0.838 ps at FF, the finish stage's figures to 0.1 ps, so the flow's last

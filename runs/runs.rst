@@ -554,6 +554,18 @@ Runs eco-ndr and eco-ndr-gr are trials of a spacing rule for the nets that
 the ECO reroutes, and runs cts-gates and cts-taps are clock stages from its
 placement (``runs/release_1_1.rst``, ``runs/repeat_and_estimates.rst``).
 
+Run hold-trace timed the final database of signoff-e49c99d in sessions of its
+own to find the port budgets' reference register. Run prove-6d1fab6 is
+``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of 6d1fab6, and run
+int-0f6cd71 the same for 0f6cd71. Run scan-leaf restitches the scan chains
+from the placement of prove-6d1fab6, runs gr-trace, gr-repass and gr-lock
+trace and repair the slew after detailed routing from its clock stage, and
+runs ndr-read, eco-patch, eco-inplace, eco-sized and eco-final are ECO
+trials on its detailed route. Runs leaf-centroid to sbroot-base are clock
+stages from its placement, and run tap-macro a clock stage of the flow after
+them. Run trial-9152018 runs global routing, detailed routing and the ECO of
+9152018 from the clock stage of int-0f6cd71.
+
 Records
 -------
 
@@ -588,6 +600,20 @@ Records
      - signoff-e49c99d, release-aeebfb1, eco-ndr, eco-ndr-gr, cts-gates and cts-taps
    * - Repeatable flow and wire estimates
      - base-f25525a, the repeated stages, eco-test, eco3-routing, cts-leaf and cts-distance
+   * - Port budgets and their reference register
+     - hold-trace
+   * - Run prove-6d1fab6
+     - prove-6d1fab6
+   * - Scan chains by leaf cluster
+     - scan-leaf
+   * - Slew after detailed routing
+     - gr-trace, gr-repass and gr-lock
+   * - ECO routing markers beside the clock trunk
+     - ndr-read, eco-patch, eco-inplace, eco-sized and eco-final
+   * - Level below the clock taps
+     - leaf-centroid to sbroot-base
+   * - Run int-0f6cd71 and trial-9152018
+     - int-0f6cd71 and trial-9152018
 
 ``lphy_place.png`` is the placed layout of run place-rxmirror, written by
 ``flow/scripts/place.tcl`` and reduced to 640 pixels by ``make picture``.

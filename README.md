@@ -8,67 +8,72 @@ cycle), runs the sideband, trains the link and holds the PHY's registers. The
 block is one flat level, `lphy` (top module `lphy_top`), with about 54,000
 placed instances and 15 register-file macros.
 
-![Finished layout](runs/lphy_route.png)
+![Finished layout of run int-0f6cd71](runs/lphy_route.png)
 
 ## Status
 
-The design is routed to GDS and has had six full sign-off runs; it is not
-signed off. Release 1.1 is commit aeebfb1 (see *Releases*). Layout and
-sign-off figures come from run signoff-e49c99d, one `make signoff
-SIGNOFF_ARGS=--record` in a fresh clone of e49c99d with an empty build folder,
-and from the release run release-aeebfb1 on its build (`runs/release_1_1.rst`).
-The record run ended `SIGNOFF FAIL` with 23 checks passed. Hold misses by 0.1
-ps on one input path, slew by up to 58.6 ps on six pins at SS, and signoff's
-routing check finds 10 spacing markers beside the clock trunk, all three
-open. `clocks` failed only on a pending row that the run showed to be stale,
-and the own clock check fails on the `clk_core` tree. The release run
-ended `SIGNOFF FAIL` on routing, slack and electrical, with every other
-check, `record` included, passing. The flow rebuilds the
-same layout from the same inputs, stage by stage
-(`runs/repeat_and_estimates.rst`). Bench figures come from that run and from
-CI (run ci-e49c99d). All runs are in `runs/runs.rst`. Timing
-is at SS, TT and FF with the derates for OCV and aging and the uncertainties.
-The macros' timing and power rest on their typical-only views, so every
-slack, power and drop figure that involves a macro is an estimate.
+The design is routed to GDS and has had eight full sign-off runs; it is not
+signed off. Release 1.1 is commit aeebfb1 (see *Releases*). The two latest
+full runs are `make signoff SIGNOFF_ARGS=--record` in fresh clones with empty
+build folders: run prove-6d1fab6 (`runs/prove_6d1fab6.rst`), whose
+`runs/signoff.csv` is committed, and run int-0f6cd71, which adds the scan
+chains restitched by leaf cluster and the SPEF name fix
+(`runs/integration_0f6cd71.rst`). Both end `SIGNOFF FAIL`, but every path
+meets setup and hold at every corner in both: `slack` fails only on its
+pending row, which the runs showed to be stale and which is now removed.
+Run prove-6d1fab6 leaves 3 spacing markers beside the trunk and 3 slew pins
+on one register's net; run int-0f6cd71 leaves 8 slew pins on one `clk_rx`
+clock net. The own clock check fails on the `clk_core` tree (353.9 and 96.1
+ps routed). Commits after 0f6cd71 add the global-route repair in locked
+passes (run gr-lock), the `clk_sb` root at its pin (run sbroot-base) and the
+ECO's trunk patches and fresh routing check (run eco-final). Each was run
+through detailed routing or one ECO round on its own, and they have not yet
+run together through sign-off. The flow rebuilds the same layout from the
+same inputs, stage by stage (`runs/repeat_and_estimates.rst`). Bench figures
+come from run prove-6d1fab6 and from CI. All runs are in `runs/runs.rst`.
+Timing is at SS, TT and FF with the derates for OCV and aging and the
+uncertainties. The macros' timing and power rest on their typical-only
+views, so every slack, power and drop figure that involves a macro is an
+estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Transmit throughput (`bench_tx_gbps`) | at least 512 Gb/s | 512 | signoff-e49c99d, `test=workload` |
-| Receive throughput (`bench_rx_gbps`) | at least 512 Gb/s | 512 | signoff-e49c99d, `test=workload` |
-| Transmit latency, x32 / x16 | at most 5 cycles | 4 / 5 | signoff-e49c99d, `test=workload`, `test=degrade` |
-| Receive latency, x32 / x16 | at most 5 cycles | 4 / 5 | signoff-e49c99d, `test=workload`, `test=degrade` |
-| Bench runs passing | all 11 | 11 of 11; 25.0 s of simulation together | signoff-e49c99d |
-| Coverage, lines / branches | at least 90% / 90% | 99.81% / 99.11% | signoff-e49c99d |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 19; survivors 1, 4, 7 and 102 proved equal at their units' ports, 13 changes only words that the specification leaves free | signoff-e49c99d, equiv-5049058 |
-| Placed WNS `clk_core` / `clk_rx` | -50 ps or better | +65.8 / +87.2 ps (estimate) | signoff-e49c99d, placement |
+| Transmit throughput (`bench_tx_gbps`) | at least 512 Gb/s | 512 | prove-6d1fab6, `test=workload` |
+| Receive throughput (`bench_rx_gbps`) | at least 512 Gb/s | 512 | prove-6d1fab6, `test=workload` |
+| Transmit latency, x32 / x16 | at most 5 cycles | 4 / 5 | prove-6d1fab6, `test=workload`, `test=degrade` |
+| Receive latency, x32 / x16 | at most 5 cycles | 4 / 5 | prove-6d1fab6, `test=workload`, `test=degrade` |
+| Bench runs passing | all 11 | 11 of 11 | prove-6d1fab6 |
+| Coverage, lines / branches | at least 90% / 90% | 99.81% / 99.11% | prove-6d1fab6 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 19; survivors 1, 4, 7 and 102 proved equal at their units' ports, 13 changes only words that the specification leaves free | prove-6d1fab6, equiv-5049058 |
+| Placed WNS `clk_core` / `clk_rx` | -50 ps or better | +65.8 / +87.2 ps (estimate) | prove-6d1fab6, placement |
 | Synthesized cells | about 35,000 (estimate) | 43,537 with 9,259 flops | signoff-e49c99d |
-| Placed instances | about 50,000 (estimate) | 55,011 placed, 61,160 logic instances at the end, at `COMPARE_LANES` 17 | signoff-e49c99d |
+| Placed instances | about 50,000 (estimate) | 55,011 placed, 60,483 logic instances at the end, at `COMPARE_LANES` 17 | prove-6d1fab6 |
 | `COMPARE_LANES` | 17 to 34 | 17 (54,720 instances at 34 on earlier RTL) | `runs/compare_lanes.rst` |
 | Die area (`die_area_um2`) | at most 19,493 um2 | 19,487.3 um2, 196.128 x 99.360 um | signoff-e49c99d |
-| Starting utilization | 52% | 52.2%, core 193.968 x 97.200 um; 61.7% finished | signoff-e49c99d, `make flow-check`, `make check-layout` |
+| Starting utilization | 52% | 52.0%, core 193.968 x 97.200 um; 61.4% finished | prove-6d1fab6, `make check-layout` |
 | Macro pins facing their read capture registers | at least 90% each | 15 of 15 macros, lowest 98.4% (lane buffer 5), 14 at 100% | ci-e49c99d (`make flow-check` on a placement equal to signoff-e49c99d's) |
-| Scan chains | 16, 13 / 2 / 1 by domain | 16, longest 620 flops; every chain shifts in the final netlist | signoff-e49c99d, `make check-scan` |
-| Four-state reset check (DR-3) | no unknown control output | passes on the final netlist | signoff-e49c99d, `make check-gate` |
-| `clk_core` insertion / skew | 350 ps / 80 ps | 379.8 / 111.3 ps with routed parasitics (miss); 385.3 / 98.6 ps at the clock stage | signoff-e49c99d, `make check-clock` |
-| Macro clocks early (DR-7) | inside the routed window, 10 to 194.4 ps | all 30 inside (12.4 to 37.1 ps), 13 inside the 20 to 30 ps aim | signoff-e49c99d, `make check-clock` |
-| Trunk on M6 and M7 | at least 90% | 95.0% of 753.6 um | signoff-e49c99d, `make check-trunk` |
-| Clock nets changed after the clock stage | none | 0 of 1,562 in global routing and in each ECO round | signoff-e49c99d |
-| Global route overflow | none | none | signoff-e49c99d |
-| Detailed route violations | none | 0 after detailed route and after the kept ECO rounds by the router; 10 spacing markers beside the trunk in signoff's routing check (open) | signoff-e49c99d |
-| SLVT share | at most 28% | 0% (LVT only) | signoff-e49c99d, `make check-layout` |
-| Sign-off setup, SS / TT / FF | not negative | met in both modes at every corner, +37.9 ps at worst | signoff-e49c99d |
-| Sign-off hold, SS / TT / FF | not negative | -0.1 ps at FF on one input path (`lp_stallack`) in both modes (miss); +5.4 ps at SS and TT | signoff-e49c99d |
-| Port register clock skew | at most 50 ps from the mean arrival | 23.5 ps at worst | signoff-e49c99d |
-| Slew | at most 120 ps | 6 pins over at SS, up to 178.6 ps (miss); none at TT and FF | signoff-e49c99d |
-| Clock pin slew | at most 60 ps | 41.3 ps at worst, at TT | signoff-e49c99d |
-| Equivalence, final to synthesized netlist | proved | passes | signoff-e49c99d |
-| Gate-level bench | every run passes on both netlists | 22 of 22 items pass | signoff-e49c99d |
-| LVS | clean | passes | signoff-e49c99d |
-| DRC | clean | no marker outside the classes that stock blocks break, on a 40-of-200-window sample | signoff-e49c99d |
-| Power | within the limits | passes, 157.0 mW (estimate) | signoff-e49c99d |
-| Static IR drop | 2.5% a rail | 1.71% on VDD, 1.82% on VSS (estimate) | signoff-e49c99d |
+| Scan chains | 16, 13 / 2 / 1 by domain | 16, longest 620 flops; every chain shifts in the final netlist | prove-6d1fab6, `make check-scan` |
+| Four-state reset check (DR-3) | no unknown control output | passes on the final netlist | prove-6d1fab6, `make check-gate` |
+| `clk_core` insertion / skew | 350 ps / 80 ps | 353.9 / 96.1 ps with routed parasitics (miss); 360.4 / 81.4 ps at the clock stage; 357.7 / 97.0 ps routed in int-0f6cd71 | prove-6d1fab6, `make check-clock` |
+| Macro clocks early (DR-7) | inside the routed window, 10 to 194.4 ps | all 30 inside, 17 inside the 20 to 30 ps aim | prove-6d1fab6, `make check-clock` |
+| Trunk on M6 and M7 | at least 90% | 97.4% of 737.6 um | prove-6d1fab6, `make check-trunk` |
+| Clock nets changed after the clock stage | none | 0 of 1,440 in global routing and in each ECO round | prove-6d1fab6 |
+| Global route overflow | none | none | prove-6d1fab6 |
+| Detailed route violations | none | 0 after detailed route and after the kept ECO round by the router; 3 spacing markers beside the trunk in signoff's routing check (open); none in the routing check of run eco-final's ECO round | prove-6d1fab6, eco-final |
+| SLVT share | at most 28% | 0% (LVT only) | prove-6d1fab6, `make check-layout` |
+| Sign-off setup, SS / TT / FF | not negative | met in both modes at every corner, +19.5 ps at worst; +16.2 ps in int-0f6cd71 | prove-6d1fab6 |
+| Sign-off hold, SS / TT / FF | not negative | met in both modes at every corner, +0.8 ps at FF on a macro write input; +4.8 ps at FF in int-0f6cd71 | prove-6d1fab6 |
+| Port register clock skew | at most 50 ps from the mean arrival | 21.1 ps at worst | prove-6d1fab6 |
+| Slew | at most 120 ps | 3 pins over at SS, up to 147.2 ps, on one register's net (miss); none at TT and FF. In int-0f6cd71, 8 pins on one `clk_rx` clock net at every corner, up to 164.1 ps (miss), and no data pin | prove-6d1fab6, int-0f6cd71 |
+| Clock pin slew | at most 60 ps | 52.1 ps at worst, at TT | prove-6d1fab6 |
+| Equivalence, final to synthesized netlist | proved | passes | prove-6d1fab6 |
+| Gate-level bench | every run passes on both netlists | 22 of 22 items pass | prove-6d1fab6 |
+| LVS | clean | passes | prove-6d1fab6 |
+| DRC | clean | no marker outside the classes that stock blocks break, on a 40-of-200-window sample | prove-6d1fab6 |
+| Power | within the limits | passes, 156.5 mW, 111.8 mW of it in the macros (estimate) | prove-6d1fab6 |
+| Static IR drop | 2.5% a rail | 1.71% on VDD, 1.82% on VSS (estimate) | prove-6d1fab6 |
 | Constraints and taps (`signoff --early`) | pass | sdc, constrained, exceptions, placement pass in both modes | ci-e49c99d |
-| CI time | about 20 minutes | 20.3 minutes, two steps at a time on at most eight threads, beside a full flow run | ci-e49c99d |
+| CI time | about 20 minutes | 18.0 minutes, two steps at a time on at most eight threads, beside a sign-off run and a trial route | ci-cb86dc1 |
 
 ## RTL freeze
 
@@ -94,7 +99,7 @@ Closed:
 
 - The specification (`doc/interface.rst` with its training, sideband and
   register sections), the plan with its derivations (`doc/plan.rst`), the
-  review table (`doc/design_review.rst`, DR-1 to DR-18) and integration notes.
+  review table (`doc/design_review.rst`, DR-1 to DR-20) and integration notes.
 - The Murphi model of the sideband message protocol between two dies, with
   training, L1, L2, retrain, the three queue rings, credits, register reads
   from both adapters and a one-domain reset (`make model`, 4 minutes 52
@@ -127,56 +132,94 @@ Closed:
   `make views-check`. The timing models carry the derates.
 - The macro clock window, derived from the routed paths (plan, *Window from
   the routed paths*); every macro clock pin lies inside it.
-- In run signoff-e49c99d, setup, port skew, clock pin slew, capacitance,
-  equivalence, power, IR drop, crossings, structure, LVS, the gate-level
-  bench and the scan and four-state simulations of the final netlist pass,
-  the DRC sample has no marker that stock blocks do not share, and
-  `runs/signoff.csv` holds its figures.
+- In run prove-6d1fab6, setup and hold in both modes at every corner, port
+  skew, clock pin slew, capacitance, equivalence, power, IR drop, crossings,
+  structure, LVS, the gate-level bench and the scan and four-state
+  simulations of the final netlist pass, the DRC sample has no marker that
+  stock blocks do not share, and `runs/signoff.csv` holds its figures.
+- The flow's last timing reads what sign-off reads. Every stage after the
+  tree loads its wires before it reads the constraints, whose port budgets
+  pick their reference register as they are read, and the finish stage times
+  each mode and corner in an OpenROAD session of its own. In run
+  prove-6d1fab6 it read +19.5 ps of setup and +0.8 ps of hold, and sign-off
+  +19.456 and +0.838 ps (`runs/port_reference.rst`).
+- Cells that share their name with their net are renamed before the detailed
+  route is written, and the SPEF reader stops the flow on any warning. Such a
+  node had taken the parasitics off 21 macro clock nets in every session after
+  routing. In run int-0f6cd71 the ECO's last check and the finish stage agree
+  to 0.3 ps.
 - The flow repeats: each stage run twice or three times on one database
   wrote the same database, and the synthesis and placement of run
   signoff-e49c99d equal those of the same flow on another machine byte for
-  byte. Cells are no longer mirrored, the one step that did not repeat
-  (`runs/repeat_and_estimates.rst`).
+  byte (`runs/repeat_and_estimates.rst`). The scan restitch repeats byte for
+  byte too (run scan-leaf). Whether the ECO stage repeats has not been
+  measured.
 - The clock tree is built and changed only at the clock stage. A guard
   fails global routing or an ECO round that changes a clock net or a clock
-  tree cell, and none did in run signoff-e49c99d.
+  tree cell, and none did in runs prove-6d1fab6 and int-0f6cd71.
+- Each clock gate hangs on the tap that holds its registers' centroid, the
+  plan's insertion and skew tables are derived again from the measured tree,
+  and the change has review rows DR-19 and DR-20.
+- The scan chains are restitched down the clock tree in the clock stage, so
+  that scan neighbours share their leaf tree. Hold buffers at the clock stage
+  fell from 5,391 to 3,472, and those on scan shift paths from 1,905 to 8
+  (runs scan-leaf and int-0f6cd71, `runs/scan_order.rst`).
+- The `clk_sb` root buffer stands beside its pin, and the port net's slew at
+  SS fell from 107.1 to 20.3 ps at the clock stage and 19.2 ps routed (run
+  sbroot-base).
+- Global routing repeats its design repair on the rerouted wires and
+  legalizes only the cells that a repair added or resized. Slew pins after
+  detailed routing fell from 239 / 118 / 66 to 14 / 0 / 0 at SS / TT / FF
+  (run gr-lock, `runs/route_slew.rst`).
+- The ECO patches the trunk's wide wires before it routes, checks each routed
+  database with the router's checker run afresh, and keeps no database with a
+  marker. The ECO round of run eco-final passes sign-off's routing check
+  (`runs/eco_markers.rst`).
 - The wire capacitance of M2 to M7 is fitted to the extraction (`make
   rc-compare`), so that setup moved by +3.5 ps from global to detailed
   routing in run signoff-e49c99d, against -28.8 ps in release 1.0.
 - The ECO checks every routed database at SS, TT and FF on its own
-  extraction and keeps a round only if it leaves fewer violations. The clock
-  stage counts its hold buffers by class (5,891 in run signoff-e49c99d:
-  2,352 on scan paths, 3,531 functional, 8 at macro inputs).
+  extraction, and the clock stage counts its hold buffers by class.
 - Placement may size the scan flops, and the ring-head registers' slew at TT
   and FF is met.
-- CI runs in about 20 minutes (20.3 minutes in run ci-e49c99d beside a full
-  flow run).
+- CI runs in about 20 minutes (18.0 minutes in run ci-cb86dc1 beside a
+  sign-off run and a trial route).
 
 Open (each stands in `signoff/pending`, `tests/flow/misses` or
 `tests/bench/misses` with its figure):
 
-- Hold misses by 0.1 ps at FF on the input `lp_stallack`, whose capturing
-  register is clocked 44 ps after the reference register of its port
-  budget. The flow's own final report reads +4.8 ps there, and the
-  difference is not traced.
-- Slew at SS on six pins, up to 178.6 ps: the net of the ring-head register
-  `rx_head[173]`, an `SDFHx1` that placement did not size because its net
-  missed only once routed, and the `clk_sb` port net from the constraints'
-  driving cell to the two root buffers of its tree.
-- Signoff's routing check finds 10 spacing markers beside the clock trunk,
-  on nets that the ECO created or rerouted (none before the ECO). A trial
-  with a spacing rule on the rerouted nets (run eco-ndr) left 13 and did not
-  cover the nets that the repair created.
-- The `clk_core` tree misses its insertion and skew limits, 379.8 and 111.3
-  ps routed. Three attempts that differ in cause are recorded; the best
-  (run cts-taps, each clock gate on the tap nearest its registers) reads
-  360.4 and 81.4 ps at the clock stage, changes the taps and waits for the
-  plan's tables and a review before it enters the flow.
-- Detailed routing leaves 339 slew pins at SS before the ECO, against an aim
-  of fewer than 50.
-- The clock stage adds 2,352 hold buffers on scan shift paths. Whether they
-  come from skew between scan neighbours on different leaf trees was not
-  measured, and stitching the chains by leaf cluster was not tried.
+- The changes after commit 0f6cd71 (global-route repair in passes, `clk_sb`
+  root, ECO trunk patches) have not run together through sign-off, and
+  release 1.2 waits for that run.
+- Slew at SS on 3 pins in run prove-6d1fab6, up to 147.2 ps, on the net of
+  the sideband register `rx_entry[7]` (`SDFHx1`, about 30 um to its loads).
+  The ECO may not size scan flops. Three trials that let it size them (runs
+  eco-patch, eco-inplace and eco-sized) left more slew pins than before, so
+  that change is not in the flow, and why placement reads such nets short is
+  not found. Run int-0f6cd71 has no data pin over the limit.
+- Slew on one `clk_rx` clock net in run int-0f6cd71: the root buffer of the
+  gated tree of `u_rx.u_buffer.g_capture[3]` stands 55 um from its eight
+  leaf buffers, and their inputs read 143.6 to 164.1 ps at every corner
+  (19.1 fF of routed wire, against 14.4 fF in run prove-6d1fab6, where the
+  like net of `g_capture[4]` read 118.5 ps at FF). The ECO may not change a
+  clock net, so the clock stage must place such a root beside its loads.
+- Signoff's routing check found 3 spacing markers beside the trunk in run
+  prove-6d1fab6 (10 in release 1.1). Their cause, the router reading the
+  kept trunk wires at the default width, is fixed in the flow after 0f6cd71.
+- The `clk_core` tree misses its insertion and skew limits, 353.9 and 96.1 ps
+  routed in run prove-6d1fab6 (357.7 and 97.0 ps in run int-0f6cd71), and
+  360.4 and 81.4 ps at the clock stage. The fourth attempt, a level of one
+  depth below the taps (run leaf-sbroot), read 354.5 and 78.2 ps at the
+  clock stage but 357.2 and 98.7 ps routed, so it is not kept and the work on
+  the tree ends there (`runs/clock_leaf.rst`). The trunk and H-tree take 30
+  to 45 ps over their budget, the gates spread about 48 ps before balancing,
+  routing adds 8 to 21 ps of nominal skew, and macro delay chains on the tap
+  nets add 5.5 ps (DR-20).
+- Global routing's repair in passes costs setup: after detailed routing it
+  read +2.0 ps against +7.0 on the tree of run prove-6d1fab6 (run gr-lock),
+  and -9.4 ps against +22.9 on the tree of run int-0f6cd71 (run
+  trial-9152018), on the reset paths from `u_core_reset.stage_sync[1]` to
+  `u_tx.beat`, whose capture clock is 87 ps earlier than the launch clock.
 - A change of `test_mode` at a `clk_core` edge can pulse the receive reset
   through the reset multiplexer for an instant, as the synthesized netlist
   showed in zero-delay simulation. `test_mode` is a static mode pin; the
@@ -196,8 +239,9 @@ Open (each stands in `signoff/pending`, `tests/flow/misses` or
 | 1.0 | 5049058 | signoff-5049058 (`make signoff SIGNOFF_ARGS=--record`, views included, in a fresh clone with an empty build folder), release-5049058 (`signoff run signoff/lphy.toml --release` on that build) | `SIGNOFF FAIL`: not signed off |
 | 1.1 | aeebfb1 | signoff-e49c99d (`make signoff SIGNOFF_ARGS=--record`, views included, in a fresh clone of e49c99d with an empty build folder), release-aeebfb1 (`signoff run signoff/lphy.toml --release` on that build with aeebfb1, which holds its record, checked out) | `SIGNOFF FAIL` (routing, slack, electrical; `record` passes): not signed off |
 
-Release 1.1 is the design as it stands, with the RTL of release 1.0 and
-these items open (the run record `runs/release_1_1.rst` compares each class
+Release 1.1 is the latest release, with the RTL of release 1.0. The flow has
+changed since (see *Status*), and release 1.2 waits for one sign-off run of
+all those changes. Release 1.1 left these items open (the run record `runs/release_1_1.rst` compares each class
 with release 1.0):
 
 | Item | Figure in release 1.1 | Figure in release 1.0 | Check |
@@ -219,7 +263,7 @@ that it changes (see *What is closed and what is open*).
 
 | Command | What it does |
 |---|---|
-| `make ci` | Everything CI runs (the test command of `.ci/run`): model self-test and vector check, the four-state reset check, `signoff run signoff/lphy.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan, scan and bump-map checks with their bad inputs, and the scan shift and four-state simulations of the placed netlist. `.ci/run` runs the steps two at a time on at most eight threads (`CI_LANES=1` for one at a time); it took 17.9, 23.7, 19.5, 18.0, 19.9, 21.4 and 20.3 minutes in runs ci-4f99bc5, ci-4f99bc5-2, ci-55dd04c, ci-90ff3b4, ci-5049058, ci-376cd8e and ci-e49c99d on a shared machine |
+| `make ci` | Everything CI runs (the test command of `.ci/run`): model self-test and vector check, the four-state reset check, `signoff run signoff/lphy.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan, scan and bump-map checks with their bad inputs, and the scan shift and four-state simulations of the placed netlist. `.ci/run` runs the steps two at a time on at most eight threads (`CI_LANES=1` for one at a time); it took 17.9, 23.7, 19.5, 18.0, 19.9, 21.4, 20.3 and 18.0 minutes in runs ci-4f99bc5, ci-4f99bc5-2, ci-55dd04c, ci-90ff3b4, ci-5049058, ci-376cd8e, ci-e49c99d and ci-cb86dc1 on a shared machine |
 | `make sim RUNS="+test=workload"` | Builds the top-level bench with Verilator and runs the named entries, or with none named the sign-off runs and the listed misses of `tests/bench/misses` |
 | `make units` | Unit tests of the transmit path, receive path, sideband, training and reset edges |
 | `make bench-quality` | `signoff` coverage and mutants of the bench alone |
