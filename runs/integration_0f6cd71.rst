@@ -40,11 +40,11 @@ Flow
    * - ECO result setup, hold (ps)
      - +19.5, +5.0 (round 2)
      - +16.5, +5.0 (round 2)
-     - ECO_RESULT
+     - +1.0, +4.7 (round 1)
    * - finish stage setup at SS, hold at FF (ps)
      - +19.5, +0.8
      - +16.2, +4.8
-     - FINISH_RESULT
+     - not reached when recorded
 
 In run int-0f6cd71 the ECO's check of its kept round read +16.5 ps and +5.0
 ps and the finish stage, one corner a session, read +16.2 and +4.8 ps, so the
@@ -68,7 +68,11 @@ of placement buffers that fans the reset out, to ``u_tx.beat`` registers::
    1235.36 data arrival time
    -9.44   slack (VIOLATED)
 
-The capture clock is 87 ps earlier than the launch clock on these paths.
+The capture clock is 87 ps earlier than the launch clock on these paths. The
+ECO's first round repaired them: its check read +1.0 ps of setup at SS and
++4.7 ps of hold at FF, and no slew pin but the eight of the ``clk_rx`` clock
+net at each corner. Its second round was still running when this was
+written, so the run has no finish stage or sign-off here.
 
 Sign-off of run int-0f6cd71
 ---------------------------
