@@ -6,7 +6,7 @@ of 6d1fab6 whose ``build/`` started empty. Against release 1.1 it has two
 changes to the flow: each clock gate hangs on the tap that holds the centroid
 of its registers (run cts-taps), and every stage after the tree loads its
 wires before it reads the constraints, with the final timing taken one mode
-and one corner a session (run hold-trace, ``runs/port_reference.rst``).
+and one corner a session (run hold-trace, run record *Port budgets and their reference register*).
 Flow stages ran on 4 threads and the routes on 8, with trial runs beside
 them. From synthesis to GDS the run took 1 hour 49 minutes, 23 minutes of it
 in detailed routing and 63 minutes in the ECO, and the sign-off run took 49

@@ -15,10 +15,10 @@ placed instances and 15 register-file macros.
 The design is routed to GDS and has had eight full sign-off runs; it is not
 signed off. Release 1.1 is commit aeebfb1 (see *Releases*). The two latest
 full runs are `make signoff SIGNOFF_ARGS=--record` in fresh clones with empty
-build folders: run prove-6d1fab6 (`runs/prove_6d1fab6.rst`), whose
+build folders: run prove-6d1fab6 (run record *Run prove-6d1fab6*), whose
 `runs/signoff.csv` is committed, and run int-0f6cd71, which adds the scan
 chains restitched by leaf cluster and the SPEF name fix
-(`runs/integration_0f6cd71.rst`). Both end `SIGNOFF FAIL`, but every path
+(run record *Run int-0f6cd71 and trial-9152018*). Both end `SIGNOFF FAIL`, but every path
 meets setup and hold at every corner in both: `slack` fails only on its
 pending row, which the runs showed to be stale and which is now removed.
 Run prove-6d1fab6 leaves 3 spacing markers beside the trunk and 3 slew pins
@@ -29,8 +29,8 @@ passes (run gr-lock), the `clk_sb` root at its pin (run sbroot-base) and the
 ECO's trunk patches and fresh routing check (run eco-final). Each was run
 through detailed routing or one ECO round on its own, and they have not yet
 run together through sign-off. The flow rebuilds the same layout from the
-same inputs, stage by stage (`runs/repeat_and_estimates.rst`). Bench figures
-come from run prove-6d1fab6 and from CI. All runs are in `runs/runs.rst`.
+same inputs, stage by stage (run record *Repeatable flow and wire estimates*). Bench figures
+come from run prove-6d1fab6 and from CI. All runs are in the table *Runs*.
 Timing is at SS, TT and FF with the derates for OCV and aging and the
 uncertainties. The macros' timing and power rest on their typical-only
 views, so every slack, power and drop figure that involves a macro is an
@@ -48,7 +48,7 @@ estimate.
 | Placed WNS `clk_core` / `clk_rx` | -50 ps or better | +65.8 / +87.2 ps (estimate) | prove-6d1fab6, placement |
 | Synthesized cells | about 35,000 (estimate) | 43,537 with 9,259 flops | signoff-e49c99d |
 | Placed instances | about 50,000 (estimate) | 55,011 placed, 60,483 logic instances at the end, at `COMPARE_LANES` 17 | prove-6d1fab6 |
-| `COMPARE_LANES` | 17 to 34 | 17 (54,720 instances at 34 on earlier RTL) | `runs/compare_lanes.rst` |
+| `COMPARE_LANES` | 17 to 34 | 17 (54,720 instances at 34 on earlier RTL) | run record *Setting COMPARE_LANES* |
 | Die area (`die_area_um2`) | at most 19,493 um2 | 19,487.3 um2, 196.128 x 99.360 um | signoff-e49c99d |
 | Starting utilization | 52% | 52.0%, core 193.968 x 97.200 um; 61.4% finished | prove-6d1fab6, `make check-layout` |
 | Macro pins facing their read capture registers | at least 90% each | 15 of 15 macros, lowest 98.4% (lane buffer 5), 14 at 100% | ci-e49c99d (`make flow-check` on a placement equal to signoff-e49c99d's) |
@@ -142,7 +142,7 @@ Closed:
   pick their reference register as they are read, and the finish stage times
   each mode and corner in an OpenROAD session of its own. In run
   prove-6d1fab6 it read +19.5 ps of setup and +0.8 ps of hold, and sign-off
-  +19.456 and +0.838 ps (`runs/port_reference.rst`).
+  +19.456 and +0.838 ps (run record *Port budgets and their reference register*).
 - Cells that share their name with their net are renamed before the detailed
   route is written, and the SPEF reader stops the flow on any warning. Such a
   node had taken the parasitics off 21 macro clock nets in every session after
@@ -151,7 +151,7 @@ Closed:
 - The flow repeats: each stage run twice or three times on one database
   wrote the same database, and the synthesis and placement of run
   signoff-e49c99d equal those of the same flow on another machine byte for
-  byte (`runs/repeat_and_estimates.rst`). The scan restitch repeats byte for
+  byte (run record *Repeatable flow and wire estimates*). The scan restitch repeats byte for
   byte too (run scan-leaf). Whether the ECO stage repeats has not been
   measured.
 - The clock tree is built and changed only at the clock stage. A guard
@@ -163,18 +163,18 @@ Closed:
 - The scan chains are restitched down the clock tree in the clock stage, so
   that scan neighbours share their leaf tree. Hold buffers at the clock stage
   fell from 5,391 to 3,472, and those on scan shift paths from 1,905 to 8
-  (runs scan-leaf and int-0f6cd71, `runs/scan_order.rst`).
+  (runs scan-leaf and int-0f6cd71, run record *Scan chains by leaf cluster*).
 - The `clk_sb` root buffer stands beside its pin, and the port net's slew at
   SS fell from 107.1 to 20.3 ps at the clock stage and 19.2 ps routed (run
   sbroot-base).
 - Global routing repeats its design repair on the rerouted wires and
   legalizes only the cells that a repair added or resized. Slew pins after
   detailed routing fell from 239 / 118 / 66 to 14 / 0 / 0 at SS / TT / FF
-  (run gr-lock, `runs/route_slew.rst`).
+  (run gr-lock, run record *Slew after detailed routing*).
 - The ECO patches the trunk's wide wires before it routes, checks each routed
   database with the router's checker run afresh, and keeps no database with a
   marker. The ECO round of run eco-final passes sign-off's routing check
-  (`runs/eco_markers.rst`).
+  (run record *ECO routing markers beside the clock trunk*).
 - The wire capacitance of M2 to M7 is fitted to the extraction (`make
   rc-compare`), so that setup moved by +3.5 ps from global to detailed
   routing in run signoff-e49c99d, against -28.8 ps in release 1.0.
@@ -211,7 +211,7 @@ Open (each stands in `signoff/pending`, `tests/flow/misses` or
   360.4 and 81.4 ps at the clock stage. The fourth attempt, a level of one
   depth below the taps (run leaf-sbroot), read 354.5 and 78.2 ps at the
   clock stage but 357.2 and 98.7 ps routed, so it is not kept and the work on
-  the tree ends there (`runs/clock_leaf.rst`). The trunk and H-tree take 30
+  the tree ends there (run record *Level below the clock taps*). The trunk and H-tree take 30
   to 45 ps over their budget, the gates spread about 48 ps before balancing,
   routing adds 8 to 21 ps of nominal skew, and macro delay chains on the tap
   nets add 5.5 ps (DR-20).
@@ -243,7 +243,7 @@ Open (each stands in `signoff/pending`, `tests/flow/misses` or
 
 Release 1.1 is the latest release, with the RTL of release 1.0. The flow has
 changed since (see *Status*), and release 1.2 waits for one sign-off run of
-all those changes. Release 1.1 left these items open (the run record `runs/release_1_1.rst` compares each class
+all those changes. Release 1.1 left these items open (the run record *Release 1.1* compares each class
 with release 1.0):
 
 | Item | Figure in release 1.1 | Figure in release 1.0 | Check |
