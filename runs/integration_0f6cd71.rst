@@ -44,7 +44,7 @@ Flow
    * - finish stage setup at SS, hold at FF (ps)
      - +19.5, +0.8
      - +16.2, +4.8
-     - not reached when recorded
+     - +1.0, +4.9
 
 In run int-0f6cd71 the ECO's check of its kept round read +16.5 ps and +5.0
 ps and the finish stage, one corner a session, read +16.2 and +4.8 ps, so the
@@ -71,8 +71,12 @@ of placement buffers that fans the reset out, to ``u_tx.beat`` registers::
 The capture clock is 87 ps earlier than the launch clock on these paths. The
 ECO's first round repaired them: its check read +1.0 ps of setup at SS and
 +4.7 ps of hold at FF, and no slew pin but the eight of the ``clk_rx`` clock
-net at each corner. Its second round was still running when this was
-written, so the run has no finish stage or sign-off here.
+net at each corner. Its second round read +18.4 ps and +5.0 ps with the same
+24 clock-net slew pins, and was dropped because the keep rule counts
+failing endpoints and pins first and takes setup only on a tie of worse
+timing, so the kept round is the one with 1.0 ps of setup. That rule leaves
+17 ps unused here. The finish stage read +1.0 ps of setup at SS and +4.9 ps
+of hold at FF. The run had no sign-off.
 
 Sign-off of run int-0f6cd71
 ---------------------------

@@ -221,7 +221,10 @@ Open (each stands in `signoff/pending`, `tests/flow/misses` or
   trial-9152018), on the reset paths from `u_core_reset.stage_sync[1]` to
   `u_tx.beat`, whose capture clock is 87 ps earlier than the launch clock.
   The first ECO round of that trial brought setup to +1.0 ps and hold to
-  +4.7 ps, with no slew pin left but those of the `clk_rx` clock net.
+  +4.7 ps, with no slew pin left but those of the `clk_rx` clock net. Its
+  second round read +18.4 ps with the same pins and was dropped, because the
+  ECO's keep rule does not prefer the better setup when the counts of
+  failing pins tie.
 - A change of `test_mode` at a `clk_core` edge can pulse the receive reset
   through the reset multiplexer for an instant, as the synthesized netlist
   showed in zero-delay simulation. `test_mode` is a static mode pin; the
