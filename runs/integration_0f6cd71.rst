@@ -72,10 +72,10 @@ The capture clock is 87 ps earlier than the launch clock on these paths. The
 ECO's first round repaired them: its check read +1.0 ps of setup at SS and
 +4.7 ps of hold at FF, and no slew pin but the eight of the ``clk_rx`` clock
 net at each corner. Its second round read +18.4 ps and +5.0 ps with the same
-24 clock-net slew pins, and was dropped because the keep rule counts
-failing endpoints and pins first and takes setup only on a tie of worse
-timing, so the kept round is the one with 1.0 ps of setup. That rule leaves
-17 ps unused here. The finish stage read +1.0 ps of setup at SS and +4.9 ps
+24 clock-net slew pins, and was dropped. The keep rule counts failing
+endpoints and pins first and, at an equal count, compares only the negative
+part of the worst slacks, so two rounds that both meet timing tie and the
+first is kept. That rule left 17 ps of setup unused here. The finish stage read +1.0 ps of setup at SS and +4.9 ps
 of hold at FF. The run had no sign-off.
 
 Sign-off of run int-0f6cd71
