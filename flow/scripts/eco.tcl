@@ -50,6 +50,17 @@ proc improves {after before} {
   return [expr {min($setup_after, 0.0) + min($hold_after, 0.0) > min($setup_before, 0.0) + min($hold_before, 0.0) + 0.05}]
 }
 
+# Tell whether a checked database is a better one to keep than another: it improves on
+# it, or ties with it and has the larger of the two worst slacks' lesser, so that of two
+# rounds that leave the same count and the same failing slack the one with more margin
+# is kept
+proc better {after before} {
+  if {[improves $after $before] || [improves $before $after]} {
+    return [improves $after $before]
+  }
+  return [expr {min([lindex $after 0], [lindex $after 1]) > min([lindex $before 0], [lindex $before 1]) + 0.05}]
+}
+
 proc passes {result} {
   lassign $result setup hold count markers
   return [expr {$setup >= 0 && $hold >= 0 && $count == 0 && $markers == 0}]
@@ -87,7 +98,7 @@ for {set round 1} {$round <= $max_rounds && !($best ne "" && [passes $best_resul
   }
   set result [check_database 14_eco_round$round]
   puts [format "ECO round %d: setup %.1f ps, hold %.1f ps, %d violations, %d router markers" $round {*}$result]
-  if {[lindex $result 3] == 0 && ($best eq "" || [improves $result $best_result])} {
+  if {[lindex $result 3] == 0 && ($best eq "" || [better $result $best_result])} {
     set best 14_eco_round$round
     set best_result $result
   }
