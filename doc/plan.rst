@@ -366,23 +366,33 @@ Clocking
 The ``clk_core`` root buffer sits at its pin at the north-east corner. A trunk
 on M7 and M6 runs to the centre of the lane region, and an H-tree on M6 and M7
 feeds 8 tap buffers in 4 columns and 2 rows. Leaf trees are built below the
-taps. At least 90% of the trunk wire from the root to the last tap level lies
-on M6 and M7, which ``make check-trunk`` checks on the finished layout. The
-insertion budget is 350 ps and the skew limit 80 ps. Skew is measured at SS
-with the derates, and the tree is built for 40 ps or less without derates
-(DR-8).
+taps, and each clock gate stands with its tree's root buffer beside its tap. A
+root that would then reach more than 35 um of wire to its leaf buffers moves,
+with its gate, toward those buffers until it reaches no more than that, and
+the gate's clock input takes the rest of the distance as one load on the tap's
+net. The global router leaves some nets above the leaves on M4 and M5 where
+the macros and their channels take M6 and M7, and a root that drove 58 um of
+such wire to eight leaf buffers read 145 to 164 ps of slew against the 120 ps
+limit (run int-0f6cd71). At least 90% of the trunk wire from the root to the
+last tap level lies on M6 and M7, which ``make check-trunk`` checks on the
+finished layout. The insertion budget is 350 ps and the skew limit 80 ps. Skew
+is measured at SS with the derates, and the tree is built for 40 ps or less
+without derates (DR-8).
 
 The macro clock pins are hung early against the registers that launch their
 inputs. Each pin has a buffer of its own beside the macro, hung on an ungated
 clock net behind as many delay buffers as its offset needs, and the flow aims
-at 20 to 30 ps early. The early clock takes part of the macros' 50 ps hold off
-the write data at FF and gives the read path time (DR-7). Hold buffers are
-added where the margin is not enough. The routed paths of run signoff-aec1c63
-allow each pin up to 194.4 ps early at SS (estimate), and hold at FF into its
-write inputs sets its own lower end (derived under *Window from the routed
-paths*). The clock check therefore fails a pin that is less than 10 ps or more
-than 194.4 ps early, and reports the pins outside 20 to 30 ps. The designed
-early clock of the macros is reported apart from the skew of the flops.
+at 20 to 30 ps early. The macro clock buffers join their nets after the tree's
+buffers are sized, so each buffer that drives such a net is sized up again
+where the new loads take its slew over the tree's 50 ps aim at SS. The early
+clock takes part of the macros' 50 ps hold off the write data at FF and gives
+the read path time (DR-7). Hold buffers are added where the margin is not
+enough. The routed paths of run signoff-aec1c63 allow each pin up to 194.4 ps
+early at SS (estimate), and hold at FF into its write inputs sets its own
+lower end (derived under *Window from the routed paths*). The clock check
+therefore fails a pin that is less than 10 ps or more than 194.4 ps early, and
+reports the pins outside 20 to 30 ps. The designed early clock of the macros
+is reported apart from the skew of the flops.
 
 Clock gates (``lphy_clock_gate``, test enable from ``scan_en``) are placed per
 stage and 4-lane group of the data path and for the LFSRs. Control outputs

@@ -97,6 +97,10 @@ foreach net $core_taps {
 }
 puts "Moved $moved gates and cluster buffers beside their taps"
 
+# Move the gates whose tree roots would reach more than 35 um toward their loads
+set clock_root_reach 35.0
+puts "Moved [place_far_gates [concat $cluster_nets $gated_nets] $clock_root_reach] gates toward their loads, so that no tree root reaches more than $clock_root_reach um"
+
 # Legalize the tree and connect the supplies of its buffers
 global_connect
 detailed_placement
@@ -119,8 +123,16 @@ puts "Locked [llength $locked] clock tree cells"
 
 # Hang the macro clock pins back on their trees, early
 puts "Hung [hang_macro_clocks $macro_clocks 4 60.0 50.0] macro clock pins early"
+
+# Upsize the buffers whose nets the macro clocks pushed over the slew aim, then lock
+# them again once legal
+set hang_drivers [upsize_hang_drivers 50.0 3]
+puts "Upsized [llength $hang_drivers] buffers that drive the macro clocks' nets, for slew"
 global_connect
 detailed_placement
+foreach inst $hang_drivers {
+  $inst setPlacementStatus LOCKED
+}
 puts "Built the clock trees in [expr {[clock seconds] - $stage_start}] s"
 
 # Read the constraints again, so that the port budgets count from the tree's mean

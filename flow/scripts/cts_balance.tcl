@@ -513,3 +513,49 @@ proc upsize_clock_buffers {limit rounds} {
   }
   return $changed
 }
+
+# Upsize, one size a round, each buffer that drives a net on which macro clocks hang and
+# whose loads see more than the slew limit at the slow corner. The macro clock buffers
+# hang on their nets after the tree's buffers were sized, and six of them on the root
+# net of the clk_sb registers' tree left it at 82 ps in the estimate and 108 ps routed.
+# The upsized buffers are left free to move, since a locked buffer that grows would
+# overlap its neighbours; return them.
+proc upsize_hang_drivers {limit rounds} {
+  global clock_buffer_sizes
+  set block [ord::get_db_block]
+  set upsized {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set drivers {}
+    foreach inst [$block getInsts] {
+      if {![string match macro_clock* [$inst getName]] && ![string match macro_delay* [$inst getName]]} {
+        continue
+      }
+      set net [[$inst findITerm A] getNet]
+      if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set driver [[$net getFirstOutput] getInst]
+      if {![string match macro_* [$driver getName]] && $driver ni $drivers} {
+        lappend drivers $driver
+      }
+    }
+    set changed 0
+    foreach driver $drivers {
+      set size [lsearch $clock_buffer_sizes [[$driver getMaster] getName]]
+      if {$size < 0 || $size == [llength $clock_buffer_sizes] - 1 || [load_slew $driver] <= $limit} {
+        continue
+      }
+      $driver swapMaster [[ord::get_db] findMaster [lindex $clock_buffer_sizes [expr {$size + 1}]]]
+      $driver setPlacementStatus PLACED
+      if {$driver ni $upsized} {
+        lappend upsized $driver
+      }
+      incr changed
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  return $upsized
+}

@@ -104,19 +104,11 @@ proc load_location {iterm} {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     return [iterm_location $iterm]
   }
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
-  foreach load [register_loads $inst] {
-    lassign [iterm_location $load] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    incr count
-  }
-  if {$count == 0} {
+  set loads [register_loads $inst]
+  if {![llength $loads]} {
     return [iterm_location $iterm]
   }
-  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  return [centroid $loads]
 }
 
 # Take every macro clock pin off its net; return {instance pin net} for each
@@ -308,21 +300,26 @@ proc cluster_loads {iterms size} {
   return [concat [cluster_loads [lrange $sorted 0 [expr {$half - 1}]] $size] [cluster_loads [lrange $sorted $half end] $size]]
 }
 
+# Middle of the given terms, in um
+proc centroid {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [iterm_location $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
 # Put the given loads of a net behind buffers, one for each group of at most size
 # loads, at the middle of its group; return the new nets
 proc buffer_groups {net iterms size master suffix} {
   set nets {}
   set index 0
   foreach loads [cluster_loads $iterms $size] {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $loads {
-      lassign [iterm_location $iterm] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set count [llength $loads]
-    lappend nets [insert_clock_buffer $net $loads ${net}_${suffix}_$index [expr {$sum_x / $count}] [expr {$sum_y / $count}] $master]
+    lassign [centroid $loads] x y
+    lappend nets [insert_clock_buffer $net $loads ${net}_${suffix}_$index $x $y $master]
     incr index
   }
   return $nets
@@ -364,6 +361,67 @@ proc pull_gates {net} {
         [[lindex $loads 0] getInst] setLocation $x $y
       }
     }
+  }
+  return $moved
+}
+
+# Farthest distance from a point to any of the given loads, in um
+proc reach_from {x y iterms} {
+  set far 0.0
+  foreach iterm $iterms {
+    lassign [iterm_location $iterm] load_x load_y
+    set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
+  }
+  return $far
+}
+
+# Move each gate whose tree root reaches more than limit um, with that root, from
+# where it stands toward the middle of the root's loads, to the first tenth of the
+# way from which the root reaches no more than limit. The gate's clock input then
+# takes the rest of the distance, as one load on its tap's net, and no root drives a
+# long wire to several loads. The roots below the clock gates stand at their taps, up
+# to 66 um from the leaf buffers that they drive. Such a net needs its M6 and M7 wire
+# to meet the slew limit, and the global router leaves some of them on M4 and M5,
+# where macros and their channels take those layers (23 of 361 nets above the leaves
+# in one run, among them a gate's root net at 145 to 164 ps). Return the number of
+# gates moved.
+proc place_far_gates {nets limit} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set gate [[$net getFirstOutput] getInst]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set root [[lindex $loads 0] getInst]
+    set root_net [[$root findITerm Y] getNet]
+    if {$root_net eq "NULL"} {
+      continue
+    }
+    set leaves [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    lassign [iterm_location [$root findITerm Y]] start_x start_y
+    if {[llength $leaves] < 2 || [reach_from $start_x $start_y $leaves] <= $limit} {
+      continue
+    }
+    lassign [centroid $leaves] middle_x middle_y
+    for {set step 1} {$step <= 10} {incr step} {
+      set x [expr {$start_x + ($middle_x - $start_x) * $step / 10.0}]
+      set y [expr {$start_y + ($middle_y - $start_y) * $step / 10.0}]
+      if {[reach_from $x $y $leaves] <= $limit} {
+        break
+      }
+    }
+    lassign [clear_of_macros $x $y 1.0] x y
+    foreach inst [list $gate $root] {
+      $inst setLocation [expr {int($x * $units)}] [expr {int($y * $units)}]
+    }
+    incr moved
   }
   return $moved
 }
