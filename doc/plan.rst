@@ -370,14 +370,14 @@ taps, and each clock gate stands with its tree's root buffer beside its tap. A
 root that would then reach more than 35 um of wire to its leaf buffers moves,
 with its gate, toward those buffers until it reaches no more than that, and
 the gate's clock input takes the rest of the distance as one load on the tap's
-net. The global router leaves some nets above the leaves on M4 and M5 where
-the macros and their channels take M6 and M7, and a root that drove 58 um of
-such wire to eight leaf buffers read 145 to 164 ps of slew against the 120 ps
-limit (run int-0f6cd71). At least 90% of the trunk wire from the root to the
-last tap level lies on M6 and M7, which ``make check-trunk`` checks on the
-finished layout. The insertion budget is 350 ps and the skew limit 80 ps. Skew
-is measured at SS with the derates, and the tree is built for 40 ps or less
-without derates (DR-8).
+net. The global router leaves some nets above the leaves on M4 and M5 although
+their layer range is M6 and M7 (23 of 361 in the global route of run
+int-0f6cd71), and a root that drove 58 um of such wire to eight leaf buffers
+read 145 to 164 ps of slew against the 120 ps limit (run int-0f6cd71). At
+least 90% of the trunk wire from the root to the last tap level lies on M6 and
+M7, which ``make check-trunk`` checks on the finished layout. The insertion
+budget is 350 ps and the skew limit 80 ps. Skew is measured at SS with the
+derates, and the tree is built for 40 ps or less without derates (DR-8).
 
 The macro clock pins are hung early against the registers that launch their
 inputs. Each pin has a buffer of its own beside the macro, hung on an ungated

@@ -381,10 +381,10 @@ proc reach_from {x y iterms} {
 # takes the rest of the distance, as one load on its tap's net, and no root drives a
 # long wire to several loads. The roots below the clock gates stand at their taps, up
 # to 66 um from the leaf buffers that they drive. Such a net needs its M6 and M7 wire
-# to meet the slew limit, and the global router leaves some of them on M4 and M5,
-# where macros and their channels take those layers (23 of 361 nets above the leaves
-# in one run, among them a gate's root net at 145 to 164 ps). Return the number of
-# gates moved.
+# to meet the slew limit, and the global router leaves some of them on M4 and M5
+# although their layer range is M6 and M7 (23 of 361 nets above the leaves in one
+# run, among them a gate's root net at 145 to 164 ps). Return the number of gates
+# moved.
 proc place_far_gates {nets limit} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
