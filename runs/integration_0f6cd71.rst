@@ -51,7 +51,7 @@ ps and the finish stage, one corner a session, read +16.2 and +4.8 ps, so the
 SPEF name fix brought the ECO's view to within 0.3 ps of the final one (4.2 ps
 apart on the macro write inputs of run prove-6d1fab6). Eight of the slew pins
 at every corner, from detailed routing to the end, are the inputs of the
-eight leaf buffers of the ``clk_rx`` gated tree of
+eight leaf buffers of the ``clk_core`` gated tree of
 ``u_rx.u_buffer.g_capture[3]``. Its root buffer ``clkbuf_0`` stands at (118,
 43) um beside the gate, 55 um from the leaf buffers at (89 to 95, 9 to 16)
 um. The routed net has 19.1 fF of wire, against 14.4 fF in run
@@ -70,7 +70,7 @@ of placement buffers that fans the reset out, to ``u_tx.beat`` registers::
 
 The capture clock is 87 ps earlier than the launch clock on these paths. The
 ECO's first round repaired them: its check read +1.0 ps of setup at SS and
-+4.7 ps of hold at FF, and no slew pin but the eight of the ``clk_rx`` clock
++4.7 ps of hold at FF, and no slew pin but the eight of the ``clk_core`` clock
 net at each corner. Its second round read +18.4 ps and +5.0 ps with the same
 24 clock-net slew pins, and was dropped. The keep rule counts failing
 endpoints and pins first and, at an equal count, compares only the negative

@@ -322,6 +322,54 @@ before clock tree synthesis and routing.
      - none
      - 0 by the router
      - 11,666, 62%
+   * - prove-0d7d1ab
+     - 0d7d1ab, ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone from an empty build folder, stopped during the ECO (run record Clock gate roots within reach)
+     - detailed route
+     - 17
+     - 43,537 (9,259)
+     - 55,011 placed
+     - +12.0 / +43.2 / +2688 at global route; -2.8 / +62.7 / +2693 after detailed routing, extracted
+     - 0 at global route; -3.8 after detailed routing
+     - +4.4 ps at FF at global route; -2.7 ps on 2 endpoints after detailed routing
+     - none
+     - 0 by the router
+     - 11,554, 61%
+   * - split-base
+     - 0d7d1ab, the clock stage from the placement of prove-0d7d1ab, a repeater below each tree root that reaches more than 35 um
+     - clock tree, then stopped
+     - 17
+     - 43,537 (9,259)
+     - 55,011 placed
+     - 
+     - 
+     - 
+     - not run
+     - not run
+     - 
+   * - gates-base
+     - 0d7d1ab, the clock stage from the placement of prove-0d7d1ab, each gate whose root reaches more than 35 um moved toward its loads
+     - detailed route
+     - 17
+     - 43,537 (9,259)
+     - 55,011 placed
+     - +9.6 / +40.5 / +2689 at global route; +2.7 / +67.4 / +2691 after detailed routing, extracted
+     - 0 at global route; 0 after detailed routing
+     - +5.1 ps at FF at global route; -0.9 ps on 2 endpoints after detailed routing
+     - none
+     - 0 by the router
+     - 11,551, 61%
+   * - gates-hang
+     - d0b8b5d, the clock stage from the placement of prove-0d7d1ab, gates-base with the buffers of the macro clocks' nets sized up
+     - clock tree
+     - 17
+     - 43,537 (9,259)
+     - 55,011 placed
+     - +17.0 / +50.3 / +2690 at SS, tree built
+     - 0
+     - met at FF (worst +3.8 ps)
+     - not run
+     - not run
+     - 
 
 In run place-2100ba1 the floorplan check failed on the three receive-queue
 macros, whose new ring heads (DR-13) were placed on both sides of them. Run
@@ -566,6 +614,10 @@ stages from its placement, and run tap-macro a clock stage of the flow after
 them. Run trial-9152018 runs global routing, detailed routing and the ECO of
 9152018 from the clock stage of int-0f6cd71.
 
+Run prove-0d7d1ab is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone
+of 0d7d1ab, stopped during the ECO. Runs split-base, gates-base and
+gates-hang are clock stages from its placement.
+
 Records
 -------
 
@@ -614,6 +666,8 @@ Records
      - leaf-centroid to sbroot-base
    * - Run int-0f6cd71 and trial-9152018
      - int-0f6cd71 and trial-9152018
+   * - Clock gate roots within reach
+     - prove-0d7d1ab, split-base, gates-base and gates-hang
 
 ``lphy_place.png`` is the placed layout of run place-rxmirror, written by
 ``flow/scripts/place.tcl`` and reduced to 640 pixels by ``make picture``.

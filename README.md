@@ -22,7 +22,7 @@ chains restitched by leaf cluster and the SPEF name fix
 meets setup and hold at every corner in both: `slack` fails only on its
 pending row, which the runs showed to be stale and which is now removed.
 Run prove-6d1fab6 leaves 3 spacing markers beside the trunk and 3 slew pins
-on one register's net; run int-0f6cd71 leaves 8 slew pins on one `clk_rx`
+on one register's net; run int-0f6cd71 leaves 8 slew pins on one `clk_core`
 clock net. The own clock check fails on the `clk_core` tree (353.9 and 96.1
 ps routed). Commits after 0f6cd71 add the global-route repair in locked
 passes (run gr-lock), the `clk_sb` root at its pin (run sbroot-base) and the
@@ -197,7 +197,7 @@ Open (each stands in `signoff/pending`, `tests/flow/misses` or
   eco-patch, eco-inplace and eco-sized) left more slew pins than before, so
   that change is not in the flow, and why placement reads such nets short is
   not found. Run int-0f6cd71 has no data pin over the limit.
-- Slew on one `clk_rx` clock net in run int-0f6cd71: the root buffer of the
+- Slew on one `clk_core` clock net in run int-0f6cd71: the root buffer of the
   gated tree of `u_rx.u_buffer.g_capture[3]` stands 55 um from its eight
   leaf buffers, and their inputs read 143.6 to 164.1 ps at every corner
   (19.1 fF of routed wire, against 14.4 fF in run prove-6d1fab6, where the
@@ -221,7 +221,7 @@ Open (each stands in `signoff/pending`, `tests/flow/misses` or
   trial-9152018), on the reset paths from `u_core_reset.stage_sync[1]` to
   `u_tx.beat`, whose capture clock is 87 ps earlier than the launch clock.
   The first ECO round of that trial brought setup to +1.0 ps and hold to
-  +4.7 ps, with no slew pin left but those of the `clk_rx` clock net. Its
+  +4.7 ps, with no slew pin left but those of the `clk_core` clock net. Its
   second round read +18.4 ps with the same pins and was dropped, because the
   ECO's keep rule does not prefer the better setup when the counts of
   failing pins tie.
