@@ -281,9 +281,9 @@ next stand 16.344 + 1.728 = 18.072 um apart instead of 16.344 um.
 
 With the sources at these bumps, the static IR drop inside the block is
 1.71% on ``VDD`` and 1.82% on ``VSS`` (12.0 and 12.7 mV at the typical
-0.7 V) against the block's share of 2.5% on each rail, in run signoff-e49c99d
-(estimate). The power of that run is 157.0 mW per copy on the workload at TT,
-111.8 mW of it in the macros (estimate). Drop in the bumps,
+0.7 V) against the block's share of 2.5% on each rail, in run prove-b6b3edf
+of release 1.2 (estimate). The power of that run is 156.0 mW per copy on the
+workload at TT, 111.8 mW of it in the macros (estimate). Drop in the bumps,
 the package and the chip's own grid is not in these figures, so you must
 budget it at chip level.
 

@@ -671,3 +671,5 @@ Records
 
 ``lphy_place.png`` is the placed layout of run place-rxmirror, written by
 ``flow/scripts/place.tcl`` and reduced to 640 pixels by ``make picture``.
+``lphy_route.png`` is the finished layout of run prove-b6b3edf, written by the
+finish stage and reduced to 640 pixels by ``make picture-route``.

@@ -8,7 +8,7 @@ cycle), runs the sideband, trains the link and holds the PHY's registers. The
 block is one flat level, `lphy` (top module `lphy_top`), with about 54,000
 placed instances and 15 register-file macros.
 
-![Finished layout of run int-0f6cd71](runs/lphy_route.png)
+![Finished layout of run prove-b6b3edf](runs/lphy_route.png)
 
 ## Status
 
