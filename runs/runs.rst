@@ -370,6 +370,30 @@ before clock tree synthesis and routing.
      - not run
      - not run
      - 
+   * - prove-b6b3edf
+     - b6b3edf, ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone from an empty build folder, the record run of release 1.2 (run record Release 1.2)
+     - finished, signed off with the release run release-8e37c93
+     - 17
+     - 43,537 (9,259)
+     - 55,011 placed, 124,930 final
+     - +11.8 / +38.6 / +2690 at global route; +8.7 / +62.7 / +2692 at the finish stage, +8.7 at sign-off
+     - 0
+     - +4.6 ps at FF at global route and at sign-off
+     - none
+     - 0 by the router and in sign-off's routing check
+     - 11,564, 61%
+   * - eco-repeat
+     - b6b3edf, the ECO stage again on a copy of the detailed route of prove-b6b3edf
+     - ECO
+     - 17
+     - 43,537 (9,259)
+     - 124,930
+     - +8.7 at SS, as prove-b6b3edf
+     - 0
+     - +5.0 ps at FF
+     - 
+     - 0 router markers; ``14_eco.odb`` equal to that of prove-b6b3edf
+     - 11,564, 61%
 
 In run place-2100ba1 the floorplan check failed on the three receive-queue
 macros, whose new ring heads (DR-13) were placed on both sides of them. Run
@@ -668,6 +692,8 @@ Records
      - int-0f6cd71 and trial-9152018
    * - Clock gate roots within reach
      - prove-0d7d1ab, split-base, gates-base and gates-hang
+   * - Release 1.2
+     - prove-b6b3edf, eco-repeat, release-8e37c93 and ci-b6b3edf
 
 ``lphy_place.png`` is the placed layout of run place-rxmirror, written by
 ``flow/scripts/place.tcl`` and reduced to 640 pixels by ``make picture``.
