@@ -262,8 +262,9 @@ What failed or went unchecked
   slew on more pins. No register net misses slew in this run, but why
   placement's estimate read such nets short in earlier runs was not found.
 - The DRC deck ran on 40 of the 200 windows, as in every run.
-- CI ran on the new machine beside the synthesis and placement of this run
-  and took 27.3 minutes (run ci-b6b3edf, passed), against about 20 asked.
+- CI passed in 27.3 minutes beside the synthesis and placement of this run
+  (run ci-b6b3edf, on b6b3edf) and in 23.0 minutes alone (run ci-46db3ce, on
+  the commit that holds this record), against about 20 asked.
 - The figures that involve a macro rest on the typical-only macro views and
   are estimates.
 

@@ -693,7 +693,7 @@ Records
    * - Clock gate roots within reach
      - prove-0d7d1ab, split-base, gates-base and gates-hang
    * - Release 1.2
-     - prove-b6b3edf, eco-repeat, release-8e37c93 and ci-b6b3edf
+     - prove-b6b3edf, eco-repeat, release-8e37c93, ci-b6b3edf and ci-46db3ce
 
 ``lphy_place.png`` is the placed layout of run place-rxmirror, written by
 ``flow/scripts/place.tcl`` and reduced to 640 pixels by ``make picture``.

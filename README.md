@@ -69,7 +69,7 @@ macro is an estimate.
 | Power | within the limits | passes, 156.0 mW, 111.8 mW of it in the macros (estimate) | prove-b6b3edf |
 | Static IR drop | 2.5% a rail | 1.71% on VDD, 1.82% on VSS (estimate) | prove-b6b3edf |
 | Constraints and taps (`signoff --early`) | pass | sdc, constrained, exceptions, placement pass in both modes | ci-b6b3edf |
-| CI time | about 20 minutes | 27.3 minutes beside the synthesis and placement of run prove-b6b3edf; 15.3 minutes in run ci-d0b8b5d on the machine before | ci-b6b3edf, ci-d0b8b5d |
+| CI time | about 20 minutes | 23.0 minutes alone on the machine of release 1.2, 27.3 beside the synthesis and placement of run prove-b6b3edf; 15.3 minutes in run ci-d0b8b5d on the machine before | ci-46db3ce, ci-b6b3edf, ci-d0b8b5d |
 
 ## RTL freeze
 
@@ -230,8 +230,11 @@ Open (each stands in `signoff/pending`, `tests/flow/misses` or
   these pins (integration notes, *Reaching the west pins*).
 - Only LVT cells are used; the SLVT share is 0%.
 - The DRC deck runs on 40 of the die's 200 windows in every sign-off run.
-- CI took 27.3 minutes in run ci-b6b3edf, beside the synthesis and placement
-  of run prove-b6b3edf on a new machine, against about 20 minutes asked.
+- CI took 23.0 minutes alone in run ci-46db3ce and 27.3 minutes in run
+  ci-b6b3edf, beside the synthesis and placement of run prove-b6b3edf, on the
+  machine of release 1.2, against about 20 minutes asked (15.3 minutes in run
+  ci-d0b8b5d on the machine before). Placement, at 19 minutes, is the longest
+  step.
 
 
 ## Releases
@@ -266,7 +269,7 @@ that it changes (see *What is closed and what is open*).
 
 | Command | What it does |
 |---|---|
-| `make ci` | Everything CI runs (the test command of `.ci/run`): model self-test and vector check, the four-state reset check, `signoff run signoff/lphy.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan, scan and bump-map checks with their bad inputs, and the scan shift and four-state simulations of the placed netlist. `.ci/run` runs the steps two at a time on at most eight threads (`CI_LANES=1` for one at a time); it took 17.9, 23.7, 19.5, 18.0, 19.9, 21.4, 20.3, 18.0 and 15.3 minutes in runs ci-4f99bc5, ci-4f99bc5-2, ci-55dd04c, ci-90ff3b4, ci-5049058, ci-376cd8e, ci-e49c99d, ci-cb86dc1 and ci-d0b8b5d on a shared machine, and 27.3 minutes in run ci-b6b3edf on its replacement, beside a flow run |
+| `make ci` | Everything CI runs (the test command of `.ci/run`): model self-test and vector check, the four-state reset check, `signoff run signoff/lphy.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan, scan and bump-map checks with their bad inputs, and the scan shift and four-state simulations of the placed netlist. `.ci/run` runs the steps two at a time on at most eight threads (`CI_LANES=1` for one at a time); it took 17.9, 23.7, 19.5, 18.0, 19.9, 21.4, 20.3, 18.0 and 15.3 minutes in runs ci-4f99bc5, ci-4f99bc5-2, ci-55dd04c, ci-90ff3b4, ci-5049058, ci-376cd8e, ci-e49c99d, ci-cb86dc1 and ci-d0b8b5d on a shared machine, and 27.3 and 23.0 minutes in runs ci-b6b3edf (beside a flow run) and ci-46db3ce on its replacement |
 | `make sim RUNS="+test=workload"` | Builds the top-level bench with Verilator and runs the named entries, or with none named the sign-off runs and the listed misses of `tests/bench/misses` |
 | `make units` | Unit tests of the transmit path, receive path, sideband, training and reset edges |
 | `make bench-quality` | `signoff` coverage and mutants of the bench alone |
