@@ -105,6 +105,7 @@ module lphy_rx
     .rst_n(rx_rst_n),
     .x16(x16),
     .use_rvalid(use_rvalid),
+    .deliver(deliver),
     .flush_request(flush_request),
     .read_pointer(read_pointer),
     .beat(beat),

@@ -5,6 +5,7 @@ module lphy_rx_write (
   input  logic rst_n,
   input  logic x16,
   input  logic use_rvalid,
+  input  logic deliver,
   input  logic flush_request,
   input  logic [6:0] read_pointer,
   input  logic beat,
@@ -19,8 +20,10 @@ module lphy_rx_write (
   output logic pattern_toggle
 );
 
-  logic [1:0] setting;
+  logic [2:0] setting;
   logic x16_rx;
+  logic deliver_rx;
+  logic lost;
   logic flush_seen;
   logic [6:0] read_pointer_rx;
   logic running;
@@ -33,17 +36,19 @@ module lphy_rx_write (
   logic [6:0] count_next;
   logic [6:0] count_gray;
 
-  // Width and valid select cross as quasi-static signals, because training
-  // changes them only while no mainband traffic flows
+  // Width, valid select and delivery cross as quasi-static signals, because
+  // training changes them only while no mainband traffic flows or while the
+  // buffer is flushed
   lphy_sync #(
-    .WIDTH(2)
+    .WIDTH(3)
   ) u_setting_sync (
     .clk(clk_rx),
     .rst_n(rst_n),
-    .d({x16, use_rvalid}),
+    .d({deliver, x16, use_rvalid}),
     .q(setting)
   );
 
+  assign deliver_rx = setting[2];
   assign x16_rx = setting[1];
   assign use_rvalid_rx = setting[0];
 
@@ -66,7 +71,13 @@ module lphy_rx_write (
     .q(read_pointer_rx)
   );
 
-  // Flush handshake
+  // Flush handshake. While flits are delivered, a word that is not written
+  // (a valid-pattern error or an overflow) closes the buffer until the next
+  // flush, because entries count flits from the opening and nothing on the
+  // lanes marks a flit: the flit that held the word is not completed and no
+  // later word is written, and training retrains the link on the error.
+  assign lost = deliver_rx && (pattern_error || (beat && full));
+
   always_ff @(posedge clk_rx) begin
     if (!rst_n) begin
       flush_ack <= 1'b0;
@@ -77,6 +88,8 @@ module lphy_rx_write (
         running <= 1'b0;
       end else if (flush_ack) begin
         running <= 1'b1;
+      end else if (open && lost) begin
+        running <= 1'b0;
       end
     end
   end

@@ -462,7 +462,7 @@ module lphy_train
                        && partner_pm_q != PM_NONE && !rsp_busy;
 
   assign retrain_cause = retrain || adapter_request == RDI_RETRAIN || rx_reset_rise || rx_overflow_rise
-                         || retrain_held_q;
+                         || rx_valid_error_rise || retrain_held_q;
   assign pm_cause = adapter_request == RDI_L1 || adapter_request == RDI_L2;
 
   // Requester may send its next request
@@ -696,7 +696,7 @@ module lphy_train
       end
 
       // Hold a one-cycle retrain cause until the transmit side has started
-      if (!tx_live_q && (retrain || rx_reset_rise || rx_overflow_rise)) begin
+      if (!tx_live_q && (retrain || rx_reset_rise || rx_overflow_rise || rx_valid_error_rise)) begin
         retrain_held_n = 1'b1;
       end
 
@@ -732,9 +732,10 @@ module lphy_train
               req_pend_n = 1'b1;
               req_wait_n = 1'b1;
               req_sub_n = pm_sub;
-              if (partner_pm_q != PM_NONE) begin
+              // Answer a partner request kept earlier or taken in this cycle
+              if (partner_pm_n != PM_NONE) begin
                 rsp_pend_n = 1'b1;
-                rsp_sub_n = partner_pm_q == PM_L2 ? SUB_PM_L2 : SUB_PM_L1;
+                rsp_sub_n = partner_pm_n == PM_L2 ? SUB_PM_L2 : SUB_PM_L1;
               end
             end
           end

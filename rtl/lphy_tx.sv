@@ -58,6 +58,19 @@ module lphy_tx
   logic [2:0] place_high;
   logic [4*PHYSICAL_LANES-1:0] repair_select;
   logic [8:0] group_used;
+  logic map_hold;
+  logic [1:0] map_width;
+  logic map_reversed;
+  logic [5:0] map_fail_a;
+  logic map_fail_a_vld;
+  logic [5:0] map_fail_b;
+  logic map_fail_b_vld;
+  logic [1:0] held_width;
+  logic held_reversed;
+  logic [5:0] held_fail_a;
+  logic held_fail_a_vld;
+  logic [5:0] held_fail_b;
+  logic held_fail_b_vld;
   logic [RDI_BITS-1:0] beat;
   logic [LOGICAL_LANES*LANE_BITS-1:0] lane_words;
   logic [LOGICAL_LANES*LANE_BITS-1:0] position_words;
@@ -88,23 +101,48 @@ module lphy_tx
     .place_mode(place_mode),
     .repair_mode(repair_mode),
     .empty(empty),
+    .map_hold(map_hold),
     .tx_valid(tx_valid),
     .tx_rvalid(tx_rvalid),
     .tx_track(tx_track),
     .tx_clk_en(tx_clk_en)
   );
 
+  // Lane map of the beats in flight: the trained map, or the one held while
+  // taken beats are still being placed
+  assign {map_width, map_reversed, map_fail_a, map_fail_a_vld, map_fail_b, map_fail_b_vld} = map_hold
+      ? {held_width, held_reversed, held_fail_a, held_fail_a_vld, held_fail_b, held_fail_b_vld}
+      : {width, reversed, fail_a, fail_a_vld, fail_b, fail_b_vld};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_width <= WIDTH_X32;
+      held_reversed <= 1'b0;
+      held_fail_a <= '0;
+      held_fail_a_vld <= 1'b0;
+      held_fail_b <= '0;
+      held_fail_b_vld <= 1'b0;
+    end else begin
+      held_width <= map_width;
+      held_reversed <= map_reversed;
+      held_fail_a <= map_fail_a;
+      held_fail_a_vld <= map_fail_a_vld;
+      held_fail_b <= map_fail_b;
+      held_fail_b_vld <= map_fail_b_vld;
+    end
+  end
+
   lphy_tx_map u_map (
     .clk(clk),
     .rst_n(rst_n),
     .place_mode(place_mode),
     .repair_mode(repair_mode),
-    .width(width),
-    .reversed(reversed),
-    .fail_a(fail_a),
-    .fail_a_vld(fail_a_vld),
-    .fail_b(fail_b),
-    .fail_b_vld(fail_b_vld),
+    .width(map_width),
+    .reversed(map_reversed),
+    .fail_a(map_fail_a),
+    .fail_a_vld(map_fail_a_vld),
+    .fail_b(map_fail_b),
+    .fail_b_vld(map_fail_b_vld),
     .place_low(place_low),
     .place_high(place_high),
     .repair_select(repair_select),

@@ -36,6 +36,7 @@ module lphy_tx_control
   output logic [1:0] place_mode,
   output logic [1:0] repair_mode,
   output logic empty,
+  output logic map_hold,
 
   // Electrical PHY controls
   output logic [15:0] tx_valid,
@@ -49,6 +50,7 @@ module lphy_tx_control
   logic pattern_go;
   logic data_t2;
   logic data_t3;
+  logic data_tail;
   logic [7:0] idle_count;
   logic idle_running;
   logic clock_hold;
@@ -59,8 +61,11 @@ module lphy_tx_control
   logic finishing;
 
   // Finish a group of eight pattern or lane ID words before leaving the mode,
-  // because the receiver counts flits from the first word after its flush.
-  assign finishing = (group_count != 3'd0) & ((mode_last == TXMODE_PATTERN) | (mode_last == TXMODE_LANEID)) & (mode != mode_last);
+  // because the receiver counts flits from the first word after its flush. Keep
+  // data mode for the second word of an x16 beat, which an exit from ACTIVE
+  // without a stall can meet between its two words.
+  assign finishing = (((group_count != 3'd0) & ((mode_last == TXMODE_PATTERN) | (mode_last == TXMODE_LANEID)))
+                      | (word_first & (mode_last == TXMODE_DATA))) & (mode != mode_last);
   assign mode_now = finishing ? mode_last : mode;
 
   assign narrow = width != WIDTH_X32;
@@ -73,10 +78,17 @@ module lphy_tx_control
   // Suppress the pattern word of a reseed cycle because it would use the old state
   assign pattern_go = (mode_now == TXMODE_PATTERN) & ~reseed;
 
-  // Decide the forwarded clock
+  // Keep the lane map of the beats already taken while their T3 and T4 selects
+  // are formed, so that an exit from ACTIVE without a stall, which returns the
+  // map to x32, sends them with the map in force when they were taken
+  assign map_hold = beat_fresh | word_second | data_t2;
+
+  // Decide the forwarded clock. The cycle after each data word keeps it in
+  // every mode, because the receiver writes a word at the clk_rx edge after
+  // the one that samples it.
   assign idle_running = idle_count != 8'd0;
   assign clock_hold = (repair_mode == TXMODE_PATTERN) | (repair_mode == TXMODE_LANEID);
-  assign clock_next = word_t3 | clk_run | clock_hold | ((repair_mode == TXMODE_DATA) & (free_run | idle_running));
+  assign clock_next = word_t3 | data_tail | clk_run | clock_hold | ((repair_mode == TXMODE_DATA) & (free_run | idle_running));
 
   // Sequence the beats and words
   always_ff @(posedge clk) begin
@@ -93,6 +105,7 @@ module lphy_tx_control
       word_t3 <= 1'b0;
       data_t2 <= 1'b0;
       data_t3 <= 1'b0;
+      data_tail <= 1'b0;
       place_mode <= TXMODE_IDLE;
       repair_mode <= TXMODE_IDLE;
       empty <= 1'b1;
@@ -109,6 +122,7 @@ module lphy_tx_control
       word_t3 <= word_t2 | (repair_mode == TXMODE_LANEID);
       data_t2 <= beat_fresh | word_second;
       data_t3 <= data_t2;
+      data_tail <= data_t3;
       place_mode <= mode_now;
       repair_mode <= place_mode;
       empty <= ~(take | beat_fresh | word_second | data_t2 | data_t3);
