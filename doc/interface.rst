@@ -9,6 +9,126 @@ trains the link and holds the PHY's registers. This document gives everything
 that is seen at the ports and in the registers. You can verify the block from
 it without reading the RTL.
 
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+   * - ``clk_core``, ``clk_rx``, ``clk_sb``
+     - in
+     - 1 each
+     - (clocks)
+   * - ``rst_core_n``, ``rst_rx_n``, ``rst_sb_n``
+     - in
+     - 1 each
+     - asynchronous, see *Clocks and resets*
+   * - ``lp_irdy``, ``lp_valid``
+     - in
+     - 1 each
+     - ``clk_core``
+   * - ``lp_data``
+     - in
+     - 512
+     - ``clk_core``
+   * - ``pl_trdy``, ``pl_valid``
+     - out
+     - 1 each
+     - ``clk_core``
+   * - ``pl_data``
+     - out
+     - 512
+     - ``clk_core``
+   * - ``lp_state_req``
+     - in
+     - 4
+     - ``clk_core``
+   * - ``pl_state_sts``
+     - out
+     - 4
+     - ``clk_core``
+   * - ``lp_linkerror``, ``lp_stallack``, ``lp_clk_ack``, ``lp_wake_req``
+     - in
+     - 1 each
+     - ``clk_core``
+   * - ``pl_inband_pres``, ``pl_error``, ``pl_cerror``, ``pl_nferror``,
+       ``pl_trainerror``, ``pl_phyinrecenter``, ``pl_stallreq``,
+       ``pl_clk_req``, ``pl_wake_ack``
+     - out
+     - 1 each
+     - ``clk_core``
+   * - ``pl_speedmode``, ``pl_lnk_cfg``
+     - out
+     - 3 each
+     - ``clk_core``
+   * - ``lp_cfg``
+     - in
+     - 32
+     - ``clk_core``
+   * - ``lp_cfg_vld``, ``lp_cfg_crd``
+     - in
+     - 1 each
+     - ``clk_core``
+   * - ``pl_cfg``
+     - out
+     - 32
+     - ``clk_core``
+   * - ``pl_cfg_vld``, ``pl_cfg_crd``, ``pl_cfg_rdy``
+     - out
+     - 1 each
+     - ``clk_core``
+   * - ``tx_data``
+     - out
+     - 544 (34 lanes of 16 bits, lane *p* in bits 16\ *p*\ +15 to 16\ *p*)
+     - ``clk_core``
+   * - ``tx_valid``, ``tx_rvalid``, ``tx_track``
+     - out
+     - 16 each
+     - ``clk_core``
+   * - ``tx_clk_en``
+     - out
+     - 1
+     - ``clk_core``
+   * - ``tx_lane_en``
+     - out
+     - 34
+     - ``clk_core``
+   * - ``rx_data``
+     - in
+     - 544, as ``tx_data``
+     - ``clk_rx``
+   * - ``rx_valid``, ``rx_rvalid``
+     - in
+     - 16 each
+     - ``clk_rx``
+   * - ``sb_tx_data``, ``sb_tx_valid``
+     - out
+     - 1 each
+     - ``clk_sb``
+   * - ``sb_rx_data``, ``sb_rx_valid``
+     - in
+     - 1 each
+     - ``clk_sb``
+   * - ``scan_en``
+     - in
+     - 1
+     - clock of each chain, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - static, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - bits 0 to 12 ``clk_core``, 13 and 14 ``clk_rx``, 15 ``clk_sb``
+
+``COMPARE_LANES`` (17 to 34, default 17) is the only parameter. It sets the
+number of compare units and changes no port.
+
 Clocks and resets
 -----------------
 
@@ -51,9 +171,10 @@ changes between edges of its clock when a reset pin moves.
 
    * - Event
      - Rising edge of the domain's clock
-   * - synchronized reset asserts, ``pl_trdy`` falls
+   * - synchronized reset asserts, ``pl_trdy`` and ``pl_valid`` fall
      - second after the pin falls
-   * - registers take their reset values, ``pl_cfg_rdy`` falls
+   * - registers take their reset values, ``pl_cfg_rdy`` falls,
+       ``pl_state_sts`` changes
      - third after the pin falls
    * - synchronized reset releases
      - fourth after the pin rises
@@ -81,6 +202,7 @@ A beat is 64 bytes. Byte *i* of a beat is ``lp_data[8i+7:8i]`` (and
 ``pl_data[8i+7:8i]``). A flit is four consecutive beats of one 256-byte flit,
 beat 0 first. The adapter must send flits whole: once it has sent beat 0 of a
 flit it sends the other three before it stops or acknowledges a stall.
+``lp_valid`` may be 0 between the beats of a flit.
 
 Transmit handshake
 ~~~~~~~~~~~~~~~~~~
@@ -282,16 +404,24 @@ is a copy of ``tx_valid``. ``tx_track`` is 16'h5555 while ``tx_clk_en`` is 1,
 and 0 otherwise.
 
 ``tx_clk_en`` runs the forwarded clock. It is 1 in every cycle in which
-``tx_valid`` is non-zero, and in pattern and lane ID modes throughout. In data
-mode it stays 1 for the number of cycles in the CLK_IDLE register after the last
-cycle with a valid word and is then 0, unless free-running mode is set in
-CONTROL, which holds it at 1. The training state machine holds it at 1 from
+``tx_valid`` is non-zero, and in pattern and lane ID modes throughout. It is
+also 1 in the cycle after each data word, in every state, because the receiver
+writes a word at the ``clk_rx`` edge after the one that samples it. In data
+mode it stays 1 for CLK_IDLE cycles after the last cycle with a valid word, and
+for at least that one cycle when CLK_IDLE is 0, and is then 0, unless
+free-running mode is set in CONTROL, which holds it at 1. A burst followed by
+idle is therefore delivered whole at every value of CLK_IDLE. The training
+state machine holds it at 1 from
 the start of mainband initialization until the transmit side starts in Active,
 so the partner's receive side has a clock for the lane checks and for the
 buffer flush on its own entry to Active. Once the transmit side has started no
 valid word has yet been sent in data mode, so ``tx_clk_en`` can be 0 from that
 cycle until the first beat unless free-running mode is set. It is 0 in reset,
-SBINIT, L1 and L2.
+SBINIT, L1 and L2, except in the first cycles after an exit from Active without
+a stall, while the beats accepted before the exit are sent (see *Resets of one
+domain*). For those beats it is 1 with their words and for at least one cycle
+after the last of them, and for at most CLK_IDLE cycles (one when CLK_IDLE is
+0).
 
 ``tx_lane_en[p]`` is 1 for every physical lane that carries a position in use:
 all 34 in lane ID mode, the lanes in the trained mapping in data mode, the
@@ -349,7 +479,17 @@ in x16 (two per RDI beat), counted from the first word after the buffer was
 opened. The buffer holds 16 flits in x32 (64 entries).
 
 Lane words that arrive while the buffer is full are dropped and set bit 0 of
-ERROR (overflow). Overflow is the only buffer error. The read side starts a
+ERROR (overflow). Overflow is the only buffer error.
+
+While flits are delivered (RDI state Active), the first lane words that are
+not written, for a valid-pattern error or an overflow, close the buffer until
+its next flush, because a dropped entry would shift every later flit. The flit
+that held them is not completed and is lost, later words are not written, and
+training retrains the link (see *Retrain*). Flits stored
+whole before the error are still delivered. Outside Active a valid-pattern
+error drops only its own cycle's words.
+
+The read side starts a
 flit only when the flit's last entry is stored, as the write pointer passed
 through its synchronizer shows, and then reads the flit's entries on
 consecutive cycles. A short burst followed by idle is therefore delivered
@@ -547,6 +687,15 @@ Resets of one domain
 After any one-domain reset the asynchronous FIFOs that cross it flush both
 pointers in a handshake before they accept again. A port whose logic is in
 reset accepts nothing.
+
+When training leaves Active without a stall (to RESET on a sideband restart,
+or to TRAINERROR), the beats accepted before the exit are still sent, each
+with the lane map (width, reversal and repair) in force when it was accepted,
+and ``tx_clk_en`` runs on for them as given in *Framing and forwarded clock*.
+The partner delivers each flit of them whose four beats were all accepted, and
+never a flit that this die's adapter did not send. The partner drops a flit
+of which only some beats were accepted, because the flit is not completed in
+its lane buffer before the retrain flushes it.
 
 A reset of ``clk_core`` loses the beats accepted in the last 4 cycles (5 in
 x16) up to the edge at which ``pl_trdy`` falls. Beats that the partner sends

@@ -205,8 +205,11 @@ in x32, and 5 in x16, where R3 waits for the second word of a beat. The limit
 is 5.
 
 Lane buffer macro *k* holds physical lanes 4\ *k* to 4\ *k*\ +3. The ninth
-holds lanes 32 and 33 and, in its upper 32 bits, the beat's tag (beat number,
-last beat of a flit, valid-pattern error). All nine share one write address on
+holds lanes 32 and 33 and, in its upper 32 bits, the entry's tag (its number
+within the flit and a last-entry flag). A word that is not written while flits
+are delivered, for a valid-pattern error or an overflow, closes the buffer
+until the next flush and starts a retrain, since a dropped entry would shift
+every later flit. All nine share one write address on
 ``clk_rx`` and one read address on ``clk_core``, so only two Gray pointers
 cross. The read side starts a flit only when the synchronized write pointer
 shows the flit's last beat stored (4 entries in x32, 8 in x16). It then reads

@@ -57,7 +57,7 @@ apply after ``rst_core_n``.
      -
      - RO
      - [5:4]
-     - transmit width
+     - transmit width (``WIDTH_*`` code of *Training messages*)
    * -
      -
      - RO
@@ -67,12 +67,13 @@ apply after ``rst_core_n``.
      -
      - RO
      - [9:8]
-     - receive width
+     - receive width (``WIDTH_*`` code)
    * - 0x00C
      - TX_REPAIR
      - RO
      - [5:0], [7]
-     - first failed transmit lane *fa*, *fa* valid
+     - first failed transmit lane *fa*, *fa* valid, in this die's own
+       physical lane numbers (after the conversion for reversal)
    * -
      -
      - RO
@@ -87,12 +88,14 @@ apply after ``rst_core_n``.
      - TIMEOUT
      - RW
      - [23:0]
-     - training timeout in ``clk_core`` cycles, 8,000,000
+     - training timeout in ``clk_core`` cycles, 8,000,000. A value below the
+       running count ends the wait at once.
    * - 0x018
      - CLK_IDLE
      - RW
      - [7:0]
-     - idle cycles before the forwarded clock stops, 8
+     - idle cycles before the forwarded clock stops, 8. At 0 the clock still
+       runs one cycle after the last word.
    * - 0x01C
      - COMPARE
      - RW
@@ -112,7 +115,8 @@ apply after ``rst_core_n``.
      -
      - RW1C
      - [1]
-     - receive valid pattern or entry tag error, 0
+     - receive valid pattern or entry tag error, 0. In Active the error also
+       closes the lane buffer and starts a retrain.
    * -
      -
      - RW1C
@@ -127,7 +131,7 @@ apply after ``rst_core_n``.
      - ERR_COUNT\ *i* (*i* = 0 to 8)
      - RO
      - [8\ *j*\ +7:8\ *j*]
-     - error counter of physical lane 4\ *i*\ +\ *j* from the last compare.
+     - error counter of physical lane 4\ *i*\ +\ *j* from the last compare, 0.
        ERR_COUNT8 holds lanes 32 and 33 in bytes 0 and 1.
 
 In TX_REPAIR and RX_REPAIR a lane field whose valid bit is 0 has no meaning

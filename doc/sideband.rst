@@ -104,8 +104,11 @@ the gap is not checked. The following are framing errors:
   after the end of the header.
 
 The message being received is dropped, and ``link_error`` pulses for one
-``clk_core`` cycle, which also sets bit 2 of the ERROR register. Errors that
-follow each other within a few cycles give one pulse. The receiver then waits
+``clk_core`` cycle, which also sets bit 2 of the ERROR register. The pulse
+crosses to ``clk_core`` in a request and acknowledge handshake. An error is
+merged into the pulse of an earlier one when it comes at most three ``clk_sb``
+cycles after the error that raised that pulse, or in the cycle right after
+another merged error. Any other error gives a pulse of its own. The receiver then waits
 for a header again. After a reset of ``clk_sb`` the receiver frames packets
 only from the first cycle with ``sb_rx_valid`` at 0, so the rest of a packet
 cut by the reset is ignored and is not a framing error.

@@ -77,7 +77,9 @@ The state is read in the LINK_STATUS register with the ``LT_*`` encodings of
 A state change caused by a reset, a sideband restart, a timeout or an error is
 described in its own section below. A reset of ``clk_core`` puts the machine in
 RESET. In every state from MBINIT_PARAM to RETRAIN, ``sbinit_done`` at 0 takes
-the machine to RESET at once.
+the machine to RESET at once, except in L1 and L2. There it raises
+``pl_clk_req`` and goes to RESET once ``lp_clk_ack`` is 1 or ``lp_state_req``
+is Active.
 
 Training messages
 ~~~~~~~~~~~~~~~~~
@@ -174,7 +176,8 @@ for one cycle with ``msg_in_vld``.
      - none
 
 Info bits that the table does not name are 0. Failed lanes are given as a bit
-per physical lane of the responder (bit *p* set when lane *p* failed). The lane
+per physical lane of the responder (bit *p* set when lane *p* failed).
+COMPARE_RESULT(1) gives the lanes failed in both phases. The lane
 map in the info field of REPAIR_APPLY and TRAIN_APPLY is also given in the
 responder's physical lane numbers:
 
@@ -184,8 +187,8 @@ responder's physical lane numbers:
    * - Info bits
      - Field
    * - [1:0]
-     - width (``WIDTH_X32``, ``WIDTH_X16_LOW``, ``WIDTH_X16_HIGH``, named by the
-       responder's positions)
+     - width, named by the responder's positions: ``WIDTH_X32`` = 0,
+       ``WIDTH_X16_LOW`` = 1, ``WIDTH_X16_HIGH`` = 2
    * - [7:2]
      - first failed lane *fa*
    * - [8]
@@ -365,7 +368,39 @@ reversed and no failures in RESET, and otherwise hold their last setting.
 RDI state and status
 ~~~~~~~~~~~~~~~~~~~~
 
-All RDI outputs of training are registered.
+All RDI outputs of training are registered. The state codes are those of the
+UCIe RDI:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - ``lp_state_req``
+     - ``pl_state_sts``
+   * - 0
+     - NOP
+     - Reset
+   * - 1
+     - Active
+     - Active
+   * - 4
+     - L1
+     - L1
+   * - 8
+     - L2
+     - L2
+   * - 9
+     - LinkReset
+     -
+   * - 10
+     -
+     - LinkError
+   * - 11
+     - Retrain
+     - Retrain
+   * - 12
+     - Disabled
+     -
 
 .. list-table::
    :header-rows: 1
@@ -402,8 +437,10 @@ All RDI outputs of training are registered.
    * - ``pl_phyinrecenter``
      - 1 in SBINIT, MBINIT_PARAM to MBTRAIN and RETRAIN.
    * - ``pl_error``
-     - One-cycle pulse on a rising edge of ``rx_valid_error`` or
-       ``rx_overflow`` in ACTIVE.
+     - One-cycle pulse on a rising edge of ``rx_valid_error`` (a
+       valid-pattern or tag error) or ``rx_overflow`` in ACTIVE. Either error
+       closes the lane buffer and starts a retrain (interface specification,
+       *Capture and lane buffer*).
    * - ``pl_cerror``
      - Always 0. This PHY detects no correctable errors.
    * - ``pl_nferror``
@@ -456,7 +493,7 @@ A retrain starts in ACTIVE on any of:
 - a pulse of the retrain bit in CONTROL (``retrain``),
 - ``lp_state_req`` = Retrain,
 - a rising edge of ``rx_reset_seen`` (a reset of ``clk_rx`` alone),
-- a rising edge of ``rx_overflow``,
+- a rising edge of ``rx_overflow`` or ``rx_valid_error``,
 - a RETRAIN request from the partner.
 
 The stall handshake comes first. A RETRAIN request from the partner is
@@ -531,7 +568,8 @@ On entry to TRAINERROR, except on a received ERROR, the die sends one ERROR
 message so that the partner stops as well. A message that training was already
 presenting on ``msg_out`` is completed first. The die stays in TRAINERROR until
 ``lp_linkerror`` is 0 and ``lp_state_req`` changes to Active from another
-value while the die is in TRAINERROR, and then goes to RESET. An adapter that
+value while the die is in TRAINERROR, and then goes to RESET. The change to
+Active and the fall of ``lp_linkerror`` may come in either order. An adapter that
 keeps requesting Active must therefore drop its request (to NOP, for example)
 after it sees LinkError. Without that rule the die left TRAINERROR in the next
 cycle and never sent its ERROR. The sideband restart of the die then takes the
@@ -616,7 +654,9 @@ The sideband unit runs one handshake state machine:
        is dropped or ignored.
      - queues empty and ``sbinit_start`` at 1: send SBINIT_REQ, go to QUIET
    * - QUIET
-     - As FLUSH, for 1024 ``clk_sb`` cycles from that first SBINIT_REQ.
+     - As FLUSH, for 1024 ``clk_sb`` cycles from the cycle in which that
+       first SBINIT_REQ is queued for the serializer, which can be before it
+       starts on the wire.
      - the end of the 1024 cycles: go to WAIT
    * - WAIT
      - Drops every message except SBINIT. Answers every SBINIT_REQ.
@@ -632,7 +672,8 @@ The sideband unit runs one handshake state machine:
        go to FLUSH
 
 A die in QUIET, WAIT or LOADED sends SBINIT_REQ again every 1024 ``clk_sb``
-cycles. One message can move a die through more than one state, for example
+cycles, counted in the same way from the cycle in which the last one was
+queued. One message can move a die through more than one state, for example
 an SBINIT_RSP with EMPTY and LOADED both at 1 received in WAIT loads the
 credits and ends in DONE, after the SBINIT_REQ of the load has been queued.
 A reset of ``clk_sb`` or ``clk_core`` enters FLUSH. Credit returns in a message
