@@ -48,6 +48,7 @@ set pass_buffer_cell {BUFx2_ASAP7_75t_L A Y}
 
 # Floorplan
 set core_utilization 0.52
+set die_width_limit 196.182
 set core_aspect 0.5
 set core_margin 1.08
 set site asap7sc7p5t

@@ -27,6 +27,11 @@ set core_height [expr {sqrt($core_area * $core_aspect)}]
 set core_height [expr {round($core_height / (2 * $row_height)) * 2 * $row_height}]
 set core_width [expr {$core_area / $core_height}]
 set core_width [expr {round($core_width / $site_width) * $site_width}]
+
+# Keep the outline of the RTL freeze, the die area limit, where a later RTL change
+# adds cells. The starting utilization then rises a little above the setting.
+set core_width_limit [expr {floor(($die_width_limit - 2 * $core_margin) / $site_width + 1e-6) * $site_width}]
+set core_width [expr {min($core_width, $core_width_limit)}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "Cells and macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
