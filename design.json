@@ -106,7 +106,8 @@
       "+test=sideband",
       "+test=power",
       "+test=errors",
-      "+test=rx_reset_at_entry"
+      "+test=rx_reset_at_entry",
+      "+test=port_faults"
     ]
   },
   "spec": "doc/interface.rst",

@@ -486,8 +486,9 @@ not written, for a valid-pattern error or an overflow, close the buffer until
 its next flush, because a dropped entry would shift every later flit. The flit
 that held them is not completed and is lost, later words are not written, and
 training retrains the link (see *Retrain*). Flits stored
-whole before the error are still delivered. Outside Active a valid-pattern
-error drops only its own cycle's words.
+whole before the error are delivered until the retrain leaves Active, and a
+flit not yet read by then is lost with the retrain. Outside Active a
+valid-pattern error drops only its own cycle's words.
 
 The read side starts a
 flit only when the flit's last entry is stored, as the write pointer passed

@@ -795,7 +795,10 @@ below with the other cases that the model reached. The unit tests in
 ``tests/train`` already cover ``step_back_to_back`` (they fail when the step
 moves one cycle late), ``retrain_meets_pm``, ``pm_l1_meets_l2`` (as
 ``l1_meets_l2``), the start of the transmit side in LINKINIT and in ACTIVE (as
-``linkinit_split``) and the TRAINERROR exit.
+``linkinit_split``) and the TRAINERROR exit. The unit tests
+``pm_collision_l1`` and ``pm_collision_l2`` sweep the partner's PM request
+over the cycles around the end of the stall, including the cycle in which the
+die turns to send its own request, which the model does not resolve.
 
 .. list-table::
    :header-rows: 1

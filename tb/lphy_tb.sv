@@ -101,6 +101,7 @@ module lphy_tb;
   bit package_reversed = 0;
   bit rx_valid_broken = 0;
   logic [15:0] rx_valid_fault = '0;
+  logic [15:0] rx_valid_flip = '0;
   logic [33:0] fail_outbound = '0;
   logic [33:0] fail_inbound = '0;
   logic [33:0] fail_stuck = '0;
@@ -220,6 +221,7 @@ module lphy_tb;
     .reversed(package_reversed),
     .break_valid(rx_valid_broken),
     .valid_fault(rx_valid_fault),
+    .valid_flip(rx_valid_flip),
     .fail_outbound(fail_outbound),
     .fail_inbound(fail_inbound),
     .fail_stuck(fail_stuck),
@@ -575,7 +577,13 @@ module lphy_tb;
   bit check_clk_idle = 1;
   int cycles_since_valid = 1000;
   int clk_idle_checked = 0;
+  int pl_error_pulses = 0;
   always @(posedge clk_core) begin
+    int clk_idle_cycles;
+
+    // The clock runs at least one cycle after the last word, since the partner writes a word at the next clk_rx edge
+    clk_idle_cycles = clk_idle_setting > 0 ? clk_idle_setting : 1;
+    if (rst_core_n && pl_error) pl_error_pulses++;
     if (rst_core_n && pl_state_sts == RDI_ACTIVE && partner.state == LT_ACTIVE && check_clk_idle) begin
       if (tx_valid != 0) begin
         cycles_since_valid = 0;
@@ -583,10 +591,10 @@ module lphy_tb;
         cycles_since_valid++;
         if (clk_free_run && !tx_clk_en) fail($sformatf("tx_clk_en 0 in free-running mode %0d cycles after the last valid word",
                                                        cycles_since_valid));
-        if (!clk_free_run && cycles_since_valid <= clk_idle_setting && !tx_clk_en) begin
+        if (!clk_free_run && cycles_since_valid <= clk_idle_cycles && !tx_clk_en) begin
           fail($sformatf("tx_clk_en fell %0d cycles after the last valid word, CLK_IDLE is %0d", cycles_since_valid, clk_idle_setting));
         end
-        if (!clk_free_run && cycles_since_valid == clk_idle_setting + 1) begin
+        if (!clk_free_run && cycles_since_valid == clk_idle_cycles + 1) begin
           if (tx_clk_en) fail($sformatf("tx_clk_en still 1 %0d cycles after the last valid word", cycles_since_valid));
           else clk_idle_checked++;
         end
@@ -1030,7 +1038,7 @@ module lphy_tb;
   // Stop a run that hangs
   initial begin
     wait (settings_ready);
-    #(test_name == "protocol" ? 500us : 300us);
+    #(test_name == "protocol" ? 500us : test_name inside {"exits", "port_faults"} ? 900us : 300us);
     fail("watchdog expired");
     $display("BENCH FAIL: watchdog");
     $finish;
@@ -1785,6 +1793,10 @@ module lphy_tb;
     repeat (20) @(posedge partner_clk);
     partner.free_run = 0;
 
+    // A bad valid word in Active closes the lane buffer until its next flush, so the DUT retrains
+    wait_rdi(RDI_RETRAIN, 5000.0, "after a bad valid word");
+    wait_link_active(60000.0, "after a bad valid word");
+
     // Check and clear the error, then run traffic
     expect_register(16'h0020, 32'h2, 32'h7, "ERROR after a bad valid word");
     if (pulses != 1) fail($sformatf("pl_error pulsed %0d times for one bad valid word", pulses));
@@ -2475,6 +2487,209 @@ module lphy_tb;
     end
   endtask
 
+  // Short bursts followed by idle with CLK_IDLE at 0, 1 and 12, in x32 and x16. The partner writes the last
+  // word of a burst only at the next edge of the forwarded clock, so every burst must drain on its own.
+  task automatic clock_after_bursts();
+    int idle_values [3] = '{0, 1, 12};
+    $display("case forwarded clock after short bursts");
+    for (int width_index = 0; width_index < 2; width_index++) begin
+      if (width_index == 1) begin
+        set_package(0, 3, 9, 30, -1, -1, -1);
+        retrain_after_repair("x16 for short bursts");
+        if (!tx_x16) fail("short bursts: the DUT did not transmit in x16");
+      end
+      foreach (idle_values[index]) begin
+        write_register(16'h0018, 32'(idle_values[index]));
+        clk_idle_setting = idle_values[index];
+        for (int burst = 0; burst < 6; burst++) begin
+          adapter.send_random(1 + burst % 2);
+          wait_drained(2000.0, $sformatf("burst of %0d flits in %s with CLK_IDLE %0d", 1 + burst % 2, tx_x16 ? "x16" : "x32",
+                                         idle_values[index]));
+          repeat (idle_values[index] + 20 + $urandom_range(0, 10)) @(posedge clk_core);
+        end
+      end
+    end
+    set_package(0, -1, -1, -1, -1, -1, -1);
+    retrain_after_repair("x32 after short bursts");
+    write_register(16'h0018, 32'd5);
+    clk_idle_setting = 5;
+  endtask
+
+  // Exits from Active without a stall while the adapter sends without gaps: a sideband reset of 2 to 20
+  // clk_core cycles or lp_linkerror, on maps with a repair, reversal or x16. The partner passes on whole flits
+  // alone, as its lane buffer does, so no transmit beat may be lost and none may differ.
+  task automatic exits_with_beats_in_flight();
+    int exits;
+    int words_after_exits;
+    int partial_expected;
+    $display("case exit with beats in flight");
+    exits = 0;
+    words_after_exits = 0;
+    partial_expected = partner.receiver.partial_beats_dropped;
+    partner.receiver.whole_flits = 1;
+    for (int setup = 0; setup < 4; setup++) begin
+      string what;
+      case (setup)
+        0: set_package(0, 5, -1, -1, -1, -1, -1);
+        1: set_package(1, 20, 28, -1, -1, -1, -1);
+        2: set_package(0, 3, 9, 30, -1, -1, -1);
+        default: set_package(1, 1, 6, 11, -1, -1, -1);
+      endcase
+      retrain_after_repair($sformatf("exit setup %0d", setup));
+      what = $sformatf("%s%s, failed lanes %0d %0d", partner.map_applied.width.name(), partner.tx_reversed ? " reversed" : "",
+                       partner.map_applied.fail_a, partner.map_applied.fail_b);
+      $display("exit: DUT transmit map %s", what);
+      if (partner.map_applied.width == WIDTH_FULL && partner.map_applied.fail_a < 0) fail("exit: no repair in the transmit map");
+
+      for (int trial = 0; trial < 6; trial++) begin
+        int idle;
+        int cycles;
+        bit link_error;
+        int partial;
+        int last_word;
+        int tail;
+        int exit_at;
+        bit valid_seen [128];
+        bit clock_seen [128];
+        bit active_seen [128];
+        idle = (trial % 3 == 0) ? 0 : (trial % 3 == 1) ? 1 : 3;
+        link_error = trial % 2;
+        write_register(16'h0018, 32'(idle));
+        clk_idle_setting = idle;
+
+        // Send without gaps and exit at a random point of the traffic
+        adapter.send_random(60);
+        repeat (20 + $urandom_range(0, 40)) @(posedge clk_core);
+        #($urandom_range(0, 900) / 1000.0);
+        cycles = $urandom_range(2, 20);
+        if (link_error) begin
+          adapter.lp_linkerror = 1'b1;
+        end else begin
+          partner.sideband.allow_cut = 1;
+          rst_sb_n = 0;
+        end
+        for (int index = 0; index < 128; index++) begin
+          @(negedge clk_core);
+          if (index == cycles && !link_error) rst_sb_n = 1;
+          valid_seen[index] = tx_valid != 0;
+          clock_seen[index] = tx_clk_en;
+          active_seen[index] = pl_state_sts == RDI_ACTIVE;
+        end
+
+        // Judge the words after the exit and the forwarded clock after them
+        exit_at = -1;
+        last_word = -1;
+        for (int index = 0; index < 128; index++) begin
+          if (exit_at < 0 && !active_seen[index]) exit_at = index;
+          if (valid_seen[index]) last_word = index;
+        end
+        if (exit_at < 0) begin
+          fail($sformatf("exit %0d: the DUT stayed in Active", exits));
+        end else if (last_word >= exit_at) begin
+          words_after_exits++;
+          tail = 0;
+          while (last_word + tail + 1 < 128 && clock_seen[last_word + tail + 1]) tail++;
+          if (tail < 1 || tail > (idle > 0 ? idle : 1) || last_word + tail + 1 >= 128) begin
+            fail($sformatf("exit %0d in %s: tx_clk_en held %0d cycles after the last word, CLK_IDLE %0d", exits, what, tail, idle));
+          end
+        end
+
+        // The partner never completes the flit of which only some beats were accepted
+        partial = adapter.beat_in_flit;
+        repeat (partial) void'(adapter.accepted.pop_back());
+        partial_expected += partial;
+        adapter.drop_partial_flit();
+        if (link_error) begin
+          recover($sformatf("exit %0d", exits));
+        end else begin
+          wait_link_active(60000.0, $sformatf("exit %0d", exits));
+        end
+        partner.sideband.allow_cut = 0;
+        wait_drained(20000.0, $sformatf("exit %0d", exits));
+        if (partner.receiver.partial_beats_dropped != partial_expected) begin
+          fail($sformatf("exit %0d in %s: the partner dropped %0d beats of partial flits, expected %0d", exits, what,
+                         partner.receiver.partial_beats_dropped, partial_expected));
+          partial_expected = partner.receiver.partial_beats_dropped;
+        end
+        exits++;
+      end
+    end
+    $display("exit with beats in flight: %0d exits, %0d with words after the exit, %0d beats of partial flits dropped", exits,
+             words_after_exits, partial_expected);
+    if (words_after_exits == 0) fail("exit: no exit had beats in flight");
+    partner.receiver.whole_flits = 0;
+    set_package(0, -1, -1, -1, -1, -1, -1);
+    retrain_after_repair("x32 after the exits");
+    write_register(16'h0018, 32'd8);
+    clk_idle_setting = 8;
+  endtask
+
+  // Put a bad valid word (16'h0F0E on both valid inputs) on each beat of a flit while the partner sends without
+  // gaps. The loss window opens the usual receive margin ahead of the flit that holds it, so a flit stored whole
+  // before it and cut by the retrain is only counted, unless +stored is given.
+  task automatic valid_error_on_data();
+    bit check_stored;
+    check_stored = $test$plusargs("stored");
+    $display("case valid pattern error on a data word");
+    for (int position = 0; position < 4; position++) begin
+      int pulses;
+      int flit_first;
+      int delivered_before;
+      int cut_before;
+      int stored_lost;
+      realtime error_stamp;
+      realtime flit_stamp;
+      string what;
+      what = $sformatf("bad valid word in beat %0d", position);
+      pulses = pl_error_pulses;
+      for (int flit = 0; flit < 150; flit++) partner.flits.push_back({random_beat(), random_beat(), random_beat(), random_beat()});
+      repeat (100 + 7 * position) @(posedge clk_core);
+
+      // Find the word on the lanes and open the loss window at the first beat of its flit
+      do begin
+        @(posedge partner_clk);
+        #(0.3);
+      end while (!(partner_tx_valid == 16'h0F0F && (partner.transmitter.beat_count - 1) % 4 == position));
+      flit_first = partner.transmitter.sent.size() - 1 - position;
+      if (flit_first < 0) begin
+        fail($sformatf("%s: the flit already left the sent list", what));
+        flit_first = 0;
+      end
+      flit_stamp = partner.transmitter.sent[flit_first].stamp;
+      rx_loss_from = flit_stamp - RX_IN_FLIGHT_CYCLES * core_period;
+      rx_loss_to = -1.0;
+      rx_dropped.delete();
+      rx_valid_flip = 16'h0001;
+      delivered_before = adapter.beats_delivered;
+      cut_before = adapter.flits_cut;
+      error_stamp = $realtime;
+      @(posedge partner_clk);
+      #(0.3);
+      rx_valid_flip = '0;
+
+      // The DUT retrains by itself and traffic resumes
+      wait_rdi(RDI_RETRAIN, 5000.0, what);
+      $display("%s at %0.1f ns, flit from %0.1f ns: %0d beats delivered and %0d flits cut before Retrain at %0.1f ns", what,
+               error_stamp, flit_stamp, adapter.beats_delivered - delivered_before, adapter.flits_cut - cut_before, $realtime);
+      wait_link_active(60000.0, what);
+      close_loss_window();
+      wait_drained(20000.0, what);
+
+      // Count the beats of flits stored whole before the bad word that never reached pl_data
+      stored_lost = 0;
+      foreach (rx_dropped[index]) if (rx_dropped[index].stamp < flit_stamp) stored_lost++;
+      $display("%s: %0d beats of flits sent before it were lost", what, stored_lost);
+      if (check_stored && stored_lost > 0) begin
+        fail($sformatf("flits stored whole before the bad valid word were lost: %0d beats, %s", stored_lost, what));
+      end
+      if (pl_error_pulses - pulses != 1) fail($sformatf("%s: pl_error pulsed %0d times", what, pl_error_pulses - pulses));
+      expect_register(16'h0020, 32'h2, 32'h7, {"ERROR after a ", what});
+      write_register(16'h0020, 32'h2);
+    end
+    traffic(8);
+    wait_drained(10000.0, "after the bad valid words");
+  endtask
+
   // Timeouts, errors and late steps
   task automatic test_errors();
     int errors_before;
@@ -2683,6 +2898,42 @@ module lphy_tb;
     end
   endtask
 
+  // Forwarded clock after the last word of short bursts
+  task automatic test_clock_tail();
+    power_up();
+    bring_up("clock_tail");
+    clock_after_bursts();
+    traffic(4);
+    wait_drained(5000.0, "clock_tail");
+  endtask
+
+  // Exits from Active without a stall with beats in flight
+  task automatic test_exits();
+    power_up();
+    bring_up("exits");
+    exits_with_beats_in_flight();
+    traffic(4);
+    wait_drained(5000.0, "exits");
+  endtask
+
+  // Valid-pattern errors on data words while the partner sends
+  task automatic test_valid_errors();
+    power_up();
+    bring_up("valid_errors");
+    valid_error_on_data();
+  endtask
+
+  // Faults at the ports in one run, to stay within the bench's twelve signed-off runs
+  task automatic test_port_faults();
+    power_up();
+    bring_up("port_faults");
+    clock_after_bursts();
+    valid_error_on_data();
+    exits_with_beats_in_flight();
+    traffic(4);
+    wait_drained(5000.0, "port_faults");
+  endtask
+
   // Run the test named by the plusargs. Each test has an initial block of its own, because Verilator inlines
   // every task into the block that calls it, and a single block that called every test took over ten minutes
   // to compile. The protocol test runs power and then errors.
@@ -2697,6 +2948,10 @@ module lphy_tb;
   initial begin wait (settings_ready); if (test_name == "registers") begin test_registers(); test_done = 1; end end
   initial begin wait (settings_ready); if (test_name == "sideband") begin test_sideband(); test_done = 1; end end
   initial begin wait (settings_ready); if (test_name == "rx_reset_at_entry") begin test_rx_reset_at_entry(); test_done = 1; end end
+  initial begin wait (settings_ready); if (test_name == "clock_tail") begin test_clock_tail(); test_done = 1; end end
+  initial begin wait (settings_ready); if (test_name == "exits") begin test_exits(); test_done = 1; end end
+  initial begin wait (settings_ready); if (test_name == "valid_errors") begin test_valid_errors(); test_done = 1; end end
+  initial begin wait (settings_ready); if (test_name == "port_faults") begin test_port_faults(); test_done = 1; end end
 
   initial begin
     wait (settings_ready);
@@ -2720,7 +2975,7 @@ module lphy_tb;
   initial begin
     wait (settings_ready);
     if (test_name inside {"workload", "repair", "degrade", "resets", "bursts", "registers", "sideband", "power", "errors",
-                          "protocol", "rx_reset_at_entry"}) begin
+                          "protocol", "rx_reset_at_entry", "clock_tail", "exits", "valid_errors", "port_faults"}) begin
       wait (test_done);
     end else begin
       fail({"unknown test ", test_name});

@@ -45,13 +45,41 @@ module lphy_tb_lane_rx
   realtime current_stamp;
   bit clock_running = 0;
 
+  // A word sampled at one edge of the forwarded clock is written at the next one
+  bit word_held = 0;
+  logic [543:0] held_data;
+  logic [33:0] held_lane_en;
+  lane_mode_t held_mode;
+  longint held_cycle;
+  realtime held_stamp;
+
+  // Pass on only whole flits, counted from the reseed, as the lane buffer does when set
+  bit whole_flits = 0;
+  beat_t flit_hold[$];
+  int partial_beats_dropped = 0;
+
   // Reload the descramblers
   task automatic reseed();
     for (int lane = 0; lane < 32; lane++) begin
       scrambler[lane] = scrambler_seed(lane);
     end
     second_half = 0;
+    partial_beats_dropped += flit_hold.size();
+    flit_hold.delete();
   endtask
+
+  // Store a received beat
+  function automatic void store(input beat_t record);
+    if (!whole_flits) begin
+      received.push_back(record);
+      return;
+    end
+    flit_hold.push_back(record);
+    if (flit_hold.size() == 4) begin
+      foreach (flit_hold[index]) received.push_back(flit_hold[index]);
+      flit_hold.delete();
+    end
+  endfunction
 
   // Start a pattern compare, each lane seeded for the position that the receive map gives it
   task automatic start_compare();
@@ -106,6 +134,7 @@ module lphy_tb_lane_rx
     if (reset) begin
       last_mode = LANES_IDLE;
       clock_running = 0;
+      word_held = 0;
       reseed();
     end else begin
       if (check_framing) begin
@@ -114,15 +143,19 @@ module lphy_tb_lane_rx
         if (valid != 0 && !clk_en) fail("valid word while the forwarded clock is stopped");
         if (track != (clk_en ? 16'h5555 : 16'h0000)) fail($sformatf("track word %h with clock enable %b", track, clk_en));
       end
+      // Drop a held word when the mode changes before its write edge
+      if (mode != last_mode) word_held = 0;
       if (mode != last_mode && mode == LANES_DATA) reseed();
       last_mode = mode;
       clock_running = clk_en;
 
-      if (valid == 16'h0F0F && clk_en) begin
-        case (mode)
+      // Write the word held from the last edge of the forwarded clock, then hold this edge's word
+      if (clk_en && word_held) begin
+        word_held = 0;
+        case (held_mode)
           LANES_DATA: begin
-            if (check_lane_en && lane_en != mapped_lanes(0)) begin
-              fail($sformatf("lane enables %h, expected %h", lane_en, mapped_lanes(0)));
+            if (check_lane_en && held_lane_en != mapped_lanes(0)) begin
+              fail($sformatf("lane enables %h, expected %h", held_lane_en, mapped_lanes(0)));
             end
             for (int lane = 0; lane < 32; lane++) begin
               int position;
@@ -133,7 +166,7 @@ module lphy_tb_lane_rx
               else position = (width == WIDTH_LOW) ? lane : lane + 16;
               source = lane_of_position(position);
               if (source < 0) continue;
-              logical[lane] = lane_data[16*source +: 16] ^ scrambler_word(scrambler[lane]);
+              logical[lane] = held_data[16*source +: 16] ^ scrambler_word(scrambler[lane]);
               scrambler[lane] = scrambler_advance(scrambler[lane]);
             end
             if (width == WIDTH_FULL) begin
@@ -142,14 +175,14 @@ module lphy_tb_lane_rx
                 record.data[8*lane +: 8] = logical[lane][7:0];
                 record.data[8*(lane+32) +: 8] = logical[lane][15:8];
               end
-              record.cycle = cycle;
-              record.last_cycle = cycle;
-              record.stamp = $realtime;
-              received.push_back(record);
+              record.cycle = held_cycle;
+              record.last_cycle = held_cycle;
+              record.stamp = held_stamp;
+              store(record);
             end else begin
               if (!second_half) begin
-                current_cycle = cycle;
-                current_stamp = $realtime;
+                current_cycle = held_cycle;
+                current_stamp = held_stamp;
               end
               for (int lane = 0; lane < 16; lane++) begin
                 int low_byte;
@@ -161,37 +194,45 @@ module lphy_tb_lane_rx
                 beat_t record;
                 record.data = current_beat;
                 record.cycle = current_cycle;
-                record.last_cycle = cycle;
+                record.last_cycle = held_cycle;
                 record.stamp = current_stamp;
-                received.push_back(record);
+                store(record);
               end
               second_half = !second_half;
             end
           end
           LANES_PATTERN: begin
-            if (check_lane_en && lane_en != mapped_lanes(1)) begin
-              fail($sformatf("lane enables %h in a pattern, expected %h", lane_en, mapped_lanes(1)));
+            if (check_lane_en && held_lane_en != mapped_lanes(1)) begin
+              fail($sformatf("lane enables %h in a pattern, expected %h", held_lane_en, mapped_lanes(1)));
             end
             compare_beats++;
             for (int lane = 0; lane < 34; lane++) begin
               if (!compared[lane]) continue;
-              if (lane_data[16*lane +: 16] != scrambler_word(reference[lane])) begin
+              if (held_data[16*lane +: 16] != scrambler_word(reference[lane])) begin
                 if (compare_errors[lane] < 255) compare_errors[lane]++;
               end
               reference[lane] = scrambler_advance(reference[lane]);
             end
           end
           LANES_LANEID: begin
-            if (check_lane_en && lane_en != '1) fail($sformatf("lane enables %h in lane ID mode", lane_en));
+            if (check_lane_en && held_lane_en != '1) fail($sformatf("lane enables %h in lane ID mode", held_lane_en));
             id_words++;
             for (int lane = 0; lane < 34; lane++) begin
-              if (lane_data[16*lane +: 16] != lane_id_word(lane)) id_match[lane] = 0;
-              if (lane_data[16*lane +: 16] != lane_id_word(33 - lane)) id_swap[lane] = 0;
+              if (held_data[16*lane +: 16] != lane_id_word(lane)) id_match[lane] = 0;
+              if (held_data[16*lane +: 16] != lane_id_word(33 - lane)) id_swap[lane] = 0;
             end
           end
           default: begin
           end
         endcase
+      end
+      if (valid == 16'h0F0F && clk_en) begin
+        word_held = 1;
+        held_data = lane_data;
+        held_lane_en = lane_en;
+        held_mode = mode;
+        held_cycle = cycle;
+        held_stamp = $realtime;
       end
     end
   end

@@ -37,6 +37,8 @@ module lphy_tb_lane_tx
   bit second_half = 0;
   logic [511:0] current_beat;
   int idle_count = 0;
+  bit word_last = 0;
+  int beat_count = 0;
 
   // Reload every lane scrambler
   task automatic reseed();
@@ -44,6 +46,7 @@ module lphy_tb_lane_tx
       scrambler[lane] = scrambler_seed(lane);
     end
     second_half = 0;
+    beat_count = 0;
   endtask
 
   // Queue a flit of four beats
@@ -115,6 +118,7 @@ module lphy_tb_lane_tx
       last_mode = LANES_IDLE;
       group_words = 0;
       idle_count = 0;
+      word_last = 0;
       pending.delete();
       reseed();
     end else begin
@@ -141,6 +145,7 @@ module lphy_tb_lane_tx
             record.cycle = cycle;
             record.stamp = $realtime - DRIVE_DELAY;
             sent.push_back(record);
+            beat_count++;
             word_valid = 1;
           end else if (width != WIDTH_FULL && (second_half || pending.size() > 0)) begin
             if (!second_half) begin
@@ -150,6 +155,7 @@ module lphy_tb_lane_tx
               record.cycle = cycle;
               record.stamp = $realtime - DRIVE_DELAY;
               sent.push_back(record);
+              beat_count++;
             end
             for (int lane = 0; lane < 16; lane++) begin
               int low_byte;
@@ -186,7 +192,8 @@ module lphy_tb_lane_tx
       rvalid = valid;
       if (word_valid || sent_mode == LANES_PATTERN || sent_mode == LANES_LANEID) idle_count = 0;
       else if (idle_count <= clk_idle) idle_count++;
-      clk_en = word_valid || free_run || idle_count <= clk_idle && sent_mode != LANES_IDLE;
+      clk_en = word_valid || word_last || free_run || idle_count <= clk_idle && sent_mode != LANES_IDLE;
+      word_last = word_valid;
       track = clk_en ? 16'h5555 : 16'h0000;
     end
   end

@@ -4,6 +4,7 @@ module lphy_tb_package (
   input  bit reversed,
   input  bit break_valid,
   input  logic [15:0] valid_fault,
+  input  logic [15:0] valid_flip,
   input  logic [33:0] fail_outbound,
   input  logic [33:0] fail_inbound,
   input  logic [33:0] fail_stuck,
@@ -80,7 +81,7 @@ module lphy_tb_package (
   assign far_rx_rvalid = near_tx_rvalid;
   assign far_rx_track = near_tx_track;
   assign far_rx_clk_en = near_tx_clk_en;
-  assign near_rx_valid = (break_valid ? 16'h0000 : far_tx_valid) | valid_fault;
-  assign near_rx_rvalid = far_tx_rvalid | valid_fault;
+  assign near_rx_valid = ((break_valid ? 16'h0000 : far_tx_valid) | valid_fault) ^ valid_flip;
+  assign near_rx_rvalid = (far_tx_rvalid | valid_fault) ^ valid_flip;
 
 endmodule

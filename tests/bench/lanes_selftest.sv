@@ -59,6 +59,7 @@ module lanes_selftest;
     .reversed(reversed),
     .break_valid(1'b0),
     .valid_fault(16'b0),
+    .valid_flip(16'b0),
     .fail_outbound(fail_outbound),
     .fail_inbound(34'b0),
     .fail_stuck(fail_stuck),

@@ -73,6 +73,7 @@ module partner_selftest;
     .reversed(reversed),
     .break_valid(1'b0),
     .valid_fault(16'b0),
+    .valid_flip(16'b0),
     .fail_outbound(fail_outbound),
     .fail_inbound(fail_inbound),
     .fail_stuck(34'b0),

@@ -3,7 +3,7 @@
 # Usage: tests/bench/run.sh [plusargs entry ...]
 set -u
 cd "$(dirname "$0")/../.."
-out=build/tb/bench
+out=${BENCH_OUT:-build/tb/bench}
 mkdir -p $out
 
 # Runs as listed for sign-off
@@ -19,6 +19,7 @@ runs=(
   "+test=power"
   "+test=errors"
   "+test=rx_reset_at_entry"
+  "+test=port_faults"
 )
 
 # Then the runs that stand as listed misses

@@ -3,7 +3,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/rstcfg/tests
+out=${RESETS_OUT:-$root/build/rstcfg/tests}
 mkdir -p "$out"
 cd "$root"
 

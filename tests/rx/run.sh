@@ -3,7 +3,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/rx
+out=${RX_OUT:-$root/build/rx}
 mkdir -p "$out"
 
 sources=(

@@ -546,6 +546,78 @@ module tb_rx;
     $display("[rx] %s: %0d beats, latency %0d", name, delivered - mark_delivered, latency_seen);
   endtask
 
+  // Send flits after a word that was not written in Active, and check that none is delivered
+  task automatic closed_case(input string name, input int flits);
+    int mark_delivered;
+    mark_delivered = delivered;
+    scoreboard_on = 1'b0;
+    send_flits(flits);
+    rx_idle(40);
+    scoreboard_on = 1'b1;
+    clear_monitor();
+    check(delivered == mark_delivered, {name, ": nothing delivered until the next flush"});
+    $display("[rx] %s: %0d beats delivered", name, delivered - mark_delivered);
+  endtask
+
+  // Flits back to back with a bad valid word (16'h0F0E on both valid inputs) on one data word. Flits stored
+  // whole before it are delivered, nothing after it, and traffic is correct after the next flush.
+  task automatic bad_word_case(input string name, input int bad_flit, input int bad_beat);
+    logic [15:0] words [32];
+    logic [543:0] lanes;
+    logic [511:0] beat;
+    int mark_delivered;
+    int mark_errors;
+    int cycles;
+    int low;
+    int high;
+    mark_delivered = delivered;
+    mark_errors = valid_error_pulses;
+    scoreboard_on = 1'b0;
+    hunt_start();
+    for (int flit = 0; flit < bad_flit + 4; flit++) begin
+      for (int index = 0; index < 4; index++) begin
+        beat = random_beat();
+        sent_log.push_back(beat);
+        cycles = (width == X32) ? 1 : 2;
+        for (int c = 0; c < cycles; c++) begin
+          for (int l = 0; l < 32; l++) begin
+            low = (width == X32) ? l : l + 32 * c;
+            high = (width == X32) ? l + 32 : l + 16 + 32 * c;
+            words[l] = (width == X32 || l < 16) ? {beat[8*high +: 8], beat[8*low +: 8]} ^ next_key(l) : 16'h0000;
+          end
+          lanes = random_lanes();
+          for (int p = 0; p < 34; p++) begin
+            if (physical_lane[p] >= 0) begin
+              lanes[16*p +: 16] = words[physical_lane[p]];
+            end
+          end
+          @(negedge clk_rx);
+          rx_data <= lanes;
+          if (flit == bad_flit && index == bad_beat && c == cycles - 1) begin
+            rx_valid <= 16'h0F0E;
+            rx_rvalid <= 16'h0F0E;
+          end else begin
+            drive_valid(16'h0F0F);
+          end
+        end
+      end
+    end
+    rx_idle(40);
+    hunt_on = 1'b0;
+    scoreboard_on = 1'b1;
+    clear_monitor();
+    check(valid_error_pulses - mark_errors == 1, {name, ": one valid_error pulse"});
+    check(hunt_bad == 0, {name, ": every delivered beat is a sent beat in place"});
+    check(delivered - mark_delivered == 4 * bad_flit, $sformatf("%s: %0d beats delivered, expected the %0d flits before the bad word",
+                                                               name, delivered - mark_delivered, bad_flit));
+    $display("[rx] %s: %0d beats delivered, %0d out of place", name, delivered - mark_delivered, hunt_bad);
+
+    // Restart the buffer as training does on the retrain
+    leave_active();
+    enter_active();
+    data_case({name, ", then a flush"}, 2);
+  endtask
+
   // Pattern phase with errors injected at fixed places. Lane 16 carries no
   // position without a failure, so its errors must not be counted.
   function automatic bit inject(input int p, input int word);
@@ -809,6 +881,7 @@ module tb_rx;
     int mark;
     int overflow_in_case;
     int low_mark;
+    int delivered_mark;
     int drops_mark;
     logic [33:0] want_match;
 
@@ -879,11 +952,26 @@ module tb_rx;
     data_case("x32 redundant valid", 2);
     switch_valid(1'b0);
 
-    // Bad valid word between flits
+    // Bad valid word between flits. The buffer stays closed until training flushes it on the retrain.
     mark = valid_error_pulses;
     send_lanes(random_lanes(), 16'h00F0);
-    data_case("x32 after a bad valid word", 1);
+    closed_case("x32 after a bad valid word between flits", 1);
     check(valid_error_pulses - mark == 1, "valid_error pulse on a bad valid word");
+    leave_active();
+    enter_active();
+    data_case("x32 after a bad valid word and a flush", 1);
+
+    // Bad valid word on a data word in a stream of flits
+    bad_word_case("x32 bad valid word in beat 2 of flit 3", 3, 2);
+    bad_word_case("x32 bad valid word in beat 0 of flit 1", 1, 0);
+    bad_word_case("x32 bad valid word in beat 3 of flit 2", 2, 3);
+    leave_active();
+    configure(X16_LOW, 4, 9);
+    enter_active();
+    bad_word_case("x16 bad valid word in beat 1 of flit 2", 2, 1);
+    leave_active();
+    configure(X32, -1, -1);
+    enter_active();
 
     // Stop clk_rx while idle
     rx_running = 1'b0;
@@ -974,6 +1062,30 @@ module tb_rx;
     scoreboard_on = 1'b1;
     enter_active();
     data_case("x32 after overflow", 2);
+
+    // Overflow of scrambled flits while delivering. The first dropped word closes the buffer, so every beat
+    // delivered is one that was sent, in its place, and nothing is delivered after the flits stored before it.
+    mark = overflow_pulses;
+    delivered_mark = delivered;
+    scoreboard_on = 1'b0;
+    hunt_start();
+    rx_half = 250;
+    send_flits(40);
+    rx_half = 501;
+    rx_idle(60);
+    hunt_on = 1'b0;
+    check(overflow_pulses - mark > 0, "overflow while delivering: overflow pulse");
+    check(hunt_bad == 0, "overflow while delivering: every delivered beat is a sent beat in place");
+    check(delivered > delivered_mark, "overflow while delivering: the flits before the overflow delivered");
+    $display("[rx] overflow while delivering: %0d beats delivered, %0d out of place", delivered - delivered_mark, hunt_bad);
+    closed_case("overflow while delivering", 1);
+    overflow_in_case = overflow_pulses;
+    clear_monitor();
+    scoreboard_on = 1'b1;
+    leave_active();
+    enter_active();
+    data_case("x32 after an overflow while delivering", 2);
+
     // Leave Active in the middle of a flit
     scoreboard_on = 1'b0;
     mark = delivered;
@@ -1092,7 +1204,7 @@ module tb_rx;
     data_case("x32 after a core reset while the partner sent", 3);
 
     check(overflow_pulses == overflow_in_case, "overflow only in the overflow case");
-    check(valid_error_pulses == 1, "valid_error only on the bad valid word");
+    check(valid_error_pulses == 5, "valid_error only on the bad valid words");
 
     $display("[rx] longest flush on entry to Active: %0d cycles", longest_flush);
     $display("[rx] %0d passed, %0d failed", passed, failed);

@@ -3,7 +3,7 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/train/tb
+out=${TRAIN_OUT:-$root/build/train/tb}
 mkdir -p "$out"
 
 # Build once
@@ -24,7 +24,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
 # Run every test
 tests=${TESTS:-"bring_up reversal_repair degrade force_x16 no_half rx_ready_late timeout
   l1 l1_meets_l2 l2 rx_reset_retrain retrain_meets_pm sideband_restart unexpected step_back_to_back
-  linkinit_split status_first_training linkinit_timeout"}
+  linkinit_split status_first_training linkinit_timeout pm_collision_l1 pm_collision_l2"}
 failed=0
 for test in $tests; do
   if "$out/obj/tb_train" +test="$test" > "$out/$test.log" 2>&1 && grep -q "^PASS" "$out/$test.log"; then

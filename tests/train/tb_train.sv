@@ -178,6 +178,17 @@ module tb_train;
   int retrain_in_stall = 0;
   logic last_was_rsp [2];
 
+  // A PM request of die 1 can be held in flight and delivered at a chosen cycle
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+  localparam logic [7:0] SUB_L1 = 8'h09;
+  localparam logic [7:0] SUB_L2 = 8'h0A;
+  bit hold_pm = 1'b0;
+  bit pm_held = 1'b0;
+  longint pm_due = NEVER;
+  longint pm_delivered_at = -1;
+  longint own_pm_at = -1;
+  int pm_answers = 0;
+
   task automatic sideband_restart();
     session_up = 1'b0;
     sbinit_done[0] = 1'b0;
@@ -226,11 +237,29 @@ module tb_train;
         end
         entry.message = msg_out[d];
         entry.due = due;
+        if (hold_pm && d == 1 && msg_out[d][7:0] == SB_TRAIN_REQ && msg_out[d][15:8] inside {SUB_L1, SUB_L2}) begin
+          entry.due = -1;
+          pm_held = 1'b1;
+        end
         flight[d].push_back(entry);
+
+        // Note when die 0 sends its own PM request and answers the partner's
+        if (d == 0 && msg_out[d][15:8] inside {SUB_L1, SUB_L2}) begin
+          if (msg_out[d][7:0] == SB_TRAIN_REQ && own_pm_at < 0) begin
+            own_pm_at = cycle;
+          end
+          if (msg_out[d][7:0] == SB_TRAIN_RSP) begin
+            pm_answers++;
+          end
+        end
       end
 
       // Deliver one message a cycle once it is due
-      if (flight[1 - d].size() != 0 && sbinit_done[d] && flight[1 - d][0].due <= cycle) begin
+      if (flight[1 - d].size() != 0 && sbinit_done[d]
+          && (flight[1 - d][0].due < 0 ? pm_due : flight[1 - d][0].due) <= cycle) begin
+        if (flight[1 - d][0].due < 0) begin
+          pm_delivered_at = cycle;
+        end
         if (trace) begin
           $display("%0d: die %0d gets %s %h info %h", cycle, d,
                    flight[1 - d][0].message[0] ? "RSP" : "REQ", flight[1 - d][0].message[15:8],
@@ -975,6 +1004,82 @@ module tb_train;
     wait_state(1, LT_TRAINERROR, 2000, "TRAINERROR on die 1 after the ERROR message");
   endtask
 
+  // The partner's PM request reaches die 0 at each cycle around the end of die 0's own stall, so that one
+  // delivery falls in the cycle in which die 0 turns to send its own request
+  task automatic test_pm_collision(input logic [7:0] sub);
+    logic [3:0] request;
+    logic [3:0] target;
+    int earliest;
+    int latest;
+    request = sub == SUB_L2 ? RDI_L2 : RDI_L1;
+    target = sub == SUB_L2 ? LT_L2 : LT_L1;
+    earliest = 1000;
+    latest = -1000;
+    bring_up("bring-up");
+    hold_pm = 1'b1;
+    for (int offset = 0; offset <= 20; offset++) begin
+      longint start;
+      int answers;
+
+      // Hold the partner's request in flight
+      pm_held = 1'b0;
+      pm_due = NEVER;
+      pm_delivered_at = -1;
+      own_pm_at = -1;
+      answers = pm_answers;
+      @(negedge clk);
+      lp_state_req[1] = request;
+      for (int n = 0; n < 2000 && !pm_held; n++) begin
+        @(negedge clk);
+      end
+      if (!pm_held) begin
+        fail("die 1 sent no PM request");
+        return;
+      end
+      repeat (20) @(negedge clk);
+
+      // Ask die 0 and release the partner's request a number of cycles later
+      start = cycle;
+      lp_state_req[0] = request;
+      pm_due = start + offset;
+      wait_both(target, 20000, $sformatf("%s with the partner request %0d cycles after the adapter's", sub == SUB_L2 ? "L2" : "L1",
+                                         offset));
+      if (pm_answers - answers != 1) begin
+        fail($sformatf("die 0 sent %0d TRAIN_RSP PM for a partner request delivered %0d cycles after its adapter asked, %0d after its own request",
+                       pm_answers - answers, offset, pm_delivered_at - own_pm_at));
+      end
+      if (state[0] != target || state[1] != target) begin
+        $display("stopping the sweep, the link is not in the power state");
+        return;
+      end
+      if (own_pm_at >= 0 && pm_delivered_at >= 0) begin
+        earliest = int'(pm_delivered_at - own_pm_at) < earliest ? int'(pm_delivered_at - own_pm_at) : earliest;
+        latest = int'(pm_delivered_at - own_pm_at) > latest ? int'(pm_delivered_at - own_pm_at) : latest;
+      end
+
+      // Return to Active the way each state is left
+      repeat (50) @(negedge clk);
+      if (sub == SUB_L2) begin
+        lp_state_req[1] = RDI_ACTIVE;
+        wait_state(0, LT_RESET, 20000, "RESET after L2");
+        lp_state_req[0] = RDI_ACTIVE;
+      end else begin
+        lp_state_req[0] = RDI_ACTIVE;
+        lp_state_req[1] = RDI_ACTIVE;
+      end
+      wait_both(LT_ACTIVE, 60000, "Active after the power state");
+      wait_accept(1000, "the power state");
+      repeat (20) @(negedge clk);
+    end
+    hold_pm = 1'b0;
+
+    // The sweep must reach both sides of die 0's own request
+    $display("partner request delivered from %0d to %0d cycles after die 0 sent its own", earliest, latest);
+    if (earliest > -3 || latest < 3) begin
+      fail($sformatf("sweep from %0d to %0d cycles around die 0's own request is too narrow", earliest, latest));
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test)) begin
       test = "bring_up";
@@ -1001,6 +1106,8 @@ module tb_train;
       "linkinit_split": test_linkinit_split();
       "status_first_training": test_status_first_training();
       "linkinit_timeout": test_linkinit_timeout();
+      "pm_collision_l1": test_pm_collision(SUB_L1);
+      "pm_collision_l2": test_pm_collision(SUB_L2);
       default: fail($sformatf("unknown test %s", test));
     endcase
     repeat (10) @(posedge clk);

@@ -5,7 +5,7 @@ set -e
 cd "$(dirname "$0")/../.."
 
 # Build the testbench
-out=build/tx/sim
+out=${TX_OUT:-build/tx/sim}
 mkdir -p "$out"
 echo "building $out"
 verilator --binary --timing -j 2 --x-initial unique -Wno-fatal -Wno-lint -Wno-style \

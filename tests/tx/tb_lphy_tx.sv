@@ -5,7 +5,7 @@ module tb_lphy_tx;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int CYCLES = 8192;
+  localparam int CYCLES = 16384;
   localparam int X32 = 0;
   localparam int X16_LOW = 1;
   localparam int X16_HIGH = 2;
@@ -49,6 +49,7 @@ module tb_lphy_tx;
   // Expected outputs by cycle, and what each edge sampled
   logic [543:0] expect_data [CYCLES];
   bit expect_valid [CYCLES];
+  bit data_word_at [CYCLES];
   bit take_at [CYCLES];
   bit narrow_at [CYCLES];
   bit reset_at [CYCLES];
@@ -204,6 +205,9 @@ module tb_lphy_tx;
     if ((last_sent == PATTERN || last_sent == LANEID) && sent != last_sent && group_words % 8 != 0) begin
       sent = last_sent;
     end
+    if (last_sent == DATA && sent != DATA && edge_number > 0 && take_at[edge_number - 1] && narrow_at[edge_number - 1]) begin
+      sent = DATA;
+    end
     if (!rst_n) begin
       sent = IDLE;
       group_words = 0;
@@ -221,10 +225,16 @@ module tb_lphy_tx;
     clk_idle_at[edge_number] = int'(clk_idle);
     enables_at[edge_number] = (sent == DATA) ? data_enables() : (sent == PATTERN) ? pattern_enables() : (sent == IDLE) ? 34'h0 : {34{1'b1}};
 
+    // Hold the enables of the beat's own map for the second word of an x16 beat after an exit
+    if (sent == DATA && int'(mode) != DATA && rst_n) begin
+      enables_at[edge_number] = enables_at[edge_number - 1];
+    end
+
     if (!rst_n) begin
       for (int at = edge_number; at < CYCLES; at++) begin
         expect_valid[at] = 1'b0;
         expect_data[at] = '0;
+        data_word_at[at] = 1'b0;
       end
       reseed_scramblers();
       return;
@@ -239,6 +249,7 @@ module tb_lphy_tx;
         words[lane] = {lp_data[8*(lane+32) +: 8], lp_data[8*lane +: 8]} ^ next_key(lane);
       end
       expect_words(edge_number + 3, words, 1'b0);
+      data_word_at[edge_number + 3] = 1'b1;
     end else if (take) begin
       for (int lane = 0; lane < 32; lane++) begin
         words[lane] = 16'h0000;
@@ -250,6 +261,8 @@ module tb_lphy_tx;
       end
       expect_words(edge_number + 3, words, 1'b0);
       expect_words(edge_number + 4, second, 1'b0);
+      data_word_at[edge_number + 3] = 1'b1;
+      data_word_at[edge_number + 4] = 1'b1;
     end
 
     if (sent == PATTERN && !reseed) begin
@@ -341,13 +354,20 @@ module tb_lphy_tx;
     if (in_reset && tx_clk_en !== 1'b0) begin
       fail("tx_clk_en set in reset");
     end
+
+    // The partner writes each word at the clk_rx edge after the one that samples it, in any mode
+    if (!in_reset && cycle > 0 && data_word_at[cycle - 1] && tx_clk_en !== 1'b1) begin
+      fail($sformatf("tx_clk_en is 0 in the cycle after the data word of cycle %0d", cycle - 1));
+    end
     if (check_clock && settled(cycle, 4)) begin
       case (mode_at[cycle])
-        DATA: clock = free_run_at[cycle] || clk_run_at[cycle] || expect_valid[cycle] || (last_valid >= 0 && cycle - last_valid <= clk_idle_at[last_valid]);
+        DATA: clock = free_run_at[cycle] || clk_run_at[cycle] || expect_valid[cycle]
+                      || (last_valid >= 0 && cycle - last_valid <= (clk_idle_at[last_valid] > 0 ? clk_idle_at[last_valid] : 1));
         PATTERN: clock = 1'b1;
         LANEID: clock = 1'b1;
         default: clock = clk_run_at[cycle] || expect_valid[cycle];
       endcase
+      clock = clock || data_word_at[cycle - 1];
       if (tx_clk_en !== clock) begin
         fail($sformatf("tx_clk_en is %b, expected %b (last word in cycle %0d)", tx_clk_en, clock, last_valid));
       end
@@ -517,6 +537,121 @@ module tb_lphy_tx;
     $display("stream: %s, %0d words on lane 0, %0d bits differ", name, stream_words[0], stream_errors);
   endtask
 
+  // Enter data mode on a lane map with a fresh reseed
+  task automatic start_data(int link_width, bit link_reversed, int first_fail, int second_fail, int idle);
+    mode = 2'(IDLE);
+    accept = 1'b0;
+    lp_valid = 1'b0;
+    lp_irdy = 1'b0;
+    wait_cycles(6);
+    configure(link_width, link_reversed, first_fail, second_fail);
+    clk_idle = 8'(idle);
+    wait_cycles(3);
+    mode = 2'(DATA);
+    reseed = 1'b1;
+    accept = 1'b1;
+    tick();
+    reseed = 1'b0;
+    wait_cycles(12);
+  endtask
+
+  // Watch the lanes for some cycles and measure the forwarded clock after the last valid word
+  int tail_words;
+  int words_without_enables = 0;
+  int tail_length;
+  bit tail_restart;
+
+  task automatic watch_tail(int cycles);
+    int last;
+    int seen;
+    last = -1;
+    seen = 0;
+    tail_length = 0;
+    tail_restart = 1'b0;
+    for (int index = 0; index < cycles; index++) begin
+      tick();
+      if (tx_valid != 16'h0000 && tx_lane_en == '0) begin
+        words_without_enables++;
+      end
+      if (tx_valid != 16'h0000) begin
+        last = index;
+        seen++;
+        tail_length = 0;
+      end else if (last >= 0 && tx_clk_en === 1'b1) begin
+        if (tail_length == index - last - 1) begin
+          tail_length++;
+        end else begin
+          tail_restart = 1'b1;
+        end
+      end
+    end
+    tail_words = seen;
+  endtask
+
+  // Send a short burst and stay idle in data mode
+  task automatic run_clock_tail(int link_width, int beats, int idle);
+    int expected;
+    int stamp;
+    $display("clock tail: %s, %0d beats, CLK_IDLE %0d", link_width == X32 ? "x32" : "x16", beats, idle);
+    start_data(link_width, 1'b0, -1, -1, idle);
+    stamp = words_checked;
+    send_beats(beats, 0);
+    watch_tail(idle + 24);
+    expected = idle > 0 ? idle : 1;
+    if (tail_length != expected || tail_restart) begin
+      fail($sformatf("tx_clk_en held %0d cycles after the last word, expected %0d, CLK_IDLE %0d", tail_length, expected, idle));
+    end
+    if (words_checked - stamp != beats * (link_width == X32 ? 1 : 2)) begin
+      fail($sformatf("%0d words seen for %0d beats", words_checked - stamp, beats));
+    end
+  endtask
+
+  // Beats in flight when training leaves ACTIVE without a stall. Training lowers accept, returns the map to
+  // x32 without repair and sets idle mode in one cycle, as at the entry to RESET.
+  int exits = 0;
+  int exits_between_words = 0;
+
+  task automatic run_exit(int link_width, bit link_reversed, int first_fail, int second_fail, int idle, int offered);
+    int stamp;
+    int expected;
+    int limit;
+    int first;
+    bit between;
+    start_data(link_width, link_reversed, first_fail, second_fail, idle);
+    stamp = words_checked;
+    first = cycle;
+    lp_valid = 1'b1;
+    lp_irdy = 1'b1;
+    for (int index = 0; index < offered; index++) begin
+      lp_data = random_beat();
+      tick();
+    end
+
+    // A beat taken at the last edge in x16 still has its second word ahead of the exit
+    between = link_width != X32 && take_at[cycle];
+    lp_data = random_beat();
+    mode = 2'(IDLE);
+    accept = 1'b0;
+    configure(X32, 1'b0, -1, -1);
+    tick();
+    lp_valid = 1'b0;
+    lp_irdy = 1'b0;
+    watch_tail(idle + 24);
+    expected = 0;
+    for (int at = first; at <= cycle; at++) begin
+      expected += int'(data_word_at[at]);
+    end
+    if (words_checked - stamp != expected || expected == 0) begin
+      fail($sformatf("exit: %0d words sent, %0d taken before the exit", words_checked - stamp, expected));
+    end
+    limit = idle > 0 ? idle : 1;
+    if (tail_length < 1 || tail_length > limit || tail_restart) begin
+      fail($sformatf("exit: tx_clk_en held %0d cycles after the last word, allowed 1 to %0d", tail_length, limit));
+    end
+    exits++;
+    exits_between_words += int'(between);
+  endtask
+
   // Check pl_trdy against the rule of the previous edge
   bit ready_expected = 1'b0;
   always @(negedge clk) begin
@@ -537,6 +672,7 @@ module tb_lphy_tx;
     for (int at = 0; at < CYCLES; at++) begin
       expect_data[at] = '0;
       expect_valid[at] = 1'b0;
+      data_word_at[at] = 1'b0;
     end
     configure(X32, 1'b0, -1, -1);
     reseed_scramblers();
@@ -598,6 +734,33 @@ module tb_lphy_tx;
     if (tx_clk_en !== 1'b0) begin
       fail("tx_clk_en set in idle mode");
     end
+
+    // Check the forwarded clock after short bursts
+    for (int idle_index = 0; idle_index < 4; idle_index++) begin
+      int idle_values [4] = '{0, 1, 2, 9};
+      run_clock_tail(X32, 1, idle_values[idle_index]);
+      run_clock_tail(X32, 3, idle_values[idle_index]);
+      run_clock_tail(X16_LOW, 1, idle_values[idle_index]);
+      run_clock_tail(X16_HIGH, 2, idle_values[idle_index]);
+    end
+
+    // Exit from ACTIVE at every phase of the pipeline
+    $display("exit with beats in flight");
+    for (int offered = 1; offered <= 8; offered++) begin
+      run_exit(X32, 1'b0, 5, -1, offered % 2 == 0 ? 0 : 4, offered);
+      run_exit(X32, 1'b1, 12, 25, offered % 3, offered);
+      run_exit(X16_LOW, 1'b0, 4, 9, offered % 2 == 0 ? 0 : 6, offered);
+      run_exit(X16_HIGH, 1'b1, 14, -1, offered % 2 == 0 ? 1 : 0, offered);
+      run_exit(X16_LOW, 1'b1, -1, -1, 0, offered);
+    end
+    $display("exit with beats in flight: %0d exits, %0d between the words of an x16 beat, %0d words sent with tx_lane_en at 0",
+             exits, exits_between_words, words_without_enables);
+    if (exits_between_words == 0) begin
+      fail("no exit fell between the words of an x16 beat");
+    end
+    mode = 2'(IDLE);
+    clk_idle = 8'd4;
+    wait_cycles(8);
 
     // Patterns go through the repair shift
     $display("pattern through repair, lane 5 failed");
