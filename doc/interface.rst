@@ -424,7 +424,9 @@ after the last of them, and for at most CLK_IDLE cycles (one when CLK_IDLE is
 0).
 
 ``tx_lane_en[p]`` is 1 for every physical lane that carries a position in use:
-all 34 in lane ID mode, the lanes in the trained mapping in data mode, the
+all 34 in lane ID mode, the lanes in the mapping that the word is sent with in
+data mode (the trained one, or after an exit from Active without a stall the
+one in force when its beat was accepted), the
 lanes that carry a position after repair in pattern mode (32, whatever the
 width), none in idle mode.
 
