@@ -2,7 +2,7 @@ Hornero-LPHY integration notes
 ==============================
 
 Hornero-LPHY (level ``lphy``, top module ``lphy_top``) is a hard block of
-196.128 x 99.360 um. The chiplet carries four copies of it along the
+196.182 x 99.360 um. The chiplet carries four copies of it along the
 die-to-die edge. Each copy has its die-to-die adapter abutting on the north
 edge and its electrical PHY on the south edge, and takes ``clk_core`` from the
 die's clock spine at its north-east corner. The ports are specified in the
@@ -17,8 +17,9 @@ estimates. The block is not signed off in release 1.1 (see *Sign-off status*).
 Outline and pins
 ----------------
 
-In run signoff-e49c99d (release 1.1) the die area is 196.128 x 99.360 um, and
-the core is inset by 1.08 um on every side (193.968 x 97.200 um). Every signal
+In run prove-e17eaa2 the die area is 196.182 x 99.360 um, the outline of the
+RTL freeze, and the core is inset by 1.08 um on every side (194.022 x 97.200
+um). Every signal
 pin is a 0.024 x 0.240 um rectangle on the die edge, on the 0.048 um track
 grid of its layer.
 
@@ -232,7 +233,7 @@ Keep-outs
 ~~~~~~~~~
 
 - The abstract obstructs M1 to M9 over the whole outline except a strip
-  1.08 um wide along the east edge (x 195.048 to 196.128 um). Route nothing
+  1.08 um wide along the east edge (x 195.102 to 196.182 um). Route nothing
   of the chip over the block, and connect only at the pins.
 - The east strip is the core margin. In the GDS of run signoff-e49c99d it
   holds no shape of the block on any layer except the cell boundary.
@@ -251,7 +252,7 @@ them. The top mesh is an M8 mesh 2.0 um wide at a 5.4 um pitch, joined to
 only, so M8 and M9 carry no signal.
 
 The bump tile repeats with the block. Over one copy the chiplet's micro-bumps
-form 6 x 3 tiles of 32.688 x 33.120 um in run signoff-e49c99d, the die width
+form 6 x 3 tiles of 32.697 x 33.120 um in run prove-e17eaa2, the die width
 divided by 6 and the height divided by 3, with one ``VSS`` and one ``VDD``
 bump in each tile:
 
@@ -262,10 +263,10 @@ bump in each tile:
      - M9 straps, x of the centres (um)
      - Bumps
    * - ``VSS``
-     - 8.172 + 32.688 *k*, *k* = 0 to 5
+     - 8.174 + 32.697 *k*, *k* = 0 to 5, on the 1 nm grid
      - at a quarter of each tile width
    * - ``VDD``
-     - 24.516 + 32.688 *k*, *k* = 0 to 5
+     - 24.522 + 32.697 *k*, *k* = 0 to 5, on the 1 nm grid
      - at three quarters of each tile width
 
 Each strap runs from y = 1.071 to 98.289 um, and the bumps stand at
@@ -277,7 +278,8 @@ grid disagree. Align the 6 x 3 tiles to the origin of each copy, so that
 every copy finds its bumps over its own straps (DR-9 in the Hornero-LPHY
 design review). The bump row therefore breaks at each channel between copies,
 where the last ``VDD`` bump of one copy and the first ``VSS`` bump of the
-next stand 16.344 + 1.728 = 18.072 um apart instead of 16.344 um.
+next stand 16.349 + 1.674 = 18.023 um apart instead of 16.349 um, in run
+prove-e17eaa2.
 
 With the sources at these bumps, the static IR drop inside the block is
 1.71% on ``VDD`` and 1.82% on ``VSS`` (12.0 and 12.7 mV at the typical
@@ -460,7 +462,7 @@ place them and the floorplan check in CI holds them. The west edge of every
 copy but the westmost faces the east edge of its neighbour, so the copies
 must not abut. Abutted, the pins would touch only the neighbour's east strip,
 which lies inside its outline and is closed to the north and south by the
-adapter and the electrical PHY. Leave a channel of 1.728 um between
+adapter and the electrical PHY. Leave a channel of 1.674 um between
 neighbours instead, and route the 34 nets in it as follows:
 
 #. Leave each pin westward on M4, on the pin's own track, and go up to M5
@@ -503,21 +505,21 @@ measured from the west edge of the copy whose pins it serves:
    * - Width needed
      - 1.656 um
      - 1.632 + 0.024 spacing to the neighbour's edge
-   * - Channel width
-     - 1.728 um
-     - rounded up to 4 steps of 0.432 um, 35 usable tracks
    * - Copy pitch
      - 197.856 um
-     - 196.128 + 1.728
+     - 196.182 + 1.656 rounded up to 458 steps of 0.432 um
+   * - Channel width
+     - 1.674 um
+     - 197.856 - 196.182, 34 usable tracks
    * - Four copies
-     - 789.696 um
-     - 4 x 196.128 + 3 x 1.728, against 784.512 um abutted
+     - 789.750 um
+     - 4 x 196.182 + 3 x 1.674, against 784.728 um abutted
 
 The step of 0.432 um is the least common multiple of the site width
-(0.054 um) and the M1 to M5 track pitches (0.036 and 0.048 um). The block
-width is 454 such steps, so at this pitch every copy lies on the site and
-track grid of the first, and its pins stay on the chip's M4 tracks. The
-westmost copy needs the same 1.728 um of free space west of its edge.
+(0.054 um) and the M1 to M5 track pitches (0.036 and 0.048 um). The copy
+pitch is 458 such steps, so every copy lies on the site and track grid of the
+first, and its pins stay on the chip's M4 tracks. The westmost copy needs the
+same 1.674 um of free space west of its edge.
 
 Whether the chip joins the chains of the four copies or takes each chain to
 a test port of its own, each channel carries the 34 nets of one copy, so the
@@ -528,8 +530,8 @@ y = 6.204 um to the north edge is 93.2 um, about 16 fF at the kit's
 routed channel.
 
 If the chip's bump array must stay uniform instead of breaking at each
-channel (see *Power*), the channel must be a whole tile of 32.688 um. The
-copy pitch is then 228.816 um, and the four copies take 882.576 um of the die
+channel (see *Power*), the channel must be a whole tile of 32.697 um. The
+copy pitch is then 228.879 um, and the four copies take 882.819 um of the die
 edge.
 
 Views
@@ -538,8 +540,9 @@ Views
 ``make views`` copies or writes every view into ``build/views/`` once the
 layout is streamed, and ``make views-check`` reads each one back and runs its
 bad cases. On a copy of the views of run signoff-e49c99d (release 1.1) the
-two scripts of ``make views-check`` read back the nine files below, and both
-bad cases (a truncated SS model and a missing abstract) failed as they must.
+two scripts of ``make views-check`` read back the nine files of that release,
+and both bad cases (a truncated SS model and a missing abstract) failed as
+they must.
 Timing the netlist with the views' SPEF and SDC gave worst slacks of +37.9 ps
 setup and +5.4 ps hold at SS in ``func`` and +4.8 ps hold at FF in ``shift``.
 The setup and the SS hold figures equal those of sign-off. Sign-off reads a
@@ -582,46 +585,69 @@ views check reads +4.8 ps, and the difference has not been examined.
        from at SS, with late clock arrivals at SS within 4.2 ps of those.
        This was not checked again on the views of run signoff-5049058 or
        signoff-e49c99d.
-   * - Liberty SS
+   * - Liberty SS, late
      - ``lphy_slow.lib``
-     - SS, 0.63 V, 100 C, from the derated delays of the extracted layout
-       with the ``func`` constraints, without port drivers and loads. The
-       model carries the 5% OCV and 6% aging derates, so you must not derate
-       the block again at the top. The macro arcs are estimates.
-   * - Liberty FF
-     - ``lphy_fast.lib``
-     - FF, 0.77 V, 0 C, written in the same way in a timing run of its own.
+     - SS, 0.63 V, 100 C, for setup. Written from the late delays of the
+       extracted layout with the ``func`` constraints, without port drivers
+       and loads. The model carries the 5% OCV and 6% aging derates, so you
+       must not derate the block again at the top. The macro arcs are
+       estimates.
+   * - Liberty SS, early
+     - ``lphy_slow_early.lib``
+     - SS, for hold. The pins and arcs of ``lphy_slow.lib``, with every
+       clock-to-output table timed on the early paths and every hold arc of
+       an input timed on the early data and the late clock, under the same
+       derates. Its setup arcs are those of the late model.
+   * - Liberty FF, late and early
+     - ``lphy_fast.lib``, ``lphy_fast_early.lib``
+     - FF, 0.77 V, 0 C, written in the same way in timing runs of their own.
+
+Each arc of a Liberty model has a single table, so each corner comes as a
+pair of models. Read the late model for the max analysis and the early model
+for the min analysis of the same corner, for example in OpenSTA:
+
+.. code-block:: tcl
+
+   define_corners ss ff
+   read_liberty -corner ss -max lphy_slow.lib
+   read_liberty -corner ss -min lphy_slow_early.lib
+   read_liberty -corner ff -max lphy_fast.lib
+   read_liberty -corner ff -min lphy_fast_early.lib
+
+Setup checks at the top then take the late clock-to-output and setup arcs,
+and hold checks the early clock-to-output and hold arcs. A top that reads the
+late model alone times hold on a clock-to-output that is later than the
+block's own early path, against a hold uncertainty of 8 ps.
+
+FIGURES FROM RUN prove-75ee84a
 
 The driver of a clock port is not counted into the model arcs, and the top
 adds its own. The models list ``VDD`` and ``VSS`` as inputs without
-capacitance or arcs, and their output tables are late-only, so a top reads the
-late clock-to-output for hold too.
+capacitance or arcs.
 
-``tests/views/arcs.sh`` compares the SS model's arcs with the signed-off
-timing. On the views of run signoff-e49c99d (release 1.1) it gave, in ps:
+``make views-check`` compares the model arcs with the block's own timing at
+SS and FF (``tests/views/arcs.sh``). It times a top that holds one instance
+of the block with the corner's pair of models, the ``func`` clocks and 5 fF
+on every output. It times the block's netlist with the views' SPEF and the
+``func`` constraints with their derates, without the port drivers and the
+clock uncertainty, and with every port budgeted from its clock alone. It
+compares the following at each edge:
 
-.. list-table::
-   :header-rows: 1
+- the early and late clock-to-output of every output of ``pl_*``, ``tx_*``
+  and ``sb_tx_*``,
+- the hold and setup of every input of ``lp_*``, ``rx_*`` and ``sb_rx_*``,
+  from the port's slacks,
+- the hold and setup of 11 registered inputs along their paths, as listed
+  below with 13 registered outputs.
 
-   * - Arc
-     - Signed-off timing
-     - Without port drivers
-     - SS model
-     - SS model without derates
-   * - ``lp_data[0]`` setup at ``u_tx.beat[0]_reg``, rising
-     - -124.3
-     - -121.1
-     - -121.2
-     - -146.2
-   * - ``pl_data[0]`` from ``clk_core``, rising, 5 fF
-     - 475.7
-     - 462.1
-     - 461.8
-     - 418.6
+An arc fails where it lies more than 1.0 ps on the optimistic side of the
+block, that is an early clock-to-output later than the block's early path, a
+late one earlier than its late path, or an input arc that asks less hold or
+setup than the block. The check must fail when a top reads the late models
+for hold, and when it reads the early models for setup, and these are its
+bad cases.
 
-The model agrees with the signed-off timing without port drivers to within
-0.3 ps. The derates add 25.0 ps to the setup arc and 43.2 ps to the
-clock-to-output arc.
+FIGURES FROM RUN prove-75ee84a
 
 Sign-off status
 ---------------

@@ -321,9 +321,12 @@ The outline is a rectangle of about 2:1 with its long edges north and south,
 starting utilization of the synthesized cells (scan flops counted) and the
 macros, before any buffers are inserted. On the RTL at freeze this gave a die
 of 196.182 x 99.360 um with a core of 194.022 x 97.200 um (run place-2100ba1).
-The RTL since commit 09259fc gives a die of 196.128 x 99.360 um with a core
+The RTL since commit 09259fc gave a die of 196.128 x 99.360 um with a core
 of 193.968 x 97.200 um (runs signoff-55dd04c and signoff-5049058, release
-1.0).
+1.0). The RTL since commit 75ee84a has 137 cells more, which would need a die
+of 196.506 um at 52%, over the die area limit, so the floorplan holds the
+freeze outline of 196.182 x 99.360 um and starts at 52.1% (run
+prove-e17eaa2).
 
 .. list-table::
    :header-rows: 1
@@ -884,8 +887,8 @@ source to that point within 17.5 mV. If the width changes at first synthesis,
 the tile becomes the new width divided by the whole number that brings it
 nearest 30 um.
 
-At the outline of run signoff-55dd04c (196.128 x 99.360 um) the tile is
-196.128 / 6 = 32.688 um wide and 99.360 / 3 = 33.120 um high. In each tile the
+At the freeze outline (196.182 x 99.360 um, run prove-e17eaa2) the tile is
+196.182 / 6 = 32.697 um wide and 99.360 / 3 = 33.120 um high. In each tile the
 VSS bump stands at a quarter of the tile width and the VDD bump at three
 quarters, at mid-height. The M9 straps are laid out to match: one VSS and one
 VDD strap, 4.0 um wide, under each column of bumps, so the M9 pitch of each

@@ -73,7 +73,7 @@ macro is an estimate.
 
 ## RTL freeze
 
-The RTL was frozen at commit 2100ba1. Two changes have come in since, each
+The RTL was frozen at commit 2100ba1. Three changes have come in since, each
 for a failing test. Commit 09259fc holds the receive reset status until the last
 reset stage releases too, which test `design.stopped_clock` of
 `tests/resets/run.sh` showed (the status read released while the stages still
@@ -88,6 +88,29 @@ because `lphy_rx_crossing` raised `reset_seen` only while `ready` was 1. The
 crossing now pulses `reset_seen` on every fall of the synchronized receive
 reset (one register more), and the run is a sign-off run. Release 1.0 (run
 signoff-5049058) is the first layout on that RTL, with the same outline.
+
+The third change, commit 75ee84a, mends four faults at the ports, each shown
+by a directed case that fails on the RTL before it (bench run `port_faults`,
+unit tests of the transmit, receive and training units):
+
+- With CLK_IDLE at 0 the forwarded clock stopped right after the last word of
+  a burst, so the receiving die never wrote that word. `tx_clk_en` now stays
+  1 in the cycle after every data word.
+- An exit from Active without a stall (sideband restart, `lp_linkerror`) sent
+  the beats in flight with the lane map of RESET. The transmit path now holds
+  the map, and data mode for the second word of an x16 beat, while taken beats
+  are placed.
+- A partner PM request that reached training in the cycle in which the stall
+  ended was taken but never answered. Training now decides from the request
+  taken in that cycle.
+- A valid-pattern error on a data word shifted every later flit by one entry.
+  While flits are delivered, the first word that is not written now closes
+  the lane buffer until its next flush, and a valid-pattern error starts a
+  retrain, as an overflow does.
+
+The mended RTL has 43,674 cells, 137 more than before, so the floorplan now
+holds the freeze outline (196.182 x 99.360 um) rather than sizing for
+exactly 52%, and the starting utilization is 52.1%.
 
 ## What is closed and what is open
 
@@ -226,7 +249,7 @@ Open (each stands in `signoff/pending`, `tests/flow/misses` or
   `COMPARE_LANES` (17, 55,011 placed in run prove-b6b3edf); no function is
   added or cut to meet the estimate.
 - The scan and test pins are on the west edge, which faces the next copy of
-  the block; the copies must leave a channel of 1.728 um between them for
+  the block; the copies must leave a channel of 1.674 um between them for
   these pins (integration notes, *Reaching the west pins*).
 - Only LVT cells are used; the SLVT share is 0%.
 - The DRC deck runs on 40 of the die's 200 windows in every sign-off run.
