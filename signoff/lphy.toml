@@ -108,8 +108,8 @@ reason = "sbinit_start from training, a level that stays 0 for at least 32 clk_c
 # Receive settings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx.u_merge.x16_reg", "set_use_rvalid_reg"]
-reason = "one-bit settings that the write side uses each on its own, the receive width from training and the valid select of CONTROL, through lphy_sync"
+from = ["u_rx.u_merge.x16_reg", "set_use_rvalid_reg", "rx_deliver_reg"]
+reason = "one-bit settings that the write side uses each on its own, through lphy_sync: the receive width from training, the valid select of CONTROL and the delivery level from training, which changes only at the entry to Active, where the lane buffer is flushed, and when training leaves Active (interface specification, Capture and lane buffer)"
 
 # Outputs fixed by the specification
 [[allow]]
