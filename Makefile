@@ -136,9 +136,11 @@ check-gate: final
 	GATE_ODB=$(FINAL_ODB) GATE_BUILD=build/gate-final tests/gatesim/run.sh
 	GATE_BUILD=build/gate-final tests/gatesim/bad_case.sh
 
-# Read back every view for chip integration, and its bad cases
+# Read back every view for chip integration, compare the model arcs with the block's
+# own timing, and run the bad cases
 views-check: views
 	STA=$(STA) tests/views/check_views.sh
+	STA=$(STA) tests/views/arcs.sh
 	STA=$(STA) tests/views/bad_cases.sh
 
 # Macro clock offsets and slacks at SS, TT and FF on a routed build, the window that

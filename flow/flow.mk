@@ -75,10 +75,11 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/15_finish.odb flow/route_settings.tcl $(w
 	@echo "Running gds"
 	@$(PYTHON_EXE) flow/scripts/gds.py > $(FLOW_LOGS)/gds.log 2>&1 || (tail -20 $(FLOW_LOGS)/gds.log; exit 1)
 
-# Views for chip integration, each corner's timing model in sessions of its own
+# Views for chip integration, each corner's timing models in sessions of their own
 VIEWS_DIR ?= build/views
 export VIEWS_DIR
-VIEW_FILES := lphy.gds lphy.v lphy.lef lphy_slow.spef lphy_fast.spef lphy_func.sdc lphy_shift.sdc lphy_slow.lib lphy_fast.lib
+VIEW_FILES := lphy.gds lphy.v lphy.lef lphy_slow.spef lphy_fast.spef lphy_func.sdc lphy_shift.sdc \
+  lphy_slow.lib lphy_slow_early.lib lphy_fast.lib lphy_fast_early.lib
 views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 
 # Keep the views from being taken as intermediate files under .SECONDARY. While they
@@ -105,11 +106,14 @@ $(VIEWS_DIR)/lphy_%.sdc: $(FLOW_BUILD)/15_finish.odb flow/sdc/lphy_%.sdc flow/sc
 	@echo "Writing the $* constraints"
 	@VIEW_MODE=$* $(OPENROAD) -no_init -no_splash -exit flow/scripts/views_constraints.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 || (tail -20 $(FLOW_LOGS)/views_$*.log; exit 1)
 
-$(VIEWS_DIR)/lphy_%.lib: $(FLOW_BUILD)/15_finish.odb flow/sdc/lphy_func.sdc flow/scripts/read_sdc.tcl flow/scripts/views_delays.tcl flow/scripts/views_derate.py flow/scripts/views_model.tcl
-	@echo "Writing the $* timing model"
+# Write the late model of a corner, then the early one from it
+$(VIEWS_DIR)/lphy_%.lib $(VIEWS_DIR)/lphy_%_early.lib: $(FLOW_BUILD)/15_finish.odb flow/sdc/lphy_func.sdc flow/scripts/read_sdc.tcl flow/scripts/views_delays.tcl flow/scripts/views_derate.py flow/scripts/views_model.tcl flow/scripts/views_early.tcl
+	@echo "Writing the $* timing models"
 	@VIEW_CORNER=$* $(OPENROAD) -no_init -no_splash -exit flow/scripts/views_delays.tcl > $(FLOW_LOGS)/views_$*_delays.log 2>&1 || (tail -20 $(FLOW_LOGS)/views_$*_delays.log; exit 1)
 	@$(PYTHON) flow/scripts/views_derate.py $*
 	@VIEW_CORNER=$* $(OPENROAD) -no_init -no_splash -exit flow/scripts/views_model.tcl > $(FLOW_LOGS)/views_$*_model.log 2>&1 || (tail -20 $(FLOW_LOGS)/views_$*_model.log; exit 1)
+	@VIEW_CORNER=$* $(OPENROAD) -no_init -no_splash -exit flow/scripts/views_early.tcl > $(FLOW_LOGS)/views_$*_early.log 2>&1 || (tail -20 $(FLOW_LOGS)/views_$*_early.log; exit 1)
+	@grep -h "^Rebuilding\|^Wrote" $(FLOW_LOGS)/views_$*_model.log $(FLOW_LOGS)/views_$*_early.log
 
 # Show that the flow's checks fail on bad constraints and a bad floorplan
 flow-check-bad: $(FLOW_BUILD)/10_place.odb

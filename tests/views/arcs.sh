@@ -1,30 +1,44 @@
 #!/bin/sh
-# Arcs of the slow timing model against signed-off timing
+# Timing model arcs against the block's own timing
 
 STA=${STA:-sta}
 VIEWS_DIR=${VIEWS_DIR:-build/views}
 ARCS_DIR=${ARCS_DIR:-build/views-arcs}
-export VIEWS_DIR ARCS_DIR
+ARCS_REFERENCE=${ARCS_REFERENCE:-$ARCS_DIR}
+export VIEWS_DIR ARCS_DIR ARCS_REFERENCE
 mkdir -p $ARCS_DIR
 
-# Write the slow model again without the derates
-echo "Writing the slow model without derates"
-$STA -no_init -no_splash -threads 2 -exit tests/views/model_without_derates.tcl > $ARCS_DIR/model.log 2>&1 || {
-  tail -5 $ARCS_DIR/model.log
-  exit 1
-}
-
-# Time the arcs' paths in the final netlist, as signed off and without the port drivers,
-# and read them from both models
-for drivers in 0 1; do
-  if [ $drivers -eq 0 ]; then
-    echo "Timing the arcs' paths with the project's constraints"
-  else
-    echo "Timing the arcs' paths without the port drivers"
+status=0
+for corner in slow fast; do
+  # Time the block's ports, unless their arcs come from an earlier run
+  if [ "$ARCS_REFERENCE" = "$ARCS_DIR" ]; then
+    echo "Timing the ports of the block at $corner"
+    if ! VIEW_CORNER=$corner $STA -no_init -no_splash -threads 2 -exit tests/views/arcs.tcl > $ARCS_DIR/block_$corner.log 2>&1; then
+      tail -5 $ARCS_DIR/block_$corner.log
+      echo "FAIL the block could not be timed at $corner"
+      status=1
+      continue
+    fi
+    grep "^Timing" $ARCS_DIR/block_$corner.log
   fi
-  ARCS_WITHOUT_DRIVERS=$drivers $STA -no_init -no_splash -threads 2 -exit tests/views/arcs.tcl > $ARCS_DIR/arcs_$drivers.log 2>&1 || {
-    tail -5 $ARCS_DIR/arcs_$drivers.log
-    exit 1
-  }
-  sed -n '/^Timing with/,$p' $ARCS_DIR/arcs_$drivers.log
+
+  # Time a top made of the models and compare
+  echo "Timing a top made of the $corner models"
+  if VIEW_CORNER=$corner $STA -no_init -no_splash -threads 2 -exit tests/views/arcs_top.tcl > $ARCS_DIR/top_$corner.log 2>&1; then
+    sed -n '/^Timing/,$p' $ARCS_DIR/top_$corner.log
+  else
+    status=1
+    if grep -q "^Arcs at" $ARCS_DIR/top_$corner.log; then
+      sed -n '/^Timing/,$p' $ARCS_DIR/top_$corner.log
+    else
+      tail -5 $ARCS_DIR/top_$corner.log
+    fi
+    echo "FAIL the $corner model arcs disagree with the block"
+  fi
 done
+
+if [ $status -ne 0 ]; then
+  echo "Arcs check failed"
+  exit 1
+fi
+echo "Every model arc agrees with the block"

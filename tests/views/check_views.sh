@@ -10,7 +10,8 @@ mkdir -p $LOGS
 
 # Stop at once on a missing or empty view
 missing=0
-for view in lphy.gds lphy.v lphy.lef lphy_slow.spef lphy_fast.spef lphy_func.sdc lphy_shift.sdc lphy_slow.lib lphy_fast.lib; do
+for view in lphy.gds lphy.v lphy.lef lphy_slow.spef lphy_fast.spef lphy_func.sdc lphy_shift.sdc \
+  lphy_slow.lib lphy_slow_early.lib lphy_fast.lib lphy_fast_early.lib; do
   if [ ! -s $VIEWS_DIR/$view ]; then
     echo "FAIL missing view $view"
     missing=$((missing + 1))
