@@ -92,26 +92,6 @@ foreach {line name} [regexp -all -inline -line {^Pin (\S+) [\^v] } $slew_report]
 }
 puts "ECO round $round split $split wires over the slew limit"
 
-# Widen the clock nets that stay over the slew limit. The tree's cells stay as balanced,
-# and the clock stage's placement estimate cannot tell which root nets end over the
-# limit once routed: in run prove-e17eaa2 one gated root, a BUFx24 driving 16 leaf
-# buffers, read up to 122.7 ps at FF, where the leaf buffers' inputs are 20% larger.
-# The trunk's rule halves the resistance of its M6 and M7 wires.
-set widened {}
-foreach {line name} [regexp -all -inline -line {^Pin (\S+) [\^v] } $slew_report] {
-  set load [get_pins -quiet $name]
-  if {[llength $load] != 1 || [get_property $load direction] ne "input"} {
-    continue
-  }
-  set net [sta::sta_to_db_net [get_nets -of_objects $load]]
-  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] eq "NULL" && [lsearch -exact $widened [$net getName]] < 0} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    lappend widened [$net getName]
-    puts "Widened the clock net [$net getName] for the slew at $name"
-  }
-}
-puts "ECO round $round widened [llength $widened] clock nets over the slew limit"
-
 # Legalize only new and resized cells, with every unchanged cell locked
 set locked {}
 foreach inst [$block getInsts] {
@@ -166,13 +146,13 @@ foreach net [$block getNets] {
       set moved 1
     }
   }
-  if {$moved || [dict exists $marker_nets [$net getName]] || [lsearch -exact $widened [$net getName]] >= 0 || ![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [lsort $pins]} {
+  if {$moved || [dict exists $marker_nets [$net getName]] || ![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [lsort $pins]} {
     odb::dbWire_destroy [$net getWire]
     lappend rerouted_nets $net
   }
 }
-set rerouted_clocks [llength [lmap net $rerouted_nets {expr {[$net getSigType] eq "CLOCK" && [lsearch -exact $widened [$net getName]] < 0 ? $net : [continue]}}]]
-puts "ECO round $round changed [dict size $changed_cells] cells and reroutes [llength $rerouted_nets] nets, $rerouted_clocks of them clock nets other than the widened ones and [dict size $marker_nets] beside markers"
+set rerouted_clocks [llength [lmap net $rerouted_nets {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]]
+puts "ECO round $round changed [dict size $changed_cells] cells and reroutes [llength $rerouted_nets] nets, $rerouted_clocks of them clock nets and [dict size $marker_nets] beside markers"
 if {$rerouted_clocks > 0} {
   error "ECO round $round reroutes clock nets"
 }
