@@ -205,8 +205,8 @@ proc scan_source {iterm} {
 }
 
 # Trace every chain from its scan input port to its scan output port; set chain_flops,
-# chain_heads (the net at the first scan input), chain_tails (the pin that reads the
-# last flop's output) and link_buffers (the buffers in front of each scan input,
+# chain_heads (the net at the first scan input), chain_tails (the scan output ports)
+# and link_buffers (the buffers in front of each scan input,
 # nearest the input first)
 proc trace_chains {} {
   global chain_flops chain_heads chain_tails chain_clocks link_buffers
@@ -245,13 +245,15 @@ proc trace_chains {} {
       }
       set inst [dict get $successor [$inst getName]]
     }
-    lassign [scan_source [$block findBTerm "scan_out\\\[$chain\\\]"]] kind last buffers reader
+    lassign [scan_source [$block findBTerm "scan_out\\\[$chain\\\]"]] kind last buffers
     if {$kind ne "flop" || [$last getName] ne [lindex $order end]} {
       error "chain $chain does not end on scan_out\[$chain\]"
     }
     dict set link_buffers "scan_out\[$chain\]" $buffers
     lappend chain_flops $order
-    lappend chain_tails $reader
+    # Reconnect the port itself, since a buffer in front of it can also drive the
+    # last flop's functional loads, which must stay on that flop
+    lappend chain_tails [$block findBTerm "scan_out\\\[$chain\\\]"]
     incr chained [llength $order]
   }
   if {$chained != [dict size $first] + [dict size $successor]} {
