@@ -394,6 +394,54 @@ before clock tree synthesis and routing.
      - 
      - 0 router markers; ``14_eco.odb`` equal to that of prove-b6b3edf
      - 11,564, 61%
+   * - prove-75ee84a
+     - 75ee84a, the RTL with the four port faults mended, ``make final`` in a fresh clone
+     - global route, stopped (GRT-0116)
+     - 17
+     - 43,674 (9,279)
+     - 55,256 placed
+     - +96.7 / +84.6 / +2708 placed; +11.1 / +50.1 / +2685 at the clock stage
+     - 0
+     - +5.0 ps at FF at the clock stage
+     - 374 (174 on M6), west of the sideband transmit queue
+     - not run
+     - core 194.346 x 97.200, die 196.506 x 99.360 (19,524.8 um2, over the limit)
+   * - prove-e17eaa2
+     - e17eaa2, the floorplan held to the freeze outline, ``make final`` in a fresh clone, then ``signoff run --record`` and ``make layout-checks`` with 8811cd4 checked out (run record *Release 1.3*)
+     - finished; sign-off failed (equivalence, crossings, electrical, power and IR)
+     - 17
+     - 43,674 (9,279)
+     - 55,265 placed, 124,125 final
+     - +98.8 / +125.1 / +2726 placed; +50.0 / +84.9 / +2690 at global route; +77.2 / +91.3 / +2694 at the finish stage
+     - 0
+     - +5.0 ps at FF at global route, +4.5 ps at the finish stage
+     - none
+     - 0 by the router; 5 slew pins at FF on one gated clock root
+     - 11,584, 61%
+   * - prove-b737a92
+     - b737a92, the ECO again on a copy of the detailed route of prove-e17eaa2, widening clock nets over the slew limit
+     - ECO, not kept
+     - 17
+     - 43,674 (9,279)
+     - 124,089 routed
+     - +77.6 at SS after the round
+     - 0
+     - -7.4 ps at FF after the round
+     - 
+     - 0 router markers; the widened root read 179.0 ps at FF
+     - 
+   * - prove-cc6cfbf
+     - cc6cfbf, the scan restitch reconnecting the scan output ports, ``make final`` in a fresh clone with stages 1 to 10 of prove-e17eaa2 (same inputs), then ``signoff run --record``, ``make -k layout-checks`` and ``make views-check`` (run record *Release 1.3*)
+     - finished, release 1.3; sign-off failed on electrical alone
+     - 17
+     - 43,674 (9,279)
+     - 55,265 placed, 124,216 final
+     - +49.2 / +84.5 / +2693 at global route; +74.4 after detailed route; +74.6 at sign-off
+     - 0
+     - +5.0 ps at FF at global route, -2.9 ps after detailed route, +4.8 ps after the ECO and at sign-off
+     - none
+     - 0 by the router and in sign-off's routing check; slew over 120 ps on scan_out[12], scan_out[5] and, at FF, three loads of one gated clock root
+     - 11,587, 61%
 
 In run place-2100ba1 the floorplan check failed on the three receive-queue
 macros, whose new ring heads (DR-13) were placed on both sides of them. Run
@@ -694,8 +742,10 @@ Records
      - prove-0d7d1ab, split-base, gates-base and gates-hang
    * - Release 1.2
      - prove-b6b3edf, eco-repeat, release-8e37c93, ci-b6b3edf and ci-46db3ce
+   * - Release 1.3
+     - prove-75ee84a, prove-e17eaa2, prove-b737a92, prove-cc6cfbf, signoff-bench, ci-db47808 and ci-cc6cfbf
 
 ``lphy_place.png`` is the placed layout of run place-rxmirror, written by
 ``flow/scripts/place.tcl`` and reduced to 640 pixels by ``make picture``.
-``lphy_route.png`` is the finished layout of run prove-b6b3edf, written by the
+``lphy_route.png`` is the finished layout of run prove-cc6cfbf, written by the
 finish stage and reduced to 640 pixels by ``make picture-route``.

@@ -8,68 +8,67 @@ cycle), runs the sideband, trains the link and holds the PHY's registers. The
 block is one flat level, `lphy` (top module `lphy_top`), with about 54,000
 placed instances and 15 register-file macros.
 
-![Finished layout of run prove-b6b3edf](runs/lphy_route.png)
+![Finished layout of run prove-cc6cfbf](runs/lphy_route.png)
 
 ## Status
 
-The design is routed to GDS. Release 1.2 is commit 8e37c93 (see
-*Releases*), made from run prove-b6b3edf: `make signoff
-SIGNOFF_ARGS=--record` of commit b6b3edf in a fresh clone with an empty build
-folder and the lock folder beside it (run record *Release 1.2*). Every
-`signoff` check of that run passes but for two rows of `signoff/pending` that
-release 1.1 had left and under which nothing failed any more: setup and hold
-are met in both modes at every corner (+8.7 and +4.6 ps at worst), no pin is
-over the slew limit, and the routing check finds no marker. Commit 8e37c93
-drops those rows, and run release-8e37c93 (`signoff run signoff/lphy.toml
---release` on that build with 8e37c93 checked out) ends `SIGNOFF PASS`, with
-`lock` and `record` passing: release 1.2 is signed off. The own clock check still fails on the `clk_core` tree: 352.9 ps
-of insertion and 94.8 ps of skew routed, against 350 and 80 ps. The flow
-rebuilds the same layout from the same inputs, stage by stage and the ECO
-too (run records *Repeatable flow and wire estimates* and *Release 1.2*).
-Bench figures come from run prove-b6b3edf and from CI. All runs are in the
-table *Runs*. Timing is at SS, TT and FF with the derates for OCV and aging
-and the uncertainties. The macros' timing and power rest on their
-typical-only views, so every slack, power and drop figure that involves a
-macro is an estimate.
+The design is routed to GDS and is not signed off. Release 1.3 carries the RTL
+of commit 75ee84a, which mends four faults at the ports (see *RTL freeze*),
+and its layout is run prove-cc6cfbf: `make final` in a fresh clone of
+cc6cfbf, with stages 1 to 10 taken from run prove-e17eaa2, whose inputs are
+the same by content, then `signoff run signoff/lphy.toml -j 8 --record`,
+`make -k layout-checks` and `make views-check` in that clone (run record
+*Release 1.3*). Sign-off passes every check but `electrical`, which fails on
+two scan output ports (`scan_out[12]` and `scan_out[5]`, up to 236.3 ps
+against 120 ps) and, at FF, on three loads of one gated clock root (up to
+122.2 ps). Both stand in `signoff/pending` with their causes. Setup and hold
+are met in both modes at every corner (+74.6 and +4.8 ps at worst), the final
+netlist is equivalent to the synthesized one, and the gate-level bench
+passes. The own clock check still fails on the `clk_core` tree: 358.9 ps of
+insertion and 92.1 ps of skew routed, against 350 and 80 ps. Release 1.2
+(commit 8e37c93) was signed off on the RTL before the mends. Timing is at SS,
+TT and FF with the derates for OCV and aging and the uncertainties. The
+macros' timing and power rest on their typical-only views, so every slack,
+power and drop figure that involves a macro is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Transmit throughput (`bench_tx_gbps`) | at least 512 Gb/s | 512 | prove-b6b3edf, `test=workload` |
-| Receive throughput (`bench_rx_gbps`) | at least 512 Gb/s | 512 | prove-b6b3edf, `test=workload` |
-| Transmit latency, x32 / x16 | at most 5 cycles | 4 / 5 | prove-b6b3edf, `test=workload`, `test=degrade` |
-| Receive latency, x32 / x16 | at most 5 cycles | 4 / 5 | prove-b6b3edf, `test=workload`, `test=degrade` |
-| Bench runs passing | all 11 | 11 of 11 | prove-b6b3edf |
-| Coverage, lines / branches | at least 90% / 90% | 99.81% / 99.11% | prove-b6b3edf |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 19; survivors 1, 4, 7 and 102 proved equal at their units' ports, 13 changes only words that the specification leaves free | prove-b6b3edf, equiv-5049058 |
-| Placed WNS `clk_core` / `clk_rx` | -50 ps or better | +65.8 / +87.2 ps (estimate) | prove-b6b3edf, placement |
-| Synthesized cells | about 35,000 (estimate) | 43,537 with 9,259 flops | prove-b6b3edf |
-| Placed instances | about 50,000 (estimate) | 55,011 placed, 58,491 logic instances at the end, at `COMPARE_LANES` 17 | prove-b6b3edf |
+| Transmit throughput (`bench_tx_gbps`) | at least 512 Gb/s | 512 | prove-cc6cfbf, `test=workload` |
+| Receive throughput (`bench_rx_gbps`) | at least 512 Gb/s | 512 | prove-cc6cfbf, `test=workload` |
+| Transmit latency, x32 / x16 | at most 5 cycles | 4 / 5 | prove-cc6cfbf, `test=workload`, `test=degrade` |
+| Receive latency, x32 / x16 | at most 5 cycles | 4 / 5 | prove-cc6cfbf, `test=workload`, `test=degrade` |
+| Bench runs passing | all 12 | 12 of 12 (`port_faults` added); one listed miss outside sign-off, `valid_errors +stored` | prove-cc6cfbf |
+| Coverage, lines / branches | at least 90% / 90% | 99.81% / 99.12% | signoff-bench (the sign-off's source checks on 75ee84a's RTL) |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 19 in run signoff-bench; survivors 1, 4, 7 and 102 proved equal at their units' ports, 13 changes only words that the specification leaves free | prove-b6b3edf, equiv-5049058 |
+| Placed WNS `clk_core` / `clk_rx` | -50 ps or better | +98.8 / +125.1 ps (estimate) | prove-e17eaa2, placement (taken by prove-cc6cfbf) |
+| Synthesized cells | about 35,000 (estimate) | 43,674 with 9,279 flops | prove-e17eaa2 (taken by prove-cc6cfbf) |
+| Placed instances | about 50,000 (estimate) | 55,265 placed, 58,624 logic instances at the end, at `COMPARE_LANES` 17 | prove-cc6cfbf |
 | `COMPARE_LANES` | 17 to 34 | 17 (54,720 instances at 34 on earlier RTL) | run record *Setting COMPARE_LANES* |
-| Die area (`die_area_um2`) | at most 19,493 um2 | 19,487.3 um2, 196.128 x 99.360 um | prove-b6b3edf |
-| Starting utilization | 52% | 52.0%, core 193.968 x 97.200 um; 60.7% finished | prove-b6b3edf, `make check-layout` |
-| Macro pins facing their read capture registers | at least 90% each | 15 of 15 macros, lowest 98.4% (lane buffer 5), 14 at 100% | ci-b6b3edf (`make flow-check` on a placement equal to prove-b6b3edf's) |
-| Scan chains | 16, 13 / 2 / 1 by domain | 16, longest 620 flops; every chain shifts in the final netlist | prove-b6b3edf, `make check-scan` |
-| Four-state reset check (DR-3) | no unknown control output | passes on the final netlist | prove-b6b3edf, `make check-gate` |
-| `clk_core` insertion / skew | 350 ps / 80 ps | 352.9 / 94.8 ps with routed parasitics (miss); 322.4 to 362.8 / 80.1 ps at the clock stage | prove-b6b3edf, `make check-clock` |
-| Macro clocks early (DR-7) | inside the routed window, 10 to 194.4 ps | all 30 inside (10.1 to 41.2 ps), 17 inside the 20 to 30 ps aim | prove-b6b3edf, `make check-clock` |
-| Trunk on M6 and M7 | at least 90% | 98.6% of 744.1 um | prove-b6b3edf, `make check-trunk` |
-| Clock nets changed after the clock stage | none | 0 of 1,448 in global routing and in the ECO round | prove-b6b3edf |
-| Global route overflow | none | none | prove-b6b3edf |
-| Detailed route violations | none | 0 after detailed route and after the kept ECO round, by the router and by its checker run afresh; 0 in signoff's routing check | prove-b6b3edf |
-| SLVT share | at most 28% | 0% (LVT only) | prove-b6b3edf, `make check-layout` |
-| Sign-off setup, SS / TT / FF | not negative | met in both modes at every corner, +8.7 ps at worst, at SS | prove-b6b3edf |
-| Sign-off hold, SS / TT / FF | not negative | met in both modes at every corner, +4.6 ps at worst, at FF | prove-b6b3edf |
-| Port register clock skew | at most 50 ps from the mean arrival | 30.0 ps at worst | prove-b6b3edf |
-| Slew | at most 120 ps | no pin over at any corner; worst 119.6 ps at SS | prove-b6b3edf |
-| Clock pin slew | at most 60 ps | 45.6 ps at worst, at TT | prove-b6b3edf |
-| Equivalence, final to synthesized netlist | proved | passes | prove-b6b3edf |
-| Gate-level bench | every run passes on both netlists | 22 of 22 items pass | prove-b6b3edf |
-| LVS | clean | passes | prove-b6b3edf |
-| DRC | clean | no marker outside the classes that stock blocks break, on a 40-of-200-window sample | prove-b6b3edf |
-| Power | within the limits | passes, 156.0 mW, 111.8 mW of it in the macros (estimate) | prove-b6b3edf |
-| Static IR drop | 2.5% a rail | 1.71% on VDD, 1.82% on VSS (estimate) | prove-b6b3edf |
-| Constraints and taps (`signoff --early`) | pass | sdc, constrained, exceptions, placement pass in both modes | ci-b6b3edf |
-| CI time | about 20 minutes | 23.0 minutes alone on the machine of release 1.2, 27.3 beside the synthesis and placement of run prove-b6b3edf; 15.3 minutes in run ci-d0b8b5d on the machine before | ci-46db3ce, ci-b6b3edf, ci-d0b8b5d |
+| Die area (`die_area_um2`) | at most 19,493 um2 | 19,492.6 um2, 196.182 x 99.360 um, the freeze outline | prove-cc6cfbf |
+| Starting utilization | 52% | 52.1%, core 194.022 x 97.200 um, held to the freeze outline; 60.8% finished | prove-cc6cfbf, `make check-layout` |
+| Macro pins facing their read capture registers | at least 90% each | 15 of 15 macros, lowest 98.4% (lane buffer 6), 14 at 100% | ci-cc6cfbf (`make flow-check` on a placement equal to prove-cc6cfbf's) |
+| Scan chains | 16, 13 / 2 / 1 by domain | 16, longest 620 flops; every chain shifts in the final netlist | prove-cc6cfbf, `make check-scan` |
+| Four-state reset check (DR-3) | no unknown control output | passes on the final netlist | prove-cc6cfbf, `make check-gate` |
+| `clk_core` insertion / skew | 350 ps / 80 ps | 358.9 / 92.1 ps with routed parasitics (miss); 330.7 to 368.6 / 81.7 ps at the clock stage | prove-cc6cfbf, `make check-clock` |
+| Macro clocks early (DR-7) | inside the routed window, 10 to 194.4 ps | all 30 inside (15.1 to 40.2 ps), 15 inside the 20 to 30 ps aim | prove-cc6cfbf, `make check-clock` |
+| Trunk on M6 and M7 | at least 90% | passes | prove-cc6cfbf, `make check-trunk` |
+| Clock nets changed after the clock stage | none | 0 of 1,565 in global routing and in the ECO round | prove-cc6cfbf |
+| Global route overflow | none | none (374 in run prove-75ee84a, on the larger die) | prove-cc6cfbf |
+| Detailed route violations | none | 0 after detailed route and after the kept ECO round, by the router and by its checker run afresh; 0 in signoff's routing check | prove-cc6cfbf |
+| SLVT share | at most 28% | 0% (LVT only) | prove-cc6cfbf, `make check-layout` |
+| Sign-off setup, SS / TT / FF | not negative | met in both modes at every corner, +74.6 ps at worst, at SS | prove-cc6cfbf |
+| Sign-off hold, SS / TT / FF | not negative | met in both modes at every corner, +4.8 ps at worst, at FF | prove-cc6cfbf |
+| Port register clock skew | at most 50 ps from the mean arrival | passes (`clocks`) | prove-cc6cfbf |
+| Slew | at most 120 ps | miss: `scan_out[12]` and `scan_out[5]` up to 236.3 ps at every corner, and three loads of one gated clock root up to 122.2 ps at FF | prove-cc6cfbf |
+| Clock pin slew | at most 60 ps | passes (`clocks`) | prove-cc6cfbf |
+| Equivalence, final to synthesized netlist | proved | passes (failed on 6 registers in run prove-e17eaa2, a scan restitch fault since mended) | prove-cc6cfbf |
+| Gate-level bench | every run passes on both netlists | 24 of 24 items pass | prove-cc6cfbf |
+| LVS | clean | passes | prove-cc6cfbf |
+| DRC | clean | no marker outside the classes that stock blocks break, on a 40-of-200-window sample | prove-cc6cfbf |
+| Power | within the limits | passes, 156.5 mW (estimate) | prove-cc6cfbf |
+| Static IR drop | 2.5% a rail | passes (estimate) | prove-cc6cfbf |
+| Constraints and taps (`signoff --early`) | pass | sdc, constrained, exceptions, placement pass in both modes | ci-cc6cfbf |
+| CI time | about 20 minutes | 16.9 minutes in run ci-cc6cfbf, beside the clock stage and routing of run prove-cc6cfbf; 23.0 minutes alone in run ci-46db3ce on the machine of release 1.2 | ci-cc6cfbf, ci-46db3ce, ci-d0b8b5d |
 
 ## RTL freeze
 
@@ -221,21 +220,29 @@ Closed:
 Open (each stands in `signoff/pending`, `tests/flow/misses` or
 `tests/bench/misses` with its figure):
 
-- The `clk_core` tree misses its insertion and skew limits, 352.9 and 94.8
-  ps routed in run prove-b6b3edf (`make check-clock`), and 322.4 to 362.8
-  ps with 80.1 ps of skew at the clock stage. The fourth attempt, a level of
-  one depth below the taps (run leaf-sbroot), read 354.5 and 78.2 ps at the
-  clock stage but 357.2 and 98.7 ps routed, so it is not kept and the work on
-  the tree ends there (run record *Level below the clock taps*). The trunk
-  and H-tree take 30 to 45 ps over their budget, the gates spread about 48
-  ps before balancing, routing adds 8 to 21 ps of nominal skew, and macro
+- `electrical` fails in run prove-cc6cfbf. The scan restitch now reconnects
+  each scan output port itself, which mended the equivalence fault of run
+  prove-e17eaa2, but the last flops of chains 5 and 12 then drive their long
+  port nets with no buffer, up to 236.3 ps of slew, and neither global
+  routing's repair nor the ECO buffers a port net. At FF, three loads of the
+  gated clock root of `u_sideband.u_rx_queue.g_heads.g_head[2]`, a BUFx24
+  that drives 16 leaf buffers, read up to 122.2 ps, since the leaf buffers'
+  inputs are 20% larger there. The clock stage's estimate read that root over
+  the limit too, but the driver is at the largest size, and the ECO may not
+  change a clock net; widening the net with the trunk's rule made it worse
+  (179.0 ps, run prove-b737a92). Both stand in `signoff/pending`.
+- The `clk_core` tree misses its insertion and skew limits, 358.9 and 92.1
+  ps routed in run prove-cc6cfbf (`make check-clock`), and 330.7 to 368.6
+  ps with 81.7 ps of skew at the clock stage. The work on the tree ended with
+  the level below the taps (run record *Level below the clock taps*). The
+  trunk and H-tree take 30 to 45 ps over their budget, the gates spread about
+  48 ps before balancing, routing adds 8 to 21 ps of nominal skew, and macro
   delay chains on the tap nets add 5.5 ps (DR-20). `make signoff` fails on
   this check.
-- Setup margin is small: +8.7 ps at SS in run prove-b6b3edf (+37.9 in
-  release 1.1), on the reset paths from `u_core_reset.stage_sync[1]` to
-  `u_tx.beat`, whose capture clock is about 87 ps earlier than the launch
-  clock. Global routing's repair in passes costs setup on them (run gr-lock,
-  run trial-9152018).
+- A valid-pattern error on the first word of a flit starts a retrain that
+  leaves Active before the flit stored just ahead of it is read, so that flit
+  is lost with the retrain. The interface specification allows it, and the
+  bench run `valid_errors +stored` stands as a listed miss.
 - The ECO may not size scan flops. Three trials that let it size them (runs
   eco-patch, eco-inplace and eco-sized) left more slew pins than before, so
   that change is not in the flow. No register net misses slew in run
@@ -245,19 +252,18 @@ Open (each stands in `signoff/pending`, `tests/flow/misses` or
   through the reset multiplexer for an instant, as the synthesized netlist
   showed in zero-delay simulation. `test_mode` is a static mode pin; the
   bench changes it away from the edge.
-- The design is 10% above the 50,000-instance estimate at the lowest
-  `COMPARE_LANES` (17, 55,011 placed in run prove-b6b3edf); no function is
+- The design is 11% above the 50,000-instance estimate at the lowest
+  `COMPARE_LANES` (17, 55,265 placed in run prove-cc6cfbf); no function is
   added or cut to meet the estimate.
 - The scan and test pins are on the west edge, which faces the next copy of
   the block; the copies must leave a channel of 1.674 um between them for
   these pins (integration notes, *Reaching the west pins*).
 - Only LVT cells are used; the SLVT share is 0%.
 - The DRC deck runs on 40 of the die's 200 windows in every sign-off run.
-- CI took 23.0 minutes alone in run ci-46db3ce and 27.3 minutes in run
-  ci-b6b3edf, beside the synthesis and placement of run prove-b6b3edf, on the
-  machine of release 1.2, against about 20 minutes asked (15.3 minutes in run
-  ci-d0b8b5d on the machine before). Placement, at 19 minutes, is the longest
-  step.
+- CI took 16.9 minutes in run ci-cc6cfbf, beside the flow run prove-cc6cfbf,
+  and 23.0 minutes alone in run ci-46db3ce on the machine of release 1.2,
+  against about 20 minutes asked. Placement, at 13.5 to 19 minutes, is the
+  longest step.
 
 
 ## Releases
@@ -267,9 +273,11 @@ Open (each stands in `signoff/pending`, `tests/flow/misses` or
 | 1.0 | 5049058 | signoff-5049058 (`make signoff SIGNOFF_ARGS=--record`, views included, in a fresh clone with an empty build folder), release-5049058 (`signoff run signoff/lphy.toml --release` on that build) | `SIGNOFF FAIL`: not signed off |
 | 1.1 | aeebfb1 | signoff-e49c99d (`make signoff SIGNOFF_ARGS=--record`, views included, in a fresh clone of e49c99d with an empty build folder), release-aeebfb1 (`signoff run signoff/lphy.toml --release` on that build with aeebfb1, which holds its record, checked out) | `SIGNOFF FAIL` (routing, slack, electrical; `record` passes): not signed off |
 | 1.2 | 8e37c93 | prove-b6b3edf (`make signoff SIGNOFF_ARGS=--record`, views included, in a fresh clone of b6b3edf with an empty build folder and the lock beside it), release-8e37c93 (`signoff run signoff/lphy.toml --release` on that build with 8e37c93, which holds its record, checked out) | `SIGNOFF PASS` (29 passed; `lock` and `record` pass); the own check `make check-clock` fails |
+| 1.3 | cc6cfbf | prove-cc6cfbf (`make final` in a fresh clone of cc6cfbf, stages 1 to 10 from prove-e17eaa2, then `signoff run signoff/lphy.toml -j 8 --record`, `make -k layout-checks` and `make views-check` in that clone) | `SIGNOFF FAIL` on `electrical` alone, under its pending row; `make check-clock` fails: not signed off |
 
-Release 1.2 is the latest release, with the RTL of releases 1.0 and 1.1, and
-the first that `signoff` signs off. The run record *Release 1.2* compares
+Release 1.3 is the latest release, with the RTL of commit 75ee84a, and it is
+not signed off (run record *Release 1.3*). Release 1.2, with the RTL of
+releases 1.0 and 1.1, is the one that `signoff` signed off. The run record *Release 1.2* compares
 each class with release 1.1:
 
 | Item | Figure in release 1.2 | Figure in release 1.1 | Check |
@@ -302,7 +310,7 @@ that it changes (see *What is closed and what is open*).
 | `make picture`, `make picture-route` | The placed and finished layout pictures, from the placement and finish stages |
 | `make scan-sim`, `make gate-xprop` | Scan shift through all 16 chains and the four-state reset check, on the placed netlist |
 | `make bumps` | Writes the bump feed points for IR drop from the power grid into `signoff/lphy.bumps.toml` |
-| `make views`, `make views-check` | The views for chip integration in `build/views/`, and their read-back check with its bad cases |
+| `make views`, `make views-check` | The views for chip integration in `build/views/`, and their read-back check, the comparison of the models' early and late arcs with the block's own timing, and their bad cases |
 | `make layout-checks` | The own checks on the finished layout: `check-clock` (insertion, skew, macro clocks), `check-trunk` (trunk layers), `check-layout` (SLVT share, utilization, layer use), `check-scan` and `check-gate` (scan shift and four-state simulations of the final netlist) |
 | `make signoff` | Rebuilds the layout to GDS and the views, runs every own layout check (with `-k`, so all of them run), then every `signoff` check; fails if any of them fails. `make signoff SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv` |
 
@@ -328,7 +336,7 @@ macros' typical-only views, so their macro arcs are estimates.
 | Abstract | `lphy.lef` |
 | Parasitics at SS and FF, from the kit's one set of extraction rules | `lphy_slow.spef`, `lphy_fast.spef` |
 | Constraints of each mode as signed off, with every name resolved | `lphy_func.sdc`, `lphy_shift.sdc` |
-| Timing model at SS and FF, each corner in sessions of its own | `lphy_slow.lib`, `lphy_fast.lib` |
+| Timing model at SS and FF, late for setup and early for hold (`read_liberty -max` and `-min`), each corner in sessions of its own | `lphy_slow.lib`, `lphy_fast.lib`, `lphy_slow_early.lib`, `lphy_fast_early.lib` |
 
 ## Documents
 
