@@ -171,10 +171,10 @@ changes between edges of its clock when a reset pin moves.
 
    * - Event
      - Rising edge of the domain's clock
-   * - synchronized reset asserts, ``pl_trdy`` and ``pl_valid`` fall
+   * - synchronized reset asserts, ``pl_trdy`` falls
      - second after the pin falls
-   * - registers take their reset values, ``pl_cfg_rdy`` falls,
-       ``pl_state_sts`` changes
+   * - registers take their reset values, ``pl_valid`` and ``pl_cfg_rdy``
+       fall, ``pl_state_sts`` changes
      - third after the pin falls
    * - synchronized reset releases
      - fourth after the pin rises
@@ -467,8 +467,9 @@ Capture and lane buffer
 ``rx_data``, ``rx_valid`` and ``rx_rvalid`` are registered on ``clk_rx`` (stage
 W). The valid word is ``rx_rvalid`` if use of the redundant valid is set in
 CONTROL, else ``rx_valid``. A valid word equal to 16'h0F0F marks a cycle in
-which the lanes carry lane words. Any other non-zero valid word is a
-valid-pattern error: the lane words are not written, and bit 1 of ERROR is set.
+which the lanes carry lane words. While the buffer is open, any other non-zero
+valid word is a valid-pattern error: the lane words are not written, and bit 1
+of ERROR is set.
 
 The lane words of each marked cycle are written at the next ``clk_rx`` edge
 into one entry of the lane buffer, nine 64 x 64 register files written
@@ -530,7 +531,7 @@ cycles. The answer needs at least 96 ``clk_sb`` cycles (480 ns) to reach the
 partner.
 
 A reset of ``clk_rx`` or ``clk_core`` closes the buffer. A closed buffer drops
-every lane word without an error and delivers nothing, and it stays closed
+every lane word, sets no ERROR bit and delivers nothing, and it stays closed
 until training opens it at the next point. The partner goes on sending until
 it learns of the reset over the sideband, and none of those words is written,
 so the flit count starts in step at the next point. The exception is a reset

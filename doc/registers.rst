@@ -115,8 +115,9 @@ apply after ``rst_core_n``.
      -
      - RW1C
      - [1]
-     - receive valid pattern or entry tag error, 0. In Active the error also
-       closes the lane buffer and starts a retrain.
+     - receive valid pattern error while the lane buffer is open, or entry
+       tag error, 0. In Active the error also closes the lane buffer and
+       starts a retrain.
    * -
      -
      - RW1C
