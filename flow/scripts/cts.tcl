@@ -5,6 +5,7 @@ read_db $build_dir/10_place.odb
 source flow/scripts/read_sdc.tcl
 source flow/scripts/cts_trunk.tcl
 source flow/scripts/cts_balance.tcl
+source flow/scripts/cts_split.tcl
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set stage_start [clock seconds]
@@ -109,6 +110,13 @@ detailed_placement
 # keep 10 ps under the limit of the constraints
 set_propagated_clock [all_clocks]
 puts "Upsized [upsize_clock_buffers 50.0 3] clock buffers for slew"
+
+# Split the clock nets below the taps that read over the aim on global-route wires,
+# then size the new buffers and their drivers
+set clock_split_aim 50.0
+set split_nets [split_clock_nets $clock_split_aim [concat $trunk_nets $core_taps $rx_taps]]
+puts "Split $split_nets clock nets that read over $clock_split_aim ps on global-route wires"
+puts "Upsized [upsize_clock_buffers 50.0 3] clock buffers for slew after the splits"
 
 # Delay the clk_core gates and clusters that are early, so that the taps' registers
 # meet the latest gates

@@ -630,3 +630,49 @@ set restitched [link_table "restitched" $chain_flops $scan_window $build_dir/11_
 puts [format "Restitched %d chains: %d links within a leaf net, %d within a leaf tree, %d within a tap, %d across taps, flop-to-flop wire %.0f um (was %.0f um)" \
   [llength $chain_flops] {*}[lmap class {leaf tree tap other} {lindex [dict get $restitched $class] 0}] \
   [dict get $restitched wire] [dict get $stitched wire]]
+
+# Put a buffer beside each scan output port, driving only the port, and return the
+# number placed. The restitch connects each port to its chain's last flop, which can
+# stand across the die from it, and the repairs of the later stages leave a net that
+# drives an output port unrepaired: chains 5 and 12 came out at up to 236 ps of slew
+# on 150 to 190 um port nets. With the buffer, the long wire ends at a cell input,
+# which the repairs split like any other net. The port keeps a net of its own name.
+proc buffer_scan_outputs {chains master} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set placed 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set port [$block findBTerm "scan_out\\\[$chain\\\]"]
+    set net [$port getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] scan_out_buffer$chain]
+    if {[$net getName] eq [$port getName]} {
+      set inner [odb::dbNet_create $block scan_out_net$chain]
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
+    } else {
+      if {[$block findNet [$port getName]] ne "NULL"} {
+        error "scan_out\[$chain\]: a net named [$port getName] exists but is not the port's"
+      }
+      set outer [odb::dbNet_create $block [$port getName]]
+      $port disconnect
+      $port connect $outer
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $outer
+    }
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $margin), [$core yMax] - $margin)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr placed
+  }
+  return $placed
+}
+set scan_port_buffer BUFx4_ASAP7_75t_L
+puts "Put [buffer_scan_outputs [llength $chain_flops] $scan_port_buffer] buffers beside the scan output ports"
+estimate_parasitics -placement

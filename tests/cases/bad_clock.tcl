@@ -31,4 +31,16 @@ for {set index 0} {$index < 6} {incr index} {
 }
 puts "Delayed [$gate getName] by six buffers"
 
+# Shrink the first tree root below a clock gate to the smallest buffer, which leaves
+# its net's loads with a slow edge
+set root ""
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_0_* [$inst getName]]} {
+    set root $inst
+    break
+  }
+}
+$root swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+puts "Shrank [$root getName] to BUFx2_ASAP7_75t_L"
+
 write_db $bad_odb

@@ -34,7 +34,7 @@ if [ $status -eq 0 ]; then
   echo "The clock check passed a bad clock tree"
   exit 1
 fi
-for fault in "clk_core skew" "g_lane_ram\[0\].u_ram.u_macro/rclk is clocked"; do
+for fault in "clk_core skew" "g_lane_ram\[0\].u_ram.u_macro/rclk is clocked" "over 60 ps on a clock net"; do
   if ! grep -q "^FAIL.*$fault" $LOGS/check_clock_bad.log; then
     echo "The clock check missed: $fault"
     exit 1

@@ -1,4 +1,4 @@
-# Clock insertion, skew and macro offset check
+# Clock insertion, skew, clock net slew and macro offset check
 
 set database build/lphy/15_finish.odb
 set insertion_limit 350.0
@@ -31,6 +31,57 @@ foreach clock {clk_core clk_rx clk_sb} {
       fail [format "clk_core skew %.1f ps is over %.0f ps" $skew $skew_limit]
     }
   }
+}
+
+# Check the slew at every input pin of a clock net, late at the slow corner, against
+# the requirements' limit on clock nets; sign-off judges every pin against the data
+# limit only
+set clock_slew_limit 60.0
+set pins 0
+set over {}
+set worst 0.0
+set worst_pin ""
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set net_worst 0.0
+  set net_pin ""
+  set net_over 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    incr pins
+    if {$slew > $net_worst} {
+      set net_worst $slew
+      set net_pin [get_full_name $pin]
+    }
+    if {$slew > $clock_slew_limit} {
+      incr net_over
+    }
+  }
+  if {$net_worst > $worst} {
+    set worst $net_worst
+    set worst_pin $net_pin
+  }
+  if {$net_over} {
+    lappend over [list $net_worst $net_pin $net_over]
+  }
+}
+if {!$pins} {
+  fail "no pin on a clock net found"
+} else {
+  puts [format "Clock nets: %d input pins, slew up to %.1f ps at %s" $pins $worst $worst_pin]
+}
+foreach entry [lrange [lsort -real -decreasing -index 0 $over] 0 9] {
+  lassign $entry slew pin count
+  fail [format "%s has %.1f ps of slew, over %.0f ps on a clock net (%d pins of its net over)" $pin $slew $clock_slew_limit $count]
+}
+if {[llength $over] > 10} {
+  fail "[expr {[llength $over] - 10}] more clock nets have pins over $clock_slew_limit ps"
 }
 
 # Find the registers that launch the inputs that a macro clock pin samples
