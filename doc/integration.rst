@@ -7,12 +7,12 @@ die-to-die edge. Each copy has its die-to-die adapter abutting on the north
 edge and its electrical PHY on the south edge, and takes ``clk_core`` from the
 die's clock spine at its north-east corner. The ports are specified in the
 Hornero-LPHY interface specification, and the design behind them in the
-Hornero-LPHY plan. Layout figures below come from run signoff-e49c99d,
-``make signoff SIGNOFF_ARGS=--record`` on release 1.1 (commit e49c99d), whose
-outline is the one that the RTL change of commit 09259fc gave. A figure that
-this run did not produce is kept from an earlier run and names it. Figures
-that involve a register-file macro rest on its typical-only views and are
-estimates. The block is not signed off in release 1.1 (see *Sign-off status*).
+Hornero-LPHY plan. Layout figures below name the run that produced them: the
+clock latencies, the *Views* and the *Sign-off status* come from run
+prove-8a222b6 (release 1.4, layout commit 8a222b6, signed off), the outline
+from run prove-e17eaa2, which has the same one, and the rest from earlier
+runs. Figures that involve a register-file macro rest on its typical-only
+views and are estimates.
 
 Outline and pins
 ----------------
@@ -122,26 +122,26 @@ registers, because the port budgets below count from their mean arrival:
    :header-rows: 1
 
    * - Corner
-     - Mean ``clk_core`` arrival at the 2,150 port registers (ps)
+     - Mean ``clk_core`` arrival at the 2,162 port registers (ps)
      - Largest spread from that mean (ps)
    * - SS
-     - 311.4
-     - 23.5
+     - 294.5
+     - 19.0
    * - TT
-     - 237.0
-     - 21.7
+     - 222.7
+     - 17.2
    * - FF
-     - 195.4
-     - 20.8
+     - 182.5
+     - 16.3
 
-These are figures of the sign-off clocks check of run signoff-e49c99d (release
-1.1), with the derates in, and they are the same in ``shift``, where 2,149
-``clk_core`` port registers count. Over all 8,058 ``clk_core`` registers the
+These are figures of the sign-off clocks check of run prove-8a222b6 (release
+1.4), with the derates in, and they are the same in ``shift``, where 2,161
+``clk_core`` port registers count. Over all 8,076 ``clk_core`` registers the
 clock check of the same run (``make check-clock``) found late arrivals from
-318.5 to 379.8 ps at SS and a skew of 111.3 ps, so the tree still misses the
-350 ps insertion delay of the plan by 29.8 ps and its 80 ps skew by 31.3 ps.
-For ``clk_rx`` the mean arrival at its 573 port registers is 188.0 ps at SS
-and 118.3 ps at FF, and at the 6 port registers of ``clk_sb`` 204.1 and 114.5
+304.1 to 351.3 ps at SS and a skew of 85.7 ps, so the tree still misses the
+350 ps insertion delay of the plan by 1.3 ps and its 80 ps skew by 5.7 ps.
+For ``clk_rx`` the mean arrival at its 574 port registers is 201.1 ps at SS
+and 123.8 ps at FF, and at the 6 port registers of ``clk_sb`` 179.9 and 111.6
 ps. The Liberty models include these latencies in their arcs.
 
 Reset sequence
@@ -539,15 +539,12 @@ Views
 
 ``make views`` copies or writes every view into ``build/views/`` once the
 layout is streamed, and ``make views-check`` reads each one back and runs its
-bad cases. On a copy of the views of run signoff-e49c99d (release 1.1) the
-two scripts of ``make views-check`` read back the nine files of that release,
-and both bad cases (a truncated SS model and a missing abstract) failed as
-they must.
-Timing the netlist with the views' SPEF and SDC gave worst slacks of +37.9 ps
-setup and +5.4 ps hold at SS in ``func`` and +4.8 ps hold at FF in ``shift``.
-The setup and the SS hold figures equal those of sign-off. Sign-off reads a
-hold miss of -0.1 ps at FF in ``shift`` (see *Sign-off status*), where the
-views check reads +4.8 ps, and the difference has not been examined.
+bad cases. On the views of run prove-8a222b6 (release 1.4) the two scripts of
+``make views-check`` read back the eleven files, and both bad cases (a
+truncated SS model and a missing abstract) failed as they must. Timing the
+netlist with the views' SPEF and SDC gave worst slacks of +78.6 ps setup and
++22.9 ps hold at SS in ``func`` and +4.6 ps hold at FF in ``shift``, the
+figures of sign-off in the same run.
 
 .. list-table::
    :header-rows: 1
@@ -583,8 +580,8 @@ views check reads +4.8 ps, and the difference has not been examined.
        read those first. In run signoff-55dd04c ``lphy_shift.sdc`` named
        other ``clk_core`` and ``clk_sb`` registers than sign-off counted
        from at SS, with late clock arrivals at SS within 4.2 ps of those.
-       This was not checked again on the views of run signoff-5049058 or
-       signoff-e49c99d.
+       This was not checked again on later views, those of run
+       prove-8a222b6 included.
    * - Liberty SS, late
      - ``lphy_slow.lib``
      - SS, 0.63 V, 100 C, for setup. Written from the late delays of the
@@ -618,11 +615,11 @@ Setup checks at the top then take the late clock-to-output and setup arcs,
 and hold checks the early clock-to-output and hold arcs. A top that reads the
 late model alone times hold on a clock-to-output that is later than the
 block's own early path, against a hold uncertainty of 8 ps. In run
-prove-e17eaa2 that excess was 81.7 ps at SS and 44.4 ps at FF on the rising
-``pl_data[0]``, and 212.8 ps at SS and 128.6 ps at FF on the falling
-``pl_trdy``. The late model's hold arcs of the inputs also ask up to 8.6 ps
-(SS) and 5.3 ps (FF) less than the block, both on the rising ``lp_cfg_vld``,
-since they come from annotated delays.
+prove-8a222b6 that excess was 82.5 ps at SS and 45.0 ps at FF on the rising
+``pl_data[0]``, and 215.8 ps at SS and 130.6 ps at FF on the falling
+``pl_trdy``. The late model's hold arcs of the inputs also ask up to 8.5 ps
+(SS) and 5.2 ps (FF) less than the block on the ``lp_*`` inputs, since they
+come from annotated delays.
 
 The driver of a clock port is not counted into the model arcs, and the top
 adds its own. The models list ``VDD`` and ``VSS`` as inputs without
@@ -653,12 +650,12 @@ tolerance against the setup uncertainty of 30 ps. The check must fail when a
 top reads the late models for hold, and when it reads the early models for
 setup, and these are its bad cases.
 
-On the views of run prove-e17eaa2 the check passed at both corners. The
+On the views of run prove-8a222b6 the check passed at both corners. The
 early clock-to-output lay at least 0.3 ps earlier than the block's early
 path, and the input hold arcs equalled the block's to within 0.05 ps. The
 late arcs lay at most 0.9 ps early on the outputs and 1.1 ps on the inputs
-(``lp_*`` at FF). Both bad cases failed, the first with 2449 arcs at SS and
-2376 at FF, the second with 2336 at each corner. The listed arcs at the
+(``lp_*`` at FF). Both bad cases failed, the first with 2451 arcs at SS and
+2412 at FF, the second with 2336 at each corner. The listed arcs at the
 rising port edge, in ps, with the model less the block in the last two
 columns:
 
@@ -675,167 +672,148 @@ columns:
      - Late difference
    * - ``clk_core`` to ``pl_data[0]``
      - SS
-     - 364.6
-     - 448.5
-     - 366.7
-     - 448.8
-     - -2.2
+     - 368.4
+     - 452.9
+     - 370.4
+     - 453.2
+     - -2.1
      - -0.3
    * - ``clk_core`` to ``pl_data[0]``
      - FF
-     - 212.5
-     - 258.2
-     - 213.8
-     - 258.6
-     - -1.3
+     - 215.9
+     - 262.2
+     - 217.2
+     - 262.6
+     - -1.2
      - -0.4
    * - ``clk_core`` to ``pl_trdy``
      - SS
-     - 406.8
-     - 611.9
-     - 407.3
-     - 611.9
+     - 407.1
+     - 615.1
+     - 407.6
+     - 615.1
      - -0.5
      - 0.0
    * - ``clk_core`` to ``pl_trdy``
      - FF
-     - 240.9
-     - 363.3
-     - 241.3
-     - 363.5
+     - 241.1
+     - 365.7
+     - 241.5
+     - 366.0
      - -0.4
      - -0.3
    * - ``clk_core`` to ``tx_data[0]``
      - SS
-     - 405.7
-     - 498.6
-     - 406.6
-     - 498.7
-     - -0.9
+     - 409.7
+     - 504.0
+     - 410.5
+     - 504.1
+     - -0.8
      - -0.1
    * - ``clk_core`` to ``tx_data[0]``
      - FF
-     - 238.4
-     - 289.4
-     - 238.9
-     - 289.6
+     - 242.7
+     - 295.4
+     - 243.3
+     - 295.6
      - -0.5
      - -0.2
    * - ``clk_sb`` to ``sb_tx_data``
      - SS
-     - 258.0
-     - 314.3
-     - 258.5
-     - 314.4
-     - -0.5
+     - 256.9
+     - 313.1
+     - 257.4
+     - 313.2
+     - -0.4
      - -0.1
    * - ``clk_sb`` to ``sb_tx_data``
      - FF
-     - 150.5
-     - 181.4
-     - 150.9
-     - 181.6
+     - 151.0
+     - 182.1
+     - 151.3
+     - 182.2
      - -0.3
      - -0.2
    * - ``lp_data[0]`` hold and setup to ``clk_core``
      - SS
-     - 205.1
-     - -106.8
-     - 205.1
-     - -106.8
+     - 189.8
+     - -87.5
+     - 189.8
+     - -87.5
      - 0.0
      - 0.0
    * - ``lp_data[0]`` hold and setup to ``clk_core``
      - FF
-     - 137.8
-     - -81.5
-     - 137.8
-     - -81.5
+     - 130.0
+     - -71.6
+     - 130.0
+     - -71.6
      - 0.0
      - 0.0
    * - ``rx_data[0]`` hold and setup to ``clk_rx``
      - SS
-     - 111.0
-     - -44.1
-     - 111.0
-     - -44.1
+     - 125.4
+     - -56.5
+     - 125.4
+     - -56.5
      - 0.0
      - 0.0
    * - ``rx_data[0]`` hold and setup to ``clk_rx``
      - FF
-     - 78.1
-     - -37.8
-     - 78.1
-     - -37.8
+     - 83.3
+     - -43.1
+     - 83.3
+     - -43.1
      - 0.0
      - 0.0
    * - ``sb_rx_data`` hold and setup to ``clk_sb``
      - SS
-     - 106.0
-     - -45.0
-     - 106.0
-     - -45.0
+     - 104.0
+     - -43.3
+     - 104.0
+     - -43.3
      - 0.0
      - 0.0
    * - ``sb_rx_data`` hold and setup to ``clk_sb``
      - FF
-     - 69.8
-     - -35.2
-     - 69.8
-     - -35.2
+     - 69.4
+     - -34.8
+     - 69.4
+     - -34.8
      - 0.0
      - 0.0
 
 Sign-off status
 ---------------
 
-Release 1.1 is not signed off. Run signoff-e49c99d ended ``SIGNOFF FAIL``,
-with 23 checks passed, the clocks check failed, and the routing, slack and
-electrical checks open, that is failing on items of the pending list. The
-misses are:
+Release 1.4 is signed off. Run prove-8a222b6 ended ``SIGNOFF PASS`` with 28
+checks passed; ``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults``
+and ``record`` do not apply to it. Setup is met in both modes at every corner,
++78.6 ps at worst at SS on the path from ``lp_valid`` to the enable of the
+clock gate ``u_tx.u_beat.g_group[6].u_gate.u_icg``, and hold +4.6 ps at worst
+at FF, on ``u_rx.u_crossing.event_seen[0]_reg/D``. No pin is over the 120 ps
+slew limit at any corner in either mode. Power is 156.8 mW (estimate).
+
+The block's own layout checks in the same run gave the following. The trunk
+check passed with 9 trunk nets of 720.6 um, 98.1% of it on M6 and M7. The
+layout check passed. Every scan chain passed its shift simulation, and the
+gate-level reset check found no unknown output. Each of these checks failed
+its bad cases as it must. The clock check (``make check-clock``) failed:
 
 .. list-table::
    :header-rows: 1
 
-   * - Check
-     - Result in run signoff-e49c99d
+   * - Item
+     - Result in run prove-8a222b6
      - Limit
-   * - Slack, hold
-     - -0.1 ps (-0.108 ps) at FF in both modes on one endpoint, from the input
-       ``lp_stallack`` to ``u_train.stall_acked_q_reg/D``
-     - 0
-   * - Electrical, slew
-     - 6 pins over at SS in both modes, the worst ``wire27053/A`` at
-       178.6 ps and ``load_slew27054/A`` at 176.5 ps
-     - 120 ps
-   * - Routing
-     - 10 spacing markers that the router did not report, 9 on M6 and 1 on
-       M7, each a wire 64 nm beside a ``clk_core`` trunk wire
-       (``clk_core_centre18818``, ``clk_core_tap_west18819`` and
-       ``net18853``, which ``wire18874`` drives toward the centre) on a net
-       that the ECO created or rerouted.
-     - none
-   * - Clocks
-     - every clock item passes, including clock pin slew and port skew at
-       every corner. The check fails only because ``signoff/pending`` still
-       lists it, and a row under which nothing fails must be removed.
-     - none
-   * - ``make check-clock``
-     - ``clk_core`` insertion 379.8 ps and skew 111.3 ps at SS
+   * - ``clk_core`` insertion and skew at SS
+     - 351.3 ps and 85.7 ps
      - 350 ps and 80 ps
-
-Setup is met in both modes at every corner, +37.9 ps at worst at SS on the
-path from ``lp_valid`` to the enable of the clock gate
-``u_tx.u_beat.g_group[5].u_gate.u_icg``. Hold is met at SS and TT, +5.4 ps at
-worst at SS. Slew is met at TT and FF, 119.7 ps at worst at TT, and the
-register clock pins are at most 41.3 ps at TT against the 60 ps clock limit.
-The routing markers are fewer than the 24 of run signoff-5049058, and the
-slew misses fewer than its 25 pins at SS.
-
-The block's own layout checks in the same run gave the following. The trunk
-check passed with 9 trunk nets of 753.6 um, 95.0% of it on M6 and M7. The
-layout check passed. Every scan chain passed its shift simulation, and the
-gate-level reset check found no unknown output. Each of these checks failed
-its bad cases as it must. The clock check (``make check-clock``) failed on
-insertion and skew as given above, and put 17 macro clock pins outside the
-aim of 20 to 30 ps early.
+   * - Slew on clock nets at SS
+     - 62.8 ps on 2 pins of the tap net of ``clk_core_tap_east_north_west``;
+       every other pin of the 11,780 is within the limit
+     - 60 ps
+   * - Macro clocks early
+     - all 30 inside the window, from 16.4 to 34.4 ps, 8 of them outside
+       the aim of 20 to 30 ps
+     - 10 to 194.4 ps

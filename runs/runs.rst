@@ -442,6 +442,42 @@ before clock tree synthesis and routing.
      - none
      - 0 by the router and in sign-off's routing check; slew over 120 ps on scan_out[12], scan_out[5] and, at FF, three loads of one gated clock root
      - 11,587, 61%
+   * - exp-a
+     - 8a222b6's clock stage in a working copy (the buffer insertion given the database object instead of the net name, which printed a warning and inserted the same buffers), stages 1 to 10 of prove-cc6cfbf, ``make final``, stopped in the ECO (run record *Release 1.4*)
+     - ECO, stopped once the detailed route was read
+     - 17
+     - 43,674 (9,279)
+     - 61,738 after the clock stage, 62,874 after global routing
+     - +47.0 / +86.0 / +2690 at global route; +78.6 after detailed route
+     - 0
+     - +5.0 ps at FF at global route, -2.1 ps after detailed route
+     - none
+     - 0 by the router; routed clock nets up to 62.8 ps at SS; ``clk_core`` 351.2 / 85.7 ps
+     - 11,611, 62% at global route
+   * - exp-b
+     - as exp-a, with a second split after the balance and the macro clocks
+     - clock stage, stopped (EST-0104 after a second global route in one session)
+     - 17
+     - 43,674 (9,279)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - prove-8a222b6
+     - 8a222b6, a buffer beside each scan output port and the clock nets below the taps split on a global route of the tree, ``make final`` in a fresh clone with stages 1 to 10 of prove-cc6cfbf (same inputs), then ``make views``, ``signoff run --record`` (with e06dac6's pending list), ``make -k layout-checks`` and ``make views-check`` (run record *Release 1.4*)
+     - finished, release 1.4; ``SIGNOFF PASS``, 28 passed
+     - 17
+     - 43,674 (9,279)
+     - 55,265 placed, 124,289 final
+     - +47.0 / +86.0 / +2690 at global route; +75.0 after detailed route and the ECO (flow check); +78.6 at sign-off
+     - 0
+     - +5.0 ps at FF at global route, -2.1 ps after detailed route, +4.6 ps after the ECO and at sign-off
+     - none
+     - 0 by the router and in sign-off's routing check; no slew pin over 120 ps; clock nets up to 62.8 ps at SS
+     - 11,617, 62%
 
 In run place-2100ba1 the floorplan check failed on the three receive-queue
 macros, whose new ring heads (DR-13) were placed on both sides of them. Run
@@ -744,8 +780,10 @@ Records
      - prove-b6b3edf, eco-repeat, release-8e37c93, ci-b6b3edf and ci-46db3ce
    * - Release 1.3
      - prove-75ee84a, prove-e17eaa2, prove-b737a92, prove-cc6cfbf, signoff-bench, ci-db47808 and ci-cc6cfbf
+   * - Release 1.4
+     - exp-a, exp-b and prove-8a222b6
 
 ``lphy_place.png`` is the placed layout of run place-rxmirror, written by
 ``flow/scripts/place.tcl`` and reduced to 640 pixels by ``make picture``.
-``lphy_route.png`` is the finished layout of run prove-cc6cfbf, written by the
+``lphy_route.png`` is the finished layout of run prove-8a222b6, written by the
 finish stage and reduced to 640 pixels by ``make picture-route``.

@@ -8,65 +8,66 @@ cycle), runs the sideband, trains the link and holds the PHY's registers. The
 block is one flat level, `lphy` (top module `lphy_top`), with about 54,000
 placed instances and 15 register-file macros.
 
-![Finished layout of run prove-cc6cfbf](runs/lphy_route.png)
+![Finished layout of run prove-8a222b6](runs/lphy_route.png)
 
 ## Status
 
-The design is routed to GDS and is not signed off. Release 1.3 carries the RTL
-of commit 75ee84a, which mends four faults at the ports (see *RTL freeze*),
-and its layout is run prove-cc6cfbf: `make final` in a fresh clone of
-cc6cfbf, with stages 1 to 10 taken from run prove-e17eaa2, whose inputs are
-the same by content, then `signoff run signoff/lphy.toml -j 8 --record`,
-`make -k layout-checks` and `make views-check` in that clone (run record
-*Release 1.3*). Sign-off passes every check but `electrical`, which fails on
-two scan output ports (`scan_out[12]` and `scan_out[5]`, up to 236.3 ps
-against 120 ps) and, at FF, on three loads of one gated clock root (up to
-122.2 ps). Both stand in `signoff/pending` with their causes. Setup and hold
-are met in both modes at every corner (+74.6 and +4.8 ps at worst), the final
-netlist is equivalent to the synthesized one, and the gate-level bench
-passes. The own clock check still fails on the `clk_core` tree: 358.9 ps of
-insertion and 92.1 ps of skew routed, against 350 and 80 ps. Release 1.2
-(commit 8e37c93) was signed off on the RTL before the mends. Timing is at SS,
+The design is routed to GDS, and `signoff` signs it off. Release 1.4 carries the RTL of
+commit 75ee84a, which mends four faults at the ports (see *RTL freeze*), and
+its layout is run prove-8a222b6: `make final` in a fresh clone of 8a222b6,
+with stages 1 to 10 taken from run prove-cc6cfbf, whose inputs are the same
+by content, then `make views`, `signoff run signoff/lphy.toml -j 8 --record`
+with the pending list of e06dac6, `make -k layout-checks` and `make
+views-check` in that clone (run record *Release 1.4*). Sign-off ends
+`SIGNOFF PASS` with 28 checks passed. No pin is over the slew limit at any
+corner in either mode, since a buffer now stands beside each scan output port
+and the clock stage splits the clock nets that a global route of the tree
+reads over 50 ps. Setup and hold are met in both modes at every corner
+(+78.6 and +4.6 ps at worst), the final netlist is equivalent to the
+synthesized one, and the gate-level bench passes. The own clock check still
+fails: `clk_core` has 351.3 ps of insertion and 85.7 ps of skew routed,
+against 350 and 80 ps (358.9 and 92.1 ps in release 1.3), and two pins of one
+tap net read 62.8 ps against the 60 ps limit on clock nets. Timing is at SS,
 TT and FF with the derates for OCV and aging and the uncertainties. The
 macros' timing and power rest on their typical-only views, so every slack,
 power and drop figure that involves a macro is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Transmit throughput (`bench_tx_gbps`) | at least 512 Gb/s | 512 | prove-cc6cfbf, `test=workload` |
-| Receive throughput (`bench_rx_gbps`) | at least 512 Gb/s | 512 | prove-cc6cfbf, `test=workload` |
-| Transmit latency, x32 / x16 | at most 5 cycles | 4 / 5 | prove-cc6cfbf, `test=workload`, `test=degrade` |
-| Receive latency, x32 / x16 | at most 5 cycles | 4 / 5 | prove-cc6cfbf, `test=workload`, `test=degrade` |
-| Bench runs passing | all 12 | 12 of 12 (`port_faults` added); one listed miss outside sign-off, `valid_errors +stored` | prove-cc6cfbf |
+| Transmit throughput (`bench_tx_gbps`) | at least 512 Gb/s | 512 | prove-8a222b6, `test=workload` |
+| Receive throughput (`bench_rx_gbps`) | at least 512 Gb/s | 512 | prove-8a222b6, `test=workload` |
+| Transmit latency, x32 / x16 | at most 5 cycles | 4 / 5 | prove-8a222b6, `test=workload`, `test=degrade` |
+| Receive latency, x32 / x16 | at most 5 cycles | 4 / 5 | prove-8a222b6, `test=workload`, `test=degrade` |
+| Bench runs passing | all 12 | 12 of 12 (`port_faults` added); one listed miss outside sign-off, `valid_errors +stored` | prove-8a222b6 |
 | Coverage, lines / branches | at least 90% / 90% | 99.81% / 99.12% | signoff-bench (the sign-off's source checks on 75ee84a's RTL) |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 19 in run signoff-bench; survivors 1, 4, 7 and 102 proved equal at their units' ports, 13 changes only words that the specification leaves free | prove-b6b3edf, equiv-5049058 |
-| Placed WNS `clk_core` / `clk_rx` | -50 ps or better | +98.8 / +125.1 ps (estimate) | prove-e17eaa2, placement (taken by prove-cc6cfbf) |
-| Synthesized cells | about 35,000 (estimate) | 43,674 with 9,279 flops | prove-e17eaa2 (taken by prove-cc6cfbf) |
-| Placed instances | about 50,000 (estimate) | 55,265 placed, 58,624 logic instances at the end, at `COMPARE_LANES` 17 | prove-cc6cfbf |
+| Placed WNS `clk_core` / `clk_rx` | -50 ps or better | +98.8 / +125.1 ps (estimate) | prove-e17eaa2, placement (taken by prove-cc6cfbf and prove-8a222b6) |
+| Synthesized cells | about 35,000 (estimate) | 43,674 with 9,279 flops | prove-e17eaa2 (taken by prove-cc6cfbf and prove-8a222b6) |
+| Placed instances | about 50,000 (estimate) | 55,265 placed, 58,852 logic instances at the end, at `COMPARE_LANES` 17 | prove-8a222b6 |
 | `COMPARE_LANES` | 17 to 34 | 17 (54,720 instances at 34 on earlier RTL) | run record *Setting COMPARE_LANES* |
-| Die area (`die_area_um2`) | at most 19,493 um2 | 19,492.6 um2, 196.182 x 99.360 um, the freeze outline | prove-cc6cfbf |
-| Starting utilization | 52% | 52.1%, core 194.022 x 97.200 um, held to the freeze outline; 60.8% finished | prove-cc6cfbf, `make check-layout` |
+| Die area (`die_area_um2`) | at most 19,493 um2 | 19,492.6 um2, 196.182 x 99.360 um, the freeze outline | prove-8a222b6 |
+| Starting utilization | 52% | 52.1%, core 194.022 x 97.200 um, held to the freeze outline; 61.0% finished | prove-8a222b6, `make check-layout` |
 | Macro pins facing their read capture registers | at least 90% each | 15 of 15 macros, lowest 98.4% (lane buffer 6), 14 at 100% | ci-cc6cfbf (`make flow-check` on a placement equal to prove-cc6cfbf's) |
-| Scan chains | 16, 13 / 2 / 1 by domain | 16, longest 620 flops; every chain shifts in the final netlist | prove-cc6cfbf, `make check-scan` |
-| Four-state reset check (DR-3) | no unknown control output | passes on the final netlist | prove-cc6cfbf, `make check-gate` |
-| `clk_core` insertion / skew | 350 ps / 80 ps | 358.9 / 92.1 ps with routed parasitics (miss); 330.7 to 368.6 / 81.7 ps at the clock stage | prove-cc6cfbf, `make check-clock` |
-| Macro clocks early (DR-7) | inside the routed window, 10 to 194.4 ps | all 30 inside (15.1 to 40.2 ps), 15 inside the 20 to 30 ps aim | prove-cc6cfbf, `make check-clock` |
-| Trunk on M6 and M7 | at least 90% | passes | prove-cc6cfbf, `make check-trunk` |
-| Clock nets changed after the clock stage | none | 0 of 1,565 in global routing and in the ECO round | prove-cc6cfbf |
-| Global route overflow | none | none (374 in run prove-75ee84a, on the larger die) | prove-cc6cfbf |
-| Detailed route violations | none | 0 after detailed route and after the kept ECO round, by the router and by its checker run afresh; 0 in signoff's routing check | prove-cc6cfbf |
-| SLVT share | at most 28% | 0% (LVT only) | prove-cc6cfbf, `make check-layout` |
-| Sign-off setup, SS / TT / FF | not negative | met in both modes at every corner, +74.6 ps at worst, at SS | prove-cc6cfbf |
-| Sign-off hold, SS / TT / FF | not negative | met in both modes at every corner, +4.8 ps at worst, at FF | prove-cc6cfbf |
-| Port register clock skew | at most 50 ps from the mean arrival | passes (`clocks`) | prove-cc6cfbf |
-| Slew | at most 120 ps | miss: `scan_out[12]` and `scan_out[5]` up to 236.3 ps at every corner, and three loads of one gated clock root up to 122.2 ps at FF | prove-cc6cfbf |
-| Clock pin slew | at most 60 ps | passes (`clocks`) | prove-cc6cfbf |
-| Equivalence, final to synthesized netlist | proved | passes (failed on 6 registers in run prove-e17eaa2, a scan restitch fault since mended) | prove-cc6cfbf |
-| Gate-level bench | every run passes on both netlists | 24 of 24 items pass | prove-cc6cfbf |
-| LVS | clean | passes | prove-cc6cfbf |
-| DRC | clean | no marker outside the classes that stock blocks break, on a 40-of-200-window sample | prove-cc6cfbf |
-| Power | within the limits | passes, 156.5 mW (estimate) | prove-cc6cfbf |
-| Static IR drop | 2.5% a rail | passes (estimate) | prove-cc6cfbf |
+| Scan chains | 16, 13 / 2 / 1 by domain | 16, longest 621 flops; every chain shifts in the final netlist | prove-8a222b6, `make check-scan` |
+| Four-state reset check (DR-3) | no unknown control output | passes on the final netlist | prove-8a222b6, `make check-gate` |
+| `clk_core` insertion / skew | 350 ps / 80 ps | 351.3 / 85.7 ps with routed parasitics (miss; 358.9 / 92.1 ps in release 1.3); 329.2 to 368.4 / 81.4 ps at the clock stage | prove-8a222b6, `make check-clock` |
+| Macro clocks early (DR-7) | inside the routed window, 10 to 194.4 ps | all 30 inside (16.4 to 34.4 ps), 22 inside the 20 to 30 ps aim | prove-8a222b6, `make check-clock` |
+| Trunk on M6 and M7 | at least 90% | passes, 98.1% | prove-8a222b6, `make check-trunk` |
+| Clock nets changed after the clock stage | none | 0 of 1,616 in global routing and in the ECO round | prove-8a222b6 |
+| Global route overflow | none | none (374 in run prove-75ee84a, on the larger die) | prove-8a222b6 |
+| Detailed route violations | none | 0 after detailed route and after the kept ECO round, by the router and by its checker run afresh; 0 in signoff's routing check | prove-8a222b6 |
+| SLVT share | at most 28% | 0% (LVT only) | prove-8a222b6, `make check-layout` |
+| Sign-off setup, SS / TT / FF | not negative | met in both modes at every corner, +78.6 ps at worst, at SS | prove-8a222b6 |
+| Sign-off hold, SS / TT / FF | not negative | met in both modes at every corner, +4.6 ps at worst, at FF | prove-8a222b6 |
+| Port register clock skew | at most 50 ps from the mean arrival | passes (`clocks`) | prove-8a222b6 |
+| Slew | at most 120 ps | passes: no pin over at any corner in either mode (in release 1.3, `scan_out[12]` and `scan_out[5]` up to 236.3 ps, and three loads of one gated clock root up to 122.2 ps at FF) | prove-8a222b6 |
+| Clock net slew | at most 60 ps | register clock pins pass (`clocks`); every input pin on a clock net at SS: 62.8 ps at worst, 2 pins of one tap net over (miss; 72 pins on 10 nets up to 114.3 ps in release 1.3) | prove-8a222b6, `make check-clock` |
+| Equivalence, final to synthesized netlist | proved | passes (failed on 6 registers in run prove-e17eaa2, a scan restitch fault since mended) | prove-8a222b6 |
+| Gate-level bench | every run passes on both netlists | 24 of 24 items pass | prove-8a222b6 |
+| LVS | clean | passes | prove-8a222b6 |
+| DRC | clean | no marker outside the classes that stock blocks break, on a 40-of-200-window sample | prove-8a222b6 |
+| Power | within the limits | passes, 156.8 mW (estimate) | prove-8a222b6 |
+| Static IR drop | 2.5% a rail | passes (estimate) | prove-8a222b6 |
 | Constraints and taps (`signoff --early`) | pass | sdc, constrained, exceptions, placement pass in both modes | ci-cc6cfbf |
 | CI time | about 20 minutes | 16.9 minutes in run ci-cc6cfbf, beside the clock stage and routing of run prove-cc6cfbf; 23.0 minutes alone in run ci-46db3ce on the machine of release 1.2 | ci-cc6cfbf, ci-46db3ce, ci-d0b8b5d |
 
@@ -150,14 +151,21 @@ Closed:
   `make views-check`. The timing models carry the derates.
 - The macro clock window, derived from the routed paths (plan, *Window from
   the routed paths*); every macro clock pin lies inside it.
-- In run prove-b6b3edf every `signoff` item passes but the two stale rows of
-  `signoff/pending` named in *Status*: setup and hold in both
-  modes at every corner, slew and capacitance, port skew, clock pin slew,
-  routing (no marker, short or open), equivalence, power, IR drop,
-  crossings, structure, LVS, the bench, coverage, mutants, the gate-level
-  bench and the lock, and the DRC sample has no marker that stock blocks do
-  not share. The scan and four-state simulations of the final netlist pass,
-  and `runs/signoff.csv` holds the run's figures.
+- In run prove-8a222b6 every `signoff` item passes (`SIGNOFF PASS`, 28
+  checks): setup and hold in both modes at every corner, slew and
+  capacitance, port skew, clock pin slew, routing (no marker, short or open),
+  equivalence, power, IR drop, crossings, structure, LVS, the bench,
+  coverage, mutants, the gate-level bench and the lock, and the DRC sample
+  has no marker that stock blocks do not share. The scan and four-state
+  simulations of the final netlist pass, and `runs/signoff.csv` holds the
+  run's figures.
+- A buffer stands beside each scan output port, so that the long wire from a
+  chain's last flop ends at a cell input that the repairs split, and the clock
+  stage splits each clock net below the taps that a global route of the built
+  tree reads over 50 ps. In run prove-8a222b6 no pin is over the slew limit,
+  and the routed clock nets read at most 62.8 ps at SS, against 236.3 ps on
+  two scan ports and 114.3 ps on a gate's root net in release 1.3 (run record
+  *Release 1.4*).
 - The flow's last timing reads what sign-off reads. Every stage after the
   tree loads its wires before it reads the constraints, whose port budgets
   pick their reference register as they are read, and the finish stage times
@@ -220,25 +228,18 @@ Closed:
 Open (each stands in `signoff/pending`, `tests/flow/misses` or
 `tests/bench/misses` with its figure):
 
-- `electrical` fails in run prove-cc6cfbf. The scan restitch now reconnects
-  each scan output port itself, which mended the equivalence fault of run
-  prove-e17eaa2, but the last flops of chains 5 and 12 then drive their long
-  port nets with no buffer, up to 236.3 ps of slew, and neither global
-  routing's repair nor the ECO buffers a port net. At FF, three loads of the
-  gated clock root of `u_sideband.u_rx_queue.g_heads.g_head[2]`, a BUFx24
-  that drives 16 leaf buffers, read up to 122.2 ps, since the leaf buffers'
-  inputs are 20% larger there. The clock stage's estimate read that root over
-  the limit too, but the driver is at the largest size, and the ECO may not
-  change a clock net; widening the net with the trunk's rule made it worse
-  (179.0 ps, run prove-b737a92). Both stand in `signoff/pending`.
-- The `clk_core` tree misses its insertion and skew limits, 358.9 and 92.1
-  ps routed in run prove-cc6cfbf (`make check-clock`), and 330.7 to 368.6
-  ps with 81.7 ps of skew at the clock stage. The work on the tree ended with
-  the level below the taps (run record *Level below the clock taps*). The
-  trunk and H-tree take 30 to 45 ps over their budget, the gates spread about
-  48 ps before balancing, routing adds 8 to 21 ps of nominal skew, and macro
-  delay chains on the tap nets add 5.5 ps (DR-20). `make signoff` fails on
-  this check.
+- The `clk_core` tree misses its insertion and skew limits, 351.3 and 85.7
+  ps routed in run prove-8a222b6 (`make check-clock`), and 329.2 to 368.4
+  ps with 81.4 ps of skew at the clock stage. The latest register sits below
+  a gate that the balance delayed by one buffer (33.0 ps routed) on the
+  placement estimate. The trunk and H-tree take 30 to 45 ps over their
+  budget, the gates spread about 48 ps before balancing, and macro delay
+  chains on the tap nets add 5.5 ps (DR-20; run records *Level below the
+  clock taps* and *Release 1.4*). `make signoff` fails on this check.
+- Two pins of the tap net of `clk_core_tap_east_north_west`, a BUFx24 that
+  drives 26 gates and cluster buffers, read 62.8 ps at SS against the 60 ps
+  limit on clock nets (`make check-clock`, run prove-8a222b6). The clock
+  stage splits the nets below the taps, not the tap nets.
 - A valid-pattern error on the first word of a flit starts a retrain that
   leaves Active before the flit stored just ahead of it is read, so that flit
   is lost with the retrain. The interface specification allows it, and the
@@ -253,7 +254,7 @@ Open (each stands in `signoff/pending`, `tests/flow/misses` or
   showed in zero-delay simulation. `test_mode` is a static mode pin; the
   bench changes it away from the edge.
 - The design is 11% above the 50,000-instance estimate at the lowest
-  `COMPARE_LANES` (17, 55,265 placed in run prove-cc6cfbf); no function is
+  `COMPARE_LANES` (17, 55,265 placed in run prove-8a222b6); no function is
   added or cut to meet the estimate.
 - The scan and test pins are on the west edge, which faces the next copy of
   the block; the copies must leave a channel of 1.674 um between them for
@@ -274,11 +275,13 @@ Open (each stands in `signoff/pending`, `tests/flow/misses` or
 | 1.1 | aeebfb1 | signoff-e49c99d (`make signoff SIGNOFF_ARGS=--record`, views included, in a fresh clone of e49c99d with an empty build folder), release-aeebfb1 (`signoff run signoff/lphy.toml --release` on that build with aeebfb1, which holds its record, checked out) | `SIGNOFF FAIL` (routing, slack, electrical; `record` passes): not signed off |
 | 1.2 | 8e37c93 | prove-b6b3edf (`make signoff SIGNOFF_ARGS=--record`, views included, in a fresh clone of b6b3edf with an empty build folder and the lock beside it), release-8e37c93 (`signoff run signoff/lphy.toml --release` on that build with 8e37c93, which holds its record, checked out) | `SIGNOFF PASS` (29 passed; `lock` and `record` pass); the own check `make check-clock` fails |
 | 1.3 | cc6cfbf | prove-cc6cfbf (`make final` in a fresh clone of cc6cfbf, stages 1 to 10 from prove-e17eaa2, then `signoff run signoff/lphy.toml -j 8 --record`, `make -k layout-checks` and `make views-check` in that clone) | `SIGNOFF FAIL` on `electrical` alone, under its pending row; `make check-clock` fails: not signed off |
+| 1.4 | 8a222b6 | prove-8a222b6 (`make final` in a fresh clone of 8a222b6, stages 1 to 10 from prove-cc6cfbf, then `make views`, `signoff run signoff/lphy.toml -j 8 --record` with e06dac6's pending list, `make -k layout-checks` and `make views-check` in that clone) | `SIGNOFF PASS` (28 passed); the own check `make check-clock` fails |
 
-Release 1.3 is the latest release, with the RTL of commit 75ee84a, and it is
-not signed off (run record *Release 1.3*). Release 1.2, with the RTL of
-releases 1.0 and 1.1, is the one that `signoff` signed off. The run record *Release 1.2* compares
-each class with release 1.1:
+Release 1.4 is the latest release, with the RTL of commit 75ee84a, and
+`signoff` signed it off (run record *Release 1.4*). Release 1.3, on the same
+RTL, was not signed off. Release 1.2, with the RTL of releases 1.0 and 1.1,
+was signed off too. The run record *Release 1.2* compares each class with
+release 1.1:
 
 | Item | Figure in release 1.2 | Figure in release 1.1 | Check |
 |---|---|---|---|
@@ -311,7 +314,7 @@ that it changes (see *What is closed and what is open*).
 | `make scan-sim`, `make gate-xprop` | Scan shift through all 16 chains and the four-state reset check, on the placed netlist |
 | `make bumps` | Writes the bump feed points for IR drop from the power grid into `signoff/lphy.bumps.toml` |
 | `make views`, `make views-check` | The views for chip integration in `build/views/`, and their read-back check, the comparison of the models' early and late arcs with the block's own timing, and their bad cases |
-| `make layout-checks` | The own checks on the finished layout: `check-clock` (insertion, skew, macro clocks), `check-trunk` (trunk layers), `check-layout` (SLVT share, utilization, layer use), `check-scan` and `check-gate` (scan shift and four-state simulations of the final netlist) |
+| `make layout-checks` | The own checks on the finished layout: `check-clock` (insertion, skew, slew on clock nets, macro clocks), `check-trunk` (trunk layers), `check-layout` (SLVT share, utilization, layer use), `check-scan` and `check-gate` (scan shift and four-state simulations of the final netlist) |
 | `make signoff` | Rebuilds the layout to GDS and the views, runs every own layout check (with `-k`, so all of them run), then every `signoff` check; fails if any of them fails. `make signoff SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv` |
 
 The project needs these tools on the path: `signoff` (the sign-off command of
