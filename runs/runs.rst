@@ -781,7 +781,7 @@ Records
    * - Release 1.3
      - prove-75ee84a, prove-e17eaa2, prove-b737a92, prove-cc6cfbf, signoff-bench, ci-db47808 and ci-cc6cfbf
    * - Release 1.4
-     - exp-a, exp-b and prove-8a222b6
+     - exp-a, exp-b, prove-8a222b6, release-68a70ca and ci-68a70ca
 
 ``lphy_place.png`` is the placed layout of run place-rxmirror, written by
 ``flow/scripts/place.tcl`` and reduced to 640 pixels by ``make picture``.

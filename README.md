@@ -19,7 +19,9 @@ with stages 1 to 10 taken from run prove-cc6cfbf, whose inputs are the same
 by content, then `make views`, `signoff run signoff/lphy.toml -j 8 --record`
 with the pending list of e06dac6, `make -k layout-checks` and `make
 views-check` in that clone (run record *Release 1.4*). Sign-off ends
-`SIGNOFF PASS` with 28 checks passed. No pin is over the slew limit at any
+`SIGNOFF PASS` with 28 checks passed, and with 29 in run release-68a70ca,
+`signoff run --release` on the same build with commit 68a70ca, which holds
+the record, checked out. No pin is over the slew limit at any
 corner in either mode, since a buffer now stands beside each scan output port
 and the clock stage splits the clock nets that a global route of the tree
 reads over 50 ps. Setup and hold are met in both modes at every corner
@@ -47,7 +49,7 @@ power and drop figure that involves a macro is an estimate.
 | `COMPARE_LANES` | 17 to 34 | 17 (54,720 instances at 34 on earlier RTL) | run record *Setting COMPARE_LANES* |
 | Die area (`die_area_um2`) | at most 19,493 um2 | 19,492.6 um2, 196.182 x 99.360 um, the freeze outline | prove-8a222b6 |
 | Starting utilization | 52% | 52.1%, core 194.022 x 97.200 um, held to the freeze outline; 61.0% finished | prove-8a222b6, `make check-layout` |
-| Macro pins facing their read capture registers | at least 90% each | 15 of 15 macros, lowest 98.4% (lane buffer 6), 14 at 100% | ci-cc6cfbf (`make flow-check` on a placement equal to prove-cc6cfbf's) |
+| Macro pins facing their read capture registers | at least 90% each | 15 of 15 macros, lowest 98.4% (lane buffer 6), 14 at 100% | ci-68a70ca (`make flow-check` on a placement equal to prove-8a222b6's) |
 | Scan chains | 16, 13 / 2 / 1 by domain | 16, longest 621 flops; every chain shifts in the final netlist | prove-8a222b6, `make check-scan` |
 | Four-state reset check (DR-3) | no unknown control output | passes on the final netlist | prove-8a222b6, `make check-gate` |
 | `clk_core` insertion / skew | 350 ps / 80 ps | 351.3 / 85.7 ps with routed parasitics (miss; 358.9 / 92.1 ps in release 1.3); 329.2 to 368.4 / 81.4 ps at the clock stage | prove-8a222b6, `make check-clock` |
@@ -68,8 +70,8 @@ power and drop figure that involves a macro is an estimate.
 | DRC | clean | no marker outside the classes that stock blocks break, on a 40-of-200-window sample | prove-8a222b6 |
 | Power | within the limits | passes, 156.8 mW (estimate) | prove-8a222b6 |
 | Static IR drop | 2.5% a rail | passes (estimate) | prove-8a222b6 |
-| Constraints and taps (`signoff --early`) | pass | sdc, constrained, exceptions, placement pass in both modes | ci-cc6cfbf |
-| CI time | about 20 minutes | 16.9 minutes in run ci-cc6cfbf, beside the clock stage and routing of run prove-cc6cfbf; 23.0 minutes alone in run ci-46db3ce on the machine of release 1.2 | ci-cc6cfbf, ci-46db3ce, ci-d0b8b5d |
+| Constraints and taps (`signoff --early`) | pass | sdc, constrained, exceptions, placement pass in both modes | ci-68a70ca |
+| CI time | about 20 minutes | 17.3 minutes in run ci-68a70ca, beside the sign-off run release-68a70ca; 23.0 minutes alone in run ci-46db3ce on the machine of release 1.2 | ci-68a70ca, ci-46db3ce, ci-d0b8b5d |
 
 ## RTL freeze
 
@@ -261,10 +263,10 @@ Open (each stands in `signoff/pending`, `tests/flow/misses` or
   these pins (integration notes, *Reaching the west pins*).
 - Only LVT cells are used; the SLVT share is 0%.
 - The DRC deck runs on 40 of the die's 200 windows in every sign-off run.
-- CI took 16.9 minutes in run ci-cc6cfbf, beside the flow run prove-cc6cfbf,
-  and 23.0 minutes alone in run ci-46db3ce on the machine of release 1.2,
-  against about 20 minutes asked. Placement, at 13.5 to 19 minutes, is the
-  longest step.
+- CI took 17.3 minutes in run ci-68a70ca, beside the sign-off run
+  release-68a70ca, and 23.0 minutes alone in run ci-46db3ce on the machine of
+  release 1.2, against about 20 minutes asked. Placement, at 13.4 to 19
+  minutes, is the longest step.
 
 
 ## Releases
@@ -275,7 +277,7 @@ Open (each stands in `signoff/pending`, `tests/flow/misses` or
 | 1.1 | aeebfb1 | signoff-e49c99d (`make signoff SIGNOFF_ARGS=--record`, views included, in a fresh clone of e49c99d with an empty build folder), release-aeebfb1 (`signoff run signoff/lphy.toml --release` on that build with aeebfb1, which holds its record, checked out) | `SIGNOFF FAIL` (routing, slack, electrical; `record` passes): not signed off |
 | 1.2 | 8e37c93 | prove-b6b3edf (`make signoff SIGNOFF_ARGS=--record`, views included, in a fresh clone of b6b3edf with an empty build folder and the lock beside it), release-8e37c93 (`signoff run signoff/lphy.toml --release` on that build with 8e37c93, which holds its record, checked out) | `SIGNOFF PASS` (29 passed; `lock` and `record` pass); the own check `make check-clock` fails |
 | 1.3 | cc6cfbf | prove-cc6cfbf (`make final` in a fresh clone of cc6cfbf, stages 1 to 10 from prove-e17eaa2, then `signoff run signoff/lphy.toml -j 8 --record`, `make -k layout-checks` and `make views-check` in that clone) | `SIGNOFF FAIL` on `electrical` alone, under its pending row; `make check-clock` fails: not signed off |
-| 1.4 | 8a222b6 | prove-8a222b6 (`make final` in a fresh clone of 8a222b6, stages 1 to 10 from prove-cc6cfbf, then `make views`, `signoff run signoff/lphy.toml -j 8 --record` with e06dac6's pending list, `make -k layout-checks` and `make views-check` in that clone) | `SIGNOFF PASS` (28 passed); the own check `make check-clock` fails |
+| 1.4 | 68a70ca | prove-8a222b6 (`make final` in a fresh clone of 8a222b6, stages 1 to 10 from prove-cc6cfbf, then `make views`, `signoff run signoff/lphy.toml -j 8 --record` with e06dac6's pending list, `make -k layout-checks` and `make views-check` in that clone), release-68a70ca (`signoff run signoff/lphy.toml -j 8 --release` on that build with 68a70ca, which holds its record, checked out) | `SIGNOFF PASS` (29 passed; `lock` and `record` pass); the own check `make check-clock` fails |
 
 Release 1.4 is the latest release, with the RTL of commit 75ee84a, and
 `signoff` signed it off (run record *Release 1.4*). Release 1.3, on the same
