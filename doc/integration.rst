@@ -9,7 +9,8 @@ die's clock spine at its north-east corner. The ports are specified in the
 Hornero-LPHY interface specification, and the design behind them in the
 Hornero-LPHY plan. Layout figures below name the run that produced them: the
 clock latencies, the *Views* and the *Sign-off status* come from run
-prove-8a222b6 (release 1.4, layout commit 8a222b6, signed off), the outline
+prove-8a222b6 (release 1.4, layout commit 8a222b6; ``signoff`` passes, but
+``make check-clock`` fails: not signed off), the outline
 from run prove-e17eaa2, which has the same one, and the rest from earlier
 runs. Figures that involve a register-file macro rest on its typical-only
 views and are estimates.
@@ -570,9 +571,9 @@ figures of sign-off in the same run.
        rules, so the two files are the same.
    * - SDC per mode
      - ``lphy_func.sdc``, ``lphy_shift.sdc``
-     - For SS (0.63 V, 100 C), TT and FF, written out as signed off with
-       every pin list and every register that a port budget counts from
-       named. Cells are derated 1.11 late (5% OCV and 6% aging) and 0.95
+     - For SS (0.63 V, 100 C), TT and FF, written out as ``signoff`` reads
+       them, with every pin list and every register that a port budget
+       counts from named. Cells are derated 1.11 late (5% OCV and 6% aging) and 0.95
        early, nets 1.05 and 0.95, and the macros 1.16 and 0.90. Setup
        uncertainty is 30 ps on ``clk_core`` and ``clk_rx`` and 150 ps on
        ``clk_sb``, and hold uncertainty 8 ps. Times are in ps and
@@ -786,9 +787,10 @@ columns:
 Sign-off status
 ---------------
 
-Release 1.4 is signed off. Run prove-8a222b6 ended ``SIGNOFF PASS`` with 28
-checks passed; ``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults``
-and ``record`` do not apply to it. Setup is met in both modes at every corner,
+Release 1.4 is not signed off: ``signoff`` passes, but ``make check-clock``
+fails on the two misses in the table below. Run prove-8a222b6 ended
+``SIGNOFF PASS`` with 28 checks passed; ``frozen``, ``antenna``,
+``rebuilt``, ``levels``, ``faults`` and ``record`` do not apply to it. Setup is met in both modes at every corner,
 +78.6 ps at worst at SS on the path from ``lp_valid`` to the enable of the
 clock gate ``u_tx.u_beat.g_group[6].u_gate.u_icg``, and hold +4.6 ps at worst
 at FF, on ``u_rx.u_crossing.event_seen[0]_reg/D``. No pin is over the 120 ps

@@ -452,7 +452,7 @@ Flow
 The flow runs each stage in an OpenROAD session of its own, at fixed thread
 counts (4, and 8 for routing), and writes a database after each. Every stage
 gives the same database on every run from the same input, so a rebuild from
-the same commit gives the layout that was signed off. Cells are not mirrored
+the same commit gives the released layout. Cells are not mirrored
 after legalization, because ``optimize_mirroring`` flipped a different set of
 cells on each run. The wire capacitance of M2 to M7 in the estimates before
 routing is fitted to the parasitics extracted from a detailed route.
@@ -468,7 +468,7 @@ Constraints
 -----------
 
 There is one SDC per mode (``flow/sdc/lphy_func.sdc``,
-``flow/sdc/lphy_shift.sdc``), in ps and fF. Timing is signed off at SS
+``flow/sdc/lphy_shift.sdc``), in ps and fF. Timing is checked at SS
 (0.63 V, 100 C), TT and FF, with setup and hold at each corner.
 
 .. list-table::

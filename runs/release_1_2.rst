@@ -282,5 +282,6 @@ clone, and ``record`` passes with 25 of 25 figures within 2% of the run's own
 ``runs/signoff.csv``. The five checks that are not applicable have nothing to
 judge: the configuration freezes nothing and lists no rebuilt view or fault,
 the kit has no antenna rules, and no macro is a hardened block. Release 1.2
-is signed off by ``signoff``. The own check ``make check-clock`` still fails
-on ``clk_core`` (above), and it stays in ``signoff/pending`` as a project row.
+passes ``signoff`` but is not signed off, since the own check ``make
+check-clock`` still fails on ``clk_core`` (above), and it stays in
+``signoff/pending`` as a project row.

@@ -145,6 +145,9 @@ mutants pass (survivors 4, 7, 13 and 102, as before).
 Run release-68a70ca is ``signoff run signoff/lphy.toml -j 8 --release`` on the
 build of run prove-8a222b6 with commit 68a70ca, which holds this record and
 the run's figures in ``runs/signoff.csv``, checked out: ``SIGNOFF PASS``, 29
-passed, ``lock`` and ``record`` among them. CI passed in 17.3 minutes in run
-ci-68a70ca, a fresh clone of 68a70ca beside that sign-off run, placement
+passed, ``lock`` and ``record`` among them. Release 1.4 is not signed off,
+since ``make check-clock`` fails on ``clk_core`` insertion and skew and on
+two pins of one tap net (above). The README and the integration notes had
+called it signed off on ``SIGNOFF PASS`` alone, and now give this verdict.
+CI passed in 17.3 minutes in run ci-68a70ca, a fresh clone of 68a70ca beside that sign-off run, placement
 taking 13.4 minutes of it.

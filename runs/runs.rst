@@ -372,7 +372,7 @@ before clock tree synthesis and routing.
      - 
    * - prove-b6b3edf
      - b6b3edf, ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone from an empty build folder, the record run of release 1.2 (run record Release 1.2)
-     - finished, signed off with the release run release-8e37c93
+     - finished, ``SIGNOFF PASS`` in the release run release-8e37c93; ``make check-clock`` fails: not signed off
      - 17
      - 43,537 (9,259)
      - 55,011 placed, 124,930 final

@@ -1,4 +1,4 @@
-# Port arcs of the block as signed off
+# Port arcs of the block, timed with the sign-off constraints and parasitics
 
 source flow/settings.tcl
 source tests/views/arcs_paths.tcl

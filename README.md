@@ -12,12 +12,14 @@ placed instances and 15 register-file macros.
 
 ## Status
 
-The design is routed to GDS, and `signoff` signs it off. Release 1.4 carries the RTL of
-commit 75ee84a, which mends four faults at the ports (see *RTL freeze*), and
-its layout is run prove-8a222b6: `make final` in a fresh clone of 8a222b6,
-with stages 1 to 10 taken from run prove-cc6cfbf, whose inputs are the same
-by content, then `make views`, `signoff run signoff/lphy.toml -j 8 --record`
-with the pending list of e06dac6, `make -k layout-checks` and `make
+The design is routed to GDS and is not signed off: `signoff` passes
+(`SIGNOFF PASS`), but the own check `make check-clock` fails on the two
+misses given below. Release 1.4 carries the RTL of commit 75ee84a, which
+mends four faults at the ports (see *RTL freeze*), and its layout is run
+prove-8a222b6: `make final` in a fresh clone of 8a222b6, with stages 1 to 10
+taken from run prove-cc6cfbf, whose inputs are the same by content, then
+`make views`, `signoff run signoff/lphy.toml -j 8 --record` with the pending
+list of e06dac6, `make -k layout-checks` and `make
 views-check` in that clone (run record *Release 1.4*). Sign-off ends
 `SIGNOFF PASS` with 28 checks passed, and with 29 in run release-68a70ca,
 `signoff run --release` on the same build with commit 68a70ca, which holds
@@ -275,15 +277,16 @@ Open (each stands in `signoff/pending`, `tests/flow/misses` or
 |---|---|---|---|
 | 1.0 | 5049058 | signoff-5049058 (`make signoff SIGNOFF_ARGS=--record`, views included, in a fresh clone with an empty build folder), release-5049058 (`signoff run signoff/lphy.toml --release` on that build) | `SIGNOFF FAIL`: not signed off |
 | 1.1 | aeebfb1 | signoff-e49c99d (`make signoff SIGNOFF_ARGS=--record`, views included, in a fresh clone of e49c99d with an empty build folder), release-aeebfb1 (`signoff run signoff/lphy.toml --release` on that build with aeebfb1, which holds its record, checked out) | `SIGNOFF FAIL` (routing, slack, electrical; `record` passes): not signed off |
-| 1.2 | 8e37c93 | prove-b6b3edf (`make signoff SIGNOFF_ARGS=--record`, views included, in a fresh clone of b6b3edf with an empty build folder and the lock beside it), release-8e37c93 (`signoff run signoff/lphy.toml --release` on that build with 8e37c93, which holds its record, checked out) | `SIGNOFF PASS` (29 passed; `lock` and `record` pass); the own check `make check-clock` fails |
+| 1.2 | 8e37c93 | prove-b6b3edf (`make signoff SIGNOFF_ARGS=--record`, views included, in a fresh clone of b6b3edf with an empty build folder and the lock beside it), release-8e37c93 (`signoff run signoff/lphy.toml --release` on that build with 8e37c93, which holds its record, checked out) | `SIGNOFF PASS` (29 passed; `lock` and `record` pass); `make check-clock` fails: not signed off |
 | 1.3 | cc6cfbf | prove-cc6cfbf (`make final` in a fresh clone of cc6cfbf, stages 1 to 10 from prove-e17eaa2, then `signoff run signoff/lphy.toml -j 8 --record`, `make -k layout-checks` and `make views-check` in that clone) | `SIGNOFF FAIL` on `electrical` alone, under its pending row; `make check-clock` fails: not signed off |
-| 1.4 | 68a70ca | prove-8a222b6 (`make final` in a fresh clone of 8a222b6, stages 1 to 10 from prove-cc6cfbf, then `make views`, `signoff run signoff/lphy.toml -j 8 --record` with e06dac6's pending list, `make -k layout-checks` and `make views-check` in that clone), release-68a70ca (`signoff run signoff/lphy.toml -j 8 --release` on that build with 68a70ca, which holds its record, checked out) | `SIGNOFF PASS` (29 passed; `lock` and `record` pass); the own check `make check-clock` fails |
+| 1.4 | 68a70ca | prove-8a222b6 (`make final` in a fresh clone of 8a222b6, stages 1 to 10 from prove-cc6cfbf, then `make views`, `signoff run signoff/lphy.toml -j 8 --record` with e06dac6's pending list, `make -k layout-checks` and `make views-check` in that clone), release-68a70ca (`signoff run signoff/lphy.toml -j 8 --release` on that build with 68a70ca, which holds its record, checked out) | `SIGNOFF PASS` (29 passed; `lock` and `record` pass); `make check-clock` fails: not signed off |
 
-Release 1.4 is the latest release, with the RTL of commit 75ee84a, and
-`signoff` signed it off (run record *Release 1.4*). Release 1.3, on the same
-RTL, was not signed off. Release 1.2, with the RTL of releases 1.0 and 1.1,
-was signed off too. The run record *Release 1.2* compares each class with
-release 1.1:
+Release 1.4 is the latest release, with the RTL of commit 75ee84a (run
+record *Release 1.4*): `signoff` passes, but `make check-clock` fails: not
+signed off. Release 1.3, on the same RTL, was not signed off. Release 1.2,
+with the RTL of releases 1.0 and 1.1, passed `signoff`, but `make
+check-clock` failed: not signed off. The run record *Release 1.2* compares
+each class with release 1.1:
 
 | Item | Figure in release 1.2 | Figure in release 1.1 | Check |
 |---|---|---|---|
@@ -340,7 +343,7 @@ macros' typical-only views, so their macro arcs are estimates.
 | Netlist with the RTL's bus ports, without fill, decap and taps | `lphy.v` |
 | Abstract | `lphy.lef` |
 | Parasitics at SS and FF, from the kit's one set of extraction rules | `lphy_slow.spef`, `lphy_fast.spef` |
-| Constraints of each mode as signed off, with every name resolved | `lphy_func.sdc`, `lphy_shift.sdc` |
+| Constraints of each mode as `signoff` reads them, with every name resolved | `lphy_func.sdc`, `lphy_shift.sdc` |
 | Timing model at SS and FF, late for setup and early for hold (`read_liberty -max` and `-min`), each corner in sessions of its own | `lphy_slow.lib`, `lphy_fast.lib`, `lphy_slow_early.lib`, `lphy_fast_early.lib` |
 
 ## Documents
