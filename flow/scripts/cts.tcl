@@ -106,6 +106,14 @@ puts "Moved [place_far_gates [concat $cluster_nets $gated_nets] $clock_root_reac
 global_connect
 detailed_placement
 
+# Share each clk_core tap net between its tap and a clone of the tap, once the gates
+# and cluster buffers stand legal around it, and legalize the clones
+set clone_nets [lmap net $core_taps {clone_tap $net}]
+lappend core_taps {*}$clone_nets
+global_connect
+detailed_placement
+puts "Cloned [llength $clone_nets] clk_core taps, each driving half of its tap net"
+
 # Upsize the clock buffers that leave more than 50 ps of slew at the slow corner, to
 # keep 10 ps under the limit of the constraints
 set_propagated_clock [all_clocks]

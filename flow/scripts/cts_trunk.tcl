@@ -365,6 +365,37 @@ proc pull_gates {net} {
   return $moved
 }
 
+# Drive the loads of a tap net from two tap buffers side by side, the tap and a clone
+# of it on the same input net, each taking the half of the loads on its side across
+# the longer side of their box; return the clone's net. The gates that place_far_gates
+# moves toward their registers take their distance as long wires on the tap net, and
+# one BUFx24 with 26 gates and cluster buffers left 62.8 ps of slew at two far loads
+# in run prove-8a222b6, over the 60 ps limit on clock nets. Each clone halves the load
+# of its tap and adds one buffer input to the H-tree net above it, the same at every
+# tap, so that the taps stay alike.
+proc clone_tap {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  set tap [[$net getFirstOutput] getInst]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] < 2} {
+    error "tap net $name has [llength $loads] loads, too few to share"
+  }
+  set moved [lindex [cluster_loads $loads [expr {([llength $loads] + 1) / 2}]] 1]
+  set clone [odb::dbInst_create $block [$tap getMaster] ${name}_clone]
+  set output [odb::dbNet_create $block ${name}_clone]
+  $output setSigType CLOCK
+  $clone setLocation {*}[$tap getLocation]
+  $clone setPlacementStatus PLACED
+  [$clone findITerm A] connect [[$tap findITerm A] getNet]
+  [$clone findITerm Y] connect $output
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return [$output getName]
+}
+
 # Farthest distance from a point to any of the given loads, in um
 proc reach_from {x y iterms} {
   set far 0.0

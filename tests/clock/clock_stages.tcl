@@ -7,8 +7,9 @@ if {[info exists ::env(CLOCK_STAGES_CLOCK)]} {
   set clock $::env(CLOCK_STAGES_CLOCK)
 }
 
-# Name the tap buffers: the last level of the H-tree, not the cluster buffers below
-set tap_pattern "^${clock}_tap(_(west|east|south|north))+\[0-9\]*\$"
+# Name the tap buffers and their clones: the last level of the H-tree, not the
+# cluster buffers below
+set tap_pattern "^${clock}_tap(_(west|east|south|north))+\[0-9\]*(_clone)?\$"
 set dbu [$block getDbUnitsPerMicron]
 
 proc location {iterm} {
