@@ -8,8 +8,9 @@ if {[info exists ::env(CLOCK_STAGES_CLOCK)]} {
 }
 
 # Name the tap buffers and their clones: the last level of the H-tree, not the
-# cluster buffers below
-set tap_pattern "^${clock}_tap(_(west|east|south|north))+\[0-9\]*(_clone)?\$"
+# cluster buffers below. A clone shares its net's name at the clock stage, and the
+# detailed route renames such a cell with "_cell" appended.
+set tap_pattern "^${clock}_tap(_(west|east|south|north))+\[0-9\]*(_clone(_cell)?)?\$"
 set dbu [$block getDbUnitsPerMicron]
 
 proc location {iterm} {
