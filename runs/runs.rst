@@ -478,6 +478,30 @@ before clock tree synthesis and routing.
      - none
      - 0 by the router and in sign-off's routing check; no slew pin over 120 ps; clock nets up to 62.8 ps at SS
      - 11,617, 62%
+   * - prove-base
+     - 7ed02dc (the layout of 8a222b6), ``make place`` in a fresh clone with an empty build folder on this machine, then ``make cts`` (run record *Release 1.5*)
+     - clock stage
+     - 17
+     - 43,674 (9,279)
+     - 55,265 placed, 61,738 after the clock stage
+     - +98.8 / +125.1 / +2726 placed; +33.2 / +89.8 / +2691 at the clock stage
+     - 0
+     - +4.6 ps at FF at the clock stage
+     - not run
+     - not run
+     - 10,590, 56% placed; 11,384, 60% at the clock stage
+   * - prove-ba30dfb
+     - ba30dfb, each ``clk_core`` tap net shared between its tap and a clone of it, ``make final`` in a fresh clone with stages 1 to 10 of prove-base (same inputs), then ``make views``, ``signoff run --record`` with the lock beside it, ``make -k layout-checks`` and ``make views-check`` (run record *Release 1.5*)
+     - finished, release 1.5; ``SIGNOFF PASS``, 28 passed
+     - 17
+     - 43,674 (9,279)
+     - 55,265 placed, 124,329 final
+     - +43.8 / +89.9 / +2692 at global route; +78.4 after detailed route and the ECO (flow check); +78.4 at sign-off
+     - 0
+     - +5.0 ps at FF at global route, +0.2 ps after detailed route, +4.9 ps after the ECO; +4.9 ps at sign-off
+     - none
+     - 2 by the router after detailed route, 0 after the ECO and in sign-off's routing check; no slew pin over 120 ps; clock nets up to 57.3 ps at SS
+     - 11,623, 62%
 
 In run place-2100ba1 the floorplan check failed on the three receive-queue
 macros, whose new ring heads (DR-13) were placed on both sides of them. Run
@@ -782,8 +806,10 @@ Records
      - prove-75ee84a, prove-e17eaa2, prove-b737a92, prove-cc6cfbf, signoff-bench, ci-db47808 and ci-cc6cfbf
    * - Release 1.4
      - exp-a, exp-b, prove-8a222b6, release-68a70ca and ci-68a70ca
+   * - Release 1.5
+     - prove-base and prove-ba30dfb
 
 ``lphy_place.png`` is the placed layout of run place-rxmirror, written by
 ``flow/scripts/place.tcl`` and reduced to 640 pixels by ``make picture``.
-``lphy_route.png`` is the finished layout of run prove-8a222b6, written by the
+``lphy_route.png`` is the finished layout of run prove-ba30dfb, written by the
 finish stage and reduced to 640 pixels by ``make picture-route``.

@@ -8,70 +8,72 @@ cycle), runs the sideband, trains the link and holds the PHY's registers. The
 block is one flat level, `lphy` (top module `lphy_top`), with about 54,000
 placed instances and 15 register-file macros.
 
-![Finished layout of run prove-8a222b6](runs/lphy_route.png)
+![Finished layout of run prove-ba30dfb](runs/lphy_route.png)
 
 ## Status
 
 The design is routed to GDS and is not signed off: `signoff` passes
 (`SIGNOFF PASS`), but the own check `make check-clock` fails on the two
-misses given below. Release 1.4 carries the RTL of commit 75ee84a, which
+misses given below. Release 1.5 carries the RTL of commit 75ee84a, which
 mends four faults at the ports (see *RTL freeze*), and its layout is run
-prove-8a222b6: `make final` in a fresh clone of 8a222b6, with stages 1 to 10
-taken from run prove-cc6cfbf, whose inputs are the same by content, then
-`make views`, `signoff run signoff/lphy.toml -j 8 --record` with the pending
-list of e06dac6, `make -k layout-checks` and `make
-views-check` in that clone (run record *Release 1.4*). Sign-off ends
-`SIGNOFF PASS` with 28 checks passed, and with 29 in run release-68a70ca,
-`signoff run --release` on the same build with commit 68a70ca, which holds
-the record, checked out. No pin is over the slew limit at any
-corner in either mode, since a buffer now stands beside each scan output port
-and the clock stage splits the clock nets that a global route of the tree
-reads over 50 ps. Setup and hold are met in both modes at every corner
-(+78.6 and +4.6 ps at worst), the final netlist is equivalent to the
+prove-ba30dfb: `make final` in a fresh clone of ba30dfb, with stages 1 to 10
+taken from run prove-base, a fresh clone of 7ed02dc that made them from an
+empty build folder, whose inputs are the same by content, then `make views`,
+`signoff run signoff/lphy.toml -j 8 --record` with the lock beside the clone,
+`make -k layout-checks` and `make views-check` in that clone (run record
+*Release 1.5*). Sign-off ends `SIGNOFF PASS` with 28 checks passed. No pin
+is over the slew limit at any corner in either mode, and no input pin on a
+clock net is over the 60 ps that the constraints set on clock paths (57.3 ps
+at worst at SS), since each `clk_core` tap net is now shared between its tap
+and a clone of it; in release 1.4 two pins of one tap net read 62.8 ps
+(`lphy:electrical:slew/func/SS` and `lphy:electrical:slew/shift/SS` with that
+limit applied). Setup and hold are met in both modes at every corner
+(+78.4 and +4.9 ps at worst), the final netlist is equivalent to the
 synthesized one, and the gate-level bench passes. The own clock check still
-fails: `clk_core` has 351.3 ps of insertion and 85.7 ps of skew routed,
-against 350 and 80 ps (358.9 and 92.1 ps in release 1.3), and two pins of one
-tap net read 62.8 ps against the 60 ps limit on clock nets. Timing is at SS,
-TT and FF with the derates for OCV and aging and the uncertainties. The
-macros' timing and power rest on their typical-only views, so every slack,
-power and drop figure that involves a macro is an estimate.
+fails: `clk_core` has 352.7 ps of insertion and 84.0 ps of skew routed,
+against 350 and 80 ps (351.3 and 85.7 ps in release 1.4), and the write clock
+of one sideband transmit queue macro is 6.8 ps early against the 10 ps lower
+end of its window, a miss that the clones brought. Timing is at SS, TT and FF
+with the derates for OCV and aging and the uncertainties. The macros' timing
+and power rest on their typical-only views, so every slack, power and drop
+figure that involves a macro is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Transmit throughput (`bench_tx_gbps`) | at least 512 Gb/s | 512 | prove-8a222b6, `test=workload` |
-| Receive throughput (`bench_rx_gbps`) | at least 512 Gb/s | 512 | prove-8a222b6, `test=workload` |
-| Transmit latency, x32 / x16 | at most 5 cycles | 4 / 5 | prove-8a222b6, `test=workload`, `test=degrade` |
-| Receive latency, x32 / x16 | at most 5 cycles | 4 / 5 | prove-8a222b6, `test=workload`, `test=degrade` |
-| Bench runs passing | all 12 | 12 of 12 (`port_faults` added); one listed miss outside sign-off, `valid_errors +stored` | prove-8a222b6 |
+| Transmit throughput (`bench_tx_gbps`) | at least 512 Gb/s | 512 | prove-ba30dfb, `test=workload` |
+| Receive throughput (`bench_rx_gbps`) | at least 512 Gb/s | 512 | prove-ba30dfb, `test=workload` |
+| Transmit latency, x32 / x16 | at most 5 cycles | 4 / 5 | prove-ba30dfb, `test=workload`, `test=degrade` |
+| Receive latency, x32 / x16 | at most 5 cycles | 4 / 5 | prove-ba30dfb, `test=workload`, `test=degrade` |
+| Bench runs passing | all 12 | 12 of 12 (`port_faults` added); one listed miss outside sign-off, `valid_errors +stored` | prove-ba30dfb |
 | Coverage, lines / branches | at least 90% / 90% | 99.81% / 99.12% | signoff-bench (the sign-off's source checks on 75ee84a's RTL) |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 19 in run signoff-bench; survivors 1, 4, 7 and 102 proved equal at their units' ports, 13 changes only words that the specification leaves free | prove-b6b3edf, equiv-5049058 |
-| Placed WNS `clk_core` / `clk_rx` | -50 ps or better | +98.8 / +125.1 ps (estimate) | prove-e17eaa2, placement (taken by prove-cc6cfbf and prove-8a222b6) |
-| Synthesized cells | about 35,000 (estimate) | 43,674 with 9,279 flops | prove-e17eaa2 (taken by prove-cc6cfbf and prove-8a222b6) |
-| Placed instances | about 50,000 (estimate) | 55,265 placed, 58,852 logic instances at the end, at `COMPARE_LANES` 17 | prove-8a222b6 |
+| Placed WNS `clk_core` / `clk_rx` | -50 ps or better | +98.8 / +125.1 ps (estimate) | prove-e17eaa2 and prove-base, placement (taken by prove-ba30dfb) |
+| Synthesized cells | about 35,000 (estimate) | 43,674 with 9,279 flops | prove-e17eaa2 and prove-base (taken by prove-ba30dfb) |
+| Placed instances | about 50,000 (estimate) | 55,265 placed, 58,904 logic instances at the end, at `COMPARE_LANES` 17 | prove-ba30dfb |
 | `COMPARE_LANES` | 17 to 34 | 17 (54,720 instances at 34 on earlier RTL) | run record *Setting COMPARE_LANES* |
-| Die area (`die_area_um2`) | at most 19,493 um2 | 19,492.6 um2, 196.182 x 99.360 um, the freeze outline | prove-8a222b6 |
-| Starting utilization | 52% | 52.1%, core 194.022 x 97.200 um, held to the freeze outline; 61.0% finished | prove-8a222b6, `make check-layout` |
+| Die area (`die_area_um2`) | at most 19,493 um2 | 19,492.6 um2, 196.182 x 99.360 um, the freeze outline | prove-ba30dfb |
+| Starting utilization | 52% | 52.1%, core 194.022 x 97.200 um, held to the freeze outline; 61.0% finished | prove-ba30dfb, `make check-layout` |
 | Macro pins facing their read capture registers | at least 90% each | 15 of 15 macros, lowest 98.4% (lane buffer 6), 14 at 100% | ci-68a70ca (`make flow-check` on a placement equal to prove-8a222b6's) |
-| Scan chains | 16, 13 / 2 / 1 by domain | 16, longest 621 flops; every chain shifts in the final netlist | prove-8a222b6, `make check-scan` |
-| Four-state reset check (DR-3) | no unknown control output | passes on the final netlist | prove-8a222b6, `make check-gate` |
-| `clk_core` insertion / skew | 350 ps / 80 ps | 351.3 / 85.7 ps with routed parasitics (miss; 358.9 / 92.1 ps in release 1.3); 329.2 to 368.4 / 81.4 ps at the clock stage | prove-8a222b6, `make check-clock` |
-| Macro clocks early (DR-7) | inside the routed window, 10 to 194.4 ps | all 30 inside (16.4 to 34.4 ps), 22 inside the 20 to 30 ps aim | prove-8a222b6, `make check-clock` |
-| Trunk on M6 and M7 | at least 90% | passes, 98.1% | prove-8a222b6, `make check-trunk` |
-| Clock nets changed after the clock stage | none | 0 of 1,616 in global routing and in the ECO round | prove-8a222b6 |
-| Global route overflow | none | none (374 in run prove-75ee84a, on the larger die) | prove-8a222b6 |
-| Detailed route violations | none | 0 after detailed route and after the kept ECO round, by the router and by its checker run afresh; 0 in signoff's routing check | prove-8a222b6 |
-| SLVT share | at most 28% | 0% (LVT only) | prove-8a222b6, `make check-layout` |
-| Sign-off setup, SS / TT / FF | not negative | met in both modes at every corner, +78.6 ps at worst, at SS | prove-8a222b6 |
-| Sign-off hold, SS / TT / FF | not negative | met in both modes at every corner, +4.6 ps at worst, at FF | prove-8a222b6 |
-| Port register clock skew | at most 50 ps from the mean arrival | passes (`clocks`) | prove-8a222b6 |
-| Slew | at most 120 ps | passes: no pin over at any corner in either mode (in release 1.3, `scan_out[12]` and `scan_out[5]` up to 236.3 ps, and three loads of one gated clock root up to 122.2 ps at FF) | prove-8a222b6 |
-| Clock net slew | at most 60 ps | register clock pins pass (`clocks`); every input pin on a clock net at SS: 62.8 ps at worst, 2 pins of one tap net over (miss; 72 pins on 10 nets up to 114.3 ps in release 1.3) | prove-8a222b6, `make check-clock` |
-| Equivalence, final to synthesized netlist | proved | passes (failed on 6 registers in run prove-e17eaa2, a scan restitch fault since mended) | prove-8a222b6 |
-| Gate-level bench | every run passes on both netlists | 24 of 24 items pass | prove-8a222b6 |
-| LVS | clean | passes | prove-8a222b6 |
-| DRC | clean | no marker outside the classes that stock blocks break, on a 40-of-200-window sample | prove-8a222b6 |
-| Power | within the limits | passes, 156.8 mW (estimate) | prove-8a222b6 |
-| Static IR drop | 2.5% a rail | passes (estimate) | prove-8a222b6 |
+| Scan chains | 16, 13 / 2 / 1 by domain | 16, longest 621 flops; every chain shifts in the final netlist | prove-ba30dfb, `make check-scan` |
+| Four-state reset check (DR-3) | no unknown control output | passes on the final netlist | prove-ba30dfb, `make check-gate` |
+| `clk_core` insertion / skew | 350 ps / 80 ps | 352.7 / 84.0 ps with routed parasitics (miss; 351.3 / 85.7 ps in release 1.4); 333.1 to 372.5 / 82.8 ps at the clock stage | prove-ba30dfb, `make check-clock` |
+| Macro clocks early (DR-7) | inside the routed window, 10 to 194.4 ps | 29 of 30 inside (6.8 to 40.2 ps): the write clock of `u_sideband.u_tx_queue.g_ram[1]` is 6.8 ps early (miss; all 30 inside, 16.4 to 34.4 ps, in release 1.4); 12 inside the 20 to 30 ps aim | prove-ba30dfb, `make check-clock` |
+| Trunk on M6 and M7 | at least 90% | passes, 98.2% | prove-ba30dfb, `make check-trunk` |
+| Clock nets changed after the clock stage | none | 0 of 1,650 in global routing and in the ECO round | prove-ba30dfb |
+| Global route overflow | none | none (374 in run prove-75ee84a, on the larger die) | prove-ba30dfb |
+| Detailed route violations | none | 0 after detailed route and after the kept ECO round, by the router and by its checker run afresh; 0 in signoff's routing check | prove-ba30dfb |
+| SLVT share | at most 28% | 0% (LVT only) | prove-ba30dfb, `make check-layout` |
+| Sign-off setup, SS / TT / FF | not negative | met in both modes at every corner, +78.4 ps at worst, at SS | prove-ba30dfb |
+| Sign-off hold, SS / TT / FF | not negative | met in both modes at every corner, +4.9 ps at worst, at FF | prove-ba30dfb |
+| Port register clock skew | at most 50 ps from the mean arrival | passes (`clocks`) | prove-ba30dfb |
+| Slew | at most 120 ps | passes: no pin over at any corner in either mode (in release 1.3, `scan_out[12]` and `scan_out[5]` up to 236.3 ps, and three loads of one gated clock root up to 122.2 ps at FF) | prove-ba30dfb |
+| Clock net slew | at most 60 ps | register clock pins pass (`clocks`); every input pin on a clock net at SS passes, 57.3 ps at worst (2 pins of one tap net up to 62.8 ps in release 1.4, `lphy:electrical:slew/func/SS` and `/shift/SS` with the constraints' clock-path limit applied) | prove-ba30dfb, `make check-clock` |
+| Equivalence, final to synthesized netlist | proved | passes (failed on 6 registers in run prove-e17eaa2, a scan restitch fault since mended) | prove-ba30dfb |
+| Gate-level bench | every run passes on both netlists | 24 of 24 items pass | prove-ba30dfb |
+| LVS | clean | passes | prove-ba30dfb |
+| DRC | clean | no marker outside the classes that stock blocks break, on a 40-of-200-window sample | prove-ba30dfb |
+| Power | within the limits | passes, 156.9 mW (estimate) | prove-ba30dfb |
+| Static IR drop | 2.5% a rail | passes (estimate) | prove-ba30dfb |
 | Constraints and taps (`signoff --early`) | pass | sdc, constrained, exceptions, placement pass in both modes | ci-68a70ca |
 | CI time | about 20 minutes | 17.3 minutes in run ci-68a70ca, beside the sign-off run release-68a70ca; 23.0 minutes alone in run ci-46db3ce on the machine of release 1.2 | ci-68a70ca, ci-46db3ce, ci-d0b8b5d |
 
@@ -155,7 +157,7 @@ Closed:
   `make views-check`. The timing models carry the derates.
 - The macro clock window, derived from the routed paths (plan, *Window from
   the routed paths*); every macro clock pin lies inside it.
-- In run prove-8a222b6 every `signoff` item passes (`SIGNOFF PASS`, 28
+- In run prove-ba30dfb every `signoff` item passes (`SIGNOFF PASS`, 28
   checks): setup and hold in both modes at every corner, slew and
   capacitance, port skew, clock pin slew, routing (no marker, short or open),
   equivalence, power, IR drop, crossings, structure, LVS, the bench,
@@ -170,6 +172,13 @@ Closed:
   and the routed clock nets read at most 62.8 ps at SS, against 236.3 ps on
   two scan ports and 114.3 ps on a gate's root net in release 1.3 (run record
   *Release 1.4*).
+- Each `clk_core` tap net is shared between its tap and a clone of the tap on
+  the same H-tree net, each driving the half of the loads on its side. No
+  input pin on a clock net is over the 60 ps clock-path limit of the
+  constraints at SS in run prove-ba30dfb (57.3 ps at worst), against two pins
+  of one tap net at 62.8 and 60.3 ps in release 1.4, the items
+  `lphy:electrical:slew/func/SS` and `lphy:electrical:slew/shift/SS` with
+  that limit applied (run record *Release 1.5*).
 - The flow's last timing reads what sign-off reads. Every stage after the
   tree loads its wires before it reads the constraints, whose port budgets
   pick their reference register as they are read, and the finish stage times
@@ -232,18 +241,25 @@ Closed:
 Open (each stands in `signoff/pending`, `tests/flow/misses` or
 `tests/bench/misses` with its figure):
 
-- The `clk_core` tree misses its insertion and skew limits, 351.3 and 85.7
-  ps routed in run prove-8a222b6 (`make check-clock`), and 329.2 to 368.4
-  ps with 81.4 ps of skew at the clock stage. The latest register sits below
-  a gate that the balance delayed by one buffer (33.0 ps routed) on the
+- The `clk_core` tree misses its insertion and skew limits, 352.7 and 84.0
+  ps routed in run prove-ba30dfb (`make check-clock`), and 333.1 to 372.5
+  ps with 82.8 ps of skew at the clock stage. The latest register sits below
+  a gate that the balance delayed by one buffer (30.1 ps routed) on the
   placement estimate. The trunk and H-tree take 30 to 45 ps over their
   budget, the gates spread about 48 ps before balancing, and macro delay
   chains on the tap nets add 5.5 ps (DR-20; run records *Level below the
-  clock taps* and *Release 1.4*). `make signoff` fails on this check.
-- Two pins of the tap net of `clk_core_tap_east_north_west`, a BUFx24 that
-  drives 26 gates and cluster buffers, read 62.8 ps at SS against the 60 ps
-  limit on clock nets (`make check-clock`, run prove-8a222b6). The clock
-  stage splits the nets below the taps, not the tap nets.
+  clock taps*, *Release 1.4* and *Release 1.5*). `make signoff` fails on
+  this check.
+- The write clock of `u_sideband.u_tx_queue.g_ram[1]` is 6.8 ps early
+  routed, against the 10 ps lower end of the macro clock window (`make
+  check-clock`, run prove-ba30dfb). The clock stage hung it 20.7 ps early on
+  its placement estimate, inside its 20 to 30 ps aim, on the clone of
+  `clk_core_tap_west_south_west`; routed, its launching registers arrive 25.5
+  ps earlier than estimated and the macro 11.6 ps earlier. The pins of the
+  sideband transmit queue macros read 2.4 to 13.9 ps less early routed than
+  estimated. The miss came with the tap clones (all 30 pins were inside,
+  16.4 to 34.4 ps, in release 1.4). Hold at the macro's inputs is met at
+  every corner in sign-off (run record *Release 1.5*).
 - A valid-pattern error on the first word of a flit starts a retrain that
   leaves Active before the flit stored just ahead of it is read, so that flit
   is lost with the retrain. The interface specification allows it, and the
@@ -258,7 +274,7 @@ Open (each stands in `signoff/pending`, `tests/flow/misses` or
   showed in zero-delay simulation. `test_mode` is a static mode pin; the
   bench changes it away from the edge.
 - The design is 11% above the 50,000-instance estimate at the lowest
-  `COMPARE_LANES` (17, 55,265 placed in run prove-8a222b6); no function is
+  `COMPARE_LANES` (17, 55,265 placed in run prove-ba30dfb); no function is
   added or cut to meet the estimate.
 - The scan and test pins are on the west edge, which faces the next copy of
   the block; the copies must leave a channel of 1.674 um between them for
@@ -281,9 +297,13 @@ Open (each stands in `signoff/pending`, `tests/flow/misses` or
 | 1.3 | cc6cfbf | prove-cc6cfbf (`make final` in a fresh clone of cc6cfbf, stages 1 to 10 from prove-e17eaa2, then `signoff run signoff/lphy.toml -j 8 --record`, `make -k layout-checks` and `make views-check` in that clone) | `SIGNOFF FAIL` on `electrical` alone, under its pending row; `make check-clock` fails: not signed off |
 | 1.4 | 68a70ca | prove-8a222b6 (`make final` in a fresh clone of 8a222b6, stages 1 to 10 from prove-cc6cfbf, then `make views`, `signoff run signoff/lphy.toml -j 8 --record` with e06dac6's pending list, `make -k layout-checks` and `make views-check` in that clone), release-68a70ca (`signoff run signoff/lphy.toml -j 8 --release` on that build with 68a70ca, which holds its record, checked out) | `SIGNOFF PASS` (29 passed; `lock` and `record` pass); `make check-clock` fails: not signed off |
 
-Release 1.4 is the latest release, with the RTL of commit 75ee84a (run
-record *Release 1.4*): `signoff` passes, but `make check-clock` fails: not
-signed off. Release 1.3, on the same RTL, was not signed off. Release 1.2,
+Release 1.5 is the latest release, with the RTL of commit 75ee84a (run
+record *Release 1.5*): `signoff` passes, but `make check-clock` fails: not
+signed off. Its layout shares each `clk_core` tap net between the tap and a
+clone, so that no clock-net pin is over 60 ps, and one macro clock is now
+early by less than its window allows. Release 1.4, on the same RTL, passed
+`signoff`, but `make check-clock` failed: not signed off. Release 1.3, on the
+same RTL, was not signed off. Release 1.2,
 with the RTL of releases 1.0 and 1.1, passed `signoff`, but `make
 check-clock` failed: not signed off. The run record *Release 1.2* compares
 each class with release 1.1:
