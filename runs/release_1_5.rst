@@ -137,3 +137,12 @@ Compared with release 1.4 (run prove-8a222b6):
 The figures of the integration notes' *Views*, *Sign-off status* and clock
 latencies come from this run's views and checks. The bench and unit tests
 ran on the RTL, which is that of release 1.4.
+
+Run release-53b049d is ``signoff run signoff/lphy.toml -j 8 --release`` on the
+build of run prove-ba30dfb with commit 53b049d, which holds this record and
+the run's figures in ``runs/signoff.csv``, checked out: ``SIGNOFF PASS``, 29
+passed, ``lock`` and ``record`` among them. Release 1.5 is not signed off,
+since ``make check-clock`` fails on ``clk_core`` insertion and skew and on
+the one macro clock above. CI passed in 15.7 minutes in run ci-53b049d, a
+fresh clone of 53b049d with an empty home folder beside that sign-off run;
+the bench's sign-off checks took 14.3 minutes of it and placement 12.9.

@@ -807,7 +807,7 @@ Records
    * - Release 1.4
      - exp-a, exp-b, prove-8a222b6, release-68a70ca and ci-68a70ca
    * - Release 1.5
-     - prove-base and prove-ba30dfb
+     - prove-base, prove-ba30dfb, release-53b049d and ci-53b049d
 
 ``lphy_place.png`` is the placed layout of run place-rxmirror, written by
 ``flow/scripts/place.tcl`` and reduced to 640 pixels by ``make picture``.

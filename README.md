@@ -21,7 +21,9 @@ taken from run prove-base, a fresh clone of 7ed02dc that made them from an
 empty build folder, whose inputs are the same by content, then `make views`,
 `signoff run signoff/lphy.toml -j 8 --record` with the lock beside the clone,
 `make -k layout-checks` and `make views-check` in that clone (run record
-*Release 1.5*). Sign-off ends `SIGNOFF PASS` with 28 checks passed. No pin
+*Release 1.5*). Sign-off ends `SIGNOFF PASS` with 28 checks passed, and with
+29 in run release-53b049d, `signoff run --release` on the same build with
+commit 53b049d, which holds the record, checked out. No pin
 is over the slew limit at any corner in either mode, and no input pin on a
 clock net is over the 60 ps that the constraints set on clock paths (57.3 ps
 at worst at SS), since each `clk_core` tap net is now shared between its tap
@@ -53,7 +55,7 @@ figure that involves a macro is an estimate.
 | `COMPARE_LANES` | 17 to 34 | 17 (54,720 instances at 34 on earlier RTL) | run record *Setting COMPARE_LANES* |
 | Die area (`die_area_um2`) | at most 19,493 um2 | 19,492.6 um2, 196.182 x 99.360 um, the freeze outline | prove-ba30dfb |
 | Starting utilization | 52% | 52.1%, core 194.022 x 97.200 um, held to the freeze outline; 61.0% finished | prove-ba30dfb, `make check-layout` |
-| Macro pins facing their read capture registers | at least 90% each | 15 of 15 macros, lowest 98.4% (lane buffer 6), 14 at 100% | ci-68a70ca (`make flow-check` on a placement equal to prove-8a222b6's) |
+| Macro pins facing their read capture registers | at least 90% each | 15 of 15 macros, lowest 98.4% (lane buffer 6), 14 at 100% | ci-53b049d (`make flow-check` on a placement equal by inputs to prove-ba30dfb's) |
 | Scan chains | 16, 13 / 2 / 1 by domain | 16, longest 621 flops; every chain shifts in the final netlist | prove-ba30dfb, `make check-scan` |
 | Four-state reset check (DR-3) | no unknown control output | passes on the final netlist | prove-ba30dfb, `make check-gate` |
 | `clk_core` insertion / skew | 350 ps / 80 ps | 352.7 / 84.0 ps with routed parasitics (miss; 351.3 / 85.7 ps in release 1.4); 333.1 to 372.5 / 82.8 ps at the clock stage | prove-ba30dfb, `make check-clock` |
@@ -74,8 +76,8 @@ figure that involves a macro is an estimate.
 | DRC | clean | no marker outside the classes that stock blocks break, on a 40-of-200-window sample | prove-ba30dfb |
 | Power | within the limits | passes, 156.9 mW (estimate) | prove-ba30dfb |
 | Static IR drop | 2.5% a rail | passes (estimate) | prove-ba30dfb |
-| Constraints and taps (`signoff --early`) | pass | sdc, constrained, exceptions, placement pass in both modes | ci-68a70ca |
-| CI time | about 20 minutes | 17.3 minutes in run ci-68a70ca, beside the sign-off run release-68a70ca; 23.0 minutes alone in run ci-46db3ce on the machine of release 1.2 | ci-68a70ca, ci-46db3ce, ci-d0b8b5d |
+| Constraints and taps (`signoff --early`) | pass | sdc, constrained, exceptions, placement pass in both modes | ci-53b049d |
+| CI time | about 20 minutes | 15.7 minutes in run ci-53b049d, beside the sign-off run release-53b049d; 23.0 minutes alone in run ci-46db3ce on the machine of release 1.2 | ci-53b049d, ci-46db3ce, ci-d0b8b5d |
 
 ## RTL freeze
 
@@ -281,10 +283,12 @@ Open (each stands in `signoff/pending`, `tests/flow/misses` or
   these pins (integration notes, *Reaching the west pins*).
 - Only LVT cells are used; the SLVT share is 0%.
 - The DRC deck runs on 40 of the die's 200 windows in every sign-off run.
-- CI took 17.3 minutes in run ci-68a70ca, beside the sign-off run
-  release-68a70ca, and 23.0 minutes alone in run ci-46db3ce on the machine of
-  release 1.2, against about 20 minutes asked. Placement, at 13.4 to 19
-  minutes, is the longest step.
+- CI took 15.7 minutes in run ci-53b049d, beside the sign-off run
+  release-53b049d, and 23.0 minutes alone in run ci-46db3ce on the machine of
+  release 1.2, against about 20 minutes asked. The bench's sign-off checks
+  (14.3 minutes) and placement (12.9 minutes), which run side by side, are
+  the longest steps in run ci-53b049d; placement took 13.4 to 19 minutes in
+  earlier runs.
 
 
 ## Releases
@@ -296,6 +300,7 @@ Open (each stands in `signoff/pending`, `tests/flow/misses` or
 | 1.2 | 8e37c93 | prove-b6b3edf (`make signoff SIGNOFF_ARGS=--record`, views included, in a fresh clone of b6b3edf with an empty build folder and the lock beside it), release-8e37c93 (`signoff run signoff/lphy.toml --release` on that build with 8e37c93, which holds its record, checked out) | `SIGNOFF PASS` (29 passed; `lock` and `record` pass); `make check-clock` fails: not signed off |
 | 1.3 | cc6cfbf | prove-cc6cfbf (`make final` in a fresh clone of cc6cfbf, stages 1 to 10 from prove-e17eaa2, then `signoff run signoff/lphy.toml -j 8 --record`, `make -k layout-checks` and `make views-check` in that clone) | `SIGNOFF FAIL` on `electrical` alone, under its pending row; `make check-clock` fails: not signed off |
 | 1.4 | 68a70ca | prove-8a222b6 (`make final` in a fresh clone of 8a222b6, stages 1 to 10 from prove-cc6cfbf, then `make views`, `signoff run signoff/lphy.toml -j 8 --record` with e06dac6's pending list, `make -k layout-checks` and `make views-check` in that clone), release-68a70ca (`signoff run signoff/lphy.toml -j 8 --release` on that build with 68a70ca, which holds its record, checked out) | `SIGNOFF PASS` (29 passed; `lock` and `record` pass); `make check-clock` fails: not signed off |
+| 1.5 | 53b049d | prove-ba30dfb (`make final` in a fresh clone of ba30dfb, stages 1 to 10 from prove-base, then `make views`, `signoff run signoff/lphy.toml -j 8 --record` with the lock beside it, `make -k layout-checks` and `make views-check` in that clone), release-53b049d (`signoff run signoff/lphy.toml -j 8 --release` on that build with 53b049d, which holds its record, checked out) | `SIGNOFF PASS` (29 passed; `lock` and `record` pass); `make check-clock` fails: not signed off |
 
 Release 1.5 is the latest release, with the RTL of commit 75ee84a (run
 record *Release 1.5*): `signoff` passes, but `make check-clock` fails: not
