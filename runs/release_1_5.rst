@@ -16,15 +16,14 @@ The change
 ----------
 
 In run prove-8a222b6 (release 1.4) two input pins of the tap net of
-``clk_core_tap_east_north_west`` read 62.8 and 60.3 ps of slew at SS, over
-the 60 ps that the constraints set on clock paths (``set_max_transition
--clock_path 60``). Sign-off judged them against the 120 ps data limit only, so
-``electrical`` passed; ``make check-clock``, which reads every input pin on a
-clock net, failed on them. With the clock-path limit applied they are the
-items ``lphy:electrical:slew/func/SS`` and ``lphy:electrical:slew/shift/SS``:
-2 pins over, worst ``u_rx.u_compare.g_unit_group[1].u_gate.u_icg/CLK`` at
-62.76 ps and
-``clk_core_tap_east_north_west19304_cluster_019353/A`` at 60.3 ps. That tap
+``clk_core_tap_east_north_west`` read over the 60 ps of slew at SS that the
+constraints set on clock paths (``set_max_transition -clock_path 60``):
+``u_rx.u_compare.g_unit_group[1].u_gate.u_icg/CLK`` at 62.8 ps and
+``clk_core_tap_east_north_west19304_cluster_019353/A``. Sign-off judged them
+against the 120 ps data limit only, so ``electrical`` passed; ``make
+check-clock``, which reads every input pin on a clock net, failed on them.
+With the clock-path limit applied they are the items
+``lphy:electrical:slew/func/SS`` and ``lphy:electrical:slew/shift/SS``. That tap
 was one BUFx24 driving 26 gates and cluster buffers, some of which the clock
 stage moves toward their registers, so that their clock inputs hang on long
 wires of the tap net.
@@ -93,7 +92,9 @@ The clones cost one miss of the block's own clock check. The write clock of
 early routed against the 10 ps lower end of the window (plan, *Window from
 the routed paths*); the clock stage placed it 20.7 ps early on its
 placement estimate, inside its 20 to 30 ps aim. The routed figure is 13.9 ps
-below the estimate, because its 289 launching registers, below the
+below the estimate, because its 289 launching registers (their clock
+arrivals and the macro's clock path read at SS on the clock stage's database
+with the placement estimate and on the detailed route's extraction), below the
 sideband configuration gates and the west taps' clusters, arrive 25.5 ps
 earlier routed than estimated and the macro's own path only 11.6 ps earlier.
 The six pins of the sideband transmit queue macros read 2.4 to 13.9 ps less

@@ -178,7 +178,7 @@ Closed:
   the same H-tree net, each driving the half of the loads on its side. No
   input pin on a clock net is over the 60 ps clock-path limit of the
   constraints at SS in run prove-ba30dfb (57.3 ps at worst), against two pins
-  of one tap net at 62.8 and 60.3 ps in release 1.4, the items
+  of one tap net over it, up to 62.8 ps, in release 1.4, the items
   `lphy:electrical:slew/func/SS` and `lphy:electrical:slew/shift/SS` with
   that limit applied (run record *Release 1.5*).
 - The flow's last timing reads what sign-off reads. Every stage after the
