@@ -4,6 +4,14 @@ set clock_trunk_layers {M6 M7}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_centre_buffer BUFx16f_ASAP7_75t_L
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+
+# The clk_core root, centre and tap buffers are BUFx12f. On the routed clk_core tree of
+# run prove-ba30dfb, a BUFx12f in place of each BUFx16f brought the latest register
+# 1.9 ps (root), 0.8 ps (centre) and 1.1 ps (the 16 taps and clones) earlier at SS
+# with the extracted wires, since its input loads the net before it less; a BUFx24 at
+# the root or the centre made it 3.6 to 4.6 ps later. The clock stage sizes a tap up
+# where its loads read over its slew aim.
+set clock_trunk_masters [dict create clk_core [dict create root BUFx12f_ASAP7_75t_L centre BUFx12f_ASAP7_75t_L tap BUFx12f_ASAP7_75t_L]]
 set clock_trunk_span 160.0
 
 # Keep the trunk buffers 5 um clear of the macros, whose own M5 to M7 straps leave the
@@ -134,7 +142,7 @@ proc detach_macro_clocks {} {
 # Split the loads of a net in half along each level's axis, with a buffer at the
 # centre of each half where the level is buffered, else a bare wire; return the
 # nets that the last level drives, the taps
-proc split_branch {net iterms box levels name} {
+proc split_branch {net iterms box levels name {tap_master ""}} {
   global trunk_nets clock_trunk_clearance
   if {![llength $levels]} {
     return [list $net]
@@ -170,9 +178,10 @@ proc split_branch {net iterms box levels name} {
     lassign $half hx0 hy0 hx1 hy1
     set child $net
     if {$buffered} {
-      set child [insert_clock_buffer $net $loads ${name}_$side [expr {($hx0 + $hx1) / 2.0}] [expr {($hy0 + $hy1) / 2.0}] "" $clock_trunk_clearance]
+      set master [expr {[llength $levels] == 1 ? $tap_master : ""}]
+      set child [insert_clock_buffer $net $loads ${name}_$side [expr {($hx0 + $hx1) / 2.0}] [expr {($hy0 + $hy1) / 2.0}] $master $clock_trunk_clearance]
     }
-    foreach tap [split_branch $child $loads $half [lrange $levels 1 end] ${name}_$side] {
+    foreach tap [split_branch $child $loads $half [lrange $levels 1 end] ${name}_$side $tap_master] {
       if {$tap ni $taps} {
         lappend taps $tap
       }
@@ -201,7 +210,13 @@ proc build_root {clock master} {
 # of its registers (first along the pin's edge), and a tree of halves from there.
 # Return the tap nets.
 proc build_trunk {clock levels} {
-  global clock_trunk_span trunk_nets clock_root_buffer clock_centre_buffer clock_trunk_clearance
+  global clock_trunk_span trunk_nets clock_root_buffer clock_centre_buffer clock_trunk_clearance clock_trunk_masters
+  set masters [dict create root $clock_root_buffer centre $clock_centre_buffer tap ""]
+  if {[dict exists $clock_trunk_masters $clock]} {
+    set masters [dict merge $masters [dict get $clock_trunk_masters $clock]]
+  }
+  set root_master [dict get $masters root]
+  set centre_master [dict get $masters centre]
   set block [ord::get_db_block]
   set bterm [$block findBTerm $clock]
   set net [$bterm getNet]
@@ -225,7 +240,7 @@ proc build_trunk {clock levels} {
   set centre_y [expr {([lindex $box 1] + [lindex $box 3]) / 2.0}]
 
   # Place the root buffer at the pin
-  lassign [build_root $clock $clock_root_buffer] current root_x root_y
+  lassign [build_root $clock $root_master] current root_x root_y
 
   # Place repeaters along the L, first leg along the edge of the pin
   set first [expr {abs($centre_x - $root_x)}]
@@ -247,8 +262,8 @@ proc build_trunk {clock levels} {
 
   # Place the centre buffer and split from there
   lappend trunk_nets $current
-  set current [insert_clock_buffer $current $iterms ${clock}_centre $centre_x $centre_y $clock_centre_buffer $clock_trunk_clearance]
-  return [split_branch $current $iterms $box $levels ${clock}_tap]
+  set current [insert_clock_buffer $current $iterms ${clock}_centre $centre_x $centre_y $centre_master $clock_trunk_clearance]
+  return [split_branch $current $iterms $box $levels ${clock}_tap [dict get $masters tap]]
 }
 
 # Find the nets behind the clock gates that the given nets reach, gates behind gates too

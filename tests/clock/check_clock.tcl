@@ -3,7 +3,9 @@
 set database build/lphy/15_finish.odb
 set insertion_limit 350.0
 set skew_limit 80.0
-set macro_window {20.0 30.0}
+# Report the macro clock pins outside the clock stage's aim of 25 to 35 ps early (plan,
+# Clocking), which the stage reads on its placement estimate
+set macro_window {25.0 35.0}
 
 # Fail a macro clock less than 10 ps or more than 194.4 ps early. The routed paths
 # allow up to 194.4 ps (plan, Window from the routed paths), and each pin's own
@@ -134,7 +136,7 @@ foreach pin $macro_pins {
   set offset [expr {$launch - [get_property $pin arrival_max_rise]}]
   set note ""
   if {$offset < $low || $offset > $high} {
-    set note ", outside the design window"
+    set note ", outside the aim"
     incr outside
   }
   puts [format "Macro clock %s: %.1f ps early against %d registers%s" $name $offset [llength $registers] $note]
