@@ -371,7 +371,10 @@ Clocking
 
 The ``clk_core`` root buffer sits at its pin at the north-east corner. A trunk
 on M7 and M6 runs to the centre of the lane region, and an H-tree on M6 and M7
-feeds 8 tap buffers in 4 columns and 2 rows. Leaf trees are built below the
+feeds 8 taps in 4 columns and 2 rows, each a tap buffer and a clone of it on
+the same H-tree net that drive half of the tap's loads each. The root and
+centre buffers are ``BUFx12f``, whose inputs load the nets before them less
+than larger buffers would. Leaf trees are built below the
 taps, and each clock gate stands with its tree's root buffer beside its tap. A
 root that would then reach more than 35 um of wire to its leaf buffers moves,
 with its gate, toward those buffers until it reaches no more than that, and
@@ -388,8 +391,15 @@ derates, and the tree is built for 40 ps or less without derates (DR-8).
 The macro clock pins are hung early against the registers that launch their
 inputs. Each pin has a buffer of its own beside the macro, hung on an ungated
 clock net behind as many delay buffers as its offset needs, and the flow aims
-at 20 to 30 ps early. The macro clock buffers join their nets after the tree's
-buffers are sized, so each buffer that drives such a net is sized up again
+at 20 to 30 ps early on its placement estimate. The clock stage then routes
+the finished trees globally and reads the offsets on those wires: a pin that
+reads under 30 ps early loses the delay buffer at the head of its chain, about
+27 ps, and a pin without one hangs as early as its net allows. Routed pins read from
+23.0 ps less to 7.8 ps more early than on the placement estimate, and from
+10.9 ps less to 7.8 ps more than on the clock stage's global route (runs
+prove-ba30dfb and prove-c51d085), so the placement estimate alone let pins
+fall under the window's lower end. The macro clock buffers join their nets
+after the tree's buffers are sized, so each buffer that drives such a net is sized up again
 where the new loads take its slew over the tree's 50 ps aim at SS. The early
 clock takes part of the macros' 50 ps hold off the write data at FF and gives
 the read path time (DR-7). Hold buffers are added where the margin is not

@@ -149,6 +149,12 @@ detailed_placement
 foreach inst $hang_drivers {
   $inst setPlacementStatus LOCKED
 }
+
+# Make the macro clock pins that read under 30 ps early on a global route of the
+# finished trees one delay buffer earlier
+set macro_clock_route_least 30.0
+set trimmed [trim_macro_clocks_on_route $macro_clocks $macro_clock_route_least]
+puts "Moved [llength $trimmed] macro clock pins that read under $macro_clock_route_least ps early on global-route wires"
 puts "Built the clock trees in [expr {[clock seconds] - $stage_start}] s"
 
 # Read the constraints again, so that the port budgets count from the tree's mean

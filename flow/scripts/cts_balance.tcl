@@ -2,19 +2,7 @@
 
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_buffer_sizes {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-# The macro clock pins are hung 25 to 35 ps early on the placement estimate. Routed,
-# the 30 pins of run prove-ba30dfb read from 13.9 ps less to 7.8 ps more early than
-# the clock stage had set them, so that this aim keeps each pin at least 11 ps early
-# routed, inside the 10 to 194.4 ps that the routed paths allow (plan, Window from
-# the routed paths). An aim of 30 to 40 ps put more of them on the tap nets, and the
-# latest register 4 to 11 ps later on the estimate (runs cts-aim and cts-aim-share).
-set macro_clock_early {25.0 35.0}
-
-# Cost, in ps of miss, of each macro clock already hung on a net, so that the macro
-# clocks spread over the nets within reach. Each one loads its net with a wire to its
-# macro and delays the registers below that net after the gates were balanced: seven
-# on one tap clone put its registers 17 ps later on the estimate (run cts-aim).
-set macro_clock_share_cost 4.0
+set macro_clock_early {20.0 30.0}
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 
 # Late arrival at the slow corner, in ps
@@ -325,20 +313,17 @@ proc hang_macro_clocks {detached passes reach slew_limit} {
   # is made before any change, so that timing is read only between changes.
   set step $::clock_delay_step
   set choices {}
-  set shared [dict create]
   dict for {iterm state} $pins {
     set launch [mean [lmap register [dict get $state registers] {late_arrival $register}]]
     set choice ""
     foreach candidate [dict get $state nets] {
       lassign $candidate net arrival distance
       set count [expr {max(0, int(round(($launch - $arrival - [dict get $state delay] - $aim) / $step)))}]
-      set others [expr {[dict exists $shared $net] ? [dict get $shared $net] : 0}]
-      set miss [expr {abs($launch - $arrival - [dict get $state delay] - $count * $step - $aim) + 0.5 * $distance + 2.0 * $count + $::macro_clock_share_cost * $others}]
+      set miss [expr {abs($launch - $arrival - [dict get $state delay] - $count * $step - $aim) + 0.5 * $distance + 2.0 * $count}]
       if {$choice eq "" || $miss < [lindex $choice 0]} {
         set choice [list $miss $net $count]
       }
     }
-    dict incr shared [lindex $choice 1]
     lappend choices $iterm [lrange $choice 1 2]
   }
   foreach {iterm choice} $choices {
@@ -414,6 +399,46 @@ proc hang_macro_clocks {detached passes reach slew_limit} {
     puts [format "  %s/%s behind %d delay buffers, %.1f ps early" [string map {\\ {}} [[$macro getInst] getName]] [[$macro getMTerm] getName] [llength [dict get $state chain]] $offset]
   }
   return [dict size $pins]
+}
+
+# Read each macro clock pin's offset on a global route of the finished trees, and take
+# the delay buffer at the head of its chain out of each pin that reads under least ps
+# early; a pin without one hangs as early as its net allows. Return the pins changed.
+# The placement estimate reads the wires of the macro clocks' nets and of the
+# registers' leaf trees apart from the routed ones: routed, the pins of runs
+# prove-ba30dfb and prove-c51d085 read from 23.0 ps less to 7.8 ps more early than on
+# the estimate, and from 10.9 ps less to 7.8 ps more than on a global route of the
+# clock stage's database. One pin fell to 6.8 and one to 9.0 ps early, under the 10 ps
+# lower end of the window. A delay buffer taken out makes a pin about 27 ps earlier,
+# which the window's upper end of 194.4 ps leaves room for.
+proc trim_macro_clocks_on_route {detached least} {
+  set block [ord::get_db_block]
+  route_clock_estimate
+  set changed {}
+  dict for {pin offset} [macro_offsets $detached] {
+    set name [string map {\\ {}} $pin]
+    puts [format "Macro clock %s: %.1f ps early on global-route wires" $name $offset]
+    if {$offset >= $least} {
+      continue
+    }
+    set buffer [[[[sta::sta_to_db_pin [get_pins $pin]] getNet] getFirstOutput] getInst]
+    set head ""
+    set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+    while {$driver ne "NULL" && [string match macro_delay_* [[$driver getInst] getName]]} {
+      set head [$driver getInst]
+      set driver [[[$head findITerm A] getNet] getFirstOutput]
+    }
+    if {$head eq ""} {
+      puts "  $name hangs behind no delay buffer, and stays"
+      continue
+    }
+    puts "  $name: took out [$head getName]"
+    bypass_buffer [$head getName]
+    lappend changed $pin
+  }
+  grt::clear_route_guides
+  estimate_parasitics -placement
+  return $changed
 }
 
 # Take a delay buffer out of a chain, its loads moved to its input net. This stands in

@@ -5,13 +5,11 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_centre_buffer BUFx16f_ASAP7_75t_L
 set clock_trunk_buffer BUFx16f_ASAP7_75t_L
 
-# The clk_core root, centre and tap buffers are BUFx12f. On the routed clk_core tree of
-# run prove-ba30dfb, a BUFx12f in place of each BUFx16f brought the latest register
-# 1.9 ps (root), 0.8 ps (centre) and 1.1 ps (the 16 taps and clones) earlier at SS
-# with the extracted wires, since its input loads the net before it less; a BUFx24 at
-# the root or the centre made it 3.6 to 4.6 ps later. The clock stage sizes a tap up
-# where its loads read over its slew aim.
-set clock_trunk_masters [dict create clk_core [dict create root BUFx12f_ASAP7_75t_L centre BUFx12f_ASAP7_75t_L tap BUFx12f_ASAP7_75t_L]]
+# The clk_core root and centre buffers are BUFx12f. On the routed clk_core tree of run
+# prove-ba30dfb, a BUFx12f in place of each BUFx16f brought every register 1.9 ps
+# (root) and 0.8 ps (centre) earlier at SS with the extracted wires, since its input
+# loads the net before it less; a BUFx24 at either made them 3.6 to 4.6 ps later.
+set clock_trunk_masters [dict create clk_core [dict create root BUFx12f_ASAP7_75t_L centre BUFx12f_ASAP7_75t_L]]
 set clock_trunk_span 160.0
 
 # Keep the trunk buffers 5 um clear of the macros, whose own M5 to M7 straps leave the

@@ -3,9 +3,9 @@
 set database build/lphy/15_finish.odb
 set insertion_limit 350.0
 set skew_limit 80.0
-# Report the macro clock pins outside the clock stage's aim of 25 to 35 ps early (plan,
+# Report the macro clock pins outside the clock stage's aim of 20 to 30 ps early (plan,
 # Clocking), which the stage reads on its placement estimate
-set macro_window {25.0 35.0}
+set macro_window {20.0 30.0}
 
 # Fail a macro clock less than 10 ps or more than 194.4 ps early. The routed paths
 # allow up to 194.4 ps (plan, Window from the routed paths), and each pin's own
