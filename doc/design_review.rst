@@ -101,7 +101,9 @@ the same way and added here.
        macro 0 reaches 370 ps of insertion.
      - serious
      - The macro clocks are early, each from a buffer of its own behind
-       delay buffers, aimed at 20 to 30 ps early. The routed paths of run
+       delay buffers, aimed at 20 to 30 ps early on the placement estimate;
+       a pin that reads under 30 ps early on a global route of the clock
+       stage loses one delay buffer. The routed paths of run
        signoff-aec1c63 allow up to 194.4 ps early at SS (estimate, from the
        typical-only macro view). The lower end of each pin is hold at FF
        into its write inputs, 26.2 ps for the worst pin, which the run meets

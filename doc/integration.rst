@@ -9,7 +9,7 @@ die's clock spine at its north-east corner. The ports are specified in the
 Hornero-LPHY interface specification, and the design behind them in the
 Hornero-LPHY plan. Layout figures below name the run that produced them: the
 clock latencies, the *Views* and the *Sign-off status* come from run
-prove-ba30dfb (release 1.5, layout commit ba30dfb; ``signoff`` passes, but
+prove-21f0544 (release 1.6, layout commit 21f0544; ``signoff`` passes, but
 ``make check-clock`` fails: not signed off), the outline
 from run prove-e17eaa2, which has the same one, and the rest from earlier
 runs. Figures that involve a register-file macro rest on its typical-only
@@ -126,23 +126,23 @@ registers, because the port budgets below count from their mean arrival:
      - Mean ``clk_core`` arrival at the 2,167 port registers (ps)
      - Largest spread from that mean (ps)
    * - SS
-     - 295.6
-     - 13.4
+     - 293.5
+     - 19.5
    * - TT
-     - 223.9
-     - 12.1
+     - 221.5
+     - 16.9
    * - FF
-     - 183.8
-     - 11.5
+     - 181.0
+     - 15.2
 
-These are figures of the sign-off clocks check of run prove-ba30dfb (release
-1.5), with the derates in, and they are the same in ``shift``, where 2,166
+These are figures of the sign-off clocks check of run prove-21f0544 (release
+1.6), with the derates in, and they are the same in ``shift``, where 2,166
 ``clk_core`` port registers count. Over all 8,076 ``clk_core`` registers the
 clock check of the same run (``make check-clock``) found late arrivals from
-308.5 to 352.7 ps at SS and a skew of 84.0 ps, so the tree still misses the
-350 ps insertion delay of the plan by 2.7 ps and its 80 ps skew by 4.0 ps.
-For ``clk_rx`` the mean arrival at its 574 port registers is 199.7 ps at SS
-and 122.8 ps at FF, and at the 6 port registers of ``clk_sb`` 177.2 and 109.1
+306.1 to 351.9 ps at SS and a skew of 85.2 ps, so the tree still misses the
+350 ps insertion delay of the plan by 1.9 ps and its 80 ps skew by 5.2 ps.
+For ``clk_rx`` the mean arrival at its 574 port registers is 199.6 ps at SS
+and 122.6 ps at FF, and at the 6 port registers of ``clk_sb`` 178.3 and 109.5
 ps. The Liberty models include these latencies in their arcs.
 
 Reset sequence
@@ -540,12 +540,12 @@ Views
 
 ``make views`` copies or writes every view into ``build/views/`` once the
 layout is streamed, and ``make views-check`` reads each one back and runs its
-bad cases. On the views of run prove-ba30dfb (release 1.5) the two scripts of
+bad cases. On the views of run prove-21f0544 (release 1.6) the two scripts of
 ``make views-check`` read back the eleven files, and both bad cases (a
 truncated SS model and a missing abstract) failed as they must. Timing the
-netlist with the views' SPEF and SDC gave worst slacks of +78.4 ps setup and
-+11.7 ps hold at SS in ``func`` and +4.7 ps hold at FF in ``shift``, against
-+78.4, +11.7 and +4.9 ps in sign-off in the same run.
+netlist with the views' SPEF and SDC gave worst slacks of +77.5 ps setup and
++16.4 ps hold at SS in ``func`` and +5.0 ps hold at FF in ``shift``, against
++77.5, +16.4 and +4.7 ps in sign-off in the same run.
 
 .. list-table::
    :header-rows: 1
@@ -582,7 +582,7 @@ netlist with the views' SPEF and SDC gave worst slacks of +78.4 ps setup and
        other ``clk_core`` and ``clk_sb`` registers than sign-off counted
        from at SS, with late clock arrivals at SS within 4.2 ps of those.
        This was not checked again on later views, those of run
-       prove-ba30dfb included.
+       prove-21f0544 included.
    * - Liberty SS, late
      - ``lphy_slow.lib``
      - SS, 0.63 V, 100 C, for setup. Written from the late delays of the
@@ -616,9 +616,9 @@ Setup checks at the top then take the late clock-to-output and setup arcs,
 and hold checks the early clock-to-output and hold arcs. A top that reads the
 late model alone times hold on a clock-to-output that is later than the
 block's own early path, against a hold uncertainty of 8 ps. In run
-prove-ba30dfb that excess was 81.6 ps at SS and 45.1 ps at FF on the rising
-``pl_data[0]``, and 202.9 ps at SS and 120.3 ps at FF on the falling
-``pl_trdy``. The late model's hold arcs of the inputs also ask up to 8.5 ps
+prove-21f0544 that excess was 81.1 ps at SS and 44.5 ps at FF on the rising
+``pl_data[0]``, and 201.1 ps at SS and 118.3 ps at FF on the falling
+``pl_trdy``. The late model's hold arcs of the inputs also ask up to 8.4 ps
 (SS) and 4.3 ps (FF) less than the block on the ``lp_*`` inputs, since they
 come from annotated delays.
 
@@ -651,7 +651,7 @@ tolerance against the setup uncertainty of 30 ps. The check must fail when a
 top reads the late models for hold, and when it reads the early models for
 setup, and these are its bad cases.
 
-On the views of run prove-ba30dfb the check passed at both corners. The
+On the views of run prove-21f0544 the check passed at both corners. The
 early clock-to-output lay at least 0.3 ps earlier than the block's early
 path, and the input hold arcs equalled the block's to within 0.05 ps. The
 late arcs lay at most 1.0 ps early on the outputs and 1.1 ps on the inputs
@@ -673,132 +673,132 @@ columns:
      - Late difference
    * - ``clk_core`` to ``pl_data[0]``
      - SS
-     - 361.4
-     - 445.0
-     - 363.4
-     - 445.2
-     - -2.0
+     - 357.5
+     - 440.2
+     - 359.1
+     - 440.4
+     - -1.6
      - -0.2
    * - ``clk_core`` to ``pl_data[0]``
      - FF
-     - 212.5
-     - 258.7
-     - 213.6
-     - 259.0
-     - -1.1
-     - -0.3
+     - 209.6
+     - 255.0
+     - 210.5
+     - 255.3
+     - -0.9
+     - -0.2
    * - ``clk_core`` to ``pl_trdy``
      - SS
-     - 408.9
-     - 605.0
-     - 409.4
-     - 605.0
+     - 408.0
+     - 602.0
+     - 408.5
+     - 602.1
      - -0.5
      - 0.0
    * - ``clk_core`` to ``pl_trdy``
      - FF
-     - 242.4
-     - 356.9
-     - 242.8
-     - 357.2
+     - 240.8
+     - 352.9
+     - 241.2
+     - 353.2
      - -0.4
      - -0.3
    * - ``clk_core`` to ``tx_data[0]``
      - SS
-     - 403.4
-     - 495.8
-     - 404.3
-     - 495.9
+     - 401.3
+     - 493.4
+     - 402.1
+     - 493.5
      - -0.8
      - -0.1
    * - ``clk_core`` to ``tx_data[0]``
      - FF
-     - 236.5
-     - 287.4
-     - 237.0
-     - 287.6
+     - 234.5
+     - 285.1
+     - 235.0
+     - 285.3
      - -0.5
      - -0.2
    * - ``clk_sb`` to ``sb_tx_data``
      - SS
-     - 255.7
-     - 311.8
-     - 256.2
-     - 311.9
+     - 257.2
+     - 313.6
+     - 257.6
+     - 313.7
      - -0.5
      - -0.1
    * - ``clk_sb`` to ``sb_tx_data``
      - FF
-     - 149.1
-     - 179.7
-     - 149.4
-     - 179.8
+     - 149.9
+     - 180.6
+     - 150.2
+     - 180.8
      - -0.3
      - -0.2
    * - ``lp_data[0]`` hold and setup to ``clk_core``
      - SS
-     - 201.5
-     - -103.8
-     - 201.5
-     - -103.8
+     - 200.6
+     - -103.2
+     - 200.6
+     - -103.2
      - 0.0
      - 0.0
    * - ``lp_data[0]`` hold and setup to ``clk_core``
      - FF
-     - 134.9
-     - -78.9
-     - 134.9
-     - -78.9
+     - 133.6
+     - -78.0
+     - 133.6
+     - -78.0
      - 0.0
      - 0.0
    * - ``rx_data[0]`` hold and setup to ``clk_rx``
      - SS
-     - 125.1
-     - -57.2
-     - 125.1
-     - -57.2
+     - 124.4
+     - -55.5
+     - 124.4
+     - -55.5
      - 0.0
      - 0.0
    * - ``rx_data[0]`` hold and setup to ``clk_rx``
      - FF
-     - 82.9
-     - -43.0
-     - 82.9
-     - -43.0
+     - 82.6
+     - -42.4
+     - 82.6
+     - -42.4
      - 0.0
      - 0.0
    * - ``sb_rx_data`` hold and setup to ``clk_sb``
      - SS
-     - 102.9
-     - -42.2
-     - 102.9
-     - -42.2
+     - 104.1
+     - -42.7
+     - 104.1
+     - -42.7
      - 0.0
      - 0.0
    * - ``sb_rx_data`` hold and setup to ``clk_sb``
      - FF
-     - 67.1
-     - -33.0
-     - 67.1
-     - -33.0
+     - 68.0
+     - -33.5
+     - 68.0
+     - -33.5
      - 0.0
      - 0.0
 
 Sign-off status
 ---------------
 
-Release 1.5 is not signed off: ``signoff`` passes, but ``make check-clock``
-fails on the misses in the table below. Run prove-ba30dfb ended
-``SIGNOFF PASS`` with 28 checks passed; ``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and ``record`` do not apply to it. Setup
-is met in both modes at every corner, +78.4 ps at worst at SS on the path
-from ``lt_state[2]_reg`` to ``rx_fail_b_vld_reg``, and hold +4.9 ps at worst
-at FF, on the write data of the sideband receive queue macro
-``u_sideband.u_rx_queue.g_ram[1]`` from ``u_sideband.rx_entry[46]_reg``. No pin
-is over the 120 ps slew limit at any corner in either mode. Power is 156.9
-mW (estimate).
+Release 1.6 is not signed off: ``signoff`` passes, but ``make check-clock``
+fails on the ``clk_core`` insertion delay and skew in the table below. Run
+prove-21f0544 ended ``SIGNOFF PASS`` with 28 checks passed; ``frozen``,
+``antenna``, ``rebuilt``, ``levels``, ``faults`` and ``record`` do not apply
+to it. Setup is met in both modes at every corner, +77.5 ps at worst at SS
+on the path from ``lt_state[2]_reg`` to ``u_train.req_pend_q_reg``, and hold
++4.7 ps at worst at FF, on the input path from ``rx_data[286]`` to
+``u_rx.captured[286]_reg``. No pin is over the 120 ps slew limit at any
+corner in either mode. Power is 156.8 mW (estimate).
 
 The block's own layout checks in the same run gave the following. The trunk
-check passed with 9 trunk nets of 737.1 um, 98.2% of it on M6 and M7. The
+check passed with 9 trunk nets of 725.6 um, 98.2% of it on M6 and M7. The
 layout check passed. Every scan chain passed its shift simulation, and the
 gate-level reset check found no unknown output. Each of these checks failed
 its bad cases as it must. The clock check (``make check-clock``) failed:
@@ -807,16 +807,15 @@ its bad cases as it must. The clock check (``make check-clock``) failed:
    :header-rows: 1
 
    * - Item
-     - Result in run prove-ba30dfb
+     - Result in run prove-21f0544
      - Limit
    * - ``clk_core`` insertion and skew at SS
-     - 352.7 ps and 84.0 ps (miss)
+     - 351.9 ps and 85.2 ps (miss)
      - 350 ps and 80 ps
    * - Slew on clock nets at SS
-     - every one of the 11,814 input pins within the limit, 57.3 ps at worst
+     - every one of the 11,803 input pins within the limit, 54.4 ps at worst
      - 60 ps
    * - Macro clocks early
-     - 29 of 30 inside the window, from 6.8 to 40.2 ps; the write clock of
-       ``u_sideband.u_tx_queue.g_ram[1]`` is 6.8 ps early (miss); 18 of
-       them outside the aim of 20 to 30 ps
+     - all 30 inside the window, from 17.0 to 49.8 ps; 22 of them outside
+       the clock stage's aim of 20 to 30 ps
      - 10 to 194.4 ps

@@ -394,21 +394,21 @@ clock net behind as many delay buffers as its offset needs, and the flow aims
 at 20 to 30 ps early on its placement estimate. The clock stage then routes
 the finished trees globally and reads the offsets on those wires: a pin that
 reads under 30 ps early loses the delay buffer at the head of its chain, about
-27 ps, and a pin without one hangs as early as its net allows. Routed pins read from
-23.0 ps less to 7.8 ps more early than on the placement estimate, and from
-10.9 ps less to 7.8 ps more than on the clock stage's global route (runs
-prove-ba30dfb and prove-c51d085), so the placement estimate alone let pins
-fall under the window's lower end. The macro clock buffers join their nets
-after the tree's buffers are sized, so each buffer that drives such a net is sized up again
-where the new loads take its slew over the tree's 50 ps aim at SS. The early
-clock takes part of the macros' 50 ps hold off the write data at FF and gives
-the read path time (DR-7). Hold buffers are added where the margin is not
-enough. The routed paths of run signoff-aec1c63 allow each pin up to 194.4 ps
-early at SS (estimate), and hold at FF into its write inputs sets its own
-lower end (derived under *Window from the routed paths*). The clock check
-therefore fails a pin that is less than 10 ps or more than 194.4 ps early, and
-reports the pins outside 20 to 30 ps. The designed early clock of the macros
-is reported apart from the skew of the flops.
+27 ps, and a pin without one hangs as early as its net allows. Routed pins
+read from 23.0 ps less to 7.8 ps more early than on the placement estimate,
+and from 10.9 ps less to 7.8 ps more than on the clock stage's global route
+(runs prove-ba30dfb and prove-c51d085), so the placement estimate alone let
+pins fall under the window's lower end. The macro clock buffers join their
+nets after the tree's buffers are sized, so each buffer that drives such a net
+is sized up again where the new loads take its slew over the tree's 50 ps aim
+at SS. The early clock takes part of the macros' 50 ps hold off the write data
+at FF and gives the read path time (DR-7). Hold buffers are added where the
+margin is not enough. The routed paths of run signoff-aec1c63 allow each pin
+up to 194.4 ps early at SS (estimate), and hold at FF into its write inputs
+sets its own lower end (derived under *Window from the routed paths*). The
+clock check therefore fails a pin that is less than 10 ps or more than 194.4
+ps early, and reports the pins outside 20 to 30 ps. The designed early clock
+of the macros is reported apart from the skew of the flops.
 
 Clock gates (``lphy_clock_gate``, test enable from ``scan_en``) are placed per
 stage and 4-lane group of the data path and for the LFSRs. Control outputs

@@ -502,6 +502,30 @@ before clock tree synthesis and routing.
      - none
      - 2 by the router after detailed route, 0 after the ECO and in sign-off's routing check; no slew pin over 120 ps; clock nets up to 57.3 ps at SS
      - 11,623, 62%
+   * - prove-c51d085
+     - c51d085, macro clocks aimed at 25 to 35 ps on the estimate with a cost for sharing a net, ``BUFx12f`` root, centre, taps and clones; ``make final`` in a fresh clone with stages 1 to 10 of prove-ba30dfb (same inputs), stopped in the ECO (run record *Release 1.6*)
+     - detailed route
+     - 17
+     - 43,674 (9,279)
+     - 55,265 placed, 124,018 after detailed route
+     - +43.9 / +90.5 / +2683 at global route; +73.2 / +100.6 / +2686 after detailed route
+     - 0
+     - -0.8 ps at FF on ``clk_sb`` at global route, +0.9 ps after detailed route
+     - none
+     - 0 by the router; ``make check-clock`` on the detailed route: clock nets up to 70.2 ps at SS, ``clk_core`` 354.1 / 85.4 ps, one macro clock 9.0 ps early
+     - 11,589, 61% at global route
+   * - prove-21f0544
+     - 21f0544, macro clock offsets read on a global route of the finished trees and a delay buffer taken out under 30 ps, ``BUFx12f`` ``clk_core`` root and centre; ``make final`` in a fresh clone with stages 1 to 10 of prove-ba30dfb (same inputs), then ``make views``, ``signoff run --record`` with the lock beside it, ``make -k layout-checks`` and ``make views-check`` (run record *Release 1.6*)
+     - finished, release 1.6; ``SIGNOFF PASS``, 28 passed
+     - 17
+     - 43,674 (9,279)
+     - 55,265 placed, 124,146 final
+     - +43.6 / +89.6 / +2687 at global route; +77.5 after detailed route and the ECO (flow check); +77.5 at sign-off
+     - 0
+     - +5.2 ps at FF at global route, +0.9 ps after detailed route, +4.8 ps after the ECO; +4.7 ps at sign-off
+     - none
+     - 0 by the router after detailed route and after the ECO, 0 in sign-off's routing check; no slew pin over 120 ps; clock nets up to 54.4 ps at SS
+     - 11,601, 62%
 
 In run place-2100ba1 the floorplan check failed on the three receive-queue
 macros, whose new ring heads (DR-13) were placed on both sides of them. Run
@@ -746,6 +770,10 @@ stages from its placement, and run tap-macro a clock stage of the flow after
 them. Run trial-9152018 runs global routing, detailed routing and the ECO of
 9152018 from the clock stage of int-0f6cd71.
 
+Runs cts-aim to trim-25 are clock stages (``make cts``) of trial changes in
+fresh clones, from the placement of run prove-ba30dfb (run record *Release
+1.6*).
+
 Run prove-0d7d1ab is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone
 of 0d7d1ab, stopped during the ECO. Runs split-base, gates-base and
 gates-hang are clock stages from its placement.
@@ -808,8 +836,10 @@ Records
      - exp-a, exp-b, prove-8a222b6, release-68a70ca and ci-68a70ca
    * - Release 1.5
      - prove-base, prove-ba30dfb, release-53b049d and ci-53b049d
+   * - Release 1.6
+     - cts-aim to trim-25, prove-c51d085, prove-21f0544 and ci-21f0544
 
 ``lphy_place.png`` is the placed layout of run place-rxmirror, written by
 ``flow/scripts/place.tcl`` and reduced to 640 pixels by ``make picture``.
-``lphy_route.png`` is the finished layout of run prove-ba30dfb, written by the
+``lphy_route.png`` is the finished layout of run prove-21f0544, written by the
 finish stage and reduced to 640 pixels by ``make picture-route``.

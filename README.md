@@ -8,76 +8,74 @@ cycle), runs the sideband, trains the link and holds the PHY's registers. The
 block is one flat level, `lphy` (top module `lphy_top`), with about 54,000
 placed instances and 15 register-file macros.
 
-![Finished layout of run prove-ba30dfb](runs/lphy_route.png)
+![Finished layout of run prove-21f0544](runs/lphy_route.png)
 
 ## Status
 
 The design is routed to GDS and is not signed off: `signoff` passes
-(`SIGNOFF PASS`), but the own check `make check-clock` fails on the two
-misses given below. Release 1.5 carries the RTL of commit 75ee84a, which
-mends four faults at the ports (see *RTL freeze*), and its layout is run
-prove-ba30dfb: `make final` in a fresh clone of ba30dfb, with stages 1 to 10
-taken from run prove-base, a fresh clone of 7ed02dc that made them from an
-empty build folder, whose inputs are the same by content, then `make views`,
-`signoff run signoff/lphy.toml -j 8 --record` with the lock beside the clone,
-`make -k layout-checks` and `make views-check` in that clone (run record
-*Release 1.5*). Sign-off ends `SIGNOFF PASS` with 28 checks passed, and with
-29 in run release-53b049d, `signoff run --release` on the same build with
-commit 53b049d, which holds the record, checked out. No pin
-is over the slew limit at any corner in either mode, and no input pin on a
-clock net is over the 60 ps that the constraints set on clock paths (57.3 ps
-at worst at SS), since each `clk_core` tap net is now shared between its tap
-and a clone of it; in release 1.4 two pins of one tap net read 62.8 ps
-(`lphy:electrical:slew/func/SS` and `lphy:electrical:slew/shift/SS` with that
-limit applied). Setup and hold are met in both modes at every corner
-(+78.4 and +4.9 ps at worst), the final netlist is equivalent to the
-synthesized one, and the gate-level bench passes. The own clock check still
-fails: `clk_core` has 352.7 ps of insertion and 84.0 ps of skew routed,
-against 350 and 80 ps (351.3 and 85.7 ps in release 1.4), and the write clock
-of one sideband transmit queue macro is 6.8 ps early against the 10 ps lower
-end of its window, a miss that the clones brought. Timing is at SS, TT and FF
-with the derates for OCV and aging and the uncertainties. The macros' timing
-and power rest on their typical-only views, so every slack, power and drop
-figure that involves a macro is an estimate.
+(`SIGNOFF PASS`), but the own check `make check-clock` fails on the
+`clk_core` insertion delay and skew. Release 1.6 carries the RTL of commit
+75ee84a, which mends four faults at the ports (see *RTL freeze*), and its
+layout is run prove-21f0544: `make final` in a fresh clone of 21f0544, with
+stages 1 to 10 taken from run prove-ba30dfb, whose inputs are the same by
+content, then `make views`, `signoff run signoff/lphy.toml -j 8 --record`
+with the lock beside the clone, `make -k layout-checks` and `make
+views-check` in that clone (run record *Release 1.6*). Sign-off ends
+`SIGNOFF PASS` with 28 checks passed. Every macro clock
+pin lies inside its window, 17.0 to 49.8 ps early against 10 to 194.4 ps,
+since the clock stage now reads the macro clock offsets on a global route of
+the finished trees and takes a delay buffer out of each pin under 30 ps
+there; in release 1.5 one write clock was 6.8 ps early. No pin is over the
+slew limit at any corner in either mode, and no input pin on a clock net is
+over the 60 ps that the constraints set on clock paths (54.4 ps at worst at
+SS). Setup and hold are met in both modes at every corner (+77.5 and
++4.7 ps at worst), the final netlist is equivalent to the synthesized
+one, and the gate-level bench passes. The own clock check fails: `clk_core`
+has 351.9 ps of insertion and 85.2 ps of skew routed, against 350 and 80 ps,
+and against the best figures that have stood, 351.3 ps (release 1.4) and
+84.0 ps (release 1.5). Timing is at SS, TT and FF with the derates for OCV
+and aging and the uncertainties. The macros' timing and power rest on their
+typical-only views, so every slack, power and drop figure that involves a
+macro is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Transmit throughput (`bench_tx_gbps`) | at least 512 Gb/s | 512 | prove-ba30dfb, `test=workload` |
-| Receive throughput (`bench_rx_gbps`) | at least 512 Gb/s | 512 | prove-ba30dfb, `test=workload` |
-| Transmit latency, x32 / x16 | at most 5 cycles | 4 / 5 | prove-ba30dfb, `test=workload`, `test=degrade` |
-| Receive latency, x32 / x16 | at most 5 cycles | 4 / 5 | prove-ba30dfb, `test=workload`, `test=degrade` |
-| Bench runs passing | all 12 | 12 of 12 (`port_faults` added); one listed miss outside sign-off, `valid_errors +stored` | prove-ba30dfb |
+| Transmit throughput (`bench_tx_gbps`) | at least 512 Gb/s | 512 | prove-21f0544, `test=workload` |
+| Receive throughput (`bench_rx_gbps`) | at least 512 Gb/s | 512 | prove-21f0544, `test=workload` |
+| Transmit latency, x32 / x16 | at most 5 cycles | 4 / 5 | prove-21f0544, `test=workload`, `test=degrade` |
+| Receive latency, x32 / x16 | at most 5 cycles | 4 / 5 | prove-21f0544, `test=workload`, `test=degrade` |
+| Bench runs passing | all 12 | 12 of 12 (`port_faults` added); one listed miss outside sign-off, `valid_errors +stored` | prove-21f0544 |
 | Coverage, lines / branches | at least 90% / 90% | 99.81% / 99.12% | signoff-bench (the sign-off's source checks on 75ee84a's RTL) |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 19 in run signoff-bench; survivors 1, 4, 7 and 102 proved equal at their units' ports, 13 changes only words that the specification leaves free | prove-b6b3edf, equiv-5049058 |
-| Placed WNS `clk_core` / `clk_rx` | -50 ps or better | +98.8 / +125.1 ps (estimate) | prove-e17eaa2 and prove-base, placement (taken by prove-ba30dfb) |
-| Synthesized cells | about 35,000 (estimate) | 43,674 with 9,279 flops | prove-e17eaa2 and prove-base (taken by prove-ba30dfb) |
-| Placed instances | about 50,000 (estimate) | 55,265 placed, 58,904 logic instances at the end, at `COMPARE_LANES` 17 | prove-ba30dfb |
+| Placed WNS `clk_core` / `clk_rx` | -50 ps or better | +98.8 / +125.1 ps (estimate) | prove-e17eaa2 and prove-base, placement (taken by prove-ba30dfb and prove-21f0544) |
+| Synthesized cells | about 35,000 (estimate) | 43,674 with 9,279 flops | prove-e17eaa2 and prove-base (taken by prove-ba30dfb and prove-21f0544) |
+| Placed instances | about 50,000 (estimate) | 55,265 placed, 58,620 logic instances at the end, at `COMPARE_LANES` 17 | prove-21f0544 |
 | `COMPARE_LANES` | 17 to 34 | 17 (54,720 instances at 34 on earlier RTL) | run record *Setting COMPARE_LANES* |
-| Die area (`die_area_um2`) | at most 19,493 um2 | 19,492.6 um2, 196.182 x 99.360 um, the freeze outline | prove-ba30dfb |
-| Starting utilization | 52% | 52.1%, core 194.022 x 97.200 um, held to the freeze outline; 61.0% finished | prove-ba30dfb, `make check-layout` |
-| Macro pins facing their read capture registers | at least 90% each | 15 of 15 macros, lowest 98.4% (lane buffer 6), 14 at 100% | ci-53b049d (`make flow-check` on a placement equal by inputs to prove-ba30dfb's) |
-| Scan chains | 16, 13 / 2 / 1 by domain | 16, longest 621 flops; every chain shifts in the final netlist | prove-ba30dfb, `make check-scan` |
-| Four-state reset check (DR-3) | no unknown control output | passes on the final netlist | prove-ba30dfb, `make check-gate` |
-| `clk_core` insertion / skew | 350 ps / 80 ps | 352.7 / 84.0 ps with routed parasitics (miss; 351.3 / 85.7 ps in release 1.4); 333.1 to 372.5 / 82.8 ps at the clock stage | prove-ba30dfb, `make check-clock` |
-| Macro clocks early (DR-7) | inside the routed window, 10 to 194.4 ps | 29 of 30 inside (6.8 to 40.2 ps): the write clock of `u_sideband.u_tx_queue.g_ram[1]` is 6.8 ps early (miss; all 30 inside, 16.4 to 34.4 ps, in release 1.4); 12 inside the 20 to 30 ps aim | prove-ba30dfb, `make check-clock` |
-| Trunk on M6 and M7 | at least 90% | passes, 98.2% | prove-ba30dfb, `make check-trunk` |
-| Clock nets changed after the clock stage | none | 0 of 1,650 in global routing and in the ECO round | prove-ba30dfb |
-| Global route overflow | none | none (374 in run prove-75ee84a, on the larger die) | prove-ba30dfb |
-| Detailed route violations | none | 0 after detailed route and after the kept ECO round, by the router and by its checker run afresh; 0 in signoff's routing check | prove-ba30dfb |
-| SLVT share | at most 28% | 0% (LVT only) | prove-ba30dfb, `make check-layout` |
-| Sign-off setup, SS / TT / FF | not negative | met in both modes at every corner, +78.4 ps at worst, at SS | prove-ba30dfb |
-| Sign-off hold, SS / TT / FF | not negative | met in both modes at every corner, +4.9 ps at worst, at FF | prove-ba30dfb |
-| Port register clock skew | at most 50 ps from the mean arrival | passes (`clocks`) | prove-ba30dfb |
-| Slew | at most 120 ps | passes: no pin over at any corner in either mode (in release 1.3, `scan_out[12]` and `scan_out[5]` up to 236.3 ps, and three loads of one gated clock root up to 122.2 ps at FF) | prove-ba30dfb |
-| Clock net slew | at most 60 ps | register clock pins pass (`clocks`); every input pin on a clock net at SS passes, 57.3 ps at worst (2 pins of one tap net up to 62.8 ps in release 1.4, `lphy:electrical:slew/func/SS` and `/shift/SS` with the constraints' clock-path limit applied) | prove-ba30dfb, `make check-clock` |
-| Equivalence, final to synthesized netlist | proved | passes (failed on 6 registers in run prove-e17eaa2, a scan restitch fault since mended) | prove-ba30dfb |
-| Gate-level bench | every run passes on both netlists | 24 of 24 items pass | prove-ba30dfb |
-| LVS | clean | passes | prove-ba30dfb |
-| DRC | clean | no marker outside the classes that stock blocks break, on a 40-of-200-window sample | prove-ba30dfb |
-| Power | within the limits | passes, 156.9 mW (estimate) | prove-ba30dfb |
-| Static IR drop | 2.5% a rail | passes (estimate) | prove-ba30dfb |
-| Constraints and taps (`signoff --early`) | pass | sdc, constrained, exceptions, placement pass in both modes | ci-53b049d |
-| CI time | about 20 minutes | 15.7 minutes in run ci-53b049d, beside the sign-off run release-53b049d; 23.0 minutes alone in run ci-46db3ce on the machine of release 1.2 | ci-53b049d, ci-46db3ce, ci-d0b8b5d |
+| Die area (`die_area_um2`) | at most 19,493 um2 | 19,492.6 um2, 196.182 x 99.360 um, the freeze outline | prove-21f0544 |
+| Starting utilization | 52% | 52.1%, core 194.022 x 97.200 um, held to the freeze outline; 60.9% finished | prove-21f0544, `make check-layout` |
+| Macro pins facing their read capture registers | at least 90% each | 15 of 15 macros, lowest 98.4% (lane buffer 6), 14 at 100% | ci-21f0544 (`make flow-check` on a placement equal by inputs to prove-21f0544's) |
+| Scan chains | 16, 13 / 2 / 1 by domain | 16, longest 621 flops; every chain shifts in the final netlist | prove-21f0544, `make check-scan` |
+| Four-state reset check (DR-3) | no unknown control output | passes on the final netlist | prove-21f0544, `make check-gate` |
+| `clk_core` insertion / skew | 350 ps / 80 ps | 351.9 / 85.2 ps with routed parasitics (miss; 352.7 / 84.0 ps in release 1.5, 351.3 / 85.7 ps in release 1.4); 332.3 to 371.6 / 83.1 ps at the clock stage | prove-21f0544, `make check-clock` |
+| Macro clocks early (DR-7) | inside the routed window, 10 to 194.4 ps | all 30 inside, 17.0 to 49.8 ps (in release 1.5 the write clock of `u_sideband.u_tx_queue.g_ram[1]` was 6.8 ps early); 8 inside the 20 to 30 ps aim | prove-21f0544, `make check-clock` |
+| Trunk on M6 and M7 | at least 90% | passes, 98.2% | prove-21f0544, `make check-trunk` |
+| Clock nets changed after the clock stage | none | 0 of 1,639 in global routing and in the ECO round | prove-21f0544 |
+| Global route overflow | none | none (374 in run prove-75ee84a, on the larger die) | prove-21f0544 |
+| Detailed route violations | none | 0 after detailed route and after the kept ECO round, by the router and by its checker run afresh; 0 in signoff's routing check | prove-21f0544 |
+| SLVT share | at most 28% | 0% (LVT only) | prove-21f0544, `make check-layout` |
+| Sign-off setup, SS / TT / FF | not negative | met in both modes at every corner, +77.5 ps at worst, at SS | prove-21f0544 |
+| Sign-off hold, SS / TT / FF | not negative | met in both modes at every corner, +4.7 ps at worst, at FF | prove-21f0544 |
+| Port register clock skew | at most 50 ps from the mean arrival | passes (`clocks`) | prove-21f0544 |
+| Slew | at most 120 ps | passes: no pin over at any corner in either mode (in release 1.3, `scan_out[12]` and `scan_out[5]` up to 236.3 ps, and three loads of one gated clock root up to 122.2 ps at FF) | prove-21f0544 |
+| Clock net slew | at most 60 ps | register clock pins pass (`clocks`); every input pin on a clock net at SS passes, 54.4 ps at worst (57.3 ps in release 1.5; 2 pins of one tap net up to 62.8 ps in release 1.4, `lphy:electrical:slew/func/SS` and `/shift/SS` with the constraints' clock-path limit applied) | prove-21f0544, `make check-clock` |
+| Equivalence, final to synthesized netlist | proved | passes (failed on 6 registers in run prove-e17eaa2, a scan restitch fault since mended) | prove-21f0544 |
+| Gate-level bench | every run passes on both netlists | 24 of 24 items pass | prove-21f0544 |
+| LVS | clean | passes | prove-21f0544 |
+| DRC | clean | no marker outside the classes that stock blocks break, on a 40-of-200-window sample | prove-21f0544 |
+| Power | within the limits | passes, 156.8 mW (estimate) | prove-21f0544 |
+| Static IR drop | 2.5% a rail | passes (estimate) | prove-21f0544 |
+| Constraints and taps (`signoff --early`) | pass | sdc, constrained, exceptions, placement pass in both modes | ci-21f0544 |
+| CI time | about 20 minutes | 17.3 minutes in run ci-21f0544, beside the ECO of run prove-21f0544; 15.7 minutes in run ci-53b049d; 23.0 minutes alone in run ci-46db3ce on the machine of release 1.2 | ci-21f0544, ci-53b049d, ci-46db3ce |
 
 ## RTL freeze
 
@@ -158,8 +156,16 @@ Closed:
 - The views for chip integration in one folder (`make views`), read back by
   `make views-check`. The timing models carry the derates.
 - The macro clock window, derived from the routed paths (plan, *Window from
-  the routed paths*); every macro clock pin lies inside it.
-- In run prove-ba30dfb every `signoff` item passes (`SIGNOFF PASS`, 28
+  the routed paths*); every macro clock pin lies inside it, 17.0 to 49.8 ps
+  early in run prove-21f0544. The clock stage hangs the macro clocks on its
+  placement estimate, then reads their offsets on a global route of the
+  finished trees and takes a delay buffer out of each pin under 30 ps early
+  there. In release 1.5 the write clock of `u_sideband.u_tx_queue.g_ram[1]`
+  was 6.8 ps early routed after 20.7 ps on the estimate; the routed offsets
+  read from 23.0 ps less to 7.8 ps more early than on the estimate, and from
+  10.9 ps less to 7.8 ps more than on that global route (runs prove-ba30dfb
+  and prove-c51d085, run record *Release 1.6*).
+- In run prove-21f0544 every `signoff` item passes (`SIGNOFF PASS`, 28
   checks): setup and hold in both modes at every corner, slew and
   capacitance, port skew, clock pin slew, routing (no marker, short or open),
   equivalence, power, IR drop, crossings, structure, LVS, the bench,
@@ -177,10 +183,10 @@ Closed:
 - Each `clk_core` tap net is shared between its tap and a clone of the tap on
   the same H-tree net, each driving the half of the loads on its side. No
   input pin on a clock net is over the 60 ps clock-path limit of the
-  constraints at SS in run prove-ba30dfb (57.3 ps at worst), against two pins
+  constraints at SS in run prove-21f0544 (54.4 ps at worst), against two pins
   of one tap net over it, up to 62.8 ps, in release 1.4, the items
   `lphy:electrical:slew/func/SS` and `lphy:electrical:slew/shift/SS` with
-  that limit applied (run record *Release 1.5*).
+  that limit applied (run records *Release 1.5* and *Release 1.6*).
 - The flow's last timing reads what sign-off reads. Every stage after the
   tree loads its wires before it reads the constraints, whose port budgets
   pick their reference register as they are read, and the finish stage times
@@ -243,25 +249,21 @@ Closed:
 Open (each stands in `signoff/pending`, `tests/flow/misses` or
 `tests/bench/misses` with its figure):
 
-- The `clk_core` tree misses its insertion and skew limits, 352.7 and 84.0
-  ps routed in run prove-ba30dfb (`make check-clock`), and 333.1 to 372.5
-  ps with 82.8 ps of skew at the clock stage. The latest register sits below
-  a gate that the balance delayed by one buffer (30.1 ps routed) on the
-  placement estimate. The trunk and H-tree take 30 to 45 ps over their
-  budget, the gates spread about 48 ps before balancing, and macro delay
-  chains on the tap nets add 5.5 ps (DR-20; run records *Level below the
-  clock taps*, *Release 1.4* and *Release 1.5*). `make signoff` fails on
-  this check.
-- The write clock of `u_sideband.u_tx_queue.g_ram[1]` is 6.8 ps early
-  routed, against the 10 ps lower end of the macro clock window (`make
-  check-clock`, run prove-ba30dfb). The clock stage hung it 20.7 ps early on
-  its placement estimate, inside its 20 to 30 ps aim, on the clone of
-  `clk_core_tap_west_south_west`; routed, its launching registers arrive 25.5
-  ps earlier than estimated and the macro 11.6 ps earlier. The pins of the
-  sideband transmit queue macros read 2.4 to 13.9 ps less early routed than
-  estimated. The miss came with the tap clones (all 30 pins were inside,
-  16.4 to 34.4 ps, in release 1.4). Hold at the macro's inputs is met at
-  every corner in sign-off (run record *Release 1.5*).
+- The `clk_core` tree misses its insertion and skew limits, 351.9 and 85.2
+  ps routed in run prove-21f0544 (`make check-clock`), and the best figures
+  that have stood, 351.3 ps of insertion (release 1.4) and 84.0 ps of skew
+  (release 1.5); 332.3 to 371.6 ps with 83.1 ps of skew at the clock stage.
+  The latest registers, `u_rx.physical[355]` below a gate that the balance
+  delayed by one buffer on the placement estimate and the `rx_head`
+  registers of the sideband receive queue below a split gate root, read
+  351.9 and 351.8 ps. The `BUFx12f` root and centre took 3.2 ps off the
+  inputs of the H-tree buffers, of which 0.8 ps reached the latest register,
+  and the credit of the shared trunk fell from 19.0 to 18.1 ps, so the skew
+  grew by 1.2 ps. The trunk and H-tree take 30 to 45 ps over their budget,
+  the gates spread about 48 ps before balancing, each tap clone loads the
+  H-tree net above it, and macro delay chains on the tap nets add about 5.5
+  ps (DR-20; run records *Level below the clock taps*, *Release 1.5* and
+  *Release 1.6*). `make signoff` fails on this check.
 - A valid-pattern error on the first word of a flit starts a retrain that
   leaves Active before the flit stored just ahead of it is read, so that flit
   is lost with the retrain. The interface specification allows it, and the
@@ -276,19 +278,19 @@ Open (each stands in `signoff/pending`, `tests/flow/misses` or
   showed in zero-delay simulation. `test_mode` is a static mode pin; the
   bench changes it away from the edge.
 - The design is 11% above the 50,000-instance estimate at the lowest
-  `COMPARE_LANES` (17, 55,265 placed in run prove-ba30dfb); no function is
+  `COMPARE_LANES` (17, 55,265 placed in run prove-21f0544); no function is
   added or cut to meet the estimate.
 - The scan and test pins are on the west edge, which faces the next copy of
   the block; the copies must leave a channel of 1.674 um between them for
   these pins (integration notes, *Reaching the west pins*).
 - Only LVT cells are used; the SLVT share is 0%.
 - The DRC deck runs on 40 of the die's 200 windows in every sign-off run.
-- CI took 15.7 minutes in run ci-53b049d, beside the sign-off run
-  release-53b049d, and 23.0 minutes alone in run ci-46db3ce on the machine of
-  release 1.2, against about 20 minutes asked. The bench's sign-off checks
-  (14.3 minutes) and placement (12.9 minutes), which run side by side, are
-  the longest steps in run ci-53b049d; placement took 13.4 to 19 minutes in
-  earlier runs.
+- CI took 17.3 minutes in run ci-21f0544, beside the ECO of run
+  prove-21f0544, 15.7 minutes in run ci-53b049d, and 23.0 minutes alone in
+  run ci-46db3ce on the machine of release 1.2, against about 20 minutes
+  asked. The bench's sign-off checks (15.9 minutes) and placement (13.8
+  minutes), which run side by side, are the longest steps in run ci-21f0544;
+  placement took 12.9 to 19 minutes in earlier runs.
 
 
 ## Releases
@@ -301,11 +303,15 @@ Open (each stands in `signoff/pending`, `tests/flow/misses` or
 | 1.3 | cc6cfbf | prove-cc6cfbf (`make final` in a fresh clone of cc6cfbf, stages 1 to 10 from prove-e17eaa2, then `signoff run signoff/lphy.toml -j 8 --record`, `make -k layout-checks` and `make views-check` in that clone) | `SIGNOFF FAIL` on `electrical` alone, under its pending row; `make check-clock` fails: not signed off |
 | 1.4 | 68a70ca | prove-8a222b6 (`make final` in a fresh clone of 8a222b6, stages 1 to 10 from prove-cc6cfbf, then `make views`, `signoff run signoff/lphy.toml -j 8 --record` with e06dac6's pending list, `make -k layout-checks` and `make views-check` in that clone), release-68a70ca (`signoff run signoff/lphy.toml -j 8 --release` on that build with 68a70ca, which holds its record, checked out) | `SIGNOFF PASS` (29 passed; `lock` and `record` pass); `make check-clock` fails: not signed off |
 | 1.5 | 53b049d | prove-ba30dfb (`make final` in a fresh clone of ba30dfb, stages 1 to 10 from prove-base, then `make views`, `signoff run signoff/lphy.toml -j 8 --record` with the lock beside it, `make -k layout-checks` and `make views-check` in that clone), release-53b049d (`signoff run signoff/lphy.toml -j 8 --release` on that build with 53b049d, which holds its record, checked out) | `SIGNOFF PASS` (29 passed; `lock` and `record` pass); `make check-clock` fails: not signed off |
+| 1.6 | 21f0544 | prove-21f0544 (`make final` in a fresh clone of 21f0544, stages 1 to 10 from prove-ba30dfb, then `make views`, `signoff run signoff/lphy.toml -j 8 --record` with the lock beside it, `make -k layout-checks` and `make views-check` in that clone) | `SIGNOFF PASS` (28 passed); `make check-clock` fails: not signed off |
 
-Release 1.5 is the latest release, with the RTL of commit 75ee84a (run
-record *Release 1.5*): `signoff` passes, but `make check-clock` fails: not
-signed off. Its layout shares each `clk_core` tap net between the tap and a
-clone, so that no clock-net pin is over 60 ps, and one macro clock is now
+Release 1.6 is the latest release, with the RTL of commit 75ee84a (run
+record *Release 1.6*): `signoff` passes, but `make check-clock` fails on the
+`clk_core` insertion delay and skew: not signed off. Its clock stage reads
+the macro clock offsets on a global route of the finished trees, so that
+every macro clock lies inside its window again, and its `clk_core` root and
+centre buffers are `BUFx12f`. Release 1.5, on the same RTL, passed
+`signoff`, but `make check-clock` failed: not signed off; one macro clock was
 early by less than its window allows. Release 1.4, on the same RTL, passed
 `signoff`, but `make check-clock` failed: not signed off. Release 1.3, on the
 same RTL, was not signed off. Release 1.2,
