@@ -277,3 +277,10 @@ ran on the RTL, which is that of release 1.4. CI passed in 17.3 minutes in
 run ci-21f0544, a fresh clone of 21f0544 with an empty home folder, beside
 the ECO of this run.
 
+Run release-87c9397 is ``signoff run signoff/lphy.toml -j 8 --release`` on the
+build of run prove-21f0544 with commit 87c9397, which holds this record and
+the run's figures in ``runs/signoff.csv``, checked out: ``SIGNOFF PASS``, 29
+passed, ``lock`` and ``record`` among them, in 29.5 minutes. Release 1.6 is
+not signed off, since ``make check-clock`` fails on ``clk_core`` insertion
+and skew.
+

@@ -837,7 +837,7 @@ Records
    * - Release 1.5
      - prove-base, prove-ba30dfb, release-53b049d and ci-53b049d
    * - Release 1.6
-     - cts-aim to trim-25, prove-c51d085, prove-21f0544 and ci-21f0544
+     - cts-aim to trim-25, prove-c51d085, prove-21f0544, release-87c9397 and ci-21f0544
 
 ``lphy_place.png`` is the placed layout of run place-rxmirror, written by
 ``flow/scripts/place.tcl`` and reduced to 640 pixels by ``make picture``.

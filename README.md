@@ -21,7 +21,9 @@ stages 1 to 10 taken from run prove-ba30dfb, whose inputs are the same by
 content, then `make views`, `signoff run signoff/lphy.toml -j 8 --record`
 with the lock beside the clone, `make -k layout-checks` and `make
 views-check` in that clone (run record *Release 1.6*). Sign-off ends
-`SIGNOFF PASS` with 28 checks passed. Every macro clock
+`SIGNOFF PASS` with 28 checks passed, and with 29 in run release-87c9397,
+`signoff run --release` on the same build with commit 87c9397, which holds
+the record, checked out. Every macro clock
 pin lies inside its window, 17.0 to 49.8 ps early against 10 to 194.4 ps,
 since the clock stage now reads the macro clock offsets on a global route of
 the finished trees and takes a delay buffer out of each pin under 30 ps
@@ -303,7 +305,7 @@ Open (each stands in `signoff/pending`, `tests/flow/misses` or
 | 1.3 | cc6cfbf | prove-cc6cfbf (`make final` in a fresh clone of cc6cfbf, stages 1 to 10 from prove-e17eaa2, then `signoff run signoff/lphy.toml -j 8 --record`, `make -k layout-checks` and `make views-check` in that clone) | `SIGNOFF FAIL` on `electrical` alone, under its pending row; `make check-clock` fails: not signed off |
 | 1.4 | 68a70ca | prove-8a222b6 (`make final` in a fresh clone of 8a222b6, stages 1 to 10 from prove-cc6cfbf, then `make views`, `signoff run signoff/lphy.toml -j 8 --record` with e06dac6's pending list, `make -k layout-checks` and `make views-check` in that clone), release-68a70ca (`signoff run signoff/lphy.toml -j 8 --release` on that build with 68a70ca, which holds its record, checked out) | `SIGNOFF PASS` (29 passed; `lock` and `record` pass); `make check-clock` fails: not signed off |
 | 1.5 | 53b049d | prove-ba30dfb (`make final` in a fresh clone of ba30dfb, stages 1 to 10 from prove-base, then `make views`, `signoff run signoff/lphy.toml -j 8 --record` with the lock beside it, `make -k layout-checks` and `make views-check` in that clone), release-53b049d (`signoff run signoff/lphy.toml -j 8 --release` on that build with 53b049d, which holds its record, checked out) | `SIGNOFF PASS` (29 passed; `lock` and `record` pass); `make check-clock` fails: not signed off |
-| 1.6 | 21f0544 | prove-21f0544 (`make final` in a fresh clone of 21f0544, stages 1 to 10 from prove-ba30dfb, then `make views`, `signoff run signoff/lphy.toml -j 8 --record` with the lock beside it, `make -k layout-checks` and `make views-check` in that clone) | `SIGNOFF PASS` (28 passed); `make check-clock` fails: not signed off |
+| 1.6 | 87c9397 | prove-21f0544 (`make final` in a fresh clone of 21f0544, stages 1 to 10 from prove-ba30dfb, then `make views`, `signoff run signoff/lphy.toml -j 8 --record` with the lock beside it, `make -k layout-checks` and `make views-check` in that clone), release-87c9397 (`signoff run signoff/lphy.toml -j 8 --release` on that build with 87c9397, which holds its record, checked out) | `SIGNOFF PASS` (29 passed; `lock` and `record` pass); `make check-clock` fails: not signed off |
 
 Release 1.6 is the latest release, with the RTL of commit 75ee84a (run
 record *Release 1.6*): `signoff` passes, but `make check-clock` fails on the
